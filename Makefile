@@ -12,11 +12,11 @@ SOURCES = $(shell sh flow/sources.sh)
 SIM_MODELS = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
 STAGE = $(PYTHON) tools/stage.py
 
-.PHONY: all ci unit mutants lint test-model test-constraints check-constraints vectors tb synth pack pnr pnr-grades release ooc clean
+.PHONY: all ci unit mutants lint test-model test-host test-constraints check-constraints vectors tb synth pack pnr pnr-grades release ooc clean
 
 all: ci
 
-ci: lint test-model test-constraints check-constraints unit tb synth pack mutants
+ci: lint test-model test-host test-constraints check-constraints unit tb synth pack mutants
 
 # Lint with Verilator and slang
 lint:
@@ -27,9 +27,12 @@ lint:
 	TMPDIR=/tmp yosys -q -l build/lint_slang.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --top slt_top $(SOURCES); hierarchy -top slt_top"
 	echo "lint: slang elaboration passed"
 
-# Python model and constraint checker tests
+# Python model, host tool and constraint checker tests
 test-model:
 	$(PYTHON) -m pytest -q tests/model
+
+test-host:
+	$(PYTHON) -m pytest -q tests/host
 
 test-constraints:
 	$(PYTHON) -m pytest -q tests/constraints

@@ -1,0 +1,56 @@
+# Model-generated events for the host tool tests
+
+import os
+
+import numpy
+import pytest
+
+from model import forest as forest_module
+from model.board import Config, process_event
+from model.event import event_to_frames
+from model.events import generate_event
+from model.frames import build_frame, parse_frame
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+FOREST_FILE = os.path.join(ROOT, "tests", "cases", "forest_default.json")
+FIRST_TAG = 0xF0
+CRC_EVENT, CRC_LANE = 5, 3
+TAG_EVENT, TAG_LANE = 9, 26
+LATE_EVENTS, LATE_LANE = range(12, 20), 28
+
+
+def make_records(count, seed=11):
+    """Board records of `count` events, tags wrapping through 0, with three kinds of emptied lane."""
+    rng = numpy.random.default_rng(seed)
+    forest = forest_module.load(FOREST_FILE)
+    config = Config(banks=[None, forest], active_bank=1)
+    records = []
+    for number in range(count):
+        tag = (FIRST_TAG + number) & 0xFF
+        event, _ = generate_event(rng, tag, "mixed")
+        frames = event_to_frames(event)
+
+        # plant a CRC error, a tag error and a late lane
+        late = 0
+        if number == CRC_EVENT:
+            frames[CRC_LANE] ^= 1 << 77
+        if number == TAG_EVENT:
+            frames[TAG_LANE] = build_frame(tag ^ 0x80, parse_frame(frames[TAG_LANE]).payload)
+        if number in LATE_EVENTS:
+            late = 1 << LATE_LANE
+
+        result = process_event(frames, tag, config, late_mask=late)
+        records.append({"inputs": frames, "outputs": [parse_frame(frame).payload for frame in result.out_frames],
+                        "bundle_tag": tag, "output_tag": tag, "mask": result.emptied_mask})
+    return records
+
+
+@pytest.fixture(scope="session")
+def default_forest():
+    return forest_module.load(FOREST_FILE)
+
+
+@pytest.fixture(scope="session")
+def records49():
+    print("generating 49 events with the model")
+    return make_records(49)
