@@ -73,7 +73,7 @@ pack: synth
 	grep -A40 "Device utilisation" build/pack/nextpnr.log | head -45
 
 pnr: synth
-	$(STAGE) --stamp build/stamps/pnr-grade$(GRADE)-seed$(SEED) --inputs build/synth/slt_top.json constraints/slt_top.lpf flow/pnr.sh \
+	$(STAGE) --stamp build/stamps/pnr-grade$(GRADE)-seed$(SEED) --inputs build/synth/slt_top.json constraints/slt_top.lpf flow/pnr.sh flow/floorplan.py \
 	  --outputs build/pnr/grade$(GRADE)-seed$(SEED)/summary.txt -- \
 	  env GRADE=$(GRADE) SEED=$(SEED) sh flow/pnr.sh
 

@@ -29,7 +29,7 @@ start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
   --json "$out/match_ooc.json" --freq 133 --seed "${SEED:-1}" --placer "$placer" \
-  --pre-place rtl/match/ooc/floorplan.py \
+  --pre-place flow/floorplan.py \
   --report "$out/report.json" --sdf "$out/match_ooc.sdf" \
   -l "$out/pnr.log" "$@" > "$out/pnr.out" 2>&1 || status=$?
 echo "ooc: nextpnr took $(($(date +%s) - start)) s, exit status $status"

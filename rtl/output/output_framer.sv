@@ -181,12 +181,17 @@ module output_framer
   // across the die. Both sclk_right edges then take them with no logic in
   // between, and the edge that is half a word away from sclk_left is used:
   // the falling edge when the sides are in phase, else the rising edge.
-  logic [LEFT_LANES-1:0] done_left;
-  logic [LEFT_LANES-1:0] done_fall;
-  logic [LEFT_LANES-1:0] done_rise;
-  logic                  capture_fall;
-  logic [NUM_LANES-1:0]  done_meta;
-  logic [NUM_LANES-1:0]  done_sync;
+  // The floorplan keeps done_left, done_fall, done_rise and done_taken in
+  // one small region at the left edge, because the crossing and the
+  // half-cycle path from the falling edge have no timing constraint that
+  // would hold them together.
+  logic [LEFT_LANES-1:0]           done_left;
+  logic [LEFT_LANES-1:0]           done_fall;
+  logic [LEFT_LANES-1:0]           done_rise;
+  logic [LEFT_LANES-1:0]           done_taken;
+  logic                            capture_fall;
+  logic [NUM_LANES-LEFT_LANES-1:0] done_meta;
+  logic [NUM_LANES-1:0]            done_sync;
 
   always_ff @(posedge sclk_left)
     done_left <= done_toggle[LEFT_LANES-1:0];
@@ -195,9 +200,10 @@ module output_framer
     done_fall <= done_left;
 
   always_ff @(posedge sclk_right) begin
-    done_rise <= done_left;
-    done_meta <= {done_toggle[NUM_LANES-1:LEFT_LANES], capture_fall ? done_fall : done_rise};
-    done_sync <= done_meta;
+    done_rise  <= done_left;
+    done_taken <= capture_fall ? done_fall : done_rise;
+    done_meta  <= done_toggle[NUM_LANES-1:LEFT_LANES];
+    done_sync  <= {done_meta, done_taken};
   end
 
   // Pending tag and payload

@@ -1,0 +1,85 @@
+# Floorplan of the correlator
+#
+# nextpnr runs this before placement (--pre-place). The same script serves
+# the whole design and the matcher's out-of-context harness.
+
+import re
+
+SLOTS = 8
+MULTIPLIERS_PER_SLOT = 13
+DSP_ROWS = (10, 34)
+BAND_ABOVE = 8
+BAND_BELOW = 10
+LEFT_LANES = 18
+CROSSING_COLUMNS = 6
+CROSSING_ROWS = 8
+
+
+def bel_attribute(cell):
+    for key, value in cell.attrs:
+        if key == "BEL":
+            return str(value)
+    return None
+
+
+# Collect the multiplier columns of each DSP row
+columns = {row: [] for row in DSP_ROWS}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "MULT18X18D":
+        loc = ctx.getBelLocation(bel)
+        if loc.y in columns:
+            columns[loc.y].append(loc.x)
+
+# Give slot k a band around thirteen adjacent multipliers (twelve squares
+# and the pTrel product), four slots per row
+slots_per_row = SLOTS // len(DSP_ROWS)
+for slot in range(SLOTS):
+    row = DSP_ROWS[slot // slots_per_row]
+    xs = sorted(set(columns[row]))
+    position = slot % slots_per_row
+    first = xs[MULTIPLIERS_PER_SLOT * position]
+    last = xs[MULTIPLIERS_PER_SLOT * position + MULTIPLIERS_PER_SLOT - 1]
+    name = f"slot{slot}"
+    ctx.createRectangularRegion(name, first - 2, row - BAND_ABOVE, last + 2, row + BAND_BELOW)
+    print(f"floorplan: {name} x {first - 2}..{last + 2}, y {row - BAND_ABOVE}..{row + BAND_BELOW}")
+
+# Constrain the matcher and kinematics slots, and the harness registers
+# that feed one slot out of context
+slot_pattern = re.compile(r"g_slot\[(\d)\]|sector_read_data_q\[(\d)\]|muons_q\[(\d)\]")
+slot_counts = [0] * SLOTS
+for name, cell in ctx.cells:
+    match = slot_pattern.search(name)
+    if match:
+        slot = int(next(group for group in match.groups() if group is not None))
+        ctx.constrainCellToRegion(name, f"slot{slot}")
+        slot_counts[slot] += 1
+print("floorplan: cells per slot", slot_counts)
+
+# Place the left frame-done crossing beside the left lanes. The pads are
+# already placed, so the region is centred on the rows of lanes 0 to 17.
+lane_pattern = re.compile(r"^lane_in\[(\d+)\]\$tr_io$")
+bel_pattern = re.compile(r"^X(\d+)/Y(\d+)/PIO")
+lane_rows = []
+for name, cell in ctx.cells:
+    match = lane_pattern.match(name)
+    if match and int(match.group(1)) < LEFT_LANES:
+        bel = bel_pattern.match(bel_attribute(cell) or "")
+        if bel and int(bel.group(1)) == 0:
+            lane_rows.append(int(bel.group(2)))
+
+crossing_pattern = re.compile(r"framer\.done_(left|fall|rise|taken)_")
+crossing_cells = []
+for name, cell in ctx.cells:
+    if crossing_pattern.search(name):
+        crossing_cells.append(name)
+if crossing_cells:
+    if len(lane_rows) != LEFT_LANES:
+        raise RuntimeError(f"floorplan: found {len(lane_rows)} placed left lane pads, expected {LEFT_LANES}")
+    lane_rows.sort()
+    centre = lane_rows[LEFT_LANES // 2]
+    top = centre - CROSSING_ROWS // 2
+    ctx.createRectangularRegion("left_crossing", 2, top, 1 + CROSSING_COLUMNS, top + CROSSING_ROWS - 1)
+    for name in crossing_cells:
+        ctx.constrainCellToRegion(name, "left_crossing")
+    print(f"floorplan: left_crossing x 2..{1 + CROSSING_COLUMNS}, y {top}..{top + CROSSING_ROWS - 1},"
+          f" {len(crossing_cells)} cells, lane rows {lane_rows[0]}..{lane_rows[-1]}")

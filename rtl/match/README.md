@@ -80,7 +80,7 @@ setattr -mod -set keep_hierarchy 1 matcher_slot* kinematics_slot*
 
 Each slot must also sit next to its own thirteen multipliers. Without that
 the placer scatters a slot's multipliers along a whole DSP row, and the
-routing to and from them alone exceeds a cycle. `ooc/floorplan.py` gives
+routing to and from them alone exceeds a cycle. `flow/floorplan.py` gives
 slot `k` a band around thirteen adjacent multipliers, slots 0 to 3 on DSP row
 10 and slots 4 to 7 on DSP row 34. Pass it to nextpnr with `--pre-place`.
 
