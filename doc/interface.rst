@@ -239,9 +239,10 @@ Management                         Power-up only, while the control path is stil
 Lane monitors and spy buffers
 -----------------------------
 
-The lane monitors and spy buffers are built as units on clk_proc and answer
-on the processing register target interface, but they are not yet wired into
-the core, so the board does not decode these addresses yet.
+The lane monitors and the spy buffers are clk_proc registers. Their requests
+cross the processing bridge like those of the other clk_proc registers, so
+every outcome of Where requests meet holds for them too. A request while the
+processing domain is in reset ends with bus_error and changes nothing.
 
 Lane monitor counters sit at ``0x0100 + 8 × lane + field`` and are read-only.
 A write there, and a read of fields 6 and 7, returns bus_error.
@@ -258,13 +259,15 @@ Field Counter           Bits  Counts
 5     scan width        7     last scan width, copied in events where the lane is aligned
 ===== ================= ===== ============================================================
 
-Every counter saturates at its largest value. A write of any data to
-MONITOR_CLEAR (0x01F0) zeroes every field of every lane at once, and a read
-of it returns 0. Addresses 0x01F1 to 0x01FF return bus_error. The counters
-are updated in one read-modify-write pass per event. A request that arrives
-during a pass waits until the pass ends, so a read always sees whole events,
-and a clear sent during a pass lands after that event has been counted. A
-processing reset keeps the counters and any pending loss or clear.
+The scan width shown is the one the receiver chose in the scan that led to
+its latest alignment. Every counter saturates at its largest value. A write
+of any data to MONITOR_CLEAR (0x01F0) zeroes every field of every lane at
+once, and a read of it returns 0. Addresses 0x01F1 to 0x01FF return
+bus_error. The counters are updated in one read-modify-write pass per event.
+A request that arrives during a pass waits until the pass ends, so a read
+always sees whole events, and a clear sent during a pass lands after that
+event has been counted. A processing reset keeps the counters and any
+pending loss or clear.
 
 ================= ======= ====== =====================================================================
 Register          Address Access Contents
@@ -289,6 +292,9 @@ or freezing is ignored, and the spy state survives a processing reset.
 The spy memories are read through windows. Reads while armed return the
 current contents, and their order against the writes is free. Other
 addresses from 0x8000 to 0xFFFF, and every write there, return bus_error.
+The output tag of a record is the bundle tag at the time the ranked payloads
+reach the output framer, which is the tag the framer sends them with, so both
+tags of a record are equal.
 
 =============== ================================ ============================================================
 Window          Address                          Contents

@@ -22,6 +22,7 @@ event_assembler, sector_lists    rtl/assembly                 clk_proc
 matcher, kinematics              rtl/match                    clk_proc
 scorer                           rtl/score                    clk_proc
 ranker, output_framer            rtl/output                   clk_proc, sclk_right, eclk_right
+lane_monitors, spy_buffers       rtl/monitor                  clk_proc
 correlator_core                  rtl/top                      everything behind the I/O cells
 ================================ ============================ ===================================
 
@@ -99,13 +100,105 @@ until the next ``features_valid``. The scorer takes slot ``k`` in cycle
 eight signed 10-bit scores. The ranker writes the ranked payloads into the
 output buffer at ``POS_OUTPUT``.
 
+Assembler to lane monitors and spy buffers
+------------------------------------------
+
+The assembler copies every elastic-buffer word it reads into a register for
+the spy buffers, so the spy adds a load to the frame capture but no logic.
+Positions are clk_proc cycles after R, as in the Specification.
+
+==================== ========================== ============ ======================================
+Signal               Type                       Position     Meaning
+==================== ========================== ============ ======================================
+spy_word_valid       logic                      −2 to 3      one cycle per word
+spy_word_index       logic [2:0]                −2 to 3      word ``w`` arrives at position w − 2
+spy_words            logic [35:0] [30]          −2 to 3      the words of all lanes, before emptying
+flag_valid           logic                      1            one cycle per event
+flag_crc, flag_tag,  logic [29:0]               1            the lane flags of the Specification
+flag_late,
+flag_unaligned
+event_valid,         bundle                     POS_EVENT    as for the matcher
+event_tag,
+emptied_mask
+ranked_valid,        logic, logic [183:0] [4]   POS_RANKED   payloads held until the next event
+ranked_payloads
+==================== ========================== ============ ======================================
+
+The spy takes ``event_tag`` as the output tag at ``ranked_valid``, which is
+the tag the output framer pairs with the payloads. The lane monitors take
+one ``alignment_loss_pulse`` per loss of frame lock and the scan width of
+every lane, both already in clk_proc (see Clock crossings).
+
 Processing register targets
 ---------------------------
 
-The bus bridge gives every clk_proc target a one-cycle ``request`` with
-``write``, ``address`` (16 bits) and ``write_data`` (32 bits). The target that
-owns the address answers with a one-cycle ``ack``, ``error`` and
-``read_data`` within 64 cycles, and every other target stays silent. The
-scorer owns 0x4000 to 0x47FF. ``processing_registers`` owns 0x0010 to 0x0023
-and gives ``track_window``, ``jet_cone`` to the matcher, latched at the event
-boundary.
+The bus bridge gives the clk_proc targets a one-cycle ``request`` with
+``write``, ``address`` (16 bits) and ``write_data`` (32 bits). A decode in
+``correlator_core`` passes the request on to the target whose range holds
+the address, and the targets' answers are merged there. The target that owns
+the address answers with a one-cycle ``ack``, ``error`` and ``read_data``
+within 64 cycles, and every other target stays silent.
+
+=========================== ====================== ==========================================
+Target                      Decoded range          Owned addresses
+=========================== ====================== ==========================================
+processing_registers        every request          0x0010, 0x0011, 0x0020 to 0x0023
+lane_monitors               0x0100 to 0x01FF       all of its range
+spy_buffers                 0x2000 to 0x2002,      all of its range
+                            0x8000 to 0xFFFF
+scorer                      0x4000 to 0x7FFF       0x4000 to 0x47FF
+=========================== ====================== ==========================================
+
+The register bus forwards only 0x0010, 0x0011, 0x0020 to 0x0023, 0x0100 to
+0x01FF, 0x2000 to 0x2002, 0x4000 to 0x47FF and 0x8000 to 0xFFFF to the
+processing bridge, and answers every other unmapped address with bus_error
+itself. ``processing_registers`` gives ``track_window`` and ``jet_cone`` to
+the matcher, latched at the event boundary.
+
+Clock crossings
+---------------
+
+Every crossing between two clocks is listed here. The tools know no phase
+between any two of the clocks, so every crossing is treated as asynchronous.
+
+============================== ================== ================== ============================================
+Signal                         From               To                 Method
+============================== ================== ================== ============================================
+done_toggle                    sclk of the lane   clk_proc           two flip-flops, change seen by a third
+done_tag, done_crc_ok          sclk of the lane   clk_proc           sampled after the synchronized toggle moved,
+                                                                     stable for two cycles
+aligned                        sclk of the lane   clk_proc           two flip-flops
+elastic buffer                 sclk of the lane   clk_proc           DP16KD written on sclk and read on
+                                                                     clk_proc at fixed timeline positions,
+                                                                     after every accepted lane wrote the word
+alignment_loss_toggle          sclk of the lane   clk_proc           two flip-flops, change seen by a third
+scan_width                     sclk of the lane   clk_proc           copied when the synchronized ``aligned``
+                                                                     rises, at least 16 frames after its change
+done_toggle (output timing)    sclk_left          sclk_right         retimed on sclk_left, taken on the sclk_right
+                                                                     edge away from it, then two flip-flops
+frame_offset                   sclk of the lane   sclk_right         read after the reference toggle moved
+tag_toggle, payload_toggle     clk_proc           sclk_right         two flip-flops, change seen by a third,
+                                                                     tag and payload buffers held until then
+timeline_locked                clk_proc           sclk_right         two flip-flops
+reference_lane                 clk_proc           sclk_right         read once the synchronized timeline_locked
+                                                                     is set, static while locked
+left and right beats           sclk_left,         clk_proc           their XOR through two flip-flops, counted
+                               sclk_right                            over 255 cycles
+phase_toggle, apart_measured   clk_proc           sclk_right         three flip-flops, the result read after the
+                                                                     toggle moved
+output_locked                  sclk_right         clk_proc           two flip-flops, status LED only
+forest_bank_request            clk_mgmt           clk_proc           two flip-flops
+forest_bank_active,            clk_proc           clk_mgmt           two flip-flops each, the phase loss as a
+timeline_locked,                                                     toggle
+processing_reset,
+phase_lost_toggle
+PLL lock outputs               PLL                clk_mgmt           two flip-flops
+clk_bx divided by four         clk_bx             clk_mgmt           two flip-flops, watched for toggles
+bus bridge request and answer  clk_eth            clk_proc, clk_mgmt toggles through two flip-flops each way,
+                                                                     fields held while the toggle is open
+target reset and heartbeat     clk_proc, clk_mgmt clk_eth            two flip-flops
+receive frame buffer           clk_rx             clk_eth            dual-clock RAM, Gray-coded pointers through
+                                                                     two flip-flops
+domain resets                  clk_mgmt           every domain       asserted asynchronously, released through
+                                                                     the domain's reset synchronizer
+============================== ================== ================== ============================================

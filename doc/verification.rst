@@ -75,6 +75,7 @@ Setting           Meaning
 ``TB_TIMEOUT``    wall-clock limit per case in seconds (3600)
 ``TB_FLAGS``      extra Verilator options, for example ``-GLANE_PHASE=0.8``
 ``TB_SOURCES``    replaces the RTL and primitive source list
+``TB_BUILD``      build and log folder (``build/tb_top``)
 ``+preroll``      first pre-roll length in events (512), a plusarg
 ``+timeout_us``   simulated time limit, a plusarg
 ================= ===================================================================
@@ -124,6 +125,9 @@ runs in this order:
    resending a frame that a domain in reset refuses;
 #. poll TIMELINE and LANE_ALIGNED every 5 µs until the timeline is locked
    and all 30 lanes are aligned, and read the reference lane;
+#. write MONITOR_CLEAR, and when the case has a CRC error that the spy
+   trigger can catch (see below), write 1 to SPY_TRIGGER_MASK and read it
+   back;
 #. write the rest of ``forest.txt``, starting with the select.
 
 The directives of ``control.txt`` are applied in the vectors' events. A
@@ -141,8 +145,8 @@ reset          forces the stages of the domain's reset synchronizer to ones in t
 write          answered with bus_error for a table entry of the active bank and with
                success otherwise
 select         FOREST_SELECT write, answered with success
-crc, tag,      already contained in ``lanes.hex``, only parsed
-drop, directed
+crc, tag,      already contained in ``lanes.hex``, parsed for the lane monitor and spy
+drop, directed checks
 ============== ===========================================================================
 
 Read-back expects the stored value: 255 for a window or cone written above
@@ -174,6 +178,71 @@ and ``emptied_mask``) through hierarchical references in
 than an event. On a mismatch the closest alternative is reported, and the end
 of the log lists the mismatch count of every frame bit that ever differed.
 
+Spy buffers and lane monitors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every case also reads the spy buffers and the lane monitors over RGMII. The
+expected counts come from the directives, and the expected spy words from
+the frames that the testbench sent and checked. Only the scan width, and an
+emptied mask that the vectors leave open, are taken from the RTL. The
+testbench first works
+out which lanes are disturbed. A skew change, a drop and a receiver reset of
+the lane's side disturb it from their event until 45 events later (a drop
+until 45 events after its last frame), and a lane that starts more than two
+words (8 UI) behind the least skewed lane is disturbed throughout. Each
+skew change, each drop of four frames or more and each receiver reset costs
+the lane one loss of frame lock.
+
+The spy is frozen in one of two ways. When the case has a CRC error on a
+lane that is not disturbed in its event, and no lane is disturbed up to that
+event, the trigger armed during setup must freeze the spy on exactly that
+event. Otherwise the testbench writes a freeze command to SPY_CONTROL at the
+start of event 14, and the frozen event must be one of the 16 events that
+follow. The testbench then reads:
+
+#. SPY_CONTROL until it shows frozen, then SPY_LAST_INDEX, which must show
+   48 recorded events;
+#. both again once every write has settled (10 events) and every disturbed
+   lane has realigned, which must return the same values, so the frozen spy
+   survives the processing reset of the resets case;
+#. the 47 words of the frozen event's output record, which must equal the
+   payloads of the four output frames that the testbench checked, the frozen
+   event's tag twice and the emptied mask of the alternative that matched,
+   or the bundle's mask where the vectors allow any mask;
+#. the tag words of the slots one, two and 47 events older;
+#. the 12 input-window words of lanes 0, 15 and 29 and of the lanes with a
+   CRC or tag error in the frozen event, each lane only when it is not
+   disturbed, which must equal the frame that the testbench sent, the
+   injected error included;
+#. word 0 of lane 0 in the slots one and 47 events older.
+
+The lane monitor counters are read after that. The lanes read are every
+lane named by a crc, tag, drop or skew directive, lanes 0, 17, 18 and 29 when
+a receiver reset covers them, and the lowest, middle and highest lane that
+no directive touches. All six fields of each are read, between two reads of
+the frame counter of the lowest untouched lane.
+
+=============== ========================================================================
+Field           Expected
+=============== ========================================================================
+frames          between the two bracketing reads for an undisturbed lane, below the
+                second one for a disturbed lane
+CRC errors      number of crc directives on the lane, undisturbed lanes only
+tag errors      number of tag directives on the lane, undisturbed lanes only
+late frames     number of tag directives, because a frame with another tag leaves the
+                expected one missing, undisturbed lanes only
+losses          the losses of frame lock worked out above
+scan width      not zero and equal to the receiver's own scan width, read through
+                ``tb/top/tb_paths.svh``
+=============== ========================================================================
+
+Last, one frame of twelve requests checks the refusals and the clear. Input
+lane 30, input word 6, output slot 48 and record word 47 are read, a spy
+window word and SPY_LAST_INDEX are written, 0x2003 is read, a counter is
+written, field 6 and 0x01F1 are read, and every one of these must end with
+bus_error. A MONITOR_CLEAR write must then succeed, and the frame counter of
+the untouched lane must read 8 or less right after it.
+
 =============================== ====================================================
 Check                           Counted
 =============================== ====================================================
@@ -184,6 +253,12 @@ output frame position           only when it fails
 missing output frame            only when it fails
 register answer and read-back   1 per directive write, select and setup step
 vector file line                only when it fails
+spy control and index           2 or 3 after the freeze, 1 when they are read again
+spy window word                 1 per word read
+lane monitor read status        1 per counter read
+lane monitor field              1 for the bracket, 3 per disturbed and 6 per
+                                undisturbed lane
+refused request and clear       12
 =============================== ====================================================
 
 Status
@@ -193,25 +268,33 @@ The model tests pass (143 tests). Planted faults in a copy of the model
 (scan offset, boundary comparison, track and jet tie order, strict window,
 score limit, window clamp) each make at least one test fail.
 
-The three cases were run on slt_top with seed 1. Every output frame and every
-emptied mask matches the model, and every register answer and read-back is as
-expected. The latency check fails in every checked event, because the output
-frame leaves 286 UI (71.5 words) after the reference lane's frame instead of
-288 UI.
+The three cases were run on slt_top with seed 1, and every check passes.
+Every output frame and every emptied mask matches the model, every latency
+is 288 UI, and every register answer, spy word and lane monitor counter is as
+expected. The smoke case also passes with seeds 5 and 6, at 288 UI.
 
-======== ======== ======== ==========================================
-Case     Passed   Failed   Failures
-======== ======== ======== ==========================================
-smoke    163      36       latency 286 UI in all 36 checked events
-errors   483      116      latency 286 UI in all 116 checked events
-resets   672      156      latency 286 UI in all 156 checked events
-======== ======== ======== ==========================================
+======== ======== ======== =================================================
+Case     Passed   Failed   Spy and monitors
+======== ======== ======== =================================================
+smoke    346      0        frozen by command on event 15, 90 spy words,
+                           3 lanes
+errors   918      0        frozen by the CRC error of event 6, 114 spy words,
+                           16 lanes
+resets   981      0        frozen by command on event 15 and read after the
+                           processing reset, 78 spy words, 5 lanes
+======== ======== ======== =================================================
 
-The latency also depends on the simulator seed, which picks the start edge
-of each CLKDIVF model. Seeds 1 to 4 give 286 UI, seed 5 gives 282 UI and seed
-6 gives 284 UI, so the output position is not yet independent of the
-divider phase. A copy of the smoke vectors with one bit flipped in an
-expected frame gives exactly one more failure (event 10, lane 2, 1 bit).
+A copy of the smoke vectors with one bit flipped in an expected frame gives
+exactly one more failure (event 10, lane 2, 1 bit). A copy of the errors
+vectors whose ``control.txt`` names one more CRC error (lane 14) and one more
+drop (lane 2) than ``lanes.hex`` holds fails the CRC count of lane 14 and the
+loss count of lane 2. Each comparison of the spy and monitor checks was also
+made to fail once by changing its expected value in a copy of the testbench.
+
+The checks add between 120 and 270 events of simulated time to a case,
+because the reads run over RGMII at about 0.5 µs per request. They make the testbench
+build about 30 s longer, so the three cases take about 1.4 times as long as
+before from a clean build.
 
 The delay scan runs with four taps of one frame each. With eight taps a lane
 took more than the 40 events that the vector writer allows to realign after
@@ -223,8 +306,10 @@ Not yet checked
 * loss of clk_bx, the 20 ms realignment and the CLKDIVF phase over repeated
   clock losses (no clock-stop directive exists yet);
 * a register access in the first cycle after each reset ends, and a request
-  to a domain held in reset;
-* the lane monitor counters and the spy buffers, which are not built;
+  to a domain held in reset, the lane monitors and the spy included;
+* the spy triggers on tag, late and unaligned flags, a re-arm, and the
+  counters of disturbed lanes other than their frame and loss counts (these
+  are covered by the unit testbenches only);
 * output frames of pre-roll events, whose position is checked but whose
   contents are not;
 * MDIO, MDC and the LEDs;

@@ -46,7 +46,12 @@ module event_assembler
   output logic [NUM_LANES-1:0]       flag_crc,
   output logic [NUM_LANES-1:0]       flag_tag,
   output logic [NUM_LANES-1:0]       flag_late,
-  output logic [NUM_LANES-1:0]       flag_unaligned
+  output logic [NUM_LANES-1:0]       flag_unaligned,
+
+  // elastic buffer words for the spy buffers
+  output logic                       spy_word_valid,
+  output logic [2:0]                 spy_word_index,
+  output logic [EB_WORD_BITS-1:0]    spy_words [NUM_LANES]
 );
 
   localparam int CYCLES_PER_EVENT = 18 * PROC_RATIO_NUM / PROC_RATIO_DEN;
@@ -261,6 +266,20 @@ module event_assembler
       for (int word = 0; word < EB_FRAME_WORDS; word++)
         if (data_select[word])
           frame[lane][FRAME_BITS - 1 - EB_WORD_BITS * word -: EB_WORD_BITS] <= eb_read_data[lane];
+
+  // Copy the words for the spy buffers
+  // The copy is a plain register on each elastic buffer output, so the spy
+  // adds a load to the frame capture but no logic.
+  logic       data_active;
+  logic [2:0] data_word;
+
+  always_ff @(posedge clk_proc) begin
+    data_active    <= address_active && !reset_local;
+    data_word      <= address_word;
+    spy_word_valid <= data_active;
+    spy_word_index <= data_word;
+    spy_words      <= eb_read_data;
+  end
 
   // Unpack the objects
   /* verilator lint_off UNUSEDSIGNAL */

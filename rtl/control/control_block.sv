@@ -54,9 +54,9 @@ module control_block #(
   output logic        processing_write,
   output logic [15:0] processing_address,
   output logic [31:0] processing_write_data,
-  input  logic        forest_ack,
-  input  logic        forest_error,
-  input  logic [31:0] forest_read_data,
+  input  logic        core_ack,
+  input  logic        core_error,
+  input  logic [31:0] core_read_data,
 
   input  logic        event_start,
   input  logic [29:0] lane_aligned,
@@ -272,9 +272,9 @@ module control_block #(
     .jet_cone        (jet_cone)
   );
 
-  assign processing_ack          = registers_ack || forest_ack;
-  assign processing_answer_error = registers_ack ? registers_error : forest_error;
-  assign processing_answer_data  = registers_ack ? registers_read_data : forest_read_data;
+  assign processing_ack          = registers_ack || core_ack;
+  assign processing_answer_error = registers_ack ? registers_error : core_error;
+  assign processing_answer_data  = registers_ack ? registers_read_data : core_read_data;
 
   // Management domain
   logic        management_request;

@@ -47,6 +47,7 @@ for unit in spy_buffers lane_monitors; do
   ccu2c=$(awk '$2 == "CCU2C" {print $1}' "$out/cells.txt")
   ff=$(awk '$2 == "TRELLIS_FF" {print $1}' "$out/cells.txt")
   dp16kd=$(awk '$2 == "DP16KD" {print $1}' "$out/cells.txt")
+  mult=$(awk '$2 == "MULT18X18D" {print $1}' "$out/cells.txt")
   luts=$(( ${lut4:?no LUT4 line in $out/cells.txt} + 2 * ${ccu2c:-0} ))
   echo "ooc: $unit LUT4 $lut4, CCU2C ${ccu2c:-0}, LUTs in all $luts, FF ${ff:?no FF line}, DP16KD ${dp16kd:?no DP16KD line}"
 
@@ -62,6 +63,10 @@ for unit in spy_buffers lane_monitors; do
   fi
   if [ "$dp16kd" -ne "$rams" ]; then
     echo "ooc: $unit uses $dp16kd DP16KD, expected $rams"
+    status=1
+  fi
+  if [ "${mult:-0}" -ne 0 ]; then
+    echo "ooc: $unit uses $mult MULT18X18D, expected none"
     status=1
   fi
   if [ "$routed" -ne 0 ] || ! echo "$fmax" | grep -q "PASS at"; then

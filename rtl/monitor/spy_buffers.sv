@@ -318,7 +318,7 @@ module spy_buffers
   assign request_slot        = request_input ? address[14:9] : address[11:6];
   assign request_stripe      = request_lane >= 5'(2 * DIRECT_LANES) ? 2'd2
                                : request_lane >= 5'(DIRECT_LANES) ? 2'd1 : 2'd0;
-  assign request_pair        = 4'(request_lane - 5'(DIRECT_LANES) * 5'(request_stripe));
+  assign request_pair        = 4'(request_lane - (request_stripe[1] ? 5'(2 * DIRECT_LANES) : request_stripe[0] ? 5'(DIRECT_LANES) : 5'd0));
 
   always_ff @(posedge clk_proc)
     if (reset)
@@ -336,8 +336,8 @@ module spy_buffers
                              || (request_output && request_record_word < 6'(USED_WORDS)));
       if (request_input) begin
         held_memory_index   <= {request_pair, address[0]};
-        held_memory_address <= input_address(request_slot, 5'(EB_FRAME_WORDS) * 5'(request_stripe)
-                                                            + 5'(request_word));
+        held_memory_address <= input_address(request_slot, (request_stripe[1] ? 5'(2 * EB_FRAME_WORDS)
+                                             : request_stripe[0] ? 5'(EB_FRAME_WORDS) : 5'd0) + 5'(request_word));
       end else begin
         held_memory_index   <= 5'(INPUT_MEMORIES) + 5'(request_record_word[2:1]);
         held_memory_address <= {request_slot, request_record_word[5:3], request_record_word[0]};

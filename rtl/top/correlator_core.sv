@@ -119,6 +119,8 @@ module correlator_core
   logic [EB_WORD_BITS-1:0] eb_read_data [NUM_LANES];
   logic [NUM_LANES-1:0]    done_toggles;
   logic [1:0]              frame_offset [NUM_LANES];
+  logic [6:0]              scan_width [NUM_LANES];
+  logic                    alignment_loss_toggle [NUM_LANES];
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     localparam bit LEFT = lane < LEFT_LANES;
@@ -139,8 +141,8 @@ module correlator_core
       .frame_offset          (frame_offset[lane]),
       .frame_lock            (),
       .sample_tap            (),
-      .scan_width            (),
-      .alignment_loss_toggle (),
+      .scan_width            (scan_width[lane]),
+      .alignment_loss_toggle (alignment_loss_toggle[lane]),
       .clk_proc              (clk_proc),
       .eb_read_address       (eb_read_address[lane]),
       .eb_read_data          (eb_read_data[lane])
@@ -170,8 +172,15 @@ module correlator_core
   logic [7:0]                 expected_tag;
   logic [31:0]                event_count;
   logic                       phase_lost;
+  logic                       flag_valid;
+  logic [NUM_LANES-1:0]       flag_crc;
+  logic [NUM_LANES-1:0]       flag_tag;
+  logic [NUM_LANES-1:0]       flag_late;
+  logic [NUM_LANES-1:0]       flag_unaligned;
+  logic                       spy_word_valid;
+  logic [2:0]                 spy_word_index;
+  logic [EB_WORD_BITS-1:0]    spy_words [NUM_LANES];
 
-  /* verilator lint_off PINCONNECTEMPTY */
   event_assembler #(
     .PROC_RATIO_NUM (PROC_RATIO_NUM),
     .PROC_RATIO_DEN (PROC_RATIO_DEN)
@@ -204,13 +213,15 @@ module correlator_core
     .expected_tag       (expected_tag),
     .event_count        (event_count),
     .phase_lost         (phase_lost),
-    .flag_valid         (),
-    .flag_crc           (),
-    .flag_tag           (),
-    .flag_late          (),
-    .flag_unaligned     ()
+    .flag_valid         (flag_valid),
+    .flag_crc           (flag_crc),
+    .flag_tag           (flag_tag),
+    .flag_late          (flag_late),
+    .flag_unaligned     (flag_unaligned),
+    .spy_word_valid     (spy_word_valid),
+    .spy_word_index     (spy_word_index),
+    .spy_words          (spy_words)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // Matcher, kinematics
   logic [7:0]        track_window;
@@ -295,6 +306,7 @@ module correlator_core
   logic                         forest_ack;
   logic                         forest_error;
   logic [31:0]                  forest_read_data;
+  logic                         forest_request;
 
   // Bring the requested bank into clk_proc
   always_ff @(posedge clk_proc)
@@ -310,7 +322,7 @@ module correlator_core
     .features            (features),
     .scores_valid        (scores_valid),
     .scores              (scores),
-    .request             (processing_request),
+    .request             (forest_request),
     .write               (processing_write),
     .address             (processing_address),
     .write_data          (processing_write_data),
@@ -331,6 +343,114 @@ module correlator_core
     .scores          (scores),
     .ranked_valid    (ranked_valid),
     .payloads        (ranked_payloads)
+  );
+
+  // Bring the lane status into clk_proc
+  // The scan width is copied without a synchronizer when the synchronized
+  // alignment rises, because the receiver last changed it at the end of its
+  // scan, at least 16 frames before.
+  logic [NUM_LANES-1:0] alignment_loss_pulse;
+  logic [6:0]           scan_width_copy [NUM_LANES];
+  logic [2:0]           loss_sync [NUM_LANES];
+  logic [NUM_LANES-1:0] aligned_last;
+
+  initial
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      loss_sync[lane]       = '0;
+      aligned_last[lane]    = 1'b0;
+      scan_width_copy[lane] = '0;
+    end
+
+  always_ff @(posedge clk_proc)
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      loss_sync[lane] <= {loss_sync[lane][1:0], alignment_loss_toggle[lane]};
+      aligned_last[lane] <= lane_aligned[lane];
+      if (lane_aligned[lane] && !aligned_last[lane])
+        scan_width_copy[lane] <= scan_width[lane];
+    end
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_loss
+    assign alignment_loss_pulse[lane] = loss_sync[lane][2] != loss_sync[lane][1];
+  end
+
+  // Route processing requests by address
+  logic        monitor_request;
+  logic        monitor_ack;
+  logic        monitor_error;
+  logic [31:0] monitor_read_data;
+  logic        spy_request;
+  logic        spy_ack;
+  logic        spy_error;
+  logic [31:0] spy_read_data;
+  logic        core_ack;
+  logic        core_error;
+  logic [31:0] core_read_data;
+
+  assign forest_request  = processing_request && processing_address[15:14] == 2'b01;
+  assign monitor_request = processing_request && processing_address[15:8] == 8'h01;
+  assign spy_request     = processing_request
+                           && (processing_address[15]
+                               || (processing_address >= 16'h2000 && processing_address <= 16'h2002));
+
+  // Merge the answers of the targets
+  assign core_ack       = forest_ack || monitor_ack || spy_ack;
+  assign core_error     = (forest_ack && forest_error) || (monitor_ack && monitor_error)
+                          || (spy_ack && spy_error);
+  assign core_read_data = ({32{forest_ack}} & forest_read_data) | ({32{monitor_ack}} & monitor_read_data)
+                          | ({32{spy_ack}} & spy_read_data);
+
+  // Lane monitors
+  lane_monitors monitors (
+    .clk_proc             (clk_proc),
+    .reset                (reset_proc),
+    .power_up_reset       (power_up_reset_proc),
+    .flag_valid           (flag_valid),
+    .flag_crc             (flag_crc),
+    .flag_tag             (flag_tag),
+    .flag_late            (flag_late),
+    .flag_unaligned       (flag_unaligned),
+    .alignment_loss_pulse (alignment_loss_pulse),
+    .scan_width           (scan_width_copy),
+    .request              (monitor_request),
+    .write                (processing_write),
+    .address              (processing_address),
+    .write_data           (processing_write_data),
+    .ack                  (monitor_ack),
+    .error                (monitor_error),
+    .read_data            (monitor_read_data)
+  );
+
+  // Spy buffers
+  // The output tag is the bundle tag at ranked_valid, which is the tag that the
+  // output framer sends with these payloads.
+  spy_buffers #(
+    .PROC_RATIO_NUM (PROC_RATIO_NUM),
+    .PROC_RATIO_DEN (PROC_RATIO_DEN)
+  ) spy (
+    .clk_proc          (clk_proc),
+    .reset             (reset_proc),
+    .power_up_reset    (power_up_reset_proc),
+    .spy_in_valid      (spy_word_valid),
+    .spy_in_word_index (spy_word_index),
+    .spy_in_word       (spy_words),
+    .event_valid       (event_valid),
+    .event_tag         (event_tag),
+    .emptied_mask      (emptied_mask),
+    .flag_valid        (flag_valid),
+    .flag_crc          (flag_crc),
+    .flag_tag          (flag_tag),
+    .flag_late         (flag_late),
+    .flag_unaligned    (flag_unaligned),
+    .ranked_valid      (ranked_valid),
+    .ranked_payloads   (ranked_payloads),
+    .ranked_tag        (event_tag),
+    .request           (spy_request),
+    .write             (processing_write),
+    .address           (processing_address),
+    .write_data        (processing_write_data),
+    .ack               (spy_ack),
+    .error             (spy_error),
+    .read_data         (spy_read_data)
   );
 
   // Output path
@@ -419,9 +539,9 @@ module correlator_core
     .processing_write          (processing_write),
     .processing_address        (processing_address),
     .processing_write_data     (processing_write_data),
-    .forest_ack                (forest_ack),
-    .forest_error              (forest_error),
-    .forest_read_data          (forest_read_data),
+    .core_ack                  (core_ack),
+    .core_error                (core_error),
+    .core_read_data            (core_read_data),
     .event_start               (event_start),
     .lane_aligned              (lane_aligned),
     .emptied_mask              (emptied_mask),

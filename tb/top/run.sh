@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/tb_top
+build=${TB_BUILD:-build/tb_top}
 binary=$build/obj/tb_top
 seed=${SEED:-1}
 limit=${TB_TIMEOUT:-3600}

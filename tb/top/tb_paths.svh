@@ -6,6 +6,9 @@
 `define TB_EVENT_TAG    dut.core.assembler.event_tag
 `define TB_EMPTIED_MASK dut.core.assembler.emptied_mask
 
+// scan width of a link receiver
+`define TB_SCAN_WIDTH(lane) dut.core.g_lane[lane].receiver.scan_width
+
 // domain reset synchronizers, forced to all ones to assert a reset
 `define TB_RESET_LEFT   dut.left_reset.stages
 `define TB_CLOCK_LEFT   dut.sclk_left

@@ -34,6 +34,26 @@ module tb_top #(
   localparam logic [15:0] TIMELINE      = 16'h0023;
   localparam logic [15:0] FOREST_BASE   = 16'h4000;
   localparam logic [15:0] FOREST_END    = 16'h4800;
+  localparam logic [15:0] MONITOR_BASE  = 16'h0100;
+  localparam logic [15:0] MONITOR_CLEAR = 16'h01F0;
+  localparam logic [15:0] SPY_CONTROL   = 16'h2000;
+  localparam logic [15:0] SPY_TRIGGER   = 16'h2001;
+  localparam logic [15:0] SPY_INDEX     = 16'h2002;
+  localparam logic [15:0] SPY_INPUT     = 16'h8000;
+  localparam logic [15:0] SPY_OUTPUT    = 16'hE000;
+
+  // Lane disturbances and the spy and monitor checks
+  localparam int LEFT_LANES     = 18;
+  localparam int LOSS_FRAMES    = 4;
+  localparam int READ_SKEW_UI   = 8;
+  localparam int RECOVER_EVENTS = 45;
+  localparam int SETTLE_EVENTS  = 10;
+  localparam int FREEZE_EVENT   = 14;
+  localparam int FREEZE_WINDOW  = 16;
+  localparam int SPY_EVENTS     = 48;
+  localparam int RECORD_WORDS   = 47;
+  localparam int LANE_WORDS     = 11;
+  localparam int FIELDS         = 6;
 
   // Board ports
   logic        clk_bx = 1'b0;
@@ -221,6 +241,10 @@ module tb_top #(
     first_alternative = new[events];
     alternative_count = new[events];
     compared = new[events];
+    received_frames = new[events];
+    received = new[events];
+    checked_mask = new[events];
+    mask_known = new[events];
     while (!bad && $fgets(line, handle) > 0) begin
       number++;
       line = trim(line);
@@ -295,9 +319,16 @@ module tb_top #(
     entry.name = words[2];
     if (entry.event_number >= events) return 1'b0;
     case (words[2])
-      "crc", "tag": return words.size() == 4 && is_number(words[3]) && words[3].atoi() < NUM_LANES;
+      "crc", "tag": begin
+        entry.lane = words.size() == 4 ? words[3].atoi() : 0;
+        return words.size() == 4 && is_number(words[3]) && words[3].atoi() < NUM_LANES;
+      end
       "directed": return words.size() == 4;
-      "drop": return words.size() == 5 && is_number(words[3]) && is_number(words[4]) && words[3].atoi() < NUM_LANES;
+      "drop": begin
+        entry.lane = words.size() == 5 ? words[3].atoi() : 0;
+        entry.value = words.size() == 5 ? words[4].atoi() : 0;
+        return words.size() == 5 && is_number(words[3]) && is_number(words[4]) && words[3].atoi() < NUM_LANES;
+      end
       "skew": begin
         if (words.size() != 5 || !is_number(words[3]) || !is_number(words[4])) return 1'b0;
         entry.lane = words[3].atoi();
@@ -333,8 +364,7 @@ module tb_top #(
       line = trim(line);
       if (line == "" || line[0] == "#") continue;
       if (!parse_directive(line, entry)) check(1'b0, $sformatf("control.txt line %0d not parsed: %s", number, line));
-      else if (entry.name == "skew" || entry.name == "write" || entry.name == "select" ||
-               entry.name.substr(0, 4) == "reset")
+      else if (entry.name != "directed")
         directives.push_back(entry);
     end
     $fclose(handle);
@@ -463,6 +493,13 @@ module tb_top #(
     while (stream_bit < target) @(posedge clk_bx);
   endtask
 
+  // Scan width of every receiver, for the monitor check
+  logic [6:0] receiver_scan_width[NUM_LANES];
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : receiver_widths
+    assign receiver_scan_width[lane] = `TB_SCAN_WIDTH(lane);
+  end
+
   // Emptied mask of every event, taken from the assembler
   logic [29:0] mask_by_tag[256];
   bit mask_seen[256];
@@ -551,12 +588,21 @@ module tb_top #(
     compare_event(mapped_index - preroll, latency);
   endtask
 
+  // Output frames and emptied masks of the checked events, for the spy check
+  logic [3:0][215:0] received_frames[];
+  bit received[];
+  logic [29:0] checked_mask[];
+  bit mask_known[];
+
   task automatic compare_event(input longint number, input real latency);
     int best = -1, best_bits = 1 << 30, bits;
     bit latency_ok;
     logic [29:0] mask;
     bit have_mask;
-    if (number < 0 || number >= events || alternative_count[number] == 0) return;
+    if (number < 0 || number >= events) return;
+    for (int lane = 0; lane < NUM_OUT_LANES; lane++) received_frames[number][lane] = out_shift[lane];
+    received[number] = 1'b1;
+    if (alternative_count[number] == 0) return;
     compared[number] = 1'b1;
     // Allow one UI below 72 words for the sub-UI phase of the reference lane.
     latency_ok = latency <= LATENCY_UI + 0.01 && latency >= LATENCY_UI - 1.01 &&
@@ -588,6 +634,10 @@ module tb_top #(
     if (best_bits >= 1000)
       check(1'b0, $sformatf("event %0d: emptied mask %s matches no alternative", number,
                             have_mask ? $sformatf("%08h", mask) : "not recorded"));
+
+    // Keep the mask of the matching alternative, or the bundle's where the vectors allow any
+    mask_known[number] = !alternatives[best].any_mask || have_mask;
+    checked_mask[number] = alternatives[best].any_mask ? mask : alternatives[best].mask;
     if (number % 20 == 0)
       $display("[%0.3f us] event %0d: %0d passed, %0d failed, latency %0.2f UI", $realtime / 1000.0, number, passed, failed, latency);
   endtask
@@ -723,6 +773,19 @@ module tb_top #(
     $display("[%0.3f us] timeline locked on lane %0d, expected tag %0d", $realtime / 1000.0, reference_lane,
              data[23:16]);
     check(reference_lane < NUM_LANES, $sformatf("reference lane %0d", reference_lane));
+
+    // Zero the lane monitors and arm the spy on CRC errors where the vectors inject one
+    write_register(MONITOR_CLEAR, '0, status);
+    check(status == 8'd0, $sformatf("MONITOR_CLEAR write answered with status %0d", status));
+    if (trigger_event >= 0) begin
+      write_register(SPY_TRIGGER, 32'd1, status);
+      check(status == 8'd0, $sformatf("SPY_TRIGGER_MASK write answered with status %0d", status));
+      read_register(SPY_TRIGGER, data, status);
+      check(status == 8'd0 && data == 32'd1, $sformatf("SPY_TRIGGER_MASK reads %h with status %0d", data, status));
+      $display("[%0.3f us] lane monitors cleared, spy armed on CRC errors", $realtime / 1000.0);
+    end else begin
+      $display("[%0.3f us] lane monitors cleared", $realtime / 1000.0);
+    end
     if (select_word < forest_address.size()) begin
       $display("[%0.3f us] loading %0d configuration words from the bank select on", $realtime / 1000.0,
                forest_address.size() - select_word);
@@ -820,6 +883,372 @@ module tb_top #(
     wait fork;
   endtask
 
+  // Lane disturbances
+  // A skew change, a drop of at least four frames and a receiver reset each
+  // cost the lane its frame lock once. Around them, and on a lane that starts
+  // more than two words behind, the flags depend on when the lane realigns.
+  // The facts of every lane are worked out once from the directives.
+  int lane_losses[NUM_LANES];
+  int lane_crc[NUM_LANES];
+  int lane_tag[NUM_LANES];
+  bit lane_late[NUM_LANES];
+  bit lane_named[NUM_LANES];
+  bit lane_mentioned[NUM_LANES];
+  int window_lane[$];
+  int window_first[$];
+  int window_last[$];
+  int trigger_event = -1;
+  int quiet_event = 0;
+
+  function automatic bit resets_lane(input string name, input int lane);
+    return (name == "reset left" && lane < LEFT_LANES) || (name == "reset right" && lane >= LEFT_LANES);
+  endfunction
+
+  // Whether a disturbance of the lane reaches into events first to last
+  function automatic bit disturbed(input int lane, input int first, input int last);
+    if (lane_late[lane]) return 1'b1;
+    foreach (window_lane[w])
+      if (window_lane[w] == lane && window_first[w] <= last && window_last[w] >= first) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic plan_lanes();
+    int start_skew[NUM_LANES];
+    int skew_now[NUM_LANES];
+    int least = 1 << 30;
+    int ending;
+    foreach (directives[d])
+      if (directives[d].name == "skew" && directives[d].event_number == 0) start_skew[directives[d].lane] = directives[d].value;
+    for (int lane = 0; lane < NUM_LANES; lane++) if (start_skew[lane] < least) least = start_skew[lane];
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_late[lane] = start_skew[lane] - least > READ_SKEW_UI;
+      skew_now[lane] = start_skew[lane];
+    end
+
+    foreach (directives[d]) begin
+      int lane = directives[d].lane;
+      int from = directives[d].event_number;
+      string name = directives[d].name;
+      case (name)
+        "crc": lane_crc[lane]++;
+        "tag": lane_tag[lane]++;
+        "skew":
+          if (from > 0) begin
+            if (directives[d].value != skew_now[lane]) lane_losses[lane]++;
+            skew_now[lane] = directives[d].value;
+            window_lane.push_back(lane);
+            window_first.push_back(from);
+            window_last.push_back(from + RECOVER_EVENTS);
+          end
+        "drop": begin
+          if (directives[d].value >= LOSS_FRAMES) lane_losses[lane]++;
+          window_lane.push_back(lane);
+          window_first.push_back(from);
+          window_last.push_back(from + directives[d].value + RECOVER_EVENTS);
+        end
+        default:
+          for (int other = 0; other < NUM_LANES; other++)
+            if (resets_lane(name, other)) begin
+              lane_losses[other]++;
+              lane_mentioned[other] = 1'b1;
+              window_lane.push_back(other);
+              window_first.push_back(from);
+              window_last.push_back(from + RECOVER_EVENTS);
+            end
+      endcase
+      if (name == "crc" || name == "tag" || name == "drop" || name == "skew") begin
+        lane_named[lane] = 1'b1;
+        lane_mentioned[lane] = 1'b1;
+      end
+
+      // the event after which every write has settled and every lane has realigned
+      ending = from;
+      if (name == "write" || name == "select" || name == "reset proc") ending += SETTLE_EVENTS;
+      if (name == "skew" || name == "reset left" || name == "reset right") ending += RECOVER_EVENTS;
+      if (name == "drop") ending += directives[d].value + RECOVER_EVENTS;
+      if (ending > quiet_event) quiet_event = ending;
+    end
+
+    // Take the first CRC error that the spy trigger can catch. No lane may be
+    // disturbed before it, so that no other CRC flag comes first.
+    foreach (directives[d])
+      if (directives[d].name == "crc" && !disturbed(directives[d].lane, directives[d].event_number,
+                                                     directives[d].event_number) &&
+          (trigger_event < 0 || directives[d].event_number < trigger_event))
+        trigger_event = directives[d].event_number;
+    for (int lane = 0; lane < NUM_LANES && trigger_event >= 0; lane++)
+      if (disturbed(lane, 0, trigger_event)) trigger_event = -1;
+  endtask
+
+  // Read many words, 64 to a frame, status 8'hFF for an unanswered request
+  task automatic read_words(input logic [15:0] addresses[$], output logic [31:0] values[$],
+                            output logic [7:0] statuses[$]);
+    logic [63:0] requests[$], responses[$];
+    bit ok, good;
+    values = {};
+    statuses = {};
+    for (int start = 0; start < addresses.size(); start += 64) begin
+      requests = {};
+      for (int i = start; i < start + 64 && i < addresses.size(); i++)
+        requests.push_back(request(8'h01, addresses[i], '0));
+      access(requests, responses, ok, $sformatf("read of %0d words from %04h", requests.size(), addresses[start]));
+      foreach (requests[r]) begin
+        good = ok && r < responses.size() && responses[r][63:56] == 8'h81 && responses[r][47:32] == requests[r][47:32];
+        statuses.push_back(good ? responses[r][55:48] : 8'hFF);
+        values.push_back(good ? responses[r][31:0] : '0);
+      end
+    end
+  endtask
+
+  // Spy check
+  // The input window holds the raw frames as the testbench sent them, and the
+  // output window the payloads, tags and emptied mask of the frames it checked.
+  function automatic logic [15:0] input_address(input int slot, input int lane, input int word, input int half);
+    return SPY_INPUT + 16'('h200 * slot + 'h10 * lane + 2 * word + half);
+  endfunction
+
+  function automatic logic [15:0] output_address(input int slot, input int k);
+    return SPY_OUTPUT + 16'('h40 * slot + k);
+  endfunction
+
+  function automatic logic [17:0] input_half(input int number, input int lane, input int word, input int half);
+    logic [215:0] frame = stream_frame(lane, preroll + number);
+    logic [35:0] value = frame[215 - 36 * word -: 36];
+    return half == 0 ? value[35:18] : value[17:0];
+  endfunction
+
+  function automatic logic [17:0] record_word(input int number, input int k);
+    logic [18*LANE_WORDS-1:0] padded;
+    if (k < NUM_OUT_LANES * LANE_WORDS) begin
+      padded = (18*LANE_WORDS)'(received_frames[number][k / LANE_WORDS][199:16]);
+      return padded[18 * (LANE_WORDS - k % LANE_WORDS) - 1 -: 18];
+    end
+    if (k == NUM_OUT_LANES * LANE_WORDS) return {2'd0, 8'(number), 8'(number)};
+    if (k == NUM_OUT_LANES * LANE_WORDS + 1) return 18'(checked_mask[number] >> 18);
+    return checked_mask[number][17:0];
+  endfunction
+
+  // Poll SPY_CONTROL until the freeze has finished on both sides
+  task automatic wait_frozen(output logic [31:0] control);
+    logic [7:0] status;
+    for (int poll = 0; poll < 20; poll++) begin
+      read_register(SPY_CONTROL, control, status);
+      if (status == 8'd0 && control[1:0] == 2'b10) return;
+      #2000;
+    end
+    check(1'b0, $sformatf("spy not frozen, SPY_CONTROL reads %h", control));
+  endtask
+
+  task automatic compare_spy(input int number, input int slot);
+    logic [15:0] addresses[$];
+    logic [31:0] values[$], expected[$];
+    logic [7:0] statuses[$];
+    string what[$];
+    int lanes[$];
+    int neighbours[3] = '{1, 2, SPY_EVENTS - 1};
+    int older[2] = '{1, SPY_EVENTS - 1};
+    int differences = 0;
+
+    // record of the frozen event and the tags of its neighbours
+    for (int k = 0; k < RECORD_WORDS; k++) begin
+      addresses.push_back(output_address(slot, k));
+      expected.push_back(32'(record_word(number, k)));
+      what.push_back($sformatf("output record word %0d of event %0d", k, number));
+    end
+    foreach (neighbours[i]) begin
+      int age = neighbours[i];
+      addresses.push_back(output_address((slot + SPY_EVENTS - age) % SPY_EVENTS, NUM_OUT_LANES * LANE_WORDS));
+      expected.push_back({16'd0, 8'(number - age), 8'(number - age)});
+      what.push_back($sformatf("tags of event %0d", number - age));
+    end
+
+    // input frames of lanes settled at the frozen event, one on each group of spy memories
+    foreach (directives[d])
+      if (directives[d].event_number == number && (directives[d].name == "crc" || directives[d].name == "tag"))
+        lanes.push_back(directives[d].lane);
+    lanes.push_back(0);
+    lanes.push_back(15);
+    lanes.push_back(NUM_LANES - 1);
+    foreach (lanes[i]) begin
+      bit repeated = 1'b0;
+      for (int j = 0; j < i; j++) if (lanes[j] == lanes[i]) repeated = 1'b1;
+      if (repeated || disturbed(lanes[i], number, number)) continue;
+      for (int word = 0; word < EB_FRAME_WORDS; word++)
+        for (int half = 0; half < 2; half++) begin
+          addresses.push_back(input_address(slot, lanes[i], word, half));
+          expected.push_back(32'(input_half(number, lanes[i], word, half)));
+          what.push_back($sformatf("input word %0d.%0d of lane %0d, event %0d", word, half, lanes[i], number));
+        end
+    end
+    if (!disturbed(0, number - SPY_EVENTS, number))
+      foreach (older[i]) begin
+        int age = older[i];
+        for (int half = 0; half < 2; half++) begin
+          addresses.push_back(input_address((slot + SPY_EVENTS - age) % SPY_EVENTS, 0, 0, half));
+          expected.push_back(32'(input_half(number - age, 0, 0, half)));
+          what.push_back($sformatf("input word 0.%0d of lane 0, event %0d", half, number - age));
+        end
+      end
+
+    check(mask_known[number], $sformatf("event %0d: no emptied mask known for the spy record", number));
+    $display("[%0.3f us] spy: reading %0d words of slot %0d", $realtime / 1000.0, addresses.size(), slot);
+    read_words(addresses, values, statuses);
+    foreach (addresses[i]) begin
+      bit same = statuses[i] == 8'd0 && values[i] == expected[i];
+      if (!same) differences++;
+      check(same, $sformatf("spy %04h, %s: status %0d, %h, expected %h", addresses[i], what[i], statuses[i],
+                            values[i], expected[i]));
+    end
+    $display("[%0.3f us] spy: %0d words compared, %0d differ", $realtime / 1000.0, addresses.size(), differences);
+  endtask
+
+  // Lane monitor check
+  // Counts are worked out from the directives. An injected CRC error sets the
+  // crc flag, and a wrong tag sets both the tag and the late flag. Lanes with
+  // a disturbance are checked for their losses of frame lock only.
+  task automatic compare_monitors(input int reference);
+    logic [15:0] addresses[$];
+    logic [31:0] values[$];
+    logic [7:0] statuses[$];
+    int lanes[$];
+    int clean[$];
+    logic [31:0] first_frames, last_frames;
+
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (!lane_mentioned[lane]) clean.push_back(lane);
+      else if (lane_named[lane] || lane == 0 || lane == NUM_LANES - 1 || lane == LEFT_LANES - 1 ||
+               lane == LEFT_LANES)
+        lanes.push_back(lane);
+    if (clean.size() > 0) begin
+      lanes.push_back(clean[0]);
+      lanes.push_back(clean[clean.size() / 2]);
+      lanes.push_back(clean[clean.size() - 1]);
+    end
+
+    // bracket the reads with the frame count of a clean lane
+    addresses.push_back(MONITOR_BASE + 16'(8 * reference));
+    foreach (lanes[i])
+      for (int field = 0; field < FIELDS; field++) addresses.push_back(MONITOR_BASE + 16'(8 * lanes[i] + field));
+    addresses.push_back(MONITOR_BASE + 16'(8 * reference));
+    $display("[%0.3f us] monitors: reading %0d counters of %0d lanes", $realtime / 1000.0, addresses.size(), lanes.size());
+    read_words(addresses, values, statuses);
+    foreach (statuses[i])
+      check(statuses[i] == 8'd0, $sformatf("monitor %04h read with status %0d", addresses[i], statuses[i]));
+    first_frames = values[0];
+    last_frames = values[values.size() - 1];
+    check(first_frames > 0 && last_frames >= first_frames,
+          $sformatf("lane %0d frames %0d, then %0d", reference, first_frames, last_frames));
+
+    foreach (lanes[i]) begin
+      int lane = lanes[i];
+      logic [31:0] count[FIELDS];
+      bit settled = !disturbed(lane, 0, events + RECOVER_EVENTS);
+      for (int field = 0; field < FIELDS; field++) count[field] = values[1 + FIELDS * i + field];
+      check(count[4] == 32'(lane_losses[lane]),
+            $sformatf("lane %0d: %0d alignment losses, expected %0d", lane, count[4], lane_losses[lane]));
+      check(count[5] == 32'(receiver_scan_width[lane]) && count[5] != 0,
+            $sformatf("lane %0d: scan width %0d, the receiver's is %0d", lane, count[5], receiver_scan_width[lane]));
+      if (settled) begin
+        check(count[0] >= first_frames && count[0] <= last_frames,
+              $sformatf("lane %0d: %0d frames, outside %0d to %0d", lane, count[0], first_frames, last_frames));
+        check(count[1] == 32'(lane_crc[lane]),
+              $sformatf("lane %0d: %0d CRC errors, expected %0d", lane, count[1], lane_crc[lane]));
+        check(count[2] == 32'(lane_tag[lane]),
+              $sformatf("lane %0d: %0d tag errors, expected %0d", lane, count[2], lane_tag[lane]));
+        check(count[3] == 32'(lane_tag[lane]),
+              $sformatf("lane %0d: %0d late frames, expected %0d", lane, count[3], lane_tag[lane]));
+      end else begin
+        check(count[0] < last_frames,
+              $sformatf("lane %0d: %0d frames, expected fewer than %0d", lane, count[0], last_frames));
+      end
+      $display("[%0.3f us] monitors: lane %0d%s frames %0d, crc %0d, tag %0d, late %0d, losses %0d, scan width %0d",
+               $realtime / 1000.0, lane, settled ? "" : " (disturbed)", count[0], count[1], count[2], count[3],
+               count[4], count[5]);
+    end
+  endtask
+
+  // Requests that must end with bus_error, then a clear
+  task automatic check_refusals(input int reference);
+    logic [63:0] requests[$], responses[$];
+    bit ok;
+    requests.push_back(request(8'h01, input_address(0, NUM_LANES, 0, 0), '0));
+    requests.push_back(request(8'h01, input_address(0, 0, EB_FRAME_WORDS, 0), '0));
+    requests.push_back(request(8'h01, output_address(SPY_EVENTS, 0), '0));
+    requests.push_back(request(8'h01, output_address(0, RECORD_WORDS), '0));
+    requests.push_back(request(8'h02, input_address(1, 2, 3, 0), 32'h0000_5A5A));
+    requests.push_back(request(8'h02, SPY_INDEX, 32'h0000_0001));
+    requests.push_back(request(8'h01, SPY_INDEX + 16'd1, '0));
+    requests.push_back(request(8'h02, MONITOR_BASE + 16'd1, 32'h0000_0007));
+    requests.push_back(request(8'h01, MONITOR_BASE + 16'd6, '0));
+    requests.push_back(request(8'h01, MONITOR_CLEAR + 16'd1, '0));
+    requests.push_back(request(8'h02, MONITOR_CLEAR, '0));
+    requests.push_back(request(8'h01, MONITOR_BASE + 16'(8 * reference), '0));
+    access(requests, responses, ok, "refused requests");
+    if (!ok) return;
+    for (int r = 0; r < requests.size() - 2; r++) begin
+      logic [31:0] data = requests[r][63:56] == 8'h02 ? requests[r][31:0] : '0;
+      check(responses[r] == {requests[r][63:56] | 8'h80, 8'h01, requests[r][47:32], data},
+            $sformatf("%s %04h answered %h, expected bus_error", requests[r][63:56] == 8'h02 ? "write" : "read",
+                      requests[r][47:32], responses[r]));
+    end
+    check(responses[requests.size() - 2][55:48] == 8'h00,
+          $sformatf("MONITOR_CLEAR answered %h", responses[requests.size() - 2]));
+    check(responses[requests.size() - 1][55:48] == 8'h00 && responses[requests.size() - 1][31:0] <= 32'd8,
+          $sformatf("lane %0d frames after the clear answered %h", reference, responses[requests.size() - 1]));
+    $display("[%0.3f us] refusals: %0d requests answered", $realtime / 1000.0, requests.size());
+  endtask
+
+  bit checks_done = 1'b0;
+
+  task automatic run_checks();
+    logic [31:0] control, index, control_later, index_later;
+    logic [7:0] status;
+    int trigger = trigger_event;
+    int number, slot, reference, quiet;
+
+    // freeze the spy on the first injected CRC error, or by command
+    if (trigger >= 0) begin
+      wait_for_event(trigger + 2, 0);
+      wait_frozen(control);
+      number = trigger;
+      check(control == {16'd0, 8'(number), 8'h02},
+            $sformatf("SPY_CONTROL reads %h after the CRC error of event %0d", control, number));
+    end else begin
+      wait_for_event(FREEZE_EVENT, 0);
+      write_register(SPY_CONTROL, 32'd1, status);
+      check(status == 8'd0, $sformatf("SPY_CONTROL freeze answered with status %0d", status));
+      wait_frozen(control);
+      number = FREEZE_EVENT + int'(8'(control[15:8] - 8'(FREEZE_EVENT)));
+      check(control[31:16] == '0 && control[7:0] == 8'h02 && number < FREEZE_EVENT + FREEZE_WINDOW,
+            $sformatf("SPY_CONTROL reads %h after a freeze sent in event %0d", control, FREEZE_EVENT));
+    end
+    read_register(SPY_INDEX, index, status);
+    slot = index[5:0];
+    check(status == 8'd0 && index[13:8] == 6'(SPY_EVENTS) && slot < SPY_EVENTS && index[31:14] == '0 && index[7:6] == '0,
+          $sformatf("SPY_LAST_INDEX reads %h with status %0d", index, status));
+    $display("[%0.3f us] spy frozen on event %0d in slot %0d", $realtime / 1000.0, number, slot);
+
+    // wait for the writes to settle and the lanes to realign, then read back
+    quiet = quiet_event > number + 4 ? quiet_event : number + 4;
+    wait_for_event(quiet, 0);
+    read_register(SPY_CONTROL, control_later, status);
+    read_register(SPY_INDEX, index_later, status);
+    check(control_later == control && index_later == index,
+          $sformatf("spy state changed from %h %h to %h %h by event %0d", control, index, control_later,
+                    index_later, quiet));
+    if (number >= 0 && number < events && received[number]) compare_spy(number, slot);
+    else check(1'b0, $sformatf("spy frozen on event %0d, whose output frames were not checked", number));
+
+    reference = -1;
+    for (int lane = NUM_LANES - 1; lane >= 0; lane--) if (!lane_mentioned[lane]) reference = lane;
+    if (reference < 0) check(1'b0, "every lane has a directive, no lane to count frames on");
+    else begin
+      compare_monitors(reference);
+      check_refusals(reference);
+    end
+    checks_done = 1'b1;
+  endtask
+
   // Main sequence
   initial begin
     realtime limit;
@@ -835,6 +1264,7 @@ module tb_top #(
     read_control();
     read_forest();
     if (failed != 0 || events == 0) $finish(0);
+    plan_lanes();
     foreach (directives[d])
       if (directives[d].name == "skew" && directives[d].event_number == 0)
         skew[directives[d].lane] = directives[d].value;
@@ -853,6 +1283,7 @@ module tb_top #(
         fork
           run_resets();
           run_writes();
+          run_checks();
         join
       end
       begin
@@ -863,6 +1294,7 @@ module tb_top #(
     join_none
 
     wait (stream_done);
+    wait (checks_done);
     foreach (compared[number])
       if (alternative_count[number] != 0 && !compared[number])
         check(1'b0, $sformatf("event %0d: no output frame checked", number));
