@@ -48,6 +48,9 @@ module output_framer
   localparam int LAST_WORD         = FRAME_WORDS - 1;
   localparam int POSITION_BITS     = $clog2(FRAME_WORDS);
 
+  if (NUM_LANES % 6 != 0) begin : g_check_groups
+    $error("output_framer: %0d lanes do not form groups of six", NUM_LANES);
+  end
   if (LAUNCH_UI < WORD_BITS + 5) begin : g_check_launch
     $error("output_framer: a launch %0d UI after the frame end is too early", LAUNCH_UI);
   end
@@ -191,7 +194,7 @@ module output_framer
   logic [LEFT_LANES-1:0]           done_taken;
   logic                            capture_fall;
   logic [NUM_LANES-LEFT_LANES-1:0] done_meta;
-  logic [NUM_LANES-1:0]            done_sync;
+  logic [NUM_LANES-1:0]            done_all;
 
   always_ff @(posedge sclk_left)
     done_left <= done_toggle[LEFT_LANES-1:0];
@@ -203,8 +206,9 @@ module output_framer
     done_rise  <= done_left;
     done_taken <= capture_fall ? done_fall : done_rise;
     done_meta  <= done_toggle[NUM_LANES-1:LEFT_LANES];
-    done_sync  <= {done_meta, done_taken};
   end
+
+  assign done_all = {done_meta, done_taken};
 
   // Pending tag and payload
   logic [7:0] next_tag;
@@ -234,8 +238,15 @@ module output_framer
   // the reference lane.
   typedef enum logic [2:0] {WAIT_TIMELINE, SELECT, SETTLE, WATCH, LAUNCH, LOCKED} lock_t;
 
+  localparam int GROUP_LANES = 6;
+  localparam int GROUPS      = NUM_LANES / GROUP_LANES;
+
   lock_t                    lock_state;
   logic [4:0]               reference;
+  logic [2:0]               reference_group;
+  logic [2:0]               reference_member;
+  logic [GROUPS-1:0]        group_toggle;
+  logic [1:0]               group_offset [GROUPS];
   logic                     reference_toggle;
   logic                     reference_last;
   logic [1:0]               reference_offset;
@@ -248,13 +259,19 @@ module output_framer
   logic [POSITION_BITS-1:0] position_next;
   logic                     lock_now;
 
-  // Register the lane select, which is too deep to share a cycle with the
-  // position update. The offset is read only once the toggle has been seen
-  // to change, long after the receiver set it.
+  // Select the reference lane in two registered steps, the member of each
+  // group of six lanes and then the group. The group step stands where a
+  // second synchronizer stage stood, so the toggle keeps its latency. The
+  // offset is read only once the toggle has been seen to change, long after
+  // the receiver set it.
   always_ff @(posedge sclk_right) begin
-    reference_toggle <= done_sync[reference];
+    for (int group = 0; group < GROUPS; group++) begin
+      group_toggle[group] <= done_all[GROUP_LANES * group + 32'(reference_member)];
+      group_offset[group] <= frame_offset[GROUP_LANES * group + 32'(reference_member)];
+    end
+    reference_toggle <= group_toggle[reference_group];
     reference_last   <= reference_toggle;
-    reference_offset <= frame_offset[reference];
+    reference_offset <= group_offset[reference_group];
   end
 
   assign lock_now = lock_state == WATCH && reference_toggle != reference_last;
@@ -278,8 +295,10 @@ module output_framer
       case (lock_state)
         WAIT_TIMELINE:
           if (locked_sync[1] && phase_known) begin
-            reference  <= reference_lane;
-            lock_state <= SELECT;
+            reference        <= reference_lane;
+            reference_group  <= 3'(reference_lane / 5'(GROUP_LANES));
+            reference_member <= 3'(reference_lane % 5'(GROUP_LANES));
+            lock_state       <= SELECT;
           end
 
         // choose the capture edge and let the toggle pipeline refill
