@@ -1,8 +1,11 @@
 # Floorplan of the correlator
 #
 # nextpnr runs this before placement (--pre-place). The same script serves
-# the whole design and the matcher's out-of-context harness.
+# the whole design and the matcher's out-of-context harness. The slot bands
+# apply only when FLOORPLAN_SLOTS is 1: in the whole design the static
+# placer's strict legalisation did not finish within 45 minutes with them.
 
+import os
 import re
 
 SLOTS = 8
@@ -22,38 +25,39 @@ def bel_attribute(cell):
     return None
 
 
-# Collect the multiplier columns of each DSP row
-columns = {row: [] for row in DSP_ROWS}
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "MULT18X18D":
-        loc = ctx.getBelLocation(bel)
-        if loc.y in columns:
-            columns[loc.y].append(loc.x)
+if os.environ.get("FLOORPLAN_SLOTS") == "1":
+    # Collect the multiplier columns of each DSP row
+    columns = {row: [] for row in DSP_ROWS}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "MULT18X18D":
+            loc = ctx.getBelLocation(bel)
+            if loc.y in columns:
+                columns[loc.y].append(loc.x)
 
-# Give slot k a band around thirteen adjacent multipliers (twelve squares
-# and the pTrel product), four slots per row
-slots_per_row = SLOTS // len(DSP_ROWS)
-for slot in range(SLOTS):
-    row = DSP_ROWS[slot // slots_per_row]
-    xs = sorted(set(columns[row]))
-    position = slot % slots_per_row
-    first = xs[MULTIPLIERS_PER_SLOT * position]
-    last = xs[MULTIPLIERS_PER_SLOT * position + MULTIPLIERS_PER_SLOT - 1]
-    name = f"slot{slot}"
-    ctx.createRectangularRegion(name, first - 2, row - BAND_ABOVE, last + 2, row + BAND_BELOW)
-    print(f"floorplan: {name} x {first - 2}..{last + 2}, y {row - BAND_ABOVE}..{row + BAND_BELOW}")
+    # Give slot k a band around thirteen adjacent multipliers (twelve squares
+    # and the pTrel product), four slots per row
+    slots_per_row = SLOTS // len(DSP_ROWS)
+    for slot in range(SLOTS):
+        row = DSP_ROWS[slot // slots_per_row]
+        xs = sorted(set(columns[row]))
+        position = slot % slots_per_row
+        first = xs[MULTIPLIERS_PER_SLOT * position]
+        last = xs[MULTIPLIERS_PER_SLOT * position + MULTIPLIERS_PER_SLOT - 1]
+        name = f"slot{slot}"
+        ctx.createRectangularRegion(name, first - 2, row - BAND_ABOVE, last + 2, row + BAND_BELOW)
+        print(f"floorplan: {name} x {first - 2}..{last + 2}, y {row - BAND_ABOVE}..{row + BAND_BELOW}")
 
-# Constrain the matcher and kinematics slots, and the harness registers
-# that feed one slot out of context
-slot_pattern = re.compile(r"g_slot\[(\d)\]|sector_read_data_q\[(\d)\]|muons_q\[(\d)\]")
-slot_counts = [0] * SLOTS
-for name, cell in ctx.cells:
-    match = slot_pattern.search(name)
-    if match:
-        slot = int(next(group for group in match.groups() if group is not None))
-        ctx.constrainCellToRegion(name, f"slot{slot}")
-        slot_counts[slot] += 1
-print("floorplan: cells per slot", slot_counts)
+    # Constrain the matcher and kinematics slots, and the harness registers
+    # that feed one slot out of context
+    slot_pattern = re.compile(r"g_slot\[(\d)\]|sector_read_data_q\[(\d)\]|muons_q\[(\d)\]")
+    slot_counts = [0] * SLOTS
+    for name, cell in ctx.cells:
+        match = slot_pattern.search(name)
+        if match:
+            slot = int(next(group for group in match.groups() if group is not None))
+            ctx.constrainCellToRegion(name, f"slot{slot}")
+            slot_counts[slot] += 1
+    print("floorplan: cells per slot", slot_counts)
 
 # Place the left frame-done crossing beside the left lanes. The pads are
 # already placed, so the region is centred on the rows of lanes 0 to 17.

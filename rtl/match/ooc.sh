@@ -27,7 +27,7 @@ placer=${PLACER:-static}
 echo "ooc: place and route, grade 7, $placer placer"
 start=$(date +%s)
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+FLOORPLAN_SLOTS=1 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
   --json "$out/match_ooc.json" --freq 133 --seed "${SEED:-1}" --placer "$placer" \
   --pre-place flow/floorplan.py \
   --report "$out/report.json" --sdf "$out/match_ooc.sdf" \
