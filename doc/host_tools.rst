@@ -192,17 +192,14 @@ compared.
 Known limits
 ------------
 
-A build in which the lane monitors and spy buffers are not wired into the
-core answers their addresses with bus_error. ``spy-dump`` then stops at the
-first SPY_CONTROL read.
-
 The settings and the forest are read after the freeze. A window write or
 bank select made during the 48 spied events is not visible in the dump and
 shows as mismatches in the events before it. Compare again with the old
 values in ``--track-window``, ``--jet-cone`` or ``--forest`` to confirm.
 
 The raw socket transport has not been run against a board. The tests run
-every command through an in-memory loopback.
+every command through an in-memory loopback, and the comparison has not
+been run on a spy dump of the RTL testbench.
 
 Tests
 -----
