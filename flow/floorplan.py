@@ -2,8 +2,8 @@
 #
 # nextpnr runs this before placement (--pre-place). The same script serves
 # the whole design and the matcher's out-of-context harness. The slot bands
-# apply only when FLOORPLAN_SLOTS is 1: in the whole design the static
-# placer's strict legalisation did not finish within 45 minutes with them.
+# apply only when FLOORPLAN_SLOTS is 1, because regions in the whole design
+# stall the static placer's strict legalisation.
 
 import os
 import re
@@ -14,8 +14,9 @@ DSP_ROWS = (10, 34)
 BAND_ABOVE = 8
 BAND_BELOW = 10
 LEFT_LANES = 18
-CROSSING_COLUMNS = 6
-CROSSING_ROWS = 8
+CROSSING_GROUPS = ("left", "fall", "rise", "taken")
+CROSSING_FIRST_COLUMN = 2
+CROSSING_COLUMNS = 3
 
 
 def bel_attribute(cell):
@@ -60,7 +61,10 @@ if os.environ.get("FLOORPLAN_SLOTS") == "1":
     print("floorplan: cells per slot", slot_counts)
 
 # Place the left frame-done crossing beside the left lanes. The pads are
-# already placed, so the region is centred on the rows of lanes 0 to 17.
+# already placed, so the block is centred on the rows of lanes 0 to 17. The
+# flip-flops are bound before placement rather than given a region, because
+# with a region the static placer's strict legalisation of the whole design
+# did not finish.
 lane_pattern = re.compile(r"^lane_in\[(\d+)\]\$tr_io$")
 bel_pattern = re.compile(r"^X(\d+)/Y(\d+)/PIO")
 lane_rows = []
@@ -72,18 +76,35 @@ for name, cell in ctx.cells:
             lane_rows.append(int(bel.group(2)))
 
 crossing_pattern = re.compile(r"framer\.done_(left|fall|rise|taken)_")
-crossing_cells = []
+crossing_groups = {}
 for name, cell in ctx.cells:
-    if crossing_pattern.search(name):
-        crossing_cells.append(name)
-if crossing_cells:
+    match = crossing_pattern.search(name)
+    if match:
+        crossing_groups.setdefault(match.group(1), []).append(name)
+
+if crossing_groups:
     if len(lane_rows) != LEFT_LANES:
         raise RuntimeError(f"floorplan: found {len(lane_rows)} placed left lane pads, expected {LEFT_LANES}")
     lane_rows.sort()
     centre = lane_rows[LEFT_LANES // 2]
-    top = centre - CROSSING_ROWS // 2
-    ctx.createRectangularRegion("left_crossing", 2, top, 1 + CROSSING_COLUMNS, top + CROSSING_ROWS - 1)
-    for name in crossing_cells:
-        ctx.constrainCellToRegion(name, "left_crossing")
-    print(f"floorplan: left_crossing x 2..{1 + CROSSING_COLUMNS}, y {top}..{top + CROSSING_ROWS - 1},"
-          f" {len(crossing_cells)} cells, lane rows {lane_rows[0]}..{lane_rows[-1]}")
+
+    # Give each group one row of whole tiles, since a tile mixing the groups'
+    # clocks is not a legal placement
+    top = centre - len(CROSSING_GROUPS) // 2
+    bound = 0
+    for offset, group in enumerate(CROSSING_GROUPS):
+        names = sorted(crossing_groups.get(group, []))
+        if len(names) != LEFT_LANES:
+            raise RuntimeError(f"floorplan: found {len(names)} done_{group} flip-flops, expected {LEFT_LANES}")
+        bels = []
+        for column in range(CROSSING_FIRST_COLUMN, CROSSING_FIRST_COLUMN + CROSSING_COLUMNS):
+            for letter in "ABCD":
+                for flip_flop in (0, 1):
+                    bels.append(f"X{column}/Y{top + offset}/SLICE{letter}.FF{flip_flop}")
+        if len(bels) < len(names):
+            raise RuntimeError("floorplan: the crossing block has too few flip-flops")
+        for bel, name in zip(bels, names):
+            ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+            bound += 1
+    print(f"floorplan: left crossing, {bound} flip-flops bound from X{CROSSING_FIRST_COLUMN}/Y{top},"
+          f" lane rows {lane_rows[0]}..{lane_rows[-1]}")
