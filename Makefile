@@ -12,11 +12,11 @@ SOURCES = $(shell sh flow/sources.sh)
 SIM_MODELS = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
 STAGE = $(PYTHON) tools/stage.py
 
-.PHONY: all ci unit mutants lint test-model test-host test-constraints check-constraints vectors tb synth pack pnr pnr-grades release ooc clean
+.PHONY: all ci unit mutants lint test-model test-host test-tools test-constraints check-constraints vectors tb synth pack pnr pnr-grades release ooc clean
 
 all: ci
 
-ci: lint test-model test-host test-constraints check-constraints unit tb synth pack mutants
+ci: lint test-model test-host test-tools test-constraints check-constraints unit tb synth pack mutants
 
 # Lint with Verilator and slang
 lint:
@@ -33,6 +33,9 @@ test-model:
 
 test-host:
 	$(PYTHON) -m pytest -q tests/host
+
+test-tools:
+	$(PYTHON) -m pytest -q tests/tools
 
 test-constraints:
 	$(PYTHON) -m pytest -q tests/constraints

@@ -23,7 +23,7 @@ start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" --seed "$seed" \
   --placer "$placer" --router "$router" $pre_place --json "$netlist" --lpf constraints/$top.lpf \
   --textcfg "$out/$top.config" --write "$out/routed.json" \
-  --report "$out/report.json" --detailed-timing-report \
+  --report "$out/report.json" --detailed-timing-report --sdf "$out/routed.sdf" \
   --log "$out/nextpnr.log" > "$out/stdout.txt" 2>&1
 status=$?
 end=$(date +%s)
@@ -33,4 +33,10 @@ echo "$status $((end - start))" > "$out/exit_status"
 python3 tools/pnr_summary.py "$out" > "$out/summary.txt"
 cat "$out/summary.txt"
 python3 tools/placement_picture.py "$out/routed.json" "$out/placement.png"
+
+# List every failing endpoint of the main clocks
+python3 tools/timing_census.py --routed "$out/routed.json" --report "$out/report.json" --sdf "$out/routed.sdf" \
+  --clock '$glbnet$clk_proc' --clock '$glbnet$sclk_left' --clock '$glbnet$sclk_right' \
+  --endpoints "$out/endpoints.tsv" > "$out/census.txt" || status=1
+tail -n 3 "$out/census.txt"
 exit $status
