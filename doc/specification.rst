@@ -386,16 +386,16 @@ input pins to the first bit of the output frame at the output pins.
 =================================================================== ========= ==============
 Step                                                                100 MHz   93.3 MHz
 =================================================================== ========= ==============
-Deserializer, alignment, CRC verdict, elastic write (5 sclk)        41.7      41.7
+Deserializer, capture, alignment, CRC, elastic write (6 sclk)       50.0      50.0
 Accepted skew after the reference lane (2 words)                    16.7      16.7
 Arrival crossing and read margin (3 clk_proc)                       30.0      32.1
 Processing chain (45 clk_proc)                                      450.0     482.1
 Output buffer crossing and margin (3 sclk)                          25.0      25.0
 Output serializer and ODDRX2F to the pin (3 sclk)                   25.0      25.0
 Header lead, the first candidate bit leaves 4 words after the frame −33.3     −33.3
-Sum                                                                 555.1     589.3
+Sum                                                                 563.4     597.6
 Fixed latency, 72 words                                             600.0     600.0
-Spare                                                               44.9      10.7
+Spare                                                               36.6      2.4
 =================================================================== ========= ==============
 
 The output timeline on sclk_right launches every frame exactly 72 words after

@@ -98,15 +98,20 @@ module link_receiver
   );
 
   // keep recent bits, newest in bit 0
+  // The deserializer word is registered before any logic, because the
+  // receiver's logic can be placed well away from its pad. The stage adds
+  // one word to the receiver's latency.
+  logic [3:0]  word_captured;
   logic [3:0]  word_last;
   logic [2:0]  word_older;
   logic [10:0] history;
 
-  assign history = {word_older, word_last, lane_word};
+  assign history = {word_older, word_last, word_captured};
 
   always_ff @(posedge sclk) begin
-    word_last  <= lane_word;
-    word_older <= word_last[2:0];
+    word_captured <= lane_word;
+    word_last     <= word_captured;
+    word_older    <= word_last[2:0];
   end
 
   // look for the sync pattern at every bit offset

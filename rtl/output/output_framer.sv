@@ -31,12 +31,12 @@ module output_framer
 );
 
   // Launch timing in UI from the last bit of the reference frame at the pad.
-  // A lane with frame offset 0 toggles done_toggle 7 UI after that bit. On a
+  // A lane with frame offset 0 toggles done_toggle 11 UI after that bit. On a
   // right lane the first sclk_right stage holds it 4 UI later, the lock edge
   // comes 16 UI after that, and a word leaves the pin 12 UI after its
   // timeline position. RECEIVER_UI holds while the receiver samples within
   // the first UI of its delay line.
-  localparam int RECEIVER_UI   = 7;
+  localparam int RECEIVER_UI   = 11;
   localparam int CAPTURE_UI    = 4;
   localparam int LOCK_UI       = 16;
   localparam int SERIALIZER_UI = 12;
@@ -163,6 +163,15 @@ module output_framer
     end
   end
 
+  // Copy the output reset for the timeline
+  // The copy is kept apart from the serializers' own copies, so the output
+  // reset stays a short local net in each.
+  logic reset_local;
+
+  (* keep *)
+  always_ff @(posedge sclk_right)
+    reset_local <= reset_output;
+
   // Take the detector result into sclk_right
   logic [2:0] phase_sync;
   logic       phase_known;
@@ -170,7 +179,7 @@ module output_framer
 
   always_ff @(posedge sclk_right) begin
     phase_sync <= {phase_sync[1:0], phase_toggle};
-    if (reset_output)
+    if (reset_local)
       phase_known <= 1'b0;
     else if (phase_sync[2] != phase_sync[1]) begin
       sides_apart <= apart_measured;
@@ -277,7 +286,7 @@ module output_framer
   assign lock_now = lock_state == WATCH && reference_toggle != reference_last;
 
   always_comb
-    if (reset_output)
+    if (reset_local)
       position_next = '0;
     else if (lock_state == LAUNCH)
       position_next = launch_position;
@@ -287,7 +296,7 @@ module output_framer
       position_next = position + 1'b1;
 
   always_ff @(posedge sclk_right)
-    if (reset_output) begin
+    if (reset_local) begin
       lock_state   <= WAIT_TIMELINE;
       capture_fall <= 1'b0;
       launch_shift <= '0;
@@ -335,14 +344,15 @@ module output_framer
   // payloads that cross before the timeline has its phase are dropped,
   // because the jump at lock would pair them with the wrong frame.
   logic [7:0] header_tag;
-  logic       accept_payload;
+  logic       accept_next;
+
+  assign accept_next = payload_pending && payload_tag == header_tag;
 
   always_ff @(posedge sclk_right)
-    if (reset_output) begin
+    if (reset_local) begin
       header_tag      <= '1;
       tag_pending     <= 1'b0;
       payload_pending <= 1'b0;
-      accept_payload  <= 1'b0;
     end else begin
       if (tag_seen != tag_sync[1] && output_locked) begin
         next_tag    <= tag_buffer;
@@ -353,43 +363,60 @@ module output_framer
       if (position == '0)
         header_tag <= tag_pending ? next_tag : header_tag + 1'b1;
 
-      // Send the payload only with the tag already in the header
-      if (position == POSITION_BITS'(HEADER_WORDS - 2))
-        accept_payload <= payload_pending && payload_tag == header_tag;
-
       if (payload_seen != payload_sync[1] && output_locked)
         payload_pending <= 1'b1;
       else if (position == POSITION_BITS'(HEADER_WORDS - 2))
         payload_pending <= 1'b0;
     end
 
-  // Decode the next word position for the serializers
-  logic                 header_word;
-  logic                 crc_word;
-  logic                 first_word;
-  logic                 load_payload;
-  logic [WORD_BITS-1:0] header_nibble;
+  // Choose the header nibble of the next word
+  logic [WORD_BITS-1:0] next_nibble;
 
-  always_ff @(posedge sclk_right) begin
-    header_word  <= position_next < POSITION_BITS'(HEADER_WORDS);
-    crc_word     <= position_next > POSITION_BITS'(LAST_WORD - CRC_WORDS);
-    first_word   <= position_next == '0;
-    load_payload <= position_next == POSITION_BITS'(HEADER_WORDS - 1);
+  always_comb
     case (position_next[1:0])
-      2'd0:    header_nibble <= SYNC_PATTERN[7:4];
-      2'd1:    header_nibble <= SYNC_PATTERN[3:0];
-      2'd2:    header_nibble <= header_tag[7:4];
-      default: header_nibble <= header_tag[3:0];
+      2'd0:    next_nibble = SYNC_PATTERN[7:4];
+      2'd1:    next_nibble = SYNC_PATTERN[3:0];
+      2'd2:    next_nibble = header_tag[7:4];
+      default: next_nibble = header_tag[3:0];
     endcase
-  end
 
   // Serialize the four lanes
   logic [WORD_BITS-1:0] lane_word [NUM_OUT_LANES];
 
   for (genvar lane = 0; lane < NUM_OUT_LANES; lane++) begin : g_lane
+    // Decode the next word position for this lane
+    // Each lane keeps its own copy of the decode, the payload select and the
+    // reset, because one copy would drive the payload registers of all four
+    // lanes.
+    logic                 lane_reset;
+    logic                 header_word;
+    logic                 crc_word;
+    logic                 first_word;
+    logic                 load_payload;
+    logic                 accept_payload;
+    logic [WORD_BITS-1:0] header_nibble;
+
+    (* keep *)
+    always_ff @(posedge sclk_right) begin
+      lane_reset    <= reset_output;
+      header_word   <= position_next < POSITION_BITS'(HEADER_WORDS);
+      crc_word      <= position_next > POSITION_BITS'(LAST_WORD - CRC_WORDS);
+      first_word    <= position_next == '0;
+      load_payload  <= position_next == POSITION_BITS'(HEADER_WORDS - 1);
+      header_nibble <= next_nibble;
+    end
+
+    // Send the payload only with the tag already in the header
+    (* keep *)
+    always_ff @(posedge sclk_right)
+      if (reset_local)
+        accept_payload <= 1'b0;
+      else if (position == POSITION_BITS'(HEADER_WORDS - 2))
+        accept_payload <= accept_next;
+
     frame_serializer serializer (
       .sclk          (sclk_right),
-      .reset         (reset_output),
+      .reset         (lane_reset),
       .header_word   (header_word),
       .crc_word      (crc_word),
       .first_word    (first_word),

@@ -74,7 +74,7 @@ module correlator_core
   localparam int LEFT_LANES       = 18;
 
   // Latency budget of the specification, in words and clk_proc cycles
-  localparam int DESERIALIZER_WORDS    = 5;
+  localparam int DESERIALIZER_WORDS    = 6;
   localparam int ACCEPTED_SKEW_WORDS   = 2;
   localparam int ARRIVAL_CYCLES        = 3;
   localparam int OUTPUT_CROSSING_WORDS = 3;
