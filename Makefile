@@ -12,7 +12,7 @@ SOURCES = $(shell sh flow/sources.sh)
 SIM_MODELS = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
 STAGE = $(PYTHON) tools/stage.py
 
-.PHONY: all ci unit mutants lint test-model test-host test-tools test-constraints check-constraints vectors tb synth pack pnr pnr-grades release ooc clean
+.PHONY: all ci unit mutants lint test-model test-host test-tools test-constraints check-constraints vectors tb tb-long synth pack pnr pnr-grades release ooc clean
 
 all: ci
 
@@ -53,6 +53,13 @@ vectors:
 
 tb: vectors
 	sh tb/top/run.sh smoke errors resets
+
+# Clock losses and PLL lock losses, outside CI for their run time
+tb-long:
+	$(STAGE) --stamp build/stamps/vectors-clockloss --inputs tests/cases/clockloss.txt $$(find model -name '*.py') \
+	  --outputs build/vectors/clockloss/expect.txt -- \
+	  $(PYTHON) -m model.vectors --case tests/cases/clockloss.txt --out build/vectors/clockloss
+	sh tb/top/run.sh clockloss
 
 # Unit testbenches against the model
 unit:

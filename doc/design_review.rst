@@ -72,7 +72,11 @@ First review
        senders return and never align.
      - serious
      - Receivers rescan on their own whenever they lack frame lock.
-     - not yet run (no clock-stop directive in the testbench)
+     - testbench case ``clockloss`` (``make tb-long``): 21 stops of clk_bx
+       and 3 PLL lock losses, the lanes silent up to 15 µs after the clock
+       returns; every lane aligned and read on time within the scaled
+       budget of 64 µs with no register access, except after restart 12
+       at 5/2 (see R9); the full-length 20 ms run is not yet made
    * - R7
      - The active forest bank was a clk_proc register, so a processing reset
        returned it to bank 0 half loaded, and writes following a select could
@@ -82,17 +86,23 @@ First review
        acknowledged after the switch, and writes to the active bank are
        refused.
      - testbench case ``resets`` (bank select, writes to the active bank
-       answered with an error) and the scorer unit testbench; the
-       clock-loss half is not yet run
+       answered with an error), the scorer unit testbench, and case
+       ``clockloss``: selects two events before a clock loss end with
+       bus_error and the bank is taken, a write to that bank is then
+       refused and reads back unchanged, and every checked frame after 25
+       restarts matches the model; a select that reaches the board after
+       the restart began is not run
    * - R8
      - The output CLKDIVF starts on either edge-clock edge after a restart,
        so the latency takes one of two values 4.17 ns apart.
      - serious
      - The bit phase is stored in the management domain and ALIGNWD is
        pulsed after each restart until it matches.
-     - partly: the testbench measures 288 UI for CLKDIVF start edges drawn by
-       seeds 1 to 8 at both ratios; the 20 clock losses are not yet
-       run
+     - testbench case ``clockloss``: 25 restarts with sclk_right
+       restarting on either edge-clock edge; 288 UI after all of them at
+       7/3 seed 1, but at 5/2 seeds 1 to 3 the output leaves at 296 UI
+       after restart 12, because the timeline takes its phase from a lane
+       held back by 8 UI that aligned first; not met
    * - R9
      - With two crossings of accepted skew and 48 ns of slack at grade 7,
        lanes absent at first alignment miss the read position for good.
@@ -100,8 +110,11 @@ First review
      - The timeline takes its phase from the earliest aligned lane and reads
        two words after it, so the accepted skew is 16.7 ns.
      - testbench case ``errors``: two lanes skewed by 8 UI are never flagged,
-       a lane skewed by 20 UI is flagged late in every event; the
-       repeat through a clock loss is not yet run
+       a lane skewed by 20 UI is flagged late in every event; case
+       ``clockloss`` repeats this after 25 restarts and passes at 7/3 seed
+       1, but at 5/2 seeds 1 and 2 the lane skewed by 20 UI is read
+       unflagged after restart 12, where the timeline locked on a lane
+       skewed by 8 UI; not met
    * - R10
      - A halved clock frequency or a lane moved to another legal pin passes
        lint, simulation, synthesis, packing and routing.
@@ -166,7 +179,10 @@ First review
      - serious
      - The edge clock is stopped through ECLKSYNCB while the CLKDIVF and
        ODDRX2F resets are released, then restarted.
-     - built in ``management`` and ``clock_generator``; no committed test yet
+     - testbench case ``clockloss``: after each of 25 restarts the four
+       output lanes start on the same bit; with the edge-clock stop left
+       out (``+eclksync_ignore_stop``) the lanes are 2 UI apart; a 2 UI
+       skew of the forwarded clock cannot be seen at its pin
    * - S4
      - A single missing crossing-clock edge escapes the toggle monitor but
        moves the core PLL by 25 ns, and the timeline is never re-measured.
@@ -176,8 +192,9 @@ First review
        arrives more than two words from the stored phase.
      - ``tb/unit/assembler`` moves every lane by 13 words and checks the
        relock after exactly eight events, and by two words and checks that
-       nothing changes; the restart on loss of PLL lock has no committed
-       test yet
+       nothing changes; case ``clockloss``: a single missing clk_bx edge, a
+       0.5 µs dropout and a lock loss of each PLL each run the restart
+       sequence and return to 288 UI
    * - S5
      - Spy data carries no emptied-lane mask, so the host model includes
        the tracks of an emptied lane and counts mismatches on a healthy

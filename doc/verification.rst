@@ -60,7 +60,8 @@ You write the vectors with the model and then run one or more cases:
    make vectors
    sh tb/top/run.sh smoke errors resets
 
-``make tb`` does both for the smoke case. ``run.sh`` builds the testbench
+``make tb`` does both for these three cases, and ``make tb-long`` writes the
+vectors of the ``clockloss`` case and runs it. ``run.sh`` builds the testbench
 with Verilator (``--binary --timing``) into ``build/tb_top/obj`` when a
 source has changed, reads ``build/vectors/CASE/`` for each case, and writes
 the log to ``build/tb_top/CASE.seedN.log``. It prints progress as the simulation
@@ -71,11 +72,14 @@ crash and a time-out are all failures.
 ================= ===================================================================
 Setting           Meaning
 ================= ===================================================================
-``SEED``          simulator seed, which also picks the CLKDIVF start edges (1)
+``SEED``          simulator seed, which also draws the edge-clock restart edges and
+                  the ODDRX2F release delays (1)
 ``TB_TIMEOUT``    wall-clock limit per case in seconds (3600)
 ``TB_FLAGS``      extra Verilator options, for example ``-GLANE_PHASE=0.8``
 ``TB_SOURCES``    replaces the RTL and primitive source list
 ``TB_BUILD``      build and log folder (``build/tb_top``)
+``TB_VECTORS``    folder that holds one vector folder per case (``build/vectors``)
+``TB_PLUSARGS``   extra plusargs for every case, for example a fault switch
 ``+preroll``      first pre-roll length in events (512), a plusarg
 ``+timeout_us``   simulated time limit, a plusarg
 ================= ===================================================================
@@ -84,8 +88,10 @@ The testbench parameters ``ETH_FREQUENCY`` and ``RX_FREQUENCY`` set the two
 Ethernet clocks, ``LANE_PHASE`` adds a sub-UI phase to each lane,
 ``RESET_CYCLES`` sets the length of a forced reset, ``POWER_UP_CYCLES``,
 ``PHY_RESET_CYCLES``, ``PHY_SETTLE_CYCLES`` and ``PRESENT_CYCLES`` scale the
-management sequence down to microseconds, and ``SCAN_TAPS`` and
-``SCAN_FRAMES`` (4 and 1) scale the delay scan of the link receivers. Runs
+management sequence down to microseconds, ``SCAN_TAPS`` and
+``SCAN_FRAMES`` (4 and 1) scale the delay scan of the link receivers, and
+``SENDER_RESTART_NS`` (15,000) is the scaled time within which senders
+return after a clock loss. Runs
 of the same case with different seeds keep separate logs
 (``build/tb_top/CASE.seedN.log``). A run that is killed while it builds can
 leave ``build/tb_top/lock`` behind, which you then remove.
@@ -96,7 +102,7 @@ Stimulus
 ============== ============= ====================================================
 Port           Frequency     Note
 ============== ============= ====================================================
-clk_bx         40 MHz        reference for the lanes
+clk_bx         40 MHz        reference for the lanes, held low by a clockloss directive
 osc_25mhz      25 MHz
 phy_clk125     125.003 MHz   drifts against every other clock
 rgmii_rxc      124.998 MHz   the host's own transmit clock
@@ -144,7 +150,15 @@ reset          forces the stages of the domain's reset synchronizer to ones in t
                after a rising edge, so the synchronizer releases the reset itself
 write          answered with bus_error for a table entry of the active bank and with
                success otherwise
-select         FOREST_SELECT write, answered with success
+select         FOREST_SELECT write, answered with success, or with success or bus_error
+               when a restart follows within four events
+clockloss      ``at E clockloss STOP SILENCE``: holds clk_bx low for STOP ns in place of
+               the rising edge that starts event E's frame, then drives every lane low
+               for SILENCE ns (at most ``SENDER_RESTART_NS``) before that frame, as
+               senders that restart late
+pll_unlock     ``at E pll_unlock PLL TIME``: makes LOCK of the ``left``, ``right`` or
+               ``core`` PLL model fall for TIME ns at the start of event E, with clk_bx
+               running
 crc, tag,      already contained in ``lanes.hex``, parsed for the lane monitor and spy
 drop, directed checks
 ============== ===========================================================================
@@ -185,13 +199,15 @@ Every case also reads the spy buffers and the lane monitors over RGMII. The
 expected counts come from the directives, and the expected spy words from
 the frames that the testbench sent and checked. Only the scan width, and an
 emptied mask that the vectors leave open, are taken from the RTL. The
-testbench first works
-out which lanes are disturbed. A skew change, a drop and a receiver reset of
-the lane's side disturb it from their event until 45 events later (a drop
-until 45 events after its last frame), and a lane that starts more than two
-words (8 UI) behind the least skewed lane is disturbed throughout. Each
-skew change, each drop of four frames or more and each receiver reset costs
-the lane one loss of frame lock.
+testbench first works out which lanes are disturbed. A skew change, a drop
+and a receiver reset of the lane's side disturb it from their event until 45
+events later (a drop until 45 events after its last frame), a clock loss or
+PLL lock loss disturbs every lane from three events before it until the
+recovery budget has passed, and a lane that starts more than two words (8 UI)
+behind the least skewed lane is disturbed throughout. Each skew change, each
+drop of four frames or more and each receiver reset costs the lane one loss
+of frame lock, and each clock loss or PLL lock loss costs every lane one or
+two, two when a scan pass catches the senders' return.
 
 The spy is frozen in one of two ways. When the case has a CRC error on a
 lane that is not disturbed in its event, and no lane is disturbed up to that
@@ -259,7 +275,119 @@ lane monitor read status        1 per counter read
 lane monitor field              1 for the bracket, 3 per disturbed and 6 per
                                 undisturbed lane
 refused request and clear       12
+restart                         9 per clock loss or PLL lock loss, see below
+latency over all restarts       1 when the case has a restart
+emptied mask after recovery     only when it fails
 =============================== ====================================================
+
+Clock loss and restarts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clockloss`` case runs 4,180 mixed events with 25 restarts, 165 events
+apart. clk_bx stops 21 times, for 25 ns (one missing rising edge) up to 10 µs,
+and the lanes stay silent for 0 to 15 µs after it returns. The first stop, 2
+µs with 12 µs of silence, is the scaled case of review row R6. Each of the
+three PLLs also loses its lock for 200 ns with clk_bx running. Lanes 5 and 26
+are held back by 8 UI and lane 17 by 20 UI throughout. Bank 0 is selected two
+events before the sixth restart and bank 1 two events before the nineteenth,
+and table writes after those restarts check that the bank taken refuses writes
+and that the tables read back unchanged.
+
+The primitive models in ``sim/ecp5`` behave as below, so that a restart
+sequence that skipped a step would show at the pins.
+
+=========== ================================================================================
+Model       Behaviour that the restarts rely on
+=========== ================================================================================
+EHXPLLL     LOCK falls and the outputs stop three reference periods after CLKI stops, and a
+            period more than 2 % off the one before also drops LOCK, so a single missing
+            clk_bx edge does. LOCK rises again after 300 stable periods (7.5 µs).
+            ``unlock_until`` drops LOCK with CLKI running.
+ECLKSYNCB   STOP acts after two or three falling edges, drawn on every change, so the edge
+            clock restarts on either of two edges against the lanes.
+CLKDIVF     released while CLKI runs, it starts on the first or second rising edge at random;
+            released while CLKI is stopped, on the first.
+ODDRX2F     counts its own transfer edges from the first edge-clock edge after its reset is
+            released, and each cell sees the release after its own delay of up to 4 ns,
+            drawn from the seed.
+=========== ================================================================================
+
+The vector writer leaves events unchecked from three events before each
+restart until ``restart`` events after it (145 in the case, which covers the
+64 µs budget below when the senders resume at once). The testbench stops
+comparing output frames when the restart begins and then checks, for every
+restart:
+
+#. the PLL reset asserted, the output-path reset asserted and released, and
+   the processing timeline unlocked, so the whole sequence ran;
+#. a bundle in which only the lanes held back by more than two words are
+   emptied (lane 17), within the recovery budget after the clock returned or
+   the lock dropped, with no register access in between;
+#. the same emptied mask in every later bundle up to the next restart;
+#. frames on all four output lanes at the same bit, each lane searched on
+   its own;
+#. a latency of 288 UI, equal to the one at power-up, on the first checked
+   event, after which every checked event must match the model as usual.
+
+At the end the latencies of all restarts must agree within 0.1 UI. Each
+restart line of the log also gives the reference lane and the phase of
+sclk_right against clk_bx, which is 0 or 4.17 ns.
+
+The recovery budget scales each step of the Specification's clock-loss
+budget with the testbench's own parameters. At full size the same formulas
+stay within the Specification's figures.
+
+=========================== ============== ============================================ ========== ==========
+Step                        Specification  Formula                                      Full size  Testbench
+=========================== ============== ============================================ ========== ==========
+Clock presence              0.1 ms         PRESENT_CYCLES × 40 ns                       0.1 ms     4.0 µs
+Senders restart (assumed)   15 ms          SENDER_RESTART_NS                            15 ms      15.0 µs
+Two scan passes             2.0 ms         2 × (SCAN_TAPS × (SCAN_FRAMES + 6) + 18)     1.17 ms    41.4 µs
+                                           frames of 450 ns
+Timeline lock               0.1 ms         8 events of 450 ns                           3.6 µs     3.6 µs
+Sum                         17.2 ms                                                     16.3 ms    64.0 µs
+=========================== ============== ============================================ ========== ==========
+
+A scan pass gives each of SCAN_TAPS taps at most SCAN_FRAMES + 6 frames (the
+receiver's tap time-out), and the lane then needs one frame to find the sync
+pattern, one to confirm it and 16 clean frames to align, which makes the 18.
+Presence is scaled by 1/25 (PRESENT_CYCLES 100 for 2,500), the senders'
+allowance by 1/1000, and a scan pass from 1,298 frames to 46. The PLL models
+relock 7.5 µs after the PLL reset is released at the end of presence, inside
+the senders' line as in the Specification. The full-size limit of 20 ms is
+not simulated.
+
+Each of these checks was made to fail once, by a fault switch in the
+testbench or a primitive model, or by a copy of the vectors with a bad input.
+None of them is active unless named.
+
+========================== ==================================================================
+Switch or input            Fault
+========================== ==================================================================
+``+eclksync_ignore_stop``  ECLKSYNCB keeps the edge clock running
+``+ignore_lock_loss``      the management's lock inputs are held high
+``+sender_delay_ns=60000`` the senders stay silent 60 µs longer than the case says
+``+forget_bank``           the active bank is set to 0 at each restart
+lane 5 at 20 UI            a copy of the vectors whose ``control.txt`` holds lane 5 back by
+                           20 UI instead of 8
+drop of lane 3             the case cut to 600 events with a drop of lane 3 in events 120
+                           and 121, after the first recovery and before the next checked
+                           event
+========================== ==================================================================
+
+Their first failures, in the same order, were:
+
+.. code-block:: text
+
+   FAIL restart 0: output lanes skewed by 0 0 -2 -2 UI
+   FAIL restart 3 (event 535 pll_unlock): PLL reset never asserted
+   FAIL restart 0: no bundle with only lanes 00020000 emptied 64.0 us after the clock returned
+   FAIL event 185 lane 0: 14 bits differ from the closest of 1 alternatives
+   FAIL event 4: emptied mask 00020020 matches no alternative
+   FAIL tag 120 after restart 0: emptied mask 00020008, expected 00020000
+
+With the edge-clock stop left out, the output also leaves at 290 UI from
+power-up on.
 
 Status
 ------
@@ -300,11 +428,57 @@ The delay scan runs with four taps of one frame each. With eight taps a lane
 took more than the 40 events that the vector writer allows to realign after
 a drop, a skew change or a receiver reset.
 
+The ``clockloss`` case was run at 5/2 with seeds 1, 2 and 3 and at 7/3 with
+seed 1. The three earlier cases still pass with the new primitive models and
+give the counts above.
+
+===== ==== ====== ====== ====================================== ==============================
+Ratio Seed Passed Failed Restart 12 (event 2020)                 Other 24 restarts
+===== ==== ====== ====== ====================================== ==============================
+5/2   1    2788   61     reference lane 5, 296 UI, lane 17 read aligned in 29 to 50 µs, 288 UI,
+                                                                no output skew
+5/2   2    2788   61     as seed 1                              as seed 1
+5/2   3    2796   36     reference lane 5, 296 UI               as seed 1
+7/3   1    2815   0      288 UI                                 as seed 1
+===== ==== ====== ====== ====================================== ==============================
+
+At 5/2 every seed fails after restart 12, where clk_bx stops for 2 µs and
+the senders resume at once. The processing timeline locks on lane 5, which
+is held back by 8 UI and is the first lane to align, and the output timeline
+takes its launch from the same lane, so every output frame up to the next
+restart leaves at 296 UI instead of 288 UI. With seeds 1 and 2 lane 17, 20 UI
+behind lane 0 and only 12 UI behind lane 5, is then read instead of flagged
+late. The fault is in the RTL: after a restart ``event_timeline`` takes the
+first aligned lane whose tag it finds, which is not the earliest lane when a
+late lane finishes its scan first, and the phase stored before the loss does
+not help because clk_proc restarts at an unrelated phase. In an earlier run,
+whose ECLKSYNCB model restarted the edge clock on the same edge every time,
+the case failed at 7/3 after restart 19 in a second way: the timeline kept the
+phase stored before the loss with R five cycles after lane 0, and lane 17 was
+read at 288 UI.
+
+Every other restart ran the whole sequence, recovered within the budget
+without a register access, started the four output lanes on one bit and
+returned to 288 UI, and sclk_right restarted both 0 ns and 4.17 ns after
+clk_bx. The spy frozen on event 15 reads back unchanged after all 25
+restarts, and every lane counts 25 or 26 losses of frame lock.
+
+The three CI cases take 73 s after a build of about 60 s. The clockloss case
+alone takes 105 to 145 s, depending on the load of the machine, and its
+vectors 31 s. That would double the testbench time and take CI beyond its
+twenty-minute aim (1,132 s in the README), so the case runs as
+``make tb-long`` outside CI.
+
 Not yet checked
 ---------------
 
-* loss of clk_bx, the 20 ms realignment and the CLKDIVF phase over repeated
-  clock losses (no clock-stop directive exists yet);
+* the clock-loss recovery at full size against 20 ms, with 128 taps of four
+  frames and unscaled management times;
+* a bank select that reaches the board after a restart has begun, which is
+  refused and leaves the bank as it was;
+* a PLL that slips its output phase while it loses lock with its reference
+  running (the model keeps its outputs), and senders that come back with
+  another tag or one lane at a time;
 * a register access in the first cycle after each reset ends, and a request
   to a domain held in reset, the lane monitors and the spy included;
 * the spy triggers on tag, late and unaligned flags, a re-arm, and the

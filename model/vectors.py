@@ -32,7 +32,11 @@ DIRECTIVES = {
     "write": [("address", lambda text: int(text, 16)), ("data", lambda text: int(text, 16))],
     "select": [("bank", int)],
     "directed": [("name", str)],
+    "clockloss": [("stop", int), ("silence", int)],
+    "pll_unlock": [("pll", str), ("time", int)],
 }
+RESTARTS = ("clockloss", "pll_unlock")
+RESTART_BEFORE = 3
 
 
 class CaseError(Exception):
@@ -58,6 +62,7 @@ class Case:
     warmup: int = 0
     recover: int = 40
     settle: int = 8
+    restart: int = 150
     left: list = field(default_factory=lambda: list(range(18)))
     right: list = field(default_factory=lambda: list(range(18, 30)))
     directives: list = field(default_factory=list)
@@ -85,6 +90,10 @@ def _check_directive(directive, case):
         raise CaseError(f"bank {args['bank']}")
     if directive.name == "directed" and args["name"] not in DIRECTED:
         raise CaseError(f"directed event {args['name']!r}")
+    if directive.name == "clockloss" and (args["stop"] < 1 or args["silence"] < 0):
+        raise CaseError("clockloss needs a stop of at least 1 ns and a silence of 0 ns or more")
+    if directive.name == "pll_unlock" and (args["pll"] not in ("left", "right", "core") or args["time"] < 1):
+        raise CaseError(f"pll_unlock {args['pll']!r} {args['time']}")
     if not 0 <= directive.event < case.events:
         raise CaseError(f"event {directive.event} outside the case's {case.events} events")
 
@@ -101,7 +110,7 @@ def parse_case(path):
         words = text.split()
         try:
             key = words[0]
-            if key in ("seed", "events", "track_window", "jet_cone", "warmup", "recover", "settle"):
+            if key in ("seed", "events", "track_window", "jet_cone", "warmup", "recover", "settle", "restart"):
                 if len(words) != 2:
                     raise CaseError(f"{key} takes one number")
                 setattr(case, key, int(words[1]))
@@ -301,6 +310,17 @@ def alternatives(sent, tag, configs, certain, uncertain, zeroed, processing):
     return found
 
 
+def restart_windows(case):
+    """Events left unchecked around every clock loss and PLL lock loss."""
+    unchecked = [False] * case.events
+    for directive in case.directives:
+        if directive.name in RESTARTS:
+            for number in range(max(0, directive.event - RESTART_BEFORE),
+                                min(case.events, directive.event + case.restart)):
+                unchecked[number] = True
+    return unchecked
+
+
 def write_vectors(case, out_folder):
     os.makedirs(out_folder, exist_ok=True)
     setup, config = initial_setup(case)
@@ -312,6 +332,7 @@ def write_vectors(case, out_folder):
             handle.write(directive.text + "\n")
 
     certain, uncertain, zeroed, processing = lane_states(case)
+    restarting = restart_windows(case)
     states = config_states(case, config)
     rng = numpy.random.default_rng(case.seed)
     counts = {"alternatives": 0, "checked": 0}
@@ -325,7 +346,7 @@ def write_vectors(case, out_folder):
             for frame in sent:
                 lanes_file.write(frame_to_hex(frame) + "\n")
 
-            if number < case.warmup:
+            if number < case.warmup or restarting[number]:
                 expect_file.write(f"E {number} {tag} 0\n")
                 continue
             configs = possible_configs(states, number, case.settle)

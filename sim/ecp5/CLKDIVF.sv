@@ -8,13 +8,16 @@
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 
-// CDIVX rests low while RST is high. After RST falls the divider starts on
-// the first or the second rising edge of CLKI, chosen at random, because the
-// real divider has no defined phase against CLKI after a reset. A rising edge
-// of ALIGNWD, taken on a CLKI rising edge, makes the divider skip the next
-// CLKI edge, which moves CDIVX by one CLKI period. DIV "2.0" and "3.5" are
-// modelled. For "3.5" CDIVX is high for four CLKI half periods and low for
-// three.
+// CDIVX rests low while RST is high. When RST falls while CLKI runs, the
+// release races a CLKI edge, and the divider starts on the first or the
+// second rising edge of CLKI after it, drawn at random on every release.
+// When CLKI has been still for two of its periods at the release, as it is
+// under a stopped ECLKSYNCB, the divider starts on the first rising edge, so
+// that it keeps step with gearing cells released at the same time. A rising
+// edge of ALIGNWD, taken on a CLKI rising edge, makes the divider skip the
+// next CLKI edge, which moves CDIVX by one CLKI period. DIV "2.0" and "3.5"
+// are modelled. For "3.5" CDIVX is high for four CLKI half periods and low
+// for three.
 module CLKDIVF (
   input  CLKI,
   input  RST,
@@ -27,12 +30,16 @@ module CLKDIVF (
   localparam int HALF_PERIODS = (DIV == "3.5") ? 7 : 4;
   localparam int HIGH_HALVES = (HALF_PERIODS + 1) / 2;
 
-  int  count = 0;
-  int  hold = 0;
-  bit  started = 1'b0;
-  bit  align_last = 1'b0;
-  reg  clock_last = 1'b0;
-  reg  out = 1'b0;
+  int      count = 0;
+  int      hold = 0;
+  bit      started = 1'b0;
+  bit      racing = 1'b0;
+  reg      reset_last = 1'b1;
+  bit      align_last = 1'b0;
+  reg      clock_last = 1'b0;
+  reg      out = 1'b0;
+  realtime last_change = -1.0e9;
+  realtime half_period = 1.0e9;
 
   initial
     if (DIV != "2.0" && DIV != "3.5")
@@ -40,6 +47,16 @@ module CLKDIVF (
 
   // start, skip and count half periods
   always @(CLKI or RST) begin
+    if (CLKI !== clock_last && (CLKI === 1'b0 || CLKI === 1'b1)) begin
+      half_period = $realtime - last_change;
+      last_change = $realtime;
+    end
+
+    // judge a release against the recent CLKI edges
+    if (RST === 1'b0 && reset_last !== 1'b0)
+      racing = $realtime - last_change < 4.0 * half_period;
+    reset_last = RST;
+
     if (RST !== 1'b0) begin
       started = 1'b0;
       out <= 1'b0;
@@ -48,7 +65,7 @@ module CLKDIVF (
         if (!started) begin
           started = 1'b1;
           count = HALF_PERIODS - 1;
-          hold = 2 * ($urandom % 2);
+          hold = racing ? 2 * ($urandom % 2) : 0;
           align_last = 1'b1;
         end
         if (ALIGNWD === 1'b1 && !align_last)

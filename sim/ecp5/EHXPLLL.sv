@@ -21,7 +21,11 @@
 // The outputs run from the second CLKI edge after RST falls. LOCK rises after
 // LOCK_PERIODS CLKI periods that each differ from the one before by less
 // than 2 %. If CLKI stops for three periods, LOCK falls and the outputs stop
-// low. The dynamic phase inputs, ENCLKx and PLLWAKESYNC are not modelled.
+// low, and once CLKI returns the outputs restart and LOCK rises again after
+// the same count. A testbench can set unlock_until to a later time to make
+// LOCK fall with CLKI running, as a disturbed reference would: no period
+// before that time counts towards the lock, and the outputs keep running.
+// The dynamic phase inputs, ENCLKx and PLLWAKESYNC are not modelled.
 module EHXPLLL (
   input  CLKI,
   input  CLKFB,
@@ -151,6 +155,7 @@ module EHXPLLL (
   longint  group_start_tick = 0;
   realtime group_time = 0.0;
   realtime group_period = 0.0;
+  realtime unlock_until = 0.0;
   reg [4:0] clocks = 5'b0;
 
   assign in_reset = RST !== 1'b0 || (STDBY_ENABLE == "ENABLED" && STDBY === 1'b1);
@@ -189,7 +194,10 @@ module EHXPLLL (
           group_period = CLKI_DIV * period;
           group_count = group_count + 1;
         end
-        if (stable < LOCK_PERIODS)
+        if (now < unlock_until) begin
+          stable = 0;
+          locked = 1'b0;
+        end else if (stable < LOCK_PERIODS)
           stable = stable + 1;
         else
           locked = 1'b1;

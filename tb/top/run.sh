@@ -5,6 +5,7 @@ cd "$(dirname "$0")/../.."
 
 build=${TB_BUILD:-build/tb_top}
 binary=$build/obj/tb_top
+vectors_root=${TB_VECTORS:-build/vectors}
 seed=${SEED:-1}
 limit=${TB_TIMEOUT:-3600}
 mkdir -p "$build"
@@ -56,13 +57,13 @@ total_passed=0
 total_failed=0
 [ $# -eq 0 ] && set -- smoke
 for case in "$@"; do
-  vectors=build/vectors/$case
+  vectors=$vectors_root/$case
   log=$build/$case.seed$seed.log
   for file in lanes.hex expect.txt control.txt forest.txt; do
     [ -f "$vectors/$file" ] || fail "missing $vectors/$file"
   done
   echo "tb_top: case $case, seed $seed"
-  timeout "$limit" "$binary" +vectors="$vectors" +verilator+seed+"$seed" +verilator+quiet 2>&1 \
+  timeout "$limit" "$binary" +vectors="$vectors" +verilator+seed+"$seed" +verilator+quiet ${TB_PLUSARGS:-} 2>&1 \
     | grep -v -E '^- .*: Verilog \$finish$' | tee "$log" | grep -v -E '^[0-9]+ passed, [0-9]+ failed$'
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   if [ -z "$summary" ]; then

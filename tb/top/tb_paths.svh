@@ -16,3 +16,22 @@
 `define TB_CLOCK_RIGHT  dut.sclk_right
 `define TB_RESET_PROC   dut.processing_reset.stages
 `define TB_CLOCK_PROC   dut.clk_proc
+
+// board timeline lock and reference lane, for the recovery after a restart
+`define TB_TIMELINE_LOCKED dut.core.timeline_locked
+`define TB_REFERENCE_LANE  dut.core.reference_lane
+
+// restart sequence
+`define TB_PLL_RESET    dut.pll_reset
+`define TB_OUTPUT_RESET dut.output_reset_request
+
+// PLL models, whose lock a pll_unlock directive drops
+`define TB_PLL_LEFT  dut.clocks.left_pll.pll
+`define TB_PLL_RIGHT dut.clocks.right_pll.pll
+`define TB_PLL_CORE  dut.clocks.core_pll.pll
+
+// management inputs and state, forced only by the fault switches
+`define TB_LOCK_LEFT   dut.core.control.management.left_pll_locked
+`define TB_LOCK_RIGHT  dut.core.control.management.right_pll_locked
+`define TB_LOCK_CORE   dut.core.control.management.core_pll_locked
+`define TB_FOREST_BANK dut.core.control.management.forest_bank

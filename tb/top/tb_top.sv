@@ -17,7 +17,8 @@ module tb_top #(
   parameter int  SCAN_FRAMES       = 1,
   parameter int  PROC_RATIO_NUM    = 5,
   parameter int  PROC_RATIO_DEN    = 2,
-  parameter int  NF                = 8
+  parameter int  NF                = 8,
+  parameter int  SENDER_RESTART_NS = 15_000
 );
   import slt_pkg::*;
 
@@ -138,7 +139,28 @@ module tb_top #(
   endtask
 
   // Clocks
-  initial forever #12.5 clk_bx = ~clk_bx;
+  // A clock loss holds clk_bx low in place of a rising edge, for the time
+  // that the lane driver leaves in bx_stop_length.
+  realtime bx_stop_length = 0.0;
+  realtime bx_stop_time = 0.0;
+  realtime bx_return_time = 0.0;
+
+  initial begin : bx_clock
+    realtime edge_time = 12.5;
+    forever begin
+      wait_until(edge_time);
+      if (!clk_bx && bx_stop_length > 0.0) begin
+        bx_stop_time = edge_time;
+        edge_time += bx_stop_length;
+        bx_stop_length = 0.0;
+        bx_return_time = edge_time;
+        wait_until(edge_time);
+      end
+      clk_bx = ~clk_bx;
+      edge_time += 12.5;
+    end
+  end
+
   initial forever #20.0 osc_25mhz = ~osc_25mhz;
 
   // The PHY reference runs at its own rate, so clk_eth drifts against every other clock.
@@ -178,6 +200,9 @@ module tb_top #(
     int    value;
     logic [15:0] address;
     logic [31:0] data;
+    int    duration;
+    int    silence;
+    string target;
   } directive_t;
 
   directive_t directives[$];
@@ -314,6 +339,9 @@ module tb_top #(
     entry.value = 0;
     entry.address = '0;
     entry.data = '0;
+    entry.duration = 0;
+    entry.silence = 0;
+    entry.target = "";
     if (words.size() < 3 || words[0] != "at" || !is_number(words[1])) return 1'b0;
     entry.event_number = words[1].atoi();
     entry.name = words[2];
@@ -348,6 +376,18 @@ module tb_top #(
       "select": begin
         entry.value = words.size() == 4 ? words[3].atoi() : 0;
         return words.size() == 4 && (words[3] == "0" || words[3] == "1");
+      end
+      "clockloss": begin
+        if (words.size() != 5 || !is_number(words[3]) || !is_number(words[4])) return 1'b0;
+        entry.duration = words[3].atoi();
+        entry.silence = words[4].atoi();
+        return entry.duration > 0 && entry.silence <= SENDER_RESTART_NS;
+      end
+      "pll_unlock": begin
+        if (words.size() != 5 || !is_number(words[4])) return 1'b0;
+        entry.target = words[3];
+        entry.duration = words[4].atoi();
+        return entry.duration > 0 && (words[3] == "left" || words[3] == "right" || words[3] == "core");
       end
       default: return 1'b0;
     endcase
@@ -405,7 +445,6 @@ module tb_top #(
   bit ready = 1'b0;
   bit stream_done = 1'b0;
   longint stream_bit = 0;
-  realtime stream_start;
   int skew[NUM_LANES];
   logic [215:0] empty_frames[256];
   logic [NUM_LANES-1:0] lane_bits = '0;
@@ -428,11 +467,19 @@ module tb_top #(
     return empty_frames[8'(number)];
   endfunction
 
-  // End of an input frame on the reference lane, with the lane's skew at lock
+  // End of an input frame on the reference lane, with the lane's skew at lock.
+  // The start of every clk_bx period of the stream is kept, because a clock
+  // loss or a silent sender pauses the stream.
   real reference_offset = 0.0;
+  realtime period_start[$];
 
   function automatic realtime reference_end(input longint index);
-    return stream_start + ((index + 1) * FRAME_BITS + reference_offset) * UI;
+    real position = (index + 1) * FRAME_BITS + reference_offset;
+    longint last_bit = longint'($rtoi(position)) - 1;
+    longint period = last_bit / BX_BITS;
+    longint known = period_start.size() - 1;
+    realtime start = period <= known ? period_start[period] : period_start[known] + (period - known) * 25.0;
+    return start + (last_bit % BX_BITS + 1 + (position - (last_bit + 1))) * UI;
   endfunction
 
   task automatic drive_lanes();
@@ -440,9 +487,10 @@ module tb_top #(
     longint index;
     for (int t = 0; t < 256; t++) empty_frames[t] = build_frame(8'(t), '0);
     @(posedge clk_bx);
-    stream_start = $realtime;
     forever begin
+      bit held;
       edge_time = $realtime;
+      period_start.push_back(edge_time);
       for (int slot = 0; slot < BX_BITS; slot++) begin
         wait_until(edge_time + slot * UI);
 
@@ -479,8 +527,36 @@ module tb_top #(
         end
         stream_bit++;
       end
-      @(posedge clk_bx);
+      hold_stream(held);
+      if (!held) @(posedge clk_bx);
     end
+  endtask
+
+  // Stop clk_bx in place of the rising edge that would start the frame of a
+  // clock-loss event, then keep the lanes silent for the directive's time.
+  // The stream resumes with that frame on a rising edge.
+  int sender_delay_ns = 0;
+
+  task automatic hold_stream(output bit held);
+    held = 1'b0;
+    if (stream_bit % FRAME_BITS != 0) return;
+    foreach (directives[d])
+      if (directives[d].name == "clockloss" && stream_bit / FRAME_BITS == preroll + directives[d].event_number) begin
+        realtime quiet_until;
+        begin_restart(d, $realtime);
+        bx_stop_length = directives[d].duration;
+        $display("[%0.3f us] event %0d: clk_bx stopped for %0.3f us, lanes silent for %0.3f us after it",
+                 $realtime / 1000.0, directives[d].event_number, directives[d].duration / 1000.0,
+                 (directives[d].silence + sender_delay_ns) / 1000.0);
+        @(posedge clk_bx);
+        restart_return[d] = bx_return_time;
+        restart_begin[d] = bx_stop_time;
+        restart_returned[d] = 1'b1;
+        quiet_until = bx_return_time + directives[d].silence + sender_delay_ns;
+        if ($realtime < quiet_until) lane_bits = '0;
+        while ($realtime < quiet_until) @(posedge clk_bx);
+        held = 1'b1;
+      end
   endtask
 
   function automatic longint stream_index();
@@ -504,10 +580,25 @@ module tb_top #(
   logic [29:0] mask_by_tag[256];
   bit mask_seen[256];
 
+  // Time of the latest bundle in which every lane but the late ones was read.
+  // Once a restart has recovered, every bundle up to the next restart must
+  // look like that, which the vectors alone check only from their next
+  // checked event on.
+  logic [29:0] static_mask = '0;
+  realtime full_bundle_time = 0.0;
+  bit recovered_watch = 1'b0;
+  int restart_flagged = 0;
+
   always @(posedge `TB_PROC_CLOCK)
     if (`TB_EVENT_VALID) begin
       mask_by_tag[`TB_EVENT_TAG] <= `TB_EMPTIED_MASK;
       mask_seen[`TB_EVENT_TAG] <= 1'b1;
+      if (`TB_EMPTIED_MASK == static_mask && `TB_TIMELINE_LOCKED === 1'b1) full_bundle_time = $realtime;
+      if (recovered_watch && `TB_EMPTIED_MASK != static_mask) begin
+        restart_flagged++;
+        check(1'b0, $sformatf("tag %0d after restart %0d: emptied mask %08h, expected %08h", `TB_EVENT_TAG,
+                              restarts_begun - 1, `TB_EMPTIED_MASK, static_mask), restart_flagged <= 5);
+      end
     end
 
   // Output lanes
@@ -528,12 +619,27 @@ module tb_top #(
     return frame[215:208] == SYNC_PATTERN && build_frame(frame[207:200], frame[199:16]) == frame;
   endfunction
 
+  // After a restart each output lane looks for its own frames, and the bit
+  // counts at which they are found are compared, so that a lane started on
+  // another edge-clock edge shows as a skew of two UI.
+  bit skew_search = 1'b0;
+  bit skew_found[NUM_OUT_LANES];
+  longint skew_at[NUM_OUT_LANES];
+  longint sampled_bits = 0;
+
   always begin
     @(lane_out_clock);
     bit_time[bit_position] = $realtime;
     #(UI / 2);
     for (int lane = 0; lane < NUM_OUT_LANES; lane++)
       out_shift[lane] = {out_shift[lane][214:0], lane_out[lane] === 1'b1};
+    sampled_bits++;
+    if (skew_search)
+      for (int lane = 0; lane < NUM_OUT_LANES; lane++)
+        if (!skew_found[lane] && out_shift[lane][215:208] == SYNC_PATTERN && frame_ok(out_shift[lane])) begin
+          skew_found[lane] = 1'b1;
+          skew_at[lane] = sampled_bits;
+        end
     bit_position = (bit_position + 1) % FRAME_BITS;
     if (out_locked) begin
       out_count++;
@@ -561,7 +667,7 @@ module tb_top #(
         out_locked = 1'b0;
         return;
       end
-      if (!ready || reference_lane < 0) return;
+      if (!ready || reference_lane < 0 || restart_hold) return;
       // take the latest input frame of the same tag that ended before this frame began
       for (longint index = stream_index() + 2; index >= 0 && index + 8 > stream_index(); index--)
         if (8'(index - preroll) == out_shift[0][207:200] && reference_end(index) <= start) begin
@@ -569,6 +675,11 @@ module tb_top #(
           mapped_index = index;
           break;
         end
+      // after a restart, map again only on an event that the vectors check
+      if (mapped && restarts_begun > 0 &&
+          !(mapped_index - preroll >= 0 && mapped_index - preroll < events &&
+            alternative_count[mapped_index - preroll] > 0))
+        mapped = 1'b0;
       if (!mapped) return;
       $display("[%0.3f us] output frame of stream event %0d found, event 0 is stream event %0d", $realtime / 1000.0,
                mapped_index, preroll);
@@ -577,6 +688,10 @@ module tb_top #(
     end
 
     latency = (start - reference_end(mapped_index)) / UI;
+    if (latency_restart >= 0) begin
+      restart_latency[latency_restart] = latency;
+      latency_restart = -1;
+    end
     if (!latency_known) begin
       first_latency = latency;
       latency_known = 1'b1;
@@ -651,6 +766,7 @@ module tb_top #(
   task automatic access(input logic [63:0] requests[$], output logic [63:0] responses[$], output bit ok,
                         input string what);
     string error;
+    accesses++;
     host.exchange(requests, responses, error);
     ok = error == "";
     if (!ok) check(1'b0, {what, ": ", error});
@@ -829,6 +945,7 @@ module tb_top #(
   // earlier answers, because the board buffers and runs frames in order.
   logic [7:0]  expected_status[int];
   logic [31:0] expected_read[int];
+  bit          either_status[int];
 
   task automatic plan_writes();
     bit refused;
@@ -842,6 +959,14 @@ module tb_top #(
       // A write to the active bank must be refused and leave the entry as it was.
       refused = in_forest(directives[d].address) && directives[d].address[10] == active_bank[0];
       expected_status[d] = refused ? 8'd1 : 8'd0;
+
+      // A select that meets a restart completes or ends with bus_error, and
+      // the requested bank is taken either way.
+      foreach (directives[r])
+        if (is_restart(r) && directives[d].name == "select" &&
+            directives[r].event_number >= directives[d].event_number &&
+            directives[r].event_number <= directives[d].event_number + 4)
+          either_status[d] = 1'b1;
       if (!refused) shadow[directives[d].address] = read_value(directives[d].address, directives[d].data);
       if (directives[d].name == "select") active_bank = directives[d].value;
       if (shadow.exists(directives[d].address)) expected_read[d] = shadow[directives[d].address];
@@ -859,7 +984,8 @@ module tb_top #(
     access(requests, responses, ok, $sformatf("event %0d: write %04h", directives[d].event_number,
                                               directives[d].address));
     if (!ok) return;
-    check(responses[0] == {8'h82, expected_status[d], requests[0][47:0]},
+    check(responses[0] == {8'h82, expected_status[d], requests[0][47:0]} ||
+          either_status.exists(d) && responses[0] == {8'h82, 8'h01, requests[0][47:0]},
           $sformatf("event %0d: write %04h %08h answered %h, expected status %0d", directives[d].event_number,
                     directives[d].address, directives[d].data, responses[0], expected_status[d]));
     if (expected_read.exists(d))
@@ -883,6 +1009,188 @@ module tb_top #(
     wait fork;
   endtask
 
+  // Restarts
+  // A clock loss and a PLL lock loss each run the board's restart sequence.
+  // The recovery budget scales every step of the Specification's clock-loss
+  // budget as the verification document shows: clock presence, the senders'
+  // restart, two scan passes to alignment and the timeline lock.
+  localparam realtime PRESENCE_NS = PRESENT_CYCLES * 40.0;
+  localparam int      PASS_FRAMES = SCAN_TAPS * (SCAN_FRAMES + 6) + 18;
+  localparam realtime SCAN_NS     = 2 * PASS_FRAMES * 450.0;
+  localparam realtime TIMELINE_NS = 8 * 450.0;
+  localparam realtime RECOVERY_NS = PRESENCE_NS + SENDER_RESTART_NS + SCAN_NS + TIMELINE_NS;
+  localparam int      RESTART_EVENTS = int'(RECOVERY_NS / 450.0) + 2;
+
+  bit restart_hold = 1'b0;
+  int restarts_begun = 0;
+  int latency_restart = -1;
+  int accesses = 0;
+  real restart_latency[int];
+  realtime restart_begin[int];
+  realtime restart_return[int];
+  bit restart_returned[int];
+  int restart_accesses[int];
+  int restart_number[int];
+  bit ignore_lock_loss = 1'b0;
+  bit forget_bank = 1'b0;
+
+  function automatic bit is_restart(input int d);
+    return directives[d].name == "clockloss" || directives[d].name == "pll_unlock";
+  endfunction
+
+  // Stop checking the output until the board has recovered
+  function automatic void begin_restart(input int d, input realtime now);
+    restart_number[d] = restarts_begun++;
+    restart_begin[d] = now;
+    restart_return[d] = now;
+    restart_accesses[d] = accesses;
+    restart_hold = 1'b1;
+    recovered_watch = 1'b0;
+    out_locked = 1'b0;
+    mapped = 1'b0;
+  endfunction
+
+  // Wait for a condition sampled on clk_mgmt, which runs through every restart
+  task automatic wait_mgmt(input int what, input bit level, input realtime limit, output bit seen);
+    seen = 1'b0;
+    while (!seen && $realtime < limit) begin
+      @(posedge osc_25mhz);
+      case (what)
+        0: seen = `TB_PLL_RESET === level;
+        1: seen = `TB_OUTPUT_RESET === level;
+        2: seen = `TB_TIMELINE_LOCKED === level;
+        default: seen = skew_found[0] && skew_found[1] && skew_found[2] && skew_found[3];
+      endcase
+    end
+  endtask
+
+  task automatic watch_restart(input int d);
+    int k = restart_number[d];
+    realtime limit, unlocked_time, recovered;
+    int next_checked;
+    bit seen;
+    longint skew_ui[NUM_OUT_LANES];
+    bit skewed = 1'b0;
+    string text = "";
+    string since = "clock returned";
+
+    if (directives[d].name == "pll_unlock") since = "lock dropped";
+
+    // the sequence must reset the PLLs and the output path
+    wait_mgmt(0, 1'b1, restart_begin[d] + directives[d].duration + 5000.0, seen);
+    check(seen, $sformatf("restart %0d (event %0d %s): PLL reset never asserted", k, directives[d].event_number,
+                          directives[d].name));
+    if (seen && forget_bank) `TB_FOREST_BANK = 1'b0;
+    while ($realtime < restart_return[d]) @(posedge osc_25mhz);
+    limit = restart_return[d] + RECOVERY_NS;
+    wait_mgmt(1, 1'b1, limit, seen);
+    if (seen) wait_mgmt(1, 1'b0, limit, seen);
+    check(seen, $sformatf("restart %0d: output path reset not asserted and released", k));
+
+    // every lane aligned and read on time, with no register access
+    wait_mgmt(2, 1'b0, limit, seen);
+    unlocked_time = $realtime;
+    check(seen, $sformatf("restart %0d: processing timeline never unlocked", k));
+    while (full_bundle_time <= unlocked_time && $realtime < limit) @(posedge osc_25mhz);
+    recovered = full_bundle_time - restart_return[d];
+    recovered_watch = full_bundle_time > unlocked_time;
+    check(full_bundle_time > unlocked_time,
+          $sformatf("restart %0d: no bundle with only lanes %08h emptied %0.1f us after the %s", k, static_mask,
+                    RECOVERY_NS / 1000.0, since));
+    check(accesses == restart_accesses[d],
+          $sformatf("restart %0d: %0d register accesses during the recovery", k, accesses - restart_accesses[d]));
+
+    // output lanes started on one edge
+    foreach (skew_found[lane]) skew_found[lane] = 1'b0;
+    skew_search = 1'b1;
+    wait_mgmt(3, 1'b1, $realtime + 4 * FRAME_BITS * UI, seen);
+    skew_search = 1'b0;
+    check(seen, $sformatf("restart %0d: frames found on lanes %0d%0d%0d%0d only", k, skew_found[0], skew_found[1],
+                          skew_found[2], skew_found[3]));
+    if (seen)
+      for (int lane = 0; lane < NUM_OUT_LANES; lane++) begin
+        skew_ui[lane] = (skew_at[lane] - skew_at[0] + FRAME_BITS * 64 + FRAME_BITS / 2) % FRAME_BITS - FRAME_BITS / 2;
+        text = {text, $sformatf(" %0d", skew_ui[lane])};
+        if (skew_ui[lane] != 0) skewed = 1'b1;
+      end
+    check(seen && !skewed, $sformatf("restart %0d: output lanes skewed by%s UI", k, text));
+
+    // then map the output frames again on the first checked event and measure the latency
+    next_checked = directives[d].event_number;
+    while (next_checked < events && alternative_count[next_checked] == 0) next_checked++;
+    latency_restart = k;
+    restart_hold = 1'b0;
+    while (latency_restart == k && stream_index() < preroll + next_checked + 20 && !stream_done)
+      @(posedge osc_25mhz);
+    check(restart_latency.exists(k), $sformatf("restart %0d: no checked output frame found again", k));
+    if (restart_latency.exists(k))
+      check(restart_latency[k] <= LATENCY_UI + 0.01 && restart_latency[k] >= LATENCY_UI - 1.01 &&
+            restart_latency[k] >= first_latency - 0.1 && restart_latency[k] <= first_latency + 0.1,
+            $sformatf("restart %0d: latency %0.2f UI, %0.2f UI before", k, restart_latency[k], first_latency));
+    $display("[%0.3f us] restart %0d (event %0d %s): %s, reference lane %0d, output skew%s UI, latency %s, word clock %0.2f ns after clk_bx",
+             $realtime / 1000.0, k, directives[d].event_number, directives[d].name,
+             recovered_watch ? $sformatf("lanes aligned %0.2f us after the %s", recovered / 1000.0, since) :
+                               "not recovered", `TB_REFERENCE_LANE, text,
+             restart_latency.exists(k) ? $sformatf("%0.2f UI", restart_latency[k]) : "not measured", word_clock_phase());
+  endtask
+
+  // Phase of sclk_right against the clk_bx rising edges, in ns modulo a word
+  function automatic real word_clock_phase();
+    real phase = (sclk_right_rise - bx_rise) - (25.0 / 3.0) * $floor((sclk_right_rise - bx_rise) / (25.0 / 3.0));
+    return phase > 25.0 / 3.0 - 0.01 ? 0.0 : phase;
+  endfunction
+
+  realtime bx_rise = 0.0;
+  realtime sclk_right_rise = 0.0;
+
+  always @(posedge clk_bx) bx_rise = $realtime;
+  always @(posedge `TB_CLOCK_RIGHT) sclk_right_rise = $realtime;
+
+  task automatic run_restarts();
+    int restarts = 0;
+    if (ignore_lock_loss) begin
+      force `TB_LOCK_LEFT = 1'b1;
+      force `TB_LOCK_RIGHT = 1'b1;
+      force `TB_LOCK_CORE = 1'b1;
+    end
+    foreach (directives[d]) begin
+      if (!is_restart(d)) continue;
+      restarts++;
+      if (directives[d].name == "pll_unlock") begin
+        wait_for_event(directives[d].event_number, 0);
+        begin_restart(d, $realtime);
+        $display("[%0.3f us] event %0d: %s PLL unlocked for %0d ns", $realtime / 1000.0, directives[d].event_number,
+                 directives[d].target, directives[d].duration);
+        case (directives[d].target)
+          "left":  `TB_PLL_LEFT.unlock_until = $realtime + directives[d].duration;
+          "right": `TB_PLL_RIGHT.unlock_until = $realtime + directives[d].duration;
+          default: `TB_PLL_CORE.unlock_until = $realtime + directives[d].duration;
+        endcase
+      end else begin
+        while (!restart_returned.exists(d)) @(posedge osc_25mhz);
+      end
+      watch_restart(d);
+    end
+
+    // one latency value over every restart
+    if (restarts > 0) begin
+      real lowest = 1.0e9, highest = -1.0e9;
+      foreach (restart_latency[k]) begin
+        if (restart_latency[k] < lowest) lowest = restart_latency[k];
+        if (restart_latency[k] > highest) highest = restart_latency[k];
+      end
+      check(restart_latency.size() == restarts && highest - lowest < 0.1,
+            $sformatf("%0d of %0d restarts measured, latency %0.2f to %0.2f UI", restart_latency.size(), restarts,
+                      lowest, highest));
+      $display("[%0.3f us] restarts: %0d, latency %0.2f to %0.2f UI", $realtime / 1000.0, restarts, lowest, highest);
+    end
+    if (ignore_lock_loss) begin
+      release `TB_LOCK_LEFT;
+      release `TB_LOCK_RIGHT;
+      release `TB_LOCK_CORE;
+    end
+  endtask
+
   // Lane disturbances
   // A skew change, a drop of at least four frames and a receiver reset each
   // cost the lane its frame lock once. Around them, and on a lane that starts
@@ -899,6 +1207,7 @@ module tb_top #(
   int window_last[$];
   int trigger_event = -1;
   int quiet_event = 0;
+  int restart_losses = 0;
 
   function automatic bit resets_lane(input string name, input int lane);
     return (name == "reset left" && lane < LEFT_LANES) || (name == "reset right" && lane >= LEFT_LANES);
@@ -946,6 +1255,14 @@ module tb_top #(
           window_first.push_back(from);
           window_last.push_back(from + directives[d].value + RECOVER_EVENTS);
         end
+        "clockloss", "pll_unlock": begin
+          restart_losses++;
+          for (int other = 0; other < NUM_LANES; other++) begin
+            window_lane.push_back(other);
+            window_first.push_back(from - 3);
+            window_last.push_back(from + RESTART_EVENTS);
+          end
+        end
         default:
           for (int other = 0; other < NUM_LANES; other++)
             if (resets_lane(name, other)) begin
@@ -966,8 +1283,18 @@ module tb_top #(
       if (name == "write" || name == "select" || name == "reset proc") ending += SETTLE_EVENTS;
       if (name == "skew" || name == "reset left" || name == "reset right") ending += RECOVER_EVENTS;
       if (name == "drop") ending += directives[d].value + RECOVER_EVENTS;
+      if (name == "clockloss" || name == "pll_unlock") ending += RESTART_EVENTS + SETTLE_EVENTS;
       if (ending > quiet_event) quiet_event = ending;
     end
+    for (int lane = 0; lane < NUM_LANES; lane++) static_mask[lane] = lane_late[lane];
+
+    // Restarts must be far enough apart to recover in between
+    foreach (directives[d])
+      foreach (directives[e])
+        if (is_restart(d) && is_restart(e) && directives[e].event_number > directives[d].event_number &&
+            directives[e].event_number - directives[d].event_number < RESTART_EVENTS + 4)
+          check(1'b0, $sformatf("restarts at events %0d and %0d are closer than %0d events",
+                                directives[d].event_number, directives[e].event_number, RESTART_EVENTS + 4));
 
     // Take the first CRC error that the spy trigger can catch. No lane may be
     // disturbed before it, so that no other CRC flag comes first.
@@ -1144,8 +1471,13 @@ module tb_top #(
       logic [31:0] count[FIELDS];
       bit settled = !disturbed(lane, 0, events + RECOVER_EVENTS);
       for (int field = 0; field < FIELDS; field++) count[field] = values[1 + FIELDS * i + field];
-      check(count[4] == 32'(lane_losses[lane]),
-            $sformatf("lane %0d: %0d alignment losses, expected %0d", lane, count[4], lane_losses[lane]));
+      // A restart costs every lane its lock once, or twice when a scan pass
+      // catches the senders' return.
+      check(count[4] >= 32'(lane_losses[lane] + restart_losses) &&
+            count[4] <= 32'(lane_losses[lane] + 2 * restart_losses),
+            $sformatf("lane %0d: %0d alignment losses, expected %0d%s", lane, count[4],
+                      lane_losses[lane] + restart_losses,
+                      restart_losses > 0 ? $sformatf(" to %0d", lane_losses[lane] + 2 * restart_losses) : ""));
       check(count[5] == 32'(receiver_scan_width[lane]) && count[5] != 0,
             $sformatf("lane %0d: scan width %0d, the receiver's is %0d", lane, count[5], receiver_scan_width[lane]));
       if (settled) begin
@@ -1259,6 +1591,9 @@ module tb_top #(
     end
     void'($value$plusargs("preroll=%d", preroll));
     void'($value$plusargs("preroll_limit=%d", preroll_limit));
+    void'($value$plusargs("sender_delay_ns=%d", sender_delay_ns));
+    ignore_lock_loss = $test$plusargs("ignore_lock_loss");
+    forget_bank = $test$plusargs("forget_bank");
     read_lanes();
     read_expect();
     read_control();
@@ -1272,6 +1607,9 @@ module tb_top #(
              checked_events, directives.size(), forest_address.size());
 
     timeout_us = (preroll_limit + events + 64) * 450 / 1000 + 200;
+    foreach (directives[d])
+      if (directives[d].name == "clockloss")
+        timeout_us += (directives[d].duration + directives[d].silence + sender_delay_ns) / 1000 + 1;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     limit = timeout_us * 1000.0;
 
@@ -1283,6 +1621,7 @@ module tb_top #(
         fork
           run_resets();
           run_writes();
+          run_restarts();
           run_checks();
         join
       end
