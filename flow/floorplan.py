@@ -14,7 +14,7 @@ DSP_ROWS = (10, 34)
 BAND_ABOVE = 8
 BAND_BELOW = 10
 LEFT_LANES = 18
-CROSSING_GROUPS = ("left", "fall", "rise", "taken")
+CROSSING_GROUPS = ("left", "fall", "rise")
 CROSSING_FIRST_COLUMN = 2
 CROSSING_COLUMNS = 3
 
@@ -64,7 +64,9 @@ if os.environ.get("FLOORPLAN_SLOTS") == "1":
 # already placed, so the block is centred on the rows of lanes 0 to 17. The
 # flip-flops are bound before placement rather than given a region, because
 # with a region the static placer's strict legalisation of the whole design
-# did not finish.
+# did not finish. done_taken is left to the placer: it is packed with the
+# LUT that feeds it, and binding it alone aborts the annealing refinement.
+# Its half-cycle path from done_fall keeps it close.
 lane_pattern = re.compile(r"^lane_in\[(\d+)\]\$tr_io$")
 bel_pattern = re.compile(r"^X(\d+)/Y(\d+)/PIO")
 lane_rows = []
@@ -75,7 +77,7 @@ for name, cell in ctx.cells:
         if bel and int(bel.group(1)) == 0:
             lane_rows.append(int(bel.group(2)))
 
-crossing_pattern = re.compile(r"framer\.done_(left|fall|rise|taken)_")
+crossing_pattern = re.compile(r"framer\.done_(left|fall|rise)_")
 crossing_groups = {}
 for name, cell in ctx.cells:
     match = crossing_pattern.search(name)
