@@ -180,6 +180,8 @@ frame_offset                   sclk of the lane   sclk_right         read after 
 tag_toggle, payload_toggle     clk_proc           sclk_right         two flip-flops, change seen by a third,
                                                                      tag and payload buffers held until then
 timeline_locked                clk_proc           sclk_right         two flip-flops
+relock_toggle                  clk_proc           sclk_right         two flip-flops, change seen by a third, sends
+                                                                     the output timeline back to measure again
 reference_lane                 clk_proc           sclk_right         read once the synchronized timeline_locked
                                                                      is set, static while locked
 left and right beats           sclk_left,         clk_proc           their XOR through two flip-flops, counted
@@ -188,6 +190,8 @@ phase_toggle, apart_measured   clk_proc           sclk_right         three flip-
                                                                      toggle moved
 output_locked                  sclk_right         clk_proc           two flip-flops, status LED only
 forest_bank_request            clk_mgmt           clk_proc           two flip-flops
+phase_clear                    clk_mgmt           clk_proc           two flip-flops, a level held from a restart
+                                                                     until the processing reset is released
 forest_bank_active,            clk_proc           clk_mgmt           two flip-flops each, the phase loss as a
 timeline_locked,                                                     toggle
 processing_reset,

@@ -356,15 +356,32 @@ pass would otherwise be sampled near an edge.
 Event timeline and latency
 --------------------------
 
-Each clock domain counts its own cycles per event. When the board first
-aligns, the processing timeline takes its phase from the earliest aligned
-lane. The read position R, where the assembler starts to read the elastic
+Each clock domain counts its own cycles per event. The processing timeline
+takes its phase from the reference lane, the aligned lane whose frame of the
+event arrives first, counted in clk_proc cycles, with the lowest lane winning
+a tie. The read position R, where the assembler starts to read the elastic
 buffers, is placed so that a lane arriving up to two words (16.7 ns, the
 accepted lane skew, *external*) after the reference lane is always read. A
 lane arriving more than four words (33.3 ns) after the reference lane is
 always flagged late. Between the two the verdict depends on the crossing.
-The phase is stored in the management domain, and a re-measured phase within
-two words of the stored one is taken as the stored one.
+
+The timeline's own position counter holds the phase. After a processing
+reset alone, a re-measured phase within two words of the stored one is taken
+as the stored one. Every restart of the clock-loss sequence drops the stored
+phase, because the core PLL comes back at an unrelated phase, and the
+timeline then takes the re-measured phase as it is.
+
+Lanes align one at a time after a restart, so the first lane to align need
+not be the earliest. The timeline therefore compares, in every event, the
+arrival of the reference lane with that of the other aligned lanes carrying
+the event's tag. When in eight consecutive events some lane arrives at least
+one cycle before the reference lane, the timeline gives up the reference after
+R of the eighth event and locks onto the lane that arrives first in the next
+event. An event in which the reference lane brings no frame with the event's
+tag ends the count, and a lane arriving in the same cycle as the reference
+never counts. Such a relock is not a phase loss. It skips two events, and
+output frames carry empty payloads until the output timeline has its new
+launch, where one frame can be cut short.
 
 Positions below are clk_proc cycles after R. Each unit has the fixed latency
 shown, and the top level checks at elaboration that the chain fits.
@@ -407,8 +424,10 @@ serializer shifts the output stream by 0 to 3 UI, so the launch is placed to
 the bit. Whether sclk_left and sclk_right are in phase or half a word apart
 is measured on clk_proc, and left-side frame ends are captured on the
 sclk_right edge away from both. The output timeline is measured again after
-every output-path reset. Lanes other than the reference may arrive up to
-two words later, so the latency from the latest lane is 583.3 to 600 ns.
+every output-path reset and whenever the processing timeline takes a new
+phase, so that the launch follows the new reference lane. Lanes other than
+the reference may arrive up to two words later, so the latency from the
+latest lane is 583.3 to 600 ns.
 
 Resets
 ------

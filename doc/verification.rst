@@ -429,37 +429,39 @@ took more than the 40 events that the vector writer allows to realign after
 a drop, a skew change or a receiver reset.
 
 The ``clockloss`` case was run at 5/2 with seeds 1, 2 and 3 and at 7/3 with
-seed 1. The three earlier cases still pass with the new primitive models and
-give the counts above.
+seed 1, and every check passes. The three earlier cases still pass with the
+counts above.
 
-===== ==== ====== ====== ====================================== ==============================
-Ratio Seed Passed Failed Restart 12 (event 2020)                 Other 24 restarts
-===== ==== ====== ====== ====================================== ==============================
-5/2   1    2788   61     reference lane 5, 296 UI, lane 17 read aligned in 29 to 50 µs, 288 UI,
-                                                                no output skew
-5/2   2    2788   61     as seed 1                              as seed 1
-5/2   3    2796   36     reference lane 5, 296 UI               as seed 1
-7/3   1    2815   0      288 UI                                 as seed 1
-===== ==== ====== ====== ====================================== ==============================
+===== ==== ====== ====== =================================================
+Ratio Seed Passed Failed Restart 12 (event 2020)
+===== ==== ====== ====== =================================================
+5/2   1    2815   0      reference lane 0, 288 UI, recovered in 38.9 µs
+5/2   2    2815   0      reference lane 0, 288 UI, recovered in 32.1 µs
+5/2   3    2815   0      reference lane 0, 288 UI, recovered in 38.9 µs
+7/3   1    2815   0      reference lane 3, 288 UI, recovered in 41.1 µs
+===== ==== ====== ====== =================================================
 
-At 5/2 every seed fails after restart 12, where clk_bx stops for 2 µs and
-the senders resume at once. The processing timeline locks on lane 5, which
-is held back by 8 UI and is the first lane to align, and the output timeline
-takes its launch from the same lane, so every output frame up to the next
-restart leaves at 296 UI instead of 288 UI. With seeds 1 and 2 lane 17, 20 UI
-behind lane 0 and only 12 UI behind lane 5, is then read instead of flagged
-late. The fault is in the RTL: after a restart ``event_timeline`` takes the
-first aligned lane whose tag it finds, which is not the earliest lane when a
-late lane finishes its scan first, and the phase stored before the loss does
-not help because clk_proc restarts at an unrelated phase. In an earlier run,
-whose ECLKSYNCB model restarted the edge clock on the same edge every time,
-the case failed at 7/3 after restart 19 in a second way: the timeline kept the
-phase stored before the loss with R five cycles after lane 0, and lane 17 was
-read at 288 UI.
+Restart 12 stops clk_bx for 2 µs and the senders resume at once. At 5/2 the
+first lane to align after it is lane 5, held back by 8 UI, and the timeline
+locks on it. Before the relock onto an earlier lane was part of the
+Specification, the timeline kept that reference, so every output frame up
+to the next restart left at 296 UI instead of 288 UI, and with seeds 1 and
+2 lane 17, only 12 UI behind lane 5, was read instead of flagged late (2788
+passed and 61 failed with seeds 1 and 2, 2796 and 36 with seed 3). The
+timeline now finds lane 0 a cycle ahead of lane 5 in eight consecutive
+events and relocks onto it, and the output timeline measures its launch
+again. At 7/3 the timeline locks on lane 3, which arrives in the same cycle
+as lane 0, so it keeps lane 3. A copy of the output framer that ignores the
+relock fails restart 12 with seed 1 at 296 UI.
 
-Every other restart ran the whole sequence, recovered within the budget
-without a register access, started the four output lanes on one bit and
-returned to 288 UI, and sclk_right restarted both 0 ns and 4.17 ns after
+An earlier run at 7/3, whose ECLKSYNCB model restarted the edge clock on the
+same edge every time, failed after restart 19 in a second way: the timeline
+kept the phase stored before the loss, with R five cycles after lane 0, and
+lane 17 was read. Every restart now drops the stored phase.
+
+Every restart ran the whole sequence, recovered within the budget (29.3 to
+50.4 µs) without a register access, started the four output lanes on one bit
+and returned to 288 UI, and sclk_right restarted both 0 ns and 4.17 ns after
 clk_bx. The spy frozen on event 15 reads back unchanged after all 25
 restarts, and every lane counts 25 or 26 losses of frame lock.
 

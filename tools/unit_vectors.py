@@ -543,6 +543,68 @@ def write_ranker(folder, seed, count):
 
 # Assembler events
 
+ACCEPT_CYCLES = 2
+RELOCK_EVENTS = 8
+
+
+def restart_stages(skews, late_lanes):
+    """Lanes aligned at each stage of the two restarts, as (event, lanes, reset kind)."""
+    early = sorted(lane for lane in range(30) if skews[lane] == 0)
+    middle = sorted(lane for lane in range(30) if skews[lane] == 1)
+    if len(early) < 2 or not middle:
+        raise VectorError(f"skews give {len(early)} lanes at 0 and {len(middle)} at 1 cycle, "
+                          "the restarts need two and one")
+    every = set(range(30))
+
+    # The first restart locks on a late lane alone. Lanes five and then six
+    # cycles ahead of it align later, each time moving the reference, and the
+    # lowest lane of the earliest group aligns last, a tie that moves nothing.
+    # The second restart locks one cycle behind the phase stored before it,
+    # which only a cleared phase gives.
+    return (
+        (170, {late_lanes[0]}, 2),
+        (184, {late_lanes[0]} | set(middle), 0),
+        (196, every - {early[0], late_lanes[1]}, 0),
+        (208, every - {late_lanes[1]}, 0),
+        (212, every, 0),
+        (232, set(middle) | set(late_lanes), 2),
+        (248, every, 0),
+    )
+
+
+def reference_schedule(count, skews, stages):
+    """Expected reference lane of every event and the events after whose R it must move."""
+    def first_lane(lanes):
+        return min(lanes, key=lambda lane: (skews[lane], lane))
+
+    every = set(range(30))
+    aligned = every
+    reference = first_lane(every)
+    early_since = None
+    references = []
+    relocks = set()
+    stage_at = {event: (lanes, kind) for event, lanes, kind in stages}
+    for number in range(count):
+        if number in stage_at:
+            aligned, kind = stage_at[number]
+            if kind == 2:
+                reference = first_lane(aligned)
+        ahead = [lane for lane in aligned if skews[lane] < skews[reference]]
+        if not ahead:
+            early_since = None
+        elif early_since is None:
+            early_since = number
+        references.append(reference)
+
+        # The timeline gives up the reference after R of the eighth event, and
+        # takes the earliest lane of the next event
+        if early_since is not None and number - early_since == RELOCK_EVENTS - 1:
+            relocks.add(number)
+            reference = first_lane(aligned)
+            early_since = None
+    return references, relocks
+
+
 def write_assembler(folder, seed, count, warmup=8):
     rng = numpy.random.default_rng(seed + 200)
 
@@ -557,10 +619,17 @@ def write_assembler(folder, seed, count, warmup=8):
     # Move every lane together: two cycles early and back, which the timeline must
     # follow without a relock, then 13 cycles and back, which must relock it.
     # A processing reset falls between the two large moves.
-    moves = ((60, -2), (90, 0), (110, 13), (210, 0))
-    reset_events = (160,)
+    moves = ((40, -2), (60, 0), (80, 13), (140, 0))
+    reset_events = (110,)
+    stages = restart_stages(skews, late_lanes)
+    if count < 300:
+        raise VectorError(f"{count} events, the relock cases need 300")
     quiet = [range(start - 2, start + 24) for start, _ in moves[2:]]
     quiet += [range(start - 2, start + 12) for start in reset_events]
+    quiet += [range(stages[0][0] - 4, stages[4][0] + 20), range(stages[5][0] - 4, count)]
+    references, relocks = reference_schedule(count, skews, stages)
+    stage_at = {event: (lanes, kind) for event, lanes, kind in stages}
+    aligned = set(range(30))
     shift = 0
 
     path = os.path.join(folder, "assembler.txt")
@@ -579,7 +648,11 @@ def write_assembler(folder, seed, count, warmup=8):
             for start, amount in moves:
                 if number == start:
                     shift = amount
-            unaligned = crc = tag_error = 0
+            reset = 1 if number in reset_events else 0
+            if number in stage_at:
+                aligned, reset = stage_at[number]
+            unaligned = sum(1 << lane for lane in range(30) if lane not in aligned)
+            crc = tag_error = 0
             if number >= warmup and not any(number in span for span in quiet):
                 for _ in range(int(rng.integers(0, 3)) if rng.random() < 0.3 else 0):
                     choice = rng.random()
@@ -602,7 +675,10 @@ def write_assembler(folder, seed, count, warmup=8):
                     sent[lane] ^= 1 << (16 + int(rng.integers(0, 184)))
                 if (tag_error >> lane) & 1:
                     sent[lane] = build_frame(tag ^ 0x80, parse_frame(sent[lane]).payload)
-            late = sum(1 << lane for lane in late_lanes)
+
+            # A lane more than two cycles behind the reference misses R
+            reference = references[number]
+            late = sum(1 << lane for lane in range(30) if skews[lane] > skews[reference] + ACCEPT_CYCLES)
             arriving = [None if lane in dropped else sent[lane] for lane in range(30)]
 
             # expected bundle
@@ -611,7 +687,7 @@ def write_assembler(folder, seed, count, warmup=8):
             tracks96, muons8, jets12 = frames_to_objects(sent, mask)
             boundary, present, sectors = sector_info(tracks96)
 
-            handle.write(f"event {number} {tag} {shift} {int(number in reset_events)}\n")
+            handle.write(f"event {number} {tag} {shift} {reset} {reference} {int(number in relocks)}\n")
             for lane in range(30):
                 skew = -1 if lane in dropped else skews[lane]
                 handle.write(f"lane {lane} {skew} {0 if (unaligned >> lane) & 1 else 1} "
@@ -624,7 +700,8 @@ def write_assembler(folder, seed, count, warmup=8):
             handle.write("list " + " ".join(f"{list_word(t):09x}" for t in tracks96) + "\n")
             if number % 100 == 0:
                 print(f"  assembler event {number}")
-    print(f"wrote {path}: {count} events, {warmup} of them warm-up")
+    print(f"wrote {path}: {count} events, {warmup} of them warm-up, relocks after events "
+          + " ".join(str(number) for number in sorted(relocks)))
 
 
 def main(argv=None):

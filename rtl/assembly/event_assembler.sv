@@ -9,6 +9,7 @@ module event_assembler
   input  logic                       clk_proc,
   input  logic                       reset,
   input  logic                       power_up_reset,
+  input  logic                       phase_clear,
 
   // link receivers
   input  logic                       done_toggle [NUM_LANES],
@@ -42,6 +43,7 @@ module event_assembler
   output logic [7:0]                 expected_tag,
   output logic [31:0]                event_count,
   output logic                       phase_lost,
+  output logic                       relock_toggle,
   output logic                       flag_valid,
   output logic [NUM_LANES-1:0]       flag_crc,
   output logic [NUM_LANES-1:0]       flag_tag,
@@ -145,6 +147,7 @@ module event_assembler
     .clk            (clk_proc),
     .reset,
     .power_up_reset,
+    .phase_clear,
     .lane_aligned,
     .aligned_next,
     .arrival,
@@ -156,7 +159,8 @@ module event_assembler
     .reference_lane,
     .expected_tag,
     .window_tag,
-    .phase_lost
+    .phase_lost,
+    .relock_toggle
   );
 
   assign timeline_locked = locked;

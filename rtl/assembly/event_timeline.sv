@@ -9,6 +9,7 @@ module event_timeline
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 power_up_reset,
+  input  logic                 phase_clear,
 
   input  logic [NUM_LANES-1:0] lane_aligned,
   input  logic [NUM_LANES-1:0] aligned_next,
@@ -22,7 +23,8 @@ module event_timeline
   output logic [4:0]           reference_lane,
   output logic [7:0]           expected_tag,
   output logic [7:0]           window_tag,
-  output logic                 phase_lost
+  output logic                 phase_lost,
+  output logic                 relock_toggle
 );
 
   localparam int CPE = CYCLES_PER_EVENT;
@@ -56,6 +58,8 @@ module event_timeline
   logic [3:0]           off_events;
   logic                 near_seen;
   logic                 phase_valid;
+  logic [3:0]           early_events;
+  logic                 checking;
 
   // Copy the reset for this block
   logic reset_local;
@@ -82,6 +86,8 @@ module event_timeline
   logic [HIT_GROUPS-1:0] hit_groups;
   logic [HIT_GROUPS-1:0] arrival_groups;
   logic [HIT_GROUPS-1:0] aligned_groups;
+  logic [HIT_GROUPS-1:0] reference_groups;
+  logic [NUM_LANES-1:0]  reference_mask;
   logic [1:0]            group_first [HIT_GROUPS];
   logic                  any_hit;
   logic                  any_arrival;
@@ -101,10 +107,38 @@ module event_timeline
     for (int group = 0; group < HIT_GROUPS; group++) begin
       logic [3:0] slice;
       slice = 4'(hits_now >> (4 * group));
-      hit_groups[group]     <= slice != '0;
-      group_first[group]    <= slice[0] ? 2'd0 : slice[1] ? 2'd1 : slice[2] ? 2'd2 : 2'd3;
-      arrival_groups[group] <= 4'(aligned_arrival >> (4 * group)) != '0;
-      aligned_groups[group] <= 4'(aligned_next >> (4 * group)) != '0;
+      hit_groups[group]       <= slice != '0;
+      group_first[group]      <= slice[0] ? 2'd0 : slice[1] ? 2'd1 : slice[2] ? 2'd2 : 2'd3;
+      arrival_groups[group]   <= 4'(aligned_arrival >> (4 * group)) != '0;
+      aligned_groups[group]   <= 4'(aligned_next >> (4 * group)) != '0;
+      reference_groups[group] <= 4'((hits_now & reference_mask) >> (4 * group)) != '0;
+    end
+  end
+
+  // Decode the reference lane
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      reference_mask[lane] <= reference_lane == 5'(lane);
+
+  // Order the reference against the other lanes in each event
+  // A hit carries the tag that the next R reads, so a lane late from the
+  // event before never counts. The hits of one event are complete two
+  // cycles after its R, at window_end.
+  logic hit_last;
+  logic reference_hit;
+  logic reference_seen;
+  logic early_seen;
+  logic window_end;
+
+  always_ff @(posedge clk) begin
+    hit_last      <= any_hit;
+    reference_hit <= reference_groups != '0;
+    if (window_end) begin
+      reference_seen <= reference_hit;
+      early_seen     <= hit_last && !reference_hit;
+    end else begin
+      reference_seen <= reference_seen || reference_hit;
+      early_seen     <= early_seen || hit_last && !reference_hit && !reference_seen;
     end
   end
 
@@ -136,10 +170,12 @@ module event_timeline
   end
 
   // Count the timeline
-  // The position counter is the stored phase. Only power-up clears it, so
-  // a relock after a processing reset can keep it.
-  logic       lock_take;
-  logic       take_phase;
+  // The position counter is the stored phase, which a processing reset
+  // alone keeps. phase_clear drops it, because the counter says nothing
+  // about the lanes once the core PLL has restarted.
+  logic lock_take;
+  logic take_phase;
+  logic early_relock;
 
   assign take_phase = state == LOCKING && lock_take;
 
@@ -154,18 +190,35 @@ module event_timeline
 
   logic position_last;
 
+  // Decide the relock onto an earlier lane a cycle ahead of its use, so
+  // that the state registers see one flip-flop
+  always_ff @(posedge clk)
+    early_relock <= locked && window_end && checking && early_seen && reference_seen
+                    && early_events == 4'(RELOCK_EVENTS - 1) && !reset_local;
+
+  initial relock_toggle = 1'b0;
+
   always_ff @(posedge clk) begin
     if (power_up_reset) begin
       position      <= '0;
       position_last <= 1'b0;
       at_read       <= 1'b0;
+      window_end    <= 1'b0;
       phase_valid   <= 1'b0;
+      relock_toggle <= 1'b0;
     end else begin
       position      <= position_next;
       position_last <= position_next == 6'(CPE - 1);
       at_read       <= position_next == '0;
-      if (take_phase)
+      window_end    <= position_next == 6'd2;
+      if (phase_clear || early_relock)
+        phase_valid <= 1'b0;
+      else if (take_phase)
         phase_valid <= 1'b1;
+
+      // Tell the output timeline to measure again
+      if (take_phase)
+        relock_toggle <= !relock_toggle;
     end
   end
 
@@ -231,6 +284,8 @@ module event_timeline
         armed         <= 1'b0;
         off_events    <= '0;
         near_seen     <= 1'b0;
+        early_events  <= '0;
+        checking      <= 1'b0;
         state         <= LOCKED;
       end
 
@@ -262,6 +317,28 @@ module event_timeline
               off_events <= '0;
             end
           end
+        end
+
+        // Relock onto a lane that arrives ahead of the reference for eight
+        // events in a row, skipping the event that spans the lock. The tag
+        // of the frames now arriving is known, so the relock waits for the
+        // first of them without a sweep and raises no phase loss.
+        if (window_end) begin
+          checking <= 1'b1;
+          if (checking) begin
+            if (early_seen && reference_seen)
+              early_events <= early_events + 4'd1;
+            else
+              early_events <= '0;
+          end
+        end
+
+        if (early_relock) begin
+          locked     <= 1'b0;
+          armed      <= 1'b0;
+          target_tag <= expected_tag;
+          window_tag <= expected_tag;
+          state      <= WAIT;
         end
       end
     endcase

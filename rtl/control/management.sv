@@ -27,6 +27,7 @@ module management #(
   output logic        left_reset_request,
   output logic        right_reset_request,
   output logic        processing_reset_request,
+  output logic        phase_clear,
   output logic        output_reset_request,
   output logic        eth_reset_request,
   output logic        rx_reset_request,
@@ -90,6 +91,7 @@ module management #(
   sequence_t                step;
   logic [STEP_BITS-1:0]     step_cycles;
   logic [4:0]               resets;
+  logic                     restarted;
   logic [1:0]               stops;
   logic [PHY_BITS-1:0]      phy_cycles;
   logic                     phy_released;
@@ -111,6 +113,7 @@ module management #(
     step            = POWER_UP;
     step_cycles     = '0;
     resets          = '1;
+    restarted       = 1'b0;
     stops           = '0;
     phy_cycles      = '0;
     phy_released    = 1'b0;
@@ -241,6 +244,18 @@ module management #(
   assign {pll_reset, left_reset_request, right_reset_request,
           processing_reset_request, output_reset_request} = resets;
   assign {eclk_stop_left, eclk_stop_right} = stops;
+
+  // Clear the stored processing phase from a restart until processing starts
+  // The level spans the PLL lock and three steps of the running core clock,
+  // so clk_proc sees it through two flip-flops even though it stopped for
+  // part of the restart.
+  always_ff @(posedge clk_mgmt)
+    if (power_up_reset || step == START_PROCESSING)
+      restarted <= 1'b0;
+    else if (restart)
+      restarted <= 1'b1;
+
+  assign phase_clear = restarted;
 
   // Hold the PHY in reset, then let its clocks settle before the control path starts
   always_ff @(posedge clk_mgmt) begin

@@ -9,6 +9,7 @@ module output_framer
   input  logic                    clk_proc,
   input  logic                    reset_proc,
   input  logic                    timeline_locked,
+  input  logic                    relock_toggle,
   input  logic [4:0]              reference_lane,
   input  logic                    event_valid,
   input  logic [7:0]              event_tag,
@@ -107,15 +108,24 @@ module output_framer
   logic [1:0] tag_sync;
   logic [1:0] payload_sync;
   logic [1:0] locked_sync;
+  logic [1:0] relock_sync;
   logic       tag_seen;
   logic       payload_seen;
+  logic       relock_seen;
+
+  initial begin
+    relock_sync = '0;
+    relock_seen = 1'b0;
+  end
 
   always_ff @(posedge sclk_right) begin
     tag_sync     <= {tag_sync[0], tag_toggle};
     payload_sync <= {payload_sync[0], payload_toggle};
     locked_sync  <= {locked_sync[0], timeline_locked};
+    relock_sync  <= {relock_sync[0], relock_toggle};
     tag_seen     <= tag_sync[1];
     payload_seen <= payload_sync[1];
+    relock_seen  <= relock_sync[1];
   end
 
   // Side phase detector
@@ -193,10 +203,10 @@ module output_framer
   // across the die. Both sclk_right edges then take them with no logic in
   // between, and the edge that is half a word away from sclk_left is used:
   // the falling edge when the sides are in phase, else the rising edge.
-  // The floorplan keeps done_left, done_fall, done_rise and done_taken in
-  // one small region at the left edge, because the crossing and the
-  // half-cycle path from the falling edge have no timing constraint that
-  // would hold them together.
+  // The floorplan binds done_left, done_fall and done_rise to a small block
+  // at the left edge, because the crossing has no timing constraint that
+  // would hold them together. done_taken follows through its half-cycle
+  // path from done_fall.
   logic [LEFT_LANES-1:0]           done_left;
   logic [LEFT_LANES-1:0]           done_fall;
   logic [LEFT_LANES-1:0]           done_rise;
@@ -333,6 +343,10 @@ module output_framer
         default:
           lock_state <= LOCKED;
       endcase
+
+      // Measure again when the processing timeline takes a new phase
+      if (relock_sync[1] != relock_seen)
+        lock_state <= WAIT_TIMELINE;
     end
 
   always_ff @(posedge sclk_right)

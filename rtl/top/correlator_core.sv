@@ -172,6 +172,9 @@ module correlator_core
   logic [7:0]                 expected_tag;
   logic [31:0]                event_count;
   logic                       phase_lost;
+  logic                       phase_clear;
+  logic [1:0]                 phase_clear_sync;
+  logic                       relock_toggle;
   logic                       flag_valid;
   logic [NUM_LANES-1:0]       flag_crc;
   logic [NUM_LANES-1:0]       flag_tag;
@@ -181,6 +184,12 @@ module correlator_core
   logic [2:0]                 spy_word_index;
   logic [EB_WORD_BITS-1:0]    spy_words [NUM_LANES];
 
+  // Bring the restart's phase clear into clk_proc
+  initial phase_clear_sync = '0;
+
+  always_ff @(posedge clk_proc)
+    phase_clear_sync <= {phase_clear_sync[0], phase_clear};
+
   event_assembler #(
     .PROC_RATIO_NUM (PROC_RATIO_NUM),
     .PROC_RATIO_DEN (PROC_RATIO_DEN)
@@ -188,6 +197,7 @@ module correlator_core
     .clk_proc           (clk_proc),
     .reset              (reset_proc),
     .power_up_reset     (power_up_reset_proc),
+    .phase_clear        (phase_clear_sync[1]),
     .done_toggle        (done_toggle),
     .done_tag           (done_tag),
     .done_crc_ok        (done_crc_ok),
@@ -213,6 +223,7 @@ module correlator_core
     .expected_tag       (expected_tag),
     .event_count        (event_count),
     .phase_lost         (phase_lost),
+    .relock_toggle      (relock_toggle),
     .flag_valid         (flag_valid),
     .flag_crc           (flag_crc),
     .flag_tag           (flag_tag),
@@ -460,6 +471,7 @@ module correlator_core
     .clk_proc         (clk_proc),
     .reset_proc       (reset_proc),
     .timeline_locked  (timeline_locked),
+    .relock_toggle    (relock_toggle),
     .reference_lane   (reference_lane),
     .event_valid      (event_valid),
     .event_tag        (event_tag),
@@ -514,6 +526,7 @@ module correlator_core
     .left_reset_request        (left_reset_request),
     .right_reset_request       (right_reset_request),
     .processing_reset_request  (processing_reset_request),
+    .phase_clear               (phase_clear),
     .output_reset_request      (output_reset_request),
     .eth_reset_request         (eth_reset_request),
     .rx_reset_request          (rx_reset_request),

@@ -19,6 +19,10 @@ module tb_assembler #(
   localparam int OFF_EVENTS   = 8;
   localparam int RESET_CYCLES = 4;
 
+  // A relock onto an earlier lane is decided two cycles after R of the
+  // eighth event, taken a cycle later and seen on timeline_locked after one more
+  localparam int EARLY_UNLOCK = 4;
+
   // The tag sweep tries 32 tags per event and starts from tag 0 after a
   // reset, so a relock can take nine events of sweeping before the wait
   // for the next arrival. Allow twelve events to the lock and two more
@@ -29,6 +33,7 @@ module tb_assembler #(
   logic clk = 1'b0;
   logic reset = 1'b1;
   logic power_up_reset = 1'b1;
+  logic phase_clear = 1'b0;
 
   always #5 clk = ~clk;
 
@@ -52,6 +57,8 @@ module tb_assembler #(
   logic [4:0]                 sector_count;
   logic [NUM_LANES-1:0]       emptied_mask;
   logic                       timeline_locked;
+  logic [4:0]                 reference_lane;
+  logic                       relock_toggle;
   logic                       phase_lost;
   logic [3:0]                 sector_read_sector [NUM_MUONS];
   logic                       sector_read_parity [NUM_MUONS];
@@ -59,11 +66,11 @@ module tb_assembler #(
 
   /* verilator lint_off PINCONNECTEMPTY */
   event_assembler #(.PROC_RATIO_NUM(PROC_RATIO_NUM), .PROC_RATIO_DEN(PROC_RATIO_DEN)) dut (
-    .clk_proc (clk), .reset, .power_up_reset, .done_toggle, .done_tag, .done_crc_ok, .aligned,
+    .clk_proc (clk), .reset, .power_up_reset, .phase_clear, .done_toggle, .done_tag, .done_crc_ok, .aligned,
     .eb_read_address, .eb_read_data, .event_start, .event_valid, .event_tag, .event_parity, .muons, .jets,
     .sector_boundary, .sector_present, .sector_count, .emptied_mask, .sector_read_sector,
-    .sector_read_parity, .sector_read_data, .lane_aligned (), .timeline_locked, .reference_lane (),
-    .expected_tag (), .event_count (), .phase_lost, .flag_valid (), .flag_crc (), .flag_tag (),
+    .sector_read_parity, .sector_read_data, .lane_aligned (), .timeline_locked, .reference_lane,
+    .expected_tag (), .event_count (), .phase_lost, .relock_toggle, .flag_valid (), .flag_crc (), .flag_tag (),
     .flag_late (), .flag_unaligned ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -80,7 +87,9 @@ module tb_assembler #(
   int                    event_count;
   int                    warmup;
   int                    shift_of [MAX_EVENTS];
-  bit                    reset_of [MAX_EVENTS];
+  int                    reset_of [MAX_EVENTS];
+  int                    reference_of [MAX_EVENTS];
+  bit                    relock_of [MAX_EVENTS];
   int                    skew_of [MAX_EVENTS][NUM_LANES];
   logic                  aligned_of [MAX_EVENTS][NUM_LANES];
   logic                  crc_ok_of [MAX_EVENTS][NUM_LANES];
@@ -110,10 +119,14 @@ module tb_assembler #(
         vector_error($sformatf("event %0d out of order", n));
       if (read_number("tag") != n % 256)
         vector_error($sformatf("event %0d has the wrong tag", n));
-      shift_of[n] = read_number("lane shift");
-      reset_of[n] = 1'(read_number("reset"));
+      shift_of[n]     = read_number("lane shift");
+      reset_of[n]     = read_number("reset");
+      reference_of[n] = read_number("reference lane");
+      relock_of[n]    = 1'(read_number("relock"));
       if (shift_of[n] < -4 || shift_of[n] > 16)
         vector_error($sformatf("event %0d: lane shift %0d", n, shift_of[n]));
+      if (reset_of[n] < 0 || reset_of[n] > 2 || reference_of[n] < 0 || reference_of[n] >= NUM_LANES)
+        vector_error($sformatf("event %0d: reset %0d, reference lane %0d", n, reset_of[n], reference_of[n]));
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         expect_word("lane");
         if (read_number("lane") != lane)
@@ -199,17 +212,21 @@ module tb_assembler #(
   bit  event_ok [MAX_EVENTS];
   bit  excused [MAX_EVENTS];
 
-  // Timeline state as the testbench expects it
+  // Timeline state as the testbench expects it. The phase is that of the
+  // reference lane, the lane shift plus the lane's own skew.
   int  lock_shift;
+  int  reference_skew;
   int  bundle_offset;
   bit  ever_locked;
   bit  was_locked;
   bit  phase_moved;
   int  start_event;
   int  reset_start;
+  bit  clear_at_reset;
 
-  // Open relock episode, a large move or a processing reset
-  typedef enum {NONE, MOVE, RESET} episode_t;
+  // Open relock episode: a large move, a processing reset alone, a reset with
+  // the phase cleared as in a restart, or an earlier lane taking over
+  typedef enum {NONE, MOVE, RESET, RESTART, EARLY} episode_t;
   episode_t episode;
   int  episode_event;
   int  episode_shift;
@@ -223,13 +240,37 @@ module tb_assembler #(
   int  small_moves;
   int  large_moves;
   int  resets;
+  int  restarts;
+  int  early_relocks;
+  int  tie_events;
 
   function automatic void episode_fault(string text);
     show(text);
     episode_ok = 1'b0;
   endfunction
 
-  function automatic void close_episode(string name);
+  function automatic void open_episode(episode_t kind, int at_event, int shift, string clash);
+    if (episode != NONE)
+      show($sformatf("event %0d: %s during an open relock", at_event, clash));
+    episode       = kind;
+    episode_event = at_event;
+    episode_shift = shift;
+    episode_ok    = 1'b1;
+    unlock_cycle  = -1;
+    unlock_event  = -1;
+    lost_pulses   = 0;
+    old_bundles   = 0;
+  endfunction
+
+  function automatic void close_episode();
+    string name;
+    case (episode)
+      MOVE:    name = "relock after a lane move";
+      RESET:   name = "relock after a reset";
+      RESTART: name = "relock after a reset with the phase cleared";
+      EARLY:   name = "relock onto an earlier lane";
+      default: name = "relock";
+    endcase
     if (episode_ok) begin
       episodes_passed++;
       $display("tb_assembler: %s at event %0d passed", name, episode_event);
@@ -238,6 +279,24 @@ module tb_assembler #(
       $display("tb_assembler: %s at event %0d failed", name, episode_event);
     end
     episode = NONE;
+  endfunction
+
+  // Check the lane that the timeline locked on, and that relock_toggle
+  // moved unless a reset alone let the timeline keep its phase
+  logic toggle_at_lock;
+
+  function automatic void check_reference(int n, int cycle);
+    bit moved;
+    moved = relock_toggle !== toggle_at_lock;
+    if (reference_lane !== 5'(reference_of[n]) || moved == (episode == RESET)) begin
+      show($sformatf("cycle %0d: locked on lane %0d, expected lane %0d, relock_toggle %s", cycle, reference_lane,
+                     reference_of[n], moved ? "moved" : "held"));
+      if (episode != NONE)
+        episode_ok = 1'b0;
+      else
+        failed++;
+    end
+    toggle_at_lock = relock_toggle;
   endfunction
 
   initial begin
@@ -268,22 +327,29 @@ module tb_assembler #(
     checked_event   = -1;
     checked_content = 1'b0;
     lock_shift      = shift_of[0];
+    reference_skew  = skew_of[0][reference_of[0]];
     bundle_offset   = -1;
     ever_locked     = 1'b0;
     was_locked      = 1'b0;
     phase_moved     = 1'b0;
     start_event     = -1;
     reset_start     = -1;
+    clear_at_reset  = 1'b0;
+    toggle_at_lock  = 1'b0;
     episode         = NONE;
     episodes_passed = 0;
     episodes_failed = 0;
     small_moves     = 0;
     large_moves     = 0;
     resets          = 0;
+    restarts        = 0;
+    early_relocks   = 0;
+    tie_events      = 0;
 
     for (int cycle = 0; cycle < last_cycle; cycle++) begin
       int first;
       int frame_event;
+      int arrival_event;
       @(negedge clk);
 
       // Find the newest event whose frames have started to arrive
@@ -291,21 +357,13 @@ module tb_assembler #(
       for (int n = 0; n < event_count; n++)
         if (cycle >= FIRST_TOGGLE + n * CPE + shift_of[n] - CPE / 2)
           frame_event = n;
+      arrival_event = frame_event;
 
       // Open an episode when every lane moves off the stored phase
       if (frame_event > 0 && cycle == FIRST_TOGGLE + frame_event * CPE + shift_of[frame_event] - CPE / 2
           && shift_of[frame_event] != shift_of[frame_event - 1]) begin
         if (shift_of[frame_event] - lock_shift > ACCEPT || lock_shift - shift_of[frame_event] > ACCEPT) begin
-          if (episode != NONE)
-            show($sformatf("event %0d: lane move during an open relock", frame_event));
-          episode       = MOVE;
-          episode_event = frame_event;
-          episode_shift = shift_of[frame_event];
-          episode_ok    = 1'b1;
-          unlock_cycle  = -1;
-          unlock_event  = -1;
-          lost_pulses   = 0;
-          old_bundles   = 0;
+          open_episode(MOVE, frame_event, shift_of[frame_event], "lane move");
           large_moves++;
           $display("tb_assembler: event %0d, lanes move by %0d cycles, relock expected",
                    frame_event, shift_of[frame_event] - lock_shift);
@@ -316,45 +374,51 @@ module tb_assembler #(
         end
       end
 
-      // Pulse a processing reset in the middle of its event
+      // Pulse a processing reset in the middle of its event, with the phase
+      // clear of a restart when the vectors ask for it
       for (int n = 0; n < event_count; n++)
-        if (reset_of[n] && cycle == FIRST_TOGGLE + n * CPE + shift_of[n] + CPE / 4)
+        if (reset_of[n] != 0 && cycle == FIRST_TOGGLE + n * CPE + shift_of[n] + CPE / 4)
           frame_event = n;
-      if (frame_event >= 0 && reset_of[frame_event]
+      if (frame_event >= 0 && reset_of[frame_event] != 0
           && cycle == FIRST_TOGGLE + frame_event * CPE + shift_of[frame_event] + CPE / 4) begin
-        if (episode != NONE)
-          show($sformatf("event %0d: reset during an open relock", frame_event));
-        episode       = RESET;
-        episode_event = frame_event;
-        episode_shift = lock_shift;
-        episode_ok    = 1'b1;
-        unlock_cycle  = -1;
-        unlock_event  = -1;
-        lost_pulses   = 0;
-        old_bundles   = 0;
-        reset_start   = cycle;
-        resets++;
-        $display("tb_assembler: event %0d, processing reset", frame_event);
+        clear_at_reset = reset_of[frame_event] == 2;
+        open_episode(clear_at_reset ? RESTART : RESET, frame_event, lock_shift, "reset");
+        reset_start    = cycle;
+        if (clear_at_reset)
+          restarts++;
+        else
+          resets++;
+        if (clear_at_reset)
+          $display("tb_assembler: event %0d, processing reset with the phase cleared", frame_event);
+        else
+          $display("tb_assembler: event %0d, processing reset", frame_event);
       end
       reset          <= cycle < 4 || (reset_start >= 0 && cycle < reset_start + RESET_CYCLES);
+      phase_clear    <= clear_at_reset && reset_start >= 0 && cycle < reset_start + RESET_CYCLES;
       power_up_reset <= cycle < 4;
 
       // Follow the lock, which may move the phase
-      if (!was_locked && timeline_locked === 1'b1) begin
+      if (!was_locked && timeline_locked === 1'b1 && arrival_event >= 0) begin
+        int skew;
+        skew = skew_of[0][reference_of[arrival_event]];
         if (!ever_locked) begin
-          ever_locked = 1'b1;
-          $display("tb_assembler: cycle %0d, timeline locked", cycle);
+          ever_locked    = 1'b1;
+          reference_skew = skew;
+          check_reference(arrival_event, cycle);
+          $display("tb_assembler: cycle %0d, timeline locked on lane %0d", cycle, reference_lane);
         end else if (episode == NONE || unlock_cycle < 0) begin
           show($sformatf("cycle %0d: timeline_locked rose without a relock", cycle));
           failed++;
         end else begin
           if (cycle - unlock_cycle > RELOCK_EVENTS * CPE)
             episode_fault($sformatf("cycle %0d: relock took %0d cycles", cycle, cycle - unlock_cycle));
-          if (lock_shift != episode_shift)
+          if (lock_shift != episode_shift || reference_skew != skew)
             phase_moved = 1'b1;
-          lock_shift = episode_shift;
-          $display("tb_assembler: cycle %0d, timeline locked again %0d cycles after the unlock",
-                   cycle, cycle - unlock_cycle);
+          lock_shift     = episode_shift;
+          reference_skew = skew;
+          check_reference(arrival_event, cycle);
+          $display("tb_assembler: cycle %0d, timeline locked again on lane %0d %0d cycles after the unlock",
+                   cycle, reference_lane, cycle - unlock_cycle);
         end
       end
 
@@ -371,7 +435,17 @@ module tb_assembler #(
         if (timeline_locked === 1'b1)
           phase_moved = 1'b0;
         last_start  = cycle;
-        start_event = cycle - FIRST_TOGGLE - lock_shift >= 0 ? (cycle - FIRST_TOGGLE - lock_shift) / CPE : -1;
+        start_event = cycle - FIRST_TOGGLE - lock_shift - reference_skew >= 0
+                      ? (cycle - FIRST_TOGGLE - lock_shift - reference_skew) / CPE : -1;
+
+        // Expect the reference to move after R of the eighth event in which
+        // an earlier lane arrived
+        if (timeline_locked === 1'b1 && start_event >= 0 && start_event < event_count && relock_of[start_event]) begin
+          open_episode(EARLY, start_event, lock_shift, "earlier lane");
+          early_relocks++;
+          $display("tb_assembler: event %0d, eighth event with a lane ahead of lane %0d, relock expected",
+                   start_event, reference_lane);
+        end
       end
 
       // Check the lock and the phase_lost pulse
@@ -393,8 +467,10 @@ module tb_assembler #(
           failed++;
       end
       if (was_locked && timeline_locked !== 1'b1) begin
-        if (episode == MOVE && phase_lost === 1'b1 || episode == RESET && reset_start >= 0
-            && cycle - reset_start <= RESET_CYCLES + 2) begin
+        if (episode == MOVE && phase_lost === 1'b1
+            || (episode == RESET || episode == RESTART) && reset_start >= 0 && cycle - reset_start <= RESET_CYCLES + 2
+            || episode == EARLY && unlock_cycle < 0 && start_event == episode_event
+               && cycle - last_start == EARLY_UNLOCK) begin
           unlock_cycle = cycle;
           unlock_event = start_event;
           $display("tb_assembler: cycle %0d, timeline unlocked after R of event %0d, %0d bundles at the old phase",
@@ -414,10 +490,17 @@ module tb_assembler #(
         unlock_cycle = cycle;
         unlock_event = start_event;
       end
+      if (episode == EARLY && unlock_cycle < 0 && timeline_locked === 1'b1
+          && (start_event != episode_event || cycle - last_start > EARLY_UNLOCK)) begin
+        episode_fault($sformatf("cycle %0d: still locked on lane %0d %0d cycles after R of event %0d",
+                                cycle, reference_lane, cycle - last_start, start_event));
+        unlock_cycle = cycle;
+        unlock_event = start_event;
+      end
       if (episode != NONE && unlock_cycle >= 0 && timeline_locked !== 1'b1
           && cycle - unlock_cycle > RELOCK_EVENTS * CPE) begin
         episode_fault($sformatf("cycle %0d: no relock %0d cycles after the unlock", cycle, cycle - unlock_cycle));
-        close_episode(episode == MOVE ? "relock after a lane move" : "relock after a reset");
+        close_episode();
       end
       was_locked = timeline_locked === 1'b1;
 
@@ -426,7 +509,7 @@ module tb_assembler #(
         int n;
         int offset;
         bit old_phase;
-        offset    = cycle - FIRST_TOGGLE - lock_shift;
+        offset    = cycle - FIRST_TOGGLE - lock_shift - reference_skew;
         n         = offset >= POS_EVENT ? (offset - POS_EVENT) / CPE : -1;
         old_phase = episode == MOVE && timeline_locked === 1'b1 && unlock_cycle < 0 && n >= episode_event;
         if (timeline_locked !== 1'b1) begin
@@ -455,6 +538,18 @@ module tb_assembler #(
           if (offset % CPE != bundle_offset)
             event_ok[n] = 1'b0;
 
+          // The reference must stay where the vectors put it, also when a
+          // lower lane aligns later with the same arrival
+          if (reference_lane !== 5'(reference_of[n])) begin
+            show($sformatf("event %0d: reference lane %0d, expected %0d", n, reference_lane, reference_of[n]));
+            event_ok[n] = 1'b0;
+          end
+          for (int lane = 0; lane < reference_of[n]; lane++)
+            if (aligned_of[n][lane] && skew_of[n][lane] == skew_of[0][reference_of[n]]) begin
+              tie_events++;
+              break;
+            end
+
           // Compare only the tag of a bundle read at the old phase after the move
           if (old_phase) begin
             old_bundles++;
@@ -480,7 +575,7 @@ module tb_assembler #(
             $display("tb_assembler: event %0d, first bundle after the relock, tag %0d", n, event_tag);
             if (!event_ok[n])
               episode_ok = 1'b0;
-            close_episode(episode == MOVE ? "relock after a lane move" : "relock after a reset");
+            close_episode();
           end
 
           previous_parity = event_parity;
@@ -552,12 +647,15 @@ module tb_assembler #(
     if (episode != NONE)
       episode_fault($sformatf("relock at event %0d still open at the end", episode_event));
     if (episode != NONE)
-      close_episode("relock");
-    if (small_moves == 0 || large_moves == 0 || resets == 0) begin
-      show($sformatf("vectors hold %0d small moves, %0d large moves and %0d resets", small_moves, large_moves, resets));
+      close_episode();
+    if (small_moves == 0 || large_moves == 0 || resets == 0 || restarts == 0 || early_relocks == 0
+        || tie_events == 0) begin
+      show($sformatf("vectors hold %0d small moves, %0d large moves, %0d resets, %0d restarts, %0d earlier lanes and %0d ties",
+                     small_moves, large_moves, resets, restarts, early_relocks, tie_events));
       failed++;
     end
-    $display("tb_assembler: %0d small moves, %0d relocks passed, %0d failed", small_moves, episodes_passed, episodes_failed);
+    $display("tb_assembler: %0d small moves, %0d events with a tie, %0d relocks passed, %0d failed", small_moves,
+             tie_events, episodes_passed, episodes_failed);
     passed += episodes_passed;
     failed += episodes_failed;
     finish_run();

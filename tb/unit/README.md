@@ -90,9 +90,16 @@ behavioural elastic buffer at address `{tag[2:0], word}`, words 0 to 4 well
 ahead of the frame end and word 5 one cycle before it, and then toggles
 `done_toggle` with `done_tag` and `done_crc_ok` changing in the same cycle.
 Every lane keeps a fixed arrival skew of 0 or 1 cycle, except lanes 13 and
-26, which arrive 6 cycles after the others in every event and must always be
-emptied. After the warm-up, events carry CRC errors, tag errors, unaligned
-lanes and lanes that send nothing for one to three events.
+26, which arrive 6 cycles after the others and are emptied whenever another
+lane is the reference. After the warm-up, events carry CRC errors, tag
+errors, unaligned lanes and lanes that send nothing for one to three events.
+
+Two restarts clear the stored phase. After the first, the timeline locks on
+a lane six cycles late and must give it up for lanes five and six cycles
+earlier exactly eight events after they align. A lower lane that aligns
+later in the same cycle as the reference must never take it over, and
+`relock_toggle` must move at every new phase but not after a processing
+reset alone.
 
 Every `event_valid` must follow `event_start` by `POS_EVENT` cycles, and
 `event_start` must repeat every event period once the timeline has locked.
