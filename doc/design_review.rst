@@ -54,9 +54,9 @@ First review
        LUTs, more than the whole control unit.
      - serious
      - Counters in block RAM, one read-modify-write per lane and event.
-     - not yet run at board level (lane monitors built in ``rtl/monitor``,
-       785 LUTs out of context, tested by ``tb/unit/monitors``, not wired
-       into the core)
+     - ``tb/unit/monitors`` (785 LUTs out of context), and the top-level
+       cases, which read the counters of every disturbed lane over RGMII
+       and compare them with the errors the testbench injected
    * - R5
      - The output serializers shared sclk_right's reset with the right-side
        receivers, so a receiver reset cut an output frame.
@@ -153,8 +153,10 @@ First review
      - The output spy stops once the freezing event's output frames are
        written.
      - ``tb/unit/spy`` freezes by command and by each trigger and reads
-       back the same 48 events from both spies; not yet run at board level,
-       because the spy is not wired into the core
+       back the same 48 events from both spies; at board level the case
+       ``errors`` freezes on its first CRC error and checks the frozen
+       event's output record, and the cases ``smoke`` and ``resets``
+       freeze by command
    * - Row
      - Failing case
      - Severity
@@ -209,6 +211,8 @@ First review
      - serious
      - Each spied event stores the assembler's 30-bit emptied mask, and the
        host model applies it.
-     - ``tb/unit/spy`` reads the stored masks back; not yet run at board
-       level, because the spy is not wired into the core and the host
-       comparison tool is not built
+     - ``tb/unit/spy`` reads the stored masks back, the top-level cases
+       compare the frozen record's mask words with the assembler's mask,
+       and ``tests/host`` checks that the host comparison applies the
+       spied mask; the comparison has not been run on a spy dump of the
+       RTL
