@@ -61,10 +61,13 @@ sessions.
 
 ## Status
 
-Figures name the run that made them. Routes 1 to 4 are recorded in `runs/`:
+Figures name the run that made them. Routes 1 to 7 are recorded in `runs/`:
 route 4 (`runs/route4`) is the latest complete place and route and was made
 on commit d371fe4, before the spy buffers and lane monitors were wired in
-and before the sclk_right fixes of commits 9e85a69 and f86107e. The
+and before the sclk_right fixes of commits 9e85a69 and f86107e. Route 7
+(`runs/route7`), of those fixes on the wired board, had not finished
+routing when this README was written, and routes 5 and 6
+(`runs/floorplan`) stopped in placement. The
 out-of-context figures (`runs/ooc`) come from commits 5e15d20 and d4e3da2,
 and the simulation figures from the commit that carries this README.
 
@@ -99,10 +102,12 @@ are targets that have not been met yet, with the best figure so far.
    causes: the 30:1 select of the reference lane, the output reset reaching
    59 loads across the die, and the right lanes' pins feeding the sync
    search from logic placed mid-die. Commits 9e85a69 and f86107e fix all
-   three, but no route of them has finished yet. clk_proc keeps only
+   three, but no route of them has finished yet: route 7 (`runs/route7`)
+   had routed less than half of its arcs after an hour. clk_proc keeps only
    0.02 ns of slack on seed 2, and the spy buffers and lane monitors, wired
-   in since, add 7,000 flip-flops and 27 block RAMs. A place and route takes
-   65 to 115 minutes per seed, most of it in router1.
+   in since, add 7,000 flip-flops and 27 block RAMs and lengthen the
+   placement's wiring by a third. A place and route of route 4 took 65 to
+   115 minutes per seed; the wired board takes well over two hours.
 2. *Missed*: timing closure at grade 7, on the same netlist (finding R2).
    Route 4 gave clk_proc 92.1 and 86.7 MHz and sclk_right 96.0 and
    88.8 MHz. The clk_proc census lists the matcher's square outputs into the
