@@ -87,9 +87,10 @@ and the simulation figures from the commit that carries this README.
 | Host comparison of spy data per output bit | built | `tools/host`, 76 tests against a fake board (`doc/host_tools.rst`); not run on hardware |
 | Control over UDP | not built | raw Ethernet control frames stand in |
 
-`make ci` passed on a clean clone of commit 407da61 with an empty HOME in
-1,523 s on 15 cores, against the 20 minutes aimed at. Synthesis takes about
-11 minutes of it and the planted faults about 6.
+`make ci` passed on a clean clone of commit 1320986 with an empty HOME in
+1,254 s on 15 cores, and of commit 407da61 in 1,523 s, both while place and
+route runs shared the machine, against the 20 minutes aimed at. Synthesis
+takes about 11 minutes of it and the planted faults 4 to 6.
 
 ## Known issues
 
