@@ -103,3 +103,6 @@ ooc:
 
 clean:
 	rm -rf build/*
+
+# Release checks outside CI
+include flow/release.mk

@@ -1,0 +1,194 @@
+Release checks
+==============
+
+Four checks run outside CI before a release: the top-level testbench on the
+synthesized netlist, a four-state Icarus run of the netlist after power-up,
+line coverage of the RTL by the top-level testbench, and tests of the two
+cell models that the netlist runs need. You run them all with
+``make release-checks``, or one at a time with the targets below. Every
+script prints its progress and ends with one line ``N passed, N failed``, and
+a missing tool, file or summary line counts as a failure.
+
+===================== ============================== ========================================
+Target                Script                         Time on this machine
+===================== ============================== ========================================
+multiplier-model      tb/netlist/multiplier.sh       10 s
+block-ram-model       tb/netlist/block_ram.sh        1 min, after ``make synth``
+netlist-smoke         tb/netlist/run.sh smoke        10 min synthesis, 11 min build, 2 min run
+fourstate             tb/netlist/fourstate.sh        2 min, 10 min build, 7 min run
+fourstate-planted     tb/netlist/fourstate.sh        7 min, must fail on phy_mdc
+                      no-mdc-init
+coverage              tb/netlist/coverage.sh         3 min
+===================== ============================== ========================================
+
+Outputs go to ``build/netlist/`` and ``build/coverage/``. The figures below
+come from runs on the RTL of commit bf6a7e8, made before these scripts were
+committed.
+
+Simulation netlist
+~~~~~~~~~~~~~~~~~~
+
+The testbench scales the management and scan times down through parameters
+of ``slt_top``, and a netlist has no parameters. ``tb/netlist/netlist.sh``
+therefore synthesizes the board with the commands of ``flow/synth.sh`` and
+the values that the testbench passes (``POWER_UP_CYCLES`` 20,
+``PHY_RESET_CYCLES`` 250, ``PHY_SETTLE_CYCLES`` 25, ``PRESENT_CYCLES`` 100,
+``SCAN_TAPS`` 4, ``SCAN_FRAMES`` 1). With the release values the PHY reset
+alone lasts 10 ms, and the testbench gives up after about 2 ms. The scaled
+netlist differs from the release netlist only in these counters.
+
+=================== ============ ============ ========= ============ =========
+Netlist             LUT4         TRELLIS_FF   CCU2C     DP16KD       MULT18X18D
+=================== ============ ============ ========= ============ =========
+release             30,411       38,012       6,607     121          104
+testbench scaling   30,552       37,888       6,484     121          104
+=================== ============ ============ ========= ============ =========
+
+The script then gives plain names to the cells that the testbench forces
+(``tb/netlist/force_points.py``) and writes
+``build/netlist/smoke/slt_top_netlist.v``. A force must reach the cell that
+drives a net, because a flattened net keeps its other names as aliases and
+forcing an alias leaves the net itself untouched. The reset synchronizer
+stages and the forest bank are therefore forced on the ``Q`` of their
+flip-flops, and the PLL lock inputs at the ``LOCK`` output of the PLL models,
+whose only load is the management synchronizer.
+
+The netlist runs use the logic cell models that yosys installs
+(``ecp5/common_sim.vh`` and ``ecp5/ccu2c_sim.vh`` in ``yosys-config
+--datdir``), read where they lie, the models of ``sim/ecp5/``, and the
+``DP16KD`` model in ``tb/netlist/DP16KD.sv``. The yosys library holds only a
+black box of ``DP16KD``.
+
+Cell models
+~~~~~~~~~~~
+
+``sim/ecp5/MULT18X18D.sv`` models the multiplier for every register,
+clock-enable and reset selection, with the sign inputs registered beside
+their operands. ``tb/netlist/tb_multiplier.sv`` runs it in Icarus and in
+Verilator with the settings of the board (input and output registers on
+``CLK0``, 2 cycles), with the pipeline register added (3 cycles), and through
+``dsp_multiplier`` at the three widths that the matcher and kinematics use.
+Every pair of seven extreme operands in all four signednesses is followed by
+random operands, 4,000 cycles in all, and every product is compared with a
+64-bit reference at the expected latency. The run gives 39,998 passed and 0
+failed. With ``LATENCY=3`` it gives 1,207 passed and 38,787 failed, and with
+``LATENCY=1`` it fails as well.
+
+``tb/netlist/block_ram.sh`` synthesizes ``tb/netlist/ram_cases.sv``, which
+holds the sector list, spy, lookup table and control memories of the RTL and
+copies of the elastic buffer and forest shadow patterns, and runs it beside
+its own netlist for 10,000 cycles of two unrelated clocks. Every bit that the
+RTL defines must match. The script first checks that the cases cover every
+``DP16KD`` setting of ``build/synth/slt_top.json``: widths 4, 9, 18 and 36,
+the mixed 9 and 18, both write modes, both reset modes and loaded tables.
+The run gives 24,286 passed and 0 failed. A copy of the model that stores
+4-bit words without skipping the parity bits gives 17,543 failures, and one
+that drops the read-before-write mode gives 8,935.
+
+Netlist smoke run
+~~~~~~~~~~~~~~~~~
+
+``tb/netlist/run.sh`` builds the unchanged top-level testbench with
+Verilator on the netlist through ``tb/top/run.sh``. ``tb/netlist/tb_paths.svh``
+comes first in the include path, and ``tb/netlist/netlist_top.sv`` stands in
+for ``slt_top``. It checks that the testbench's parameters match the ones the
+netlist was built with, and gives the nets that the testbench only reads
+plain names, because an escaped netlist name cannot end a macro. The script
+stops when ``tb/top/tb_paths.svh`` defines a reference that the netlist file
+lacks. It then runs the same cases on the RTL and passes only when both end
+with no failure and the same number of checks.
+
+The smoke case gives 346 passed and 0 failed on the netlist, as on the RTL.
+Every output frame and emptied mask matches the model, the latency is 288 UI,
+and the spy and monitor reads match. The script splits the large netlist
+functions (``--output-split-cfuncs``), which cut the C++ build from about 35
+minutes to a few, so the build takes about 11 minutes in all. Synthesis runs
+again only when a source has changed.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``tb/netlist/fourstate.sh`` runs ``tb/netlist/tb_fourstate.sv`` on the same
+netlist in Icarus (``-g2012``). The testbench starts the four board clocks
+100 ns after power-up, holds the lane, RGMII and MDIO inputs at fixed levels,
+and waits until every domain reset has ended and all three PLL models report
+lock. It then runs for 20 µs more. Each signal below is checked from 1 ps
+after the end of its reset, so that a value passing through an unknown state
+within the instant of the release is not counted. A signal fails when it is
+X or Z at any later time, when it is still unknown at the end, or when its
+reset never ends.
+
+Icarus took 41 minutes to elaborate the netlist as written, because every
+``TRELLIS_FF`` model holds generate blocks, and longer still with the cell
+models flattened into one scope. The script therefore lets yosys resolve the
+logic cell models into one plain module per parameter setting first, with
+every cell kept an instance, and Icarus then builds the run in about 10
+minutes. The hard cells stay instances of their models.
+
+====================== ============ ============== ========
+Signal                 Reset        Released (µs)  Result
+====================== ============ ============== ========
+led                    all          15.946         pass
+phy_reset_n, phy_mdc   management   0.720          pass
+rgmii_txc, rgmii_txd,  control      11.944         pass
+rgmii_tx_ctl
+lane_out,              output path  15.946         pass
+lane_out_clock
+reset_mgmt             itself       0.720          pass
+reset_left             itself       13.229         pass
+reset_right            itself       15.946         pass
+reset_proc             itself       13.908         pass
+power_up_reset_proc    itself       4.258          pass
+reset_output           itself       15.946         pass
+reset_eth, reset_rx    itself       11.944, 11.937 pass
+====================== ============ ============== ========
+
+The clean run gives 16 passed and 0 failed. Every signal is known from time
+zero, because every flip-flop of the netlist carries its initial value. With
+``no-mdc-init`` the testbench removes the initial value of the ``phy_mdc``
+register, which has no reset, and the run gives 15 passed and 1 failed, with
+``phy_mdc`` unknown from the end of the management reset on.
+
+Line coverage
+~~~~~~~~~~~~~
+
+``tb/netlist/coverage.sh`` builds the top-level testbench with
+``--coverage-line`` into ``build/coverage/``, runs the smoke, errors and
+resets cases with a data file each, merges them with ``verilator_coverage``
+and counts the covered lines of ``rtl/`` per file and in total. It fails
+below 90 % (``COVERAGE_MINIMUM``) and names the source files that hold no
+line point.
+
+All three cases pass, and 2,014 of 2,118 RTL lines (95.1 %) are covered. Most
+of the lines left are error and recovery branches: received frames with a
+bad preamble or a receive error, bridge time-outs, writes to read-only
+registers, the build and scratch registers, and the relock and restart
+branches of the timeline and the management sequence, which only a clock
+loss reaches.
+
+============================== ==========
+File                           Covered
+============================== ==========
+rtl/control/register_bus.sv    82.3 %
+rtl/control/rgmii_receiver.sv  82.7 %
+rtl/control/bus_bridge.sv      84.4 %
+rtl/control/management.sv      86.7 %
+rtl/control/request_executor.sv 87.8 %
+rtl/control/processing_registers.sv 87.9 %
+rtl/assembly/event_timeline.sv 89.2 %
+============================== ==========
+
+Every other file is above 95 %. ``slt_pkg.sv``, ``phase_locked_loop.sv`` and
+``slt_top.sv`` hold no line point. With a minimum of 96 % the script fails.
+
+Not checked
+~~~~~~~~~~~
+
+* The smoke run and the four-state run use the netlist with the testbench's
+  time scaling, not ``build/synth/slt_top.json`` itself.
+* Only the smoke case runs on the netlist. The errors and resets cases would
+  exercise the forced resets, which are mapped but not run there.
+* The four-state run holds the lanes idle, so no receiver aligns and no frame
+  is processed in it.
+* Coverage counts Verilator line points, that is statement blocks and
+  branches, not expressions or toggles.

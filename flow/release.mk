@@ -1,0 +1,35 @@
+# Release checks, run outside CI
+
+.PHONY: release-checks multiplier-model block-ram-model sim-netlist netlist-smoke fourstate fourstate-planted coverage
+
+release-checks: multiplier-model block-ram-model netlist-smoke fourstate fourstate-planted coverage
+	echo "release-checks: every check passed"
+
+# Models of the hard cells that the netlist runs use
+multiplier-model:
+	sh tb/netlist/multiplier.sh
+
+block-ram-model: synth
+	sh tb/netlist/block_ram.sh
+
+# Netlist with the testbench's time scaling, shared by the netlist runs
+sim-netlist:
+	sh tb/netlist/netlist.sh
+
+netlist-smoke: sim-netlist vectors
+	sh tb/netlist/run.sh smoke
+
+# Four-state run after power-up, then the same run with a register that has
+# lost its initial value, which must be caught on phy_mdc and nowhere else
+fourstate: sim-netlist
+	sh tb/netlist/fourstate.sh
+
+fourstate-planted: fourstate
+	sh tb/netlist/fourstate.sh no-mdc-init | tee build/netlist/fourstate/planted.txt || true
+	grep -q -E "^phy_mdc +.*FAIL" build/netlist/fourstate/planted.txt
+	grep -q -E "^15 passed, 1 failed$$" build/netlist/fourstate/planted.txt
+	echo "fourstate-planted: the register without an initial value was caught"
+
+# Line coverage of rtl/ by the top-level testbench
+coverage: vectors
+	sh tb/netlist/coverage.sh smoke errors resets

@@ -1,0 +1,51 @@
+#!/bin/sh
+# Simulation netlist of the board
+set -eu
+cd "$(dirname "$0")/../.."
+
+build=build/netlist/smoke
+cells=$(yosys-config --datdir)/ecp5
+mkdir -p "$build"
+export TMPDIR=/tmp
+
+# The testbench scales the management and scan times down, so the netlist
+# is synthesized with the values that it passes, by the commands of
+# flow/synth.sh.
+parameters="PROC_RATIO_NUM=5 PROC_RATIO_DEN=2 NF=8 POWER_UP_CYCLES=20 PHY_RESET_CYCLES=250
+PHY_SETTLE_CYCLES=25 PRESENT_CYCLES=100 SCAN_TAPS=4 SCAN_FRAMES=1"
+generics=""
+: > "$build/netlist_parameters.svh.new"
+for setting in $parameters; do
+  generics="$generics -G $setting"
+  echo "\`define NETLIST_${setting%%=*} ${setting#*=}" >> "$build/netlist_parameters.svh.new"
+done
+if cmp -s "$build/netlist_parameters.svh.new" "$build/netlist_parameters.svh"; then
+  rm "$build/netlist_parameters.svh.new"
+else
+  mv "$build/netlist_parameters.svh.new" "$build/netlist_parameters.svh"
+fi
+
+# Synthesize when a source has changed
+sources=$(sh flow/sources.sh | tr '\n' ' ')
+echo "netlist: synthesizing slt_top with$generics"
+python3 tools/stage.py --stamp "$build/stamps/synth" --inputs $sources $(find rtl -name '*.hex') tb/netlist/netlist.sh \
+  --outputs "$build/slt_top.json" -- \
+  yosys -l "$build/yosys.log" -q -p "
+read_slang --keep-hierarchy -v $cells/cells_bb.v --top slt_top $generics $sources
+hierarchy -top slt_top
+setattr -mod -unset keep_hierarchy A:keep_hierarchy
+setattr -mod -set keep_hierarchy 1 matcher_slot* kinematics_slot*
+synth_ecp5 -nowidelut -top slt_top -json $build/slt_top.json
+tee -q -o $build/stat.txt stat
+"
+sed -n '/=== design hierarchy ===/,$p' "$build/stat.txt" \
+  | grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4)$" | sed 's/^ */netlist: /'
+
+# Name the forced cells and write the netlist
+python3 tools/stage.py --stamp "$build/stamps/netlist" \
+  --inputs "$build/slt_top.json" tb/netlist/force_points.py tb/netlist/netlist.sh \
+  --outputs "$build/slt_top_netlist.v" -- \
+  sh -c "python3 tb/netlist/force_points.py $build/slt_top.json $build/slt_top_sim.json && \
+    yosys -q -p 'read_json $build/slt_top_sim.json; write_verilog -noattr $build/slt_top_netlist.v' && \
+    rm $build/slt_top_sim.json"
+echo "netlist: $build/slt_top_netlist.v written"
