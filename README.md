@@ -19,6 +19,7 @@ a bit-exact Python model, and built with Yosys and nextpnr-ecp5.
 | `doc/design_review.rst` | review findings, their fixes and the test or run that covers each |
 | `doc/verification.rst` | model tests, unit testbenches and the top-level testbench |
 | `doc/host_tools.rst` | host tools: register access, forest loading, spy readout and comparison |
+| `doc/release_checks.rst` | netlist smoke run, four-state run, line coverage and cell model tests |
 | `runs/` | records of the runs that decided something |
 
 ## Running
@@ -50,6 +51,7 @@ Full-size runs are outside CI:
 |---|---|
 | `make pnr GRADE=8 SEED=1` | place and route, report, summary, timing census and placement picture in `build/pnr/` |
 | `make tb-long` | the clock-loss case of the top-level testbench, about 3 minutes |
+| `make release-checks` | netlist smoke run, four-state run, line coverage and cell model tests, about 1.5 hours |
 | `make pnr-grades` | the same netlist at grades 8 and 7, side by side |
 | `make release GRADE=8` | four seeds side by side |
 | `make ooc` | every unit alone, out of context at grade 7 |
@@ -156,9 +158,13 @@ are targets that have not been met yet, with the best figure so far.
 12. The CI testbench scans 4 taps of 1 frame each; the full scan of 128
     taps of 4 frames is only run in the receiver's own unit test, which is
     not committed.
-13. Release checks not yet run: 90% line coverage, the smoke test on the
-    synthesized netlist, the four-state Icarus run of the whole board, a
-    packed bitstream, and four routed seeds per grade.
+13. Release checks (`doc/release_checks.rst`, `make release-checks`, outside
+    CI) were run on the RTL of commit bf6a7e8: 95.1% line coverage, the smoke
+    case on the synthesized netlist 346/0, and the four-state Icarus run
+    16/0. Only the smoke case runs on the netlist, which is built with the
+    testbench's scaled timers, and the four-state run holds the lanes idle.
+    No bitstream has been packed, and no grade has four routed seeds of the
+    current design.
 14. The testbench reads the emptied mask of each event through a
     hierarchical reference, not through the LANE_EMPTIED register, because
     an RGMII read takes longer than an event. At power-up every case locks
