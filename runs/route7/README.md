@@ -21,6 +21,10 @@ so this record gives what the logs showed at 23:50.
 | grade 8, seed 4 | | 636,638 | 148,773 | 3,815 s |
 | grade 7, seed 1 | | 629,298 | 154,563 | 3,571 s |
 
+At 00:52 the five runs had 98,000 to 114,000 arcs left after about
+7,300 to 7,500 s in the router, and route 8 had 117,000 and 145,000 left
+after 5,200 s.
+
 Route 4, without the spy buffers and lane monitors, had routed about
 125,000 of its 211,000 arcs after 1,160 s in the router and finished in 45
 to 95 minutes of routing. Route 7 had routed 110,000 to 130,000 arcs in its
