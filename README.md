@@ -89,9 +89,9 @@ and the simulation figures from the commit that carries this README.
 | Host comparison of spy data per output bit | built | `tools/host`, 76 tests against a fake board (`doc/host_tools.rst`); not run on hardware |
 | Control over UDP | not built | raw Ethernet control frames stand in |
 
-`make ci` passed on a clean clone of commit 1320986 with an empty HOME in
-1,254 s on 15 cores, and of commit 407da61 in 1,523 s, both while place and
-route runs shared the machine, against the 20 minutes aimed at. Synthesis
+`make ci` passed on a clean clone of commit c567e07 with an empty HOME in
+1,287 s on 15 cores, and of commits 1320986 and 407da61 in 1,254 s and
+1,523 s, all while place and route runs shared the machine, against the 20 minutes aimed at. Synthesis
 takes about 11 minutes of it and the planted faults 4 to 6.
 
 ## Known issues
