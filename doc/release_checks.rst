@@ -100,7 +100,10 @@ with no failure and the same number of checks.
 
 The smoke case gives 346 passed and 0 failed on the netlist, as on the RTL.
 Every output frame and emptied mask matches the model, the latency is 288 UI,
-and the spy and monitor reads match. The script splits the large netlist
+and the spy and monitor reads match. You can name other cases too:
+``sh tb/netlist/run.sh errors resets`` gives 918 and 981 passed with none
+failed, as on the RTL, so the forced domain resets act on the netlist as
+they do on the RTL. The script splits the large netlist
 functions (``--output-split-cfuncs``), which cut the C++ build from about 35
 minutes to a few, so the build takes about 11 minutes in all. Synthesis runs
 again only when a source has changed.
@@ -186,8 +189,9 @@ Not checked
 
 * The smoke run and the four-state run use the netlist with the testbench's
   time scaling, not ``build/synth/slt_top.json`` itself.
-* Only the smoke case runs on the netlist. The errors and resets cases would
-  exercise the forced resets, which are mapped but not run there.
+* ``make netlist-smoke`` runs the smoke case only. The clock-loss case and
+  the fault switches (the forced PLL locks and forest bank) have not been run
+  on the netlist.
 * The four-state run holds the lanes idle, so no receiver aligns and no frame
   is processed in it.
 * Coverage counts Verilator line points, that is statement blocks and

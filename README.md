@@ -159,10 +159,11 @@ are targets that have not been met yet, with the best figure so far.
     taps of 4 frames is only run in the receiver's own unit test, which is
     not committed.
 13. Release checks (`doc/release_checks.rst`, `make release-checks`, outside
-    CI) were run on the RTL of commit bf6a7e8: 95.1% line coverage, the smoke
-    case on the synthesized netlist 346/0, and the four-state Icarus run
-    16/0. Only the smoke case runs on the netlist, which is built with the
-    testbench's scaled timers, and the four-state run holds the lanes idle.
+    CI) were run on the RTL of commit bf6a7e8: 95.1% line coverage, the
+    smoke, errors and resets cases on the synthesized netlist (346/0, 918/0
+    and 981/0, as on the RTL), and the four-state Icarus run 16/0. The
+    netlist is built with the testbench's scaled timers, the clock-loss case
+    has not been run on it, and the four-state run holds the lanes idle.
     No bitstream has been packed, and no grade has four routed seeds of the
     current design.
 14. The testbench reads the emptied mask of each event through a
