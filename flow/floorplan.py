@@ -136,3 +136,77 @@ if spy_memories:
         ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
     print(f"floorplan: {len(spy_memories)} spy and monitor memories bound in row {SPY_ROW}"
           f" from X{spy_sites[first][0]}")
+
+# Bind each slot's multipliers to thirteen adjacent sites of one DSP row,
+# slots 0 to 3 in row 34 and 4 to 7 in row 58, and the sector list replica
+# of each slot pair to the block RAM row beside it. Left to the placer, a
+# slot's twelve squares were spread over the whole width of the die and over
+# three rows, so every slot's logic covered half the device.
+SLOT_ROWS = (34, 58)
+LIST_ROWS = (22, 70)
+SLOTS_PER_ROW = SLOTS // len(SLOT_ROWS)
+square_pattern = re.compile(r"g_slot\[(\d)\]\.slot_matcher\.g_square\[(\d)\]\.(eta|phi)_square\.")
+product_pattern = re.compile(r"g_slot\[(\d)\]\.slot_kinematics\.")
+replica_pattern = re.compile(r"lists\.g_replica\[(\d)\]\.g_list\[(\d)\]\.list_ram\.g_half\[(\d)\]")
+
+slot_multipliers = {slot: [] for slot in range(SLOTS)}
+replica_memories = {}
+for name, cell in ctx.cells:
+    if cell.type == "MULT18X18D":
+        match = square_pattern.search(name)
+        if match:
+            key = (int(match.group(2)), match.group(3))
+            slot_multipliers[int(match.group(1))].append((key, name))
+            continue
+        match = product_pattern.search(name)
+        if match:
+            slot_multipliers[int(match.group(1))].append(((-1, "product"), name))
+    elif cell.type == "DP16KD":
+        match = replica_pattern.search(name)
+        if match:
+            replica_memories.setdefault(int(match.group(1)), []).append(((int(match.group(2)), int(match.group(3))), name))
+
+if any(slot_multipliers.values()) and os.environ.get("FLOORPLAN_SLOTS") != "1":
+    sites = {"MULT18X18D": {}, "DP16KD": {}}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind in sites:
+            loc = ctx.getBelLocation(bel)
+            sites[kind].setdefault(loc.y, []).append((loc.x, loc.z, bel))
+    for kind in sites:
+        for row in sites[kind]:
+            sites[kind][row].sort()
+
+    # Put the pTrel product in the middle of its slot's squares
+    bound = 0
+    for slot in range(SLOTS):
+        cells = [name for key, name in sorted(slot_multipliers[slot]) if key[0] >= 0]
+        products = [name for key, name in slot_multipliers[slot] if key[0] < 0]
+        cells = cells[:len(cells) // 2] + products + cells[len(cells) // 2:]
+        row = SLOT_ROWS[slot // SLOTS_PER_ROW]
+        band = sites["MULT18X18D"][row]
+        width = len(band) // SLOTS_PER_ROW
+        if len(cells) > width:
+            raise RuntimeError(f"floorplan: slot {slot} has {len(cells)} multipliers, its band {width} sites")
+        first = width * (slot % SLOTS_PER_ROW) + (width - len(cells)) // 2
+        for (x, z, bel), name in zip(band[first:], cells):
+            ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+            bound += 1
+    print(f"floorplan: {bound} multipliers bound, slots 0 to 3 in row {SLOT_ROWS[0]}, 4 to 7 in row {SLOT_ROWS[1]}")
+
+    # Spread each replica over every other site under its two slots
+    bound = 0
+    replicas_per_row = len(replica_memories) // len(LIST_ROWS)
+    for replica, memories in sorted(replica_memories.items()):
+        row = LIST_ROWS[replica // replicas_per_row]
+        free = [site for site in sites["DP16KD"][row] if ctx.checkBelAvail(site[2])]
+        span = len(sites["DP16KD"][row]) // replicas_per_row
+        low = sites["DP16KD"][row][span * (replica % replicas_per_row)][0]
+        high = sites["DP16KD"][row][span * (replica % replicas_per_row + 1) - 1][0]
+        candidates = [site for site in free if low <= site[0] <= high][::2]
+        if len(candidates) < len(memories):
+            raise RuntimeError(f"floorplan: replica {replica} needs {len(memories)} sites, row {row} has {len(candidates)}")
+        for (x, z, bel), (key, name) in zip(candidates, sorted(memories)):
+            ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+            bound += 1
+    print(f"floorplan: {bound} sector list memories bound in rows {LIST_ROWS[0]} and {LIST_ROWS[1]}")
