@@ -56,7 +56,9 @@ Assembler to matcher
 --------------------
 
 At position ``POS_EVENT`` the assembler asserts ``event_valid`` for one cycle.
-The bundle stays stable until the next ``event_valid``.
+The bundle stays stable until the next ``event_valid``, except the jet bus,
+which carries jets 0 to 5 in the cycle of ``event_valid`` and jets 6 to 11
+in the next cycle.
 
 ==================== ========================== ================================================
 Signal               Type                       Meaning
@@ -65,7 +67,7 @@ event_valid          logic                      one cycle at POS_EVENT
 event_tag            logic [7:0]                expected tag of the event
 event_parity         logic                      list half of the event, 0 or 1
 muons                muon_t [8]                 emptied lanes already cleared
-jets                 jet_t [12]                 emptied lanes already cleared
+jet_bus              jet_t [6]                  emptied lanes already cleared, two cycles
 sector_boundary      logic [10:0] [16]          b(a)
 sector_present       logic [15:0]               present(a)
 sector_count         logic [4:0]                G

@@ -26,7 +26,7 @@ module event_assembler
   output logic [7:0]                 event_tag,
   output logic                       event_parity,
   output muon_t                      muons [NUM_MUONS],
-  output jet_t                       jets [NUM_JETS],
+  output jet_t                       jet_bus [NUM_JETS / 2],
   output logic [10:0]                sector_boundary [NUM_SECTORS],
   output logic [NUM_SECTORS-1:0]     sector_present,
   output logic [4:0]                 sector_count,
@@ -490,6 +490,16 @@ module event_assembler
   end
 
   // Load the bundle
+  // The jets leave on a bus of six, jets 0 to 5 with event_valid and jets 6
+  // to 11 in the next cycle, because the matcher slots take them in two
+  // groups anyway and the full set broadcast to eight slots was among the
+  // most congested nets of the die.
+  if (JETS_PER_LANE != NUM_JETS / 2) begin : g_check_jet_bus
+    $error("event_assembler: the jet bus carries one jet lane, %0d jets", NUM_JETS / 2);
+  end
+
+  jet_t jet_waiting [NUM_JETS / 2];
+
   always_ff @(posedge clk_proc) begin
     event_valid <= 1'b0;
 
@@ -523,9 +533,16 @@ module event_assembler
         object       = frame[JET_LANE0 + jet / JETS_PER_LANE]
                             [PAYLOAD_TOP - JET_BITS * (jet % JETS_PER_LANE) -: JET_BITS];
         object.valid = object.valid && keep_decided[JET_LANE0 + jet / JETS_PER_LANE];
-        jets[jet] <= object;
+        if (jet < NUM_JETS / 2)
+          jet_bus[jet] <= object;
+        else
+          jet_waiting[jet - NUM_JETS / 2] <= object;
       end
     end
+
+    // Send the second jet lane a cycle after the first
+    if (event_valid)
+      jet_bus <= jet_waiting;
 
     // Count events since the last lock
     if (!locked)

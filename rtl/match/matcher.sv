@@ -11,7 +11,7 @@ module matcher
   /* verilator lint_off UNUSEDSIGNAL */
   input  muon_t                      muons [NUM_MUONS],
   /* verilator lint_on UNUSEDSIGNAL */
-  input  jet_t                       jets [NUM_JETS],
+  input  jet_t                       jet_bus [NUM_JETS / 2],
   input  logic [10:0]                sector_boundary [NUM_SECTORS],
   input  logic [NUM_SECTORS-1:0]     sector_present,
   input  logic [4:0]                 sector_count,
@@ -55,7 +55,7 @@ module matcher
       .event_parity,
       .muon_eta           (muons[slot].eta),
       .muon_phi           (muons[slot].phi),
-      .jets,
+      .jet_bus,
       .sector_boundary,
       .sector_present,
       .sector_count,

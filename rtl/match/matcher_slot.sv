@@ -10,7 +10,7 @@ module matcher_slot
   input  logic                       event_parity,
   input  logic signed [10:0]         muon_eta,
   input  logic [10:0]                muon_phi,
-  input  jet_t                       jets [NUM_JETS],
+  input  jet_t                       jet_bus [NUM_JETS / 2],
   input  logic [10:0]                sector_boundary [NUM_SECTORS],
   input  logic [NUM_SECTORS-1:0]     sector_present,
   input  logic [4:0]                 sector_count,
@@ -181,16 +181,20 @@ module matcher_slot
     read_tag[1] <= read_tag[0];
   end
 
-  // Form the deltas of both jet groups. The bundle holds still until the
-  // next event, so these run free and are ready one cycle after event_valid.
-  logic signed [11:0] jet_delta_eta [2][LANES];
-  logic signed [10:0] jet_delta_phi [2][LANES];
+  // Take each jet group from the bus a cycle before stage 1 needs it, jets
+  // 0 to 5 with event_valid and jets 6 to 11 in the next cycle
+  logic signed [11:0] jet_delta_eta [LANES];
+  logic signed [10:0] jet_delta_phi [LANES];
+  logic [LANES-1:0]   jet_valid;
+  logic [6:0]         jet_energy [LANES];
 
   always_ff @(posedge clk)
-    for (int group = 0; group < 2; group++)
+    if (event_valid || phase[1])
       for (int j = 0; j < LANES; j++) begin
-        jet_delta_eta[group][j] <= 12'(muon_eta) - 12'(jets[LANES*group + j].eta);
-        jet_delta_phi[group][j] <= muon_phi - jets[LANES*group + j].phi;
+        jet_delta_eta[j] <= 12'(muon_eta) - 12'(jet_bus[j].eta);
+        jet_delta_phi[j] <= muon_phi - jet_bus[j].phi;
+        jet_valid[j]     <= jet_bus[j].valid;
+        jet_energy[j]    <= jet_bus[j].et;
       end
 
   // Stage 1: deltas, jets in the two cycles after event_valid
@@ -210,17 +214,17 @@ module matcher_slot
 
   always_comb
     for (int j = 0; j < LANES; j++) begin
-      delta_eta[j] = use_tracks ? 12'(eta) - 12'(sector_read_data[j].eta) : jet_delta_eta[phase[2]][j];
-      delta_phi[j] = use_tracks ? phi - sector_read_data[j].phi : jet_delta_phi[phase[2]][j];
+      delta_eta[j] = use_tracks ? 12'(eta) - 12'(sector_read_data[j].eta) : jet_delta_eta[j];
+      delta_phi[j] = use_tracks ? phi - sector_read_data[j].phi : jet_delta_phi[j];
     end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
       valid_1[j]  <= use_tracks ? read_tag[1].in_scan && sector_read_data[j].valid
-                                : use_jets && jets[LANES*phase[2] + j].valid;
+                                : use_jets && jet_valid[j];
       d0_1[j]     <= sector_read_data[j].d0;
       sigma_1[j]  <= sector_read_data[j].sigma;
-      energy_1[j] <= jets[LANES*phase[2] + j].et;
+      energy_1[j] <= jet_energy[j];
     end
     sector_1 <= use_tracks ? read_tag[1].sector : {3'b000, phase[2]};
     tracks_1 <= use_tracks;

@@ -164,7 +164,7 @@ module correlator_core
   logic [7:0]                 event_tag;
   logic                       event_parity;
   muon_t                      muons [NUM_MUONS];
-  jet_t                       jets [NUM_JETS];
+  jet_t                       jet_bus [NUM_JETS / 2];
   logic [10:0]                sector_boundary [NUM_SECTORS];
   logic [NUM_SECTORS-1:0]     sector_present;
   logic [4:0]                 sector_count;
@@ -218,7 +218,7 @@ module correlator_core
     .event_tag          (event_tag),
     .event_parity       (event_parity),
     .muons              (muons),
-    .jets               (jets),
+    .jet_bus            (jet_bus),
     .sector_boundary    (sector_boundary),
     .sector_present     (sector_present),
     .sector_count       (sector_count),
@@ -268,7 +268,7 @@ module correlator_core
     .event_valid        (event_valid),
     .event_parity       (event_parity),
     .muons              (muons),
-    .jets               (jets),
+    .jet_bus            (jet_bus),
     .sector_boundary    (sector_boundary),
     .sector_present     (sector_present),
     .sector_count       (sector_count),

@@ -9,7 +9,7 @@ module match_ooc
   input  logic                       event_valid,
   input  logic                       event_parity,
   input  muon_t                      muons [NUM_MUONS],
-  input  jet_t                       jets [NUM_JETS],
+  input  jet_t                       jet_bus [NUM_JETS / 2],
   input  logic [10:0]                sector_boundary [NUM_SECTORS],
   input  logic [NUM_SECTORS-1:0]     sector_present,
   input  logic [4:0]                 sector_count,
@@ -31,7 +31,7 @@ module match_ooc
   logic                       event_valid_q;
   logic                       event_parity_q;
   muon_t                      muons_q [NUM_MUONS];
-  jet_t                       jets_q [NUM_JETS];
+  jet_t                       jet_bus_q [NUM_JETS / 2];
   logic [10:0]                sector_boundary_q [NUM_SECTORS];
   logic [NUM_SECTORS-1:0]     sector_present_q;
   logic [4:0]                 sector_count_q;
@@ -44,7 +44,7 @@ module match_ooc
     event_valid_q      <= event_valid;
     event_parity_q     <= event_parity;
     muons_q            <= muons;
-    jets_q             <= jets;
+    jet_bus_q          <= jet_bus;
     sector_boundary_q  <= sector_boundary;
     sector_present_q   <= sector_present;
     sector_count_q     <= sector_count;
@@ -72,7 +72,7 @@ module match_ooc
     .event_valid     (event_valid_q),
     .event_parity    (event_parity_q),
     .muons           (muons_q),
-    .jets            (jets_q),
+    .jet_bus         (jet_bus_q),
     .sector_boundary (sector_boundary_q),
     .sector_present  (sector_present_q),
     .sector_count    (sector_count_q),

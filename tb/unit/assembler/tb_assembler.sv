@@ -51,7 +51,7 @@ module tb_assembler #(
   logic [7:0]                 event_tag;
   logic                       event_parity;
   muon_t                      muons [NUM_MUONS];
-  jet_t                       jets [NUM_JETS];
+  jet_t                       jet_bus [NUM_JETS / 2];
   logic [10:0]                sector_boundary [NUM_SECTORS];
   logic [NUM_SECTORS-1:0]     sector_present;
   logic [4:0]                 sector_count;
@@ -67,7 +67,7 @@ module tb_assembler #(
   /* verilator lint_off PINCONNECTEMPTY */
   event_assembler #(.PROC_RATIO_NUM(PROC_RATIO_NUM), .PROC_RATIO_DEN(PROC_RATIO_DEN)) dut (
     .clk_proc (clk), .reset, .power_up_reset, .phase_clear, .done_toggle, .done_tag, .done_crc_ok, .aligned,
-    .eb_read_address, .eb_read_data, .event_start, .event_valid, .event_tag, .event_parity, .muons, .jets,
+    .eb_read_address, .eb_read_data, .event_start, .event_valid, .event_tag, .event_parity, .muons, .jet_bus,
     .sector_boundary, .sector_present, .sector_count, .emptied_mask, .sector_read_sector,
     .sector_read_parity, .sector_read_data, .lane_aligned (), .timeline_locked, .reference_lane,
     .expected_tag (), .event_count (), .phase_lost, .relock_toggle, .flag_valid (), .flag_crc (), .flag_tag (),
@@ -160,6 +160,8 @@ module tb_assembler #(
   endfunction
 
   // Compare the bundle of event n, fields of invalid objects excepted
+  int second_jets_event;
+
   function automatic bit bundle_matches(int n);
     string text;
     text = "";
@@ -177,9 +179,9 @@ module tb_assembler #(
     for (int k = 0; k < NUM_MUONS; k++)
       if (muons[k].valid !== muon_of[n][k].valid || (muon_of[n][k].valid && muons[k] !== muon_of[n][k]))
         text = {text, $sformatf(" muon %0d %h/%h", k, muons[k], muon_of[n][k])};
-    for (int k = 0; k < NUM_JETS; k++)
-      if (jets[k].valid !== jet_of[n][k].valid || (jet_of[n][k].valid && jets[k] !== jet_of[n][k]))
-        text = {text, $sformatf(" jet %0d %h/%h", k, jets[k], jet_of[n][k])};
+    for (int k = 0; k < NUM_JETS / 2; k++)
+      if (jet_bus[k].valid !== jet_of[n][k].valid || (jet_of[n][k].valid && jet_bus[k] !== jet_of[n][k]))
+        text = {text, $sformatf(" jet %0d %h/%h", k, jet_bus[k], jet_of[n][k])};
     if (text != "")
       show($sformatf("event %0d bundle, seen/expected:%s", n, text));
     return text == "";
@@ -345,6 +347,7 @@ module tb_assembler #(
     restarts        = 0;
     early_relocks   = 0;
     tie_events      = 0;
+    second_jets_event = -1;
 
     for (int cycle = 0; cycle < last_cycle; cycle++) begin
       int first;
@@ -504,6 +507,21 @@ module tb_assembler #(
       end
       was_locked = timeline_locked === 1'b1;
 
+      // Check jets 6 to 11, which follow their bundle by a cycle
+      if (second_jets_event >= 0) begin
+        string text;
+        text = "";
+        for (int k = NUM_JETS / 2; k < NUM_JETS; k++)
+          if (jet_bus[k - NUM_JETS / 2].valid !== jet_of[second_jets_event][k].valid
+              || (jet_of[second_jets_event][k].valid && jet_bus[k - NUM_JETS / 2] !== jet_of[second_jets_event][k]))
+            text = {text, $sformatf(" jet %0d %h/%h", k, jet_bus[k - NUM_JETS / 2], jet_of[second_jets_event][k])};
+        if (text != "") begin
+          show($sformatf("event %0d bundle, seen/expected:%s", second_jets_event, text));
+          event_ok[second_jets_event] = 1'b0;
+        end
+        second_jets_event = -1;
+      end
+
       // Check the bundles
       if (event_valid === 1'b1) begin
         int n;
@@ -561,8 +579,10 @@ module tb_assembler #(
               show($sformatf("event %0d: bundle at the old phase %0d events after the move", n, n - episode_event + 1));
               event_ok[n] = 1'b0;
             end
-          end else if (!bundle_matches(n)) begin
-            event_ok[n] = 1'b0;
+          end else begin
+            if (!bundle_matches(n))
+              event_ok[n] = 1'b0;
+            second_jets_event = n;
           end
 
           // Close the episode at the first bundle after the relock

@@ -52,8 +52,20 @@ module tb_matcher #(
   logic [7:0]                 features [NUM_MUONS][NF];
   candidate_t                 candidates [NUM_MUONS];
 
+  // Put the jets on the bus as the assembler does, jets 0 to 5 with
+  // event_valid and jets 6 to 11 in the next cycle
+  jet_t jet_bus [NUM_JETS / 2];
+  logic jet_second = 1'b0;
+
+  always @(posedge clk)
+    jet_second <= event_valid;
+
+  always_comb
+    for (int k = 0; k < NUM_JETS / 2; k++)
+      jet_bus[k] = jet_second ? jets[NUM_JETS / 2 + k] : jets[k];
+
   matcher dut_matcher (
-    .clk, .reset, .event_valid, .event_parity, .muons, .jets, .sector_boundary, .sector_present,
+    .clk, .reset, .event_valid, .event_parity, .muons, .jet_bus, .sector_boundary, .sector_present,
     .sector_count, .track_window, .jet_cone, .sector_read_sector, .sector_read_parity,
     .sector_read_data, .jet_match_valid, .jet_found, .jet_index, .jet_dr2, .jet_et, .match_valid,
     .track_found, .track_index, .track_dr2, .track_magnitude, .track_sigma, .n_window

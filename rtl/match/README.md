@@ -17,8 +17,8 @@ Cycles are counted from `event_valid` (position `POS_EVENT`).
 
 | Cycle | Step |
 |---|---|
-| 0 | Window start compared with the 16 boundaries, deltas of both jet groups |
-| 1 | Start sector chosen, jets 0 to 5 enter stage 1 |
+| 0 | Window start compared with the 16 boundaries, deltas of jets 0 to 5 from the jet bus |
+| 1 | Start sector chosen, jets 0 to 5 enter stage 1, deltas of jets 6 to 11 |
 | 2 | Jets 6 to 11 enter stage 1, first sector read presented |
 | 2 to 9 | Eight sector reads, one per cycle |
 | 4 to 11 | List words enter stage 1, two cycles after their reads |
