@@ -18,7 +18,33 @@ export CCACHE_BASEDIR ?= $(CURDIR)
 
 all: ci
 
-ci: lint test-model test-host test-tools test-constraints check-constraints unit tb synth crossings pack mutants
+# CI runs its stages side by side, each with its output in build/ci/STAGE.log,
+# and prints the log of every stage that fails
+UNITS = matcher scorer ranker assembler spy monitors
+CI_STAGES = lint test-model test-host test-tools test-constraints check-constraints \
+  $(addprefix unit-,$(UNITS)) tb synth crossings pack mutants
+
+ci:
+	rm -rf build/ci
+	mkdir -p build/ci
+	status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_STAGES)) $(addprefix ci-,$(CI_STAGES)) || status=1; \
+	cat build/ci/*.result; exit $$status
+
+# Synthesis runs once for the stages that read its netlist. The planted-fault
+# copies start after the testbench has filled the compiler cache.
+ci-crossings ci-pack: ci-synth
+ci-mutants: ci-tb
+
+ci-%:
+	@start=$$(date +%s); echo "ci: $* started"; \
+	if $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; then \
+	  echo "ci: $* passed in $$(($$(date +%s) - start)) s" | tee build/ci/$*.result; \
+	else \
+	  echo "ci: $* FAILED in $$(($$(date +%s) - start)) s, log follows"; \
+	  sed "s/^/$*: /" build/ci/$*.log; \
+	  echo "ci: $* FAILED, see build/ci/$*.log" > build/ci/$*.result; \
+	  exit 1; \
+	fi
 
 # Lint with Verilator and slang
 lint:
@@ -58,12 +84,10 @@ vectors:
 	    $(PYTHON) -m model.vectors --case tests/cases/$$case.txt --out build/vectors/$$case || exit 1; \
 	done
 
-# The cases run in two groups side by side on one testbench build
+# The cases run side by side on one testbench build
 tb:
 	$(MAKE) vectors CASES="$(TB_CASES)"
-	sh tb/top/run.sh smoke errors resets & first=$$!; \
-	sh tb/top/run.sh domain_resets control_udp & second=$$!; \
-	status=0; wait $$first || status=1; wait $$second || status=1; exit $$status
+	TB_JOBS=$(words $(TB_CASES)) sh tb/top/run.sh $(TB_CASES)
 
 # Clock losses and PLL lock losses, the skew case with lane timing drawn
 # afresh at every restart, and the spy cases with a planted output fault,
@@ -75,8 +99,10 @@ tb-long:
 	  TB_PLUSARGS="+draw_lanes +left_pll_delay_ps=2083 +iddr_window_ps=250" sh tb/top/run.sh clockloss_skew
 
 # Unit testbenches against the model
-unit:
-	for unit in matcher scorer ranker assembler spy monitors; do sh tb/unit/run.sh $$unit || exit 1; done
+unit: $(addprefix unit-,$(UNITS))
+
+unit-%:
+	sh tb/unit/run.sh $*
 
 # Planted faults, each of which a check must catch
 mutants:

@@ -8,6 +8,7 @@ run:  apply every row of the table to its own copy of the repository, run the
 """
 
 import argparse
+import concurrent.futures
 import hashlib
 import pathlib
 import random
@@ -15,6 +16,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 TABLE = pathlib.Path("tests/mutants/table.tsv")
@@ -144,13 +146,61 @@ def equivalent_ids():
     return reasons
 
 
-def run(selected):
+PRINT_LOCK = threading.Lock()
+
+
+def say(text):
+    with PRINT_LOCK:
+        sys.stdout.write(text + "\n")
+        sys.stdout.flush()
+
+
+def check_row(row, lines, tracked):
+    # Copy the repository with the fault planted
+    copy = pathlib.Path("build/mutants") / row["id"]
+    shutil.rmtree(copy, ignore_errors=True)
+    for name in tracked:
+        target = copy / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(name, target)
+    (copy / row["file"]).write_text("".join(lines))
+
+    # Run the check that covers the file
+    command = check_for(row["file"])
+    say(f"mutants: {row['id']} {row['file']}:{row['line']} {row['operator']}: {' '.join(command)}")
+    start = time.time()
+    log = pathlib.Path("build/mutants") / f"{row['id']}.log"
+    try:
+        with log.open("w") as handle:
+            result = subprocess.run(command, cwd=copy, stdout=handle, stderr=subprocess.STDOUT, text=True, timeout=1800)
+        status = result.returncode
+    except subprocess.TimeoutExpired:
+        status = "timeout"
+    elapsed = time.time() - start
+
+    # Judge the outcome from the exit status and the check's own report
+    output = log.read_text().splitlines()
+    say(f"mutants: {row['id']} check said: {output[-1] if output else '(nothing)'}")
+    if status != 0 and not any(re.search(r"[1-9][0-9]* failed|constraints rejected|differences?", line) for line in output[-20:]):
+        say(f"mutants: {row['id']} check failed without reporting a failed test, see {log}")
+        return "check broke"
+    if status == 0:
+        say(f"mutants: {row['id']} SURVIVED ({elapsed:.0f} s)")
+        return "survived"
+    say(f"mutants: {row['id']} caught, exit {status} ({elapsed:.0f} s)")
+    return None
+
+
+def run(selected, jobs):
     equivalent = equivalent_ids()
     rows = [row for row in read_table() if not selected or row["id"] in selected]
     if not rows:
         sys.exit("mutants: the table is empty")
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
     survivors = []
+
+    # Plant each fault, skipping the rows listed as equivalent
+    planted = []
     for row in rows:
         if row["id"] in equivalent:
             print(f"mutants: {row['id']} listed as equivalent: {equivalent[row['id']][:100]}")
@@ -167,38 +217,17 @@ def run(selected):
             print(f"mutants: {row['id']} operator {row['operator']} does not apply")
             survivors.append((row["id"], "operator does not apply"))
             continue
-
-        copy = pathlib.Path("build/mutants") / row["id"]
-        shutil.rmtree(copy, ignore_errors=True)
-        for name in tracked:
-            target = copy / name
-            target.parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy2(name, target)
         lines[index] = mutated
-        (copy / row["file"]).write_text("".join(lines))
+        planted.append((row, lines))
+    sys.stdout.flush()
 
-        command = check_for(row["file"])
-        print(f"mutants: {row['id']} {row['file']}:{row['line']} {row['operator']}: {' '.join(command)}", flush=True)
-        start = time.time()
-        log = pathlib.Path("build/mutants") / f"{row['id']}.log"
-        try:
-            with log.open("w") as handle:
-                result = subprocess.run(command, cwd=copy, stdout=handle, stderr=subprocess.STDOUT, text=True, timeout=1800)
-            status = result.returncode
-        except subprocess.TimeoutExpired:
-            status = "timeout"
-        elapsed = time.time() - start
-        lines = log.read_text().splitlines()
-        print(f"mutants: {row['id']} check said: {lines[-1] if lines else '(nothing)'}")
-        if status != 0 and not any(re.search(r"[1-9][0-9]* failed|constraints rejected|differences?", line) for line in lines[-20:]):
-            print(f"mutants: {row['id']} check failed without reporting a failed test, see {log}")
-            survivors.append((row["id"], "check broke"))
-            continue
-        if status == 0:
-            print(f"mutants: {row['id']} SURVIVED ({elapsed:.0f} s)")
-            survivors.append((row["id"], "survived"))
-        else:
-            print(f"mutants: {row['id']} caught, exit {status} ({elapsed:.0f} s)")
+    # Check the copies side by side
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(jobs, 1)) as pool:
+        outcomes = pool.map(lambda item: check_row(item[0], item[1], tracked), planted)
+        for (row, _), outcome in zip(planted, outcomes):
+            if outcome:
+                survivors.append((row["id"], outcome))
+
     checked = len([row for row in rows if row["id"] not in equivalent])
     print(f"mutants: {len(equivalent)} listed as equivalent")
     print(f"{checked - len(survivors)} passed, {len(survivors)} failed")
@@ -239,6 +268,7 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     run_parser = commands.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
+    run_parser.add_argument("--jobs", type=int, default=4)
     commands.add_parser("relocate")
     args = parser.parse_args()
     if args.command == "relocate":
@@ -246,7 +276,7 @@ def main():
     if args.command == "draw":
         draw(args.count, args.seed, args.constraints)
         return 0
-    return run(set(args.ids))
+    return run(set(args.ids), args.jobs)
 
 
 if __name__ == "__main__":

@@ -34,7 +34,7 @@ done
 
 # Compile through ccache where it is installed. A planted fault changes one
 # or two of the testbench's C++ files, so the copies that the planted-fault
-# run builds take the rest from the cache instead of ten minutes each.
+# run builds take the rest from the cache.
 if command -v ccache > /dev/null; then
   export OBJCACHE=ccache
   export CCACHE_DIR=${CCACHE_DIR:-$(pwd)/build/ccache}
@@ -42,6 +42,11 @@ if command -v ccache > /dev/null; then
   export CCACHE_NOHASHDIR=1
   export CCACHE_SLOPPINESS=pch_defines,time_macros,include_file_mtime,include_file_ctime
 fi
+
+# Clear the locale for the build. ccache hashes it, and Python sets LC_CTYPE
+# for the processes it starts, so without this a copy built under
+# tools/mutants.py misses every cache entry.
+unset LANG LC_ALL LC_CTYPE LC_MESSAGES
 
 # Build when a source is newer than the binary, one run at a time
 until mkdir "$build/lock" 2> /dev/null; do sleep 5; done
@@ -56,26 +61,53 @@ fi
 if [ $stale -eq 1 ]; then
   echo "tb_top: building $binary"
   rm -f "$binary"
-  verilator --binary --timing --timescale 1ns/1ps -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --cc --exe --main --timing --timescale 1ns/1ps -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_top $defines ${TB_FLAGS:-} -Itb/top -Irtl/match \
     --Mdir "$build/obj" -o tb_top $sources > "$build/build.log" 2>&1
   status=$?
+
+  # Compile the forked coroutines of over 50,000 lines without optimization.
+  # The check sequence inlines the frame functions at every call, and GCC's
+  # points-to analysis of that one function takes over six minutes at -Os
+  # against half a minute at -O0. It runs once per event, so the run time
+  # grows by about a tenth. The precompiled header is built at -Os, so these
+  # files read the plain header instead.
+  : > "$build/obj/unoptimized.mk"
+  if [ $status -eq 0 ]; then
+    for file in $(awk '
+        FNR == 1 { start = 0 }
+        /^VlCoroutine .*__Vfork_.*\) \{$/ { start = FNR }
+        /^}$/ { if (start && FNR - start > 50000) print FILENAME; start = 0 }
+      ' $(ls "$build"/obj/Vtb_top*.cpp | grep -v __Slow) | sort -u); do
+      object=$(basename "$file" .cpp).o
+      echo "tb_top: compiling $object without optimization"
+      printf '%s: private OPT_FAST = -O0\n%s: private VK_PCH_I_FAST = -include Vtb_top__pch.h\n' \
+        "$object" "$object" >> "$build/obj/unoptimized.mk"
+    done
+    make -C "$build/obj" -f Vtb_top.mk -f unoptimized.mk -j "$(nproc)" >> "$build/build.log" 2>&1
+    status=$?
+  fi
   grep -E "^%(Error|Warning-(MULTIDRIVEN|WIDTH|LATCH|COMBDLY))" "$build/build.log" | head -20
   [ $status -eq 0 ] && [ -x "$binary" ] || fail "build failed, see $build/build.log"
   echo "$sources $defines ${TB_FLAGS:-}" > "$build/sources.txt"
 fi
 rmdir "$build/lock"
 
-# Run every case
-total_passed=0
-total_failed=0
+# Check that every case has its vectors
 [ $# -eq 0 ] && set -- smoke
 for case in "$@"; do
+  for file in lanes.hex expect.txt control.txt forest.txt; do
+    [ -f "$vectors_root/$case/$file" ] || fail "missing $vectors_root/$case/$file"
+  done
+done
+
+# Run one case and write its passed and failed counts to its result file
+run_case() {
+  case=$1
   vectors=$vectors_root/$case
   log=$build/$case.seed$seed.log
-  for file in lanes.hex expect.txt control.txt forest.txt; do
-    [ -f "$vectors/$file" ] || fail "missing $vectors/$file"
-  done
+  result=$build/$case.seed$seed.result
+  echo "0 passed, 1 failed" > "$result"
   echo "tb_top: case $case, seed $seed"
 
   # Dump the spy for the host comparison in the listed cases and in every
@@ -101,13 +133,12 @@ for case in "$@"; do
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   if [ -z "$summary" ]; then
     echo "tb_top: case $case ended without a summary (crash or ${limit} s time-out)"
-    total_failed=$((total_failed + 1))
-    continue
+    return
   fi
   echo "tb_top: case $case: $summary"
-  total_passed=$((total_passed + ${summary%% passed*}))
+  passed=${summary%% passed*}
   failed=${summary#*, }
-  total_failed=$((total_failed + ${failed%% failed}))
+  failed=${failed%% failed}
 
   # Compare the dump with the model through the host tools
   if [ -n "$dump" ]; then
@@ -116,14 +147,53 @@ for case in "$@"; do
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$case.seed$seed.spy.log" | tail -1)
     if [ -z "$summary" ]; then
       echo "tb_top: case $case: the spy check ended without a summary"
-      total_failed=$((total_failed + 1))
-      continue
+      echo "$passed passed, $((failed + 1)) failed" > "$result"
+      return
     fi
     echo "tb_top: case $case spy comparison: $summary"
-    total_passed=$((total_passed + ${summary%% passed*}))
-    failed=${summary#*, }
-    total_failed=$((total_failed + ${failed%% failed}))
+    passed=$((passed + ${summary%% passed*}))
+    summary=${summary#*, }
+    failed=$((failed + ${summary%% failed}))
   fi
+  echo "$passed passed, $failed failed" > "$result"
+}
+
+# Print the output of the oldest running case once it ends
+print_oldest() {
+  oldest=${running%% *}
+  running=${running#* }
+  wait "${oldest#*:}"
+  cat "$build/${oldest%%:*}.seed$seed.out"
+}
+
+# Run the cases one after another, or TB_JOBS of them side by side with the
+# output of each printed whole when it ends
+jobs=${TB_JOBS:-1}
+running=""
+count=0
+for case in "$@"; do
+  if [ "$jobs" -le 1 ]; then
+    run_case "$case"
+    continue
+  fi
+  [ "$count" -ge "$jobs" ] && print_oldest && count=$((count - 1))
+  echo "tb_top: case $case started"
+  run_case "$case" > "$build/$case.seed$seed.out" 2>&1 &
+  running="$running$case:$! "
+  count=$((count + 1))
+done
+while [ -n "$running" ]; do
+  print_oldest
+done
+
+# Add up the results
+total_passed=0
+total_failed=0
+for case in "$@"; do
+  summary=$(cat "$build/$case.seed$seed.result")
+  total_passed=$((total_passed + ${summary%% passed*}))
+  failed=${summary#*, }
+  total_failed=$((total_failed + ${failed%% failed}))
 done
 
 echo "$total_passed passed, $total_failed failed"
