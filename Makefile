@@ -28,7 +28,9 @@ ci:
 	rm -rf build/ci
 	mkdir -p build/ci
 	status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_STAGES)) $(addprefix ci-,$(CI_STAGES)) || status=1; \
-	cat build/ci/*.result; exit $$status
+	echo "ci: summary"; \
+	for stage in $(CI_STAGES); do cat build/ci/$$stage.result 2> /dev/null || echo "ci: $$stage not run"; done; \
+	exit $$status
 
 # Synthesis runs once for the stages that read its netlist. The planted-fault
 # copies start after the testbench has filled the compiler cache.
