@@ -37,9 +37,13 @@ ci:
 ci-crossings ci-pack: ci-synth
 ci-mutants: ci-tb
 
+# The short stages run at a lower priority, so that synthesis and the
+# testbench chain keep their cores while the unit testbenches compile
+CI_LOW_PRIORITY = lint test-% check-constraints unit-%
+
 ci-%:
 	@start=$$(date +%s); echo "ci: $* started"; \
-	if $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; then \
+	if $(if $(filter $(CI_LOW_PRIORITY),$*),nice -n 10) $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; then \
 	  echo "ci: $* passed in $$(($$(date +%s) - start)) s" | tee build/ci/$*.result; \
 	else \
 	  echo "ci: $* FAILED in $$(($$(date +%s) - start)) s, log follows"; \
