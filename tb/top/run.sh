@@ -67,11 +67,10 @@ if [ $stale -eq 1 ]; then
   status=$?
 
   # Compile the forked coroutines of over 50,000 lines without optimization.
-  # The check sequence inlines the frame functions at every call, and GCC's
-  # points-to analysis of that one function takes over six minutes at -Os
-  # against half a minute at -O0. It runs once per event, so the run time
-  # grows by about a tenth. The precompiled header is built at -Os, so these
-  # files read the plain header instead.
+  # The check sequence inlines the frame functions at every call, and GCC
+  # spends about seven minutes on that one function at -Os against half a
+  # minute at -O0, while the smoke case runs only 15% longer. The precompiled
+  # header is built at -Os, so these files read the plain header instead.
   : > "$build/obj/unoptimized.mk"
   if [ $status -eq 0 ]; then
     for file in $(awk '

@@ -99,9 +99,10 @@ README unless a row names another.
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
 | Release checks | partly run | block RAM model 558,578/0 on this tree; four-state run with lane traffic 16/0 on the netlist of commit 0107113; coverage and the netlist smoke run not repeated since commit bf6a7e8 (95.1%, 346/0); `make release` has not been run as one target and no bitstream has been packed |
 
-`make ci` passed on a clean clone of commit 96ae2c0 with an empty HOME in
-2,114 s (35.2 minutes) on 15 cores, and of commit 12b1efc in 2,433 s,
-against the 20 minutes aimed at (known issue 18).
+`make ci` passed on a clean clone of commit b5993b2 with an empty HOME in
+586 s (9.8 minutes) on 15 cores, against the 20 minutes aimed at. Synthesis
+took 570 s of it, alongside the other stages. Commit bec5b38 took 2,216 s
+in the same way on the same machine.
 
 ## Known issues
 
