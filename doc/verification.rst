@@ -60,10 +60,14 @@ You write the vectors with the model and then run one or more cases:
    make vectors
    sh tb/top/run.sh smoke errors resets
 
-``make tb`` does both for these three cases, and ``make tb-long`` writes the
-vectors of the ``clockloss`` case and runs it. ``run.sh`` builds the testbench
-with Verilator (``--binary --timing``) into ``build/tb_top/obj`` when a
-source has changed, reads ``build/vectors/CASE/`` for each case, and writes
+``make tb`` writes the vectors of the five CI cases and runs them side by
+side on one build, and ``make tb-long`` writes the vectors of the
+``clockloss`` case and runs it. ``run.sh`` builds the testbench with
+Verilator into ``build/tb_top/obj`` when a source has changed. It runs
+Verilator and then ``make`` on the generated files, compiling the check
+coroutine of over 50,000 lines at ``-O0`` through ``unoptimized.mk``,
+because GCC takes about 400 s on that one file at ``-Os`` and 30 s at
+``-O0``. It reads ``build/vectors/CASE/`` for each case, and writes
 the log to ``build/tb_top/CASE.seedN.log``. It prints progress as the simulation
 runs, a summary per case, and finally one line ``N passed, N failed``. It
 exits non-zero on any failure. A missing vector file, an unparsed line, a
@@ -88,6 +92,7 @@ Setting           Meaning
 ``TB_CONTROL``    ``udp`` or ``raw`` passes ``+udp`` or ``+raw``: control over UDP, with ARP
                   and ICMP, or in raw EtherType 0x88B5 frames. Without it the first
                   BOARD_ID read tries both by turns and keeps the one answered
+``TB_JOBS``       cases run side by side on one build (1); ``make tb`` sets 5
 ================= ===================================================================
 
 When ``TB_SOURCES`` is not set, ``run.sh`` builds from the RTL and defines
@@ -731,11 +736,10 @@ and returned to 288 UI, and sclk_right restarted both 0 ns and 4.17 ns after
 clk_bx. The spy frozen on event 15 reads back unchanged after all 25
 restarts, and every lane counts 25 or 26 losses of frame lock.
 
-The three CI cases take 73 s after a build of about 60 s. The clockloss case
-alone takes 105 to 145 s, depending on the load of the machine, and its
-vectors 31 s. That would double the testbench time and take CI beyond its
-twenty-minute aim (1,132 s in the README), so the case runs as
-``make tb-long`` outside CI.
+The five CI cases take about 81 s side by side after a build of about
+111 s, on a loaded machine. The clockloss case alone takes 105 to 145 s,
+depending on the load of the machine, and its vectors 31 s. It runs as
+``make tb-long`` outside CI with the other long cases.
 
 Spy dump, reset probes, clock stops and UDP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
