@@ -38,6 +38,7 @@ DIRECTIVES = {
     "stuck_bit": [("output", int), ("bit", int), ("value", int)],
     "late_word": [("output", int)],
     "mgmt_stop": [("time", int), ("mode", str)],
+    "proc_stop": [("time", int), ("mode", str)],
     "control_checks": [],
 }
 RESTARTS = ("clockloss", "pll_unlock")
@@ -45,6 +46,10 @@ RESTART_BEFORE = 3
 # A clk_bx stop of this length or more has put the processing domain in reset
 # before a select sent in the same event reaches the management domain.
 REFUSING_STOP_NS = 2000
+RESET_DOMAINS = ("left", "right", "proc")
+# The probes can also reset the output path, the control and the receive domain alone.
+PROBE_DOMAINS = RESET_DOMAINS + ("output", "eth", "rx", "mgmt")
+EVENT_NS = 450
 
 
 class CaseError(Exception):
@@ -92,8 +97,10 @@ def _check_directive(directive, case):
         raise CaseError(f"skew {args['ui']} UI out of range 0..{MAX_SKEW}")
     if directive.name == "drop" and args["count"] < 1:
         raise CaseError("drop count must be at least 1")
-    if directive.name in ("reset", "reset_probe") and args["domain"] not in ("left", "right", "proc"):
+    if directive.name == "reset" and args["domain"] not in RESET_DOMAINS:
         raise CaseError(f"reset domain {args['domain']!r}")
+    if directive.name == "reset_probe" and args["domain"] not in PROBE_DOMAINS:
+        raise CaseError(f"reset probe domain {args['domain']!r}")
     if directive.name == "select" and args["bank"] not in (0, 1):
         raise CaseError(f"bank {args['bank']}")
     if directive.name == "directed" and args["name"] not in DIRECTED:
@@ -108,6 +115,10 @@ def _check_directive(directive, case):
         raise CaseError(f"stuck bit {args['bit']} at {args['value']}, payload bits are 0..{PAYLOAD_BITS - 1}")
     if directive.name == "mgmt_stop" and (args["time"] < 3000 or args["mode"] not in ("before", "during")):
         raise CaseError("mgmt_stop needs a stop of at least 3000 ns, before or during the request")
+    if directive.name == "proc_stop" and (args["time"] < 3 * EVENT_NS or args["time"] % EVENT_NS
+                                          or args["mode"] not in ("before", "during")):
+        raise CaseError(f"proc_stop needs a whole number of {EVENT_NS} ns events, at least three, "
+                        "before or during the request")
     if directive.name in ("stuck_bit", "late_word") and directive.event != 0:
         raise CaseError("an output fault is planted from event 0 on")
     if not 0 <= directive.event < case.events:
@@ -234,7 +245,7 @@ def lane_states(case):
         elif directive.name in ("reset", "reset_probe") and directive.args["domain"] in ("left", "right"):
             lanes = sum(1 << lane for lane in getattr(case, directive.args["domain"]))
             _window(zeroed, event, event + case.recover - 1, lanes, case.events)
-        elif directive.name in ("reset", "reset_probe"):
+        elif directive.name in ("reset", "reset_probe") and directive.args["domain"] == "proc":
             for number in range(max(0, event - 2), min(case.events, event + case.settle)):
                 processing[number] = True
     return certain, uncertain, zeroed, processing
@@ -338,13 +349,18 @@ def alternatives(sent, tag, configs, certain, uncertain, zeroed, processing):
 
 
 def restart_windows(case):
-    """Events left unchecked around every clock loss and PLL lock loss."""
+    """Events left unchecked around every restart, output path probe and clk_proc stop."""
     unchecked = [False] * case.events
     for directive in case.directives:
-        if directive.name in RESTARTS:
-            for number in range(max(0, directive.event - RESTART_BEFORE),
-                                min(case.events, directive.event + case.restart)):
-                unchecked[number] = True
+        if directive.name in RESTARTS or (directive.name == "reset_probe" and directive.args["domain"] == "mgmt"):
+            first, last = directive.event - RESTART_BEFORE, directive.event + case.restart
+        elif directive.name == "proc_stop" or (directive.name == "reset_probe"
+                                               and directive.args["domain"] == "output"):
+            first, last = directive.event - RESTART_BEFORE, directive.event + case.recover
+        else:
+            continue
+        for number in range(max(0, first), min(case.events, last)):
+            unchecked[number] = True
     return unchecked
 
 

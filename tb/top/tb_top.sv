@@ -21,6 +21,28 @@
 `define TB_RESET_OUT_LEFT  dut.reset_left
 `define TB_RESET_OUT_RIGHT dut.reset_right
 `define TB_RESET_OUT_PROC  dut.reset_proc
+
+// output path, control and receive resets, forced and watched like the others
+`define TB_RESET_OUTPUT     dut.output_reset.stages
+`define TB_RESET_OUT_OUTPUT dut.reset_output
+`define TB_RESET_ETH        dut.eth_reset.stages
+`define TB_RESET_OUT_ETH    dut.reset_eth
+`define TB_RESET_RX         dut.rx_reset.stages
+`define TB_RESET_OUT_RX     dut.reset_rx
+
+// output timeline word and lock, for the output path probe
+`define TB_OUTPUT_POSITION dut.core.framer.position
+`define TB_OUTPUT_LOCKED   dut.core.framer.output_locked
+
+// bridge handshakes and the stored track window, for the control probe and
+// the clk_proc stops
+`define TB_MGMT_TOGGLE    dut.core.control.management_bridge.request_toggle
+`define TB_MGMT_ANSWER    dut.core.control.management_bridge.answer_seen
+`define TB_STORED_WINDOW  dut.core.control.processing_registers.track_window_stored
+`define TB_PROC_BRIDGE_STOPPED dut.core.control.processing_bridge.stopped
+
+// management reset, which is the power-up reset
+`define TB_POWER_UP_RESET dut.core.control.management.power_up_reset
 `endif
 
 module tb_top #(
@@ -400,7 +422,9 @@ module tb_top #(
       "reset_probe": begin
         entry.name = {"reset ", words.size() == 4 ? words[3] : ""};
         entry.target = "probe";
-        return words.size() == 4 && (words[3] == "left" || words[3] == "right" || words[3] == "proc");
+        return words.size() == 4 && (words[3] == "left" || words[3] == "right" || words[3] == "proc" ||
+                                     words[3] == "output" || words[3] == "eth" || words[3] == "rx" ||
+                                     words[3] == "mgmt");
       end
       "reset": begin
         entry.name = {"reset ", words.size() == 4 ? words[3] : ""};
@@ -441,6 +465,12 @@ module tb_top #(
         entry.duration = words.size() == 5 ? words[3].atoi() : 0;
         entry.target = words.size() == 5 ? words[4] : "";
         return words.size() == 5 && is_number(words[3]) && entry.duration >= 3000 &&
+               (entry.target == "before" || entry.target == "during");
+      end
+      "proc_stop": begin
+        entry.duration = words.size() == 5 ? words[3].atoi() : 0;
+        entry.target = words.size() == 5 ? words[4] : "";
+        return words.size() == 5 && is_number(words[3]) && entry.duration >= 1350 && entry.duration % 450 == 0 &&
                (entry.target == "before" || entry.target == "during");
       end
       "late_word": begin
@@ -685,6 +715,12 @@ module tb_top #(
   bit recovered_watch = 1'b0;
   int restart_flagged = 0;
 
+  // A probe of the output path, control or receive domain leaves the
+  // receivers and the processing alone, so every bundle keeps its mask.
+  bit steady_watch = 1'b0;
+  string steady_label = "";
+  int steady_flagged = 0;
+
   always @(posedge `TB_PROC_CLOCK)
     if (`TB_EVENT_VALID) begin
       mask_by_tag[`TB_EVENT_TAG] <= `TB_EMPTIED_MASK;
@@ -694,6 +730,11 @@ module tb_top #(
         restart_flagged++;
         check(1'b0, $sformatf("tag %0d after restart %0d: emptied mask %08h, expected %08h", `TB_EVENT_TAG,
                               restarts_begun - 1, `TB_EMPTIED_MASK, static_mask), restart_flagged <= 5);
+      end
+      if (steady_watch && `TB_EMPTIED_MASK != static_mask) begin
+        steady_flagged++;
+        check(1'b0, $sformatf("tag %0d during the %s: emptied mask %08h, expected %08h", `TB_EVENT_TAG,
+                              steady_label, `TB_EMPTIED_MASK, static_mask), steady_flagged <= 5);
       end
     end
 
@@ -765,6 +806,9 @@ module tb_top #(
   bit latency_known = 1'b0;
   int mismatch_bits[NUM_OUT_LANES][FRAME_BITS];
   int latency_failures = 0;
+  bit output_probe_watch = 1'b0;
+  int output_empty_frames = 0;
+  int output_loaded_frames = 0;
 
   function automatic bit frame_ok(input logic [215:0] frame);
     return frame[215:208] == SYNC_PATTERN && build_frame(frame[207:200], frame[199:16]) == frame;
@@ -818,6 +862,14 @@ module tb_top #(
         out_locked = 1'b0;
         return;
       end
+`ifdef TB_RTL_PATHS
+      if (output_probe_watch && `TB_OUTPUT_LOCKED !== 1'b1) begin
+        bit empty = 1'b1;
+        for (int lane = 0; lane < NUM_OUT_LANES; lane++) if (out_shift[lane][199:16] != '0) empty = 1'b0;
+        if (empty) output_empty_frames++;
+        else output_loaded_frames++;
+      end
+`endif
       if (!ready || reference_lane < 0 || restart_hold) return;
       // take the latest input frame of the same tag that ended before this frame began
       for (longint index = stream_index() + 2; index >= 0 && index + 8 > stream_index(); index--)
@@ -1213,6 +1265,15 @@ module tb_top #(
     int chosen = -1, first_after = -1, wrong;
     bit placed, in_first = 1'b0;
 
+    // the output path, control and receive domains have probes of their own
+    if (name == "reset output" || name == "reset eth" || name == "reset rx" || name == "reset mgmt") begin
+      if (name == "reset output") probe_output(number);
+      else if (name == "reset eth") probe_control(number);
+      else if (name == "reset rx") probe_receive(number);
+      else probe_management(number);
+      return;
+    end
+
 `ifndef TB_RTL_PATHS
     check(1'b0, {name, " probe needs the register bus and reset outputs, which only an RTL build names"});
     pulse_reset(name);
@@ -1519,6 +1580,7 @@ module tb_top #(
   task automatic run_clock_stops();
     foreach (directives[d])
       if (directives[d].name == "mgmt_stop") stop_mgmt_clock(d);
+      else if (directives[d].name == "proc_stop") stop_proc_clock(d);
   endtask
 
   // Control path checks
@@ -1822,11 +1884,8 @@ module tb_top #(
     realtime limit, unlocked_time, recovered;
     realtime first_aligned, last_aligned;
     int last_lane = 0;
-    int next_checked;
     bit seen;
-    longint skew_ui[NUM_OUT_LANES];
-    bit skewed = 1'b0;
-    string text = "";
+    string text;
     string since = "clock returned";
 
     if (directives[d].name == "pll_unlock") since = "lock dropped";
@@ -1898,12 +1957,29 @@ module tb_top #(
     $display("[%0.3f us] restart %0d: receivers aligned %0.2f to %0.2f us after the %s, last lane %0d, %s",
              $realtime / 1000.0, k, first_aligned / 1000.0, last_aligned / 1000.0, since, last_lane, sampling_points());
 
+    check_output_return(k, directives[d].event_number, $sformatf("restart %0d", k), text);
+    $display("[%0.3f us] restart %0d (event %0d %s): %s, reference lane %0d, output skew%s UI, latency %s, word clock %0.2f ns after clk_bx",
+             $realtime / 1000.0, k, directives[d].event_number, directives[d].name,
+             recovered_watch ? $sformatf("lanes aligned %0.2f us after the %s", recovered / 1000.0, since) :
+                               "not recovered", `TB_REFERENCE_LANE, text,
+             restart_latency.exists(k) ? $sformatf("%0.2f UI", restart_latency[k]) : "not measured", word_clock_phase());
+  endtask
+
+  // Find the four output lanes again on one bit, then map the frames again on
+  // the first checked event from the given one and measure the latency
+  task automatic check_output_return(input int k, input int from_event, input string label, output string text);
+    int next_checked;
+    bit seen;
+    longint skew_ui[NUM_OUT_LANES];
+    bit skewed = 1'b0;
+    text = "";
+
     // output lanes started on one edge
     foreach (skew_found[lane]) skew_found[lane] = 1'b0;
     skew_search = 1'b1;
     wait_mgmt(3, 1'b1, $realtime + 4 * FRAME_BITS * UI, seen);
     skew_search = 1'b0;
-    check(seen, $sformatf("restart %0d: frames found on lanes %0d%0d%0d%0d only", k, skew_found[0], skew_found[1],
+    check(seen, $sformatf("%s: frames found on lanes %0d%0d%0d%0d only", label, skew_found[0], skew_found[1],
                           skew_found[2], skew_found[3]));
     if (seen)
       for (int lane = 0; lane < NUM_OUT_LANES; lane++) begin
@@ -1911,25 +1987,20 @@ module tb_top #(
         text = {text, $sformatf(" %0d", skew_ui[lane])};
         if (skew_ui[lane] != 0) skewed = 1'b1;
       end
-    check(seen && !skewed, $sformatf("restart %0d: output lanes skewed by%s UI", k, text));
+    check(seen && !skewed, $sformatf("%s: output lanes skewed by%s UI", label, text));
 
     // then map the output frames again on the first checked event and measure the latency
-    next_checked = directives[d].event_number;
+    next_checked = from_event;
     while (next_checked < events && alternative_count[next_checked] == 0) next_checked++;
     latency_restart = k;
     restart_hold = 1'b0;
     while (latency_restart == k && stream_index() < preroll + next_checked + 20 && !stream_done)
       @(posedge osc_25mhz);
-    check(restart_latency.exists(k), $sformatf("restart %0d: no checked output frame found again", k));
+    check(restart_latency.exists(k), $sformatf("%s: no checked output frame found again", label));
     if (restart_latency.exists(k))
       check(restart_latency[k] <= LATENCY_UI + 0.01 && restart_latency[k] >= LATENCY_UI - 1.01 &&
             restart_latency[k] >= first_latency - 0.1 && restart_latency[k] <= first_latency + 0.1,
-            $sformatf("restart %0d: latency %0.2f UI, %0.2f UI before", k, restart_latency[k], first_latency));
-    $display("[%0.3f us] restart %0d (event %0d %s): %s, reference lane %0d, output skew%s UI, latency %s, word clock %0.2f ns after clk_bx",
-             $realtime / 1000.0, k, directives[d].event_number, directives[d].name,
-             recovered_watch ? $sformatf("lanes aligned %0.2f us after the %s", recovered / 1000.0, since) :
-                               "not recovered", `TB_REFERENCE_LANE, text,
-             restart_latency.exists(k) ? $sformatf("%0.2f UI", restart_latency[k]) : "not measured", word_clock_phase());
+            $sformatf("%s: latency %0.2f UI, %0.2f UI before", label, restart_latency[k], first_latency));
   endtask
 
   // Phase of sclk_right against the clk_bx rising edges, in ns modulo a word
@@ -1987,6 +2058,494 @@ module tb_top #(
       release `TB_LOCK_RIGHT;
       release `TB_LOCK_CORE;
     end
+  endtask
+
+  // Output path, control and receive probes
+  // Each forces its domain's reset synchronizer, as the other probes do. The
+  // output path's reset request also resets the right CLKDIVF, which stops
+  // sclk_right and the right receivers with it, so the output probe forces
+  // the synchronizer alone: framer, frame serializers and output timeline.
+  // Only the restart sequence resets the ODDRX2F cells and the forwarded
+  // clock.
+  localparam int PROBE_EVENTS = 60;
+  localparam real SCLK_PERIOD = 25.0 / 3.0;
+  localparam realtime SILENT_NS = 15_000.0;
+
+  function automatic string words_text(input logic [63:0] words[$]);
+    string text = "";
+    foreach (words[i]) text = {text, $sformatf(" %h", words[i])};
+    return text;
+  endfunction
+
+  realtime word_zero_edge = 0.0;
+  realtime output_reset_end = 0.0;
+  realtime eth_reset_end = 0.0;
+  realtime rx_reset_end = 0.0;
+  realtime rx_dv_rise = 0.0;
+  realtime rx_dv_edge = 0.0;
+  bit output_probed = 1'b0;
+  bit eth_armed = 1'b0;
+  bit eth_held = 1'b0;
+  bit eth_watch = 1'b0;
+  logic mgmt_toggle_before;
+  realtime abandoned_done = 0.0;
+  realtime next_issue = 0.0;
+
+  always @(posedge rgmii_rx_ctl) rx_dv_rise = $realtime;
+  always @(posedge rgmii_rxc) if (rgmii_rx_ctl === 1'b1 && rx_dv_edge < rx_dv_rise) rx_dv_edge = $realtime;
+
+`ifdef TB_RTL_PATHS
+  // The edge that ends a cycle in which the running output timeline stood at word 0
+  always @(posedge `TB_CLOCK_RIGHT)
+    if (`TB_RESET_OUT_OUTPUT === 1'b0 && !output_probed && `TB_OUTPUT_POSITION == 0) word_zero_edge = $realtime;
+
+  always @(negedge `TB_RESET_OUT_OUTPUT) output_reset_end = $realtime;
+  always @(negedge `TB_RESET_OUT_ETH) eth_reset_end = $realtime;
+  always @(negedge `TB_RESET_OUT_RX) rx_reset_end = $realtime;
+
+  // Reset the control domain once the select has gone out to the management domain
+  always @(posedge `TB_CLOCK_ETH) begin
+    if (eth_armed && `TB_MGMT_TOGGLE !== mgmt_toggle_before) begin
+      force `TB_RESET_ETH = '1;
+      eth_held = 1'b1;
+      eth_armed = 1'b0;
+      mgmt_toggle_before = `TB_MGMT_TOGGLE;
+    end
+    if (eth_watch && eth_held && abandoned_done == 0.0 && `TB_MGMT_ANSWER === `TB_MGMT_TOGGLE)
+      abandoned_done = $realtime;
+    if (eth_watch && eth_held && next_issue == 0.0 && `TB_MGMT_TOGGLE !== mgmt_toggle_before)
+      next_issue = $realtime;
+  end
+`endif
+
+  // Output path probe
+  // The reset is released so that it ends one clock edge before the running
+  // timeline would reach word 0, which puts a frame boundary in the first
+  // cycle after the reset. Until the timeline has its launch again every
+  // frame on the pins must carry an empty payload, and then the frames must
+  // return on all four lanes at the latency measured before.
+  task automatic probe_output(input int number);
+    realtime boundary, limit;
+    int k;
+    bit unlocked, relocked;
+    string text;
+`ifndef TB_RTL_PATHS
+    check(1'b0, "output path probe needs the output reset and timeline, which only an RTL build names");
+`else
+    while (bus_reserved) #100;
+    output_probed = 1'b1;
+    boundary = word_zero_edge;
+    steady_label = "output path probe";
+    steady_watch = 1'b1;
+    $display("[%0.3f us] event %0d: output path held in reset for a probe", $realtime / 1000.0, number);
+
+    // stop checking the output until it has its launch again
+    k = restarts_begun++;
+    restart_hold = 1'b1;
+    out_locked = 1'b0;
+    mapped = 1'b0;
+    output_empty_frames = 0;
+    output_loaded_frames = 0;
+    force `TB_RESET_OUTPUT = '1;
+    repeat (RESET_CYCLES) @(posedge `TB_CLOCK_RIGHT);
+    unlocked = `TB_OUTPUT_LOCKED === 1'b0;
+
+    // release three edges before the edge that starts a word-0 cycle
+    while (boundary - 4 * SCLK_PERIOD < $realtime + SCLK_PERIOD) boundary += FRAME_WORDS * SCLK_PERIOD;
+    wait_until(boundary - 4 * SCLK_PERIOD - 1.0);
+    @(posedge `TB_CLOCK_RIGHT);
+    #0.1 release `TB_RESET_OUTPUT;
+    output_probe_watch = 1'b1;
+    limit = $realtime + 60_000.0;
+    while (`TB_OUTPUT_LOCKED !== 1'b1 && $realtime < limit) #10;
+    relocked = `TB_OUTPUT_LOCKED === 1'b1;
+    output_probe_watch = 1'b0;
+    $display("[%0.3f us] output path probe: reset ended %0.2f ns from the edge before word 0, timeline locked again %0.2f us later, %0d empty frames before it",
+             $realtime / 1000.0, output_reset_end - (boundary - SCLK_PERIOD), ($realtime - output_reset_end) / 1000.0,
+             output_empty_frames);
+
+    check(unlocked && relocked, $sformatf("output path probe: output timeline %s", !unlocked ?
+                                          "stayed locked in reset" : "not locked again within 60 us"));
+    check(output_reset_end > boundary - 1.5 * SCLK_PERIOD && output_reset_end < boundary - 0.5 * SCLK_PERIOD,
+          $sformatf("output path probe: reset ended %0.2f ns before a word-0 edge, not in the cycle before it",
+                    boundary - output_reset_end));
+    check(output_empty_frames > 0 && output_loaded_frames == 0,
+          $sformatf("output path probe: %0d empty and %0d loaded frames before the timeline locked again",
+                    output_empty_frames, output_loaded_frames));
+
+    // every lane back on one bit at the latency of power-up
+    check_output_return(k, number, "output path probe", text);
+    $display("[%0.3f us] output path probe: output skew%s UI, latency %s", $realtime / 1000.0, text,
+             restart_latency.exists(k) ? $sformatf("%0.2f UI", restart_latency[k]) : "not measured");
+    restart_latency.delete(k);
+    steady_watch = 1'b0;
+    output_probed = 1'b0;
+`endif
+  endtask
+
+  // Control probe
+  // One frame runs a FOREST_SELECT write of the active bank, which the
+  // management domain answers only after eight of its cycles, and the
+  // control domain is reset as the write leaves the bridge. A second frame
+  // waits in the receive buffer meanwhile. The first frame must go
+  // unanswered. The second must run after the reset, its management read
+  // only once the abandoned select has been answered, with SCRATCH back at
+  // zero.
+  task automatic probe_control(input int number);
+    logic [63:0] requests[$], responses[$], cut[$], waiting[$], cut_answers[$], waiting_answers[$];
+    string error, cut_error, waiting_error;
+    realtime limit, first_start;
+    bit in_flight = 1'b0, received = 1'b0;
+`ifndef TB_RTL_PATHS
+    check(1'b0, "control probe needs the register bus and the control reset, which only an RTL build names");
+`else
+    while (bus_reserved) #100;
+    bus_reserved = 1'b1;
+    while (exchanges_open > 0) #100;
+    steady_label = "control probe";
+    steady_watch = 1'b1;
+    $display("[%0.3f us] event %0d: control probe", $realtime / 1000.0, number);
+
+    // SCRATCH holds a value before the reset
+    requests = {request(8'h02, SCRATCH, 32'hC0DE_0001), request(8'h01, SCRATCH, '0)};
+    host.exchange(requests, responses, error);
+    check(error == "" && responses[1] == {8'h81, 8'h00, SCRATCH, 32'hC0DE_0001},
+          $sformatf("control probe: SCRATCH read %h before the reset %s", responses.size() > 1 ? responses[1] : 64'h0,
+                    error));
+
+    // Twelve requests come first, so that the second frame is in the buffer by the select.
+    cut = {request(8'h02, SCRATCH, 32'hC0DE_0002)};
+    repeat (11) cut.push_back(request(8'h01, BOARD_ID, '0));
+    cut.push_back(request(8'h02, FOREST_SELECT, 32'(active_bank)));
+    repeat (3) cut.push_back(request(8'h01, BOARD_ID, '0));
+    waiting = {request(8'h01, FOREST_SELECT, '0), request(8'h01, SCRATCH, '0), request(8'h01, JET_CONE, '0),
+               request(8'h01, BOARD_ID, '0)};
+    mgmt_toggle_before = `TB_MGMT_TOGGLE;
+    abandoned_done = 0.0;
+    next_issue = 0.0;
+    eth_held = 1'b0;
+    eth_watch = 1'b1;
+    eth_armed = 1'b1;
+    fork
+      host.exchange(cut, cut_answers, cut_error, SILENT_NS, 1);
+      begin
+        #1 host.exchange(waiting, waiting_answers, waiting_error, SILENT_NS + 20_000.0, 1);
+      end
+      begin
+        limit = $realtime + 20_000.0;
+        while (!eth_held && $realtime < limit) #1;
+        eth_armed = 1'b0;
+        if (eth_held) begin
+          repeat (RESET_CYCLES) @(posedge `TB_CLOCK_ETH);
+          received = host.line_queue.size() == 0 && rgmii_rx_ctl === 1'b0 && $realtime - rx_dv_rise > 1000.0;
+          in_flight = `TB_MGMT_ANSWER !== `TB_MGMT_TOGGLE;
+          request_starts = {};
+          recording = 1'b1;
+          #0.1 release `TB_RESET_ETH;
+        end
+      end
+    join
+    recording = 1'b0;
+    eth_watch = 1'b0;
+    first_start = request_starts.size() > 0 ? request_starts[0] : 0.0;
+    $display("[%0.3f us] control probe: reset held %0s, first request %0.0f clk_eth cycles after it ended, abandoned select answered %0.1f ns after it, next management request %0.1f ns after it",
+             $realtime / 1000.0, eth_held ? "in the select" : "never", (first_start - eth_reset_end) / ETH_CYCLE,
+             abandoned_done - eth_reset_end, next_issue - eth_reset_end);
+
+    // the stimulus: the select still in flight and the second frame received when the reset ended
+    check(eth_held && in_flight && received,
+          $sformatf("control probe: reset %0s, select %0s at the release, second frame %0s", eth_held ? "held" :
+                    "never armed", in_flight ? "in flight" : "already answered", received ? "received" : "not received"));
+
+    // the cut frame unanswered, the waiting one run in full after the reset
+    check(cut_error == "no answer", $sformatf("control probe: the frame cut by the reset was answered (%s)", cut_error));
+    check(waiting_error == "" && waiting_answers.size() == 4 &&
+          waiting_answers[0] == {8'h81, 8'h00, FOREST_SELECT, 32'(active_bank)} &&
+          waiting_answers[1] == {8'h81, 8'h00, SCRATCH, 32'h0} &&
+          waiting_answers[2] == {8'h81, 8'h00, JET_CONE, shadow[JET_CONE]} &&
+          waiting_answers[3] == {8'h81, 8'h00, BOARD_ID, 32'h534C_5431},
+          $sformatf("control probe: waiting frame answered%s %s", words_text(waiting_answers), waiting_error));
+    check(abandoned_done > 0.0 && next_issue > abandoned_done && `TB_FOREST_BANK === 1'(active_bank),
+          $sformatf("control probe: abandoned select answered at %0.1f ns, next management request at %0.1f ns, bank %0d",
+                    abandoned_done - eth_reset_end, next_issue - eth_reset_end, `TB_FOREST_BANK));
+    steady_watch = 1'b0;
+    bus_reserved = 1'b0;
+`endif
+  endtask
+
+  // Receive probe
+  // A frame fully received before the reset must be answered and one cut by
+  // it dropped. Then a frame whose RX_DV is first sampled at the last edge of
+  // a reset must be dropped, and one first sampled at the edge after it, in
+  // the first cycle after the reset, must be answered.
+  task automatic probe_receive(input int number);
+    logic [63:0] requests[$], responses[$], kept[$], cut[$], kept_answers[$], cut_answers[$];
+    string error, kept_error, cut_error;
+    realtime period, released;
+    logic [31:0] value;
+`ifndef TB_RTL_PATHS
+    check(1'b0, "receive probe needs the receive reset, which only an RTL build names");
+`else
+    while (bus_reserved) #100;
+    bus_reserved = 1'b1;
+    while (exchanges_open > 0) #100;
+    steady_label = "receive probe";
+    steady_watch = 1'b1;
+    $display("[%0.3f us] event %0d: receive probe", $realtime / 1000.0, number);
+
+    // the frame received before the reset is kept, the one in reception is dropped
+    kept = {request(8'h02, SCRATCH, 32'h0000_0B01), request(8'h01, SCRATCH, '0)};
+    cut = {request(8'h02, SCRATCH, 32'h0000_0B02), request(8'h01, SCRATCH, '0)};
+    fork
+      host.exchange(kept, kept_answers, kept_error, SILENT_NS, 1);
+      begin
+        #1 host.exchange(cut, cut_answers, cut_error, SILENT_NS, 1);
+      end
+      begin
+        @(posedge rgmii_rx_ctl);
+        @(negedge rgmii_rx_ctl);
+        @(posedge rgmii_rx_ctl);
+        repeat (40) @(posedge rgmii_rxc);
+        force `TB_RESET_RX = '1;
+        repeat (RESET_CYCLES) @(posedge rgmii_rxc);
+        #0.1 release `TB_RESET_RX;
+      end
+    join
+    check(kept_error == "" && kept_answers.size() == 2 && kept_answers[0] == {8'h82, 8'h00, SCRATCH, 32'h0000_0B01} &&
+          kept_answers[1] == {8'h81, 8'h00, SCRATCH, 32'h0000_0B01},
+          $sformatf("receive probe: frame received before the reset answered%s %s", words_text(kept_answers),
+                    kept_error));
+    check(cut_error == "no answer", $sformatf("receive probe: the frame cut by the reset was answered (%s)", cut_error));
+
+    // RX_DV first sampled at the edge where the reset ends, then at the one after
+    for (int late = 0; late < 2; late++) begin
+      value = 32'h0000_0B10 + 32'(late);
+      requests = {request(8'h02, SCRATCH, value), request(8'h01, SCRATCH, '0)};
+      force `TB_RESET_RX = '1;
+      repeat (RESET_CYCLES) @(posedge rgmii_rxc);
+      period = $realtime;
+      @(posedge rgmii_rxc);
+      period = $realtime - period;
+      released = $realtime;
+      #0.1 release `TB_RESET_RX;
+      wait_until(released + (3 + late) * period - 0.25 * period - 1.0);
+      host.exchange(requests, responses, error, SILENT_NS, 1);
+      check(rx_reset_end > released && (late == 0 ? rx_dv_edge > rx_reset_end - 0.5 && rx_dv_edge < rx_reset_end + 0.5
+                                                  : rx_dv_edge > rx_reset_end + 0.5 * period &&
+                                                    rx_dv_edge < rx_reset_end + 1.5 * period),
+            $sformatf("receive probe: RX_DV first sampled %0.2f ns after the reset ended, aimed at %0d cycles",
+                      rx_dv_edge - rx_reset_end, late));
+      if (late == 0)
+        check(error == "no answer", $sformatf("receive probe: a frame whose RX_DV rose before the reset ended was answered %s",
+                                              error));
+      else
+        check(error == "" && responses.size() == 2 && responses[0] == {8'h82, 8'h00, SCRATCH, value} &&
+              responses[1] == {8'h81, 8'h00, SCRATCH, value},
+              $sformatf("receive probe: a frame whose RX_DV rose in the first cycle after the reset answered%s %s",
+                        words_text(responses), error));
+      $display("[%0.3f us] receive probe: RX_DV first sampled %0.2f ns after the reset ended, %s", $realtime / 1000.0,
+               rx_dv_edge - rx_reset_end, error == "" ? "answered" : error);
+    end
+
+    // only the frame after the reset wrote SCRATCH
+    requests = {request(8'h01, SCRATCH, '0)};
+    host.exchange(requests, responses, error);
+    check(error == "" && responses.size() == 1 && responses[0] == {8'h81, 8'h00, SCRATCH, 32'h0000_0B11},
+          $sformatf("receive probe: SCRATCH reads %h at the end %s", responses.size() ? responses[0] : 64'h0, error));
+    steady_watch = 1'b0;
+    bus_reserved = 1'b0;
+`endif
+  endtask
+
+  // Management probe
+  // The management reset is the power-up reset, so it runs the whole
+  // power-up sequence again: PLLs, receivers, processing, output path and
+  // the PHY, with the control and receive domains held in reset until
+  // PHY_SETTLE_CYCLES after phy_reset_n rises. No request can therefore
+  // meet the management domain in the first cycle after its reset. The
+  // probe runs once the spy and monitor checks are done, because the
+  // power-up reset clears both.
+  task automatic probe_management(input int number);
+    logic [31:0] data, aligned;
+    logic [7:0] status;
+    realtime limit, released;
+    bit seen, control_held, ready_again = 1'b0;
+    int k;
+    string text;
+`ifndef TB_RTL_PATHS
+    check(1'b0, "management probe needs the power-up reset, which only an RTL build names");
+`else
+    if (!checks_done) $display("[%0.3f us] management probe waits for the spy and monitor checks", $realtime / 1000.0);
+    while (!checks_done) #1000;
+    while (bus_reserved) #100;
+    bus_reserved = 1'b1;
+    while (exchanges_open > 0) #100;
+    $display("[%0.3f us] event %0d: management domain held in reset for a probe", $realtime / 1000.0, number);
+
+    // stop checking the output until it has its launch again
+    k = restarts_begun++;
+    restart_hold = 1'b1;
+    out_locked = 1'b0;
+    mapped = 1'b0;
+    force `TB_POWER_UP_RESET = 1'b1;
+    repeat (RESET_CYCLES) @(posedge osc_25mhz);
+    #0.1 release `TB_POWER_UP_RESET;
+    released = $realtime;
+    while (`TB_POWER_UP_RESET !== 1'b0) #1;
+    control_held = `TB_RESET_OUT_ETH === 1'b1 && `TB_RESET_OUT_RX === 1'b1 && phy_reset_n === 1'b0;
+    check(control_held, $sformatf("management probe: control reset %b, receive reset %b, phy_reset_n %b as the management reset ended",
+                                  `TB_RESET_OUT_ETH, `TB_RESET_OUT_RX, phy_reset_n));
+
+    // the sequence must reset the PLLs and the output path
+    limit = released + RECOVERY_NS;
+    wait_mgmt(0, 1'b1, released + 5000.0, seen);
+    check(seen, "management probe: PLL reset never asserted");
+    wait_mgmt(1, 1'b1, limit, seen);
+    if (seen) wait_mgmt(1, 1'b0, limit, seen);
+    check(seen, "management probe: output path reset not asserted and released");
+
+    // wait for the control path, then for every lane and the timeline
+    while (phy_reset_n !== 1'b1 && $realtime < limit) #100;
+    #(PHY_SETTLE_CYCLES * 40.0 + 1000.0);
+    for (int poll = 0; $realtime < limit; poll++) begin
+      read_register(TIMELINE, data, status, 1'b1);
+      read_register(LANE_ALIGNED, aligned, status, 1'b1);
+      if (status == 8'd0 && data[0] && aligned[29:0] == '1) begin
+        ready_again = 1'b1;
+        break;
+      end
+      #5000;
+    end
+    check(ready_again, $sformatf("management probe: timeline %h, lanes aligned %h %0.1f us after the reset", data,
+                                 aligned, ($realtime - released) / 1000.0));
+    $display("[%0.3f us] management probe: board ready %0.1f us after the reset ended, timeline %h", $realtime / 1000.0,
+             ($realtime - released) / 1000.0, data);
+
+    // the active bank is back at 0, then the case's bank is selected again
+    read_register(FOREST_SELECT, data, status, 1'b1);
+    check(status == 8'd0 && data == 32'd0, $sformatf("management probe: FOREST_SELECT reads %h with status %0d, expected bank 0",
+                                                     data, status));
+    write_register(FOREST_SELECT, 32'(active_bank), status, 1'b1);
+    read_register(FOREST_SELECT, data, status, 1'b1);
+    check(status == 8'd0 && data == 32'(active_bank),
+          $sformatf("management probe: bank %0d selected again, FOREST_SELECT reads %h with status %0d", active_bank,
+                    data, status));
+    bus_reserved = 1'b0;
+
+    // every lane back on one bit at the latency of power-up
+    check_output_return(k, number, "management probe", text);
+    $display("[%0.3f us] management probe: output skew%s UI, latency %s, reference lane %0d", $realtime / 1000.0, text,
+             restart_latency.exists(k) ? $sformatf("%0.2f UI", restart_latency[k]) : "not measured",
+             `TB_REFERENCE_LANE);
+    restart_latency.delete(k);
+`endif
+  endtask
+
+  // Processing clock stops
+  // A TRACK_WINDOW write meets a stopped clk_proc, as the management clock
+  // stops do with a select. The stop lasts whole events, so the processing
+  // timeline keeps its phase, but it falls that many tags behind the lanes.
+  // Nothing on the board detects that, so the testbench resets the
+  // processing domain after the checks.
+  bit proc_stop_armed = 1'b0;
+  bit proc_stop_request = 1'b0;
+  bit proc_stopped = 1'b0;
+  realtime proc_stop_length = 0.0;
+  realtime proc_stop_begin = 0.0;
+  realtime proc_stop_end = 0.0;
+  int proc_stop_edges = 0;
+  logic [7:0] window_at_stop;
+
+`ifdef TB_RTL_PATHS
+  // Stop just after a falling edge, and return a whole number of periods later
+  initial forever begin
+    wait (proc_stop_request === 1'b1);
+    @(negedge `TB_CLOCK_PROC);
+    #0.1 force `TB_CLOCK_PROC = 1'b0;
+    proc_stop_begin = $realtime;
+    window_at_stop = `TB_STORED_WINDOW;
+    proc_stopped = 1'b1;
+    proc_stop_request = 1'b0;
+    wait_until(proc_stop_begin + proc_stop_length);
+    release `TB_CLOCK_PROC;
+    proc_stop_end = $realtime;
+    proc_stopped = 1'b0;
+  end
+
+  always @(posedge `TB_CLOCK_PROC) if (proc_stopped) proc_stop_edges++;
+
+  always @(posedge `TB_CLOCK_ETH)
+    if (proc_stop_armed && `TB_BUS_REQUEST === 1'b1 && `TB_BUS_ADDRESS === TRACK_WINDOW) begin
+      proc_stop_request = 1'b1;
+      proc_stop_armed = 1'b0;
+    end
+`endif
+
+  task automatic stop_proc_clock(input int d);
+    logic [63:0] requests[$], responses[$];
+    logic [31:0] data;
+    logic [7:0] status;
+    bit ok, moved = 1'b0, bridge_stopped = 1'b0;
+    logic [31:0] other = shadow[TRACK_WINDOW] == 32'd40 ? 32'd48 : 32'd40;
+    string mode = directives[d].target;
+    int number = directives[d].event_number;
+    realtime sent;
+`ifndef TB_RTL_PATHS
+    check(1'b0, "proc_stop needs the register bus and the track window register, which only an RTL build names");
+`else
+    wait_for_event(number, 0);
+    while (bus_reserved) #100;
+    bus_reserved = 1'b1;
+    while (exchanges_open > 0) #100;
+    proc_stop_length = directives[d].duration;
+    proc_stop_edges = 0;
+    proc_stop_end = 0.0;
+    requests.push_back(request(8'h02, TRACK_WINDOW, other));
+    if (mode == "before") begin
+      proc_stop_request = 1'b1;
+      while (!proc_stopped) #1;
+      #100;
+      $display("[%0.3f us] event %0d: clk_proc stopped for %0.2f us, then a TRACK_WINDOW write of %0d sent",
+               $realtime / 1000.0, number, proc_stop_length / 1000.0, other);
+    end else begin
+      proc_stop_armed = 1'b1;
+      $display("[%0.3f us] event %0d: TRACK_WINDOW write of %0d sent, clk_proc stops as it starts", $realtime / 1000.0,
+               number, other);
+    end
+    sent = $realtime;
+
+    // the write must end with bus_error
+    access(requests, responses, ok, $sformatf("event %0d: TRACK_WINDOW write at a stopped clk_proc", number), 1'b1);
+    proc_stop_armed = 1'b0;
+    if (ok)
+      check(responses[0] == {8'h82, 8'h01, requests[0][47:0]},
+            $sformatf("event %0d: TRACK_WINDOW write at a stopped clk_proc answered %h, expected bus_error", number,
+                      responses[0]));
+
+    // the stored window must not move, from the stop until well after the return
+    while (proc_stopped || proc_stop_end == 0.0 || $realtime < proc_stop_end + 520 * ETH_CYCLE) begin
+      if (`TB_STORED_WINDOW !== window_at_stop) moved = 1'b1;
+      if (`TB_PROC_BRIDGE_STOPPED === 1'b1) bridge_stopped = 1'b1;
+      #10;
+    end
+    check(bridge_stopped && proc_stop_edges == 0 && (mode == "before" || proc_stop_begin > sent),
+          $sformatf("event %0d: clk_proc stop %s the request: bridge %0s the stop, %0d clk_proc edges in it", number,
+                    mode, bridge_stopped ? "saw" : "never saw", proc_stop_edges));
+    read_register(TRACK_WINDOW, data, status, 1'b1);
+    check(!moved && status == 8'd0 && data == shadow[TRACK_WINDOW],
+          $sformatf("event %0d (clk_proc stopped %s the request): window %0s, TRACK_WINDOW reads %0d with status %0d 520 cycles after the clock returned, expected %0d",
+                    number, mode, moved ? "moved" : "kept", data, status, shadow[TRACK_WINDOW]));
+    $display("[%0.3f us] event %0d: clk_proc returned, TRACK_WINDOW reads %0d with status %0d, last bundle mask %08h",
+             $realtime / 1000.0, number, data, status, `TB_EMPTIED_MASK);
+
+    // put the window back, and the timeline back on the lanes' tags
+    if (moved || data != shadow[TRACK_WINDOW]) begin
+      write_register(TRACK_WINDOW, shadow[TRACK_WINDOW], status, 1'b1);
+      $display("[%0.3f us] TRACK_WINDOW written again, status %0d", $realtime / 1000.0, status);
+    end
+    pulse_reset("reset proc");
+    bus_reserved = 1'b0;
+`endif
   endtask
 
   // Lane disturbances
@@ -2053,6 +2612,12 @@ module tb_top #(
           window_first.push_back(from);
           window_last.push_back(from + directives[d].value + RECOVER_EVENTS);
         end
+        "proc_stop":
+          for (int other = 0; other < NUM_LANES; other++) begin
+            window_lane.push_back(other);
+            window_first.push_back(from - 3);
+            window_last.push_back(from + PROBE_EVENTS);
+          end
         "clockloss", "pll_unlock": begin
           restart_losses++;
           for (int other = 0; other < NUM_LANES; other++) begin
@@ -2082,7 +2647,10 @@ module tb_top #(
       if (name == "skew" || name == "reset left" || name == "reset right") ending += RECOVER_EVENTS;
       if (name == "drop") ending += directives[d].value + RECOVER_EVENTS;
       if (name == "clockloss" || name == "pll_unlock") ending += RESTART_EVENTS + SETTLE_EVENTS;
-      if (ending > quiet_event) quiet_event = ending;
+      if (name == "proc_stop" || name == "reset output" || name == "reset eth" || name == "reset rx")
+        ending += PROBE_EVENTS;
+      // the management probe waits for the checks instead
+      if (ending > quiet_event && name != "reset mgmt") quiet_event = ending;
     end
     for (int lane = 0; lane < NUM_LANES; lane++) static_mask[lane] = lane_late[lane];
 
