@@ -65,8 +65,12 @@ First review
        after clock loss.
      - testbench case ``resets``: a right-side receiver reset mid-frame and a
        processing reset alone, every output frame checked for launch
-       position (288 UI) and CRC; a frame boundary in the first cycle
-       after release is not yet forced
+       position (288 UI) and CRC; case ``reset_probes``: the output path
+       reset alone in mid-traffic, released so that a frame boundary falls
+       in the first cycle after it, with empty frames until the output
+       timeline locks again and then 288 UI on all four lanes at one bit
+       (its synchronizer only, because the ODDRX2F and CLKDIVF reset stops
+       sclk_right)
    * - R6
      - Receivers that scan once after the PLLs lock finish before the
        senders return and never align.
@@ -96,7 +100,11 @@ First review
        restarts matches the model; ``make clockloss-full``: a select sent
        as clk_bx returns ends with bus_error and the bank stays as it was;
        ``domain_resets``: a FOREST_SELECT write that meets a stopped
-       clk_mgmt ends with bus_error and never takes effect
+       clk_mgmt ends with bus_error and never takes effect; ``mgmt_reset``:
+       a management reset alone returns the active bank to 0, and the bank
+       selected again scores every later checked event; ``reset_probes``:
+       a TRACK_WINDOW write that meets a stopped clk_proc ends with
+       bus_error and never takes effect
    * - R8
      - The output CLKDIVF starts on either edge-clock edge after a restart,
        so the latency takes one of two values 4.17 ns apart.

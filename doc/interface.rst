@@ -520,7 +520,8 @@ Drop counter read against a drop   Returns the count before or after the drop.
 Frame against a full buffer        Kept or dropped by the rule under Receive buffer.
 ================================== ==========================================================================
 
-The control and receive resets act on frames rather than on single requests.
+The resets below act on whole frames or on the output rather than on single
+requests.
 
 ================================== ==========================================================================
 Reset                              Outcome
@@ -536,8 +537,17 @@ First cycle after a control reset  A request is accepted. A bridged request firs
 Receive (clk_rx)                   The frame being received is dropped. Frames received before are kept.
 First cycle after a receive reset  A frame whose RX_DV rises before the reset ends is dropped whole, and
                                    every frame whose RX_DV rises after it is received.
-Management                         Power-up only, while the control path is still held in reset. The MDIO
+Management                         Power-up only. It runs the whole power-up sequence, and the control and
+                                   receive domains stay in reset until PHY_SETTLE_CYCLES after phy_reset_n
+                                   rises, so no request meets the first cycle after it. The active bank
+                                   returns to 0, and the forest tables keep their contents. The MDIO
                                    master starts idle, with phy_mdio released.
+Output path                        Power-up and clock loss only. While it is held, the output lanes stay
+                                   low. After it, frames with empty payloads leave on a free-running timeline until the
+                                   output timeline has its launch again, and every frame then leaves at the
+                                   latency it had before, to the UI. The launch waits for the second
+                                   side-delay result after the reset (4.1 to 8.2 µs, one per 512 clk_eth
+                                   cycles) and then for the next frame of the reference lane.
 PHY reset sequence                 The control and receive resets above, both held from the start of the
                                    sequence until PHY_SETTLE_CYCLES after phy_reset_n rises.
 ================================== ==========================================================================

@@ -174,11 +174,13 @@ clockloss      ``at E clockloss STOP SILENCE``: holds clk_bx low for STOP ns in 
 pll_unlock     ``at E pll_unlock PLL TIME``: makes LOCK of the ``left``, ``right`` or
                ``core`` PLL model fall for TIME ns at the start of event E, with clk_bx
                running
-reset_probe    ``at E reset_probe DOMAIN``: holds the ``left``, ``right`` or ``proc``
-               reset in the middle of event E's frames and probes it with requests, see
-               Reset probes
+reset_probe    ``at E reset_probe DOMAIN``: holds the ``left``, ``right``, ``proc``,
+               ``output``, ``eth``, ``rx`` or ``mgmt`` reset in the middle of event E's
+               frames and probes it, see Reset probes
 mgmt_stop      ``at E mgmt_stop TIME MODE``: holds osc_25mhz low for TIME ns around a
                FOREST_SELECT write, see Management clock stops
+proc_stop      ``at E proc_stop TIME MODE``: holds clk_proc low for TIME ns, a whole number
+               of events, around a TRACK_WINDOW write, see Processing clock stops
 stuck_bit      ``at 0 stuck_bit LANE BIT VALUE``: holds payload bit BIT of output lane
                LANE at VALUE in the ranker register, see Spy dump
 late_word      ``at 0 late_word LANE``: makes output lane LANE's payload a word late in
@@ -305,7 +307,12 @@ spy dump read                   1 per dumped event and 1 for the fault predictio
 host comparison of a dump       8, 1 per expected bit and 1 for a stuck bit, counted by
                                 ``spy_check.py``
 reset probe                     4, 1 per request sent in reset, and 1 more for ``proc``
+output path probe               7
+control probe                   5
+receive probe                   7
+management probe                10
 management clock stop           3 per directive
+processing clock stop           3 per directive
 control path over UDP           35
 restart                         9 per clock loss or PLL lock loss, see below
 latency over all restarts       1 when the case has a restart
@@ -504,12 +511,59 @@ with the reference lane, in event 120 and the processing domain in event
 200. Its ``recover`` of 90 and ``settle`` of 40 events cover the longer
 resets.
 
-The output path, control, receive and management resets are not probed yet.
-The output path has no register and is reset only by the power-up and
-clock-loss sequence, which the ``clockloss`` case covers, so a frame
-boundary in the first cycle after its release alone is not tested. The
-management domain is reset only at power-up, which ends while the control
-path is still held in reset, so no request can meet it.
+The output path, control and receive domains have probes of their own,
+because no register lives behind the first and the other two carry the
+requests themselves. Each forces its reset synchronizer for 20 cycles of
+its clock, and the processing timeline and receivers must go on meanwhile:
+every bundle from the hold until the checks end must carry the emptied mask
+of the case (no lane). The ``reset_probes`` case probes the output path in
+event 40, the control domain in event 110 and the receive domain in event
+180.
+
+====== ========================================= ================================================
+Domain Stimulus                                  Checked
+====== ========================================= ================================================
+output The synchronizer is released so that the  The output timeline drops its lock in reset and
+       reset ends one sclk_right edge before the takes it again within 60 µs. Every frame found
+       running timeline would reach word 0, so   on the pins before that carries an empty
+       a frame boundary falls in the first cycle payload, and at least one is found. The four
+       after the reset.                          lanes then start on one bit, and the first
+                                                 checked event leaves at the power-up latency.
+eth    A frame of 16 requests, its 13th a        The cut frame gets no answer. The waiting frame
+       FOREST_SELECT write of the active bank,   is answered in full: FOREST_SELECT the active
+       and a second frame that waits in the      bank, SCRATCH 0 (it held 0xC0DE0001 before),
+       receive buffer. The reset is forced on    JET_CONE its value and BOARD_ID. Its
+       the clk_eth edge after the select leaves  FOREST_SELECT read starts only after the
+       the bridge and released while the select  abandoned select has been answered, and the
+       is still in flight.                       active bank is unchanged.
+rx     A frame received whole, then a frame cut  The first frame is answered and the cut one is
+       40 bytes in. Then two frames on two more  not. The frame whose RX_DV is first sampled at
+       holds: RX_DV first sampled at the edge    the edge where the reset ends gets no answer,
+       where the reset ends, and at the edge     and the next one is answered, so SCRATCH holds
+       after it.                                 the second frame's value at the end.
+====== ========================================= ================================================
+
+The output path's own reset request also resets the right CLKDIVF, which
+stops sclk_right and with it the right receivers. The probe therefore forces
+the synchronizer only, which resets the framer, the frame serializers and the
+output timeline, and the ODDRX2F cells and the forwarded clock keep running.
+Only the restart sequence resets those, which the ``clockloss`` case covers.
+
+The management reset is the power-up reset, so a management probe runs the
+whole power-up sequence again. The testbench forces the reset for 20
+clk_mgmt cycles once the spy and monitor checks are done, because the
+power-up reset clears both. The ``mgmt_reset`` case probes it in event 320
+and leaves 240 events unchecked after it.
+
+#. When the reset ends, the control and receive domains are still in reset
+   and phy_reset_n is low, so no request can meet the first cycle after it.
+#. The PLL reset and the output path reset are asserted, and the output
+   path reset is released again.
+#. TIMELINE shows the lock and LANE_ALIGNED all 30 lanes within the
+   recovery budget of the Clock loss and restarts section.
+#. FOREST_SELECT reads 0, and a select of the case's bank then succeeds.
+#. The four output lanes start on one bit, and the first checked event
+   leaves at the power-up latency.
 
 Management clock stops
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -527,6 +581,35 @@ clk_eth cycles after the clock returned, and a FOREST_SELECT read then must
 succeed and return the old bank. If the bank moved, the testbench selects
 the old one again, so that the following events are scored as the vectors
 expect.
+
+Processing clock stops
+~~~~~~~~~~~~~~~~~~~~~~
+
+A ``proc_stop`` directive follows the pattern of ``mgmt_stop`` with a
+TRACK_WINDOW write of a new value. With ``before`` the testbench stops
+clk_proc and sends the write 100 ns later. With ``during`` it stops clk_proc
+at the first falling edge after the request appears on the register bus,
+before the bridge has issued it. The clock is forced low just after a
+falling edge and released TIME ns later, a whole number of events, without
+a reset of the processing domain. The checks are:
+
+#. the write ends with bus_error;
+#. the bridge flagged the clock as stopped, and no clk_proc edge came during
+   the stop;
+#. the stored track window keeps its value from the stop until 520 clk_eth
+   cycles after the clock returned, and a TRACK_WINDOW read then succeeds
+   with the old value.
+
+Because the stop lasts whole events, the processing timeline keeps its phase
+but falls that many tags behind the lanes, so every lane is flagged with a
+tag error and emptied in every event (the last bundle before the reset
+below shows ``3fffffff``). Nothing on the board detects this, because the
+arrivals stay at the stored phase and no PLL loses lock. The testbench
+therefore resets the processing domain after the checks, and the timeline
+then takes the lanes' tag again. The vectors leave the events from three
+before the stop to ``recover`` after it unchecked, and the lanes count as
+disturbed for the lane monitor check. The ``reset_probes`` case stops
+clk_proc for 3.6 µs in events 280 (``before``) and 330 (``during``).
 
 Control over UDP
 ~~~~~~~~~~~~~~~~
