@@ -543,11 +543,12 @@ Management                         Power-up only. It runs the whole power-up seq
                                    returns to 0, and the forest tables keep their contents. The MDIO
                                    master starts idle, with phy_mdio released.
 Output path                        Power-up and clock loss only. While it is held, the output lanes stay
-                                   low. After it, frames with empty payloads leave on a free-running timeline until the
-                                   output timeline has its launch again, and every frame then leaves at the
-                                   latency it had before, to the UI. The launch waits for the second
-                                   side-delay result after the reset (4.1 to 8.2 µs, one per 512 clk_eth
-                                   cycles) and then for the next frame of the reference lane.
+                                   low. After it, frames with empty payloads leave on a free-running
+                                   timeline until the output timeline has its launch again, and every frame
+                                   then leaves at the latency it had before, to the UI. The launch waits
+                                   for the second side-delay result after the reset (4.1 to 8.2 µs, one
+                                   per 512 clk_eth cycles) and then for the next frame of the reference
+                                   lane.
 PHY reset sequence                 The control and receive resets above, both held from the start of the
                                    sequence until PHY_SETTLE_CYCLES after phy_reset_n rises.
 ================================== ==========================================================================

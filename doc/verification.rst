@@ -180,7 +180,8 @@ reset_probe    ``at E reset_probe DOMAIN``: holds the ``left``, ``right``, ``pro
 mgmt_stop      ``at E mgmt_stop TIME MODE``: holds osc_25mhz low for TIME ns around a
                FOREST_SELECT write, see Management clock stops
 proc_stop      ``at E proc_stop TIME MODE``: holds clk_proc low for TIME ns, a whole number
-               of events, around a TRACK_WINDOW write, see Processing clock stops
+               of events and at least six, around a TRACK_WINDOW write, see Processing
+               clock stops
 stuck_bit      ``at 0 stuck_bit LANE BIT VALUE``: holds payload bit BIT of output lane
                LANE at VALUE in the ranker register, see Spy dump
 late_word      ``at 0 late_word LANE``: makes output lane LANE's payload a word late in
@@ -897,17 +898,82 @@ word counted as stray. A run of ``spy_stuck`` with 13 dumped events, one of
 them a warm-up event without a checked model payload, failed the fault
 prediction, and a case with two output faults failed its directive check.
 
+Output path, control, receive and management probes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases and the five CI cases were run with seed 1 on the commit that
+adds the probes, one case at a time on the loaded build machine.
+
+============= ====== ====== ====== ===========================================================
+Case          Passed Failed Time   Result
+============= ====== ====== ====== ===========================================================
+smoke         352+8  0      69 s
+errors        919    0      36 s
+resets        983    0      55 s
+domain_resets 1,945  0      38 s
+control_udp   482    0      38 s
+reset_probes  1,385  0      38 s   every probe and both clk_proc stops as specified
+mgmt_reset    1,943  0      47 s   bank 0 after the reset, board ready 37.0 µs after it
+============= ====== ====== ====== ===========================================================
+
+The output path reset ended exactly at the sclk_right edge before word 0 of
+the running timeline. The output timeline locked again 7.63 µs later, and
+the 16 frames found before that carried empty payloads. The four lanes then
+started on one bit, and the first checked event left at 288.00 UI, as before
+the reset.
+
+The control reset was forced as the FOREST_SELECT write left the bridge and
+ended while the write was still in flight. The abandoned write was answered
+360 ns after the reset ended. The executor first skips the cut frame, so the
+waiting frame's first request started 193 clk_eth cycles after the reset, and
+its FOREST_SELECT read 1,600 ns after it. The bridge therefore had nothing
+left to wait for, and its wait for an abandoned request is not exercised.
+
+In the receive probe, RX_DV was first sampled at the edge where the reset
+ended (0.00 ns) and, on the second hold, one cycle after it (8.00 ns). The
+first of the two frames got no answer, and the second was answered. This is
+exactly the boundary of the Interface document: the receiver's reset copy
+and its input registers both take two clk_rx cycles.
+
+After each clk_proc stop of 3.6 µs the TRACK_WINDOW write had ended with
+bus_error, the stored window had not moved, and the read 520 cycles after
+the clock returned gave 32. The last bundle before the testbench's
+processing reset had every lane emptied (``3fffffff``), and the timeline then
+locked 2 and 4 events after its first aligned arrival.
+
+After the management reset, the control and receive domains were still in
+reset with phy_reset_n low, the PLL and output path resets ran, TIMELINE and
+LANE_ALIGNED showed the board ready 37.0 µs after the reset ended and
+FOREST_SELECT read 0. Bank 1 was selected again, and every checked event
+from event 560 on matched the model at 288.00 UI.
+
+Each new check was seen to fail once, in three copies of the testbench. The
+first turned three behaviours off in the RTL: the executor's skip of a frame
+cut by a control reset, the receiver's own copy of the receive reset and the
+processing bridge's withdraw. It failed the cut and the waiting frame of the
+control probe (the cut frame ran again, and SCRATCH read ``c0de0002``), the
+cut frame and the frame whose RX_DV rose before the reset ended in the
+receive probe, and both clk_proc stops, whose write took effect after the
+clock returned or left the bridge refusing every later request (1,232
+passed, 153 failed). The second moved the output release and the receive
+frames one edge late or early and inverted every other new expectation, and
+each of these checks failed with its own message (3,308 passed and 226 failed
+over both cases). The third expected another SCRATCH value before the
+control reset and a latency one UI longer after the output path and
+management probes, and failed exactly those three checks.
+
 Not yet checked
 ---------------
 
 * a PLL that slips its output phase while it loses lock with its reference
   running (the model keeps its outputs), and senders that come back with
   another tag or one lane at a time;
-* a reset of the output path, control, receive or management domain alone in
-  mid-traffic, with a request in the first cycle after it and, for the output
-  path, a frame boundary in the first cycle after its release (the
-  processing and receiver resets are probed);
-* a clk_proc stop in the middle of a request (only clk_mgmt is stopped);
+* a reset of the ODDRX2F cells and the forwarded clock alone, which also
+  stops sclk_right (see Reset probes), an MDIO frame or an answer in
+  transmission across a control reset, and a bridged request that finds
+  the request abandoned by a control reset still in flight;
+* a clk_proc stop of part of an event, after which the timeline's phase
+  check must start the restart sequence;
 * the spy triggers on tag, late and unaligned flags, a re-arm, and the
   counters of disturbed lanes other than their frame and loss counts (these
   are covered by the unit testbenches only);

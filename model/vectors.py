@@ -50,6 +50,8 @@ RESET_DOMAINS = ("left", "right", "proc")
 # The probes can also reset the output path, the control and the receive domain alone.
 PROBE_DOMAINS = RESET_DOMAINS + ("output", "eth", "rx", "mgmt")
 EVENT_NS = 450
+# The bridge takes clk_proc as stopped after 256 clk_eth cycles (2.05 us).
+PROC_STOP_EVENTS = 6
 
 
 class CaseError(Exception):
@@ -115,9 +117,9 @@ def _check_directive(directive, case):
         raise CaseError(f"stuck bit {args['bit']} at {args['value']}, payload bits are 0..{PAYLOAD_BITS - 1}")
     if directive.name == "mgmt_stop" and (args["time"] < 3000 or args["mode"] not in ("before", "during")):
         raise CaseError("mgmt_stop needs a stop of at least 3000 ns, before or during the request")
-    if directive.name == "proc_stop" and (args["time"] < 3 * EVENT_NS or args["time"] % EVENT_NS
+    if directive.name == "proc_stop" and (args["time"] < PROC_STOP_EVENTS * EVENT_NS or args["time"] % EVENT_NS
                                           or args["mode"] not in ("before", "during")):
-        raise CaseError(f"proc_stop needs a whole number of {EVENT_NS} ns events, at least three, "
+        raise CaseError(f"proc_stop needs a whole number of {EVENT_NS} ns events, at least {PROC_STOP_EVENTS}, "
                         "before or during the request")
     if directive.name in ("stuck_bit", "late_word") and directive.event != 0:
         raise CaseError("an output fault is planted from event 0 on")

@@ -470,7 +470,7 @@ module tb_top #(
       "proc_stop": begin
         entry.duration = words.size() == 5 ? words[3].atoi() : 0;
         entry.target = words.size() == 5 ? words[4] : "";
-        return words.size() == 5 && is_number(words[3]) && entry.duration >= 1350 && entry.duration % 450 == 0 &&
+        return words.size() == 5 && is_number(words[3]) && entry.duration >= 2700 && entry.duration % 450 == 0 &&
                (entry.target == "before" || entry.target == "during");
       end
       "late_word": begin
