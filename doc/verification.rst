@@ -309,7 +309,7 @@ host comparison of a dump       8, 1 per expected bit and 1 for a stuck bit, cou
                                 ``spy_check.py``
 reset probe                     4, 1 per request sent in reset, and 1 more for ``proc``
 output path probe               7
-control probe                   5
+control probe                   6
 receive probe                   7
 management probe                10
 management clock stop           3 per directive
@@ -530,13 +530,14 @@ output The synchronizer is released so that the  The output timeline drops its l
        a frame boundary falls in the first cycle payload, and at least one is found. The four
        after the reset.                          lanes then start on one bit, and the first
                                                  checked event leaves at the power-up latency.
-eth    A frame of 16 requests, its 13th a        The cut frame gets no answer. The waiting frame
-       FOREST_SELECT write of the active bank,   is answered in full: FOREST_SELECT the active
-       and a second frame that waits in the      bank, SCRATCH 0 (it held 0xC0DE0001 before),
-       receive buffer. The reset is forced on    JET_CONE its value and BOARD_ID. Its
-       the clk_eth edge after the select leaves  FOREST_SELECT read starts only after the
-       the bridge and released while the select  abandoned select has been answered, and the
-       is still in flight.                       active bank is unchanged.
+eth    An MDIO read of PHY 1 register 2, then a  The cut frame gets no answer. The waiting frame
+       frame of 16 requests, its 13th a          is answered in full: FOREST_SELECT the active
+       FOREST_SELECT write of the active bank,   bank, SCRATCH 0 (it held 0xC0DE0001 before),
+       and a second frame that waits in the      JET_CONE its value, BOARD_ID, and MDIO_STATUS
+       receive buffer. The reset is forced on    busy. Its FOREST_SELECT read starts only after
+       the clk_eth edge after the select leaves  the abandoned select has been answered, and the
+       the bridge and released while the select  active bank is unchanged. The MDIO read then
+       is still in flight.                       completes with 0x0141 and the answer bit.
 rx     A frame received whole, then a frame cut  The first frame is answered and the cut one is
        40 bytes in. Then two frames on two more  not. The frame whose RX_DV is first sampled at
        holds: RX_DV first sampled at the edge    the edge where the reset ends gets no answer,
@@ -590,7 +591,7 @@ A ``proc_stop`` directive follows the pattern of ``mgmt_stop`` with a
 TRACK_WINDOW write of a new value. With ``before`` the testbench stops
 clk_proc and sends the write 100 ns later. With ``during`` it stops clk_proc
 at the first falling edge after the request appears on the register bus,
-before the bridge has issued it. The clock is forced low just after a
+before the request can cross to clk_proc. The clock is forced low just after a
 falling edge and released TIME ns later, a whole number of events, without
 a reset of the processing domain. The checks are:
 
@@ -901,19 +902,19 @@ prediction, and a case with two output faults failed its directive check.
 Output path, control, receive and management probes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These cases and the five CI cases were run with seed 1 on the commit that
-adds the probes, one case at a time on the loaded build machine.
+These cases and the five CI cases were run with seed 1 on the final commit
+of the probes, one case at a time on the loaded build machine.
 
 ============= ====== ====== ====== ===========================================================
 Case          Passed Failed Time   Result
 ============= ====== ====== ====== ===========================================================
-smoke         352+8  0      69 s
-errors        919    0      36 s
-resets        983    0      55 s
-domain_resets 1,945  0      38 s
-control_udp   482    0      38 s
-reset_probes  1,385  0      38 s   every probe and both clk_proc stops as specified
-mgmt_reset    1,943  0      47 s   bank 0 after the reset, board ready 37.0 µs after it
+smoke         352+8  0      77 s
+errors        919    0      27 s
+resets        983    0      50 s
+domain_resets 1,945  0      39 s
+control_udp   482    0      43 s
+reset_probes  1,386  0      50 s   every probe and both clk_proc stops as specified
+mgmt_reset    1,943  0      44 s   bank 0 after the reset, board ready 37.0 µs after it
 ============= ====== ====== ====== ===========================================================
 
 The output path reset ended exactly at the sclk_right edge before word 0 of
@@ -924,10 +925,12 @@ the reset.
 
 The control reset was forced as the FOREST_SELECT write left the bridge and
 ended while the write was still in flight. The abandoned write was answered
-360 ns after the reset ended. The executor first skips the cut frame, so the
+376 ns after the reset ended. The executor first skips the cut frame, so the
 waiting frame's first request started 193 clk_eth cycles after the reset, and
 its FOREST_SELECT read 1,600 ns after it. The bridge therefore had nothing
 left to wait for, and its wait for an abandoned request is not exercised.
+The MDIO read that was under way during the reset showed busy in the waiting
+frame and then completed with 0x0141 and the answer bit.
 
 In the receive probe, RX_DV was first sampled at the edge where the reset
 ended (0.00 ns) and, on the second hold, one cycle after it (8.00 ns). The
@@ -947,20 +950,23 @@ LANE_ALIGNED showed the board ready 37.0 µs after the reset ended and
 FOREST_SELECT read 0. Bank 1 was selected again, and every checked event
 from event 560 on matched the model at 288.00 UI.
 
-Each new check was seen to fail once, in three copies of the testbench. The
-first turned three behaviours off in the RTL: the executor's skip of a frame
-cut by a control reset, the receiver's own copy of the receive reset and the
-processing bridge's withdraw. It failed the cut and the waiting frame of the
-control probe (the cut frame ran again, and SCRATCH read ``c0de0002``), the
-cut frame and the frame whose RX_DV rose before the reset ended in the
-receive probe, and both clk_proc stops, whose write took effect after the
-clock returned or left the bridge refusing every later request (1,232
-passed, 153 failed). The second moved the output release and the receive
-frames one edge late or early and inverted every other new expectation, and
-each of these checks failed with its own message (3,308 passed and 226 failed
-over both cases). The third expected another SCRATCH value before the
-control reset and a latency one UI longer after the output path and
-management probes, and failed exactly those three checks.
+Each new check was seen to fail once, in four copies of the testbench, the
+first three made before the MDIO checks were added. The first turned three
+behaviours off in the RTL: the executor's skip of a frame cut by a control
+reset, the receiver's own copy of the receive reset and the processing
+bridge's withdraw. It failed the cut and the waiting frame of the control
+probe (the cut frame ran again, and SCRATCH read ``c0de0002``), the cut
+frame and the frame whose RX_DV rose before the reset ended in the receive
+probe, and both clk_proc stops, whose write took effect after the clock
+returned or left the bridge refusing every later request (1,232 passed, 153
+failed). The second moved the output release and the receive frames one edge
+late or early and inverted every other new expectation, and each of these
+checks failed with its own message (3,308 passed and 226 failed over both
+cases). The third expected another SCRATCH value before the control reset
+and a latency one UI longer after the output path and management probes, and
+failed exactly those three checks. The fourth expected MDIO_STATUS idle in
+the waiting frame and other read data at the end, and failed both MDIO
+checks.
 
 Not yet checked
 ---------------
@@ -969,9 +975,9 @@ Not yet checked
   running (the model keeps its outputs), and senders that come back with
   another tag or one lane at a time;
 * a reset of the ODDRX2F cells and the forwarded clock alone, which also
-  stops sclk_right (see Reset probes), an MDIO frame or an answer in
-  transmission across a control reset, and a bridged request that finds
-  the request abandoned by a control reset still in flight;
+  stops sclk_right (see Reset probes), an answer in transmission across a
+  control reset, and a bridged request that finds the request abandoned by
+  a control reset still in flight;
 * a clk_proc stop of part of an event, after which the timeline's phase
   check must start the restart sequence;
 * the spy triggers on tag, late and unaligned flags, a re-arm, and the

@@ -2068,6 +2068,7 @@ module tb_top #(
   // Only the restart sequence resets the ODDRX2F cells and the forwarded
   // clock.
   localparam int PROBE_EVENTS = 60;
+  localparam logic [31:0] MDIO_READ_ID = {4'd0, 2'b10, 5'd1, 5'd2, 16'd0};
   localparam real SCLK_PERIOD = 25.0 / 3.0;
   localparam realtime SILENT_NS = 15_000.0;
 
@@ -2206,11 +2207,13 @@ module tb_top #(
     steady_watch = 1'b1;
     $display("[%0.3f us] event %0d: control probe", $realtime / 1000.0, number);
 
-    // SCRATCH holds a value before the reset
-    requests = {request(8'h02, SCRATCH, 32'hC0DE_0001), request(8'h01, SCRATCH, '0)};
+    // SCRATCH holds a value before the reset, and an MDIO read of PHY 1 register 2 runs across it
+    requests = {request(8'h02, SCRATCH, 32'hC0DE_0001), request(8'h01, SCRATCH, '0),
+                request(8'h02, MDIO_COMMAND, MDIO_READ_ID)};
     host.exchange(requests, responses, error);
-    check(error == "" && responses[1] == {8'h81, 8'h00, SCRATCH, 32'hC0DE_0001},
-          $sformatf("control probe: SCRATCH read %h before the reset %s", responses.size() > 1 ? responses[1] : 64'h0,
+    check(error == "" && responses.size() == 3 && responses[1] == {8'h81, 8'h00, SCRATCH, 32'hC0DE_0001} &&
+          responses[2] == {8'h82, 8'h00, MDIO_COMMAND, MDIO_READ_ID},
+          $sformatf("control probe: SCRATCH and MDIO_COMMAND answered%s before the reset %s", words_text(responses),
                     error));
 
     // Twelve requests come first, so that the second frame is in the buffer by the select.
@@ -2219,7 +2222,7 @@ module tb_top #(
     cut.push_back(request(8'h02, FOREST_SELECT, 32'(active_bank)));
     repeat (3) cut.push_back(request(8'h01, BOARD_ID, '0));
     waiting = {request(8'h01, FOREST_SELECT, '0), request(8'h01, SCRATCH, '0), request(8'h01, JET_CONE, '0),
-               request(8'h01, BOARD_ID, '0)};
+               request(8'h01, BOARD_ID, '0), request(8'h01, MDIO_STATUS, '0)};
     mgmt_toggle_before = `TB_MGMT_TOGGLE;
     abandoned_done = 0.0;
     next_issue = 0.0;
@@ -2259,15 +2262,27 @@ module tb_top #(
 
     // the cut frame unanswered, the waiting one run in full after the reset
     check(cut_error == "no answer", $sformatf("control probe: the frame cut by the reset was answered (%s)", cut_error));
-    check(waiting_error == "" && waiting_answers.size() == 4 &&
+    check(waiting_error == "" && waiting_answers.size() == 5 &&
           waiting_answers[0] == {8'h81, 8'h00, FOREST_SELECT, 32'(active_bank)} &&
           waiting_answers[1] == {8'h81, 8'h00, SCRATCH, 32'h0} &&
           waiting_answers[2] == {8'h81, 8'h00, JET_CONE, shadow[JET_CONE]} &&
-          waiting_answers[3] == {8'h81, 8'h00, BOARD_ID, 32'h534C_5431},
+          waiting_answers[3] == {8'h81, 8'h00, BOARD_ID, 32'h534C_5431} &&
+          waiting_answers[4][63:48] == 16'h8100 && waiting_answers[4][16] == 1'b1,
           $sformatf("control probe: waiting frame answered%s %s", words_text(waiting_answers), waiting_error));
     check(abandoned_done > 0.0 && next_issue > abandoned_done && `TB_FOREST_BANK === 1'(active_bank),
           $sformatf("control probe: abandoned select answered at %0.1f ns, next management request at %0.1f ns, bank %0d",
                     abandoned_done - eth_reset_end, next_issue - eth_reset_end, `TB_FOREST_BANK));
+
+    // the MDIO read completes with its data
+    for (int poll = 0; poll < 40; poll++) begin
+      requests = {request(8'h01, MDIO_STATUS, '0)};
+      host.exchange(requests, responses, error);
+      if (error != "" || responses.size() != 1 || !responses[0][16]) break;
+      #2000;
+    end
+    check(error == "" && responses.size() == 1 && responses[0] == {8'h81, 8'h00, MDIO_STATUS, 32'h0006_0141},
+          $sformatf("control probe: MDIO_STATUS%s after the MDIO read that ran across the reset %s",
+                    words_text(responses), error));
     steady_watch = 1'b0;
     bus_reserved = 1'b0;
 `endif
