@@ -79,7 +79,7 @@ check-constraints:
 	$(PYTHON) tools/check_constraints.py --grade $(GRADE) constraints/slt_top.lpf
 
 # Testbench vectors and the short top-level run
-TB_CASES = smoke errors resets domain_resets control_udp
+TB_CASES = smoke errors resets domain_resets control_udp reset_probes mgmt_reset
 LONG_CASES = clockloss clockloss_skew spy_stuck spy_late
 CASES ?= $(TB_CASES)
 

@@ -36,7 +36,7 @@ fourstate-planted: fourstate
 
 # Line coverage of rtl/ by the top-level testbench
 coverage: vectors
-	sh tb/netlist/coverage.sh smoke errors resets domain_resets control_udp
+	sh tb/netlist/coverage.sh $(TB_CASES)
 
 # Full events back to back at both ratios, the rate and latency figures
 tb-sustained:
