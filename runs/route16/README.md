@@ -1,0 +1,94 @@
+# Route 16: matcher multipliers and list replicas bound beside their slots
+
+Routes 9 to 13 of the wired board never finished: router1 still had
+96,548 to 127,935 of about 238,000 arcs overused after 7,900 s in route 13,
+and router2 stopped converging at about 42,000 overused wires. This run
+found the main cause and routed the netlist of commit 96ae2c0 (32,806
+LUT4, 7,441 CCU2C, 35,801 flip-flops, 121 DP16KD, 104 MULT18X18D) with the
+floorplan of commit c9afa8b.
+
+## Cause
+
+A placement of seed 1 without routing (`--no-route`) was read back and
+each matcher slot's multiplier sites were listed. The static placer had
+spread every slot's twelve squares over the whole width of the die and over
+all three DSP rows:
+
+```
+slot 3: (18,58) (36,58) (54,58) (83,10) (83,34) (87,34) (91,34) (92,10) (96,10) (96,34) (97,34) (115,34)
+slot 6: (8,58) (22,58) (31,58) (35,34) (40,58) (41,58) (44,58) (69,10) (69,58) (87,58) (92,58) (105,58)
+```
+
+Each slot's logic then covered about half the device, and the delta and
+square buses between the slots and their multipliers were the largest
+share of the routing demand in the middle of the die, where route 10's
+router2 heat map had shown the overuse.
+
+## Fix
+
+`flow/floorplan.py` now binds the twelve squares of slot k and its pTrel
+product to thirteen adjacent multiplier sites of one DSP row (slots 0 to 3
+in row 34, slots 4 to 7 in row 58), and the twelve block RAMs of the sector
+list replica that serves slots 2r and 2r + 1 to every other site under
+those two slots in block RAM row 22 (replicas 0 and 1) or 70 (replicas 2
+and 3). Placements of seed 1 at grade 8, compared by
+`tools/congestion_estimate.py` (wire is the half-perimeter sum that nextpnr
+also prints, demand the per-tile RUDY estimate):
+
+| Placement | Wire | Demand 90% | Demand 99% | Peak | Hot tiles (demand above 95) |
+|---|---|---|---|---|---|
+| route 4 (d371fe4, routed in 65 to 114 min) | 457,285 | 94.1 | 191.1 | 237.0 | 1,108 |
+| 96ae2c0, floorplan before | 565,674 | 111.4 | 197.9 | 310.3 | 2,277 |
+| 96ae2c0, slots and replicas bound | 539,786 | 106.2 | 132.6 | 166.8 | 1,983 |
+| d5f3ce5 (jet bus), slots and replicas bound | 505,543 | 96.0 | 135.1 | 192.2 | 1,224 |
+
+Two other list arrangements were placed and rejected: replicas 0 and 1 in
+row 46 (wire 536,984, demand 90% 116.5, peak 195.4) and replicas 2 and 3
+in row 46 on the jet-bus netlist (523,946, 105.5, 194.0). Leaving the spy
+memories to the placer again gave 528,867, 114.5 and 283.9. Binding the
+elastic buffers in row 46 gave 531,497 and 521,021 (adjacent sites and every
+other site), both with more hot tiles than the placer's choice.
+
+With the bindings, the demand that remains on hot tiles is led by the spy
+capture words (8.5%), the list write data (8.1%), the candidate records
+(7.7%), the list read data (5.3%) and the assembler's frame registers
+(4.8%). The jet records broadcast to all eight slots had been second
+(9.7%), so commit d5f3ce5 sends them on a bus of six over two cycles.
+
+`placement-slots-bound.png` shows the placement of seed 1 with the
+bindings: matcher red in two bands around DSP rows 34 and 58, scorer green
+at the top, assembler orange, receivers blue at the edges.
+
+## Routing
+
+Router1, one thread per run, all four started at 07:55 beside two to three
+other engineers' simulations (load 8 to 19):
+
+| Run | Iterations | Arcs still overused | Time in the router |
+|---|---|---|---|
+
+## Congestion that remains
+
+Router2 with heat maps (`--router2-heatmap`, four threads) was run on the
+jet-bus netlist with the same floorplan and stopped after six iterations.
+It went from 78,389 overused wires after the first iteration to 24,157
+after the sixth, where route 10 had stalled at about 42,000. The overuse is
+no longer in the matcher but in a band below it, from row 52 to row 84 and
+columns 16 to 108, where the assembler, the elastic buffers (row 70), the
+spy memories (row 82), the ranker and the framer lie. Overuse by net group
+after the sixth iteration:
+
+| Net group | Share |
+|---|---|
+| candidate records, kinematics to ranker | 8.1% |
+| ranker's rank decode, 56 selects of 71 bits each | 7.1% |
+| assembler frame registers | 6.2% |
+| spy capture words | 6.1% |
+| list write data | 6.0% |
+| assembler write-step selects | 3.0% |
+| jet bus | 2.9% |
+| muon records | 2.8% |
+
+The ranker's output crossbar and the assembler's frame multiplexer are the
+next causes to remove. Neither was changed in this session, because a change
+found after 10:30 could not have been routed before the work was committed.
