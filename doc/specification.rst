@@ -346,12 +346,38 @@ A receiver rescans on its own whenever it loses frame lock, which happens
 after four consecutive frames without a sync pattern at the frame boundary or
 with a failed CRC. It declares the lane aligned after 16 consecutive clean
 frames at the chosen sampling point. During a scan each tap is judged on the
-frames after the one following the delay move, and any bad frame fails the
-tap. The sampling point is the middle of the widest passing window, the lower
-window winning a tie. A receiver also rescans when no lock follows within
-eight frames at the chosen tap, when no tap passes, and when any tap of the
-pass saw no bit change at all, because a lane that was absent for part of the
-pass would otherwise be sampled near an edge.
+frames after the one following the delay move that the receiver takes at a
+frame boundary it holds, and any bad frame at a held boundary fails the tap.
+A tap passes after four such frames. The sampling point is the middle of the
+widest passing window, the lower window winning a tie. A receiver also
+rescans when no lock follows within eight frames at the chosen tap, when no
+tap passes, and when any tap of the pass saw no bit change at all, because a
+lane that was absent for part of the pass would otherwise be sampled near an
+edge.
+
+The receiver must find the frame boundary again at tap 0 and after each lane
+edge that the sampling point passes, because the edge moves the frame by one
+bit against the word clock. It takes the first sync pattern it sees, at any
+of the four bit offsets, as the candidate boundary. The candidate is held
+once a frame at it has a good CRC, or once a frame with a failed CRC is
+followed one frame later by the sync pattern and a tag one above its own. The
+tag is needed because the last two sync bits and a tag from 0xC8 to 0xCB
+repeat the sync pattern six bits late. Otherwise the search starts again
+after that header. A held boundary is kept from tap to tap until a bad frame
+is followed by a header that does not fit it. A bad frame fails the tap at
+once when the tap has already taken a good frame, and otherwise only when the
+next header fits. The search fails a tap only through the time-out, so a
+false sync pattern in the payload costs a frame and not the tap.
+
+After each delay move the receiver counts the ends of its free-running
+216-bit period, and a tap that has not passed by the 16th fails, so a tap
+lasts at most 16 frame periods. A clean tap needs at most six of them: the
+frame in progress at the move, the frame in which the boundary is found
+again, and four judged frames. Each false sync pattern found ahead of the
+true one adds about one period, so the time-out leaves room for at least
+nine. On a lane whose frames all fail the CRC a tap with a held boundary
+fails within three frames, and a tap that sees no sync pattern fails at the
+time-out.
 
 With every frame it publishes, a receiver gives two numbers that time the
 frame to the UI.
@@ -574,9 +600,11 @@ Timeline lock                                    0.1
 Sum, against the 20 ms of the requirement        17.2
 ================================================ ==========
 
-A scan pass takes at most 1 ms: 128 taps × 4 frames × 450 ns = 0.23 ms plus
-the sync search. The timeline lock takes at most nine events (4.05 µs) after
-the first lane is aligned, as the section on the event timeline derives.
+A scan pass takes at most 1 ms: 128 taps × 16 frame periods × 450 ns = 0.92
+ms when every tap runs to its time-out, as on a lane without sync patterns,
+and the 128 delay moves add under 4 µs. The timeline lock takes at most nine
+events (4.05 µs) after the first lane is aligned, as the section on the event
+timeline derives.
 
 The processing domain is held in reset from the moment the restart begins
 until the PLLs have locked again. A FOREST_SELECT write that reaches the

@@ -34,7 +34,7 @@ module link_receiver
   localparam int FIRST_CRC     = FRAME_WORDS - 16 / WORD_BITS - LAST_EB_WORD * (LAST_NIBBLE + 1);
   localparam int LOSS_FRAMES   = 4;
   localparam int CLEAN_FRAMES  = 16;
-  localparam int TAP_TIMEOUT   = SCAN_FRAMES + 6;
+  localparam int TAP_TIMEOUT   = SCAN_FRAMES + 12;
   localparam int LOCK_TIMEOUT  = 8;
   localparam int TIMER_BITS    = $clog2((TAP_TIMEOUT > LOCK_TIMEOUT ? TAP_TIMEOUT : LOCK_TIMEOUT) + 1);
   localparam int GOOD_BITS     = $clog2(SCAN_FRAMES + 1);
@@ -145,8 +145,16 @@ module link_receiver
   always_ff @(posedge sclk)
     frame_clock <= frame_clock == 6'(FRAME_WORDS - 1) ? '0 : frame_clock + 6'd1;
 
+  // flag the last word of each frame period, a cycle ahead
+  logic period_end;
+
+  initial period_end = 1'b0;
+
+  always_ff @(posedge sclk)
+    period_end <= frame_clock == 6'(FRAME_WORDS - 2);
+
   // frame alignment
-  typedef enum logic [1:0] {HUNT, CONFIRM, LOCKED} framer_t;
+  typedef enum logic [1:0] {HUNT, CONFIRM, LOCKED, CHECK} framer_t;
 
   typedef enum logic [2:0] {
     SCAN_START, SCAN_TEST, SCAN_MOVE, SCAN_END, CENTRE_MOVE, TRACK
@@ -165,6 +173,8 @@ module link_receiver
   logic        frame_good;
   logic        verdict;
   logic        verdict_good;
+  logic        check_end;
+  logic        next_frame_ok;
   logic [1:0]  bad_frames;
   logic        strict;
 
@@ -174,6 +184,7 @@ module link_receiver
   logic        sync_ok;
   logic [3:0]  tag_high;
   logic [7:0]  tag;
+  logic [7:0]  tag_next;
   logic [31:0] word_shift;
 
   // A frame word is counted as nibble of an elastic buffer word, so word
@@ -183,6 +194,7 @@ module link_receiver
   assign frame_end     = framer != HUNT && last_word;
   assign frame_good    = sync_ok && !crc_mismatch && word == crc[15:12];
   assign strict        = control != TRACK;
+  assign check_end     = framer == CHECK && first_eb_word && nibble == 4'd4;
 
   // Hold the framer while the delay walks to the centre, so that it
   // starts the hunt at the chosen tap.
@@ -216,6 +228,12 @@ module link_receiver
   always_ff @(posedge sclk)
     last_word <= !sync_load && crc_eb_word && nibble == 4'(LAST_NIBBLE - 1);
 
+  // During a scan a bad frame does not drop the boundary at once. The
+  // framer keeps it while the sync pattern and tag of the next frame are
+  // checked, and hunts again only if they do not follow. The tag is needed
+  // because a sync hit six bits late repeats for tags 0xC8 to 0xCB. A false
+  // sync hit in the payload then costs about a frame instead of the tap,
+  // while a lane with bad CRCs keeps its boundary and fails each tap quickly.
   always_ff @(posedge sclk) begin
     if (reset_local || framer_restart) begin
       framer     <= HUNT;
@@ -225,11 +243,17 @@ module link_receiver
         framer <= CONFIRM;
         offset <= found_offset;
       end
+    end else if (framer == CHECK) begin
+      if (check_end)
+        framer <= next_frame_ok ? LOCKED : HUNT;
     end else if (verdict) begin
       if (verdict_good) begin
         framer     <= LOCKED;
         bad_frames <= '0;
-      end else if (framer == CONFIRM || strict || bad_frames == 2'(LOSS_FRAMES - 1)) begin
+      end else if (strict) begin
+        framer     <= CHECK;
+        bad_frames <= '0;
+      end else if (framer == CONFIRM || bad_frames == 2'(LOSS_FRAMES - 1)) begin
         framer     <= HUNT;
         bad_frames <= '0;
       end else begin
@@ -254,6 +278,10 @@ module link_receiver
       tag_high <= word;
     if (first_eb_word && nibble == 4'd3)
       tag <= {tag_high, word};
+
+    tag_next <= tag + 8'd1;
+    if (first_eb_word && nibble == 4'd3)
+      next_frame_ok <= sync_ok && {tag_high, word} == tag_next;
 
     if (framer == HUNT || (first_eb_word && nibble == 4'd1))
       crc <= CRC_AFTER_SYNC;
@@ -362,6 +390,12 @@ module link_receiver
   // test is enough. A tap that sees no bit change at all means the lane was
   // absent, and the pass is then repeated, to avoid centring on a window cut
   // short by a sender that returned during the scan.
+  // A tap is judged only on frames that the framer takes at a boundary it
+  // holds, so the hunt after a move across a lane edge, or at tap 0, is not
+  // counted against the tap. A bad frame that comes before any good one is
+  // held as suspect until the next sync pattern and tag show that the
+  // boundary was real. The tap time-out counts frame periods from the move
+  // and leaves room for nine or more false sync hits.
   // The timer and frame count limits are kept as flags that are set with the
   // counters, one step ahead, to keep the compares off the control path.
   logic [6:0]            tap;
@@ -373,6 +407,8 @@ module link_receiver
   logic [GOOD_BITS-1:0]  good_frames;
   logic                  good_enough;
   logic                  skip_frame;
+  logic                  suspect;
+  logic                  judged;
   logic                  frame_tick;
   logic                  tap_pass;
   logic                  tap_fail;
@@ -386,8 +422,10 @@ module link_receiver
   assign sample_tap = tap;
   assign frame_tick = last_word;
 
-  assign tap_pass = verdict && !skip_frame && verdict_good && good_enough;
-  assign tap_fail = (verdict && !skip_frame && !verdict_good) || (frame_tick && tap_timeout);
+  assign judged   = verdict && !skip_frame && (framer == LOCKED || (framer == CONFIRM && verdict_good));
+  assign tap_pass = judged && verdict_good && good_enough;
+  assign tap_fail = (judged && !verdict_good && good_frames != '0) || (check_end && suspect && next_frame_ok) ||
+                    (period_end && tap_timeout);
 
   assign best_span = best_count << STEP_SHIFT;
 
@@ -419,6 +457,7 @@ module link_receiver
           good_frames  <= '0;
           good_enough  <= SCAN_FRAMES == 1;
           skip_frame   <= 1'b1;
+          suspect      <= 1'b0;
           control      <= SCAN_TEST;
         end
 
@@ -426,17 +465,23 @@ module link_receiver
         SCAN_TEST: begin
           if (lane_word != '0 && lane_word != '1)
             activity <= 1'b1;
-          if (frame_tick) begin
+          if (period_end) begin
             timer        <= timer + 1'b1;
             tap_timeout  <= timer == TIMER_BITS'(TAP_TIMEOUT - 2);
             lock_timeout <= timer == TIMER_BITS'(LOCK_TIMEOUT - 2);
           end
           if (verdict)
             skip_frame <= 1'b0;
-          if (verdict && !skip_frame && verdict_good) begin
+          if (judged && verdict_good) begin
             good_frames <= good_frames + 1'b1;
             good_enough <= good_frames == GOOD_BITS'(SCAN_FRAMES - 2);
           end
+
+          // hold a bad frame until the next header
+          if (judged && !verdict_good)
+            suspect <= 1'b1;
+          else if (check_end)
+            suspect <= 1'b0;
 
           if (tap_pass && !first_valid) begin
             first_position <= position;
@@ -482,6 +527,7 @@ module link_receiver
             good_frames  <= '0;
             good_enough  <= SCAN_FRAMES == 1;
             skip_frame   <= 1'b1;
+            suspect      <= 1'b0;
             control      <= SCAN_TEST;
           end else begin
             timer        <= '0;
