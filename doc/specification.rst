@@ -349,11 +349,14 @@ frames at the chosen sampling point. During a scan each tap is judged on the
 frames after the one following the delay move that the receiver takes at a
 frame boundary it holds, and any bad frame at a held boundary fails the tap.
 A tap passes after four such frames. The sampling point is the middle of the
-widest passing window, the lower window winning a tie. A receiver also
-rescans when no lock follows within eight frames at the chosen tap, when no
-tap passes, and when any tap of the pass saw no bit change at all, because a
-lane that was absent for part of the pass would otherwise be sampled near an
-edge.
+widest passing window, the lower window winning a tie. A passing tap at which
+the frame has moved by a bit against the passing tap before it starts a new
+window, because a lane edge lies between the two. An edge without jitter need
+not fail any tap, and a window across it could place the sampling point on
+the edge. A receiver also rescans when no lock follows within eight frame
+periods at the chosen tap, when no tap passes, and when any tap of the pass
+saw no bit change at all, because a lane that was absent for part of the
+pass would otherwise be sampled near an edge.
 
 The receiver must find the frame boundary again at tap 0 and after each lane
 edge that the sampling point passes, because the edge moves the frame by one
@@ -378,6 +381,35 @@ true one adds about one period, so the time-out leaves room for at least
 nine. On a lane whose frames all fail the CRC a tap with a held boundary
 fails within three frames, and a tap that sees no sync pattern fails at the
 time-out.
+
+Every step of a rescan ends at the latest at a time-out that counts the
+free-running frame period, so the time a receiver takes to realign does not
+depend on the payload. On a lane that stays clean from the start of the scan
+the receiver declares the lane aligned within the realignment time of 2,084
+frame periods (937.8 µs). This covers a receiver reset while the sender runs,
+timed from the release of the reset, and a loss of frame lock on a lane that
+is clean again, timed from the loss.
+
+================================================== ============= ========
+Step                                               Frame periods µs
+================================================== ============= ========
+Scan pass, 128 taps of at most 16 periods          2,048         921.6
+Delay moves, 127 steps in the pass and at most     12            5.4
+127 from tap 0 to the centre (637 sclk cycles)
+Boundary held at the chosen tap                    8             3.6
+Clean frames before the lane is declared aligned   16            7.2
+Realignment time                                   2,084         937.8
+================================================== ============= ========
+
+The lane is read again from the event whose frame completes the 16 clean
+frames, or from the next one. A lane that returns in the middle of a pass,
+after a drop or when its sender restarts, may first cost the rest of that
+pass, at most 2,056 frame periods (925.2 µs) with its delay moves, because
+the pass is then spoiled. With a scan of fewer taps or judged frames, as the
+build parameters SCAN_TAPS and SCAN_FRAMES allow for simulation, the tap
+time-out is SCAN_FRAMES + 12 periods and the first line becomes SCAN_TAPS ×
+(SCAN_FRAMES + 12) periods. The other lines stay as they are, because the
+delay line is walked just as far.
 
 With every frame it publishes, a receiver gives two numbers that time the
 frame to the UI.
@@ -564,7 +596,8 @@ an error.
 Domain reset      Effect
 ================= ============================================================================
 Left or right     the side's receivers lose alignment and rescan, their lanes are flagged
-receivers         unaligned and emptied, events keep leaving on time
+receivers         unaligned and emptied until the receivers realign within the realignment
+                  time, events keep leaving on time
 Processing        timeline unlocks, output frames carry empty payloads until it relocks, the
                   forest tables and the active bank keep their contents, registers keep theirs
 Output path       only at power-up and after clock loss: framer, ODDRX2F cells, forwarded
@@ -600,9 +633,10 @@ Timeline lock                                    0.1
 Sum, against the 20 ms of the requirement        17.2
 ================================================ ==========
 
-A scan pass takes at most 1 ms: 128 taps × 16 frame periods × 450 ns = 0.92
-ms when every tap runs to its time-out, as on a lane without sync patterns,
-and the 128 delay moves add under 4 µs. The timeline lock takes at most nine
+A pass spoiled by the senders' return takes at most 925.2 µs, when every tap
+runs to its time-out as on a lane without sync patterns, and the realignment
+time that follows is 937.8 µs (see Lane flags and emptying), 1.86 ms in all
+against the 2.0 ms of the table. The timeline lock takes at most nine
 events (4.05 µs) after the first lane is aligned, as the section on the event
 timeline derives.
 

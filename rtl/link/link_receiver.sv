@@ -370,6 +370,7 @@ module link_receiver
   localparam logic [7:0] PERIOD_BITS = 8'(FRAME_BITS);
 
   logic [7:0] position;
+  logic [7:0] position_last;
   logic [7:0] first_position;
   logic       first_valid;
   logic [7:0] position_shift;
@@ -377,9 +378,11 @@ module link_receiver
   assign position_shift = position >= first_position ? position - first_position
                                                      : position + PERIOD_BITS - first_position;
 
-  always_ff @(posedge sclk)
-    position <= {frame_clock, 2'b00} >= {6'd0, offset} ? {frame_clock, 2'b00} - {6'd0, offset}
-                                                       : {frame_clock, 2'b00} + PERIOD_BITS - {6'd0, offset};
+  always_ff @(posedge sclk) begin
+    position      <= {frame_clock, 2'b00} >= {6'd0, offset} ? {frame_clock, 2'b00} - {6'd0, offset}
+                                                            : {frame_clock, 2'b00} + PERIOD_BITS - {6'd0, offset};
+    position_last <= position;
+  end
 
   // delay scan
   // A window is kept as its count of passing scan points and its start, half
@@ -394,8 +397,15 @@ module link_receiver
   // holds, so the hunt after a move across a lane edge, or at tap 0, is not
   // counted against the tap. A bad frame that comes before any good one is
   // held as suspect until the next sync pattern and tag show that the
-  // boundary was real. The tap time-out counts frame periods from the move
-  // and leaves room for nine or more false sync hits.
+  // boundary was real. The tap time-out and the lock time-out at the centre
+  // both count free-running frame periods, so that false sync hits cannot
+  // stretch the time a rescan takes. The tap time-out leaves room for nine
+  // or more of them.
+  // A passing tap at which the frame has moved by a bit against the passing
+  // tap before it starts a new run, because a lane edge lies between the two.
+  // An edge without jitter fails no tap, and a window across it would centre
+  // the sampling point on the edge. The positions compared are those of the
+  // cycle before each verdict, so that the compare can be registered.
   // The timer and frame count limits are kept as flags that are set with the
   // counters, one step ahead, to keep the compares off the control path.
   logic [6:0]            tap;
@@ -409,18 +419,18 @@ module link_receiver
   logic                  skip_frame;
   logic                  suspect;
   logic                  judged;
-  logic                  frame_tick;
   logic                  tap_pass;
   logic                  tap_fail;
   logic [6:0]            run_first;
   logic [7:0]            run_count;
+  logic [7:0]            run_position;
+  logic                  moved;
   logic [6:0]            best_first;
   logic [7:0]            best_count;
   logic [7:0]            best_span;
   logic [6:0]            centre;
 
   assign sample_tap = tap;
-  assign frame_tick = last_word;
 
   assign judged   = verdict && !skip_frame && (framer == LOCKED || (framer == CONFIRM && verdict_good));
   assign tap_pass = judged && verdict_good && good_enough;
@@ -428,6 +438,9 @@ module link_receiver
                     (period_end && tap_timeout);
 
   assign best_span = best_count << STEP_SHIFT;
+
+  always_ff @(posedge sclk)
+    moved <= position != run_position;
 
   always_ff @(posedge sclk) begin
     delay_loadn <= 1'b1;
@@ -488,7 +501,13 @@ module link_receiver
             first_valid    <= 1'b1;
           end
 
-          if (tap_pass) begin
+          if (tap_pass)
+            run_position <= position_last;
+
+          if (tap_pass && run_count != '0 && moved) begin
+            run_count <= 8'd1;
+            run_first <= tap - HALF_STEP;
+          end else if (tap_pass) begin
             run_count <= run_count + 8'd1;
             if (run_count == best_count) begin
               best_count <= run_count + 8'd1;
@@ -560,7 +579,7 @@ module link_receiver
             timer        <= '0;
             tap_timeout  <= 1'b0;
             lock_timeout <= 1'b0;
-          end else if (frame_tick) begin
+          end else if (period_end) begin
             timer        <= timer + 1'b1;
             tap_timeout  <= timer == TIMER_BITS'(TAP_TIMEOUT - 2);
             lock_timeout <= timer == TIMER_BITS'(LOCK_TIMEOUT - 2);
