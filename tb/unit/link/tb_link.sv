@@ -18,6 +18,7 @@ module tb_link;
   localparam real PROC_HALF   = 5.0;
   localparam real DONE_LIMIT  = 50.0;
   localparam real PASS_LIMIT  = 1.0e6;
+  localparam int  REALIGN_FRAMES = TAPS * (SCAN_FRAMES + 12) + 36;
   localparam int  CLEAN_RUN   = 16;
   localparam int  LOSS_RUN    = 4;
   localparam int  LOCK_FRAMES = 8;
@@ -27,6 +28,7 @@ module tb_link;
 
   string plant = "";
   bit    trace = 1'b0;
+  real   realign_limit;
 
   function automatic void check(bit condition, string text);
     if (condition)
@@ -903,7 +905,9 @@ module tb_link;
     lock_error_frame = -1;
     if (lock_error_at >= 0)
       lock_error_after = lock_error_at;
-    expect_alignment(stage, PASS_LIMIT, lock_error_at >= 0);
+    // a bad frame at the chosen tap restarts the count of clean frames
+    expect_alignment(stage, last_end + DONE_LIMIT + realign_limit + (lock_error_at + 1) * FRAME_NS - $realtime,
+                     lock_error_at >= 0);
     lock_error_after = -1;
     check(loss_changes - losses == (plant == "loss" ? 2 : 1),
           $sformatf("%s: %0d changes of alignment_loss_toggle, expected %0d", stage, loss_changes - losses,
@@ -942,6 +946,7 @@ module tb_link;
     void'($value$plusargs("plant=%s", plant));
     void'($value$plusargs("sweep=%d", sweep));
     trace = $test$plusargs("trace");
+    realign_limit = (plant == "realign" ? 700 : REALIGN_FRAMES) * FRAME_NS;
     if (sweep > FRAME_BITS) sweep = FRAME_BITS;
     $display("tb_link: %0d taps of %0d frames, %0d slips of one bit%s", TAPS, SCAN_FRAMES, sweep,
              plant != "" ? {", planted fault ", plant} : "");
@@ -967,7 +972,7 @@ module tb_link;
     repeat (20) @(posedge sclk);
     reset <= 1'b0;
     @(posedge sclk);
-    align_after("power-up", $realtime, plant == "time" ? 100.0e3 : PASS_LIMIT);
+    align_after("power-up", $realtime, plant == "time" ? 100.0e3 : realign_limit);
     check(word_edge >= (plant == "word" ? 64'd1 << 40 : 0), "no word edge seen on the deserializer");
 
     // traffic, single errors and runs of up to three bad frames
@@ -997,7 +1002,7 @@ module tb_link;
       wait_frames(1);
       #($urandom_range(450));
       receiver_reset(RESET_CYCLES, phases[p]);
-      align_after($sformatf("reset, edge at tap %0.2f", phases[p]), $realtime, PASS_LIMIT);
+      align_after($sformatf("reset, edge at tap %0.2f", phases[p]), $realtime, realign_limit);
       check(loss_changes - losses == 1,
             $sformatf("reset while aligned: %0d changes of alignment_loss_toggle, expected one",
                       loss_changes - losses));
@@ -1032,7 +1037,7 @@ module tb_link;
     check(aligned_seen === 1'b0 && dut.input_delay.tap >= 50 && plant != "midscan",
           "the scan after four CRC errors never reached tap 50");
     receiver_reset(RESET_CYCLES, -1.0, sent[sent.size() - 1].finish);
-    align_after("reset during a scan", $realtime, PASS_LIMIT);
+    align_after("reset during a scan", $realtime, realign_limit);
 
     // a lane that is absent for part of a pass, low and then high
     for (int level = 0; level < 2; level++) begin

@@ -144,7 +144,8 @@ name.
 | buffer depth | every word read again in the last clk_proc cycle before the same word of the frame eight frames later reaches the pin, where the seven frames between have other slots |
 | scan | every tap visited after the lane became clean, every passing tap kept for at least four frames, the middle of the widest window (the lower one on a tie) and the scan width |
 | lock | `aligned` after 16 clean frames at the chosen tap, counted both from the toggles and from the frames sent, and within 8 + 16 frames of the move |
-| loss | `aligned` falls within a frame after the fourth consecutive bad frame, `alignment_loss_toggle` changes once, and the lane aligns again within 1 ms |
+| loss | `aligned` falls within a frame after the fourth consecutive bad frame, `alignment_loss_toggle` changes once, and the lane aligns again within the realignment time |
+| realignment time | `aligned` within the Specification's 2,084 frame periods (937.8 µs) of the release of the reset at power-up, after each receiver reset and after the reset during a scan, and within the same time plus 50 ns of the end of the fourth bad frame after each loss (one frame more for each frame up to a bad frame sent at the chosen tap) |
 
 The cases run in this order:
 
@@ -176,7 +177,7 @@ align the lane at every bit position of the frame and of the word. Without
 `LINK_SWEEP` the script runs 8 slips, which is the mode for CI. For a release
 run you set `LINK_SWEEP=216` and `UNIT_TIMEOUT=900`, and the testbench then
 also requires all 216 positions to have been aligned and checked. The unit
-is built with `-O1`, because it simulates 10 to 75 ms of lane traffic.
+is built with `-O1`, because it simulates 11 to 85 ms of lane traffic.
 
 The plusarg `+plant=NAME` plants one fault in the testbench's stimulus or
 expectations. Each was run once with seed 1 and two slips, and each gave the
@@ -215,34 +216,27 @@ first new failure shown here.
 | silence | rescan expected within one frame | silence at the chosen tap: the first move came 7.8 frames after the silence started |
 | time | 100 µs allowed for the first alignment | power-up: not aligned 100.0 us after the lane became clean |
 | positions | all 216 positions demanded after two slips | 6 frame positions covered, expected all |
+| realign | 700 frame periods (315 µs) allowed for the realignment time | power-up: not aligned 315.0 us after the lane became clean |
 
 ### Status
 
-With seed 1 the CI mode ends with 27,809 passed and 7 failed, and
-`LINK_SWEEP=216` with 248,013 passed and 77 failed. Every published frame,
-`frame_offset`, `delay_bits`, toggle time, buffer word and late buffer read
-matches. The toggle always came exactly 11 + `frame_offset` UI after the
-sample of the last bit, which is 22.9 to 30.5 ns after the last bit at the
-pin. The lock, loss, rescan, reset and silence rules all hold.
+With seed 1 the CI mode ends with 27,554 passed and 0 failed, in 52 s with
+its build, and `LINK_SWEEP=216` with 246,892 passed and 0 failed, in 72 s.
+Every published frame, `frame_offset`, `delay_bits`, toggle time, buffer
+word and late buffer read matches. The toggle always came exactly 11 +
+`frame_offset` UI after the sample of the last bit, which is 22.9 to 30.5 ns
+after the last bit at the pin. The lock, loss, rescan, reset and silence
+rules all hold, and all 216 frame positions were aligned and checked.
 
-Every failure is of one kind. The first clean tap of a window, which is tap
-0 at the start of a pass or the first tap after a lane edge, is left after
-2.0 to 3.0 frames although all its frames arrive without an error, so the
-receiver judges it on fewer than the four frames that follow the frame after
-the move. The window then loses that tap, the scan width is one short, and
-the sampling point moves up by half a tap, or by a whole tap when the window
-loses two. At the tie phase the lower window loses tap 0 and the upper window
-wins, so the lane samples at tap 98 instead of tap 29. The failures stay
-listed, because the Specification judges a tap on the frames after the one
-that follows the move.
+The receiver realigned 346.8 to 396.8 µs after the release of a reset
+(power-up, six resets in traffic and one in the middle of a scan) and 396.5
+to 403.2 µs after a loss, against the realignment time of 937.8 µs. A clean
+tap takes about six frame periods, so a pass of 128 taps takes about 350 µs.
 
-A trace found the cause: after a move the receiver judges the next frame in
-whatever state its frame search is, and at tap 0 or after a lane edge the
-search takes a false sync match in random payload about a third of the time,
-whose bad CRC then fails the clean tap. A receiver that judges a tap only on
-frames at a boundary it holds, and a tap time-out of SCAN_FRAMES + 12 frame
-periods, passes both modes (27,554 and 246,892 passed, 0 failed), but with
-it the top-level `resets` case fails 121 checks: the right lanes realign
-about 73 events after their reset, beyond the case's recovery window of 40
-events. That receiver is therefore not yet part of the design, and this
-testbench runs in the release target only, not in `make ci`.
+Before the receiver judged a tap only at a frame boundary it holds, both
+modes failed (7 checks in CI mode, 77 over all positions), all of one kind:
+the first clean tap of a window was left after 2 to 3 frames, because the
+frame search had taken a false sync match in the payload and the frame at
+that false boundary failed the tap. Tap 0 and the first tap after a lane
+edge need the search, so the window lost that tap, the scan width came out
+one short and the sampling point moved by half a tap or a whole tap.
