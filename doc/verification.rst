@@ -218,6 +218,39 @@ and ``emptied_mask``) through hierarchical references in
 than an event. On a mismatch the closest alternative is reported, and the end
 of the log lists the mismatch count of every frame bit that ever differed.
 
+Recovery windows
+~~~~~~~~~~~~~~~~
+
+After a receiver reset the vectors send the side's lanes with empty
+payloads, and after a skew change or a drop they accept the lane either
+emptied or read, for a window of events. From the first event after the
+window the lane carries objects again and must be read, so a receiver that
+takes longer than the window shows as mismatched frames and masks. The
+window follows from the Specification's realignment time at the testbench's
+scan, in which a tap times out after SCAN_FRAMES + 12 frame periods. A skew
+change first costs the four bad frames that end frame lock, and two events
+cover the point of the disturbance within its event and the read of the
+realigned lane.
+
+=============================== ======================================= ======== =========
+Quantity (frame periods)        Formula                                 CI scan  Full scan
+=============================== ======================================= ======== =========
+Realignment time                SCAN_TAPS × (SCAN_FRAMES + 12) + 36     88       2,084
+Recovery window                 4 + realignment time + 2                94       2,090
+Spoiled pass, added after drops SCAN_TAPS × (SCAN_FRAMES + 12) + 8      60       2,056
+=============================== ======================================= ======== =========
+
+The CI scan has SCAN_TAPS 4 and SCAN_FRAMES 1. The testbench computes the
+recovery window as ``RECOVER_EVENTS`` from its own parameters, and the vector
+writer's ``recover`` setting must be at least as long. The testbench fails a
+case whose vectors send a reset side's lane with a non-zero payload inside
+the window, which the vectors of a ``recover`` of 40 do (``reset right in
+event 10: lane 18 carries objects in event 50, inside the 94-event recovery
+window``). A reset probe holds its side in reset for several microseconds,
+so its case needs a longer window than a reset directive. A lane back from a
+drop of four frames or more may find the scan pass it returns into spoiled,
+so the testbench's window after a drop is longer by a pass.
+
 Spy buffers and lane monitors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -226,14 +259,15 @@ expected counts come from the directives, and the expected spy words from
 the frames that the testbench sent and checked. Only the scan width, and an
 emptied mask that the vectors leave open, are taken from the RTL. The
 testbench first works out which lanes are disturbed. A skew change, a drop
-and a receiver reset of the lane's side disturb it from their event until 45
-events later (a drop until 45 events after its last frame), a clock loss or
-PLL lock loss disturbs every lane from three events before it until the
-recovery budget has passed, and a lane that starts more than two words (8 UI)
-behind the least skewed lane is disturbed throughout. Each skew change, each
-drop of four frames or more and each receiver reset costs the lane one loss
-of frame lock, and each clock loss or PLL lock loss costs every lane one or
-two, two when a scan pass catches the senders' return.
+and a receiver reset of the lane's side disturb it from their event until
+the recovery window has passed (after a drop, the window and a spoiled pass
+after its last frame), a clock loss or PLL lock loss disturbs every lane
+from three events before it until the recovery budget has passed, and a
+lane that starts more than two words (8 UI) behind the least skewed lane is
+disturbed throughout. Each skew change, each drop of four frames or more and
+each receiver reset costs the lane one loss of frame lock, and each clock
+loss or PLL lock loss costs every lane one or two, two when a scan pass
+catches the senders' return.
 
 The spy is frozen in one of two ways. When the case has a CRC error on a
 lane that is not disturbed in its event, and no lane is disturbed up to that

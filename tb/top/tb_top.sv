@@ -68,7 +68,16 @@ module tb_top #(
   localparam int LEFT_LANES     = 18;
   localparam int LOSS_FRAMES    = 4;
   localparam int READ_SKEW_UI   = 8;
-  localparam int RECOVER_EVENTS = 45;
+
+  // Recovery windows in events
+  // The Specification's realignment time at this scan, in frame periods, is
+  // added to the four bad frames that a skew change costs first, and two
+  // events cover the point of the disturbance in its event and the read of the
+  // realigned lane. A lane back from a drop may first find its pass spoiled.
+  localparam int REALIGN_PERIODS = SCAN_TAPS * (SCAN_FRAMES + 12) + 36;
+  localparam int PASS_EVENTS     = SCAN_TAPS * (SCAN_FRAMES + 12) + 8;
+  localparam int RECOVER_EVENTS  = LOSS_FRAMES + REALIGN_PERIODS + 2;
+
   localparam int SETTLE_EVENTS  = 10;
   localparam int FREEZE_EVENT   = 14;
   localparam int FREEZE_WINDOW  = 16;
@@ -2019,6 +2028,21 @@ module tb_top #(
     return 1'b0;
   endfunction
 
+  // Require the vectors to send the side's lanes empty for the whole window
+  function automatic void check_reset_window(input string name, input int from);
+    int lane_found = -1;
+    int event_found = -1;
+    for (int number = from; number < from + RECOVER_EVENTS && number < events; number++)
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (event_found < 0 && resets_lane(name, lane) && lane_frames[number * NUM_LANES + lane][199:16] != '0) begin
+          lane_found = lane;
+          event_found = number;
+        end
+    check(event_found < 0,
+          $sformatf("%s in event %0d: lane %0d carries objects in event %0d, inside the %0d-event recovery window",
+                    name, from, lane_found, event_found, RECOVER_EVENTS));
+  endfunction
+
   task automatic plan_lanes();
     int start_skew[NUM_LANES];
     int skew_now[NUM_LANES];
@@ -2051,7 +2075,7 @@ module tb_top #(
           if (directives[d].value >= LOSS_FRAMES) lane_losses[lane]++;
           window_lane.push_back(lane);
           window_first.push_back(from);
-          window_last.push_back(from + directives[d].value + RECOVER_EVENTS);
+          window_last.push_back(from + directives[d].value + PASS_EVENTS + RECOVER_EVENTS);
         end
         "clockloss", "pll_unlock": begin
           restart_losses++;
@@ -2061,7 +2085,8 @@ module tb_top #(
             window_last.push_back(from + RESTART_EVENTS);
           end
         end
-        default:
+        default: begin
+          if (name == "reset left" || name == "reset right") check_reset_window(name, from);
           for (int other = 0; other < NUM_LANES; other++)
             if (resets_lane(name, other)) begin
               lane_losses[other]++;
@@ -2070,6 +2095,7 @@ module tb_top #(
               window_first.push_back(from);
               window_last.push_back(from + RECOVER_EVENTS);
             end
+        end
       endcase
       if (name == "crc" || name == "tag" || name == "drop" || name == "skew") begin
         lane_named[lane] = 1'b1;
@@ -2080,7 +2106,7 @@ module tb_top #(
       ending = from;
       if (name == "write" || name == "select" || name == "reset proc") ending += SETTLE_EVENTS;
       if (name == "skew" || name == "reset left" || name == "reset right") ending += RECOVER_EVENTS;
-      if (name == "drop") ending += directives[d].value + RECOVER_EVENTS;
+      if (name == "drop") ending += directives[d].value + PASS_EVENTS + RECOVER_EVENTS;
       if (name == "clockloss" || name == "pll_unlock") ending += RESTART_EVENTS + SETTLE_EVENTS;
       if (ending > quiet_event) quiet_event = ending;
     end
