@@ -370,7 +370,6 @@ module link_receiver
   localparam logic [7:0] PERIOD_BITS = 8'(FRAME_BITS);
 
   logic [7:0] position;
-  logic [7:0] position_last;
   logic [7:0] first_position;
   logic       first_valid;
   logic [7:0] position_shift;
@@ -378,11 +377,9 @@ module link_receiver
   assign position_shift = position >= first_position ? position - first_position
                                                      : position + PERIOD_BITS - first_position;
 
-  always_ff @(posedge sclk) begin
-    position      <= {frame_clock, 2'b00} >= {6'd0, offset} ? {frame_clock, 2'b00} - {6'd0, offset}
-                                                            : {frame_clock, 2'b00} + PERIOD_BITS - {6'd0, offset};
-    position_last <= position;
-  end
+  always_ff @(posedge sclk)
+    position <= {frame_clock, 2'b00} >= {6'd0, offset} ? {frame_clock, 2'b00} - {6'd0, offset}
+                                                       : {frame_clock, 2'b00} + PERIOD_BITS - {6'd0, offset};
 
   // delay scan
   // A window is kept as its count of passing scan points and its start, half
@@ -404,8 +401,9 @@ module link_receiver
   // A passing tap at which the frame has moved by a bit against the passing
   // tap before it starts a new run, because a lane edge lies between the two.
   // An edge without jitter fails no tap, and a window across it would centre
-  // the sampling point on the edge. The positions compared are those of the
-  // cycle before each verdict, so that the compare can be registered.
+  // the sampling point on the edge. Comparing the bit offset is enough,
+  // because a move of one bit always changes it and the framer holds it
+  // steady from a frame before the verdict.
   // The timer and frame count limits are kept as flags that are set with the
   // counters, one step ahead, to keep the compares off the control path.
   logic [6:0]            tap;
@@ -423,7 +421,7 @@ module link_receiver
   logic                  tap_fail;
   logic [6:0]            run_first;
   logic [7:0]            run_count;
-  logic [7:0]            run_position;
+  logic [1:0]            run_offset;
   logic                  moved;
   logic [6:0]            best_first;
   logic [7:0]            best_count;
@@ -440,7 +438,7 @@ module link_receiver
   assign best_span = best_count << STEP_SHIFT;
 
   always_ff @(posedge sclk)
-    moved <= position != run_position;
+    moved <= offset != run_offset;
 
   always_ff @(posedge sclk) begin
     delay_loadn <= 1'b1;
@@ -502,7 +500,7 @@ module link_receiver
           end
 
           if (tap_pass)
-            run_position <= position_last;
+            run_offset <= offset;
 
           if (tap_pass && run_count != '0 && moved) begin
             run_count <= 8'd1;
