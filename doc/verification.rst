@@ -414,9 +414,13 @@ Timeline lock               0.1 ms         8 events of 450 ns                   
 Sum                         17.2 ms                                                     16.3 ms    64.0 µs
 =========================== ============== ============================================ ========== ==========
 
-A scan pass gives each of SCAN_TAPS taps at most SCAN_FRAMES + 6 frames (the
-receiver's tap time-out), and the lane then needs one frame to find the sync
-pattern, one to confirm it and 16 clean frames to align, which makes the 18.
+A scan pass gives each of SCAN_TAPS taps at most SCAN_FRAMES + 6 frames, the
+tap time-out of an earlier receiver, and the lane then needs one frame to
+find the sync pattern, one to confirm it and 16 clean frames to align, which
+makes the 18. The receiver now times a tap out after SCAN_FRAMES + 12
+periods, and the Specification's spoiled pass and realignment time scale to
+60 and 88 periods (66.6 µs) at the CI scan, so this line is 25.2 µs stricter
+than the Specification scaled the same way.
 Presence is scaled by 1/25 (PRESENT_CYCLES 100 for 2,500), the senders'
 allowance by 1/1000, and a scan pass from 1,298 frames to 46. The PLL models
 relock 7.5 µs after the PLL reset is released at the end of presence, inside
@@ -848,9 +852,80 @@ word counted as stray. A run of ``spy_stuck`` with 13 dumped events, one of
 them a warm-up event without a checked model payload, failed the fault
 prediction, and a case with two output faults failed its directive check.
 
+Receiver scan and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link receiver now judges a scan tap only on frames at a frame boundary
+it holds, counts its tap and lock time-outs in free-running frame periods,
+and starts a new window at a passing tap where the frame has moved by a bit.
+These runs were made on the RTL of the commit that adds this section, with
+seed 1. The vectors named with a ``recover`` of 94 or 100 were written from
+copies of the case files that differ from the committed ones only in that
+line.
+
+============================== ============ ====== =============================================
+Run                            Passed       Failed Result
+============================== ============ ====== =============================================
+link unit, CI mode             27,554       0      10 s, about 60 s with its build
+link unit, 216 positions       246,892      0      80 s
+smoke                          352 + 8      0      288 UI
+errors, recover 94             919          0
+resets, recover 94             984          0      lanes 18 and 29 one loss each
+domain_resets, recover 100     1,947        0
+control_udp                    482          0
+errors, recover 40             917          5      lane 5 still emptied 40 to 42 events after
+                                                   its skew change
+resets, recover 40             983          1      the recovery window check
+domain_resets, recover 90      1,945        2      the recovery window check, both probes
+clockloss                      2,891        0      25 restarts read again 31.2 to 37.2 µs after
+                                                   the clock returned, against 64.0 µs
+spy_stuck, spy_late            353 + 10,    0
+                               353 + 159
+============================== ============ ====== =============================================
+
+At full size the unit testbench saw the receiver align 346.8 to 396.8 µs
+after the release of a reset and 396.5 to 403.2 µs after a loss, against the
+realignment time of 937.8 µs. A clean tap takes about six frame periods.
+
+The window cut came from the resets case. With the receiver before the cut,
+which judged taps at a held boundary but kept any run of passing taps as
+one window, the right lanes realigned about 74 events after their
+reset and the case failed 121 frame and mask checks against vectors with a
+``recover`` of 40. With a ``recover`` of 94 it failed two checks instead:
+
+.. code-block:: text
+
+   FAIL lane 18: 2 alignment losses, expected 1
+   FAIL lane 29: 2 alignment losses, expected 1
+
+A trace of lane 18, from a copy of the receiver that prints its state
+changes, showed the cause. The testbench samples without jitter, so no tap
+of the four-tap scan failed at the lane edge that lay between two of them,
+the widest window held all four taps, and the sampling point at tap 48
+landed on the edge. The lane aligned, took bit errors 16 µs after it reached
+tap 48, lost frame lock and rescanned. Its second pass found a failing tap and centred at
+tap 16:
+
+.. code-block:: text
+
+   control 5 tap 48 ... fail 1 ... aligned 1
+   control 0 tap 48 ... loss 1 ... aligned 0
+   control 1 tap 64 ... fail 1 ... framer 3
+   control 5 tap 16 ...
+
+With the cut the same lanes realign within 40 events after one loss, and
+lane 5 of the errors case needs up to 43 events after its skew change, both
+inside the recovery window of 94.
+
 Not yet checked
 ---------------
 
+* a lane edge without jitter in the link unit testbench, whose lanes always
+  have 125 ps of jitter, so the window cut at a moved frame is exercised
+  only by the top-level testbench's ideal sampling;
+* the vectors' windows after a skew change or a drop against
+  ``RECOVER_EVENTS`` (only those after a receiver reset are checked), and a
+  drop whose lane returns into a scan pass that it spoils;
 * a PLL that slips its output phase while it loses lock with its reference
   running (the model keeps its outputs), and senders that come back with
   another tag or one lane at a time;

@@ -220,8 +220,9 @@ first new failure shown here.
 
 ### Status
 
-With seed 1 the CI mode ends with 27,554 passed and 0 failed, in 52 s with
-its build, and `LINK_SWEEP=216` with 246,892 passed and 0 failed, in 72 s.
+With seed 1 the CI mode ends with 27,554 passed and 0 failed, in 10 s or
+about 60 s with its build, and `LINK_SWEEP=216` with 246,892 passed and 0
+failed, in 80 s.
 Every published frame, `frame_offset`, `delay_bits`, toggle time, buffer
 word and late buffer read matches. The toggle always came exactly 11 +
 `frame_offset` UI after the sample of the last bit, which is 22.9 to 30.5 ns
@@ -232,6 +233,9 @@ The receiver realigned 346.8 to 396.8 µs after the release of a reset
 (power-up, six resets in traffic and one in the middle of a scan) and 396.5
 to 403.2 µs after a loss, against the realignment time of 937.8 µs. A clean
 tap takes about six frame periods, so a pass of 128 taps takes about 350 µs.
+The lanes here always carry jitter, so every lane edge fails some taps, and
+the new window that the receiver starts at a passing tap where the frame has
+moved is not exercised.
 
 Before the receiver judged a tap only at a frame boundary it holds, both
 modes failed (7 checks in CI mode, 77 over all positions), all of one kind:
