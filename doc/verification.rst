@@ -693,6 +693,21 @@ latency was 288.00 UI before and after the restart, and the timeline locked
 two events after the first aligned arrival (tag 61). Every receiver centred
 at tap 21 of a 42-tap window, so this run does not exercise delay bits.
 
+With the receiver that judges taps only at a held frame boundary the same
+run gave 1,184 passed, 0 failed, in 50 minutes with its build. The
+receivers aligned 15,850 to 15,879 µs after clk_bx returned, and every lane
+was read again 15,870 µs after it, 4.13 ms inside the Specification's 20
+ms. The scan is about 0.5 ms slower than before:
+
+=============================== =================== ===================
+Figure                          Commit 0107113      This receiver
+=============================== =================== ===================
+Receivers aligned after return  15,328 to 15,365 µs 15,850 to 15,879 µs
+Every lane read again           15,365 µs           15,870 µs
+Sampling taps                   21                  21 to 105
+Latency before and after        288.00 UI           288.00 UI
+=============================== =================== ===================
+
 Status
 ------
 
@@ -881,6 +896,10 @@ clockloss                      2,891        0      25 restarts read again 31.2 t
                                                    the clock returned, against 64.0 µs
 spy_stuck, spy_late            353 + 10,    0
                                353 + 159
+clockloss_skew                 2,303        0      287.50 UI at power-up and all 12 restarts,
+                                                   sampling taps 24 to 92
+clockloss_full                 1,184        0      read again 15,870 µs after the clock
+                                                   returned, see Full size
 ============================== ============ ====== =============================================
 
 At full size the unit testbench saw the receiver align 346.8 to 396.8 µs
