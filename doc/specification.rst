@@ -401,13 +401,12 @@ Clean frames before the lane is declared aligned   16            7.2
 Realignment time                                   2,084         937.8
 ================================================== ============= ========
 
-The lane is read again from the event whose frame completes the 16 clean
-frames, or from the next one. A lane that returns in the middle of a pass,
-after a drop or when its sender restarts, may first cost the rest of that
-pass, at most 2,056 frame periods (925.2 µs) with its delay moves, because
-the pass is then spoiled. With a scan of fewer taps or judged frames, as the
-build parameters SCAN_TAPS and SCAN_FRAMES allow for simulation, the tap
-time-out is SCAN_FRAMES + 12 periods and the first line becomes SCAN_TAPS ×
+After a drop, or when its sender restarts, a lane that returns in the
+middle of a pass may first wait for the rest of that pass, at most 2,056
+frame periods (925.2 µs) with its delay moves, because the pass is then
+spoiled. With a scan of fewer taps or judged frames, as the build parameters
+SCAN_TAPS and SCAN_FRAMES allow for simulation, the tap time-out is
+SCAN_FRAMES + 12 periods and the first line becomes SCAN_TAPS ×
 (SCAN_FRAMES + 12) periods. The other lines stay as they are, because the
 delay line is walked just as far.
 
