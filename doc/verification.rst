@@ -226,6 +226,39 @@ and ``emptied_mask``) through hierarchical references in
 than an event. On a mismatch the closest alternative is reported, and the end
 of the log lists the mismatch count of every frame bit that ever differed.
 
+Recovery windows
+~~~~~~~~~~~~~~~~
+
+After a receiver reset the vectors send the side's lanes with empty
+payloads, and after a skew change or a drop they accept the lane either
+emptied or read, for a window of events. From the first event after the
+window the lane carries objects again and must be read, so a receiver that
+takes longer than the window shows as mismatched frames and masks. The
+window follows from the Specification's realignment time at the testbench's
+scan, in which a tap times out after SCAN_FRAMES + 12 frame periods. A skew
+change first costs the four bad frames that end frame lock, and two events
+cover the point of the disturbance within its event and the read of the
+realigned lane.
+
+=============================== ======================================= ======== =========
+Quantity (frame periods)        Formula                                 CI scan  Full scan
+=============================== ======================================= ======== =========
+Realignment time                SCAN_TAPS × (SCAN_FRAMES + 12) + 36     88       2,084
+Recovery window                 4 + realignment time + 2                94       2,090
+Spoiled pass, added after drops SCAN_TAPS × (SCAN_FRAMES + 12) + 8      60       2,056
+=============================== ======================================= ======== =========
+
+The CI scan has SCAN_TAPS 4 and SCAN_FRAMES 1. The testbench computes the
+recovery window as ``RECOVER_EVENTS`` from its own parameters, and the vector
+writer's ``recover`` setting must be at least as long. The testbench fails a
+case whose vectors send a reset side's lane with a non-zero payload inside
+the window, which the vectors of a ``recover`` of 40 do (``reset right in
+event 10: lane 18 carries objects in event 50, inside the 94-event recovery
+window``). A reset probe holds its side in reset for several microseconds,
+so its case needs a longer window than a reset directive. A lane back from a
+drop of four frames or more may find the scan pass it returns into spoiled,
+so the testbench's window after a drop is longer by a pass.
+
 Spy buffers and lane monitors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -234,14 +267,15 @@ expected counts come from the directives, and the expected spy words from
 the frames that the testbench sent and checked. Only the scan width, and an
 emptied mask that the vectors leave open, are taken from the RTL. The
 testbench first works out which lanes are disturbed. A skew change, a drop
-and a receiver reset of the lane's side disturb it from their event until 45
-events later (a drop until 45 events after its last frame), a clock loss or
-PLL lock loss disturbs every lane from three events before it until the
-recovery budget has passed, and a lane that starts more than two words (8 UI)
-behind the least skewed lane is disturbed throughout. Each skew change, each
-drop of four frames or more and each receiver reset costs the lane one loss
-of frame lock, and each clock loss or PLL lock loss costs every lane one or
-two, two when a scan pass catches the senders' return.
+and a receiver reset of the lane's side disturb it from their event until
+the recovery window has passed (after a drop, the window and a spoiled pass
+after its last frame), a clock loss or PLL lock loss disturbs every lane
+from three events before it until the recovery budget has passed, and a
+lane that starts more than two words (8 UI) behind the least skewed lane is
+disturbed throughout. Each skew change, each drop of four frames or more and
+each receiver reset costs the lane one loss of frame lock, and each clock
+loss or PLL lock loss costs every lane one or two, two when a scan pass
+catches the senders' return.
 
 The spy is frozen in one of two ways. When the case has a CRC error on a
 lane that is not disturbed in its event, and no lane is disturbed up to that
@@ -393,9 +427,13 @@ Timeline lock               0.1 ms         8 events of 450 ns                   
 Sum                         17.2 ms                                                     16.3 ms    64.0 µs
 =========================== ============== ============================================ ========== ==========
 
-A scan pass gives each of SCAN_TAPS taps at most SCAN_FRAMES + 6 frames (the
-receiver's tap time-out), and the lane then needs one frame to find the sync
-pattern, one to confirm it and 16 clean frames to align, which makes the 18.
+A scan pass gives each of SCAN_TAPS taps at most SCAN_FRAMES + 6 frames, the
+tap time-out of an earlier receiver, and the lane then needs one frame to
+find the sync pattern, one to confirm it and 16 clean frames to align, which
+makes the 18. The receiver now times a tap out after SCAN_FRAMES + 12
+periods, and the Specification's spoiled pass and realignment time scale to
+60 and 88 periods (66.6 µs) at the CI scan, so this line is 25.2 µs stricter
+than the Specification scaled the same way.
 Presence is scaled by 1/25 (PRESENT_CYCLES 100 for 2,500), the senders'
 allowance by 1/1000, and a scan pass from 1,298 frames to 46. The PLL models
 relock 7.5 µs after the PLL reset is released at the end of presence, inside
@@ -745,6 +783,21 @@ latency was 288.00 UI before and after the restart, and the timeline locked
 two events after the first aligned arrival (tag 61). Every receiver centred
 at tap 21 of a 42-tap window, so this run does not exercise delay bits.
 
+With the receiver that judges taps only at a held frame boundary the same
+run gave 1,184 passed, 0 failed, in 50 minutes with its build. The
+receivers aligned 15,850 to 15,879 µs after clk_bx returned, and every lane
+was read again 15,870 µs after it, 4.13 ms inside the Specification's 20
+ms. The scan is about 0.5 ms slower than before:
+
+=============================== =================== ===================
+Figure                          Commit 0107113      This receiver
+=============================== =================== ===================
+Receivers aligned after return  15,328 to 15,365 µs 15,850 to 15,879 µs
+Every lane read again           15,365 µs           15,870 µs
+Sampling taps                   21                  21 to 105
+Latency before and after        288.00 UI           288.00 UI
+=============================== =================== ===================
+
 Status
 ------
 
@@ -972,9 +1025,84 @@ failed exactly those three checks. The fourth expected MDIO_STATUS idle in
 the waiting frame and other read data at the end, and failed both MDIO
 checks.
 
+Receiver scan and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link receiver now judges a scan tap only on frames at a frame boundary
+it holds, counts its tap and lock time-outs in free-running frame periods,
+and starts a new window at a passing tap where the frame has moved by a bit.
+These runs were made on the RTL of the commit that adds this section, with
+seed 1. The vectors named with a ``recover`` of 94 or 100 were written from
+copies of the case files that differ from the committed ones only in that
+line.
+
+============================== ============ ====== =============================================
+Run                            Passed       Failed Result
+============================== ============ ====== =============================================
+link unit, CI mode             27,554       0      10 s, about 60 s with its build
+link unit, 216 positions       246,892      0      80 s
+smoke                          352 + 8      0      288 UI
+errors, recover 94             919          0
+resets, recover 94             984          0      lanes 18 and 29 one loss each
+domain_resets, recover 100     1,947        0
+control_udp                    482          0
+errors, recover 40             917          5      lane 5 still emptied 40 to 42 events after
+                                                   its skew change
+resets, recover 40             983          1      the recovery window check
+domain_resets, recover 90      1,945        2      the recovery window check, both probes
+clockloss                      2,891        0      25 restarts read again 31.2 to 37.2 µs after
+                                                   the clock returned, against 64.0 µs
+spy_stuck, spy_late            353 + 10,    0
+                               353 + 159
+clockloss_skew                 2,303        0      287.50 UI at power-up and all 12 restarts,
+                                                   sampling taps 24 to 92
+clockloss_full                 1,184        0      read again 15,870 µs after the clock
+                                                   returned, see Full size
+============================== ============ ====== =============================================
+
+At full size the unit testbench saw the receiver align 346.8 to 396.8 µs
+after the release of a reset and 396.5 to 403.2 µs after a loss, against the
+realignment time of 937.8 µs. A clean tap takes about six frame periods.
+
+The window cut came from the resets case. With the receiver before the cut,
+which judged taps at a held boundary but kept any run of passing taps as
+one window, the right lanes realigned about 74 events after their
+reset and the case failed 121 frame and mask checks against vectors with a
+``recover`` of 40. With a ``recover`` of 94 it failed two checks instead:
+
+.. code-block:: text
+
+   FAIL lane 18: 2 alignment losses, expected 1
+   FAIL lane 29: 2 alignment losses, expected 1
+
+A trace of lane 18, from a copy of the receiver that prints its state
+changes, showed the cause. The testbench samples without jitter, so no tap
+of the four-tap scan failed at the lane edge that lay between two of them,
+the widest window held all four taps, and the sampling point at tap 48
+landed on the edge. The lane aligned, took bit errors 16 µs after it reached
+tap 48, lost frame lock and rescanned. Its second pass found a failing tap and centred at
+tap 16:
+
+.. code-block:: text
+
+   control 5 tap 48 ... fail 1 ... aligned 1
+   control 0 tap 48 ... loss 1 ... aligned 0
+   control 1 tap 64 ... fail 1 ... framer 3
+   control 5 tap 16 ...
+
+With the cut the same lanes realign within 40 events after one loss, and
+lane 5 of the errors case needs up to 43 events after its skew change, both
+inside the recovery window of 94.
+
 Not yet checked
 ---------------
 
+* a lane edge without jitter in the link unit testbench, whose lanes always
+  have 125 ps of jitter, so the window cut at a moved frame is exercised
+  only by the top-level testbench's ideal sampling;
+* the vectors' windows after a skew change or a drop against
+  ``RECOVER_EVENTS`` (only those after a receiver reset are checked), and a
+  drop whose lane returns into a scan pass that it spoils;
 * a PLL that slips its output phase while it loses lock with its reference
   running (the model keeps its outputs), and senders that come back with
   another tag or one lane at a time;
