@@ -53,6 +53,18 @@ EVENT_NS = 450
 # The bridge takes clk_proc as stopped after 256 clk_eth cycles (2.05 us).
 PROC_STOP_EVENTS = 6
 
+# Recovery windows in events
+# The windows follow from the Specification's realignment time at the top-level
+# testbench's default scan. A build with another scan needs a case that sets
+# recover itself.
+SCAN_TAPS = 4
+SCAN_FRAMES = 1
+LOSS_FRAMES = 4
+TAP_PERIODS = SCAN_FRAMES + 12
+REALIGN_PERIODS = SCAN_TAPS * TAP_PERIODS + 36
+SPOILED_PASS_EVENTS = SCAN_TAPS * TAP_PERIODS + 8
+RECOVER_EVENTS = LOSS_FRAMES + REALIGN_PERIODS + 2
+
 
 class CaseError(Exception):
     pass
@@ -75,7 +87,7 @@ class Case:
     jet_cone: int = 128
     forests: list = field(default_factory=list)
     warmup: int = 0
-    recover: int = 40
+    recover: int = RECOVER_EVENTS
     settle: int = 8
     restart: int = 150
     left: list = field(default_factory=lambda: list(range(18)))
@@ -242,8 +254,10 @@ def lane_states(case):
         event = directive.event
         if directive.name == "drop":
             lane, count = directive.args["lane"], directive.args["count"]
+            # A drop that ends frame lock may come back into a scan pass that it has spoiled.
+            spoiled = SPOILED_PASS_EVENTS if count >= LOSS_FRAMES else 0
             _window(certain, event, event + count - 1, 1 << lane, case.events)
-            _window(uncertain, event + count, event + count + case.recover - 1, 1 << lane, case.events)
+            _window(uncertain, event + count, event + count + spoiled + case.recover - 1, 1 << lane, case.events)
         elif directive.name in ("reset", "reset_probe") and directive.args["domain"] in ("left", "right"):
             lanes = sum(1 << lane for lane in getattr(case, directive.args["domain"]))
             _window(zeroed, event, event + case.recover - 1, lanes, case.events)
