@@ -1192,6 +1192,7 @@ module tb_top #(
   int probed = -1;
   realtime domain_edge_time[2];
   realtime reset_end = 0.0;
+  longint reset_end_index = 0;
 
   task automatic hold_reset(input int domain, input bit hold);
     case (domain)
@@ -1224,8 +1225,16 @@ module tb_top #(
 
 `ifdef TB_RTL_PATHS
   always @(posedge `TB_BUS_REQUEST) if (recording) request_starts.push_back($realtime);
-  always @(negedge `TB_RESET_OUT_LEFT) if (probed == 0) reset_end = $realtime;
-  always @(negedge `TB_RESET_OUT_RIGHT) if (probed == 1) reset_end = $realtime;
+  always @(negedge `TB_RESET_OUT_LEFT)
+    if (probed == 0) begin
+      reset_end = $realtime;
+      reset_end_index = stream_index();
+    end
+  always @(negedge `TB_RESET_OUT_RIGHT)
+    if (probed == 1) begin
+      reset_end = $realtime;
+      reset_end_index = stream_index();
+    end
   always @(negedge `TB_RESET_OUT_PROC) if (probed == 2) reset_end = $realtime;
 `endif
 
@@ -1270,7 +1279,7 @@ module tb_top #(
     logic [63:0] requests[$], responses[$];
     bit refused[$];
     string error;
-    realtime period, clock_period, chosen_edge = 0.0, release_time, first_start;
+    realtime period, clock_period, chosen_edge = 0.0, release_time, first_start, held_time;
     int chosen = -1, first_after = -1, wrong;
     bit placed, in_first = 1'b0;
 
@@ -1294,6 +1303,7 @@ module tb_top #(
     probed = domain;
     $display("[%0.3f us] event %0d: %s held for a probe", $realtime / 1000.0, number, name);
     loss_watch = 1'b1;
+    held_time = $realtime;
     hold_reset(domain, 1'b1);
     repeat (RESET_CYCLES) domain_edge(domain);
 
@@ -1368,6 +1378,14 @@ module tb_top #(
     end
     check(error == "", $sformatf("%s probe: requests after the reset: %s", name, error));
     check(in_first, $sformatf("%s probe: no request started in the first clk_eth cycle after the reset ended", name));
+
+    // A side realigns from its last release, which may come many events after
+    // the directive, so its lanes must stay empty in the vectors from there on.
+    if (domain < 2) begin
+      $display("[%0.3f us] %s probe: reset released in event %0d, %0.2f us after it was first held",
+               $realtime / 1000.0, name, int'(reset_end_index) - preroll, (reset_end - held_time) / 1000.0);
+      check_reset_window(name, "released in", int'(reset_end_index) - preroll, REALIGN_PERIODS + 2);
+    end
 
     // outcomes of the requests around the end of the reset
     wrong = 0;
@@ -1764,12 +1782,18 @@ module tb_top #(
   // The recovery budget scales every step of the Specification's clock-loss
   // budget as the verification document shows: clock presence, the senders'
   // restart, two scan passes to alignment and the timeline lock.
+  // The testbench's scan line allows SCAN_FRAMES + 6 frame periods a tap,
+  // which is tighter than the Specification's spoiled pass and realignment
+  // time. The restart windows follow the tighter budget, and every restart is
+  // also checked against the Specification's.
   localparam realtime PRESENCE_NS = PRESENT_CYCLES * 40.0;
   localparam int      PASS_FRAMES = SCAN_TAPS * (SCAN_FRAMES + 6) + 18;
   localparam realtime SCAN_NS     = 2 * PASS_FRAMES * 450.0;
   localparam realtime TIMELINE_NS = 8 * 450.0;
   localparam realtime RECOVERY_NS = PRESENCE_NS + SENDER_RESTART_NS + SCAN_NS + TIMELINE_NS;
   localparam int      RESTART_EVENTS = int'(RECOVERY_NS / 450.0) + 2;
+  localparam realtime SPEC_SCAN_NS = (PASS_EVENTS + REALIGN_PERIODS) * 450.0;
+  localparam realtime SPEC_RECOVERY_NS = PRESENCE_NS + SENDER_RESTART_NS + SPEC_SCAN_NS + TIMELINE_NS;
 
   bit restart_hold = 1'b0;
   int restarts_begun = 0;
@@ -1905,7 +1929,7 @@ module tb_top #(
                           directives[d].name));
     if (seen && forget_bank) `TB_FOREST_BANK = 1'b0;
     while ($realtime < restart_return[d]) @(posedge osc_25mhz);
-    limit = restart_return[d] + RECOVERY_NS;
+    limit = restart_return[d] + SPEC_RECOVERY_NS;
     wait_mgmt(1, 1'b1, limit, seen);
     if (seen) wait_mgmt(1, 1'b0, limit, seen);
     check(seen, $sformatf("restart %0d: output path reset not asserted and released", k));
@@ -1917,9 +1941,12 @@ module tb_top #(
     while (full_bundle_time <= unlocked_time && $realtime < limit) @(posedge osc_25mhz);
     recovered = full_bundle_time - restart_return[d];
     recovered_watch = full_bundle_time > unlocked_time;
-    check(full_bundle_time > unlocked_time,
-          $sformatf("restart %0d: no bundle with only lanes %08h emptied %0.1f us after the %s", k, static_mask,
-                    RECOVERY_NS / 1000.0, since));
+    check(recovered_watch,
+          $sformatf("restart %0d: no bundle with only lanes %08h emptied %0.1f us after the %s, the Specification's budget",
+                    k, static_mask, SPEC_RECOVERY_NS / 1000.0, since));
+    check(!recovered_watch || recovered <= RECOVERY_NS,
+          $sformatf("restart %0d: first bundle with only lanes %08h emptied %0.1f us after the %s, limit %0.1f us", k,
+                    static_mask, recovered / 1000.0, since, RECOVERY_NS / 1000.0));
     // The directives' own writes and selects touch no alignment register
     // and do not count.
     check(accesses - directive_accesses == restart_accesses[d],
@@ -1940,29 +1967,13 @@ module tb_top #(
         last_lane = lane;
       end
     end
-    check(last_aligned <= RECOVERY_NS,
+    check(last_aligned <= SPEC_RECOVERY_NS,
           $sformatf("restart %0d: lane %0d %s", k, last_lane, last_aligned >= 1.0e12 ? "never aligned again" :
-                    $sformatf("aligned %0.1f us after the %s", last_aligned / 1000.0, since)));
-    $display("[%0.3f us] restart %0d: receivers aligned %0.2f to %0.2f us after the %s, last lane %0d", $realtime / 1000.0,
-             k, first_aligned / 1000.0, last_aligned / 1000.0, since, last_lane);
-
-    // every receiver aligned again within the budget
-    for (int lane = 0; lane < NUM_LANES; lane++)
-      while (lane_aligned_time[lane] <= restart_begin[d] && $realtime < limit) @(posedge osc_25mhz);
-    first_aligned = 1.0e12;
-    last_aligned = -1.0e12;
-    foreach (lane_aligned_time[lane]) begin
-      realtime taken = lane_aligned_time[lane] - restart_return[d];
-      if (lane_aligned_time[lane] <= restart_begin[d]) taken = 1.0e12;
-      if (taken < first_aligned) first_aligned = taken;
-      if (taken > last_aligned) begin
-        last_aligned = taken;
-        last_lane = lane;
-      end
-    end
-    check(last_aligned <= RECOVERY_NS,
-          $sformatf("restart %0d: lane %0d %s", k, last_lane, last_aligned >= 1.0e12 ? "never aligned again" :
-                    $sformatf("aligned %0.1f us after the %s", last_aligned / 1000.0, since)));
+                    $sformatf("aligned %0.1f us after the %s, beyond the Specification's %0.1f us",
+                              last_aligned / 1000.0, since, SPEC_RECOVERY_NS / 1000.0)));
+    check(last_aligned > SPEC_RECOVERY_NS || last_aligned <= RECOVERY_NS,
+          $sformatf("restart %0d: lane %0d aligned %0.1f us after the %s, limit %0.1f us", k, last_lane,
+                    last_aligned / 1000.0, since, RECOVERY_NS / 1000.0));
     $display("[%0.3f us] restart %0d: receivers aligned %0.2f to %0.2f us after the %s, last lane %0d, %s",
              $realtime / 1000.0, k, first_aligned / 1000.0, last_aligned / 1000.0, since, last_lane, sampling_points());
 
@@ -2603,18 +2614,18 @@ module tb_top #(
   endfunction
 
   // Require the vectors to send the side's lanes empty for the whole window
-  function automatic void check_reset_window(input string name, input int from);
+  function automatic void check_reset_window(input string name, input string since, input int from, input int length);
     int lane_found = -1;
     int event_found = -1;
-    for (int number = from; number < from + RECOVER_EVENTS && number < events; number++)
+    for (int number = from; number < from + length && number < events; number++)
       for (int lane = 0; lane < NUM_LANES; lane++)
         if (event_found < 0 && resets_lane(name, lane) && lane_frames[number * NUM_LANES + lane][199:16] != '0) begin
           lane_found = lane;
           event_found = number;
         end
     check(event_found < 0,
-          $sformatf("%s in event %0d: lane %0d carries objects in event %0d, inside the %0d-event recovery window",
-                    name, from, lane_found, event_found, RECOVER_EVENTS));
+          $sformatf("%s %s event %0d: lane %0d carries objects in event %0d, inside the %0d-event recovery window",
+                    name, since, from, lane_found, event_found, length));
   endfunction
 
   task automatic plan_lanes();
@@ -2666,7 +2677,7 @@ module tb_top #(
           end
         end
         default: begin
-          if (name == "reset left" || name == "reset right") check_reset_window(name, from);
+          if (name == "reset left" || name == "reset right") check_reset_window(name, "in", from, RECOVER_EVENTS);
           for (int other = 0; other < NUM_LANES; other++)
             if (resets_lane(name, other)) begin
               lane_losses[other]++;
