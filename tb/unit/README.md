@@ -174,9 +174,11 @@ The cases run in this order:
 
 Each slip moves the frame by one bit against the word clock, so 216 slips
 align the lane at every bit position of the frame and of the word. Without
-`LINK_SWEEP` the script runs 8 slips, which is the mode for CI. For a release
-run you set `LINK_SWEEP=216` and `UNIT_TIMEOUT=900`, and the testbench then
-also requires all 216 positions to have been aligned and checked. The unit
+`LINK_SWEEP` the script runs 8 slips, which is the mode for CI, where `make
+ci` runs it as the stage `unit-link`. For a release run you set
+`LINK_SWEEP=216` and `UNIT_TIMEOUT=900`, as `make link-unit` does, and the
+testbench then also requires all 216 positions to have been aligned and
+checked. The unit
 is built with `-O1`, because it simulates 11 to 85 ms of lane traffic.
 
 The plusarg `+plant=NAME` plants one fault in the testbench's stimulus or
