@@ -60,9 +60,9 @@ You write the vectors with the model and then run one or more cases:
    make vectors
    sh tb/top/run.sh smoke errors resets
 
-``make tb`` writes the vectors of the five CI cases and runs them side by
-side on one build, and ``make tb-long`` writes the vectors of the
-``clockloss`` case and runs it. ``run.sh`` builds the testbench with
+``make tb`` writes the vectors of the seven CI cases and runs them side by
+side on one build, and ``make tb-long`` writes the vectors of the clock-loss
+and spy fault cases and runs them. ``run.sh`` builds the testbench with
 Verilator into ``build/tb_top/obj`` when a source has changed. It runs
 Verilator and then ``make`` on the generated files, compiling the check
 coroutine of over 50,000 lines at ``-O0`` through ``unoptimized.mk``,
@@ -92,7 +92,7 @@ Setting           Meaning
 ``TB_CONTROL``    ``udp`` or ``raw`` passes ``+udp`` or ``+raw``: control over UDP, with ARP
                   and ICMP, or in raw EtherType 0x88B5 frames. Without it the first
                   BOARD_ID read tries both by turns and keeps the one answered
-``TB_JOBS``       cases run side by side on one build (1); ``make tb`` sets 5
+``TB_JOBS``       cases run side by side on one build (1); ``make tb`` sets 7
 ================= ===================================================================
 
 When ``TB_SOURCES`` is not set, ``run.sh`` builds from the RTL and defines
@@ -250,14 +250,16 @@ Spoiled pass, added after drops SCAN_TAPS × (SCAN_FRAMES + 12) + 8      60     
 
 The CI scan has SCAN_TAPS 4 and SCAN_FRAMES 1. The testbench computes the
 recovery window as ``RECOVER_EVENTS`` from its own parameters, and the vector
-writer's ``recover`` setting must be at least as long. The testbench fails a
+writer computes the same 94 events from the same scan as the default of its
+``recover`` setting, which a case may only lengthen. The testbench fails a
 case whose vectors send a reset side's lane with a non-zero payload inside
 the window, which the vectors of a ``recover`` of 40 do (``reset right in
 event 10: lane 18 carries objects in event 50, inside the 94-event recovery
-window``). A reset probe holds its side in reset for several microseconds,
-so its case needs a longer window than a reset directive. A lane back from a
-drop of four frames or more may find the scan pass it returns into spoiled,
-so the testbench's window after a drop is longer by a pass.
+window``). A reset probe holds its side in reset for several microseconds
+before the realignment starts, so ``domain_resets`` sets a longer
+``recover`` (see Reset probes). A lane back from a drop of four frames or more may find the scan pass
+it returns into spoiled, so both the testbench and the vector writer make
+the window after such a drop longer by the spoiled pass of 60 events.
 
 Spy buffers and lane monitors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,7 +348,7 @@ refused request and clear       12
 spy dump read                   1 per dumped event and 1 for the fault prediction
 host comparison of a dump       8, 1 per expected bit and 1 for a stuck bit, counted by
                                 ``spy_check.py``
-reset probe                     4, 1 per request sent in reset, and 1 more for ``proc``
+reset probe                     5, and 1 per request sent in reset
 output path probe               7
 control probe                   6
 receive probe                   7
@@ -354,7 +356,7 @@ management probe                10
 management clock stop           3 per directive
 processing clock stop           3 per directive
 control path over UDP           35
-restart                         9 per clock loss or PLL lock loss, see below
+restart                         10 per clock loss or PLL lock loss, see below
 latency over all restarts       1 when the case has a restart
 emptied mask after recovery     only when it fails
 =============================== ====================================================
@@ -400,8 +402,9 @@ restart:
 #. the PLL reset asserted, the output-path reset asserted and released, and
    the processing timeline unlocked, so the whole sequence ran;
 #. a bundle in which only the lanes held back by more than two words are
-   emptied (lane 17), within the recovery budget after the clock returned or
-   the lock dropped, with no register access in between;
+   emptied (lane 17), and every receiver aligned, within both recovery
+   budgets below after the clock returned or the lock dropped, with no
+   register access in between;
 #. the same emptied mask in every later bundle up to the next restart;
 #. frames on all four output lanes at the same bit, each lane searched on
    its own;
@@ -425,15 +428,28 @@ Two scan passes             2.0 ms         2 × (SCAN_TAPS × (SCAN_FRAMES + 6) 
                                            frames of 450 ns
 Timeline lock               0.1 ms         8 events of 450 ns                           3.6 µs     3.6 µs
 Sum                         17.2 ms                                                     16.3 ms    64.0 µs
+Spoiled pass and            1.86 ms        2 × SCAN_TAPS × (SCAN_FRAMES + 12) + 44      1.86 ms    66.6 µs
+realignment time                           frames of 450 ns
+Sum with that line                                                                      17.0 ms    89.2 µs
 =========================== ============== ============================================ ========== ==========
 
-A scan pass gives each of SCAN_TAPS taps at most SCAN_FRAMES + 6 frames, the
-tap time-out of an earlier receiver, and the lane then needs one frame to
-find the sync pattern, one to confirm it and 16 clean frames to align, which
-makes the 18. The receiver now times a tap out after SCAN_FRAMES + 12
-periods, and the Specification's spoiled pass and realignment time scale to
-60 and 88 periods (66.6 µs) at the CI scan, so this line is 25.2 µs stricter
-than the Specification scaled the same way.
+A scan pass gives each of SCAN_TAPS taps at most SCAN_FRAMES + 6 frames,
+which holds the frame in progress at the move, the frame that finds the
+boundary again, the judged frames and room for four false sync patterns. The
+lane then needs one frame to find the sync pattern, one to confirm it and 16
+clean frames to align, which makes the 18.
+
+The Specification's own line for the scan is the pass that the senders'
+return spoils, SCAN_TAPS × (SCAN_FRAMES + 12) + 8 periods, and the
+realignment time that follows, SCAN_TAPS × (SCAN_FRAMES + 12) + 36 periods.
+At the CI scan that is 148 periods against the testbench's 92. The testbench
+keeps its tighter budget as ``RECOVERY_NS`` and sizes the restart windows
+(``RESTART_EVENTS``, 144 events) by it, because the receiver meets it with a
+wide margin and a slower scan then shows at once. It waits for each restart
+up to the Specification's budget, ``SPEC_RECOVERY_NS``, and checks the first
+bundle with only the held-back lanes emptied and the last lane to align
+against both figures, so the log tells a miss of the testbench's budget from
+a miss of the Specification's.
 Presence is scaled by 1/25 (PRESENT_CYCLES 100 for 2,500), the senders'
 allowance by 1/1000, and a scan pass from 1,298 frames to 46. The PLL models
 relock 7.5 µs after the PLL reset is released at the end of presence, inside
@@ -552,8 +568,12 @@ The testbench also checks the stimulus itself: the first read that starts
 after the reset ends must start no more than one clk_eth cycle after it. The
 ``domain_resets`` case probes the right side in event 40, the left side,
 with the reference lane, in event 120 and the processing domain in event
-200. Its ``recover`` of 90 and ``settle`` of 40 events cover the longer
-resets.
+200. A side probe releases its reset about 15 events after its directive,
+and the side realigns from the release, so the testbench also checks that
+the vectors send the side's lanes empty for the realignment time and two
+events (90 events) from the event of the release. The case's ``recover`` of
+120 events covers that with room for a second hold, and its ``settle`` of 40
+events covers the longer processing reset.
 
 The output path, control and receive domains have probes of their own,
 because no register lives behind the first and the other two carry the
@@ -1094,15 +1114,81 @@ With the cut the same lanes realign within 40 events after one loss, and
 lane 5 of the errors case needs up to 43 events after its skew change, both
 inside the recovery window of 94.
 
+The vector writer takes its default ``recover`` of 94 events from the same
+formula as ``RECOVER_EVENTS``, at the testbench's default scan, and after a
+drop of four frames or more it lengthens the window by the spoiled pass of
+60 events. Three cases changed with it. ``resets`` now resets the right
+receivers in event 150, after every directive that needs muons, and runs to
+event 269, so the muon and jet lanes are read again for 26 events after
+their window. With the reset in event 10 they would have been sent empty up
+to event 103, and the tie_scores event 75 and the bank writes of events 100
+to 102 would have seen no muons. ``errors`` runs to event 199, because lane
+10 is read again only from event 172 after its drop and lane 5 from event
+153 after its skew change. ``domain_resets`` sets a ``recover`` of 120,
+because each side probe released its reset 6.6 µs (15 events) after its
+directive, and the side realigns only from there.
+
+These runs were made with seed 1 on the commit that adds this paragraph,
+with the committed vectors. ``make ci``, which now runs the link unit
+testbench in its CI mode as the stage ``unit-link``, passed all 18 stages in
+593 s side by side on the loaded build machine, and the seven cases below
+come from its ``tb`` stage.
+
+=============================== ============ ====== ===========================================
+Run                             Passed       Failed Result
+=============================== ============ ====== ===========================================
+link unit, CI mode (unit-link)  27,554       0      89 s in the CI run
+link unit, 216 positions        246,892      0      about 130 s after a 25 s build
+smoke                           352 + 8      0
+errors                          1,319        0      lanes 5, 10 and 17 one loss each
+resets                          1,546        0      lanes 18 and 29 one loss each
+domain_resets                   1,949        0      sides released in events 55 and 135
+control_udp                     482          0
+reset_probes                    1,386        0
+mgmt_reset                      1,943        0
+=============================== ============ ====== ===========================================
+
+Two checks were added to the top-level testbench, and each was seen to
+fail. A side probe now also requires the vectors to send the side's lanes
+empty for 90 events from the event in which its reset was released. With
+the earlier ``recover`` of 100, ``domain_resets`` failed it on both sides
+(1,947 passed, 2 failed):
+
+.. code-block:: text
+
+   FAIL reset right released in event 55: lane 18 carries objects in event 140, inside the 90-event recovery window
+   FAIL reset left released in event 135: lane 0 carries objects in event 220, inside the 90-event recovery window
+
+Every restart is now checked against both recovery budgets of the Clock
+loss and restarts section. A copy of the ``clockloss`` case with only its
+first restart (event 40, clk_bx stopped for 2 µs, 12 µs of silence) passed
+with 739 checks, the lanes aligned 31.4 to 34.5 µs after the clock returned.
+With the senders held back 40 µs longer (``+sender_delay_ns=40000``) it
+failed the testbench's budget alone, and with 60 µs the Specification's
+(737 passed, 2 failed each time):
+
+.. code-block:: text
+
+   FAIL restart 0: first bundle with only lanes 00020000 emptied 79.2 us after the clock returned, limit 64.0 us
+   FAIL restart 0: lane 26 aligned 79.0 us after the clock returned, limit 64.0 us
+
+   FAIL restart 0: no bundle with only lanes 00020000 emptied 89.2 us after the clock returned, the Specification's budget
+   FAIL restart 0: lane 0 never aligned again
+
+The repeated check of each restart's alignment, which the testbench made
+twice in a row, was removed at the same time.
+
 Not yet checked
 ---------------
 
 * a lane edge without jitter in the link unit testbench, whose lanes always
   have 125 ps of jitter, so the window cut at a moved frame is exercised
   only by the top-level testbench's ideal sampling;
-* the vectors' windows after a skew change or a drop against
-  ``RECOVER_EVENTS`` (only those after a receiver reset are checked), and a
-  drop whose lane returns into a scan pass that it spoils;
+* the vectors' windows after a skew change or a drop against the
+  testbench's own (only those after a receiver reset or the release of a
+  side probe are checked), and a drop whose lane returns into a scan pass
+  that it spoils, for which the windows allow but which no case is known to
+  produce;
 * a PLL that slips its output phase while it loses lock with its reference
   running (the model keeps its outputs), and senders that come back with
   another tag or one lane at a time;

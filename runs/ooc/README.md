@@ -13,7 +13,7 @@ modules and the floorplan of `rtl/match/ooc/floorplan.py`.
 
 | Unit | LUT4 | CCU2C | LUT4 positions | FF | DP16KD | MULT18X18D | Fmax MHz | Aim |
 |---|---|---|---|---|---|---|---|---|
-| link receiver (one lane) | 199 | 12 | 223 | 176 | 1 | 0 | sclk 183.9, clk_proc 167.2 | met |
+| link receiver (one lane), receiver of commit fb3727a | 265 | 37 | 339 | 220 | 1 | 0 | sclk 168.9, clk_proc 148.5 | met |
 | event assembler, 5/2 | 3,558 | | | | 48 | 0 | 130.50 | missed |
 | matcher and kinematics | 6,614 | 4,960 | 16,534 | 12,098 | 12 | 104 | 140.9, 138.7, 145.5 | met |
 | scorer, 8 features | 6,815 | 793 | 12,455 | 4,590 | 2 | 0 | 143.55 | met |
