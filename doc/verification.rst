@@ -1146,7 +1146,20 @@ domain_resets                   1,949        0      sides released in events 55 
 control_udp                     482          0
 reset_probes                    1,386        0
 mgmt_reset                      1,943        0
+clockloss                       2,916        0      25 restarts read again 31.2 to 37.2 µs after
+                                                    the clock returned, against 64.0 and 89.2 µs
+spy_stuck, spy_late             353 + 10,    0
+                                353 + 159
+clockloss_skew                  2,315        0      287.50 UI at all 12 restarts, read again
+                                                    54.5 to 56.0 µs after the clock returned,
+                                                    against 139.6 and 229.6 µs at 16 taps
 =============================== ============ ====== ===========================================
+
+``make tb-long`` took 1,114 s for its four cases. ``clockloss_full`` was not
+run again, because the receiver's RTL did not change. Its figure of 15,870 µs
+on this receiver was taken with the testbench's budget of 16.3 ms and is
+also inside the Specification's 17.0 ms that the testbench now checks as
+well.
 
 Two checks were added to the top-level testbench, and each was seen to
 fail. A side probe now also requires the vectors to send the side's lanes
