@@ -383,6 +383,17 @@ module output_framer
 
   assign next_probe = reference == 5'(NUM_LANES - 1) ? '0 : reference + 5'd1;
 
+  // Split a lane number into its group and member by table. The division by
+  // six that this replaces took 13 logic levels on sclk_right.
+  function automatic logic [5:0] lane_place(input logic [4:0] lane);
+    logic [5:0] place;
+    place = '0;
+    for (int number = 0; number < NUM_LANES; number++)
+      if (lane == 5'(number))
+        place = {3'(number / GROUP_LANES), 3'(number % GROUP_LANES)};
+    return place;
+  endfunction
+
   always_comb begin
     word_sum = (POSITION_BITS+2)'(candidate_position) + (POSITION_BITS+2)'(2 * FRAME_WORDS - 2)
                - (POSITION_BITS+2)'(current_position);
@@ -410,9 +421,8 @@ module output_framer
       case (lock_state)
         WAIT_TIMELINE:
           if (locked_sync[1] && phase_known) begin
-            reference        <= reference_lane;
-            reference_group  <= 3'(reference_lane / 5'(GROUP_LANES));
-            reference_member <= 3'(reference_lane % 5'(GROUP_LANES));
+            reference                           <= reference_lane;
+            {reference_group, reference_member} <= lane_place(reference_lane);
             lock_state       <= SELECT;
           end
 
@@ -439,10 +449,9 @@ module output_framer
 
         // Step to the next lane
         LOCKED: begin
-          reference        <= next_probe;
-          reference_group  <= 3'(next_probe / 5'(GROUP_LANES));
-          reference_member <= 3'(next_probe % 5'(GROUP_LANES));
-          side_extra       <= next_probe < 5'(LEFT_LANES) ? left_extra : 3'd0;
+          reference                           <= next_probe;
+          {reference_group, reference_member} <= lane_place(next_probe);
+          side_extra                          <= next_probe < 5'(LEFT_LANES) ? left_extra : 3'd0;
           settle           <= '0;
           lock_state       <= PROBE_SETTLE;
         end
