@@ -111,41 +111,56 @@ Floorplan
 ---------
 
 The floorplan is ``flow/floorplan.py``, which nextpnr runs before placement
-(``--pre-place``). In the whole design it binds one group of cells and sets
-no region, because any region stalled the static placer's strict
-legalisation of this design (the Floorplan attempts record, runs 5 and 6).
-Pads are placed by the constraints file and the clock cells by their BEL
-attributes, so the binding below is the only placement the flow imposes.
+(``--pre-place``). In the whole design it binds cells to sites and sets no
+region, because any region stalled the static placer's strict legalisation
+of this design (the Floorplan attempts record, runs 5 and 6). Pads are
+placed by the constraints file and the clock cells by their BEL attributes,
+so the bindings below are the only placement the flow imposes.
 
-================= ============================= ===================================== ==========================================
-Cells             Where                         How                                   Why
-================= ============================= ===================================== ==========================================
-done_left (18)    X2 to X4, the row before the  bound to fixed flip-flop sites,       the left frame-done toggles cross from
-                  centre row of the left lanes  whole tiles per group                 sclk_left to sclk_right and must arrive
-done_fall (18)    X2 to X4, the centre row      as above                              within 3.1 ns (Clock crossings and hold)
-done_rise (18)    X2 to X4, the row after       as above
-done_taken        left to the placer            follows done_fall through its         binding it with the LUT that nextpnr packs
-                                                half-cycle path                       beside it aborted the annealing
-matcher slots     eight bands around the DSP    regions, out of context only          ``FLOORPLAN_SLOTS=1`` in the matcher's
-                  rows 10 and 34                                                      harness
-================= ============================= ===================================== ==========================================
+=================== ============================= ===================================== ==========================================
+Cells               Where                         How                                   Why
+=================== ============================= ===================================== ==========================================
+done_left (18)      X2 to X4, the row before the  bound to fixed flip-flop sites,       the left frame-done toggles cross from
+                    centre row of the left lanes  whole tiles per group                 sclk_left to sclk_right and must arrive
+done_fall (18)      X2 to X4, the centre row      as above                              within 3.1 ns (Clock crossings and hold)
+done_rise (18)      X2 to X4, the row after       as above
+done_taken          left to the placer            follows done_fall through its         binding it with the LUT that nextpnr packs
+                                                  half-cycle path                       beside it aborted the annealing
+spy and monitor     the middle of block RAM       bound to adjacent DP16KD sites        left to the placer they took the middle
+memories (27)       row 82                                                              rows beside the elastic buffers and pushed
+                                                                                        the lists and the matcher apart
+matcher squares     thirteen adjacent multiplier  bound to MULT18X18D sites, the pTrel  left to the placer a slot's squares lay
+and pTrel products  sites per slot, slots 0 to 3  product in the middle of its slot's   across the whole die and three DSP rows,
+(104)               in DSP row 34, 4 to 7 in 58   squares                               and the wired board did not route
+sector list         every other site under the    bound to DP16KD sites                 keeps each slot pair's list reads short
+replicas (48)       two slots a replica serves,
+                    rows 22 (replicas 0, 1) and
+                    70 (replicas 2, 3)
+matcher slots       eight bands around the DSP    regions, out of context only          ``FLOORPLAN_SLOTS=1`` in the matcher's
+                    rows 10 and 34                                                      harness
+=================== ============================= ===================================== ==========================================
 
-The centre row is that of the median left lane pad, row 53 with the pin plan
-of today, so the three rows are 52, 53 and 54. Each group takes whole tiles,
-because a tile that mixes the sclk_left and sclk_right flip-flops is not a
-legal placement. The script stops with an error if it does not find all 18
-pads or all 18 flip-flops of a group, so a renamed register cannot silently
-drop the binding. Since the crossing check bounds this crossing on the routed
-design, the binding is a means to meet the bound, not the only guard.
+The centre row of the crossing block is that of the median left lane pad,
+row 53 with the pin plan of today, so the three rows are 52, 53 and 54. Each
+group takes whole tiles, because a tile that mixes the sclk_left and
+sclk_right flip-flops is not a legal placement. The script stops with an
+error if it does not find all 18 pads or all 18 flip-flops of a group, or if
+a slot band or a replica's row lacks sites, so a renamed register cannot
+silently drop a binding. Since the crossing check bounds the crossings on
+the routed design, the bindings are a means to meet the bounds, not the
+only guard.
 
-Everything else lands where the placer puts it. In route 4, without the
-binding, the scorer sat at the top of the die, the matcher across the middle
-and bottom near the DSP rows, the receivers at the left and right edges by
-their pads, the ranker and framer at the bottom right beside the output
-lanes of bank 3, and the control path at the top right beside the RGMII pins
-of bank 1. ``runs/route4/placement-grade8-seed1.png`` shows that placement.
-The release run's placement picture is kept in that run's record in
-``runs/``, with its seed and grade, once the release run has been made.
+Everything else lands where the placer puts it. In route 16, the first
+complete route of the wired board, the scorer sits at the top of the die,
+the matcher in two bands around DSP rows 34 and 58, the control path above
+it, the assembler, elastic buffers and spy at the bottom left and middle,
+the ranker and framer at the bottom right beside the output lanes of bank 3,
+and the receivers at the left and right edges. The receivers of the right
+side spread toward the middle of the die, which costs sclk_right timing and
+the frame-done crossing bound (README, known issues). The picture is
+``runs/route16/placement-grade8-seed2.png``. The release run's placement
+picture will be kept in that run's record in ``runs/``, with its seed and
+grade, once the release run has been made.
 
 If you move pins, rerun ``tools/pin_plan.py`` and check that the left lanes
 still lie on the left edge, because the binding is centred on their pads.

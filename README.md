@@ -37,12 +37,13 @@ which `.ci/run` calls after installing the Python packages of
 `requirements.txt`. It lints the RTL with Verilator and slang, runs the model
 tests, the host tool tests, the tests of the timing census, crossing and hold
 checks and of the constraint checker, checks the constraints file against the
-pin plan and the specification's clock table, runs six unit testbenches and
-five top-level testbench cases against the model, synthesizes the whole
+pin plan and the specification's clock table, runs seven unit testbenches and
+seven top-level testbench cases against the model, synthesizes the whole
 design, checks every path between clocks of the netlist against the crossing
 list, packs it for the device and checks that every planted fault in
-`tests/mutants/table.tsv` is caught. The run time of the current commit is
-given under Status.
+`tests/mutants/table.tsv` is caught. The stages run side by side, each with
+its log in `build/ci/`, and a summary of every stage ends the run. The run
+time of the current commit is given under Status.
 
 The tools are those installed on the build machine: Yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, Verilator 5.046 and Python 3.11. The model
@@ -62,6 +63,7 @@ Full-size runs are outside CI:
 | `make routes GRADE=8` | four seeds side by side |
 | `make release` | every release figure: the above, four seeds at the grade and a packed bitstream |
 | `make ooc` | every unit alone, out of context at grade 7 |
+| `python3 tools/congestion_estimate.py --groups 20 PLACED.json` | routing demand of a placement and the net groups that load its hot tiles |
 | `python3 -m model.train` | forest training, tag efficiency and quantization loss in `runs/forest/` |
 
 Every stage is redone only when the content of its inputs changes
@@ -70,26 +72,26 @@ sessions.
 
 ## Status
 
-Figures name the run that made them. Route 4 (`runs/route4`, commit d371fe4,
-before the spy buffers and lane monitors were wired in) is still the latest
-complete place and route. No route of the wired board has finished: routes
-7 to 10 (`runs/route7`, `runs/route9`, `runs/route10`) stopped or were still
-routing, and route 13 (commit 181d891, grade 8 seeds 1 to 3) was routing
-when this README was written. The out-of-context figures come from
+Figures name the run that made them. Route 16 (`runs/route16`) is the
+first complete place and route of the wired board: the netlist of commit
+96ae2c0 with the floorplan of commit c9afa8b, grade 8 seed 2. Commits since
+then (the jet bus, the receiver that judges a tap at a held frame boundary,
+the framer's lane table) have not been routed; route 17 places the jet bus
+(`runs/route16`, last section). The out-of-context figures come from
 `runs/ooc`, and the simulation figures from the commit that carries this
 README unless a row names another.
 
 | Requirement | State | Figure and source |
 |---|---|---|
 | Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 32,806 LUT4, 7,441 CCU2C, 576 TRELLIS_DPR16X4, 35,801 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D (commit 12b1efc) |
-| Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 919/0, resets 983/0, domain_resets 1,945/0, control_udp 482/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 536/0, spy 84,950/0, monitors 3,522/0 |
+| Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,386/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 536/0, spy 84,950/0, monitors 3,522/0, link 27,554/0 (246,892/0 over all 216 frame positions in `make link-unit`) |
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,146/0 at 5/2 and at 7/3, every event at 288 UI (RTL of commit 0107113) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,303/0 at 5/2 seeds 1 to 3 and 7/3 (commit 1ab7bf6) |
-| Realignment after clock loss without host action, within 20 ms | met in simulation at full size, one scaled case fails | `make clockloss-full` at full size: every lane aligned 15.33 to 15.37 ms after clk_bx returned, 1,183/0 (RTL of commit 0107113 with the fixes of 1ab7bf6); at scaled timers `clockloss` gave 2,891/0 with raw control frames (commit 1ab7bf6) and 2,891 passed, 37 failed over UDP (commit 12b1efc, known issue 5) |
-| Grade 8 closure, every clock | not met | route 4 (d371fe4), seeds 1 to 3: clk_proc 110.0, 100.2 and 107.1 MHz, sclk_left 144 to 152 MHz, clk_eth, clk_rx and clk_mgmt met; sclk_right 115.0, 95.0 and 96.7 MHz against 120 MHz. The wired board has not finished routing |
-| Grade 7 closure, every clock | not met | route 4, same netlist, seeds 1 and 2: clk_proc 92.1 and 86.7 MHz, sclk_right 96.0 and 88.8 MHz |
-| Every clock crossing listed and bounded in the routed delays | checked on route 4 | `tools/crossing_check.py` on route 4: 4,899 paths between clocks, none unlisted, every bound met; the power-up reset decode it flagged is registered since; in CI the netlist is checked against the list |
-| Hold at every clock | met at grade 8 on route 4 | `tools/hold_check.py`: worst slack 0.017 to 0.059 ns at grade 8; grade 7 misses by 72 ps with an assumed 0.3 ns skew allowance |
+| Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, 1,184/0 (receiver of commit 683d3f0); `make tb-long` at scaled timers: clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
+| Grade 8 closure, every clock | not met | route 16, grade 8 seed 2: clk_proc 109.90 MHz, sclk_left 146.80, clk_eth 140.15, clk_rx 180.15, clk_mgmt 133.71, all met; sclk_right 104.30 MHz against 120 (known issue 1). Seeds 1 and 3 had not finished routing when this README was written |
+| Grade 7 closure, every clock | not met | route 4 (d371fe4, before the spy and monitors), seeds 1 and 2: clk_proc 92.1 and 86.7 MHz, sclk_right 96.0 and 88.8 MHz; route 16 at grade 7 seed 1 had not finished routing |
+| Every clock crossing listed and bounded in the routed delays | not met | `tools/crossing_check.py` on route 16 grade 8 seed 2: 7,789 pairs of start and end, none unlisted, every bound met but the frame-done toggles (3.733 ns against 2.2 ns, known issue 8); in CI the netlist is checked against the list |
+| Hold at every clock | met at grade 8 on route 16 | `tools/hold_check.py`: worst slack 0.059 ns over 82,389 endpoints, grade 8 seed 2; grade 7 missed by 72 ps on route 4 with an assumed 0.3 ns skew allowance |
 | Scorer growth with the quality feature at most 1.10 | met | 1.092 in LUT4, 1.051 in LUT4 positions (`runs/ooc`) |
 | Quantization loss at most 0.02 at 1% mistag | met | 0.0002, tag efficiency 0.5257 quantized against 0.5259 float (`runs/forest`) |
 | Every port has its pin and I/O standard, banks at 2.5 V and 3.3 V | met | `doc/pin_plan.rst`, checked in CI by `tools/check_constraints.py` |
@@ -109,76 +111,83 @@ in the same way on the same machine.
 Each item says what is missing or weak and why. Items marked *missed*
 are targets that have not been met yet, with the best figure so far.
 
-1. *Missed*: timing closure at grade 8. Route 4 (commit d371fe4, without
-   the spy buffers and lane monitors) met clk_proc on seeds 1 to 3 but
-   missed sclk_right (best 115.0 MHz); commits 9e85a69 and f86107e fix the
-   three causes its census named. No route of the wired board has finished.
-   Router1 needs 20 to 60 s per 1,000 iterations on it against 2 to 6 s on
-   route 4, because the congestion is spread over the middle of the die
-   (`runs/route10`): route 9 still had 140,505 of 228,884 arcs overused
-   after 6,311 s. Router2 stops converging at about 42,000 overused wires on
-   every run (`runs/route9`). The spy change of commit 2e279c7 shortened the
-   placement's wiring by 4%, and binding the spy memories in the bottom
-   block RAM row (commit 181d891) by 8% more. The most congested nets per
-   net are the jet, muon and candidate records broadcast to the eight slots.
-   Route 13 (commit 181d891) still had 96,548 to 127,935 arcs overused
-   after about 7,900 s in the router when the work was committed.
-2. *Missed*: timing closure at grade 7, on the same netlist (finding R2).
-   Route 4 gave clk_proc 92.1 and 86.7 MHz and sclk_right 96.0 and
-   88.8 MHz. Commit 8b5162a gives the matcher's multiplier route and the
-   scorer's slot select a cycle each, won back inside each unit (out of
+1. *Missed*: timing closure at grade 8. Route 16 (netlist of commit
+   96ae2c0, floorplan of commit c9afa8b) is the first complete route of the
+   wired board, grade 8 seed 2: every clock is met but sclk_right, at
+   104.30 MHz against 120. Its worst path is the framer's division by six
+   of the probed lane (13 logic levels), which commit 25a0c07 replaces by a
+   table; the next is inside lane 28's receiver, whose capture register
+   lies at the pad and whose sync search 90 columns away, because the
+   placer draws the right side's receivers toward the middle of the die.
+   Neither fix has been routed. Router1 took 2.6 hours in the router on a
+   loaded machine, and seeds 1 and 3 of the same placement still had about
+   29,000 arcs overused after 2.9 hours; router2 stops improving at about
+   26,000 overused wires. The main cause of the earlier unroutable
+   placements was the static placer's scatter of each matcher slot's
+   multipliers over the whole die, which the floorplan now prevents. The
+   congestion that remains lies in the band below the matcher: the
+   candidate records, the ranker's output crossbar, the assembler's frame
+   multiplexer and the spy capture words (`runs/route16`).
+2. *Missed*: timing closure at grade 7. Route 4 (without the spy buffers
+   and lane monitors) gave clk_proc 92.1 and 86.7 MHz and sclk_right 96.0
+   and 88.8 MHz. Commit 8b5162a gives the matcher's multiplier route and
+   the scorer's slot select a cycle each, won back inside each unit (out of
    context at grade 7: matcher 136.2, 129.0 and 134.7 MHz on seeds 1 to 3,
-   scorer 139.2 MHz), but has not been routed in the whole design. The
-   matcher's running minimum and the timeline's reads of the lane registers
-   are not yet pipelined. The 7/3 fallback ratio is simulated but not routed.
-3. *Missed*: the link receiver's unit testbench fails 7 checks in its CI
-   mode and 77 over all 216 frame positions: the first clean tap of a
-   window is left after 2 to 3 frames, because the receiver judges a frame
-   after a false sync match (`tb/unit/README.md`). A receiver that judges a
-   tap only at a boundary it holds passes the testbench, but its longer
-   scan makes the right lanes realign about 73 events after a reset, beyond
-   the 40-event recovery window of the `resets` case, which then fails 121
-   checks. That receiver is kept on the branch `link-first-tap`; the
-   testbench runs in `make link-unit`, not in CI.
+   scorer 139.2 MHz). Route 16 at grade 7 seed 1 had not finished routing.
+   The matcher's running minimum and the timeline's reads of the lane
+   registers are not yet pipelined. The 7/3 fallback ratio is simulated
+   but not routed.
+3. The link receiver judges a scan tap only on frames at a frame boundary
+   it holds and starts a new window where the frame moves by a bit, so its
+   unit testbench passes (27,554/0 in CI, 246,892/0 over all 216 frame
+   positions). Its unit testbench never sees a lane edge without jitter, so
+   the window cut is exercised only by the top-level testbench, no case
+   brings a dropped lane back during a scan pass it has spoiled, and the
+   testbench does not check the vectors' windows after a skew change or a
+   drop against its own. The receiver grew to 339 LUT4 positions per lane
+   out of context, about 3,480 more over the 30 lanes.
 4. A fractional phase offset between the two lane PLLs leaves a left-side
    earliest lane at 286.5 to 288.5 UI, and the result can change by a UI
    between restarts when the offset lies within about 0.2 UI of half a UI
    (Specification, Event timeline and latency); the testbench runs only a
    whole-UI offset. In the full-size clock-loss run every receiver centred
    at tap 21 of a 42-tap window, so that run does not exercise delay bits.
-5. The scaled `clockloss` case fails 37 checks at 5/2 seed 1 over UDP
-   (commit 12b1efc with the case of the following commit): after restart 5
-   lane 14 is emptied for five events (tags 158 to 162). The same case
-   passed with raw control frames, whose different request timing left the
-   sampling taps at 0 to 16 where this run chose 0 to 48. With its pre-roll
-   shifted to 578 events the case also fails 37 checks, with and without
-   the fixes of commit 1ab7bf6, with lane 26 emptied for about 37 events
-   after the first restart. Neither cause has been found. The case's two
-   bank selects moved to events 853 and 3000, because a select over UDP
-   takes about 3.2 µs and reached the board after the clock losses of
-   events 865 and 3010 had begun.
+5. The scaled `clockloss` case failed 37 checks over UDP at commit 12b1efc
+   (lane 14 emptied for five events after restart 5). With the receiver of
+   commit 683d3f0 it passes (2,916/0), but the failing run was never traced
+   to its cause, and the variant with a pre-roll of 578 events, which failed
+   the same way, has not been run again.
 6. Clock loss is not simulated with a PLL that slips its output phase while
    it keeps lock. The S3 check compares the four data lanes, because a 2 UI
    skew of the forwarded clock cannot be seen at its pin.
-7. Resets are probed one domain at a time in mid-traffic for the left and
-   right receivers and the processing domain only (`domain_resets`). The
-   output path, control, receive and management resets are not probed, so a
-   frame boundary in the first cycle after an output-path release and a
-   register access in the first cycle after those resets are not tested. A
-   clk_proc stop in mid-request is not tested; a clk_mgmt stop is.
-8. The crossing and hold checks have run on route 4 only, because no route
-   of the current design has finished. Grade 7 hold misses by 72 ps on the
-   receivers' elastic-buffer writes with an assumed 0.3 ns skew allowance
-   (0.228 ns of slack without it). The left frame-done crossing reached
-   3.004 ns of its 3.1 ns bound at grade 7 seed 1 of route 4.
+7. Every domain reset is probed alone in mid-traffic (`domain_resets`,
+   `reset_probes`, `mgmt_reset`), with these gaps. The ODDRX2F cells and
+   the forwarded clock cannot be reset alone without stopping sclk_right,
+   so the output path probe resets the framer, serializers and output
+   timeline only. An answer cut short by a control reset is not tested, and
+   the bridge's wait for an abandoned request is never reached because the
+   next request comes later. A clk_proc stop of whole events while the PLL
+   stays locked leaves the processing timeline on its phase but behind the
+   lanes' tags, so every lane is emptied until a processing reset; the
+   timeline would need to declare its phase lost after eight events without
+   a tag match.
+8. *Missed*: the frame-done crossing on route 16. Lane 19's toggle reaches
+   the assembler's first synchronizer stage in 3.733 ns against the bound
+   of 2.2 ns, and the 30 toggle routes spread over 2.825 ns, because the
+   receiver's toggle register lies at column 65 and the stage at column 32.
+   nextpnr has no maximum-delay constraint, so the stage has to be placed
+   beside its receiver by the floorplan, and the receivers kept near their
+   pads first. Grade 7 hold misses by 72 ps on route 4's elastic-buffer
+   writes with an assumed 0.3 ns skew allowance.
 9. The track scan compares every track inside the window only while at most
    42 valid tracks lie within TRACK_WINDOW of the muon in φ. The generated
    events never exceeded 31, and a denser event can lose a track by design.
 10. Size figures above the architecture's estimates (estimates, not
     targets): the scorer takes 12,455 LUT4 positions against 10,000, the
     ranker alone 3,709 LUT4 against 2,800 for ranking and framer together,
-    and the control path with UDP, ARP, ICMP and MDIO about 3,171 LUT
-    positions, which with the lane monitors exceeds its 2,600 line.
+    the control path with UDP, ARP, ICMP and MDIO about 3,171 LUT
+    positions, which with the lane monitors exceeds its 2,600 line, and the
+    30 link receivers about 10,200 LUT4 positions against 7,200.
 11. Release checks: coverage and the netlist smoke run were last made on
     the RTL of commit bf6a7e8 (95.1%, 346/0), and the four-state run with
     lane traffic (16/0) on the netlist of commit 0107113, whose forest
@@ -202,17 +211,10 @@ are targets that have not been met yet, with the best figure so far.
     `flow/floorplan.py`. In the whole design any region constraint stalled
     the static placer's strict legalisation (commits 270a696 and 21cf2c8),
     and binding a flip-flop that nextpnr packs with its LUT aborted the
-    annealing, so the full flow binds only the crossing register groups and
-    the spy memories.
+    annealing, so the full flow binds cells to sites instead: the crossing
+    register groups, the spy memories, each slot's multipliers and the
+    sector list replicas.
 17. The control path is not tested at the extremes of the clocks' ppm
-    tolerance or with a receive reset in mid-frame, and the control unit
+    tolerance, and the control unit
     testbench (`tb/unit/control`, 39/0) was written by the designer of the
     control path, so CI relies on the `control_udp` case for it.
-18. *Missed*: CI takes 35 minutes against its 20-minute aim (commit 96ae2c0).
-    The top-level testbench takes about ten minutes to compile, because the
-    frame functions it inlines at every call make one C++ function of over
-    100,000 lines, and the planted-fault run compiles it once more (611 s for
-    fault 3). Keeping the functions out of line hit internal errors of
-    Verilator 5.046. The testbench builds go through ccache, which rebuilt a
-    copy in another folder in 31 s in a trial, but the planted-fault copy in
-    CI missed the cache, for a reason not yet found.

@@ -55,14 +55,70 @@ capture words (8.5%), the list write data (8.1%), the candidate records
 (4.8%). The jet records broadcast to all eight slots had been second
 (9.7%), so commit d5f3ce5 sends them on a bus of six over two cycles.
 
-`placement-slots-bound.png` shows the placement of seed 1 with the
+`placement-grade8-seed2.png` shows the routed placement of seed 2 with the
 bindings: matcher red in two bands around DSP rows 34 and 58, scorer green
-at the top, assembler orange, receivers blue at the edges.
+at the top, control purple, assembler orange, receivers blue at the edges,
+spy yellow, framer magenta and ranker cyan at the bottom right.
 
 ## Routing
 
 Router1, one thread per run, all four started at 07:55 beside two to three
-other engineers' simulations (load 8 to 19):
+other engineers' simulations (load 6 to 19). Grade 8 seed 2 is the first
+complete route of the wired board: 238,404 arcs, 1,140,830 iterations,
+9,506 s in the router and 169.8 minutes in all. Router2 on the same
+placement of seed 1 went from 82,288 overused wires after its first
+iteration to 26,364 after its seventh and rose again (26,780, 27,214), so
+it was stopped.
+
+| Clock | Target MHz | Grade 8 seed 2 |
+|---|---|---|
+| clk_proc | 100.0 | 109.90 |
+| sclk_left | 120.0 | 146.80 |
+| sclk_right | 120.0 | 104.30, missed |
+| clk_eth (phy_clk125) | 125.0 | 140.15 |
+| clk_rx (rgmii_rxc) | 125.0 | 180.15 |
+| clk_mgmt (osc_25mhz) | 25.0 | 133.71 |
+
+Utilization: 56,167 of 83,640 TRELLIS_COMB (67%), 35,801 TRELLIS_FF, 576
+TRELLIS_RAMW, 121 of 208 DP16KD, 104 of 156 MULT18X18D. Hold is met on
+every clock (`tools/hold_check.py`, worst slack 0.059 ns over 82,389
+endpoints). The crossing check finds no unlisted path between clocks and
+one bound exceeded (`crossings-grade8-seed2.txt`).
+
+### sclk_right
+
+Nine endpoints fail, in two groups (`tools/timing_census.py`). The worst,
+-1.256 ns with 13 logic levels, runs from the framer's reference lane
+register to the member of its group of six, through the division and
+remainder by six of the next probed lane:
+
+```
+clk-to-q  0.395  core.framer.reference_TRELLIS_FF_Q_2.Q          (42,84)
+...       13 levels of carry chains and LUTs, 5.776 ns of routing
+setup     9.588  core.framer.reference_member_TRELLIS_FF_Q_2.DI  (40,86)
+```
+
+Commit 25a0c07 replaces the division by a table of the 30 lanes, a few
+levels deep; it has not been routed yet. The second group, -0.291 ns with
+4.0 ns of routing on one net, is inside lane 28's receiver: its capture
+register lies beside the pad at column 108 and its sync search at column
+18. The receivers of the right side are placed between their pads and the
+middle of the die (done toggles at columns 20 to 70), pulled by the
+elastic buffers and the assembler. Binding the elastic buffers at the ends
+of block RAM row 46 moved them only to columns 64 to 83.
+
+### Crossings
+
+The frame-done toggle of lane 19 reaches its first synchronizer stage in
+3.733 ns against the bound of 2.2 ns, and the toggle routes of the 30 lanes
+spread over 2.825 ns. The receiver's toggle register sits at column 65 and
+the assembler's stage at column 32. The bound comes from the arrival window
+(Clock crossings document), which needs the toggle routes within 2.2 ns of
+each other, so this is a real miss. nextpnr has no maximum-delay constraint,
+so the stage must be placed by the floorplan beside its receiver, which
+needs the receivers themselves kept near their pads first.
+
+### Other seeds
 
 | Run | Iterations | Arcs still overused | Time in the router |
 |---|---|---|---|
