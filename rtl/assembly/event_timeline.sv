@@ -56,7 +56,9 @@ module event_timeline
   logic [7:0]           expected_next;
   logic [NUM_LANES-1:0] tracked;
   logic [3:0]           off_events;
+  logic [3:0]           tag_events;
   logic                 near_seen;
+  logic                 near_hit_seen;
   logic                 phase_valid;
   logic [3:0]           early_events;
   logic                 checking;
@@ -283,7 +285,9 @@ module event_timeline
         locked        <= 1'b1;
         armed         <= 1'b0;
         off_events    <= '0;
+        tag_events    <= '0;
         near_seen     <= 1'b0;
+        near_hit_seen <= 1'b0;
         early_events  <= '0;
         checking      <= 1'b0;
         state         <= LOCKED;
@@ -293,10 +297,13 @@ module event_timeline
         window_tag <= read_next ? expected_next : expected_tag;
         if (near_last && any_arrival)
           near_seen <= 1'b1;
+        if (near_last && any_hit)
+          near_hit_seen <= 1'b1;
 
         if (at_read) begin
           window_tag    <= expected_next;
           near_seen     <= 1'b0;
+          near_hit_seen <= 1'b0;
           expected_tag  <= expected_next;
           expected_next <= expected_next + 8'd1;
           armed         <= 1'b1;
@@ -315,6 +322,23 @@ module event_timeline
               end
             end else begin
               off_events <= '0;
+            end
+
+            // Learn the tag again when lanes arrive near the phase but none
+            // has carried the expected tag for eight events in a row, as
+            // after clk_proc stops for whole events. Raise no phase_lost,
+            // because the phase still holds and phase_lost starts a restart.
+            if (any_aligned && !(near_hit_seen || near_last && any_hit)) begin
+              if (tag_events != 4'(RELOCK_EVENTS - 1))
+                tag_events <= tag_events + 4'd1;
+              if (tag_events == 4'(RELOCK_EVENTS - 1) && (near_seen || near_last && any_arrival)) begin
+                locked     <= 1'b0;
+                armed      <= 1'b0;
+                window_tag <= target_tag;
+                state      <= SEARCH;
+              end
+            end else begin
+              tag_events <= '0;
             end
           end
         end

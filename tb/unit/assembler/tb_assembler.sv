@@ -30,6 +30,12 @@ module tb_assembler #(
   localparam int RELOCK_EVENTS = 12;
   localparam int BUNDLE_EVENTS = RELOCK_EVENTS + 2;
 
+  // From this event on the lanes send the frames of TAG_JUMP events later
+  // at the same phase, as they appear after clk_proc stops for whole events.
+  // The events up to the end of the vectors must be free of other episodes.
+  localparam int TAG_JUMP_EVENT = 268;
+  localparam int TAG_JUMP       = 3;
+
   logic clk = 1'b0;
   logic reset = 1'b1;
   logic power_up_reset = 1'b1;
@@ -157,6 +163,29 @@ module tb_assembler #(
     end
     close_vectors();
     $display("tb_assembler: %0d events from %s, %0d warm-up, %0d cycles per event", event_count, file, warmup, CPE);
+
+    // Require quiet events around the tag jump
+    if (event_count < TAG_JUMP_EVENT + TAG_JUMP + 2 * RELOCK_EVENTS)
+      vector_error($sformatf("%0d events, the tag jump at event %0d needs %0d", event_count, TAG_JUMP_EVENT,
+                             TAG_JUMP_EVENT + TAG_JUMP + 2 * RELOCK_EVENTS));
+    else
+      for (int n = TAG_JUMP_EVENT - 4; n < event_count; n++) begin
+        bit quiet;
+        quiet = shift_of[n] == shift_of[TAG_JUMP_EVENT] && reset_of[n] == 0 && !relock_of[n]
+                && reference_of[n] == reference_of[TAG_JUMP_EVENT];
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          if (aligned_of[n][lane] !== 1'b1)
+            quiet = 1'b0;
+        if (!quiet) begin
+          vector_error($sformatf("event %0d is not quiet, the tag jump at event %0d needs it", n, TAG_JUMP_EVENT));
+          break;
+        end
+      end
+  endfunction
+
+  // Event whose frames the lanes send at the time of event n
+  function automatic int source_of(int n);
+    return n >= TAG_JUMP_EVENT ? n + TAG_JUMP : n;
   endfunction
 
   // Compare the bundle of event n, fields of invalid objects excepted
@@ -184,6 +213,27 @@ module tb_assembler #(
         text = {text, $sformatf(" jet %0d %h/%h", k, jet_bus[k], jet_of[n][k])};
     if (text != "")
       show($sformatf("event %0d bundle, seen/expected:%s", n, text));
+    return text == "";
+  endfunction
+
+  // Check a bundle in which every lane is emptied
+  function automatic bit bundle_empty(int n);
+    string text;
+    text = "";
+    if (event_tag !== 8'(n % 256))
+      text = {text, $sformatf(" tag %0d/%0d", event_tag, n % 256)};
+    if (emptied_mask !== '1)
+      text = {text, $sformatf(" emptied %08h/3fffffff", emptied_mask)};
+    if (sector_present !== '0 || sector_count !== '0)
+      text = {text, $sformatf(" present %04h, count %0d", sector_present, sector_count)};
+    for (int k = 0; k < NUM_MUONS; k++)
+      if (muons[k].valid !== 1'b0)
+        text = {text, $sformatf(" muon %0d valid", k)};
+    for (int k = 0; k < NUM_JETS / 2; k++)
+      if (jet_bus[k].valid !== 1'b0)
+        text = {text, $sformatf(" jet %0d valid", k)};
+    if (text != "")
+      show($sformatf("event %0d bundle with every lane emptied, seen:%s", n, text));
     return text == "";
   endfunction
 
@@ -227,8 +277,9 @@ module tb_assembler #(
   bit  clear_at_reset;
 
   // Open relock episode: a large move, a processing reset alone, a reset with
-  // the phase cleared as in a restart, or an earlier lane taking over
-  typedef enum {NONE, MOVE, RESET, RESTART, EARLY} episode_t;
+  // the phase cleared as in a restart, an earlier lane taking over, or a
+  // jump of every lane's tag at the same phase
+  typedef enum {NONE, MOVE, RESET, RESTART, EARLY, TAG} episode_t;
   episode_t episode;
   int  episode_event;
   int  episode_shift;
@@ -244,6 +295,7 @@ module tb_assembler #(
   int  resets;
   int  restarts;
   int  early_relocks;
+  int  tag_jumps;
   int  tie_events;
 
   function automatic void episode_fault(string text);
@@ -271,6 +323,7 @@ module tb_assembler #(
       RESET:   name = "relock after a reset";
       RESTART: name = "relock after a reset with the phase cleared";
       EARLY:   name = "relock onto an earlier lane";
+      TAG:     name = "relock after a tag jump";
       default: name = "relock";
     endcase
     if (episode_ok) begin
@@ -284,13 +337,13 @@ module tb_assembler #(
   endfunction
 
   // Check the lane that the timeline locked on, and that relock_toggle
-  // moved unless a reset alone let the timeline keep its phase
+  // moved unless a reset alone or a tag jump let the timeline keep its phase
   logic toggle_at_lock;
 
   function automatic void check_reference(int n, int cycle);
     bit moved;
     moved = relock_toggle !== toggle_at_lock;
-    if (reference_lane !== 5'(reference_of[n]) || moved == (episode == RESET)) begin
+    if (reference_lane !== 5'(reference_of[n]) || moved == (episode == RESET || episode == TAG)) begin
       show($sformatf("cycle %0d: locked on lane %0d, expected lane %0d, relock_toggle %s", cycle, reference_lane,
                      reference_of[n], moved ? "moved" : "held"));
       if (episode != NONE)
@@ -323,8 +376,9 @@ module tb_assembler #(
     for (int lane = 0; lane < NUM_LANES; lane++)
       aligned[lane] = aligned_of[0][lane];
 
-    // Stop before the timeline assembles an event beyond the last one
-    last_cycle      = FIRST_TOGGLE + (event_count - 1) * CPE + shift_of[event_count - 1] + POS_EVENT + 12;
+    // Stop before the timeline assembles an event beyond the last one sent
+    last_cycle      = FIRST_TOGGLE + (event_count - 1 - TAG_JUMP) * CPE + shift_of[event_count - 1 - TAG_JUMP]
+                      + POS_EVENT + 12;
     last_start      = -1;
     checked_event   = -1;
     checked_content = 1'b0;
@@ -346,6 +400,7 @@ module tb_assembler #(
     resets          = 0;
     restarts        = 0;
     early_relocks   = 0;
+    tag_jumps       = 0;
     tie_events      = 0;
     second_jets_event = -1;
 
@@ -375,6 +430,15 @@ module tb_assembler #(
           $display("tb_assembler: event %0d, lanes move by %0d cycles, phase kept",
                    frame_event, shift_of[frame_event] - shift_of[frame_event - 1]);
         end
+      end
+
+      // Open an episode when the lanes skip to a later tag
+      if (frame_event == TAG_JUMP_EVENT && cycle == FIRST_TOGGLE + frame_event * CPE + shift_of[frame_event] - CPE / 2)
+      begin
+        open_episode(TAG, frame_event, lock_shift, "tag jump");
+        tag_jumps++;
+        $display("tb_assembler: event %0d, every lane sends the frame of event %0d, relock expected", frame_event,
+                 source_of(frame_event));
       end
 
       // Pulse a processing reset in the middle of its event, with the phase
@@ -473,9 +537,14 @@ module tb_assembler #(
         if (episode == MOVE && phase_lost === 1'b1
             || (episode == RESET || episode == RESTART) && reset_start >= 0 && cycle - reset_start <= RESET_CYCLES + 2
             || episode == EARLY && unlock_cycle < 0 && start_event == episode_event
-               && cycle - last_start == EARLY_UNLOCK) begin
+               && cycle - last_start == EARLY_UNLOCK
+            || episode == TAG && unlock_cycle < 0 && start_event == episode_event + OFF_EVENTS - 1
+               && cycle - last_start <= 2) begin
           unlock_cycle = cycle;
           unlock_event = start_event;
+          if (episode == TAG && old_bundles != OFF_EVENTS - 1)
+            episode_fault($sformatf("cycle %0d: %0d bundles with the old tag, expected %0d", cycle, old_bundles,
+                                    OFF_EVENTS - 1));
           $display("tb_assembler: cycle %0d, timeline unlocked after R of event %0d, %0d bundles at the old phase",
                    cycle, start_event, old_bundles);
         end else begin
@@ -486,10 +555,11 @@ module tb_assembler #(
             failed++;
         end
       end
-      if (episode == MOVE && unlock_cycle < 0 && start_event > episode_event + OFF_EVENTS - 1
+      if ((episode == MOVE || episode == TAG) && unlock_cycle < 0 && start_event > episode_event + OFF_EVENTS - 1
           && cycle - last_start > 2) begin
-        episode_fault($sformatf("cycle %0d: still locked at R of event %0d, %0d events after the move",
-                                cycle, start_event, start_event - episode_event + 1));
+        episode_fault($sformatf("cycle %0d: still locked at R of event %0d, %0d events after the %s",
+                                cycle, start_event, start_event - episode_event + 1,
+                                episode == TAG ? "tag jump" : "move"));
         unlock_cycle = cycle;
         unlock_event = start_event;
       end
@@ -525,11 +595,18 @@ module tb_assembler #(
       // Check the bundles
       if (event_valid === 1'b1) begin
         int n;
+        int slot;
         int offset;
         bit old_phase;
+        bit old_tag;
         offset    = cycle - FIRST_TOGGLE - lock_shift - reference_skew;
-        n         = offset >= POS_EVENT ? (offset - POS_EVENT) / CPE : -1;
-        old_phase = episode == MOVE && timeline_locked === 1'b1 && unlock_cycle < 0 && n >= episode_event;
+        slot      = offset >= POS_EVENT ? (offset - POS_EVENT) / CPE : -1;
+        old_phase = episode == MOVE && timeline_locked === 1'b1 && unlock_cycle < 0 && slot >= episode_event;
+        old_tag   = episode == TAG && timeline_locked === 1'b1 && unlock_cycle < 0 && slot >= episode_event;
+
+        // Name a bundle by the event whose frames it read, except while the
+        // timeline still reads with the tags from before the jump
+        n = old_tag || slot < 0 ? slot : source_of(slot);
         if (timeline_locked !== 1'b1) begin
           show($sformatf("cycle %0d: event_valid while the timeline is unlocked", cycle));
           failed++;
@@ -539,6 +616,23 @@ module tb_assembler #(
         end else if (n < 0 || n >= event_count) begin
           show($sformatf("cycle %0d: event_valid without an event", cycle));
           failed++;
+        end else if (old_tag) begin
+          // Expect every lane emptied until the timeline gives up the tag
+          old_bundles++;
+          if (offset % CPE != bundle_offset)
+            episode_fault($sformatf("event %0d: bundle %0d cycles off the phase of the lanes", n,
+                                    offset % CPE - bundle_offset));
+          if (source_of(n) == checked_event + 1 && event_parity === previous_parity)
+            episode_fault($sformatf("event %0d: event_parity did not alternate", n));
+          if (!bundle_empty(n))
+            episode_ok = 1'b0;
+          if (n > episode_event + OFF_EVENTS - 1)
+            episode_fault($sformatf("event %0d: bundle with the old tag %0d events after the jump", n,
+                                    n - episode_event + 1));
+          previous_parity = event_parity;
+          checked_event   = source_of(n);
+          checked_cycle   = cycle;
+          checked_content = 1'b0;
         end else begin
           if (bundle_offset < 0)
             bundle_offset = offset % CPE;
@@ -587,8 +681,8 @@ module tb_assembler #(
 
           // Close the episode at the first bundle after the relock
           if (episode != NONE && unlock_cycle >= 0) begin
-            if (n > unlock_event + BUNDLE_EVENTS)
-              episode_fault($sformatf("event %0d: first bundle %0d events after the unlock", n, n - unlock_event));
+            if (slot > unlock_event + BUNDLE_EVENTS)
+              episode_fault($sformatf("event %0d: first bundle %0d events after the unlock", n, slot - unlock_event));
             for (int k = episode_event; k < n; k++)
               if (!seen[k])
                 excused[k] = 1'b1;
@@ -622,21 +716,24 @@ module tb_assembler #(
       end
 
       // Write the elastic buffers and publish each frame, as the receivers do
+      // The frame sent at the time of event n is that of event source
       first = (cycle - FIRST_TOGGLE) / CPE - 1;
       for (int n = first; n <= first + 3; n++)
-        if (n >= 0 && n < event_count)
+        if (n >= 0 && source_of(n) < event_count)
           for (int lane = 0; lane < NUM_LANES; lane++) begin
             int done;
-            done = FIRST_TOGGLE + n * CPE + shift_of[n] + skew_of[n][lane];
-            if (skew_of[n][lane] >= 0) begin
+            int source;
+            source = source_of(n);
+            done   = FIRST_TOGGLE + n * CPE + shift_of[n] + skew_of[source][lane];
+            if (skew_of[source][lane] >= 0) begin
               for (int word = 0; word < EB_FRAME_WORDS; word++)
                 if (cycle == done - 1 - WORD_CYCLES * (EB_FRAME_WORDS - 1 - word))
-                  buffer[lane][{n[2:0], 3'(word)}] <=
-                    frame_of[n][lane][FRAME_BITS - 1 - EB_WORD_BITS * word -: EB_WORD_BITS];
+                  buffer[lane][{source[2:0], 3'(word)}] <=
+                    frame_of[source][lane][FRAME_BITS - 1 - EB_WORD_BITS * word -: EB_WORD_BITS];
               if (cycle == done) begin
                 done_toggle[lane] <= !done_toggle[lane];
-                done_tag[lane]    <= frame_of[n][lane][207:200];
-                done_crc_ok[lane] <= crc_ok_of[n][lane];
+                done_tag[lane]    <= frame_of[source][lane][207:200];
+                done_crc_ok[lane] <= crc_ok_of[source][lane];
               end
             end
             if (cycle == FIRST_TOGGLE + n * CPE + shift_of[n] - ALIGN_LEAD)
@@ -669,9 +766,9 @@ module tb_assembler #(
     if (episode != NONE)
       close_episode();
     if (small_moves == 0 || large_moves == 0 || resets == 0 || restarts == 0 || early_relocks == 0
-        || tie_events == 0) begin
-      show($sformatf("vectors hold %0d small moves, %0d large moves, %0d resets, %0d restarts, %0d earlier lanes and %0d ties",
-                     small_moves, large_moves, resets, restarts, early_relocks, tie_events));
+        || tag_jumps == 0 || tie_events == 0) begin
+      show($sformatf("vectors hold %0d small moves, %0d large moves, %0d resets, %0d restarts, %0d earlier lanes, %0d tag jumps and %0d ties",
+                     small_moves, large_moves, resets, restarts, early_relocks, tag_jumps, tie_events));
       failed++;
     end
     $display("tb_assembler: %0d small moves, %0d events with a tie, %0d relocks passed, %0d failed", small_moves,
