@@ -474,6 +474,22 @@ eight events (3.6 µs) after the first aligned arrival and nine events
 frame arrives within an event. The same holds at both ratios, and the
 clock-loss budget allows 0.1 ms for it.
 
+If clk_proc stops for whole events, the lanes still arrive on the stored
+phase but carry a later tag than the timeline expects, so every lane is
+flagged with a tag error and emptied. The timeline recovers from this by
+itself. Once locked, it counts the events in which lanes are aligned but none
+arrives near the stored phase (within two clk_proc cycles of it) with the
+event's tag. Any other event clears the count. At a counted event in which
+some aligned lane did arrive near the phase, and which follows at least seven
+counted events in a row, the timeline unlocks after R. It then learns the
+lanes' tag with the sweep described above, starting from the tag register's
+value (the tag of the last lock), and locks again within nine events with the
+stored phase, so the output timeline keeps its launch. No phase loss is
+reported. A single lane with a wrong tag never starts the count, because the
+other lanes still bring the event's tag. A phase loss, which starts the
+clock-loss sequence, needs eight events in a row in which no aligned lane
+arrives near the phase at all (see Clock loss).
+
 Positions below are clk_proc cycles after R. Each unit has the fixed latency
 shown, and the top level checks at elaboration that the chain fits.
 

@@ -2480,8 +2480,11 @@ module tb_top #(
   // A TRACK_WINDOW write meets a stopped clk_proc, as the management clock
   // stops do with a select. The stop lasts whole events, so the processing
   // timeline keeps its phase, but it falls that many tags behind the lanes.
-  // Nothing on the board detects that, so the testbench resets the
-  // processing domain after the checks.
+  // The timeline must give up the tag after eight events and learn it again
+  // by itself, with no processing reset and no restart.
+  localparam int TAG_LOSS_EVENTS = 8;
+  localparam int TAG_LOCK_EVENTS = 9;
+
   bit proc_stop_armed = 1'b0;
   bit proc_stop_request = 1'b0;
   bit proc_stopped = 1'b0;
@@ -2490,6 +2493,12 @@ module tb_top #(
   realtime proc_stop_end = 0.0;
   int proc_stop_edges = 0;
   logic [7:0] window_at_stop;
+  bit proc_recovery_watch = 1'b0;
+  bit proc_recovery_reset = 1'b0;
+  realtime proc_unlock_time = 0.0;
+  realtime proc_relock_time = 0.0;
+  realtime proc_recovered_time = 0.0;
+  logic [7:0] proc_recovered_tag;
 
 `ifdef TB_RTL_PATHS
   // Stop just after a falling edge, and return a whole number of periods later
@@ -2504,10 +2513,30 @@ module tb_top #(
     wait_until(proc_stop_begin + proc_stop_length);
     release `TB_CLOCK_PROC;
     proc_stop_end = $realtime;
+    proc_unlock_time = 0.0;
+    proc_relock_time = 0.0;
+    proc_recovered_time = 0.0;
+    proc_recovery_reset = 1'b0;
+    proc_recovery_watch = 1'b1;
     proc_stopped = 1'b0;
   end
 
   always @(posedge `TB_CLOCK_PROC) if (proc_stopped) proc_stop_edges++;
+
+  // Follow the timeline from the return to the first bundle that reads the lanes' own tag
+  always @(posedge `TB_CLOCK_PROC)
+    if (proc_recovery_watch) begin
+      if (`TB_PROC_RESET === 1'b1 || `TB_PLL_RESET === 1'b1) proc_recovery_reset = 1'b1;
+      if (proc_unlock_time == 0.0 && `TB_TIMELINE_LOCKED !== 1'b1) proc_unlock_time = $realtime;
+      if (proc_unlock_time > 0.0 && proc_relock_time == 0.0 && `TB_TIMELINE_LOCKED === 1'b1)
+        proc_relock_time = $realtime;
+      if (proc_relock_time > 0.0 && `TB_EVENT_VALID === 1'b1 && `TB_EMPTIED_MASK == static_mask &&
+          `TB_EVENT_TAG == `TB_DONE_TAG(`TB_REFERENCE_LANE)) begin
+        proc_recovered_time = $realtime;
+        proc_recovered_tag = `TB_EVENT_TAG;
+        proc_recovery_watch = 1'b0;
+      end
+    end
 
   always @(posedge `TB_CLOCK_ETH)
     if (proc_stop_armed && `TB_BUS_REQUEST === 1'b1 && `TB_BUS_ADDRESS === TRACK_WINDOW) begin
@@ -2524,7 +2553,7 @@ module tb_top #(
     logic [31:0] other = shadow[TRACK_WINDOW] == 32'd40 ? 32'd48 : 32'd40;
     string mode = directives[d].target;
     int number = directives[d].event_number;
-    realtime sent;
+    realtime sent, limit;
 `ifndef TB_RTL_PATHS
     check(1'b0, "proc_stop needs the register bus and the track window register, which only an RTL build names");
 `else
@@ -2573,13 +2602,36 @@ module tb_top #(
     $display("[%0.3f us] event %0d: clk_proc returned, TRACK_WINDOW reads %0d with status %0d, last bundle mask %08h",
              $realtime / 1000.0, number, data, status, `TB_EMPTIED_MASK);
 
-    // put the window back, and the timeline back on the lanes' tags
+    // put the window back
     if (moved || data != shadow[TRACK_WINDOW]) begin
       write_register(TRACK_WINDOW, shadow[TRACK_WINDOW], status, 1'b1);
       $display("[%0.3f us] TRACK_WINDOW written again, status %0d", $realtime / 1000.0, status);
     end
-    pulse_reset("reset proc");
     bus_reserved = 1'b0;
+
+    // the timeline gives up the stale tag within eight events of the return,
+    // locks again within nine and then reads every lane but the late ones
+    limit = proc_stop_end + (TAG_LOSS_EVENTS + TAG_LOCK_EVENTS + 3) * 450.0;
+    while (proc_recovered_time == 0.0 && $realtime < limit) #100;
+    proc_recovery_watch = 1'b0;
+    check(proc_unlock_time > 0.0 && proc_unlock_time - proc_stop_end <= (TAG_LOSS_EVENTS + 1) * 450.0,
+          $sformatf("event %0d: timeline %0s after clk_proc returned, expected within %0d events", number,
+                    proc_unlock_time == 0.0 ? "never unlocked" :
+                    $sformatf("unlocked %0.2f us", (proc_unlock_time - proc_stop_end) / 1000.0), TAG_LOSS_EVENTS + 1));
+    check(proc_relock_time > 0.0 && proc_relock_time - proc_unlock_time <= TAG_LOCK_EVENTS * 450.0,
+          $sformatf("event %0d: timeline %0s after the unlock, expected within %0d events", number,
+                    proc_relock_time == 0.0 ? "never locked again" :
+                    $sformatf("locked again %0.2f us", (proc_relock_time - proc_unlock_time) / 1000.0),
+                    TAG_LOCK_EVENTS));
+    check(proc_recovered_time > 0.0 && proc_recovered_time - proc_relock_time <= 2 * 450.0,
+          $sformatf("event %0d: no bundle with only lanes %08h emptied and the reference lane's tag within two events of the lock",
+                    number, static_mask));
+    check(!proc_recovery_reset,
+          $sformatf("event %0d: processing reset or PLL reset during the recovery from the clk_proc stop", number));
+    if (proc_recovered_time > 0.0)
+      $display("[%0.3f us] event %0d: timeline unlocked %0.2f us and locked again %0.2f us after clk_proc returned, first full bundle tag %0d",
+               $realtime / 1000.0, number, (proc_unlock_time - proc_stop_end) / 1000.0,
+               (proc_relock_time - proc_stop_end) / 1000.0, proc_recovered_tag);
 `endif
   endtask
 
