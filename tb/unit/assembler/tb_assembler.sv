@@ -36,6 +36,11 @@ module tb_assembler #(
   localparam int TAG_JUMP_EVENT = 268;
   localparam int TAG_JUMP       = 3;
 
+  // The sweep covers every tag in eight events and the first arrival comes
+  // within one, so the timeline locks again within nine events of giving
+  // up the old tag
+  localparam int TAG_LOCK_EVENTS = 9;
+
   logic clk = 1'b0;
   logic reset = 1'b1;
   logic power_up_reset = 1'b1;
@@ -477,7 +482,7 @@ module tb_assembler #(
           show($sformatf("cycle %0d: timeline_locked rose without a relock", cycle));
           failed++;
         end else begin
-          if (cycle - unlock_cycle > RELOCK_EVENTS * CPE)
+          if (cycle - unlock_cycle > (episode == TAG ? TAG_LOCK_EVENTS : RELOCK_EVENTS) * CPE)
             episode_fault($sformatf("cycle %0d: relock took %0d cycles", cycle, cycle - unlock_cycle));
           if (lock_shift != episode_shift || reference_skew != skew)
             phase_moved = 1'b1;
@@ -715,8 +720,9 @@ module tb_assembler #(
         end
       end
 
-      // Write the elastic buffers and publish each frame, as the receivers do
-      // The frame sent at the time of event n is that of event source
+      // Write the elastic buffers and publish each frame, as the receivers do.
+      // After the tag jump the frame sent in the time of event n is that of
+      // a later event.
       first = (cycle - FIRST_TOGGLE) / CPE - 1;
       for (int n = first; n <= first + 3; n++)
         if (n >= 0 && source_of(n) < event_count)
