@@ -59,6 +59,9 @@ module event_timeline
   logic [3:0]           tag_events;
   logic                 near_seen;
   logic                 near_hit_seen;
+  logic                 tag_check;
+  logic                 tag_miss;
+  logic                 tag_near;
   logic                 phase_valid;
   logic [3:0]           early_events;
   logic                 checking;
@@ -234,6 +237,7 @@ module event_timeline
 
   always_ff @(posedge clk) begin
     phase_lost <= 1'b0;
+    tag_check  <= 1'b0;
 
     case (state)
       // Take the first sweep step here when the groups show an arrival of
@@ -324,22 +328,31 @@ module event_timeline
               off_events <= '0;
             end
 
-            // Learn the tag again when lanes arrive near the phase but none
-            // has carried the expected tag for eight events in a row, as
-            // after clk_proc stops for whole events. Raise no phase_lost,
-            // because the phase still holds and phase_lost starts a restart.
-            if (any_aligned && !(near_hit_seen || near_last && any_hit)) begin
-              if (tag_events != 4'(RELOCK_EVENTS - 1))
-                tag_events <= tag_events + 4'd1;
-              if (tag_events == 4'(RELOCK_EVENTS - 1) && (near_seen || near_last && any_arrival)) begin
-                locked     <= 1'b0;
-                armed      <= 1'b0;
-                window_tag <= target_tag;
-                state      <= SEARCH;
-              end
-            end else begin
-              tag_events <= '0;
+            // Register the tag verdict of the event
+            tag_check <= 1'b1;
+            tag_miss  <= any_aligned && !(near_hit_seen || near_last && any_hit);
+            tag_near  <= near_seen || near_last && any_arrival;
+          end
+        end
+
+        // Learn the tag again when lanes arrive near the phase but none has
+        // carried the expected tag for eight events in a row, as after
+        // clk_proc stops for whole events. The decision waits a cycle after R
+        // to keep the hit groups off the state register. Raise no
+        // phase_lost, because the phase still holds and phase_lost starts a
+        // restart.
+        if (tag_check) begin
+          if (tag_miss) begin
+            if (tag_events != 4'(RELOCK_EVENTS - 1))
+              tag_events <= tag_events + 4'd1;
+            if (tag_events == 4'(RELOCK_EVENTS - 1) && tag_near) begin
+              locked     <= 1'b0;
+              armed      <= 1'b0;
+              window_tag <= target_tag;
+              state      <= SEARCH;
             end
+          end else begin
+            tag_events <= '0;
           end
         end
 
