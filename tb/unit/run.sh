@@ -37,6 +37,7 @@ case $unit in
   monitors)
     sources="rtl/monitor/lane_monitors.sv sim/ecp5/DP16KD.sv"
     runs="ratio52:45 ratio73:42"
+    optimization=-O1
     writer="" ;;
   spy)
     sources="rtl/monitor/spy_buffers.sv rtl/monitor/spy_memory.sv sim/ecp5/DP16KD.sv"
@@ -90,7 +91,8 @@ build_configuration() {
     *) generics="" ;;
   esac
   # Compile without optimization, because the runs last seconds and the C++ build dominates.
-  # The link unit simulates milliseconds of lane traffic, so it takes -O1.
+  # The link unit simulates milliseconds of lane traffic and the monitors run
+  # 65,534 events, so both take -O1.
   echo "unit: building $binary"
   rm -f "$binary"
   verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style \
