@@ -71,8 +71,8 @@ if [ $stale -eq 1 ]; then
   # spends about seven minutes on that one function at -Os against half a
   # minute at -O0, while the smoke case runs only 15% longer. The precompiled
   # header is built at -Os, so these files read the plain header instead.
-  : > "$build/obj/unoptimized.mk"
   if [ $status -eq 0 ]; then
+    : > "$build/obj/unoptimized.mk"
     for file in $(awk '
         FNR == 1 { start = 0 }
         /^VlCoroutine .*__Vfork_.*\) \{$/ { start = FNR }
