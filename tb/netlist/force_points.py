@@ -11,6 +11,8 @@ FLIP_FLOPS = [
     ("right_reset.stages", "tb_right_reset"),
     ("processing_reset.stages", "tb_processing_reset"),
     ("core.control.management.forest_bank", "tb_forest_bank"),
+    ("core.framer.left_delay", "tb_left_delay"),
+    ("core.framer.probe_earlier", "tb_probe_earlier"),
     ("phy_mdc", "tb_phy_mdc"),
 ]
 

@@ -10,8 +10,10 @@
 `define TB_EVENT_TAG    dut.event_tag
 `define TB_EMPTIED_MASK dut.emptied_mask
 
-// scan width of a link receiver
-`define TB_SCAN_WIDTH(lane) dut.scan_width[lane]
+// scan width and alignment of a link receiver
+`define TB_SCAN_WIDTH(lane)   dut.scan_width[lane]
+`define TB_LANE_ALIGNED(lane) dut.lane_aligned[lane]
+`define TB_SAMPLE_TAP(lane)   dut.sample_tap[lane]
 
 // domain reset synchronizers, forced to all ones to assert a reset
 `define TB_RESET_LEFT   {dut.netlist.tb_left_reset_2.Q, dut.netlist.tb_left_reset_1.Q, dut.netlist.tb_left_reset_0.Q}
@@ -24,6 +26,18 @@
 // board timeline lock and reference lane, for the recovery after a restart
 `define TB_TIMELINE_LOCKED dut.timeline_locked
 `define TB_REFERENCE_LANE  dut.reference_lane
+
+// processing reset, aligned arrivals and lane tags, for the timeline lock time
+`define TB_PROC_RESET       dut.reset_proc
+`define TB_ALIGNED_ARRIVAL  dut.aligned_arrival
+`define TB_DONE_TAG(lane)   dut.done_tag[lane]
+
+// launch inputs of the output framer, forced only by the fault switches. A
+// force of the delay bits reaches only the alias in the netlist top, which
+// therefore stops the run on +ignore_delay_bits.
+`define TB_DELAY_BITS(lane) dut.delay_bits[lane]
+`define TB_LEFT_DELAY       {dut.netlist.tb_left_delay_1.Q, dut.netlist.tb_left_delay_0.Q}
+`define TB_PROBE_EARLIER    dut.netlist.tb_probe_earlier.Q
 
 // restart sequence
 `define TB_PLL_RESET    dut.pll_reset
