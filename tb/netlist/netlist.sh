@@ -42,11 +42,13 @@ tee -q -o $build/stat.txt stat
 sed -n '/=== design hierarchy ===/,$p' "$build/stat.txt" \
   | grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4)$" | sed 's/^ */netlist: /'
 
-# Name the forced cells and write the netlist
+# Name the forced cells and write the netlist. The MDIO pin stays a yosys
+# tristate cell, which nextpnr turns into its I/O buffer, so it is mapped to
+# its plain description for the simulators.
 python3 tools/stage.py --stamp "$build/stamps/netlist" \
   --inputs "$build/slt_top.json" tb/netlist/force_points.py tb/netlist/netlist.sh \
   --outputs "$build/slt_top_netlist.v" -- \
   sh -c "python3 tb/netlist/force_points.py $build/slt_top.json $build/slt_top_sim.json && \
-    yosys -q -p 'read_json $build/slt_top_sim.json; write_verilog -noattr $build/slt_top_netlist.v' && \
+    yosys -q -p 'read_json $build/slt_top_sim.json; techmap -map +/simcells.v t:\$_TBUF_; write_verilog -noattr $build/slt_top_netlist.v' && \
     rm $build/slt_top_sim.json"
 echo "netlist: $build/slt_top_netlist.v written"
