@@ -12,7 +12,7 @@ export TMPDIR=/tmp
 # is synthesized with the values that it passes, by the commands of
 # flow/synth.sh.
 parameters="PROC_RATIO_NUM=5 PROC_RATIO_DEN=2 NF=8 POWER_UP_CYCLES=20 PHY_RESET_CYCLES=250
-PHY_SETTLE_CYCLES=25 PRESENT_CYCLES=100 SCAN_TAPS=4 SCAN_FRAMES=1"
+PHY_SETTLE_CYCLES=25 PRESENT_CYCLES=100 ACTIVITY_CYCLES=1000 SCAN_TAPS=4 SCAN_FRAMES=1"
 generics=""
 : > "$build/netlist_parameters.svh.new"
 for setting in $parameters; do

@@ -12,6 +12,7 @@ module slt_top #(
   parameter int PHY_RESET_CYCLES  = `NETLIST_PHY_RESET_CYCLES,
   parameter int PHY_SETTLE_CYCLES = `NETLIST_PHY_SETTLE_CYCLES,
   parameter int PRESENT_CYCLES    = `NETLIST_PRESENT_CYCLES,
+  parameter int ACTIVITY_CYCLES   = `NETLIST_ACTIVITY_CYCLES,
   parameter int SCAN_TAPS         = `NETLIST_SCAN_TAPS,
   parameter int SCAN_FRAMES       = `NETLIST_SCAN_FRAMES
 ) (
@@ -47,6 +48,7 @@ module slt_top #(
     check_parameter("PHY_RESET_CYCLES", PHY_RESET_CYCLES, `NETLIST_PHY_RESET_CYCLES);
     check_parameter("PHY_SETTLE_CYCLES", PHY_SETTLE_CYCLES, `NETLIST_PHY_SETTLE_CYCLES);
     check_parameter("PRESENT_CYCLES", PRESENT_CYCLES, `NETLIST_PRESENT_CYCLES);
+    check_parameter("ACTIVITY_CYCLES", ACTIVITY_CYCLES, `NETLIST_ACTIVITY_CYCLES);
     check_parameter("SCAN_TAPS", SCAN_TAPS, `NETLIST_SCAN_TAPS);
     check_parameter("SCAN_FRAMES", SCAN_FRAMES, `NETLIST_SCAN_FRAMES);
   end
