@@ -14,16 +14,33 @@ Target                Script                         Time on this machine
 ===================== ============================== ========================================
 multiplier-model      tb/netlist/multiplier.sh       10 s
 block-ram-model       tb/netlist/block_ram.sh        4 min, after ``make synth``
-netlist-smoke         tb/netlist/run.sh smoke        10 min synthesis, 11 min build, 2 min run
+netlist-smoke         tb/netlist/run.sh smoke        10 min synthesis, 14 min build, 4 min run
 fourstate             tb/netlist/fourstate.sh        1 min, 10 min build, 10 min run
 fourstate-planted     tb/netlist/fourstate.sh        10 min, must fail on phy_mdc
                       no-mdc-init
-coverage              tb/netlist/coverage.sh         3 min
+coverage              tb/netlist/coverage.sh         11 min for the seven cases
 ===================== ============================== ========================================
 
-Outputs go to ``build/netlist/`` and ``build/coverage/``. The figures below
-come from runs on the RTL of commit bf6a7e8, made before these scripts were
-committed.
+Outputs go to ``build/netlist/`` and ``build/coverage/``. The results below
+come from the RTL of commit 5305001 with the netlist scripts of commit
+2bb04a0, run with seed 1 on the loaded build machine. The two cell model
+checks ran in one ``make release-checks``, which then stopped at the netlist
+build. After the netlist fixes of the two later commits, the netlist smoke
+and clean four-state runs ran with ``make -j2 netlist-smoke fourstate`` and
+the coverage run with ``make coverage``. Because make stopped at the failing
+netlist smoke run, the planted four-state run ran as the commands of the
+``fourstate-planted`` target.
+
+==================== ========================================================
+Target               Result
+==================== ========================================================
+multiplier-model     39,998 passed, 0 failed
+block-ram-model      558,578 passed, 0 failed
+netlist-smoke        361 passed, 0 failed (RTL 360), fails on the count
+fourstate            16 passed, 0 failed
+fourstate-planted    15 passed, 1 failed on phy_mdc, as required
+coverage             2,530 of 2,686 RTL lines (94.2 %), 1 passed, 0 failed
+==================== ========================================================
 
 Simulation netlist
 ~~~~~~~~~~~~~~~~~~
@@ -33,15 +50,18 @@ of ``slt_top``, and a netlist has no parameters. ``tb/netlist/netlist.sh``
 therefore synthesizes the board with the commands of ``flow/synth.sh`` and
 the values that the testbench passes (``POWER_UP_CYCLES`` 20,
 ``PHY_RESET_CYCLES`` 250, ``PHY_SETTLE_CYCLES`` 25, ``PRESENT_CYCLES`` 100,
-``SCAN_TAPS`` 4, ``SCAN_FRAMES`` 1). With the release values the PHY reset
+``ACTIVITY_CYCLES`` 1,000, ``SCAN_TAPS`` 4, ``SCAN_FRAMES`` 1). When the
+testbench passes a parameter that the netlist top does not declare, the
+Verilator build stops, and a value other than the one the netlist was built
+with stops the run at time zero. With the release values the PHY reset
 alone lasts 10 ms, and the testbench gives up after about 2 ms. The scaled
 netlist differs from the release netlist only in these counters.
 
 =================== ============ ============ ========= ============ =========
 Netlist             LUT4         TRELLIS_FF   CCU2C     DP16KD       MULT18X18D
 =================== ============ ============ ========= ============ =========
-release             30,411       38,012       6,607     121          104
-testbench scaling   30,552       37,888       6,484     121          104
+release             31,544       35,081       6,880     121          104
+testbench scaling   31,513       34,748       6,735     121          104
 =================== ============ ============ ========= ============ =========
 
 The script then gives plain names to the cells that the testbench forces
@@ -49,9 +69,25 @@ The script then gives plain names to the cells that the testbench forces
 ``build/netlist/smoke/slt_top_netlist.v``. A force must reach the cell that
 drives a net, because a flattened net keeps its other names as aliases and
 forcing an alias leaves the net itself untouched. The reset synchronizer
-stages and the forest bank are therefore forced on the ``Q`` of their
-flip-flops, and the PLL lock inputs at the ``LOCK`` output of the PLL models,
-whose only load is the management synchronizer.
+stages, the forest bank and the output framer's side delay (``left_delay``)
+and earliest-lane probe (``probe_earlier``) are therefore forced on the ``Q``
+of their flip-flops, and the PLL lock inputs at the ``LOCK`` output of the
+PLL models, whose only load is the management synchronizer.
+
+The receivers' delay bits are the exception. The testbench names them per
+lane through a generate index, and a macro cannot build a cell name from
+that index, so the netlist top only reads them through an alias. A force of
+that alias would leave the receivers untouched and the fault switch would
+pass unnoticed, so the netlist top stops the run at time zero when
+``+ignore_delay_bits`` is given (``slt_top: +ignore_delay_bits cannot force
+the receivers of the netlist``). The receivers' alignment, sampling tap and
+frame tag, the timeline's aligned arrivals and ``reset_proc`` are only read,
+and they come through plain names like the other read nets.
+
+The MDIO pin leaves synthesis as a yosys tristate cell (``$_TBUF_``), which
+nextpnr turns into the pin's I/O buffer. Neither simulator knows that cell,
+so the script maps it to a plain conditional assignment with the yosys
+``simcells.v`` library before it writes the netlist.
 
 The netlist runs use the logic cell models that yosys installs
 (``ecp5/common_sim.vh`` and ``ecp5/ccu2c_sim.vh`` in ``yosys-config
@@ -71,8 +107,8 @@ Verilator with the settings of the board (input and output registers on
 Every pair of seven extreme operands in all four signednesses is followed by
 random operands, 4,000 cycles in all, and every product is compared with a
 64-bit reference at the expected latency. The run gives 39,998 passed and 0
-failed. With ``LATENCY=3`` it gives 1,207 passed and 38,787 failed, and with
-``LATENCY=1`` it fails as well.
+failed, on commit 5305001 as before. With ``LATENCY=3`` it gives 1,207
+passed and 38,787 failed, and with ``LATENCY=1`` it fails as well.
 
 ``tb/netlist/block_ram.sh`` synthesizes ``tb/netlist/ram_cases.sv``, which
 holds the sector list, spy, lookup table and control memories of the RTL and
@@ -122,8 +158,9 @@ cycles it fails six ports on the second.
 
 On the RTL of commit 0107113 with the output registers instantiated in the
 sector list, spy, control and lane monitor memories, the run gives 558,578
-passed and 0 failed: 24,286 checks of the RTL against the netlist and
-534,292 checks against the reference, 48,572 for each memory port and cell
+passed and 0 failed, and commit 5305001 gives the same counts: 24,286
+checks of the RTL against the netlist and 534,292 checks against the
+reference, 48,572 for each memory port and cell
 port. Bits were left open in 1,508 checks of the counter memory, where a
 lane is read and written in one cycle, in 7,247 and 8,919 checks of the two
 WRITETHROUGH cell ports, and in fewer than 30 checks of every other port.
@@ -165,15 +202,31 @@ stops when ``tb/top/tb_paths.svh`` defines a reference that the netlist file
 lacks. It then runs the same cases on the RTL and passes only when both end
 with no failure and the same number of checks.
 
-The smoke case gives 346 passed and 0 failed on the netlist, as on the RTL.
-Every output frame and emptied mask matches the model, the latency is 288 UI,
-and the spy and monitor reads match. You can name other cases too:
-``sh tb/netlist/run.sh errors resets`` gives 918 and 981 passed with none
+On the netlist the smoke case gives 361 passed and 0 failed, and on the RTL
+360 passed and 0 failed. Every output frame and emptied mask matches the
+model, the latency is 288.00 UI, the timeline lock check passes (3 cycles
+after the expected event), and the spy comparison gives 8 passed. The script
+still fails, because the check counts differ by one. The testbench makes one
+check in a netlist build that an RTL build never makes, the check in its
+fault planning that no output fault is requested, since only an RTL build
+names the ranker register. That check passes whenever the case plants no
+fault, so every clean case counts one more check on the netlist. The
+testbench should make that check only when a fault is requested. Until then
+``make netlist-smoke`` fails and ``make release-checks`` stops there.
+
+The netlist's timeline locked on the arrival of tag 59, one event later than
+the RTL run with seed 1 (tag 58). The RTL with seeds 2 and 3 also locks on
+tag 59, with 360 checks, so the later start lies within what the RTL does
+under other random draws of the clock and I/O models.
+
+You can name other cases too. On commit bf6a7e8
+``sh tb/netlist/run.sh errors resets`` gave 918 and 981 passed with none
 failed, as on the RTL, so the forced domain resets act on the netlist as
-they do on the RTL. The script splits the large netlist
-functions (``--output-split-cfuncs``), which cut the C++ build from about 35
-minutes to a few, so the build takes about 11 minutes in all. Synthesis runs
-again only when a source has changed.
+they do on the RTL. They have not been run on commit 5305001. The script
+splits the large netlist functions (``--output-split-cfuncs``), which cut
+the C++ build from about 35 minutes to a few, so the build takes about 14
+minutes in all on the loaded machine. Synthesis runs again only when a
+source has changed.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -222,28 +275,29 @@ interface document, section Forest tables).
 Signal                 Reset        Released (µs)  Result
 ====================== ============ ============== ========
 led                    all          15.946         pass
-phy_reset_n, phy_mdc   management   0.720          pass
-rgmii_txc, rgmii_txd,  control      11.944         pass
+phy_reset_n, phy_mdc   management   0.920          pass
+rgmii_txc, rgmii_txd,  control      11.984         pass
 rgmii_tx_ctl
 lane_out,              output path  15.946         pass
 lane_out_clock
-reset_mgmt             itself       0.720          pass
+reset_mgmt             itself       0.920          pass
 reset_left             itself       13.229         pass
 reset_right            itself       15.946         pass
 reset_proc             itself       13.908         pass
 power_up_reset_proc    itself       4.258          pass
 reset_output           itself       15.946         pass
-reset_eth, reset_rx    itself       11.944, 11.937 pass
+reset_eth, reset_rx    itself       11.984, 11.977 pass
 ====================== ============ ============== ========
 
-On the RTL of commit 0107113 the clean run gives 16 passed and 0 failed,
-with 44 frames sent on each lane and 12 events scored. Every signal is known
-from time zero. With ``no-mdc-init`` the testbench removes the initial value of the
+On commit 5305001 the clean run gives 16 passed and 0 failed, with 44 frames
+sent on each lane and 12 events scored. Every signal is known from time
+zero. With ``no-mdc-init`` the testbench removes the initial value of the
 ``phy_mdc`` register, which has no reset, and the run gives 15 passed and 1
-failed, with ``phy_mdc`` unknown from the end of the management reset on.
-With ``+idle_lanes`` on the ``vvp`` command line the lanes stay idle, no
-event is scored, and the run gives 15 passed and 1 failed, with ``lane_out``
-failing because no event was scored.
+failed, with ``phy_mdc`` unknown from the end of the management reset at
+0.920 µs on.
+On commit 0107113, with ``+idle_lanes`` on the ``vvp`` command line, the
+lanes stayed idle, no event was scored, and the run gave 15 passed and 1
+failed, with ``lane_out`` failing because no event was scored.
 
 Without the zero tables the run gives 15 passed and 1 failed, with
 ``lane_out`` unknown at 30.996 µs. The unknown value was traced through the
@@ -273,33 +327,53 @@ Line coverage
 ~~~~~~~~~~~~~
 
 ``tb/netlist/coverage.sh`` builds the top-level testbench with
-``--coverage-line`` into ``build/coverage/``, runs the smoke, errors and
-resets cases with a data file each, merges them with ``verilator_coverage``
-and counts the covered lines of ``rtl/`` per file and in total. It fails
-below 90 % (``COVERAGE_MINIMUM``) and names the source files that hold no
-line point.
+``--coverage-line`` into ``build/coverage/``, runs the cases that you name
+with a data file each, merges them with ``verilator_coverage`` and counts
+the covered lines of ``rtl/`` per file and in total. ``make coverage`` names
+the seven cases of ``make tb``. The script fails below 90 %
+(``COVERAGE_MINIMUM``) and names the source files that hold no line point.
 
-All three cases pass, and 2,014 of 2,118 RTL lines (95.1 %) are covered. Most
-of the lines left are error and recovery branches: received frames with a
-bad preamble or a receive error, bridge time-outs, writes to read-only
-registers, the build and scratch registers, and the relock and restart
-branches of the timeline and the management sequence, which only a clock
-loss reaches.
+All seven cases pass with the counts of a plain RTL run:
 
-============================== ==========
-File                           Covered
-============================== ==========
-rtl/control/register_bus.sv    82.3 %
-rtl/control/rgmii_receiver.sv  82.7 %
-rtl/control/bus_bridge.sv      84.4 %
-rtl/control/management.sv      86.7 %
-rtl/control/request_executor.sv 87.8 %
-rtl/control/processing_registers.sv 87.9 %
-rtl/assembly/event_timeline.sv 89.2 %
-============================== ==========
+============= ======= ======
+Case          Passed  Failed
+============= ======= ======
+smoke         352     0
+errors        919     0
+resets        983     0
+domain_resets 1,945   0
+control_udp   482     0
+reset_probes  1,386   0
+mgmt_reset    1,943   0
+============= ======= ======
 
-Every other file is above 95 %. ``slt_pkg.sv``, ``phase_locked_loop.sv`` and
-``slt_top.sv`` hold no line point. With a minimum of 96 % the script fails.
+Together they cover 2,530 of 2,686 RTL lines (94.2 %). Every file below
+95 % is listed here.
+
+=================================== ======== ==========
+File                                Covered  Lines
+=================================== ======== ==========
+rtl/control/request_executor.sv     79.8 %   194 of 243
+rtl/control/management.sv           87.1 %   196 of 225
+rtl/assembly/event_timeline.sv      89.2 %   132 of 148
+rtl/control/processing_registers.sv 90.9 %   30 of 33
+rtl/control/bus_bridge.sv           91.9 %   124 of 135
+rtl/control/rgmii_receiver.sv       92.3 %   250 of 271
+=================================== ======== ==========
+
+Most of the open lines in ``request_executor.sv`` belong to the functions
+that build the checksum constant and the reply template ROM. Verilator
+evaluates them at elaboration, so their line points can never count. The
+template entries of the constant header bytes stay open as well, because no
+case looks them up at run time. In ``management.sv`` the open lines are the
+restart steps, the PHY control register and its restart of the PHY reset,
+and the error answers to bad addresses and to a bank selection cut by a
+processing reset. In
+``event_timeline.sv`` they are the relock after events arrive off the
+timeline and the early relock, which only a clock loss reaches.
+``slt_pkg.sv``, ``phase_locked_loop.sv`` and the three memories that only
+instantiate ``DP16KD`` (``list_memory.sv``, ``control_ram.sv`` and
+``spy_memory.sv``) hold no line point.
 
 Not checked
 ~~~~~~~~~~~
@@ -307,8 +381,11 @@ Not checked
 * The smoke run and the four-state run use the netlist with the testbench's
   time scaling, not ``build/synth/slt_top.json`` itself.
 * ``make netlist-smoke`` runs the smoke case only. The clock-loss case and
-  the fault switches (the forced PLL locks and forest bank) have not been run
-  on the netlist.
+  the fault switches (the forced PLL locks, forest bank, side delay and
+  probe) have not been run on the netlist. ``+ignore_delay_bits`` cannot run
+  on the netlist at all.
+* ``make netlist-smoke`` fails on the check count described above, so no
+  complete ``make release-checks`` has passed on commit 5305001.
 * The four-state run scores every event with the forest tables at their
   configured zeros, so the scorer's data path carries only zeros there. No
   register access is made in it, and the forest is not loaded.
