@@ -784,7 +784,8 @@ module tb_top #(
         fault_value = directives[d].duration[0];
       end
 `ifndef TB_RTL_PATHS
-    check(fault_kind == "", {fault_kind, " needs the ranker register, which only an RTL build names"});
+    if (fault_kind != "")
+      check(1'b0, {fault_kind, " needs the ranker register, which only an RTL build names"});
 `endif
     if (fault_kind == "stuck_bit")
       $display("[%0.3f us] output lane %0d payload bit %0d held at %0d in the ranker register", $realtime / 1000.0,
