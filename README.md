@@ -83,7 +83,7 @@ README unless a row names another.
 
 | Requirement | State | Figure and source |
 |---|---|---|
-| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 32,806 LUT4, 7,441 CCU2C, 576 TRELLIS_DPR16X4, 35,801 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D (commit 12b1efc) |
+| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 32,626 LUT4, 7,082 CCU2C, 576 TRELLIS_DPR16X4, 35,531 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D (commit f5a2ece) |
 | Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,386/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 536/0, spy 84,950/0, monitors 3,522/0, link 27,554/0 (246,892/0 over all 216 frame positions in `make link-unit`) |
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,146/0 at 5/2 and at 7/3, every event at 288 UI (RTL of commit 0107113) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,303/0 at 5/2 seeds 1 to 3 and 7/3 (commit 1ab7bf6) |
@@ -99,7 +99,7 @@ README unless a row names another.
 | Planted faults caught by CI | met | 4 of the 4 listed faults that are not equivalent, one of them in the constraints; 1 more listed as equivalent with its reason (`tests/mutants`) |
 | Control over UDP, ARP and ICMP echo, MDIO master, status LEDs | met in simulation | case `control_udp`: ARP, echo, register access, every dropped-frame kind and its counter, MDIO reads and writes to a PHY model, the four LEDs; every case loads its forest and reads its spy over UDP |
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
-| Release checks | partly run | block RAM model 558,578/0 on this tree; four-state run with lane traffic 16/0 on the netlist of commit 0107113; coverage and the netlist smoke run not repeated since commit bf6a7e8 (95.1%, 346/0); `make release` has not been run as one target and no bitstream has been packed |
+| Release checks | partly met | on the RTL of commit 5305001 (`doc/release_checks.rst`): line coverage of `rtl/` by the seven CI cases 94.2% (2,530 of 2,686 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone; netlist smoke run NETLIST_SMOKE; bitstream packed with `ecppack --compress` from route 16 grade 8 seed 2 (1,531,014 bytes, not committed); `make release` has not been run as one target |
 
 `make ci` passed on a clean clone of commit b5993b2 with an empty HOME in
 586 s (9.8 minutes) on 15 cores, against the 20 minutes aimed at. Synthesis
@@ -188,14 +188,20 @@ are targets that have not been met yet, with the best figure so far.
     the control path with UDP, ARP, ICMP and MDIO about 3,171 LUT
     positions, which with the lane monitors exceeds its 2,600 line, and the
     30 link receivers about 10,200 LUT4 positions against 7,200.
-11. Release checks: coverage and the netlist smoke run were last made on
-    the RTL of commit bf6a7e8 (95.1%, 346/0), and the four-state run with
-    lane traffic (16/0) on the netlist of commit 0107113, whose forest
-    tables start at zero, so the scorer's data path carries only zeros
-    there. The block RAM reference follows the memory usage guide from
-    memory, not from a copy of it. `make release` has not been run as one
-    target, no bitstream has been packed, and no grade has four routed seeds
-    of the current design.
+11. Release checks: `make release` has not been run as one target from a
+    clean checkout, and no grade has four routed seeds of one commit. The
+    release checks ran piecewise on the RTL of commit 5305001, not on the
+    commit that carries this README, whose receiver, framer and netlist
+    harness differ. Three files stay below 90% line coverage:
+    `request_executor.sv` (79.8%, mostly functions that Verilator evaluates
+    at elaboration), `management.sv` (87.1%, restart steps, the PHY control
+    register and error answers) and `event_timeline.sv` (89.2%, relock
+    branches that only a clock loss reaches). The `+no_probe` and
+    `+ignore_side_delay` switches pass the smoke case on both the RTL and
+    the netlist, so nothing shows yet that forcing the renamed netlist cells
+    has an effect, and the clock-loss case has not been run on the netlist.
+    The block RAM reference follows the memory usage guide from memory, not
+    from a copy of it.
 12. The testbench reads the emptied mask of each event through a
     hierarchical reference, not through the LANE_EMPTIED register, because
     a register read takes longer than an event.
