@@ -86,7 +86,7 @@ README unless a row names another.
 | Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 32,626 LUT4, 7,082 CCU2C, 576 TRELLIS_DPR16X4, 35,531 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D (commit f5a2ece) |
 | Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,386/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 536/0, spy 84,950/0, monitors 3,522/0, link 27,554/0 (246,892/0 over all 216 frame positions in `make link-unit`) |
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,146/0 at 5/2 and at 7/3, every event at 288 UI (RTL of commit 0107113) |
-| Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,303/0 at 5/2 seeds 1 to 3 and 7/3 (commit 1ab7bf6) |
+| Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (receiver of commit 683d3f0), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, 1,184/0 (receiver of commit 683d3f0); `make tb-long` at scaled timers: clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
 | Grade 8 closure, every clock | not met | route 16, grade 8 seed 2: clk_proc 109.90 MHz, sclk_left 146.80, clk_eth 140.15, clk_rx 180.15, clk_mgmt 133.71, all met; sclk_right 104.30 MHz against 120 (known issue 1). Seeds 1 and 3 had not finished routing when this README was written |
 | Grade 7 closure, every clock | not met | route 4 (d371fe4, before the spy and monitors), seeds 1 and 2: clk_proc 92.1 and 86.7 MHz, sclk_right 96.0 and 88.8 MHz; route 16 at grade 7 seed 1 had not finished routing |
