@@ -36,11 +36,17 @@ Target               Result
 ==================== ========================================================
 multiplier-model     39,998 passed, 0 failed
 block-ram-model      558,578 passed, 0 failed
-netlist-smoke        361 passed, 0 failed (RTL 360), fails on the count
+netlist-smoke        360 passed, 0 failed, the same as the RTL run (commit 032244a)
 fourstate            16 passed, 0 failed
 fourstate-planted    15 passed, 1 failed on phy_mdc, as required
 coverage             2,530 of 2,686 RTL lines (94.2 %), 1 passed, 0 failed
 ==================== ========================================================
+
+The netlist smoke run first gave 361 passed against the RTL's 360 and
+failed the comparison of counts, because the netlist build counted the
+output-fault check of every case. Commit 032244a counts it only when a case
+asks for an output fault, and ``make netlist-smoke`` then gave 360 passed,
+0 failed on both the RTL and the netlist.
 
 Simulation netlist
 ~~~~~~~~~~~~~~~~~~

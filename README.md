@@ -89,7 +89,7 @@ README unless a row names another.
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (receiver of commit 683d3f0), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, 1,184/0 (receiver of commit 683d3f0); `make tb-long` at scaled timers: clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
 | Grade 8 closure, every clock | not met | route 16, grade 8 seed 2: clk_proc 109.90 MHz, sclk_left 146.80, clk_eth 140.15, clk_rx 180.15, clk_mgmt 133.71, all met; sclk_right 104.30 MHz against 120 (known issue 1). Seeds 1 and 3 had not finished routing when this README was written |
-| Grade 7 closure, every clock | not met | route 4 (d371fe4, before the spy and monitors), seeds 1 and 2: clk_proc 92.1 and 86.7 MHz, sclk_right 96.0 and 88.8 MHz; route 16 at grade 7 seed 1 had not finished routing |
+| Grade 7 closure, every clock | not met | route 16, grade 7 seed 1: clk_proc 92.22 MHz, sclk_right 86.85, clk_eth 119.80 missed; sclk_left 121.26, clk_rx 140.21, clk_mgmt 111.81 met; hold met (0.083 ns) |
 | Every clock crossing listed and bounded in the routed delays | not met | `tools/crossing_check.py` on route 16 grade 8 seed 2: 7,789 pairs of start and end, none unlisted, every bound met but the frame-done toggles (3.733 ns against 2.2 ns, known issue 8); in CI the netlist is checked against the list |
 | Hold at every clock | met at grade 8 on route 16 | `tools/hold_check.py`: worst slack 0.059 ns over 82,389 endpoints, grade 8 seed 2; grade 7 missed by 72 ps on route 4 with an assumed 0.3 ns skew allowance |
 | Scorer growth with the quality feature at most 1.10 | met | 1.092 in LUT4, 1.051 in LUT4 positions (`runs/ooc`) |
@@ -99,7 +99,7 @@ README unless a row names another.
 | Planted faults caught by CI | met | 4 of the 4 listed faults that are not equivalent, one of them in the constraints; 1 more listed as equivalent with its reason (`tests/mutants`) |
 | Control over UDP, ARP and ICMP echo, MDIO master, status LEDs | met in simulation | case `control_udp`: ARP, echo, register access, every dropped-frame kind and its counter, MDIO reads and writes to a PHY model, the four LEDs; every case loads its forest and reads its spy over UDP |
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
-| Release checks | partly met | on the RTL of commit 5305001 (`doc/release_checks.rst`): line coverage of `rtl/` by the seven CI cases 94.2% (2,530 of 2,686 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone; netlist smoke run NETLIST_SMOKE; bitstream packed with `ecppack --compress` from route 16 grade 8 seed 2 (1,531,014 bytes, not committed); `make release` has not been run as one target |
+| Release checks | partly met | on the RTL of commit 5305001 (`doc/release_checks.rst`): line coverage of `rtl/` by the seven CI cases 94.2% (2,530 of 2,686 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone; netlist smoke run 360/0, the same as the RTL (testbench of commit 032244a); bitstream packed with `ecppack --compress` from route 16 grade 8 seed 2 (1,531,014 bytes, not committed); `make release` has not been run as one target |
 
 `make ci` passed on a clean clone of commit b5993b2 with an empty HOME in
 586 s (9.8 minutes) on 15 cores, against the 20 minutes aimed at. Synthesis
@@ -133,8 +133,10 @@ are targets that have not been met yet, with the best figure so far.
    and 88.8 MHz. Commit 8b5162a gives the matcher's multiplier route and
    the scorer's slot select a cycle each, won back inside each unit (out of
    context at grade 7: matcher 136.2, 129.0 and 134.7 MHz on seeds 1 to 3,
-   scorer 139.2 MHz). Route 16 at grade 7 seed 1 had not finished routing.
-   The matcher's running minimum and the timeline's reads of the lane
+   scorer 139.2 MHz). Route 16 at grade 7 seed 1 gave clk_proc 92.22 MHz
+   (the assembler's flags to the spy's frozen tag, and the timeline),
+   sclk_right 86.85 MHz (the framer path of known issue 1) and clk_eth
+   119.80 MHz (the framer's side-delay arithmetic). The matcher's running minimum and the timeline's reads of the lane
    registers are not yet pipelined. The 7/3 fallback ratio is simulated
    but not routed.
 3. The link receiver judges a scan tap only on frames at a frame boundary

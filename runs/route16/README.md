@@ -70,14 +70,25 @@ placement of seed 1 went from 82,288 overused wires after its first
 iteration to 26,364 after its seventh and rose again (26,780, 27,214), so
 it was stopped.
 
-| Clock | Target MHz | Grade 8 seed 2 |
-|---|---|---|
-| clk_proc | 100.0 | 109.90 |
-| sclk_left | 120.0 | 146.80 |
-| sclk_right | 120.0 | 104.30, missed |
-| clk_eth (phy_clk125) | 125.0 | 140.15 |
-| clk_rx (rgmii_rxc) | 125.0 | 180.15 |
-| clk_mgmt (osc_25mhz) | 25.0 | 133.71 |
+| Clock | Target MHz | Grade 8 seed 2 | Grade 7 seed 1 |
+|---|---|---|---|
+| clk_proc | 100.0 | 109.90 | 92.22, missed |
+| sclk_left | 120.0 | 146.80 | 121.26 |
+| sclk_right | 120.0 | 104.30, missed | 86.85, missed |
+| clk_eth (phy_clk125) | 125.0 | 140.15 | 119.80, missed |
+| clk_rx (rgmii_rxc) | 125.0 | 180.15 | 140.21 |
+| clk_mgmt (osc_25mhz) | 25.0 | 133.71 | 111.81 |
+| Hold, worst slack ns | | 0.059 | 0.083 |
+| Frame-done crossing, ns (bound 2.2) | | 3.733 | 3.235 |
+| Iterations, time in the router | | 1,140,830, 9,506 s | 1,238,857, 12,151 s |
+| Wall time, min | | 169.8 | 214.0 |
+
+The grade 7 run of the same placement seed finished later. Its clk_proc
+misses by 0.844 ns, from the assembler's flags to the spy's frozen tag (10
+endpoints, 8.7 ns of routing) and inside the timeline (6 endpoints);
+sclk_right misses by 3.182 ns on the same framer path as grade 8; clk_eth
+misses on the framer's side-delay arithmetic from late_count. Grade 7
+closure is release 2's target and was not pursued here.
 
 Utilization: 56,167 of 83,640 TRELLIS_COMB (67%), 35,801 TRELLIS_FF, 576
 TRELLIS_RAMW, 121 of 208 DP16KD, 104 of 156 MULT18X18D. Hold is met on
