@@ -48,10 +48,16 @@ ranker_sources="rtl/output/ranker.sv rtl/score/ooc/ranker_ooc.sv"
 # Synthesize the three blocks side by side
 synthesize scorer_nf8 scorer "-G NF=8" $scorer_sources & eight=$!
 synthesize scorer_nf9 scorer "-G NF=9" $scorer_sources & nine=$!
-synthesize ranker ranker_ooc "" $ranker_sources & ranker=$!
+# The ranker keeps its hierarchy, so that its crossbar slices stay separate modules
+synthesize ranker ranker_ooc "--keep-hierarchy" $ranker_sources & ranker=$!
 wait $eight
 wait $nine
 wait $ranker
+
+# Check the ranker's fanout before placement
+fanout=0
+python3 rtl/score/ooc/ranker_fanout.py "$out/ranker/netlist.json" > "$out/ranker/fanout.txt" || fanout=1
+cat "$out/ranker/fanout.txt"
 
 # Place and route them side by side
 place scorer_nf8 &
@@ -62,3 +68,4 @@ wait
 # Summarize, failing on a missed target or a missing figure
 python3 rtl/score/ooc_summary.py "$out" | tee "$out/summary.txt"
 grep -q "^ooc: all targets met" "$out/summary.txt"
+[ "$fanout" -eq 0 ] || { echo "ooc: ranker fanout limits missed, see $out/ranker/fanout.txt"; exit 1; }
