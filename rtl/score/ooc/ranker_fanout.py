@@ -31,7 +31,10 @@ def name_bits(module):
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: ranker_fanout.py NETLIST")
-    modules = json.load(open(sys.argv[1]))["modules"]
+    try:
+        modules = json.load(open(sys.argv[1]))["modules"]
+    except (OSError, ValueError, KeyError) as problem:
+        sys.exit(f"fanout: cannot read {sys.argv[1]}: {problem}")
     tops = [name for name, module in modules.items() if module.get("attributes", {}).get("top")]
     if len(tops) != 1:
         sys.exit(f"fanout: {len(tops)} top modules in {sys.argv[1]}")
@@ -40,7 +43,6 @@ def main():
 
     # Check the harness registers in front of the ranker
     loads = loads_of(top)
-    names = name_bits(top)
     for name in SINGLE_LOAD:
         net = top["netnames"].get(name)
         if net is None:

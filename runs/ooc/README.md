@@ -118,6 +118,85 @@ The kinematics-to-scorer route has no figure here, because the scorer's
 features are ports of its out-of-context build. Neither change has been
 routed in the whole design yet.
 
+## Ranker wiring
+
+The router2 heat map under "Congestion that remains" in the route 16 record
+gave 8.1% of the overused wires to the candidate records from the
+kinematics slots to the ranker and 7.1% to the ranker's rank decode. Every
+candidate bit went to the output crossbar of all eight ranks, and every
+decoded select drove the 81 to 83 record bits of its rank.
+
+The ranker now loads a copy of the candidate records and scores on every
+cycle, so each input bit has one load. The candidates hold from
+`features_valid` to the next one and the scores from `scores_valid` to the
+next, so the copy is current from the following cycle. The group order is
+taken from the copy a cycle after `features_valid`, 15 cycles before the
+scores arrive. The ranks are registered beside the count logic as before,
+but on every cycle, so that `scores_valid` drives a single gate. The
+crossbar is split into five slices of 16 or 17 record bits
+(`ranker_slice`), each with its own rank decoder and its own copy of the
+load strobe for its payload bits. The ranks are still registered at
+`scores_valid` and the payloads at `rank_valid`, so the latency is
+unchanged.
+
+The slices are marked `keep_hierarchy`, because yosys merges identical
+registers and LUTs within one module even when they carry `keep`. They
+survive only while their module is not flattened: `rtl/score/ooc.sh` reads
+the ranker with `read_slang --keep-hierarchy`, and the whole-design
+synthesis keeps them only when `ranker_slice*` is in its keep_hierarchy
+list beside the matcher and kinematics slots. A whole-design synthesis with
+that name added to the list of `flow/synth.sh` kept the five slices, with at
+most 17 loads on any net inside them, and took 33,009 LUT4 and 36,192
+flip-flops. The same sources with the slices flattened took 32,657 LUT4 and
+36,188 flip-flops. The crossing check passed on both netlists.
+
+The runs below used the commands of `rtl/score/ooc.sh` for the ranker
+alone, grade 7, seed 1, on the ranker of the parent commit and of this
+change.
+
+| Ranker | LUT4 | CCU2C | LUT4 positions | FF | Fmax MHz |
+|---|---|---|---|---|---|
+| before | 3,709 | 168 | 4,159 | 1,432 | 148.30 |
+| after | 4,060 | 168 | 4,510 | 2,093 | 141.92 |
+
+The fanout was counted on the synthesized harness, flattened, without the
+clock:
+
+| Nets | Before | After |
+|---|---|---|
+| largest | 673, `rank_valid` to the payload clock enables | 136, each load strobe |
+| rank decode selects | 64 nets of 81 to 83 | 320 nets of 16 or 17 |
+| harness candidate registers | up to 29 | 1 |
+| harness `features_valid`, `scores_valid` | 84, 25 | 1, 1 |
+| harness score registers | up to 22 | up to 15 |
+| nets above 20 loads | 115 | 78 |
+
+The score bits still feed the 28 comparison carry chains in the
+`scores_valid` cycle, because the ranks must be registered at its end. The
+other nets above 20 loads lie inside the ranker: the five load strobes, the
+group-order enable (84), the rank and valid registers that feed the five
+decoders (40), and the valid and jet bits of the copy (30 and 22). The copy
+adds 648 flip-flops. The four extra decoders and the slot field, whose
+constant values the slices cannot see, add about 350 LUT4.
+
+Both runs are limited by the same path, from the registered scores through
+a comparison chain and the count into the rank registers, five levels:
+6.74 ns before and 7.05 ns after. A first version kept a copy of the rank
+registers in each slice. It reached only 130.62 MHz, because the count then
+ended on five registers spread over the crossbar (7.66 ns), and it was
+dropped.
+
+`rtl/score/ooc/ranker_fanout.py` checks the synthesized harness before
+placement, and `rtl/score/ooc.sh` fails when the check does. It fails when a
+harness register in front of the ranker, other than the scores, drives more
+than one load, when no crossbar slice is left, or when a net inside a slice
+other than the clock drives more than 20 loads. It reported four failures
+on the ranker of the parent commit, no slice on the new ranker read without
+`--keep-hierarchy`, and 42 loads with two slices instead of five.
+
+Not run for the ranker: the scorers of the same script, other seeds,
+grade 8, and a route of the whole design.
+
 ## Not run
 
 Grade 8 out of context, and the other seeds of units other than the matcher.
