@@ -106,7 +106,7 @@ module ranker
   // Register the ranks
   // The ranks are loaded on every cycle, so that scores_valid has one load.
   // The scores and the group order hold across scores_valid, so the ranks
-  // seen at rank_valid are those of the scores_valid cycle.
+  // seen with the load strobes are those of the scores_valid cycle.
   logic [RANK_BITS-1:0] rank [NUM_MUONS];
   logic [NUM_MUONS-1:0] rankable;
 

@@ -136,7 +136,7 @@ but on every cycle, so that `scores_valid` drives a single gate. The
 crossbar is split into five slices of 16 or 17 record bits
 (`ranker_slice`), each with its own rank decoder and its own copy of the
 load strobe for its payload bits. The ranks are still registered at
-`scores_valid` and the payloads at `rank_valid`, so the latency is
+`scores_valid` and the payloads a cycle later, so the latency is
 unchanged.
 
 The slices are marked `keep_hierarchy`, because yosys merges identical
