@@ -175,6 +175,7 @@ endmodule
 
 // Ranker crossbar slice
 
+// verilator lint_off DECLFILENAME
 (* keep_hierarchy *)
 module ranker_slice
   import slt_pkg::*;

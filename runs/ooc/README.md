@@ -181,7 +181,9 @@ constant values the slices cannot see, add about 350 LUT4.
 
 Both runs are limited by the same path, from the registered scores through
 a comparison chain and the count into the rank registers, five levels:
-6.74 ns before and 7.05 ns after. A first version kept a copy of the rank
+6.74 ns before and 7.05 ns after. Placing and routing the same netlists
+with seeds 2 and 3 gave 142.05 and 146.52 MHz before, and 145.03 and
+142.05 MHz after, so the change costs about 3 MHz on average. A first version kept a copy of the rank
 registers in each slice. It reached only 130.62 MHz, because the count then
 ended on five registers spread over the crossbar (7.66 ns), and it was
 dropped.
