@@ -35,7 +35,7 @@ python3 tools/stage.py --stamp "$build/stamps/synth" --inputs $sources $(find rt
 read_slang --keep-hierarchy -v $cells/cells_bb.v -v $build/dp16kd_bb.v --top slt_top $generics $sources
 hierarchy -top slt_top
 setattr -mod -unset keep_hierarchy A:keep_hierarchy
-setattr -mod -set keep_hierarchy 1 matcher_slot* kinematics_slot*
+setattr -mod -set keep_hierarchy 1 matcher_slot* kinematics_slot* ranker_slice*
 synth_ecp5 -nowidelut -top slt_top -json $build/slt_top.json
 tee -q -o $build/stat.txt stat
 "
