@@ -127,7 +127,10 @@ are targets that have not been met yet, with the best figure so far.
    multipliers over the whole die, which the floorplan now prevents. The
    congestion that remains lies in the band below the matcher: the
    candidate records, the ranker's output crossbar, the assembler's frame
-   multiplexer and the spy capture words (`runs/route16`).
+   multiplexer and the spy capture words (`runs/route16`). Commit 36167e1
+   copies the candidate records into the ranker and splits its crossbar
+   into five slices with their own rank decode, which cuts the largest
+   select fanout from 83 to 17 loads; it has not been routed.
 2. *Missed*: timing closure at grade 7. Route 4 (without the spy buffers
    and lane monitors) gave clk_proc 92.1 and 86.7 MHz and sclk_right 96.0
    and 88.8 MHz. Commit 8b5162a gives the matcher's multiplier route and
@@ -186,7 +189,7 @@ are targets that have not been met yet, with the best figure so far.
    events never exceeded 31, and a denser event can lose a track by design.
 10. Size figures above the architecture's estimates (estimates, not
     targets): the scorer takes 12,455 LUT4 positions against 10,000, the
-    ranker alone 3,709 LUT4 against 2,800 for ranking and framer together,
+    ranker alone 4,060 LUT4 against 2,800 for ranking and framer together,
     the control path with UDP, ARP, ICMP and MDIO about 3,171 LUT
     positions, which with the lane monitors exceeds its 2,600 line, and the
     30 link receivers about 10,200 LUT4 positions against 7,200.
