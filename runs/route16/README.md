@@ -131,8 +131,11 @@ needs the receivers themselves kept near their pads first.
 
 ### Other seeds
 
-| Run | Iterations | Arcs still overused | Time in the router |
-|---|---|---|---|
+Seeds 1 and 3 at grade 8 were still routing when they were stopped, after
+about 13,400 s in the router each, with about 20,000 arcs still overused
+on each (read from their logs at the time; the logs were not kept). Neither
+gives a timing figure. Route 16 therefore has one routed seed at grade 8
+and one at grade 7, not the four seeds that closure needs.
 
 ## Congestion that remains
 
@@ -159,3 +162,22 @@ after the sixth iteration:
 The ranker's output crossbar and the assembler's frame multiplexer are the
 next causes to remove. Neither was changed in this session, because a change
 found after 10:30 could not have been routed before the work was committed.
+
+## Route 17: the jet bus
+
+The netlist of commit d5f3ce5 (jet bus: 31,544 LUT4, 6,880 CCU2C, 35,081
+flip-flops) was placed and routed at grade 8 seeds 1 and 2 from 09:05 with
+the same floorplan. Its placement of seed 1 has 6% less wire than route 16's
+(505,543 against 539,786), but the routers' progress differs more between
+seeds than between the netlists:
+
+| Iterations | Route 16 seed 1 | Route 16 seed 2 | Route 17 seed 1 | Route 17 seed 2 |
+|---|---|---|---|---|
+| 400,000 | 122,516 | 106,275 | 99,778 | 112,997 |
+| 600,000 | 81,442 | 58,029 | 55,126 | 71,092 |
+| 800,000 | 50,231 | 33,441 | 32,564 | |
+
+Both runs were stopped after about 9,150 s in the router, seed 1 at about
+31,000 and seed 2 at about 42,000 arcs still overused, to free the machine;
+neither finished. The jet bus is routed again, together with the later
+changes, in route 18.
