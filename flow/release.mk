@@ -1,9 +1,15 @@
 # Release checks, run outside CI
 
-.PHONY: release release-checks tb-sustained clockloss-full link-unit bitstream multiplier-model block-ram-model sim-netlist netlist-smoke fourstate fourstate-planted coverage
+PHONY_RELEASE = routes-packed pack-routed
+.PHONY: $(PHONY_RELEASE) release release-checks tb-sustained clockloss-full link-unit bitstream multiplier-model block-ram-model sim-netlist netlist-smoke fourstate fourstate-planted coverage
 
 # Every release figure, from a clean checkout
-release: release-checks tb-sustained tb-long clockloss-full link-unit routes bitstream
+# The parts run side by side; the four routes take most of the time
+RELEASE_JOBS ?= 8
+RELEASE_PARTS = release-checks tb-sustained tb-long clockloss-full link-unit routes-packed
+
+release:
+	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) $(RELEASE_PARTS)
 	echo "release: every release target passed"
 
 release-checks: multiplier-model block-ram-model netlist-smoke fourstate fourstate-planted coverage
@@ -46,8 +52,18 @@ tb-sustained:
 	sh tb/top/run.sh sustained
 	TB_BUILD=build/tb_top_73 TB_FLAGS="-GPROC_RATIO_NUM=7 -GPROC_RATIO_DEN=3" sh tb/top/run.sh sustained
 
-# Bitstream of the committed seed, not committed
+# Bitstream of the committed seed, not committed. The release packs the
+# seed's routed configuration even when a clock misses, so that the packing
+# is shown, and fails if any seed missed.
 bitstream: routes
+	$(MAKE) pack-routed
+
+routes-packed: synth
+	status=0; $(MAKE) routes || status=1; $(MAKE) pack-routed || status=1; exit $$status
+
+pack-routed:
+	test -f build/pnr/grade$(GRADE)-seed$(SEED)/slt_top.config \
+	  || { echo "bitstream: grade$(GRADE)-seed$(SEED) has no routed configuration"; exit 1; }
 	ecppack --compress build/pnr/grade$(GRADE)-seed$(SEED)/slt_top.config build/pnr/grade$(GRADE)-seed$(SEED)/slt_top.bit
 	ls -l build/pnr/grade$(GRADE)-seed$(SEED)/slt_top.bit
 

@@ -53,7 +53,7 @@ Full-size runs are outside CI:
 
 | Command | Result |
 |---|---|
-| `make pnr GRADE=8 SEED=1` | place and route, report, summary, timing census and placement picture in `build/pnr/` |
+| `make pnr GRADE=8 SEED=2` | place and route, report, summary, timing census and placement picture in `build/pnr/` |
 | `make tb-long` | the clock-loss cases and the spy cases with a planted output fault, about 15 minutes |
 | `make clockloss-full` | one restart at full size (unscaled timers and scan), about 35 minutes |
 | `make tb-sustained` | 2,000 full events back to back at 5/2 and 7/3 |
@@ -61,7 +61,7 @@ Full-size runs are outside CI:
 | `make release-checks` | netlist smoke run, four-state run, line coverage and cell model tests, about 1.5 hours |
 | `make pnr-grades` | the same netlist at grades 8 and 7, side by side |
 | `make routes GRADE=8` | four seeds side by side |
-| `make release` | every release figure: the above, four seeds at the grade and a packed bitstream |
+| `make release` | every release figure: the above, four seeds at the grade and a packed bitstream of the committed seed (2), the parts side by side (`RELEASE_JOBS`, 8) |
 | `make ooc` | every unit alone, out of context at grade 7 |
 | `python3 tools/congestion_estimate.py --groups 20 PLACED.json` | routing demand of a placement and the net groups that load its hot tiles |
 | `python3 -m model.train` | forest training, tag efficiency and quantization loss in `runs/forest/` |
@@ -173,9 +173,12 @@ are targets that have not been met yet, with the best figure so far.
    the bridge's wait for an abandoned request is never reached because the
    next request comes later. A clk_proc stop of whole events while the PLL
    stays locked leaves the processing timeline on its phase but behind the
-   lanes' tags, so every lane is emptied until a processing reset; the
-   timeline would need to declare its phase lost after eight events without
-   a tag match.
+   lanes' tags. The timeline gives up the tag after eight such events and
+   learns it again with its sweep (Specification, Timeline); in
+   `reset_probes` it unlocked 3.24 us and locked again 6.82 us after
+   clk_proc returned, with no processing reset (commit e42f580, 8,991
+   checks passed in the seven cases). Every lane is emptied in the events
+   until then.
 8. *Missed*: the frame-done crossing on route 16. Lane 19's toggle reaches
    the assembler's first synchronizer stage in 3.733 ns against the bound
    of 2.2 ns, and the 30 toggle routes spread over 2.825 ns, because the
