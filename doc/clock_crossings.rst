@@ -95,6 +95,8 @@ frame done toggles  the timeline reads every lane that arrives within 2 clk_proc
                     reference lane and accepts 2 words (16.67 ns) of skew, so toggle routes may
                     differ by 20.0 − 16.67 − 1.1 (first-stage settling that the timeline allows)
                     = 2.2 ns. Every route is held within 2.2 ns, which bounds the difference.
+                    The floorplan binds each lane's ``done_toggle`` and first stage in one block
+                    of adjacent tiles, so the routes do not depend on where the receivers lie.
 left frame done     the toggle is taken on the sclk_right edge at least half a word after
                     sclk_left: 4.167 ns less 1.0 ns for the phase error between the two lane PLLs
                     and their global clock networks, which nextpnr does not model, is 3.1 ns

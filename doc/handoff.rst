@@ -126,6 +126,10 @@ done_fall (18)      X2 to X4, the centre row      as above                      
 done_rise (18)      X2 to X4, the row after       as above
 done_taken          left to the placer            follows done_fall through its         binding it with the LUT that nextpnr packs
                                                   half-cycle path                       beside it aborted the annealing
+done_toggle (30)    X36 to X40, row 62: left      bound to fixed flip-flop sites,       every frame-done toggle must reach its
+                    lanes, then right lanes       whole tiles per clock                 first stage within 2.2 ns (Clock
+toggle_meta (30)    X36 to X39, row 63, lane      as above                              crossings); left to the placer, lane 19
+                    order                                                               took 3.733 ns in route 16
 spy and monitor     the middle of block RAM       bound to adjacent DP16KD sites        left to the placer they took the middle
 memories (27)       row 82                                                              rows beside the elastic buffers and pushed
                                                                                         the lists and the matcher apart

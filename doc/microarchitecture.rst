@@ -39,7 +39,8 @@ stable until the next frame is done.
 ==================== ===== ====== ===================================================
 Signal               Width Clock  Meaning
 ==================== ===== ====== ===================================================
-done_toggle          1     sclk   toggles once per frame, after its last word is written
+done_toggle          1     sclk   toggles once per frame, at the edge that writes its last word;
+                                    a copy of a toggle decided a cycle ahead, so no logic feeds it
 done_tag             8     sclk   tag of that frame
 done_crc_ok          1     sclk   its CRC matched and the sync pattern was present
 aligned              1     sclk   16 clean frames seen at the current sampling point

@@ -210,3 +210,58 @@ if any(slot_multipliers.values()) and os.environ.get("FLOORPLAN_SLOTS") != "1":
             ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
             bound += 1
     print(f"floorplan: {bound} sector list memories bound in rows {LIST_ROWS[0]} and {LIST_ROWS[1]}")
+
+# Bind the frame-done crossing of all 30 lanes as one block beside the
+# assembler's arrival logic: the receivers' done_toggle copies (sclk_left
+# and sclk_right) in one row and the first synchronizer stages (clk_proc)
+# in the row below, so that every toggle route is a tile or two long and
+# within the crossing's 2.2 ns (Clock crossings document). Left to the
+# placer, a toggle lay wherever its receiver drifted, up to 33 columns from
+# its stage (route 16: lane 19 at 3.733 ns). Both flip-flops of a lane are
+# fed by a flip-flop with no logic between, so neither is packed with a
+# LUT. Each clock takes whole tiles.
+DONE_FIRST_COLUMN = 36
+DONE_ROW = 62
+done_pattern = re.compile(r"^core\.g_lane\[(\d+)\]\.receiver\.done_toggle_TRELLIS_FF")
+meta_pattern = re.compile(r"g_lane\[(\d+)\]\.arrival_window\.toggle_meta_TRELLIS_FF")
+done_cells = {}
+meta_cells = {}
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    match = done_pattern.search(name)
+    if match:
+        done_cells.setdefault(int(match.group(1)), []).append(name)
+    match = meta_pattern.search(name)
+    if match:
+        meta_cells.setdefault(int(match.group(1)), []).append(name)
+
+if done_cells or meta_cells:
+    lanes = sorted(done_cells)
+    if lanes != list(range(len(lanes))) or sorted(meta_cells) != lanes \
+            or any(len(done_cells[lane]) != 1 or len(meta_cells[lane]) != 1 for lane in lanes):
+        raise RuntimeError(f"floorplan: {len(done_cells)} lanes with a done_toggle flip-flop and"
+                           f" {len(meta_cells)} with a toggle_meta flip-flop, expected one each per lane")
+
+    def tile_flip_flops(column, row):
+        return [f"X{column}/Y{row}/SLICE{letter}.FF{ff}" for letter in "ABCD" for ff in (0, 1)]
+
+    # Toggles: the left lanes from the first column, the right lanes from
+    # the next whole tile. Stages: all lanes in order in the row below.
+    left = [lane for lane in lanes if lane < LEFT_LANES]
+    right = [lane for lane in lanes if lane >= LEFT_LANES]
+    left_tiles = -(-len(left) // 8)
+    placement = []
+    for index, lane in enumerate(left):
+        placement.append((done_cells[lane][0], DONE_FIRST_COLUMN + index // 8, DONE_ROW, index % 8))
+    for index, lane in enumerate(right):
+        placement.append((done_cells[lane][0], DONE_FIRST_COLUMN + left_tiles + index // 8, DONE_ROW, index % 8))
+    for index, lane in enumerate(lanes):
+        placement.append((meta_cells[lane][0], DONE_FIRST_COLUMN + index // 8, DONE_ROW + 1, index % 8))
+    for name, column, row, slot in placement:
+        bel = tile_flip_flops(column, row)[slot]
+        if not ctx.checkBelAvail(bel):
+            raise RuntimeError(f"floorplan: {bel} for {name} is taken")
+        ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+    print(f"floorplan: frame-done block, {len(lanes)} toggles in row {DONE_ROW} and {len(lanes)} stages in row"
+          f" {DONE_ROW + 1} from X{DONE_FIRST_COLUMN}")

@@ -225,8 +225,12 @@ module link_receiver
   // flag the last word a cycle ahead
   // The flag is decoded from the counters' next values, so it equals the
   // counter compare. This takes the decode off the scan control path.
+  logic last_word_next;
+
+  assign last_word_next = !sync_load && crc_eb_word && nibble == 4'(LAST_NIBBLE - 1);
+
   always_ff @(posedge sclk)
-    last_word <= !sync_load && crc_eb_word && nibble == 4'(LAST_NIBBLE - 1);
+    last_word <= last_word_next;
 
   // During a scan a bad frame does not drop the boundary at once. The
   // framer keeps it while the sync pattern and tag of the next frame are
@@ -325,16 +329,35 @@ module link_receiver
 
   // publish each frame after its last word is written
   // The toggles are never reset, so a reset cannot look like an event.
+  // done_early toggles a cycle ahead, from the state of that cycle and the
+  // last-word flag's next value, and done_toggle copies it. done_toggle
+  // therefore changes at the edge that writes the frame's last word, as
+  // publishing && frame_end would change it, and is a flip-flop with no
+  // logic before it, which the floorplan binds beside the assembler's first
+  // synchronizer stage (Clock crossings document, frame done). The two
+  // rules differ only when the state changes in the cycle before the last
+  // word. A lane that leaves TRACK or LOCKED, or enters reset, there still
+  // toggles but keeps the tag of its previous frame, so the assembler flags
+  // it with a tag error and empties it. A lane that reaches TRACK there
+  // does not publish the frame, whose first words it did not write.
+  logic done_early;
+
   initial begin
+    done_early            = 1'b0;
     done_toggle           = 1'b0;
     done_tag              = '0;
     done_crc_ok           = 1'b0;
     alignment_loss_toggle = 1'b0;
   end
 
+  always_ff @(posedge sclk) begin
+    if (publishing && last_word_next)
+      done_early <= ~done_early;
+    done_toggle <= done_early;
+  end
+
   always_ff @(posedge sclk)
     if (publishing && frame_end) begin
-      done_toggle <= ~done_toggle;
       done_tag    <= tag;
       done_crc_ok <= frame_good;
     end
