@@ -50,6 +50,7 @@ module event_assembler
   output logic [NUM_LANES-1:0]       flag_tag,
   output logic [NUM_LANES-1:0]       flag_late,
   output logic [NUM_LANES-1:0]       flag_unaligned,
+  output logic [3:0]                 flag_any,
 
   // frame registers for the spy buffers
   output logic                       spy_capture_valid,
@@ -201,6 +202,7 @@ module event_assembler
       flag_tag       <= '0;
       flag_late      <= '0;
       flag_unaligned <= '0;
+      flag_any       <= '0;
     end else if (read_event) begin
       keep_decided   <= keep_live;
       read_tag       <= expected_tag;
@@ -209,6 +211,9 @@ module event_assembler
       flag_tag       <= seen_other;
       flag_late      <= ~seen_expected;
       flag_unaligned <= ~lane_aligned;
+      // Each kind of flag on any lane, {unaligned, late, tag, CRC}, for the
+      // spy's trigger, so that the 30-lane OR is not on its freeze path
+      flag_any       <= {|(~lane_aligned), |(~seen_expected), |seen_other, |(seen_expected & crc_failed)};
     end
   end
 

@@ -26,10 +26,7 @@ module spy_buffers
 
   // lane flags
   input  logic                    flag_valid,
-  input  logic [NUM_LANES-1:0]    flag_crc,
-  input  logic [NUM_LANES-1:0]    flag_tag,
-  input  logic [NUM_LANES-1:0]    flag_late,
-  input  logic [NUM_LANES-1:0]    flag_unaligned,
+  input  logic [3:0]              flag_any,
 
   // ranked output, payloads held for six cycles after the strobe
   input  logic                    ranked_valid,
@@ -93,7 +90,9 @@ module spy_buffers
   // Trigger on a selected lane flag
   logic trigger;
 
-  assign trigger = flag_valid && |(trigger_mask & {|flag_unaligned, |flag_late, |flag_tag, |flag_crc});
+  // flag_any holds each kind of lane flag on any lane, {unaligned, late,
+  // tag, CRC}, registered by the assembler with the flags
+  assign trigger = flag_valid && |(trigger_mask & flag_any);
 
   // Place a word in an input memory
   // Each slot holds 18 words of 18 bits per memory: offsets 0 to 15 at

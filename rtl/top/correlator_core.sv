@@ -186,6 +186,7 @@ module correlator_core
   logic [NUM_LANES-1:0]       flag_tag;
   logic [NUM_LANES-1:0]       flag_late;
   logic [NUM_LANES-1:0]       flag_unaligned;
+  logic [3:0]                 flag_any;
   logic                       spy_capture_valid;
   logic [2:0]                 spy_capture_index;
   logic [EB_WORD_BITS-1:0]    spy_capture_words [2 * NUM_LANES / 3];
@@ -238,6 +239,7 @@ module correlator_core
     .flag_tag           (flag_tag),
     .flag_late          (flag_late),
     .flag_unaligned     (flag_unaligned),
+    .flag_any           (flag_any),
     .spy_capture_valid  (spy_capture_valid),
     .spy_capture_index  (spy_capture_index),
     .spy_capture_words  (spy_capture_words),
@@ -465,10 +467,7 @@ module correlator_core
     .event_tag         (event_tag),
     .emptied_mask      (emptied_mask),
     .flag_valid        (flag_valid),
-    .flag_crc          (flag_crc),
-    .flag_tag          (flag_tag),
-    .flag_late         (flag_late),
-    .flag_unaligned    (flag_unaligned),
+    .flag_any          (flag_any),
     .ranked_valid      (ranked_valid),
     .ranked_payloads   (ranked_payloads),
     .ranked_tag        (event_tag),

@@ -81,10 +81,36 @@ module tb_assembler #(
     .eb_read_address, .eb_read_data, .event_start, .event_valid, .event_tag, .event_parity, .muons, .jet_bus,
     .sector_boundary, .sector_present, .sector_count, .emptied_mask, .sector_read_sector,
     .sector_read_parity, .sector_read_data, .lane_aligned (), .timeline_locked, .reference_lane,
-    .expected_tag (), .event_count (), .phase_lost, .relock_toggle, .flag_valid (), .flag_crc (), .flag_tag (),
-    .flag_late (), .flag_unaligned ()
+    .expected_tag (), .event_count (), .phase_lost, .relock_toggle, .flag_valid, .flag_crc, .flag_tag,
+    .flag_late, .flag_unaligned, .flag_any
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // The spy's trigger takes each kind of flag on any lane from flag_any,
+  // which must equal the OR of the lane flags whenever they are valid
+  logic                 flag_valid;
+  logic [NUM_LANES-1:0] flag_crc;
+  logic [NUM_LANES-1:0] flag_tag;
+  logic [NUM_LANES-1:0] flag_late;
+  logic [NUM_LANES-1:0] flag_unaligned;
+  logic [3:0]           flag_any;
+  int                   flag_events = 0;
+  int                   flag_kinds_seen [4] = '{0, 0, 0, 0};
+  int                   flag_any_failed = 0;
+
+  always_ff @(posedge clk)
+    if (flag_valid === 1'b1) begin
+      flag_events++;
+      for (int kind = 0; kind < 4; kind++)
+        if (flag_any[kind] === 1'b1)
+          flag_kinds_seen[kind]++;
+      if (flag_any !== {|flag_unaligned, |flag_late, |flag_tag, |flag_crc}) begin
+        if (flag_any_failed < 5)
+          $display("tb_assembler: flag_any %b, lane flags give %b", flag_any,
+                   {|flag_unaligned, |flag_late, |flag_tag, |flag_crc});
+        flag_any_failed++;
+      end
+    end
 
   // Behavioural elastic buffers, read data one cycle after the address
   logic [EB_WORD_BITS-1:0] buffer [NUM_LANES][64];
@@ -781,6 +807,16 @@ module tb_assembler #(
              tie_events, episodes_passed, episodes_failed);
     passed += episodes_passed;
     failed += episodes_failed;
+    // flag_any, one check per flagged event; the vectors must bring late
+    // and unaligned lanes for the check to mean anything
+    $display("tb_assembler: flag_any checked at %0d events, %0d failed, kinds seen CRC %0d tag %0d late %0d unaligned %0d",
+             flag_events, flag_any_failed, flag_kinds_seen[0], flag_kinds_seen[1], flag_kinds_seen[2], flag_kinds_seen[3]);
+    if (flag_events == 0 || flag_kinds_seen[2] == 0 || flag_kinds_seen[3] == 0)
+      failed++;
+    else if (flag_any_failed == 0)
+      passed++;
+    else
+      failed++;
     finish_run();
   end
 

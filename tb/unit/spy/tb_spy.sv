@@ -70,7 +70,8 @@ module tb_spy #(
   spy_buffers #(.PROC_RATIO_NUM(PROC_RATIO_NUM), .PROC_RATIO_DEN(PROC_RATIO_DEN)) dut (
     .clk_proc (clk), .reset, .power_up_reset, .capture_valid, .capture_index, .capture_words,
     .spill_valid, .spill_index, .spill_words,
-    .event_valid, .event_tag, .emptied_mask, .flag_valid, .flag_crc, .flag_tag, .flag_late, .flag_unaligned,
+    .event_valid, .event_tag, .emptied_mask, .flag_valid,
+    .flag_any ({|flag_unaligned, |flag_late, |flag_tag, |flag_crc}),
     .ranked_valid, .ranked_payloads, .ranked_tag, .request, .withdraw (1'b0), .write, .address, .write_data, .ack, .error,
     .read_data
   );
