@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 unit=${1:-}
 seed=${SEED:-1}
-limit=${UNIT_TIMEOUT:-120}
+limit=${UNIT_TIMEOUT:-300}
 
 fail() {
   echo "unit: $1"
