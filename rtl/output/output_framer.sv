@@ -175,14 +175,32 @@ module output_framer
   always_ff @(negedge sclk_right)
     right_beat_late <= right_beat;
 
-  // Count the samples in which the beats differ
+  // Count the samples in which the beats differ. The delay is computed from
+  // the two final counts in two registered steps (the counts centred and
+  // folded, then rounded), and phase_toggle moves with the result, two
+  // clk_sample cycles after the last sample of the period.
+  logic signed [SAMPLE_BITS+1:0] fold_apart;
+  logic signed [SAMPLE_BITS+1:0] fold_late;
+  logic [1:0]                    fold_step;
+
+  initial fold_step = '0;
+
   always_ff @(posedge clk_sample) begin
     beat_meta   <= {left_beat, right_beat, right_beat_late};
     beat_sample <= beat_meta;
     sample_count <= sample_count + 1'b1;
-    if (sample_count == '1) begin
-      side_delay   <= rounded_delay(apart_count, late_count);
+    fold_step    <= {fold_step[0], sample_count == '1};
+    if (fold_step[0]) begin
+      fold_apart <= folded_distance(fold_apart, fold_late, 1'b1);
+      fold_late  <= folded_distance(fold_apart, fold_late, 1'b0);
+    end
+    if (fold_step[1]) begin
+      side_delay   <= rounded_delay(fold_apart, fold_late);
       phase_toggle <= !phase_toggle;
+    end
+    if (sample_count == '1) begin
+      fold_apart   <= (SAMPLE_BITS+2)'(apart_count) - (SAMPLE_BITS+2)'(SAMPLES / 2);
+      fold_late    <= (SAMPLE_BITS+2)'(late_count) - (SAMPLE_BITS+2)'(SAMPLES / 2);
       apart_count  <= (SAMPLE_BITS+1)'(beat_sample[2] ^ beat_sample[1]);
       late_count   <= (SAMPLE_BITS+1)'(beat_sample[2] ^ beat_sample[0]);
     end else begin
@@ -192,19 +210,22 @@ module output_framer
   end
 
   // Delay in UI, modulo a word, from the two counts. A count less half the
-  // samples is the beat distance less 2 UI, in SAMPLES / 4 per UI.
-  function automatic logic [1:0] rounded_delay(input logic [SAMPLE_BITS:0] apart,
-                                               input logic [SAMPLE_BITS:0] late);
-    int u;
-    int v;
+  // samples is the beat distance less 2 UI, in SAMPLES / 4 per UI. The
+  // centred counts u and v are negated together when v is positive
+  // (folded_distance), and the delay is then -v for u <= 0 and u + SAMPLES
+  // / 2 otherwise, rounded to the UI (rounded_delay).
+  function automatic logic signed [SAMPLE_BITS+1:0] folded_distance(input logic signed [SAMPLE_BITS+1:0] u,
+                                                                     input logic signed [SAMPLE_BITS+1:0] v,
+                                                                     input logic take_u);
+    logic signed [SAMPLE_BITS+1:0] value;
+    value = take_u ? u : v;
+    return v > 0 ? -value : value;
+  endfunction
+
+  function automatic logic [1:0] rounded_delay(input logic signed [SAMPLE_BITS+1:0] u,
+                                               input logic signed [SAMPLE_BITS+1:0] v);
     int delay;
-    u = int'(apart) - SAMPLES / 2;
-    v = int'(late) - SAMPLES / 2;
-    if (v > 0) begin
-      u = -u;
-      v = -v;
-    end
-    delay = u <= 0 ? -v : u + SAMPLES / 2;
+    delay = u <= 0 ? -int'(v) : int'(u) + SAMPLES / 2;
     return 2'((delay + SAMPLES / 8) / (SAMPLES / 4));
   endfunction
 
