@@ -326,8 +326,8 @@ module output_framer
   // the launch follows the earliest lane to the bit, which the processing
   // timeline can only order to the clk_proc cycle.
   typedef enum logic [3:0] {
-    WAIT_TIMELINE, SELECT, SETTLE, WATCH, LAUNCH, LOCKED, PROBE_SETTLE, PROBE_WATCH, PROBE_DECIDE, PROBE_JUMP,
-    PROBE_LAUNCH
+    WAIT_TIMELINE, SELECT, SETTLE, WATCH, LAUNCH, LOCKED, PROBE_SETTLE, PROBE_WATCH, PROBE_DECIDE, PROBE_SUM,
+    PROBE_JUMP, PROBE_LAUNCH
   } lock_t;
 
   localparam int GROUP_LANES = 6;
@@ -395,7 +395,10 @@ module output_framer
   // A launch taken from the lane in the detect cycle would put the timeline
   // at candidate_position two cycles later, where the running timeline
   // stands at current_position + 2. The word difference and the shifts give
-  // how many UI earlier the probed lane would send word 0.
+  // how many UI earlier the probed lane would send word 0. The sum of the
+  // positions is registered before the rest of the comparison, so the
+  // verdict is ready two cycles after the candidate registers (PROBE_SUM,
+  // then PROBE_JUMP reads it).
   logic [POSITION_BITS+1:0] word_sum;
   logic [POSITION_BITS+1:0] word_difference;
   logic [POSITION_BITS+3:0] ui_lead;
@@ -415,9 +418,11 @@ module output_framer
     return place;
   endfunction
 
+  always_ff @(posedge sclk_right)
+    word_sum <= (POSITION_BITS+2)'(candidate_position) + (POSITION_BITS+2)'(2 * FRAME_WORDS - 2)
+                - (POSITION_BITS+2)'(current_position);
+
   always_comb begin
-    word_sum = (POSITION_BITS+2)'(candidate_position) + (POSITION_BITS+2)'(2 * FRAME_WORDS - 2)
-               - (POSITION_BITS+2)'(current_position);
     if (word_sum >= (POSITION_BITS+2)'(2 * FRAME_WORDS))
       word_difference = word_sum - (POSITION_BITS+2)'(2 * FRAME_WORDS);
     else if (word_sum >= (POSITION_BITS+2)'(FRAME_WORDS))
@@ -491,14 +496,18 @@ module output_framer
         end
 
         PROBE_DECIDE:
+          lock_state <= PROBE_SUM;
+
+        PROBE_SUM:
           lock_state <= PROBE_JUMP;
 
-        // Jump two cycles later than a lock would, so the position gains two
+        // Jump three cycles later than a lock would, so the position gains
+        // three
         PROBE_JUMP:
           if (probe_earlier) begin
-            launch_position <= candidate_position >= POSITION_BITS'(LAST_WORD - 1)
-                               ? candidate_position - POSITION_BITS'(LAST_WORD - 1)
-                               : candidate_position + POSITION_BITS'(2);
+            launch_position <= candidate_position >= POSITION_BITS'(LAST_WORD - 2)
+                               ? candidate_position - POSITION_BITS'(LAST_WORD - 2)
+                               : candidate_position + POSITION_BITS'(3);
             launch_shift    <= candidate_shift;
             lock_state      <= PROBE_LAUNCH;
           end else begin
