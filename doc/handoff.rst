@@ -154,17 +154,19 @@ silently drop a binding. Since the crossing check bounds the crossings on
 the routed design, the bindings are a means to meet the bounds, not the
 only guard.
 
-Everything else lands where the placer puts it. In route 16, the first
-complete route of the wired board, the scorer sits at the top of the die,
-the matcher in two bands around DSP rows 34 and 58, the control path above
-it, the assembler, elastic buffers and spy at the bottom left and middle,
-the ranker and framer at the bottom right beside the output lanes of bank 3,
+Everything else lands where the placer puts it. In the routes of the wired
+board (routes 16 and 18) the scorer sits at the top of the die, the
+matcher in two bands around DSP rows 34 and 58, the control path above it,
+the assembler, elastic buffers and spy at the bottom left and middle, the
+ranker and framer at the bottom right beside the output lanes of bank 3,
 and the receivers at the left and right edges. The receivers of the right
-side spread toward the middle of the die, which costs sclk_right timing and
-the frame-done crossing bound (README, known issues). The picture is
-``runs/route16/placement-grade8-seed2.png``. The release run's placement
-picture will be kept in that run's record in ``runs/``, with its seed and
-grade, once the release run has been made.
+side are drawn apart toward the middle and the left of the die, which
+costs sclk_right timing (README, known issues 1 and 2); binding the right
+elastic buffers at the right end of block RAM row 46 kept them beside
+their pads in placements that have not been routed (``runs/route18``).
+The pictures of the release run are
+``runs/route18/placement-grade8-seed2.png`` (grade 8, the committed seed 2)
+and ``runs/route18/placement-grade7-seed1.png``.
 
 If you move pins, rerun ``tools/pin_plan.py`` and check that the left lanes
 still lie on the left edge, because the binding is centred on their pads.

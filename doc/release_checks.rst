@@ -22,25 +22,25 @@ coverage              tb/netlist/coverage.sh         11 min for the seven cases
 ===================== ============================== ========================================
 
 Outputs go to ``build/netlist/`` and ``build/coverage/``. The results below
-come from the RTL of commit 5305001 with the netlist scripts of commit
-2bb04a0, run with seed 1 on the loaded build machine. The two cell model
-checks ran in one ``make release-checks``, which then stopped at the netlist
-build. After the netlist fixes of the two later commits, the netlist smoke
-and clean four-state runs ran with ``make -j2 netlist-smoke fourstate`` and
-the coverage run with ``make coverage``. Because make stopped at the failing
-netlist smoke run, the planted four-state run ran as the commands of the
-``fourstate-planted`` target.
+come from one ``make release`` on a clean clone of commit d8dfb89 with an
+empty HOME (route 18, ``runs/route18``), which ran these checks side by side
+with the other release parts on the 15-core build machine.
 
 ==================== ========================================================
 Target               Result
 ==================== ========================================================
 multiplier-model     39,998 passed, 0 failed
 block-ram-model      558,578 passed, 0 failed
-netlist-smoke        360 passed, 0 failed, the same as the RTL run (commit 032244a)
+netlist-smoke        360 passed, 0 failed, the same as the RTL run
 fourstate            16 passed, 0 failed
 fourstate-planted    15 passed, 1 failed on phy_mdc, as required
-coverage             2,530 of 2,686 RTL lines (94.2 %), 1 passed, 0 failed
+coverage             2,590 of 2,747 RTL lines (94.3 %), 1 passed, 0 failed
 ==================== ========================================================
+
+Commit 5305001 gave the same counts for the first five checks and 2,530 of
+2,686 lines (94.2 %) for coverage. The files below 90% are
+``request_executor.sv`` (79.8%) and ``management.sv`` (87.1%);
+``event_timeline.sv`` rose to 90.5% with the tag relearning.
 
 The netlist smoke run first gave 361 passed against the RTL's 360 and
 failed the comparison of counts, because the netlist build counted the

@@ -72,26 +72,33 @@ sessions.
 
 ## Status
 
-Figures name the run that made them. Route 16 (`runs/route16`) is the
-first complete place and route of the wired board: the netlist of commit
-96ae2c0 with the floorplan of commit c9afa8b, grade 8 seed 2. Commits since
-then (the jet bus, the receiver that judges a tap at a held frame boundary,
-the framer's lane table) have not been routed; route 17 places the jet bus
-(`runs/route16`, last section). The out-of-context figures come from
-`runs/ooc`, and the simulation figures from the commit that carries this
-README unless a row names another.
+Release 1.0, the complete board closed at grade 8, has not been reached.
+The release target has run once from a clean checkout (route 18), and on
+its committed seed every clock, crossing bound and hold check is met except
+sclk_right, at 107.15 MHz against 120 MHz (known issue 1).
+
+Figures name the run that made them. Route 18 (`runs/route18`) is the
+release run: `make release` on a clean clone of commit d8dfb89 with an
+empty HOME, which ran every release part side by side with grade 8 seeds 1
+to 4, and grade 7 seed 1 of the same netlist beside it. Route 16
+(`runs/route16`) is the earlier complete route of the wired board (netlist
+of commit 96ae2c0, grade 8 seed 2). Commits a40c5b9 (the spy's trigger),
+7b31a73 (the framer's side delay) and b2f236c (the framer's probe
+comparison) came after the release run and have not been routed. The out-of-context figures come from `runs/ooc`, and the
+simulation figures from the commit that carries this README unless a row
+names another.
 
 | Requirement | State | Figure and source |
 |---|---|---|
-| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 32,626 LUT4, 7,082 CCU2C, 576 TRELLIS_DPR16X4, 35,531 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D (commit f5a2ece) |
-| Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,386/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 536/0, spy 84,950/0, monitors 3,522/0, link 27,554/0 (246,892/0 over all 216 frame positions in `make link-unit`) |
-| One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,146/0 at 5/2 and at 7/3, every event at 288 UI (RTL of commit 0107113) |
-| Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (receiver of commit 683d3f0), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
-| Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, 1,184/0 (receiver of commit 683d3f0); `make tb-long` at scaled timers: clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
-| Grade 8 closure, every clock | not met | route 16, grade 8 seed 2: clk_proc 109.90 MHz, sclk_left 146.80, clk_eth 140.15, clk_rx 180.15, clk_mgmt 133.71, all met; sclk_right 104.30 MHz against 120 (known issue 1). Seeds 1 and 3 had not finished routing when this README was written |
-| Grade 7 closure, every clock | not met | route 16, grade 7 seed 1: clk_proc 92.22 MHz, sclk_right 86.85, clk_eth 119.80 missed; sclk_left 121.26, clk_rx 140.21, clk_mgmt 111.81 met; hold met (0.083 ns) |
-| Every clock crossing listed and bounded in the routed delays | not met | `tools/crossing_check.py` on route 16 grade 8 seed 2: 7,789 pairs of start and end, none unlisted, every bound met but the frame-done toggles (3.733 ns against 2.2 ns, known issue 8); in CI the netlist is checked against the list |
-| Hold at every clock | met at grade 8 on route 16 | `tools/hold_check.py`: worst slack 0.059 ns over 82,389 endpoints, grade 8 seed 2; grade 7 missed by 72 ps on route 4 with an assumed 0.3 ns skew allowance |
+| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 33,019 LUT4, 7,074 CCU2C, 576 TRELLIS_DPR16X4, 36,230 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D (commit d8dfb89, route 18); 55,494 TRELLIS_COMB of 83,640 (66%) after packing |
+| Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,392/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 516/0, spy 84,950/0, monitors 3,522/0, link 27,554/0 (246,892/0 over all 216 frame positions in `make link-unit`) |
+| One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 288.00 UI (release run on commit d8dfb89, route 18) |
+| Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit d8dfb89, and again on commit 7b31a73), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
+| Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit d8dfb89); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
+| Grade 8 closure, every clock | not met | route 18, grade 8 seed 2 (release run, commit d8dfb89): clk_proc 100.75 MHz, sclk_left 138.10, clk_eth 132.47, clk_rx 181.26, clk_mgmt 126.04, all met; sclk_right 107.15 MHz against 120 at 14 endpoints (known issue 1). Seeds 1, 3 and 4 of the same run also meet every clock but sclk_right (112.55, 110.44 and 107.64 MHz), on every seed first limited by the framer's probe comparison, which commit b2f236c splits; on seed 3 it is the only failing endpoint |
+| Grade 7 closure, every clock | not met | route 18, grade 7 seed 1 (commit d8dfb89, 5/2 netlist): clk_proc 92.78 MHz (100 timed, 93.33 needed at 7/3), sclk_right 91.56, sclk_left 117.44, clk_eth 117.43 missed; clk_rx 158.20, clk_mgmt 111.59 met; hold missed by 72 ps at one elastic-buffer write (known issue 2) |
+| Every clock crossing listed and bounded in the routed delays | met at grade 8 on seeds 2 to 4 | `tools/crossing_check.py` on route 18 grade 8 seed 2: 7,792 paths in 39 listed crossings, none unlisted, every bound and skew limit met (frame-done toggles 1.952 ns against 2.2 ns), also on seeds 3 and 4; seed 1 misses the side-beat skew limit by 27 ps (0.527 ns against 0.5 ns); at grade 7 seed 1 the frame-done toggles (2.317 ns) and the side-beat skew (0.777 ns against 0.5 ns) miss (known issue 8); in CI the netlist is checked against the list |
+| Hold at every clock | met at grade 8 on four seeds | `tools/hold_check.py` on route 18 grade 8 seed 2: worst slack 0.059 ns over 84,503 endpoint arrivals, and met on seeds 1, 3 and 4 (worst 0.017 ns on seed 4); grade 7 missed by 72 ps at one elastic-buffer write on routes 4 and 18, with an assumed 0.3 ns skew allowance |
 | Scorer growth with the quality feature at most 1.10 | met | 1.092 in LUT4, 1.051 in LUT4 positions (`runs/ooc`) |
 | Quantization loss at most 0.02 at 1% mistag | met | 0.0002, tag efficiency 0.5257 quantized against 0.5259 float (`runs/forest`) |
 | Every port has its pin and I/O standard, banks at 2.5 V and 3.3 V | met | `doc/pin_plan.rst`, checked in CI by `tools/check_constraints.py` |
@@ -99,38 +106,44 @@ README unless a row names another.
 | Planted faults caught by CI | met | 4 of the 4 listed faults that are not equivalent, one of them in the constraints; 1 more listed as equivalent with its reason (`tests/mutants`) |
 | Control over UDP, ARP and ICMP echo, MDIO master, status LEDs | met in simulation | case `control_udp`: ARP, echo, register access, every dropped-frame kind and its counter, MDIO reads and writes to a PHY model, the four LEDs; every case loads its forest and reads its spy over UDP |
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
-| Release checks | partly met | on the RTL of commit 5305001 (`doc/release_checks.rst`): line coverage of `rtl/` by the seven CI cases 94.2% (2,530 of 2,686 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone; netlist smoke run 360/0, the same as the RTL (testbench of commit 032244a); bitstream packed with `ecppack --compress` from route 16 grade 8 seed 2 (1,531,014 bytes, not committed); `make release` has not been run as one target |
+| Release checks | run, grade 8 not met | `make release` once from a clean clone of commit d8dfb89 with an empty HOME (route 18, `doc/release_checks.rst`): line coverage of `rtl/` by the seven CI cases 94.3% (2,590 of 2,747 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained, long, full-size clock-loss and link sweep runs as above; grade 8 seeds 1 to 4 routed, every one missing sclk_right (`runs/route18`); the committed seed's routed configuration packed with `ecppack --compress` by the target (1,518,877 bytes, not committed); the target ended with exit status 2 after 4.2 hours because of the sclk_right misses |
 
-`make ci` passed on a clean clone of commit b5993b2 with an empty HOME in
-586 s (9.8 minutes) on 15 cores, against the 20 minutes aimed at. Synthesis
-took 570 s of it, alongside the other stages. Commit bec5b38 took 2,216 s
-in the same way on the same machine.
+`make ci` passed on a clean clone of commit b2f236c with an empty HOME in
+541 s (9.0 minutes) on 15 cores, against the 20 minutes aimed at, while
+the release run's four routes ran on the same machine; synthesis took most
+of it, alongside the other stages. On a clean clone of commit 7b31a73,
+with those routes, the grade 7 route and three placements beside it, it
+took 828 s.
 
 ## Known issues
 
 Each item says what is missing or weak and why. Items marked *missed*
 are targets that have not been met yet, with the best figure so far.
 
-1. *Missed*: timing closure at grade 8. Route 16 (netlist of commit
-   96ae2c0, floorplan of commit c9afa8b) is the first complete route of the
-   wired board, grade 8 seed 2: every clock is met but sclk_right, at
-   104.30 MHz against 120. Its worst path is the framer's division by six
-   of the probed lane (13 logic levels), which commit 25a0c07 replaces by a
-   table; the next is inside lane 28's receiver, whose capture register
-   lies at the pad and whose sync search 90 columns away, because the
-   placer draws the right side's receivers toward the middle of the die.
-   Neither fix has been routed. Router1 took 2.6 hours in the router on a
-   loaded machine, and seeds 1 and 3 of the same placement still had about
-   29,000 arcs overused after 2.9 hours; router2 stops improving at about
-   26,000 overused wires. The main cause of the earlier unroutable
+1. *Missed*: timing closure at grade 8, now on sclk_right alone. Route 18
+   (the release run, commit d8dfb89, committed seed 2) meets clk_proc
+   (100.75 MHz, 0.074 ns of slack), sclk_left, clk_eth, clk_rx and
+   clk_mgmt, every crossing bound and hold, and misses sclk_right at
+   107.15 MHz against 120 at 14 endpoints: the framer's probe comparison
+   (17 levels, -1.001 ns), which commit b2f236c splits with a register but
+   which has not been routed, and the receivers of lanes 18, 23 and 29
+   (-0.474 to -0.060 ns, up to 7.2 ns of routing), whose logic the static
+   placer draws from the right pads toward the middle and the left of the
+   die. Three attempts at that placement have been made: binding each
+   lane's first frame-done stage beside its pad and then in a block (the
+   receivers did not follow, route 18 record), binding the right elastic
+   buffers at the right end of block RAM row 46 (route 16 record, on an
+   older netlist, where the unbound toggles still drew the receivers to
+   the assembler), and the same binding with the toggles bound (route 18
+   record), which kept every right receiver beside its pads but has not
+   been routed, whose placer estimate was worse, and whose buffers' read
+   side would cross the die on clk_proc. Place and route took 3.4 to 3.9
+   hours per seed when four seeds and the release's simulations shared
+   the machine. Seeds 1, 3 and 4 of the release run also miss sclk_right
+   only (112.55, 110.44 and 107.64 MHz), each first on the same framer
+   path; on seed 3 that path is the only failing endpoint. The main cause of the earlier unroutable
    placements was the static placer's scatter of each matcher slot's
-   multipliers over the whole die, which the floorplan now prevents. The
-   congestion that remains lies in the band below the matcher: the
-   candidate records, the ranker's output crossbar, the assembler's frame
-   multiplexer and the spy capture words (`runs/route16`). Commit 36167e1
-   copies the candidate records into the ranker and splits its crossbar
-   into five slices with their own rank decode, which cuts the largest
-   select fanout from 83 to 17 loads; it has not been routed.
+   multipliers over the whole die, which the floorplan prevents.
 2. *Missed*: timing closure at grade 7. Route 4 (without the spy buffers
    and lane monitors) gave clk_proc 92.1 and 86.7 MHz and sclk_right 96.0
    and 88.8 MHz. Commit 8b5162a gives the matcher's multiplier route and
@@ -139,9 +152,24 @@ are targets that have not been met yet, with the best figure so far.
    scorer 139.2 MHz). Route 16 at grade 7 seed 1 gave clk_proc 92.22 MHz
    (the assembler's flags to the spy's frozen tag, and the timeline),
    sclk_right 86.85 MHz (the framer path of known issue 1) and clk_eth
-   119.80 MHz (the framer's side-delay arithmetic). The matcher's running minimum and the timeline's reads of the lane
-   registers are not yet pipelined. The 7/3 fallback ratio is simulated
-   but not routed.
+   119.80 MHz (the framer's side-delay arithmetic). Route 18 at grade 7
+   seed 1 (commit d8dfb89, `runs/route18`) gave clk_proc 92.78 MHz (the
+   same flags path, 9 levels, then the timeline with 9.1 ns of routing),
+   sclk_right 91.56 MHz (the framer's probe comparison, then the right
+   receivers 29, 23, 28, 18 and 22, which the placer drew apart), sclk_left
+   117.44 MHz (receivers 15 and 10), clk_eth 117.43 MHz (the side delay),
+   and missed hold by 72 ps at lane 12's elastic-buffer write, with the
+   check's 0.3 ns skew allowance, as route 4 did. Commit a40c5b9 gives
+   the spy's trigger the flags of each kind already reduced over the lanes
+   by the assembler, commit 7b31a73 computes the side delay in two
+   registered steps, and commit b2f236c registers the framer's position
+   sum before its probe comparison (14 levels, 10.92 ns on route 18 at
+   grade 7); none of the three has been routed. The matcher's running
+   minimum and the timeline's reads of the lane registers are not yet
+   pipelined. The 7/3 fallback ratio is simulated but not routed: every
+   grade 7 route so far used the 5/2 netlist, whose clk_proc is 100 MHz,
+   so its clk_proc figure is compared with 93.33 MHz only as an
+   indication.
 3. The link receiver judges a scan tap only on frames at a frame boundary
    it holds and starts a new window where the frame moves by a bit, so its
    unit testbench passes (27,554/0 in CI, 246,892/0 over all 216 frame
@@ -150,13 +178,21 @@ are targets that have not been met yet, with the best figure so far.
    brings a dropped lane back during a scan pass it has spoiled, and the
    testbench does not check the vectors' windows after a skew change or a
    drop against its own. The receiver grew to 339 LUT4 positions per lane
-   out of context, about 3,480 more over the 30 lanes.
+   out of context, about 3,480 more over the 30 lanes. Since commit
+   d8dfb89 the frame-done toggle is decided a cycle before the frame's last
+   word and copied at that word's edge, so that the floorplan can bind the
+   copy. A lane that leaves TRACK or LOCKED, or enters reset, in exactly
+   the cycle before a last word still toggles with its previous frame's
+   tag and is emptied as a tag error; no testbench places a state change on
+   that cycle, so this outcome is argued in the receiver's comment, not
+   tested.
 4. A fractional phase offset between the two lane PLLs leaves a left-side
    earliest lane at 286.5 to 288.5 UI, and the result can change by a UI
    between restarts when the offset lies within about 0.2 UI of half a UI
    (Specification, Event timeline and latency); the testbench runs only a
-   whole-UI offset. In the full-size clock-loss run every receiver centred
-   at tap 21 of a 42-tap window, so that run does not exercise delay bits.
+   whole-UI offset. The full-size clock-loss run of the release (route
+   18) sampled at taps 21 to 105 with four lanes a UI later through the
+   delay line, at 288.00 UI.
 5. The scaled `clockloss` case failed 37 checks over UDP at commit 12b1efc
    (lane 14 emptied for five events after restart 5). With the receiver of
    commit 683d3f0 it passes (2,916/0), but the failing run was never traced
@@ -179,14 +215,21 @@ are targets that have not been met yet, with the best figure so far.
    clk_proc returned, with no processing reset (commit e42f580, 8,991
    checks passed in the seven cases). Every lane is emptied in the events
    until then.
-8. *Missed*: the frame-done crossing on route 16. Lane 19's toggle reaches
-   the assembler's first synchronizer stage in 3.733 ns against the bound
-   of 2.2 ns, and the 30 toggle routes spread over 2.825 ns, because the
-   receiver's toggle register lies at column 65 and the stage at column 32.
-   nextpnr has no maximum-delay constraint, so the stage has to be placed
-   beside its receiver by the floorplan, and the receivers kept near their
-   pads first. Grade 7 hold misses by 72 ps on route 4's elastic-buffer
-   writes with an assumed 0.3 ns skew allowance.
+8. *Missed at grade 7*: the frame-done crossing. On route 16
+   lane 19's toggle reached the assembler's first synchronizer stage in
+   3.733 ns against the bound of 2.2 ns, because the toggle lay wherever
+   its receiver drifted and nextpnr has no maximum-delay constraint.
+   Commit d8dfb89 decides the toggle a cycle ahead and copies it, so no
+   logic feeds it, and the floorplan binds the 30 copies and their stages
+   as one block. On route 18 at grade 7 seed 1 the 30 routes take 1.046 to
+   2.317 ns, lane 10 still 0.117 ns over the bound although its toggle and
+   stage lie in adjacent tiles. At grade 8 seed 2 of the same run all 30
+   are within it (0.908 to 1.952 ns). The side-beat samples on clk_eth
+   missed their skew limit at grade 7 seed 1 (0.777 ns against 0.5 ns)
+   and at grade 8 seed 1 (0.527 ns), and met it on grade 8 seeds 2 to 4
+   (0.054 to 0.191 ns); their flip-flops are not bound yet. Grade 7 hold misses by 72 ps on an
+   elastic-buffer write on routes 4 and 18, with the check's assumed
+   0.3 ns skew allowance.
 9. The track scan compares every track inside the window only while at most
    42 valid tracks lie within TRACK_WINDOW of the muon in φ. The generated
    events never exceeded 31, and a denser event can lose a track by design.
@@ -196,15 +239,17 @@ are targets that have not been met yet, with the best figure so far.
     the control path with UDP, ARP, ICMP and MDIO about 3,171 LUT
     positions, which with the lane monitors exceeds its 2,600 line, and the
     30 link receivers about 10,200 LUT4 positions against 7,200.
-11. Release checks: `make release` has not been run as one target from a
-    clean checkout, and no grade has four routed seeds of one commit. The
-    release checks ran piecewise on the RTL of commit 5305001, not on the
-    commit that carries this README, whose receiver, framer and netlist
-    harness differ. Three files stay below 90% line coverage:
-    `request_executor.sv` (79.8%, mostly functions that Verilator evaluates
-    at elaboration), `management.sv` (87.1%, restart steps, the PHY control
-    register and error answers) and `event_timeline.sv` (89.2%, relock
-    branches that only a clock loss reaches). The `+no_probe` and
+11. Release checks: `make release` ran once from a clean clone of commit
+    d8dfb89 with an empty HOME (route 18). Every simulation and netlist
+    part passed, the four grade 8 seeds were routed and missed sclk_right
+    only, and the target packed the committed seed's bitstream and ended
+    with exit status 2 because of those misses. That commit's planted-fault table still
+    pointed at lines that the timeline's tag relearning had moved, so
+    `make mutants` failed there; commit 01f4e0d moves the rows, and CI
+    passes from it on. Two files stay below 90% line coverage:
+    `request_executor.sv` (79.8%, mostly functions that Verilator
+    evaluates at elaboration) and `management.sv` (87.1%, restart steps,
+    the PHY control register and error answers). The `+no_probe` and
     `+ignore_side_delay` switches pass the smoke case on both the RTL and
     the netlist, so nothing shows yet that forcing the renamed netlist cells
     has an effect, and the clock-loss case has not been run on the netlist.
