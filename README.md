@@ -108,12 +108,11 @@ names another.
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
 | Release checks | run, grade 8 not met | `make release` once from a clean clone of commit d8dfb89 with an empty HOME (route 18, `doc/release_checks.rst`): line coverage of `rtl/` by the seven CI cases 94.3% (2,590 of 2,747 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained, long, full-size clock-loss and link sweep runs as above; grade 8 seeds 1 to 4 routed, every one missing sclk_right (`runs/route18`); the committed seed's routed configuration packed with `ecppack --compress` by the target (1,518,877 bytes, not committed); the target ended with exit status 2 after 4.2 hours because of the sclk_right misses |
 
-`make ci` passed on a clean clone of commit b2f236c with an empty HOME in
-541 s (9.0 minutes) on 15 cores, against the 20 minutes aimed at, while
-the release run's four routes ran on the same machine; synthesis took most
-of it, alongside the other stages. On a clean clone of commit 7b31a73,
-with those routes, the grade 7 route and three placements beside it, it
-took 828 s.
+`make ci` passed on a clean clone of commit 135343f with an empty HOME in
+602 s (10.0 minutes) on 15 cores with nothing else running, against the
+20 minutes aimed at; synthesis took 582 s of it, alongside the other
+stages. Commit b2f236c, which differs only in code, passed in 541 s while
+the release run's four routes ran on the same machine.
 
 ## Known issues
 
