@@ -111,7 +111,7 @@ names another.
 `make ci` passed on a clean clone of commit 135343f with an empty HOME in
 602 s (10.0 minutes) on 15 cores with nothing else running, against the
 20 minutes aimed at; synthesis took 582 s of it, alongside the other
-stages. Commit b2f236c, which differs only in code, passed in 541 s while
+stages. Commit b2f236c, the same code before the route 18 records, passed in 541 s while
 the release run's four routes ran on the same machine.
 
 ## Known issues
