@@ -127,9 +127,15 @@ done_rise (18)      X2 to X4, the row after       as above
 done_taken          left to the placer            follows done_fall through its         binding it with the LUT that nextpnr packs
                                                   half-cycle path                       beside it aborted the annealing
 done_toggle (30)    X36 to X40, row 62: left      bound to fixed flip-flop sites,       every frame-done toggle must reach its
-                    lanes, then right lanes       whole tiles per clock                 first stage within 2.2 ns (Clock
-toggle_meta (30)    X36 to X39, row 63, lane      as above                              crossings); left to the placer, lane 19
-                    order                                                               took 3.733 ns in route 16
+                    lanes, then right lanes       whole tiles per clock                 first stage with routes that differ by
+toggle_meta (30)    X36 to X39, row 63, lane      as above                              2.2 ns at most (Clock crossings); left
+                    order                                                               to the placer, lane 19 took 3.733 ns in
+                                                                                        route 16
+side beat copies    X44 (left), X46 (right) in    bound to fixed flip-flop sites, one   the three beat routes into clk_eth may
+(3) and stages (3)  row 62, X45 row 61 (late      tile per clock and edge               differ by 0.5 ns at most (Clock
+                    right), stages at X45 row 62                                        crossings); left to the placer they
+                                                                                        differed by 0.527 ns (route 18, grade 8
+                                                                                        seed 1)
 spy and monitor     the middle of block RAM       bound to adjacent DP16KD sites        left to the placer they took the middle
 memories (27)       row 82                                                              rows beside the elastic buffers and pushed
                                                                                         the lists and the matcher apart

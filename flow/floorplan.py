@@ -265,3 +265,61 @@ if done_cells or meta_cells:
         ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
     print(f"floorplan: frame-done block, {len(lanes)} toggles in row {DONE_ROW} and {len(lanes)} stages in row"
           f" {DONE_ROW + 1} from X{DONE_FIRST_COLUMN}")
+
+# Bind the side phase detector's beat copies and their clk_eth stages as one
+# block: the three stages in one tile and each copy in a tile beside it (one
+# tile per clock and edge), so that the three routes are one tile long each
+# and their spread stays within the crossing's 0.5 ns skew (Clock crossings
+# document). Left to the placer, the spread was 0.527 ns (route 18, grade 8
+# seed 1) and 0.777 ns (grade 7 seed 1). Each copy is fed by a flip-flop
+# with no logic between, and so is each stage.
+BEAT_COLUMN = 45
+BEAT_ROW = 62
+beat_sources = {
+    "left": re.compile(r"^core\.framer\.left_beat_copy_TRELLIS_FF"),
+    "right": re.compile(r"^core\.framer\.right_beat_copy_TRELLIS_FF"),
+    "late": re.compile(r"^core\.framer\.right_beat_late_copy_TRELLIS_FF"),
+}
+beat_stage_pattern = re.compile(r"^core\.framer\.beat_meta_TRELLIS_FF")
+beat_cells = {}
+beat_stages = []
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    for key, pattern in beat_sources.items():
+        if pattern.search(name):
+            beat_cells.setdefault(key, []).append(name)
+    if beat_stage_pattern.search(name):
+        beat_stages.append(name)
+
+# Synthesis names the stages by number, not by bit, so each stage is
+# matched to its copy through the net that feeds it
+for name in beat_stages:
+    sources = []
+    for port, info in ctx.cells[name].ports:
+        if port in ("DI", "M") and info.net is not None and info.net.driver.cell is not None:
+            sources.append(info.net.driver.cell.name)
+    for key in beat_sources:
+        if sources and all(source in beat_cells.get(key, []) for source in sources):
+            beat_cells.setdefault(f"stage_{key}", []).append(name)
+            break
+    else:
+        raise RuntimeError(f"floorplan: side beat stage {name} is fed by {sources}, not by one beat copy")
+
+if beat_cells:
+    expected = ["late", "left", "right", "stage_late", "stage_left", "stage_right"]
+    if sorted(beat_cells) != expected or any(len(names) != 1 for names in beat_cells.values()):
+        raise RuntimeError(f"floorplan: side beat flip-flops {beat_cells}, expected one each of {expected}")
+    placement = [
+        (beat_cells["left"][0], f"X{BEAT_COLUMN - 1}/Y{BEAT_ROW}/SLICED.FF0"),
+        (beat_cells["right"][0], f"X{BEAT_COLUMN + 1}/Y{BEAT_ROW}/SLICEA.FF0"),
+        (beat_cells["late"][0], f"X{BEAT_COLUMN}/Y{BEAT_ROW - 1}/SLICEB.FF0"),
+        (beat_cells["stage_left"][0], f"X{BEAT_COLUMN}/Y{BEAT_ROW}/SLICEA.FF0"),
+        (beat_cells["stage_right"][0], f"X{BEAT_COLUMN}/Y{BEAT_ROW}/SLICEA.FF1"),
+        (beat_cells["stage_late"][0], f"X{BEAT_COLUMN}/Y{BEAT_ROW}/SLICEB.FF0"),
+    ]
+    for name, bel in placement:
+        if not ctx.checkBelAvail(bel):
+            raise RuntimeError(f"floorplan: {bel} for {name} is taken")
+        ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+    print(f"floorplan: side beat block, 3 copies and 3 stages around X{BEAT_COLUMN}/Y{BEAT_ROW}")

@@ -175,6 +175,32 @@ module output_framer
   always_ff @(negedge sclk_right)
     right_beat_late <= right_beat;
 
+  // Each beat is copied once more on its own clock before it is sampled.
+  // The copies are fed by a flip-flop with no logic between, so the
+  // floorplan can bind them and their clk_sample stages as one block and
+  // keep the three routes within the crossing's skew (Clock crossings
+  // document). All three copies lag by one cycle of clocks of one
+  // frequency, which inverts each beat alike and leaves both differences,
+  // and so the measured delay, as they were.
+  logic left_beat_copy;
+  logic right_beat_copy;
+  logic right_beat_late_copy;
+
+  initial begin
+    left_beat_copy       = 1'b1;
+    right_beat_copy      = 1'b1;
+    right_beat_late_copy = 1'b1;
+  end
+
+  always_ff @(posedge sclk_left)
+    left_beat_copy <= left_beat;
+
+  always_ff @(posedge sclk_right)
+    right_beat_copy <= right_beat;
+
+  always_ff @(negedge sclk_right)
+    right_beat_late_copy <= right_beat_late;
+
   // Count the samples in which the beats differ. The delay is computed from
   // the two final counts in two registered steps (the counts centred and
   // folded, then rounded), and phase_toggle moves with the result, two
@@ -186,7 +212,7 @@ module output_framer
   initial fold_step = '0;
 
   always_ff @(posedge clk_sample) begin
-    beat_meta   <= {left_beat, right_beat, right_beat_late};
+    beat_meta   <= {left_beat_copy, right_beat_copy, right_beat_late_copy};
     beat_sample <= beat_meta;
     sample_count <= sample_count + 1'b1;
     fold_step    <= {fold_step[0], sample_count == '1};
