@@ -94,9 +94,12 @@ side phase, lane    2 × 8.333 − 1.0 = 15.6 ns
 frame done toggles  the timeline reads every lane that arrives within 2 clk_proc cycles of the
                     reference lane and accepts 2 words (16.67 ns) of skew, so toggle routes may
                     differ by 20.0 − 16.67 − 1.1 (first-stage settling that the timeline allows)
-                    = 2.2 ns. Every route is held within 2.2 ns, which bounds the difference.
-                    The floorplan binds each lane's ``done_toggle`` and first stage in one block
-                    of adjacent tiles, so the routes do not depend on where the receivers lie.
+                    = 2.2 ns: skew limit 2.2 ns. Each toggle also reaches its first stage within
+                    one clk_proc cycle less 1.0 ns, 9.0 ns. The floorplan binds each lane's
+                    ``done_toggle`` and first stage in one block of adjacent tiles, so the routes
+                    do not depend on where the receivers lie. (The list held every route within
+                    2.2 ns until route 18, which bounds the spread too but is more than the
+                    arithmetic asks: at grade 7 a route between adjacent tiles took 2.317 ns.)
 left frame done     the toggle is taken on the sclk_right edge at least half a word after
                     sclk_left: 4.167 ns less 1.0 ns for the phase error between the two lane PLLs
                     and their global clock networks, which nextpnr does not model, is 3.1 ns
@@ -162,7 +165,7 @@ management_answer_data   held data          clk_mgmt to clk_eth, read data and e
 receive_published        Gray code          clk_rx to clk_eth, written pointer             7.0       -
 receive_released         Gray code          clk_eth to clk_rx, released pointer            7.0       -
 receive_drops            Gray code          clk_rx to clk_eth, drop counters               7.0       -
-frame_done               toggle handshake   sclk_left, sclk_right to clk_proc              2.2       -
+frame_done               toggle handshake   sclk_left, sclk_right to clk_proc              9.0       2.2
 lane_aligned             synchronizer       sclk_left, sclk_right to clk_proc              10.0      -
 frame_tag                held data          sclk_left, sclk_right to clk_proc              19.0      -
 alignment_loss           toggle handshake   sclk_left, sclk_right to clk_proc              10.0      -
