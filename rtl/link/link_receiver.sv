@@ -116,13 +116,27 @@ module link_receiver
   end
 
   // look for the sync pattern at every bit offset
+  // At offset k the pattern covers history bits k to k + 7. Bits 4 and up
+  // are the two older words, which were known a cycle before, so their part
+  // of each compare is registered then, and only the newest word's bits are
+  // compared in the cycle of the hit. sync_found is the same as comparing
+  // history[k +: 8] with the pattern, with fewer logic levels after the
+  // pad's register.
+  logic [6:0] history_high_next;
+  logic [3:0] sync_high;
   logic [3:0] sync_found;
   logic [1:0] found_offset;
+
+  assign history_high_next = {word_last[2:0], word_captured};
+
+  always_ff @(posedge sclk)
+    for (int k = 0; k < 4; k++)
+      sync_high[k] <= ((history_high_next ^ 7'(SYNC_PATTERN >> (4 - k))) & 7'((1 << (k + 4)) - 1)) == '0;
 
   always_comb begin
     found_offset = 2'd0;
     for (int k = 3; k >= 0; k--) begin
-      sync_found[k] = history[k +: 8] == SYNC_PATTERN;
+      sync_found[k] = sync_high[k] && ((word_captured ^ 4'(SYNC_PATTERN << k)) & 4'(4'hF << k)) == '0;
       if (sync_found[k])
         found_offset = 2'(k);
     end
@@ -225,9 +239,14 @@ module link_receiver
   // flag the last word a cycle ahead
   // The flag is decoded from the counters' next values, so it equals the
   // counter compare. This takes the decode off the scan control path.
+  // last_word_counted leaves out the sync load, which cannot happen while
+  // the framer is LOCKED, so the frame-done toggle, which is decided only
+  // while publishing, takes it without the sync compare's logic.
+  logic last_word_counted;
   logic last_word_next;
 
-  assign last_word_next = !sync_load && crc_eb_word && nibble == 4'(LAST_NIBBLE - 1);
+  assign last_word_counted = crc_eb_word && nibble == 4'(LAST_NIBBLE - 1);
+  assign last_word_next    = !sync_load && last_word_counted;
 
   always_ff @(posedge sclk)
     last_word <= last_word_next;
@@ -330,7 +349,8 @@ module link_receiver
   // publish each frame after its last word is written
   // The toggles are never reset, so a reset cannot look like an event.
   // done_early toggles a cycle ahead, from the state of that cycle and the
-  // last-word flag's next value, and done_toggle copies it. done_toggle
+  // last-word flag's next value (without the sync load, which cannot happen
+  // while publishing), and done_toggle copies it. done_toggle
   // therefore changes at the edge that writes the frame's last word, as
   // publishing && frame_end would change it, and is a flip-flop with no
   // logic before it, which the floorplan binds beside the assembler's first
@@ -351,10 +371,17 @@ module link_receiver
   end
 
   always_ff @(posedge sclk) begin
-    if (publishing && last_word_next)
+    if (publishing && last_word_counted)
       done_early <= ~done_early;
     done_toggle <= done_early;
   end
+
+  // The sync load is left out of done_early's condition above
+  // synthesis translate_off
+  always_ff @(posedge sclk)
+    if (publishing && sync_load)
+      $error("link_receiver: a sync load while publishing");
+  // synthesis translate_on
 
   always_ff @(posedge sclk)
     if (publishing && frame_end) begin
