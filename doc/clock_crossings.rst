@@ -88,7 +88,8 @@ bridge request data k = 4 (first stage, second stage, ``target_request`` registe
                     word): 3 × 10.0 − 1.0 = 29.0 ns on clk_proc, 3 × 40.0 − 1.0 = 119.0 ns on clk_mgmt
 bridge answer data  k = 3 (first stage, second stage, ``read_data`` taken while ``free``):
                     2 × 8.0 − 1.0 = 15.0 ns
-frame tag and CRC   k = 3 (``toggle_meta``, ``toggle_sync``, arrival taken): 2 × 10.0 − 1.0 = 19.0 ns
+frame tag and CRC   k = 2 (``toggle_meta``, then ``tag_held`` and ``crc_ok_held`` at the edge that makes
+                    the arrival): 1 × 10.0 − 1.0 = 9.0 ns
 output tag, payload k = 3 on sclk_right (second stage, then ``*_seen`` differs and the word is taken):
 side phase, lane    2 × 8.333 − 1.0 = 15.6 ns
 frame done toggles  the timeline reads every lane that arrives within 2 clk_proc cycles of the
@@ -167,7 +168,7 @@ receive_released         Gray code          clk_eth to clk_rx, released pointer 
 receive_drops            Gray code          clk_rx to clk_eth, drop counters               7.0       -
 frame_done               toggle handshake   sclk_left, sclk_right to clk_proc              9.0       2.2
 lane_aligned             synchronizer       sclk_left, sclk_right to clk_proc              10.0      -
-frame_tag                held data          sclk_left, sclk_right to clk_proc              19.0      -
+frame_tag                held data          sclk_left, sclk_right to clk_proc              9.0       -
 alignment_loss           toggle handshake   sclk_left, sclk_right to clk_proc              10.0      -
 scan_width               held data          sclk_left, sclk_right to clk_proc              7199.0    -
 left_frame_done          toggle handshake   sclk_left to sclk_right, both edges            3.1       -

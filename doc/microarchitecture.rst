@@ -198,8 +198,9 @@ between any two of the clocks, so every crossing is treated as asynchronous.
 Signal                         From               To                 Method
 ============================== ================== ================== ============================================
 done_toggle                    sclk of the lane   clk_proc           two flip-flops, change seen by a third
-done_tag, done_crc_ok          sclk of the lane   clk_proc           sampled after the synchronized toggle moved,
-                                                                     stable for two cycles
+done_tag, done_crc_ok          sclk of the lane   clk_proc           registered on every cycle beside the
+                                                                     assembler and used at the arrival, one cycle
+                                                                     after the first toggle stage took the toggle
 aligned                        sclk of the lane   clk_proc           two flip-flops
 elastic buffer                 sclk of the lane   clk_proc           DP16KD written on sclk and read on
                                                                      clk_proc at fixed timeline positions,

@@ -50,9 +50,23 @@ module lane_arrival (
   // Detect a finished frame
   assign arrival = !reset_local && (toggle_sync != toggle_seen);
 
-  // The tag and CRC bit changed before the toggle did and are two cycles
-  // old here, so they are compared directly without another synchronizer.
-  assign tag_match = done_tag == window_tag;
+  // The tag and CRC bit change at the receiver's edge that changes the
+  // toggle, and are held for the whole event. They are registered here on
+  // every cycle, without a synchronizer: at the arrival the register took
+  // them one cycle after toggle_meta took the toggle, so a tag route within
+  // one clk_proc cycle less 1.0 ns (Clock crossings document, frame tag)
+  // is held. The register keeps the 30 tag compares beside the assembler
+  // instead of beside each receiver, where the window tag had to reach
+  // across the die (route 18: 3.6 ns from the timeline to lane 27).
+  logic [7:0] tag_held;
+  logic       crc_ok_held;
+
+  always_ff @(posedge clk) begin
+    tag_held    <= done_tag;
+    crc_ok_held <= done_crc_ok;
+  end
+
+  assign tag_match = tag_held == window_tag;
 
   // Collect the frames of one window
   logic seen_expected_next;
@@ -67,7 +81,7 @@ module lane_arrival (
     if (arrival) begin
       if (tag_match) begin
         seen_expected_next = 1'b1;
-        crc_failed_next    = !done_crc_ok;
+        crc_failed_next    = !crc_ok_held;
       end else begin
         seen_other_next = 1'b1;
       end
