@@ -190,7 +190,12 @@ module scorer
       saturated = total[SUM_BITS-1] ? {1'b1, {SCORE_BITS-1{1'b0}}} : {1'b0, {SCORE_BITS-1{1'b1}}};
 
   // Publish all eight scores together
-  logic signed [SCORE_BITS-1:0] staged [NUM_MUONS];
+  // The slots enter on consecutive cycles in slot order (entry above), so
+  // their results leave in that order and are shifted into staged, which
+  // holds slots 0 to 6 in place when the last slot's result comes. The
+  // saturated sum then loads two registers of one slot instead of one of
+  // eight chosen by the slot number.
+  logic signed [SCORE_BITS-1:0] staged [LAST_SLOT];
   logic                         result_valid;
   logic [2:0]                   result_slot;
 
@@ -200,7 +205,9 @@ module scorer
   always_ff @(posedge clk) begin
     scores_valid <= 1'b0;
     if (result_valid) begin
-      staged[result_slot] <= saturated;
+      for (int slot = 0; slot < LAST_SLOT - 1; slot++)
+        staged[slot] <= staged[slot + 1];
+      staged[LAST_SLOT-1] <= saturated;
       if (result_slot == 3'(LAST_SLOT)) begin
         for (int slot = 0; slot < LAST_SLOT; slot++)
           scores[slot] <= staged[slot];
@@ -211,5 +218,21 @@ module scorer
     if (reset)
       scores_valid <= 1'b0;
   end
+
+  // Check the order the shift relies on
+  // synthesis translate_off
+  logic [2:0] next_result_slot;
+
+  initial next_result_slot = '0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      next_result_slot <= '0;
+    else if (result_valid) begin
+      if (result_slot != next_result_slot)
+        $error("scorer: the result of slot %0d came where slot %0d was due", result_slot, next_result_slot);
+      next_result_slot <= result_slot == 3'(LAST_SLOT) ? '0 : result_slot + 3'd1;
+    end
+  // synthesis translate_on
 
 endmodule
