@@ -99,7 +99,7 @@ names another.
 | Grade 7 closure, every clock | not met | route 18, grade 7 seed 1 (commit d8dfb89, 5/2 netlist): clk_proc 92.78 MHz (100 timed, 93.33 needed at 7/3), sclk_right 91.56, sclk_left 117.44, clk_eth 117.43 missed; clk_rx 158.20, clk_mgmt 111.59 met; hold missed by 72 ps at one elastic-buffer write (known issue 2) |
 | Every clock crossing listed and bounded in the routed delays | met at grade 8 on seeds 2 to 4 | `tools/crossing_check.py` on route 18 grade 8 seed 2: 7,792 paths in 39 listed crossings, none unlisted, every bound and skew limit met (frame-done toggles 1.952 ns against 2.2 ns), also on seeds 3 and 4; seed 1 misses the side-beat skew limit by 27 ps (0.527 ns against 0.5 ns); at grade 7 seed 1 the frame-done toggles (2.317 ns) and the side-beat skew (0.777 ns against 0.5 ns) miss (known issue 8); in CI the netlist is checked against the list |
 | Hold at every clock | met at grade 8 on four seeds | `tools/hold_check.py` on route 18 grade 8 seed 2: worst slack 0.059 ns over 84,503 endpoint arrivals, and met on seeds 1, 3 and 4 (worst 0.017 ns on seed 4); grade 7 missed by 72 ps at one elastic-buffer write on routes 4 and 18, with an assumed 0.3 ns skew allowance |
-| Scorer growth with the quality feature at most 1.10 | met | 1.092 in LUT4, 1.051 in LUT4 positions (`runs/ooc`) |
+| Scorer growth with the quality feature at most 1.10 | met | 1.080 in LUT4, 1.045 in LUT4 positions (`rtl/score/ooc.sh` on commit 76a63f8, `runs/ooc`; 1.092 and 1.051 on commit 5e15d20) |
 | Quantization loss at most 0.02 at 1% mistag | met | 0.0002, tag efficiency 0.5257 quantized against 0.5259 float (`runs/forest`) |
 | Every port has its pin and I/O standard, banks at 2.5 V and 3.3 V | met | `doc/pin_plan.rst`, checked in CI by `tools/check_constraints.py` |
 | Timing budget of each external interface | written | `doc/io_timing.rst`, with the assumed figures marked |

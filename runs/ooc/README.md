@@ -7,13 +7,15 @@ aim is a third above the unit's clock (133 MHz for clk_proc, 160 MHz for
 sclk, 166.7 MHz for clk_eth and clk_rx), which the full device takes back.
 `make ooc` runs them all. The link, assembly, score, control and monitor
 figures come from one `make ooc`-equivalent run on the sources of commit
-5e15d20, seed 1. The matcher figures come from `rtl/match/ooc.sh` on the
+5e15d20, seed 1, except the link receiver's, which come from
+`rtl/link/ooc.sh` on commit 71f73e3, seed 1 (commit fb3727a gave sclk
+168.9 MHz, clk_proc 148.5 MHz, 265 LUT4 and 220 FF). The matcher figures come from `rtl/match/ooc.sh` on the
 matcher of commit d4e3da2, seeds 1 to 3, with the slots kept as separate
 modules and the floorplan of `rtl/match/ooc/floorplan.py`.
 
 | Unit | LUT4 | CCU2C | LUT4 positions | FF | DP16KD | MULT18X18D | Fmax MHz | Aim |
 |---|---|---|---|---|---|---|---|---|
-| link receiver (one lane), receiver of commit fb3727a | 265 | 37 | 339 | 220 | 1 | 0 | sclk 168.9, clk_proc 148.5 | met |
+| link receiver (one lane), receiver of commit 71f73e3 | 263 | 37 | 337 | 221 | 1 | 0 | sclk 191.5, clk_proc 150.7 | met |
 | event assembler, 5/2 | 3,558 | | | | 48 | 0 | 130.50 | missed |
 | matcher and kinematics | 6,614 | 4,960 | 16,534 | 12,098 | 12 | 104 | 140.9, 138.7, 145.5 | met |
 | scorer, 8 features | 6,815 | 793 | 12,455 | 4,590 | 2 | 0 | 143.55 | met |
@@ -198,6 +200,28 @@ on the ranker of the parent commit, no slice on the new ranker read without
 
 Not run for the ranker: the scorers of the same script, other seeds,
 grade 8, and a route of the whole design.
+
+## Scorer staging in slot order
+
+Route 18 at grade 7 failed clk_proc inside the scorer on the last two leaf
+sums through the saturation into the staging register of the slot number
+(14 levels, 2.6 ns of routing on the last hop, -0.311 ns). Commit 76a63f8
+shifts each saturated score into the staging registers in slot order, so
+the sum loads 20 flip-flops instead of 90. `rtl/score/ooc.sh`, seed 1, on
+that commit:
+
+| Block | LUT4 | CCU2C | FF | Fmax MHz |
+|---|---|---|---|---|
+| scorer, 8 features | 7,042 | 721 | 4,513 | 134.99 |
+| scorer, 9 features | 7,606 | 721 | 4,709 | 133.46 |
+| ranker | 4,060 | 168 | 2,093 | 141.92 |
+
+Nine features grow the scorer by 1.080 in LUT4 and 1.045 in LUT4
+positions. The saturation is no longer among the three worst paths of
+either scorer; both are limited by a tree's last level into the sums of
+four (7.41 and 7.49 ns, five levels), and the 8-feature scorer is 4.2 MHz
+below the run before this change, on that path, which the change did not
+touch. The whole design has not been routed with it.
 
 ## Not run
 
