@@ -355,11 +355,12 @@ module link_receiver
   // publishing && frame_end would change it, and is a flip-flop with no
   // logic before it, which the floorplan binds beside the assembler's first
   // synchronizer stage (Clock crossings document, frame done). The two
-  // rules differ only when the state changes in the cycle before the last
-  // word. A lane that leaves TRACK or LOCKED, or enters reset, there still
-  // toggles but keeps the tag of its previous frame, so the assembler flags
-  // it with a tag error and empties it. A lane that reaches TRACK there
-  // does not publish the frame, whose first words it did not write.
+  // rules differ only when publishing changes in the cycle before the last
+  // word, and only a reset can do that, because the framer leaves LOCKED
+  // and the control leaves TRACK after a verdict, and publishing starts two
+  // cycles after a last word. A lane reset there still toggles but keeps
+  // the tag and CRC bit of its previous frame, so the assembler flags it
+  // with a tag error and empties it.
   logic done_early;
 
   initial begin

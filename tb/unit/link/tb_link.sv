@@ -931,6 +931,141 @@ module tb_link;
     expect_alignment(stage, limit, 1'b0, partial);
   endtask
 
+  // Frame-done toggle at a receiver reset
+  // done_early takes the toggle in the cycle before a frame's last word and
+  // done_toggle copies it at the edge that writes the last word, while
+  // done_tag and done_crc_ok are taken in the last-word cycle. The reset input
+  // reaches the receiver's logic one sclk edge late, through reset_local. Each
+  // case sets the cycle from which reset_local is high, counted from the
+  // last-word cycle, and sends that frame with a CRC error, so that its
+  // done_crc_ok differs from the frame before:
+  //   -1  no toggle for the frame, bundle of the frame before
+  //    0  one toggle at the edge that writes the last word, bundle of the frame before
+  //   +1  one toggle at that edge, the frame's own tag with done_crc_ok low
+  // Internal signals only place the cycles, and every check is on the ports.
+  // The lane is moved while the reset is held, because the status monitor
+  // restarts its count of clean frames only at a new tap or a toggle in reset.
+  // A lane that starts publishing in the cycle before a last word has no case,
+  // because it cannot be reached. The centre move holds the framer in HUNT, so
+  // the lane enters TRACK unlocked and starts publishing on the verdict of a
+  // good frame, two cycles after a last word. A reset release starts a scan.
+  localparam int RESET_HOLD = 2 * FRAME_WORDS + 8;
+
+  task automatic reset_at_last_word(int shift, real centre_tap);
+    string      stage;
+    directive_t directive;
+    int         frame;
+    logic [7:0] previous_tag;
+    logic       previous_good;
+    logic [7:0] own_tag;
+    logic       own_good;
+    logic [7:0] expected_tag;
+    logic       expected_good;
+    int         expected_toggles = shift < 0 ? 0 : 1;
+    int         toggle_cycle = FRAME_WORDS + 1;
+    int         reset_cycle = FRAME_WORDS + shift;
+    int         last_word_cycle = -1;
+    int         reset_first = -1;
+    real        toggle_edge_time = 0.0;
+    real        latency;
+    logic       toggle_last;
+    logic [8:0] bundle_last;
+    int         frame_toggles = 0;
+    int         first_toggle = -1;
+    int         later_toggles = 0;
+    int         bundle_changes = 0;
+    int         bundle_cycle = -1;
+
+    stage = shift < 0 ? "reset_local from the cycle before the last word" :
+            shift == 0 ? "reset_local from the last-word cycle" : "reset_local from the cycle after the last word";
+    check(aligned === 1'b1 && frame_lock === 1'b1,
+          $sformatf("%s: aligned %0d frame_lock %0d before the reset, expected 1 1", stage, aligned, frame_lock));
+
+    // send a frame with a CRC error after a clean one
+    directive.kind = CRC_BAD;
+    directive.tag  = 8'h00;
+    directives.push_back(directive);
+    while (directives.size() > 0)
+      #(UI);
+    frame         = sent.size() - 1;
+    previous_tag  = sent[frame - 1].bits[207:200];
+    previous_good = frame_good(sent[frame - 1].bits);
+    own_tag       = sent[frame].bits[207:200];
+    own_good      = frame_good(sent[frame].bits);
+    expected_tag  = shift > 0 ? own_tag : previous_tag;
+    expected_good = shift > 0 ? own_good : previous_good;
+
+    // find the last-word cycle of the frame before, which is cycle 0
+    wait_until(sent[frame].start);
+    do
+      @(negedge sclk);
+    while (dut.last_word !== 1'b1);
+
+    // Read every cycle at the falling edge of sclk, so that a change seen in
+    // cycle c was made by the rising edge that starts it.
+    for (int c = 1; c <= reset_cycle + RESET_HOLD; c++) begin
+      @(negedge sclk);
+
+      // assert the reset for the edge that starts reset_cycle
+      if (c == reset_cycle - 1)
+        reset = 1'b1;
+
+      // note where the frame's last word and reset_local came
+      if (last_word_cycle < 0 && dut.last_word === 1'b1)
+        last_word_cycle = c;
+      if (reset_first < 0 && dut.reset_local === 1'b1)
+        reset_first = c;
+      if (c == toggle_cycle)
+        toggle_edge_time = sclk_last;
+
+      // move the lane once the frame is decided
+      if (c == toggle_cycle + 1)
+        move_edge_to(centre_tap, 1'b0);
+
+      // record toggles and bundle changes by the cycle they start
+      if (c > 1 && done_toggle !== toggle_last) begin
+        if (c <= toggle_cycle) begin
+          frame_toggles++;
+          if (first_toggle < 0)
+            first_toggle = c;
+        end else
+          later_toggles++;
+      end
+      if (c > 1 && {done_tag, done_crc_ok} !== bundle_last) begin
+        bundle_changes++;
+        if (bundle_cycle < 0)
+          bundle_cycle = c;
+      end
+      toggle_last = done_toggle;
+      bundle_last = {done_tag, done_crc_ok};
+    end
+    wait_shift_applied();
+    reset = 1'b0;
+
+    // check that the counted cycles fell where intended
+    latency = toggle_edge_time - sent[frame].finish;
+    check(last_word_cycle == FRAME_WORDS && reset_first == reset_cycle && latency >= 0.0 && latency <= DONE_LIMIT,
+          $sformatf("%s: last word in cycle %0d and reset_local from %0d, expected %0d and %0d, %0.2f ns late",
+                    stage, last_word_cycle, reset_first, FRAME_WORDS, reset_cycle, latency));
+
+    // check the toggle for the frame, then none while the reset is held
+    check(frame_toggles == expected_toggles && (expected_toggles == 0 || first_toggle == toggle_cycle),
+          $sformatf("%s: %0d toggles for the frame, first in cycle %0d, expected %0d in cycle %0d", stage,
+                    frame_toggles, first_toggle, expected_toggles, toggle_cycle));
+    check(later_toggles == 0, $sformatf("%s: %0d more toggles while the reset was held", stage, later_toggles));
+
+    // check the bundle, which only the frame's own publication changes
+    check(done_tag == expected_tag && done_crc_ok == expected_good &&
+          bundle_changes == (shift > 0 ? 1 : 0) && (shift <= 0 || bundle_cycle == toggle_cycle),
+          $sformatf("%s: done_tag %02h done_crc_ok %0d after %0d changes, expected %02h %0d (frame before %02h %0d)",
+                    stage, done_tag, done_crc_ok, bundle_changes, expected_tag, expected_good, previous_tag,
+                    previous_good));
+    $display("tb_link: [%0.3f us] %s: toggle count %0d for tag %02h, done_tag %02h done_crc_ok %0d",
+             $realtime / 1000.0, stage, frame_toggles, own_tag, done_tag, done_crc_ok);
+
+    align_after(stage, $realtime, realign_limit);
+  endtask
+
   // Phases are given as the tap at which the delayed bit edge is centred
   real phases [$] = '{20.3333, 63.5, 0.3333, 40.3333, 75.3333, 61.3333, 10.3333};
 
@@ -1115,6 +1250,11 @@ module tb_link;
       expect_rescan($sformatf("slip to offset %0d", s + 1), bit_start(slip_bit + LOSS_RUN * FRAME_BITS), losses);
       send_clean(4);
     end
+
+    // frame-done toggle with a reset around a last word
+    reset_at_last_word(-1, 30.3333);
+    reset_at_last_word(0, 5.3333);
+    reset_at_last_word(1, 45.3333);
 
     $display("tb_link: [%0.3f us] end of the cases", $realtime / 1000.0);
     $display("tb_link: frames checked %0d, buffer words %0d, late reads %0d (%0d skipped)",

@@ -91,7 +91,7 @@ names another.
 | Requirement | State | Figure and source |
 |---|---|---|
 | Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 33,019 LUT4, 7,074 CCU2C, 576 TRELLIS_DPR16X4, 36,230 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D (commit d8dfb89, route 18); 55,494 TRELLIS_COMB of 83,640 (66%) after packing |
-| Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,392/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 516/0, spy 84,950/0, monitors 3,522/0, link 27,554/0 (246,892/0 over all 216 frame positions in `make link-unit`) |
+| Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,392/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 516/0, spy 84,950/0, monitors 3,522/0, link 29,188/0 (248,526/0 over all 216 frame positions with `LINK_SWEEP=216`, receiver of commit 71f73e3; the release run's `make link-unit` on commit d8dfb89, before the reset cases, gave 246,892/0) |
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 288.00 UI (release run on commit d8dfb89, route 18) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit d8dfb89, and again on commit 7b31a73), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit d8dfb89); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
@@ -171,8 +171,8 @@ are targets that have not been met yet, with the best figure so far.
    indication.
 3. The link receiver judges a scan tap only on frames at a frame boundary
    it holds and starts a new window where the frame moves by a bit, so its
-   unit testbench passes (27,554/0 in CI, 246,892/0 over all 216 frame
-   positions). Its unit testbench never sees a lane edge without jitter, so
+   unit testbench passes (29,188/0 in CI, 248,526/0 over all 216 frame
+   positions, commit 71f73e3 with the reset cases). Its unit testbench never sees a lane edge without jitter, so
    the window cut is exercised only by the top-level testbench, no case
    brings a dropped lane back during a scan pass it has spoiled, and the
    testbench does not check the vectors' windows after a skew change or a
@@ -180,11 +180,14 @@ are targets that have not been met yet, with the best figure so far.
    out of context, about 3,480 more over the 30 lanes. Since commit
    d8dfb89 the frame-done toggle is decided a cycle before the frame's last
    word and copied at that word's edge, so that the floorplan can bind the
-   copy. A lane that leaves TRACK or LOCKED, or enters reset, in exactly
-   the cycle before a last word still toggles with its previous frame's
-   tag and is emptied as a tag error; no testbench places a state change on
-   that cycle, so this outcome is argued in the receiver's comment, not
-   tested.
+   copy. Only a reset can end publishing in that cycle. The link unit
+   testbench resets a publishing lane there and one cycle either side, and
+   checks that the frame toggles with its previous frame's tag and CRC bit,
+   so that the assembler empties it as a tag error. That reset also leaves
+   the frame's last buffer word unwritten, and that the assembler never
+   reads it follows from the tag error but is not checked. A lane cannot
+   start publishing in that cycle, which a monitor showed for the 27
+   starts of one CI run but no check enforces.
 4. A fractional phase offset between the two lane PLLs leaves a left-side
    earliest lane at 286.5 to 288.5 UI, and the result can change by a UI
    between restarts when the offset lies within about 0.2 UI of half a UI

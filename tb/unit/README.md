@@ -220,11 +220,28 @@ first new failure shown here.
 | positions | all 216 positions demanded after two slips | 6 frame positions covered, expected all |
 | realign | 700 frame periods (315 µs) allowed for the realignment time | power-up: not aligned 315.0 us after the lane became clean |
 
+After the slips, three directed cases reset an aligned, publishing lane
+so that `reset_local` rises in the cycle before a frame's last word, in
+the last-word cycle, or in the cycle after, and send that frame with a CRC
+error. The first gives no toggle for the frame. The second gives exactly
+one toggle at the edge that writes the last word, with `done_tag` and
+`done_crc_ok` of the frame before. The third publishes the frame with its
+own tag and `done_crc_ok` low. No further toggle may come while the reset
+is held for two frames, and the lane must realign after each. A lane that
+starts publishing in the cycle before a last word has no case, because
+publishing starts two cycles after a last word (the framer locks on a
+verdict), which a monitor over one CI run confirmed for all 27 starts.
+Each new check was seen to fail once with its expectation changed, and
+moving the reset a cycle either way shifts every result by a cycle.
+
 ### Status
 
-With seed 1 the CI mode ends with 27,554 passed and 0 failed, in 10 s or
-about 60 s with its build, and `LINK_SWEEP=216` with 246,892 passed and 0
-failed, in 80 s.
+With seed 1 the CI mode ends with 29,188 passed and 0 failed, and
+`LINK_SWEEP=216` with 248,526 passed and 0 failed, on the receiver of
+commit 71f73e3 (seeds 2 and 3: 29,846 and 29,765 passed in the CI mode).
+The three reset cases add 1.2 ms of simulated lane traffic, about 1.4 s.
+Before them the CI mode gave 27,554 and the sweep 246,892 passed, in 10 s
+and 80 s.
 Every published frame, `frame_offset`, `delay_bits`, toggle time, buffer
 word and late buffer read matches. The toggle always came exactly 11 +
 `frame_offset` UI after the sample of the last bit, which is 22.9 to 30.5 ns
