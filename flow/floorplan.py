@@ -323,3 +323,36 @@ if beat_cells:
             raise RuntimeError(f"floorplan: {bel} for {name} is taken")
         ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
     print(f"floorplan: side beat block, 3 copies and 3 stages around X{BEAT_COLUMN}/Y{BEAT_ROW}")
+
+# Bind the right lanes' elastic buffers to the right end of block RAM row
+# 46, in lane order from the right edge. Each buffer holds its receiver's
+# logic beside the lane's pads, which lie in the right edge from row 14 to
+# row 86. Left to the placer, the right receivers were drawn toward the
+# assembler, more than 100 columns from their pads, and their paths from
+# the deserializer missed sclk_right (route 18, lanes 18, 21, 23, 24 and
+# 29). The buffers' reads on clk_proc cross the die instead, and none of
+# them failed in the route that tried this binding (route 19).
+RIGHT_BUFFER_ROW = 46
+buffer_pattern = re.compile(r"^core\.g_lane\[(\d+)\]\.receiver\.buffer\.")
+right_buffers = []
+for name, cell in ctx.cells:
+    match = buffer_pattern.match(name)
+    if cell.type == "DP16KD" and match and int(match.group(1)) >= LEFT_LANES:
+        right_buffers.append((int(match.group(1)), name))
+right_buffers.sort()
+
+if right_buffers:
+    buffer_sites = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            loc = ctx.getBelLocation(bel)
+            if loc.y == RIGHT_BUFFER_ROW and ctx.checkBelAvail(bel):
+                buffer_sites.append((loc.x, bel))
+    buffer_sites.sort(reverse=True)
+    if len(buffer_sites) < len(right_buffers):
+        raise RuntimeError(f"floorplan: {len(right_buffers)} right elastic buffers, {len(buffer_sites)} free sites"
+                           f" in row {RIGHT_BUFFER_ROW}")
+    for (x, bel), (lane, name) in zip(buffer_sites, right_buffers):
+        ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+    print(f"floorplan: {len(right_buffers)} right elastic buffers bound in row {RIGHT_BUFFER_ROW}"
+          f" from X{buffer_sites[0][0]} leftward")
