@@ -115,14 +115,18 @@ if crossing_groups:
 # RAM row. Left to the placer they took the left half of the two middle rows,
 # beside the elastic buffers, and pushed the sector lists and the matcher
 # apart.
+def free_memory_sites(row):
+    sites = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            loc = ctx.getBelLocation(bel)
+            if loc.y == row and ctx.checkBelAvail(bel):
+                sites.append((loc.x, bel))
+    return sorted(sites)
+
+
 SPY_ROW = 82
-spy_sites = []
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "DP16KD":
-        loc = ctx.getBelLocation(bel)
-        if loc.y == SPY_ROW and ctx.checkBelAvail(bel):
-            spy_sites.append((loc.x, bel))
-spy_sites.sort()
+spy_sites = free_memory_sites(SPY_ROW)
 spy_memories = []
 for name, cell in ctx.cells:
     if cell.type == "DP16KD" and re.search(r"^core\.(spy|monitors)\.", name):
@@ -342,13 +346,7 @@ for name, cell in ctx.cells:
 right_buffers.sort()
 
 if right_buffers:
-    buffer_sites = []
-    for bel in ctx.getBels():
-        if ctx.getBelType(bel) == "DP16KD":
-            loc = ctx.getBelLocation(bel)
-            if loc.y == RIGHT_BUFFER_ROW and ctx.checkBelAvail(bel):
-                buffer_sites.append((loc.x, bel))
-    buffer_sites.sort(reverse=True)
+    buffer_sites = free_memory_sites(RIGHT_BUFFER_ROW)[::-1]
     if len(buffer_sites) < len(right_buffers):
         raise RuntimeError(f"floorplan: {len(right_buffers)} right elastic buffers, {len(buffer_sites)} free sites"
                            f" in row {RIGHT_BUFFER_ROW}")
