@@ -136,6 +136,9 @@ side beat copies    X44 (left), X46 (right) in    bound to fixed flip-flop sites
                     right), stages at X45 row 62                                        crossings); left to the placer they
                                                                                         differed by 0.527 ns (route 18, grade 8
                                                                                         seed 1)
+right elastic       the 12 rightmost free sites   bound to DP16KD sites in lane order   keeps each right receiver beside its pads;
+buffers (12)        of block RAM row 46, X96 to   from the right edge                   left to the placer the receivers lay up
+                    X120                                                                to 100 columns away (route 19, lane 18)
 spy and monitor     the middle of block RAM       bound to adjacent DP16KD sites        left to the placer they took the middle
 memories (27)       row 82                                                              rows beside the elastic buffers and pushed
                                                                                         the lists and the matcher apart
@@ -165,14 +168,17 @@ board (routes 16 and 18) the scorer sits at the top of the die, the
 matcher in two bands around DSP rows 34 and 58, the control path above it,
 the assembler, elastic buffers and spy at the bottom left and middle, the
 ranker and framer at the bottom right beside the output lanes of bank 3,
-and the receivers at the left and right edges. The receivers of the right
-side are drawn apart toward the middle and the left of the die, which
-costs sclk_right timing (README, known issues 1 and 2); binding the right
-elastic buffers at the right end of block RAM row 46 kept them beside
-their pads in placements that have not been routed (``runs/route18``).
-The pictures of the release run are
-``runs/route18/placement-grade8-seed2.png`` (grade 8, the committed seed 2)
-and ``runs/route18/placement-grade7-seed1.png``.
+and the receivers at the left and right edges. Without the binding of the
+right elastic buffers, the right receivers were drawn toward the middle and
+the left of the die, which cost sclk_right timing (README, known issues 1
+and 2). With it, every right receiver stayed beside its pads and met
+sclk_right (``runs/route19``, grade 8 seed 2 of commit 7d30b57), but
+that netlist's window-tag compares followed the receivers and missed
+clk_proc. The netlist that has both the binding and the compares beside the
+assembler has not been routed. The pictures of the release run are
+``runs/route19/placement-grade8-seed2.png`` (grade 8, the committed seed 2,
+without the buffer binding), ``runs/route19/placement-anchor-grade8-seed2.png``
+(with it) and ``runs/route19/placement-grade7-seed1.png``.
 
 If you move pins, rerun ``tools/pin_plan.py`` and check that the left lanes
 still lie on the left edge, because the binding is centred on their pads.

@@ -73,18 +73,25 @@ sessions.
 ## Status
 
 Release 1.0, the complete board closed at grade 8, has not been reached.
-The release target has run once from a clean checkout (route 18), and on
-its committed seed every clock, crossing bound and hold check is met except
-sclk_right, at 107.15 MHz against 120 MHz (known issue 1).
+The release target has run twice from a clean checkout (routes 18 and 19).
+On route 19's committed seed every clock, crossing bound and hold check is
+met except sclk_right, at 117.08 MHz against 120 MHz with one failing
+endpoint in the receiver of lane 18 (known issue 1).
 
-Figures name the run that made them. Route 18 (`runs/route18`) is the
-release run: `make release` on a clean clone of commit d8dfb89 with an
-empty HOME, which ran every release part side by side with grade 8 seeds 1
-to 4, and grade 7 seed 1 of the same netlist beside it. Route 16
-(`runs/route16`) is the earlier complete route of the wired board (netlist
-of commit 96ae2c0, grade 8 seed 2). Commits a40c5b9 (the spy's trigger),
-7b31a73 (the framer's side delay) and b2f236c (the framer's probe
-comparison) came after the release run and have not been routed. The out-of-context figures come from `runs/ooc`, and the
+Figures name the run that made them. Route 19 (`runs/route19`) is the
+latest release run: `make release` on a clean clone of commit 7d30b57 with
+an empty HOME, which ran every release part side by side with grade 8
+seeds 1 to 4. Seeds 1 to 3 finished; seed 4 was still in router1 when
+these figures were written. Beside it ran grade 7 seed 1 of the same
+netlist, grade 8 seeds 2 and 3 with the right elastic buffers anchored
+beside their pads (which the committed floorplan now has; seed 3 did not
+finish), and grade 8 seeds 2 and 3 and grade 7 seed 1 of commit 77b15ab
+(only seed 2 finished). Route 18 (`runs/route18`) is the earlier release run
+(commit d8dfb89, all four seeds). Commits 71f73e3 (the receiver's sync
+compare and frame-done enable), 77b15ab (the lane tags registered beside
+the assembler), 76a63f8 (the scorer's staging in slot order) and the
+anchored floorplan came after the release run; of these only commit
+77b15ab's grade 8 seed 2 (without the anchor) has been routed. The out-of-context figures come from `runs/ooc`, and the
 simulation figures from the commit that carries this README unless a row
 names another.
 
@@ -95,10 +102,10 @@ names another.
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 288.00 UI (release run on commit d8dfb89, route 18) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit d8dfb89, and again on commit 7b31a73), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit d8dfb89); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
-| Grade 8 closure, every clock | not met | route 18, grade 8 seed 2 (release run, commit d8dfb89): clk_proc 100.75 MHz, sclk_left 138.10, clk_eth 132.47, clk_rx 181.26, clk_mgmt 126.04, all met; sclk_right 107.15 MHz against 120 at 14 endpoints (known issue 1). Seeds 1, 3 and 4 of the same run also meet every clock but sclk_right (112.55, 110.44 and 107.64 MHz), on every seed first limited by the framer's probe comparison, which commit b2f236c splits; on seed 3 it is the only failing endpoint |
-| Grade 7 closure, every clock | not met | route 18, grade 7 seed 1 (commit d8dfb89, 5/2 netlist): clk_proc 92.78 MHz (100 timed, 93.33 needed at 7/3), sclk_right 91.56, sclk_left 117.44, clk_eth 117.43 missed; clk_rx 158.20, clk_mgmt 111.59 met; hold missed by 72 ps at one elastic-buffer write (known issue 2) |
-| Every clock crossing listed and bounded in the routed delays | met at grade 8 on seeds 2 to 4 | `tools/crossing_check.py` on route 18 grade 8 seed 2: 7,792 paths in 39 listed crossings, none unlisted, every bound and skew limit met (frame-done toggles 1.952 ns against 2.2 ns), also on seeds 3 and 4; seed 1 misses the side-beat skew limit by 27 ps (0.527 ns against 0.5 ns); at grade 7 seed 1 the frame-done toggles (2.317 ns) and the side-beat skew (0.777 ns against 0.5 ns) miss (known issue 8); in CI the netlist is checked against the list |
-| Hold at every clock | met at grade 8 on four seeds | `tools/hold_check.py` on route 18 grade 8 seed 2: worst slack 0.059 ns over 84,503 endpoint arrivals, and met on seeds 1, 3 and 4 (worst 0.017 ns on seed 4); grade 7 missed by 72 ps at one elastic-buffer write on routes 4 and 18, with an assumed 0.3 ns skew allowance |
+| Grade 8 closure, every clock | not met | route 19, grade 8 seed 2 (release run, commit 7d30b57): clk_proc 106.28 MHz, sclk_left 136.80, clk_eth 155.69, clk_rx 180.60, clk_mgmt 106.08, all met; sclk_right 117.08 MHz against 120 at one endpoint, lane 18's `done_early` enable, which commit 71f73e3 shortens (known issue 1). Seeds 1 and 3 of the same run meet every clock but sclk_right (117.52 MHz at 4 endpoints in the receivers of lanes 21, 29 and 19; 106.83 MHz at 19 endpoints in lane 18's receiver); seed 4 had not finished. Commit 77b15ab, seed 2: clk_proc 99.43, sclk_right 114.17 (`runs/route19`). Route 18 (commit d8dfb89) missed sclk_right on all four seeds, 107.15 to 112.55 MHz |
+| Grade 7 closure, every clock | not met | route 19, grade 7 seed 1 (commit 7d30b57, 5/2 netlist): clk_proc 91.02 MHz (100 timed, 93.33 needed at 7/3), sclk_right 94.03, sclk_left 108.07 missed; clk_eth 137.70, clk_rx 153.75, clk_mgmt 112.16 met; hold missed by 72 ps at two elastic-buffer data inputs (known issue 2) |
+| Every clock crossing listed and bounded in the routed delays | met on every finished route of route 19 | `tools/crossing_check.py` on route 19 grade 8 seed 2: 7,793 paths in 39 listed crossings, none unlisted, every bound and skew limit met (frame-done toggles spread 0.963 ns against 2.2 ns, side beats 0.150 ns against 0.5 ns), also on seeds 1 and 3, on the anchored seed 2, on commit 77b15ab's seed 2 (frame tags 1.704 ns against 9.0 ns) and on grade 7 seed 1 (frame-done spread 0.888 ns, side beats 0.178 ns); in CI the netlist is checked against the list |
+| Hold at every clock | met at grade 8 | `tools/hold_check.py` on route 19 grade 8 seeds 1 to 3: worst slack 0.059 ns over 84,573 endpoint arrivals; route 18 met it on all four seeds (worst 0.017 ns); grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18 and 19, with an assumed 0.3 ns skew allowance |
 | Scorer growth with the quality feature at most 1.10 | met | 1.080 in LUT4, 1.045 in LUT4 positions (`rtl/score/ooc.sh` on commit 76a63f8, `runs/ooc`; 1.092 and 1.051 on commit 5e15d20) |
 | Quantization loss at most 0.02 at 1% mistag | met | 0.0002, tag efficiency 0.5257 quantized against 0.5259 float (`runs/forest`) |
 | Every port has its pin and I/O standard, banks at 2.5 V and 3.3 V | met | `doc/pin_plan.rst`, checked in CI by `tools/check_constraints.py` |
@@ -106,43 +113,50 @@ names another.
 | Planted faults caught by CI | met | 4 of the 4 listed faults that are not equivalent, one of them in the constraints; 1 more listed as equivalent with its reason (`tests/mutants`) |
 | Control over UDP, ARP and ICMP echo, MDIO master, status LEDs | met in simulation | case `control_udp`: ARP, echo, register access, every dropped-frame kind and its counter, MDIO reads and writes to a PHY model, the four LEDs; every case loads its forest and reads its spy over UDP |
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
-| Release checks | run, grade 8 not met | `make release` once from a clean clone of commit d8dfb89 with an empty HOME (route 18, `doc/release_checks.rst`): line coverage of `rtl/` by the seven CI cases 94.3% (2,590 of 2,747 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained, long, full-size clock-loss and link sweep runs as above; grade 8 seeds 1 to 4 routed, every one missing sclk_right (`runs/route18`); the committed seed's routed configuration packed with `ecppack --compress` by the target (1,518,877 bytes, not committed); the target ended with exit status 2 after 4.2 hours because of the sclk_right misses |
+| Release checks | run, grade 8 not met | `make release` from a clean clone of commit 7d30b57 with an empty HOME (route 19, `runs/route19`): line coverage of `rtl/` by the seven CI cases 94.4% (2,611 of 2,767 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 246,892/0; grade 8 seeds 1 to 3 missed sclk_right, and seed 4 and the bitstream had not finished when this was written. The run of commit d8dfb89 (route 18, `doc/release_checks.rst`) finished every part, packed the committed seed (1,518,877 bytes, not committed) and ended with exit status 2 after 4.2 hours because of sclk_right |
 
-`make ci` passed on a clean clone of commit 135343f with an empty HOME in
-602 s (10.0 minutes) on 15 cores with nothing else running, against the
-20 minutes aimed at; synthesis took 582 s of it, alongside the other
-stages. Commit b2f236c, the same code before the route 18 records, passed in 541 s while
-the release run's four routes ran on the same machine.
+`make ci` passed on a clean clone of commit c61047e with an empty HOME in
+660 s (11.0 minutes) on 15 cores while ten routes ran on the same machine,
+against the 20 minutes aimed at. The commits after it change only the
+floorplan script, which CI does not run, and the documents and records.
+Commit 135343f passed in 602 s with nothing else running, synthesis taking
+582 s of it.
 
 ## Known issues
 
 Each item says what is missing or weak and why. Items marked *missed*
 are targets that have not been met yet, with the best figure so far.
 
-1. *Missed*: timing closure at grade 8, now on sclk_right alone. Route 18
-   (the release run, commit d8dfb89, committed seed 2) meets clk_proc
-   (100.75 MHz, 0.074 ns of slack), sclk_left, clk_eth, clk_rx and
-   clk_mgmt, every crossing bound and hold, and misses sclk_right at
-   107.15 MHz against 120 at 14 endpoints: the framer's probe comparison
-   (17 levels, -1.001 ns), which commit b2f236c splits with a register but
-   which has not been routed, and the receivers of lanes 18, 23 and 29
-   (-0.474 to -0.060 ns, up to 7.2 ns of routing), whose logic the static
-   placer draws from the right pads toward the middle and the left of the
-   die. Three attempts at that placement have been made: binding each
-   lane's first frame-done stage beside its pad and then in a block (the
-   receivers did not follow, route 18 record), binding the right elastic
-   buffers at the right end of block RAM row 46 (route 16 record, on an
-   older netlist, where the unbound toggles still drew the receivers to
-   the assembler), and the same binding with the toggles bound (route 18
-   record), which kept every right receiver beside its pads but has not
-   been routed, whose placer estimate was worse, and whose buffers' read
-   side would cross the die on clk_proc. Place and route took 3.4 to 3.9
-   hours per seed when four seeds and the release's simulations shared
-   the machine. Seeds 1, 3 and 4 of the release run also miss sclk_right
-   only (112.55, 110.44 and 107.64 MHz), each first on the same framer
-   path; on seed 3 that path is the only failing endpoint. The main cause of the earlier unroutable
-   placements was the static placer's scatter of each matcher slot's
-   multipliers over the whole die, which the floorplan prevents.
+1. *Missed*: timing closure at grade 8, now on sclk_right alone, best
+   117.08 MHz against 120. Route 19 (release run of commit 7d30b57,
+   committed seed 2) meets clk_proc (106.28 MHz), sclk_left, clk_eth,
+   clk_rx and clk_mgmt, every crossing bound and hold, and misses
+   sclk_right at one endpoint: lane 18's `done_early` enable through the
+   sync compare (7 levels, -0.209 ns), which commit 71f73e3 takes off
+   that enable. Seed 3 misses sclk_right at 106.83 MHz on 19 paths of the
+   same receiver, which the static placer put about 100 columns from its
+   pad (about 70 on seed 2). The framer's probe comparison, the first limit on all four seeds
+   of route 18 (107.15 to 112.55 MHz), is gone since commit b2f236c.
+   Three attempts at the right receivers' placement have been made:
+   binding each lane's first frame-done stage beside its pad and then in
+   a block (the receivers did not follow, route 18 record), binding the
+   right elastic buffers at the right end of block RAM row 46 on an older
+   netlist (route 16 record, where the unbound toggles still drew the
+   receivers to the assembler), and the same binding with the toggles
+   bound (route 19, grade 8 seed 2; seed 3 unfinished), which kept every right receiver
+   beside its pads and within sclk_right, left the framer's group select
+   (-0.202 ns) as the only sclk_right failure on seed 2, and cost clk_proc
+   (83.07 MHz) because the window-tag compares followed the receivers.
+   Commit 77b15ab moves those compares beside the assembler, and the
+   committed floorplan now anchors the buffers; the two together have
+   not been routed. Commit 77b15ab without the anchor (route 19, seed 2)
+   gave clk_proc 99.43 MHz (the window tag's path inside the timeline,
+   -0.057 ns) and sclk_right 114.17 MHz (lane 23's receiver, drawn from its
+   pads, -0.427 ns); the `done_early` enable no longer fails. Place and route took 3.3 to 4.1 hours per seed
+   with ten routes on the machine, so one design change per session can be
+   routed. The main cause of the earlier unroutable placements was the
+   static placer's scatter of each matcher slot's multipliers over the
+   whole die, which the floorplan prevents.
 2. *Missed*: timing closure at grade 7. Route 4 (without the spy buffers
    and lane monitors) gave clk_proc 92.1 and 86.7 MHz and sclk_right 96.0
    and 88.8 MHz. Commit 8b5162a gives the matcher's multiplier route and
@@ -163,9 +177,18 @@ are targets that have not been met yet, with the best figure so far.
    by the assembler, commit 7b31a73 computes the side delay in two
    registered steps, and commit b2f236c registers the framer's position
    sum before its probe comparison (14 levels, 10.92 ns on route 18 at
-   grade 7); none of the three has been routed. The matcher's running
-   minimum and the timeline's reads of the lane registers are not yet
-   pipelined. The 7/3 fallback ratio is simulated but not routed: every
+   grade 7). Route 19 at grade 7 seed 1 (commit 7d30b57, with all three)
+   meets clk_eth (137.70 MHz) and every crossing, and gives clk_proc
+   91.02 MHz (the window tag into the lanes' compares, then the
+   assembler's `power_up_reset` into 134 jet-bus enables with 9.6 ns of
+   routing), sclk_right 94.03 MHz (right receivers 21, 18, 19, 23 and 20,
+   drawn from their pads) and sclk_left 108.07 MHz (receivers 5, 3, 7 and
+   1, two-level paths with 7.6 to 8.2 ns of routing), and misses hold by
+   72 ps at two elastic-buffer data inputs. Commit 77b15ab (tags beside
+   the assembler) and commit 76a63f8 (the scorer's staging, 14 levels on
+   route 18) address two of these and have not been routed. The matcher's
+   running minimum, the jet-bus reset and the receivers' scan control
+   (8 to 10 levels) are not yet pipelined. The 7/3 fallback ratio is simulated but not routed: every
    grade 7 route so far used the 5/2 netlist, whose clk_proc is 100 MHz,
    so its clk_proc figure is compared with 93.33 MHz only as an
    indication.
@@ -217,21 +240,18 @@ are targets that have not been met yet, with the best figure so far.
    clk_proc returned, with no processing reset (commit e42f580, 8,991
    checks passed in the seven cases). Every lane is emptied in the events
    until then.
-8. *Missed at grade 7*: the frame-done crossing. On route 16
-   lane 19's toggle reached the assembler's first synchronizer stage in
-   3.733 ns against the bound of 2.2 ns, because the toggle lay wherever
-   its receiver drifted and nextpnr has no maximum-delay constraint.
-   Commit d8dfb89 decides the toggle a cycle ahead and copies it, so no
-   logic feeds it, and the floorplan binds the 30 copies and their stages
-   as one block. On route 18 at grade 7 seed 1 the 30 routes take 1.046 to
-   2.317 ns, lane 10 still 0.117 ns over the bound although its toggle and
-   stage lie in adjacent tiles. At grade 8 seed 2 of the same run all 30
-   are within it (0.908 to 1.952 ns). The side-beat samples on clk_eth
-   missed their skew limit at grade 7 seed 1 (0.777 ns against 0.5 ns)
-   and at grade 8 seed 1 (0.527 ns), and met it on grade 8 seeds 2 to 4
-   (0.054 to 0.191 ns); their flip-flops are not bound yet. Grade 7 hold misses by 72 ps on an
-   elastic-buffer write on routes 4 and 18, with the check's assumed
-   0.3 ns skew allowance.
+8. *Missed at grade 7*: hold at the elastic-buffer writes, 72 ps short
+   at two data inputs on route 19 (lanes 1 and 25, `word_shift` to `DIB`)
+   and at one on routes 4 and 18, with the check's assumed 0.3 ns
+   clock-skew allowance. The crossings that route 18 missed at grade 7 are
+   met on route 19. The frame-done toggles were held within 2.2 ns each,
+   which a route between adjacent tiles did not meet at grade 7 (2.317 ns
+   on route 18); the list now bounds their spread by 2.2 ns, which is what
+   the timeline's window arithmetic asks (Clock crossings document), and
+   each route by 9.0 ns. On route 19 the spread is 0.888 ns at grade 7 and
+   0.963 ns at grade 8 seed 2. The side beats, copied and bound as one
+   block since commit 6a497e2, spread by 0.150 to 0.178 ns against
+   0.5 ns on every route of route 19 (route 18: 0.527 and 0.777 ns).
 9. The track scan compares every track inside the window only while at most
    42 valid tracks lie within TRACK_WINDOW of the muon in φ. The generated
    events never exceeded 31, and a denser event can lose a track by design.
@@ -241,11 +261,13 @@ are targets that have not been met yet, with the best figure so far.
     the control path with UDP, ARP, ICMP and MDIO about 3,171 LUT
     positions, which with the lane monitors exceeds its 2,600 line, and the
     30 link receivers about 10,200 LUT4 positions against 7,200.
-11. Release checks: `make release` ran once from a clean clone of commit
-    d8dfb89 with an empty HOME (route 18). Every simulation and netlist
-    part passed, the four grade 8 seeds were routed and missed sclk_right
-    only, and the target packed the committed seed's bitstream and ended
-    with exit status 2 because of those misses. That commit's planted-fault table still
+11. Release checks: `make release` ran from clean clones of commit
+    d8dfb89 (route 18) and commit 7d30b57 (route 19) with an empty HOME.
+    On both every simulation and netlist part passed. Route 18 routed all
+    four seeds, which missed sclk_right only, packed the committed seed's
+    bitstream and ended with exit status 2. Route 19 had routed seeds 1
+    to 3 (sclk_right missed) when this README was written, and its seed 4,
+    bitstream and exit status are not recorded. Commit d8dfb89's planted-fault table still
     pointed at lines that the timeline's tag relearning had moved, so
     `make mutants` failed there; commit 01f4e0d moves the rows, and CI
     passes from it on. Two files stay below 90% line coverage:
