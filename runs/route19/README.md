@@ -34,9 +34,9 @@ nextpnr, router1 13,326 s, on a machine running ten routes).
 
 | Seed | clk_proc | sclk_left | sclk_right | clk_eth | clk_rx | clk_mgmt | sclk_right failures | Frame done, worst and spread | Side beats, spread | Crossings | Hold, worst | nextpnr |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 102.79 | 134.35 | 117.52 | 149.77 | 176.83 | 112.64 | 4: lanes 21 (scan control, -0.177 ns), 29 (`done_early` enable and offset load, -0.109 ns) and 19 (-0.090 ns) | 2.150, 1.242 ns | 0.150 ns | passed | 0.059 ns | 297.2 min |
 | 2 | 106.28 | 136.80 | 117.08 | 155.69 | 180.60 | 106.08 | 1: lane 18, `word_captured` to the `done_early` enable, 7 levels, -0.209 ns | 1.871, 0.963 ns | 0.150 ns | passed | 0.059 ns | 243.5 min |
 | 3 | 101.30 | 130.92 | 106.83 | 145.50 | 184.09 | 115.43 | 19, all lane 18 from `word_captured` (7.7 ns of routing): `done_early` enable -1.029 ns, counter loads -0.804 ns, CRC and verdict -0.578 to -0.266 ns | 1.729, 0.821 ns | 0.150 ns | passed | 0.059 ns | 196.4 min |
-| 1 | 102.79 | 134.35 | 117.52 | 149.77 | 176.83 | 112.64 | 4: lanes 21 (scan control, -0.177 ns), 29 (`done_early` enable and offset load, -0.109 ns) and 19 (-0.090 ns) | 2.150, 1.242 ns | 0.150 ns | passed | 0.059 ns | 297.2 min |
 | 4 | - | - | - | - | - | - | not finished (router1, 17,500 overused wires left after 16,000 s) | - | - | - | - | - |
 
 Clock figures are in MHz, against 100 (clk_proc), 120 (sclk_left and
@@ -44,23 +44,25 @@ sclk_right), 125 (clk_eth and clk_rx) and 25 (clk_mgmt). Every clock but
 sclk_right is met on the three finished seeds, with crossings and hold. The
 framer's probe comparison, the worst sclk_right path of all four seeds of
 route 18, is gone after commit b2f236c. The side-beat block (commit
-6a497e2) holds the three beat routes within 0.150 ns of each other on
-every route of this run, against 0.527 and 0.777 ns on route 18.
+6a497e2) holds the three beat routes within 0.150 to 0.178 ns of each
+other on every finished route of this run, against 0.527 and 0.777 ns on
+route 18.
 
-What is left is lane 18, whose receiver the static placer drew from its
-pad at the right edge (X126, row 14) to columns 49 to 60 on seed 2 and 23
+What is left is right receivers placed away from their pads: lanes 21,
+29 and 19 on seed 1, and lane 18 on seeds 2 and 3, whose receiver the
+static placer drew from its pad at the right edge (X126, row 14) to columns 49 to 60 on seed 2 and 23
 to 28 on seed 3 (the middle 80% of its 555 cells), so that its paths from
 the deserializer register cross 7 to 8 ns of routing. On
 seed 2 the one failing path is the `done_early` enable through the sync
 compare, which commit 71f73e3 takes off that enable (a sync load cannot
-happen while the lane publishes), so seed 2 of that commit would lose it.
+happen while the lane publishes); no `done_early` enable fails on seed 2
+of commit 77b15ab below, which has that change.
 On seed 3 the same lane also misses on its counter loads and CRC
 registers, which only a placement beside the pads shortens.
 
 `make release` had not finished when this record was written, because
 seed 4 was still in router1; its exit status and bitstream are not
-recorded here. clk_rx and clk_mgmt of seed 1 were met (summary not
-copied).
+recorded here.
 
 ## Right elastic buffers anchored beside the pads
 
@@ -104,7 +106,7 @@ floorplan of that commit (no buffer anchor).
 | commit 7d30b57 (release) | 106.28 | 136.80 | 117.08 | 155.69 | sclk_right: lane 18 `done_early` enable, -0.209 ns |
 | commit 77b15ab | 99.43 | 130.57 | 114.17 | 153.63 | clk_proc: `window_tag` to `reference_groups`, 7 levels, 8.4 ns of routing, -0.057 ns; sclk_right: lane 23 offset and counter loads from `word_captured` (6 levels, 7.0 ns of routing, -0.427 ns), lane 18 CRC bit (-0.043 ns) |
 
-The `done_early` enable no longer fails anywhere, and the frame tags now
+No `done_early` enable fails on this seed, and the frame tags now
 reach their registers beside the assembler in 1.704 ns at most (bound
 9.0 ns), but the seed placed other right receivers away from their pads,
 and the window tag's path inside the timeline, from the tag to the four-lane
@@ -124,7 +126,7 @@ netlist, so clk_proc is timed at 100 MHz where 93.33 MHz applies at 7/3.
 |---|---|---|---|---|
 | clk_proc | 92.78 | 91.02 | 100 (93.33 at 7/3) | the window tag into the lanes' compares (7 levels, 9.1 ns of routing), then the assembler's `power_up_reset` into 134 `jet_bus` enables (3 levels, 9.6 ns of routing) |
 | sclk_left | 117.44 | 108.07 | 120 | receivers 5, 3, 7 and 1 (2 levels, 7.6 to 8.2 ns of routing), receiver 0 |
-| sclk_right | 91.56 | 94.03 | 120 | receivers 21, 18, 19, 23 and 20 (6 and 7 levels, 7.4 to 8.6 ns of routing), the framer's group select |
+| sclk_right | 91.56 | 94.03 | 120 | receivers 21, 18, 19, 23 and 20 (6 and 7 levels, 7.4 to 8.6 ns of routing), then the framer's paths into its four output lanes (7 levels) |
 | clk_eth | 117.43 | 137.70 | 125 | met, after the two-step side delay (commit 7b31a73) |
 | clk_rx | 158.20 | 153.75 | 125 | met |
 | clk_mgmt | 111.59 | 112.16 | 25 | met |
