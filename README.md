@@ -115,10 +115,10 @@ names another.
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
 | Release checks | run, grade 8 not met | `make release` from a clean clone of commit 7d30b57 with an empty HOME (route 19, `runs/route19`): line coverage of `rtl/` by the seven CI cases 94.4% (2,611 of 2,767 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 246,892/0; grade 8 seeds 1 to 3 missed sclk_right, and seed 4 and the bitstream had not finished when this was written. The run of commit d8dfb89 (route 18, `doc/release_checks.rst`) finished every part, packed the committed seed (1,518,877 bytes, not committed) and ended with exit status 2 after 4.2 hours because of sclk_right |
 
-`make ci` passed on a clean clone of commit c61047e with an empty HOME in
-660 s (11.0 minutes) on 15 cores while ten routes ran on the same machine,
-against the 20 minutes aimed at. The commits after it change only the
-floorplan script, which CI does not run, and the documents and records.
+`make ci` passed on a clean clone of commit c9e6093 with an empty HOME in
+476 s (7.9 minutes) on 15 cores while four routes ran on the same machine,
+against the 20 minutes aimed at; the commits after it change records
+only. Commit c61047e passed in 660 s while ten routes ran.
 Commit 135343f passed in 602 s with nothing else running, synthesis taking
 582 s of it.
 
