@@ -92,6 +92,29 @@ in a flip-flop marked to be kept, so no reset route crosses the die in one
 cycle. A unit therefore acts on its reset one cycle after the synchronizer
 output.
 
+Replicated registers
+--------------------
+
+Two registers that fan out across the die are held in copies, each marked
+to be kept and declared as a packed array, because synthesis turns an
+unpacked array written in a loop into a memory and then merges its copies:
+
+* The timeline's window tag, in one copy for each group of four lanes.
+  Every copy loads the same next value, so all hold the same tag in every
+  cycle. Replacing the one register by the copies was checked in Yosys
+  (``equiv_make``, ``equiv_simple`` and ``equiv_induct``): every register
+  and output of the timeline is equivalent to the single-register version,
+  with one copy compared against the old tag, and a changed relock value
+  made the check fail.
+* The output framer's reference member, in one copy for each group of six
+  lanes, loaded one cycle after the member. The group's toggle, offset and
+  delay selects read their own copy. The last stage of the toggle
+  pipeline holds the new lane from the fourth clock edge after the member
+  changes. A probe starts watching the toggle at that edge, and the first
+  watch after a select one edge later. A simulation check stops the
+  testbench if lock_now compares toggles of another lane than the
+  reference; it fired when the probe's settle was cut by one cycle.
+
 Matcher and kinematics to scorer and ranker
 -------------------------------------------
 

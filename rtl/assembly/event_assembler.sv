@@ -116,7 +116,7 @@ module event_assembler
   logic [NUM_LANES-1:0] seen_other;
   logic [NUM_LANES-1:0] crc_failed;
   logic [NUM_LANES-1:0] keep_live;
-  logic [7:0]           window_tag;
+  logic [7:0]           window_tag [(NUM_LANES + 3) / 4];
   logic                 at_read;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
@@ -127,7 +127,7 @@ module event_assembler
       .done_tag      (done_tag[lane]),
       .done_crc_ok   (done_crc_ok[lane]),
       .aligned       (aligned[lane]),
-      .window_tag,
+      .window_tag    (window_tag[lane / 4]),
       .window_close  (at_read),
       .lane_aligned  (lane_aligned[lane]),
       .aligned_next  (aligned_next[lane]),

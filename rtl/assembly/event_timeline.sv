@@ -22,7 +22,7 @@ module event_timeline
   output logic                 armed,
   output logic [4:0]           reference_lane,
   output logic [7:0]           expected_tag,
-  output logic [7:0]           window_tag,
+  output logic [7:0]           window_tag [(NUM_LANES + 3) / 4],
   output logic                 phase_lost,
   output logic                 relock_toggle
 );
@@ -229,11 +229,50 @@ module event_timeline
 
   // Lock and follow the event tags
   // window_tag is the tag that arrivals are checked against. It is kept
-  // in a register, one cycle ahead, because it fans out to every lane.
+  // in a register, one cycle ahead, because it fans out to every lane, and
+  // in one copy for each group of four lanes, kept apart in synthesis, so
+  // that each copy sits beside the compares of its lanes (route 19, commit
+  // 77b15ab: one register drove all 30 compares, 4.1 ns of routing to lane
+  // 2 before seven levels of logic). Every copy loads window_tag_next, so
+  // all hold the same tag in every cycle.
   logic [7:0] lock_tag;
   logic       read_next;
+  logic [7:0] window_tag_next;
 
   assign read_next = take_phase ? LOCK_POSITION == '0 : position_last;
+
+  always_comb begin
+    case (state)
+      SEARCH:
+        window_tag_next = hits_state == SEARCH && any_arrival ? target_tag + 8'd1 : target_tag;
+      SWEEP:
+        window_tag_next = any_hit ? target_tag : target_tag + 8'd1;
+      WAIT:
+        window_tag_next = target_tag;
+      LOCKING:
+        window_tag_next = read_next ? lock_tag + 8'd1 : lock_tag;
+      default: begin
+        window_tag_next = read_next ? expected_next : expected_tag;
+        if (at_read)
+          window_tag_next = expected_next;
+        // the relocks below, in the order of the state register's
+        if (at_read && armed && any_aligned && !(near_seen || near_last && any_arrival)
+            && off_events == 4'(RELOCK_EVENTS - 1))
+          window_tag_next = target_tag;
+        if (tag_check && tag_miss && tag_events == 4'(RELOCK_EVENTS - 1) && tag_near)
+          window_tag_next = target_tag;
+        if (early_relock)
+          window_tag_next = expected_tag;
+      end
+    endcase
+    if (reset_local || power_up_reset)
+      window_tag_next = '0;
+  end
+
+  for (genvar group = 0; group < HIT_GROUPS; group++) begin : g_window_tag
+    (* keep *) always_ff @(posedge clk)
+      window_tag[group] <= window_tag_next;
+  end
 
   always_ff @(posedge clk) begin
     phase_lost <= 1'b0;
@@ -246,10 +285,7 @@ module event_timeline
       SEARCH:
         if (hits_state == SEARCH && any_arrival) begin
           target_tag <= target_tag + 8'd1;
-          window_tag <= target_tag + 8'd1;
           state      <= SWEEP;
-        end else begin
-          window_tag <= target_tag;
         end
 
       // Learn the tag of the lanes just seen by sweeping the compare
@@ -258,17 +294,14 @@ module event_timeline
       // already one above the matching tag.
       SWEEP:
         if (any_hit) begin
-          window_tag <= target_tag;
           state      <= WAIT;
         end else begin
           target_tag <= target_tag + 8'd1;
-          window_tag <= target_tag + 8'd1;
           if (state_held && state_cycles == 7'(SWEEP_CYCLES - 1))
             state <= SEARCH;
         end
 
       WAIT: begin
-        window_tag <= target_tag;
         // When the stored phase is kept, R of the reference event may
         // come before the lock, and the event after it is read first
         if (hits_state == WAIT && any_hit) begin
@@ -285,7 +318,6 @@ module event_timeline
       LOCKING: begin
         expected_tag  <= lock_tag;
         expected_next <= lock_tag + 8'd1;
-        window_tag    <= read_next ? lock_tag + 8'd1 : lock_tag;
         locked        <= 1'b1;
         armed         <= 1'b0;
         off_events    <= '0;
@@ -298,14 +330,12 @@ module event_timeline
       end
 
       default: begin
-        window_tag <= read_next ? expected_next : expected_tag;
         if (near_last && any_arrival)
           near_seen <= 1'b1;
         if (near_last && any_hit)
           near_hit_seen <= 1'b1;
 
         if (at_read) begin
-          window_tag    <= expected_next;
           near_seen     <= 1'b0;
           near_hit_seen <= 1'b0;
           expected_tag  <= expected_next;
@@ -321,7 +351,6 @@ module event_timeline
                 locked     <= 1'b0;
                 armed      <= 1'b0;
                 phase_lost <= 1'b1;
-                window_tag <= target_tag;
                 state      <= SEARCH;
               end
             end else begin
@@ -348,7 +377,6 @@ module event_timeline
             if (tag_events == 4'(RELOCK_EVENTS - 1) && tag_near) begin
               locked     <= 1'b0;
               armed      <= 1'b0;
-              window_tag <= target_tag;
               state      <= SEARCH;
             end
           end else begin
@@ -374,7 +402,6 @@ module event_timeline
           locked     <= 1'b0;
           armed      <= 1'b0;
           target_tag <= expected_tag;
-          window_tag <= expected_tag;
           state      <= WAIT;
         end
       end
@@ -389,7 +416,6 @@ module event_timeline
       target_tag     <= '0;
       reference_lane <= '0;
       expected_tag   <= '0;
-      window_tag     <= '0;
     end
   end
 

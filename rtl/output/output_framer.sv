@@ -391,11 +391,29 @@ module output_framer
   // second synchronizer stage stood, so the toggle keeps its latency. The
   // offset and delay bits are read only once the toggle has been seen to
   // change, long after the receiver set them.
+  //
+  // Each group selects with its own registered copy of the member, kept
+  // apart in synthesis, so that the copy sits beside the group's six lanes
+  // and the select logic is not shared across the die (route 19 with the
+  // right elastic buffers anchored: one shared decode drove the left and
+  // right groups, 7.6 ns of routing). The copy lags the member by one
+  // cycle. The last toggle stage, reference_last, then holds the new lane
+  // from the fourth edge after the member changes, the edge at which
+  // PROBE_SETTLE ends (SETTLE ends one later), which a simulation check
+  // below asserts. The copies are a packed array, because synthesis turns
+  // an unpacked one into a memory and merges the copies.
+  logic [GROUPS-1:0][2:0] group_member;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_member
+    (* keep *) always_ff @(posedge sclk_right)
+      group_member[group] <= reference_member;
+  end
+
   always_ff @(posedge sclk_right) begin
     for (int group = 0; group < GROUPS; group++) begin
-      group_toggle[group] <= done_all[GROUP_LANES * group + 32'(reference_member)];
-      group_offset[group] <= frame_offset[GROUP_LANES * group + 32'(reference_member)];
-      group_delay[group]  <= delay_bits[GROUP_LANES * group + 32'(reference_member)];
+      group_toggle[group] <= done_all[GROUP_LANES * group + 32'(group_member[group])];
+      group_offset[group] <= frame_offset[GROUP_LANES * group + 32'(group_member[group])];
+      group_delay[group]  <= delay_bits[GROUP_LANES * group + 32'(group_member[group])];
     end
     reference_toggle <= group_toggle[reference_group];
     reference_last   <= reference_toggle;
@@ -404,6 +422,24 @@ module output_framer
   end
 
   assign lock_now  = (lock_state == WATCH || lock_state == PROBE_WATCH) && reference_toggle != reference_last;
+
+  // The toggle and the held toggle that lock_now compares must both come
+  // from the lane in reference whenever a change is taken
+  // synthesis translate_off
+  logic [4:0] toggle_lane [4];
+
+  always_ff @(posedge sclk_right) begin
+    toggle_lane[0] <= reference;
+    toggle_lane[1] <= toggle_lane[0];
+    toggle_lane[2] <= toggle_lane[1];
+    toggle_lane[3] <= toggle_lane[2];
+    if (!reset_local && (lock_state == WATCH || lock_state == PROBE_WATCH)
+        && (toggle_lane[2] != reference || toggle_lane[3] != reference))
+      $error("output_framer: lock_now compares toggles of lanes %0d and %0d while the reference is lane %0d",
+             toggle_lane[2], toggle_lane[3], reference);
+  end
+  // synthesis translate_on
+
   assign launching = lock_state == LAUNCH || lock_state == PROBE_LAUNCH;
   assign extra     = 4'(side_extra) + 4'(reference_offset) + 4'(reference_delay);
 
