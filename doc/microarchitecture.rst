@@ -114,6 +114,12 @@ unpacked array written in a loop into a memory and then merges its copies:
   watch after a select one edge later. A simulation check stops the
   testbench if lock_now compares toggles of another lane than the
   reference; it fired when the probe's settle was cut by one cycle.
+* The processing domain's power-up reset synchronizer has a second last
+  stage with the same input, asynchronous set and initial value, which
+  feeds the assembler's bundle load alone, so that the load enable of the
+  jet bus does not wait for the reset to cross the die. A simulation check
+  stops the testbench if the two stages ever differ; it fired when the
+  copy took the last stage instead of the one before it.
 
 Matcher and kinematics to scorer and ranker
 -------------------------------------------

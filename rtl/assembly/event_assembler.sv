@@ -10,6 +10,7 @@ module event_assembler
   input  logic                       clk_proc,
   input  logic                       reset,
   input  logic                       power_up_reset,
+  input  logic                       power_up_bundle,
   input  logic                       phase_clear,
 
   // link receivers
@@ -505,10 +506,21 @@ module event_assembler
 
   jet_t jet_waiting [NUM_JETS / 2];
 
+  // The bundle load takes the power-up reset from power_up_bundle, a copy of
+  // the synchronizer's last stage that equals power_up_reset in every cycle
+  // and lies beside the load enable, because power_up_reset reached the
+  // enable of the 134 jet-bus flip-flops through 4.4 ns of routing (route
+  // 19, grade 7 seed 1, -0.719 ns)
+  // synthesis translate_off
+  always_ff @(posedge clk_proc)
+    if (power_up_bundle !== power_up_reset)
+      $error("event_assembler: the power-up reset copy differs from the reset");
+  // synthesis translate_on
+
   always_ff @(posedge clk_proc) begin
     event_valid <= 1'b0;
 
-    if (reset_local || power_up_reset) begin
+    if (reset_local || power_up_bundle) begin
       event_count <= '0;
     end else if (event_active && bundle_load) begin
       event_valid    <= 1'b1;
@@ -553,7 +565,7 @@ module event_assembler
     if (!locked)
       event_count <= '0;
 
-    if (power_up_reset)
+    if (power_up_bundle)
       emptied_mask <= '0;
   end
 

@@ -443,12 +443,18 @@ module output_framer
   assign launching = lock_state == LAUNCH || lock_state == PROBE_LAUNCH;
   assign extra     = 4'(side_extra) + 4'(reference_offset) + 4'(reference_delay);
 
+  // position_last holds position == LAST_WORD, registered from the next
+  // position, so that the wrap compare is not on the path from position to
+  // the four lanes' decodes (route 19, grade 7 seed 1: 9 levels with the
+  // carry chain, -0.671 ns to a lane's header nibble)
+  logic position_last;
+
   always_comb
     if (reset_local)
       position_next = '0;
     else if (launching)
       position_next = launch_position;
-    else if (position == POSITION_BITS'(LAST_WORD))
+    else if (position_last)
       position_next = '0;
     else
       position_next = position + 1'b1;
@@ -585,8 +591,10 @@ module output_framer
         lock_state <= WAIT_TIMELINE;
     end
 
-  always_ff @(posedge sclk_right)
-    position <= position_next;
+  always_ff @(posedge sclk_right) begin
+    position      <= position_next;
+    position_last <= position_next == POSITION_BITS'(LAST_WORD);
+  end
 
   logic locked_now;
 

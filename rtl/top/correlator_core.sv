@@ -37,6 +37,7 @@ module correlator_core
   input  logic                     reset_eth,
   input  logic                     reset_rx,
   input  logic                     power_up_reset_proc,
+  input  logic                     power_up_reset_bundle,
   input  logic                     serializer_reset,
 
   // clock and reset control on clk_mgmt
@@ -207,6 +208,7 @@ module correlator_core
     .clk_proc           (clk_proc),
     .reset              (reset_proc),
     .power_up_reset     (power_up_reset_proc),
+    .power_up_bundle    (power_up_reset_bundle),
     .phase_clear        (phase_clear_sync[1]),
     .done_toggle        (done_toggle),
     .done_tag           (done_tag),

@@ -113,50 +113,59 @@ module slt_top
   logic reset_rx;
   /* verilator lint_off SYNCASYNCNET */
   logic power_up_reset_proc;
+  logic power_up_reset_bundle;
   /* verilator lint_on SYNCASYNCNET */
 
   assign reset_mgmt = power_up_reset;
 
   reset_synchronizer left_reset (
-    .clk     (sclk_left),
-    .request (left_reset_request),
-    .reset   (reset_left)
+    .clk        (sclk_left),
+    .request    (left_reset_request),
+    .reset      (reset_left),
+    .reset_copy ()
   );
 
   reset_synchronizer right_reset (
-    .clk     (sclk_right),
-    .request (right_reset_request),
-    .reset   (reset_right)
+    .clk        (sclk_right),
+    .request    (right_reset_request),
+    .reset      (reset_right),
+    .reset_copy ()
   );
 
   reset_synchronizer processing_reset (
-    .clk     (clk_proc),
-    .request (processing_reset_request),
-    .reset   (reset_proc)
+    .clk        (clk_proc),
+    .request    (processing_reset_request),
+    .reset      (reset_proc),
+    .reset_copy ()
   );
 
-  reset_synchronizer processing_power_up_reset (
-    .clk     (clk_proc),
-    .request (reset_mgmt),
-    .reset   (power_up_reset_proc)
+  // The copy feeds the assembler's bundle load alone
+  reset_synchronizer #(.COPY(1'b1)) processing_power_up_reset (
+    .clk        (clk_proc),
+    .request    (reset_mgmt),
+    .reset      (power_up_reset_proc),
+    .reset_copy (power_up_reset_bundle)
   );
 
   reset_synchronizer output_reset (
-    .clk     (sclk_right),
-    .request (output_reset_request),
-    .reset   (reset_output)
+    .clk        (sclk_right),
+    .request    (output_reset_request),
+    .reset      (reset_output),
+    .reset_copy ()
   );
 
   reset_synchronizer eth_reset (
-    .clk     (clk_eth),
-    .request (eth_reset_request),
-    .reset   (reset_eth)
+    .clk        (clk_eth),
+    .request    (eth_reset_request),
+    .reset      (reset_eth),
+    .reset_copy ()
   );
 
   reset_synchronizer rx_reset (
-    .clk     (clk_rx),
-    .request (rx_reset_request),
-    .reset   (reset_rx)
+    .clk        (clk_rx),
+    .request    (rx_reset_request),
+    .reset      (reset_rx),
+    .reset_copy ()
   );
 
   correlator_core #(
@@ -191,6 +200,7 @@ module slt_top
     .reset_eth                (reset_eth),
     .reset_rx                 (reset_rx),
     .power_up_reset_proc      (power_up_reset_proc),
+    .power_up_reset_bundle    (power_up_reset_bundle),
     .serializer_reset         (serializer_reset),
     .power_up_reset           (power_up_reset),
     .pll_reset                (pll_reset),

@@ -77,7 +77,8 @@ module tb_assembler #(
 
   /* verilator lint_off PINCONNECTEMPTY */
   event_assembler #(.PROC_RATIO_NUM(PROC_RATIO_NUM), .PROC_RATIO_DEN(PROC_RATIO_DEN)) dut (
-    .clk_proc (clk), .reset, .power_up_reset, .phase_clear, .done_toggle, .done_tag, .done_crc_ok, .aligned,
+    .clk_proc (clk), .reset, .power_up_reset, .power_up_bundle (power_up_reset), .phase_clear, .done_toggle,
+    .done_tag, .done_crc_ok, .aligned,
     .eb_read_address, .eb_read_data, .event_start, .event_valid, .event_tag, .event_parity, .muons, .jet_bus,
     .sector_boundary, .sector_present, .sector_count, .emptied_mask, .sector_read_sector,
     .sector_read_parity, .sector_read_data, .lane_aligned (), .timeline_locked, .reference_lane,
