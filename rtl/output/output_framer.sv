@@ -353,7 +353,7 @@ module output_framer
   // timeline can only order to the clk_proc cycle.
   typedef enum logic [3:0] {
     WAIT_TIMELINE, SELECT, SETTLE, WATCH, LAUNCH, LOCKED, PROBE_SETTLE, PROBE_WATCH, PROBE_DECIDE, PROBE_SUM,
-    PROBE_JUMP, PROBE_LAUNCH
+    PROBE_DIFFERENCE, PROBE_JUMP, PROBE_LAUNCH
   } lock_t;
 
   localparam int GROUP_LANES = 6;
@@ -464,11 +464,14 @@ module output_framer
   // at candidate_position two cycles later, where the running timeline
   // stands at current_position + 2. The word difference and the shifts give
   // how many UI earlier the probed lane would send word 0. The sum of the
-  // positions is registered before the rest of the comparison, so the
-  // verdict is ready two cycles after the candidate registers (PROBE_SUM,
-  // then PROBE_JUMP reads it).
+  // positions and then the word difference are registered before the rest
+  // of the comparison, so the verdict is ready three cycles after the
+  // candidate registers (PROBE_SUM, PROBE_DIFFERENCE, then PROBE_JUMP reads
+  // it). The word difference took its own cycle after route 19 at grade 7
+  // seed 1 missed sclk_right from word_sum to probe_earlier (-0.399 ns).
   logic [POSITION_BITS+1:0] word_sum;
   logic [POSITION_BITS+1:0] word_difference;
+  logic [POSITION_BITS+1:0] word_difference_held;
   logic [POSITION_BITS+3:0] ui_lead;
   logic                     probe_earlier;
   logic [4:0]               next_probe;
@@ -490,21 +493,25 @@ module output_framer
     word_sum <= (POSITION_BITS+2)'(candidate_position) + (POSITION_BITS+2)'(2 * FRAME_WORDS - 2)
                 - (POSITION_BITS+2)'(current_position);
 
-  always_comb begin
+  always_comb
     if (word_sum >= (POSITION_BITS+2)'(2 * FRAME_WORDS))
       word_difference = word_sum - (POSITION_BITS+2)'(2 * FRAME_WORDS);
     else if (word_sum >= (POSITION_BITS+2)'(FRAME_WORDS))
       word_difference = word_sum - (POSITION_BITS+2)'(FRAME_WORDS);
     else
       word_difference = word_sum;
-    ui_lead = {word_difference, 2'b00} + (POSITION_BITS+4)'(launch_shift) - (POSITION_BITS+4)'(candidate_shift);
-  end
+
+  always_ff @(posedge sclk_right)
+    word_difference_held <= word_difference;
+
+  assign ui_lead = {word_difference_held, 2'b00} + (POSITION_BITS+4)'(launch_shift)
+                   - (POSITION_BITS+4)'(candidate_shift);
 
   // Register the verdict, a lead of 1 to EARLY_UI UI with the word
   // difference taken below half a frame
   always_ff @(posedge sclk_right)
-    probe_earlier <= word_difference < (POSITION_BITS+2)'(FRAME_WORDS / 2) && ui_lead >= (POSITION_BITS+4)'(1)
-                     && ui_lead <= (POSITION_BITS+4)'(EARLY_UI);
+    probe_earlier <= word_difference_held < (POSITION_BITS+2)'(FRAME_WORDS / 2)
+                     && ui_lead >= (POSITION_BITS+4)'(1) && ui_lead <= (POSITION_BITS+4)'(EARLY_UI);
 
   always_ff @(posedge sclk_right)
     if (reset_local) begin
@@ -567,15 +574,18 @@ module output_framer
           lock_state <= PROBE_SUM;
 
         PROBE_SUM:
+          lock_state <= PROBE_DIFFERENCE;
+
+        PROBE_DIFFERENCE:
           lock_state <= PROBE_JUMP;
 
-        // Jump three cycles later than a lock would, so the position gains
-        // three
+        // Jump four cycles later than a lock would, so the position gains
+        // four
         PROBE_JUMP:
           if (probe_earlier) begin
-            launch_position <= candidate_position >= POSITION_BITS'(LAST_WORD - 2)
-                               ? candidate_position - POSITION_BITS'(LAST_WORD - 2)
-                               : candidate_position + POSITION_BITS'(3);
+            launch_position <= candidate_position >= POSITION_BITS'(LAST_WORD - 3)
+                               ? candidate_position - POSITION_BITS'(LAST_WORD - 3)
+                               : candidate_position + POSITION_BITS'(4);
             launch_shift    <= candidate_shift;
             lock_state      <= PROBE_LAUNCH;
           end else begin
