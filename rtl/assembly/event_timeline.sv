@@ -233,45 +233,69 @@ module event_timeline
   // in one copy for each group of four lanes, kept apart in synthesis, so
   // that each copy sits beside the compares of its lanes (route 19, commit
   // 77b15ab: one register drove all 30 compares, 4.1 ns of routing to lane
-  // 2 before seven levels of logic). Every copy loads window_tag_next, so
+  // 2 before seven levels of logic). Every copy loads the same next tag, so
   // all hold the same tag in every cycle.
+  //
+  // The next tag is tag_taken when tag_select is high and tag_kept when it
+  // is low. Both values come from registers of the timeline alone; only
+  // the select reads the hit, arrival and alignment groups. The three are
+  // kept as nets, so that each copy makes the choice in a LUT of its own and
+  // only the select's few levels lie before the route out to the copies
+  // (route 20, grade 8 seed 4: seven levels from the arrival groups to the
+  // whole next tag, then 3.8 ns of routing to a copy, -1.379 ns).
   logic [7:0] lock_tag;
   logic       read_next;
-  logic [7:0] window_tag_next;
+
+  (* keep *) logic       tag_select;
+  (* keep *) logic [7:0] tag_taken;
+  (* keep *) logic [7:0] tag_kept;
 
   assign read_next = take_phase ? LOCK_POSITION == '0 : position_last;
 
   always_comb begin
+    tag_select = 1'b0;
+    tag_taken  = target_tag;
+    tag_kept   = target_tag;
     case (state)
-      SEARCH:
-        window_tag_next = hits_state == SEARCH && any_arrival ? target_tag + 8'd1 : target_tag;
-      SWEEP:
-        window_tag_next = any_hit ? target_tag : target_tag + 8'd1;
-      WAIT:
-        window_tag_next = target_tag;
-      LOCKING:
-        window_tag_next = read_next ? lock_tag + 8'd1 : lock_tag;
+      SEARCH: begin
+        tag_select = hits_state == SEARCH && any_arrival;
+        tag_taken  = target_tag + 8'd1;
+      end
+      SWEEP: begin
+        tag_select = any_hit;
+        tag_kept   = target_tag + 8'd1;
+      end
+      WAIT: ;
+      LOCKING: begin
+        tag_taken = read_next ? lock_tag + 8'd1 : lock_tag;
+        tag_kept  = read_next ? lock_tag + 8'd1 : lock_tag;
+      end
       default: begin
-        window_tag_next = read_next ? expected_next : expected_tag;
-        if (at_read)
-          window_tag_next = expected_next;
-        // the relocks below, in the order of the state register's
-        if (at_read && armed && any_aligned && !(near_seen || near_last && any_arrival)
-            && off_events == 4'(RELOCK_EVENTS - 1))
-          window_tag_next = target_tag;
-        if (tag_check && tag_miss && tag_events == 4'(RELOCK_EVENTS - 1) && tag_near)
-          window_tag_next = target_tag;
+        // The relock for lanes that arrive away from the phase selects;
+        // the relocks from registers and the early relock, which overrides
+        // both, set the values
+        tag_select = at_read && armed && any_aligned && !(near_seen || near_last && any_arrival)
+                     && off_events == 4'(RELOCK_EVENTS - 1);
+        tag_taken  = early_relock ? expected_tag : target_tag;
         if (early_relock)
-          window_tag_next = expected_tag;
+          tag_kept = expected_tag;
+        else if (tag_check && tag_miss && tag_events == 4'(RELOCK_EVENTS - 1) && tag_near)
+          tag_kept = target_tag;
+        else if (at_read || read_next)
+          tag_kept = expected_next;
+        else
+          tag_kept = expected_tag;
       end
     endcase
-    if (reset_local || power_up_reset)
-      window_tag_next = '0;
+    if (reset_local || power_up_reset) begin
+      tag_taken = '0;
+      tag_kept  = '0;
+    end
   end
 
   for (genvar group = 0; group < HIT_GROUPS; group++) begin : g_window_tag
     (* keep *) always_ff @(posedge clk)
-      window_tag[group] <= window_tag_next;
+      window_tag[group] <= tag_select ? tag_taken : tag_kept;
   end
 
   always_ff @(posedge clk) begin
