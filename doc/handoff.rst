@@ -172,13 +172,17 @@ and the receivers at the left and right edges. Without the binding of the
 right elastic buffers, the right receivers were drawn toward the middle and
 the left of the die, which cost sclk_right timing (README, known issues 1
 and 2). With it, every right receiver stayed beside its pads and met
-sclk_right (``runs/route19``, grade 8 seed 2 of commit 7d30b57), but
-that netlist's window-tag compares followed the receivers and missed
-clk_proc. The netlist that has both the binding and the compares beside the
-assembler has not been routed. The pictures of the release run are
-``runs/route19/placement-grade8-seed2.png`` (grade 8, the committed seed 2,
-without the buffer binding), ``runs/route19/placement-anchor-grade8-seed2.png``
-(with it) and ``runs/route19/placement-grade7-seed1.png``.
+sclk_right: on route 19 (grade 8 seed 2 of commit 7d30b57) and on the
+release run of route 20 (commit 86cdf13, grade 8 seed 4, sclk_right
+123.32 MHz), and no right receiver failed at grade 7 on route 20. Binding
+the left buffers in the same way gained nothing at grade 7 and was not
+kept (``runs/route20``). The pictures of the latest release run are
+``runs/route20/placement-grade8-seed2.png`` (the committed seed),
+``runs/route20/placement-grade8-seed4.png`` and
+``runs/route20/placement-grade7-seed1.png``; those of route 19 show the
+placement before and after the buffer binding
+(``runs/route19/placement-grade8-seed2.png`` and
+``runs/route19/placement-anchor-grade8-seed2.png``).
 
 If you move pins, rerun ``tools/pin_plan.py`` and check that the left lanes
 still lie on the left edge, because the binding is centred on their pads.

@@ -101,11 +101,15 @@ unpacked array written in a loop into a memory and then merges its copies:
 
 * The timeline's window tag, in one copy for each group of four lanes.
   Every copy loads the same next value, so all hold the same tag in every
-  cycle. Replacing the one register by the copies was checked in Yosys
-  (``equiv_make``, ``equiv_simple`` and ``equiv_induct``): every register
-  and output of the timeline is equivalent to the single-register version,
-  with one copy compared against the old tag, and a changed relock value
-  made the check fail.
+  cycle. The next value is a choice between two values taken from the
+  timeline's registers, made in each copy's own LUT by a select, the only
+  part that reads the hit, arrival and alignment groups; the select and
+  the two values are kept nets. Replacing the one register by the copies,
+  and then the whole next value by the select, was checked in Yosys each
+  time (``equiv_make``, ``equiv_simple`` and ``equiv_induct``): every
+  register and output of the timeline is equivalent to the
+  single-register version, with one copy compared against the old tag, and
+  a changed relock value and an inverted select each made the check fail.
 * The output framer's reference member, in one copy for each group of six
   lanes, loaded one cycle after the member. The group's toggle, offset and
   delay selects read their own copy. The last stage of the toggle

@@ -22,9 +22,11 @@ coverage              tb/netlist/coverage.sh         11 min for the seven cases
 ===================== ============================== ========================================
 
 Outputs go to ``build/netlist/`` and ``build/coverage/``. The results below
-come from one ``make release`` on a clean clone of commit d8dfb89 with an
-empty HOME (route 18, ``runs/route18``), which ran these checks side by side
-with the other release parts on the 15-core build machine.
+come from one ``make release`` on a clean clone of commit 86cdf13 with an
+empty HOME (route 20, ``runs/route20``), which ran these checks side by side
+with the other release parts on the 15-core build machine. The runs of
+commits d8dfb89 (route 18) and 7d30b57 (route 19) gave the same counts, with
+coverage of 2,590 of 2,747 and 2,611 of 2,767 lines.
 
 ==================== ========================================================
 Target               Result
@@ -34,7 +36,7 @@ block-ram-model      558,578 passed, 0 failed
 netlist-smoke        360 passed, 0 failed, the same as the RTL run
 fourstate            16 passed, 0 failed
 fourstate-planted    15 passed, 1 failed on phy_mdc, as required
-coverage             2,590 of 2,747 RTL lines (94.3 %), 1 passed, 0 failed
+coverage             2,649 of 2,805 RTL lines (94.4 %), 1 passed, 0 failed
 ==================== ========================================================
 
 Commit 5305001 gave the same counts for the first five checks and 2,530 of

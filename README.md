@@ -73,39 +73,38 @@ sessions.
 ## Status
 
 Release 1.0, the complete board closed at grade 8, has not been reached.
-The release target has run twice from a clean checkout (routes 18 and 19).
-On route 19's committed seed every clock, crossing bound and hold check is
-met except sclk_right, at 117.08 MHz against 120 MHz with one failing
-endpoint in the receiver of lane 18 (known issue 1).
+The release target has run three times from a clean checkout (routes 18,
+19 and 20). On route 20 (commit 86cdf13) the committed grade 8 seed 2
+meets every clock, crossing bound and hold check except clk_proc, at
+92.95 MHz against 100 MHz on the window-tag copies (known issue 1);
+sclk_right, the limit of every earlier release run, is met at 120.13 MHz
+(123.32 MHz on seed 4).
 
-Figures name the run that made them. Route 19 (`runs/route19`) is the
-latest release run: `make release` on a clean clone of commit 7d30b57 with
+Figures name the run that made them. Route 20 (`runs/route20`) is the
+latest release run: `make release` on a clean clone of commit 86cdf13 with
 an empty HOME, which ran every release part side by side with grade 8
-seeds 1 to 4. Seeds 1 to 3 finished; seed 4 was still in router1 when
-these figures were written. Beside it ran grade 7 seed 1 of the same
-netlist, grade 8 seeds 2 and 3 with the right elastic buffers anchored
-beside their pads (which the committed floorplan now has; seed 3 did not
-finish), and grade 8 seeds 2 and 3 and grade 7 seed 1 of commit 77b15ab
-(only seed 2 finished). Route 18 (`runs/route18`) is the earlier release run
-(commit d8dfb89, all four seeds). Commits 71f73e3 (the receiver's sync
-compare and frame-done enable), 77b15ab (the lane tags registered beside
-the assembler), 76a63f8 (the scorer's staging in slot order) and the
-anchored floorplan came after the release run; of these only commit
-77b15ab's grade 8 seed 2 (without the anchor) has been routed. The out-of-context figures come from `runs/ooc`, and the
-simulation figures from the commit that carries this README unless a row
-names another.
+seeds 1 to 4. Seeds 1, 2 and 4 finished; seed 3 was still in router1 when these figures were written. Beside it ran grade 7 seed 1 of the same commit
+and grade 7 seed 1 with the left elastic buffers also bound (not kept).
+Route 19 (`runs/route19`, commit 7d30b57) and route 18 (`runs/route18`,
+commit d8dfb89) are the earlier release runs. Commits 0904414 (a kept copy
+of the power-up reset's last stage for the bundle load, the framer's wrap
+compare registered), 9355563 (the framer probe's word difference
+registered) and b167b6d (the window-tag copies choose by a select) came
+after the release run and have not been routed. The out-of-context figures
+come from `runs/ooc`, and the simulation figures from the commit that
+carries this README unless a row names another.
 
 | Requirement | State | Figure and source |
 |---|---|---|
 | Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 33,019 LUT4, 7,074 CCU2C, 576 TRELLIS_DPR16X4, 36,230 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D (commit d8dfb89, route 18); 55,494 TRELLIS_COMB of 83,640 (66%) after packing |
 | Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,392/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 516/0, spy 84,950/0, monitors 3,522/0, link 29,188/0 (248,526/0 over all 216 frame positions with `LINK_SWEEP=216`, receiver of commit 71f73e3; the release run's `make link-unit` on commit d8dfb89, before the reset cases, gave 246,892/0) |
-| One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 288.00 UI (release run on commit d8dfb89, route 18) |
-| Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit d8dfb89, and again on commit 7b31a73), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
-| Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit d8dfb89); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
-| Grade 8 closure, every clock | not met | route 19, grade 8 seed 2 (release run, commit 7d30b57): clk_proc 106.28 MHz, sclk_left 136.80, clk_eth 155.69, clk_rx 180.60, clk_mgmt 106.08, all met; sclk_right 117.08 MHz against 120 at one endpoint, lane 18's `done_early` enable, which commit 71f73e3 shortens (known issue 1). Seeds 1 and 3 of the same run meet every clock but sclk_right (117.52 MHz at 4 endpoints in the receivers of lanes 21, 29 and 19; 106.83 MHz at 19 endpoints in lane 18's receiver); seed 4 had not finished. Commit 77b15ab, seed 2: clk_proc 99.43, sclk_right 114.17 (`runs/route19`). Route 18 (commit d8dfb89) missed sclk_right on all four seeds, 107.15 to 112.55 MHz |
-| Grade 7 closure, every clock | not met | route 19, grade 7 seed 1 (commit 7d30b57, 5/2 netlist): clk_proc 91.02 MHz (100 timed, 93.33 needed at 7/3), sclk_right 94.03, sclk_left 108.07 missed; clk_eth 137.70, clk_rx 153.75, clk_mgmt 112.16 met; hold missed by 72 ps at two elastic-buffer data inputs (known issue 2) |
-| Every clock crossing listed and bounded in the routed delays | met on every finished route of route 19 | `tools/crossing_check.py` on route 19 grade 8 seed 2: 7,793 paths in 39 listed crossings, none unlisted, every bound and skew limit met (frame-done toggles spread 0.963 ns against 2.2 ns, side beats 0.150 ns against 0.5 ns), also on seeds 1 and 3, on the anchored seed 2, on commit 77b15ab's seed 2 (frame tags 1.704 ns against 9.0 ns) and on grade 7 seed 1 (frame-done spread 0.888 ns, side beats 0.178 ns); in CI the netlist is checked against the list |
-| Hold at every clock | met at grade 8 | `tools/hold_check.py` on route 19 grade 8 seeds 1 to 3: worst slack 0.059 ns over 84,573 endpoint arrivals; route 18 met it on all four seeds (worst 0.017 ns); grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18 and 19, with an assumed 0.3 ns skew allowance |
+| One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 288.00 UI (release run on commit 86cdf13, route 20; the same on routes 18 and 19) |
+| Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit 86cdf13, route 20, and again on commit 9355563 with the probe's new pipeline), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
+| Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit 86cdf13, route 20); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
+| Grade 8 closure, every clock | not met | route 20, grade 8 seed 2 (release run, commit 86cdf13): sclk_right 120.13 MHz, sclk_left 131.80, clk_eth 147.43, clk_rx 176.93, clk_mgmt 122.41, all met; clk_proc 92.95 MHz against 100 on 24 window-tag copies, whose next tag took six levels and 3.4 ns of routing (known issue 1), which commit b167b6d shortens (not routed). Seeds 1 and 4 the same, clk_proc 89.73 and 87.88 MHz, sclk_right 127.45 and 123.32 MHz; seed 3 had not finished. Route 19 (commit 7d30b57) missed sclk_right alone on seeds 1 to 3 (best 117.52 MHz), route 18 (commit d8dfb89) on all four seeds |
+| Grade 7 closure, every clock | not met | route 20, grade 7 seed 1 (commit 86cdf13, 5/2 netlist): clk_proc 80.16 MHz (100 timed, 93.33 needed at 7/3), sclk_right 107.94, sclk_left 112.84 missed; clk_eth 132.14, clk_rx 158.38, clk_mgmt 92.70 met; hold missed by 72 ps at four elastic-buffer data inputs (known issues 2 and 8). Route 19 gave 91.02, 94.03 and 108.07 MHz |
+| Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 and 20 | `tools/crossing_check.py` on route 20 grade 8 seed 4: 6,256 paths in 39 listed crossings, none unlisted, every bound and skew limit met (frame-done toggles spread 0.398 ns against 2.2 ns, frame tags 1.615 ns against 9.0 ns, side beats 0.150 ns against 0.5 ns), also on route 20 grade 7 seed 1 (spread 0.520 ns, side beats 0.178 ns) and on every finished route of route 19; in CI the netlist is checked against the list |
+| Hold at every clock | met at grade 8 | `tools/hold_check.py` on route 20 grade 8 seed 4: worst slack 0.017 ns over 84,636 endpoint arrivals; route 19 seeds 1 to 3 0.059 ns; grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, with an assumed 0.3 ns skew allowance |
 | Scorer growth with the quality feature at most 1.10 | met | 1.080 in LUT4, 1.045 in LUT4 positions (`rtl/score/ooc.sh` on commit 76a63f8, `runs/ooc`; 1.092 and 1.051 on commit 5e15d20) |
 | Quantization loss at most 0.02 at 1% mistag | met | 0.0002, tag efficiency 0.5257 quantized against 0.5259 float (`runs/forest`) |
 | Every port has its pin and I/O standard, banks at 2.5 V and 3.3 V | met | `doc/pin_plan.rst`, checked in CI by `tools/check_constraints.py` |
@@ -113,12 +112,15 @@ names another.
 | Planted faults caught by CI | met | 4 of the 4 listed faults that are not equivalent, one of them in the constraints; 1 more listed as equivalent with its reason (`tests/mutants`) |
 | Control over UDP, ARP and ICMP echo, MDIO master, status LEDs | met in simulation | case `control_udp`: ARP, echo, register access, every dropped-frame kind and its counter, MDIO reads and writes to a PHY model, the four LEDs; every case loads its forest and reads its spy over UDP |
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
-| Release checks | run, grade 8 not met | `make release` from a clean clone of commit 7d30b57 with an empty HOME (route 19, `runs/route19`): line coverage of `rtl/` by the seven CI cases 94.4% (2,611 of 2,767 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 246,892/0; grade 8 seeds 1 to 3 missed sclk_right, and seed 4 and the bitstream had not finished when this was written. The run of commit d8dfb89 (route 18, `doc/release_checks.rst`) finished every part, packed the committed seed (1,518,877 bytes, not committed) and ended with exit status 2 after 4.2 hours because of sclk_right |
+| Release checks | run, grade 8 not met | `make release` from a clean clone of commit 86cdf13 with an empty HOME (route 20, `runs/route20`): line coverage of `rtl/` by the seven CI cases 94.4% (2,649 of 2,805 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 248,526/0; grade 8 seeds 1, 2 and 4 met every clock but clk_proc (best 92.95 MHz on seed 2), and seed 3, the exit status and the bitstream had not finished when this was written. Route 18 (commit d8dfb89) finished every part, packed the committed seed (1,518,877 bytes, not committed) and ended with exit status 2 after 4.2 hours because of sclk_right |
 
-`make ci` passed on a clean clone of commit c9e6093 with an empty HOME in
-476 s (7.9 minutes) on 15 cores while four routes ran on the same machine,
-against the 20 minutes aimed at; the commits after it change records
-only. Commit c61047e passed in 660 s while ten routes ran.
+`make ci` passed on a clean clone of commit cf3dbf3 with an empty HOME in
+577 s (9.6 minutes) on 15 cores while four routes ran on the same machine,
+against the 20 minutes aimed at; the commits after it change records and
+documents only. Commit 9355563 passed in 646 s while six routes ran, and
+commit b167b6d failed its planted-fault stage because two rows pointed at
+moved lines, which commit cf3dbf3 corrects. Commit c61047e passed in 660 s
+while ten routes ran.
 Commit 135343f passed in 602 s with nothing else running, synthesis taking
 582 s of it.
 
@@ -127,71 +129,50 @@ Commit 135343f passed in 602 s with nothing else running, synthesis taking
 Each item says what is missing or weak and why. Items marked *missed*
 are targets that have not been met yet, with the best figure so far.
 
-1. *Missed*: timing closure at grade 8, now on sclk_right alone, best
-   117.08 MHz against 120. Route 19 (release run of commit 7d30b57,
-   committed seed 2) meets clk_proc (106.28 MHz), sclk_left, clk_eth,
-   clk_rx and clk_mgmt, every crossing bound and hold, and misses
-   sclk_right at one endpoint: lane 18's `done_early` enable through the
-   sync compare (7 levels, -0.209 ns), which commit 71f73e3 takes off
-   that enable. Seed 3 misses sclk_right at 106.83 MHz on 19 paths of the
-   same receiver, which the static placer put about 100 columns from its
-   pad (about 70 on seed 2). The framer's probe comparison, the first limit on all four seeds
-   of route 18 (107.15 to 112.55 MHz), is gone since commit b2f236c.
-   Three attempts at the right receivers' placement have been made:
-   binding each lane's first frame-done stage beside its pad and then in
-   a block (the receivers did not follow, route 18 record), binding the
-   right elastic buffers at the right end of block RAM row 46 on an older
-   netlist (route 16 record, where the unbound toggles still drew the
-   receivers to the assembler), and the same binding with the toggles
-   bound (route 19, grade 8 seed 2; seed 3 unfinished), which kept every right receiver
-   beside its pads and within sclk_right, left the framer's group select
-   (-0.202 ns) as the only sclk_right failure on seed 2, and cost clk_proc
-   (83.07 MHz) because the window-tag compares followed the receivers.
-   Commit 77b15ab moves those compares beside the assembler, and the
-   committed floorplan now anchors the buffers; the two together have
-   not been routed. Commit 77b15ab without the anchor (route 19, seed 2)
-   gave clk_proc 99.43 MHz (the window tag's path inside the timeline,
-   -0.057 ns) and sclk_right 114.17 MHz (lane 23's receiver, drawn from its
-   pads, -0.427 ns); the `done_early` enable no longer fails. Place and route took 3.3 to 4.1 hours per seed
-   with ten routes on the machine, so one design change per session can be
-   routed. The main cause of the earlier unroutable placements was the
-   static placer's scatter of each matcher slot's multipliers over the
-   whole die, which the floorplan prevents.
-2. *Missed*: timing closure at grade 7. Route 4 (without the spy buffers
-   and lane monitors) gave clk_proc 92.1 and 86.7 MHz and sclk_right 96.0
-   and 88.8 MHz. Commit 8b5162a gives the matcher's multiplier route and
-   the scorer's slot select a cycle each, won back inside each unit (out of
-   context at grade 7: matcher 136.2, 129.0 and 134.7 MHz on seeds 1 to 3,
-   scorer 139.2 MHz). Route 16 at grade 7 seed 1 gave clk_proc 92.22 MHz
-   (the assembler's flags to the spy's frozen tag, and the timeline),
-   sclk_right 86.85 MHz (the framer path of known issue 1) and clk_eth
-   119.80 MHz (the framer's side-delay arithmetic). Route 18 at grade 7
-   seed 1 (commit d8dfb89, `runs/route18`) gave clk_proc 92.78 MHz (the
-   same flags path, 9 levels, then the timeline with 9.1 ns of routing),
-   sclk_right 91.56 MHz (the framer's probe comparison, then the right
-   receivers 29, 23, 28, 18 and 22, which the placer drew apart), sclk_left
-   117.44 MHz (receivers 15 and 10), clk_eth 117.43 MHz (the side delay),
-   and missed hold by 72 ps at lane 12's elastic-buffer write, with the
-   check's 0.3 ns skew allowance, as route 4 did. Commit a40c5b9 gives
-   the spy's trigger the flags of each kind already reduced over the lanes
-   by the assembler, commit 7b31a73 computes the side delay in two
-   registered steps, and commit b2f236c registers the framer's position
-   sum before its probe comparison (14 levels, 10.92 ns on route 18 at
-   grade 7). Route 19 at grade 7 seed 1 (commit 7d30b57, with all three)
-   meets clk_eth (137.70 MHz) and every crossing, and gives clk_proc
-   91.02 MHz (the window tag into the lanes' compares, then the
-   assembler's `power_up_reset` into 134 jet-bus enables with 9.6 ns of
-   routing), sclk_right 94.03 MHz (right receivers 21, 18, 19, 23 and 20,
-   drawn from their pads) and sclk_left 108.07 MHz (receivers 5, 3, 7 and
-   1, two-level paths with 7.6 to 8.2 ns of routing), and misses hold by
-   72 ps at two elastic-buffer data inputs. Commit 77b15ab (tags beside
-   the assembler) and commit 76a63f8 (the scorer's staging, 14 levels on
-   route 18) address two of these and have not been routed. The matcher's
-   running minimum, the jet-bus reset and the receivers' scan control
-   (8 to 10 levels) are not yet pipelined. The 7/3 fallback ratio is simulated but not routed: every
-   grade 7 route so far used the 5/2 netlist, whose clk_proc is 100 MHz,
-   so its clk_proc figure is compared with 93.33 MHz only as an
-   indication.
+1. *Missed*: timing closure at grade 8, now on clk_proc alone, best
+   92.95 MHz against 100 on route 20 (release run of commit 86cdf13, the
+   committed seed 2), which meets sclk_right (120.13 MHz), sclk_left,
+   clk_eth, clk_rx and clk_mgmt, every crossing bound and hold; seeds 1
+   and 4 gave the same with clk_proc at 89.73 and 87.88 MHz, and seed 3
+   had not finished router1 after 14,800 s. The
+   sclk_right misses of routes 18 and 19 came from right receivers that
+   the static placer drew away from their pads and then from the framer's
+   6:1 group select. Binding the right elastic buffers at the right end of
+   block RAM row 46 keeps the receivers beside their pads (the third of
+   three placement attempts, routes 16, 18 and 19), and commit 86cdf13
+   gives each group of six lanes its own copy of the reference member.
+   The clk_proc miss moved with commit 86cdf13: the window tag, which had
+   reached the lanes' compares through 4.1 ns of routing (route 19, commit
+   77b15ab, -0.057 ns), is now held in eight copies beside the compares,
+   and the whole next tag, seven levels after the arrival and hit groups,
+   then crosses 3.4 to 3.8 ns of routing to each copy (-0.759 ns on 24
+   copies on seed 2, -1.379 ns on 21 on seed 4).
+   Commit b167b6d leaves only a select on that path (a Yosys equivalence
+   run proved the timeline unchanged) and has not been routed. Place and
+   route took 3.4 to 4.5 hours per seed with six routes on the machine
+   (router1 10,800 to 15,000 s), so one design change per session can be
+   routed.
+2. *Missed*: timing closure at grade 7. Route 20 at grade 7 seed 1 (commit
+   86cdf13, the 5/2 netlist, `runs/route20`) gave clk_proc 80.16 MHz (the
+   window-tag copies' next tag, 7 levels with 10.6 ns of routing,
+   -2.475 ns; a copy into the reference groups, -1.708 ns; the scorer's
+   scores into the ranker, 9 levels, -0.869 ns), sclk_right 107.94 MHz
+   (the framer's `reset_local` into the four output lanes' decodes, 8.2 ns
+   of routing, -0.932 ns; the probe's word difference, -0.509 ns) and
+   sclk_left 112.84 MHz (lane 12's scan control, 10 levels, -0.530 ns), and
+   met clk_eth (132.14), clk_rx and clk_mgmt and every crossing. The right
+   receivers, five of which limited sclk_right on route 19 (94.03 MHz), no
+   longer fail, and no elastic-buffer write fails on sclk_left (108.07 MHz
+   on route 19). Binding the left buffers as well (route 20, not kept)
+   gave sclk_left 111.91 MHz and missed clk_eth. Commits 0904414 (the
+   bundle load's power-up reset copy and the framer's wrap compare),
+   9355563 (the probe's word difference) and b167b6d (the window-tag
+   select) address four of these groups and have not been routed. The
+   framer's output-lane reset, the scorer-to-ranker path and the
+   receivers' scan control (8 to 10 levels) are not yet pipelined. The
+   7/3 fallback ratio is simulated but not routed: every grade 7 route so
+   far used the 5/2 netlist, whose clk_proc is 100 MHz, so its clk_proc
+   figure is compared with 93.33 MHz only as an indication.
 3. The link receiver judges a scan tap only on frames at a frame boundary
    it holds and starts a new window where the frame moves by a bit, so its
    unit testbench passes (29,188/0 in CI, 248,526/0 over all 216 frame
@@ -241,17 +222,17 @@ are targets that have not been met yet, with the best figure so far.
    checks passed in the seven cases). Every lane is emptied in the events
    until then.
 8. *Missed at grade 7*: hold at the elastic-buffer writes, 72 ps short
-   at two data inputs on route 19 (lanes 1 and 25, `word_shift` to `DIB`)
-   and at one on routes 4 and 18, with the check's assumed 0.3 ns
-   clock-skew allowance. The crossings that route 18 missed at grade 7 are
-   met on route 19. The frame-done toggles were held within 2.2 ns each,
-   which a route between adjacent tiles did not meet at grade 7 (2.317 ns
-   on route 18); the list now bounds their spread by 2.2 ns, which is what
-   the timeline's window arithmetic asks (Clock crossings document), and
-   each route by 9.0 ns. On route 19 the spread is 0.888 ns at grade 7 and
-   0.963 ns at grade 8 seed 2. The side beats, copied and bound as one
-   block since commit 6a497e2, spread by 0.150 to 0.178 ns against
-   0.5 ns on every route of route 19 (route 18: 0.527 and 0.777 ns).
+   at four data inputs on route 20 (lanes 13, 18, 25 and 26, `word_shift`
+   to `DIB`), at two on route 19 and at one on routes 4 and 18, with the
+   check's assumed 0.3 ns clock-skew allowance. The frame-done toggles
+   were held within 2.2 ns each, which a route between adjacent tiles did
+   not meet at grade 7 (2.317 ns on route 18); the list now bounds their
+   spread by 2.2 ns, which is what the timeline's window arithmetic asks
+   (Clock crossings document), and each route by 9.0 ns. On route 20 the
+   spread is 0.520 ns at grade 7 and 0.398 ns at grade 8 seed 4. The side
+   beats, copied and bound as one block since commit 6a497e2, spread by
+   0.150 to 0.178 ns against 0.5 ns on every finished route of routes 19
+   and 20 (route 18: 0.527 and 0.777 ns).
 9. The track scan compares every track inside the window only while at most
    42 valid tracks lie within TRACK_WINDOW of the muon in φ. The generated
    events never exceeded 31, and a denser event can lose a track by design.
@@ -261,13 +242,14 @@ are targets that have not been met yet, with the best figure so far.
     the control path with UDP, ARP, ICMP and MDIO about 3,171 LUT
     positions, which with the lane monitors exceeds its 2,600 line, and the
     30 link receivers about 10,200 LUT4 positions against 7,200.
-11. Release checks: `make release` ran from clean clones of commit
-    d8dfb89 (route 18) and commit 7d30b57 (route 19) with an empty HOME.
-    On both every simulation and netlist part passed. Route 18 routed all
-    four seeds, which missed sclk_right only, packed the committed seed's
-    bitstream and ended with exit status 2. Route 19 had routed seeds 1
-    to 3 (sclk_right missed) when this README was written, and its seed 4,
-    bitstream and exit status are not recorded. Commit d8dfb89's planted-fault table still
+11. Release checks: `make release` ran from clean clones of commits
+    d8dfb89 (route 18), 7d30b57 (route 19) and 86cdf13 (route 20) with an
+    empty HOME. On all three every simulation and netlist part passed.
+    Route 18 routed all four seeds, which missed sclk_right only, packed
+    the committed seed's bitstream and ended with exit status 2. Route 19
+    had routed seeds 1 to 3 when its record was written, and route 20
+    seeds 1, 2 and 4; the exit status and bitstream of those two runs are not
+    recorded. Commit d8dfb89's planted-fault table still
     pointed at lines that the timeline's tag relearning had moved, so
     `make mutants` failed there; commit 01f4e0d moves the rows, and CI
     passes from it on. Two files stay below 90% line coverage:
