@@ -331,7 +331,13 @@ module link_receiver
   assign publishing       = control == TRACK && framer == LOCKED && !reset_local;
   assign eb_write         = publishing && nibble == 4'(LAST_NIBBLE);
   assign eb_write_address = {tag[2:0], eb_word};
-  assign eb_write_data    = {word_shift, word};
+  // The write data passes through a gate, which clears it whenever no frame
+  // is published. A flip-flop that drives the block RAM's data input
+  // directly was placed beside it with no routing between: route 20 at grade
+  // 7 seed 1 held word_shift's data 0.456 ns against the block RAM's 0.228 ns
+  // hold time and the 0.3 ns clock skew allowance, 72 ps short (Clock
+  // crossings and hold, Hold check). The gate adds a logic level and a route.
+  assign eb_write_data    = publishing ? {word_shift, word} : '0;
 
   initial begin
     for (int i = 0; i < 64; i++)
@@ -456,7 +462,11 @@ module link_receiver
   // because a move of one bit always changes it and the framer holds it
   // steady from a frame before the verdict.
   // The timer and frame count limits are kept as flags that are set with the
-  // counters, one step ahead, to keep the compares off the control path.
+  // counters, one step ahead, to keep the compares off the control path. So
+  // are run_count == 0 and run_count == best_count (run_empty, run_at_best):
+  // route 20 at grade 7 seed 1 missed sclk_left by 0.530 ns from the verdict
+  // through both compares to best_count, 10 levels. A simulation check below
+  // asserts that the flags always equal the compares.
   logic [6:0]            tap;
   logic                  activity;
   logic                  spoiled;
@@ -476,6 +486,8 @@ module link_receiver
   logic                  moved;
   logic [6:0]            best_first;
   logic [7:0]            best_count;
+  logic                  run_empty;
+  logic                  run_at_best;
   logic [7:0]            best_span;
   logic [6:0]            centre;
 
@@ -513,6 +525,8 @@ module link_receiver
           run_first    <= -HALF_STEP;
           run_count    <= '0;
           best_count   <= '0;
+          run_empty    <= 1'b1;
+          run_at_best  <= 1'b1;
           timer        <= '0;
           tap_timeout  <= 1'b0;
           lock_timeout <= 1'b0;
@@ -553,17 +567,23 @@ module link_receiver
           if (tap_pass)
             run_offset <= offset;
 
-          if (tap_pass && run_count != '0 && moved) begin
-            run_count <= 8'd1;
-            run_first <= tap - HALF_STEP;
+          if (tap_pass && !run_empty && moved) begin
+            run_count   <= 8'd1;
+            run_first   <= tap - HALF_STEP;
+            run_empty   <= 1'b0;
+            run_at_best <= best_count == 8'd1;
           end else if (tap_pass) begin
-            run_count <= run_count + 8'd1;
-            if (run_count == best_count) begin
+            run_count   <= run_count + 8'd1;
+            run_empty   <= 1'b0;
+            run_at_best <= run_at_best || run_count + 8'd1 == best_count;
+            if (run_at_best) begin
               best_count <= run_count + 8'd1;
               best_first <= run_first;
             end
           end else if (tap_fail) begin
-            run_count <= '0;
+            run_count   <= '0;
+            run_empty   <= 1'b1;
+            run_at_best <= best_count == '0;
           end
 
           if (tap_pass || tap_fail) begin
@@ -584,7 +604,7 @@ module link_receiver
           if (delay_move) begin
             delay_move <= 1'b0;
             tap        <= tap + 7'd1;
-            if (control == SCAN_MOVE && run_count == '0 && ((tap + 7'd1) & STEP_MASK) == HALF_STEP)
+            if (control == SCAN_MOVE && run_empty && ((tap + 7'd1) & STEP_MASK) == HALF_STEP)
               run_first <= tap + 7'd1;
           end else if (control == SCAN_MOVE ? (tap & STEP_MASK) != '0 : tap != centre) begin
             delay_move <= 1'b1;
@@ -641,5 +661,24 @@ module link_receiver
       endcase
     end
   end
+
+  // The run flags must equal the compares they stand for whenever the scan
+  // reads them (from the first SCAN_TEST after SCAN_START)
+  // synthesis translate_off
+  logic flags_loaded;
+
+  initial flags_loaded = 1'b0;
+
+  always_ff @(posedge sclk) begin
+    if (reset_local)
+      flags_loaded <= 1'b0;
+    else if (control == SCAN_START)
+      flags_loaded <= 1'b1;
+    if (flags_loaded && !reset_local
+        && (run_empty !== (run_count == '0) || run_at_best !== (run_count == best_count)))
+      $error("link_receiver: run flags %b, %b against run %0d and best %0d",
+             run_empty, run_at_best, run_count, best_count);
+  end
+  // synthesis translate_on
 
 endmodule
