@@ -95,9 +95,10 @@ output.
 Replicated registers
 --------------------
 
-Two registers that fan out across the die are held in copies, each marked
-to be kept and declared as a packed array, because synthesis turns an
-unpacked array written in a loop into a memory and then merges its copies:
+Registers that fan out across the die are held in copies, each marked to
+be kept. Copies made in a loop are declared as a packed array, because
+synthesis turns an unpacked array written in a loop into a memory and then
+merges its copies:
 
 * The timeline's window tag, in one copy for each group of four lanes.
   Every copy loads the same next value, so all hold the same tag in every
@@ -124,6 +125,13 @@ unpacked array written in a loop into a memory and then merges its copies:
   jet bus does not wait for the reset to cross the die. A simulation check
   stops the testbench if the two stages ever differ; it fired when the
   copy took the last stage instead of the one before it.
+* Each output lane keeps its own copy of the output reset, the word
+  position and the wrap flag, computes the next position from them and
+  registers its own decode, header nibble and payload select. Only the
+  launch strobe, the launch position and the header tag come from the
+  shared output timeline. A simulation check stops the testbench if a
+  lane's copies ever differ from the shared ones; it fired when a lane's
+  wrap compare was moved one word early.
 
 Matcher and kinematics to scorer and ranker
 -------------------------------------------
@@ -134,8 +142,16 @@ cycle with ``features[slot][feature]`` (8 bits each, ``NF`` features) and
 until the next ``features_valid``. The scorer takes slot ``k`` in cycle
 ``POS_FEATURES + k`` into one register beside its select, which then feeds a
 copy of the features for every group of four trees, and asserts
-``scores_valid`` at ``POS_SCORES`` with all eight signed 10-bit scores. The
-ranker writes the ranked payloads into the output buffer at ``POS_OUTPUT``.
+``scores_valid`` at ``POS_SCORES`` with all eight signed 10-bit scores and
+holds them until the next ``scores_valid``. The ranker copies the scores in
+the next cycle, ranks the copy in the cycle after, and loads the ranked
+payloads into its payload registers at ``POS_RANKED``, three cycles after
+``POS_SCORES``. Those registers are the output buffer: they hold until the
+next event's ranking, and ``ranked_valid`` is high for the cycle after they
+load. The ranker asserts ``ranked_next`` in the cycle before
+``ranked_valid``, from a register of its own, and the output framer toggles
+its payload handshake on it, so the handshake changes at the edge that loads
+the payloads, ``POS_OUTPUT``, which equals ``POS_RANKED``.
 
 Assembler to lane monitors and spy buffers
 ------------------------------------------

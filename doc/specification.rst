@@ -500,8 +500,7 @@ Elastic read, unpack, list writes             8          8
 Sector choice, track scan, compare, best      16         24
 Impact significance table                     2          26
 Scorer, candidates on 8 consecutive cycles    7 + 9      42
-Ranking                                       2          44
-Output buffer write                           1          45
+Ranking into the output buffer                3          45
 ============================================= ========== ================
 
 A register added inside a unit is paid for inside the same unit, because the
@@ -512,7 +511,11 @@ its final reduction is no longer registered, and the kinematics unit takes
 the track result straight into the address register of the impact
 significance table, which until then only repeated the matcher's result
 register. The scorer registers the entering candidate beside its select and
-adds the 32 leaves in three stages instead of four.
+adds the 32 leaves in three stages instead of four. The ranker copies the
+scores beside its compares before ranking them, and wins the cycle back at
+the output buffer: its payload registers are the output buffer, and the
+output handshake toggles at the edge that loads them, where the output
+framer once copied them a cycle later.
 
 The latency is counted in ns from the last bit of the reference lane at the
 input pins to the first bit of the output frame at the output pins.

@@ -40,8 +40,8 @@ package slt_pkg;
   localparam int POS_MATCH       = 24;  // matcher result
   localparam int POS_FEATURES    = 26;  // features of all slots
   localparam int POS_SCORES      = 42;  // all eight scores
-  localparam int POS_RANKED      = 44;  // ranked payloads
-  localparam int POS_OUTPUT      = 45;  // output buffer written
+  localparam int POS_RANKED      = 45;  // ranked payloads, held as the output buffer
+  localparam int POS_OUTPUT      = 45;  // output buffer handshake sent
   localparam int LATENCY_WORDS   = 72;  // reference lane last bit to first output bit
 
   typedef struct packed {

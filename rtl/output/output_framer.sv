@@ -13,7 +13,7 @@ module output_framer
   input  logic [4:0]              reference_lane,
   input  logic                    event_valid,
   input  logic [7:0]              event_tag,
-  input  logic                    ranked_valid,
+  input  logic                    ranked_next,
   input  logic [PAYLOAD_BITS-1:0] ranked_payloads [NUM_OUT_LANES],
 
   // receiver frame-done toggles, frame bit offsets and delay-line bits,
@@ -96,14 +96,18 @@ module output_framer
       end
     end
 
-  // Write the output buffer at POS_OUTPUT
-  logic [PAYLOAD_BITS-1:0] payload_buffer [NUM_OUT_LANES];
-  logic [7:0]              payload_tag;
+  // Hand the output buffer over at POS_OUTPUT
+  // The ranker's payload registers are the output buffer: they load at
+  // POS_RANKED, the edge at which the handshake toggles here (ranked_next
+  // comes a cycle ahead), and hold until the next event's ranking, an event
+  // later. sclk_right takes them within the few cycles after the toggle that
+  // the held-data crossing allows (Clock crossings, output_payload_data).
+  // A ranking while the timeline is not locked loads them with no toggle,
+  // and no frame takes it.
+  logic [7:0] payload_tag;
 
   always_ff @(posedge clk_proc)
-    if (ranked_valid && timeline_locked && !reset_proc) begin
-      for (int lane = 0; lane < NUM_OUT_LANES; lane++)
-        payload_buffer[lane] <= ranked_payloads[lane];
+    if (ranked_next && timeline_locked && !reset_proc) begin
       payload_tag    <= event_tag;
       payload_toggle <= !payload_toggle;
     end
@@ -449,15 +453,23 @@ module output_framer
   // carry chain, -0.671 ns to a lane's header nibble)
   logic position_last;
 
-  always_comb
-    if (reset_local)
-      position_next = '0;
-    else if (launching)
-      position_next = launch_position;
-    else if (position_last)
-      position_next = '0;
+  // Step the word position
+  function automatic logic [POSITION_BITS-1:0] next_position(input logic                     clear,
+                                                             input logic                     launch,
+                                                             input logic [POSITION_BITS-1:0] launch_at,
+                                                             input logic [POSITION_BITS-1:0] current,
+                                                             input logic                     wrap);
+    if (clear)
+      return '0;
+    else if (launch)
+      return launch_at;
+    else if (wrap)
+      return '0;
     else
-      position_next = position + 1'b1;
+      return current + 1'b1;
+  endfunction
+
+  assign position_next = next_position(reset_local, launching, launch_position, position, position_last);
 
   // Compare a probed lane with the running launch
   // A launch taken from the lane in the detect cycle would put the timeline
@@ -645,50 +657,74 @@ module output_framer
         payload_pending <= 1'b0;
     end
 
-  // Choose the header nibble of the next word
-  logic [WORD_BITS-1:0] next_nibble;
-
-  always_comb
-    case (position_next[1:0])
-      2'd0:    next_nibble = SYNC_PATTERN[7:4];
-      2'd1:    next_nibble = SYNC_PATTERN[3:0];
-      2'd2:    next_nibble = header_tag[7:4];
-      default: next_nibble = header_tag[3:0];
-    endcase
-
   // Serialize the four lanes
   logic [WORD_BITS-1:0] lane_word [NUM_OUT_LANES];
 
   for (genvar lane = 0; lane < NUM_OUT_LANES; lane++) begin : g_lane
     // Decode the next word position for this lane
-    // Each lane keeps its own copy of the decode, the payload select and the
-    // reset, because one copy would drive the payload registers of all four
-    // lanes.
-    logic                 lane_reset;
-    logic                 header_word;
-    logic                 crc_word;
-    logic                 first_word;
-    logic                 load_payload;
-    logic                 accept_payload;
-    logic [WORD_BITS-1:0] header_nibble;
+    // Each lane keeps its own copy of the reset, of the word position and of
+    // its wrap compare, computes the next position from them, and registers
+    // its own decode and payload select, because one copy would drive the
+    // registers of all four lanes. Only launching, launch_position and
+    // header_tag come from the shared timeline, each a register or one
+    // level after one. With the shared next position, route 20 at grade 7
+    // seed 1 missed sclk_right by 0.932 ns from reset_local through the
+    // shared decode to a lane's header nibble, 8.2 ns of it routing. The
+    // copies are loaded as position and position_last are, from the same
+    // inputs, so they always hold the same values, which a simulation check
+    // below asserts.
+    logic                     lane_reset;
+    logic [POSITION_BITS-1:0] lane_position;
+    logic                     lane_last;
+    logic [POSITION_BITS-1:0] lane_next;
+    logic                     header_word;
+    logic                     crc_word;
+    logic                     first_word;
+    logic                     load_payload;
+    logic                     accept_payload;
+    logic [WORD_BITS-1:0]     header_nibble;
+
+    assign lane_next = next_position(lane_reset, launching, launch_position, lane_position, lane_last);
 
     (* keep *)
     always_ff @(posedge sclk_right) begin
       lane_reset    <= reset_output;
-      header_word   <= position_next < POSITION_BITS'(HEADER_WORDS);
-      crc_word      <= position_next > POSITION_BITS'(LAST_WORD - CRC_WORDS);
-      first_word    <= position_next == '0;
-      load_payload  <= position_next == POSITION_BITS'(HEADER_WORDS - 1);
-      header_nibble <= next_nibble;
+      lane_position <= lane_next;
+      lane_last     <= lane_next == POSITION_BITS'(LAST_WORD);
+      header_word   <= lane_next < POSITION_BITS'(HEADER_WORDS);
+      crc_word      <= lane_next > POSITION_BITS'(LAST_WORD - CRC_WORDS);
+      first_word    <= lane_next == '0;
+      load_payload  <= lane_next == POSITION_BITS'(HEADER_WORDS - 1);
+      case (lane_next[1:0])
+        2'd0:    header_nibble <= SYNC_PATTERN[7:4];
+        2'd1:    header_nibble <= SYNC_PATTERN[3:0];
+        2'd2:    header_nibble <= header_tag[7:4];
+        default: header_nibble <= header_tag[3:0];
+      endcase
     end
 
     // Send the payload only with the tag already in the header
     (* keep *)
     always_ff @(posedge sclk_right)
-      if (reset_local)
+      if (lane_reset)
         accept_payload <= 1'b0;
-      else if (position == POSITION_BITS'(HEADER_WORDS - 2))
+      else if (lane_position == POSITION_BITS'(HEADER_WORDS - 2))
         accept_payload <= accept_next;
+
+    // The lane's copies must follow the shared timeline in every cycle
+    // synthesis translate_off
+    logic copies_loaded;
+
+    initial copies_loaded = 1'b0;
+
+    always_ff @(posedge sclk_right) begin
+      copies_loaded <= 1'b1;
+      if (copies_loaded && (lane_reset !== reset_local || lane_position !== position
+                            || lane_last !== position_last))
+        $error("output_framer: lane %0d holds position %0d, last %b, reset %b against %0d, %b, %b",
+               lane, lane_position, lane_last, lane_reset, position, position_last, reset_local);
+    end
+    // synthesis translate_on
 
     frame_serializer serializer (
       .sclk          (sclk_right),
@@ -699,7 +735,7 @@ module output_framer
       .load_payload  (load_payload),
       .shift         (launch_shift),
       .header_nibble (header_nibble),
-      .payload       (accept_payload ? payload_buffer[lane] : '0),
+      .payload       (accept_payload ? ranked_payloads[lane] : '0),
       .word          (lane_word[lane])
     );
 

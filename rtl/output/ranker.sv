@@ -11,6 +11,7 @@ module ranker
   input  logic                          scores_valid,
   input  logic signed [SCORE_BITS-1:0]  scores [NUM_MUONS],
 
+  output logic                          ranked_next,
   output logic                          ranked_valid,
   output logic [PAYLOAD_BITS-1:0]       payloads [NUM_OUT_LANES]
 );
@@ -23,6 +24,9 @@ module ranker
 
   if (2 * RECORD_BITS != PAYLOAD_BITS || 2 * NUM_OUT_LANES != NUM_MUONS) begin : g_check_layout
     $error("ranker: two candidates per lane must fill the payload");
+  end
+  if (POS_RANKED - POS_SCORES != 3) begin : g_check_latency
+    $error("ranker: the ranker takes 3 cycles, POS_RANKED - POS_SCORES is %0d", POS_RANKED - POS_SCORES);
   end
 
   // Copy the records in
@@ -73,13 +77,17 @@ module ranker
 
   // Compare the scores of every pair on its own carry chain. Equal scores
   // go to the lower slot, which makes every rank distinct.
+  // The compares read the scores from the copy, a cycle after scores_valid,
+  // because the scorer's registers sit far from the ranker: route 20 at
+  // grade 7 seed 1 missed clk_proc by 0.869 ns from a score through 5.2 ns
+  // of routing, the compare and the count to a rank.
   logic [PAIRS-1:0] lower_wins;
 
   always_comb
     for (int a = 0; a < NUM_MUONS; a++)
       for (int b = 0; b < NUM_MUONS; b++) begin
         logic signed [SCORE_BITS:0] difference;
-        difference = (SCORE_BITS + 1)'(scores[a]) - (SCORE_BITS + 1)'(scores[b]);
+        difference = (SCORE_BITS + 1)'(records[a].score) - (SCORE_BITS + 1)'(records[b].score);
         lower_wins[a * NUM_MUONS + b] = a < b && !difference[SCORE_BITS];
       end
 
@@ -104,15 +112,18 @@ module ranker
     end
 
   // Register the ranks
-  // The ranks are loaded on every cycle, so that scores_valid has one load.
+  // The ranks are loaded on every cycle, so that the strobe has one load.
   // The scores and the group order hold across scores_valid, so the ranks
-  // seen with the load strobes are those of the scores_valid cycle.
+  // seen with the load strobes, two cycles after scores_valid, are those of
+  // the copy taken in the cycle after it.
   logic [RANK_BITS-1:0] rank [NUM_MUONS];
   logic [NUM_MUONS-1:0] rankable;
+  logic                 scores_copied;
 
   always_ff @(posedge clk) begin
-    rank     <= count;
-    rankable <= valid;
+    rank          <= count;
+    rankable      <= valid;
+    scores_copied <= scores_valid && !reset;
   end
 
   // Split the crossbar into slices of record bits
@@ -131,7 +142,14 @@ module ranker
   logic [SLICES-1:0] load;
   candidate_t        ranked [NUM_MUONS];
 
-  assign ranking = scores_valid && !reset;
+  assign ranking = scores_copied && !reset;
+
+  // Tell the output buffer a cycle ahead of the payloads, so that its
+  // handshake toggles at the edge that loads them. The strobe is a register
+  // of its own, loaded as the slices' strobes are.
+  (* keep *)
+  always_ff @(posedge clk)
+    ranked_next <= ranking;
 
   for (genvar i = 0; i < NUM_MUONS; i++) begin : g_spare
     assign ranked[i][SPARE_BITS-1:0] = '0;

@@ -101,7 +101,7 @@ module correlator_core
            PROC_RATIO_NUM, PROC_RATIO_DEN);
   end
   if (!(POS_EVENT < POS_MATCH && POS_MATCH < POS_FEATURES && POS_FEATURES < POS_SCORES
-        && POS_SCORES < POS_RANKED && POS_RANKED < POS_OUTPUT)) begin : g_check_order
+        && POS_SCORES < POS_RANKED && POS_RANKED <= POS_OUTPUT)) begin : g_check_order
     $error("correlator_core: the processing chain positions are out of order");
   end
   if (POS_OUTPUT - POS_EVENT >= CYCLES_PER_EVENT) begin : g_check_event
@@ -358,6 +358,7 @@ module correlator_core
     .read_data           (forest_read_data)
   );
 
+  logic                    ranked_next;
   logic                    ranked_valid;
   logic [PAYLOAD_BITS-1:0] ranked_payloads [NUM_OUT_LANES];
 
@@ -368,6 +369,7 @@ module correlator_core
     .candidates      (candidates),
     .scores_valid    (scores_valid),
     .scores          (scores),
+    .ranked_next     (ranked_next),
     .ranked_valid    (ranked_valid),
     .payloads        (ranked_payloads)
   );
@@ -494,7 +496,7 @@ module correlator_core
     .reference_lane   (reference_lane),
     .event_valid      (event_valid),
     .event_tag        (event_tag),
-    .ranked_valid     (ranked_valid),
+    .ranked_next      (ranked_next),
     .ranked_payloads  (ranked_payloads),
     .sclk_left        (sclk_left),
     .done_toggle      (done_toggles),

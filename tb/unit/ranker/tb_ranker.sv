@@ -18,10 +18,12 @@ module tb_ranker;
   candidate_t                   candidates [NUM_MUONS];
   logic                         scores_valid = 1'b0;
   logic signed [SCORE_BITS-1:0] scores [NUM_MUONS];
+  logic                         ranked_next;
   logic                         ranked_valid;
   logic [PAYLOAD_BITS-1:0]      payloads [NUM_OUT_LANES];
 
-  ranker dut (.clk, .reset, .features_valid, .candidates, .scores_valid, .scores, .ranked_valid, .payloads);
+  ranker dut (.clk, .reset, .features_valid, .candidates, .scores_valid, .scores, .ranked_next, .ranked_valid,
+               .payloads);
 
   // Vectors
   int                      period = 45;
@@ -110,6 +112,7 @@ module tb_ranker;
       int n;
       int position;
       int ranked_event;
+      int next_event;
       int feature_event;
       int score_event;
       @(negedge clk);
@@ -118,6 +121,7 @@ module tb_ranker;
       n             = cycle >= first_start ? (cycle - first_start) / period : -1;
       position      = cycle >= first_start ? (cycle - first_start) % period : -1;
       ranked_event  = event_at(cycle, POS_RANKED);
+      next_event    = event_at(cycle, POS_RANKED - 1);
       feature_event = event_at(cycle, POS_FEATURES);
       score_event   = event_at(cycle, POS_SCORES);
 
@@ -126,12 +130,26 @@ module tb_ranker;
         show($sformatf("cycle %0d: ranked_valid is %b at event %0d position %0d", cycle, ranked_valid, n, position));
         if (n >= 0 && n < event_count) event_ok[n] = 1'b0; else failed++;
       end
+
+      // Check ranked_next one cycle ahead of ranked_valid, reset included
+      if (ranked_next !== (next_event >= 0)) begin
+        show($sformatf("cycle %0d: ranked_next is %b at event %0d position %0d, expected %b (reset %b)", cycle,
+                       ranked_next, n, position, next_event >= 0, reset));
+        if (n >= 0 && n < event_count) event_ok[n] = 1'b0; else failed++;
+      end
+
+      // The framer's handshake moves at the edge after ranked_next, so the
+      // payloads compared here must already be loaded by that edge.
       if (ranked_event >= 0) begin
+        bit payloads_ok;
+        payloads_ok = 1'b1;
         for (int lane = 0; lane < NUM_OUT_LANES; lane++)
           if (payloads[lane] !== payload_of[ranked_event][lane])
-            event_ok[ranked_event] = 1'b0;
-        if (!event_ok[ranked_event])
+            payloads_ok = 1'b0;
+        if (!payloads_ok) begin
+          event_ok[ranked_event] = 1'b0;
           show($sformatf("event %0d, seen/expected:%s", ranked_event, describe(ranked_event)));
+        end
         if (ranked_event % 100 == 0)
           $display("tb_ranker: event %0d compared", ranked_event);
       end

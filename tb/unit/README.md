@@ -27,7 +27,7 @@ random initial values. The full log of each run is kept in `build/unit/UNIT/`.
 |---|---|---|
 | matcher | NF 8 at 45, NF 8 at 42, NF 9 at 45 | one event: features and candidates of all eight slots, strobe positions, outputs held for a period |
 | scorer | NF 8 at 45, NF 9 at 42 | one event (eight scores, scores_valid position, active bank), or one register operation |
-| ranker | 45 and 42 | one event: four payloads and the ranked_valid position |
+| ranker | 45 and 42 | one event: four payloads and the ranked_next and ranked_valid positions |
 | assembler | ratio 5/2 at 45, ratio 7/3 at 42 | one event: bundle, emptied mask, sector lists read back, strobe positions |
 | link | 128 taps of 4 frames | one published frame, one elastic-buffer word, or one property of a scan |
 
@@ -80,10 +80,11 @@ build is the 4-bit quality code, so its random values stay below 16.
 ## Ranker
 
 The testbench presents eight candidates at `POS_FEATURES` and their scores
-at `POS_SCORES`, and expects the four payloads at `POS_RANKED`. Every third
-event draws its jets and scores from two values each, so equal keys are
-common. Invalid candidates carry random fields in half of the cases, and they
-must still leave as zeros.
+at `POS_SCORES`, and expects the four payloads at `POS_RANKED`. It also
+expects `ranked_next` high in the cycle before each `ranked_valid` and low in
+every other cycle, during reset too. Every third event draws its jets and
+scores from two values each, so equal keys are common. Invalid candidates
+carry random fields in half of the cases, and they must still leave as zeros.
 
 ## Assembler
 
