@@ -1194,9 +1194,6 @@ twice in a row, was removed at the same time.
 Not yet checked
 ---------------
 
-* a lane edge without jitter in the link unit testbench, whose lanes always
-  have 125 ps of jitter, so the window cut at a moved frame is exercised
-  only by the top-level testbench's ideal sampling;
 * the vectors' windows after a skew change or a drop against the
   testbench's own (only those after a receiver reset or the release of a
   side probe are checked), and a drop whose lane returns into a scan pass

@@ -158,13 +158,14 @@ module tb_link;
   bit         corrupt_mode = 1'b0;
   logic [7:0] tag_count;
   bit         sender_running = 1'b0;
+  real        jitter = JITTER_NS;
 
   // Send one bit, moving the edge early or late by the jitter
   task automatic send_bit(bit value);
     real edge_time;
     edge_time = lane_base + bit_count * UI;
     if (value != lane_pad) begin
-      edge_time += ($urandom_range(1) == 1) ? JITTER_NS : -JITTER_NS;
+      edge_time += ($urandom_range(1) == 1) ? jitter : -jitter;
       if (edge_time > $realtime)
         #(edge_time - $realtime);
       lane_pad = value;
@@ -291,13 +292,17 @@ module tb_link;
   // Expected scan result
   // A tap passes when every sample lands more than the jitter away from a
   // nominal bit edge. The margin is how close the nearest tap comes to that
-  // limit, which must stay above the rounding of the 1 ps time grid.
+  // limit, which must stay above the rounding of the 1 ps time grid. A window
+  // also ends where the sampled bit moves, which matters only without jitter,
+  // when the taps beside a bit edge pass.
   typedef struct {
     bit  pass [TAPS];
     int  low;
     int  high;
     int  width;
     int  middle [$];
+    int  window_low [$];
+    int  window_high [$];
     real margin;
     bit  tie;
   } scan_t;
@@ -309,22 +314,24 @@ module tb_link;
   function automatic scan_t expected_scan(real phase);
     scan_t scan;
     int    run_start = -1;
+    int    sampled_bit [TAPS];
     scan.margin = UI;
     scan.width  = 0;
     scan.tie    = 1'b0;
     for (int t = 0; t < TAPS; t++) begin
       real u = wrap(phase - t * TAP_NS, UI);
-      real distance = u < UI / 2 ? u - JITTER_NS : (UI - JITTER_NS) - u;
+      real distance = u < UI / 2 ? u - jitter : (UI - jitter) - u;
       scan.pass[t] = distance > 0.0;
+      sampled_bit[t] = int'($floor((phase - t * TAP_NS) / UI));
       if ((distance < 0.0 ? -distance : distance) < scan.margin)
         scan.margin = distance < 0.0 ? -distance : distance;
     end
     for (int t = 0; t <= TAPS; t++) begin
-      if (t < TAPS && scan.pass[t]) begin
-        if (run_start < 0)
-          run_start = t;
-      end else if (run_start >= 0) begin
+      bit ends = t == TAPS || !scan.pass[t] || (run_start >= 0 && sampled_bit[t] != sampled_bit[run_start]);
+      if (ends && run_start >= 0) begin
         int width = t - run_start;
+        scan.window_low.push_back(run_start);
+        scan.window_high.push_back(t - 1);
         if (width == scan.width)
           scan.tie = 1'b1;
         if (width > scan.width) begin
@@ -335,6 +342,8 @@ module tb_link;
         end
         run_start = -1;
       end
+      if (t < TAPS && scan.pass[t] && run_start < 0)
+        run_start = t;
     end
     scan.middle = {};
     if (scan.width > 0) begin
@@ -1069,6 +1078,9 @@ module tb_link;
   // Phases are given as the tap at which the delayed bit edge is centred
   real phases [$] = '{20.3333, 63.5, 0.3333, 40.3333, 75.3333, 61.3333, 10.3333};
 
+  // Phases without jitter, the first a tie of two windows
+  real steady_phases [$] = '{63.5, 5.3333, 50.3333};
+
   int  sweep = 8;
 
   initial begin
@@ -1076,6 +1088,7 @@ module tb_link;
     scan_t scan;
     int    losses;
     int    visits;
+    int    ties = 0;
     real   back;
 
     void'($value$plusargs("plant=%s", plant));
@@ -1238,6 +1251,36 @@ module tb_link;
     end
     silence_after = -1;
     silence_frames = 0;
+
+    // Send the lane without jitter from each reset, so that every tap passes
+    // and only the moved frame at a lane edge can end a window.
+    jitter = 0.0;
+    foreach (steady_phases[p]) begin
+      automatic string stage = $sformatf("no jitter, edge at tap %0.2f", steady_phases[p]);
+      automatic string windows = "";
+      automatic int    failing = 0;
+      scan = expected_scan(wrap(steady_phases[p] * TAP_NS, UI));
+      foreach (scan.pass[t])
+        failing += scan.pass[t] ? 0 : 1;
+      foreach (scan.window_low[w])
+        windows = {windows, $sformatf(" %0d to %0d,", scan.window_low[w], scan.window_high[w])};
+      ties += scan.tie ? 1 : 0;
+      check(failing == 0 && scan.window_low.size() >= 2,
+            $sformatf("%s: %0d failing taps and %0d windows, expected none and at least two", stage, failing,
+                      scan.window_low.size()));
+      $display("tb_link: [%0.3f us] %s: windows%s", $realtime / 1000.0, stage, windows.substr(0, windows.len() - 2));
+
+      losses = loss_changes;
+      wait_frames(1);
+      #($urandom_range(450));
+      receiver_reset(RESET_CYCLES, steady_phases[p]);
+      align_after(stage, $realtime, realign_limit);
+      check(loss_changes - losses == 1,
+            $sformatf("%s: %0d changes of alignment_loss_toggle, expected one", stage, loss_changes - losses));
+      send_clean(10);
+    end
+    check(ties > 0, "no jitter: no phase gave two widest windows");
+    jitter = JITTER_NS;
 
     // word and frame alignment at each bit offset
     for (int s = 0; s < sweep; s++) begin

@@ -129,6 +129,9 @@ edge is centred, and the testbench refuses a phase that brings any tap within
 
 From the phase the testbench works out which taps pass, the widest window,
 its middle (either middle tap of an even window) and the lowest passing tap.
+A window also ends where the sampled bit moves from one passing tap to the
+next, which decides the windows only in case 10, where the lane is sent
+without jitter and every tap passes.
 For every frame it also works out the eclk edge that samples the last bit
 and the deserializer word that holds it. The word boundary is read once, as
 the eclk rising edge at which sclk falls, and the delay is read from the tap
@@ -171,7 +174,10 @@ The cases run in this order:
    part of the pass in progress;
 9. silence for 12 frames from the move to the chosen tap, which must send the
    receiver back to scanning within 10 frames;
-10. a slip of one bit, repeated `LINK_SWEEP` times.
+10. a receiver reset at each of three phases with the lane sent without
+    jitter, one of them a tie between two windows of 64 taps, after which the
+    receiver must centre in the widest window between two lane edges;
+11. a slip of one bit, repeated `LINK_SWEEP` times.
 
 Each slip moves the frame by one bit against the word clock, so 216 slips
 align the lane at every bit position of the frame and of the word. Without
@@ -180,7 +186,7 @@ ci` runs it as the stage `unit-link`. For a release run you set
 `LINK_SWEEP=216` and `UNIT_TIMEOUT=900`, as `make link-unit` does, and the
 testbench then also requires all 216 positions to have been aligned and
 checked. The unit
-is built with `-O1`, because it simulates 11 to 85 ms of lane traffic.
+is built with `-O1`, because it simulates 13 to 88 ms of lane traffic.
 
 The plusarg `+plant=NAME` plants one fault in the testbench's stimulus or
 expectations. Each was run once with seed 1 and two slips, and each gave the
@@ -237,12 +243,15 @@ moving the reset a cycle either way shifts every result by a cycle.
 
 ### Status
 
-With seed 1 the CI mode ends with 29,188 passed and 0 failed, and
-`LINK_SWEEP=216` with 248,526 passed and 0 failed, on the receiver of
-commit 71f73e3 (seeds 2 and 3: 29,846 and 29,765 passed in the CI mode).
-The three reset cases add 1.2 ms of simulated lane traffic, about 1.4 s.
-Before them the CI mode gave 27,554 and the sweep 246,892 passed, in 10 s
-and 80 s.
+With seed 1 the CI mode ends with 33,240 passed and 0 failed, and
+`LINK_SWEEP=216` with 253,166 passed and 0 failed, on the receiver of
+commit 8058ac3 (seeds 2 and 3: 33,501 and 33,313 passed in the CI mode).
+On a loaded machine the CI mode took about 60 s with its build and the
+sweep 190 s. The three resets without jitter add 0.9 ms of simulated lane
+traffic. Without them, on the receiver of commit 71f73e3, the CI mode gave
+29,188 and the sweep 248,526 passed. The three reset cases around a last
+word add 1.2 ms, about 1.4 s, and before them the CI mode gave 27,554 and
+the sweep 246,892 passed, in 10 s and 80 s.
 Every published frame, `frame_offset`, `delay_bits`, toggle time, buffer
 word and late buffer read matches. The toggle always came exactly 11 +
 `frame_offset` UI after the sample of the last bit, which is 22.9 to 30.5 ns
@@ -253,9 +262,13 @@ The receiver realigned 346.8 to 396.8 µs after the release of a reset
 (power-up, six resets in traffic and one in the middle of a scan) and 396.5
 to 403.2 µs after a loss, against the realignment time of 937.8 µs. A clean
 tap takes about six frame periods, so a pass of 128 taps takes about 350 µs.
-The lanes here always carry jitter, so every lane edge fails some taps, and
-the new window that the receiver starts at a passing tap where the frame has
-moved is not exercised.
+Without jitter every tap passed and the receiver realigned 298.7 to
+301.4 µs after the release of the reset, because no tap waits for its
+time-out. It centred at tap 32 in the lower of two windows of 64 taps, and at
+taps 47 and 89 in the widest window between two lane edges, with scan widths
+of 64, 83 and 77. With the cut at a moved bit left out of the testbench's
+windows, every phase failed its tap and scan width checks, the first with
+`sampling at tap 32, expected 63 (widest window 0 to 127)`.
 
 Before the receiver judged a tap only at a frame boundary it holds, both
 modes failed (7 checks in CI mode, 77 over all positions), all of one kind:
