@@ -103,14 +103,18 @@ merges its copies:
 * The timeline's window tag, in one copy for each group of four lanes.
   Every copy loads the same next value, so all hold the same tag in every
   cycle. The next value is a choice between two values taken from the
-  timeline's registers, made in each copy's own LUT by a select, the only
-  part that reads the hit, arrival and alignment groups; the select and
-  the two values are kept nets. Replacing the one register by the copies,
-  and then the whole next value by the select, was checked in Yosys each
-  time (``equiv_make``, ``equiv_simple`` and ``equiv_induct``): every
-  register and output of the timeline is equivalent to the
-  single-register version, with one copy compared against the old tag, and
-  a changed relock value and an inverted select each made the check fail.
+  timeline's registers, made in each copy by a select that the copy
+  computes itself from the hit, arrival and alignment groups and three
+  mode flags of the timeline's registers. Each copy is a module of its own
+  (``window_tag_copy``), kept apart in synthesis, and the two values are
+  kept nets. Replacing the one register by the copies, then the whole next
+  value by a shared select, then the shared select by one in each copy,
+  was checked in Yosys each time (``equiv_make``, ``equiv_simple`` and
+  ``equiv_induct``): every register and output of the timeline is
+  equivalent to the version before, with one copy compared against the old
+  tag at the first step. A changed relock value and an inverted select
+  made the check fail at the second step, and a dropped mode term and a
+  sweep select that read the alignment groups at the third.
 * The output framer's reference member, in one copy for each group of six
   lanes, loaded one cycle after the member. The group's toggle, offset and
   delay selects read their own copy. The last stage of the toggle

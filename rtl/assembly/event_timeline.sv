@@ -236,35 +236,44 @@ module event_timeline
   // 2 before seven levels of logic). Every copy loads the same next tag, so
   // all hold the same tag in every cycle.
   //
-  // The next tag is tag_taken when tag_select is high and tag_kept when it
-  // is low. Both values come from registers of the timeline alone; only
-  // the select reads the hit, arrival and alignment groups. The three are
-  // kept as nets, so that each copy makes the choice in a LUT of its own and
-  // only the select's few levels lie before the route out to the copies
-  // (route 20, grade 8 seed 4: seven levels from the arrival groups to the
-  // whole next tag, then 3.8 ns of routing to a copy, -1.379 ns).
+  // The next tag is tag_taken when the select is high and tag_kept when it
+  // is low. Both values come from registers of the timeline alone. The
+  // select reads the hit, arrival and alignment groups, and each copy
+  // computes it itself from the groups and three mode flags, which also
+  // come from registers alone, so that only the group registers' route and
+  // a few levels lie before a copy. The copies are kept as modules of
+  // their own, because synthesis merges identical logic in one module.
+  // With the whole next tag shared, route 20 reached a copy seven levels
+  // after the groups and then through 3.4 to 4.7 ns of routing (grade 8
+  // seed 4 -1.379 ns, grade 7 seed 1 -2.475 ns).
   logic [7:0] lock_tag;
   logic       read_next;
+  logic       select_search;
+  logic       select_sweep;
+  logic       select_relock;
 
-  (* keep *) logic       tag_select;
   (* keep *) logic [7:0] tag_taken;
   (* keep *) logic [7:0] tag_kept;
 
   assign read_next = take_phase ? LOCK_POSITION == '0 : position_last;
 
+  // Choose the select's mode
+  // In SEARCH the select is an arrival seen in SEARCH, in SWEEP any hit,
+  // and in LOCKED an aligned lane at R that none arrived near the phase,
+  // after RELOCK_EVENTS - 1 such events
+  assign select_search = state == SEARCH && hits_state == SEARCH;
+  assign select_sweep  = state == SWEEP;
+  assign select_relock = !(state inside {SEARCH, SWEEP, WAIT, LOCKING}) && at_read && armed && !near_seen
+                         && off_events == 4'(RELOCK_EVENTS - 1);
+
   always_comb begin
-    tag_select = 1'b0;
     tag_taken  = target_tag;
     tag_kept   = target_tag;
     case (state)
-      SEARCH: begin
-        tag_select = hits_state == SEARCH && any_arrival;
+      SEARCH:
         tag_taken  = target_tag + 8'd1;
-      end
-      SWEEP: begin
-        tag_select = any_hit;
+      SWEEP:
         tag_kept   = target_tag + 8'd1;
-      end
       WAIT: ;
       LOCKING: begin
         tag_taken = read_next ? lock_tag + 8'd1 : lock_tag;
@@ -274,8 +283,6 @@ module event_timeline
         // The relock for lanes that arrive away from the phase selects;
         // the relocks from registers and the early relock, which overrides
         // both, set the values
-        tag_select = at_read && armed && any_aligned && !(near_seen || near_last && any_arrival)
-                     && off_events == 4'(RELOCK_EVENTS - 1);
         tag_taken  = early_relock ? expected_tag : target_tag;
         if (early_relock)
           tag_kept = expected_tag;
@@ -294,8 +301,19 @@ module event_timeline
   end
 
   for (genvar group = 0; group < HIT_GROUPS; group++) begin : g_window_tag
-    (* keep *) always_ff @(posedge clk)
-      window_tag[group] <= tag_select ? tag_taken : tag_kept;
+    window_tag_copy #(.GROUPS(HIT_GROUPS)) copy (
+      .clk,
+      .select_search,
+      .select_sweep,
+      .select_relock,
+      .near_last,
+      .arrival_groups,
+      .hit_groups,
+      .aligned_groups,
+      .tag_taken,
+      .tag_kept,
+      .tag            (window_tag[group])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -442,5 +460,37 @@ module event_timeline
       expected_tag   <= '0;
     end
   end
+
+endmodule
+
+// Window tag copy
+
+// verilator lint_off DECLFILENAME
+(* keep_hierarchy *)
+module window_tag_copy #(
+  parameter int GROUPS = 8
+) (
+  input  logic              clk,
+  input  logic              select_search,
+  input  logic              select_sweep,
+  input  logic              select_relock,
+  input  logic              near_last,
+  input  logic [GROUPS-1:0] arrival_groups,
+  input  logic [GROUPS-1:0] hit_groups,
+  input  logic [GROUPS-1:0] aligned_groups,
+  input  logic [7:0]        tag_taken,
+  input  logic [7:0]        tag_kept,
+  output logic [7:0]        tag
+);
+
+  logic any_arrival;
+  logic select;
+
+  assign any_arrival = arrival_groups != '0;
+  assign select      = select_search && any_arrival || select_sweep && hit_groups != '0
+                       || select_relock && aligned_groups != '0 && !(near_last && any_arrival);
+
+  always_ff @(posedge clk)
+    tag <= select ? tag_taken : tag_kept;
 
 endmodule
