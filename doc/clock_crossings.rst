@@ -365,5 +365,7 @@ on the assumed skew of the primary clock network. clk_bx clocks the two-bit
 presence divider through the fabric, with 4 to 7 ns of routed clock delay,
 and passes once both loads are taken at one corner.
 
-Not yet run: both checks on a route of the committed design. The
-crossing check has been run on its synthesized netlist only.
+Since route 18 both checks run at the end of every route
+(``flow/pnr.sh``), and each run record in ``runs/`` keeps their excerpts.
+The receivers' elastic-buffer write data now passes through a gate (commit
+39f706a), which out of context at grade 7 removed the 72 ps shortfall.
