@@ -73,6 +73,13 @@ sessions.
 ## Status
 
 Release 1.0, the complete board closed at grade 8, has not been reached.
+On route 21 (`runs/route21`) commit 8ffc76d, whose RTL is that of commit
+65a9d04, met every clock, crossing bound and hold check at grade 8 on the
+committed seed 2 (clk_proc 103.61 MHz), on that one seed only, and the
+timing census's self-check failed there with two differences from
+nextpnr's report; the files of route 21 were lost with the build machine,
+and route 22 routes commit 65a9d04 again on four seeds at grade 8 and on
+seed 1 at grade 7.
 The release target has run three times from a clean checkout (routes 18,
 19 and 20). On route 20 (commit 86cdf13) the committed grade 8 seed 2
 meets every clock, crossing bound and hold check except clk_proc, at
@@ -96,8 +103,8 @@ carries this README unless a row names another.
 
 | Requirement | State | Figure and source |
 |---|---|---|
-| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 33,019 LUT4, 7,074 CCU2C, 576 TRELLIS_DPR16X4, 36,230 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D (commit d8dfb89, route 18); 55,494 TRELLIS_COMB of 83,640 (66%) after packing |
-| Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,392/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 516/0, spy 84,950/0, monitors 3,522/0, link 29,188/0 (248,526/0 over all 216 frame positions with `LINK_SWEEP=216`, receiver of commit 71f73e3; the release run's `make link-unit` on commit d8dfb89, before the reset cases, gave 246,892/0) |
+| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 34,274 LUT4, 7,104 CCU2C, 576 TRELLIS_DPR16X4, 36,039 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D; 56,829 TRELLIS_COMB of 83,640 (67%) after packing (clean-clone CI run of commit 65a9d04) |
+| Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,392/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 516/0, spy 84,950/0, monitors 3,522/0, link 33,240/0 (253,166/0 over all 216 frame positions with `LINK_SWEEP=216`, commit 9b8e3cf) |
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 288.00 UI (release run on commit 86cdf13, route 20; the same on routes 18 and 19) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit 86cdf13, route 20, and again on commit 9355563 with the probe's new pipeline), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit 86cdf13, route 20); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
@@ -114,15 +121,11 @@ carries this README unless a row names another.
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
 | Release checks | run, grade 8 not met | `make release` from a clean clone of commit 86cdf13 with an empty HOME (route 20, `runs/route20`): line coverage of `rtl/` by the seven CI cases 94.4% (2,649 of 2,805 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 248,526/0; grade 8 seeds 1, 2 and 4 met every clock but clk_proc (best 92.95 MHz on seed 2), and seed 3, the exit status and the bitstream had not finished when this was written. Route 18 (commit d8dfb89) finished every part, packed the committed seed (1,518,877 bytes, not committed) and ended with exit status 2 after 4.2 hours because of sclk_right |
 
-`make ci` passed on a clean clone of commit cf3dbf3 with an empty HOME in
-577 s (9.6 minutes) on 15 cores while four routes ran on the same machine,
-against the 20 minutes aimed at; the commits after it change records and
-documents only. Commit 9355563 passed in 646 s while six routes ran, and
-commit b167b6d failed its planted-fault stage because two rows pointed at
-moved lines, which commit cf3dbf3 corrects. Commit c61047e passed in 660 s
-while ten routes ran.
-Commit 135343f passed in 602 s with nothing else running, synthesis taking
-582 s of it.
+`make ci` passed on a clean clone of commit 65a9d04 with an empty HOME in
+675 s (11.3 minutes) on 15 cores while five routes and the release run's
+simulations ran on the same machine, against the 20 minutes aimed at;
+synthesis took 655 s of it. Commit 135343f passed in 602 s with nothing
+else running.
 
 ## Known issues
 
@@ -176,11 +179,12 @@ are targets that have not been met yet, with the best figure so far.
 3. The link receiver judges a scan tap only on frames at a frame boundary
    it holds and starts a new window where the frame moves by a bit, so its
    unit testbench passes (29,188/0 in CI, 248,526/0 over all 216 frame
-   positions, commit 71f73e3 with the reset cases). Its unit testbench never sees a lane edge without jitter, so
-   the window cut is exercised only by the top-level testbench, no case
-   brings a dropped lane back during a scan pass it has spoiled, and the
-   testbench does not check the vectors' windows after a skew change or a
-   drop against its own. The receiver grew to 339 LUT4 positions per lane
+   positions, commit 71f73e3 with the reset cases). Since commit 9b8e3cf
+   it also sends a lane without jitter from three resets and checks that
+   the receiver centres between two lane edges (33,240/0 in CI, 253,166/0
+   with `LINK_SWEEP=216`). No case brings a dropped lane back during a
+   scan pass it has spoiled, and the testbench does not check the
+   vectors' windows after a skew change or a drop against its own. The receiver grew to 339 LUT4 positions per lane
    out of context, about 3,480 more over the 30 lanes. Since commit
    d8dfb89 the frame-done toggle is decided a cycle before the frame's last
    word and copied at that word's edge, so that the floorplan can bind the
@@ -202,8 +206,10 @@ are targets that have not been met yet, with the best figure so far.
 5. The scaled `clockloss` case failed 37 checks over UDP at commit 12b1efc
    (lane 14 emptied for five events after restart 5). With the receiver of
    commit 683d3f0 it passes (2,916/0), but the failing run was never traced
-   to its cause, and the variant with a pre-roll of 578 events, which failed
-   the same way, has not been run again.
+   to its cause. The variant with a pre-roll of 578 events, which failed
+   the same way, passed at commit 8058ac3 (2,916/0, route 21 record), its
+   pre-roll growing to 1,602 events because the board was not ready;
+   nothing shows that the fault that failed it is gone rather than moved.
 6. Clock loss is not simulated with a PLL that slips its output phase while
    it keeps lock. The S3 check compares the four data lanes, because a 2 UI
    skew of the forwarded clock cannot be seen at its pin.
@@ -241,7 +247,9 @@ are targets that have not been met yet, with the best figure so far.
     ranker alone 4,060 LUT4 against 2,800 for ranking and framer together,
     the control path with UDP, ARP, ICMP and MDIO about 3,171 LUT
     positions, which with the lane monitors exceeds its 2,600 line, and the
-    30 link receivers about 10,200 LUT4 positions against 7,200.
+    30 link receivers about 10,200 LUT4 positions against 7,200, to which
+    the elastic-buffer write-data gate of commit 39f706a adds 36 LUT4 per
+    lane (1,080 in all) to fix the hold misses of known issue 8.
 11. Release checks: `make release` ran from clean clones of commits
     d8dfb89 (route 18), 7d30b57 (route 19) and 86cdf13 (route 20) with an
     empty HOME. On all three every simulation and netlist part passed.
