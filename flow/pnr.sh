@@ -35,9 +35,10 @@ python3 tools/pnr_summary.py "$out" > "$out/summary.txt"
 cat "$out/summary.txt"
 python3 tools/placement_picture.py "$out/routed.json" "$out/placement.png"
 
-# List every failing endpoint of the main clocks
+# List every failing endpoint of every clock (the control clocks by their pins)
 python3 tools/timing_census.py --routed "$out/routed.json" --report "$out/report.json" --sdf "$out/routed.sdf" \
   --clock '$glbnet$clk_proc' --clock '$glbnet$sclk_left' --clock '$glbnet$sclk_right' \
+  --clock phy_clk125 --clock rgmii_rxc --clock osc_25mhz \
   --endpoints "$out/endpoints.tsv" > "$out/census.txt" || status=1
 tail -n 3 "$out/census.txt"
 
