@@ -368,4 +368,7 @@ and passes once both loads are taken at one corner.
 Since route 18 both checks run at the end of every route
 (``flow/pnr.sh``), and each run record in ``runs/`` keeps their excerpts.
 The receivers' elastic-buffer write data now passes through a gate (commit
-39f706a), which out of context at grade 7 removed the 72 ps shortfall.
+39f706a), which out of context at grade 7 removed the 72 ps shortfall. On
+the whole board at grade 7 (route 22, seed 1, commit 65a9d04) the hold check
+then passed with a worst slack of 0.094 ns over 83,512 arrivals; one grade 7
+seed has been read.

@@ -109,9 +109,9 @@ carries this README unless a row names another.
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit 86cdf13, route 20, and again on commit 9355563 with the probe's new pipeline), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit 86cdf13, route 20); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
 | Grade 8 closure, every clock | not met | route 20, grade 8 seed 2 (release run, commit 86cdf13): sclk_right 120.13 MHz, sclk_left 131.80, clk_eth 147.43, clk_rx 176.93, clk_mgmt 122.41, all met; clk_proc 92.95 MHz against 100 on 24 window-tag copies, whose next tag took six levels and 3.4 ns of routing (known issue 1), which commit b167b6d shortens (not routed). Seeds 1 and 4 the same, clk_proc 89.73 and 87.88 MHz, sclk_right 127.45 and 123.32 MHz; seed 3 had not finished. Route 19 (commit 7d30b57) missed sclk_right alone on seeds 1 to 3 (best 117.52 MHz), route 18 (commit d8dfb89) on all four seeds |
-| Grade 7 closure, every clock | not met | route 20, grade 7 seed 1 (commit 86cdf13, 5/2 netlist): clk_proc 80.16 MHz (100 timed, 93.33 needed at 7/3), sclk_right 107.94, sclk_left 112.84 missed; clk_eth 132.14, clk_rx 158.38, clk_mgmt 92.70 met; hold missed by 72 ps at four elastic-buffer data inputs (known issues 2 and 8). Route 19 gave 91.02, 94.03 and 108.07 MHz |
+| Grade 7 closure, every clock | not met | route 22, grade 7 seed 1 (commit 65a9d04, 5/2 netlist, `runs/route22`): clk_proc 91.27 MHz (100 timed, 93.33 needed at 7/3), sclk_left 105.36, sclk_right 111.20 and clk_eth 119.90 missed; clk_rx 157.88 and clk_mgmt 97.86 met; hold and every crossing met (known issue 2). Route 20 (commit 86cdf13) gave clk_proc 80.16, sclk_left 112.84, sclk_right 107.94 MHz and missed hold by 72 ps |
 | Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 and 20 | `tools/crossing_check.py` on route 20 grade 8 seed 4: 6,256 paths in 39 listed crossings, none unlisted, every bound and skew limit met (frame-done toggles spread 0.398 ns against 2.2 ns, frame tags 1.615 ns against 9.0 ns, side beats 0.150 ns against 0.5 ns), also on route 20 grade 7 seed 1 (spread 0.520 ns, side beats 0.178 ns) and on every finished route of route 19; in CI the netlist is checked against the list |
-| Hold at every clock | met at grade 8 | `tools/hold_check.py` on route 20 grade 8 seed 4: worst slack 0.017 ns over 84,636 endpoint arrivals; route 19 seeds 1 to 3 0.059 ns; grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, with an assumed 0.3 ns skew allowance |
+| Hold at every clock | met at grade 8 and on route 22 at grade 7 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance: route 22 grade 7 seed 1 (commit 65a9d04), worst slack 0.094 ns over 83,512 endpoint arrivals; route 20 grade 8 seed 4 (commit 86cdf13), 0.017 ns over 84,636. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
 | Scorer growth with the quality feature at most 1.10 | met | 1.080 in LUT4, 1.045 in LUT4 positions (`rtl/score/ooc.sh` on commit 76a63f8, `runs/ooc`; 1.092 and 1.051 on commit 5e15d20) |
 | Quantization loss at most 0.02 at 1% mistag | met | 0.0002, tag efficiency 0.5257 quantized against 0.5259 float (`runs/forest`) |
 | Every port has its pin and I/O standard, banks at 2.5 V and 3.3 V | met | `doc/pin_plan.rst`, checked in CI by `tools/check_constraints.py` |
@@ -155,27 +155,24 @@ are targets that have not been met yet, with the best figure so far.
    route took 3.4 to 4.5 hours per seed with six routes on the machine
    (router1 10,800 to 15,000 s), so one design change per session can be
    routed.
-2. *Missed*: timing closure at grade 7. Route 20 at grade 7 seed 1 (commit
-   86cdf13, the 5/2 netlist, `runs/route20`) gave clk_proc 80.16 MHz (the
-   window-tag copies' next tag, 7 levels with 10.6 ns of routing,
-   -2.475 ns; a copy into the reference groups, -1.708 ns; the scorer's
-   scores into the ranker, 9 levels, -0.869 ns), sclk_right 107.94 MHz
-   (the framer's `reset_local` into the four output lanes' decodes, 8.2 ns
-   of routing, -0.932 ns; the probe's word difference, -0.509 ns) and
-   sclk_left 112.84 MHz (lane 12's scan control, 10 levels, -0.530 ns), and
-   met clk_eth (132.14), clk_rx and clk_mgmt and every crossing. The right
-   receivers, five of which limited sclk_right on route 19 (94.03 MHz), no
-   longer fail, and no elastic-buffer write fails on sclk_left (108.07 MHz
-   on route 19). Binding the left buffers as well (route 20, not kept)
-   gave sclk_left 111.91 MHz and missed clk_eth. Commits 0904414 (the
-   bundle load's power-up reset copy and the framer's wrap compare),
-   9355563 (the probe's word difference) and b167b6d (the window-tag
-   select) address four of these groups and have not been routed. The
-   framer's output-lane reset, the scorer-to-ranker path and the
-   receivers' scan control (8 to 10 levels) are not yet pipelined. The
-   7/3 fallback ratio is simulated but not routed: every grade 7 route so
-   far used the 5/2 netlist, whose clk_proc is 100 MHz, so its clk_proc
-   figure is compared with 93.33 MHz only as an indication.
+2. *Missed*: timing closure at grade 7. Route 22 at grade 7 seed 1 (commit
+   65a9d04, the 5/2 netlist, `runs/route22`) gave clk_proc 91.27 MHz
+   (13 window-tag copies, -0.957 ns: the two values each copy selects
+   between are six levels of the timeline's logic and then cross 3.9 ns
+   of routing; a copy to three lanes' compares, -0.455 ns; a matcher
+   slot's best match into a kinematics table, 23 levels, -0.307 ns),
+   sclk_left 105.36 MHz (lane 0's elastic-buffer write data, placed 8.2 ns
+   of routing from its receiver, -1.159 ns), sclk_right 111.20 MHz (the
+   delay-bit arithmetic of lanes 18, 19, 28 and 29, 7 to 13 levels,
+   -0.661 ns) and clk_eth 119.90 MHz (the control transmitter's state into
+   its hold enables, -0.340 ns), and met clk_rx, clk_mgmt, every crossing
+   and hold. Against route 20 (commit 86cdf13: 80.16, 112.84 and
+   107.94 MHz) the framer's output-lane reset and the scorer-to-ranker path
+   no longer fail. Binding the left elastic buffers (route 20, not kept)
+   gave sclk_left nothing then, when the scan control limited it. The 7/3
+   fallback ratio is simulated but not routed: every grade 7 route so far
+   used the 5/2 netlist, whose clk_proc is 100 MHz, so its clk_proc figure
+   is compared with 93.33 MHz only as an indication.
 3. The link receiver judges a scan tap only on frames at a frame boundary
    it holds and starts a new window where the frame moves by a bit, so its
    unit testbench passes (29,188/0 in CI, 248,526/0 over all 216 frame
@@ -227,18 +224,20 @@ are targets that have not been met yet, with the best figure so far.
    clk_proc returned, with no processing reset (commit e42f580, 8,991
    checks passed in the seven cases). Every lane is emptied in the events
    until then.
-8. *Missed at grade 7*: hold at the elastic-buffer writes, 72 ps short
-   at four data inputs on route 20 (lanes 13, 18, 25 and 26, `word_shift`
-   to `DIB`), at two on route 19 and at one on routes 4 and 18, with the
-   check's assumed 0.3 ns clock-skew allowance. The frame-done toggles
-   were held within 2.2 ns each, which a route between adjacent tiles did
-   not meet at grade 7 (2.317 ns on route 18); the list now bounds their
-   spread by 2.2 ns, which is what the timeline's window arithmetic asks
-   (Clock crossings document), and each route by 9.0 ns. On route 20 the
-   spread is 0.520 ns at grade 7 and 0.398 ns at grade 8 seed 4. The side
-   beats, copied and bound as one block since commit 6a497e2, spread by
-   0.150 to 0.178 ns against 0.5 ns on every finished route of routes 19
-   and 20 (route 18: 0.527 and 0.777 ns).
+8. Hold at the elastic-buffer writes at grade 7 was 72 ps short at four
+   data inputs on route 20 (lanes 13, 18, 25 and 26, `word_shift` to
+   `DIB`), at two on route 19 and at one on routes 4 and 18, with the
+   check's assumed 0.3 ns clock-skew allowance. Commit 39f706a gates the
+   write data, so that no flip-flop drives a block RAM data input without
+   routing between, and route 22 at grade 7 seed 1 meets hold (worst
+   0.094 ns); one grade 7 seed has been read. The skew allowance is an
+   assumption, not a figure of the device. The frame-done toggles are
+   bounded by a spread of 2.2 ns, which is what the timeline's window
+   arithmetic asks (Clock crossings document), and each route by 9.0 ns:
+   0.636 ns spread on route 22 at grade 7, 0.398 ns on route 20 at grade 8
+   seed 4. The side beats, copied and bound as one block since commit
+   6a497e2, spread by 0.150 to 0.178 ns against 0.5 ns on every finished
+   route of routes 19, 20 and 22.
 9. The track scan compares every track inside the window only while at most
    42 valid tracks lie within TRACK_WINDOW of the muon in φ. The generated
    events never exceeded 31, and a denser event can lose a track by design.

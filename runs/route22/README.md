@@ -1,0 +1,67 @@
+# Route 22: the release run of commit 65a9d04, and its grade 7 seed 1
+
+`make release` was run from a clean clone of commit 65a9d04 with an empty
+HOME, on 15 cores, beside `make pnr GRADE=7 SEED=1` of the same commit and,
+for its first 12 minutes, a clean-clone CI run. Commit 65a9d04 holds the
+RTL that met every clock at grade 8 seed 2 on route 21 (commit 8ffc76d,
+whose files were lost): the receiver's run flags and gated elastic-buffer
+write data (39f706a), each output lane's own position copy and the
+ranker's payload registers as the output buffer (8058ac3), and window-tag
+copies that compute their own select (8ffc76d).
+
+## Simulation and netlist parts of the release
+
+Every part other than the routes passed (`make release`, log read back):
+
+| Part | Result |
+|---|---|
+| `release-checks` | multiplier model 39,998/0, block RAM model 558,578/0 (RTL against netlist 24,286/0), netlist smoke 360/0 (RTL 360/0), four-state 16/0, planted register caught on `phy_mdc` alone (15/1), line coverage 2,675 of 2,838 lines (94.3%) |
+| `tb-sustained` | 10,147/0 at 5/2 and 10,147/0 at 7/3 |
+| `tb-long` | clockloss 2,916/0, clockloss_skew 2,315/0 (12 restarts, 287.50 UI after each), spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
+| `clockloss-full` | 1,185/0: receivers aligned 15,850.08 to 15,878.92 us after clk_bx returned, sampling taps 21 to 105 with four lanes a UI later, every lane read again 15,870.01 us after clk_bx returned (20 ms allowed), 288.00 UI |
+| `link-unit` | 253,166/0, all 216 frame positions |
+
+## Grade 7 seed 1
+
+`summary-grade7-seed1.txt`, `census-grade7-seed1.txt`,
+`crossings-grade7-seed1.txt`, `hold-grade7-seed1.txt` and
+`placement-grade7-seed1.png`: 165.0 min in nextpnr, router1 8,786 s,
+nextpnr exit status 1 for the missed clocks. The route's own census timed
+the three main clocks and passed its self-check; the census excerpt here
+is of a second census run on the same routed files with all six clocks
+(38 s), which the route flow runs from the next commit on, and which also
+passed its self-check (84,483 endpoint arrivals, none differing). The
+netlist is the 5/2 one, so clk_proc is timed at 100 MHz where 93.33 MHz
+(10.714 ns) applies at 7/3.
+
+| Clock | Route 20 (86cdf13) | Route 22 (65a9d04) | Target | Limited by |
+|---|---|---|---|---|
+| clk_proc | 80.16 | 91.27 | 100 (93.33 at 7/3) | 13 window-tag copies, -0.957 ns: the two values each copy selects between are themselves six levels of the timeline's logic (`tag_events` to `tag_kept`), then 3.9 ns of routing to the copy; a copy to lanes 18, 26 and 27 (-0.455 ns); slot 7's best match into kinematics table 3 (23 levels with the carry chain, -0.307 ns) |
+| sclk_left | 112.84 | 105.36 | 120 | lane 0's elastic-buffer write data, 8.2 ns of routing from the receiver at (10,18) to its block RAM at (64,70), -1.159 ns |
+| sclk_right | 107.94 | 111.20 | 120 | lanes 18 and 19's delay bits from their position (13 levels, -0.661 and -0.288 ns), lanes 28 and 29 (7 levels, -0.158 ns) |
+| clk_eth | 132.14 | 119.90 | 125 | the control transmitter's `state` into the `frame_held` enables (3 levels, 7.3 ns of routing, -0.340 ns, 20 endpoints) |
+| clk_rx | 158.38 | 157.88 | 125 | met |
+| clk_mgmt | 92.70 | 97.86 | 25 | met |
+
+Hold is met at every clock, for the first time on a grade 7 route whose report was read (worst 0.094 ns
+over 83,512 arrivals with the 0.3 ns skew allowance): the gated
+elastic-buffer write data of commit 39f706a removed the 72 ps misses of
+routes 4 and 18 to 20. The crossing check passed (6,258 paths in 39
+listed crossings; frame-done spread 0.636 ns against 2.2 ns, frame tags
+1.922 ns against 9.0 ns, side beats 0.178 ns against 0.5 ns).
+
+Against route 20 the output framer's reset and the scorer-to-ranker path
+no longer fail, and clk_proc gained 11 MHz. sclk_left lost: with the left
+elastic buffers unbound, the placer put lane 0's buffer in the middle of
+the die. clk_eth is missed at grade 7 for the second time (the first was
+route 20's left-anchor attempt).
+
+## Next steps found here
+
+1. Register the two values that each window-tag copy selects between, so
+   that only registers and the select's groups reach the copies.
+2. Bind the left lanes' elastic buffers near their pads again, now that
+   the hold fix no longer depends on where they lie, or keep each lane's
+   write data in the block RAM's input register.
+3. Pipeline the receivers' delay-bit arithmetic and the transmitter's
+   hold enables.
