@@ -119,7 +119,7 @@ carries this README unless a row names another.
 | Planted faults caught by CI | met | 4 of the 4 listed faults that are not equivalent, one of them in the constraints; 1 more listed as equivalent with its reason (`tests/mutants`) |
 | Control over UDP, ARP and ICMP echo, MDIO master, status LEDs | met in simulation | case `control_udp`: ARP, echo, register access, every dropped-frame kind and its counter, MDIO reads and writes to a PHY model, the four LEDs; every case loads its forest and reads its spy over UDP |
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
-| Release checks | run, grade 8 not met | `make release` from a clean clone of commit 86cdf13 with an empty HOME (route 20, `runs/route20`): line coverage of `rtl/` by the seven CI cases 94.4% (2,649 of 2,805 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run with lane traffic 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 248,526/0; grade 8 seeds 1, 2 and 4 met every clock but clk_proc (best 92.95 MHz on seed 2), and seed 3, the exit status and the bitstream had not finished when this was written. Route 18 (commit d8dfb89) finished every part, packed the committed seed (1,518,877 bytes, not committed) and ended with exit status 2 after 4.2 hours because of sclk_right |
+| Release checks | run, grade 8 not met | `make release` from a clean clone of commit 65a9d04 with an empty HOME (route 22, `runs/route22`): line coverage of `rtl/` by the seven CI cases 94.3% (2,675 of 2,838 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 253,166/0 all passed; its four grade 8 routes are recorded in `runs/route22` as far as they finished. Route 20 (commit 86cdf13) met every clock but clk_proc on seeds 1, 2 and 4; route 18 (commit d8dfb89) finished every part and packed the committed seed (1,518,877 bytes, not committed) |
 
 `make ci` passed on a clean clone of commit 65a9d04 with an empty HOME in
 675 s (11.3 minutes) on 15 cores while five routes and the release run's
