@@ -72,34 +72,27 @@ sessions.
 
 ## Status
 
-Release 1.0, the complete board closed at grade 8, has not been reached.
-On route 21 (`runs/route21`) commit 8ffc76d, whose RTL is that of commit
-65a9d04, met every clock, crossing bound and hold check at grade 8 on the
-committed seed 2 (clk_proc 103.61 MHz), on that one seed only, and the
-timing census's self-check failed there with two differences from
-nextpnr's report; the files of route 21 were lost with the build machine,
-and route 22 routes commit 65a9d04 again on four seeds at grade 8 and on
-seed 1 at grade 7.
-The release target has run three times from a clean checkout (routes 18,
-19 and 20). On route 20 (commit 86cdf13) the committed grade 8 seed 2
-meets every clock, crossing bound and hold check except clk_proc, at
-92.95 MHz against 100 MHz on the window-tag copies (known issue 1);
-sclk_right, the limit of every earlier release run, is met at 120.13 MHz
-(123.32 MHz on seed 4).
+Release 1.0, the complete board closed at grade 8, has not been reached:
+closure is shown on one seed with its files kept, and the committed seed
+with kept files has not finished. Route 22 (`runs/route22`) is the latest
+release run, `make release` on a clean clone of commit 65a9d04 with an
+empty HOME, whose simulation and netlist parts all passed. Its grade 8
+seed 4 meets every clock (clk_proc 104.05 MHz, sclk_left 138.05,
+sclk_right 134.03, clk_eth 148.17, clk_rx 194.55, clk_mgmt 125.55), every
+crossing bound and hold, and the timing census finds no failing endpoint on
+any of the six clocks. Seeds 1, 2 (the committed seed) and 3 were still in
+router1 when these figures were written. The same RTL (commit 8ffc76d)
+met every clock, crossing and hold on seed 2 in route 21 (clk_proc
+103.61 MHz), whose files were lost with the build machine and whose census
+self-check failed with two differences that were not identified
+(`runs/route21`). Beside the release ran grade 7 seed 1 of commit 65a9d04,
+which meets hold and misses four clocks (known issue 2).
 
-Figures name the run that made them. Route 20 (`runs/route20`) is the
-latest release run: `make release` on a clean clone of commit 86cdf13 with
-an empty HOME, which ran every release part side by side with grade 8
-seeds 1 to 4. Seeds 1, 2 and 4 finished; seed 3 was still in router1 when these figures were written. Beside it ran grade 7 seed 1 of the same commit
-and grade 7 seed 1 with the left elastic buffers also bound (not kept).
-Route 19 (`runs/route19`, commit 7d30b57) and route 18 (`runs/route18`,
-commit d8dfb89) are the earlier release runs. Commits 0904414 (a kept copy
-of the power-up reset's last stage for the bundle load, the framer's wrap
-compare registered), 9355563 (the framer probe's word difference
-registered) and b167b6d (the window-tag copies choose by a select) came
-after the release run and have not been routed. The out-of-context figures
-come from `runs/ooc`, and the simulation figures from the commit that
-carries this README unless a row names another.
+Figures name the run that made them. Routes 18 (commit d8dfb89), 19
+(commit 7d30b57), 20 (commit 86cdf13) and 21 (commit 7b9dae9) are the
+earlier release runs. The out-of-context figures come from `runs/ooc`,
+and the simulation figures from the commit that carries this README unless
+a row names another.
 
 | Requirement | State | Figure and source |
 |---|---|---|
@@ -108,7 +101,7 @@ carries this README unless a row names another.
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 288.00 UI (release run on commit 86cdf13, route 20; the same on routes 18 and 19) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit 86cdf13, route 20, and again on commit 9355563 with the probe's new pipeline), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit 86cdf13, route 20); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
-| Grade 8 closure, every clock | not met | route 20, grade 8 seed 2 (release run, commit 86cdf13): sclk_right 120.13 MHz, sclk_left 131.80, clk_eth 147.43, clk_rx 176.93, clk_mgmt 122.41, all met; clk_proc 92.95 MHz against 100 on 24 window-tag copies, whose next tag took six levels and 3.4 ns of routing (known issue 1), which commit b167b6d shortens (not routed). Seeds 1 and 4 the same, clk_proc 89.73 and 87.88 MHz, sclk_right 127.45 and 123.32 MHz; seed 3 had not finished. Route 19 (commit 7d30b57) missed sclk_right alone on seeds 1 to 3 (best 117.52 MHz), route 18 (commit d8dfb89) on all four seeds |
+| Grade 8 closure, every clock | met on one seed; the committed seed not yet shown with its files | route 22, grade 8 seed 4 (release run, commit 65a9d04): clk_proc 104.05 MHz, sclk_left 138.05, sclk_right 134.03, clk_eth 148.17, clk_rx 194.55, clk_mgmt 125.55, no failing endpoint in the census of the six clocks; seeds 1 to 3 still routing when written. Route 21, seed 2 of the same RTL (commit 8ffc76d): every clock met, clk_proc 103.61 MHz, files lost. Route 20 (commit 86cdf13) missed clk_proc alone, best 92.95 MHz (known issue 1) |
 | Grade 7 closure, every clock | not met | route 22, grade 7 seed 1 (commit 65a9d04, 5/2 netlist, `runs/route22`): clk_proc 91.27 MHz (100 timed, 93.33 needed at 7/3), sclk_left 105.36, sclk_right 111.20 and clk_eth 119.90 missed; clk_rx 157.88 and clk_mgmt 97.86 met; hold and every crossing met (known issue 2). Route 20 (commit 86cdf13) gave clk_proc 80.16, sclk_left 112.84, sclk_right 107.94 MHz and missed hold by 72 ps |
 | Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 and 20 | `tools/crossing_check.py` on route 20 grade 8 seed 4: 6,256 paths in 39 listed crossings, none unlisted, every bound and skew limit met (frame-done toggles spread 0.398 ns against 2.2 ns, frame tags 1.615 ns against 9.0 ns, side beats 0.150 ns against 0.5 ns), also on route 20 grade 7 seed 1 (spread 0.520 ns, side beats 0.178 ns) and on every finished route of route 19; in CI the netlist is checked against the list |
 | Hold at every clock | met at grade 8 and on route 22 at grade 7 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance: route 22 grade 7 seed 1 (commit 65a9d04), worst slack 0.094 ns over 83,512 endpoint arrivals; route 20 grade 8 seed 4 (commit 86cdf13), 0.017 ns over 84,636. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
@@ -132,29 +125,25 @@ else running.
 Each item says what is missing or weak and why. Items marked *missed*
 are targets that have not been met yet, with the best figure so far.
 
-1. *Missed*: timing closure at grade 8, now on clk_proc alone, best
-   92.95 MHz against 100 on route 20 (release run of commit 86cdf13, the
-   committed seed 2), which meets sclk_right (120.13 MHz), sclk_left,
-   clk_eth, clk_rx and clk_mgmt, every crossing bound and hold; seeds 1
-   and 4 gave the same with clk_proc at 89.73 and 87.88 MHz, and seed 3
-   had not finished router1 after 14,800 s. The
-   sclk_right misses of routes 18 and 19 came from right receivers that
-   the static placer drew away from their pads and then from the framer's
-   6:1 group select. Binding the right elastic buffers at the right end of
-   block RAM row 46 keeps the receivers beside their pads (the third of
-   three placement attempts, routes 16, 18 and 19), and commit 86cdf13
-   gives each group of six lanes its own copy of the reference member.
-   The clk_proc miss moved with commit 86cdf13: the window tag, which had
-   reached the lanes' compares through 4.1 ns of routing (route 19, commit
-   77b15ab, -0.057 ns), is now held in eight copies beside the compares,
-   and the whole next tag, seven levels after the arrival and hit groups,
-   then crosses 3.4 to 3.8 ns of routing to each copy (-0.759 ns on 24
-   copies on seed 2, -1.379 ns on 21 on seed 4).
-   Commit b167b6d leaves only a select on that path (a Yosys equivalence
-   run proved the timeline unchanged) and has not been routed. Place and
-   route took 3.4 to 4.5 hours per seed with six routes on the machine
-   (router1 10,800 to 15,000 s), so one design change per session can be
-   routed.
+1. *Missed*: grade 8 closure on the committed seed and one other, with
+   every run's files kept. Route 22 (release run of commit 65a9d04) meets
+   every clock, crossing bound and hold on seed 4 (clk_proc 104.05 MHz,
+   worst slack 0.389 ns), and route 21 met them on the committed seed 2 of
+   the same RTL (clk_proc 103.61 MHz), but route 21's files were lost and
+   its census self-check failed with two differences that were not
+   identified; route 22's seeds 1 to 3 had not finished router1 when this
+   was written. On routes 20 and 21 clk_proc missed at the window-tag
+   copies (best 92.95 MHz on route 20 seed 2, 96.34 MHz on route 21 at
+   commit 8058ac3), whose next tag took seven levels inside the timeline
+   and then 3.4 to 4.2 ns of routing to each copy; commit 8ffc76d lets each
+   copy compute its own select from registered groups and three mode
+   flags (a Yosys equivalence run proved it equal to the shared select).
+   The sclk_right misses of routes 18 and 19 were answered by binding the
+   right elastic buffers at the right end of block RAM row 46 and by a
+   copy of the framer's reference member per group of six lanes (commit
+   86cdf13). Place and route took 3 to 4.5 hours per seed with five or six
+   routes on the machine (router1 8,800 to 15,000 s), so one design change
+   per session can be routed.
 2. *Missed*: timing closure at grade 7. Route 22 at grade 7 seed 1 (commit
    65a9d04, the 5/2 netlist, `runs/route22`) gave clk_proc 91.27 MHz
    (13 window-tag copies, -0.957 ns: the two values each copy selects

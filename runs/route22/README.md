@@ -21,6 +21,36 @@ Every part other than the routes passed (`make release`, log read back):
 | `clockloss-full` | 1,185/0: receivers aligned 15,850.08 to 15,878.92 us after clk_bx returned, sampling taps 21 to 105 with four lanes a UI later, every lane read again 15,870.01 us after clk_bx returned (20 ms allowed), 288.00 UI |
 | `link-unit` | 253,166/0, all 216 frame positions |
 
+## Grade 8
+
+`summary-grade8-seed4.txt`, `census-grade8-seed4.txt`,
+`crossings-grade8-seed4.txt`, `hold-grade8-seed4.txt` and
+`placement-grade8-seed4.png` are from seed 4, the first seed to finish
+(179.5 min in nextpnr, router1 9,633 s, nextpnr exit status 0). As for
+grade 7, the census excerpt is of a census of all six clocks run on the
+routed files after the route; the route's own census of the three main
+clocks gave the same figures for them and passed its self-check.
+
+| Seed | clk_proc | sclk_left | sclk_right | clk_eth | clk_rx | clk_mgmt | Worst clk_proc path | Frame done, worst and spread | Side beats, spread | Crossings | Hold, worst | nextpnr |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 4 | 104.05 | 138.05 | 134.03 | 148.17 | 194.55 | 125.55 | 9.61 ns, the lane monitors' `stage1_select` to `stage2_width` (5 levels) | 1.561, 0.653 ns | 0.150 ns | passed, 6,258 paths in 39 listed crossings | 0.059 ns over 83,512 arrivals | 179.5 min |
+
+Clock figures are in MHz, against 100 (clk_proc), 120 (sclk_left and
+sclk_right), 125 (clk_eth and clk_rx) and 25 (clk_mgmt). Seed 4 meets
+every clock, every crossing bound and skew limit, and hold, with no
+failing endpoint in the census of any of the six clocks (worst slack
+clk_proc 0.389 ns, sclk_left 1.088 ns, sclk_right 0.871 ns, clk_eth
+1.251 ns, clk_rx 2.860 ns, clk_mgmt 32.035 ns), and the census's
+self-check passed (201 critical-path steps and 84,483 endpoint arrivals,
+none differing). The window-tag copies, the limit of routes 20 and 21 on
+every seed but route 21's seed 2, no longer appear among the worst paths.
+The longest path in nextpnr's report, 10.31 ns from the processing
+bridge's held address (clk_eth) to the processing registers' read data
+(clk_proc), is the listed held-data crossing `processing_request_data`,
+bounded by the crossing check and not by the clk_proc period.
+
+Seeds 1, 2 and 3 were still in router1 when seed 4 finished.
+
 ## Grade 7 seed 1
 
 `summary-grade7-seed1.txt`, `census-grade7-seed1.txt`,
