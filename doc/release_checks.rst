@@ -22,11 +22,12 @@ coverage              tb/netlist/coverage.sh         11 min for the seven cases
 ===================== ============================== ========================================
 
 Outputs go to ``build/netlist/`` and ``build/coverage/``. The results below
-come from one ``make release`` on a clean clone of commit 86cdf13 with an
-empty HOME (route 20, ``runs/route20``), which ran these checks side by side
+come from one ``make release`` on a clean clone of commit 65a9d04 with an
+empty HOME (route 22, ``runs/route22``), which ran these checks side by side
 with the other release parts on the 15-core build machine. The runs of
-commits d8dfb89 (route 18) and 7d30b57 (route 19) gave the same counts, with
-coverage of 2,590 of 2,747 and 2,611 of 2,767 lines.
+commits d8dfb89 (route 18), 7d30b57 (route 19) and 86cdf13 (route 20) gave
+the same counts, with coverage of 2,590 of 2,747, 2,611 of 2,767 and 2,649
+of 2,805 lines.
 
 ==================== ========================================================
 Target               Result
@@ -36,13 +37,14 @@ block-ram-model      558,578 passed, 0 failed
 netlist-smoke        360 passed, 0 failed, the same as the RTL run
 fourstate            16 passed, 0 failed
 fourstate-planted    15 passed, 1 failed on phy_mdc, as required
-coverage             2,649 of 2,805 RTL lines (94.4 %), 1 passed, 0 failed
+coverage             2,675 of 2,838 RTL lines (94.3 %), 1 passed, 0 failed
 ==================== ========================================================
 
 Commit 5305001 gave the same counts for the first five checks and 2,530 of
 2,686 lines (94.2 %) for coverage. The files below 90% are
 ``request_executor.sv`` (79.8%) and ``management.sv`` (87.1%);
-``event_timeline.sv`` rose to 90.5% with the tag relearning.
+``event_timeline.sv`` rose to 90.5% with the tag relearning and stands at
+91.2% (165 of 181 lines) on route 22.
 
 The netlist smoke run first gave 361 passed against the RTL's 360 and
 failed the comparison of counts, because the netlist build counted the
@@ -341,21 +343,22 @@ the covered lines of ``rtl/`` per file and in total. ``make coverage`` names
 the seven cases of ``make tb``. The script fails below 90 %
 (``COVERAGE_MINIMUM``) and names the source files that hold no line point.
 
-All seven cases pass with the counts of a plain RTL run:
+All seven cases pass with the counts of a plain RTL run (route 22, commit
+65a9d04):
 
 ============= ======= ======
 Case          Passed  Failed
 ============= ======= ======
 smoke         352     0
-errors        919     0
-resets        983     0
-domain_resets 1,945   0
+errors        1,319   0
+resets        1,546   0
+domain_resets 1,949   0
 control_udp   482     0
-reset_probes  1,386   0
+reset_probes  1,392   0
 mgmt_reset    1,943   0
 ============= ======= ======
 
-Together they cover 2,530 of 2,686 RTL lines (94.2 %). Every file below
+Together they cover 2,675 of 2,838 RTL lines (94.3 %). Every file below
 95 % is listed here.
 
 =================================== ======== ==========
@@ -363,8 +366,8 @@ File                                Covered  Lines
 =================================== ======== ==========
 rtl/control/request_executor.sv     79.8 %   194 of 243
 rtl/control/management.sv           87.1 %   196 of 225
-rtl/assembly/event_timeline.sv      89.2 %   132 of 148
 rtl/control/processing_registers.sv 90.9 %   30 of 33
+rtl/assembly/event_timeline.sv      91.2 %   165 of 181
 rtl/control/bus_bridge.sv           91.9 %   124 of 135
 rtl/control/rgmii_receiver.sv       92.3 %   250 of 271
 =================================== ======== ==========
