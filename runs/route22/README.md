@@ -33,6 +33,8 @@ clocks gave the same figures for them and passed its self-check.
 
 | Seed | clk_proc | sclk_left | sclk_right | clk_eth | clk_rx | clk_mgmt | Worst clk_proc path | Frame done, worst and spread | Side beats, spread | Crossings | Hold, worst | nextpnr |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 106.26 | 133.32 | 139.22 | 134.39 | 196.19 | 123.73 | 9.41 ns, the timeline's `tag_events` to window-tag copy 6 (8 levels) | 1.386, 0.478 ns | 0.150 ns | passed, 6,258 paths | 0.059 ns over 83,512 arrivals | 184.1 min |
+| 3 | 100.86 | 134.44 | 142.13 | 149.84 | 200.24 | 117.74 | 9.92 ns, the lane monitors' `stage1_select` to `stage2_width` (5 levels) | 1.553, 0.645 ns | 0.150 ns | passed, 6,258 paths | 0.059 ns over 83,512 arrivals | 188.0 min |
 | 4 | 104.05 | 138.05 | 134.03 | 148.17 | 194.55 | 125.55 | 9.61 ns, the lane monitors' `stage1_select` to `stage2_width` (5 levels) | 1.561, 0.653 ns | 0.150 ns | passed, 6,258 paths in 39 listed crossings | 0.059 ns over 83,512 arrivals | 179.5 min |
 
 Clock figures are in MHz, against 100 (clk_proc), 120 (sclk_left and
@@ -49,7 +51,13 @@ bridge's held address (clk_eth) to the processing registers' read data
 (clk_proc), is the listed held-data crossing `processing_request_data`,
 bounded by the crossing check and not by the clk_proc period.
 
-Seeds 1, 2 and 3 were still in router1 when seed 4 finished.
+Seeds 1 and 3 finished next (router1 9,981 s and 10,208 s) and meet every
+clock, crossing bound and hold as well; the census of the six clocks finds
+no failing endpoint on either (worst clk_proc slack 0.589 ns on seed 1,
+0.085 ns on seed 3) and its self-check passed on both (259 and 199
+critical-path steps and 84,483 endpoint arrivals, none differing). Their
+excerpts carry the names `grade8-seed1` and `grade8-seed3`. Seed 2, the
+committed seed, was still in router1 when these three had finished.
 
 ## Grade 7 seed 1
 
