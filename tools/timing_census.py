@@ -670,11 +670,32 @@ def parse_event(text):
     return (clock, edge)
 
 
-def step_delay(graph, step):
+def clock_pin_delays(graph):
+    """Return the routed clock delay at every clock pin that launches or captures."""
+    delays = {}
+    for pin, starts in graph.starts.items():
+        for _, _, port, clock in starts:
+            if port is not None:
+                delays[(graph.pins[pin][0], port)] = clock
+    for pin, ends in graph.ends.items():
+        for _, _, port, clock in ends:
+            if port is not None:
+                delays[(graph.pins[pin][0], port)] = clock
+    return delays
+
+
+def step_delay(graph, step, clock_delays=None):
     """Return the census delay of one critical-path step of the report, or None."""
     source = (step["from"]["cell"], step["from"]["port"])
     target = (step["to"]["cell"], step["to"]["port"])
     kind = step["type"]
+    if kind == "clk-skew":
+        # nextpnr adds the launch clock's routed delay less the capture
+        # clock's as a step of its own where a clock is not on a global net
+        delays = clock_pin_delays(graph) if clock_delays is None else clock_delays
+        if source not in delays or target not in delays:
+            return None
+        return delays[source] - delays[target]
     if kind == "clk-to-q":
         starts = graph.starts.get(graph.index.get(target), [])
         return max((delay for _, delay, _, _ in starts), default=None)
@@ -702,12 +723,13 @@ def self_check(result, report, tolerance):
     # Compare every step of the report's paths with the delay file
     steps = 0
     wrong = []
+    clock_delays = clock_pin_delays(graph)
     for entry in paths:
         for step in entry["path"]:
             if step["type"] == "source":
                 continue
             steps += 1
-            delay = step_delay(graph, step)
+            delay = step_delay(graph, step, clock_delays)
             if delay is None or abs(delay - step["delay"]) > STEP_TOLERANCE:
                 wrong.append((step, delay))
     print("\n=== Self-check against the nextpnr report ===")
@@ -730,14 +752,22 @@ def self_check(result, report, tolerance):
             print(f"  {theirs:8.3f} {'-':>8} {'-':>7}  FAIL      {entry['from']} -> {entry['to']}: no census paths")
             failures += 1
             continue
-        _, pin, setup, _ = max(records)
-        ours = sum(step[1] for step in result.path(launch, capture, pin, setup)[0])
+        _, pin, setup, capture_clock = max(records)
+        # Within one clock the report adds the skew of a clock that is not
+        # on a global net as a step of its own; between clocks it does not
+        same_clock = launch[0] == capture[0]
+        path_steps, launch_clock = result.path(launch, capture, pin, setup)
+        ours = sum(step[1] for step in path_steps) + (launch_clock - capture_clock if same_clock else 0.0)
         difference = 100 * (ours - theirs) / theirs if theirs else (0.0 if ours == 0 else math.inf)
         same = graph.pins[pin] == (last["cell"], last["port"])
         if not same:
             other = graph.index.get((last["cell"], last["port"]))
-            at_theirs = [sum(step[1] for step in result.path(launch, capture, other, setup)[0])
-                         for _, candidate, setup, _ in records if candidate == other]
+            at_theirs = []
+            for _, candidate, setup, clock in records:
+                if candidate == other:
+                    other_steps, other_launch = result.path(launch, capture, other, setup)
+                    at_theirs.append(sum(step[1] for step in other_steps)
+                                     + (other_launch - clock if same_clock else 0.0))
             same = "tie" if at_theirs and abs(max(at_theirs) - ours) < STEP_TOLERANCE else False
         verdict = "ok" if abs(difference) <= tolerance else "FAIL"
         failures += verdict == "FAIL"

@@ -195,3 +195,29 @@ def test_hierarchy_prefix():
     assert timing_census.hierarchy(name, 9) == "core.matcher.g_slot[3].slot_matcher"
     assert timing_census.hierarchy("core.table[1.5].cell", 2) == "core.table[1.5]"
     assert timing_census.hierarchy("$nextpnr_CCU2C_1$CCU2_COMB1", 3) == "(top)"
+
+
+def skew_step(delay):
+    return {"type": "clk-skew", "delay": delay,
+            "from": {"cell": "core.mid.fall_TRELLIS_FF_Q", "port": "CLK", "loc": [0, 0]},
+            "to": {"cell": "core.right.e_TRELLIS_FF_Q", "port": "CLK", "loc": [0, 0]}}
+
+
+def test_clock_skew_step_on_a_global_clock(tmp_path):
+    # nextpnr gives the skew of a clock off the global network as a step of
+    # its own; on the hand case's global clock the census finds none
+    def change(report):
+        report["critical_paths"][0]["path"].insert(0, skew_step(0.0))
+    result = run_census(report=edited_report(tmp_path, change))
+    assert result.returncode == 0
+    assert "critical-path steps: 9 compared with the delay file, 0 differ" in result.stdout
+
+
+def test_clock_skew_step_disagrees(tmp_path):
+    def change(report):
+        report["critical_paths"][0]["path"].insert(0, skew_step(0.2))
+    result = run_census(report=edited_report(tmp_path, change))
+    assert result.returncode == 1
+    assert ("DIFFERS clk-skew core.mid.fall_TRELLIS_FF_Q.CLK -> core.right.e_TRELLIS_FF_Q.CLK:"
+            " report 0.200, census 0.000") in result.stdout
+    assert "SELF-CHECK FAILED" in result.stdout
