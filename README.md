@@ -72,21 +72,20 @@ sessions.
 
 ## Status
 
-Release 1.0, the complete board closed at grade 8, has not been reached:
-closure is shown on three seeds with their files kept, but not yet on the
-committed seed 2 with its files kept. Route 22 (`runs/route22`) is the latest
-release run, `make release` on a clean clone of commit 65a9d04 with an
-empty HOME, whose simulation and netlist parts all passed. Its grade 8
-seeds 1, 3 and 4 meet every clock (clk_proc 106.26, 100.86 and
-104.05 MHz; on seed 4 sclk_left 138.05, sclk_right 134.03, clk_eth 148.17,
-clk_rx 194.55, clk_mgmt 125.55), every crossing bound and hold, and the
-timing census finds no failing endpoint on any of the six clocks. Seed 2,
-the committed seed, was still in router1 when these figures were written. The same RTL (commit 8ffc76d)
-met every clock, crossing and hold on seed 2 in route 21 (clk_proc
-103.61 MHz), whose files were lost with the build machine and whose census
-self-check failed with two differences that were not identified
-(`runs/route21`). Beside the release ran grade 7 seed 1 of commit 65a9d04,
-which meets hold and misses four clocks (known issue 2).
+Release 1.0, the complete board closed at grade 8, is met in its routes
+but its release run did not end clean. Route 22 (`runs/route22`),
+`make release` on a clean clone of commit 65a9d04 with an empty HOME,
+passed every simulation and netlist part, and its four grade 8 seeds meet
+every clock, every crossing bound and hold (clk_proc 106.26, 103.61,
+100.86 and 104.05 MHz on seeds 1 to 4; on the committed seed 2 sclk_left
+136.04, sclk_right 144.93, clk_eth 129.82, clk_rx 149.93, clk_mgmt
+126.98), with no failing endpoint in the timing census of any of the six
+clocks. The run ended with exit status 2 because the census's self-check
+failed on seed 2, at a 0.139 ns clock-skew step of the fabric-routed
+clk_bx that it did not compare; commit 19f2f8d corrects the census, which
+then passes on all four seeds, but the release target has not been run
+again (known issue 1). Beside the release ran grade 7 seed 1 of commit
+65a9d04, which meets hold and misses four clocks (known issue 2).
 
 Figures name the run that made them. Routes 18 (commit d8dfb89), 19
 (commit 7d30b57), 20 (commit 86cdf13) and 21 (commit 7b9dae9) are the
@@ -101,10 +100,10 @@ a row names another.
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 288.00 UI (release run on commit 86cdf13, route 20; the same on routes 18 and 19) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit 86cdf13, route 20, and again on commit 9355563 with the probe's new pipeline), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit 86cdf13, route 20); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
-| Grade 8 closure, every clock | met on seeds 1, 3 and 4; the committed seed 2 not yet shown with its files | route 22 (release run, commit 65a9d04): seed 4 clk_proc 104.05 MHz, sclk_left 138.05, sclk_right 134.03, clk_eth 148.17, clk_rx 194.55, clk_mgmt 125.55; seed 1 clk_proc 106.26, lowest other clock clk_eth 134.39; seed 3 clk_proc 100.86, lowest other sclk_left 134.44; no failing endpoint in the census of the six clocks on any of them; seed 2 still routing when written. Route 21, seed 2 of the same RTL (commit 8ffc76d): every clock met, clk_proc 103.61 MHz, files lost. Route 20 (commit 86cdf13) missed clk_proc alone, best 92.95 MHz (known issue 1) |
+| Grade 8 closure, every clock | met on all four seeds | route 22 (release run, commit 65a9d04), seeds 1 to 4: clk_proc 106.26, 103.61, 100.86, 104.05 MHz; sclk_left 133.32, 136.04, 134.44, 138.05; sclk_right 139.22, 144.93, 142.13, 134.03; clk_eth 134.39, 129.82, 149.84, 148.17; clk_rx 196.19, 149.93, 200.24, 194.55; clk_mgmt 123.73, 126.98, 117.74, 125.55; no failing endpoint in the census of the six clocks (census of commit 19f2f8d on the routed files) |
 | Grade 7 closure, every clock | not met | route 22, grade 7 seed 1 (commit 65a9d04, 5/2 netlist, `runs/route22`): clk_proc 91.27 MHz (100 timed, 93.33 needed at 7/3), sclk_left 105.36, sclk_right 111.20 and clk_eth 119.90 missed; clk_rx 157.88 and clk_mgmt 97.86 met; hold and every crossing met (known issue 2). Route 20 (commit 86cdf13) gave clk_proc 80.16, sclk_left 112.84, sclk_right 107.94 MHz and missed hold by 72 ps |
-| Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 and 20 | `tools/crossing_check.py` on route 20 grade 8 seed 4: 6,256 paths in 39 listed crossings, none unlisted, every bound and skew limit met (frame-done toggles spread 0.398 ns against 2.2 ns, frame tags 1.615 ns against 9.0 ns, side beats 0.150 ns against 0.5 ns), also on route 20 grade 7 seed 1 (spread 0.520 ns, side beats 0.178 ns) and on every finished route of route 19; in CI the netlist is checked against the list |
-| Hold at every clock | met at grade 8 and on route 22 at grade 7 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance: route 22 grade 7 seed 1 (commit 65a9d04), worst slack 0.094 ns over 83,512 endpoint arrivals; route 20 grade 8 seed 4 (commit 86cdf13), 0.017 ns over 84,636. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
+| Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19, 20 and 22 | `tools/crossing_check.py` on route 22 (commit 65a9d04), grade 8 seeds 1 to 4 and grade 7 seed 1: 6,258 paths in 39 listed crossings, none unlisted, every bound and skew limit met (seed 2: frame-done toggles spread 0.740 ns against 2.2 ns, side beats 0.150 ns against 0.5 ns; grade 7: 0.636 and 0.178 ns); in CI the netlist is checked against the list |
+| Hold at every clock | met at grade 8 and at grade 7 on route 22 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance on route 22 (commit 65a9d04): grade 8 seeds 1 to 4 worst slack 0.059 ns and grade 7 seed 1 0.094 ns over 83,512 endpoint arrivals. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
 | Scorer growth with the quality feature at most 1.10 | met | 1.080 in LUT4, 1.045 in LUT4 positions (`rtl/score/ooc.sh` on commit 76a63f8, `runs/ooc`; 1.092 and 1.051 on commit 5e15d20) |
 | Quantization loss at most 0.02 at 1% mistag | met | 0.0002, tag efficiency 0.5257 quantized against 0.5259 float (`runs/forest`) |
 | Every port has its pin and I/O standard, banks at 2.5 V and 3.3 V | met | `doc/pin_plan.rst`, checked in CI by `tools/check_constraints.py` |
@@ -125,25 +124,20 @@ else running.
 Each item says what is missing or weak and why. Items marked *missed*
 are targets that have not been met yet, with the best figure so far.
 
-1. *Missed*: grade 8 closure on the committed seed and one other, with
-   every run's files kept. Route 22 (release run of commit 65a9d04) meets
-   every clock, crossing bound and hold on seeds 1, 3 and 4 (clk_proc
-   106.26, 100.86 and 104.05 MHz), and route 21 met them on the committed seed 2 of
-   the same RTL (clk_proc 103.61 MHz), but route 21's files were lost and
-   its census self-check failed with two differences that were not
-   identified; route 22's seed 2 had not finished router1 when this was
-   written. On routes 20 and 21 clk_proc missed at the window-tag
-   copies (best 92.95 MHz on route 20 seed 2, 96.34 MHz on route 21 at
-   commit 8058ac3), whose next tag took seven levels inside the timeline
-   and then 3.4 to 4.2 ns of routing to each copy; commit 8ffc76d lets each
-   copy compute its own select from registered groups and three mode
-   flags (a Yosys equivalence run proved it equal to the shared select).
-   The sclk_right misses of routes 18 and 19 were answered by binding the
-   right elastic buffers at the right end of block RAM row 46 and by a
-   copy of the framer's reference member per group of six lanes (commit
-   86cdf13). Place and route took 3 to 4.5 hours per seed with five or six
-   routes on the machine (router1 8,800 to 15,000 s), so one design change
-   per session can be routed.
+1. The release run of the closed design (route 22, commit 65a9d04) ended
+   with exit status 2: the route flow's timing census failed its
+   self-check on the committed seed 2, although nextpnr, the crossing
+   check and the hold check passed on all four seeds and the census found
+   no failing endpoint. nextpnr gives the skew of clk_bx, which reaches
+   two flip-flops through fabric routing, as a `clk-skew` step of its
+   worst clk_bx path (0.139 ns on seed 2, none on the other seeds), which
+   the census neither compared nor added to that path. Commit 19f2f8d
+   corrects this and passes on the routed files of all four seeds and of
+   grade 7 seed 1, but `make release` has not been run again with it, so
+   no clean release exit status exists. Route 21's seed 2 of the same RTL
+   failed the same way; its files were lost. Place and route took 3 to 3.2
+   hours per seed with five routes on the machine (router1 9,600 to
+   10,300 s at grade 8).
 2. *Missed*: timing closure at grade 7. Route 22 at grade 7 seed 1 (commit
    65a9d04, the 5/2 netlist, `runs/route22`) gave clk_proc 91.27 MHz
    (13 window-tag copies, -0.957 ns: the two values each copy selects

@@ -35,6 +35,7 @@ clocks gave the same figures for them and passed its self-check.
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 106.26 | 133.32 | 139.22 | 134.39 | 196.19 | 123.73 | 9.41 ns, the timeline's `tag_events` to window-tag copy 6 (8 levels) | 1.386, 0.478 ns | 0.150 ns | passed, 6,258 paths | 0.059 ns over 83,512 arrivals | 184.1 min |
 | 3 | 100.86 | 134.44 | 142.13 | 149.84 | 200.24 | 117.74 | 9.92 ns, the lane monitors' `stage1_select` to `stage2_width` (5 levels) | 1.553, 0.645 ns | 0.150 ns | passed, 6,258 paths | 0.059 ns over 83,512 arrivals | 188.0 min |
+| 2 | 103.61 | 136.04 | 144.93 | 129.82 | 149.93 | 126.98 | 9.65 ns, the timeline's `state` to window-tag copy 5 (7 levels) | 1.648, 0.740 ns | 0.150 ns | passed, 6,258 paths | 0.059 ns over 83,512 arrivals | 190.8 min |
 | 4 | 104.05 | 138.05 | 134.03 | 148.17 | 194.55 | 125.55 | 9.61 ns, the lane monitors' `stage1_select` to `stage2_width` (5 levels) | 1.561, 0.653 ns | 0.150 ns | passed, 6,258 paths in 39 listed crossings | 0.059 ns over 83,512 arrivals | 179.5 min |
 
 Clock figures are in MHz, against 100 (clk_proc), 120 (sclk_left and
@@ -56,8 +57,32 @@ clock, crossing bound and hold as well; the census of the six clocks finds
 no failing endpoint on either (worst clk_proc slack 0.589 ns on seed 1,
 0.085 ns on seed 3) and its self-check passed on both (259 and 199
 critical-path steps and 84,483 endpoint arrivals, none differing). Their
-excerpts carry the names `grade8-seed1` and `grade8-seed3`. Seed 2, the
-committed seed, was still in router1 when these three had finished.
+excerpts carry the names `grade8-seed1` and `grade8-seed3`. 
+Seed 2, the committed seed, finished last (router1 10,278 s) and meets
+every clock, crossing bound and hold with the same figures as route 21's
+seed 2 of the same RTL, as nextpnr is deterministic for one netlist and
+seed. Its census, as the route ran it, found no failing endpoint but
+failed its self-check with two differences, as on route 21
+(`selfcheck-grade8-seed2-route-census.txt`): nextpnr's worst clk_bx path,
+from the management unit's crossing divider to its synchronizer, carries a
+`clk-skew` step of 0.139 ns, because clk_bx reaches those two flip-flops
+through fabric routing rather than a global net. The census had no
+comparison for such a step (one difference) and left the skew out of that
+worst path (1.425 against 1.564 ns, the second). Its endpoint arrivals,
+which include the clock delays, all agreed. Commit 19f2f8d compares a
+`clk-skew` step with the routed clock delays at the two clock pins and
+adds the skew to a worst path within one clock (nextpnr adds none between
+clocks); the census of commit 19f2f8d then passes its self-check on all
+four grade 8 seeds and on grade 7 seed 1 of this route, and the
+`census-grade8-seed2.txt` excerpt is that run's, of all six clocks. Two
+tests of the hand case cover the new comparison, one of which fails with
+a wrong skew step; both failed with the census of commit 65a9d04.
+
+Because the route flow's census step failed on seed 2, `make routes`
+failed and `make release` ended with exit status 2 after packing the
+committed seed's bitstream (1,534,208 bytes, not committed). Every
+nextpnr run ended with status 0 and every crossing and hold check passed;
+the release target has not been run again with the corrected census.
 
 ## Grade 7 seed 1
 
