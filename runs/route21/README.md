@@ -81,3 +81,10 @@ report was not read before it was lost.
    other seeds, keep the files, and find the two differences of the
    census self-check.
 2. Read grade 7 on the same RTL.
+
+## Later finding
+
+Route 22 routed the same netlist on seed 2 again and gave the same
+figures, and its census self-check failed with the same two differences:
+a `clk-skew` step of the fabric-routed clk_bx that the census did not
+compare, and the worst clk_bx path without that skew (`runs/route22`).
