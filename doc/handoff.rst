@@ -176,10 +176,16 @@ sclk_right: on route 19 (grade 8 seed 2 of commit 7d30b57) and on the
 release run of route 20 (commit 86cdf13, grade 8 seed 4, sclk_right
 123.32 MHz), and no right receiver failed at grade 7 on route 20. Binding
 the left buffers in the same way gained nothing at grade 7 and was not
-kept (``runs/route20``). The pictures of the latest release run are
-``runs/route20/placement-grade8-seed2.png`` (the committed seed),
-``runs/route20/placement-grade8-seed4.png`` and
-``runs/route20/placement-grade7-seed1.png``; those of route 19 show the
+kept (``runs/route20``). On the release run of route 22 (commit 65a9d04),
+which meets every clock at grade 8 on all four seeds, no right receiver
+fails at grade 8, while at grade 7 the unbound left buffers let the placer
+put lane 0's buffer in the middle of the die (sclk_left missed, README,
+known issue 2). The pictures of that release run are
+``runs/route22/placement-grade8-seed2.png`` (the committed seed),
+``runs/route22/placement-grade8-seed1.png``,
+``runs/route22/placement-grade8-seed3.png``,
+``runs/route22/placement-grade8-seed4.png`` and
+``runs/route22/placement-grade7-seed1.png``; those of route 19 show the
 placement before and after the buffer binding
 (``runs/route19/placement-grade8-seed2.png`` and
 ``runs/route19/placement-anchor-grade8-seed2.png``).
