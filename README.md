@@ -113,10 +113,11 @@ a row names another.
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
 | Release checks | run, grade 8 not met | `make release` from a clean clone of commit 65a9d04 with an empty HOME (route 22, `runs/route22`): line coverage of `rtl/` by the seven CI cases 94.3% (2,675 of 2,838 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 253,166/0 all passed; its four grade 8 routes are recorded in `runs/route22` as far as they finished. Route 20 (commit 86cdf13) met every clock but clk_proc on seeds 1, 2 and 4; route 18 (commit d8dfb89) finished every part and packed the committed seed (1,518,877 bytes, not committed) |
 
-`make ci` passed on a clean clone of commit 65a9d04 with an empty HOME in
-675 s (11.3 minutes) on 15 cores while five routes and the release run's
-simulations ran on the same machine, against the 20 minutes aimed at;
-synthesis took 655 s of it. Commit 135343f passed in 602 s with nothing
+`make ci` passed on a clean clone of commit 90c5a53 with an empty HOME in
+496 s (8.3 minutes) on 15 cores with nothing else running, against the 20
+minutes aimed at; the commits after it change documents only. Commit
+65a9d04 passed in 675 s while five routes and the release run's
+simulations ran on the same machine, synthesis taking 655 s of it. Commit 135343f passed in 602 s with nothing
 else running.
 
 ## Known issues
