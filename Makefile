@@ -8,6 +8,11 @@ SEED ?= 2
 PROC_RATIO_NUM ?= 5
 PROC_RATIO_DEN ?= 2
 NF ?= 8
+
+# Build folders of the 5/2 netlist, and of any other ratio beside it
+RATIO_SUFFIX = $(if $(filter 5-2,$(PROC_RATIO_NUM)-$(PROC_RATIO_DEN)),,-$(PROC_RATIO_NUM)-$(PROC_RATIO_DEN))
+SYNTH_DIR = build/synth$(RATIO_SUFFIX)
+PNR_DIR = build/pnr/grade$(GRADE)-seed$(SEED)$(RATIO_SUFFIX)
 SOURCES = $(shell sh flow/sources.sh)
 SIM_MODELS = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
 STAGE = $(PYTHON) tools/stage.py
@@ -117,24 +122,24 @@ mutants:
 # Synthesis, packing and place and route
 synth:
 	$(STAGE) --stamp build/stamps/synth-$(PROC_RATIO_NUM)-$(PROC_RATIO_DEN)-$(NF) --inputs $(SOURCES) $$(find rtl -name '*.hex') flow/synth.sh \
-	  --outputs build/synth/slt_top.json -- \
-	  env PROC_RATIO_NUM=$(PROC_RATIO_NUM) PROC_RATIO_DEN=$(PROC_RATIO_DEN) NF=$(NF) sh flow/synth.sh
+	  --outputs $(SYNTH_DIR)/slt_top.json -- \
+	  env PROC_RATIO_NUM=$(PROC_RATIO_NUM) PROC_RATIO_DEN=$(PROC_RATIO_DEN) NF=$(NF) OUT=$(SYNTH_DIR) sh flow/synth.sh
 
 # Every path between clocks in the synthesized netlist against the crossing list
 crossings: synth
-	$(PYTHON) tools/crossing_check.py --netlist build/synth/slt_top.json --list constraints/crossings.tsv
+	$(PYTHON) tools/crossing_check.py --netlist $(SYNTH_DIR)/slt_top.json --list constraints/crossings.tsv
 
 pack: synth
 	mkdir -p build/pack
-	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json build/synth/slt_top.json \
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $(SYNTH_DIR)/slt_top.json \
 	  --lpf constraints/slt_top.lpf --pack-only --log build/pack/nextpnr.log > build/pack/stdout.txt 2>&1 \
 	  || { tail -20 build/pack/stdout.txt; exit 1; }
 	grep -A40 "Device utilisation" build/pack/nextpnr.log | head -45
 
 pnr: synth
-	$(STAGE) --stamp build/stamps/pnr-grade$(GRADE)-seed$(SEED) --inputs build/synth/slt_top.json constraints/slt_top.lpf flow/pnr.sh flow/floorplan.py \
-	  --outputs build/pnr/grade$(GRADE)-seed$(SEED)/summary.txt -- \
-	  env GRADE=$(GRADE) SEED=$(SEED) sh flow/pnr.sh
+	$(STAGE) --stamp build/stamps/pnr-grade$(GRADE)-seed$(SEED)$(RATIO_SUFFIX) --inputs $(SYNTH_DIR)/slt_top.json constraints/slt_top.lpf flow/pnr.sh flow/floorplan.py \
+	  --outputs $(PNR_DIR)/summary.txt -- \
+	  env GRADE=$(GRADE) SEED=$(SEED) NETLIST=$(SYNTH_DIR)/slt_top.json OUT=$(PNR_DIR) sh flow/pnr.sh
 
 # Both grades on the committed seed, run side by side
 pnr-grades: synth

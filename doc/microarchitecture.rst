@@ -114,7 +114,15 @@ merges its copies:
   equivalent to the version before, with one copy compared against the old
   tag at the first step. A changed relock value and an inverted select
   made the check fail at the second step, and a dropped mode term and a
-  sweep select that read the alignment groups at the third.
+  sweep select that read the alignment groups at the third. The two
+  values are then kept to a few levels of registers: the increments of the
+  target and lock tags are held in registers beside them, the relock
+  verdict and the end of the tag-event count are one flag each, and the
+  reset clears the copies directly. The same Yosys check proved this
+  fourth step, with the old version given the new registers as functions
+  of its own (the tag plus one, the count at its end, the verdict) so that
+  the induction holds them. A wrong end of the count and a wrong read tag
+  each made it fail.
 * The output framer's reference member, in one copy for each group of six
   lanes, loaded one cycle after the member. The group's toggle, offset and
   delay selects read their own copy. The last stage of the toggle

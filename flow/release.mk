@@ -62,10 +62,10 @@ routes-packed: synth
 	status=0; $(MAKE) routes || status=1; $(MAKE) pack-routed || status=1; exit $$status
 
 pack-routed:
-	test -f build/pnr/grade$(GRADE)-seed$(SEED)/slt_top.config \
+	test -f $(PNR_DIR)/slt_top.config \
 	  || { echo "bitstream: grade$(GRADE)-seed$(SEED) has no routed configuration"; exit 1; }
-	ecppack --compress build/pnr/grade$(GRADE)-seed$(SEED)/slt_top.config build/pnr/grade$(GRADE)-seed$(SEED)/slt_top.bit
-	ls -l build/pnr/grade$(GRADE)-seed$(SEED)/slt_top.bit
+	ecppack --compress $(PNR_DIR)/slt_top.config $(PNR_DIR)/slt_top.bit
+	ls -l $(PNR_DIR)/slt_top.bit
 
 # One restart with the management timers, the 128-tap scan of four frames
 # and the senders' restart time unscaled, about 35 minutes

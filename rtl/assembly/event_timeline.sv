@@ -53,13 +53,16 @@ module event_timeline
 
   state_t               state;
   logic [7:0]           target_tag;
+  logic [7:0]           target_next;
   logic [7:0]           expected_next;
   logic [NUM_LANES-1:0] tracked;
   logic [3:0]           off_events;
   logic [3:0]           tag_events;
+  logic                 tag_events_full;
   logic                 near_seen;
   logic                 near_hit_seen;
   logic                 tag_check;
+  logic                 relock_check;
   logic                 tag_miss;
   logic                 tag_near;
   logic                 phase_valid;
@@ -246,7 +249,15 @@ module event_timeline
   // With the whole next tag shared, route 20 reached a copy seven levels
   // after the groups and then through 3.4 to 4.7 ns of routing (grade 8
   // seed 4 -1.379 ns, grade 7 seed 1 -2.475 ns).
+  //
+  // The two values are kept shallow, because they too cross the die to the
+  // copies (route 22, grade 7 seed 1: six levels from tag_events, then
+  // 3.9 ns of routing, -0.957 ns). The increments are held in registers
+  // beside the tags they follow, the relock verdict is one flag and the
+  // tag-event count's end another, and the reset clears the copies
+  // directly.
   logic [7:0] lock_tag;
+  logic [7:0] lock_next;
   logic       read_next;
   logic       select_search;
   logic       select_sweep;
@@ -254,6 +265,7 @@ module event_timeline
 
   (* keep *) logic [7:0] tag_taken;
   (* keep *) logic [7:0] tag_kept;
+  logic                  tag_clear;
 
   assign read_next = take_phase ? LOCK_POSITION == '0 : position_last;
 
@@ -266,38 +278,36 @@ module event_timeline
   assign select_relock = !(state inside {SEARCH, SWEEP, WAIT, LOCKING}) && at_read && armed && !near_seen
                          && off_events == 4'(RELOCK_EVENTS - 1);
 
+  assign tag_clear = reset_local || power_up_reset;
+
   always_comb begin
     tag_taken  = target_tag;
     tag_kept   = target_tag;
     case (state)
       SEARCH:
-        tag_taken  = target_tag + 8'd1;
+        tag_taken  = target_next;
       SWEEP:
-        tag_kept   = target_tag + 8'd1;
+        tag_kept   = target_next;
       WAIT: ;
       LOCKING: begin
-        tag_taken = read_next ? lock_tag + 8'd1 : lock_tag;
-        tag_kept  = read_next ? lock_tag + 8'd1 : lock_tag;
+        tag_taken = read_next ? lock_next : lock_tag;
+        tag_kept  = read_next ? lock_next : lock_tag;
       end
       default: begin
         // The relock for lanes that arrive away from the phase selects;
         // the relocks from registers and the early relock, which overrides
-        // both, set the values
+        // both, set the values. Outside LOCKING read_next is position_last.
         tag_taken  = early_relock ? expected_tag : target_tag;
         if (early_relock)
           tag_kept = expected_tag;
-        else if (tag_check && tag_miss && tag_events == 4'(RELOCK_EVENTS - 1) && tag_near)
+        else if (relock_check && tag_events_full)
           tag_kept = target_tag;
-        else if (at_read || read_next)
+        else if (at_read || position_last)
           tag_kept = expected_next;
         else
           tag_kept = expected_tag;
       end
     endcase
-    if (reset_local || power_up_reset) begin
-      tag_taken = '0;
-      tag_kept  = '0;
-    end
   end
 
   for (genvar group = 0; group < HIT_GROUPS; group++) begin : g_window_tag
@@ -310,6 +320,7 @@ module event_timeline
       .arrival_groups,
       .hit_groups,
       .aligned_groups,
+      .tag_clear,
       .tag_taken,
       .tag_kept,
       .tag            (window_tag[group])
@@ -317,8 +328,9 @@ module event_timeline
   end
 
   always_ff @(posedge clk) begin
-    phase_lost <= 1'b0;
-    tag_check  <= 1'b0;
+    phase_lost   <= 1'b0;
+    tag_check    <= 1'b0;
+    relock_check <= 1'b0;
 
     case (state)
       // Take the first sweep step here when the groups show an arrival of
@@ -327,6 +339,7 @@ module event_timeline
       SEARCH:
         if (hits_state == SEARCH && any_arrival) begin
           target_tag <= target_tag + 8'd1;
+          target_next <= target_next + 8'd1;
           state      <= SWEEP;
         end
 
@@ -339,6 +352,7 @@ module event_timeline
           state      <= WAIT;
         end else begin
           target_tag <= target_tag + 8'd1;
+          target_next <= target_next + 8'd1;
           if (state_held && state_cycles == 7'(SWEEP_CYCLES - 1))
             state <= SEARCH;
         end
@@ -351,6 +365,8 @@ module event_timeline
           lock_take      <= !(phase_valid && hits_near);
           lock_tag       <= phase_valid && hits_near && (at_read || read_next)
                             ? target_tag + 8'd1 : target_tag;
+          lock_next      <= phase_valid && hits_near && (at_read || read_next)
+                            ? target_tag + 8'd2 : target_tag + 8'd1;
           state          <= LOCKING;
         end else if (state_held && state_cycles == 7'(WAIT_LIMIT - 1)) begin
           state <= SEARCH;
@@ -364,6 +380,7 @@ module event_timeline
         armed         <= 1'b0;
         off_events    <= '0;
         tag_events    <= '0;
+        tag_events_full <= 1'b0;
         near_seen     <= 1'b0;
         near_hit_seen <= 1'b0;
         early_events  <= '0;
@@ -400,9 +417,11 @@ module event_timeline
             end
 
             // Register the tag verdict of the event
-            tag_check <= 1'b1;
-            tag_miss  <= any_aligned && !(near_hit_seen || near_last && any_hit);
-            tag_near  <= near_seen || near_last && any_arrival;
+            tag_check    <= 1'b1;
+            tag_miss     <= any_aligned && !(near_hit_seen || near_last && any_hit);
+            tag_near     <= near_seen || near_last && any_arrival;
+            relock_check <= any_aligned && !(near_hit_seen || near_last && any_hit)
+                            && (near_seen || near_last && any_arrival);
           end
         end
 
@@ -414,15 +433,18 @@ module event_timeline
         // restart.
         if (tag_check) begin
           if (tag_miss) begin
-            if (tag_events != 4'(RELOCK_EVENTS - 1))
-              tag_events <= tag_events + 4'd1;
+            if (tag_events != 4'(RELOCK_EVENTS - 1)) begin
+              tag_events      <= tag_events + 4'd1;
+              tag_events_full <= tag_events == 4'(RELOCK_EVENTS - 2);
+            end
             if (tag_events == 4'(RELOCK_EVENTS - 1) && tag_near) begin
               locked     <= 1'b0;
               armed      <= 1'b0;
               state      <= SEARCH;
             end
           end else begin
-            tag_events <= '0;
+            tag_events      <= '0;
+            tag_events_full <= 1'b0;
           end
         end
 
@@ -444,6 +466,7 @@ module event_timeline
           locked     <= 1'b0;
           armed      <= 1'b0;
           target_tag <= expected_tag;
+          target_next <= expected_tag + 8'd1;
           state      <= WAIT;
         end
       end
@@ -456,6 +479,7 @@ module event_timeline
       armed          <= 1'b0;
       phase_lost     <= 1'b0;
       target_tag     <= '0;
+      target_next    <= 8'd1;
       reference_lane <= '0;
       expected_tag   <= '0;
     end
@@ -478,6 +502,7 @@ module window_tag_copy #(
   input  logic [GROUPS-1:0] arrival_groups,
   input  logic [GROUPS-1:0] hit_groups,
   input  logic [GROUPS-1:0] aligned_groups,
+  input  logic              tag_clear,
   input  logic [7:0]        tag_taken,
   input  logic [7:0]        tag_kept,
   output logic [7:0]        tag
@@ -491,6 +516,9 @@ module window_tag_copy #(
                        || select_relock && aligned_groups != '0 && !(near_last && any_arrival);
 
   always_ff @(posedge clk)
-    tag <= select ? tag_taken : tag_kept;
+    if (tag_clear)
+      tag <= '0;
+    else
+      tag <= select ? tag_taken : tag_kept;
 
 endmodule
