@@ -424,19 +424,40 @@ module link_receiver
   // is taken at the first passing scan point and again at the centre, and
   // the difference is reported, so that the latency can be counted from the
   // first scan point whatever the tap of the centre.
-  localparam logic [7:0] PERIOD_BITS = 8'(FRAME_BITS);
+  // The difference is taken apart in words and bits. It is below 4 when the
+  // words are equal, or when the word of position is one more and its bits
+  // are below those of first_position, and its low bits are the difference
+  // of the bits. The word after first_position's is registered with it, so
+  // delay_bits loads through two compares instead of a subtraction (route 22
+  // at grade 7 seed 1 missed sclk_right by 0.661 ns on the subtraction, 13
+  // levels). A simulation check at the end asserts both against it.
+  localparam logic [5:0] LAST_FRAME_WORD = 6'(FRAME_WORDS - 1);
 
   logic [7:0] position;
   logic [7:0] first_position;
+  logic [5:0] first_word_next;
   logic       first_valid;
-  logic [7:0] position_shift;
+  logic       position_borrow;
+  logic       position_near;
+  logic [1:0] position_bits;
 
-  assign position_shift = position >= first_position ? position - first_position
-                                                     : position + PERIOD_BITS - first_position;
+  assign position_borrow = position[1:0] < first_position[1:0];
+  assign position_near   = position_borrow ? position[7:2] == first_word_next
+                                           : position[7:2] == first_position[7:2];
+  assign position_bits   = position[1:0] - first_position[1:0];
 
-  always_ff @(posedge sclk)
-    position <= {frame_clock, 2'b00} >= {6'd0, offset} ? {frame_clock, 2'b00} - {6'd0, offset}
-                                                       : {frame_clock, 2'b00} + PERIOD_BITS - {6'd0, offset};
+  // take the frame position from the counter and the offset
+  // The offset moves the position back into the word before frame_clock's
+  // unless it is 0. A copy of the counter a cycle behind holds that word, so
+  // no subtraction is needed.
+  logic [5:0] frame_clock_last;
+
+  initial frame_clock_last = LAST_FRAME_WORD;
+
+  always_ff @(posedge sclk) begin
+    frame_clock_last <= frame_clock;
+    position         <= {offset == '0 ? frame_clock : frame_clock_last, 2'(-offset)};
+  end
 
   // delay scan
   // A window is kept as its count of passing scan points and its start, half
@@ -560,8 +581,9 @@ module link_receiver
             suspect <= 1'b0;
 
           if (tap_pass && !first_valid) begin
-            first_position <= position;
-            first_valid    <= 1'b1;
+            first_position  <= position;
+            first_word_next <= position[7:2] == LAST_FRAME_WORD ? '0 : position[7:2] + 6'd1;
+            first_valid     <= 1'b1;
           end
 
           if (tap_pass)
@@ -641,7 +663,7 @@ module link_receiver
         // hold the lane, rescan when lock is lost or never found
         TRACK: begin
           if (verdict && verdict_good)
-            delay_bits <= position_shift < 8'd4 ? position_shift[1:0] : 2'd0;
+            delay_bits <= position_near ? position_bits : 2'd0;
           if (frame_lock && framer != LOCKED) begin
             control <= SCAN_START;
           end else if (framer == LOCKED) begin
@@ -678,6 +700,33 @@ module link_receiver
         && (run_empty !== (run_count == '0) || run_at_best !== (run_count == best_count)))
       $error("link_receiver: run flags %b, %b against run %0d and best %0d",
              run_empty, run_at_best, run_count, best_count);
+  end
+  // synthesis translate_on
+
+  // The position and the delay bits must equal the subtractions they stand
+  // for, the delay bits whenever TRACK loads them
+  // synthesis translate_off
+  localparam logic [7:0] PERIOD_BITS = 8'(FRAME_BITS);
+
+  logic [7:0] position_expected;
+  logic [7:0] position_shift;
+  logic       position_checked;
+
+  initial position_checked = 1'b0;
+
+  assign position_shift = position >= first_position ? position - first_position
+                                                     : position + PERIOD_BITS - first_position;
+
+  always_ff @(posedge sclk) begin
+    position_expected <= {frame_clock, 2'b00} >= {6'd0, offset} ? {frame_clock, 2'b00} - {6'd0, offset}
+                                                                : {frame_clock, 2'b00} + PERIOD_BITS - {6'd0, offset};
+    position_checked  <= 1'b1;
+    if (position_checked && position !== position_expected)
+      $error("link_receiver: position %0d against %0d", position, position_expected);
+    if (!reset_local && control == TRACK && verdict && verdict_good
+        && (position_near !== (position_shift < 8'd4) || (position_near && position_bits !== position_shift[1:0])))
+      $error("link_receiver: delay bits %b, %0d against a shift of %0d", position_near, position_bits,
+             position_shift);
   end
   // synthesis translate_on
 

@@ -65,6 +65,8 @@ module link_ooc (
   logic [7:0]  done_tag;
   logic        done_crc_ok;
   logic        aligned;
+  logic [1:0]  frame_offset;
+  logic [1:0]  delay_bits;
   logic        frame_lock;
   logic [6:0]  sample_tap;
   logic [6:0]  scan_width;
@@ -81,6 +83,8 @@ module link_ooc (
     .done_tag             (done_tag),
     .done_crc_ok          (done_crc_ok),
     .aligned              (aligned),
+    .frame_offset         (frame_offset),
+    .delay_bits           (delay_bits),
     .frame_lock           (frame_lock),
     .sample_tap           (sample_tap),
     .scan_width           (scan_width),
@@ -96,8 +100,8 @@ module link_ooc (
   logic [35:0] read_data;
 
   always_ff @(posedge sclk)
-    status_fold <= ^{done_toggle, done_tag, done_crc_ok, aligned, frame_lock,
-                     sample_tap, scan_width, alignment_loss_toggle};
+    status_fold <= ^{done_toggle, done_tag, done_crc_ok, aligned, frame_offset, delay_bits,
+                     frame_lock, sample_tap, scan_width, alignment_loss_toggle};
 
   always_ff @(posedge clk_proc) begin
     eb_read_address <= eb_read_address + 6'd1;
