@@ -67,6 +67,8 @@ module rgmii_transmitter (
   logic [10:0] frame_held;
   logic [10:0] frame_padded;
   logic [10:0] stream_held;
+  logic        idle;
+  logic        preamble;
   field_t      field;
 
   assign busy = state != IDLE;
@@ -82,51 +84,40 @@ module rgmii_transmitter (
 
   assign stream_read = framing && !buffer_more && stream_more && !in_reset;
 
+  // Mirror the state in flags. idle, preamble and framing follow
+  // the state as registers and alone enable the wide registers below, which
+  // keeps the state decode off their clock enables. Those registers load in
+  // every cycle of their state, and in reset too, because each is read only
+  // in a later state.
   always_ff @(posedge clk_eth) begin
     sent <= 1'b0;
 
     if (in_reset) begin
-      state   <= IDLE;
-      framing <= 1'b0;
+      state    <= IDLE;
+      idle     <= 1'b1;
+      preamble <= 1'b0;
+      framing  <= 1'b0;
     end else begin
       index <= index + 1'b1;
       case (state)
         IDLE: begin
-          index        <= '0;
-          read_address <= FRAME_BASE;
+          index <= '0;
           if (send) begin
-            frame_held  <= frame_bytes;
-            stream_held <= stream_start;
-            state       <= PREAMBLE;
+            state    <= PREAMBLE;
+            idle     <= 1'b0;
+            preamble <= 1'b1;
           end
         end
 
-        // Work out the byte counts while the preamble goes out
-        PREAMBLE: begin
-          buffer_left  <= stream_held;
-          stream_left  <= frame_held - stream_held;
-          buffer_more  <= stream_held != 0;
-          stream_more  <= frame_held != stream_held;
-          frame_padded <= frame_held > 11'(MIN_BYTES) ? frame_held : 11'(MIN_BYTES);
-          frame_left   <= frame_padded - 1'b1;
+        PREAMBLE:
           if (index == 4'd7) begin
-            state   <= FRAME;
-            framing <= 1'b1;
+            state    <= FRAME;
+            preamble <= 1'b0;
+            framing  <= 1'b1;
           end
-        end
 
         FRAME: begin
-          index      <= '0;
-          frame_left <= frame_left - 1'b1;
-          // Keep flags of nonzero counts beside the counts
-          if (buffer_more) begin
-            buffer_left  <= buffer_left - 1'b1;
-            buffer_more  <= buffer_left != 11'd1;
-            read_address <= read_address + 1'b1;
-          end else if (stream_more) begin
-            stream_left <= stream_left - 1'b1;
-            stream_more <= stream_left != 11'd1;
-          end
+          index <= '0;
           if (frame_left == 0) begin
             state   <= CHECK;
             framing <= 1'b0;
@@ -141,14 +132,50 @@ module rgmii_transmitter (
           end
 
         GAP:
-          if (index == 4'(GAP_BYTES - 1))
+          if (index == 4'(GAP_BYTES - 1)) begin
             state <= IDLE;
+            idle  <= 1'b1;
+          end
 
-        default:
-          state <= IDLE;
+        default: begin
+          state    <= IDLE;
+          idle     <= 1'b1;
+          preamble <= 1'b0;
+        end
       endcase
     end
   end
+
+  // Hold the request while idle
+  always_ff @(posedge clk_eth)
+    if (idle) begin
+      frame_held   <= frame_bytes;
+      stream_held  <= stream_start;
+      read_address <= FRAME_BASE;
+    end else if (framing && buffer_more)
+      read_address <= read_address + 1'b1;
+
+  // Work out the byte counts while the preamble goes out
+  always_ff @(posedge clk_eth)
+    if (preamble) begin
+      buffer_left  <= stream_held;
+      stream_left  <= frame_held - stream_held;
+      buffer_more  <= stream_held != 0;
+      stream_more  <= frame_held != stream_held;
+      frame_padded <= frame_held > 11'(MIN_BYTES) ? frame_held : 11'(MIN_BYTES);
+      frame_left   <= frame_padded - 1'b1;
+    end else if (framing) begin
+      frame_left <= frame_left - 1'b1;
+
+      // Keep flags of nonzero counts beside the counts
+      if (buffer_more) begin
+        buffer_left <= buffer_left - 1'b1;
+        buffer_more <= buffer_left != 11'd1;
+      end else if (stream_more) begin
+        stream_left <= stream_left - 1'b1;
+        stream_more <= stream_left != 11'd1;
+      end
+    end
 
   // Carry the field along with the buffer read
   field_t     field_read;

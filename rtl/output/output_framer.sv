@@ -206,12 +206,14 @@ module output_framer
     right_beat_late_copy <= right_beat_late;
 
   // Count the samples in which the beats differ. The delay is computed from
-  // the two final counts in two registered steps (the counts centred and
-  // folded, then rounded), and phase_toggle moves with the result, two
-  // clk_sample cycles after the last sample of the period.
+  // the two final counts in three registered steps (the counts centred and
+  // folded, the delay in samples, then rounded), each with at most one carry
+  // chain, and phase_toggle moves with the result, three clk_sample cycles
+  // after the last sample of the period.
   logic signed [SAMPLE_BITS+1:0] fold_apart;
   logic signed [SAMPLE_BITS+1:0] fold_late;
-  logic [1:0]                    fold_step;
+  logic [SAMPLE_BITS:0]          delay_samples;
+  logic [2:0]                    fold_step;
 
   initial fold_step = '0;
 
@@ -219,13 +221,15 @@ module output_framer
     beat_meta   <= {left_beat_copy, right_beat_copy, right_beat_late_copy};
     beat_sample <= beat_meta;
     sample_count <= sample_count + 1'b1;
-    fold_step    <= {fold_step[0], sample_count == '1};
+    fold_step    <= {fold_step[1:0], sample_count == '1};
     if (fold_step[0]) begin
       fold_apart <= folded_distance(fold_apart, fold_late, 1'b1);
       fold_late  <= folded_distance(fold_apart, fold_late, 1'b0);
     end
-    if (fold_step[1]) begin
-      side_delay   <= rounded_delay(fold_apart, fold_late);
+    if (fold_step[1])
+      delay_samples <= sample_delay(fold_apart, fold_late);
+    if (fold_step[2]) begin
+      side_delay   <= rounded_delay(delay_samples);
       phase_toggle <= !phase_toggle;
     end
     if (sample_count == '1) begin
@@ -243,20 +247,27 @@ module output_framer
   // samples is the beat distance less 2 UI, in SAMPLES / 4 per UI. The
   // centred counts u and v are negated together when v is positive
   // (folded_distance), and the delay is then -v for u <= 0 and u + SAMPLES
-  // / 2 otherwise, rounded to the UI (rounded_delay).
+  // / 2 otherwise (sample_delay), 0 to SAMPLES, rounded to the UI
+  // (rounded_delay). The signs are tested on the sign bit and a zero test,
+  // so that no compare adds a carry chain in front of the negation.
   function automatic logic signed [SAMPLE_BITS+1:0] folded_distance(input logic signed [SAMPLE_BITS+1:0] u,
                                                                      input logic signed [SAMPLE_BITS+1:0] v,
                                                                      input logic take_u);
     logic signed [SAMPLE_BITS+1:0] value;
     value = take_u ? u : v;
-    return v > 0 ? -value : value;
+    return !v[SAMPLE_BITS+1] && v != 0 ? -value : value;
   endfunction
 
-  function automatic logic [1:0] rounded_delay(input logic signed [SAMPLE_BITS+1:0] u,
-                                               input logic signed [SAMPLE_BITS+1:0] v);
-    int delay;
-    delay = u <= 0 ? -int'(v) : int'(u) + SAMPLES / 2;
-    return 2'((delay + SAMPLES / 8) / (SAMPLES / 4));
+  function automatic logic [SAMPLE_BITS:0] sample_delay(input logic signed [SAMPLE_BITS+1:0] u,
+                                                        input logic signed [SAMPLE_BITS+1:0] v);
+    if (u[SAMPLE_BITS+1] || u == 0)
+      return (SAMPLE_BITS+1)'(-v);
+    else
+      return u[SAMPLE_BITS:0] + (SAMPLE_BITS+1)'(SAMPLES / 2);
+  endfunction
+
+  function automatic logic [1:0] rounded_delay(input logic [SAMPLE_BITS:0] delay);
+    return 2'((delay + (SAMPLE_BITS+1)'(SAMPLES / 8)) >> (SAMPLE_BITS - 2));
   endfunction
 
   // Copy the output reset for the timeline
