@@ -139,6 +139,7 @@ side beat copies    X44 (left), X46 (right) in    bound to fixed flip-flop sites
 right elastic       the 12 rightmost free sites   bound to DP16KD sites in lane order   keeps each right receiver beside its pads;
 buffers (12)        of block RAM row 46, X96 to   from the right edge                   left to the placer the receivers lay up
                     X120                                                                to 100 columns away (route 19, lane 18)
+left buffers (18)   left end of the nearest row   DP16KD sites, farthest pad leftmost   lane 0's lay mid-die unbound (route 22)
 spy and monitor     the middle of block RAM       bound to adjacent DP16KD sites        left to the placer they took the middle
 memories (27)       row 82                                                              rows beside the elastic buffers and pushed
                                                                                         the lists and the matcher apart

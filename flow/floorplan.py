@@ -69,13 +69,14 @@ if os.environ.get("FLOORPLAN_SLOTS") == "1":
 # Its half-cycle path from done_fall keeps it close.
 lane_pattern = re.compile(r"^lane_in\[(\d+)\]\$tr_io$")
 bel_pattern = re.compile(r"^X(\d+)/Y(\d+)/PIO")
-lane_rows = []
+lane_pad_rows = {}
 for name, cell in ctx.cells:
     match = lane_pattern.match(name)
     if match and int(match.group(1)) < LEFT_LANES:
         bel = bel_pattern.match(bel_attribute(cell) or "")
         if bel and int(bel.group(1)) == 0:
-            lane_rows.append(int(bel.group(2)))
+            lane_pad_rows[int(match.group(1))] = int(bel.group(2))
+lane_rows = list(lane_pad_rows.values())
 
 crossing_pattern = re.compile(r"framer\.done_(left|fall|rise)_")
 crossing_groups = {}
@@ -354,3 +355,57 @@ if right_buffers:
         ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
     print(f"floorplan: {len(right_buffers)} right elastic buffers bound in row {RIGHT_BUFFER_ROW}"
           f" from X{buffer_sites[0][0]} leftward")
+
+# Bind each left lane's elastic buffer to the block RAM row nearest its pad,
+# at the left end of that row. Within a row the lanes whose pads lie farthest
+# from it take the leftmost sites, which keeps the longest pad-to-buffer
+# distance short. Left to the placer, lane 0's buffer lay 54 columns and 52
+# rows from its receiver and missed sclk_left by 1.159 ns (route 22, grade 7
+# seed 1). Run after every other block RAM binding, so that it takes only
+# the sites they leave, which in rows 22 and 70 are every other site.
+left_buffers = {}
+for name, cell in ctx.cells:
+    match = buffer_pattern.match(name)
+    if cell.type == "DP16KD" and match and int(match.group(1)) < LEFT_LANES:
+        left_buffers.setdefault(int(match.group(1)), []).append(name)
+
+if left_buffers or right_buffers or lane_pad_rows:
+    unmatched = [lane for lane in range(LEFT_LANES) if len(left_buffers.get(lane, [])) != 1]
+    if unmatched:
+        raise RuntimeError(f"floorplan: lanes {unmatched} have no single elastic buffer DP16KD, expected one"
+                           f" for each of lanes 0 to {LEFT_LANES - 1}")
+    if sorted(lane_pad_rows) != list(range(LEFT_LANES)):
+        raise RuntimeError(f"floorplan: found {len(lane_pad_rows)} placed left lane pads, expected {LEFT_LANES}")
+
+    # Collect the free sites in the left half of each block RAM row
+    memory_sites = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            loc = ctx.getBelLocation(bel)
+            memory_sites.append((loc.y, loc.x, bel))
+    columns = [x for row, x, bel in memory_sites]
+    middle = (min(columns) + max(columns)) // 2
+    memory_rows = {row: [] for row, x, bel in memory_sites}
+    for row, x, bel in memory_sites:
+        if x < middle and ctx.checkBelAvail(bel):
+            memory_rows[row].append((x, bel))
+
+    # Group the lanes by their nearest row
+    row_lanes = {}
+    for lane, pad_row in sorted(lane_pad_rows.items()):
+        row = min(memory_rows, key=lambda memory_row: (abs(memory_row - pad_row), memory_row))
+        row_lanes.setdefault(row, []).append(lane)
+
+    # Fill each row from its left end, farthest pad first
+    bound = []
+    for row, lanes in sorted(row_lanes.items()):
+        free = sorted(memory_rows[row])
+        if len(free) < len(lanes):
+            raise RuntimeError(f"floorplan: lanes {lanes} need {len(lanes)} free DP16KD sites in the left half of"
+                               f" row {row}, it has {len(free)}")
+        lanes = sorted(lanes, key=lambda lane: (-abs(row - lane_pad_rows[lane]), lane))
+        for (x, bel), lane in zip(free, lanes):
+            ctx.bindBel(bel, ctx.cells[left_buffers[lane][0]], STRENGTH_USER)
+            bound.append((lane, x, row))
+    print(f"floorplan: {len(bound)} left elastic buffers bound,",
+          ", ".join(f"lane {lane} X{x}/Y{row} (pad Y{lane_pad_rows[lane]})" for lane, x, row in sorted(bound)))
