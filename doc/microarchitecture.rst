@@ -279,9 +279,10 @@ relock_toggle                  clk_proc           sclk_right         two flip-fl
                                                                      the output timeline back to measure again
 reference_lane                 clk_proc           sclk_right         read once the synchronized timeline_locked
                                                                      is set, static while locked
-left and right beats           sclk_left,         clk_proc           their XOR through two flip-flops, counted
-                               sclk_right                            over 255 cycles
-phase_toggle, apart_measured   clk_proc           sclk_right         three flip-flops, the result read after the
+left and right beats           sclk_left,         clk_eth            each beat copied beside the sampling stages,
+                               sclk_right                            two flip-flops, the XORs counted over 512
+                                                                     samples
+phase_toggle, side_delay       clk_eth            sclk_right         three flip-flops, the delay read after the
                                                                      toggle moved
 output_locked                  sclk_right         clk_proc           two flip-flops, status LED only
 forest_bank_request            clk_mgmt           clk_proc           two flip-flops

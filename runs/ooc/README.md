@@ -8,14 +8,19 @@ sclk, 166.7 MHz for clk_eth and clk_rx), which the full device takes back.
 `make ooc` runs them all. The link, assembly, score, control and monitor
 figures come from one `make ooc`-equivalent run on the sources of commit
 5e15d20, seed 1, except the link receiver's, which come from
-`rtl/link/ooc.sh` on commit 71f73e3, seed 1 (commit fb3727a gave sclk
-168.9 MHz, clk_proc 148.5 MHz, 265 LUT4 and 220 FF). The matcher figures come from `rtl/match/ooc.sh` on the
+`rtl/link/ooc.sh` on the receiver of commit b7930fb, seed 1. Until that
+commit the link harness left `frame_offset` and `delay_bits` unconnected,
+so synthesis removed the frame-position logic and the earlier figures
+(commit 71f73e3: sclk 191.5 MHz, clk_proc 150.7 MHz, 263 LUT4; commit
+fb3727a: 168.9 MHz) did not time it. With both outputs folded into the
+harness the receiver before commit b7930fb gave sclk 151.0 MHz, limited by
+the position subtraction into `delay_bits` (6.62 ns, 11 levels). The matcher figures come from `rtl/match/ooc.sh` on the
 matcher of commit d4e3da2, seeds 1 to 3, with the slots kept as separate
 modules and the floorplan of `rtl/match/ooc/floorplan.py`.
 
 | Unit | LUT4 | CCU2C | LUT4 positions | FF | DP16KD | MULT18X18D | Fmax MHz | Aim |
 |---|---|---|---|---|---|---|---|---|
-| link receiver (one lane), receiver of commit 71f73e3 | 263 | 37 | 337 | 221 | 1 | 0 | sclk 191.5, clk_proc 150.7 | met |
+| link receiver (one lane), receiver of commit b7930fb | 308 | 25 | 358 | 235 | 1 | 0 | sclk 178.2, clk_proc 137.0 | met |
 | event assembler, 5/2 | 3,558 | | | | 48 | 0 | 130.50 | missed |
 | matcher and kinematics | 6,614 | 4,960 | 16,534 | 12,098 | 12 | 104 | 140.9, 138.7, 145.5 | met |
 | scorer, 8 features | 6,815 | 793 | 12,455 | 4,590 | 2 | 0 | 143.55 | met |
