@@ -72,24 +72,21 @@ sessions.
 
 ## Status
 
-Release 1.0, the complete board closed at grade 8, is met in its routes
-but its release run did not end clean. Route 22 (`runs/route22`),
-`make release` on a clean clone of commit 65a9d04 with an empty HOME,
-passed every simulation and netlist part, and its four grade 8 seeds meet
-every clock, every crossing bound and hold (clk_proc 106.26, 103.61,
-100.86 and 104.05 MHz on seeds 1 to 4; on the committed seed 2 sclk_left
-136.04, sclk_right 144.93, clk_eth 129.82, clk_rx 149.93, clk_mgmt
-126.98), with no failing endpoint in the timing census of any of the six
-clocks. The run ended with exit status 2 because the census's self-check
-failed on seed 2, at a 0.139 ns clock-skew step of the fabric-routed
-clk_bx that it did not compare; commit 19f2f8d corrects the census, which
-then passes on all four seeds, but the release target has not been run
-again (known issue 1). Beside the release ran grade 7 seed 1 of commit
-65a9d04, which meets hold and misses four clocks (known issue 2).
+Release 1.0, the complete board closed at grade 8, is met by commit
+70760f2. Route 23 (`runs/route23`), `make release` on a clean clone of
+that commit with an empty HOME, ended with exit status 0: every simulation
+and netlist part passed, and its four grade 8 seeds meet every clock,
+every crossing bound and hold (clk_proc 106.26, 103.61, 100.86 and
+104.05 MHz on seeds 1 to 4; on the committed seed 2 sclk_left 136.04,
+sclk_right 144.93, clk_eth 129.82, clk_rx 149.93, clk_mgmt 126.98), with
+no failing endpoint in the timing census of any of the six clocks and the
+census's self-check passing on every seed. The commits after it shorten
+the paths that missed at grade 7 and bind the left elastic buffers; their
+routes are route 24. Grade 7 is not met (known issue 2).
 
 Figures name the run that made them. Routes 18 (commit d8dfb89), 19
-(commit 7d30b57), 20 (commit 86cdf13) and 21 (commit 7b9dae9) are the
-earlier release runs. The out-of-context figures come from `runs/ooc`,
+(commit 7d30b57), 20 (commit 86cdf13), 21 (commit 7b9dae9) and 22 (commit
+65a9d04) are the earlier release runs. The out-of-context figures come from `runs/ooc`,
 and the simulation figures from the commit that carries this README unless
 a row names another.
 
@@ -100,7 +97,7 @@ a row names another.
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 288.00 UI (release run on commit 86cdf13, route 20; the same on routes 18 and 19) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit 86cdf13, route 20, and again on commit 9355563 with the probe's new pipeline), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit 86cdf13, route 20); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
-| Grade 8 closure, every clock | met on all four seeds | route 22 (release run, commit 65a9d04), seeds 1 to 4: clk_proc 106.26, 103.61, 100.86, 104.05 MHz; sclk_left 133.32, 136.04, 134.44, 138.05; sclk_right 139.22, 144.93, 142.13, 134.03; clk_eth 134.39, 129.82, 149.84, 148.17; clk_rx 196.19, 149.93, 200.24, 194.55; clk_mgmt 123.73, 126.98, 117.74, 125.55; no failing endpoint in the census of the six clocks (census of commit 19f2f8d on the routed files) |
+| Grade 8 closure, every clock | met on all four seeds | route 23 (release run, commit 70760f2), seeds 1 to 4: clk_proc 106.26, 103.61, 100.86, 104.05 MHz; sclk_left 133.32, 136.04, 134.44, 138.05; sclk_right 139.22, 144.93, 142.13, 134.03; clk_eth 134.39, 129.82, 149.84, 148.17; clk_rx 196.19, 149.93, 200.24, 194.55; clk_mgmt 123.73, 126.98, 117.74, 125.55; no failing endpoint in the census of the six clocks, whose self-check passed on every seed (the same figures as route 22 on commit 65a9d04, the same RTL) |
 | Grade 7 closure, every clock | not met | route 22, grade 7 seed 1 (commit 65a9d04, 5/2 netlist, `runs/route22`): clk_proc 91.27 MHz (100 timed, 93.33 needed at 7/3), sclk_left 105.36, sclk_right 111.20 and clk_eth 119.90 missed; clk_rx 157.88 and clk_mgmt 97.86 met; hold and every crossing met (known issue 2). Route 20 (commit 86cdf13) gave clk_proc 80.16, sclk_left 112.84, sclk_right 107.94 MHz and missed hold by 72 ps |
 | Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19, 20 and 22 | `tools/crossing_check.py` on route 22 (commit 65a9d04), grade 8 seeds 1 to 4 and grade 7 seed 1: 6,258 paths in 39 listed crossings, none unlisted, every bound and skew limit met (seed 2: frame-done toggles spread 0.740 ns against 2.2 ns, side beats 0.150 ns against 0.5 ns; grade 7: 0.636 and 0.178 ns); in CI the netlist is checked against the list |
 | Hold at every clock | met at grade 8 and at grade 7 on route 22 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance on route 22 (commit 65a9d04): grade 8 seeds 1 to 4 worst slack 0.059 ns and grade 7 seed 1 0.094 ns over 83,512 endpoint arrivals. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
@@ -111,7 +108,7 @@ a row names another.
 | Planted faults caught by CI | met | 4 of the 4 listed faults that are not equivalent, one of them in the constraints; 1 more listed as equivalent with its reason (`tests/mutants`) |
 | Control over UDP, ARP and ICMP echo, MDIO master, status LEDs | met in simulation | case `control_udp`: ARP, echo, register access, every dropped-frame kind and its counter, MDIO reads and writes to a PHY model, the four LEDs; every case loads its forest and reads its spy over UDP |
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
-| Release checks | run, grade 8 not met | `make release` from a clean clone of commit 65a9d04 with an empty HOME (route 22, `runs/route22`): line coverage of `rtl/` by the seven CI cases 94.3% (2,675 of 2,838 lines), multiplier model 39,998/0, block RAM model 558,578/0, four-state run 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 253,166/0 all passed; its four grade 8 routes are recorded in `runs/route22` as far as they finished. Route 20 (commit 86cdf13) met every clock but clk_proc on seeds 1, 2 and 4; route 18 (commit d8dfb89) finished every part and packed the committed seed (1,518,877 bytes, not committed) |
+| Release checks | met | `make release` from a clean clone of commit 70760f2 with an empty HOME (route 23, `runs/route23`), exit status 0: line coverage of `rtl/` by the seven CI cases 94.3% (2,675 of 2,838 lines), multiplier model 39,998/0, block RAM model 534,292/0 and RTL against netlist 24,286/0, four-state run 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 253,166/0 all passed, four grade 8 seeds met, and the committed seed packed (1,534,208 bytes, not committed) |
 
 `make ci` passed on a clean clone of commit 90c5a53 with an empty HOME in
 496 s (8.3 minutes) on 15 cores with nothing else running, against the 20
@@ -125,20 +122,13 @@ else running.
 Each item says what is missing or weak and why. Items marked *missed*
 are targets that have not been met yet, with the best figure so far.
 
-1. The release run of the closed design (route 22, commit 65a9d04) ended
-   with exit status 2: the route flow's timing census failed its
-   self-check on the committed seed 2, although nextpnr, the crossing
-   check and the hold check passed on all four seeds and the census found
-   no failing endpoint. nextpnr gives the skew of clk_bx, which reaches
-   two flip-flops through fabric routing, as a `clk-skew` step of its
-   worst clk_bx path (0.139 ns on seed 2, none on the other seeds), which
-   the census neither compared nor added to that path. Commit 19f2f8d
-   corrects this and passes on the routed files of all four seeds and of
-   grade 7 seed 1, but `make release` has not been run again with it, so
-   no clean release exit status exists. Route 21's seed 2 of the same RTL
-   failed the same way; its files were lost. Place and route took 3 to 3.2
-   hours per seed with five routes on the machine (router1 9,600 to
-   10,300 s at grade 8).
+1. Release 1.0 is commit 70760f2. The commits after it change the
+   timeline's window-tag values, the link receiver's delay bits, the
+   control transmitter's enables, the side phase detector's rounding and
+   the floorplan, for grade 7. `make ci` passes on them, but `make release`
+   has not been run on them, so the release figures are of commit 70760f2
+   alone. Route 22 of the same RTL ended with exit status 2 on the census
+   self-check that commit 19f2f8d corrected.
 2. *Missed*: timing closure at grade 7. Route 22 at grade 7 seed 1 (commit
    65a9d04, the 5/2 netlist, `runs/route22`) gave clk_proc 91.27 MHz
    (13 window-tag copies, -0.957 ns: the two values each copy selects
