@@ -37,7 +37,8 @@ First review
      - clk_proc at 100 MHz (5/2) on both grades, 7/3 only as the grade 7
        fallback, every unit timed out of context at grade 7.
      - route 1 (runs/route1): one netlist routed at grades 8 and 7, clk_proc
-       75.7 and 63.5 MHz on seed 1
+       75.7 and 63.5 MHz on seed 1; route 24 (runs/route24): the 7/3
+       fallback met at grade 7, the 5/2 netlist not
    * - R3
      - Fixed 60° sectors of 16 tracks overflow in 43% of events with 96
        uniform tracks, so the muon's own track can be lost.

@@ -176,18 +176,23 @@ and 2). With it, every right receiver stayed beside its pads and met
 sclk_right: on route 19 (grade 8 seed 2 of commit 7d30b57) and on the
 release run of route 20 (commit 86cdf13, grade 8 seed 4, sclk_right
 123.32 MHz), and no right receiver failed at grade 7 on route 20. Binding
-the left buffers in the same way gained nothing at grade 7 and was not
-kept (``runs/route20``). On the release run of route 22 (commit 65a9d04),
-which meets every clock at grade 8 on all four seeds, no right receiver
-fails at grade 8, while at grade 7 the unbound left buffers let the placer
-put lane 0's buffer in the middle of the die (sclk_left missed, README,
-known issue 2). The pictures of that release run are
-``runs/route22/placement-grade8-seed2.png`` (the committed seed),
-``runs/route22/placement-grade8-seed1.png``,
-``runs/route22/placement-grade8-seed3.png``,
-``runs/route22/placement-grade8-seed4.png`` and
-``runs/route22/placement-grade7-seed1.png``; those of route 19 show the
-placement before and after the buffer binding
+the left buffers in the same way gained nothing at grade 7 on route 20,
+when the scan control limited sclk_left. Without that binding, the release
+runs of routes 22 and 23 (commits 65a9d04 and 70760f2) meet every clock at
+grade 8 on all four seeds, while at grade 7 the placer put lane 0's buffer
+in the middle of the die (sclk_left missed, README, known issue 2). With
+the binding of the left buffers by their pads, route 24 (commit f45ae9c)
+meets sclk_left at grade 7 on the 7/3 netlist (seed 1 126.52 MHz, seed 2
+132.45 MHz).
+
+The placement pictures of the release run are
+``runs/route23/placement-grade8-seed2.png`` (the committed seed) and, for
+seeds 1, 3 and 4 of the same netlist, ``runs/route22/placement-grade8-seed1.png``,
+``runs/route22/placement-grade8-seed3.png`` and
+``runs/route22/placement-grade8-seed4.png``. Those of grade 7 with the left
+buffers bound are ``runs/route24/placement-grade7-seed2-ratio73.png`` and
+``runs/route24/placement-grade7-seed1-ratio73.png``. Those of route 19 show
+the placement before and after the right buffer binding
 (``runs/route19/placement-grade8-seed2.png`` and
 ``runs/route19/placement-anchor-grade8-seed2.png``).
 

@@ -49,10 +49,13 @@ PROC_RATIO  clk_proc       Core PLL (CLKI, FB, OP)  VCO                Cycles pe
 7/3         93.33 MHz      3, 7, 6                  560 MHz            42
 =========== ============== ======================== ================== ==================
 
-Both grades are built with 5/2. The 7/3 ratio is the fallback for grade 7 only
-and is kept buildable. The lane PLLs use CLKI 1, FB 6 and OP 2 (VCO 480 MHz,
-240 MHz out). No legal VCO frequency serves both 240 MHz and 100 MHz, so the
-processing clock has its own PLL.
+Grade 8 is built with 5/2. Grade 7 is built with 7/3, its fallback, because
+the 5/2 netlist did not reach 100 MHz at grade 7 in three routes (README,
+known issues). The event rate and the latency in UI are the same at both
+ratios, and the latency budget below keeps 2.4 ns spare at 7/3. Build the
+grade 7 netlist with ``PROC_RATIO_NUM=7 PROC_RATIO_DEN=3``. The lane PLLs use
+CLKI 1, FB 6 and OP 2 (VCO 480 MHz, 240 MHz out). No legal VCO frequency
+serves both 240 MHz and 100 MHz, so the processing clock has its own PLL.
 
 Lane frames
 -----------

@@ -61,6 +61,7 @@ Full-size runs are outside CI:
 | `make release-checks` | netlist smoke run, four-state run, line coverage and cell model tests, about 1.5 hours |
 | `make pnr-grades` | the same netlist at grades 8 and 7, side by side |
 | `make routes GRADE=8` | four seeds side by side |
+| `make routes GRADE=7 PROC_RATIO_NUM=7 PROC_RATIO_DEN=3` | four seeds at grade 7 with the 7/3 netlist, in `build/pnr/grade7-seedS-7-3` |
 | `make release` | every release figure: the above, four seeds at the grade and a packed bitstream of the committed seed (2), the parts side by side (`RELEASE_JOBS`, 8) |
 | `make ooc` | every unit alone, out of context at grade 7 |
 | `python3 tools/congestion_estimate.py --groups 20 PLACED.json` | routing demand of a placement and the net groups that load its hot tiles |
@@ -80,9 +81,16 @@ every crossing bound and hold (clk_proc 106.26, 103.61, 100.86 and
 104.05 MHz on seeds 1 to 4; on the committed seed 2 sclk_left 136.04,
 sclk_right 144.93, clk_eth 129.82, clk_rx 149.93, clk_mgmt 126.98), with
 no failing endpoint in the timing census of any of the six clocks and the
-census's self-check passing on every seed. The commits after it shorten
-the paths that missed at grade 7 and bind the left elastic buffers; their
-routes are route 24. Grade 7 is not met (known issue 2).
+census's self-check passing on every seed.
+
+The commits after it shorten the paths that missed at grade 7 and bind the
+left elastic buffers. With them grade 7 closes at the 7/3 fallback ratio
+(93.33 MHz) on the committed seed 2 and on seed 1: route 24
+(`runs/route24`, commit f45ae9c) meets every clock, every crossing bound
+and hold there, and the same RTL at grade 8 meets everything on seeds 1
+and 2 (clk_proc 109.33 and 109.83 MHz). Grade 7 at 100 MHz (5/2) is not
+met (known issue 2), and no release run has been made of these commits
+(known issue 1).
 
 Figures name the run that made them. Routes 18 (commit d8dfb89), 19
 (commit 7d30b57), 20 (commit 86cdf13), 21 (commit 7b9dae9) and 22 (commit
@@ -92,7 +100,7 @@ a row names another.
 
 | Requirement | State | Figure and source |
 |---|---|---|
-| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 34,274 LUT4, 7,104 CCU2C, 576 TRELLIS_DPR16X4, 36,039 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D; 56,829 TRELLIS_COMB of 83,640 (67%) after packing (clean-clone CI run of commit 65a9d04) |
+| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 34,351 LUT4, 6,760 CCU2C, 576 TRELLIS_DPR16X4, 36,423 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D; 55,878 TRELLIS_COMB of 83,640 (66%) after packing (clean-clone CI run of commit f45ae9c) |
 | Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,392/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 516/0, spy 84,950/0, monitors 3,522/0, link 33,240/0 (253,166/0 over all 216 frame positions with `LINK_SWEEP=216`, commit 9b8e3cf) |
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 288.00 UI (release run on commit 86cdf13, route 20; the same on routes 18 and 19) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit 86cdf13, route 20, and again on commit 9355563 with the probe's new pipeline), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
@@ -129,24 +137,23 @@ are targets that have not been met yet, with the best figure so far.
    has not been run on them, so the release figures are of commit 70760f2
    alone. Route 22 of the same RTL ended with exit status 2 on the census
    self-check that commit 19f2f8d corrected.
-2. *Missed*: timing closure at grade 7. Route 22 at grade 7 seed 1 (commit
-   65a9d04, the 5/2 netlist, `runs/route22`) gave clk_proc 91.27 MHz
-   (13 window-tag copies, -0.957 ns: the two values each copy selects
-   between are six levels of the timeline's logic and then cross 3.9 ns
-   of routing; a copy to three lanes' compares, -0.455 ns; a matcher
-   slot's best match into a kinematics table, 23 levels, -0.307 ns),
-   sclk_left 105.36 MHz (lane 0's elastic-buffer write data, placed 8.2 ns
-   of routing from its receiver, -1.159 ns), sclk_right 111.20 MHz (the
-   delay-bit arithmetic of lanes 18, 19, 28 and 29, 7 to 13 levels,
-   -0.661 ns) and clk_eth 119.90 MHz (the control transmitter's state into
-   its hold enables, -0.340 ns), and met clk_rx, clk_mgmt, every crossing
-   and hold. Against route 20 (commit 86cdf13: 80.16, 112.84 and
-   107.94 MHz) the framer's output-lane reset and the scorer-to-ranker path
-   no longer fail. Binding the left elastic buffers (route 20, not kept)
-   gave sclk_left nothing then, when the scan control limited it. The 7/3
-   fallback ratio is simulated but not routed: every grade 7 route so far
-   used the 5/2 netlist, whose clk_proc is 100 MHz, so its clk_proc figure
-   is compared with 93.33 MHz only as an indication.
+2. *Missed*: grade 7 at 100 MHz. Grade 7 closes at the 7/3 fallback
+   (Specification, Clocks), but the 5/2 netlist has not met every clock at
+   grade 7 in three routes: route 20 (commit 86cdf13, clk_proc 80.16 MHz),
+   route 22 (commit 65a9d04, clk_proc 91.27 MHz, sclk_left 105.36,
+   sclk_right 111.20, clk_eth 119.90) and route 24 (commit f45ae9c,
+   seed 1). The best, route 24 seed 1, meets clk_proc (101.47 MHz), both
+   control clocks, sclk_left, every crossing and hold, and misses
+   sclk_right at 105.23 MHz: lane 29's scan control, from the framer state
+   through the tap verdict into `run_count`, seven levels with 7.2 ns of
+   routing (-1.171 ns, 19 endpoints). The same path limits sclk_right on
+   the 7/3 routes (lane 18 into `run_empty`, 0.020 ns spare on seed 2).
+   Taking the tap verdict from registers a cycle ahead would shorten it;
+   not done. Route 24's other 5/2 seeds are listed in `runs/route24` as far
+   as they finished. Between routes 22 and 24 the timeline's window-tag
+   values, the link receiver's delay bits, the transmitter's enables and
+   the side phase detector's rounding were shortened and the left elastic
+   buffers bound by their pads.
 3. The link receiver judges a scan tap only on frames at a frame boundary
    it holds and starts a new window where the frame moves by a bit, so its
    unit testbench passes (29,188/0 in CI, 248,526/0 over all 216 frame
