@@ -180,10 +180,11 @@ the left buffers in the same way gained nothing at grade 7 on route 20,
 when the scan control limited sclk_left. Without that binding, the release
 runs of routes 22 and 23 (commits 65a9d04 and 70760f2) meet every clock at
 grade 8 on all four seeds, while at grade 7 the placer put lane 0's buffer
-in the middle of the die (sclk_left missed, README, known issue 2). With
+in the middle of the die (sclk_left missed on route 22). With
 the binding of the left buffers by their pads, route 24 (commit f45ae9c)
-meets sclk_left at grade 7 on the 7/3 netlist (seed 1 126.52 MHz, seed 2
-132.45 MHz).
+meets sclk_left at grade 7 on the 7/3 netlist on all four seeds (126.52
+to 135.87 MHz), where the same RTL with the left buffers unbound missed it
+on seed 1 (115.96 MHz).
 
 The placement pictures of the release run are
 ``runs/route23/placement-grade8-seed2.png`` (the committed seed) and, for

@@ -85,9 +85,9 @@ census's self-check passing on every seed.
 
 The commits after it shorten the paths that missed at grade 7 and bind the
 left elastic buffers. With them grade 7 closes at the 7/3 fallback ratio
-(93.33 MHz) on the committed seed 2 and on seed 1: route 24
-(`runs/route24`, commit f45ae9c) meets every clock, every crossing bound
-and hold there, and the same RTL at grade 8 meets everything on seeds 1
+(93.33 MHz) on all four seeds: route 24 (`runs/route24`, commit f45ae9c)
+meets every clock, every crossing bound and hold at grade 7 seeds 1 to 4
+(clk_proc 97.53, 94.50, 97.44 and 97.52 MHz), and the same RTL at grade 8 meets everything on seeds 1
 and 2 (clk_proc 109.33 and 109.83 MHz). Grade 7 at 100 MHz (5/2) is not
 met (known issue 2), and no release run has been made of these commits
 (known issue 1).
@@ -106,7 +106,7 @@ a row names another.
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit 86cdf13, route 20, and again on commit 9355563 with the probe's new pipeline), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit 86cdf13, route 20); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
 | Grade 8 closure, every clock | met on all four seeds | route 23 (release run, commit 70760f2), seeds 1 to 4: clk_proc 106.26, 103.61, 100.86, 104.05 MHz; sclk_left 133.32, 136.04, 134.44, 138.05; sclk_right 139.22, 144.93, 142.13, 134.03; clk_eth 134.39, 129.82, 149.84, 148.17; clk_rx 196.19, 149.93, 200.24, 194.55; clk_mgmt 123.73, 126.98, 117.74, 125.55; no failing endpoint in the census of the six clocks, whose self-check passed on every seed (the same figures as route 22 on commit 65a9d04, the same RTL) |
-| Grade 7 closure, every clock | not met | route 22, grade 7 seed 1 (commit 65a9d04, 5/2 netlist, `runs/route22`): clk_proc 91.27 MHz (100 timed, 93.33 needed at 7/3), sclk_left 105.36, sclk_right 111.20 and clk_eth 119.90 missed; clk_rx 157.88 and clk_mgmt 97.86 met; hold and every crossing met (known issue 2). Route 20 (commit 86cdf13) gave clk_proc 80.16, sclk_left 112.84, sclk_right 107.94 MHz and missed hold by 72 ps |
+| Grade 7 closure, every clock | met at the 7/3 fallback on all four seeds; 100 MHz (5/2) not met | route 24 (commit f45ae9c, the 7/3 netlist, `runs/route24`), seeds 1 to 4: clk_proc 97.53, 94.50, 97.44, 97.52 MHz against 93.33; sclk_left 126.52, 132.45, 131.51, 135.87; sclk_right 125.61, 120.31, 121.04, 123.32; clk_eth 145.29, 132.01, 153.78, 146.03; clk_rx 194.70, 151.81, 169.03, 161.58; clk_mgmt 119.98, 116.63, 108.34, 121.39; no failing endpoint in the census of the six clocks, every crossing and hold met. The 5/2 netlist at grade 7 seed 1 met clk_proc (101.47 MHz) and missed sclk_right (105.23, known issue 2) |
 | Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19, 20 and 22 | `tools/crossing_check.py` on route 22 (commit 65a9d04), grade 8 seeds 1 to 4 and grade 7 seed 1: 6,258 paths in 39 listed crossings, none unlisted, every bound and skew limit met (seed 2: frame-done toggles spread 0.740 ns against 2.2 ns, side beats 0.150 ns against 0.5 ns; grade 7: 0.636 and 0.178 ns); in CI the netlist is checked against the list |
 | Hold at every clock | met at grade 8 and at grade 7 on route 22 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance on route 22 (commit 65a9d04): grade 8 seeds 1 to 4 worst slack 0.059 ns and grade 7 seed 1 0.094 ns over 83,512 endpoint arrivals. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
 | Scorer growth with the quality feature at most 1.10 | met | 1.080 in LUT4, 1.045 in LUT4 positions (`rtl/score/ooc.sh` on commit 76a63f8, `runs/ooc`; 1.092 and 1.051 on commit 5e15d20) |

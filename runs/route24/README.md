@@ -24,6 +24,9 @@ side on 15 cores, beside the release run of route 23.
 | 9b830d2 | 7/3 | 7, 1 | 90.49 | 109.02 | 123.20 | 127.63 | 140.47 | 107.82 | copy 5 to the reference groups, -0.337; lane 1's scan control, -0.841 | 0.094 | 94.4 min, status 1 |
 | f45ae9c | 7/3 | 7, 1 | 97.53 | 126.52 | 125.61 | 145.29 | 194.70 | 119.98 | none | 0.094 | 85.7 min, status 0 |
 | f45ae9c | 7/3 | 7, 2 | 94.50 | 132.45 | 120.31 | 132.01 | 151.81 | 116.63 | none | 0.094 | 70.0 min, status 0 |
+| f45ae9c | 7/3 | 7, 3 | 97.44 | 131.51 | 121.04 | 153.78 | 169.03 | 108.34 | none | 0.094 | 84.1 min, status 0 |
+| f45ae9c | 7/3 | 7, 4 | 97.52 | 135.87 | 123.32 | 146.03 | 161.58 | 121.39 | none | 0.094 | 77.0 min, status 0 |
+| f45ae9c, floorplan of 214df8a | 7/3 | 7, 1 | 92.88 | 115.96 | 118.58 | 148.19 | 154.08 | 109.17 | window-tag copy to lane 21's verdict, -0.053; lanes 10 and 11 (elastic-buffer write data, -0.292), lane 29's scan control | 0.094 | 137.8 min, status 1 |
 | f45ae9c | 5/2 | 7, 1 | 101.47 | 136.00 | 105.23 | 143.78 | 161.84 | 137.57 | lane 29's scan control, framer to `run_count`, 7 levels, 7.2 ns of routing, -1.171 | 0.094 | 91.7 min, status 1 |
 | f45ae9c | 5/2 | 8, 1 | 109.33 | 145.62 | 128.19 | 162.39 | 177.53 | 145.86 | none | 0.059 | 87.5 min, status 0 |
 | f45ae9c | 5/2 | 8, 2 | 109.83 | 155.59 | 129.65 | 163.29 | 181.55 | 128.24 | none | 0.017 | 65.9 min, status 0 |
@@ -46,12 +49,15 @@ Hold check passed: 84354 endpoint arrivals, worst slack 0.094 ns
 
 The timeline change alone (9b830d2) removed the window-tag values from the
 failing paths, and the copy to the compares and verdicts then limited
-clk_proc. With the other three changes, both 7/3 seeds and both grade 8
-seeds meet every clock. The 5/2 netlist at grade 7 now meets clk_proc on
+clk_proc. With the other three changes, all four 7/3 seeds and both
+grade 8 seeds meet every clock. The same RTL with the left elastic buffers
+left to the placer (the floorplan of commit 214df8a) misses clk_proc and
+sclk_left on seed 1, with lanes 10 and 11's buffer writes among the
+failing paths, so the binding is what met sclk_left. The 5/2 netlist at grade 7 now meets clk_proc on
 seed 1, and misses sclk_right at one lane's scan control, the path that
 also sets sclk_right's margin at 7/3 (0.020 ns on seed 2, lane 18 into
 `run_empty`). The left elastic buffers, bound by their pads, no longer
 limit sclk_left at any run.
 
-Not run: `make release` of commit f45ae9c or later, and the full set of
-four seeds at 7/3 and at grade 8 on that commit as far as the table shows.
+Not run: `make release` of commit f45ae9c or later, and grade 8 seeds 3
+and 4 of that commit.
