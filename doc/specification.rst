@@ -596,7 +596,7 @@ later, so the latency from the latest lane is 279 to 288 UI (581.3 to
 
 A left lane is timed exactly as a right one while the two lane PLLs differ by
 a whole number of UI. If they differ by a further fraction f of a UI, with
-|f| at most 0.5 after rounding, the launch from a left earliest lane moves by
+f between −0.5 and 0.5 after rounding, the launch from a left earliest lane moves by
 f, and the latency from it is 287 − f to 288 − f UI, 286.5 to 288.5 UI in the
 worst case (596.9 to 601.0 ns). It exceeds 600 ns only when the left lane
 PLL runs early by a fraction of a UI and the earliest lane is a left one.
