@@ -28,6 +28,7 @@ side on 15 cores, beside the release run of route 23.
 | f45ae9c | 7/3 | 7, 4 | 97.52 | 135.87 | 123.32 | 146.03 | 161.58 | 121.39 | none | 0.094 | 77.0 min, status 0 |
 | f45ae9c, floorplan of 214df8a | 7/3 | 7, 1 | 92.88 | 115.96 | 118.58 | 148.19 | 154.08 | 109.17 | window-tag copy to lane 21's verdict, -0.053; lanes 10 and 11 (elastic-buffer write data, -0.292), lane 29's scan control | 0.094 | 137.8 min, status 1 |
 | f45ae9c | 5/2 | 7, 1 | 101.47 | 136.00 | 105.23 | 143.78 | 161.84 | 137.57 | lane 29's scan control, framer to `run_count`, 7 levels, 7.2 ns of routing, -1.171 | 0.094 | 91.7 min, status 1 |
+| f45ae9c with each lane's held frame tag bound beside the frame-done block (not committed) | 5/2 | 7, 1 | 101.65 | 131.42 | 105.92 | 146.46 | 148.21 | 148.79 | the output framer's lock state to lanes 0 to 3 header nibbles, -1.109; right lanes 19 to 22, 2 to 3 levels with 7.8 to 8.2 ns of routing | 0.094 | 95.8 min, status 1 |
 | f45ae9c | 5/2 | 8, 1 | 109.33 | 145.62 | 128.19 | 162.39 | 177.53 | 145.86 | none | 0.059 | 87.5 min, status 0 |
 | f45ae9c | 5/2 | 8, 2 | 109.83 | 155.59 | 129.65 | 163.29 | 181.55 | 128.24 | none | 0.017 | 65.9 min, status 0 |
 
@@ -56,7 +57,10 @@ sclk_left on seed 1, with lanes 10 and 11's buffer writes among the
 failing paths, so the binding is what met sclk_left. The 5/2 netlist at grade 7 now meets clk_proc on
 seed 1, and misses sclk_right at one lane's scan control, the path that
 also sets sclk_right's margin at 7/3 (0.020 ns on seed 2, lane 18 into
-`run_empty`). The left elastic buffers, bound by their pads, no longer
+`run_empty`). Binding each lane's held frame tag beside the frame-done
+block, so that the window-tag compares would sit by their copies, kept
+clk_proc met at 5/2 but drew the right lanes' logic toward the middle and
+lost more of sclk_right, so it was not committed. The left elastic buffers, bound by their pads, no longer
 limit sclk_left at any run.
 
 Not run: `make release` of commit f45ae9c or later, and grade 8 seeds 3
