@@ -138,21 +138,24 @@ are targets that have not been met yet, with the best figure so far.
    self-check that commit 19f2f8d corrected.
 2. *Missed*: grade 7 at 100 MHz. Grade 7 closes at the 7/3 fallback
    (Specification, Clocks), but the 5/2 netlist has not met every clock at
-   grade 7 in three routes: route 20 (commit 86cdf13, clk_proc 80.16 MHz),
-   route 22 (commit 65a9d04, clk_proc 91.27 MHz, sclk_left 105.36,
-   sclk_right 111.20, clk_eth 119.90) and route 24 (commit f45ae9c,
-   seed 1). The best, route 24 seed 1, meets clk_proc (101.47 MHz), both
-   control clocks, sclk_left, every crossing and hold, and misses
-   sclk_right at 105.23 MHz: lane 29's scan control, from the framer state
-   through the tap verdict into `run_count`, seven levels with 7.2 ns of
-   routing (-1.171 ns, 19 endpoints). The same path limits sclk_right on
-   the 7/3 routes (lane 18 into `run_empty`, 0.020 ns spare on seed 2).
-   Taking the tap verdict from registers a cycle ahead would shorten it;
-   not done. Route 24's other 5/2 seeds are listed in `runs/route24` as far
-   as they finished. Between routes 22 and 24 the timeline's window-tag
-   values, the link receiver's delay bits, the transmitter's enables and
-   the side phase detector's rounding were shortened and the left elastic
-   buffers bound by their pads.
+   grade 7 in three attempts: route 20 (commit 86cdf13, clk_proc
+   80.16 MHz), route 22 (commit 65a9d04, clk_proc 91.27 MHz, sclk_left
+   105.36, sclk_right 111.20, clk_eth 119.90) and route 24 (commit
+   f45ae9c, four seeds). The best, route 24 seed 1, meets clk_proc
+   (101.47 MHz), both control clocks, sclk_left, every crossing and hold,
+   and misses sclk_right at 105.23 MHz: lane 29's scan control, from the
+   framer state through the tap verdict into `run_count`, seven levels with
+   7.2 ns of routing (-1.171 ns). Seeds 2 to 4 give clk_proc 96.64, 95.48
+   and 98.00 MHz, limited by the window-tag copy into the timeline's
+   reference groups and by a lane verdict into the list writes (8.6 to
+   9.3 ns of routing), and sclk_right 110.98, 119.98 and 117.41 MHz (the
+   same scan control path, and the output framer's lock state into the
+   header nibbles). The scan control path also sets sclk_right's 0.020 ns
+   margin at 7/3 seed 2. Taking the tap verdict from registers a cycle
+   ahead, and keeping the window-tag compares beside their copies, would
+   address them; a binding of the held frame tags beside the frame-done
+   block kept clk_proc but lost sclk_right and was not committed
+   (`runs/route24`).
 3. The link receiver judges a scan tap only on frames at a frame boundary
    it holds and starts a new window where the frame moves by a bit, so its
    unit testbench passes (29,188/0 in CI, 248,526/0 over all 216 frame

@@ -28,6 +28,9 @@ side on 15 cores, beside the release run of route 23.
 | f45ae9c | 7/3 | 7, 4 | 97.52 | 135.87 | 123.32 | 146.03 | 161.58 | 121.39 | none | 0.094 | 77.0 min, status 0 |
 | f45ae9c, floorplan of 214df8a | 7/3 | 7, 1 | 92.88 | 115.96 | 118.58 | 148.19 | 154.08 | 109.17 | window-tag copy to lane 21's verdict, -0.053; lanes 10 and 11 (elastic-buffer write data, -0.292), lane 29's scan control | 0.094 | 137.8 min, status 1 |
 | f45ae9c | 5/2 | 7, 1 | 101.47 | 136.00 | 105.23 | 143.78 | 161.84 | 137.57 | lane 29's scan control, framer to `run_count`, 7 levels, 7.2 ns of routing, -1.171 | 0.094 | 91.7 min, status 1 |
+| f45ae9c | 5/2 | 7, 2 | 96.64 | 130.31 | 110.98 | 129.95 | 184.06 | 118.29 | window-tag copy to the reference groups, -0.348; lane 5's verdict to the list writes, 9.3 ns of routing, -0.333; lane 29's scan control, -0.679; the output framer's lock state, -0.591 | 0.094 | 77.9 min, status 1 |
+| f45ae9c | 5/2 | 7, 3 | 95.48 | 135.87 | 119.98 | 130.06 | 175.07 | 123.24 | window-tag copy to the reference groups, -0.473; lane 18 into the output framer, -0.003 | 0.063 | 82.1 min, status 1 |
+| f45ae9c | 5/2 | 7, 4 | 98.00 | 132.57 | 117.41 | 134.17 | 147.56 | 117.22 | lane 5's verdict to the list writes, -0.204; lane 29's scan control, -0.185; the output framer's lock state, -0.115 | 0.094 | 81.7 min, status 1 |
 | f45ae9c with each lane's held frame tag bound beside the frame-done block (not committed) | 5/2 | 7, 1 | 101.65 | 131.42 | 105.92 | 146.46 | 148.21 | 148.79 | the output framer's lock state to lanes 0 to 3 header nibbles, -1.109; right lanes 19 to 22, 2 to 3 levels with 7.8 to 8.2 ns of routing | 0.094 | 95.8 min, status 1 |
 | f45ae9c | 5/2 | 8, 1 | 109.33 | 145.62 | 128.19 | 162.39 | 177.53 | 145.86 | none | 0.059 | 87.5 min, status 0 |
 | f45ae9c | 5/2 | 8, 2 | 109.83 | 155.59 | 129.65 | 163.29 | 181.55 | 128.24 | none | 0.017 | 65.9 min, status 0 |
@@ -54,10 +57,15 @@ clk_proc. With the other three changes, all four 7/3 seeds and both
 grade 8 seeds meet every clock. The same RTL with the left elastic buffers
 left to the placer (the floorplan of commit 214df8a) misses clk_proc and
 sclk_left on seed 1, with lanes 10 and 11's buffer writes among the
-failing paths, so the binding is what met sclk_left. The 5/2 netlist at grade 7 now meets clk_proc on
-seed 1, and misses sclk_right at one lane's scan control, the path that
-also sets sclk_right's margin at 7/3 (0.020 ns on seed 2, lane 18 into
-`run_empty`). Binding each lane's held frame tag beside the frame-done
+failing paths, so the binding is what met sclk_left. The 5/2 netlist at grade 7 meets clk_proc on seed 1 only (101.47 MHz;
+95.48 to 98.00 MHz on seeds 2 to 4) and misses sclk_right on every seed
+(105.23 to 119.98 MHz). clk_proc is then limited by the window-tag copy
+to the timeline's reference groups and by a lane verdict into the list
+writes, each with 8.6 to 9.3 ns of routing over two to six levels, and
+sclk_right by lane 29's scan control (framer state through the tap verdict
+into `run_count`), the same path that sets sclk_right's margin at 7/3
+(0.020 ns on seed 2, lane 18 into `run_empty`), and by the output
+framer's lock state into the header nibbles. Binding each lane's held frame tag beside the frame-done
 block, so that the window-tag compares would sit by their copies, kept
 clk_proc met at 5/2 but drew the right lanes' logic toward the middle and
 lost more of sclk_right, so it was not committed. The left elastic buffers, bound by their pads, no longer
