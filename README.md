@@ -118,11 +118,10 @@ a row names another.
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
 | Release checks | met | `make release` from a clean clone of commit 70760f2 with an empty HOME (route 23, `runs/route23`), exit status 0: line coverage of `rtl/` by the seven CI cases 94.3% (2,675 of 2,838 lines), multiplier model 39,998/0, block RAM model 534,292/0 and RTL against netlist 24,286/0, four-state run 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 253,166/0 all passed, four grade 8 seeds met, and the committed seed packed (1,534,208 bytes, not committed) |
 
-`make ci` passed on a clean clone of commit c89097a with an empty HOME in
-313 s (5.2 minutes) on 15 cores while seven place-and-route runs shared the
-machine, against the 20 minutes aimed at; commit f45ae9c, with the same
-code, passed in 316 s beside the release run's routes. The commits after
-c89097a change documents and records only.
+`make ci` passed on a clean clone of commit bef3a2d with an empty HOME in
+280 s (4.7 minutes) on 15 cores with nothing else running, against the 20
+minutes aimed at. Commit c89097a passed in 313 s and commit f45ae9c, with
+the same code, in 316 s while place-and-route runs shared the machine.
 
 ## Known issues
 
