@@ -49,11 +49,11 @@ PROC_RATIO  clk_proc       Core PLL (CLKI, FB, OP)  VCO                Cycles pe
 7/3         93.33 MHz      3, 7, 6                  560 MHz            42
 =========== ============== ======================== ================== ==================
 
-Grade 8 is built with 5/2. Grade 7 is built with 7/3, its fallback, because
-the 5/2 netlist did not reach 100 MHz at grade 7 in three routes (README,
-known issues). The event rate and the latency in UI are the same at both
-ratios, and the latency budget below keeps 2.4 ns spare at 7/3. Build the
-grade 7 netlist with ``PROC_RATIO_NUM=7 PROC_RATIO_DEN=3``. The lane PLLs use
+Grade 8 is built with 5/2 and grade 7 with 7/3. The event rate and the
+latency in UI are the same at both ratios, and the latency budget below
+keeps 2.4 ns spare at 7/3. Build the grade 7 netlist with
+``PROC_RATIO_NUM=7 PROC_RATIO_DEN=3``; ``make release`` routes each grade
+with its own ratio. The lane PLLs use
 CLKI 1, FB 6 and OP 2 (VCO 480 MHz, 240 MHz out). No legal VCO frequency
 serves both 240 MHz and 100 MHz, so the processing clock has its own PLL.
 

@@ -1,12 +1,12 @@
 # Release checks, run outside CI
 
-PHONY_RELEASE = routes-packed pack-routed
+PHONY_RELEASE = routes-packed routes-grade8 routes-grade7 pack-routed
 .PHONY: $(PHONY_RELEASE) release release-checks tb-sustained clockloss-full link-unit bitstream multiplier-model block-ram-model sim-netlist netlist-smoke fourstate fourstate-planted coverage
 
 # Every release figure, from a clean checkout
-# The parts run side by side; the four routes take most of the time
+# The parts run side by side; the eight routes take most of the time
 RELEASE_JOBS ?= 8
-RELEASE_PARTS = release-checks tb-sustained tb-long clockloss-full link-unit routes-packed
+RELEASE_PARTS = release-checks tb-sustained tb-long clockloss-full link-unit routes-grade8 routes-grade7
 
 release:
 	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) $(RELEASE_PARTS)
@@ -60,6 +60,14 @@ bitstream: routes
 
 routes-packed: synth
 	status=0; $(MAKE) routes || status=1; $(MAKE) pack-routed || status=1; exit $$status
+
+# Each grade at its own processing ratio (Specification, Clocks). The 5/2
+# netlist is made here first, because the netlist checks read it as well.
+routes-grade8: synth
+	$(MAKE) routes-packed GRADE=8 PROC_RATIO_NUM=5 PROC_RATIO_DEN=2
+
+routes-grade7:
+	$(MAKE) routes-packed GRADE=7 PROC_RATIO_NUM=7 PROC_RATIO_DEN=3
 
 pack-routed:
 	test -f $(PNR_DIR)/slt_top.config \

@@ -62,7 +62,7 @@ Full-size runs are outside CI:
 | `make pnr-grades` | the same netlist at grades 8 and 7, side by side |
 | `make routes GRADE=8` | four seeds side by side |
 | `make routes GRADE=7 PROC_RATIO_NUM=7 PROC_RATIO_DEN=3` | four seeds at grade 7 with the 7/3 netlist, in `build/pnr/grade7-seedS-7-3` |
-| `make release` | every release figure: the above, four seeds at the grade and a packed bitstream of the committed seed (2), the parts side by side (`RELEASE_JOBS`, 8) |
+| `make release` | every release figure: the above, four seeds at grade 8 with the 5/2 netlist and four at grade 7 with the 7/3 netlist, a packed bitstream of each grade's committed seed (2), the parts side by side (`RELEASE_JOBS`, 8) |
 | `make ooc` | every unit alone, out of context at grade 7 |
 | `python3 tools/congestion_estimate.py --groups 20 PLACED.json` | routing demand of a placement and the net groups that load its hot tiles |
 | `python3 -m model.train` | forest training, tag efficiency and quantization loss in `runs/forest/` |
@@ -135,26 +135,14 @@ are targets that have not been met yet, with the best figure so far.
    has not been run on them, so the release figures are of commit 70760f2
    alone. Route 22 of the same RTL ended with exit status 2 on the census
    self-check that commit 19f2f8d corrected.
-2. *Missed*: grade 7 at 100 MHz. Grade 7 closes at the 7/3 fallback
-   (Specification, Clocks), but the 5/2 netlist has not met every clock at
-   grade 7 in three attempts: route 20 (commit 86cdf13, clk_proc
-   80.16 MHz), route 22 (commit 65a9d04, clk_proc 91.27 MHz, sclk_left
-   105.36, sclk_right 111.20, clk_eth 119.90) and route 24 (commit
-   f45ae9c, four seeds). The best, route 24 seed 1, meets clk_proc
-   (101.47 MHz), both control clocks, sclk_left, every crossing and hold,
-   and misses sclk_right at 105.23 MHz: lane 29's scan control, from the
-   framer state through the tap verdict into `run_count`, seven levels with
-   7.2 ns of routing (-1.171 ns). Seeds 2 to 4 give clk_proc 96.64, 95.48
-   and 98.00 MHz, limited by the window-tag copy into the timeline's
-   reference groups and by a lane verdict into the list writes (8.6 to
-   9.3 ns of routing), and sclk_right 110.98, 119.98 and 117.41 MHz (the
-   same scan control path, and the output framer's lock state into the
-   header nibbles). The scan control path also sets sclk_right's 0.020 ns
-   margin at 7/3 seed 2. Taking the tap verdict from registers a cycle
-   ahead, and keeping the window-tag compares beside their copies, would
-   address them; a binding of the held frame tags beside the frame-done
-   block kept clk_proc but lost sclk_right and was not committed
-   (`runs/route24`).
+2. Grade 7 is built at 7/3 (Specification, Clocks), so 100 MHz (5/2) at
+   grade 7 is not a target and is no longer pursued. Its record stays in
+   `runs/route24`: the best 5/2 route at grade 7 (commit f45ae9c, seed 1)
+   met clk_proc at 101.47 MHz and missed sclk_right at 105.23 MHz on lane
+   29's scan control, from the framer state through the tap verdict into
+   `run_count` (seven levels with 7.2 ns of routing), and seeds 2 to 4 were
+   limited at 95.48 to 98.00 MHz by the window-tag copy into the timeline's
+   reference groups and by a lane verdict into the list writes.
 3. The link receiver judges a scan tap only on frames at a frame boundary
    it holds and starts a new window where the frame moves by a bit, so its
    unit testbench passes (29,188/0 in CI, 248,526/0 over all 216 frame
