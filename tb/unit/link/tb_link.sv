@@ -1078,6 +1078,141 @@ module tb_link;
   // Phases are given as the tap at which the delayed bit edge is centred
   real phases [$] = '{20.3333, 63.5, 0.3333, 40.3333, 75.3333, 61.3333, 10.3333};
 
+  // Coarse scan across a lane edge
+  // This receiver scans four taps of one frame each, as the top-level
+  // testbench builds it. Its lane edges lead the sampling edges by
+  // COARSE_SAMPLE_NS, so taps 0, 32 and 64 take one bit and tap 96 the next.
+  // Once it is aligned, each lane edge comes up to COARSE_LAG_NS late. Tap
+  // 32, the centre of the taps that take one bit, keeps 1.2 ns against that
+  // lag. Tap 48, the centre of a window run on across tap 96, keeps 0.8 ns.
+  localparam int  COARSE_TAPS      = 4;
+  localparam real COARSE_SAMPLE_NS = 2.0;
+  localparam real COARSE_LAG_NS    = 1.0;
+  localparam int  COARSE_REALIGN   = COARSE_TAPS * (1 + 12) + 36;
+  localparam int  COARSE_WATCH     = 40;
+
+  logic        coarse_reset = 1'b1;
+  logic        coarse_pad = 1'b0;
+  logic        coarse_toggle;
+  logic [7:0]  coarse_tag;
+  logic        coarse_crc_ok;
+  logic        coarse_aligned;
+  logic        coarse_loss;
+  logic [6:0]  coarse_tap;
+  logic [6:0]  coarse_width;
+  logic [35:0] coarse_read_data;
+  bit          coarse_lagging = 1'b0;
+  bit          coarse_done = 1'b0;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  link_receiver #(
+    .SCAN_TAPS   (COARSE_TAPS),
+    .SCAN_FRAMES (1)
+  ) coarse_dut (
+    .eclk, .sclk, .reset(coarse_reset), .lane_pad(coarse_pad), .done_toggle(coarse_toggle),
+    .done_tag(coarse_tag), .done_crc_ok(coarse_crc_ok), .aligned(coarse_aligned), .frame_offset(),
+    .delay_bits(), .frame_lock(), .sample_tap(coarse_tap), .scan_width(coarse_width),
+    .alignment_loss_toggle(coarse_loss), .clk_proc, .eb_read_address(6'd0), .eb_read_data(coarse_read_data)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Draw payloads and lags from a generator of their own, so that the main
+  // cases see the same random sequence with or without this one.
+  logic [31:0] coarse_random = 32'h1234_5678;
+
+  function automatic logic [31:0] coarse_draw();
+    coarse_random ^= coarse_random << 13;
+    coarse_random ^= coarse_random >> 17;
+    coarse_random ^= coarse_random << 5;
+    return coarse_random;
+  endfunction
+
+  // Send clean frames with tags counting up
+  initial begin
+    real        base;
+    longint     count = 0;
+    logic [7:0] tag = 8'd0;
+    wait (divider_reset === 1'b0);
+    base = ECLK_START - COARSE_SAMPLE_NS + 64 * UI;
+    forever begin
+      logic [183:0] payload;
+      logic [215:0] bits;
+      for (int i = 0; i < 184; i += 32)
+        payload[i +: 32] = coarse_draw();
+      bits = {SYNC_PATTERN, tag, payload, crc16(CRC_INIT, {SYNC_PATTERN, tag, payload}, 200)};
+      tag++;
+      for (int i = FRAME_BITS - 1; i >= 0; i--) begin
+        real when;
+        when = base + count * UI;
+        if (bits[i] != coarse_pad) begin
+          if (coarse_lagging)
+            when += (coarse_draw() % 1001) / 1000.0 * COARSE_LAG_NS;
+          if (when > $realtime)
+            #(when - $realtime);
+          coarse_pad = bits[i];
+        end
+        count++;
+      end
+    end
+  end
+
+  // Count published frames, bad CRCs and alignment losses
+  logic coarse_toggle_seen = 1'b0;
+  logic coarse_loss_seen = 1'b0;
+  int   coarse_published = 0;
+  int   coarse_bad = 0;
+  int   coarse_losses = 0;
+
+  always @(posedge sclk) begin
+    if (coarse_toggle !== coarse_toggle_seen) begin
+      coarse_published++;
+      if (coarse_crc_ok !== 1'b1)
+        coarse_bad++;
+    end
+    if (coarse_loss !== coarse_loss_seen)
+      coarse_losses++;
+    coarse_toggle_seen = coarse_toggle;
+    coarse_loss_seen = coarse_loss;
+  end
+
+  initial begin : coarse_case
+    string state;
+    real   start;
+    int    published;
+    int    bad;
+    int    losses;
+    wait (divider_reset === 1'b0);
+    repeat (20) @(posedge sclk);
+    coarse_reset <= 1'b0;
+    start = $realtime;
+
+    // align without lag
+    while (coarse_aligned !== 1'b1 && $realtime < start + COARSE_REALIGN * FRAME_NS)
+      @(posedge sclk);
+    check(coarse_aligned === 1'b1,
+          $sformatf("coarse scan: not aligned within %0d frame periods of the reset", COARSE_REALIGN));
+    state = coarse_aligned === 1'b1 ? "aligned" : "not aligned";
+    $display("tb_link: [%0.3f us] coarse scan: %s at tap %0d, scan width %0d, %0.1f frame periods after the reset",
+             $realtime / 1000.0, state, coarse_tap, coarse_width, ($realtime - start) / FRAME_NS);
+
+    // lag the lane edges and watch the published frames
+    published = coarse_published;
+    bad = coarse_bad;
+    losses = coarse_losses;
+    coarse_lagging = 1'b1;
+    start = $realtime;
+    wait_until(start + COARSE_WATCH * FRAME_NS);
+    published = coarse_published - published;
+    bad = coarse_bad - bad;
+    losses = coarse_losses - losses;
+    check(coarse_aligned === 1'b1 && losses == 0 && bad == 0 && published >= COARSE_WATCH - 1,
+          $sformatf("coarse scan: with edges up to %0.1f ns late at tap %0d, %0d frames published, %0d with a bad CRC, %0d alignment losses",
+                    COARSE_LAG_NS, coarse_tap, published, bad, losses));
+    $display("tb_link: [%0.3f us] coarse scan: edges up to %0.1f ns late for %0d frame periods: %0d frames published, %0d bad, %0d losses, tap %0d",
+             $realtime / 1000.0, COARSE_LAG_NS, COARSE_WATCH, published, bad, losses, coarse_tap);
+    coarse_done = 1'b1;
+  end
+
   // Phases without jitter, the first a tie of two windows
   real steady_phases [$] = '{63.5, 5.3333, 50.3333};
 
@@ -1117,6 +1252,13 @@ module tb_link;
     sender_running = 1'b1;
     #30.1;
     divider_reset = 1'b0;
+
+    // run the coarse scan case alone
+    if ($test$plusargs("coarse_only")) begin
+      wait (coarse_done);
+      finish_run();
+    end
+
     repeat (20) @(posedge sclk);
     reset <= 1'b0;
     @(posedge sclk);
@@ -1314,6 +1456,7 @@ module tb_link;
         check(covered == FRAME_BITS, $sformatf("%0d frame positions covered, expected all", covered));
     end
     check(late_reads_missed == 0, $sformatf("%0d late buffer reads missed their cycle", late_reads_missed));
+    check(coarse_done, "the coarse scan case did not finish");
     check(frames_checked > 0 && eb_reads_checked > 0 && late_reads_checked > 0, "no frame or buffer word was checked");
     finish_run();
   end
