@@ -68,6 +68,35 @@ over UDP, and it is why instrumentation that adds processes can move the
 result: the rerun with the driver instrumented passed. At tap 48 every edge
 later than 0.883 ns took the wrong bit.
 
+The lateness was then counted at each delay line's input against the lane
+bit grid, with a count inside the delay model's existing process and a
+report from a final block, so that no process ran that had not run before. The failing run failed
+exactly as before, and commit f58516a passed as before. Over each run
+about 9.36 million lane edges were counted after the first microsecond,
+restarts included:
+
+| Run | Within 0.1 ns | 0.9 ns late or more | 1.3 ns late or more | Latest |
+|---|---|---|---|---|
+| 12b1efc, lane 14 | 46.7% | 10.9% | 0.58% (1,920 edges) | 1.9 to 2.0 ns |
+| 12b1efc, all lanes | 47.1% | 10.9% | 0.57% | 1.9 to 2.0 ns |
+| f58516a, all lanes | 47.2% | 11.2% | 0.54% | 1.9 to 2.0 ns |
+
+The six lanes that the case reads from the lane monitors show the
+difference between the two receivers:
+
+| Lane | 12b1efc CRC errors, losses | f58516a CRC errors, losses |
+|---|---|---|
+| 0 | 0, 25 | 0, 25 |
+| 5 | 0, 25 | 0, 25 |
+| 14 | 4, 26 | 0, 25 |
+| 17 | 0, 25 | 0, 25 |
+| 26 | 2, 27 | 0, 25 |
+| 29 | 0, 26 | 0, 25 |
+
+Each of the 25 restarts costs one loss, so lanes 14, 26 and 29 lost frame
+lock outside the restarts at 12b1efc. Only lane 14's losses fell in
+checked events.
+
 ## The commit that removed it
 
 Commit 1976751 ends a window at a passing tap whose frame has moved by a bit
@@ -119,11 +148,15 @@ with the case's end flag never set the finish check failed.
 
 ## Open
 
-The late lane edges of the top-level testbench remain. The current receiver
-centres correctly on the taps it measures, but a lane whose tap 0 fails and
-whose tap 64 passes its single frame is still centred on tap 48, where the
-late edges can cost it frame lock in the same way. That was not seen in the
-750 scans above. Driving the pins of lanes without a drawn phase without
-the zero delay would remove the late edges, but it changes the timing of
-every case and has not been tried. The variant with a pre-roll of 578
-events, which emptied lane 26 for about 37 events, was not traced.
+The late lane edges of the top-level testbench remain at f58516a, with the
+same distribution. The current receiver centres correctly on the taps it
+measures, but a lane whose tap 0 fails and whose tap 64 passes its single
+frame is still centred on tap 48, where the late edges can cost it frame
+lock in the same way. That was not seen in the 750 scans above. The 0.5% of
+edges that come 1.3 ns late or more would also reach a lane at tap 32, and
+it was not established when they occur (the clock-loss pauses leave the
+simulation with few events). No checked event showed them. Driving the
+pins of lanes without a drawn phase without the zero delay should remove
+the late edges, but it changes the timing of every case and has not been
+tried. The variant with a pre-roll of 578 events, which emptied lane 26 for
+about 37 events, was not traced.
