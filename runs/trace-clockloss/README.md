@@ -61,8 +61,9 @@ Verilator 5.046 that assignment does not always take effect in the time
 step in which the bit is driven. In an instrumented rerun the driver set
 lane 14's bit at 1,494,006.250 ns and the pin followed at 1,494,006.904 ns,
 at the next step with other activity. Lane edges without a drawn phase
-therefore reach the delay line up to about 1 ns late, by an amount that
-depends on unrelated activity such as the control frames. This fits the
+therefore reach the delay line late, mostly by up to about 1.1 ns and
+rarely by up to 2 ns, by an amount that depends on unrelated activity such
+as the control frames. This fits the
 earlier finding that the same case passed with raw control frames and failed
 over UDP, and it is why instrumentation that adds processes can move the
 result: the rerun with the driver instrumented passed. At tap 48 every edge
@@ -70,10 +71,10 @@ later than 0.883 ns took the wrong bit.
 
 The lateness was then counted at each delay line's input against the lane
 bit grid, with a count inside the delay model's existing process and a
-report from a final block, so that no process ran that had not run before. The failing run failed
-exactly as before, and commit f58516a passed as before. Over each run
-about 9.36 million lane edges were counted after the first microsecond,
-restarts included:
+report from a final block, so that no process ran that had not run before.
+The failing run failed exactly as before, and commit f58516a passed as
+before. Over each run about 9.36 million lane edges were counted after the
+first microsecond, restarts included:
 
 | Run | Within 0.1 ns | 0.9 ns late or more | 1.3 ns late or more | Latest |
 |---|---|---|---|---|
@@ -94,8 +95,8 @@ difference between the two receivers:
 | 29 | 0, 26 | 0, 25 |
 
 Each of the 25 restarts costs one loss, so lanes 14, 26 and 29 lost frame
-lock outside the restarts at 12b1efc. Only lane 14's losses fell in
-checked events.
+lock outside the restarts at 12b1efc. Only lane 14's extra loss failed a
+check.
 
 ## The commit that removed it
 
@@ -104,7 +105,7 @@ against the passing tap before it, and commit d1f9c27 compares the bit offset
 alone for that. With them, the scan above gives the window of taps 0 to 64
 and the centre tap 32, which keeps 1.283 ns against late edges. The
 receivers of 31b669d (before 1976751) and 1976751 were run in the directed
-case below, which fixes the commit.
+case below, which confirms that commit.
 
 At commit f58516a the same case passes, and no lane was centred beyond tap
 32 at any of its 25 restarts:
