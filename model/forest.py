@@ -14,6 +14,7 @@ FOREST_BASE = 0x4000
 BANK_STRIDE = 0x400
 TREE_STRIDE = 0x20
 PAD_THRESHOLD = 255
+FEATURE_COUNTS = (8, 9)
 
 
 @dataclass
@@ -27,6 +28,7 @@ class Tree:
 @dataclass
 class Forest:
     trees: list = field(default_factory=lambda: [Tree() for _ in range(NUM_TREES)])
+    features: int = 8
 
 
 def tree_leaf(tree, features):
@@ -80,14 +82,32 @@ def check(forest):
             raise ValueError("leaf out of the signed 12-bit range")
 
 
+def check_features(forest):
+    # Refuse a split on a feature that the forest was not trained on. Index 8 of an eight-feature
+    # file would read 0 on an eight-feature scorer and the quality code on a nine-feature one.
+    if forest.features not in FEATURE_COUNTS:
+        raise ValueError(f"a forest file has 8 or 9 features, not {forest.features}")
+    for number, tree in enumerate(forest.trees):
+        for node in range(1, NUM_SPLITS + 1):
+            if tree.feature[node] >= forest.features:
+                raise ValueError(f"tree {number} node {node} splits on feature {tree.feature[node]}, "
+                                 f"but the forest has {forest.features} features")
+
+
+def check_scorer(forest, nf):
+    if forest.features > nf:
+        raise ValueError(f"the forest needs {forest.features} features and the scorer has {nf}")
+
+
 def save(forest, path, **info):
     check(forest)
+    check_features(forest)
     # Write one line per tree to keep the file readable and its diffs small.
     trees = [json.dumps({"feature": tree.feature[1:], "threshold": tree.threshold[1:], "leaf": tree.leaf})
              for tree in forest.trees]
     with open(path, "w") as handle:
         handle.write("{\n")
-        for key, value in info.items():
+        for key, value in {**info, "features": forest.features}.items():
             handle.write(f" {json.dumps(key)}: {json.dumps(value)},\n")
         handle.write(' "trees": [\n  ' + ",\n  ".join(trees) + "\n ]\n}\n")
 
@@ -95,9 +115,12 @@ def save(forest, path, **info):
 def load(path):
     with open(path) as handle:
         document = json.load(handle)
+
+    # Read a file without the features key as an eight-feature forest
     forest = Forest([Tree([0] + entry["feature"], [0] + entry["threshold"], list(entry["leaf"]))
-                     for entry in document["trees"]])
+                     for entry in document["trees"]], document.get("features", 8))
     check(forest)
+    check_features(forest)
     return forest
 
 
@@ -147,7 +170,7 @@ def quantize(classifier, x, scale):
         leaves = [max(LEAF_MIN, min(LEAF_MAX, math.floor(scale * (offset + rate * v) + 0.5))) for v in value]
         trees.append(Tree(feature, threshold, leaves))
     trees += [Tree() for _ in range(NUM_TREES - len(trees))]
-    return Forest(trees)
+    return Forest(trees, x.shape[1])
 
 
 def choose_scale(classifier, x, quantile=0.995):
@@ -167,4 +190,5 @@ def train(x, y, seed=1, n_estimators=NUM_TREES, max_depth=DEPTH, learning_rate=0
 
 
 def copy(forest):
-    return Forest([Tree(list(tree.feature), list(tree.threshold), list(tree.leaf)) for tree in forest.trees])
+    return Forest([Tree(list(tree.feature), list(tree.threshold), list(tree.leaf)) for tree in forest.trees],
+                  forest.features)

@@ -192,7 +192,10 @@ def _load_forest(name):
         path = os.path.join(ROOT, path)
     if not os.path.exists(path):
         raise CaseError(f"forest file {path} not found (python -m model.train writes the default)")
-    return forest_module.load(path)
+    try:
+        return forest_module.load(path)
+    except (ValueError, KeyError) as error:
+        raise CaseError(f"forest file {path}: {error}") from None
 
 
 def initial_setup(case):
@@ -203,6 +206,11 @@ def initial_setup(case):
     if len(forests) == 2:
         writes += forest_module.to_register_words(forests[1], 0)
     config = Config()
+    for name, forest in zip(case.forests or ["default"], forests):
+        try:
+            forest_module.check_scorer(forest, config.nf)
+        except ValueError as error:
+            raise CaseError(f"forest {name}: {error}") from None
     for address, data in writes:
         if config.write(address, data):
             raise CaseError(f"initial write {address:04x} refused")
