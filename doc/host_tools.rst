@@ -111,6 +111,11 @@ Loading a forest
 by ``python3 -m model.train``, and follows the bank rules of the Correlator
 interface.
 
+#. It reads BUILD and compares the scorer's feature count in bits 3:0 with
+   the ``features`` count of the file. A nine-feature forest on an
+   eight-feature build stops the command before any write, because that
+   scorer would read the quality code as 0. An eight-feature forest loads on
+   either build and scores the same on both.
 #. It reads FOREST_SELECT and writes the same bank back. That select is
    acknowledged only once no earlier select is pending, so the table writes
    that follow meet a settled active bank. A bus_error here stops the command.
@@ -157,7 +162,9 @@ the spied emptied mask, as the specification's section on spy buffers
 requires. It takes the mask as it stands because a late lane, or a lane
 still qualifying after relock, cannot be recognised from its frame. The model
 sees the settings and the forest that were read with the dump, or those you
-give with the options.
+give with the options. A forest file given with ``--forest`` must not need more
+features than the NF of the comparison, from the dump or from ``--nf``.
+Otherwise the command stops with exit status 2.
 
 Bits are numbered within the 184-bit payload of an output lane, bit 183
 first on the wire. Each bit is named by its candidate rank (output lane
@@ -243,4 +250,8 @@ test_host_compare.py     no fault, a bit stuck at 1 and at 0, one late bit, outp
                          from the mask
 test_host_cli.py         each command through the loopback, exit statuses, dump and offline
                          compare
+test_host_quality.py     a nine-feature forest loaded into the inactive bank of a nine-feature
+                         build and refused by an eight-feature one before any write, an
+                         eight-feature forest on both builds, a spy dump and comparison of
+                         events scored with the quality code, which fails with ``--nf 8``
 ======================== ===================================================================

@@ -13,17 +13,18 @@ from model.frames import build_frame, parse_frame
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 FOREST_FILE = os.path.join(ROOT, "tests", "cases", "forest_default.json")
+QUALITY_FILE = os.path.join(ROOT, "tests", "cases", "forest_quality.json")
 FIRST_TAG = 0xF0
 CRC_EVENT, CRC_LANE = 5, 3
 TAG_EVENT, TAG_LANE = 9, 26
 LATE_EVENTS, LATE_LANE = range(12, 20), 28
 
 
-def make_records(count, seed=11):
+def make_records(count, seed=11, forest_file=FOREST_FILE, nf=8):
     """Board records of `count` events, tags wrapping through 0, with three kinds of emptied lane."""
     rng = numpy.random.default_rng(seed)
-    forest = forest_module.load(FOREST_FILE)
-    config = Config(banks=[None, forest], active_bank=1)
+    forest = forest_module.load(forest_file)
+    config = Config(banks=[None, forest], active_bank=1, nf=nf)
     records = []
     for number in range(count):
         tag = (FIRST_TAG + number) & 0xFF
@@ -54,3 +55,14 @@ def default_forest():
 def records49():
     print("generating 49 events with the model")
     return make_records(49)
+
+
+@pytest.fixture(scope="session")
+def quality_forest():
+    return forest_module.load(QUALITY_FILE)
+
+
+@pytest.fixture(scope="session")
+def quality_records49():
+    print("generating 49 events with the model and the nine-feature forest")
+    return make_records(49, forest_file=QUALITY_FILE, nf=9)

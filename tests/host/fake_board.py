@@ -232,9 +232,9 @@ class UdpBoard:
         self.socket.close()
 
 
-def loaded_board(records, forest, last_slot=17):
+def loaded_board(records, forest, last_slot=17, nf=8):
     """Fake board with `forest` in bank 1, bank 1 active, and the spy holding `records`."""
-    board = FakeBoard(FakeSpy(records, last_slot))
+    board = FakeBoard(FakeSpy(records, last_slot), nf)
     for tree_index, tree in enumerate(forest.trees):
         base = 0x4400 + 0x20 * tree_index
         for node in range(1, 16):

@@ -70,7 +70,8 @@ def build_parser():
     command.add_argument("--forest", help="forest file to use instead of the spied bank")
     command.add_argument("--track-window", type=number, help="TRACK_WINDOW to use instead of the spied value")
     command.add_argument("--jet-cone", type=number, help="JET_CONE to use instead of the spied value")
-    command.add_argument("--nf", type=number, choices=(8, 9), help="feature count to use instead of BUILD")
+    command.add_argument("--nf", type=number, choices=forest_module.FEATURE_COUNTS,
+                         help="feature count to use instead of BUILD")
     command.add_argument("--sort", choices=("bit", "count"), default="bit", help="order of the bit table")
     return parser
 
@@ -107,7 +108,7 @@ def run_write(options, client):
 
 def run_load_forest(options, client):
     forest = forest_module.load(options.forest)
-    print(f"load-forest: {options.forest}", flush=True)
+    print(f"load-forest: {options.forest}, {forest.features} features", flush=True)
     load_forest(client, forest, options.bank, not options.no_select, log=log)
     print(f"load-forest: done in {client.frames_sent} frames, {client.resends} resent")
     return 0
@@ -138,9 +139,10 @@ def run_spy_compare(options, client):
     track_window = dump.track_window if options.track_window is None else options.track_window
     jet_cone = dump.jet_cone if options.jet_cone is None else options.jet_cone
     nf = dump.nf if options.nf is None else options.nf
-    if nf not in (8, 9):
+    if nf not in forest_module.FEATURE_COUNTS:
         print(f"spy-compare: NF {nf} from BUILD, give --nf", file=sys.stderr)
         return CANNOT_RUN
+    forest_module.check_scorer(forest, nf)
     print(f"spy-compare: TRACK_WINDOW {track_window}, JET_CONE {jet_cone}, NF {nf}, "
           f"forest {options.forest or f'of bank {dump.active_bank}'}", flush=True)
 

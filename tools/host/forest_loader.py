@@ -5,6 +5,7 @@ from model.forest import BANK_STRIDE, FOREST_BASE, NUM_SPLITS, NUM_TREES, TREE_S
 
 from .registers import BusError
 
+BUILD = 0x0001
 FOREST_SELECT = 0x0012
 TREE_NODES = 2 * NUM_SPLITS + 1
 
@@ -16,6 +17,10 @@ class ForestError(Exception):
 def bank_addresses(bank):
     return [FOREST_BASE + BANK_STRIDE * bank + TREE_STRIDE * tree + node
             for tree in range(NUM_TREES) for node in range(1, TREE_NODES + 1)]
+
+
+def scorer_features(client):
+    return client.read(BUILD) & 0xF
 
 
 def read_forest(client, bank):
@@ -56,6 +61,14 @@ def select_bank(client, bank, attempts, log):
 
 def load_forest(client, forest, bank=None, select=True, select_attempts=4, log=print):
     forest_module.check(forest)
+
+    # check the feature count against the build
+    nf = scorer_features(client)
+    try:
+        forest_module.check_scorer(forest, nf)
+    except ValueError as error:
+        raise ForestError(f"{error} (BUILD bits 3:0), so no table was written") from None
+    log(f"load-forest: scorer has {nf} features, the forest needs {forest.features}")
 
     # choose the inactive bank
     active = settled_bank(client)

@@ -8,9 +8,8 @@ from model.event import NUM_LANES
 from model.frames import FRAME_BITS, PAYLOAD_BITS
 from model.records import unpack_payload
 
-from .forest_loader import FOREST_SELECT, read_forest
+from .forest_loader import FOREST_SELECT, read_forest, scorer_features
 
-BUILD = 0x0001
 TRACK_WINDOW = 0x0010
 JET_CONE = 0x0011
 SPY_CONTROL = 0x2000
@@ -162,11 +161,11 @@ def read_spy(client, freeze_first=True, log=print):
         log("spy: not frozen, so the contents can change while they are read")
 
     # settings the model needs
-    build = client.read(BUILD)
+    nf = scorer_features(client)
     track_window = client.read(TRACK_WINDOW) & 0xFF
     jet_cone = client.read(JET_CONE) & 0xFF
     active_bank = client.read(FOREST_SELECT) & 1
-    log(f"spy: NF {build & 0xF}, TRACK_WINDOW {track_window}, JET_CONE {jet_cone}, bank {active_bank} active")
+    log(f"spy: NF {nf}, TRACK_WINDOW {track_window}, JET_CONE {jet_cone}, bank {active_bank} active")
     forest = read_forest(client, active_bank)
     log(f"spy: read the forest of bank {active_bank}")
 
@@ -176,7 +175,7 @@ def read_spy(client, freeze_first=True, log=print):
         raise SpyError(f"SPY_LAST_INDEX 0x{last_index:04x} out of range")
     log(f"spy: {recorded} events recorded, frozen event in slot {last_slot}")
 
-    dump = SpyDump(build & 0xF, track_window, jet_cone, active_bank, forest, frozen,
+    dump = SpyDump(nf, track_window, jet_cone, active_bank, forest, frozen,
                    (control >> 8) & 0xFF, last_slot, recorded)
     for count, slot in enumerate(slot_order(last_slot, recorded), 1):
         dump.events.append(read_event(client, slot))
