@@ -302,43 +302,44 @@ The reset column gives the value after power-up and the resets that restore
 it. A register with no entry there is a constant or shows its source as it
 stands.
 
-======== ================= ====== ======== ================== ==================================================
-Address  Name              Access Domain   Reset              Contents
-======== ================= ====== ======== ================== ==================================================
-0x0000   BOARD_ID          R      clk_eth                     0x534C5431
-0x0001   BUILD             R      clk_eth                     bits 3:0 NF, bits 7:4 cycles per event minus 40,
-                                                              bit 8 grade 7
-0x0002   SCRATCH           RW     clk_eth  0, control reset   32 bits, for bus tests
-0x0003   STATUS            R      clk_mgmt                    bit 0 clk_bx present, bit 1 lane PLLs locked,
-                                                              bit 2 core PLL locked, bit 3 processing timeline
-                                                              locked
-0x0004   IP_ADDRESS        R      clk_eth                     the board's IPv4 address, 0xC0A80A01 by default
-0x0010   TRACK_WINDOW      RW     clk_proc 32, power-up only  bits 7:0, a write above 255 stores 255
-0x0011   JET_CONE          RW     clk_proc 128, power-up only bits 7:0, a write above 255 stores 255
-0x0012   FOREST_SELECT     RW     clk_mgmt 0, power-up only   write bit 0: bank to make active, acknowledged
-                                                              after the switch; read bit 0: active bank
-0x0020   LANE_ALIGNED      R      clk_proc                    bits 29:0, lane aligned
-0x0021   LANE_EMPTIED      R      clk_proc                    bits 29:0, lanes emptied in the last event
-0x0022   EVENT_COUNT       R      clk_proc                    events processed since the timeline locked
-0x0023   TIMELINE          R      clk_proc                    bit 0 locked, bits 8:4 reference lane,
-                                                              bits 23:16 expected tag
-0x0030   DROP_FCS          RW     clk_eth  0, control reset   bits 15:0, frames dropped at step 1
-0x0031   DROP_DESTINATION  RW     clk_eth  0, control reset   bits 15:0, frames dropped at steps 3, A2 and I6
-0x0032   DROP_CHECKSUM     RW     clk_eth  0, control reset   bits 15:0, frames dropped at steps I3 and C2
-0x0033   DROP_FRAGMENT     RW     clk_eth  0, control reset   bits 15:0, frames dropped at step I5
-0x0034   DROP_OPTIONS      RW     clk_eth  0, control reset   bits 15:0, frames dropped at step I2
-0x0035   DROP_PORT         RW     clk_eth  0, control reset   bits 15:0, frames dropped at step U2
-0x0036   DROP_PROTOCOL     RW     clk_eth  0, control reset   bits 15:0, frames dropped at steps 4, A1, I1,
-                                                              I7 and C1
-0x0037   DROP_LENGTH       RW     clk_eth  0, control reset   bits 15:0, frames dropped at steps 2, I4, U1
-                                                              and U3
-0x0038   DROP_OVERFLOW     RW     clk_eth  0, control reset   bits 15:0, frames dropped at step 5
-0x0040   MDIO_COMMAND      RW     clk_mgmt 0, power-up only   write starts an MDIO frame (see MDIO)
-0x0041   MDIO_STATUS       R      clk_mgmt 0, power-up only   busy, read done, PHY answer and read data
-0x0042   PHY_CONTROL       RW     clk_mgmt 0, power-up only   write bit 0 starts a PHY reset sequence; read
-                                                              bit 0 sequence pending or running
-0x4000   FOREST            RW     clk_proc none               0x4000 + 0x400 × bank + 0x20 × tree + node
-======== ================= ====== ======== ================== ==================================================
+======== ================= ====== ======== ==================== ==================================================
+Address  Name              Access Domain   Reset                Contents
+======== ================= ====== ======== ==================== ==================================================
+0x0000   BOARD_ID          R      clk_eth                       0x534C5431
+0x0001   BUILD             R      clk_eth                       bits 3:0 NF, bits 7:4 cycles per event minus 40,
+                                                                bit 8 grade 7
+0x0002   SCRATCH           RW     clk_eth  0, control reset     32 bits, for bus tests
+0x0003   STATUS            R      clk_mgmt                      bit 0 clk_bx present, bit 1 lane PLLs locked,
+                                                                bit 2 core PLL locked, bit 3 processing timeline
+                                                                locked
+0x0004   IP_ADDRESS        R      clk_eth                       the board's IPv4 address, 0xC0A80A01 by default
+0x0010   TRACK_WINDOW      RW     clk_proc 32, power-up only    bits 7:0, a write above 255 stores 255
+0x0011   JET_CONE          RW     clk_proc 128, power-up only   bits 7:0, a write above 255 stores 255
+0x0012   FOREST_SELECT     RW     clk_mgmt 0, power-up only     write bit 0: bank to make active, acknowledged
+                                                                after the switch; read bit 0: active bank
+0x0020   LANE_ALIGNED      R      clk_proc                      bits 29:0, lane aligned
+0x0021   LANE_EMPTIED      R      clk_proc                      bits 29:0, lanes emptied in the last event
+0x0022   EVENT_COUNT       R      clk_proc                      events processed since the timeline locked
+0x0023   TIMELINE          R      clk_proc                      bit 0 locked, bits 8:4 reference lane,
+                                                                bits 23:16 expected tag
+0x0024   DENSE_EVENTS      RW     clk_proc 0, processing reset   32 bits, dense events (Specification, Matching)
+0x0030   DROP_FCS          RW     clk_eth  0, control reset     bits 15:0, frames dropped at step 1
+0x0031   DROP_DESTINATION  RW     clk_eth  0, control reset     bits 15:0, frames dropped at steps 3, A2 and I6
+0x0032   DROP_CHECKSUM     RW     clk_eth  0, control reset     bits 15:0, frames dropped at steps I3 and C2
+0x0033   DROP_FRAGMENT     RW     clk_eth  0, control reset     bits 15:0, frames dropped at step I5
+0x0034   DROP_OPTIONS      RW     clk_eth  0, control reset     bits 15:0, frames dropped at step I2
+0x0035   DROP_PORT         RW     clk_eth  0, control reset     bits 15:0, frames dropped at step U2
+0x0036   DROP_PROTOCOL     RW     clk_eth  0, control reset     bits 15:0, frames dropped at steps 4, A1, I1,
+                                                                I7 and C1
+0x0037   DROP_LENGTH       RW     clk_eth  0, control reset     bits 15:0, frames dropped at steps 2, I4, U1
+                                                                and U3
+0x0038   DROP_OVERFLOW     RW     clk_eth  0, control reset     bits 15:0, frames dropped at step 5
+0x0040   MDIO_COMMAND      RW     clk_mgmt 0, power-up only     write starts an MDIO frame (see MDIO)
+0x0041   MDIO_STATUS       R      clk_mgmt 0, power-up only     busy, read done, PHY answer and read data
+0x0042   PHY_CONTROL       RW     clk_mgmt 0, power-up only     write bit 0 starts a PHY reset sequence; read
+                                                                bit 0 sequence pending or running
+0x4000   FOREST            RW     clk_proc none                 0x4000 + 0x400 × bank + 0x20 × tree + node
+======== ================= ====== ======== ==================== ==================================================
 
 No read has a side effect. A drop counter saturates at 0xFFFF, and a write
 of any data zeroes it. A processing reset keeps TRACK_WINDOW, JET_CONE
@@ -349,6 +350,12 @@ has toggled for 100 µs and cleared 1 µs after its last toggle, and bits 1
 and 2 show the PLL lock outputs. The clk_proc status registers are read
 through the bridge as they stand when the request reaches the processing
 domain.
+
+DENSE_EVENTS counts an event in the cycle of its matcher result, 24 clk_proc
+cycles after the event boundary, so a read that reaches the processing
+domain after an event's output frame has left includes that event. The
+counter saturates at 0xFFFFFFFF, and a write of any data zeroes it. A
+processing reset also zeroes it.
 
 Forest tables. Node 0 of each tree is unmapped. Nodes 1 to 15 are splits,
 with the feature index in bits 11:8 and the threshold in bits 7:0. Nodes 16 to
@@ -517,6 +524,7 @@ PHY reset sequence
 Drop counter write against a drop  The counter reads 1 after both, so no drop is lost. Other counters are
                                    not affected.
 Drop counter read against a drop   Returns the count before or after the drop.
+DENSE_EVENTS write against a count The counter reads 1 after both, so no dense event is lost.
 Frame against a full buffer        Kept or dropped by the rule under Receive buffer.
 ================================== ==========================================================================
 
@@ -612,6 +620,8 @@ addresses from 0x8000 to 0xFFFF, and every write there, return bus_error.
 The output tag of a record is the bundle tag at the time the ranked payloads
 reach the output framer, which is the tag the framer sends them with, so both
 tags of a record are equal.
+The dense flag of a record belongs to the event whose candidates the record
+holds, so it travels with the payloads and not with the bundle tag.
 
 =============== ================================ ============================================================
 Window          Address                          Contents
@@ -619,6 +629,7 @@ Window          Address                          Contents
 Input frames    0x8000 + 0x200 × slot + 0x10 ×   bits 17:0 of an elastic-buffer word, half 0 holding word
                 lane + 2 × word + half           bits 35:18
 Output records  0xE000 + 0x40 × slot + k         k 0 to 43: 11 words per output lane, forming the payload
-                                                 zero-extended to 198 bits; k 44: bundle tag in bits 15:8,
-                                                 output tag in bits 7:0; k 45 and 46: emptied mask
+                                                 zero-extended to 198 bits; k 44: dense flag in bit 16,
+                                                 bundle tag in bits 15:8, output tag in bits 7:0; k 45
+                                                 and 46: emptied mask
 =============== ================================ ============================================================

@@ -215,6 +215,26 @@ index is 127. ``n_window`` is the number of scanned tracks inside the window
 (0 to 48). Because a saturated delta gives ``dr2 ≥ 65025`` and both registers
 hold at most 255, the strict comparison never accepts a saturated pair.
 
+Dense events. Because the scan reads at most 48 ranks, a track inside the
+window can lie beyond its end, and then the match may miss a better track.
+Each slot therefore sets a flag, ``scan_cut``, when its scan stops inside
+the muon's φ window. The slot's last scanned track is the valid track that
+the scan reads last. It is the valid track with the highest list index in
+the last scanned sector ``(g + 7) mod G`` or, when that sector holds no
+valid track, in the nearest sector before it in scan order that holds one.
+``scan_cut`` is set when the muon is valid, G > 8 and the last scanned track
+has ``|dphi| < TRACK_WINDOW``, with dphi wrapped and saturated as above and
+TRACK_WINDOW the value that the event uses. A scan that covers every sector
+(G ≤ 8) never sets it, and neither does a window of 0. η plays no part, so
+the flag is set even when every track beyond the scan lies outside the
+window in η. The flag changes neither the match, nor ``n_window``, nor any
+feature.
+
+An event is dense when ``scan_cut`` is set in at least one slot, and it
+counts once however many slots set it. The DENSE_EVENTS register counts the
+dense events, and the spy keeps the dense flag of every event with its
+output record. The output frame does not carry the flag.
+
 TRACK_WINDOW and JET_CONE are 8-bit registers. A write of a larger value
 stores 255. A change takes effect at the next event boundary.
 
@@ -671,17 +691,20 @@ Spy buffers
 
 The spy buffers hold the last 48 events: the raw frames of all 30 input lanes
 (header and CRC included, before any emptying), the four output frames, and
-for every event the assembler's 30-bit emptied mask. The host model applies
+for every event the assembler's 30-bit emptied mask and the event's dense
+flag (see Matching). The host model applies
 that mask, because neither a late frame nor a lane still qualifying after
 relock can be recognised from frame contents. On a host command or a selected
 lane error in event N, the input spy completes event N and the output spy
 stops once event N's output frames are written, so both hold the same 48
 events ending at N. Input frames take 30 × 216 × 48 = 311,040 bits (17 block
-RAMs), output frames 41,472 bits (3) and the masks 1,440 bits.
+RAMs), output frames 41,472 bits (3), the masks 1,440 bits and the dense
+flags 48 bits.
 
 The host tool compares spied output frames with the model run on the spied
 input frames and masks, and counts mismatches per output bit position, so a
-stuck or late bit shows at once.
+stuck or late bit shows at once. It counts the events whose spied dense flag
+differs from the model's in the same way.
 
 Control protocol
 ----------------
