@@ -6,7 +6,7 @@ from .event import NUM_LANES, NUM_MUONS, frames_to_objects
 from .forest import BANK_STRIDE, FOREST_BASE, Forest, TREE_STRIDE, evaluate, write_node
 from .frames import build_frame, parse_frame
 from .kinematics import features, ips, ptrel
-from .matcher import match_jet, match_track
+from .matcher import match_jet, match_track, scan_cut
 from .ranking import rank
 from .records import Candidate, pack_payload
 
@@ -67,6 +67,11 @@ class EventResult:
     lane_flags: list
     candidates: list
     features: list = field(default_factory=list)
+    scan_cut: list = field(default_factory=lambda: [False] * NUM_MUONS)
+
+    @property
+    def dense(self):
+        return any(self.scan_cut)
 
 
 def lane_flags(frames, expected_tag, unaligned_mask=0, late_mask=0):
@@ -126,4 +131,5 @@ def process_event(frames, expected_tag, config, unaligned_mask=0, late_mask=0):
     tracks, muons, jets = frames_to_objects(frames, emptied_mask)
     candidates, slot_features = score_slots(muons, tracks, jets, config)
     ranked = rank(candidates)
-    return EventResult(output_frames(expected_tag, ranked), emptied_mask, flags, ranked, slot_features)
+    cuts = [scan_cut(muon, tracks, config.track_window) for muon in muons]
+    return EventResult(output_frames(expected_tag, ranked), emptied_mask, flags, ranked, slot_features, cuts)

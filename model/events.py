@@ -187,7 +187,8 @@ def generate_event(rng, tag, kind):
 
 # Directed events
 
-DIRECTED = ("tie_tracks", "tie_jets", "tie_scores", "dense26", "wrap_phi", "window_edge", "sparse12", "empty")
+DIRECTED = ("tie_tracks", "tie_jets", "tie_scores", "dense26", "wrap_phi", "window_edge", "sparse12", "empty",
+            "dense_cut", "dense_window")
 
 
 def _filler(count, keep_out, start=0):
@@ -283,6 +284,32 @@ def _directed_sparse12():
     return tracks, muons, jets
 
 
+def _directed_dense_cut(window):
+    # Fill the eight scanned sectors with tracks that end inside the window,
+    # and put the closest track just beyond them.
+    window = max(16, min(255, window))
+    below = [Track(1, 5, 0, 100 + 10 * k, 0, 2) for k in range(12)]
+    band = [Track(1, 6, window - 1, 1000 - window - 2 + (k * (2 * window - 2)) // 47, (k % 7) - 3, 2)
+            for k in range(48)]
+    beyond = [Track(1, 25, 0, 1000 + window - 2, 40, 1)]
+    beyond += [Track(1, 4, 200, 1000 + window + k, 0, 3) for k in range(5)]
+    far = [Track(1, 3, 0, 1400 + 10 * k, 1, 3) for k in range(30)]
+    muons = [Muon(1, 50, 0, 1000, 0, 12), Muon(1, 30, 0, 1450, 1, 9)]
+    jets = [Jet(1, 40, 10, 1010), Jet(1, 25, 0, 1460)]
+    return below + band + beyond + far, muons, jets
+
+
+def _directed_dense_window(window):
+    # Put all 96 tracks inside the window of the first muon.
+    window = max(2, min(255, window))
+    half = max(h for h in range(window) if 2 * h * h < window * window)
+    tracks = [Track(1, 4 + k % 6, (k * 7) % (2 * half + 1) - half, 1000 - half + (k * 2 * half) // 95,
+                    (k % 9) - 4, k % 4) for k in range(96)]
+    muons = [Muon(1, 45, 0, 1000, 1, 11)]
+    jets = [Jet(1, 50, 5, 1000)]
+    return tracks, muons, jets
+
+
 def directed_event(name, tag, track_window=32, jet_cone=128):
     if name == "tie_tracks":
         tracks, muons, jets = _directed_tie_tracks()
@@ -300,6 +327,10 @@ def directed_event(name, tag, track_window=32, jet_cone=128):
         tracks, muons, jets = _directed_sparse12()
     elif name == "empty":
         tracks, muons, jets = [], [], []
+    elif name == "dense_cut":
+        tracks, muons, jets = _directed_dense_cut(track_window)
+    elif name == "dense_window":
+        tracks, muons, jets = _directed_dense_window(track_window)
     else:
         raise ValueError(f"directed event {name!r}, expected one of {DIRECTED}")
     muons = list(muons) + [Muon() for _ in range(NUM_MUONS - len(muons))]

@@ -97,6 +97,17 @@ def scanned_ranks(muon, tracks96, window):
     return [SECTOR_SIZE * a + j for a in scan_sectors(g, count) for j in range(SECTOR_SIZE)]
 
 
+def scan_cut(muon, tracks96, window):
+    """True when the scan of a valid muon stops on a track still inside its phi window."""
+    if not muon.valid:
+        return False
+    if sector_info(tracks96)[2] <= SCAN_SECTORS:
+        return False
+    scanned = [rank for rank in scanned_ranks(muon, tracks96, window) if tracks96[rank].valid]
+    last = tracks96[scanned[-1]]
+    return abs(delta(muon.eta, muon.phi, last.eta, last.phi)[1]) < _register(window)
+
+
 def match_track(muon, tracks96, window):
     if not muon.valid:
         return NO_TRACK, None, 0

@@ -148,6 +148,22 @@ def scanned_ranks(tracks, phi, window):
     return [6 * a + j for a in scan_list(g, count) for j in range(6)]
 
 
+def scan_stops_inside(muon, tracks, window):
+    # walk the scanned sectors backwards to the last valid track read
+    if not muon.valid:
+        return False
+    boundary, present, count = sector_info(tracks)
+    if count <= 8:
+        return False
+    g = home_sector((muon.phi - min(window, 255)) % 2048, boundary, present, count)
+    for a in reversed(scan_list(g, count)):
+        for j in reversed(range(6)):
+            last = tracks[6 * a + j]
+            if last.valid:
+                return abs(deltas(muon.eta, muon.phi, last.eta, last.phi)[1]) < min(window, 255)
+    raise AssertionError("a scan of more than eight sectors read no valid track")
+
+
 def best_match(muon, tracks, ranks, window):
     best = (127, None)
     inside = 0
