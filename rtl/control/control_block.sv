@@ -71,6 +71,8 @@ module control_block #(
   input  logic        timeline_locked,
   input  logic [4:0]  reference_lane,
   input  logic [7:0]  expected_tag,
+  input  logic        match_valid,
+  input  logic        dense,
   output logic [7:0]  track_window,
   output logic [7:0]  jet_cone
 );
@@ -288,6 +290,8 @@ module control_block #(
     .timeline_locked (timeline_locked),
     .reference_lane  (reference_lane),
     .expected_tag    (expected_tag),
+    .match_valid     (match_valid),
+    .dense           (dense),
     .track_window    (track_window),
     .jet_cone        (jet_cone)
   );

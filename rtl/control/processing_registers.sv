@@ -20,6 +20,8 @@ module processing_registers (
   input  logic        timeline_locked,
   input  logic [4:0]  reference_lane,
   input  logic [7:0]  expected_tag,
+  input  logic        match_valid,
+  input  logic        dense,
 
   output logic [7:0]  track_window,
   output logic [7:0]  jet_cone
@@ -31,6 +33,7 @@ module processing_registers (
   localparam logic [15:0] LANE_EMPTIED = 16'h0021;
   localparam logic [15:0] EVENT_COUNT  = 16'h0022;
   localparam logic [15:0] TIMELINE     = 16'h0023;
+  localparam logic [15:0] DENSE_EVENTS = 16'h0024;
 
   // Clamp a written window to eight bits
   logic [7:0] clamped;
@@ -62,6 +65,21 @@ module processing_registers (
     end
   end
 
+  // Count dense events, saturating
+  // A write in the cycle of a count leaves 1, so no event is lost.
+  logic [31:0] dense_events;
+  logic        dense_counted;
+
+  assign dense_counted = match_valid && dense;
+
+  always_ff @(posedge clk)
+    if (reset)
+      dense_events <= '0;
+    else if (request && write && address == DENSE_EVENTS)
+      dense_events <= 32'(dense_counted);
+    else if (dense_counted && dense_events != '1)
+      dense_events <= dense_events + 32'd1;
+
   // Answer the owned addresses one cycle after the request
   always_ff @(posedge clk) begin
     ack       <= 1'b0;
@@ -76,6 +94,7 @@ module processing_registers (
         LANE_EMPTIED: read_data <= {2'd0, emptied_mask};
         EVENT_COUNT:  read_data <= event_count;
         TIMELINE:     read_data <= {8'd0, expected_tag, 7'd0, reference_lane, 3'd0, timeline_locked};
+        DENSE_EVENTS: read_data <= write ? '0 : dense_events;
         default:      ack <= 1'b0;
       endcase
       if (write && address >= LANE_ALIGNED && address <= TIMELINE) begin

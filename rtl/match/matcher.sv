@@ -34,7 +34,9 @@ module matcher
   output logic [15:0]                track_dr2 [NUM_MUONS],
   output logic [7:0]                 track_magnitude [NUM_MUONS],
   output logic [3:0]                 track_sigma [NUM_MUONS],
-  output logic [5:0]                 n_window [NUM_MUONS]
+  output logic [5:0]                 n_window [NUM_MUONS],
+  output logic                       scan_cut [NUM_MUONS],
+  output logic                       dense
 );
 
   // Square the window and the cone. Both registers change only at the
@@ -53,6 +55,7 @@ module matcher
       .reset,
       .event_valid,
       .event_parity,
+      .muon_valid         (muons[slot].valid),
       .muon_eta           (muons[slot].eta),
       .muon_phi           (muons[slot].phi),
       .jet_bus,
@@ -74,7 +77,8 @@ module matcher
       .track_dr2          (track_dr2[slot]),
       .track_magnitude    (track_magnitude[slot]),
       .track_sigma        (track_sigma[slot]),
-      .n_window           (n_window[slot])
+      .n_window           (n_window[slot]),
+      .scan_cut           (scan_cut[slot])
     );
   end
 
@@ -92,5 +96,15 @@ module matcher
 
   assign jet_match_valid = delay[JET_DELAY];
   assign match_valid     = delay[MATCH_DELAY];
+
+  // Merge the slot flags into the event's dense flag, valid with match_valid
+  logic [NUM_MUONS-1:0] cut_bits;
+
+  always_comb
+    for (int slot = 0; slot < NUM_MUONS; slot++)
+      cut_bits[slot] = scan_cut[slot];
+
+  always_ff @(posedge clk)
+    dense <= |cut_bits;
 
 endmodule

@@ -8,6 +8,7 @@ module matcher_slot
 
   input  logic                       event_valid,
   input  logic                       event_parity,
+  input  logic                       muon_valid,
   input  logic signed [10:0]         muon_eta,
   input  logic [10:0]                muon_phi,
   input  jet_t                       jet_bus [NUM_JETS / 2],
@@ -32,7 +33,8 @@ module matcher_slot
   output logic [15:0]                track_dr2,
   output logic [7:0]                 track_magnitude,
   output logic [3:0]                 track_sigma,
-  output logic [5:0]                 n_window
+  output logic [5:0]                 n_window,
+  output logic                       scan_cut
 );
 
   localparam int LANES  = NUM_LISTS;
@@ -71,6 +73,7 @@ module matcher_slot
       phase <= {phase[6:1], event_valid};
 
   // Latch the muon and the sector summary
+  logic               valid;
   logic signed [10:0] eta;
   logic [10:0]        phi;
   logic               parity;
@@ -81,6 +84,7 @@ module matcher_slot
 
   always_ff @(posedge clk)
     if (event_valid) begin
+      valid         <= muon_valid;
       eta           <= muon_eta;
       phi           <= muon_phi;
       parity        <= event_parity;
@@ -377,6 +381,50 @@ module matcher_slot
 
   always_ff @(posedge clk)
     window_count <= phase[7] ? 6'd0 : window_count_next;
+
+  // Keep the φ of the last valid track read
+  // A short event never sets the flag, so the scan-range bit is left out and
+  // every lane of a read sector counts. The highest valid lane holds the
+  // sector's last track in rank order.
+  logic        step_found;
+  logic [10:0] step_phi;
+  logic        last_found;
+  logic [10:0] last_phi;
+
+  always_ff @(posedge clk) begin
+    step_found <= 1'b0;
+    for (int j = 0; j < LANES; j++)
+      if (read_tag[1].active && sector_read_data[j].valid) begin
+        step_found <= 1'b1;
+        step_phi   <= sector_read_data[j].phi;
+      end
+
+    if (phase[1])
+      last_found <= 1'b0;
+    else if (step_found) begin
+      last_found <= 1'b1;
+      last_phi   <= step_phi;
+    end
+  end
+
+  // Flag a scan that stops inside the φ window
+  // The registers run free and settle two cycles after the last read, well
+  // before match_valid. Both sides are biased by 1024 so that the signed
+  // range test runs as two unsigned compares. It needs no saturation,
+  // because the window is at most 255.
+  logic [10:0] window_low;
+  logic [10:0] window_high;
+  logic [10:0] last_biased;
+  logic        cut_possible;
+
+  always_ff @(posedge clk) begin
+    window_low   <= 11'h400 - 11'(window);
+    window_high  <= 11'h400 + 11'(window);
+    last_biased  <= (phi - last_phi) ^ 11'h400;
+    cut_possible <= valid && !few_sectors && last_found;
+    scan_cut     <= cut_possible && below({12'd0, window_low}, {12'd0, last_biased})
+                    && below({12'd0, last_biased}, {12'd0, window_high});
+  end
 
   // Hold the jet result. The track result leaves without a register, in
   // the cycle of match_valid, so that the kinematics unit addresses its

@@ -33,6 +33,10 @@ module spy_buffers
   input  logic [PAYLOAD_BITS-1:0] ranked_payloads [NUM_OUT_LANES],
   input  logic [7:0]              ranked_tag,
 
+  // matcher result, the event's dense flag
+  input  logic                    match_valid,
+  input  logic                    dense,
+
   // processing register target
   input  logic                    request,
   input  logic                    withdraw,
@@ -69,6 +73,13 @@ module spy_buffers
   if (POS_RANKED <= POS_EVENT || POS_RANKED >= CYCLES_PER_EVENT + POS_EVENT) begin : g_check_order
     $error("spy_buffers: ranked output at %0d does not fall between bundles at %0d and %0d",
            POS_RANKED, POS_EVENT, CYCLES_PER_EVENT + POS_EVENT);
+  end
+
+  // Check that an event's ranked output comes after its matcher result and
+  // before the next one, so the held dense flag belongs to that output
+  if (POS_RANKED <= POS_MATCH || POS_RANKED >= CYCLES_PER_EVENT + POS_MATCH) begin : g_check_match
+    $error("spy_buffers: ranked output at %0d does not fall between matcher results at %0d and %0d",
+           POS_RANKED, POS_MATCH, CYCLES_PER_EVENT + POS_MATCH);
   end
 
   // Freeze state
@@ -170,7 +181,11 @@ module spy_buffers
   // Record word k (18 bits) goes to port k mod 8 in write cycle k div 8, at
   // address 16 x slot + 2 x cycle + port parity. Words 0 to 43 hold the four
   // payloads, eleven words each, zero-extended at the top. Word 44 holds the
-  // bundle tag and the output tag, words 45 and 46 the emptied mask.
+  // bundle tag, the output tag and the dense flag, words 45 and 46 the
+  // emptied mask. The dense flag is taken at match_valid and follows the
+  // payloads, because both come out of the same processing chain.
+  logic                     held_dense;
+  logic                     record_dense;
   logic [7:0]               held_event_tag;
   logic [NUM_LANES-1:0]     held_mask;
   logic [7:0]               record_event_tag;
@@ -210,7 +225,12 @@ module spy_buffers
       record_event_tag  <= held_event_tag;
       record_mask       <= held_mask;
       record_output_tag <= ranked_tag;
+      record_dense      <= held_dense;
     end
+
+  always_ff @(posedge clk_proc)
+    if (match_valid)
+      held_dense <= dense;
 
   // Lay out the output record
   logic [17:0] record_word [RECORD_WORDS];
@@ -224,7 +244,7 @@ module spy_buffers
       for (int word = 0; word < LANE_RECORD_WORDS; word++)
         record_word[LANE_RECORD_WORDS * lane + word] = padded[18 * (LANE_RECORD_WORDS - word) - 1 -: 18];
     end
-    record_word[TAG_WORD]      = {2'd0, record_event_tag, record_output_tag};
+    record_word[TAG_WORD]      = {1'b0, record_dense, record_event_tag, record_output_tag};
     record_word[MASK_WORD]     = 18'(record_mask[NUM_LANES-1:18]);
     record_word[MASK_WORD + 1] = record_mask[17:0];
   end

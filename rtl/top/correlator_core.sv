@@ -264,6 +264,7 @@ module correlator_core
   logic [7:0]        track_magnitude [NUM_MUONS];
   logic [3:0]        track_sigma [NUM_MUONS];
   logic [5:0]        n_window [NUM_MUONS];
+  logic              dense;
 
   /* verilator lint_off PINCONNECTEMPTY */
   matcher matcher (
@@ -292,7 +293,9 @@ module correlator_core
     .track_dr2          (track_dr2),
     .track_magnitude    (track_magnitude),
     .track_sigma        (track_sigma),
-    .n_window           (n_window)
+    .n_window           (n_window),
+    .scan_cut           (),
+    .dense              (dense)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -475,6 +478,8 @@ module correlator_core
     .ranked_valid      (ranked_valid),
     .ranked_payloads   (ranked_payloads),
     .ranked_tag        (event_tag),
+    .match_valid       (match_valid),
+    .dense             (dense),
     .request           (spy_request),
     .withdraw          (processing_withdraw),
     .write             (processing_write),
@@ -588,6 +593,8 @@ module correlator_core
     .timeline_locked           (timeline_locked),
     .reference_lane            (reference_lane),
     .expected_tag              (expected_tag),
+    .match_valid               (match_valid),
+    .dense                     (dense),
     .track_window              (track_window),
     .jet_cone                  (jet_cone)
   );

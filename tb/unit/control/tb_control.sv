@@ -121,6 +121,8 @@ module tb_control;
     .timeline_locked           (1'b1),
     .reference_lane            (5'd0),
     .expected_tag              (8'd0),
+    .match_valid               (1'b0),
+    .dense                     (1'b0),
     .track_window              (),
     .jet_cone                  ()
   );

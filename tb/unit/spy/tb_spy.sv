@@ -72,7 +72,7 @@ module tb_spy #(
     .spill_valid, .spill_index, .spill_words,
     .event_valid, .event_tag, .emptied_mask, .flag_valid,
     .flag_any ({|flag_unaligned, |flag_late, |flag_tag, |flag_crc}),
-    .ranked_valid, .ranked_payloads, .ranked_tag, .request, .withdraw (1'b0), .write, .address, .write_data, .ack, .error,
+    .ranked_valid, .ranked_payloads, .ranked_tag, .match_valid (1'b1), .dense (1'b0), .request, .withdraw (1'b0), .write, .address, .write_data, .ack, .error,
     .read_data
   );
 
