@@ -140,14 +140,15 @@ the frozen event.
 For each event the tool reads the input frame window of all 30 lanes (six
 36-bit words in twelve 18-bit halves per lane) and the 47 words of the output
 record. It rebuilds the 216-bit input frames and decodes the record into the
-four 184-bit output payloads, the bundle tag, the output tag and the 30-bit
-emptied mask. A word with a bit set where the window holds zeros stops the
+four 184-bit output payloads, the bundle tag, the output tag, the dense flag
+and the 30-bit emptied mask. A word with a bit set where the window holds zeros stops the
 command, because it shows a readout fault.
 
 The dump file is JSON. It holds the settings, the forest in the model's
 format, SPY_CONTROL and SPY_LAST_INDEX fields and one entry per event with
-frames and payloads as hex numbers. You can keep it and compare it later
-without the board.
+frames and payloads as hex numbers and the dense flag as 0 or 1. An entry
+without the dense flag makes the file malformed. You can keep it and compare
+it later without the board.
 
 The comparison report
 ---------------------
@@ -174,8 +175,9 @@ Output timing               each lane whose mismatching outputs equal the model 
                             previous event (late) or of the next event (early), and output tags
                             that carry a neighbour's tag
 Other faults                output tags that differ from the bundle tag, lanes whose frame fails
-                            its CRC, sync or tag but which are missing from the emptied mask, and
-                            readout faults such as a frozen tag that differs from the newest event
+                            its CRC, sync or tag but which are missing from the emptied mask,
+                            dense flags that differ from the model's, and readout faults such as
+                            a frozen tag that differs from the newest event
 Summary                     counts of all the above and the result, PASS or FAIL
 =========================== ===================================================================
 
@@ -190,14 +192,20 @@ A lane counts as late or early only in events with spied neighbours on both
 sides. When both neighbours have the same output, as two empty lanes do, the
 event shows no direction and is counted apart.
 
+The dense flag is compared like one more output bit. The model sets it when
+the scan of any valid muon stops inside the muon's φ window (Specification,
+Matching). The summary gives the number of events that the model finds dense
+and the number of events whose spied flag differs, and an event with a
+different flag counts as an event with a mismatch.
+
 When the spy was frozen on an event whose output frames never arrived, the
 newest output record still holds an older event. The tool then skips the
 newest event and says so in a note. Jumps in the bundle tags, as after a
 processing reset, are reported as notes too.
 
 The result is FAIL, with exit status 1, on any bit mismatch, output tag
-mismatch, emptied mask fault or readout fault, and when no event could be
-compared.
+mismatch, dense flag mismatch, emptied mask fault or readout fault, and when
+no event could be compared.
 
 Known limits
 ------------
@@ -222,7 +230,8 @@ about six seconds. They use a fake board that answers control payloads and
 implements the register map, the forest bank rules and the spy windows of
 the Correlator interface. Its spy memories are filled with 49 events from the
 model's event generator, which contain a CRC error, a tag error and a lane
-that is emptied for being late.
+that is emptied for being late. Events 30 and 31 are the directed events
+``dense_cut`` and ``dense_window``, the only dense ones.
 
 ======================== ===================================================================
 File                     What it checks
@@ -237,10 +246,11 @@ test_host_udp.py         the client and the command line over a UDP socket to th
 test_host_forest.py      loading into the inactive bank, read-back differences, the active
                          bank refused, a select pending or stalled
 test_host_spy.py         window addresses, slot order, hand-decoded halves and records, stray
-                         bits, the readout of 48 events, freeze time-out, dump files
+                         bits, the readout of 48 events, freeze time-out, dump files and
+                         their dense flags
 test_host_compare.py     no fault, a bit stuck at 1 and at 0, one late bit, output one event
                          late and one early, the spied mask applied, flagged lanes missing
-                         from the mask
+                         from the mask, the dense flag stuck at 0 and at 1
 test_host_cli.py         each command through the loopback, exit statuses, dump and offline
                          compare
 ======================== ===================================================================

@@ -3010,8 +3010,8 @@ module tb_top #(
     end
     $fdisplay(handle, " ],\n \"events\": [");
     for (int age = spy_dump_events - 1; age >= 0; age--) begin
-      string text = $sformatf("  {\"slot\": %0d, \"bundle_tag\": %0d, \"output_tag\": %0d, \"emptied_mask\": \"%08h\",",
-                              (slot + SPY_EVENTS - age) % SPY_EVENTS, tags[age][15:8], tags[age][7:0], masks[age]);
+      string text = $sformatf("  {\"slot\": %0d, \"bundle_tag\": %0d, \"output_tag\": %0d, \"emptied_mask\": \"%08h\", \"dense\": %0d,",
+                              (slot + SPY_EVENTS - age) % SPY_EVENTS, tags[age][15:8], tags[age][7:0], masks[age], tags[age][16]);
       $fdisplay(handle, "%s", text);
       text = "   \"inputs\": [";
       for (int lane = 0; lane < NUM_LANES; lane++)

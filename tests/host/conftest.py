@@ -8,7 +8,7 @@ import pytest
 from model import forest as forest_module
 from model.board import Config, process_event
 from model.event import event_to_frames
-from model.events import generate_event
+from model.events import directed_event, generate_event
 from model.frames import build_frame, parse_frame
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -17,6 +17,7 @@ FIRST_TAG = 0xF0
 CRC_EVENT, CRC_LANE = 5, 3
 TAG_EVENT, TAG_LANE = 9, 26
 LATE_EVENTS, LATE_LANE = range(12, 20), 28
+DENSE_EVENTS = (30, 31)
 
 
 def make_records(count, seed=11):
@@ -28,6 +29,8 @@ def make_records(count, seed=11):
     for number in range(count):
         tag = (FIRST_TAG + number) & 0xFF
         event, _ = generate_event(rng, tag, "mixed")
+        if number in DENSE_EVENTS:
+            event, _ = directed_event(("dense_cut", "dense_window")[number - DENSE_EVENTS[0]], tag)
         frames = event_to_frames(event)
 
         # plant a CRC error, a tag error and a late lane
@@ -41,7 +44,8 @@ def make_records(count, seed=11):
 
         result = process_event(frames, tag, config, late_mask=late)
         records.append({"inputs": frames, "outputs": [parse_frame(frame).payload for frame in result.out_frames],
-                        "bundle_tag": tag, "output_tag": tag, "mask": result.emptied_mask})
+                        "bundle_tag": tag, "output_tag": tag, "mask": result.emptied_mask,
+                        "dense": int(result.dense)})
     return records
 
 

@@ -64,7 +64,7 @@ class FakeSpy:
                 payload = record["outputs"][k // 11]
                 return 0, (payload >> (18 * (10 - k % 11))) & 0x3FFFF
             if k == 44:
-                return 0, (record["bundle_tag"] << 8) | record["output_tag"]
+                return 0, (record.get("dense", 0) << 16) | (record["bundle_tag"] << 8) | record["output_tag"]
             return 0, record["mask"] >> 18 if k == 45 else record["mask"] & 0x3FFFF
         return None
 

@@ -2,7 +2,7 @@
 
 import pytest
 
-from conftest import CRC_EVENT, CRC_LANE, LATE_EVENTS, LATE_LANE, TAG_EVENT, TAG_LANE
+from conftest import CRC_EVENT, CRC_LANE, DENSE_EVENTS, LATE_EVENTS, LATE_LANE, TAG_EVENT, TAG_LANE
 from tools.host.compare import bit_name, compare, report_lines
 from tools.host.spy import SpyDump, SpyEvent, slot_order
 
@@ -12,7 +12,8 @@ LAST_SLOT = 30
 def dump_of(records, forest):
     slots = slot_order(LAST_SLOT, len(records))
     events = [SpyEvent(slot, record["bundle_tag"], record["output_tag"], record["mask"],
-                       list(record["inputs"]), list(record["outputs"])) for slot, record in zip(slots, records)]
+                       list(record["inputs"]), list(record["outputs"]), bool(record["dense"]))
+              for slot, record in zip(slots, records)]
     return SpyDump(8, 32, 128, 1, forest, True, records[-1]["bundle_tag"], LAST_SLOT, len(records), events)
 
 
@@ -160,3 +161,27 @@ def test_wrong_output_tag_alone_fails(records49, default_forest):
     assert result.bit_mismatches == 0
     assert result.tag_mismatches == [(10, records[10]["bundle_tag"], records[10]["bundle_tag"] ^ 0x40)]
     assert not result.passed and report_lines(result)[-1] == "result: FAIL"
+
+
+# Dense flag
+
+def test_dense_events_agree(records49, default_forest):
+    records = records49[1:]
+    assert [number for number, record in enumerate(records49) if record["dense"]] == list(DENSE_EVENTS)
+    result = compare(dump_of(records, default_forest))
+    assert result.passed and result.dense_events == 2 and result.dense_mismatches == []
+    assert "  dense events, model     2" in report_lines(result)
+
+
+@pytest.mark.parametrize("value", [0, 1])
+def test_stuck_dense_flag(records49, default_forest, value):
+    records = [dict(record, dense=value) for record in records49[1:]]
+    result = compare(dump_of(records, default_forest))
+    wrong = [index for index, record in enumerate(records49[1:]) if record["dense"] != value]
+    assert not result.passed
+    assert [index for index, _, _ in result.dense_mismatches] == wrong
+    assert all(spied == bool(value) for _, _, spied in result.dense_mismatches)
+    assert result.bit_mismatches == 0 and result.mismatched_events == len(wrong)
+    lines = report_lines(result)
+    assert f"  dense flag mismatches   {len(wrong)}" in lines and lines[-1] == "result: FAIL"
+    assert any(f"dense flag {value}, the model gives {1 - value}" in line for line in lines)

@@ -1,5 +1,7 @@
 # Spy readout tests against the fake board
 
+import json
+
 import pytest
 
 from fake_board import FakeBoard, FakeSpy, Loopback, loaded_board
@@ -34,20 +36,22 @@ def test_output_record_hand_value():
     words = [0] * 47
     words[0] = 0x8             # payload bit 183 of lane 0, the valid bit of rank 0
     words[3 * 11 + 10] = 0x1   # payload bit 0 of lane 3
-    words[44] = 0x5A5B
+    words[44] = 0x15A5B        # dense flag set
     words[45] = 0x800          # lane 29
     words[46] = 0x1            # lane 0
-    payloads, bundle_tag, output_tag, mask = spy.decode_output_record(words)
+    payloads, bundle_tag, output_tag, mask, dense = spy.decode_output_record(words)
     assert payloads == [1 << 183, 0, 0, 1]
-    assert (bundle_tag, output_tag, mask) == (0x5A, 0x5B, (1 << 29) | 1)
-    event = spy.SpyEvent(0, bundle_tag, output_tag, mask, [], payloads)
+    assert (bundle_tag, output_tag, mask, dense) == (0x5A, 0x5B, (1 << 29) | 1, True)
+    words[44] = 0x05A5B
+    assert spy.decode_output_record(words)[4] is False
+    event = spy.SpyEvent(0, bundle_tag, output_tag, mask, [], payloads, dense)
     assert event.candidates(0)[0].valid == 1 and event.candidates(1)[0].valid == 0
 
 
 @pytest.mark.parametrize("index, value, reason", [
     (0, 0x10, "above the 184-bit payload"),
     (5, 0x40000, "above bit 17"),
-    (44, 0x10000, "above bit 15"),
+    (44, 0x20000, "above bit 16"),
     (45, 0x1000, "above lane 29"),
 ])
 def test_output_record_rejects_stray_bits(index, value, reason):
@@ -77,8 +81,9 @@ def test_readout_matches_stored_records(records49, default_forest):
     for event, record in zip(dump.events, records):
         assert event.inputs == record["inputs"]
         assert event.outputs == record["outputs"]
-        assert (event.bundle_tag, event.output_tag, event.emptied_mask) == \
-            (record["bundle_tag"], record["output_tag"], record["mask"])
+        assert (event.bundle_tag, event.output_tag, event.emptied_mask, event.dense) == \
+            (record["bundle_tag"], record["output_tag"], record["mask"], bool(record["dense"]))
+    assert sum(event.dense for event in dump.events) == 2
     assert "spy: freeze sent" in messages and "spy: read 48 of 48 events" in messages
 
 
@@ -103,11 +108,28 @@ def test_frozen_spy_gets_no_freeze_command(records49, default_forest):
 
 
 def test_dump_file_round_trip(tmp_path, records49, default_forest):
-    board = loaded_board(records49[:10], default_forest)
+    board = loaded_board(records49[25:35], default_forest)
     dump = spy.read_spy(RegisterClient(Loopback(board)), log=lambda text: None)
+    assert [event.dense for event in dump.events].count(True) == 2
     path = tmp_path / "spy.json"
     spy.save_dump(dump, path)
     assert spy.load_dump(path) == dump
+
+
+@pytest.mark.parametrize("change, reason", [
+    (lambda entry: entry.pop("dense"), "malformed"),
+    (lambda entry: entry.update(dense=2), "neither 0 nor 1"),
+])
+def test_dump_needs_dense_flags(tmp_path, records49, default_forest, change, reason):
+    board = loaded_board(records49[:3], default_forest)
+    dump = spy.read_spy(RegisterClient(Loopback(board)), log=lambda text: None)
+    path = tmp_path / "spy.json"
+    spy.save_dump(dump, path)
+    document = json.loads(path.read_text())
+    change(document["events"][1])
+    path.write_text(json.dumps(document))
+    with pytest.raises(SpyError, match=reason):
+        spy.load_dump(path)
 
 
 def test_bad_dump_files(tmp_path):

@@ -7,7 +7,7 @@ import numpy
 from model.frames import PAYLOAD_BITS
 from model.records import CANDIDATE_LAYOUT
 
-from .model_adapter import board_config, content_flags, expected_payloads
+from .model_adapter import board_config, content_flags, expected_dense, expected_payloads
 from .spy import NUM_OUT_LANES
 
 CANDIDATE_BITS = sum(width for _, width, _ in CANDIDATE_LAYOUT)
@@ -31,6 +31,8 @@ class Comparison:
     tags_behind: int = 0
     tags_ahead: int = 0
     mask_errors: list = field(default_factory=list)
+    dense_mismatches: list = field(default_factory=list)
+    dense_events: int = 0
     readout_errors: list = field(default_factory=list)
     notes: list = field(default_factory=list)
     bit_verdicts: dict = field(default_factory=dict)
@@ -42,7 +44,7 @@ class Comparison:
     @property
     def passed(self):
         return (self.events > 0 and self.bit_mismatches == 0 and not self.tag_mismatches
-                and not self.mask_errors and not self.readout_errors)
+                and not self.mask_errors and not self.dense_mismatches and not self.readout_errors)
 
     def nonzero_bits(self, order="bit"):
         """(lane, bit, count) of every bit with a mismatch, bit 183 of the payload first."""
@@ -111,7 +113,13 @@ def compare(dump, config=None):
         if missing:
             result.mask_errors.append((index, event.bundle_tag, missing))
 
-        mismatched = False
+        # dense flag, compared like one more output bit
+        dense = expected_dense(event.inputs, event.emptied_mask, config)
+        result.dense_events += dense
+        if event.dense != dense:
+            result.dense_mismatches.append((index, event.bundle_tag, event.dense))
+
+        mismatched = event.dense != dense
         for lane in range(NUM_OUT_LANES):
             spied = event.outputs[lane]
             difference = spied ^ expected[index][lane]
@@ -205,6 +213,8 @@ def report_lines(result, order="bit"):
                        for index, bundle, output in result.tag_mismatches])
     problems += _first([f"  event {index} (tag 0x{bundle:02x}): lanes 0x{lanes:08x} fail CRC, sync or tag "
                         "but are not in the emptied mask" for index, bundle, lanes in result.mask_errors])
+    problems += _first([f"  event {index} (tag 0x{bundle:02x}): dense flag {int(spied)}, the model gives {int(not spied)}"
+                        for index, bundle, spied in result.dense_mismatches])
     problems += [f"  {text}" for text in result.readout_errors]
     if problems:
         lines += ["", "Other faults"] + problems
@@ -216,6 +226,8 @@ def report_lines(result, order="bit"):
               f"  lanes, events each      {' '.join(str(count) for count in result.lane_events)}",
               f"  output tag mismatches   {len(result.tag_mismatches)}",
               f"  emptied mask faults     {len(result.mask_errors)}",
+              f"  dense events, model     {result.dense_events}",
+              f"  dense flag mismatches   {len(result.dense_mismatches)}",
               f"  late lanes              {sum(1 for count in result.late if count)}",
               f"  early lanes             {sum(1 for count in result.early if count)}",
               f"  readout faults          {len(result.readout_errors)}",

@@ -2,6 +2,7 @@
 
 from model.board import NUM_OUT_LANES, Config, lane_flags, score_slots
 from model.event import frames_to_objects
+from model.matcher import scan_cut
 from model.ranking import rank
 from model.records import pack_payload
 
@@ -18,6 +19,11 @@ def expected_payloads(frames, emptied_mask, config):
     candidates, _ = score_slots(muons, tracks, jets, config)
     ranked = rank(candidates)
     return [pack_payload("candidate", ranked[2 * lane:2 * lane + 2]) for lane in range(NUM_OUT_LANES)]
+
+
+def expected_dense(frames, emptied_mask, config):
+    tracks, muons, _ = frames_to_objects(frames, emptied_mask)
+    return any(scan_cut(muon, tracks, config.track_window) for muon in muons)
 
 
 def content_flags(frames, expected_tag):

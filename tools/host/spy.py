@@ -49,6 +49,7 @@ class SpyEvent:
     emptied_mask: int
     inputs: list
     outputs: list
+    dense: bool = False
 
     def candidates(self, lane):
         return unpack_payload("candidate", self.outputs[lane])
@@ -102,7 +103,7 @@ def decode_input_frame(halves, where="input"):
 
 
 def decode_output_record(words, where="output"):
-    """Return the four payloads, bundle tag, output tag and emptied mask of a record."""
+    """Return the four payloads, bundle tag, output tag, emptied mask and dense flag of a record."""
     if len(words) != RECORD_WORDS:
         raise SpyError(f"{where}: {len(words)} words, a record has {RECORD_WORDS}")
     payloads = []
@@ -114,13 +115,13 @@ def decode_output_record(words, where="output"):
             raise SpyError(f"{where}: lane {lane} has bits above the 184-bit payload")
         payloads.append(padded)
     tag_word = _check_half(words[TAG_WORD], where)
-    if tag_word >> 16:
-        raise SpyError(f"{where}: tag word 0x{tag_word:05x} has bits above bit 15")
+    if tag_word >> 17:
+        raise SpyError(f"{where}: tag word 0x{tag_word:05x} has bits above bit 16")
     mask_high = _check_half(words[MASK_HIGH_WORD], where)
     if mask_high >> (NUM_LANES - HALF_BITS):
         raise SpyError(f"{where}: mask word 0x{mask_high:05x} has bits above lane 29")
     mask = (mask_high << HALF_BITS) | _check_half(words[MASK_LOW_WORD], where)
-    return payloads, tag_word >> 8, tag_word & 0xFF, mask
+    return payloads, (tag_word >> 8) & 0xFF, tag_word & 0xFF, mask, bool(tag_word >> 16)
 
 
 # Readout
@@ -151,8 +152,9 @@ def read_event(client, slot):
     step = 2 * EB_FRAME_WORDS
     inputs = [decode_input_frame(values[step * lane:step * (lane + 1)], f"slot {slot} lane {lane}")
               for lane in range(NUM_LANES)]
-    payloads, bundle_tag, output_tag, mask = decode_output_record(values[step * NUM_LANES:], f"slot {slot} record")
-    return SpyEvent(slot, bundle_tag, output_tag, mask, inputs, payloads)
+    payloads, bundle_tag, output_tag, mask, dense = decode_output_record(values[step * NUM_LANES:],
+                                                                         f"slot {slot} record")
+    return SpyEvent(slot, bundle_tag, output_tag, mask, inputs, payloads, dense)
 
 
 def read_spy(client, freeze_first=True, log=print):
@@ -200,7 +202,7 @@ def save_dump(dump, path):
         "last_slot": dump.last_slot, "recorded": dump.recorded,
         "forest": _forest_entries(dump.forest),
         "events": [{"slot": event.slot, "bundle_tag": event.bundle_tag, "output_tag": event.output_tag,
-                    "emptied_mask": f"{event.emptied_mask:08x}",
+                    "emptied_mask": f"{event.emptied_mask:08x}", "dense": int(event.dense),
                     "inputs": [f"{frame:054x}" for frame in event.inputs],
                     "outputs": [f"{payload:046x}" for payload in event.outputs]}
                    for event in dump.events],
@@ -215,6 +217,12 @@ def _hex(text, bits, where):
     if value >> bits:
         raise SpyError(f"{where}: {text} does not fit {bits} bits")
     return value
+
+
+def _flag(value, where):
+    if value not in (0, 1):
+        raise SpyError(f"{where}: dense flag {value!r} is neither 0 nor 1")
+    return bool(value)
 
 
 def load_dump(path):
@@ -237,7 +245,7 @@ def load_dump(path):
             dump.events.append(SpyEvent(
                 entry["slot"], entry["bundle_tag"], entry["output_tag"], _hex(entry["emptied_mask"], NUM_LANES, where),
                 [_hex(text, FRAME_BITS, where) for text in entry["inputs"]],
-                [_hex(text, PAYLOAD_BITS, where) for text in entry["outputs"]]))
+                [_hex(text, PAYLOAD_BITS, where) for text in entry["outputs"]], _flag(entry["dense"], where)))
     except (KeyError, TypeError, ValueError) as error:
         raise SpyError(f"{path}: malformed dump ({error})") from None
     return dump
