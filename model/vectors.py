@@ -14,7 +14,7 @@ from .event import NUM_LANES, event_to_frames
 from .events import DIRECTED, KINDS, directed_event, generate_event
 from .frames import PAYLOAD_BITS, build_frame, frame_to_hex, parse_frame
 
-OUTPUTS = ("lanes.hex", "control.txt", "forest.txt", "expect.txt")
+OUTPUTS = ("lanes.hex", "control.txt", "forest.txt", "expect.txt", "dense.txt")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_FOREST = os.path.join(ROOT, "tests", "cases", "forest_default.json")
 MAX_SKEW = 40
@@ -343,7 +343,7 @@ def dropped_lanes(case, number):
     return mask
 
 
-def alternatives(sent, tag, configs, certain, uncertain, zeroed, processing):
+def alternatives(sent, tag, configs, certain, uncertain, zeroed, processing, dense=None):
     loose = uncertain & ~zeroed
     lanes = [lane for lane in range(NUM_LANES) if (loose >> lane) & 1]
     if len(lanes) > MAX_UNCERTAIN:
@@ -353,6 +353,8 @@ def alternatives(sent, tag, configs, certain, uncertain, zeroed, processing):
         for chosen in itertools.product((0, 1), repeat=len(lanes)):
             unaligned = sum(bit << lane for bit, lane in zip(chosen, lanes))
             result = process_event(sent, tag, config, unaligned_mask=unaligned, late_mask=certain)
+            if dense is not None:
+                dense.add(int(result.dense))
             label = "*" if zeroed else f"{result.emptied_mask:08x}"
             entry = (label, tuple(result.out_frames))
             if entry not in found:
@@ -396,7 +398,8 @@ def write_vectors(case, out_folder):
     rng = numpy.random.default_rng(case.seed)
     counts = {"alternatives": 0, "checked": 0}
     with open(os.path.join(out_folder, "lanes.hex"), "w") as lanes_file, \
-            open(os.path.join(out_folder, "expect.txt"), "w") as expect_file:
+            open(os.path.join(out_folder, "expect.txt"), "w") as expect_file, \
+            open(os.path.join(out_folder, "dense.txt"), "w") as dense_file:
         for number in range(case.events):
             tag = number % 256
             issued = [state for start, state in states[1:] if start <= number]
@@ -407,14 +410,17 @@ def write_vectors(case, out_folder):
 
             if number < case.warmup or restarting[number]:
                 expect_file.write(f"E {number} {tag} 0\n")
+                dense_file.write(f"{number} -\n")
                 continue
             configs = possible_configs(states, number, case.settle)
+            dense = set()
             try:
                 found = alternatives(sent, tag, configs, certain[number], uncertain[number], zeroed[number],
-                                     processing[number])
+                                     processing[number], dense)
             except CaseError as error:
                 raise CaseError(f"event {number}: {error}") from None
             expect_file.write(f"E {number} {tag} {len(found)}\n")
+            dense_file.write(f"{number} {''.join(str(value) for value in sorted(dense))}\n")
             for label, out_frames in found:
                 expect_file.write(f"M {label}\n")
                 for frame in out_frames:

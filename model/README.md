@@ -19,7 +19,7 @@ pip install -r requirements-model.txt
 |---|---|
 | `python -m model.tables` | `rtl/match/sine_table.hex` (1024 entries of 9 bits) and `rtl/match/ips_table.hex` (4096 entries of 8 bits) |
 | `python -m model.train` | `build/forest/*.json`, `runs/forest/figures.json`, and the testbench forests `tests/cases/forest_default.json` and `tests/cases/forest_shallow.json` |
-| `python -m model.vectors --case tests/cases/NAME.txt --out build/vectors/NAME` | the four vector files described below |
+| `python -m model.vectors --case tests/cases/NAME.txt --out build/vectors/NAME` | the five vector files described below |
 
 Every command reports its progress and exits with a non-zero status on any
 error. The vector writer removes its partial outputs when it fails.
@@ -31,11 +31,11 @@ error. The vector writer removes its partial outputs when it fails.
 | `frames` | CRC-16, frame build and parse, 4-bit words and hex form |
 | `records` | track, muon, jet and candidate records and payload packing |
 | `event` | `Event`, track dealing by φ rank, frames to objects with lane emptying |
-| `matcher` | deltas, sector boundaries, the scan rule, jet and track matching |
+| `matcher` | deltas, sector boundaries, the scan rule, jet and track matching, `scan_cut` |
 | `kinematics` | pTrel, impact significance and the scorer features |
 | `forest` | forest evaluation, register image, JSON files, training and quantization |
 | `ranking` | the per-jet ranking key |
-| `board` | `Config` with register writes, `process_event` and `empty_output_frames` |
+| `board` | `Config` with register writes, `process_event` and `empty_output_frames`; the result holds each slot's `scan_cut` and the event's `dense` flag |
 | `events` | the event generator and the directed events |
 | `train`, `vectors`, `tables` | the commands above |
 
@@ -81,7 +81,13 @@ Directives have the form `at EVENT DIRECTIVE ARGUMENTS`.
 | `directed NAME` | writer | the generated event is replaced by a directed one |
 
 The directed events are `tie_tracks`, `tie_jets`, `tie_scores`, `dense26`,
-`wrap_phi`, `window_edge`, `sparse12` and `empty`. The generated event is
+`wrap_phi`, `window_edge`, `sparse12`, `empty`, `dense_cut` and
+`dense_window`. In `dense_cut` the eight scanned sectors of muon 0 end inside
+its window, and the closest track lies just beyond them, so the event is
+dense and the match misses that track. Muon 1 of the same event does not set
+its flag below a window of 255. In `dense_window` all 96 tracks lie inside
+the window of muon 0. Both follow the case's TRACK_WINDOW, and `dense_cut`
+takes at least 16. The generated event is
 still drawn, so adding a directed event does not change the events after it.
 
 ## Vector files
@@ -92,6 +98,7 @@ still drawn, so adding a directed event does not change the events after it.
 | `control.txt` | the `at` lines of the case file in event order |
 | `forest.txt` | register writes made before the first checked event, one `ADDRESS DATA` pair per line in hex |
 | `expect.txt` | the expected output of every event |
+| `dense.txt` | one line per event, `EVENT FLAGS`, with the dense flag of every alternative (`0`, `1` or `01`), or `-` for an unchecked event |
 
 `lanes.hex` already contains the CRC and tag errors, the zero frames of a drop
 and the empty payloads described below. You must apply `skew`, `drop`,
@@ -157,7 +164,10 @@ the active bank is refused and changes nothing.
 Rarely, the scan rule misses a track that lies inside the window.
 `match_track` then returns a smaller `n_window` than `match_track_full`.
 Generated events show this for dense pairs of jets that overlap in φ. The
-expected outputs follow the scan rule, as the hardware does.
+expected outputs follow the scan rule, as the hardware does, and such an
+event is dense. In `tests/model/test_dense.py` every one of 1,600 random
+slots whose `scan_cut` stayed clear matched as `match_track_full` does. In 300 generated events topped up to 96 tracks no slot sets
+the flag at a window of 32, one at 160 and 16 at 255.
 
 The side assignment of the lanes is a case file setting. It must match the
 pin and bank plan.

@@ -23,7 +23,9 @@ Cycles are counted from `event_valid` (position `POS_EVENT`).
 | 2 to 9 | Eight sector reads, one per cycle |
 | 4 to 11 | List words enter stage 1, two cycles after their reads |
 | 8 | Jet result held, `jet_match_valid` |
-| 16 | Track result from the final reduction, `match_valid` (position `POS_MATCH`) |
+| 12 to 13 | φ of the last valid track read held in `last_phi` |
+| 15 | `scan_cut` of every slot settled |
+| 16 | Track result from the final reduction, `match_valid` (position `POS_MATCH`), and `dense` |
 | 18 | Features and candidates held, `features_valid` (position `POS_FEATURES`) |
 
 Words that enter stage 1 in cycle `d` update the running minima at the end
@@ -53,11 +55,24 @@ which the kinematics unit takes with the bundle's `muons`.
 | `track_found`, `track_index`, `track_dr2` | per slot | matched track and its rank |
 | `track_magnitude`, `track_sigma` | per slot | `min(abs(d0), 255)` and the sigma code of the matched track |
 | `n_window` | per slot | scanned tracks inside the window |
+| `scan_cut` | per slot | the scan stopped inside the muon's φ window, held from cycle 15 to the next event's scan |
+| `dense` | logic | any slot's `scan_cut`, registered, valid with `match_valid` and held until the next event |
 
 The track outputs and `n_window` come from logic after the running minima,
 which the next event clears, so they are valid only in the cycle of
 `match_valid`. A unit that needs them later must register them then, as the
 kinematics unit does.
+
+`scan_cut` is worked out beside the scan and not in it. Each cycle of the
+scan registers the φ of the highest valid lane of the sector word, which is
+the last valid track of that sector in rank order, and a second register
+keeps the latest one found. The difference from the muon's φ is then
+registered and tested against the window in two unsigned compares, with both
+sides biased by 1024. These registers run free and settle in cycle 15, so
+the flag adds no cycle to `match_valid`. The range test of the 11-bit
+difference gives the same answer as the saturated delta, because the window
+is at most 255. The spy buffers and the DENSE_EVENTS register take `dense`
+at `match_valid`.
 
 `track_window` and `jet_cone` must change only at the event boundary. Both
 are squared in a three-cycle pipeline, which that boundary hides.
