@@ -236,14 +236,14 @@ within 64 cycles, and every other target stays silent.
 =========================== ====================== ==========================================
 Target                      Decoded range          Owned addresses
 =========================== ====================== ==========================================
-processing_registers        every request          0x0010, 0x0011, 0x0020 to 0x0023
+processing_registers        every request          0x0010, 0x0011, 0x0020 to 0x0024
 lane_monitors               0x0100 to 0x01FF       all of its range
 spy_buffers                 0x2000 to 0x2002,      all of its range
                             0x8000 to 0xFFFF
 scorer                      0x4000 to 0x7FFF       0x4000 to 0x47FF
 =========================== ====================== ==========================================
 
-The register bus forwards only 0x0010, 0x0011, 0x0020 to 0x0023, 0x0100 to
+The register bus forwards only 0x0010, 0x0011, 0x0020 to 0x0024, 0x0100 to
 0x01FF, 0x2000 to 0x2002, 0x4000 to 0x47FF and 0x8000 to 0xFFFF to the
 processing bridge, and answers every other unmapped address with bus_error
 itself. ``processing_registers`` gives ``track_window`` and ``jet_cone`` to

@@ -103,7 +103,7 @@ module register_bus #(
     select_register     <= bus_address == FOREST_SELECT;
     low_address         <= bus_address[2:0];
     processing_register <= bus_address == 16'h0010 || bus_address == 16'h0011
-                        || (bus_address >= 16'h0020 && bus_address <= 16'h0023)
+                        || (bus_address >= 16'h0020 && bus_address <= 16'h0024)
                         || bus_address[15:8] == 8'h01
                         || (bus_address >= 16'h2000 && bus_address <= 16'h2002)
                         || (bus_address >= 16'h4000 && bus_address <= 16'h47FF)
