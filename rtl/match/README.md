@@ -189,3 +189,15 @@ worst paths above for the reduction into the table address (seeds 1 and 2):
 
 Seed 2 misses the script's 133 MHz by 0.23 ns and passes the 124 MHz that
 is a third above the 7/3 ratio's 93.3 MHz.
+
+The dense flag adds 583 LUT4 and 456 flip-flops to the unit. Out of context
+at grade 7 the matcher and kinematics went from 138.91 to 137.70 MHz on
+seed 1 and from 134.12 to 135.69 MHz on seed 2, and none of the worst paths
+passes through the flag's logic:
+
+| Run | LUT4 | CCU2C | FF | Fmax (MHz) | Worst path |
+|---|---|---|---|---|---|
+| Before the dense flag, seed 1 | 5,159 | 4,384 | 13,750 | 138.91 | running minima to ips table address, 7.20 ns |
+| With the dense flag, seed 1 | 5,742 | 4,568 | 14,206 | 137.70 | ips table to candidate record, 7.26 ns |
+| Before the dense flag, seed 2 | 5,159 | 4,384 | 13,750 | 134.12 | running minima to ips table address, 7.46 ns |
+| With the dense flag, seed 2 | 5,742 | 4,568 | 14,206 | 135.69 | running minima to ips table address, 7.37 ns |
