@@ -692,12 +692,11 @@ Spy buffers
 The spy buffers hold the last 48 events: the raw frames of all 30 input lanes
 (header and CRC included, before any emptying), the four output frames, and
 for every event the assembler's 30-bit emptied mask and the event's dense
-flag (see Matching). The host model applies
-that mask, because neither a late frame nor a lane still qualifying after
-relock can be recognised from frame contents. On a host command or a selected
-lane error in event N, the input spy completes event N and the output spy
-stops once event N's output frames are written, so both hold the same 48
-events ending at N. Input frames take 30 × 216 × 48 = 311,040 bits (17 block
+flag (see Matching). The host model applies that mask, because neither a
+late frame nor a lane still qualifying after relock can be recognised from
+frame contents. On a host command or a selected lane error in event N, the
+input spy completes event N and the output spy stops once event N's output
+frames are written, so both hold the same 48 events ending at N. Input frames take 30 × 216 × 48 = 311,040 bits (17 block
 RAMs), output frames 41,472 bits (3), the masks 1,440 bits and the dense
 flags 48 bits.
 
