@@ -24,6 +24,8 @@ MISTAG = 0.01
 LOSS_LIMIT = 0.02
 GAIN_ROUNDS = 200
 GAIN_SEED = 3
+# The generator gives every real muon a quality code of 6 or more, and fakes 0 to 9
+LOWEST_REAL_QUALITY = 6
 
 
 def sample_chunk(arguments):
@@ -168,6 +170,17 @@ def main(argv=None):
         for kind, gain in figures["quality_gain"].items():
             print(f"quality gain at {MISTAG:.0%} mistag, {kind}: {gain['efficiency']:+.4f} "
                   f"(standard deviation {gain['spread']:.4f} over {GAIN_ROUNDS} resamples)")
+
+        # count the light-jet muons above the quantized cut that can only be fakes
+        low_quality = x_light[:, 8] < LOWEST_REAL_QUALITY
+        figures["light_above_cut_low_quality"] = {}
+        for name in ("forest_default", "forest_quality"):
+            above = scores[name]["quantized"][1] > figures["forests"][name]["quantized"]["cut"]
+            figures["light_above_cut_low_quality"][name] = {"above_cut": int(above.sum()),
+                                                            "low_quality": int((above & low_quality).sum())}
+            counts = figures["light_above_cut_low_quality"][name]
+            print(f"{name}: {counts['above_cut']} light-jet muons above the quantized cut, "
+                  f"{counts['low_quality']} of them with quality below {LOWEST_REAL_QUALITY}")
 
     # publish figures and the testbench copies
     figures["seconds"] = round(time.time() - started, 1)
