@@ -287,6 +287,30 @@ third. A feature index of ``NF`` or above reads as 0. Feature 8 never exceeds
 15, so the scorer compares only its four bits and treats a threshold above 15
 on it as 15, which gives the same decisions.
 
+``NF`` is a build parameter of the scorer, and BUILD bits 3:0 (Interface
+document) show it, so the host can tell the two builds apart. The change from
+8 to 9 features is confined to the scorer's feature select and the forest
+files:
+
+* Feature 8 is the ``quality`` field of the muon in the same slot, as the
+  muon frame carries it, zero-extended to 8 bits. It reaches the scorer with
+  the other features of its candidate, and the scorer keeps its pipeline
+  depth, so the latency does not change.
+* A split with index 8 goes right when ``quality > threshold``. With a
+  threshold of 15 or above it never goes right, and with threshold 14 only
+  quality 15 does.
+* The table keeps the threshold of a quality split as written. Any
+  narrowing to four bits happens inside the scorer, so a read returns the
+  written word and an 8-bit threshold loads unchanged on either build.
+* With ``NF`` 8, index 8 reads as 0 like every index of ``NF`` or above, so
+  a quality split always goes left.
+* An eight-feature forest never splits on index 8 (see Forest files), so it
+  gives the same score for every candidate on both builds.
+* The feature index stays a 4-bit field and the register map keeps its
+  addresses.
+* The nine-feature scorer may use at most 1.10 times the LUT4 cells of the
+  eight-feature scorer.
+
 Forest
 ------
 
@@ -308,6 +332,37 @@ FOREST_SELECT is acknowledged only after that. A write to a table entry of the
 active bank, or of the bank being selected, is answered with an error and
 changes nothing. Because a request is acknowledged before the next one starts,
 a write that follows a select always sees the new active bank.
+
+Forest files
+------------
+
+A forest file is a JSON object that the trainer writes and the host tool and
+the vector writer load. Its tables go to the board through the register map
+unchanged, one word per split or leaf.
+
+============ ================================================================
+Key          Value
+============ ================================================================
+``trees``    32 objects, each with ``feature`` and ``threshold`` of splits 1
+             to 15 and ``leaf`` of leaves 16 to 31, as lists of integers
+``features`` 8 or 9, the number of features that the forest was trained on.
+             A file without the key is an eight-feature forest
+other keys   a description of the training (``name``, ``scale``, ``depth``,
+             ``seed``), ignored on loading
+============ ================================================================
+
+A file is refused on loading when a feature index is outside 0 to 15, a
+threshold outside 0 to 255, a leaf outside the signed 12-bit range, or when
+``features`` is neither 8 nor 9. Every split of a file must also use a
+feature index below its ``features`` count, and a padded split uses index 0.
+Index 8 in an eight-feature file would otherwise read 0 on one build and the
+quality code on the other.
+
+The tables on the board hold no feature count. A forest of ``features`` F
+loads only into a scorer whose ``NF`` is F or more. The host tool reads BUILD
+and refuses a nine-feature forest on an eight-feature build before it writes
+any table word, and the vector writer refuses it for the testbench, which
+builds the scorer with ``NF`` 8.
 
 Ranking and output frame
 ------------------------
@@ -722,5 +777,8 @@ The working point is a mistag rate of 1% (the fraction of muons in light jets
 that pass the score cut), measured on the project's generated events. The tag
 efficiency is the fraction of muons from b decays that pass the same cut. The
 quantized forest may lose at most 0.02 in tag efficiency against the
-floating-point forest at the same mistag rate. ``runs/forest/`` holds the
-figures and the command that produced them.
+floating-point forest at the same mistag rate. The nine-feature forest is
+held to the same bound, and its efficiency is reported beside that of the
+eight-feature forest trained on the same muons, at the same mistag rate,
+floating-point and quantized. ``runs/forest/`` holds the figures and the
+command that produced them.

@@ -36,6 +36,11 @@ test_forest.py      node walk, the ``>`` rule, feature indices at or above NF, p
 test_ranking.py     ranking key order and slot order on equal keys
 test_board.py       whole events: lane flags, emptying, output frames, the window and cone
                     write above 255, forest write rules
+test_quality.py     a quality split at every threshold 0 to 255 for every quality code,
+                    through the register image and whole events at NF 9, indices at or
+                    above NF at both builds, eight-feature forests alike at NF 8 and 9 and
+                    loaded from files without the ``features`` key, nine-feature file
+                    round trips and refusals, training on a quality-only label
 =================== ==========================================================================
 
 The count of tracks lost by the sector lists runs over 600 generated events

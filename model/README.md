@@ -19,6 +19,7 @@ pip install -r requirements-model.txt
 |---|---|
 | `python -m model.tables` | `rtl/match/sine_table.hex` (1024 entries of 9 bits) and `rtl/match/ips_table.hex` (4096 entries of 8 bits) |
 | `python -m model.train` | `build/forest/*.json`, `runs/forest/figures.json`, and the testbench forests `tests/cases/forest_default.json` and `tests/cases/forest_shallow.json` |
+| `python -m model.train --features 9` | the same, and the nine-feature forest `tests/cases/forest_quality.json` trained on the same muons, with its efficiency beside the eight-feature one (`--jobs N` sets the worker processes) |
 | `python -m model.vectors --case tests/cases/NAME.txt --out build/vectors/NAME` | the five vector files described below |
 
 Every command reports its progress and exits with a non-zero status on any
@@ -46,9 +47,18 @@ reference for tests and is never used to build expected outputs.
 
 A forest file is JSON with a list `trees` of 32 entries. Each entry holds
 `feature` and `threshold` for split nodes 1 to 15 and `leaf` for nodes 16 to
-31, all as integers. Other keys (`name`, `scale`, `depth`, `seed`) describe
-the training and are ignored when the file is loaded. In the register image a
-leaf is written sign-extended to 32 bits, so a read returns the written word.
+31, all as integers. The key `features` gives the number of features the
+forest was trained on, 8 or 9, and a file without it is an eight-feature
+forest. Other keys (`name`, `scale`, `depth`, `seed`) describe the training
+and are ignored when the file is loaded. In the register image a leaf is
+written sign-extended to 32 bits, so a read returns the written word.
+
+`forest.load` and `forest.save` refuse a split whose feature index is not
+below `features`, so an eight-feature file scores alike with `Config.nf` 8
+and 9. `Config.nf` is the scorer's build parameter, and `forest.check_scorer`
+refuses a forest that needs more features than it. The vector writer applies
+it with `nf` 8, the testbench build, so a case cannot name
+`forest_quality.json`.
 
 ## Case files
 
