@@ -77,6 +77,16 @@ clockloss-full:
 	  TB_FLAGS="-GPOWER_UP_CYCLES=250 -GPHY_RESET_CYCLES=250000 -GPHY_SETTLE_CYCLES=25000 -GPRESENT_CYCLES=2500 -GSCAN_TAPS=128 -GSCAN_FRAMES=4 -GSENDER_RESTART_NS=15000000" \
 	  TB_PLUSARGS="+preroll=30000 +preroll_limit=40000 +timeout_us=60000" sh tb/top/run.sh clockloss_full
 
+# The same restart with the right CLKDIVF starting one edge-clock cycle late,
+# counting the alignments of every right receiver after the restart
+.PHONY: clockloss-late-divider
+clockloss-late-divider:
+	$(MAKE) --no-print-directory vectors CASES=clockloss_full
+	TB_BUILD=build/tb_full_late TB_TIMEOUT=14400 \
+	  TB_FLAGS="-GPOWER_UP_CYCLES=250 -GPHY_RESET_CYCLES=250000 -GPHY_SETTLE_CYCLES=25000 -GPRESENT_CYCLES=2500 -GSCAN_TAPS=128 -GSCAN_FRAMES=4 -GSENDER_RESTART_NS=15000000" \
+	  TB_PLUSARGS="+preroll=30000 +preroll_limit=40000 +timeout_us=60000 +clkdivf_late_start=right_divider +count_right_alignments" \
+	  sh tb/top/run.sh clockloss_full
+
 # The link receiver's unit testbench with every frame position of the sweep
 link-unit:
 	LINK_SWEEP=216 UNIT_TIMEOUT=900 sh tb/unit/run.sh link

@@ -18,6 +18,12 @@
 // next CLKI edge, which moves CDIVX by one CLKI period. DIV "2.0" and "3.5"
 // are modelled. For "3.5" CDIVX is high for four CLKI half periods and low
 // for three.
+//
+// The plusarg +clkdivf_late_start=NAME makes the instance NAME (the last
+// part of its hierarchical name, such as right_divider) start one CLKI
+// period later than it otherwise would, at every release. Started under a
+// stopped ECLKSYNCB, that instance then takes the second rising edge, the
+// edge the cell can take when its release meets a CLKI edge.
 module CLKDIVF (
   input  CLKI,
   input  RST,
@@ -45,6 +51,24 @@ module CLKDIVF (
     if (DIV != "2.0" && DIV != "3.5")
       $fatal(1, "CLKDIVF: DIV %s is not modelled", DIV);
 
+  // Take the late start when the plusarg names this instance
+  // The names are kept outside the initial block, because a block that
+  // declares variables adds its own scope to %m.
+  bit    late_start = 1'b0;
+  string path;
+  string named;
+  int    dot;
+
+  initial begin
+    path = $sformatf("%m");
+    dot = path.len() - 1;
+    while (dot >= 0 && path[dot] != ".") dot--;
+    if ($value$plusargs("clkdivf_late_start=%s", named) && named == path.substr(dot + 1, path.len() - 1)) begin
+      late_start = 1'b1;
+      $display("%s: every release starts one CLKI period late", path);
+    end
+  end
+
   // start, skip and count half periods
   always @(CLKI or RST) begin
     if (CLKI !== clock_last && (CLKI === 1'b0 || CLKI === 1'b1)) begin
@@ -65,7 +89,7 @@ module CLKDIVF (
         if (!started) begin
           started = 1'b1;
           count = HALF_PERIODS - 1;
-          hold = racing ? 2 * ($urandom % 2) : 0;
+          hold = (racing ? 2 * ($urandom % 2) : 0) + (late_start ? 2 : 0);
           align_last = 1'b1;
         end
         if (ALIGNWD === 1'b1 && !align_last)

@@ -3191,6 +3191,61 @@ module tb_top #(
     checks_done = 1'b1;
   endtask
 
+  // Right receiver alignments
+  // With +count_right_alignments every right receiver must declare its lane
+  // aligned exactly once between one restart and the next, or the end of
+  // the vectors. sclk_right clocks these receivers and the output
+  // serializers, so a slip of it after the receivers have started costs
+  // them their word lock and a second scan pass.
+  bit count_right = 1'b0;
+  int right_alignments[NUM_LANES];
+
+  for (genvar lane = LEFT_LANES; lane < NUM_LANES; lane++) begin : right_alignment_count
+    always @(posedge `TB_LANE_ALIGNED(lane))
+      if (count_right && restarts_begun > 0) right_alignments[lane]++;
+  end
+
+  function automatic void close_alignment_count(input int k);
+    string text = "";
+    int once = 0;
+    for (int lane = LEFT_LANES; lane < NUM_LANES; lane++) begin
+      text = {text, $sformatf(" %0d", right_alignments[lane])};
+      if (right_alignments[lane] == 1) once++;
+      right_alignments[lane] = 0;
+    end
+    check(once == NUM_LANES - LEFT_LANES,
+          $sformatf("restart %0d: right receivers %0d to %0d aligned%s times, once each expected", k, LEFT_LANES,
+                    NUM_LANES - 1, text));
+    $display("[%0.3f us] restart %0d: alignments of right receivers %0d to %0d:%s", $realtime / 1000.0, k,
+             LEFT_LANES, NUM_LANES - 1, text);
+  endfunction
+
+  // Require the late divider start to have reached the right CLKDIVF
+`ifdef TB_RTL_PATHS
+  initial begin
+    string named;
+    #1;
+    if ($value$plusargs("clkdivf_late_start=%s", named) && named == "right_divider")
+      check(dut.clocks.right_divider.late_start, "right CLKDIVF did not take +clkdivf_late_start");
+  end
+`endif
+
+  initial begin
+    int counted = 0;
+    count_right = $test$plusargs("count_right_alignments");
+    while (count_right) begin
+      @(posedge osc_25mhz);
+
+      // close the count at the next restart and after the last event
+      if (restarts_begun != counted || stream_index() >= preroll + events) begin
+        if (counted > 0) close_alignment_count(counted - 1);
+        check(counted > 0 || restarts_begun > 0, "right receiver alignments: the vectors hold no restart");
+        if (restarts_begun == counted) break;
+        counted = restarts_begun;
+      end
+    end
+  end
+
   // Main sequence
   initial begin
     realtime limit;
