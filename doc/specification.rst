@@ -441,11 +441,61 @@ Event timeline and latency
 Each clock domain counts its own cycles per event. The processing timeline
 takes its phase from the reference lane, the aligned lane whose frame of the
 event arrives first, counted in clk_proc cycles, with the lowest lane winning
-a tie. The read position R, where the assembler starts to read the elastic
-buffers, is placed so that a lane arriving up to two words (16.7 ns, the
-accepted lane skew, *external*) after the reference lane is always read. A
-lane arriving more than four words (33.3 ns) after the reference lane is
-always flagged late. Between the two the verdict depends on the crossing.
+a tie. A lane's frame arrives with its frame-done toggle, which follows the
+frame's last bit at the pin by 11 + frame_offset + delay_bits UI. The first
+synchronizer stage takes the toggle at the next clk_proc edge. The read
+position R, where the assembler starts to read the elastic buffers, lies
+three cycles after the edge that takes the reference lane's toggle, and R
+reads every lane whose toggle is taken at that edge or at one of the two
+edges after it.
+
+The skew of a lane is the time from the reference lane's arrival to its own.
+It is judged in whole clk_proc cycles, and where the reference lane's toggle
+falls within a cycle depends on the ratio and on the phase in which the core
+PLL locks. The core PLL locks on one of PROC_RATIO_DEN clk_bx edges (two at
+5/2, three at 7/3), and the edge can change at every restart. The accepted
+skew is therefore given as a window that holds at both ratios and every lock
+phase:
+
+- a lane arriving up to 8 UI (two words, 16.7 ns, the accepted lane skew,
+  *external*) after the reference lane is read in every event;
+- a lane arriving 18 UI (37.5 ns) or more after the reference lane is
+  flagged late and emptied in every event;
+- between the two the verdict depends on the ratio, the lock phase and the
+  crossing, and it can change from one restart to the next.
+
+The window follows from the clk_proc period T, the 1.1 ns that the timeline
+allows the first stage to settle, and the 2.2 ns skew limit of the
+frame-done toggle routes (Clock crossings document). The reference lane's
+toggle is taken 0 to T + 1.1 ns after it arrives, so a lane is always read
+when its skew is at most 2T − 3.3 ns and always flagged late when its skew
+exceeds 3T + 3.3 ns.
+
+===== ======== ====================== ===========================
+Ratio T (ns)   Always read up to      Always flagged late beyond
+===== ======== ====================== ===========================
+5/2   10.00    16.7 ns (8.02 UI)      33.3 ns (15.98 UI)
+7/3   10.71    18.1 ns (8.70 UI)      35.4 ns (17.01 UI)
+===== ======== ====================== ===========================
+
+The 5/2 ratio sets the read edge of the window and the 7/3 ratio its late
+edge, which is why a lane four words behind can still be read at 7/3.
+Toggles of one side change on the same word clock, so a lane on the
+reference lane's side arrives a whole number of words after it. It is read
+at 8 UI, can go either way at 12 UI, is flagged late at 16 UI at 5/2 but can
+be read there at 7/3, and is flagged late from 20 UI at both ratios. A lane
+of the other side can arrive at any fraction of a word.
+
+At the pins the skew differs from the arrival skew by the difference of
+frame_offset + delay_bits between the lane and the reference lane, which is
+at most 6 UI either way. For a lane on the reference lane's side whose
+delay_bits equal the reference lane's, a last bit up to 8 UI after the
+reference lane's at the pin is always read and one 20 UI or more after it
+is always flagged late. In general a lane whose last bit leaves the pin up to
+two words after the reference lane's can arrive up to 14 UI after it, where
+its verdict depends on the lock phase, so the external two-word figure is
+met at the pins only by lanes whose frame_offset + delay_bits is no larger
+than the reference lane's.
 
 The timeline's own position counter holds the phase. After a processing
 reset alone, a re-measured phase within two words of the stored one is taken

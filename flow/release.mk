@@ -77,6 +77,15 @@ clockloss-full:
 	  TB_FLAGS="-GPOWER_UP_CYCLES=250 -GPHY_RESET_CYCLES=250000 -GPHY_SETTLE_CYCLES=25000 -GPRESENT_CYCLES=2500 -GSCAN_TAPS=128 -GSCAN_FRAMES=4 -GSENDER_RESTART_NS=15000000" \
 	  TB_PLUSARGS="+preroll=30000 +preroll_limit=40000 +timeout_us=60000" sh tb/top/run.sh clockloss_full
 
+# Lanes at both edges of the accepted skew through restarts, at 5/2 and 7/3
+.PHONY: tb-skew-window
+RELEASE_PARTS += tb-skew-window
+tb-skew-window:
+	$(MAKE) --no-print-directory vectors CASES=skew_window
+	TB_PLUSARGS=+lock_phases sh tb/top/run.sh skew_window
+	TB_BUILD=build/tb_top_73 TB_FLAGS="-GPROC_RATIO_NUM=7 -GPROC_RATIO_DEN=3" TB_PLUSARGS=+lock_phases \
+	  sh tb/top/run.sh skew_window
+
 # The same restart with the right CLKDIVF starting one edge-clock cycle late,
 # counting the alignments of every right receiver after the restart
 .PHONY: clockloss-late-divider

@@ -3246,6 +3246,45 @@ module tb_top #(
     end
   end
 
+  // Core clock phases at the timeline locks
+  // With +lock_phases every timeline lock reports where clk_proc lies against
+  // the clk_bx edge that starts a frame. The core PLL places clk_proc on one
+  // of PROC_RATIO_DEN clk_bx edges, and the case must meet every one of them,
+  // so that the lanes at the edges of the accepted skew are judged at each.
+  localparam real PROC_PERIOD = 25.0 * PROC_RATIO_DEN / PROC_RATIO_NUM;
+
+  bit lock_phases = 1'b0;
+  realtime proc_rise = 0.0;
+  int phase_locks[int];
+
+  always @(posedge `TB_PROC_CLOCK) proc_rise = $realtime;
+
+  always @(posedge `TB_TIMELINE_LOCKED)
+    if (lock_phases && period_start.size() > 0) begin
+      realtime frame_edge;
+      real phase;
+      int step;
+      frame_edge = period_start[(period_start.size() - 1) / 18 * 18];
+      phase = proc_rise - frame_edge - PROC_PERIOD * $floor((proc_rise - frame_edge) / PROC_PERIOD);
+      step = int'(phase * PROC_RATIO_NUM / 25.0) % PROC_RATIO_DEN;
+      phase_locks[step] = phase_locks.exists(step) ? phase_locks[step] + 1 : 1;
+      $display("[%0.3f us] timeline locked with clk_proc %0.2f ns after a frame's clk_bx edge (phase %0d of %0d), reference lane %0d",
+               $realtime / 1000.0, phase, step, PROC_RATIO_DEN, `TB_REFERENCE_LANE);
+    end
+
+  initial begin
+    lock_phases = $test$plusargs("lock_phases");
+    if (lock_phases) begin
+      string text = "";
+      while (stream_index() < preroll + events) @(posedge osc_25mhz);
+      for (int step = 0; step < PROC_RATIO_DEN; step++)
+        text = {text, $sformatf(" %0d", phase_locks.exists(step) ? phase_locks[step] : 0)};
+      check(phase_locks.size() == PROC_RATIO_DEN,
+            $sformatf("timeline locks met %0d of the %0d core clock phases", phase_locks.size(), PROC_RATIO_DEN));
+      $display("[%0.3f us] timeline locks at core clock phases 0 to %0d:%s", $realtime / 1000.0, PROC_RATIO_DEN - 1, text);
+    end
+  end
+
   // Main sequence
   initial begin
     realtime limit;
