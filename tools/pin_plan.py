@@ -340,14 +340,16 @@ Step                Action
 WAIT_CLOCK          all resets asserted, the three PLLs held in reset until clk_bx has
                     been present for 100 µs
 WAIT_LOCK           PLLs released, wait for all three locks
-STOP_RECEIVERS      ECLKSYNCB STOP set on both sides
-START_RECEIVERS     left and right receiver resets released while both edge clocks
-                    are stopped
-RUN_RECEIVERS       STOP cleared on both sides
+STOP_CLOCKS         ECLKSYNCB STOP set on both sides
+START_CLOCKS        output reset and both CLKDIVF released while both edge clocks are
+                    stopped
+RUN_CLOCKS          STOP cleared on both sides, both word clocks and the output path
+                    start
+START_RECEIVERS     right receiver reset released
 START_PROCESSING    processing reset released
-STOP_OUTPUT         STOP set on the right side
-START_OUTPUT        output reset released while eclk_right is stopped
-RUNNING             STOP cleared, the output path starts
+STEER_LEFT          phase of the left lane PLL steered onto the right UI grid, at most
+                    250 µs
+RUNNING             left receiver reset released
 =================== ===================================================================
 
 Each domain's reset is asserted asynchronously by the management request
@@ -359,11 +361,11 @@ them there to reset one domain alone.
 Reset               Clock        Asserted by
 =================== ============ =============================================================
 reset_mgmt          clk_mgmt     the power-up count of the management block (250 cycles)
-reset_left          sclk_left    management until START_RECEIVERS
+reset_left          sclk_left    management until RUNNING
 reset_right         sclk_right   management until START_RECEIVERS
 reset_proc          clk_proc     management until START_PROCESSING
 power_up_reset_proc clk_proc     reset_mgmt, held until clk_proc first runs
-reset_output        sclk_right   management until START_OUTPUT
+reset_output        sclk_right   management until START_CLOCKS
 reset_eth           clk_eth      management until the PHY reset and settling time have passed
 reset_rx            clk_rx       management until the PHY reset and settling time have passed
 =================== ============ =============================================================
@@ -376,8 +378,10 @@ through a synchronizer. ``clock_generator`` releases it only after the right
 ECLKSYNCB STOP has been held for two clk_mgmt cycles, so the divider and the
 serializers are released while the edge clock is stopped and all take the
 first edge after STOP is cleared. The left CLKDIVF is released the same way
-at START_RECEIVERS. Because the right divider stays in reset until
-START_OUTPUT, sclk_right and the right receivers only start at RUNNING.
+in the same step. Both word clocks therefore run, and the output words are
+aligned, before any receiver leaves reset, so no receiver loses its word
+lock to the divider restart. The left receivers wait for the phase steering,
+which needs both word clocks.
 
 A processing reset or a receiver reset leaves the edge clocks, the dividers
 and the output path running, so frames keep leaving on time. After a clock

@@ -38,6 +38,9 @@ module control_block #(
   output logic        eclk_stop_left,
   output logic        eclk_stop_right,
   input  logic        phase_lost_toggle,
+  output logic        steer_request,
+  input  logic        steer_done,
+  input  logic        left_phase_unsteered,
 
   input  logic [3:0]  rgmii_rxd,
   input  logic        rgmii_rx_ctl,
@@ -354,6 +357,9 @@ module control_block #(
     .clock_present            (),
     /* verilator lint_on PINCONNECTEMPTY */
     .phase_lost_toggle        (phase_lost_toggle),
+    .steer_request            (steer_request),
+    .steer_done               (steer_done),
+    .left_phase_unsteered     (left_phase_unsteered),
     .left_reset_request       (left_reset_request),
     .right_reset_request      (right_reset_request),
     .processing_reset_request (processing_reset_request),

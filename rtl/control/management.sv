@@ -25,6 +25,9 @@ module management #(
   output logic        eclk_stop_right,
   output logic        clock_present,
   input  logic        phase_lost_toggle,
+  output logic        steer_request,
+  input  logic        steer_done,
+  input  logic        left_phase_unsteered,
 
   output logic        left_reset_request,
   output logic        right_reset_request,
@@ -93,8 +96,8 @@ module management #(
   localparam logic [ACTIVITY_BITS-1:0] ACTIVITY_LAST  = ACTIVITY_BITS'(ACTIVITY_CYCLES);
 
   typedef enum logic [3:0] {
-    POWER_UP, WAIT_CLOCK, WAIT_LOCK, STOP_RECEIVERS, START_RECEIVERS, RUN_RECEIVERS,
-    START_PROCESSING, STOP_OUTPUT, START_OUTPUT, RUNNING
+    POWER_UP, WAIT_CLOCK, WAIT_LOCK, STOP_CLOCKS, START_CLOCKS, RUN_CLOCKS, START_RECEIVERS,
+    START_PROCESSING, STEER_LEFT, RUNNING
   } sequence_t;
 
   typedef enum logic {IDLE, SELECT} target_t;
@@ -110,6 +113,7 @@ module management #(
   logic [4:0]               resets;
   logic                     restarted;
   logic [1:0]               stops;
+  logic                     steer;
   logic [PHY_BITS-1:0]      phy_cycles;
   logic                     phy_released;
   logic                     control_reset;
@@ -142,6 +146,7 @@ module management #(
     resets          = '1;
     restarted       = 1'b0;
     stops           = '0;
+    steer           = 1'b0;
     phy_cycles      = '0;
     phy_released    = 1'b0;
     control_reset   = 1'b1;
@@ -256,9 +261,13 @@ module management #(
 
         WAIT_LOCK:
           if (all_locked) begin
-            step        <= STOP_RECEIVERS;
+            step        <= STOP_CLOCKS;
             step_cycles <= '0;
           end
+
+        STEER_LEFT:
+          if (steer_done)
+            step <= RUNNING;
 
         RUNNING:
           step <= RUNNING;
@@ -273,17 +282,21 @@ module management #(
   end
 
   // Register the controls
+  // Both side dividers restart under their stopped edge clocks, which also
+  // aligns the output words, before any receiver counts on sclk_right. The
+  // left receivers wait for the phase steering of the left lane PLL, which
+  // needs both side clocks running.
   always_ff @(posedge clk_mgmt) begin
-    resets <= {step <= WAIT_CLOCK, step < START_RECEIVERS, step < START_RECEIVERS,
-               step < START_PROCESSING, step < START_OUTPUT};
-    stops  <= {step == STOP_RECEIVERS || step == START_RECEIVERS,
-               step == STOP_RECEIVERS || step == START_RECEIVERS
-               || step == STOP_OUTPUT || step == START_OUTPUT};
+    resets <= {step <= WAIT_CLOCK, step < RUNNING, step < START_RECEIVERS,
+               step < START_PROCESSING, step < START_CLOCKS};
+    stops  <= {2{step == STOP_CLOCKS || step == START_CLOCKS}};
+    steer  <= step == STEER_LEFT;
   end
 
   assign {pll_reset, left_reset_request, right_reset_request,
           processing_reset_request, output_reset_request} = resets;
   assign {eclk_stop_left, eclk_stop_right} = stops;
+  assign steer_request = steer;
 
   // Clear the stored processing phase from a restart until processing starts
   // The level spans the PLL lock and three steps of the running core clock,
@@ -452,7 +465,8 @@ module management #(
   logic        requested_bank;
   logic        mdio_valid_operation;
 
-  assign status_value         = {28'd0, timeline_seen, core_locked, left_locked && right_locked, clock_present};
+  assign status_value         = {27'd0, left_phase_unsteered, timeline_seen, core_locked, left_locked && right_locked,
+                                 clock_present};
   assign requested_bank       = write_data[0];
   assign forest_bank_request  = forest_bank;
   assign mdio_valid_operation = write_data[27:26] == 2'b01 || write_data[27:26] == 2'b10;

@@ -41,12 +41,16 @@ module output_framer
   // 11 UI after that bit. On a right lane the first sclk_right stage holds it
   // 4 UI later, the lock edge comes 16 UI after that, and a word leaves the
   // pin 12 UI after its timeline position.
+  // Every build launches one UI inside the latency, because a left lane is
+  // timed against the right UI grid only to the residue of the left PLL's
+  // phase steering, which would otherwise carry it past 72 words.
   localparam int RECEIVER_UI   = 11;
   localparam int CAPTURE_UI    = 4;
   localparam int LOCK_UI       = 16;
   localparam int SERIALIZER_UI = 12;
+  localparam int MARGIN_UI     = 1;
   localparam int LAUNCH_UI     = LATENCY_WORDS * WORD_BITS - RECEIVER_UI - CAPTURE_UI - LOCK_UI
-                                 - SERIALIZER_UI;
+                                 - SERIALIZER_UI - MARGIN_UI;
 
   localparam int HEADER_WORDS      = 4;
   localparam int CRC_WORDS         = 4;

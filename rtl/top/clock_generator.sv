@@ -11,8 +11,7 @@ module clock_generator #(
   input  logic pll_reset,
   input  logic eclk_stop_left,
   input  logic eclk_stop_right,
-  input  logic left_reset_request,
-  input  logic output_reset_request,
+  input  logic divider_reset_request,
 
   output logic eclk_left,
   output logic sclk_left,
@@ -102,12 +101,12 @@ module clock_generator #(
     left_stopped  <= eclk_stop_left ? {left_stopped[0], 1'b1} : 2'b00;
     right_stopped <= eclk_stop_right ? {right_stopped[0], 1'b1} : 2'b00;
 
-    if (left_reset_request)
+    if (divider_reset_request)
       left_divider_reset <= 1'b1;
     else if (left_stopped[1] && eclk_stop_left)
       left_divider_reset <= 1'b0;
 
-    if (output_reset_request)
+    if (divider_reset_request)
       right_divider_reset <= 1'b1;
     else if (right_stopped[1] && eclk_stop_right)
       right_divider_reset <= 1'b0;

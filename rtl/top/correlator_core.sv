@@ -93,7 +93,10 @@ module correlator_core
   localparam int CHAIN_UNITS   = (DESERIALIZER_WORDS + ACCEPTED_SKEW_WORDS + OUTPUT_CROSSING_WORDS
                                   + SERIALIZER_WORDS - HEADER_WORDS) * WORD_UNITS
                                  + (ARRIVAL_CYCLES + POS_OUTPUT) * CYCLE_UNITS;
-  localparam int LATENCY_UNITS = LATENCY_WORDS * WORD_UNITS;
+  // The output framer launches one UI inside the latency, and a UI is a
+  // quarter of a word, so the check compares four times the chain.
+  localparam int LAUNCH_UI     = LATENCY_WORDS * WORD_BITS - 1;
+  localparam int LAUNCH_UNITS  = LAUNCH_UI * WORD_UNITS;
 
   // Check that the processing chain fits the event and the latency
   if (18 * PROC_RATIO_NUM % PROC_RATIO_DEN != 0) begin : g_check_ratio
@@ -111,8 +114,9 @@ module correlator_core
   if (POS_SCORES - POS_FEATURES < NUM_MUONS) begin : g_check_scorer
     $error("correlator_core: the scorer has fewer cycles than candidates");
   end
-  if (CHAIN_UNITS > LATENCY_UNITS) begin : g_check_latency
-    $error("correlator_core: the chain takes %0d of %0d latency units", CHAIN_UNITS, LATENCY_UNITS);
+  if (4 * CHAIN_UNITS > LAUNCH_UNITS) begin : g_check_latency
+    $error("correlator_core: the chain takes %0d of %0d quarter units before the launch", 4 * CHAIN_UNITS,
+           LAUNCH_UNITS);
   end
 
   // Link receivers
@@ -514,6 +518,7 @@ module correlator_core
 
   // Control
   logic phase_lost_toggle;
+  logic steer_request;
 
   // Turn the phase-loss strobe into a toggle for clk_mgmt
   always_ff @(posedge clk_proc)
@@ -559,6 +564,9 @@ module correlator_core
     .eclk_stop_left            (eclk_stop_left),
     .eclk_stop_right           (eclk_stop_right),
     .phase_lost_toggle         (phase_lost_toggle),
+    .steer_request             (steer_request),
+    .steer_done                (steer_request),
+    .left_phase_unsteered      (1'b0),
     .rgmii_rxd                 (rgmii_rxd),
     .rgmii_rx_ctl              (rgmii_rx_ctl),
     .rgmii_txd                 (rgmii_txd),

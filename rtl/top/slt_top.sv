@@ -70,9 +70,9 @@ module slt_top
   // the domain reset synchronizers.
   /* verilator lint_off SYNCASYNCNET */
   logic power_up_reset;
-  logic left_reset_request;
   logic output_reset_request;
   /* verilator lint_on SYNCASYNCNET */
+  logic left_reset_request;
   logic pll_reset;
   logic eclk_stop_left;
   logic eclk_stop_right;
@@ -85,22 +85,21 @@ module slt_top
     .PROC_RATIO_NUM (PROC_RATIO_NUM),
     .PROC_RATIO_DEN (PROC_RATIO_DEN)
   ) clocks (
-    .clk_bx               (clk_bx),
-    .clk_mgmt             (clk_mgmt),
-    .pll_reset            (pll_reset),
-    .eclk_stop_left       (eclk_stop_left),
-    .eclk_stop_right      (eclk_stop_right),
-    .left_reset_request   (left_reset_request),
-    .output_reset_request (output_reset_request),
-    .eclk_left            (eclk_left),
-    .sclk_left            (sclk_left),
-    .eclk_right           (eclk_right),
-    .sclk_right           (sclk_right),
-    .clk_proc             (clk_proc),
-    .left_pll_locked      (left_pll_locked),
-    .right_pll_locked     (right_pll_locked),
-    .core_pll_locked      (core_pll_locked),
-    .serializer_reset     (serializer_reset)
+    .clk_bx                (clk_bx),
+    .clk_mgmt              (clk_mgmt),
+    .pll_reset             (pll_reset),
+    .eclk_stop_left        (eclk_stop_left),
+    .eclk_stop_right       (eclk_stop_right),
+    .divider_reset_request (output_reset_request),
+    .eclk_left             (eclk_left),
+    .sclk_left             (sclk_left),
+    .eclk_right            (eclk_right),
+    .sclk_right            (sclk_right),
+    .clk_proc              (clk_proc),
+    .left_pll_locked       (left_pll_locked),
+    .right_pll_locked      (right_pll_locked),
+    .core_pll_locked       (core_pll_locked),
+    .serializer_reset      (serializer_reset)
   );
 
   // Domain resets, asserted at once and released on the domain's clock

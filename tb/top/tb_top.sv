@@ -935,8 +935,10 @@ module tb_top #(
     received[number] = 1'b1;
     if (alternative_count[number] == 0) return;
     compared[number] = 1'b1;
-    // Allow one UI below 72 words for the sub-UI phase of the reference lane.
-    latency_ok = latency <= LATENCY_UI + 0.01 && latency >= LATENCY_UI - 1.01 &&
+    // The launch is one UI inside 72 words. Allow one UI below that for the
+    // sub-UI phase of the reference lane, and 0.29 UI either side for the
+    // residue of the left PLL's phase steering.
+    latency_ok = latency <= LATENCY_UI - 0.71 && latency >= LATENCY_UI - 2.29 &&
                  latency >= first_latency - 0.1 && latency <= first_latency + 0.1;
     if (!latency_ok) latency_failures++;
     check(latency_ok, $sformatf("event %0d latency %0.2f UI, expected %0d", number, latency, LATENCY_UI),
@@ -2019,7 +2021,7 @@ module tb_top #(
       @(posedge osc_25mhz);
     check(restart_latency.exists(k), $sformatf("%s: no checked output frame found again", label));
     if (restart_latency.exists(k))
-      check(restart_latency[k] <= LATENCY_UI + 0.01 && restart_latency[k] >= LATENCY_UI - 1.01 &&
+      check(restart_latency[k] <= LATENCY_UI - 0.71 && restart_latency[k] >= LATENCY_UI - 2.29 &&
             restart_latency[k] >= first_latency - 0.1 && restart_latency[k] <= first_latency + 0.1,
             $sformatf("%s: latency %0.2f UI, %0.2f UI before", label, restart_latency[k], first_latency));
   endtask
