@@ -100,10 +100,11 @@ tb:
 	$(MAKE) vectors CASES="$(TB_CASES)"
 	TB_JOBS=$(words $(TB_CASES)) sh tb/top/run.sh $(TB_CASES)
 
-# Clock losses and PLL lock losses, the skew case with lane timing drawn
-# afresh at every restart, and the spy cases with a planted output fault,
-# outside CI for their run time
+# The PLL model test, clock losses and PLL lock losses, the skew case with
+# lane timing drawn afresh at every restart, and the spy cases with a planted
+# output fault, outside CI for their run time
 tb-long:
+	sh tb/netlist/pll.sh
 	$(MAKE) vectors CASES="$(LONG_CASES)"
 	sh tb/top/run.sh clockloss spy_stuck spy_late
 	TB_BUILD=build/tb_skew TB_FLAGS=-GSCAN_TAPS=16 \

@@ -25,11 +25,28 @@
 // the same count. A testbench can set unlock_until to a later time to make
 // LOCK fall with CLKI running, as a disturbed reference would: no period
 // before that time counts towards the lock, and the outputs keep running. It
-// can also set output_delay, in ns below one output period, to move every
-// output later against CLKI, as a PLL whose reference arrives through a
-// longer route would be. The delay is taken as a phase step of whole
-// eighth-VCO ticks.
-// The dynamic phase inputs, ENCLKx and PLLWAKESYNC are not modelled.
+// can also set output_delay, in ns and of either sign, to move every output
+// against CLKI by any fraction of a VCO period, as a PLL whose reference
+// arrives through a longer route would be.
+//
+// With DPHASE_SOURCE "ENABLED" the dynamic phase ports step one output by an
+// eighth of a VCO period, as the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and
+// Usage Guide describes in its section on dynamic phase adjustment. The
+// falling edge of PHASESTEP applies a step to the output that PHASESEL
+// selects (0 CLKOS, 1 CLKOS2, 2 CLKOS3, 3 CLKOP), later for PHASEDIR 0 and
+// earlier for PHASEDIR 1. The falling edge of PHASELOADREG returns the
+// selected output to its static CPHASE and FPHASE setting, and so does RST.
+// PHASESEL and PHASEDIR must be steady 5 ns before either falling edge,
+// PHASESTEP high for 5 ns and PHASELOADREG for 10 ns, and each miss is
+// counted in port_violations. A step takes effect at the next group of
+// CLKI_DIV input periods. The testbench can set ignore_steps to make the
+// cell ignore PHASESTEP, as a search that can never align.
+//
+// A step of the feedback output is pulled back by the loop. The model keeps
+// the feedback output on CLKI, moves every other output the opposite way by
+// the step, and drops LOCK for a new lock count, because the loop must slew
+// the VCO to pull the step back. The slew itself is not modelled.
+// ENCLKx and PLLWAKESYNC are not modelled.
 module EHXPLLL (
   input  CLKI,
   input  CLKFB,
@@ -123,6 +140,18 @@ module EHXPLLL (
     endcase
   endfunction
 
+  // dynamic steps of CLKOP to CLKOS3 in eighths of a VCO period, later positive
+  int step_ticks[4] = '{0, 0, 0, 0};
+
+  function automatic int dynamic(int index);
+    return index < 4 ? step_ticks[index] : step_ticks[FEEDBACK];
+  endfunction
+
+  // place of an output against the feedback output, in eighths of a VCO period
+  function automatic int offset(int index);
+    return phase(index) + dynamic(index) - phase(FEEDBACK) - dynamic(FEEDBACK);
+  endfunction
+
   function automatic bit enabled(int index);
     case (index)
       0:       return CLKOP_ENABLE == "ENABLED";
@@ -161,6 +190,8 @@ module EHXPLLL (
   realtime group_period = 0.0;
   realtime unlock_until = 0.0;
   realtime output_delay = 0.0;
+  bit      ignore_steps = 1'b0;
+  int      port_violations = 0;
   reg [4:0] clocks = 5'b0;
 
   assign in_reset = RST !== 1'b0 || (STDBY_ENABLE == "ENABLED" && STDBY === 1'b1);
@@ -231,20 +262,19 @@ module EHXPLLL (
   // generate the outputs
   for (genvar index = 0; index < 5; index++) begin : output_clock
     localparam longint HALF_TICKS = 4 * divider(index);
-    localparam longint OFFSET = longint'(phase(index)) - longint'(phase(FEEDBACK));
-    // a multiple of the output period larger than any phase offset
-    localparam longint BIAS = 2 * HALF_TICKS * 4096;
 
     initial begin : generator
       int      handled;
+      bit      restarted;
       longint  start_tick;
-      longint  position;
-      longint  first;
+      longint  edge_index;
       realtime start_time;
       realtime span;
       realtime target;
-      longint  delay_ticks;
+      real     shift;
+      real     position;
       handled = group_count;
+      restarted = 1'b1;
       forever begin
         while (group_count == handled && running)
           @(group_count or running);
@@ -253,34 +283,130 @@ module EHXPLLL (
           while (!running)
             @(running);
           handled = group_count;
+          restarted = 1'b1;
         end else begin
           handled = group_count;
           start_tick = group_start_tick;
           start_time = group_time;
           span = group_period;
-          delay_ticks = longint'($rtoi(output_delay * GROUP_TICKS / span + 0.5));
-          position = (start_tick - OFFSET - delay_ticks + BIAS) % HALF_TICKS;
-          first = (position == 0) ? 0 : HALF_TICKS - position;
-          for (longint tick = first; tick < GROUP_TICKS; tick += HALF_TICKS) begin
-            target = start_time + span * tick / GROUP_TICKS;
+
+          // Edge k of the output lies at shift + k * HALF_TICKS on the tick
+          // count of the feedback output, and a rising edge has an even k.
+          shift = real'(offset(index)) + output_delay * GROUP_TICKS / span;
+          edge_index = longint'($ceil((real'(start_tick) - shift) / HALF_TICKS));
+
+          // Set the level before the first edge. A step can move an edge
+          // across the start of the group, and that edge would be lost.
+          if (!restarted)
+            clocks[index] = level(edge_index - 1);
+          restarted = 1'b0;
+
+          forever begin
+            position = shift + real'(edge_index * HALF_TICKS - start_tick);
+            if (position >= GROUP_TICKS)
+              break;
+            target = start_time + span * position / GROUP_TICKS;
             if (target > $realtime)
               #(target - $realtime);
             if (!running || group_count != handled)
               break;
-            clocks[index] = ((start_tick + tick - OFFSET - delay_ticks + BIAS) / HALF_TICKS) % 2 == 0;
+            clocks[index] = level(edge_index);
+            edge_index++;
           end
         end
       end
     end
   end
 
-  // report unmodelled phase steps
-  initial begin
-    do
-      @(posedge PHASESTEP or negedge PHASESTEP);
-    while ($realtime == 0.0);
-    $warning("EHXPLLL: dynamic phase steps are not modelled");
+  // dynamic phase ports
+  realtime select_changed = 0.0;
+  realtime step_rose = 0.0;
+  realtime load_rose = 0.0;
+  bit      step_warned = 1'b0;
+
+  initial forever begin
+    @(PHASESEL1 or PHASESEL0 or PHASEDIR);
+    select_changed = $realtime;
   end
+
+  initial forever begin
+    @(posedge PHASESTEP);
+    step_rose = $realtime;
+  end
+
+  initial forever begin
+    @(posedge PHASELOADREG);
+    load_rose = $realtime;
+  end
+
+  initial forever begin
+    @(posedge in_reset);
+    for (int index = 0; index < 4; index++)
+      step_ticks[index] = 0;
+  end
+
+  // apply a step
+  initial forever begin : apply_step
+    int index;
+    @(negedge PHASESTEP);
+    index = selected_output(PHASESEL1, PHASESEL0);
+    if (DPHASE_SOURCE != "ENABLED") begin
+      if ($realtime > 0.0 && !step_warned) begin
+        step_warned = 1'b1;
+        $warning("EHXPLLL: PHASESTEP ignored because DPHASE_SOURCE is not ENABLED");
+      end
+    end else if ($realtime > 0.0 && step_rose > 0.0 && !in_reset) begin
+      check_port("PHASESTEP", step_rose, 5.0);
+      if (!ignore_steps) begin
+        step_ticks[index] = step_ticks[index] + (PHASEDIR ? -1 : 1);
+        if (index == FEEDBACK)
+          pull_back();
+      end
+    end
+  end
+
+  // return to the static phase
+  initial forever begin : apply_load
+    int index;
+    @(negedge PHASELOADREG);
+    index = selected_output(PHASESEL1, PHASESEL0);
+    if (DPHASE_SOURCE == "ENABLED" && $realtime > 0.0 && load_rose > 0.0 && !in_reset) begin
+      check_port("PHASELOADREG", load_rose, 10.0);
+      if (step_ticks[index] != 0) begin
+        step_ticks[index] = 0;
+        if (index == FEEDBACK)
+          pull_back();
+      end
+    end
+  end
+
+  function automatic bit level(longint edge_index);
+    return edge_index % 2 == 0;
+  endfunction
+
+  function automatic int selected_output(logic high, logic low);
+    case ({high, low})
+      2'b00:   return 1;
+      2'b01:   return 2;
+      2'b10:   return 3;
+      default: return 0;
+    endcase
+  endfunction
+
+  // count a pulse or setup time below the minimum
+  task automatic check_port(string name, realtime rose, realtime minimum);
+    if ($realtime - rose < minimum || $realtime - select_changed < 5.0) begin
+      port_violations++;
+      $warning("EHXPLLL: %s high for %0.3f ns, select steady for %0.3f ns", name, $realtime - rose,
+               $realtime - select_changed);
+    end
+  endtask
+
+  // The loop slews the VCO to bring the feedback output back onto CLKI.
+  task automatic pull_back();
+    stable = 0;
+    locked = 1'b0;
+  endtask
 
   assign CLKOP = clocks[0];
   assign CLKOS = clocks[1];
