@@ -818,6 +818,114 @@ Sampling taps                   21                  21 to 105
 Latency before and after        288.00 UI           288.00 UI
 =============================== =================== ===================
 
+Accepted skew window
+~~~~~~~~~~~~~~~~~~~~
+
+The ``skew_window`` case holds lanes at both edges of the accepted skew
+(Specification, Event timeline and latency) through 14 restarts: nine clock
+losses of 1.5 to 10 µs with 0 to 6 µs of silent senders, three core PLL lock
+losses and one lock loss of each lane PLL, 165 events apart in 2,500 mixed
+events. The left lanes at 0 UI hold the reference. Every right lane is held
+back by 4 UI, so that the other side's word clock never makes a right lane
+the earliest. Lanes 5 and 12 arrive 8 UI after the reference lane, the last
+skew that must always be read. Lanes 9 and 17 arrive 20 UI after it, the
+first whole-word arrival beyond the 18 UI from which a lane must always be
+flagged late. You run it at both ratios with
+
+.. code-block:: sh
+
+   make tb-skew-window
+
+which writes the vectors and runs the case on the CI build and on a 7/3
+build in ``build/tb_top_73``. After every restart the testbench requires
+every bundle, from the first one in which only lanes 9 and 17 are emptied up
+to the next restart, to have exactly that emptied mask, and the vectors check
+the output frames of every other event. ``+lock_phases`` prints the phase of
+clk_proc against the frame's clk_bx edge at every timeline lock and fails
+the case unless the locks meet all PROC_RATIO_DEN phases of the core PLL,
+because the verdict on a lane depends on that phase. The figures below come
+from the commit that adds this section. On commit 43698af, with the
+management sequence before it, the case gave the same counts at 288.00 UI.
+
+====== ======= ====== ================================= ==========================
+Ratio  Passed  Failed Timeline locks per core phase     Latency
+====== ======= ====== ================================= ==========================
+5/2    2,606   0      8 and 9                           287.00 UI at power-up and
+                                                        all 14 restarts
+7/3    2,606   0      3, 9 and 4                        287.00 UI at power-up and
+                                                        all 14 restarts
+====== ======= ====== ================================= ==========================
+
+Two faults planted in a copy of the RTL of commit 43698af, each run once at
+5/2, fail the case:
+
+=============================================== ===========================================
+Planted fault                                   Result
+=============================================== ===========================================
+R reads the lane verdicts of the cycle before,  2,031 passed, 325 failed: lanes 5 and 12
+so the window is one cycle short                emptied after the restarts that lock at core
+                                                clock phase 0 and read after those that lock
+                                                at phase 1
+R two cycles later (``LOCK_POSITION`` less 2)   1,594 passed, 512 failed: lanes 9 and 17 read
+                                                in every event from power-up on
+=============================================== ===========================================
+
+The simulation has no routing and its first synchronizer stage settles at
+once, so the read and late edges that it shows lie at 2T and 3T of toggle
+skew. The case checks the verdict at the two edges of the window and at
+every lock phase that the restarts reach, but it cannot show the 1.1 ns
+settling or the 2.2 ns route spread that the window allows for. Lanes at 12
+and 16 UI, where the verdict may depend on the lock phase, are not part of it.
+
+Right receivers and a late word clock start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+sclk_right clocks the 12 right receivers as well as the output serializers,
+so the right CLKDIVF must have restarted, which places the output words,
+before the right receivers start to count on it. A restart of the divider
+after they have aligned would cost them their word lock and a second scan
+pass. ``+clkdivf_late_start=right_divider`` makes the CLKDIVF model of that
+instance start one edge-clock cycle later than it otherwise would at every
+release, so under a stopped ECLKSYNCB it takes the second rising edge
+instead of the first. ``+count_right_alignments`` counts the alignments of
+receivers 18 to 29 from each restart to the next restart or the end of the
+vectors, and fails the case unless every one of them aligned exactly once.
+It also fails a case without a restart. You run the full-size clock loss
+with both on a build of its own in ``build/tb_full_late``:
+
+.. code-block:: sh
+
+   make clockloss-late-divider
+
+=========================================== ======= ====== ================= ==============
+Management sequence                         Passed  Failed Right alignments  Latency
+=========================================== ======= ====== ================= ==============
+Right divider restarted at the output step, 995     194    1 on each lane    290.00 UI
+right receivers released before it but
+without sclk_right until then
+Both dividers restarted under stopped edge  995     194    1 on each lane    289.00 UI
+clocks before the right receivers are                                        (287 expected)
+released
+=========================================== ======= ====== ================= ==============
+
+The first row was run on commit 89f15c2 and the second on the commit that
+adds this section. In both sequences every right receiver aligned exactly
+once after the restart, 15,680 to 15,801 µs after clk_bx returned. Every
+failure is a latency check: the output leaves 2 UI late at power-up and
+after the restart (193 checked events and the restart's latency). No part of the
+design corrects the edge on which the right CLKDIVF starts, because the
+sequence relies on the release under a stopped edge clock to give the first
+edge, so this target is not a release part. It fails until the output launch
+follows the divider's edge or that start is shown to be fixed.
+
+With a receiver reset of the right side between two restarts (a case
+written for the purpose and not kept), the count fails as it should:
+
+.. code-block:: text
+
+   restart 0: alignments of right receivers 18 to 29: 2 2 2 2 2 2 2 2 2 2 2 2
+   FAIL restart 0: right receivers 18 to 29 aligned 2 2 2 2 2 2 2 2 2 2 2 2 times, once each expected
+
 Status
 ------
 
