@@ -444,10 +444,10 @@ event arrives first, counted in clk_proc cycles, with the lowest lane winning
 a tie. A lane's frame arrives with its frame-done toggle, which follows the
 frame's last bit at the pin by 11 + frame_offset + delay_bits UI. The first
 synchronizer stage takes the toggle at the next clk_proc edge. The read
-position R, where the assembler starts to read the elastic buffers, lies
-three cycles after the edge that takes the reference lane's toggle, and R
-reads every lane whose toggle is taken at that edge or at one of the two
-edges after it.
+position R, where the assembler starts to read the elastic buffers, comes
+three cycles after the timeline sees the reference lane's arrival. R reads
+every lane whose toggle the first stage takes at the same edge as the
+reference lane's or at one of the next two edges.
 
 The skew of a lane is the time from the reference lane's arrival to its own.
 It is judged in whole clk_proc cycles, and where the reference lane's toggle
