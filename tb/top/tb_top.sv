@@ -935,8 +935,10 @@ module tb_top #(
     received[number] = 1'b1;
     if (alternative_count[number] == 0) return;
     compared[number] = 1'b1;
-    // Allow one UI below 72 words for the sub-UI phase of the reference lane.
-    latency_ok = latency <= LATENCY_UI + 0.01 && latency >= LATENCY_UI - 1.01 &&
+    // The launch is one UI inside 72 words. Allow one UI below that for the
+    // sub-UI phase of the reference lane, and 0.29 UI either side for the
+    // residue of the left PLL's phase steering.
+    latency_ok = latency <= LATENCY_UI - 0.71 && latency >= LATENCY_UI - 2.29 &&
                  latency >= first_latency - 0.1 && latency <= first_latency + 0.1;
     if (!latency_ok) latency_failures++;
     check(latency_ok, $sformatf("event %0d latency %0.2f UI, expected %0d", number, latency, LATENCY_UI),
@@ -2019,7 +2021,7 @@ module tb_top #(
       @(posedge osc_25mhz);
     check(restart_latency.exists(k), $sformatf("%s: no checked output frame found again", label));
     if (restart_latency.exists(k))
-      check(restart_latency[k] <= LATENCY_UI + 0.01 && restart_latency[k] >= LATENCY_UI - 1.01 &&
+      check(restart_latency[k] <= LATENCY_UI - 0.71 && restart_latency[k] >= LATENCY_UI - 2.29 &&
             restart_latency[k] >= first_latency - 0.1 && restart_latency[k] <= first_latency + 0.1,
             $sformatf("%s: latency %0.2f UI, %0.2f UI before", label, restart_latency[k], first_latency));
   endtask
@@ -3190,6 +3192,100 @@ module tb_top #(
     if (spy_dump != "") dump_spy(number, slot, control, index);
     checks_done = 1'b1;
   endtask
+
+  // Right receiver alignments
+  // With +count_right_alignments every right receiver must declare its lane
+  // aligned exactly once between one restart and the next, or the end of
+  // the vectors. sclk_right clocks these receivers and the output
+  // serializers, so a slip of it after the receivers have started costs
+  // them their word lock and a second scan pass.
+  bit count_right = 1'b0;
+  int right_alignments[NUM_LANES];
+
+  for (genvar lane = LEFT_LANES; lane < NUM_LANES; lane++) begin : right_alignment_count
+    always @(posedge `TB_LANE_ALIGNED(lane))
+      if (count_right && restarts_begun > 0) right_alignments[lane]++;
+  end
+
+  function automatic void close_alignment_count(input int k);
+    string text = "";
+    int once = 0;
+    for (int lane = LEFT_LANES; lane < NUM_LANES; lane++) begin
+      text = {text, $sformatf(" %0d", right_alignments[lane])};
+      if (right_alignments[lane] == 1) once++;
+      right_alignments[lane] = 0;
+    end
+    check(once == NUM_LANES - LEFT_LANES,
+          $sformatf("restart %0d: right receivers %0d to %0d aligned%s times, once each expected", k, LEFT_LANES,
+                    NUM_LANES - 1, text));
+    $display("[%0.3f us] restart %0d: alignments of right receivers %0d to %0d:%s", $realtime / 1000.0, k,
+             LEFT_LANES, NUM_LANES - 1, text);
+  endfunction
+
+  // Require the late divider start to have reached the right CLKDIVF
+`ifdef TB_RTL_PATHS
+  initial begin
+    string named;
+    #1;
+    if ($value$plusargs("clkdivf_late_start=%s", named) && named == "right_divider")
+      check(dut.clocks.right_divider.late_start, "right CLKDIVF did not take +clkdivf_late_start");
+  end
+`endif
+
+  initial begin
+    int counted = 0;
+    count_right = $test$plusargs("count_right_alignments");
+    while (count_right) begin
+      @(posedge osc_25mhz);
+
+      // close the count at the next restart and after the last event
+      if (restarts_begun != counted || stream_index() >= preroll + events) begin
+        if (counted > 0) close_alignment_count(counted - 1);
+        check(counted > 0 || restarts_begun > 0, "right receiver alignments: the vectors hold no restart");
+        if (restarts_begun == counted) break;
+        counted = restarts_begun;
+      end
+    end
+  end
+
+  // Core clock phases at the timeline locks
+  // With +lock_phases every timeline lock reports where clk_proc lies against
+  // the clk_bx edge that starts a frame. The core PLL places clk_proc on one
+  // of PROC_RATIO_DEN clk_bx edges, and the case must meet every one of them,
+  // so that the lanes at the edges of the accepted skew are judged at each.
+  localparam real PROC_PERIOD = 25.0 * PROC_RATIO_DEN / PROC_RATIO_NUM;
+
+  bit lock_phases = 1'b0;
+  realtime proc_rise = 0.0;
+  int phase_locks[int];
+
+  always @(posedge `TB_PROC_CLOCK) proc_rise = $realtime;
+
+  always @(posedge `TB_TIMELINE_LOCKED)
+    if (lock_phases && period_start.size() > 0) begin
+      realtime frame_edge;
+      real phase;
+      int step;
+      frame_edge = period_start[(period_start.size() - 1) / 18 * 18];
+      phase = proc_rise - frame_edge - PROC_PERIOD * $floor((proc_rise - frame_edge) / PROC_PERIOD);
+      step = int'(phase * PROC_RATIO_NUM / 25.0) % PROC_RATIO_DEN;
+      phase_locks[step] = phase_locks.exists(step) ? phase_locks[step] + 1 : 1;
+      $display("[%0.3f us] timeline locked with clk_proc %0.2f ns after a frame's clk_bx edge (phase %0d of %0d), reference lane %0d",
+               $realtime / 1000.0, phase, step, PROC_RATIO_DEN, `TB_REFERENCE_LANE);
+    end
+
+  initial begin
+    lock_phases = $test$plusargs("lock_phases");
+    if (lock_phases) begin
+      string text = "";
+      while (stream_index() < preroll + events) @(posedge osc_25mhz);
+      for (int step = 0; step < PROC_RATIO_DEN; step++)
+        text = {text, $sformatf(" %0d", phase_locks.exists(step) ? phase_locks[step] : 0)};
+      check(phase_locks.size() == PROC_RATIO_DEN,
+            $sformatf("timeline locks met %0d of the %0d core clock phases", phase_locks.size(), PROC_RATIO_DEN));
+      $display("[%0.3f us] timeline locks at core clock phases 0 to %0d:%s", $realtime / 1000.0, PROC_RATIO_DEN - 1, text);
+    end
+  end
 
   // Main sequence
   initial begin
