@@ -28,7 +28,8 @@ synchronizer        a level into the first of two flip-flops              yes
 toggle handshake    a toggle into the first of two flip-flops             yes
 Gray code           a Gray-coded pointer or counter into two flip-flops   yes
 reset synchronizer  an asynchronous reset or clear into every stage       yes
-clock control       ECLKSYNCB STOP, CLKDIVF RST and ODDRX2F RST           yes
+clock control       ECLKSYNCB STOP, CLKDIVF RST and ODDRX2F RST, and the  yes
+                    left lane PLL's PHASEDIR and PHASESTEP
 held data           a word that a toggle or level announces               no
 phase sample        beats of two clocks sampled to measure their phase    no
 =================== ===================================================== ================
@@ -92,6 +93,8 @@ frame tag and CRC   k = 2 (``toggle_meta``, then ``tag_held`` and ``crc_ok_held`
                     the arrival): 1 × 10.0 − 1.0 = 9.0 ns
 output tag, payload k = 3 on sclk_right (second stage, then ``*_seen`` differs and the word is taken):
 side phase, lane    2 × 8.333 − 1.0 = 15.6 ns
+side phase verdict  k = 3 on clk_mgmt (second stage, then the change is seen and ``verdict_aligned``
+                    and ``verdict_late`` take the word): 2 × 40.0 − 1.0 = 79.0 ns
 frame done toggles  the timeline reads every lane that arrives within 2 clk_proc cycles of the
                     reference lane and accepts 2 words (16.67 ns) of skew, so toggle routes may
                     differ by 20.0 − 16.67 − 1.1 (first-stage settling that the timeline allows)
@@ -114,10 +117,15 @@ side beats          the XOR of the beats is high for the route difference in eve
                     (2.08 ns): skew limit 2.0 ns
 side beats          the delay between the sides is rounded to the UI, so the routes may differ by
 (clk_eth sample)    half a UI (1.04 ns) less 0.5 ns for the sampling statistics of 512 samples and
-                    the PLL phase error: skew limit 0.5 ns
+                    the PLL phase error: skew limit 0.5 ns. The phase steering of the left lane PLL
+                    reads the route difference as phase, so the limit, 0.24 UI, is also a term of
+                    the residue budget of the specification (Left lane PLL phase), which keeps a
+                    left earliest lane within 599.0 ns
 clock controls      the divider and serializer resets are released at least two clk_mgmt cycles
                     after STOP is set and 14 cycles (560 ns) before it is cleared: one clk_mgmt
-                    period, 40.0 ns, for each
+                    period, 40.0 ns, for each. PHASEDIR is set a clk_mgmt cycle before PHASESTEP
+                    rises, and PHASESTEP falls a cycle after, where the PLL needs 5 ns for each:
+                    one clk_mgmt period, 40.0 ns
 =================== ===================================================================================
 
 A skew limit bounds the spread between the largest and smallest routed delay
@@ -149,6 +157,7 @@ status_to_management     synchronizer       clk_proc to clk_mgmt, status levels 
 status_to_leds           synchronizer       clk_proc, sclk_right, clk_eth to clk_mgmt      40.0      -
 domain_resets            reset synchronizer clk_mgmt to every domain reset                 40.0      -
 edge_clock_stops         clock control      clk_mgmt to ECLKSYNCB STOP                     40.0      -
+left_pll_phase           clock control      clk_mgmt to left PLL PHASEDIR and PHASESTEP    40.0      -
 divider_resets           clock control      clk_mgmt to CLKDIVF RST                        40.0      -
 serializer_reset         clock control      clk_mgmt to ODDRX2F RST on sclk_right          40.0      -
 phase_clear              synchronizer       clk_mgmt to clk_proc                           10.0      -
@@ -175,6 +184,8 @@ left_frame_done          toggle handshake   sclk_left to sclk_right, both edges 
 left_frame_offset        held data          sclk_left to sclk_right                        424.0     -
 side_beats               phase sample       sclk_left, sclk_right to clk_proc              10.0      2.0
 side_beats_sampled       synchronizer       sclk_left, sclk_right to clk_eth               8.0       0.5
+side_phase_steering      toggle handshake   clk_eth to clk_mgmt, detector result           40.0      -
+side_phase_verdict       held data          clk_eth to clk_mgmt, aligned and late          79.0      -
 output_locked            synchronizer       sclk_right to clk_proc                         10.0      -
 timeline_locked          synchronizer       clk_proc to sclk_right                         8.3       -
 timeline_relock          toggle handshake   clk_proc to sclk_right                         8.3       -
@@ -206,6 +217,9 @@ receive buffer, clk_rx to clk_eth   an entry is written before the Gray-coded pu
 PLL lock to clk_mgmt                a level through the two stages of ``status_sync``, read only while
                                     the sequence waits for lock or watches for its loss
 clk_mgmt to PLL reset               held for the whole of WAIT_CLOCK, 100 µs at the least
+clk_mgmt to left PLL phase ports    PHASEDIR steady from a cycle before PHASESTEP rises, and PHASESTEP
+                                    high for one cycle (40 ns), against the 5 ns that each needs. The row
+                                    left_pll_phase bounds these paths if nextpnr times them.
 =================================== ========================================================================
 
 Paths from input pads and to output pads are not crossings. The crossing

@@ -22,11 +22,11 @@ Clock        Enters at                        Network                           
 clk_bx       C2, LVDS, upper-left PLL input   PLL input path, global network to  reference
                                               the right and core PLLs, fabric to
                                               the presence divider
-eclk_left    left lane PLL, ECLKSYNCB in      edge clock of banks 7 and 6        6 × clk_bx, phase fixed at
-             bank 7                                                              each lock
+eclk_left    left lane PLL CLKOS,             edge clock of banks 7 and 6        6 × clk_bx, steered after each
+             ECLKSYNCB in bank 7                                                 lock to within 1/8 UI of
+                                                                                 eclk_right's UI grid
 eclk_right   right lane PLL, ECLKSYNCB in     edge clock of banks 3 and 2        6 × clk_bx, phase fixed at
-             bank 3                                                              each lock, unknown against the
-                                                                                 left side
+             bank 3                                                              each lock
 sclk_left    left CLKDIVF                     global                             eclk_left / 2, starts on either
                                                                                  edge-clock edge
 sclk_right   right CLKDIVF                    global                             eclk_right / 2, starts on either
@@ -48,7 +48,11 @@ Nothing in the design relies on a phase between two clocks. The lanes of each
 side are centred one by one, the two sides meet only in the output framer,
 which measures the delay of sclk_left behind sclk_right before it times a
 left lane, and every other crossing is synchronized (see Clock crossings and
-hold). The board must provide:
+hold). After every lock the left lane PLL's CLKOS is stepped through the
+dynamic phase ports until sclk_left lies on the UI grid of sclk_right, while
+its CLKOP closes the loop and drives nothing else (specification, Left lane
+PLL phase). STATUS bit 4 shows a search that ended without alignment. The
+board must provide:
 
 * clk_bx as a clean LVDS clock whose jitter and duty cycle meet the figures
   of the I/O timing budgets, and which the senders share;

@@ -311,7 +311,7 @@ Address  Name              Access Domain   Reset              Contents
 0x0002   SCRATCH           RW     clk_eth  0, control reset   32 bits, for bus tests
 0x0003   STATUS            R      clk_mgmt                    bit 0 clk_bx present, bit 1 lane PLLs locked,
                                                               bit 2 core PLL locked, bit 3 processing timeline
-                                                              locked
+                                                              locked, bit 4 left PLL unsteered
 0x0004   IP_ADDRESS        R      clk_eth                     the board's IPv4 address, 0xC0A80A01 by default
 0x0010   TRACK_WINDOW      RW     clk_proc 32, power-up only  bits 7:0, a write above 255 stores 255
 0x0011   JET_CONE          RW     clk_proc 128, power-up only bits 7:0, a write above 255 stores 255
@@ -346,7 +346,13 @@ and the forest tables, and no reset but power-up changes FOREST_SELECT. The
 matcher takes TRACK_WINDOW and JET_CONE at each event boundary, so a write
 changes the windows from the next event on. STATUS bit 0 is set after clk_bx
 has toggled for 100 µs and cleared 1 µs after its last toggle, and bits 1
-and 2 show the PLL lock outputs. The clk_proc status registers are read
+and 2 show the PLL lock outputs. Bit 4 is set when the phase steering of the
+left lane PLL after a lock ends at its step or time bound without bringing
+sclk_left onto the right UI grid, and cleared when a later steering aligns
+it (Specification, Left lane PLL phase). The left receivers start either
+way, so with bit 4 set the latency from a left earliest lane can differ by
+one UI between restarts, while staying within 600 ns. The bit is 0 after
+configuration. The clk_proc status registers are read
 through the bridge as they stand when the request reaches the processing
 domain.
 

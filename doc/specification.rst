@@ -7,9 +7,10 @@ track and to the jet cone that contains it, computes the muon's momentum
 transverse to the jet axis (pTrel) and the matched track's impact
 significance, scores each muon with a boosted-tree forest and sends the eight
 candidates, ranked per jet, on four output lanes. The first bit of every
-output frame leaves 72 words (600 ns) after the last bit of the earliest
-lane's frame of the same event, to the UI. The device is an LFE5U-85F in the
-CABGA554 package at speed grade 8 or 7.
+output frame leaves a fixed 286 to 287 UI (at most 597.9 ns, within the
+600 ns of 72 words) after the last bit of the earliest lane's frame of the
+same event, the same to the UI after every restart. The device is an
+LFE5U-85F in the CABGA554 package at speed grade 8 or 7.
 
 Everything that the RTL, the bit-exact model in ``model/`` and the tests must
 agree on is stated here once. Ports and registers are in the Interface
@@ -28,7 +29,7 @@ them is a synchronized asynchronous crossing.
 Clock        Frequency  Source                              Contents
 ============ ========== =================================== ==========================================
 clk_bx       40 MHz     LVDS input, PLL input pair, bank 7  PLL reference, clock-presence monitor
-eclk_left    240 MHz    left PLL through ECLKSYNCB          IDDRX2F edge clock, banks 6 and 7
+eclk_left    240 MHz    left PLL CLKOS through ECLKSYNCB    IDDRX2F edge clock, banks 6 and 7
 eclk_right   240 MHz    right PLL through ECLKSYNCB         IDDRX2F and ODDRX2F edge clock, banks 2, 3
 sclk_left    120 MHz    CLKDIVF of eclk_left                left link receivers
 sclk_right   120 MHz    CLKDIVF of eclk_right               right link receivers, output serializers
@@ -54,8 +55,11 @@ the 5/2 netlist did not reach 100 MHz at grade 7 in three routes (README,
 known issues). The event rate and the latency in UI are the same at both
 ratios, and the latency budget below keeps 2.4 ns spare at 7/3. Build the
 grade 7 netlist with ``PROC_RATIO_NUM=7 PROC_RATIO_DEN=3``. The lane PLLs use
-CLKI 1, FB 6 and OP 2 (VCO 480 MHz, 240 MHz out). No legal VCO frequency
-serves both 240 MHz and 100 MHz, so the processing clock has its own PLL.
+CLKI 1, FB 6 and OP 2 (VCO 480 MHz, 240 MHz out). The left lane PLL drives
+eclk_left from CLKOS with the same divider, so that its phase can be stepped
+(see Left lane PLL phase), and its CLKOP closes the loop and drives nothing
+else. No legal VCO frequency serves both 240 MHz and 100 MHz, so the
+processing clock has its own PLL.
 
 Lane frames
 -----------
@@ -507,7 +511,7 @@ Ranking into the output buffer                3          45
 ============================================= ========== ================
 
 A register added inside a unit is paid for inside the same unit, because the
-93.3 MHz column below has 2.4 ns to spare, less than a cycle. The matcher
+93.3 MHz column below has 0.3 ns to spare, less than a cycle. The matcher
 registers the squares once more in the fabric, so that the route from the
 multipliers has a cycle of its own, and wins it back at the end of the scan:
 its final reduction is no longer registered, and the kinematics unit takes
@@ -534,13 +538,17 @@ Output buffer crossing and margin (3 sclk)                          25.0      25
 Output serializer and ODDRX2F to the pin (3 sclk)                   25.0      25.0
 Header lead, the first candidate bit leaves 4 words after the frame −33.3     −33.3
 Sum                                                                 563.4     597.6
-Fixed latency, 72 words                                             600.0     600.0
-Spare                                                               36.6      2.4
+Launch, 287 UI (one UI inside 72 words)                             597.9     597.9
+Spare                                                               34.5      0.3
 =================================================================== ========= ==============
 
-The output timeline on sclk_right launches every frame 72 words after the
-frame end of the earliest lane, whatever the processing ratio, so the latency
-is the same on both grades. The latency runs from the end of the earliest
+The output timeline on sclk_right launches every frame 287 UI after the
+frame end of the earliest lane, one UI inside the 72 words, whatever the
+processing ratio, so the latency is the same on both grades. The UI given up
+is the margin for the phase of the left lane PLL (see Left lane PLL phase),
+and it leaves 0.3 ns of the budget above at 93.3 MHz, where 2.4 ns were left
+with the launch at 72 words. The top level checks at elaboration that the
+chain fits the earlier launch. The latency runs from the end of the earliest
 lane's last input bit to the start of the first output bit. The output
 timeline takes its first launch from the processing timeline's reference
 lane, which is ordered only to the clk_proc cycle. It then probes every lane
@@ -568,7 +576,7 @@ Toggle into sclk_right, right lane                                  4
 Toggle into sclk_right, left lane                                   12 − d
 Synchronizer, lane select and lock edge                             16
 Timeline position to the first bit at the pin                       12
-Word position and shift, the rest of 288                            245 − offset − bits
+Word position and shift, the rest of 287                            244 − offset − bits
                                                                     − side
 =================================================================== ================
 
@@ -584,26 +592,132 @@ hold samples from before the side clocks restarted, and then follows every
 new one. Left frame ends are retimed on sclk_left
 and then captured on the falling sclk_right edge when d is 3 or 4 and on the
 rising edge when d is 1 or 2, at least two UI after sclk_left in either
-case.
+case. The capture edge follows every new d, like the launch of a left lane,
+because the phase steering of the left lane PLL can move sclk_left after the
+output timeline has locked on a right lane. A lock or a probe during which d
+changes starts again, so that no left toggle is taken on the edge of one d
+and timed with the other.
 
 The output leaves on the UI grid of eclk_right, so the first output bit
-leaves 287 to 288 UI after the earliest lane's last bit. The fraction is the
-phase of that lane against eclk_right, which the board fixes, so the launch
-is the same to the UI after every restart, against the earliest lane and
-against clk_bx. Lanes other than the earliest may arrive up to two words
-later, so the latency from the latest lane is 279 to 288 UI (581.3 to
-600 ns).
+leaves 286 to 287 UI (595.8 to 597.9 ns) after the last bit of a right
+earliest lane. The fraction is the phase of that lane against eclk_right,
+which the board fixes, so the launch is the same to the UI after every
+restart, against the earliest lane and against clk_bx. Lanes other than the
+earliest may arrive up to two words later, so the latency from the latest
+lane is 278 to 287 UI (579.2 to 597.9 ns).
 
 A left lane is timed exactly as a right one while the two lane PLLs differ by
-a whole number of UI. If they differ by a further fraction f of a UI, with
-f between −0.5 and 0.5 after rounding, the launch from a left earliest lane moves by
-f, and the latency from it is 287 − f to 288 − f UI, 286.5 to 288.5 UI in the
-worst case (596.9 to 601.0 ns). It exceeds 600 ns only when the left lane
-PLL runs early by a fraction of a UI and the earliest lane is a left one.
-clk_eth at 125 MHz samples the two-word beats at 25 phases 0.33 UI apart,
-so the rounding can differ between two restarts only when f lies within
-about 0.2 UI of half a UI, and the latency from a left lane can then differ
-by one UI.
+a whole number of UI. If they differ by a further fraction f of a UI, with f
+between −0.5 and 0.5 after the rounding of d and positive when sclk_left is
+late, the launch from a left earliest lane moves by f and the latency from it
+is 286 − f to 287 − f UI. Near half a UI the rounding of d could differ from
+one restart to the next and move the latency by one UI, so the left lane PLL
+is steered after every lock until f is small (see Left lane PLL phase).
+
+Left lane PLL phase
+-------------------
+
+After every lock the management sequence steers the phase of eclk_left onto
+the UI grid of eclk_right before it releases the left receivers (see Clock
+loss). The left lane PLL drives eclk_left from CLKOS and steps its phase
+through the dynamic phase ports of the EHXPLLL. The feedback stays on CLKOP,
+which is never stepped, because the loop pulls a step of its feedback output
+back. The PLL is built with ``DPHASE_SOURCE "ENABLED"``, and CLKOS has the
+divider and static phase of CLKOP (CLKOS_DIV 2, CLKOS_CPHASE 1,
+CLKOS_FPHASE 0).
+
+=============== ===============================================================
+Port            Use
+=============== ===============================================================
+PHASESEL1:0     tied to 00, which selects CLKOS (01 CLKOS2, 10 CLKOS3, 11 CLKOP)
+PHASEDIR        1 advances the selected output, 0 delays it; it must be stable
+                5 ns before the step is applied
+PHASESTEP       high for at least 5 ns, and the falling edge applies one step
+                of an eighth of a VCO period, 0.125 UI at the VCO's 480 MHz
+PHASELOADREG    tied low; a falling edge after 10 ns high reloads the static
+                phase
+=============== ===============================================================
+
+The port behaviour is taken from the ECP5 and ECP5-5G sysCLOCK PLL/DLL
+Design and Usage Guide, in its description of the dynamic phase adjustment
+ports, as Project Trellis restates it in the port comments of its ``ecppll``
+tool. The figures have not been checked against a board.
+
+The steering runs on clk_mgmt and drives PHASEDIR from a flip-flop one
+cycle before a one-cycle (40 ns) PHASESTEP pulse, so both minimum times are
+met many times over. It judges each result of the side phase detector, which
+arrives every 512 clk_eth samples (4.1 µs). The detector gives the delay of
+sclk_left behind sclk_right in samples, 128 to a UI. sclk_left is aligned
+when that delay lies within 16 samples (an eighth of a UI, one step) of a
+whole UI, and late when it lies less than half a UI beyond one. The first
+result after the start or after a step may hold samples from before it, so
+only the second is judged. If it is aligned the search ends. Otherwise the
+steering takes one step, an advance when sclk_left is late and a delay when
+it is early.
+
+The tolerance follows from the detector's own error. clk_eth at 125 MHz and
+the 60 MHz beats are nearly commensurate (125 to 60 is 25 to 12), so the
+samples fall on 25 phases of the beat, and the two intervals that a count
+covers interleave them to phases 0.16 UI apart. A count can be off by less
+than one such phase, so a reading errs by less than 0.16 UI. A search that
+stops within an eighth of a UI leaves sclk_left within 0.125 + 0.16 =
+0.285 UI of the grid, and a later reading of that phase lies within 0.445 UI,
+so the rounding of d at half a UI never changes once the search has ended.
+A tolerance of 3/16 UI would allow a later reading of 0.51 UI. The window of
+±1/8 UI holds two steps, so one step of the search is always within 1/16 UI
+of the grid and reads as aligned unless the detector errs by more than
+1/16 UI against it. The sample phases slide with the frequency difference
+between clk_eth and clk_bx, so such a reading is not repeated forever, and
+the bounds below end a search that keeps missing.
+
+============================================= =============================
+Bound                                         Value
+============================================= =============================
+Steps                                         16 (2 UI)
+Judged result after the start or a step       at most 2 × 4.1 µs + 3
+                                              clk_mgmt cycles, 8.3 µs
+Search of 16 steps and 17 judged results      at most 144 µs
+Time from the start of the search             6,250 clk_mgmt cycles (250 µs)
+============================================= =============================
+
+Any phase lies within half a UI (four steps) of the grid, so 16 steps allow
+for twelve steps lost to readings near the edge of the window. The time bound
+covers the longest search with 106 µs to spare, and it also ends a search
+that receives no result at all, as when clk_eth is absent. A search that ends
+at either bound releases the left receivers all the same and sets the
+``left PLL unsteered`` bit of STATUS (Interface document), which the next
+search that aligns clears.
+
+The residue at the pins adds the difference between the detector's two
+sample routes, which the detector reads as part of the phase. The crossing
+list bounds the spread of the routed delays from the beat copies, their
+launch clocks included, to their clk_eth stages at 0.5 ns (Clock crossings
+and hold, side_beats_sampled), and the routed designs show 0.150 to
+0.178 ns.
+
+======================================================= ==========
+Residue                                                 UI
+======================================================= ==========
+Search tolerance                                        0.125
+Detector error                                          0.16
+Route difference of the two sample paths, 0.5 ns        0.24
+Worst f at the pins after a search that aligns          0.525
+Latency from a left earliest lane, 287 + 0.525          287.525
+Margin against 600 ns (288 UI)                          0.475
+======================================================= ==========
+
+The latency from a left earliest lane is therefore at most 599.0 ns, and its
+fraction can differ from one restart to the next by the residue, never by a
+whole UI. After a search that ends at a bound the rounding keeps the
+measured f within half a UI, so f at the pins stays within 0.5 + 0.16 +
+0.24 = 0.90 UI and the latency at most 287.9 UI (599.8 ns), still within
+600 ns. Near half a UI, though, the rounding of d can change from one result
+to the next, and a probe of a left lane can then move the launch one UI
+earlier, so the latency can differ by one UI between restarts. The
+clock path from each lane PLL through its ECLKSYNCB and CLKDIVF to the
+global network is the same chain of cells at mirrored sites on the two
+sides, and its difference is not in this budget. In simulation the route
+difference is zero, and the testbench allows 0.29 UI of residue.
 
 Resets
 ------
@@ -638,20 +752,51 @@ Clock loss
 
 The management domain sees clk_bx stop through a toggle synchronizer (no
 toggle in 1 µs). It holds the lane and core PLLs in reset until clk_bx has
-been present for 100 µs, releases them, waits for lock and releases the
-receivers, which scan in parallel and rescan whenever they lose frame lock.
-The same sequence starts when any PLL loses lock, and when for eight
-consecutive events every aligned lane arrives more than two words away from
-the stored phase, which covers a dropout too short for the toggle monitor.
+been present for 100 µs, releases them and waits for lock. It then restarts
+both word clocks under stopped edge clocks, which also aligns the output
+words, releases the right receivers and the processing domain, steers the
+phase of the left lane PLL and releases the left receivers. The receivers
+scan in parallel and rescan whenever they lose frame lock. The same sequence
+starts when any PLL loses lock, and when for eight consecutive events every
+aligned lane arrives more than two words away from the stored phase, which
+covers a dropout too short for the toggle monitor.
+
+Each step after the lock lasts 16 clk_mgmt cycles (640 ns), except the
+steering, which ends when the search ends.
+
+=================== ==================================================== ==============
+Step                Action                                               Time
+=================== ==================================================== ==============
+STOP_CLOCKS         ECLKSYNCB STOP set on both sides                     640 ns
+START_CLOCKS        output-path reset and both CLKDIVF released          640 ns
+                    while the edge clocks are stopped
+RUN_CLOCKS          STOP cleared, sclk_left, sclk_right and the output   640 ns
+                    path start
+START_RECEIVERS     right receivers released                             640 ns
+START_PROCESSING    processing domain released                           640 ns
+STEER_LEFT          left lane PLL steered onto the right UI grid         at most 250 µs
+RUNNING             left receivers released
+=================== ==================================================== ==============
+
+The output words are therefore aligned, by the restart of the right CLKDIVF
+under its stopped edge clock, before any right receiver counts on
+sclk_right, so no right lane loses word lock to it. The side phase detector
+runs on clk_eth, so the search starts only once the PHY reset and its
+settling time have passed (11 ms from power-up). After a
+clock loss the PHY runs throughout and the search starts at once, and at
+power-up the left receivers wait for the PHY. The left receivers start
+at most 253.2 µs after the lock, and at most 11.5 µs after it when the first
+judged result is aligned.
 
 ================================================ ==========
 Step                                             ms
 ================================================ ==========
 Clock presence                                   0.1
 Senders restart after the clock returns          15 (*assumed*)
+Sequence after the lock, steering included       0.26
 Two scan passes, one spoiled by a restart        2.0
 Timeline lock                                    0.1
-Sum, against the 20 ms of the requirement        17.2
+Sum, against the 20 ms of the requirement        17.46
 ================================================ ==========
 
 A pass spoiled by the senders' return takes at most 925.2 µs, when every tap
@@ -659,7 +804,8 @@ runs to its time-out as on a lane without sync patterns, and the realignment
 time that follows is 937.8 µs (see Lane flags and emptying), 1.86 ms in all
 against the 2.0 ms of the table. The timeline lock takes at most nine
 events (4.05 µs) after the first lane is aligned, as the section on the event
-timeline derives.
+timeline derives. The sequence after the lock is counted in full although
+it normally runs while the senders are still silent.
 
 The processing domain is held in reset from the moment the restart begins
 until the PLLs have locked again. A FOREST_SELECT write that reaches the

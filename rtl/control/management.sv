@@ -285,12 +285,13 @@ module management #(
   // Both side dividers restart under their stopped edge clocks, which also
   // aligns the output words, before any receiver counts on sclk_right. The
   // left receivers wait for the phase steering of the left lane PLL, which
-  // needs both side clocks running.
+  // needs both side clocks running, and it waits for the PHY reset and
+  // settling time to end, because its detector runs on the PHY's clock.
   always_ff @(posedge clk_mgmt) begin
     resets <= {step <= WAIT_CLOCK, step < RUNNING, step < START_RECEIVERS,
                step < START_PROCESSING, step < START_CLOCKS};
     stops  <= {2{step == STOP_CLOCKS || step == START_CLOCKS}};
-    steer  <= step == STEER_LEFT;
+    steer  <= step == STEER_LEFT && phy_cycles == PHY_LAST;
   end
 
   assign {pll_reset, left_reset_request, right_reset_request,

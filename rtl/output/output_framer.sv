@@ -23,8 +23,12 @@ module output_framer
   input  logic [1:0]              frame_offset [NUM_LANES],
   input  logic [1:0]              delay_bits [NUM_LANES],
 
-  // free-running clock that samples the side phase
+  // free-running clock that samples the side phase, and the side phase
+  // verdict for the left PLL's steering, held between toggles
   input  logic                    clk_sample,
+  output logic                    phase_toggle,
+  output logic                    phase_aligned,
+  output logic                    phase_late,
 
   // output side
   input  logic                    eclk_right,
@@ -161,7 +165,6 @@ module output_framer
   logic [SAMPLE_BITS:0]   apart_count;
   logic [SAMPLE_BITS:0]   late_count;
   logic [1:0]             side_delay;
-  logic                   phase_toggle;
 
   initial begin
     left_beat       = 1'b0;
@@ -172,6 +175,8 @@ module output_framer
     late_count      = '0;
     side_delay      = '0;
     phase_toggle    = 1'b0;
+    phase_aligned   = 1'b0;
+    phase_late      = 1'b0;
   end
 
   always_ff @(posedge sclk_left)
@@ -219,6 +224,16 @@ module output_framer
   logic [SAMPLE_BITS:0]          delay_samples;
   logic [2:0]                    fold_step;
 
+  // Judge the left PLL's phase against the right UI grid
+  // sclk_left counts as aligned within an eighth of a UI of the grid, a
+  // single phase step, and as late when it trails the nearest grid point.
+  localparam int UI_SAMPLES      = SAMPLES / 4;
+  localparam int STEER_TOLERANCE = UI_SAMPLES / 8;
+
+  logic [SAMPLE_BITS-3:0] delay_fraction;
+
+  assign delay_fraction = delay_samples[SAMPLE_BITS-3:0];
+
   initial fold_step = '0;
 
   always_ff @(posedge clk_sample) begin
@@ -233,8 +248,11 @@ module output_framer
     if (fold_step[1])
       delay_samples <= sample_delay(fold_apart, fold_late);
     if (fold_step[2]) begin
-      side_delay   <= rounded_delay(delay_samples);
-      phase_toggle <= !phase_toggle;
+      side_delay    <= rounded_delay(delay_samples);
+      phase_aligned <= delay_fraction <= (SAMPLE_BITS-2)'(STEER_TOLERANCE)
+                       || delay_fraction >= (SAMPLE_BITS-2)'(UI_SAMPLES - STEER_TOLERANCE);
+      phase_late    <= !delay_fraction[SAMPLE_BITS-3];
+      phase_toggle  <= !phase_toggle;
     end
     if (sample_count == '1) begin
       fold_apart   <= (SAMPLE_BITS+2)'(apart_count) - (SAMPLE_BITS+2)'(SAMPLES / 2);
@@ -290,11 +308,18 @@ module output_framer
   logic [1:0] phase_results;
   logic       phase_known;
   logic [1:0] left_delay;
+  logic       delay_moved;
 
   assign phase_known = phase_results[1];
 
+  initial begin
+    left_delay  = '0;
+    delay_moved = 1'b0;
+  end
+
   always_ff @(posedge sclk_right) begin
-    phase_sync <= {phase_sync[1:0], phase_toggle};
+    phase_sync  <= {phase_sync[1:0], phase_toggle};
+    delay_moved <= phase_sync[2] != phase_sync[1] && side_delay != left_delay;
     if (reset_local)
       phase_results <= '0;
     else if (phase_sync[2] != phase_sync[1]) begin
@@ -324,6 +349,15 @@ module output_framer
 
   always_ff @(posedge sclk_left)
     done_left <= done_toggle[LEFT_LANES-1:0];
+
+  // Follow every new side delay with the capture edge, and not only at the
+  // lock, because the left PLL's phase steering can move sclk_left by whole
+  // UI after the timeline has locked on a right lane, and a probe of a left
+  // lane must then see the edge that matches its side delay.
+  initial capture_fall = 1'b0;
+
+  always_ff @(posedge sclk_right)
+    capture_fall <= phase_known && (left_delay == 2'd0 || left_delay == 2'd3);
 
   always_ff @(negedge sclk_right)
     done_fall <= done_left;
@@ -543,7 +577,6 @@ module output_framer
   always_ff @(posedge sclk_right)
     if (reset_local) begin
       lock_state   <= WAIT_TIMELINE;
-      capture_fall <= 1'b0;
       launch_shift <= '0;
     end else begin
       case (lock_state)
@@ -554,9 +587,8 @@ module output_framer
             lock_state       <= SELECT;
           end
 
-        // choose the capture edge and let the toggle pipeline refill
+        // let the toggle pipeline refill
         SELECT: begin
-          capture_fall <= left_delay == 2'd0 || left_delay == 2'd3;
           side_extra   <= reference < 5'(LEFT_LANES) ? left_extra : 3'd0;
           settle       <= '0;
           lock_state   <= SETTLE;
@@ -622,6 +654,17 @@ module output_framer
         default:
           lock_state <= LOCKED;
       endcase
+
+      // Wait again for a lane whose side delay moved under it
+      // A left toggle is taken on the edge of the side delay at its capture
+      // and timed with the side delay of its settle, so a lock or probe
+      // that spans a new delay starts again.
+      if (delay_moved)
+        case (lock_state)
+          SETTLE, WATCH:             lock_state <= SELECT;
+          PROBE_SETTLE, PROBE_WATCH: lock_state <= LOCKED;
+          default:                   ;
+        endcase
 
       // Measure again when the processing timeline takes a new phase
       if (relock_sync[1] != relock_seen)

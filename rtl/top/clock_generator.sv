@@ -12,6 +12,8 @@ module clock_generator #(
   input  logic eclk_stop_left,
   input  logic eclk_stop_right,
   input  logic divider_reset_request,
+  input  logic left_phase_direction,
+  input  logic left_phase_step,
 
   output logic eclk_left,
   output logic sclk_left,
@@ -24,7 +26,8 @@ module clock_generator #(
   output logic serializer_reset
 );
 
-  // Lane PLLs: 40 MHz x 6 / 1, VCO 480 MHz, CLKOP / 2 = 240 MHz
+  // Lane PLLs: 40 MHz x 6 / 1, VCO 480 MHz, CLKOP / 2 = 240 MHz, the left
+  // one's edge clock from CLKOS / 2 in steps of an eighth of a VCO period
   localparam int LANE_CLKI_DIV  = 1;
   localparam int LANE_CLKFB_DIV = 6;
   localparam int LANE_CLKOP_DIV = 2;
@@ -41,19 +44,22 @@ module clock_generator #(
   end
 
   // Left lane PLL, fed by the dedicated ULC input pair of clk_bx
-  logic left_clkop;
+  logic left_clkos;
   logic right_clkop;
 
   phase_locked_loop #(
     .LOCATION  ("X1/Y4/EHXPLL_UL"),
     .CLKI_DIV  (LANE_CLKI_DIV),
     .CLKFB_DIV (LANE_CLKFB_DIV),
-    .CLKOP_DIV (LANE_CLKOP_DIV)
+    .CLKOP_DIV (LANE_CLKOP_DIV),
+    .STEERED   (1'b1)
   ) left_pll (
-    .reference (clk_bx),
-    .reset     (pll_reset),
-    .clock     (left_clkop),
-    .locked    (left_pll_locked)
+    .reference       (clk_bx),
+    .reset           (pll_reset),
+    .phase_direction (left_phase_direction),
+    .phase_step      (left_phase_step),
+    .clock           (left_clkos),
+    .locked          (left_pll_locked)
   );
 
   // Right lane PLL, nearest to the right edge clocks
@@ -63,10 +69,12 @@ module clock_generator #(
     .CLKFB_DIV (LANE_CLKFB_DIV),
     .CLKOP_DIV (LANE_CLKOP_DIV)
   ) right_pll (
-    .reference (clk_bx),
-    .reset     (pll_reset),
-    .clock     (right_clkop),
-    .locked    (right_pll_locked)
+    .reference       (clk_bx),
+    .reset           (pll_reset),
+    .phase_direction (1'b0),
+    .phase_step      (1'b0),
+    .clock           (right_clkop),
+    .locked          (right_pll_locked)
   );
 
   // Core PLL
@@ -76,10 +84,12 @@ module clock_generator #(
     .CLKFB_DIV (CORE_CLKFB_DIV),
     .CLKOP_DIV (CORE_CLKOP_DIV)
   ) core_pll (
-    .reference (clk_bx),
-    .reset     (pll_reset),
-    .clock     (clk_proc),
-    .locked    (core_pll_locked)
+    .reference       (clk_bx),
+    .reset           (pll_reset),
+    .phase_direction (1'b0),
+    .phase_step      (1'b0),
+    .clock           (clk_proc),
+    .locked          (core_pll_locked)
   );
 
   // Release the dividers and serializers only while the edge clock is stopped
@@ -120,7 +130,7 @@ module clock_generator #(
   // output lanes, so their edge clock takes no bank crossing.
   (* BEL = "X0/Y46/ECLKSYNC0_BK7" *)
   ECLKSYNCB left_sync (
-    .ECLKI (left_clkop),
+    .ECLKI (left_clkos),
     .STOP  (eclk_stop_left),
     .ECLKO (eclk_left)
   );

@@ -54,6 +54,8 @@ module correlator_core
   input  logic                     left_pll_locked,
   input  logic                     right_pll_locked,
   input  logic                     core_pll_locked,
+  output logic                     left_phase_direction,
+  output logic                     left_phase_step,
 
   // lanes
   input  logic [NUM_LANES-1:0]     lane_in,
@@ -491,6 +493,9 @@ module correlator_core
 
   // Output path
   logic output_locked;
+  logic phase_toggle;
+  logic phase_aligned;
+  logic phase_late;
 
   output_framer #(.LEFT_LANES(LEFT_LANES)) framer (
     .clk_proc         (clk_proc),
@@ -507,6 +512,9 @@ module correlator_core
     .frame_offset     (frame_offset),
     .delay_bits       (delay_bits),
     .clk_sample       (clk_eth),
+    .phase_toggle     (phase_toggle),
+    .phase_aligned    (phase_aligned),
+    .phase_late       (phase_late),
     .eclk_right       (eclk_right),
     .sclk_right       (sclk_right),
     .reset_output     (reset_output),
@@ -516,9 +524,25 @@ module correlator_core
     .output_locked    (output_locked)
   );
 
+  // Steer the left lane PLL onto the right UI grid
+  logic steer_request;
+  logic steer_done;
+  logic left_phase_unsteered;
+
+  side_phase_steering steering (
+    .clk_mgmt        (clk_mgmt),
+    .steer_request   (steer_request),
+    .steer_done      (steer_done),
+    .unsteered       (left_phase_unsteered),
+    .result_toggle   (phase_toggle),
+    .result_aligned  (phase_aligned),
+    .result_late     (phase_late),
+    .phase_direction (left_phase_direction),
+    .phase_step      (left_phase_step)
+  );
+
   // Control
   logic phase_lost_toggle;
-  logic steer_request;
 
   // Turn the phase-loss strobe into a toggle for clk_mgmt
   always_ff @(posedge clk_proc)
@@ -565,8 +589,8 @@ module correlator_core
     .eclk_stop_right           (eclk_stop_right),
     .phase_lost_toggle         (phase_lost_toggle),
     .steer_request             (steer_request),
-    .steer_done                (steer_request),
-    .left_phase_unsteered      (1'b0),
+    .steer_done                (steer_done),
+    .left_phase_unsteered      (left_phase_unsteered),
     .rgmii_rxd                 (rgmii_rxd),
     .rgmii_rx_ctl              (rgmii_rx_ctl),
     .rgmii_txd                 (rgmii_txd),

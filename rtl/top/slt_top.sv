@@ -65,6 +65,8 @@ module slt_top
   logic right_pll_locked;
   logic core_pll_locked;
   logic serializer_reset;
+  logic left_phase_direction;
+  logic left_phase_step;
 
   // These requests drive both clk_mgmt logic and the asynchronous side of
   // the domain reset synchronizers.
@@ -91,6 +93,8 @@ module slt_top
     .eclk_stop_left        (eclk_stop_left),
     .eclk_stop_right       (eclk_stop_right),
     .divider_reset_request (output_reset_request),
+    .left_phase_direction  (left_phase_direction),
+    .left_phase_step       (left_phase_step),
     .eclk_left             (eclk_left),
     .sclk_left             (sclk_left),
     .eclk_right            (eclk_right),
@@ -214,6 +218,8 @@ module slt_top
     .left_pll_locked          (left_pll_locked),
     .right_pll_locked         (right_pll_locked),
     .core_pll_locked          (core_pll_locked),
+    .left_phase_direction     (left_phase_direction),
+    .left_phase_step          (left_phase_step),
     .lane_in                  (lane_in),
     .lane_out                 (lane_out),
     .lane_out_clock           (lane_out_clock),
