@@ -349,9 +349,9 @@ has toggled for 100 µs and cleared 1 µs after its last toggle, and bits 1
 and 2 show the PLL lock outputs. Bit 4 is set when the phase steering of the
 left lane PLL after a lock ends at its step or time bound without bringing
 sclk_left onto the right UI grid, and cleared when a later steering aligns
-it (Specification, Left lane PLL phase). The left receivers start either
-way, so with bit 4 set the latency from a left earliest lane can differ by
-one UI between restarts, while staying within 600 ns. The bit is 0 after
+it (Specification, Left lane PLL phase). The receivers start either way, so
+with bit 4 set the latency from a left earliest lane can differ by one UI
+between restarts, while staying within 600 ns. The bit is 0 after
 configuration. The clk_proc status registers are read
 through the bridge as they stand when the request reaches the processing
 domain.

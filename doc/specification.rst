@@ -618,7 +618,7 @@ Left lane PLL phase
 -------------------
 
 After every lock the management sequence steers the phase of eclk_left onto
-the UI grid of eclk_right before it releases the left receivers (see Clock
+the UI grid of eclk_right before it releases the receivers (see Clock
 loss). The left lane PLL drives eclk_left from CLKOS and steps its phase
 through the dynamic phase ports of the EHXPLLL. The feedback stays on CLKOP,
 which is never stepped, because the loop pulls a step of its feedback output
@@ -684,7 +684,7 @@ Any phase lies within half a UI (four steps) of the grid, so 16 steps allow
 for twelve steps lost to readings near the edge of the window. The time bound
 covers the longest search with 106 µs to spare, and it also ends a search
 that receives no result at all, as when clk_eth is absent. A search that ends
-at either bound releases the left receivers all the same and sets the
+at either bound releases the receivers all the same and sets the
 ``left PLL unsteered`` bit of STATUS (Interface document), which the next
 search that aligns clears.
 
@@ -754,9 +754,9 @@ The management domain sees clk_bx stop through a toggle synchronizer (no
 toggle in 1 µs). It holds the lane and core PLLs in reset until clk_bx has
 been present for 100 µs, releases them and waits for lock. It then restarts
 both word clocks under stopped edge clocks, which also aligns the output
-words, releases the right receivers and the processing domain, steers the
-phase of the left lane PLL and releases the left receivers. The receivers
-scan in parallel and rescan whenever they lose frame lock. The same sequence
+words, releases the processing domain, steers the phase of the left lane PLL
+and releases the receivers of both sides. The receivers scan in parallel and
+rescan whenever they lose frame lock. The same sequence
 starts when any PLL loses lock, and when for eight consecutive events every
 aligned lane arrives more than two words away from the stored phase, which
 covers a dropout too short for the toggle monitor.
@@ -772,21 +772,20 @@ START_CLOCKS        output-path reset and both CLKDIVF released          640 ns
                     while the edge clocks are stopped
 RUN_CLOCKS          STOP cleared, sclk_left, sclk_right and the output   640 ns
                     path start
-START_RECEIVERS     right receivers released                             640 ns
 START_PROCESSING    processing domain released                           640 ns
 STEER_LEFT          left lane PLL steered onto the right UI grid         at most 250 µs
-RUNNING             left receivers released
+RUNNING             left and right receivers released
 =================== ==================================================== ==============
 
 The output words are therefore aligned, by the restart of the right CLKDIVF
 under its stopped edge clock, before any right receiver counts on
-sclk_right, so no right lane loses word lock to it. The side phase detector
-runs on clk_eth, so the search starts only once the PHY reset and its
-settling time have passed (11 ms from power-up). After a
-clock loss the PHY runs throughout and the search starts at once, and at
-power-up the left receivers wait for the PHY. The left receivers start
-at most 253.2 µs after the lock, and at most 11.5 µs after it when the first
-judged result is aligned.
+sclk_right, so no right lane loses word lock to it. The right receivers wait
+for the steering as well, so that both sides start together. The side phase
+detector runs on clk_eth, so the search starts only once the PHY reset and
+its settling time have passed (11 ms from power-up). After a clock loss the
+PHY runs throughout and the search starts at once, and at power-up the
+receivers wait for the PHY. The receivers start at most 252.6 µs after the
+lock, and at most 10.9 µs after it when the first judged result is aligned.
 
 ================================================ ==========
 Step                                             ms

@@ -345,11 +345,10 @@ START_CLOCKS        output reset and both CLKDIVF released while both edge clock
                     stopped
 RUN_CLOCKS          STOP cleared on both sides, both word clocks and the output path
                     start
-START_RECEIVERS     right receiver reset released
 START_PROCESSING    processing reset released
 STEER_LEFT          phase of the left lane PLL steered onto the right UI grid, at most
                     250 µs
-RUNNING             left receiver reset released
+RUNNING             left and right receiver resets released
 =================== ===================================================================
 
 Each domain's reset is asserted asynchronously by the management request
@@ -362,7 +361,7 @@ Reset               Clock        Asserted by
 =================== ============ =============================================================
 reset_mgmt          clk_mgmt     the power-up count of the management block (250 cycles)
 reset_left          sclk_left    management until RUNNING
-reset_right         sclk_right   management until START_RECEIVERS
+reset_right         sclk_right   management until RUNNING
 reset_proc          clk_proc     management until START_PROCESSING
 power_up_reset_proc clk_proc     reset_mgmt, held until clk_proc first runs
 reset_output        sclk_right   management until START_CLOCKS
@@ -380,7 +379,7 @@ serializers are released while the edge clock is stopped and all take the
 first edge after STOP is cleared. The left CLKDIVF is released the same way
 in the same step. Both word clocks therefore run, and the output words are
 aligned, before any receiver leaves reset, so no receiver loses its word
-lock to the divider restart. The left receivers wait for the phase steering,
+lock to the divider restart. The receivers wait for the phase steering,
 which needs both word clocks.
 
 A processing reset or a receiver reset leaves the edge clocks, the dividers

@@ -96,8 +96,8 @@ module management #(
   localparam logic [ACTIVITY_BITS-1:0] ACTIVITY_LAST  = ACTIVITY_BITS'(ACTIVITY_CYCLES);
 
   typedef enum logic [3:0] {
-    POWER_UP, WAIT_CLOCK, WAIT_LOCK, STOP_CLOCKS, START_CLOCKS, RUN_CLOCKS, START_RECEIVERS,
-    START_PROCESSING, STEER_LEFT, RUNNING
+    POWER_UP, WAIT_CLOCK, WAIT_LOCK, STOP_CLOCKS, START_CLOCKS, RUN_CLOCKS, START_PROCESSING,
+    STEER_LEFT, RUNNING
   } sequence_t;
 
   typedef enum logic {IDLE, SELECT} target_t;
@@ -284,11 +284,12 @@ module management #(
   // Register the controls
   // Both side dividers restart under their stopped edge clocks, which also
   // aligns the output words, before any receiver counts on sclk_right. The
-  // left receivers wait for the phase steering of the left lane PLL, which
-  // needs both side clocks running, and it waits for the PHY reset and
-  // settling time to end, because its detector runs on the PHY's clock.
+  // receivers of both sides wait for the phase steering of the left lane
+  // PLL, so that the two sides start together, and the steering waits for
+  // the PHY reset and settling time to end, because its detector runs on the
+  // PHY's clock.
   always_ff @(posedge clk_mgmt) begin
-    resets <= {step <= WAIT_CLOCK, step < RUNNING, step < START_RECEIVERS,
+    resets <= {step <= WAIT_CLOCK, step < RUNNING, step < RUNNING,
                step < START_PROCESSING, step < START_CLOCKS};
     stops  <= {2{step == STOP_CLOCKS || step == START_CLOCKS}};
     steer  <= step == STEER_LEFT && phy_cycles == PHY_LAST;
