@@ -208,7 +208,6 @@ module link_receiver
   assign frame_end     = framer != HUNT && last_word;
   assign frame_good    = sync_ok && !crc_mismatch && word == crc[15:12];
   assign strict        = control != TRACK;
-  assign check_end     = framer == CHECK && first_eb_word && nibble == 4'd4;
 
   // Hold the framer while the delay walks to the centre, so that it
   // starts the hunt at the chosen tap.
@@ -250,6 +249,15 @@ module link_receiver
 
   always_ff @(posedge sclk)
     last_word <= last_word_next;
+
+  // flag the end of a header check a cycle ahead
+  // check_end is nibble 4 of the first buffer word while the framer is in
+  // CHECK. Nibble 3 of that word is always followed by nibble 4, because
+  // a sync load needs HUNT, and the framer enters CHECK only at a verdict,
+  // which falls on nibble 0. A reset or a restart in the cycle before
+  // sends the framer to HUNT, so both are taken into the flag.
+  always_ff @(posedge sclk)
+    check_end <= !(reset_local || framer_restart) && framer == CHECK && first_eb_word && nibble == 4'd3;
 
   // During a scan a bad frame does not drop the boundary at once. The
   // framer keeps it while the sync pattern and tag of the next frame are
@@ -488,6 +496,10 @@ module link_receiver
   // route 20 at grade 7 seed 1 missed sclk_left by 0.530 ns from the verdict
   // through both compares to best_count, 10 levels. A simulation check below
   // asserts that the flags always equal the compares.
+  // The tap verdict is prepared in the same way, in flags registered at
+  // the frame's last word, so that the scan reads a pass or a fail from a
+  // flip-flop (route 24 at grade 7 missed sclk_right by 1.171 ns from the
+  // framer state through the verdict into run_count, 7 levels).
   logic [6:0]            tap;
   logic                  activity;
   logic                  spoiled;
@@ -498,8 +510,10 @@ module link_receiver
   logic                  good_enough;
   logic                  skip_frame;
   logic                  suspect;
-  logic                  judged;
+  logic                  judged_good;
+  logic                  judged_bad;
   logic                  tap_pass;
+  logic                  fail_armed;
   logic                  tap_fail;
   logic [6:0]            run_first;
   logic [7:0]            run_count;
@@ -514,10 +528,28 @@ module link_receiver
 
   assign sample_tap = tap;
 
-  assign judged   = verdict && !skip_frame && (framer == LOCKED || (framer == CONFIRM && verdict_good));
-  assign tap_pass = judged && verdict_good && good_enough;
-  assign tap_fail = (judged && !verdict_good && good_frames != '0) || (check_end && suspect && next_frame_ok) ||
-                    (period_end && tap_timeout);
+  // Judge the frame at its last word
+  // The verdict follows the last word by one cycle, in which the framer,
+  // skip_frame, good_enough and good_frames hold while the scan stays in
+  // SCAN_TEST: each of them moves only at a verdict, at the scan's own
+  // steps or at a sync hit while hunting, and no verdict falls on a last
+  // word. A reset or a restart in that cycle leaves SCAN_TEST, where
+  // nothing reads the flags. A frame at a confirmed boundary counts only
+  // if good. A simulation check below compares the flags with the verdict.
+  logic judge_next;
+  logic judge_locked;
+
+  assign judge_next   = last_word && control == SCAN_TEST && !skip_frame;
+  assign judge_locked = judge_next && framer == LOCKED;
+
+  always_ff @(posedge sclk) begin
+    judged_good <= judge_next && (framer == LOCKED || framer == CONFIRM) && frame_good;
+    judged_bad  <= judge_locked && !frame_good;
+    tap_pass    <= judge_next && (framer == LOCKED || framer == CONFIRM) && frame_good && good_enough;
+    fail_armed  <= judge_locked && !frame_good && good_frames != '0;
+  end
+
+  assign tap_fail = fail_armed || (check_end && suspect && next_frame_ok) || (period_end && tap_timeout);
 
   assign best_span = best_count << STEP_SHIFT;
 
@@ -569,13 +601,13 @@ module link_receiver
           end
           if (verdict)
             skip_frame <= 1'b0;
-          if (judged && verdict_good) begin
+          if (judged_good) begin
             good_frames <= good_frames + 1'b1;
             good_enough <= good_frames == GOOD_BITS'(SCAN_FRAMES - 2);
           end
 
           // hold a bad frame until the next header
-          if (judged && !verdict_good)
+          if (judged_bad)
             suspect <= 1'b1;
           else if (check_end)
             suspect <= 1'b0;
@@ -701,6 +733,27 @@ module link_receiver
       $error("link_receiver: run flags %b, %b against run %0d and best %0d",
              run_empty, run_at_best, run_count, best_count);
   end
+  // synthesis translate_on
+
+  // The verdict flags and check_end must equal the decodes they stand for,
+  // the flags wherever SCAN_TEST reads them
+  // synthesis translate_off
+  logic judged_direct;
+
+  assign judged_direct = verdict && !skip_frame && (framer == LOCKED || (framer == CONFIRM && verdict_good));
+
+  always_ff @(posedge sclk)
+    if (!reset_local) begin
+      if (check_end !== (framer == CHECK && first_eb_word && nibble == 4'd4))
+        $error("link_receiver: check_end %b against framer %0d, word %0d, nibble %0d",
+               check_end, framer, eb_word, nibble);
+      if (control == SCAN_TEST
+          && (judged_good !== (judged_direct && verdict_good) || judged_bad !== (judged_direct && !verdict_good)
+              || tap_pass !== (judged_direct && verdict_good && good_enough)
+              || fail_armed !== (judged_direct && !verdict_good && good_frames != '0)))
+        $error("link_receiver: tap verdict %b%b%b%b against the framer (%0d) at the verdict",
+               judged_good, judged_bad, tap_pass, fail_armed, framer);
+    end
   // synthesis translate_on
 
   // The position and the delay bits must equal the subtractions they stand
