@@ -66,41 +66,51 @@ module lane_arrival (
     crc_ok_held <= done_crc_ok;
   end
 
-  assign tag_match = tag_held == window_tag;
+  // Compare the tag in kept pairs of bits
+  // The four pair compares are kept nets, so that synthesis maps the
+  // compare in two levels and leaves the rest of each verdict after it
+  // (route 24 at grade 7: the window-tag copy into the reference groups
+  // and the lane verdicts, 6 levels with 8.6 to 9.1 ns of routing).
+  (* keep *) logic [3:0] tag_pairs;
+
+  always_comb
+    for (int pair = 0; pair < 4; pair++)
+      tag_pairs[pair] = tag_held[2 * pair +: 2] == window_tag[2 * pair +: 2];
+
+  assign tag_match = &tag_pairs;
 
   // Collect the frames of one window
-  logic seen_expected_next;
-  logic seen_other_next;
-  logic crc_failed_next;
+  // Each verdict is prepared for an arrival and for none, and only an
+  // arrival reads the tag compare, which comes last. The verdict is kept
+  // in a register too, because R reads it straight into the list writes.
+  logic seen_expected_held;
+  logic seen_other_held;
+  logic crc_failed_held;
+  logic keep_held;
+  logic keep_matched;
 
-  always_comb begin
-    seen_expected_next = seen_expected && !window_close;
-    seen_other_next    = seen_other && !window_close;
-    crc_failed_next    = crc_failed && !window_close;
+  assign seen_expected_held = seen_expected && !window_close;
+  assign seen_other_held    = seen_other && !window_close;
+  assign crc_failed_held    = crc_failed && !window_close;
+  assign keep_held          = aligned_meta && seen_expected_held && !seen_other_held && !crc_failed_held;
+  assign keep_matched       = aligned_meta && !seen_other_held && crc_ok_held;
 
-    if (arrival) begin
-      if (tag_match) begin
-        seen_expected_next = 1'b1;
-        crc_failed_next    = !crc_ok_held;
-      end else begin
-        seen_other_next = 1'b1;
-      end
-    end
-  end
-
-  // Keep the verdict in a register too, because R reads it straight into
-  // the list writes
   always_ff @(posedge clk) begin
     if (reset_local) begin
       seen_expected <= 1'b0;
       seen_other    <= 1'b0;
       crc_failed    <= 1'b0;
       keep          <= 1'b0;
+    end else if (!arrival) begin
+      seen_expected <= seen_expected_held;
+      seen_other    <= seen_other_held;
+      crc_failed    <= crc_failed_held;
+      keep          <= keep_held;
     end else begin
-      seen_expected <= seen_expected_next;
-      seen_other    <= seen_other_next;
-      crc_failed    <= crc_failed_next;
-      keep          <= aligned_meta && seen_expected_next && !seen_other_next && !crc_failed_next;
+      seen_expected <= tag_match || seen_expected_held;
+      seen_other    <= !tag_match || seen_other_held;
+      crc_failed    <= tag_match ? !crc_ok_held : crc_failed_held;
+      keep          <= tag_match && keep_matched;
     end
   end
 
