@@ -145,6 +145,45 @@ merges its copies:
   lane's copies ever differ from the shared ones; it fired when a lane's
   wrap compare was moved one word early.
 
+Decisions taken a cycle ahead
+-----------------------------
+
+The link receiver judges each scan tap from flags that it registers at the
+frame's last word, one cycle before the frame verdict, instead of decoding
+the framer state, ``skip_frame``, ``good_enough`` and ``good_frames`` in the
+verdict cycle. Between the last word and the verdict none of these can move
+while the scan stays in ``SCAN_TEST``: each moves only at a verdict, at one
+of the scan's own steps or at a sync hit while hunting, and a verdict never
+falls on a last word. A reset or a restart in that cycle takes the scan out
+of ``SCAN_TEST``, where nothing reads the flags. The end of a header check
+(``check_end``) is registered from nibble 3 of the first buffer word in the
+same way. The frame's published bundle and its timing are unchanged.
+
+============= ==============================================================
+Flag          Set at the last word when
+============= ==============================================================
+judged_good   the frame is judged and good (boundary held or confirmed)
+judged_bad    the frame is judged at a held boundary and bad
+tap_pass      judged_good, and the tap has its other good frames
+fail_armed    judged_bad, and the tap has taken a good frame already
+check_end     nibble 3 of the first word while the framer checks a header
+============= ==============================================================
+
+A simulation check in the receiver stops the testbench if a flag differs
+from the decode it replaces wherever the scan reads it. It fired on a flag
+that also counted a bad frame at a confirmed boundary, and on ``check_end``
+taken from nibble 2. A Yosys equivalence run (``equiv_make``,
+``equiv_simple -seq 5``, ``equiv_induct -seq 6``) proved every register and
+output of the receiver equal to the version before, with the old version
+given the five flags as registers of its own and the lane word as a free
+input.
+
+Each lane arrival block compares the frame tag with its window-tag copy in
+four pairs of bits, kept as nets of their own, and prepares each verdict
+register for an arrival and for none, so that the compare is read last.
+Yosys proved all 22 signals of the block equal to the version before, and a
+verdict that ignored the compare made the proof fail.
+
 Matcher and kinematics to scorer and ranker
 -------------------------------------------
 

@@ -520,6 +520,11 @@ the output buffer: its payload registers are the output buffer, and the
 output handshake toggles at the edge that loads them, where the output
 framer once copied them a cycle later.
 
+The link receivers' stages on sclk are outside this chain. Each receiver
+registers its scan verdict at the frame's last word, a cycle before the
+frame verdict, which leaves the frame path and the 6 sclk of the latency
+table below unchanged.
+
 The latency is counted in ns from the last bit of the reference lane at the
 input pins to the first bit of the output frame at the output pins.
 
