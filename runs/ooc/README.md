@@ -7,8 +7,9 @@ aim is a third above the unit's clock (133 MHz for clk_proc, 160 MHz for
 sclk, 166.7 MHz for clk_eth and clk_rx), which the full device takes back.
 `make ooc` runs them all. The link, assembly, score, control and monitor
 figures come from one `make ooc`-equivalent run on the sources of commit
-5e15d20, seed 1, except the link receiver's, which come from
-`rtl/link/ooc.sh` on the receiver of commit b7930fb, seed 1. Until that
+5e15d20, seed 1, except the link receiver's and the event assembler's, which come from
+`rtl/link/ooc.sh` and `rtl/assembly/ooc.sh` on commits 4e53ed0 and 346714c
+(see "Tap verdict and tag compare" below). Until that
 commit the link harness left `frame_offset` and `delay_bits` unconnected,
 so synthesis removed the frame-position logic and the earlier figures
 (commit 71f73e3: sclk 191.5 MHz, clk_proc 150.7 MHz, 263 LUT4; commit
@@ -20,8 +21,8 @@ modules and the floorplan of `rtl/match/ooc/floorplan.py`.
 
 | Unit | LUT4 | CCU2C | LUT4 positions | FF | DP16KD | MULT18X18D | Fmax MHz | Aim |
 |---|---|---|---|---|---|---|---|---|
-| link receiver (one lane), receiver of commit b7930fb | 308 | 25 | 358 | 235 | 1 | 0 | sclk 178.2, clk_proc 137.0 | met |
-| event assembler, 5/2 | 3,558 | | | | 48 | 0 | 130.50 | missed |
+| link receiver (one lane), receiver of commit 4e53ed0, seeds 1 to 3 | 306 | 25 | 356 | 240 | 1 | 0 | sclk 166.4, 181.4, 183.3; clk_proc 143.0, 136.7, 139.7 | met |
+| event assembler, 5/2, commit 346714c, seeds 1 and 2 | 3,966 | | | | 48 | 0 | 151.35, 160.28 | met |
 | matcher and kinematics | 6,614 | 4,960 | 16,534 | 12,098 | 12 | 104 | 140.9, 138.7, 145.5 | met |
 | scorer, 8 features | 6,815 | 793 | 12,455 | 4,590 | 2 | 0 | 143.55 | met |
 | scorer, 9 features | 7,445 | 793 | 13,085 | 4,782 | 2 | 0 | 144.72 | met |
@@ -227,6 +228,51 @@ either scorer; both are limited by a tree's last level into the sums of
 four (7.41 and 7.49 ns, five levels), and the 8-feature scorer is 4.2 MHz
 below the run before this change, on that path, which the change did not
 touch. The whole design has not been routed with it.
+
+## Tap verdict and tag compare
+
+Route 24 at grade 7 left two thin margins. On sclk_right the link
+receiver's scan control ran from the framer state through the tap verdict
+into `run_count` and `run_empty` (lane 29 at 5/2 seed 1, 7 levels with
+7.2 ns of routing, -1.171 ns; lane 18 at 7/3 seed 2, 0.020 ns). On clk_proc
+the window-tag copies reached the reference groups and the lane verdicts
+through 6 levels with 8.6 to 9.1 ns of routing (0.132 ns at 7/3 seed 2).
+
+Commit 4e53ed0 registers the tap verdict at the frame's last word, a cycle
+before the frame verdict, together with the frame check and the end of a
+header check, so the scan reads a pass or a fail from a flip-flop and the
+framer state leaves the path. Commit 346714c compares the frame tag in four
+kept pairs of bits and chooses each lane verdict by the compare last. Both
+are proved equal to the versions before them in Yosys (Microarchitecture
+document, Decisions taken a cycle ahead). Neither adds a cycle to any path.
+
+Every run below is grade 7 on one core, the before runs on commit f58516a.
+
+| Unit | Run | LUT4 | FF | Fmax MHz | Limiting path |
+|---|---|---|---|---|---|
+| link receiver | before, seeds 1, 2, 3 | 308 | 235 | sclk 178.2, 190.0, 169.4 | verdict, skip_frame, eb_word into run_empty and run_count, 5 levels |
+| link receiver | after, seeds 1, 2, 3 | 306 | 240 | sclk 166.4, 181.4, 183.3 | frame check into the verdict flags (5 levels), framer_restart into timer, control into suspect |
+| event assembler, 5/2 | before, seeds 1, 2 | 3,908 | | 140.15, 143.97 | event_active into the jet bus enable; at_read into a list write |
+| event assembler, 5/2 | after, seeds 1, 2 | 3,966 | | 151.35, 160.28 | event_active into the jet bus enable; the stream summary |
+| event assembler, 7/3 | before, seed 1 | 3,918 | | 151.72 | arrival groups into target_next |
+| event assembler, 7/3 | after, seed 1 | 3,958 | | 150.92 | lane 11's keep into a list write |
+
+The Fmax figures of one seed scatter by about 10 MHz with the placement, so
+they show that both units stay well above their aim rather than a gain. The
+logic depth of the synthesized design shows the change more directly:
+
+| Path, whole-design synthesis at 7/3 | Route 24 | Commit 346714c |
+|---|---|---|
+| receiver framer state into run_count | 7 | not a path |
+| receiver verdict flags into run_count and run_empty | | 5 |
+| window-tag copy into the reference groups | 6 | 5 |
+| window-tag copy into a lane's keep | 6 | 5 |
+
+The receiver's run bookkeeping after the verdict still takes 5 levels, and
+`run_count` into `run_at_best` 8 with the carry chain. The lane verdict into
+the list writes is unchanged: a register stage there moved the list writes
+to positions 1 to 8, and the assembler unit testbench, which reads the lists
+from position 8, then failed 468 checks, so the stage was dropped.
 
 ## Not run
 
