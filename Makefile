@@ -85,7 +85,7 @@ check-constraints:
 
 # Testbench vectors and the short top-level run
 TB_CASES = smoke errors resets domain_resets control_udp reset_probes mgmt_reset
-LONG_CASES = clockloss clockloss_skew spy_stuck spy_late
+LONG_CASES = clockloss clockloss_skew steer_timeout spy_stuck spy_late
 CASES ?= $(TB_CASES)
 
 vectors:
@@ -100,15 +100,17 @@ tb:
 	$(MAKE) vectors CASES="$(TB_CASES)"
 	TB_JOBS=$(words $(TB_CASES)) sh tb/top/run.sh $(TB_CASES)
 
-# The PLL model test, clock losses and PLL lock losses, the skew case with
-# lane timing drawn afresh at every restart, and the spy cases with a planted
-# output fault, outside CI for their run time
+# The PLL model test, clock losses and PLL lock losses, restarts whose phase
+# search never aligns, the skew case with the lane timing and the left lane
+# PLL drawn afresh at every restart, and the spy cases with a planted output
+# fault, outside CI for their run time
 tb-long:
 	sh tb/netlist/pll.sh
 	$(MAKE) vectors CASES="$(LONG_CASES)"
 	sh tb/top/run.sh clockloss spy_stuck spy_late
+	TB_PLUSARGS="+ignore_phase_steps +left_pll_delay_ps=625 +udp +steer_check" sh tb/top/run.sh steer_timeout
 	TB_BUILD=build/tb_skew TB_FLAGS=-GSCAN_TAPS=16 \
-	  TB_PLUSARGS="+draw_lanes +left_pll_delay_ps=2083 +iddr_window_ps=250" sh tb/top/run.sh clockloss_skew
+	  TB_PLUSARGS="+draw_lanes +draw_left_pll +iddr_window_ps=250 +udp +steer_check" sh tb/top/run.sh clockloss_skew
 
 # Unit testbenches against the model
 unit: $(addprefix unit-,$(UNITS))

@@ -383,7 +383,15 @@ Model       Behaviour that the restarts rely on
 EHXPLLL     LOCK falls and the outputs stop three reference periods after CLKI stops, and a
             period more than 2 % off the one before also drops LOCK, so a single missing
             clk_bx edge does. LOCK rises again after 300 stable periods (7.5 µs).
-            ``unlock_until`` drops LOCK with CLKI running.
+            ``unlock_until`` drops LOCK with CLKI running, and ``output_delay`` moves
+            every output against CLKI by any time. With DPHASE_SOURCE ``"ENABLED"`` a
+            falling PHASESTEP edge moves the output that PHASESEL selects by an eighth of
+            a VCO period (0.125 UI on a lane PLL), later for PHASEDIR 0, and a falling
+            PHASELOADREG edge or RST returns it to its static phase. A step of the
+            feedback output leaves that output on CLKI, moves every other output the
+            opposite way and drops LOCK. A short pulse or a select that changes less
+            than 5 ns before the edge is counted in ``port_violations``, which must stay
+            0 in every restart case.
 ECLKSYNCB   STOP acts after two or three falling edges, drawn on every change, so the edge
             clock restarts on either of two edges against the lanes.
 CLKDIVF     released while CLKI runs, it starts on the first or second rising edge at random;
@@ -392,6 +400,21 @@ ODDRX2F     counts its own transfer edges from the first edge-clock edge after i
             released, and each cell sees the release after its own delay of up to 4 ns,
             drawn from the seed.
 =========== ================================================================================
+
+``tb/netlist/pll.sh``, which ``make tb-long`` runs first, tests the EHXPLLL
+model on its own in Icarus and Verilator with the lane PLL's settings and
+CLKOS as the stepped output. It checks 29 points in each simulator: a step
+later and two earlier move CLKOS by 260.4 ps each and stretch or shorten one
+half period by exactly that, 17 steps bring CLKOS back onto its grid, a step
+of CLKOP (the feedback) leaves CLKOP on CLKI, moves CLKOS one step earlier and
+drops LOCK until it relocks, PHASELOADREG and RST restore the static phase, a
+2 ns PHASESTEP pulse is counted, ``ignore_steps`` holds the phase, delays of
+0.3 ns and −1.1 ns move both outputs exactly, and lock, clock stop and
+``unlock_until`` behave as the table above says. Each of three faults
+planted in a copy of the model fails the test: a reversed PHASEDIR (14
+checks fail), a feedback step that moves CLKOP instead of the other outputs
+(4 checks), and an edge lost where a step crosses the start of a reference
+period (2 checks).
 
 The vector writer leaves events unchecked from three events before each
 restart until ``restart`` events after it (145 in the case, which covers the
@@ -736,19 +759,63 @@ one left PLL lock loss, 360 events apart, on a scan of 16 taps of one frame:
 
    python3 -m model.vectors --case tests/cases/clockloss_skew.txt --out build/vectors/clockloss_skew
    TB_BUILD=build/tb_skew TB_FLAGS=-GSCAN_TAPS=16 \
-     TB_PLUSARGS="+draw_lanes +left_pll_delay_ps=2083 +iddr_window_ps=250" \
+     TB_PLUSARGS="+draw_lanes +draw_left_pll +iddr_window_ps=250 +udp +steer_check" \
      sh tb/top/run.sh clockloss_skew
 
 ``+draw_lanes`` draws the lane timing at power-up and afresh when clk_bx
 returns after each clock loss: a lane drawn at random is first, half a UI
 after the clk_bx grid, and every other lane is 0 to 3 UI (``+draw_skew_ui``)
-and a phase of up to 0.95 UI later. ``+left_pll_delay_ps=2083`` runs the left
-lane PLL model one UI late. ``+iddr_window_ps=250`` gives each IDDRX2F model a
-250 ps sampling window in which a data edge makes the bit random, so the scan
-sees the lane edges and its sampling points fall anywhere along the delay line.
-The latency is measured from the first lane, and so against clk_bx, and must
-be the same, within 0.1 UI, after power-up and after every restart.
-Every restart line prints the sampling taps and the lanes with delay bits.
+and a phase of up to 0.95 UI later. ``+draw_left_pll`` draws the offset of
+the left lane PLL model at the same moments, while the PLL is stopped: 0 to 3
+whole UI and a fraction in [−0.5, 0.5) UI, where every third draw lies within
+0.05 UI of half a UI. A pll_unlock restart keeps the lane timing and the
+offset. ``+left_pll_delay_ps`` fixes the offset instead.
+``+iddr_window_ps=250`` gives each IDDRX2F model a 250 ps sampling window in
+which a data edge makes the bit random, so the scan sees the lane edges and
+its sampling points fall anywhere along the delay line.
+
+At power-up and after every restart the testbench prints one launch line and
+checks the launch of the first checked output frame:
+
+============================ ================================================================
+Figure                       Check
+============================ ================================================================
+After the earliest lane      at most 288 UI (600 ns) from the earliest lane's last bit
+After the latest lane read   at least 279 UI, the latest lane being at most two words behind
+                             the earliest
+After clk_bx                 within 0.1 UI of the power-up value, so the same to the UI after
+                             every restart
+============================ ================================================================
+
+The line also gives the drawn offset and the distance of sclk_left from the
+nearest sclk_right edge modulo a UI, which shows what the phase search left.
+At the end the testbench prints the range of each figure. These checks run
+in every case with restarts. With ``+steer_check`` the testbench also reads
+the phase search flag over UDP at power-up and after every restart, and the
+flag must be clear unless the left PLL model ignores its phase steps.
+Every restart line still prints the sampling taps and the lanes with delay
+bits, and the latency from the reference lane must stay within 0.1 UI of
+the power-up value as in every restart case.
+
+Phase search that never aligns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``steer_timeout`` case runs 900 mixed events with four clock losses and
+one left PLL lock loss, 165 events apart, on the CI scan of four taps:
+
+.. code-block:: sh
+
+   python3 -m model.vectors --case tests/cases/steer_timeout.txt --out build/vectors/steer_timeout
+   TB_PLUSARGS="+ignore_phase_steps +left_pll_delay_ps=625 +udp +steer_check" \
+     sh tb/top/run.sh steer_timeout
+
+The left lane PLL model runs 0.3 UI late and ignores PHASESTEP, so the
+detector never reads alignment and every search ends on its bound. After
+every restart the left lanes must still be released and every lane aligned
+and read within the scaled recovery budget of the clock-loss cases, with no
+register access, and the phase search flag must read as set over UDP. The
+launch checks above apply, and the left PLL 0.3 UI late keeps the launch
+within 288 UI.
 
 Results
 ~~~~~~~

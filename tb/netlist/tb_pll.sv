@@ -105,10 +105,16 @@ module tb_pll;
     return value > expected - 0.002 && value < expected + 0.002;
   endfunction
 
+  // compare two measured times, each within 2 ps
+  task automatic check_pair(string label, realtime first, realtime second, realtime first_expected,
+                            realtime second_expected);
+    check(near(first, first_expected) && near(second, second_expected),
+          $sformatf("%s %0.3f and %0.3f ns, expected %0.3f and %0.3f", label, first, second, first_expected,
+                    second_expected));
+  endtask
+
   task automatic check_phases(string label, realtime op_expected, realtime os_expected);
-    check(near(op_phase, op_expected) && near(os_phase, os_expected),
-          $sformatf("%s: CLKOP at %0.3f ns, CLKOS at %0.3f ns against CLKI, expected %0.3f and %0.3f",
-                    label, op_phase, os_phase, op_expected, os_expected));
+    check_pair({label, ": CLKOP and CLKOS against CLKI at"}, op_phase, os_phase, op_expected, os_expected);
   endtask
 
   // pulse a port with PHASESEL and PHASEDIR set 10 ns ahead
@@ -130,9 +136,7 @@ module tb_pll;
   endtask
 
   task automatic check_half_periods(string label, realtime shortest, realtime longest);
-    check(near(os_shortest, shortest) && near(os_longest, longest),
-          $sformatf("%s: CLKOS half periods %0.3f to %0.3f ns, expected %0.3f to %0.3f",
-                    label, os_shortest, os_longest, shortest, longest));
+    check_pair({label, ": shortest and longest CLKOS half periods"}, os_shortest, os_longest, shortest, longest);
   endtask
 
   task automatic wait_lock(string label);

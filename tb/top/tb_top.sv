@@ -552,6 +552,8 @@ module tb_top #(
   int draw_skew_ui = 3;
   real drawn_phase[NUM_LANES];
   logic [NUM_LANES-1:0] lane_drawn = '0;
+  bit draw_left_pll = 1'b0;
+  int left_pll_draws = 0;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lane_pins
     localparam real PHASE = LANE_PHASE * UI * ((lane * 7) % 10) / 10.0;
@@ -571,12 +573,13 @@ module tb_top #(
   // Draw the lane timing afresh. A lane drawn at random is first, half a UI
   // after the clk_bx grid, so that no edge of it meets a PLL output edge.
   // Every other lane is 0 to draw_skew_ui UI and a phase of up to 0.95 UI
-  // later, and never earlier than the first.
+  // later, and never earlier than the first. When the left lane PLL's next
+  // draw lies near half a UI, the first lane is a left one.
   int first_lane = 0;
 
   task automatic draw_lane_timing();
     string text = "";
-    first_lane = $urandom_range(NUM_LANES - 1);
+    first_lane = draw_left_pll && left_pll_draws % 3 == 2 ? $urandom_range(LEFT_LANES - 1) : $urandom_range(NUM_LANES - 1);
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       skew[lane] = lane == first_lane ? 0 : $urandom_range(draw_skew_ui);
       drawn_phase[lane] = lane == first_lane ? 0.5 : $urandom_range(950) / 1000.0;
@@ -684,6 +687,7 @@ module tb_top #(
                  (directives[d].silence + sender_delay_ns) / 1000.0);
         @(posedge clk_bx);
         if (draw_lanes) draw_lane_timing();
+        if (draw_left_pll) draw_left_pll_offset();
         restart_return[d] = bx_return_time;
         restart_begin[d] = bx_stop_time;
         restart_returned[d] = 1'b1;
@@ -1821,7 +1825,6 @@ module tb_top #(
   localparam int CYCLES_PER_EVENT = 18 * PROC_RATIO_NUM / PROC_RATIO_DEN;
   localparam int LOCK_SLACK       = 6;
 
-  int left_pll_delay_ps = 0;
   bit lock_armed = 1'b0;
   bit lock_started = 1'b0;
   int lock_cycles = 0;
@@ -1886,6 +1889,48 @@ module tb_top #(
     if ($test$plusargs("ignore_side_delay")) force `TB_LEFT_DELAY = 2'd0;
     if ($test$plusargs("no_probe")) force `TB_PROBE_EARLIER = 1'b0;
   end
+
+  // Left lane PLL offset
+  // The left lane PLL model runs its outputs late by a whole number of UI
+  // and a fraction in [-0.5, 0.5) UI, fixed by +left_pll_delay_ps or drawn
+  // with +draw_left_pll at power-up and whenever clk_bx returns. Every third
+  // draw lies within 0.05 UI of half a UI, where the side delay's rounding
+  // can change between restarts. +ignore_phase_steps makes the model ignore
+  // PHASESTEP, so that the phase search never aligns.
+  int  left_pll_delay_ps = 0;
+  real left_pll_offset_ui = 0.0;
+
+  task automatic set_up_left_pll();
+    if ($value$plusargs("left_pll_delay_ps=%d", left_pll_delay_ps)) begin
+      left_pll_offset_ui = left_pll_delay_ps / 1000.0 / UI;
+      `TB_PLL_LEFT.output_delay = left_pll_delay_ps / 1000.0;
+      $display("[%0.3f us] left lane PLL outputs %0d ps late", $realtime / 1000.0, left_pll_delay_ps);
+    end
+    if ($test$plusargs("ignore_phase_steps")) begin
+      `TB_PLL_LEFT.ignore_steps = 1'b1;
+      $display("[%0.3f us] left lane PLL ignores PHASESTEP", $realtime / 1000.0);
+    end
+    draw_left_pll = $test$plusargs("draw_left_pll");
+    if (draw_left_pll) draw_left_pll_offset();
+    steer_check = $test$plusargs("steer_check");
+  endtask
+
+  task automatic draw_left_pll_offset();
+    int whole = $urandom_range(3);
+    real fraction;
+    if (left_pll_draws % 3 == 2) begin
+      fraction = 0.45 + $urandom_range(50) / 1000.0;
+      if ($urandom_range(1) == 1) fraction = -fraction;
+      if (fraction >= 0.5) fraction = -0.5;
+    end else begin
+      fraction = $urandom_range(999) / 1000.0 - 0.5;
+    end
+    left_pll_draws++;
+    left_pll_offset_ui = whole + fraction;
+    `TB_PLL_LEFT.output_delay = left_pll_offset_ui * UI;
+    $display("[%0.3f us] left lane PLL drawn %0.3f UI late (%0d UI and %0.3f UI)", $realtime / 1000.0,
+             left_pll_offset_ui, whole, fraction);
+  endtask
 
   // Stop checking the output until the board has recovered
   function automatic void begin_restart(input int d, input realtime now);
@@ -1984,6 +2029,8 @@ module tb_top #(
              recovered_watch ? $sformatf("lanes aligned %0.2f us after the %s", recovered / 1000.0, since) :
                                "not recovered", `TB_REFERENCE_LANE, text,
              restart_latency.exists(k) ? $sformatf("%0.2f UI", restart_latency[k]) : "not measured", word_clock_phase());
+    if (restart_latency.exists(k)) check_launch($sformatf("restart %0d", k), restart_latency[k]);
+    if (steer_check) check_steer_flag($sformatf("restart %0d", k));
   endtask
 
   // Find the four output lanes again on one bit, then map the frames again on
@@ -2036,8 +2083,100 @@ module tb_top #(
   always @(posedge clk_bx) bx_rise = $realtime;
   always @(posedge `TB_CLOCK_RIGHT) sclk_right_rise = $realtime;
 
+  // Phase search flag
+  // With +steer_check the testbench reads the search's timeout flag over UDP
+  // at power-up and after every restart. It must be set exactly when the
+  // model ignores PHASESTEP.
+  localparam logic [15:0] STEER_REGISTER    = STATUS;
+  localparam int          STEER_TIMEOUT_BIT = 4;
+
+  bit steer_check = 1'b0;
+
+  task automatic check_steer_flag(input string label);
+    logic [31:0] data;
+    logic [7:0] status;
+    bit expected = `TB_PLL_LEFT.ignore_steps;
+    check(host.udp, $sformatf("%s: control not over UDP for the search flag", label));
+    read_register(STEER_REGISTER, data, status);
+    $display("[%0.3f us] %s: register %04h reads %08h with status %0d, search timeout flag %b", $realtime / 1000.0,
+             label, STEER_REGISTER, data, status, data[STEER_TIMEOUT_BIT]);
+    check(status == 8'd0 && data[STEER_TIMEOUT_BIT] == expected,
+          $sformatf("%s: search timeout flag %b with status %0d, expected %b", label, data[STEER_TIMEOUT_BIT],
+                    status, expected));
+  endtask
+
+  // Launch against the lanes and clk_bx
+  // The latency is measured from the reference lane. Against clk_bx it adds
+  // that lane's offset, and against the earliest and the latest lane read it
+  // takes theirs off. Lanes more than two words behind the earliest are
+  // flagged late and not read.
+  real launch_bx[string];
+  real launch_earliest[string];
+  real launch_latest[string];
+  real sclk_left_residue[string];
+  realtime sclk_left_rise = 0.0;
+
+  always @(posedge `TB_CLOCK_LEFT) sclk_left_rise = $realtime;
+
+  function automatic real lane_offset(input int lane);
+    if (draw_lanes) return skew[lane] + drawn_phase[lane];
+    return skew[lane] + LANE_PHASE * ((lane * 7) % 10) / 10.0;
+  endfunction
+
+  task automatic check_launch(input string label, input real latency);
+    real earliest = 1.0e9, latest = -1.0e9;
+    real against_bx = latency + reference_offset;
+    real residue = (sclk_left_rise - sclk_right_rise) / UI;
+    residue -= $floor(residue + 0.5);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (lane_offset(lane) < earliest) earliest = lane_offset(lane);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (lane_offset(lane) > latest && lane_offset(lane) - earliest <= READ_SKEW_UI) latest = lane_offset(lane);
+    launch_bx[label] = against_bx;
+    launch_earliest[label] = against_bx - earliest;
+    launch_latest[label] = against_bx - latest;
+    sclk_left_residue[label] = residue;
+    $display("[%0.3f us] %s launch: %0.2f UI (%0.2f ns) after the earliest lane, %0.2f UI after the latest, %0.2f UI after clk_bx, left lane PLL %0.3f UI late, sclk_left %0.3f UI off the right grid",
+             $realtime / 1000.0, label, launch_earliest[label], launch_earliest[label] * UI, launch_latest[label],
+             against_bx, left_pll_offset_ui, residue);
+    check(launch_earliest[label] <= LATENCY_UI + 0.01,
+          $sformatf("%s: launch %0.2f UI (%0.2f ns) after the earliest lane, beyond %0d UI", label,
+                    launch_earliest[label], launch_earliest[label] * UI, LATENCY_UI));
+    check(launch_latest[label] >= LATENCY_UI - 1 - READ_SKEW_UI - 0.01,
+          $sformatf("%s: launch %0.2f UI after the latest lane read, below %0d UI", label, launch_latest[label],
+                    LATENCY_UI - 1 - READ_SKEW_UI));
+    if (launch_bx.exists("power-up"))
+      check(against_bx >= launch_bx["power-up"] - 0.1 && against_bx <= launch_bx["power-up"] + 0.1,
+            $sformatf("%s: launch %0.2f UI after clk_bx, %0.2f UI at power-up", label, against_bx,
+                      launch_bx["power-up"]));
+  endtask
+
+  // Range of each launch figure over power-up and the restarts
+  task automatic summarize_launch();
+    real lowest[4] = '{1.0e9, 1.0e9, 1.0e9, 1.0e9};
+    real highest[4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
+    real value[4];
+    foreach (launch_bx[label]) begin
+      value = '{launch_earliest[label], launch_latest[label], launch_bx[label], sclk_left_residue[label]};
+      for (int i = 0; i < 4; i++) begin
+        if (value[i] < lowest[i]) lowest[i] = value[i];
+        if (value[i] > highest[i]) highest[i] = value[i];
+      end
+    end
+    $display("[%0.3f us] launch at power-up and %0d restarts: %0.2f to %0.2f UI (%0.2f to %0.2f ns) after the earliest lane, %0.2f to %0.2f UI after the latest, %0.2f to %0.2f UI after clk_bx, sclk_left %0.3f to %0.3f UI off the right grid",
+             $realtime / 1000.0, launch_bx.size() - 1, lowest[0], highest[0], lowest[0] * UI, highest[0] * UI, lowest[1],
+             highest[1], lowest[2], highest[2], lowest[3], highest[3]);
+  endtask
+
   task automatic run_restarts();
     int restarts = 0;
+    foreach (directives[d]) if (is_restart(d)) restarts++;
+    if (restarts > 0) begin
+      while (!latency_known) @(posedge osc_25mhz);
+      check_launch("power-up", first_latency);
+      if (steer_check) check_steer_flag("power-up");
+    end
+    restarts = 0;
     if (ignore_lock_loss) begin
       force `TB_LOCK_LEFT = 1'b1;
       force `TB_LOCK_RIGHT = 1'b1;
@@ -2073,6 +2212,11 @@ module tb_top #(
             $sformatf("%0d of %0d restarts measured, latency %0.2f to %0.2f UI", restart_latency.size(), restarts,
                       lowest, highest));
       $display("[%0.3f us] restarts: %0d, latency %0.2f to %0.2f UI", $realtime / 1000.0, restarts, lowest, highest);
+      summarize_launch();
+      check(`TB_PLL_LEFT.port_violations == 0 && `TB_PLL_RIGHT.port_violations == 0 &&
+            `TB_PLL_CORE.port_violations == 0,
+            $sformatf("PLL dynamic phase ports driven %0d times below their pulse or setup time",
+                      `TB_PLL_LEFT.port_violations + `TB_PLL_RIGHT.port_violations + `TB_PLL_CORE.port_violations));
     end
     if (ignore_lock_loss) begin
       release `TB_LOCK_LEFT;
@@ -3205,19 +3349,10 @@ module tb_top #(
     ignore_lock_loss = $test$plusargs("ignore_lock_loss");
     draw_lanes = $test$plusargs("draw_lanes");
     void'($value$plusargs("draw_skew_ui=%d", draw_skew_ui));
-    if ($value$plusargs("left_pll_delay_ps=%d", left_pll_delay_ps)) begin
-      `TB_PLL_LEFT.output_delay = left_pll_delay_ps / 1000.0;
-      $display("[%0.3f us] left lane PLL outputs %0d ps late", $realtime / 1000.0, left_pll_delay_ps);
-    end
+    set_up_left_pll();
     if ($test$plusargs("udp")) control_choice = "udp";
     if ($test$plusargs("raw")) control_choice = "raw";
     host.udp = control_choice == "udp";
-    draw_lanes = $test$plusargs("draw_lanes");
-    void'($value$plusargs("draw_skew_ui=%d", draw_skew_ui));
-    if ($value$plusargs("left_pll_delay_ps=%d", left_pll_delay_ps)) begin
-      `TB_PLL_LEFT.output_delay = left_pll_delay_ps / 1000.0;
-      $display("[%0.3f us] left lane PLL outputs %0d ps late", $realtime / 1000.0, left_pll_delay_ps);
-    end
     forget_bank = $test$plusargs("forget_bank");
     void'($value$plusargs("spy_dump=%s", spy_dump));
     void'($value$plusargs("spy_dump_events=%d", spy_dump_events));
