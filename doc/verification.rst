@@ -817,6 +817,53 @@ register access, and the phase search flag must read as set over UDP. The
 launch checks above apply, and the left PLL 0.3 UI late keeps the launch
 within 288 UI.
 
+Results of the drawn left PLL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs use seed 1 on the RTL before the phase search, which has no
+search flag, so the flag reads fail in ``steer_timeout`` and read as clear in
+``clockloss_skew``. The launch lines of ``clockloss_skew`` are below. A
+restart whose line is not listed launched at 287.50 UI after the earliest
+lane and 288.00 UI after clk_bx, like power-up.
+
+=========================== ======= ====== ============================================
+Case                        Passed  Failed Launch after the earliest lane
+=========================== ======= ====== ============================================
+``clockloss_skew``          2,351   57     284.50 to 287.50 UI (592.71 to 598.96 ns)
+``steer_timeout``           1,029   6      288.00 UI at power-up and all 5 restarts,
+                                           the 6 failures being the flag reads
+=========================== ======= ====== ============================================
+
+================= ========================= ============ ========== ==========================
+Lock-up           Left lane PLL offset      First lane   Launch     After clk_bx
+================= ========================= ============ ========== ==========================
+power-up          0.496 UI                  4 (left)     287.50 UI  288.00 UI
+restart 1         3 UI and −0.470 UI        8 (left)     284.50 UI  285.00 UI, fails
+restart 5         −0.500 UI                 11 (left)    287.50 UI  288.00 UI
+restart 8         3 UI and 0.475 UI         2 (left)     287.50 UI  288.00 UI
+restart 11        1 UI and 0.453 UI         3 (left)     287.50 UI  288.00 UI
+================= ========================= ============ ========== ==========================
+
+Restart 1, with the left lane PLL early by nearly half a UI and a left lane
+first, launched 3 UI early and kept that launch until the next restart, so
+57 checks failed there. sclk_left lay between −0.500 and 0.496 UI off the
+right grid, as drawn, because this RTL does not step the PLL.
+
+Each launch check was seen to fail on a planted input in ``clockloss_skew``:
+
+================================================ ==================================================
+Planted input                                    Launch checks that failed
+================================================ ==================================================
+``+no_probe``, seed 3                            288.50 UI after the earliest lane (601.04 ns) and
+                                                 289.00 UI after clk_bx at restarts 0 and 3,
+                                                 2,041 passed, 676 failed
+``+ignore_side_delay``, seed 4                   288.50 UI after the earliest lane at restart 2,
+                                                 287.00 UI after clk_bx at restart 1, 2,208 passed,
+                                                 282 failed
+``+ignore_side_delay +draw_skew_ui=8``, seed 4   278.73 UI after the latest lane read at restart 0,
+                                                 2,046 passed, 324 failed
+================================================ ==================================================
+
 Results
 ~~~~~~~
 
