@@ -791,8 +791,9 @@ The line also gives the drawn offset and the distance of sclk_left from the
 nearest sclk_right edge modulo a UI, which shows what the phase search left.
 At the end the testbench prints the range of each figure. These checks run
 in every case with restarts. With ``+steer_check`` the testbench also reads
-the phase search flag over UDP at power-up and after every restart, and the
-flag must be clear unless the left PLL model ignores its phase steps.
+the left PLL unsteered bit of STATUS over UDP at power-up and after every
+restart, and the bit must be clear unless the left PLL model ignores its
+phase steps.
 Every restart line still prints the sampling taps and the lanes with delay
 bits, and the latency from the reference lane must stay within 0.1 UI of
 the power-up value as in every restart case.
@@ -800,8 +801,9 @@ the power-up value as in every restart case.
 Phase search that never aligns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``steer_timeout`` case runs 900 mixed events with four clock losses and
-one left PLL lock loss, 165 events apart, on the CI scan of four taps:
+The ``steer_timeout`` case runs 3,600 mixed events with four clock losses
+and one left PLL lock loss, 800 events (360 µs) apart so that every search
+ends before the next clock loss, on the CI scan of four taps:
 
 .. code-block:: sh
 
@@ -813,43 +815,59 @@ The left lane PLL model runs 0.3 UI late and ignores PHASESTEP, so the
 detector never reads alignment and every search ends on its bound. After
 every restart the left lanes must still be released and every lane aligned
 and read within the scaled recovery budget of the clock-loss cases, with no
-register access, and the phase search flag must read as set over UDP. The
-launch checks above apply, and the left PLL 0.3 UI late keeps the launch
-within 288 UI.
+register access, and the left PLL unsteered bit of STATUS (bit 4) must read
+as set over UDP. The launch checks above apply. When a lane misses the
+budget, the testbench waits on after the other checks of the restart and
+prints when the last receiver aligned.
+
+``+short_phase_step`` pulses the left PLL's PHASESTEP for 2 ns after the
+power-up checks. It is a fault switch for the check that the restart cases
+make at their end, that no PLL model counted a port violation.
 
 Results of the drawn left PLL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These runs use seed 1 on the RTL before the phase search, which has no
-search flag, so the flag reads fail in ``steer_timeout`` and read as clear in
-``clockloss_skew``. The launch lines of ``clockloss_skew`` are below. A
-restart whose line is not listed launched at 287.50 UI after the earliest
-lane and 288.00 UI after clk_bx, like power-up.
+The runs use seed 1. The RTL before the phase search launched at 288 UI from
+a right earliest lane and had no unsteered bit, so its flag reads failed in
+``steer_timeout`` and read as clear in ``clockloss_skew``. The RTL with the
+phase search launches one UI earlier.
 
-=========================== ======= ====== ============================================
-Case                        Passed  Failed Launch after the earliest lane
-=========================== ======= ====== ============================================
-``clockloss_skew``          2,351   57     284.50 to 287.50 UI (592.71 to 598.96 ns)
-``steer_timeout``           1,029   6      288.00 UI at power-up and all 5 restarts,
-                                           the 6 failures being the flag reads
-=========================== ======= ====== ============================================
+======================================== ======================================= ======================================
+Figure                                   Before the phase search                 With the phase search
+======================================== ======================================= ======================================
+``clockloss_skew``                       2,351 passed, 57 failed                 2,379 passed, 2 failed
+Launch after the earliest lane           284.50 to 287.50 UI                     286.50 UI at power-up and all 12
+                                         (592.71 to 598.96 ns)                   restarts (596.88 ns)
+Launch after the latest lane read        281.32 to 284.58 UI                     283.06 to 283.39 UI
+Launch after clk_bx                      285.00 to 288.00 UI                     287.00 UI
+sclk_left off the right grid             −0.500 to 0.496 UI, as drawn            −0.081 to 0.148 UI
+Unsteered bit                            no such bit                             clear at all 13 reads
+``steer_timeout``                        1,029 passed, 6 failed, with            9,496 passed, 7,898 failed
+                                         restarts 165 events apart
+Every receiver aligned after the return  within the budget                       174.48 to 177.33 µs, against the
+                                                                                 scaled budget of 89.2 µs
+Unsteered bit                            no such bit, 6 reads failed             set at all 6 reads
+======================================== ======================================= ======================================
 
-================= ========================= ============ ========== ==========================
-Lock-up           Left lane PLL offset      First lane   Launch     After clk_bx
-================= ========================= ============ ========== ==========================
-power-up          0.496 UI                  4 (left)     287.50 UI  288.00 UI
-restart 1         3 UI and −0.470 UI        8 (left)     284.50 UI  285.00 UI, fails
-restart 5         −0.500 UI                 11 (left)    287.50 UI  288.00 UI
-restart 8         3 UI and 0.475 UI         2 (left)     287.50 UI  288.00 UI
-restart 11        1 UI and 0.453 UI         3 (left)     287.50 UI  288.00 UI
-================= ========================= ============ ========== ==========================
+Before the phase search, restart 1 of ``clockloss_skew``, with the left lane
+PLL 3 UI and −0.470 UI late and left lane 8 first, launched 3 UI early and
+kept that launch until the next restart. Every other restart launched at
+287.50 UI, including the three other draws near half a UI with a left lane
+first (−0.500, 3 UI and 0.475, 1 UI and 0.453).
 
-Restart 1, with the left lane PLL early by nearly half a UI and a left lane
-first, launched 3 UI early and kept that launch until the next restart, so
-57 checks failed there. sclk_left lay between −0.500 and 0.496 UI off the
-right grid, as drawn, because this RTL does not step the PLL.
+With the phase search, ``clockloss_skew`` fails only the lane monitor
+check of lanes 15 and 29, which counted 2,980 and 3,567 frames against the
+2,977 of the counted lane 0. That check expects a disturbed lane to count
+fewer frames than lane 0, but the left lanes now start after the search, so
+a right lane counts more. ``steer_timeout`` fails because the search runs to
+its bound of 16 steps, about 145 µs, which the testbench does not scale,
+while the recovery budget is scaled. The left lanes are then read again
+about 85 µs after the budget, so the output of the checked events in
+between differs from the model and no latency is measured after the
+restarts. The power-up launch was 286.00 UI after lane 0.
 
-Each launch check was seen to fail on a planted input in ``clockloss_skew``:
+Each launch check was seen to fail on a planted input in ``clockloss_skew``
+before the phase search:
 
 ================================================ ==================================================
 Planted input                                    Launch checks that failed

@@ -2033,6 +2033,29 @@ module tb_top #(
              restart_latency.exists(k) ? $sformatf("%0.2f UI", restart_latency[k]) : "not measured", word_clock_phase());
     if (restart_latency.exists(k)) check_launch($sformatf("restart %0d", k), restart_latency[k]);
     if (steer_check) check_steer_flag($sformatf("restart %0d", k));
+    if (last_aligned > SPEC_RECOVERY_NS) report_late_alignment(d, since);
+  endtask
+
+  // Wait on for the lanes beyond the budget, after the other checks of the
+  // restart, until the next restart begins or for 2 ms, only to print when
+  // the last of them aligned
+  task automatic report_late_alignment(input int d, input string since);
+    realtime last = 0.0;
+    int lane = 0;
+    while (lane < NUM_LANES && restarts_begun == restart_number[d] + 1 && $realtime < restart_return[d] + 2.0e6) begin
+      if (lane_aligned_time[lane] > restart_begin[d]) begin
+        if (lane_aligned_time[lane] > last) last = lane_aligned_time[lane];
+        lane++;
+      end else begin
+        @(posedge osc_25mhz);
+      end
+    end
+    if (lane == NUM_LANES)
+      $display("[%0.3f us] restart %0d: every receiver aligned %0.2f us after the %s, beyond the budget",
+               $realtime / 1000.0, restart_number[d], (last - restart_return[d]) / 1000.0, since);
+    else
+      $display("[%0.3f us] restart %0d: lane %0d not aligned %0.2f us after the %s", $realtime / 1000.0,
+               restart_number[d], lane, ($realtime - restart_return[d]) / 1000.0, since);
   endtask
 
   // Find the four output lanes again on one bit, then map the frames again on
@@ -2086,11 +2109,10 @@ module tb_top #(
   always @(posedge `TB_CLOCK_RIGHT) sclk_right_rise = $realtime;
 
   // Phase search flag
-  // With +steer_check the testbench reads the search's timeout flag over UDP
-  // at power-up and after every restart. It must be set exactly when the
-  // model ignores PHASESTEP.
-  localparam logic [15:0] STEER_REGISTER    = STATUS;
-  localparam int          STEER_TIMEOUT_BIT = 4;
+  // With +steer_check the testbench reads the left PLL unsteered bit of
+  // STATUS over UDP at power-up and after every restart. It must be set
+  // exactly when the model ignores PHASESTEP.
+  localparam int UNSTEERED_BIT = 4;
 
   bit steer_check = 1'b0;
 
@@ -2099,12 +2121,12 @@ module tb_top #(
     logic [7:0] status;
     bit expected = `TB_PLL_LEFT.ignore_steps;
     check(host.udp, $sformatf("%s: control not over UDP for the search flag", label));
-    read_register(STEER_REGISTER, data, status);
-    $display("[%0.3f us] %s: register %04h reads %08h with status %0d, search timeout flag %b", $realtime / 1000.0,
-             label, STEER_REGISTER, data, status, data[STEER_TIMEOUT_BIT]);
-    check(status == 8'd0 && data[STEER_TIMEOUT_BIT] == expected,
-          $sformatf("%s: search timeout flag %b with status %0d, expected %b", label, data[STEER_TIMEOUT_BIT],
-                    status, expected));
+    read_register(STATUS, data, status);
+    $display("[%0.3f us] %s: STATUS reads %08h with status %0d, left PLL unsteered %b", $realtime / 1000.0, label,
+             data, status, data[UNSTEERED_BIT]);
+    check(status == 8'd0 && data[UNSTEERED_BIT] == expected,
+          $sformatf("%s: left PLL unsteered %b with status %0d, expected %b", label, data[UNSTEERED_BIT], status,
+                    expected));
   endtask
 
   // Launch against the lanes and clk_bx
@@ -2177,6 +2199,15 @@ module tb_top #(
       while (!latency_known) @(posedge osc_25mhz);
       check_launch("power-up", first_latency);
       if (steer_check) check_steer_flag("power-up");
+
+      // Pulse PHASESTEP for 2 ns, a fault switch for the port check. The
+      // pulse ends on a forced low, because a release alone can leave the
+      // forced high on the steering's register.
+      if ($test$plusargs("short_phase_step")) begin
+        force `TB_PLL_LEFT.PHASESTEP = 1'b1;
+        #2.0 force `TB_PLL_LEFT.PHASESTEP = 1'b0;
+        #1.0 release `TB_PLL_LEFT.PHASESTEP;
+      end
     end
     restarts = 0;
     if (ignore_lock_loss) begin
