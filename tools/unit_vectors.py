@@ -16,11 +16,13 @@ from model.board import Config, lane_flags, score_slots  # noqa: E402
 from model.event import NUM_JETS, NUM_MUONS, NUM_TRACKS, Event, event_to_frames, frames_to_objects  # noqa: E402
 from model.events import DIRECTED, directed_event, generate_event  # noqa: E402
 from model.frames import build_frame, frame_to_hex, parse_frame  # noqa: E402
-from model.matcher import sector_info  # noqa: E402
+from model.event_file import EventFileError, load as load_event_file  # noqa: E402
+from model.matcher import match_track, scan_cut, sector_info  # noqa: E402
 from model.ranking import rank  # noqa: E402
 from model.records import Candidate, Jet, Muon, Track, pack_candidate, pack_jet, pack_muon, pack_payload  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
+DENSE_EVENTS = os.path.join(CASES, "dense_scan.events")
 MUON_LANES = 0xF << 24
 
 # η of random tracks up to 1.7, as the event generator places pile-up
@@ -248,12 +250,29 @@ def model_directed_events():
     return events
 
 
+def file_events():
+    # Check the hand-worked flag and match of every slot against the model
+    events = []
+    for name, entry in load_event_file(DENSE_EVENTS).items():
+        tracks96, muons8, _ = frames_to_objects(event_to_frames(entry.event(0)), entry.mask)
+        for slot, (flag, rank) in entry.expected.items():
+            model_flag = int(scan_cut(muons8[slot], tracks96, entry.window))
+            model_rank = match_track(muons8[slot], tracks96, entry.window)[0]
+            if (model_flag, model_rank) != (flag, rank):
+                raise VectorError(f"{name} slot {slot}: the model gives scan_cut {model_flag} track {model_rank}, "
+                                  f"the event file {flag} and {rank}")
+        events.append((name, entry.tracks, entry.muons, entry.jets, entry.mask, entry.window, entry.cone))
+    print(f"  {len(events)} events from {DENSE_EVENTS} agree with the model")
+    return events
+
+
 def matcher_bundle(number, source, nf):
     name, tracks, muons, jets, mask, window, cone = source
     event = Event(number % 256, list(tracks), padded(muons, NUM_MUONS, Muon), padded(jets, NUM_JETS, Jet))
     tracks96, muons8, jets12 = frames_to_objects(event_to_frames(event), mask)
     boundary, present, count = sector_info(tracks96)
     candidates, slot_features = score_slots(muons8, tracks96, jets12, Config(track_window=window, jet_cone=cone, nf=nf))
+    cuts = [int(scan_cut(muon, tracks96, window)) for muon in muons8]
 
     present_bits = sum(1 << a for a in range(16) if present[a])
     lines = [f"event {number} {name} {number % 2} {window} {cone} {count} {present_bits:04x}",
@@ -263,7 +282,7 @@ def matcher_bundle(number, source, nf):
              "list " + " ".join(f"{list_word(t):09x}" for t in tracks96)]
     for slot in range(NUM_MUONS):
         values = slot_features[slot] or [0] * nf
-        lines.append(f"slot {slot} {muons8[slot].valid} " + " ".join(str(v) for v in values)
+        lines.append(f"slot {slot} {muons8[slot].valid} {cuts[slot]} " + " ".join(str(v) for v in values)
                      + f" {pack_candidate(candidates[slot]):023x}")
     return lines
 
@@ -279,6 +298,7 @@ def write_matcher(folder, seed, count, nf):
     sources += wrap_events(rng)
     sources += boundary_events(rng)
     sources += invalid_muon_events(rng)
+    sources += file_events()
     directed = len(sources)
     for number in range(count):
         sources.append(generated_event(rng, number) if number % 4 else random_event(rng))
@@ -725,7 +745,7 @@ def main(argv=None):
             write_ranker(folder, options.seed, options.events)
         else:
             write_assembler(folder, options.seed, options.events)
-    except (VectorError, ValueError, OSError) as error:
+    except (VectorError, EventFileError, ValueError, OSError) as error:
         print(f"unit_vectors: {error}", file=sys.stderr)
         return 1
     return 0

@@ -47,6 +47,8 @@ module tb_matcher #(
   logic [7:0]                 track_magnitude [NUM_MUONS];
   logic [3:0]                 track_sigma [NUM_MUONS];
   logic [5:0]                 n_window [NUM_MUONS];
+  logic                       scan_cut [NUM_MUONS];
+  logic                       dense;
 
   logic                       features_valid;
   logic [7:0]                 features [NUM_MUONS][NF];
@@ -68,7 +70,7 @@ module tb_matcher #(
     .clk, .reset, .event_valid, .event_parity, .muons, .jet_bus, .sector_boundary, .sector_present,
     .sector_count, .track_window, .jet_cone, .sector_read_sector, .sector_read_parity,
     .sector_read_data, .jet_match_valid, .jet_found, .jet_index, .jet_dr2, .jet_et, .match_valid,
-    .track_found, .track_index, .track_dr2, .track_magnitude, .track_sigma, .n_window
+    .track_found, .track_index, .track_dr2, .track_magnitude, .track_sigma, .n_window, .scan_cut, .dense
   );
 
   kinematics #(.NF(NF)) dut_kinematics (
@@ -102,6 +104,7 @@ module tb_matcher #(
   jet_t        jet_of [MAX_EVENTS][NUM_JETS];
   list_word_t  track_of [MAX_EVENTS][NUM_TRACKS];
   logic        valid_of [MAX_EVENTS][NUM_MUONS];
+  logic        cut_of [MAX_EVENTS][NUM_MUONS];
   logic [7:0]  feature_of [MAX_EVENTS][NUM_MUONS][NF];
   candidate_t  candidate_of [MAX_EVENTS][NUM_MUONS];
 
@@ -146,6 +149,9 @@ module tb_matcher #(
         if (read_number("slot") != slot)
           vector_error($sformatf("event %0d: slot %0d out of order", n, slot));
         valid_of[n][slot] = 1'(read_number("valid"));
+        cut_of[n][slot]   = 1'(read_number("scan_cut"));
+        if (!valid_of[n][slot] && cut_of[n][slot])
+          vector_error($sformatf("event %0d: scan_cut set in slot %0d without a valid muon", n, slot));
         for (int f = 0; f < NF; f++)
           feature_of[n][slot][f] = 8'(read_number("feature"));
         candidate_of[n][slot] = candidate_t'(read_hex("candidate", $bits(candidate_t)));
@@ -189,6 +195,34 @@ module tb_matcher #(
       if (seen.reserved !== wanted.reserved) text = {text, " reserved"};
       show($sformatf("event %0d (%s) slot %0d, seen/expected:%s", n, event_name[n], slot, text));
     end
+    return same;
+  endfunction
+
+  // Compare the scan_cut flags and the dense flag at match_valid
+  int dense_events = 0;
+
+  function automatic bit flags_match(int n);
+    bit    any_cut;
+    bit    same;
+    string text;
+    any_cut = 1'b0;
+    same    = 1'b1;
+    text    = "";
+    for (int slot = 0; slot < NUM_MUONS; slot++) begin
+      any_cut |= cut_of[n][slot];
+      if (scan_cut[slot] !== cut_of[n][slot]) begin
+        same = 1'b0;
+        text = {text, $sformatf(" scan_cut of slot %0d %b/%b", slot, scan_cut[slot], cut_of[n][slot])};
+      end
+    end
+    if (dense !== any_cut) begin
+      same = 1'b0;
+      text = {text, $sformatf(" dense %b/%b", dense, any_cut)};
+    end
+    if (any_cut)
+      dense_events++;
+    if (!same)
+      show($sformatf("event %0d (%s), seen/expected:%s", n, event_name[n], text));
     return same;
   endfunction
 
@@ -250,6 +284,8 @@ module tb_matcher #(
         show($sformatf("cycle %0d: match_valid is %b at event %0d position %0d", cycle, match_valid, n, position));
         if (n >= 0 && n < event_count) event_ok[n] = 1'b0; else failed++;
       end
+      if (match_event >= 0 && !flags_match(match_event))
+        event_ok[match_event] = 1'b0;
 
       feature_event    = cycle >= first_start + POS_FEATURES ? (cycle - first_start - POS_FEATURES) / period : -1;
       feature_position = cycle >= first_start + POS_FEATURES ? (cycle - first_start - POS_FEATURES) % period : -1;
@@ -313,6 +349,7 @@ module tb_matcher #(
         end
       if (list != "")
         $display("%s: failed events%s", "tb_matcher", list);
+      $display("tb_matcher: %0d of %0d events dense", dense_events, event_count);
     end
     finish_run();
   end

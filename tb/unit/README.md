@@ -25,7 +25,7 @@ random initial values. The full log of each run is kept in `build/unit/UNIT/`.
 
 | Unit | Configurations, with cycles per event | Counted item |
 |---|---|---|
-| matcher | NF 8 at 45, NF 8 at 42, NF 9 at 45 | one event: features and candidates of all eight slots, strobe positions, outputs held for a period |
+| matcher | NF 8 at 45, NF 8 at 42, NF 9 at 45 | one event: features and candidates of all eight slots, the scan_cut and dense flags, strobe positions, outputs held for a period |
 | scorer | NF 8 at 45, NF 9 at 42 | one event (eight scores, scores_valid position, active bank), or one register operation |
 | ranker | 45 and 42 | one event: four payloads and the ranked_next and ranked_valid positions |
 | assembler | ratio 5/2 at 45, ratio 7/3 at 42 | one event: bundle, emptied mask, sector lists read back, strobe positions |
@@ -54,6 +54,42 @@ windows up to 255, windows across φ = 0, scan starts on and below a boundary,
 emptied lanes, invalid muons, empty events), and generated events filled with
 pile-up to 96 tracks. A mismatch is reported by event name, slot and field,
 as seen and expected values.
+
+In the cycle of `match_valid` the `scan_cut` flag of every slot and the
+event's `dense` flag are compared with the model as well, in every event.
+The directed events of the flag are read from
+`tests/cases/dense_scan.events`, and each carries the flag and the matched
+track of its slots worked out by hand from the Specification. The vector
+writer stops when the model disagrees with them, so a fault in the model
+cannot pass into the expected values.
+
+| Event | Tracks | Slot flags | What it shows |
+|---|---|---|---|
+| `r16` | 24 | 0 | the plan's review example of six lists of four: with four sectors the scan reads every track and matches the track at Δφ 50, Δη 0 |
+| `r16_cut` | 96 | 1, 0 | the same miss at full size: the scan ends inside the window with no match, and the better track lies just beyond it |
+| `dense96` | 96 | 1 in all eight | every track inside every window, the scan starting below every boundary |
+| `dense96_invalid`, `dense96_window0` | 96 | 0 | invalid muons and a window of 0 never set the flag |
+| `g8_dense`, `g9_cut` | 48, 54 | 0, 1 | G = 8 never sets it, G = 9 can |
+| `edge_out`, `edge_in` | 96 | 0, 1 | the last scanned track at \|dphi\| = TRACK_WINDOW above the muon and one count closer, with a saturated Δη |
+| `edge_below` | 54 | 0 | the last scanned track exactly TRACK_WINDOW below the muon, reached through equal φ values |
+| `wrap_cut` | 96 | 1 | a window across φ = 0 |
+| `last_sector_full`, `last_lists_emptied`, `last_sector_emptied` | 96 | 0, 1, 1 | emptied lanes move the last scanned track to a lower list index and to the sector before |
+
+Each of these RTL faults, planted one at a time in `matcher_slot.sv` or
+`matcher.sv`, failed the run (three configurations, 1,476 checks). Only the
+directed events caught the two window edges.
+
+| Fault | Failed | First mismatch |
+|---|---|---|
+| flag allowed when G ≤ 8 | 138 | `sparse12`, scan_cut of slot 0 1/0 |
+| flag without a valid muon | 9 | `dense96_invalid`, slots 0, 3 and 7 1/0 |
+| upper window compare one count wide | 3 | `edge_below`, scan_cut of slot 0 1/0 |
+| lower window compare one count wide | 3 | `edge_out`, scan_cut of slot 0 1/0 |
+| φ of the lowest valid lane of a sector kept | 15 | `wrap`, slots 0 to 4 1/0 |
+| `dense` from slot 0 alone | 6 | a generated event, dense 0/1 |
+
+A model whose window compare accepts \|dphi\| = TRACK_WINDOW stops the
+vector writer at `edge_out`.
 
 ## Scorer
 
