@@ -84,13 +84,13 @@ check-constraints:
 	$(PYTHON) tools/check_constraints.py --grade $(GRADE) constraints/slt_top.lpf
 
 # Testbench vectors and the short top-level run
-TB_CASES = smoke errors resets domain_resets control_udp reset_probes mgmt_reset
+TB_CASES = smoke errors resets domain_resets control_udp reset_probes mgmt_reset dense
 LONG_CASES = clockloss clockloss_skew spy_stuck spy_late
 CASES ?= $(TB_CASES)
 
 vectors:
 	for case in $(CASES); do \
-	  $(STAGE) --stamp build/stamps/vectors-$$case --inputs tests/cases/$$case.txt $$(find model -name '*.py') \
+	  $(STAGE) --stamp build/stamps/vectors-$$case --inputs tests/cases/$$case.txt $$(find model -name '*.py') $$(find tests/cases -name '*.events') \
 	    --outputs build/vectors/$$case/expect.txt -- \
 	    $(PYTHON) -m model.vectors --case tests/cases/$$case.txt --out build/vectors/$$case || exit 1; \
 	done

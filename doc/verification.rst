@@ -60,7 +60,7 @@ You write the vectors with the model and then run one or more cases:
    make vectors
    sh tb/top/run.sh smoke errors resets
 
-``make tb`` writes the vectors of the seven CI cases and runs them side by
+``make tb`` writes the vectors of the eight CI cases and runs them side by
 side on one build, and ``make tb-long`` writes the vectors of the clock-loss
 and spy fault cases and runs them. ``run.sh`` builds the testbench with
 Verilator into ``build/tb_top/obj`` when a source has changed. It runs
@@ -92,7 +92,7 @@ Setting           Meaning
 ``TB_CONTROL``    ``udp`` or ``raw`` passes ``+udp`` or ``+raw``: control over UDP, with ARP
                   and ICMP, or in raw EtherType 0x88B5 frames. Without it the first
                   BOARD_ID read tries both by turns and keeps the one answered
-``TB_JOBS``       cases run side by side on one build (1); ``make tb`` sets 7
+``TB_JOBS``       cases run side by side on one build (1); ``make tb`` sets 8
 ================= ===================================================================
 
 When ``TB_SOURCES`` is not set, ``run.sh`` builds from the RTL and defines
@@ -193,6 +193,8 @@ late_word      ``at 0 late_word LANE``: makes output lane LANE's payload a word 
                the ranker register, see Spy dump
 control_checks ``at E control_checks``: the control path checks over UDP, see Control
                over UDP
+dense_count    ``at E dense_count``: reads DENSE_EVENTS, clears it and reads it again,
+               see Dense events
 crc, tag,      already contained in ``lanes.hex``, parsed for the lane monitor and spy
 drop, directed checks
 ============== ===========================================================================
@@ -341,6 +343,9 @@ register answer and read-back   1 per directive write, select and setup step
 vector file line                only when it fails
 spy control and index           2 or 3 after the freeze, 1 when they are read again
 spy window word                 1 per word read
+spy dense flag                  1 per spied event with a known flag, in a case with
+                                a dense_count
+dense counter                   3 per dense_count
 lane monitor read status        1 per counter read
 lane monitor field              1 for the bracket, 3 per disturbed and 6 per
                                 undisturbed lane
@@ -531,6 +536,106 @@ The expected count of a bit is the number of dumped events in which the
 changed payload differs from the model's payload at that bit, taken from the
 alternative that matched the event. A fault that reaches a dumped event
 without a checked model payload fails the dump.
+
+Dense events
+~~~~~~~~~~~~
+
+An event is dense when a matcher slot's scan stops inside its muon's φ
+window (Specification, Matching). The matcher unit testbench compares every
+slot's ``scan_cut`` and the event's ``dense`` flag with the model in every
+event, and runs the directed events of ``tests/cases/dense_scan.events``.
+Each of these carries the flag and the matched track of its slots worked out
+by hand, and the vector writer stops when the model gives another value.
+
+========================== ======= ========== ===============================================
+Event                      Tracks  Flags      Purpose
+========================== ======= ========== ===============================================
+r16                        24      0          the plan's review example, six lists of four:
+                                              four sectors are all read, and the track at
+                                              Δφ 50, Δη 0 is matched
+r16_cut                    96      1, 0       the same miss at full size: the scan ends
+                                              inside the window without a match, and the
+                                              better track lies just beyond it
+dense96                    96      1 in all   every track inside every muon's window
+dense96_invalid,           96      0          invalid muons, and a window of 0
+dense96_window0
+g8_dense, g9_cut           48, 54  0, 1       G = 8 never sets the flag, G = 9 can
+edge_out, edge_in          96      0, 1       the last scanned track TRACK_WINDOW above the
+                                              muon and one count closer
+edge_below                 54      0          the last scanned track exactly TRACK_WINDOW
+                                              below the muon
+wrap_cut                   96      1          a window across φ = 0
+last_sector_full,          96      0, 1, 1    emptied lanes move the last scanned track to
+last_lists_emptied,                           a lower list and to the sector before
+last_sector_emptied
+========================== ======= ========== ===============================================
+
+The ``dense`` case sends these events through the board at a TRACK_WINDOW of
+100, together with the model's ``dense_cut`` and ``dense_window``, between
+mixed events that the model finds not dense. Seven dense events and four
+that must not count come before event 23, and three more dense events in
+events 55 to 57. The case file names the events file with a
+``directed_file`` line, and the vector writer refuses an event from it whose
+window, cone or emptied lanes differ from the board's.
+
+A ``dense_count`` directive sends one frame when its event E starts: a read
+of DENSE_EVENTS, a write that clears it, and a second read. Event E − 3 has
+passed the matcher before the frame reaches the board, and an event that
+starts after the answer has not, so only the events from E − 2 to the event
+in progress at the answer can fall on either side. The first read must lie
+between the events that ``dense.txt`` marks dense for certain since the
+previous clear and that number plus the events of both open stretches whose
+flag is 1 or not known. The clear must succeed, and the second read may
+count only the open stretch of this directive. The count is defined from
+power-up, because the pre-roll carries no muons, so the testbench fails a
+``dense_count`` that follows a restart, a processing reset, a management
+reset or a clk_proc stop.
+
+The dense flag of every spied record is checked too. Record word 44 of the
+frozen event and of its neighbours must carry the model's flag in bit 16 in
+every case, where ``dense.txt`` gives one value. In a case with a
+``dense_count``, word 44 of every spied event with a known flag is read
+after the spy check and must hold the flag and both tags.
+
+=============================================== ====== ====== ==========================================
+Run                                             Passed Failed Result
+=============================================== ====== ====== ==========================================
+matcher unit, three configurations              1,476  0      24 of 492 events dense in each
+``dense``                                       669    0      DENSE_EVENTS 7 and then 3, each exactly as
+                                                              expected, 0 after each clear; spy frozen
+                                                              on event 15 with 3 of its 16 known events
+                                                              dense
+=============================================== ====== ====== ==========================================
+
+The reads in events 40 and 70 were answered in events 46 and 80, and no
+event of those stretches is dense, so each expected range held one value.
+
+Each check was seen to fail on a planted fault, one at a time and removed
+afterwards. The unit faults were planted in ``matcher_slot.sv`` and
+``matcher.sv`` and the board faults in ``processing_registers.sv`` and
+``spy_buffers.sv``.
+
+=============================================== ======= ====================================================
+Fault                                           Failed  First failure
+=============================================== ======= ====================================================
+flag allowed when G ≤ 8                         138     sparse12, scan_cut of slot 0 1/0
+flag without a valid muon                       9       dense96_invalid, slots 0, 3 and 7 1/0
+upper window compare one count wide             3       edge_below, scan_cut of slot 0 1/0
+lower window compare one count wide             3       edge_out, scan_cut of slot 0 1/0
+φ of the lowest valid lane of a sector kept     15      wrap, slots 0 to 4 1/0
+``dense`` from slot 0 alone                     6       a generated event, dense 0/1
+model compare ``|dphi| <= TRACK_WINDOW``        writer  edge_out: the model gives scan_cut 1 track 49,
+                                                        the event file 0 and 49
+counter adds 2 per dense event                  2       DENSE_EVENTS answered 14, expected 7 to 7
+clear ignored                                   3       DENSE_EVENTS after the clear answered 7, expected
+                                                        at most 0
+spy dense flag held at 0                        3       spy record of event 12: word 44 00000c0c, expected
+                                                        00010c0c
+=============================================== ======= ====================================================
+
+Only the directed events caught the two window edges, and no generated event
+of the unit run did. A processing reset's clear of DENSE_EVENTS and the
+saturation at 0xFFFFFFFF are not tested.
 
 Reset probes
 ~~~~~~~~~~~~

@@ -11,6 +11,7 @@ import numpy
 from . import forest as forest_module
 from .board import FOREST_SELECT, JET_CONE, TRACK_WINDOW, Config, empty_output_frames, process_event
 from .event import NUM_LANES, event_to_frames
+from .event_file import EventFileError, load as load_event_file
 from .events import DIRECTED, KINDS, directed_event, generate_event
 from .frames import PAYLOAD_BITS, build_frame, frame_to_hex, parse_frame
 
@@ -40,6 +41,7 @@ DIRECTIVES = {
     "mgmt_stop": [("time", int), ("mode", str)],
     "proc_stop": [("time", int), ("mode", str)],
     "control_checks": [],
+    "dense_count": [],
 }
 RESTARTS = ("clockloss", "pll_unlock")
 RESTART_BEFORE = 3
@@ -93,6 +95,7 @@ class Case:
     left: list = field(default_factory=lambda: list(range(18)))
     right: list = field(default_factory=lambda: list(range(18, 30)))
     directives: list = field(default_factory=list)
+    file_events: dict = field(default_factory=dict)
 
 
 def _lanes(text):
@@ -117,7 +120,7 @@ def _check_directive(directive, case):
         raise CaseError(f"reset probe domain {args['domain']!r}")
     if directive.name == "select" and args["bank"] not in (0, 1):
         raise CaseError(f"bank {args['bank']}")
-    if directive.name == "directed" and args["name"] not in DIRECTED:
+    if directive.name == "directed" and args["name"] not in DIRECTED and args["name"] not in case.file_events:
         raise CaseError(f"directed event {args['name']!r}")
     if directive.name == "clockloss" and (args["stop"] < 1 or args["silence"] < 0):
         raise CaseError("clockloss needs a stop of at least 1 ns and a silence of 0 ns or more")
@@ -163,6 +166,9 @@ def parse_case(path):
                 if len(words) != 2 or len(case.forests) == 2:
                     raise CaseError("forest takes one path, at most twice")
                 case.forests.append(words[1])
+            elif key == "directed_file" and len(words) == 2:
+                path = words[1] if os.path.isabs(words[1]) else os.path.join(ROOT, words[1])
+                case.file_events.update(load_event_file(path))
             elif key == "lanes" and len(words) == 3 and words[1] in ("left", "right"):
                 setattr(case, words[1], _lanes(words[2]))
             elif key == "at" and len(words) >= 3 and words[2] in DIRECTIVES:
@@ -173,7 +179,7 @@ def parse_case(path):
                 case.directives.append(Directive(int(words[1]), words[2], args, " ".join(words)))
             else:
                 raise CaseError(f"cannot parse {text!r}")
-        except (CaseError, ValueError) as error:
+        except (CaseError, EventFileError, ValueError) as error:
             raise CaseError(f"{path}:{number}: {error}") from None
     for directive in case.directives:
         try:
@@ -308,7 +314,14 @@ def event_frames(case, rng, number, config):
     tag = number % 256
     event, _ = generate_event(rng, tag, case.kind)
     for directive in case.directives:
-        if directive.event == number and directive.name == "directed":
+        if directive.event == number and directive.name == "directed" and directive.args["name"] in case.file_events:
+            entry = case.file_events[directive.args["name"]]
+            if (entry.window, entry.cone, entry.mask) != (config.track_window, config.jet_cone, 0):
+                raise CaseError(f"event {number}: {entry.name} is written for window {entry.window}, cone "
+                                f"{entry.cone} and mask {entry.mask:x}, the board has {config.track_window}, "
+                                f"{config.jet_cone} and no emptied lane")
+            event = entry.event(tag)
+        elif directive.event == number and directive.name == "directed":
             event, _ = directed_event(directive.args["name"], tag, config.track_window, config.jet_cone)
     return event_to_frames(event)
 
@@ -408,9 +421,20 @@ def write_vectors(case, out_folder):
             for frame in sent:
                 lanes_file.write(frame_to_hex(frame) + "\n")
 
-            if number < case.warmup or restarting[number]:
+            if restarting[number]:
                 expect_file.write(f"E {number} {tag} 0\n")
                 dense_file.write(f"{number} -\n")
+                continue
+            if number < case.warmup:
+                # Give the flags of a warm-up event too, because DENSE_EVENTS counts it.
+                dense = set()
+                try:
+                    alternatives(sent, tag, possible_configs(states, number, case.settle), certain[number],
+                                 uncertain[number], zeroed[number], processing[number], dense)
+                except CaseError:
+                    dense = set()
+                expect_file.write(f"E {number} {tag} 0\n")
+                dense_file.write(f"{number} {''.join(str(value) for value in sorted(dense)) or '-'}\n")
                 continue
             configs = possible_configs(states, number, case.settle)
             dense = set()

@@ -85,6 +85,7 @@ module tb_top #(
   localparam logic [15:0] SPY_INDEX     = 16'h2002;
   localparam logic [15:0] SPY_INPUT     = 16'h8000;
   localparam logic [15:0] SPY_OUTPUT    = 16'hE000;
+  localparam logic [15:0] DENSE_EVENTS  = 16'h0024;
 
   // Lane disturbances and the spy and monitor checks
   localparam int LEFT_LANES     = 18;
@@ -470,6 +471,7 @@ module tb_top #(
                entry.duration <= 1;
       end
       "control_checks": return words.size() == 3;
+      "dense_count": return words.size() == 3;
       "mgmt_stop": begin
         entry.duration = words.size() == 5 ? words[3].atoi() : 0;
         entry.target = words.size() == 5 ? words[4] : "";
@@ -2821,7 +2823,7 @@ module tb_top #(
       padded = (18*LANE_WORDS)'(received_frames[number][k / LANE_WORDS][199:16]);
       return padded[18 * (LANE_WORDS - k % LANE_WORDS) - 1 -: 18];
     end
-    if (k == NUM_OUT_LANES * LANE_WORDS) return {2'd0, 8'(number), 8'(number)};
+    if (k == NUM_OUT_LANES * LANE_WORDS) return {1'b0, dense_bit(number), 8'(number), 8'(number)};
     if (k == NUM_OUT_LANES * LANE_WORDS + 1) return 18'(checked_mask[number] >> 18);
     return checked_mask[number][17:0];
   endfunction
@@ -2856,7 +2858,7 @@ module tb_top #(
     foreach (neighbours[i]) begin
       int age = neighbours[i];
       addresses.push_back(output_address((slot + SPY_EVENTS - age) % SPY_EVENTS, NUM_OUT_LANES * LANE_WORDS));
-      expected.push_back({16'd0, 8'(number - age), 8'(number - age)});
+      expected.push_back({15'd0, dense_bit(number - age), 8'(number - age), 8'(number - age)});
       what.push_back($sformatf("tags of event %0d", number - age));
     end
 
@@ -2892,7 +2894,8 @@ module tb_top #(
     $display("[%0.3f us] spy: reading %0d words of slot %0d", $realtime / 1000.0, addresses.size(), slot);
     read_words(addresses, values, statuses);
     foreach (addresses[i]) begin
-      bit same = statuses[i] == 8'd0 && values[i] == expected[i];
+      logic [31:0] mask = dense_mask(addresses[i], slot, number);
+      bit same = statuses[i] == 8'd0 && (values[i] & mask) == (expected[i] & mask);
       if (!same) differences++;
       check(same, $sformatf("spy %04h, %s: status %0d, %h, expected %h", addresses[i], what[i], statuses[i],
                             values[i], expected[i]));
@@ -3136,6 +3139,134 @@ module tb_top #(
     $display("[%0.3f us] refusals: %0d requests answered", $realtime / 1000.0, requests.size());
   endtask
 
+  // Dense events
+  // dense.txt gives the model's dense flag of every event: 0, 1, 01 where
+  // the alternatives differ, or - where the vectors leave the event open.
+  string dense_flags[];
+
+  task automatic read_dense();
+    int handle = open_file("dense.txt");
+    string line;
+    string words[$];
+    int number = 0;
+    if (handle == 0) return;
+    dense_flags = new[events];
+    while ($fgets(line, handle) > 0) begin
+      line = trim(line);
+      if (line == "") continue;
+      split(line, words);
+      if (words.size() != 2 || !is_number(words[0]) || words[0].atoi() != number || number >= events ||
+          !(words[1] inside {"0", "1", "01", "-"})) begin
+        check(1'b0, $sformatf("dense.txt line %0d not parsed: %s", number + 1, line));
+        break;
+      end
+      dense_flags[number++] = words[1];
+    end
+    $fclose(handle);
+    if (number != events) check(1'b0, $sformatf("dense.txt covers %0d of %0d events", number, events));
+  endtask
+
+  function automatic bit dense_known(input int number);
+    return number >= 0 && number < dense_flags.size() && (dense_flags[number] == "0" || dense_flags[number] == "1");
+  endfunction
+
+  function automatic logic dense_bit(input int number);
+    return dense_known(number) && dense_flags[number] == "1";
+  endfunction
+
+  // Leave the dense bit of a record word out of a spy comparison where the model allows both
+  function automatic logic [31:0] dense_mask(input logic [15:0] address, input int slot, input int number);
+    int age;
+    if (address < SPY_OUTPUT || address[5:0] != 6'(NUM_OUT_LANES * LANE_WORDS)) return '1;
+    age = (slot + SPY_EVENTS - int'((address - SPY_OUTPUT) >> 6)) % SPY_EVENTS;
+    return dense_known(number - age) ? '1 : ~32'h0001_0000;
+  endfunction
+
+  // Count the events from first to last that are dense for certain, or that may be
+  function automatic int dense_events_in(input int first, input int last, input bit possible);
+    int count = 0;
+    for (int n = first < 0 ? 0 : first; n <= last && n < events; n++)
+      if (possible ? dense_flags[n] != "0" : dense_flags[n] == "1") count++;
+    return count;
+  endfunction
+
+  // A dense_count directive reads DENSE_EVENTS, clears it and reads it again
+  // in one frame when its event starts. Events up to three before that have
+  // passed the matcher when the frame reaches the board, and events that
+  // start after the answer have not, so only the events between may fall on
+  // either side of a read or the clear. The count runs from power-up, whose
+  // pre-roll events carry no muons, or from the previous clear.
+  task automatic run_dense_counts();
+    int previous_first = -1, previous_last = -1;
+    foreach (directives[d]) begin
+      logic [63:0] requests[$], responses[$];
+      int event_number, answered, low, high, after;
+      bit ok;
+      if (directives[d].name != "dense_count") continue;
+      event_number = directives[d].event_number;
+      foreach (directives[r])
+        if (directives[r].event_number <= event_number &&
+            (is_restart(r) || directives[r].name == "reset proc" || directives[r].name == "proc_stop" ||
+             directives[r].name == "reset mgmt")) begin
+          check(1'b0, $sformatf("event %0d: dense_count after %s in event %0d, which clears the counter",
+                                event_number, directives[r].name, directives[r].event_number));
+          return;
+        end
+      wait_for_event(event_number, 0);
+      requests = {request(8'h01, DENSE_EVENTS, '0), request(8'h02, DENSE_EVENTS, '0),
+                  request(8'h01, DENSE_EVENTS, '0)};
+      $display("[%0.3f us] event %0d: DENSE_EVENTS read and cleared", $realtime / 1000.0, event_number);
+      directive_accesses++;
+      access(requests, responses, ok, $sformatf("event %0d: DENSE_EVENTS", event_number));
+      answered = int'(stream_index()) - preroll;
+      if (!ok) return;
+
+      // counted for certain after the previous clear, and possibly in its open window or this one
+      low = dense_events_in(previous_last + 1, event_number - 3, 1'b0);
+      high = low + dense_events_in(previous_first, previous_last, 1'b1) + dense_events_in(event_number - 2, answered, 1'b1);
+      after = dense_events_in(event_number - 2, answered, 1'b1);
+      check(responses[0][63:48] == 16'h8100 && responses[0][47:32] == DENSE_EVENTS &&
+            responses[0][31:0] >= 32'(low) && responses[0][31:0] <= 32'(high),
+            $sformatf("event %0d: DENSE_EVENTS answered %h, expected %0d to %0d dense events", event_number,
+                      responses[0], low, high));
+      check(responses[1] == {8'h82, 8'h00, DENSE_EVENTS, 32'd0},
+            $sformatf("event %0d: DENSE_EVENTS clear answered %h", event_number, responses[1]));
+      check(responses[2][63:48] == 16'h8100 && responses[2][31:0] <= 32'(after),
+            $sformatf("event %0d: DENSE_EVENTS after the clear answered %h, expected at most %0d", event_number,
+                      responses[2], after));
+      $display("[%0.3f us] event %0d: DENSE_EVENTS %0d (expected %0d to %0d), %0d after the clear, answered in event %0d",
+               $realtime / 1000.0, event_number, responses[0][31:0], low, high, responses[2][31:0], answered);
+      previous_first = event_number - 2;
+      previous_last = answered;
+    end
+  endtask
+
+  // Read the dense flag of every spied event from its record
+  task automatic compare_dense_spy(input int number, input int slot);
+    logic [15:0] addresses[$];
+    logic [31:0] values[$];
+    logic [7:0] statuses[$];
+    int ages[$];
+    int dense_seen = 0;
+    for (int age = 0; age < SPY_EVENTS; age++)
+      if (number - age >= 0 && dense_known(number - age)) begin
+        ages.push_back(age);
+        addresses.push_back(output_address((slot + SPY_EVENTS - age) % SPY_EVENTS, NUM_OUT_LANES * LANE_WORDS));
+      end
+    $display("[%0.3f us] spy: reading the dense flags of %0d events", $realtime / 1000.0, addresses.size());
+    read_words(addresses, values, statuses);
+    foreach (ages[i]) begin
+      int spied = number - ages[i];
+      logic [31:0] expected = {15'd0, dense_bit(spied), 8'(spied), 8'(spied)};
+      if (values[i][16]) dense_seen++;
+      check(statuses[i] == 8'd0 && values[i] == expected,
+            $sformatf("spy record of event %0d: status %0d, word 44 %h, expected %h", spied, statuses[i], values[i],
+                      expected));
+    end
+    $display("[%0.3f us] spy: %0d of %0d spied events dense, %0d by the model", $realtime / 1000.0, dense_seen,
+             ages.size(), dense_events_in(number - SPY_EVENTS + 1, number, 1'b0));
+  endtask
+
   bit checks_done = 1'b0;
   bit directives_done = 1'b0;
 
@@ -3177,6 +3308,11 @@ module tb_top #(
                     index_later, quiet));
     if (number >= 0 && number < events && received[number]) compare_spy(number, slot);
     else check(1'b0, $sformatf("spy frozen on event %0d, whose output frames were not checked", number));
+    foreach (directives[d])
+      if (directives[d].name == "dense_count") begin
+        compare_dense_spy(number, slot);
+        break;
+      end
 
     // count frames on an untouched lane, or else on one that only a receiver reset touched
     reference = -1;
@@ -3223,6 +3359,7 @@ module tb_top #(
     void'($value$plusargs("spy_dump_events=%d", spy_dump_events));
     read_lanes();
     read_expect();
+    read_dense();
     read_control();
     read_forest();
     if (failed != 0 || events == 0) $finish(0);
@@ -3254,6 +3391,7 @@ module tb_top #(
           run_restarts();
           run_clock_stops();
           run_control_checks();
+          run_dense_counts();
           run_checks();
         join
         directives_done = 1'b1;

@@ -66,6 +66,7 @@ with `#` are comments. An unknown line is an error.
 | `recover N` | 40 | events during which a lane may stay emptied after a drop, a skew change or a receiver reset |
 | `settle N` | 8 | events during which old and new settings are both accepted after a write, a select or a processing reset |
 | `lanes left A-B`, `lanes right A-B` | 0-17, 18-29 | input lanes of each receiver side |
+| `directed_file PATH` | | a file of directed events, such as `tests/cases/dense_scan.events`, whose names `directed` then also takes |
 
 Directives have the form `at EVENT DIRECTIVE ARGUMENTS`.
 
@@ -79,6 +80,7 @@ Directives have the form `at EVENT DIRECTIVE ARGUMENTS`.
 | `write ADDRESS DATA` | testbench | register write, both in hex |
 | `select BANK` | testbench | write BANK to FOREST_SELECT |
 | `directed NAME` | writer | the generated event is replaced by a directed one |
+| `dense_count` | testbench | DENSE_EVENTS is read, cleared and read again when the event starts |
 
 The directed events are `tie_tracks`, `tie_jets`, `tie_scores`, `dense26`,
 `wrap_phi`, `window_edge`, `sparse12`, `empty`, `dense_cut` and
@@ -89,6 +91,9 @@ its flag below a window of 255. In `dense_window` all 96 tracks lie inside
 the window of muon 0. Both follow the case's TRACK_WINDOW, and `dense_cut`
 takes at least 16. The generated event is
 still drawn, so adding a directed event does not change the events after it.
+An event from a `directed_file` is written for one TRACK_WINDOW and
+JET_CONE and without emptied lanes, and the writer stops when the case
+sends it with other settings.
 
 ## Vector files
 
@@ -98,7 +103,7 @@ still drawn, so adding a directed event does not change the events after it.
 | `control.txt` | the `at` lines of the case file in event order |
 | `forest.txt` | register writes made before the first checked event, one `ADDRESS DATA` pair per line in hex |
 | `expect.txt` | the expected output of every event |
-| `dense.txt` | one line per event, `EVENT FLAGS`, with the dense flag of every alternative (`0`, `1` or `01`), or `-` for an unchecked event |
+| `dense.txt` | one line per event, `EVENT FLAGS`, with the dense flag of every alternative (`0`, `1` or `01`), also for a warm-up event, or `-` for an event around a restart |
 
 `lanes.hex` already contains the CRC and tag errors, the zero frames of a drop
 and the empty payloads described below. You must apply `skew`, `drop`,
