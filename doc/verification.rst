@@ -574,7 +574,9 @@ The ``dense`` case sends these events through the board at a TRACK_WINDOW of
 100, together with the model's ``dense_cut`` and ``dense_window``, between
 mixed events that the model finds not dense. Seven dense events and four
 that must not count come before event 23, and three more dense events in
-events 55 to 57. The case file names the events file with a
+events 55 to 57. Two dense events in events 84 and 85 are then cleared by a
+processing reset in event 92, and three follow in events 106 to 108. The
+case file names the events file with a
 ``directed_file`` line, and the vector writer refuses an event from it whose
 window, cone or emptied lanes differ from the board's.
 
@@ -586,10 +588,13 @@ in progress at the answer can fall on either side. The first read must lie
 between the events that ``dense.txt`` marks dense for certain since the
 previous clear and that number plus the events of both open stretches whose
 flag is 1 or not known. The clear must succeed, and the second read may
-count only the open stretch of this directive. The count is defined from
-power-up, because the pre-roll carries no muons, so the testbench fails a
-``dense_count`` that follows a restart, a processing reset, a management
-reset or a clk_proc stop.
+count only the open stretch of this directive. The count runs from
+power-up, because the pre-roll carries no muons, from the previous clear or
+from a ``reset proc`` directive, which clears it too. The events from two
+before that reset to ten after it are an open stretch, because the reset
+can meet them anywhere in their processing. The testbench fails a
+``dense_count`` within that stretch, and one that follows a restart, a
+processing or management reset probe or a clk_proc stop.
 
 The dense flag of every spied record is checked too. Record word 44 of the
 frozen event and of its neighbours must carry the model's flag in bit 16 in
@@ -601,14 +606,16 @@ after the spy check and must hold the flag and both tags.
 Run                                             Passed Failed Result
 =============================================== ====== ====== ==========================================
 matcher unit, three configurations              1,476  0      24 of 492 events dense in each
-``dense``                                       669    0      DENSE_EVENTS 7 and then 3, each exactly as
+``dense``                                       874    0      DENSE_EVENTS 7, 3 and 3 after the
+                                                              processing reset, each exactly as
                                                               expected, 0 after each clear; spy frozen
                                                               on event 15 with 3 of its 16 known events
                                                               dense
 =============================================== ====== ====== ==========================================
 
-The reads in events 40 and 70 were answered in events 46 and 80, and no
-event of those stretches is dense, so each expected range held one value.
+The reads in events 40, 70 and 122 were answered in events 46, 76 and 132,
+and no event of those stretches is dense, so each expected range held one
+value.
 
 Each check was seen to fail on a planted fault, one at a time and removed
 afterwards. The unit faults were planted in ``matcher_slot.sv`` and
@@ -626,16 +633,17 @@ lower window compare one count wide             3       edge_out, scan_cut of sl
 ``dense`` from slot 0 alone                     6       a generated event, dense 0/1
 model compare ``|dphi| <= TRACK_WINDOW``        writer  edge_out: the model gives scan_cut 1 track 49,
                                                         the event file 0 and 49
-counter adds 2 per dense event                  2       DENSE_EVENTS answered 14, expected 7 to 7
-clear ignored                                   3       DENSE_EVENTS after the clear answered 7, expected
+counter adds 2 per dense event                  3       DENSE_EVENTS answered 14, expected 7 to 7
+clear ignored                                   4       DENSE_EVENTS after the clear answered 7, expected
                                                         at most 0
+counter kept through a processing reset         1       DENSE_EVENTS answered 5, expected 3 to 3
 spy dense flag held at 0                        3       spy record of event 12: word 44 00000c0c, expected
                                                         00010c0c
 =============================================== ======= ====================================================
 
 Only the directed events caught the two window edges, and no generated event
-of the unit run did. A processing reset's clear of DENSE_EVENTS and the
-saturation at 0xFFFFFFFF are not tested.
+of the unit run did. The saturation of DENSE_EVENTS at 0xFFFFFFFF, and a
+write in the cycle of a count, are not tested.
 
 Reset probes
 ~~~~~~~~~~~~

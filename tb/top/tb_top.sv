@@ -3195,9 +3195,12 @@ module tb_top #(
   // passed the matcher when the frame reaches the board, and events that
   // start after the answer have not, so only the events between may fall on
   // either side of a read or the clear. The count runs from power-up, whose
-  // pre-roll events carry no muons, or from the previous clear.
+  // pre-roll events carry no muons, from the previous clear or from a
+  // processing reset, which also clears it. The events from two before the
+  // reset to SETTLE_EVENTS after it may be counted before it, after it or not
+  // at all.
   task automatic run_dense_counts();
-    int previous_first = -1, previous_last = -1;
+    int previous_first = -1, previous_last = -1, previous_event = -1;
     foreach (directives[d]) begin
       logic [63:0] requests[$], responses[$];
       int event_number, answered, low, high, after;
@@ -3206,12 +3209,22 @@ module tb_top #(
       event_number = directives[d].event_number;
       foreach (directives[r])
         if (directives[r].event_number <= event_number &&
-            (is_restart(r) || directives[r].name == "reset proc" || directives[r].name == "proc_stop" ||
-             directives[r].name == "reset mgmt")) begin
-          check(1'b0, $sformatf("event %0d: dense_count after %s in event %0d, which clears the counter",
+            (is_restart(r) || directives[r].name == "proc_stop" || directives[r].name == "reset mgmt" ||
+             directives[r].name == "reset proc" && directives[r].target == "probe")) begin
+          check(1'b0, $sformatf("event %0d: dense_count after %s in event %0d, which the count does not follow",
                                 event_number, directives[r].name, directives[r].event_number));
           return;
         end
+      foreach (directives[r])
+        if (directives[r].name == "reset proc" && directives[r].event_number > previous_event &&
+            directives[r].event_number <= event_number) begin
+          if (directives[r].event_number - 2 > previous_last) previous_first = directives[r].event_number - 2;
+          previous_last = directives[r].event_number + SETTLE_EVENTS;
+          check(previous_last < event_number - 2,
+                $sformatf("event %0d: dense_count within %0d events of the processing reset in event %0d",
+                          event_number, SETTLE_EVENTS, directives[r].event_number));
+        end
+      previous_event = event_number;
       wait_for_event(event_number, 0);
       requests = {request(8'h01, DENSE_EVENTS, '0), request(8'h02, DENSE_EVENTS, '0),
                   request(8'h01, DENSE_EVENTS, '0)};
