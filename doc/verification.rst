@@ -65,7 +65,7 @@ You write the vectors with the model and then run one or more cases:
    make vectors
    sh tb/top/run.sh smoke errors resets
 
-``make tb`` writes the vectors of the seven CI cases and runs them side by
+``make tb`` writes the vectors of the eight CI cases and runs them side by
 side on one build, and ``make tb-long`` writes the vectors of the clock-loss
 and spy fault cases and runs them. ``run.sh`` builds the testbench with
 Verilator into ``build/tb_top/obj`` when a source has changed. It runs
@@ -97,7 +97,7 @@ Setting           Meaning
 ``TB_CONTROL``    ``udp`` or ``raw`` passes ``+udp`` or ``+raw``: control over UDP, with ARP
                   and ICMP, or in raw EtherType 0x88B5 frames. Without it the first
                   BOARD_ID read tries both by turns and keeps the one answered
-``TB_JOBS``       cases run side by side on one build (1); ``make tb`` sets 7
+``TB_JOBS``       cases run side by side on one build (1); ``make tb`` sets 8
 ================= ===================================================================
 
 When ``TB_SOURCES`` is not set, ``run.sh`` builds from the RTL and defines
@@ -198,6 +198,8 @@ late_word      ``at 0 late_word LANE``: makes output lane LANE's payload a word 
                the ranker register, see Spy dump
 control_checks ``at E control_checks``: the control path checks over UDP, see Control
                over UDP
+dense_count    ``at E dense_count``: reads DENSE_EVENTS, clears it and reads it again,
+               see Dense events
 crc, tag,      already contained in ``lanes.hex``, parsed for the lane monitor and spy
 drop, directed checks
 ============== ===========================================================================
@@ -346,6 +348,9 @@ register answer and read-back   1 per directive write, select and setup step
 vector file line                only when it fails
 spy control and index           2 or 3 after the freeze, 1 when they are read again
 spy window word                 1 per word read
+spy dense flag                  1 per spied event with a known flag, in a case with
+                                a dense_count
+dense counter                   3 per dense_count
 lane monitor read status        1 per counter read
 lane monitor field              1 for the bracket, 3 per disturbed and 6 per
                                 undisturbed lane
@@ -388,7 +393,15 @@ Model       Behaviour that the restarts rely on
 EHXPLLL     LOCK falls and the outputs stop three reference periods after CLKI stops, and a
             period more than 2 % off the one before also drops LOCK, so a single missing
             clk_bx edge does. LOCK rises again after 300 stable periods (7.5 µs).
-            ``unlock_until`` drops LOCK with CLKI running.
+            ``unlock_until`` drops LOCK with CLKI running, and ``output_delay`` moves
+            every output against CLKI by any time. With DPHASE_SOURCE ``"ENABLED"`` a
+            falling PHASESTEP edge moves the output that PHASESEL selects by an eighth of
+            a VCO period (0.125 UI on a lane PLL), later for PHASEDIR 0, and a falling
+            PHASELOADREG edge or RST returns it to its static phase. A step of the
+            feedback output leaves that output on CLKI, moves every other output the
+            opposite way and drops LOCK. A short pulse or a select that changes less
+            than 5 ns before the edge is counted in ``port_violations``, which must stay
+            0 in every restart case.
 ECLKSYNCB   STOP acts after two or three falling edges, drawn on every change, so the edge
             clock restarts on either of two edges against the lanes.
 CLKDIVF     released while CLKI runs, it starts on the first or second rising edge at random;
@@ -397,6 +410,21 @@ ODDRX2F     counts its own transfer edges from the first edge-clock edge after i
             released, and each cell sees the release after its own delay of up to 4 ns,
             drawn from the seed.
 =========== ================================================================================
+
+``tb/netlist/pll.sh``, which ``make tb-long`` runs first, tests the EHXPLLL
+model on its own in Icarus and Verilator with the lane PLL's settings and
+CLKOS as the stepped output. It checks 29 points in each simulator: a step
+later and two earlier move CLKOS by 260.4 ps each and stretch or shorten one
+half period by exactly that, 17 steps bring CLKOS back onto its grid, a step
+of CLKOP (the feedback) leaves CLKOP on CLKI, moves CLKOS one step earlier and
+drops LOCK until it relocks, PHASELOADREG and RST restore the static phase, a
+2 ns PHASESTEP pulse is counted, ``ignore_steps`` holds the phase, delays of
+0.3 ns and −1.1 ns move both outputs exactly, and lock, clock stop and
+``unlock_until`` behave as the table above says. Each of three faults
+planted in a copy of the model fails the test: a reversed PHASEDIR (14
+checks fail), a feedback step that moves CLKOP instead of the other outputs
+(4 checks), and an edge lost where a step crosses the start of a reference
+period (2 checks).
 
 The vector writer leaves events unchecked from three events before each
 restart until ``restart`` events after it (145 in the case, which covers the
@@ -536,6 +564,114 @@ The expected count of a bit is the number of dumped events in which the
 changed payload differs from the model's payload at that bit, taken from the
 alternative that matched the event. A fault that reaches a dumped event
 without a checked model payload fails the dump.
+
+Dense events
+~~~~~~~~~~~~
+
+An event is dense when a matcher slot's scan stops inside its muon's φ
+window (Specification, Matching). The matcher unit testbench compares every
+slot's ``scan_cut`` and the event's ``dense`` flag with the model in every
+event, and runs the directed events of ``tests/cases/dense_scan.events``.
+Each of these carries the flag and the matched track of its slots worked out
+by hand, and the vector writer stops when the model gives another value.
+
+========================== ======= ========== ===============================================
+Event                      Tracks  Flags      Purpose
+========================== ======= ========== ===============================================
+r16                        24      0          the plan's review example, six lists of four:
+                                              four sectors are all read, and the track at
+                                              Δφ 50, Δη 0 is matched
+r16_cut                    96      1, 0       the same miss at full size: the scan ends
+                                              inside the window without a match, and the
+                                              better track lies just beyond it
+dense96                    96      1 in all   every track inside every muon's window
+dense96_invalid,           96      0          invalid muons, and a window of 0
+dense96_window0
+g8_dense, g9_cut           48, 54  0, 1       G = 8 never sets the flag, G = 9 can
+edge_out, edge_in          96      0, 1       the last scanned track TRACK_WINDOW above the
+                                              muon and one count closer
+edge_below                 54      0          the last scanned track exactly TRACK_WINDOW
+                                              below the muon
+wrap_cut                   96      1          a window across φ = 0
+last_sector_full,          96      0, 1, 1    emptied lanes move the last scanned track to
+last_lists_emptied,                           a lower list and to the sector before
+last_sector_emptied
+========================== ======= ========== ===============================================
+
+The ``dense`` case sends these events through the board at a TRACK_WINDOW of
+100, together with the model's ``dense_cut`` and ``dense_window``, between
+mixed events that the model finds not dense. Seven dense events and four
+that must not count come before event 23, and three more dense events in
+events 55 to 57. Two dense events in events 84 and 85 are then cleared by a
+processing reset in event 92, and three follow in events 106 to 108. The
+case file names the events file with a
+``directed_file`` line, and the vector writer refuses an event from it whose
+window, cone or emptied lanes differ from the board's.
+
+A ``dense_count`` directive sends one frame when its event E starts: a read
+of DENSE_EVENTS, a write that clears it, and a second read. Event E − 3 has
+passed the matcher before the frame reaches the board, and an event that
+starts after the answer has not, so only the events from E − 2 to the event
+in progress at the answer can fall on either side. The first read must lie
+between the events that ``dense.txt`` marks dense for certain since the
+previous clear and that number plus the events of both open stretches whose
+flag is 1 or not known. The clear must succeed, and the second read may
+count only the open stretch of this directive. The count runs from
+power-up, because the pre-roll carries no muons, from the previous clear or
+from a ``reset proc`` directive, which clears it too. The events from two
+before that reset to ten after it are an open stretch, because the reset
+can meet them anywhere in their processing. The testbench fails a
+``dense_count`` within that stretch, and one that follows a restart, a
+processing or management reset probe or a clk_proc stop.
+
+The dense flag of every spied record is checked too. Record word 44 of the
+frozen event and of its neighbours must carry the model's flag in bit 16 in
+every case, where ``dense.txt`` gives one value. In a case with a
+``dense_count``, word 44 of every spied event with a known flag is read
+after the spy check and must hold the flag and both tags.
+
+=============================================== ====== ====== ==========================================
+Run                                             Passed Failed Result
+=============================================== ====== ====== ==========================================
+matcher unit, three configurations              1,476  0      24 of 492 events dense in each
+``dense``                                       874    0      DENSE_EVENTS 7, 3 and 3 after the
+                                                              processing reset, each exactly as
+                                                              expected, 0 after each clear; spy frozen
+                                                              on event 15 with 3 of its 16 known events
+                                                              dense
+=============================================== ====== ====== ==========================================
+
+The reads in events 40, 70 and 122 were answered in events 46, 76 and 132,
+and no event of those stretches is dense, so each expected range held one
+value.
+
+Each check was seen to fail on a planted fault, one at a time and removed
+afterwards. The unit faults were planted in ``matcher_slot.sv`` and
+``matcher.sv`` and the board faults in ``processing_registers.sv`` and
+``spy_buffers.sv``.
+
+=============================================== ======= ====================================================
+Fault                                           Failed  First failure
+=============================================== ======= ====================================================
+flag allowed when G ≤ 8                         138     sparse12, scan_cut of slot 0 1/0
+flag without a valid muon                       9       dense96_invalid, slots 0, 3 and 7 1/0
+upper window compare one count wide             3       edge_below, scan_cut of slot 0 1/0
+lower window compare one count wide             3       edge_out, scan_cut of slot 0 1/0
+φ of the lowest valid lane of a sector kept     15      wrap, slots 0 to 4 1/0
+``dense`` from slot 0 alone                     6       a generated event, dense 0/1
+model compare ``|dphi| <= TRACK_WINDOW``        writer  edge_out: the model gives scan_cut 1 track 49,
+                                                        the event file 0 and 49
+counter adds 2 per dense event                  3       DENSE_EVENTS answered 14, expected 7 to 7
+clear ignored                                   4       DENSE_EVENTS after the clear answered 7, expected
+                                                        at most 0
+counter kept through a processing reset         1       DENSE_EVENTS answered 5, expected 3 to 3
+spy dense flag held at 0                        3       spy record of event 12: word 44 00000c0c, expected
+                                                        00010c0c
+=============================================== ======= ====================================================
+
+Only the directed events caught the two window edges, and no generated event
+of the unit run did. The saturation of DENSE_EVENTS at 0xFFFFFFFF, and a
+write in the cycle of a count, are not tested.
 
 Reset probes
 ~~~~~~~~~~~~
@@ -741,19 +877,128 @@ one left PLL lock loss, 360 events apart, on a scan of 16 taps of one frame:
 
    python3 -m model.vectors --case tests/cases/clockloss_skew.txt --out build/vectors/clockloss_skew
    TB_BUILD=build/tb_skew TB_FLAGS=-GSCAN_TAPS=16 \
-     TB_PLUSARGS="+draw_lanes +left_pll_delay_ps=2083 +iddr_window_ps=250" \
+     TB_PLUSARGS="+draw_lanes +draw_left_pll +iddr_window_ps=250 +udp +steer_check" \
      sh tb/top/run.sh clockloss_skew
 
 ``+draw_lanes`` draws the lane timing at power-up and afresh when clk_bx
 returns after each clock loss: a lane drawn at random is first, half a UI
 after the clk_bx grid, and every other lane is 0 to 3 UI (``+draw_skew_ui``)
-and a phase of up to 0.95 UI later. ``+left_pll_delay_ps=2083`` runs the left
-lane PLL model one UI late. ``+iddr_window_ps=250`` gives each IDDRX2F model a
-250 ps sampling window in which a data edge makes the bit random, so the scan
-sees the lane edges and its sampling points fall anywhere along the delay line.
-The latency is measured from the first lane, and so against clk_bx, and must
-be the same, within 0.1 UI, after power-up and after every restart.
-Every restart line prints the sampling taps and the lanes with delay bits.
+and a phase of up to 0.95 UI later. ``+draw_left_pll`` draws the offset of
+the left lane PLL model at the same moments, while the PLL is stopped: 0 to 3
+whole UI and a fraction in [−0.5, 0.5) UI, where every third draw lies within
+0.05 UI of half a UI. A pll_unlock restart keeps the lane timing and the
+offset. ``+left_pll_delay_ps`` fixes the offset instead.
+``+iddr_window_ps=250`` gives each IDDRX2F model a 250 ps sampling window in
+which a data edge makes the bit random, so the scan sees the lane edges and
+its sampling points fall anywhere along the delay line.
+
+At power-up and after every restart the testbench prints one launch line and
+checks the launch of the first checked output frame:
+
+============================ ================================================================
+Figure                       Check
+============================ ================================================================
+After the earliest lane      at most 288 UI (600 ns) from the earliest lane's last bit
+After the latest lane read   at least 279 UI, the latest lane being at most two words behind
+                             the earliest
+After clk_bx                 within 0.1 UI of the power-up value, so the same to the UI after
+                             every restart
+============================ ================================================================
+
+The line also gives the drawn offset and the distance of sclk_left from the
+nearest sclk_right edge modulo a UI, which shows what the phase search left.
+At the end the testbench prints the range of each figure. These checks run
+in every case with restarts. With ``+steer_check`` the testbench also reads
+the left PLL unsteered bit of STATUS over UDP at power-up and after every
+restart, and the bit must be clear unless the left PLL model ignores its
+phase steps.
+Every restart line still prints the sampling taps and the lanes with delay
+bits, and the latency from the reference lane must stay within 0.1 UI of
+the power-up value as in every restart case.
+
+Phase search that never aligns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``steer_timeout`` case runs 3,600 mixed events with four clock losses
+and one left PLL lock loss, 800 events (360 µs) apart so that every search
+ends before the next clock loss, on the CI scan of four taps:
+
+.. code-block:: sh
+
+   python3 -m model.vectors --case tests/cases/steer_timeout.txt --out build/vectors/steer_timeout
+   TB_PLUSARGS="+ignore_phase_steps +left_pll_delay_ps=625 +udp +steer_check" \
+     sh tb/top/run.sh steer_timeout
+
+The left lane PLL model runs 0.3 UI late and ignores PHASESTEP, so the
+detector never reads alignment and every search ends on its bound. After
+every restart the left lanes must still be released and every lane aligned
+and read within the scaled recovery budget of the clock-loss cases, with no
+register access, and the left PLL unsteered bit of STATUS (bit 4) must read
+as set over UDP. The launch checks above apply. When a lane misses the
+budget, the testbench waits on after the other checks of the restart and
+prints when the last receiver aligned.
+
+``+short_phase_step`` pulses the left PLL's PHASESTEP for 2 ns after the
+power-up checks. It is a fault switch for the check that the restart cases
+make at their end, that no PLL model counted a port violation.
+
+Results of the drawn left PLL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs use seed 1. The RTL before the phase search launched at 288 UI from
+a right earliest lane and had no unsteered bit, so its flag reads failed in
+``steer_timeout`` and read as clear in ``clockloss_skew``. The RTL with the
+phase search launches one UI earlier.
+
+======================================== ======================================= ======================================
+Figure                                   Before the phase search                 With the phase search
+======================================== ======================================= ======================================
+``clockloss_skew``                       2,351 passed, 57 failed                 2,379 passed, 2 failed
+Launch after the earliest lane           284.50 to 287.50 UI                     286.50 UI at power-up and all 12
+                                         (592.71 to 598.96 ns)                   restarts (596.88 ns)
+Launch after the latest lane read        281.32 to 284.58 UI                     283.06 to 283.39 UI
+Launch after clk_bx                      285.00 to 288.00 UI                     287.00 UI
+sclk_left off the right grid             −0.500 to 0.496 UI, as drawn            −0.081 to 0.148 UI
+Unsteered bit                            no such bit                             clear at all 13 reads
+``steer_timeout``                        1,029 passed, 6 failed, with            9,496 passed, 7,898 failed
+                                         restarts 165 events apart
+Every receiver aligned after the return  within the budget                       174.48 to 177.33 µs, against the
+                                                                                 scaled budget of 89.2 µs
+Unsteered bit                            no such bit, 6 reads failed             set at all 6 reads
+======================================== ======================================= ======================================
+
+Before the phase search, restart 1 of ``clockloss_skew``, with the left lane
+PLL 3 UI and −0.470 UI late and left lane 8 first, launched 3 UI early and
+kept that launch until the next restart. Every other restart launched at
+287.50 UI, including the three other draws near half a UI with a left lane
+first (−0.500, 3 UI and 0.475, 1 UI and 0.453).
+
+With the phase search, ``clockloss_skew`` fails only the lane monitor
+check of lanes 15 and 29, which counted 2,980 and 3,567 frames against the
+2,977 of the counted lane 0. That check expects a disturbed lane to count
+fewer frames than lane 0, but the left lanes now start after the search, so
+a right lane counts more. ``steer_timeout`` fails because the search runs to
+its bound of 16 steps, about 145 µs, which the testbench does not scale,
+while the recovery budget is scaled. The left lanes are then read again
+about 85 µs after the budget, so the output of the checked events in
+between differs from the model and no latency is measured after the
+restarts. The power-up launch was 286.00 UI after lane 0.
+
+Each launch check was seen to fail on a planted input in ``clockloss_skew``
+before the phase search:
+
+================================================ ==================================================
+Planted input                                    Launch checks that failed
+================================================ ==================================================
+``+no_probe``, seed 3                            288.50 UI after the earliest lane (601.04 ns) and
+                                                 289.00 UI after clk_bx at restarts 0 and 3,
+                                                 2,041 passed, 676 failed
+``+ignore_side_delay``, seed 4                   288.50 UI after the earliest lane at restart 2,
+                                                 287.00 UI after clk_bx at restart 1, 2,208 passed,
+                                                 282 failed
+``+ignore_side_delay +draw_skew_ui=8``, seed 4   278.73 UI after the latest lane read at restart 0,
+                                                 2,046 passed, 324 failed
+================================================ ==================================================
 
 Results
 ~~~~~~~

@@ -85,6 +85,7 @@ module tb_top #(
   localparam logic [15:0] SPY_INDEX     = 16'h2002;
   localparam logic [15:0] SPY_INPUT     = 16'h8000;
   localparam logic [15:0] SPY_OUTPUT    = 16'hE000;
+  localparam logic [15:0] DENSE_EVENTS  = 16'h0024;
 
   // Lane disturbances and the spy and monitor checks
   localparam int LEFT_LANES     = 18;
@@ -470,6 +471,7 @@ module tb_top #(
                entry.duration <= 1;
       end
       "control_checks": return words.size() == 3;
+      "dense_count": return words.size() == 3;
       "mgmt_stop": begin
         entry.duration = words.size() == 5 ? words[3].atoi() : 0;
         entry.target = words.size() == 5 ? words[4] : "";
@@ -552,6 +554,8 @@ module tb_top #(
   int draw_skew_ui = 3;
   real drawn_phase[NUM_LANES];
   logic [NUM_LANES-1:0] lane_drawn = '0;
+  bit draw_left_pll = 1'b0;
+  int left_pll_draws = 0;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lane_pins
     localparam real PHASE = LANE_PHASE * UI * ((lane * 7) % 10) / 10.0;
@@ -571,12 +575,13 @@ module tb_top #(
   // Draw the lane timing afresh. A lane drawn at random is first, half a UI
   // after the clk_bx grid, so that no edge of it meets a PLL output edge.
   // Every other lane is 0 to draw_skew_ui UI and a phase of up to 0.95 UI
-  // later, and never earlier than the first.
+  // later, and never earlier than the first. When the left lane PLL's next
+  // draw lies near half a UI, the first lane is a left one.
   int first_lane = 0;
 
   task automatic draw_lane_timing();
     string text = "";
-    first_lane = $urandom_range(NUM_LANES - 1);
+    first_lane = draw_left_pll && left_pll_draws % 3 == 2 ? $urandom_range(LEFT_LANES - 1) : $urandom_range(NUM_LANES - 1);
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       skew[lane] = lane == first_lane ? 0 : $urandom_range(draw_skew_ui);
       drawn_phase[lane] = lane == first_lane ? 0.5 : $urandom_range(950) / 1000.0;
@@ -684,6 +689,7 @@ module tb_top #(
                  (directives[d].silence + sender_delay_ns) / 1000.0);
         @(posedge clk_bx);
         if (draw_lanes) draw_lane_timing();
+        if (draw_left_pll) draw_left_pll_offset();
         restart_return[d] = bx_return_time;
         restart_begin[d] = bx_stop_time;
         restart_returned[d] = 1'b1;
@@ -1823,7 +1829,6 @@ module tb_top #(
   localparam int CYCLES_PER_EVENT = 18 * PROC_RATIO_NUM / PROC_RATIO_DEN;
   localparam int LOCK_SLACK       = 6;
 
-  int left_pll_delay_ps = 0;
   bit lock_armed = 1'b0;
   bit lock_started = 1'b0;
   int lock_cycles = 0;
@@ -1888,6 +1893,48 @@ module tb_top #(
     if ($test$plusargs("ignore_side_delay")) force `TB_LEFT_DELAY = 2'd0;
     if ($test$plusargs("no_probe")) force `TB_PROBE_EARLIER = 1'b0;
   end
+
+  // Left lane PLL offset
+  // The left lane PLL model runs its outputs late by a whole number of UI
+  // and a fraction in [-0.5, 0.5) UI, fixed by +left_pll_delay_ps or drawn
+  // with +draw_left_pll at power-up and whenever clk_bx returns. Every third
+  // draw lies within 0.05 UI of half a UI, where the side delay's rounding
+  // can change between restarts. +ignore_phase_steps makes the model ignore
+  // PHASESTEP, so that the phase search never aligns.
+  int  left_pll_delay_ps = 0;
+  real left_pll_offset_ui = 0.0;
+
+  task automatic set_up_left_pll();
+    if ($value$plusargs("left_pll_delay_ps=%d", left_pll_delay_ps)) begin
+      left_pll_offset_ui = left_pll_delay_ps / 1000.0 / UI;
+      `TB_PLL_LEFT.output_delay = left_pll_delay_ps / 1000.0;
+      $display("[%0.3f us] left lane PLL outputs %0d ps late", $realtime / 1000.0, left_pll_delay_ps);
+    end
+    if ($test$plusargs("ignore_phase_steps")) begin
+      `TB_PLL_LEFT.ignore_steps = 1'b1;
+      $display("[%0.3f us] left lane PLL ignores PHASESTEP", $realtime / 1000.0);
+    end
+    draw_left_pll = $test$plusargs("draw_left_pll");
+    if (draw_left_pll) draw_left_pll_offset();
+    steer_check = $test$plusargs("steer_check");
+  endtask
+
+  task automatic draw_left_pll_offset();
+    int whole = $urandom_range(3);
+    real fraction;
+    if (left_pll_draws % 3 == 2) begin
+      fraction = 0.45 + $urandom_range(50) / 1000.0;
+      if ($urandom_range(1) == 1) fraction = -fraction;
+      if (fraction >= 0.5) fraction = -0.5;
+    end else begin
+      fraction = $urandom_range(999) / 1000.0 - 0.5;
+    end
+    left_pll_draws++;
+    left_pll_offset_ui = whole + fraction;
+    `TB_PLL_LEFT.output_delay = left_pll_offset_ui * UI;
+    $display("[%0.3f us] left lane PLL drawn %0.3f UI late (%0d UI and %0.3f UI)", $realtime / 1000.0,
+             left_pll_offset_ui, whole, fraction);
+  endtask
 
   // Stop checking the output until the board has recovered
   function automatic void begin_restart(input int d, input realtime now);
@@ -1986,6 +2033,31 @@ module tb_top #(
              recovered_watch ? $sformatf("lanes aligned %0.2f us after the %s", recovered / 1000.0, since) :
                                "not recovered", `TB_REFERENCE_LANE, text,
              restart_latency.exists(k) ? $sformatf("%0.2f UI", restart_latency[k]) : "not measured", word_clock_phase());
+    if (restart_latency.exists(k)) check_launch($sformatf("restart %0d", k), restart_latency[k]);
+    if (steer_check) check_steer_flag($sformatf("restart %0d", k));
+    if (last_aligned > SPEC_RECOVERY_NS) report_late_alignment(d, since);
+  endtask
+
+  // Wait on for the lanes beyond the budget, after the other checks of the
+  // restart, until the next restart begins or for 2 ms, only to print when
+  // the last of them aligned
+  task automatic report_late_alignment(input int d, input string since);
+    realtime last = 0.0;
+    int lane = 0;
+    while (lane < NUM_LANES && restarts_begun == restart_number[d] + 1 && $realtime < restart_return[d] + 2.0e6) begin
+      if (lane_aligned_time[lane] > restart_begin[d]) begin
+        if (lane_aligned_time[lane] > last) last = lane_aligned_time[lane];
+        lane++;
+      end else begin
+        @(posedge osc_25mhz);
+      end
+    end
+    if (lane == NUM_LANES)
+      $display("[%0.3f us] restart %0d: every receiver aligned %0.2f us after the %s, beyond the budget",
+               $realtime / 1000.0, restart_number[d], (last - restart_return[d]) / 1000.0, since);
+    else
+      $display("[%0.3f us] restart %0d: lane %0d not aligned %0.2f us after the %s", $realtime / 1000.0,
+               restart_number[d], lane, ($realtime - restart_return[d]) / 1000.0, since);
   endtask
 
   // Find the four output lanes again on one bit, then map the frames again on
@@ -2038,8 +2110,108 @@ module tb_top #(
   always @(posedge clk_bx) bx_rise = $realtime;
   always @(posedge `TB_CLOCK_RIGHT) sclk_right_rise = $realtime;
 
+  // Phase search flag
+  // With +steer_check the testbench reads the left PLL unsteered bit of
+  // STATUS over UDP at power-up and after every restart. It must be set
+  // exactly when the model ignores PHASESTEP.
+  localparam int UNSTEERED_BIT = 4;
+
+  bit steer_check = 1'b0;
+
+  task automatic check_steer_flag(input string label);
+    logic [31:0] data;
+    logic [7:0] status;
+    bit expected = `TB_PLL_LEFT.ignore_steps;
+    check(host.udp, $sformatf("%s: control not over UDP for the search flag", label));
+    read_register(STATUS, data, status);
+    $display("[%0.3f us] %s: STATUS reads %08h with status %0d, left PLL unsteered %b", $realtime / 1000.0, label,
+             data, status, data[UNSTEERED_BIT]);
+    check(status == 8'd0 && data[UNSTEERED_BIT] == expected,
+          $sformatf("%s: left PLL unsteered %b with status %0d, expected %b", label, data[UNSTEERED_BIT], status,
+                    expected));
+  endtask
+
+  // Launch against the lanes and clk_bx
+  // The latency is measured from the reference lane. Against clk_bx it adds
+  // that lane's offset, and against the earliest and the latest lane read it
+  // takes theirs off. Lanes more than two words behind the earliest are
+  // flagged late and not read.
+  real launch_bx[string];
+  real launch_earliest[string];
+  real launch_latest[string];
+  real sclk_left_residue[string];
+  realtime sclk_left_rise = 0.0;
+
+  always @(posedge `TB_CLOCK_LEFT) sclk_left_rise = $realtime;
+
+  function automatic real lane_offset(input int lane);
+    if (draw_lanes) return skew[lane] + drawn_phase[lane];
+    return skew[lane] + LANE_PHASE * ((lane * 7) % 10) / 10.0;
+  endfunction
+
+  task automatic check_launch(input string label, input real latency);
+    real earliest = 1.0e9, latest = -1.0e9;
+    real against_bx = latency + reference_offset;
+    real residue = (sclk_left_rise - sclk_right_rise) / UI;
+    residue -= $floor(residue + 0.5);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (lane_offset(lane) < earliest) earliest = lane_offset(lane);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (lane_offset(lane) > latest && lane_offset(lane) - earliest <= READ_SKEW_UI) latest = lane_offset(lane);
+    launch_bx[label] = against_bx;
+    launch_earliest[label] = against_bx - earliest;
+    launch_latest[label] = against_bx - latest;
+    sclk_left_residue[label] = residue;
+    $display("[%0.3f us] %s launch: %0.2f UI (%0.2f ns) after the earliest lane, %0.2f UI after the latest, %0.2f UI after clk_bx, left lane PLL %0.3f UI late, sclk_left %0.3f UI off the right grid",
+             $realtime / 1000.0, label, launch_earliest[label], launch_earliest[label] * UI, launch_latest[label],
+             against_bx, left_pll_offset_ui, residue);
+    check(launch_earliest[label] <= LATENCY_UI + 0.01,
+          $sformatf("%s: launch %0.2f UI (%0.2f ns) after the earliest lane, beyond %0d UI", label,
+                    launch_earliest[label], launch_earliest[label] * UI, LATENCY_UI));
+    check(launch_latest[label] >= LATENCY_UI - 1 - READ_SKEW_UI - 0.01,
+          $sformatf("%s: launch %0.2f UI after the latest lane read, below %0d UI", label, launch_latest[label],
+                    LATENCY_UI - 1 - READ_SKEW_UI));
+    if (launch_bx.exists("power-up"))
+      check(against_bx >= launch_bx["power-up"] - 0.1 && against_bx <= launch_bx["power-up"] + 0.1,
+            $sformatf("%s: launch %0.2f UI after clk_bx, %0.2f UI at power-up", label, against_bx,
+                      launch_bx["power-up"]));
+  endtask
+
+  // Range of each launch figure over power-up and the restarts
+  task automatic summarize_launch();
+    real lowest[4] = '{1.0e9, 1.0e9, 1.0e9, 1.0e9};
+    real highest[4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
+    real value[4];
+    foreach (launch_bx[label]) begin
+      value = '{launch_earliest[label], launch_latest[label], launch_bx[label], sclk_left_residue[label]};
+      for (int i = 0; i < 4; i++) begin
+        if (value[i] < lowest[i]) lowest[i] = value[i];
+        if (value[i] > highest[i]) highest[i] = value[i];
+      end
+    end
+    $display("[%0.3f us] launch at power-up and %0d restarts: %0.2f to %0.2f UI (%0.2f to %0.2f ns) after the earliest lane, %0.2f to %0.2f UI after the latest, %0.2f to %0.2f UI after clk_bx, sclk_left %0.3f to %0.3f UI off the right grid",
+             $realtime / 1000.0, launch_bx.size() - 1, lowest[0], highest[0], lowest[0] * UI, highest[0] * UI, lowest[1],
+             highest[1], lowest[2], highest[2], lowest[3], highest[3]);
+  endtask
+
   task automatic run_restarts();
     int restarts = 0;
+    foreach (directives[d]) if (is_restart(d)) restarts++;
+    if (restarts > 0) begin
+      while (!latency_known) @(posedge osc_25mhz);
+      check_launch("power-up", first_latency);
+      if (steer_check) check_steer_flag("power-up");
+
+      // Pulse PHASESTEP for 2 ns, a fault switch for the port check. The
+      // pulse ends on a forced low, because a release alone can leave the
+      // forced high on the steering's register.
+      if ($test$plusargs("short_phase_step")) begin
+        force `TB_PLL_LEFT.PHASESTEP = 1'b1;
+        #2.0 force `TB_PLL_LEFT.PHASESTEP = 1'b0;
+        #1.0 release `TB_PLL_LEFT.PHASESTEP;
+      end
+    end
+    restarts = 0;
     if (ignore_lock_loss) begin
       force `TB_LOCK_LEFT = 1'b1;
       force `TB_LOCK_RIGHT = 1'b1;
@@ -2075,6 +2247,11 @@ module tb_top #(
             $sformatf("%0d of %0d restarts measured, latency %0.2f to %0.2f UI", restart_latency.size(), restarts,
                       lowest, highest));
       $display("[%0.3f us] restarts: %0d, latency %0.2f to %0.2f UI", $realtime / 1000.0, restarts, lowest, highest);
+      summarize_launch();
+      check(`TB_PLL_LEFT.port_violations == 0 && `TB_PLL_RIGHT.port_violations == 0 &&
+            `TB_PLL_CORE.port_violations == 0,
+            $sformatf("PLL dynamic phase ports driven %0d times below their pulse or setup time",
+                      `TB_PLL_LEFT.port_violations + `TB_PLL_RIGHT.port_violations + `TB_PLL_CORE.port_violations));
     end
     if (ignore_lock_loss) begin
       release `TB_LOCK_LEFT;
@@ -2823,7 +3000,7 @@ module tb_top #(
       padded = (18*LANE_WORDS)'(received_frames[number][k / LANE_WORDS][199:16]);
       return padded[18 * (LANE_WORDS - k % LANE_WORDS) - 1 -: 18];
     end
-    if (k == NUM_OUT_LANES * LANE_WORDS) return {2'd0, 8'(number), 8'(number)};
+    if (k == NUM_OUT_LANES * LANE_WORDS) return {1'b0, dense_bit(number), 8'(number), 8'(number)};
     if (k == NUM_OUT_LANES * LANE_WORDS + 1) return 18'(checked_mask[number] >> 18);
     return checked_mask[number][17:0];
   endfunction
@@ -2858,7 +3035,7 @@ module tb_top #(
     foreach (neighbours[i]) begin
       int age = neighbours[i];
       addresses.push_back(output_address((slot + SPY_EVENTS - age) % SPY_EVENTS, NUM_OUT_LANES * LANE_WORDS));
-      expected.push_back({16'd0, 8'(number - age), 8'(number - age)});
+      expected.push_back({15'd0, dense_bit(number - age), 8'(number - age), 8'(number - age)});
       what.push_back($sformatf("tags of event %0d", number - age));
     end
 
@@ -2894,7 +3071,8 @@ module tb_top #(
     $display("[%0.3f us] spy: reading %0d words of slot %0d", $realtime / 1000.0, addresses.size(), slot);
     read_words(addresses, values, statuses);
     foreach (addresses[i]) begin
-      bit same = statuses[i] == 8'd0 && values[i] == expected[i];
+      logic [31:0] mask = dense_mask(addresses[i], slot, number);
+      bit same = statuses[i] == 8'd0 && (values[i] & mask) == (expected[i] & mask);
       if (!same) differences++;
       check(same, $sformatf("spy %04h, %s: status %0d, %h, expected %h", addresses[i], what[i], statuses[i],
                             values[i], expected[i]));
@@ -3138,6 +3316,147 @@ module tb_top #(
     $display("[%0.3f us] refusals: %0d requests answered", $realtime / 1000.0, requests.size());
   endtask
 
+  // Dense events
+  // dense.txt gives the model's dense flag of every event: 0, 1, 01 where
+  // the alternatives differ, or - where the vectors leave the event open.
+  string dense_flags[];
+
+  task automatic read_dense();
+    int handle = open_file("dense.txt");
+    string line;
+    string words[$];
+    int number = 0;
+    if (handle == 0) return;
+    dense_flags = new[events];
+    while ($fgets(line, handle) > 0) begin
+      line = trim(line);
+      if (line == "") continue;
+      split(line, words);
+      if (words.size() != 2 || !is_number(words[0]) || words[0].atoi() != number || number >= events ||
+          !(words[1] inside {"0", "1", "01", "-"})) begin
+        check(1'b0, $sformatf("dense.txt line %0d not parsed: %s", number + 1, line));
+        break;
+      end
+      dense_flags[number++] = words[1];
+    end
+    $fclose(handle);
+    if (number != events) check(1'b0, $sformatf("dense.txt covers %0d of %0d events", number, events));
+  endtask
+
+  function automatic bit dense_known(input int number);
+    return number >= 0 && number < dense_flags.size() && (dense_flags[number] == "0" || dense_flags[number] == "1");
+  endfunction
+
+  function automatic logic dense_bit(input int number);
+    return dense_known(number) && dense_flags[number] == "1";
+  endfunction
+
+  // Leave the dense bit of a record word out of a spy comparison where the model allows both
+  function automatic logic [31:0] dense_mask(input logic [15:0] address, input int slot, input int number);
+    int age;
+    if (address < SPY_OUTPUT || address[5:0] != 6'(NUM_OUT_LANES * LANE_WORDS)) return '1;
+    age = (slot + SPY_EVENTS - int'((address - SPY_OUTPUT) >> 6)) % SPY_EVENTS;
+    return dense_known(number - age) ? '1 : ~32'h0001_0000;
+  endfunction
+
+  // Count the events from first to last that are dense for certain, or that may be
+  function automatic int dense_events_in(input int first, input int last, input bit possible);
+    int count = 0;
+    for (int n = first < 0 ? 0 : first; n <= last && n < events; n++)
+      if (possible ? dense_flags[n] != "0" : dense_flags[n] == "1") count++;
+    return count;
+  endfunction
+
+  // A dense_count directive reads DENSE_EVENTS, clears it and reads it again
+  // in one frame when its event starts. Events up to three before that have
+  // passed the matcher when the frame reaches the board, and events that
+  // start after the answer have not, so only the events between may fall on
+  // either side of a read or the clear. The count runs from power-up, whose
+  // pre-roll events carry no muons, from the previous clear or from a
+  // processing reset, which also clears it. The events from two before the
+  // reset to SETTLE_EVENTS after it may be counted before it, after it or not
+  // at all.
+  task automatic run_dense_counts();
+    int previous_first = -1, previous_last = -1, previous_event = -1;
+    foreach (directives[d]) begin
+      logic [63:0] requests[$], responses[$];
+      int event_number, answered, low, high, after;
+      bit ok;
+      if (directives[d].name != "dense_count") continue;
+      event_number = directives[d].event_number;
+      foreach (directives[r])
+        if (directives[r].event_number <= event_number &&
+            (is_restart(r) || directives[r].name == "proc_stop" || directives[r].name == "reset mgmt" ||
+             directives[r].name == "reset proc" && directives[r].target == "probe")) begin
+          check(1'b0, $sformatf("event %0d: dense_count after %s in event %0d, which the count does not follow",
+                                event_number, directives[r].name, directives[r].event_number));
+          return;
+        end
+      foreach (directives[r])
+        if (directives[r].name == "reset proc" && directives[r].event_number > previous_event &&
+            directives[r].event_number <= event_number) begin
+          if (directives[r].event_number - 2 > previous_last) previous_first = directives[r].event_number - 2;
+          previous_last = directives[r].event_number + SETTLE_EVENTS;
+          check(previous_last < event_number - 2,
+                $sformatf("event %0d: dense_count within %0d events of the processing reset in event %0d",
+                          event_number, SETTLE_EVENTS, directives[r].event_number));
+        end
+      previous_event = event_number;
+      wait_for_event(event_number, 0);
+      requests = {request(8'h01, DENSE_EVENTS, '0), request(8'h02, DENSE_EVENTS, '0),
+                  request(8'h01, DENSE_EVENTS, '0)};
+      $display("[%0.3f us] event %0d: DENSE_EVENTS read and cleared", $realtime / 1000.0, event_number);
+      directive_accesses++;
+      access(requests, responses, ok, $sformatf("event %0d: DENSE_EVENTS", event_number));
+      answered = int'(stream_index()) - preroll;
+      if (!ok) return;
+
+      // counted for certain after the previous clear, and possibly in its open window or this one
+      low = dense_events_in(previous_last + 1, event_number - 3, 1'b0);
+      high = low + dense_events_in(previous_first, previous_last, 1'b1) + dense_events_in(event_number - 2, answered, 1'b1);
+      after = dense_events_in(event_number - 2, answered, 1'b1);
+      check(responses[0][63:48] == 16'h8100 && responses[0][47:32] == DENSE_EVENTS &&
+            responses[0][31:0] >= 32'(low) && responses[0][31:0] <= 32'(high),
+            $sformatf("event %0d: DENSE_EVENTS answered %h, expected %0d to %0d dense events", event_number,
+                      responses[0], low, high));
+      check(responses[1] == {8'h82, 8'h00, DENSE_EVENTS, 32'd0},
+            $sformatf("event %0d: DENSE_EVENTS clear answered %h", event_number, responses[1]));
+      check(responses[2][63:48] == 16'h8100 && responses[2][31:0] <= 32'(after),
+            $sformatf("event %0d: DENSE_EVENTS after the clear answered %h, expected at most %0d", event_number,
+                      responses[2], after));
+      $display("[%0.3f us] event %0d: DENSE_EVENTS %0d (expected %0d to %0d), %0d after the clear, answered in event %0d",
+               $realtime / 1000.0, event_number, responses[0][31:0], low, high, responses[2][31:0], answered);
+      previous_first = event_number - 2;
+      previous_last = answered;
+    end
+  endtask
+
+  // Read the dense flag of every spied event from its record
+  task automatic compare_dense_spy(input int number, input int slot);
+    logic [15:0] addresses[$];
+    logic [31:0] values[$];
+    logic [7:0] statuses[$];
+    int ages[$];
+    int dense_seen = 0;
+    for (int age = 0; age < SPY_EVENTS; age++)
+      if (number - age >= 0 && dense_known(number - age)) begin
+        ages.push_back(age);
+        addresses.push_back(output_address((slot + SPY_EVENTS - age) % SPY_EVENTS, NUM_OUT_LANES * LANE_WORDS));
+      end
+    $display("[%0.3f us] spy: reading the dense flags of %0d events", $realtime / 1000.0, addresses.size());
+    read_words(addresses, values, statuses);
+    foreach (ages[i]) begin
+      int spied = number - ages[i];
+      logic [31:0] expected = {15'd0, dense_bit(spied), 8'(spied), 8'(spied)};
+      if (values[i][16]) dense_seen++;
+      check(statuses[i] == 8'd0 && values[i] == expected,
+            $sformatf("spy record of event %0d: status %0d, word 44 %h, expected %h", spied, statuses[i], values[i],
+                      expected));
+    end
+    $display("[%0.3f us] spy: %0d of %0d spied events dense, %0d by the model", $realtime / 1000.0, dense_seen,
+             ages.size(), dense_events_in(number - SPY_EVENTS + 1, number, 1'b0));
+  endtask
+
   bit checks_done = 1'b0;
   bit directives_done = 1'b0;
 
@@ -3179,6 +3498,11 @@ module tb_top #(
                     index_later, quiet));
     if (number >= 0 && number < events && received[number]) compare_spy(number, slot);
     else check(1'b0, $sformatf("spy frozen on event %0d, whose output frames were not checked", number));
+    foreach (directives[d])
+      if (directives[d].name == "dense_count") begin
+        compare_dense_spy(number, slot);
+        break;
+      end
 
     // count frames on an untouched lane, or else on one that only a receiver reset touched
     reference = -1;
@@ -3301,24 +3625,16 @@ module tb_top #(
     ignore_lock_loss = $test$plusargs("ignore_lock_loss");
     draw_lanes = $test$plusargs("draw_lanes");
     void'($value$plusargs("draw_skew_ui=%d", draw_skew_ui));
-    if ($value$plusargs("left_pll_delay_ps=%d", left_pll_delay_ps)) begin
-      `TB_PLL_LEFT.output_delay = left_pll_delay_ps / 1000.0;
-      $display("[%0.3f us] left lane PLL outputs %0d ps late", $realtime / 1000.0, left_pll_delay_ps);
-    end
+    set_up_left_pll();
     if ($test$plusargs("udp")) control_choice = "udp";
     if ($test$plusargs("raw")) control_choice = "raw";
     host.udp = control_choice == "udp";
-    draw_lanes = $test$plusargs("draw_lanes");
-    void'($value$plusargs("draw_skew_ui=%d", draw_skew_ui));
-    if ($value$plusargs("left_pll_delay_ps=%d", left_pll_delay_ps)) begin
-      `TB_PLL_LEFT.output_delay = left_pll_delay_ps / 1000.0;
-      $display("[%0.3f us] left lane PLL outputs %0d ps late", $realtime / 1000.0, left_pll_delay_ps);
-    end
     forget_bank = $test$plusargs("forget_bank");
     void'($value$plusargs("spy_dump=%s", spy_dump));
     void'($value$plusargs("spy_dump_events=%d", spy_dump_events));
     read_lanes();
     read_expect();
+    read_dense();
     read_control();
     read_forest();
     if (failed != 0 || events == 0) $finish(0);
@@ -3350,6 +3666,7 @@ module tb_top #(
           run_restarts();
           run_clock_stops();
           run_control_checks();
+          run_dense_counts();
           run_checks();
         join
         directives_done = 1'b1;
