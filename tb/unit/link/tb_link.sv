@@ -421,6 +421,24 @@ module tb_link;
     scan_epoch = when;
   endfunction
 
+  // Arrivals at the last tap between two times, one for each pass that ended
+  function automatic int end_arrivals(real from, real to);
+    int count = 0;
+    foreach (visit_taps[i])
+      if (visit_taps[i] == TAPS - 1 && visit_starts[i] > from && visit_starts[i] <= to)
+        count++;
+    return count;
+  endfunction
+
+  // Taps entered and left again between two times
+  function automatic int taps_within(real from, real to);
+    int count = 0;
+    for (int i = 0; i + 1 < visit_taps.size(); i++)
+      if (visit_starts[i] >= from && visit_starts[i + 1] <= to)
+        count++;
+    return count;
+  endfunction
+
   // Status monitor on sclk
   // Outputs are read before the edge updates them, so a change seen at one
   // edge happened at the edge before.
@@ -823,6 +841,8 @@ module tb_link;
     string short_taps = "";
     int    short_count = 0;
     int    unvisited = 0;
+    int    window_low;
+    int    window_high;
     real   epoch = scan_epoch;
 
     scan = expected_scan(lane_phase());
@@ -854,6 +874,14 @@ module tb_link;
       if (plant == "width")
         scan.width++;
       check(scan_width == 7'(scan.width), $sformatf("%s: scan width %0d, expected %0d", stage, scan_width, scan.width));
+
+      // The centre lies scan_width / 2 taps above the window's first passing
+      // tap, so the tap and the width give both window edges.
+      window_low  = tap - int'(scan_width) / 2;
+      window_high = window_low + int'(scan_width) - 1;
+      check(window_low == scan.low && window_high == scan.high + (plant == "edge" ? 1 : 0),
+            $sformatf("%s: receiver window %0d to %0d, expected %0d to %0d%s", stage, window_low, window_high,
+                      scan.low, scan.high + (plant == "edge" ? 1 : 0), tie_note));
 
       // every tap after the lane became clean, passing taps for their frames
       dwell_since(plant == "visit" ? $realtime - 1.0 : scan_epoch, dwell);
@@ -1081,6 +1109,11 @@ module tb_link;
   // Phases without jitter, the first a tie of two windows
   real steady_phases [$] = '{63.5, 5.3333, 50.3333};
 
+  // Phases after a skew change, and the drop that spoils a pass
+  localparam real SKEW_PHASE  = 40.3333;
+  localparam real DROP_PHASE  = 75.3333;
+  localparam int  DROP_FRAMES = 48;
+
   int  sweep = 8;
 
   initial begin
@@ -1090,6 +1123,8 @@ module tb_link;
     int    visits;
     int    ties = 0;
     real   back;
+    real   dropped;
+    int    dropped_tap;
 
     void'($value$plusargs("plant=%s", plant));
     void'($value$plusargs("sweep=%d", sweep));
@@ -1202,6 +1237,61 @@ module tb_link;
       $display("tb_link: [%0.3f us] %s: returned at tap %0d", $realtime / 1000.0, name, dut.input_delay.tap);
       align_after($sformatf("%s for part of a pass", name), back, 2 * PASS_LIMIT);
     end
+
+    // a skew change of two UI onto another phase
+    losses = loss_changes;
+    lane_trusted = 1'b0;
+    move_edge_to(SKEW_PHASE, 1'b0);
+    pending_slip = 2;
+    wait_shift_applied();
+    while (pending_slip != 0)
+      #(UI);
+    back = $realtime;
+    wait_until(back + 6 * FRAME_NS);
+    check(aligned_seen === 1'b0 && aligned_fall > back, "skew change: still aligned six frames after it");
+    align_after("skew change of 2 UI", back, realign_limit);
+    check(loss_changes - losses == 1,
+          $sformatf("skew change: %0d changes of alignment_loss_toggle, expected one", loss_changes - losses));
+    send_clean(10);
+
+    // Change the skew again, and drop the lane for part of the pass that
+    // follows, once the scan is inside the widest window. The pass must be
+    // thrown away and the alignment must come from the next one, within the
+    // rest of a pass and the realignment time of the return.
+    losses = loss_changes;
+    lane_trusted = 1'b0;
+    move_edge_to(DROP_PHASE, 1'b0);
+    pending_slip = 1;
+    wait_shift_applied();
+    while (pending_slip != 0)
+      #(UI);
+    wait_frames(6);
+    check(aligned_seen === 1'b0, "drop inside a pass: still aligned six frames after the skew change");
+    scan = expected_scan(lane_phase());
+    wait_for_tap(scan.low + scan.width / 3, PASS_LIMIT);
+    check(aligned_seen === 1'b0 && dut.input_delay.tap >= scan.low + scan.width / 3,
+          $sformatf("drop inside a pass: the scan never reached tap %0d", scan.low + scan.width / 3));
+    dropped = $realtime;
+    dropped_tap = dut.input_delay.tap;
+    silent_mode = 1'b1;
+    silent_kind = SILENT;
+    wait_frames(DROP_FRAMES);
+    silent_mode = 1'b0;
+    back = sent[sent.size() - 1].finish;
+    wait_until(back);
+    check(taps_within(dropped, back) > 0,
+          $sformatf("drop inside a pass: no tap lay wholly within the drop from tap %0d", dropped_tap));
+    $display("tb_link: [%0.3f us] drop inside a pass: dropped at tap %0d, returned at tap %0d", $realtime / 1000.0,
+             dropped_tap, dut.input_delay.tap);
+    align_after("drop inside a pass", back,
+                back + (TAPS * (SCAN_FRAMES + 12) + 8) * FRAME_NS + realign_limit - $realtime);
+    if (aligned_seen === 1'b1)
+      check(end_arrivals(back, aligned_rise) >= (plant == "spoil" ? 3 : 2),
+            $sformatf("drop inside a pass: %0d passes ended between the return and the alignment, expected %0d",
+                      end_arrivals(back, aligned_rise), plant == "spoil" ? 3 : 2));
+    check(loss_changes - losses == 1,
+          $sformatf("drop inside a pass: %0d changes of alignment_loss_toggle, expected one", loss_changes - losses));
+    send_clean(10);
 
     // no tap passes
     corrupt_mode = plant != "corrupt";

@@ -130,7 +130,7 @@ edge is centred, and the testbench refuses a phase that brings any tap within
 From the phase the testbench works out which taps pass, the widest window,
 its middle (either middle tap of an even window) and the lowest passing tap.
 A window also ends where the sampled bit moves from one passing tap to the
-next, which decides the windows only in case 10, where the lane is sent
+next, which decides the windows only in case 12, where the lane is sent
 without jitter and every tap passes.
 For every frame it also works out the eclk edge that samples the last bit
 and the deserializer word that holds it. The word boundary is read once, as
@@ -147,6 +147,7 @@ name.
 | elastic buffer | every word of every published frame at `{tag[2:0], word}`, one cycle after the address, read once the toggle has passed two flip-flops |
 | buffer depth | every word read again in the last clk_proc cycle before the same word of the frame eight frames later reaches the pin, where the seven frames between have other slots |
 | scan | every tap visited after the lane became clean, every passing tap kept for at least four frames, the middle of the widest window (the lower one on a tie) and the scan width |
+| window | both edges of the receiver's window, its first passing tap being the sampling tap less half the scan width, equal to those of the widest window worked out from the lane phase |
 | lock | `aligned` after 16 clean frames at the chosen tap, counted both from the toggles and from the frames sent, and within 8 + 16 frames of the move |
 | loss | `aligned` falls within a frame after the fourth consecutive bad frame, `alignment_loss_toggle` changes once, and the lane aligns again within the realignment time |
 | realignment time | `aligned` within the Specification's 2,084 frame periods (937.8 µs) of the release of the reset at power-up, after each receiver reset and after the reset during a scan, and within the same time plus 50 ns of the end of the fourth bad frame after each loss (one frame more for each frame up to a bad frame sent at the chosen tap) |
@@ -169,15 +170,23 @@ The cases run in this order:
 7. a lane held low, and then high, from a loss until the scan reaches tap 60,
    after which the alignment must come from a pass made wholly after the lane
    returned;
-8. a CRC error in every frame for 1 ms, with no alignment and at least two
-   scans to the last tap, and then a clean lane, which may align on the clean
-   part of the pass in progress;
-9. silence for 12 frames from the move to the chosen tap, which must send the
-   receiver back to scanning within 10 frames;
-10. a receiver reset at each of three phases with the lane sent without
+8. a skew change of two UI onto the phase of tap 40.33, which must cost one
+   loss and end in the widest window of the new phase;
+9. a skew change of one UI onto the phase of tap 75.33, and a drop of 48
+   silent frames once the scan has passed a third of the expected window,
+   which must cover at least one tap whole. The pass is spoiled, so two
+   passes must reach the last tap between the return and the alignment, and
+   the lane must align in the widest window within the rest of a pass and the
+   realignment time of the return, 2,056 + 2,084 frame periods (1,863 µs);
+10. a CRC error in every frame for 1 ms, with no alignment and at least two
+    scans to the last tap, and then a clean lane, which may align on the clean
+    part of the pass in progress;
+11. silence for 12 frames from the move to the chosen tap, which must send the
+    receiver back to scanning within 10 frames;
+12. a receiver reset at each of three phases with the lane sent without
     jitter, one of them a tie between two windows of 64 taps, after which the
     receiver must centre in the widest window between two lane edges;
-11. a slip of one bit, repeated `LINK_SWEEP` times.
+13. a slip of one bit, repeated `LINK_SWEEP` times.
 
 Each slip moves the frame by one bit against the word clock, so 216 slips
 align the lane at every bit position of the frame and of the word. Without
@@ -226,6 +235,8 @@ first new failure shown here.
 | time | 100 µs allowed for the first alignment | power-up: not aligned 100.0 us after the lane became clean |
 | positions | all 216 positions demanded after two slips | 6 frame positions covered, expected all |
 | realign | 700 frame periods (315 µs) allowed for the realignment time | power-up: not aligned 315.0 us after the lane became clean |
+| edge | upper window edge expected one higher | power-up: receiver window 26 to 98, expected 26 to 99 |
+| spoil | three passes expected between the return and the alignment | drop inside a pass: 2 passes ended between the return and the alignment, expected 3 |
 
 After the slips, three directed cases reset an aligned, publishing lane
 so that `reset_local` rises in the cycle before a frame's last word, in
@@ -240,6 +251,13 @@ publishing starts two cycles after a last word (the framer locks on a
 verdict), which a monitor over one CI run confirmed for all 27 starts.
 Each new check was seen to fail once with its expectation changed, and
 moving the reset a cycle either way shifts every result by a cycle.
+
+The window and spoiled-pass checks were also run once against a copy of
+the receiver that centres at the end of a spoiled pass from 7.05 ms of
+simulated time on, which is after case 7. Case 9 then failed with `receiver
+window 81 to 127, expected 0 to 70` and `1 passes ended between the return
+and the alignment, expected 2`, among five failures. With the fault active
+from the start, case 7 already fails on its tap, width and window.
 
 ### Status
 
