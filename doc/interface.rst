@@ -291,8 +291,18 @@ it answers. An asynchronous clear, which needs no target clock, removes the
 request from the target side of the bridge and from any target that holds a
 request while it waits (a lane monitor request waiting for the end of a
 counting pass). The clear is released in step with the target clock once
-that clock runs again, and the next request to the domain waits until then.
-A write that was already done when the clock stopped stays done.
+that clock runs again. Until the release a request to the domain ends with
+bus_error at once, as it does while the clock is stopped. A write that was
+already done when the clock stopped stays done.
+
+A request abandoned by a control reset is still passed on to its target,
+and the next request to that domain waits at the bridge until the abandoned
+one has been answered. The late answer only ends the wait. The waiting
+request is then passed on and gets its own answer. If the target clock of
+the abandoned request has stopped, the wait lasts until the clock returns.
+Once the clock has been stopped for 256 clk_eth cycles the waiting request
+ends with bus_error, and the abandoned request is withdrawn like any other
+and never takes effect.
 
 Registers
 ---------

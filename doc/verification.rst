@@ -581,8 +581,8 @@ requests themselves. Each forces its reset synchronizer for 20 cycles of
 its clock, and the processing timeline and receivers must go on meanwhile:
 every bundle from the hold until the checks end must carry the emptied mask
 of the case (no lane). The ``reset_probes`` case probes the output path in
-event 40, the control domain in event 110 and the receive domain in event
-180.
+event 40, the control domain in event 110, followed by the bridge wait
+probe below, and the receive domain in event 260.
 
 ====== ========================================= ================================================
 Domain Stimulus                                  Checked
@@ -607,6 +607,60 @@ rx     A frame received whole, then a frame cut  The first frame is answered and
        where the reset ends, and at the edge     and the next one is answered, so SCRATCH holds
        after it.                                 the second frame's value at the end.
 ====== ========================================= ================================================
+
+After the control probe the testbench probes the management bridge's wait
+for a request that a control reset abandoned, twice. It sends a frame whose
+13th request is a FOREST_SELECT write and a second frame of three reads
+(FOREST_SELECT, MDIO_STATUS and BOARD_ID) that waits in the receive buffer.
+On the clk_eth edge at which the select leaves the bridge it stops clk_mgmt
+and forces the control reset for 20 cycles, so the select is abandoned
+before clk_mgmt has seen it and the first read then meets it at the bridge
+while the clock is still stopped. The clock returns without a
+management reset.
+
+===== ============ ================================================================
+Stop  Select       Checked
+===== ============ ================================================================
+1.9   active bank  The bridge never counts the clock stopped. The select is
+µs                 answered after the clock returns, the read leaves the bridge
+                   only after that answer, and the waiting frame is answered in
+                   full, FOREST_SELECT with the active bank and MDIO_STATUS
+                   with 0x00060141. A read that took a stale answer would show
+                   the MDIO_STATUS data of the control probe.
+5.0   other bank   The first read ends with bus_error once the bridge has
+µs                 counted the clock stopped and before the clock returns, the
+                   MDIO_STATUS read after it ends with bus_error, and BOARD_ID
+                   succeeds. The active bank keeps its value until 520 clk_eth
+                   cycles after the clock returned.
+===== ============ ================================================================
+
+In both the cut frame must go unanswered, the read must have met the
+abandoned select before the clock returned, and a FOREST_SELECT read after
+the 520 cycles must succeed with the active bank.
+
+The first read reaches the bridge about 1.76 µs after the stop begins, and
+the bridge counts the clock stopped about 2.06 µs after it, so the short
+stop of 1.9 µs leaves some 150 ns on either side. The stimulus checks fail
+if the frame timing moves the read or the count past the clock's return.
+On the commit that adds the probe ``reset_probes`` gave 1,804 passed and 0
+failed with seed 1. After the short stop the select was answered 548 ns
+after the clock returned and the read left the bridge 16 ns after that
+answer. After the long stop the read ended with bus_error 16 ns after the
+bridge counted the stop, and the bank stayed put.
+
+Each of these faults, planted in a copy of the bridge, fails the case:
+
+=========================================== ==================================================
+Fault                                       First failures
+=========================================== ==================================================
+a start goes to ISSUE without waiting for   short stop: read issued 124 ns before the clock
+a free handshake                            returned, FOREST_SELECT read answered with the
+                                            stale 0x00060141; long stop: read done before the
+                                            stop was counted, answered without bus_error
+no withdraw when the clock stops            long stop: bank moved, FOREST_SELECT reads the
+                                            other bank after the return, and the events
+                                            scored with it fail
+=========================================== ==================================================
 
 The output path's own reset request also resets the right CLKDIVF, which
 stops sclk_right and with it the right receivers. The probe therefore forces
@@ -674,7 +728,7 @@ therefore resets the processing domain after the checks, and the timeline
 then takes the lanes' tag again. The vectors leave the events from three
 before the stop to ``recover`` after it unchecked, and the lanes count as
 disturbed for the lane monitor check. The ``reset_probes`` case stops
-clk_proc for 3.6 µs in events 280 (``before``) and 330 (``during``).
+clk_proc for 3.6 µs in events 360 (``before``) and 410 (``during``).
 
 Control over UDP
 ~~~~~~~~~~~~~~~~
@@ -1197,15 +1251,15 @@ Not yet checked
 * the vectors' windows after a skew change or a drop against the
   testbench's own (only those after a receiver reset or the release of a
   side probe are checked), and a drop whose lane returns into a scan pass
-  that it spoils, for which the windows allow but which no case is known to
-  produce;
+  that it spoils, for which the windows allow but which no top-level case is
+  known to produce (the link unit testbench drops a lane inside a pass and
+  checks the receiver's realignment against the same allowance);
 * a PLL that slips its output phase while it loses lock with its reference
   running (the model keeps its outputs), and senders that come back with
   another tag or one lane at a time;
 * a reset of the ODDRX2F cells and the forwarded clock alone, which also
-  stops sclk_right (see Reset probes), an answer in transmission across a
-  control reset, and a bridged request that finds the request abandoned by
-  a control reset still in flight;
+  stops sclk_right (see Reset probes), and an answer in transmission across
+  a control reset;
 * a clk_proc stop of part of an event, after which the timeline's phase
   check must start the restart sequence;
 * the spy triggers on tag, late and unaligned flags, a re-arm, and the

@@ -40,6 +40,10 @@
 `define TB_MGMT_ANSWER    dut.core.control.management_bridge.answer_seen
 `define TB_STORED_WINDOW  dut.core.control.processing_registers.track_window_stored
 `define TB_PROC_BRIDGE_STOPPED dut.core.control.processing_bridge.stopped
+`define TB_MGMT_START   dut.core.control.management_bridge.start
+`define TB_MGMT_FREE    dut.core.control.management_bridge.free
+`define TB_MGMT_DONE    dut.core.control.management_bridge.done
+`define TB_MGMT_STOPPED dut.core.control.management_bridge.stopped
 
 // management reset, which is the power-up reset
 `define TB_POWER_UP_RESET dut.core.control.management.power_up_reset
@@ -2304,10 +2308,176 @@ module tb_top #(
     check(error == "" && responses.size() == 1 && responses[0] == {8'h81, 8'h00, MDIO_STATUS, 32'h0006_0141},
           $sformatf("control probe: MDIO_STATUS%s after the MDIO read that ran across the reset %s",
                     words_text(responses), error));
+
+    probe_bridge_wait("short", BRIDGE_SHORT_STOP_NS);
+    probe_bridge_wait("long", BRIDGE_LONG_STOP_NS);
     steady_watch = 1'b0;
     bus_reserved = 1'b0;
 `endif
   endtask
+
+  // Bridge wait probe
+  // A FOREST_SELECT write leaves the control domain for clk_mgmt, and on the
+  // same clk_eth edge clk_mgmt stops and the control domain is reset. The
+  // select is then abandoned before its target has seen it, and the
+  // FOREST_SELECT read that opens a frame waiting in the receive buffer meets
+  // it at the bridge while the clock is still stopped. The clock returns
+  // without a management reset.
+  // A short stop ends before the bridge counts the clock stopped. The read
+  // must wait for the select's late answer and then get its own answer, so
+  // the select writes the active bank. The management answer before the
+  // probe is an MDIO_STATUS read, so a read that took a stale answer shows
+  // its data. A long stop outlasts the 256 clk_eth cycles, so the waiting
+  // read must end with bus_error and the select, which writes the other
+  // bank, must never take effect.
+  localparam realtime BRIDGE_SHORT_STOP_NS = 1_900.0;
+  localparam realtime BRIDGE_LONG_STOP_NS  = 5_000.0;
+
+  bit bridge_armed = 1'b0;
+  bit bridge_held = 1'b0;
+  bit bridge_watch = 1'b0;
+  realtime bridge_stop_length = 0.0;
+  realtime bridge_wait_start = 0.0;
+  realtime bridge_late_answer = 0.0;
+  realtime bridge_issue = 0.0;
+  realtime bridge_stopped = 0.0;
+  realtime bridge_done = 0.0;
+  logic bridge_toggle_held;
+
+`ifdef TB_RTL_PATHS
+  always @(posedge `TB_CLOCK_ETH) begin
+    if (bridge_armed && `TB_MGMT_TOGGLE !== mgmt_toggle_before) begin
+      force `TB_RESET_ETH = '1;
+      mgmt_stop_until = $realtime + bridge_stop_length;
+      bridge_toggle_held = `TB_MGMT_TOGGLE;
+      bridge_held = 1'b1;
+      bridge_armed = 1'b0;
+    end
+    if (bridge_watch && bridge_held) begin
+      if (bridge_stopped == 0.0 && `TB_MGMT_STOPPED === 1'b1) bridge_stopped = $realtime;
+      if (`TB_RESET_OUT_ETH === 1'b0) begin
+        if (bridge_wait_start == 0.0 && `TB_MGMT_START === 1'b1 && `TB_MGMT_FREE === 1'b0)
+          bridge_wait_start = $realtime;
+        if (bridge_late_answer == 0.0 && `TB_MGMT_TOGGLE === bridge_toggle_held &&
+            `TB_MGMT_ANSWER === bridge_toggle_held)
+          bridge_late_answer = $realtime;
+        if (bridge_issue == 0.0 && `TB_MGMT_TOGGLE !== bridge_toggle_held) bridge_issue = $realtime;
+        if (bridge_done == 0.0 && `TB_MGMT_DONE === 1'b1) bridge_done = $realtime;
+      end
+    end
+  end
+
+  task automatic probe_bridge_wait(input string mode, input realtime stop_length);
+    logic [63:0] cut[$], waiting[$], cut_answers[$], waiting_answers[$], expected[$];
+    logic [31:0] data;
+    logic [7:0] status;
+    string cut_error, waiting_error;
+    realtime limit, back, stop_begin;
+    bit in_flight = 1'b0, received = 1'b0, bank_moved = 1'b0;
+    logic bank_held = `TB_FOREST_BANK;
+    int bank = mode == "short" ? active_bank : 1 - active_bank;
+
+    $display("[%0.3f us] bridge wait probe: select of bank %0d abandoned with clk_mgmt stopped for %0.1f us",
+             $realtime / 1000.0, bank, stop_length / 1000.0);
+
+    // Twelve requests come first, so that the second frame is in the buffer by the select.
+    cut = {};
+    repeat (12) cut.push_back(request(8'h01, BOARD_ID, '0));
+    cut.push_back(request(8'h02, FOREST_SELECT, 32'(bank)));
+    repeat (3) cut.push_back(request(8'h01, BOARD_ID, '0));
+    waiting = {request(8'h01, FOREST_SELECT, '0), request(8'h01, MDIO_STATUS, '0), request(8'h01, BOARD_ID, '0)};
+    mgmt_toggle_before = `TB_MGMT_TOGGLE;
+    bridge_stop_length = stop_length;
+    bridge_wait_start = 0.0;
+    bridge_late_answer = 0.0;
+    bridge_issue = 0.0;
+    bridge_stopped = 0.0;
+    bridge_done = 0.0;
+    bridge_held = 1'b0;
+    bridge_watch = 1'b1;
+    bridge_armed = 1'b1;
+    fork
+      host.exchange(cut, cut_answers, cut_error, SILENT_NS, 1);
+      begin
+        #1 host.exchange(waiting, waiting_answers, waiting_error, SILENT_NS + stop_length + 20_000.0, 1);
+      end
+      begin
+        limit = $realtime + 20_000.0;
+        while (!bridge_held && $realtime < limit) #1;
+        bridge_armed = 1'b0;
+        if (bridge_held) begin
+          stop_begin = $realtime;
+          repeat (RESET_CYCLES) @(posedge `TB_CLOCK_ETH);
+          received = host.line_queue.size() == 0 && rgmii_rx_ctl === 1'b0 && $realtime - rx_dv_rise > 1000.0;
+          in_flight = `TB_MGMT_ANSWER !== `TB_MGMT_TOGGLE;
+          #0.1 release `TB_RESET_ETH;
+        end
+      end
+      begin
+        // watch the bank from the stop until 520 clk_eth cycles after the clock returned
+        while (!bridge_held && bridge_armed) #1;
+        while (bridge_held && $realtime < mgmt_stop_until + 520 * ETH_CYCLE) begin
+          if (`TB_FOREST_BANK !== bank_held) bank_moved = 1'b1;
+          #10;
+        end
+      end
+    join
+    back = mgmt_stop_until;
+    bridge_watch = 1'b0;
+    $display("[%0.3f us] bridge wait probe, %s stop: read met the select %0.1f ns after the stop began, clock back at %0.1f ns, bridge counted it stopped at %0.1f ns, select answered at %0.1f ns, next request at %0.1f ns, read done at %0.1f ns",
+             $realtime / 1000.0, mode, bridge_wait_start - stop_begin, back - stop_begin,
+             bridge_stopped > 0.0 ? bridge_stopped - stop_begin : -1.0,
+             bridge_late_answer > 0.0 ? bridge_late_answer - stop_begin : -1.0,
+             bridge_issue > 0.0 ? bridge_issue - stop_begin : -1.0, bridge_done - stop_begin);
+
+    // the stimulus: the select in flight at the release, and the read waiting for it before the clock returned
+    check(bridge_held && in_flight && received && bridge_wait_start > 0.0 && bridge_wait_start < back,
+          $sformatf("bridge wait probe, %s stop: reset %0s, select %0s at the release, second frame %0s, read %0s",
+                    mode, bridge_held ? "held" : "never armed", in_flight ? "in flight" : "already answered",
+                    received ? "received" : "not received",
+                    bridge_wait_start == 0.0 ? "never met the select" :
+                    bridge_wait_start < back ? "met the select" : "came after the clock returned"));
+    check(cut_error == "no answer",
+          $sformatf("bridge wait probe, %s stop: the frame cut by the reset was answered (%s)", mode, cut_error));
+
+    if (mode == "short") begin
+      // the select's late answer ends the wait, and the read then gets its own answer
+      expected.push_back({8'h81, 8'h00, FOREST_SELECT, 32'(active_bank)});
+      expected.push_back({8'h81, 8'h00, MDIO_STATUS, 32'h0006_0141});
+      check(bridge_stopped == 0.0 && bridge_late_answer > back && bridge_issue > bridge_late_answer,
+            $sformatf("bridge wait probe, short stop: bridge %0s the stop, select answered %0.1f ns and read issued %0.1f ns after the clock returned",
+                      bridge_stopped > 0.0 ? "counted" : "did not count", bridge_late_answer - back,
+                      bridge_issue - back));
+    end else begin
+      // the read ends with bus_error once the stop is counted, and the select is withdrawn
+      expected.push_back({8'h81, 8'h01, FOREST_SELECT, 32'h0});
+      expected.push_back({8'h81, 8'h01, MDIO_STATUS, 32'h0});
+      check(bridge_stopped > bridge_wait_start && bridge_done >= bridge_stopped && bridge_done < back,
+            $sformatf("bridge wait probe, long stop: read met the select at %0.1f ns, stop counted at %0.1f ns, read done at %0.1f ns, clock back at %0.1f ns",
+                      bridge_wait_start - stop_begin, bridge_stopped - stop_begin, bridge_done - stop_begin,
+                      back - stop_begin));
+    end
+    expected.push_back({8'h81, 8'h00, BOARD_ID, 32'h534C_5431});
+    check(waiting_error == "" && words_text(waiting_answers) == words_text(expected),
+          $sformatf("bridge wait probe, %s stop: waiting frame answered%s %s, expected%s", mode,
+                    words_text(waiting_answers), waiting_error, words_text(expected)));
+    check(!bank_moved && `TB_FOREST_BANK === 1'(active_bank),
+          $sformatf("bridge wait probe, %s stop: bank %0s, now %0d, expected %0d", mode,
+                    bank_moved ? "moved" : "kept", `TB_FOREST_BANK, active_bank));
+
+    // a read 520 clk_eth cycles after the clock returned is executed
+    read_register(FOREST_SELECT, data, status, 1'b1);
+    check(status == 8'd0 && data == 32'(active_bank),
+          $sformatf("bridge wait probe, %s stop: FOREST_SELECT reads %h with status %0d after the return", mode, data,
+                    status));
+
+    // put the bank back, so that the later events are scored as the vectors expect
+    if (`TB_FOREST_BANK !== 1'(active_bank)) begin
+      write_register(FOREST_SELECT, 32'(active_bank), status, 1'b1);
+      $display("[%0.3f us] bank %0d selected again, status %0d", $realtime / 1000.0, active_bank, status);
+    end
+  endtask
+`endif
 
   // Receive probe
   // A frame fully received before the reset must be answered and one cut by
