@@ -779,6 +779,16 @@ module tb_link;
       #(UI);
   endtask
 
+  // Delay the lane by whole bits and move its edge to the given tap
+  task automatic change_skew(real centre_tap, int bits);
+    lane_trusted = 1'b0;
+    move_edge_to(centre_tap, 1'b0);
+    pending_slip = bits;
+    wait_shift_applied();
+    while (pending_slip != 0)
+      #(UI);
+  endtask
+
   // Queue frames of the given kinds and return once the last has been sent
   task automatic send_frames(kind_t kinds [$], output int first);
     int count = kinds.size();
@@ -1240,12 +1250,7 @@ module tb_link;
 
     // a skew change of two UI onto another phase
     losses = loss_changes;
-    lane_trusted = 1'b0;
-    move_edge_to(SKEW_PHASE, 1'b0);
-    pending_slip = 2;
-    wait_shift_applied();
-    while (pending_slip != 0)
-      #(UI);
+    change_skew(SKEW_PHASE, 2);
     back = $realtime;
     wait_until(back + 6 * FRAME_NS);
     check(aligned_seen === 1'b0 && aligned_fall > back, "skew change: still aligned six frames after it");
@@ -1259,12 +1264,7 @@ module tb_link;
     // thrown away and the alignment must come from the next one, within the
     // rest of a pass and the realignment time of the return.
     losses = loss_changes;
-    lane_trusted = 1'b0;
-    move_edge_to(DROP_PHASE, 1'b0);
-    pending_slip = 1;
-    wait_shift_applied();
-    while (pending_slip != 0)
-      #(UI);
+    change_skew(DROP_PHASE, 1);
     wait_frames(6);
     check(aligned_seen === 1'b0, "drop inside a pass: still aligned six frames after the skew change");
     scan = expected_scan(lane_phase());

@@ -261,6 +261,17 @@ from the start, case 7 already fails on its tap, width and window.
 
 ### Status
 
+With the window check and cases 8 and 9, seed 1 gives 35,709 passed and 0
+failed in the CI mode (seeds 2 and 3: 36,053 and 35,821) and 254,451 passed
+and 0 failed with `LINK_SWEEP=216`, which took 140 s with its build on the
+loaded machine. The receiver's window matched the one worked out from the
+lane phase at every alignment. After the skew change of 2 UI it aligned at
+tap 82 in the window 46 to 118, 393 µs after the change. In case 9 the drop
+began at tap 23 and the lane returned at tap 26. The receiver finished the
+spoiled pass, scanned again and aligned at tap 35 in the window 0 to 70,
+626 to 628 µs after the return over the three seeds, against 1,863 µs.
+
+The figures below come from earlier commits, before these checks.
 With seed 1 the CI mode ends with 33,240 passed and 0 failed, and
 `LINK_SWEEP=216` with 253,166 passed and 0 failed, on the receiver of
 commit 8058ac3 (seeds 2 and 3: 33,501 and 33,313 passed in the CI mode).
