@@ -269,7 +269,7 @@ lane phase at every alignment. After the skew change of 2 UI it aligned at
 tap 82 in the window 46 to 118, 393 µs after the change. In case 9 the drop
 began at tap 23 and the lane returned at tap 26. The receiver finished the
 spoiled pass, scanned again and aligned at tap 35 in the window 0 to 70,
-626 to 628 µs after the return over the three seeds, against 1,863 µs.
+625.5 to 627.8 µs after the return over the three seeds, against 1,863 µs.
 
 The figures below come from earlier commits, before these checks.
 With seed 1 the CI mode ends with 33,240 passed and 0 failed, and
