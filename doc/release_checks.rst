@@ -21,6 +21,18 @@ fourstate-planted     tb/netlist/fourstate.sh        10 min, must fail on phy_md
 coverage              tb/netlist/coverage.sh         11 min for the seven cases
 ===================== ============================== ========================================
 
+Two more netlist runs are release parts of their own, beside
+``release-checks``, and share its netlist and testbench build.
+
+===================== ============================== ========================================
+Target                Script                         Time on this machine
+===================== ============================== ========================================
+netlist-switches      tb/netlist/run.sh smoke,       4 to 7 min on the netlist and 1 min on
+                      three times                    the RTL for each run
+netlist-clockloss     tb/netlist/run.sh clockloss    9 min on the netlist, 8 min on the RTL
+                                                     with its build
+===================== ============================== ========================================
+
 Outputs go to ``build/netlist/`` and ``build/coverage/``. The results below
 come from one ``make release`` on a clean clone of commit 65a9d04 with an
 empty HOME (route 22, ``runs/route22``), which ran these checks side by side
@@ -238,6 +250,58 @@ the C++ build from about 35 minutes to a few, so the build takes about 14
 minutes in all on the loaded machine. Synthesis runs again only when a
 source has changed.
 
+Launch fault switches on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The switches ``+ignore_side_delay`` and ``+no_probe`` force the output
+framer's side delay to 0 and its earliest-lane probe off, through the
+renamed flip-flops of ``force_points.py``. The plain smoke case passes with
+either of them on the RTL and on the netlist, because with every lane on the
+same phase neither the side delay nor a probe changes the launch. A passing
+smoke run therefore shows nothing about the forces.
+
+``make netlist-switches`` runs the smoke case with the lane timing drawn
+(``+draw_lanes``) and the left lane PLL model one UI late
+(``+left_pll_delay_ps=2083``), with testbench seed 7. That seed draws lane 25
+first, and the timeline takes lane 0, about 0.8 UI later, as its reference,
+so the launch needs both the side delay and a probe of the other lanes. The
+run without a switch must pass on the netlist and the RTL with the same
+number of checks. With each switch both runs must end with failed checks,
+and a run that crashes or times out, and so makes no check, fails the part
+(``NETLIST_EXPECT=fail`` in ``tb/netlist/run.sh``).
+
+On this branch the three runs gave:
+
+=========================== ========================= ========================= ================
+Run                         Netlist                   RTL                       Latency
+=========================== ========================= ========================= ================
+no switch                   360 passed, 0 failed      360 passed, 0 failed      287.50 UI
+``+ignore_side_delay``      324 passed, 36 failed     324 passed, 36 failed     286.50 UI
+``+no_probe``               324 passed, 36 failed     324 passed, 36 failed     288.50 UI
+=========================== ========================= ========================= ================
+
+Each switch moves every output frame by a UI, one way or the other, and the
+36 failures are the latency checks of the 36 checked events. The netlist and
+the RTL fail alike, so the forces reach the netlist's flip-flops. The three
+netlist runs took 209 to 390 s each and the RTL runs 75 to 77 s, beside
+other runs on the build machine. The netlist testbench build, which this
+branch's testbench change made stale, took about 21 minutes.
+
+The forces of the PLL locks and of the forest bank are still not run on the
+netlist.
+
+Clock loss on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make netlist-clockloss`` runs the scaled ``clockloss`` case (4,180 events,
+25 restarts, see the verification document, Clock loss and restarts) once on
+the netlist and then on the RTL. On this branch both gave 2,916 passed and 0
+failed, the same count as ``make tb-long``. The netlist simulation took
+552 s (9.2 minutes) for 3.18 ms of simulated time, after a testbench build
+of about 23 minutes, and the RTL run took 459 s with its own build. The
+netlist build is shared with the smoke and switch runs, so it is made once
+per release.
+
 Four-state run
 ~~~~~~~~~~~~~~
 
@@ -391,10 +455,11 @@ Not checked
 
 * The smoke run and the four-state run use the netlist with the testbench's
   time scaling, not ``build/synth/slt_top.json`` itself.
-* ``make netlist-smoke`` runs the smoke case only. The clock-loss case and
-  the fault switches (the forced PLL locks, forest bank, side delay and
-  probe) have not been run on the netlist. ``+ignore_delay_bits`` cannot run
-  on the netlist at all.
+* ``make netlist-smoke`` and ``make netlist-switches`` run the smoke case,
+  and ``make netlist-clockloss`` the scaled clock-loss case. The other
+  cases, the full-size clock loss and the fault switches of the PLL locks
+  and the forest bank have not been run on the netlist.
+  ``+ignore_delay_bits`` cannot run on the netlist at all.
 * ``make netlist-smoke`` fails on the check count described above, so no
   complete ``make release-checks`` has passed on commit 5305001.
 * The four-state run scores every event with the forest tables at their

@@ -1245,6 +1245,33 @@ failed the testbench's budget alone, and with 60 µs the Specification's
 The repeated check of each restart's alignment, which the testbench made
 twice in a row, was removed at the same time.
 
+Bridge wait, receiver windows and netlist runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made with seed 1, unless named, on the commits that add the
+bridge wait probe, the receiver window checks and the netlist parts of the
+release, on the loaded build machine.
+
+============================== ============ ====== ============================================
+Run                            Passed       Failed Result
+============================== ============ ====== ============================================
+smoke                          352 + 8      0
+errors                         1,319        0
+resets                         1,546        0
+domain_resets                  1,949        0
+control_udp                    482          0
+reset_probes                   1,804        0      both bridge waits as specified
+mgmt_reset                     1,943        0
+link unit, CI mode             35,709       0      seeds 2 and 3: 36,053 and 35,821
+link unit, 216 positions       254,451      0
+clockloss on the netlist       2,916        0      the same count as on the RTL
+smoke on the netlist, launch   360          0      seed 7, lane timing drawn, left PLL a UI
+                                                   late; each launch switch then fails 36
+============================== ============ ====== ============================================
+
+The link unit cases and their checks are described with the unit
+testbenches, and the netlist parts in the Release checks document.
+
 Not yet checked
 ---------------
 

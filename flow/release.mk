@@ -2,11 +2,13 @@
 
 PHONY_RELEASE = routes-packed pack-routed
 .PHONY: $(PHONY_RELEASE) release release-checks tb-sustained clockloss-full link-unit bitstream multiplier-model block-ram-model sim-netlist netlist-smoke fourstate fourstate-planted coverage
+.PHONY: netlist-switches netlist-clockloss
 
 # Every release figure, from a clean checkout
 # The parts run side by side; the four routes take most of the time
 RELEASE_JOBS ?= 8
 RELEASE_PARTS = release-checks tb-sustained tb-long clockloss-full link-unit routes-packed
+RELEASE_PARTS += netlist-switches netlist-clockloss
 
 release:
 	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) $(RELEASE_PARTS)
@@ -28,6 +30,25 @@ sim-netlist:
 
 netlist-smoke: sim-netlist vectors
 	sh tb/netlist/run.sh smoke
+
+# Launch fault switches on the netlist. With the lane timing drawn by seed 7
+# and the left lane PLL a UI late, the smoke case passes, and each switch
+# must make it fail, which shows that the forced netlist cells act.
+NETLIST_LAUNCH = +draw_lanes +left_pll_delay_ps=2083
+
+netlist-switches: sim-netlist vectors
+	SEED=7 TB_PLUSARGS="$(NETLIST_LAUNCH)" NETLIST_LABEL=launch sh tb/netlist/run.sh smoke
+	for switch in ignore_side_delay no_probe; do \
+	  SEED=7 TB_PLUSARGS="$(NETLIST_LAUNCH) +$$switch" NETLIST_LABEL=$$switch NETLIST_EXPECT=fail \
+	    sh tb/netlist/run.sh smoke || exit 1; \
+	done
+	echo "netlist-switches: the launch passed and each switch made it fail"
+
+# The scaled clock-loss case once on the netlist, about 10 minutes of
+# simulation after the testbench build, then on the RTL for the check count
+netlist-clockloss: sim-netlist
+	$(MAKE) vectors CASES=clockloss
+	NETLIST_LABEL=clockloss sh tb/netlist/run.sh clockloss
 
 # Four-state run after power-up, then the same run with a register that has
 # lost its initial value, which must be caught on phy_mdc and nowhere else
