@@ -269,6 +269,9 @@ run without a switch must pass on the netlist and the RTL with the same
 number of checks. With each switch both runs must end with failed checks,
 and a run that crashes or times out, and so makes no check, fails the part
 (``NETLIST_EXPECT=fail`` in ``tb/netlist/run.sh``).
+Given no switch in that mode, the script failed as it should, with ``a run
+with +draw_lanes +left_pll_delay_ps=2083 gave '360 passed, 0 failed',
+expected checks passed and failed``.
 
 On this branch the three runs gave:
 
