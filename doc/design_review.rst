@@ -2,8 +2,9 @@ Design review
 =============
 
 The architecture was reviewed before design work by readers who had only the
-requirements and the architecture document, and a second set of cases was
-found later by reading the same two documents. Every fault below was shown
+requirements and the architecture document, a second set of cases was found
+later by reading the same two documents, and a third set (R14 to R18) by
+reading them again for the grade 7 release. Every fault below was shown
 with a concrete failing case. The table gives the case, its severity, the fix that
 the specification now carries (or the reason for none) and the test or run
 that covers it. "Not yet run" means that the covering test or run does not
@@ -236,3 +237,75 @@ First review
        ``python3 -m tools.host spy-compare``: no mismatch on a clean run,
        and exactly the planted output bit or the late lane's bits
        otherwise
+   * - R14
+     - Steering the left lane PLL to the nearest phase step still leaves up
+       to 1/16 UI, so a left earliest lane reaches 288.06 UI (600.13 ns),
+       and a 1.0 ns difference between the phase detector's two sample
+       routes leaves the lanes near half a UI apart while the detector
+       reads them aligned.
+     - serious
+     - The output launches one UI earlier in every build (287 UI from a
+       right earliest lane), and the residue of the steering, the
+       detector's error and the bound on its sample routes are budgeted
+       together (Specification, Left lane PLL phase). The side beats'
+       routes are bounded by the crossing check on every route.
+     - testbench case ``clockloss_skew`` (``make tb-long``): the left lane
+       PLL's offset is drawn across the whole range at every restart, a
+       third of the draws within 0.05 UI of half a UI, and the launch is
+       checked against clk_bx and the earliest and latest lanes after
+       every restart; ``tools/crossing_check.py`` on every route
+   * - R15
+     - A phase step of the output that is also the PLL's feedback is pulled
+       back by the loop, so the detector never reads alignment and the left
+       lanes never return after a clock loss.
+     - serious
+     - eclk_left comes from CLKOS, which is stepped, and CLKOP closes the
+       loop. The search ends after 16 steps or 250 µs, releases the
+       receivers all the same and sets the ``left PLL unsteered`` bit of
+       STATUS.
+     - ``tb/netlist/pll.sh`` (the PLL model pulls a step of its feedback
+       output back and moves CLKOS by an eighth of a VCO period per step);
+       testbench case ``steer_timeout``, in which the model ignores every
+       step: the receivers are released at the bound and the bit reads as
+       set over UDP after every restart
+   * - R16
+     - In a dense event the scan can stop short of a track inside the
+       window that beats every scanned track, and a count of the scanned
+       window tracks stays at zero.
+     - serious
+     - A slot sets ``scan_cut`` when its last scanned track still lies
+       inside the muon's φ window, an event with any such slot is counted
+       in DENSE_EVENTS and flagged in the spy record, and the model
+       computes both.
+     - ``tests/model/test_dense.py``; ``tb/unit/matcher`` compares every
+       slot's flag with the model on the directed events of
+       ``tests/cases/dense_scan.events`` (the review's 24-track event,
+       which the scan reads whole at this board's sector size, the same
+       miss at 96 tracks, 96 tracks all inside the window, and the window
+       edges); testbench case ``dense`` reads, clears and reads the
+       register over UDP and compares the spy bit with the model
+   * - R17
+     - Two words are 1.67 clk_proc cycles at 5/2 and 1.56 at 7/3, and the
+       core PLL locks in one of two or three phases, so a lane 20 ns late
+       can be read after one restart and emptied after another.
+     - minor
+     - The specification states the accepted skew as a window at the
+       frame-done toggle that holds at both ratios and every lock phase:
+       always read up to 8 UI after the reference lane, always flagged
+       late from 18 UI.
+     - testbench case ``skew_window`` (``make tb-skew-window``) at 5/2 and
+       7/3: lanes at both edges of the window through restarts, with every
+       core clock lock phase reached
+   * - R18
+     - If output word alignment shifts sclk_right after the right
+       receivers have aligned, they lose word lock and spend another scan
+       pass.
+     - minor
+     - ALIGNWD is tied low. Both word clocks are restarted under stopped
+       edge clocks before any receiver is released, and the receivers of
+       both sides start after the left PLL steering (Specification, Clock
+       loss).
+     - ``make clockloss-late-divider``: the full-size restart with the
+       right CLKDIVF model starting one edge-clock cycle late, every right
+       receiver aligned exactly once; the output then leaves 2 UI late,
+       which is a listed miss (README, known issues)

@@ -15,6 +15,7 @@ Module                           Folder                       Clock
 slt_top (board ports)            rtl/top                      all
 clock_generator                  rtl/top                      clk_bx, clk_mgmt
 management                       rtl/control                  clk_mgmt
+side_phase_steering              rtl/top                      clk_mgmt
 register_bus, bus bridges        rtl/control                  clk_eth, clk_proc, clk_mgmt
 processing_registers             rtl/control                  clk_proc
 link_receiver (30)               rtl/link                     eclk and sclk of its side
@@ -323,6 +324,12 @@ left and right beats           sclk_left,         clk_eth            each beat c
                                                                      samples
 phase_toggle, side_delay       clk_eth            sclk_right         three flip-flops, the delay read after the
                                                                      toggle moved
+phase_toggle, aligned and      clk_eth            clk_mgmt           two flip-flops, change seen by a third, the
+late verdict                                                         verdict held by the detector for a sample
+                                                                     period and read after the toggle moved
+phase_direction, phase_step    clk_mgmt           left lane PLL      PHASEDIR set a cycle before a one-cycle
+                                                                     PHASESTEP pulse (Specification, Left lane
+                                                                     PLL phase)
 output_locked                  sclk_right         clk_proc           two flip-flops, status LED only
 forest_bank_request            clk_mgmt           clk_proc           two flip-flops
 phase_clear                    clk_mgmt           clk_proc           two flip-flops, a level held from a restart
