@@ -781,7 +781,7 @@ checks the launch of the first checked output frame:
 Figure                       Check
 ============================ ================================================================
 After the earliest lane      at most 288 UI (600 ns) from the earliest lane's last bit
-After the latest lane read   at least 279 UI, the latest lane being at most two words behind
+After the latest lane read   at least 278 UI, the latest lane being at most two words behind
                              the earliest
 After clk_bx                 within 0.1 UI of the power-up value, so the same to the UI after
                              every restart
@@ -855,22 +855,36 @@ kept that launch until the next restart. Every other restart launched at
 287.50 UI, including the three other draws near half a UI with a left lane
 first (−0.500, 3 UI and 0.475, 1 UI and 0.453).
 
-With the phase search, ``clockloss_skew`` fails only the lane monitor
-check of lanes 15 and 29, which counted 2,980 and 3,567 frames against the
+With the phase search, ``clockloss`` gave 2,993 passed, 2 failed, with the
+launch 287.00 UI after the earliest lane and 279.00 UI after the latest at
+power-up and all 25 restarts, and ``clockloss_skew`` fails only the lane
+monitor check of lanes 15 and 29, which counted 2,980 and 3,567 frames against the
 2,977 of the counted lane 0. That check expects a disturbed lane to count
 fewer frames than lane 0, but the left lanes now start after the search, so
-a right lane counts more. ``steer_timeout`` fails because the search runs to
+a right lane counts more. The two failures of ``clockloss`` are the same
+check on lanes 26 and 29. ``steer_timeout`` fails because the search runs to
 its bound of 16 steps, about 145 µs, which the testbench does not scale,
 while the recovery budget is scaled. The left lanes are then read again
 about 85 µs after the budget, so the output of the checked events in
 between differs from the model and no latency is measured after the
 restarts. The power-up launch was 286.00 UI after lane 0.
 
-Each launch check was seen to fail on a planted input in ``clockloss_skew``
-before the phase search:
+At full size the search bound fits the Specification's budget. The
+``clockloss_full`` case, run as ``make clockloss-full`` runs it but with
+``+ignore_phase_steps +left_pll_delay_ps=625 +udp +steer_check``, gave 1,195
+passed, 1 failed. Every receiver aligned 15,427.58 to 15,787.53 µs after
+clk_bx returned and every lane was read again 15,787.66 µs after it, against
+20 ms. The unsteered bit read as set at power-up and after the restart, and
+the launch was 287.00 UI after the earliest lane before and after it. The
+one failure is the lane monitor check of lane 17 (39,451 frames against the
+39,320 of the counted lane), as in ``clockloss_skew``.
+
+Each check was seen to fail on a planted input. The first three rows ran
+``clockloss_skew`` on the RTL before the phase search, when the bound after
+the latest lane was still 279 UI, and the last two ran on the RTL with it:
 
 ================================================ ==================================================
-Planted input                                    Launch checks that failed
+Planted input                                    Checks that failed
 ================================================ ==================================================
 ``+no_probe``, seed 3                            288.50 UI after the earliest lane (601.04 ns) and
                                                  289.00 UI after clk_bx at restarts 0 and 3,
@@ -880,7 +894,14 @@ Planted input                                    Launch checks that failed
                                                  282 failed
 ``+ignore_side_delay +draw_skew_ui=8``, seed 4   278.73 UI after the latest lane read at restart 0,
                                                  2,046 passed, 324 failed
+the same, with the phase search                  276.66 UI after the latest lane read and 285.00 UI
+                                                 after clk_bx at restart 3, 2,228 passed, 431 failed
+``+short_phase_step`` on ``clockloss``, seed 2   one port violation counted, 2,993 passed, 2 failed
+                                                 (the other is the lane monitor check of lane 29)
 ================================================ ==================================================
+
+The unsteered bit check failed at all six reads of ``steer_timeout`` on the
+RTL that had no such bit.
 
 Results
 ~~~~~~~

@@ -2133,7 +2133,8 @@ module tb_top #(
   // The latency is measured from the reference lane. Against clk_bx it adds
   // that lane's offset, and against the earliest and the latest lane read it
   // takes theirs off. Lanes more than two words behind the earliest are
-  // flagged late and not read.
+  // flagged late and not read. The launch lies 286 to 287 UI after a right
+  // earliest lane, so at least 278 UI after the latest lane read.
   real launch_bx[string];
   real launch_earliest[string];
   real launch_latest[string];
@@ -2166,9 +2167,9 @@ module tb_top #(
     check(launch_earliest[label] <= LATENCY_UI + 0.01,
           $sformatf("%s: launch %0.2f UI (%0.2f ns) after the earliest lane, beyond %0d UI", label,
                     launch_earliest[label], launch_earliest[label] * UI, LATENCY_UI));
-    check(launch_latest[label] >= LATENCY_UI - 1 - READ_SKEW_UI - 0.01,
+    check(launch_latest[label] >= LATENCY_UI - 2 - READ_SKEW_UI - 0.01,
           $sformatf("%s: launch %0.2f UI after the latest lane read, below %0d UI", label, launch_latest[label],
-                    LATENCY_UI - 1 - READ_SKEW_UI));
+                    LATENCY_UI - 2 - READ_SKEW_UI));
     if (launch_bx.exists("power-up"))
       check(against_bx >= launch_bx["power-up"] - 0.1 && against_bx <= launch_bx["power-up"] + 0.1,
             $sformatf("%s: launch %0.2f UI after clk_bx, %0.2f UI at power-up", label, against_bx,
