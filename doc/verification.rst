@@ -835,14 +835,14 @@ phase search launches one UI earlier.
 ======================================== ======================================= ======================================
 Figure                                   Before the phase search                 With the phase search
 ======================================== ======================================= ======================================
-``clockloss_skew``                       2,351 passed, 57 failed                 2,379 passed, 2 failed
+``clockloss_skew``                       2,351 passed, 57 failed                 2,381 passed, 0 failed
 Launch after the earliest lane           284.50 to 287.50 UI                     286.50 UI at power-up and all 12
                                          (592.71 to 598.96 ns)                   restarts (596.88 ns)
-Launch after the latest lane read        281.32 to 284.58 UI                     283.06 to 283.39 UI
+Launch after the latest lane read        281.32 to 284.58 UI                     283.07 to 283.43 UI
 Launch after clk_bx                      285.00 to 288.00 UI                     287.00 UI
-sclk_left off the right grid             −0.500 to 0.496 UI, as drawn            −0.081 to 0.148 UI
+sclk_left off the right grid             −0.500 to 0.496 UI, as drawn            −0.077 to 0.153 UI
 Unsteered bit                            no such bit                             clear at all 13 reads
-``steer_timeout``                        1,029 passed, 6 failed, with            9,496 passed, 7,898 failed
+``steer_timeout``                        1,029 passed, 6 failed, with            7,150 passed, 4,578 failed
                                          restarts 165 events apart
 Every receiver aligned after the return  within the budget                       174.48 to 177.33 µs, against the
                                                                                  scaled budget of 89.2 µs
@@ -855,21 +855,23 @@ kept that launch until the next restart. Every other restart launched at
 287.50 UI, including the three other draws near half a UI with a left lane
 first (−0.500, 3 UI and 0.475, 1 UI and 0.453).
 
-With the phase search, ``clockloss`` gave 2,993 passed, 2 failed, with the
-launch 287.00 UI after the earliest lane and 279.00 UI after the latest at
-power-up and all 25 restarts, and ``clockloss_skew`` fails only the lane
-monitor check of lanes 15 and 29, which counted 2,980 and 3,567 frames against the
-2,977 of the counted lane 0. That check expects a disturbed lane to count
-fewer frames than lane 0, but the left lanes now start after the search, so
-a right lane counts more. The two failures of ``clockloss`` are the same
-check on lanes 26 and 29. ``steer_timeout`` fails because the search runs to
+With the phase search, ``clockloss_skew`` passes every check. The RTL
+that first had the search released the left receivers after the right ones,
+and then ``clockloss_skew`` and ``clockloss`` each failed two lane monitor
+checks, because a right lane counted more frames than the counted lane 0.
+The RTL that releases both sides together after the search passes them,
+and ``clockloss`` then gives 2,995 passed, 0 failed, with the launch 287.00
+UI after the earliest lane and 279.00 UI after the latest at power-up and
+all 25 restarts.
+``steer_timeout`` fails because the search runs to
 its bound of 16 steps, about 145 µs, which the testbench does not scale,
-while the recovery budget is scaled. The left lanes are then read again
-about 85 µs after the budget, so the output of the checked events in
+while the recovery budget is scaled. The lanes are then read again about
+85 µs after the budget, so the output of the checked events in
 between differs from the model and no latency is measured after the
 restarts. The power-up launch was 286.00 UI after lane 0.
 
-At full size the search bound fits the Specification's budget. The
+At full size the search bound fits the Specification's budget. On the RTL
+that released the left receivers after the right ones, the
 ``clockloss_full`` case, run as ``make clockloss-full`` runs it but with
 ``+ignore_phase_steps +left_pll_delay_ps=625 +udp +steer_check``, gave 1,195
 passed, 1 failed. Every receiver aligned 15,427.58 to 15,787.53 µs after
@@ -877,7 +879,8 @@ clk_bx returned and every lane was read again 15,787.66 µs after it, against
 20 ms. The unsteered bit read as set at power-up and after the restart, and
 the launch was 287.00 UI after the earliest lane before and after it. The
 one failure is the lane monitor check of lane 17 (39,451 frames against the
-39,320 of the counted lane), as in ``clockloss_skew``.
+39,320 of the counted lane), which the release of both sides together
+removes in the shorter cases. It was not run again on that RTL.
 
 Each check was seen to fail on a planted input. The first three rows ran
 ``clockloss_skew`` on the RTL before the phase search, when the bound after
