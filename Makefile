@@ -104,13 +104,16 @@ tb:
 # search never aligns, the skew case with the lane timing and the left lane
 # PLL drawn afresh at every restart, and the spy cases with a planted output
 # fault, outside CI for their run time
+# Every case runs even when an earlier one fails, and the target fails at the end.
 tb-long:
-	sh tb/netlist/pll.sh
 	$(MAKE) vectors CASES="$(LONG_CASES)"
-	sh tb/top/run.sh clockloss spy_stuck spy_late
-	TB_PLUSARGS="+ignore_phase_steps +left_pll_delay_ps=625 +udp +steer_check" sh tb/top/run.sh steer_timeout
+	status=0; \
+	sh tb/netlist/pll.sh || status=1; \
+	sh tb/top/run.sh clockloss spy_stuck spy_late || status=1; \
+	TB_PLUSARGS="+ignore_phase_steps +left_pll_delay_ps=625 +udp +steer_check" sh tb/top/run.sh steer_timeout || status=1; \
 	TB_BUILD=build/tb_skew TB_FLAGS=-GSCAN_TAPS=16 \
-	  TB_PLUSARGS="+draw_lanes +draw_left_pll +iddr_window_ps=250 +udp +steer_check" sh tb/top/run.sh clockloss_skew
+	  TB_PLUSARGS="+draw_lanes +draw_left_pll +iddr_window_ps=250 +udp +steer_check" sh tb/top/run.sh clockloss_skew || status=1; \
+	echo "tb-long: exit status $$status"; exit $$status
 
 # Unit testbenches against the model
 unit: $(addprefix unit-,$(UNITS))

@@ -98,13 +98,26 @@ pack-routed:
 
 # One restart with the management timers, the 128-tap scan of four frames
 # and the senders' restart time unscaled, about 35 minutes
-clockloss-full:
-	$(STAGE) --stamp build/stamps/vectors-clockloss_full --inputs tests/cases/clockloss_full.txt $$(find model -name '*.py') \
-	  --outputs build/vectors/clockloss_full/expect.txt -- \
-	  $(PYTHON) -m model.vectors --case tests/cases/clockloss_full.txt --out build/vectors/clockloss_full
+FULL_FLAGS = -GPOWER_UP_CYCLES=250 -GPHY_RESET_CYCLES=250000 -GPHY_SETTLE_CYCLES=25000 -GPRESENT_CYCLES=2500 \
+  -GSCAN_TAPS=128 -GSCAN_FRAMES=4 -GSENDER_RESTART_NS=15000000
+FULL_PLUSARGS = +preroll=30000 +preroll_limit=40000 +timeout_us=60000
+
+vectors-full:
+	$(MAKE) --no-print-directory vectors CASES=clockloss_full
+
+clockloss-full: vectors-full
 	TB_BUILD=build/tb_full TB_TIMEOUT=14400 \
-	  TB_FLAGS="-GPOWER_UP_CYCLES=250 -GPHY_RESET_CYCLES=250000 -GPHY_SETTLE_CYCLES=25000 -GPRESENT_CYCLES=2500 -GSCAN_TAPS=128 -GSCAN_FRAMES=4 -GSENDER_RESTART_NS=15000000" \
-	  TB_PLUSARGS="+preroll=30000 +preroll_limit=40000 +timeout_us=60000" sh tb/top/run.sh clockloss_full
+	  TB_FLAGS="$(FULL_FLAGS)" \
+	  TB_PLUSARGS="$(FULL_PLUSARGS)" sh tb/top/run.sh clockloss_full
+
+# The same restart with a left lane PLL that ignores every phase step, so
+# that each search ends at its bound, against the unscaled 20 ms budget
+.PHONY: clockloss-full-unsteered vectors-full
+RELEASE_PARTS += clockloss-full-unsteered
+clockloss-full-unsteered: vectors-full
+	TB_BUILD=build/tb_full_unsteered TB_TIMEOUT=14400 TB_FLAGS="$(FULL_FLAGS)" \
+	  TB_PLUSARGS="$(FULL_PLUSARGS) +ignore_phase_steps +left_pll_delay_ps=625 +udp +steer_check" \
+	  sh tb/top/run.sh clockloss_full
 
 # Lanes at both edges of the accepted skew through restarts, at 5/2 and 7/3
 .PHONY: tb-skew-window
@@ -118,11 +131,10 @@ tb-skew-window:
 # The same restart with the right CLKDIVF starting one edge-clock cycle late,
 # counting the alignments of every right receiver after the restart
 .PHONY: clockloss-late-divider
-clockloss-late-divider:
-	$(MAKE) --no-print-directory vectors CASES=clockloss_full
+clockloss-late-divider: vectors-full
 	TB_BUILD=build/tb_full_late TB_TIMEOUT=14400 \
-	  TB_FLAGS="-GPOWER_UP_CYCLES=250 -GPHY_RESET_CYCLES=250000 -GPHY_SETTLE_CYCLES=25000 -GPRESENT_CYCLES=2500 -GSCAN_TAPS=128 -GSCAN_FRAMES=4 -GSENDER_RESTART_NS=15000000" \
-	  TB_PLUSARGS="+preroll=30000 +preroll_limit=40000 +timeout_us=60000 +clkdivf_late_start=right_divider +count_right_alignments" \
+	  TB_FLAGS="$(FULL_FLAGS)" \
+	  TB_PLUSARGS="$(FULL_PLUSARGS) +clkdivf_late_start=right_divider +count_right_alignments" \
 	  sh tb/top/run.sh clockloss_full
 
 # The link receiver's unit testbench with every frame position of the sweep

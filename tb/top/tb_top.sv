@@ -951,7 +951,7 @@ module tb_top #(
     latency_ok = latency <= LATENCY_UI - 0.71 && latency >= LATENCY_UI - 2.29 &&
                  latency >= first_latency - 0.1 && latency <= first_latency + 0.1;
     if (!latency_ok) latency_failures++;
-    check(latency_ok, $sformatf("event %0d latency %0.2f UI, expected %0d", number, latency, LATENCY_UI),
+    check(latency_ok, $sformatf("event %0d latency %0.2f UI, expected %0.2f to %0.2f", number, latency, LATENCY_UI - 2.29, LATENCY_UI - 0.71),
           latency_failures <= 3);
 
     have_mask = mask_seen[8'(number)];
