@@ -71,8 +71,8 @@ module event_assembler
   // cycles apart (T is the clk_proc period). Two words are 1.67 cycles at
   // 5/2 and 1.56 at 7/3, four words 3.33 and 3.11. Counting arrivals up
   // to ACCEPT_CYCLES = ceil(2 words / T) = 2 cycles after the reference
-  // reads every lane within two words, and since floor(4 words / T) = 3
-  // is larger, no lane more than four words behind is read. R follows the
+  // reads every lane within two words less the settling, and no lane is
+  // read beyond three cycles plus the settling (18 UI at 7/3). R follows the
   // reference arrival by ACCEPT_CYCLES + 1 = 3 cycles at both ratios. The
   // margins hold while the first flop settles within 1.1 ns (0.11 T at
   // 7/3).

@@ -149,9 +149,14 @@ are targets that have not been met yet, with the best figure so far.
    positions, commit 71f73e3 with the reset cases). Since commit 9b8e3cf
    it also sends a lane without jitter from three resets and checks that
    the receiver centres between two lane edges (33,240/0 in CI, 253,166/0
-   with `LINK_SWEEP=216`). No case brings a dropped lane back during a
-   scan pass it has spoiled, and the testbench does not check the
-   vectors' windows after a skew change or a drop against its own. The receiver grew to 339 LUT4 positions per lane
+   with `LINK_SWEEP=216`). Since commit 3e6dcb9 the link unit testbench
+   checks both edges of the receiver's window at every alignment against
+   the window it works out from the lane phase, after a 2 UI skew change
+   and after a lane drops inside a scan pass and returns within it
+   (35,709/0 in CI, 254,451/0 with `LINK_SWEEP=216`). The top-level
+   testbench still does not compare the vectors' recovery windows after a
+   skew change or a drop with its own, and no top-level case brings a lane
+   back into a pass it spoiled. The receiver grew to 339 LUT4 positions per lane
    out of context, about 3,480 more over the 30 lanes. Since commit
    d8dfb89 the frame-done toggle is decided a cycle before the frame's last
    word and copied at that word's edge, so that the floorplan can bind the
@@ -163,20 +168,38 @@ are targets that have not been met yet, with the best figure so far.
    reads it follows from the tag error but is not checked. A lane cannot
    start publishing in that cycle, which a monitor showed for the 27
    starts of one CI run but no check enforces.
-4. A fractional phase offset between the two lane PLLs leaves a left-side
-   earliest lane at 286.5 to 288.5 UI, and the result can change by a UI
-   between restarts when the offset lies within about 0.2 UI of half a UI
-   (Specification, Event timeline and latency); the testbench runs only a
-   whole-UI offset. The full-size clock-loss run of the release (route
-   18) sampled at taps 21 to 105 with four lanes a UI later through the
-   delay line, at 288.00 UI.
-5. The scaled `clockloss` case failed 37 checks over UDP at commit 12b1efc
-   (lane 14 emptied for five events after restart 5). With the receiver of
-   commit 683d3f0 it passes (2,916/0), but the failing run was never traced
-   to its cause. The variant with a pre-roll of 578 events, which failed
-   the same way, passed at commit 8058ac3 (2,916/0, route 21 record), its
-   pre-roll growing to 1,602 events because the board was not ready;
-   nothing shows that the fault that failed it is gone rather than moved.
+4. The left lane PLL is steered onto the right UI grid after every lock
+   (Specification, Left lane PLL phase), and the output launches one UI
+   earlier, 287 UI after a right earliest lane. The port behaviour of the
+   EHXPLLL's dynamic phase shift (PHASESEL 00 selects CLKOS, PHASEDIR 1
+   advances, the falling PHASESTEP edge applies the step) is taken from
+   Project Trellis's restatement of the vendor's PLL usage guide, because
+   the guide itself could not be read here, and has not been checked on a
+   board; the testbench's PLL model follows the same reading. The side
+   phase detector errs by up to 0.16 UI, so the search can stop one step
+   (0.125 UI) apart between restarts, which moves the launch from a left
+   earliest lane by that fraction but never by a UI. The residue budget
+   takes the crossing list's 0.5 ns bound on the detector's sample routes
+   and leaves out the clock paths from each PLL through ECLKSYNCB and
+   CLKDIVF. The 7/3 latency budget keeps 0.3 ns of spare with the earlier
+   launch. Because the detector runs on clk_eth, the receivers wait at
+   power-up for the PHY reset and settling time (11 ms).
+5. The scaled `clockloss` case failed 37 checks over UDP at commit
+   12b1efc because lane 14 was emptied for 37 events after restart 5
+   (`runs/trace-clockloss`). Its four-tap scan passed taps 0, 32 and 64
+   and, a bit later, tap 96. The receiver of that commit did not end a
+   window where the frame moved, so it centred the lane on tap 48, where
+   the lane took CRC errors and lost frame lock after it had aligned.
+   Commit 1976751 ends a window at such a move. The link unit testbench's
+   coarse-scan case (commit d6dd727) fails on the receivers of 12b1efc and
+   31b669d and passes from 1976751 on. The errors at tap 48 came from the
+   top-level testbench: lanes without a drawn phase reach their pins
+   through a zero-delay continuous assignment, which Verilator 5.046 can
+   apply late, so about 11% of their edges arrive 0.9 ns late or more and
+   0.5% 1.3 ns or more. A lane whose tap 0 fails and whose tap 64 passes
+   is still centred on tap 48; none of the 750 scans of the case at commit
+   f58516a was centred beyond tap 32. The variant with a pre-roll of 578
+   events (lane 26) has not been traced.
 6. Clock loss is not simulated with a PLL that slips its output phase while
    it keeps lock. The S3 check compares the four data lanes, because a 2 UI
    skew of the forwarded clock cannot be seen at its pin.
@@ -184,9 +207,13 @@ are targets that have not been met yet, with the best figure so far.
    `reset_probes`, `mgmt_reset`), with these gaps. The ODDRX2F cells and
    the forwarded clock cannot be reset alone without stopping sclk_right,
    so the output path probe resets the framer, serializers and output
-   timeline only. An answer cut short by a control reset is not tested, and
-   the bridge's wait for an abandoned request is never reached because the
-   next request comes later. A clk_proc stop of whole events while the PLL
+   timeline only. An answer cut short by a control reset is not tested. Since
+   commit 2d330d0 `reset_probes` reaches the management bridge's wait for
+   an abandoned request (clk_mgmt stopped mid-request for 1.9 and 5.0 µs
+   with the next request arriving while the bridge waits) and checks the
+   outcome that the interface document gives; the refusal of a request
+   during the withdraw's release is stated from the RTL but not tested, and
+   the processing bridge's wait is not probed. A clk_proc stop of whole events while the PLL
    stays locked leaves the processing timeline on its phase but behind the
    lanes' tags. The timeline gives up the tag after eight such events and
    learns it again with its sweep (Specification, Timeline); in
@@ -209,8 +236,15 @@ are targets that have not been met yet, with the best figure so far.
    6a497e2, spread by 0.150 to 0.178 ns against 0.5 ns on every finished
    route of routes 19, 20 and 22.
 9. The track scan compares every track inside the window only while at most
-   42 valid tracks lie within TRACK_WINDOW of the muon in φ. The generated
-   events never exceeded 31, and a denser event can lose a track by design.
+   42 valid tracks lie within TRACK_WINDOW of the muon in φ, and a denser
+   event can lose a track by design. Such events are counted in
+   DENSE_EVENTS and flagged in the spy record (Specification, Track scan).
+   The generated events almost never set the flag (0 of 751 slots at a
+   window of 32, 16 at 255), so only the directed events of
+   `tests/cases/dense_scan.events` and the `dense` case reach it. The
+   counter's saturation and a clearing write in the cycle of a count are
+   not tested at board level. The review's 24-track example is scanned
+   whole at this board's sector size; its miss is tested at 96 tracks.
 10. Size figures above the architecture's estimates (estimates, not
     targets): the scorer takes 12,455 LUT4 positions against 10,000, the
     ranker alone 4,060 LUT4 against 2,800 for ranking and framer together,
@@ -218,7 +252,9 @@ are targets that have not been met yet, with the best figure so far.
     positions, which with the lane monitors exceeds its 2,600 line, and the
     30 link receivers about 10,200 LUT4 positions against 7,200, to which
     the elastic-buffer write-data gate of commit 39f706a adds 36 LUT4 per
-    lane (1,080 in all) to fix the hold misses of known issue 8.
+    lane (1,080 in all) to fix the hold misses of known issue 8. The
+    dense-event flag and counter add 572 LUT4 (34,923 in all, CI synthesis
+    of commit 3d08b34).
 11. Release checks: `make release` ran from clean clones of commits
     d8dfb89 (route 18), 7d30b57 (route 19) and 86cdf13 (route 20) with an
     empty HOME. On all three every simulation and netlist part passed.
@@ -232,10 +268,14 @@ are targets that have not been met yet, with the best figure so far.
     passes from it on. Two files stay below 90% line coverage:
     `request_executor.sv` (79.8%, mostly functions that Verilator
     evaluates at elaboration) and `management.sv` (87.1%, restart steps,
-    the PHY control register and error answers). The `+no_probe` and
-    `+ignore_side_delay` switches pass the smoke case on both the RTL and
-    the netlist, so nothing shows yet that forcing the renamed netlist cells
-    has an effect, and the clock-loss case has not been run on the netlist.
+    the PHY control register and error answers). Since commit f01979c the
+    `+no_probe` and `+ignore_side_delay` switches each make the smoke case
+    fail on the netlist with the lane timing drawn and the left lane PLL a
+    UI late, where it passes without them (`make netlist-switches`), and
+    `clockloss` runs once on the netlist (`make netlist-clockloss`, 2,916/0
+    on the branch that added it). The PLL-lock and forest-bank switches
+    have not been run on the netlist, and `+ignore_delay_bits` cannot run
+    there.
     The block RAM reference follows the memory usage guide from memory, not
     from a copy of it.
 12. The testbench reads the emptied mask of each event through a
@@ -260,3 +300,27 @@ are targets that have not been met yet, with the best figure so far.
     tolerance, and the control unit
     testbench (`tb/unit/control`, 39/0) was written by the designer of the
     control path, so CI relies on the `control_udp` case for it.
+18. *Missed*: with the right CLKDIVF model starting one edge-clock cycle
+    late (`make clockloss-late-divider`), every right receiver aligns
+    exactly once after the restart, but the output leaves 2 UI late (289
+    UI against 287). Nothing in the design follows the edge on which the
+    right divider starts, so the launch relies on the divider taking the
+    first edge-clock edge after its release under a stopped ECLKSYNCB,
+    which has not been checked on a device. The run is therefore not a
+    release part. ALIGNWD is tied low, so the slip that the review
+    describes is never driven.
+19. The accepted skew is stated at the frame-done toggle (read up to 8 UI
+    after the reference lane, late from 18 UI, at both ratios and every
+    core PLL lock phase) and tested by `skew_window` at 5/2 and 7/3. The
+    external figure of two words at the pins holds only for lanes whose
+    frame offset and delay-line bits add up to no more than the reference
+    lane's; a lane two words late at the pins can reach the toggle up to
+    14 UI late, where the verdict depends on the lock phase. Judging
+    lateness to the UI on the lane clocks would remove that; an extra
+    accept cycle does not fit the 7/3 budget.
+20. The nine-feature forest is supported by the model, the trainer, the
+    forest files and the host tools (`runs/forest`), but the board is still
+    built with eight features and no nine-feature forest has been scored by
+    the RTL. With this event generator the quality code gains 0.0047 in
+    float and 0.0020 in quantized tag efficiency at 1% mistag, within one
+    standard deviation of 200 resamples.
