@@ -15,6 +15,8 @@ BANK_STRIDE = 0x400
 TREE_STRIDE = 0x20
 PAD_THRESHOLD = 255
 FEATURE_COUNTS = (8, 9)
+QUALITY_FEATURE = 8
+QUALITY_MAX = 15
 
 
 @dataclass
@@ -73,20 +75,37 @@ def write_node(forest, tree, node, data):
 
 def check(forest):
     if len(forest.trees) != NUM_TREES:
-        raise ValueError(f"a forest has {NUM_TREES} trees")
-    for tree in forest.trees:
+        raise ValueError(f"a forest has {NUM_TREES} trees, not {len(forest.trees)}")
+    for number, tree in enumerate(forest.trees):
+        if len(tree.feature) != NUM_SPLITS + 1 or len(tree.threshold) != NUM_SPLITS + 1:
+            raise ValueError(f"tree {number} needs {NUM_SPLITS} features and {NUM_SPLITS} thresholds")
+        if len(tree.leaf) != NUM_LEAVES:
+            raise ValueError(f"tree {number} needs {NUM_LEAVES} leaves")
         for node in range(1, NUM_SPLITS + 1):
             if not (0 <= tree.feature[node] <= 15 and 0 <= tree.threshold[node] <= 255):
-                raise ValueError("split out of range")
+                raise ValueError(f"tree {number} node {node}: split out of range")
         if not all(LEAF_MIN <= leaf <= LEAF_MAX for leaf in tree.leaf):
-            raise ValueError("leaf out of the signed 12-bit range")
+            raise ValueError(f"tree {number}: leaf out of the signed 12-bit range")
 
 
 def check_features(forest):
-    # Refuse a split on a feature that the forest was not trained on. Index 8 of an eight-feature
-    # file would read 0 on an eight-feature scorer and the quality code on a nine-feature one.
+    # Refuse an eight-feature forest with a quality split that can go right. Index 8 reads 0 on an
+    # eight-feature scorer and the quality code on a nine-feature one, and the two agree only when
+    # the threshold is 15 or above. Indices 9 to 15 read 0 on both builds.
     if forest.features not in FEATURE_COUNTS:
         raise ValueError(f"a forest file has 8 or 9 features, not {forest.features}")
+    if forest.features > QUALITY_FEATURE:
+        return
+    for number, tree in enumerate(forest.trees):
+        for node in range(1, NUM_SPLITS + 1):
+            if tree.feature[node] == QUALITY_FEATURE and tree.threshold[node] < QUALITY_MAX:
+                raise ValueError(f"tree {number} node {node} splits on feature 8 at threshold "
+                                 f"{tree.threshold[node]}, which scores differently on the two builds "
+                                 "of an eight-feature forest")
+
+
+def check_trained(forest):
+    # Hold the trainer to indices below its feature count
     for number, tree in enumerate(forest.trees):
         for node in range(1, NUM_SPLITS + 1):
             if tree.feature[node] >= forest.features:
@@ -99,9 +118,34 @@ def check_scorer(forest, nf):
         raise ValueError(f"the forest needs {forest.features} features and the scorer has {nf}")
 
 
+def parse(document):
+    if not isinstance(document, dict) or not isinstance(document.get("trees"), list):
+        raise ValueError("a forest file is an object with a trees list")
+    features = document.get("features", 8)
+    if isinstance(features, bool) or not isinstance(features, int):
+        raise ValueError(f"a forest file has 8 or 9 features, not {features!r}")
+
+    # check the types before building the trees
+    trees = document["trees"]
+    for number, entry in enumerate(trees):
+        for name in ("feature", "threshold", "leaf"):
+            values = entry.get(name) if isinstance(entry, dict) else None
+            if not isinstance(values, list):
+                raise ValueError(f"tree {number} has no {name} list")
+            if not all(isinstance(value, int) and not isinstance(value, bool) for value in values):
+                raise ValueError(f"tree {number} has a {name} entry that is not an integer")
+
+    forest = Forest([Tree([0] + entry["feature"], [0] + entry["threshold"], list(entry["leaf"])) for entry in trees],
+                    features)
+    check(forest)
+    check_features(forest)
+    return forest
+
+
 def save(forest, path, **info):
     check(forest)
     check_features(forest)
+    check_trained(forest)
     # Write one line per tree to keep the file readable and its diffs small.
     trees = [json.dumps({"feature": tree.feature[1:], "threshold": tree.threshold[1:], "leaf": tree.leaf})
              for tree in forest.trees]
@@ -113,15 +157,9 @@ def save(forest, path, **info):
 
 
 def load(path):
-    with open(path) as handle:
-        document = json.load(handle)
-
     # Read a file without the features key as an eight-feature forest
-    forest = Forest([Tree([0] + entry["feature"], [0] + entry["threshold"], list(entry["leaf"]))
-                     for entry in document["trees"]], document.get("features", 8))
-    check(forest)
-    check_features(forest)
-    return forest
+    with open(path) as handle:
+        return parse(json.load(handle))
 
 
 def _walk(tree_model, sk_node, node, depth, out_feature, out_threshold, out_value):

@@ -108,6 +108,6 @@ def test_bad_forest_is_refused_before_any_request(default_forest):
     board, client, messages = setup()
     broken = forest_module.copy(default_forest)
     broken.trees[0].leaf[0] = 5000
-    with pytest.raises(ValueError):
+    with pytest.raises(ForestError, match="leaf out of the signed 12-bit range, so no table was written"):
         load_forest(client, broken, log=messages.append)
     assert board.requests == []

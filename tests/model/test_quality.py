@@ -29,8 +29,7 @@ def quality_forest(threshold, index=8):
 
 
 def expected_right(quality, threshold):
-    # The scorer compares four bits and takes a threshold above 15 as 15
-    return quality > min(threshold, 15)
+    return quality > threshold
 
 
 def quality_event(qualities):
@@ -49,6 +48,28 @@ def loaded_config(model, nf):
     return config
 
 
+def split_forest(word, features=9):
+    # Send tree 0 right at its root to leaf 24 (+100) and left to leaf 16 (-100). Every other split is padding.
+    padding = [0] + [forest.PAD_THRESHOLD] * 15
+    trees = [forest.Tree(feature=[0] * 16, threshold=list(padding), leaf=[0] * 16) for _ in range(32)]
+    trees[0].leaf = [-100] * 8 + [100] * 8
+    trees[0].feature[1], trees[0].threshold[1] = word >> 8, word & 0xFF
+    return forest.Forest(trees=trees, features=features)
+
+
+def single_muon_scores(config, qualities, pt=200):
+    # Score one muon per event, alone with its track and jet
+    scores = []
+    for quality in qualities:
+        muon = records.Muon(valid=1, pt=pt, eta=0, phi=300, charge=0, quality=quality)
+        frames = event.event_to_frames(event.Event(
+            tag=TAG, tracks=[records.Track(valid=1, pt=10, eta=3, phi=301, d0=4, sigma=1)],
+            muons=[muon], jets=[records.Jet(valid=1, et=50, eta=0, phi=302)]))
+        result = board.process_event(frames, TAG, config)
+        scores.append(result.candidates[0].score)
+    return scores
+
+
 @pytest.mark.parametrize("threshold", range(256))
 def test_quality_split_every_threshold(threshold):
     model = quality_forest(threshold)
@@ -57,6 +78,28 @@ def test_quality_split_every_threshold(threshold):
         assert score == (115 if expected_right(quality, threshold) else 100), (quality, threshold)
     if threshold >= 15:
         assert all(forest.evaluate(model, [255] * 8 + [quality]) == 100 for quality in range(16))
+
+
+@pytest.mark.parametrize("quality, threshold, right", [(3, 0x20, False), (15, 0x10, False), (15, 14, True),
+                                                     (1, 0, True), (0, 0, False), (15, 0xF0, False)])
+def test_quality_threshold_is_never_truncated(quality, threshold, right):
+    config = loaded_config(split_forest(0x0800 | threshold), nf=9)
+    assert single_muon_scores(config, [quality]) == [100 if right else -100]
+
+
+@pytest.mark.parametrize("nf", [8, 9])
+@pytest.mark.parametrize("word", [0x080A, 0x0F0A])
+def test_index_of_nf_or_above_reads_back_as_written(nf, word):
+    config = loaded_config(split_forest(word), nf)
+    assert forest.to_register_words(config.banks[1], 1)[0] == (0x4400 + 1, word)
+
+    # Feature 0 is 100 at pt 200, so a stored index read as 0 would go right
+    scores = single_muon_scores(config, range(16))
+    if word >> 8 < nf:
+        assert scores == [-100] * 11 + [100] * 5
+    else:
+        assert scores == [-100] * 16
+    assert single_muon_scores(loaded_config(split_forest(0x000A), nf), [0]) == [100]
 
 
 @pytest.mark.parametrize("threshold", [0, 1, 5, 9, 14, 15, 16, 17, 100, 128, 254, 255])
@@ -160,19 +203,104 @@ def test_quality_forest_needs_nine_feature_scorer():
 
 
 @pytest.mark.parametrize("features, index", [(8, 8), (8, 15), (9, 9), (9, 15)])
-def test_file_split_beyond_its_features_is_refused(features, index, tmp_path):
+def test_trainer_never_writes_index_beyond_its_features(features, index, tmp_path):
     source = QUALITY_FILE if features == 9 else os.path.join(CASES, "forest_default.json")
     model = forest.copy(forest.load(source))
-    model.trees[4].feature[6] = index
+    model.trees[4].feature[6], model.trees[4].threshold[6] = index, 255
     with pytest.raises(ValueError, match=f"tree 4 node 6 splits on feature {index}"):
         forest.save(model, str(tmp_path / "bad.json"))
 
-    # write the same split into a file
+
+def edited_file(tmp_path, features, tree, node, index, threshold):
+    source = QUALITY_FILE if features == 9 else os.path.join(CASES, "forest_default.json")
     document = json.loads(open(source).read())
-    document["trees"][4]["feature"][5] = index
-    (tmp_path / "bad.json").write_text(json.dumps(document))
-    with pytest.raises(ValueError, match=f"tree 4 node 6 splits on feature {index}"):
-        forest.load(str(tmp_path / "bad.json"))
+    document.pop("features")
+    if features == 9:
+        document["features"] = 9
+    document["trees"][tree]["feature"][node - 1] = index
+    document["trees"][tree]["threshold"][node - 1] = threshold
+    path = tmp_path / "edited.json"
+    path.write_text(json.dumps(document))
+    return str(path)
+
+
+# Eight-feature files are refused only for a quality split that can go right on a nine-feature scorer.
+# A nine-feature file loads only on a nine-feature scorer, where indices 9 to 15 read 0.
+LOAD_RULES = [
+    (8, 5, 8, 3, 255, True),
+    (8, 2, 1, 8, 255, True),
+    (8, 2, 1, 8, 15, True),
+    (8, 2, 1, 8, 10, False),
+    (8, 2, 1, 8, 14, False),
+    (8, 2, 1, 8, 0, False),
+    (8, 2, 1, 9, 10, True),
+    (8, 2, 1, 15, 0, True),
+    (9, 2, 1, 12, 10, True),
+    (9, 2, 1, 8, 0, True),
+]
+
+
+@pytest.mark.parametrize("features, tree, node, index, threshold, loads", LOAD_RULES)
+def test_load_rules_of_feature_index(features, tree, node, index, threshold, loads, tmp_path):
+    path = edited_file(tmp_path, features, tree, node, index, threshold)
+    if loads:
+        model = forest.load(path)
+        assert (model.trees[tree].feature[node], model.trees[tree].threshold[node]) == (index, threshold)
+    else:
+        with pytest.raises(ValueError, match=f"tree {tree} node {node} splits on feature 8 at threshold"):
+            forest.load(path)
+
+
+def test_padded_quality_splits_score_alike_on_both_scorers(tmp_path):
+    # Move every padded split of the default forest to index 8, and add a quality split at threshold 15
+    document = json.loads(open(os.path.join(CASES, "forest_default.json")).read())
+    moved = 0
+    for tree in document["trees"]:
+        for node, threshold in enumerate(tree["threshold"]):
+            if threshold == 255:
+                tree["feature"][node] = 8
+                moved += 1
+    document["trees"][31]["feature"][0], document["trees"][31]["threshold"][0] = 8, 15
+    path = tmp_path / "padded.json"
+    path.write_text(json.dumps(document))
+    model = forest.load(str(path))
+    print(f"moved {moved} padded splits to index 8")
+    assert moved > 0 and model.features == 8
+
+    # score random events on both builds
+    eight, nine = loaded_config(model, nf=8), loaded_config(model, nf=9)
+    rng = numpy.random.default_rng(33)
+    qualities = set()
+    for number in range(40):
+        frames = event.event_to_frames(generate_event(rng, number, "mixed")[0])
+        result8, result9 = board.process_event(frames, number, eight), board.process_event(frames, number, nine)
+        assert result8.out_frames == result9.out_frames
+        qualities |= {row[8] for row in result9.features if row is not None}
+    assert 15 in qualities
+
+
+STRUCTURE_FAULTS = [
+    ("31 trees", lambda document: document["trees"].pop(), "32 trees, not 31"),
+    ("33 trees", lambda document: document["trees"].append(document["trees"][0]), "32 trees, not 33"),
+    ("14 thresholds", lambda document: document["trees"][7]["threshold"].pop(), "tree 7 needs 15 features and 15 thresholds"),
+    ("16 features", lambda document: document["trees"][7]["feature"].append(0), "tree 7 needs 15 features and 15 thresholds"),
+    ("15 leaves", lambda document: document["trees"][7]["leaf"].pop(), "tree 7 needs 16 leaves"),
+    ("17 leaves", lambda document: document["trees"][7]["leaf"].append(0), "tree 7 needs 16 leaves"),
+    ("no leaf list", lambda document: document["trees"][7].pop("leaf"), "tree 7 has no leaf list"),
+    ("text threshold", lambda document: document["trees"][7]["threshold"].__setitem__(3, "9"), "not an integer"),
+    ("fractional leaf", lambda document: document["trees"][7]["leaf"].__setitem__(3, 2.5), "not an integer"),
+    ("no trees", lambda document: document.pop("trees"), "trees list"),
+]
+
+
+@pytest.mark.parametrize("name, fault, message", STRUCTURE_FAULTS, ids=[fault[0] for fault in STRUCTURE_FAULTS])
+def test_forest_file_of_wrong_shape_is_refused(name, fault, message, tmp_path):
+    document = json.loads(open(os.path.join(CASES, "forest_default.json")).read())
+    fault(document)
+    path = tmp_path / "bad.json"
+    path.write_text(json.dumps(document))
+    with pytest.raises(ValueError, match=message):
+        forest.load(str(path))
 
 
 @pytest.mark.parametrize("features", [0, 7, 10, 16, "9"])

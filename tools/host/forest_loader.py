@@ -60,7 +60,11 @@ def select_bank(client, bank, attempts, log):
 
 
 def load_forest(client, forest, bank=None, select=True, select_attempts=4, log=print):
-    forest_module.check(forest)
+    try:
+        forest_module.check(forest)
+        forest_module.check_features(forest)
+    except ValueError as error:
+        raise ForestError(f"{error}, so no table was written") from None
 
     # check the feature count against the build
     nf = scorer_features(client)
