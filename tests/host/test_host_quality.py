@@ -147,6 +147,16 @@ def test_eight_feature_file_rules_on_both_builds(capsys, tmp_path, nf, name, edi
         assert table_writes(board) == [] and board.active_bank == 0
 
 
+@pytest.mark.parametrize("nf", [8, 9])
+def test_loader_applies_the_rules_to_a_forest_object(nf, default_forest):
+    model = forest_module.copy(default_forest)
+    model.trees[2].feature[1], model.trees[2].threshold[1] = 8, 10
+    board = FakeBoard(nf=nf)
+    with pytest.raises(ForestError, match="splits on feature 8 at threshold 10, .* so no table was written"):
+        load_forest(RegisterClient(Loopback(board)), model, log=lambda text: None)
+    assert board.requests == []
+
+
 def test_nine_feature_file_with_index_twelve_loads(capsys, tmp_path):
     # Index 12 reads 0 on the nine-feature build, the only one that takes the file
     board = FakeBoard(nf=9)
