@@ -4,7 +4,9 @@ Design review
 The architecture was reviewed before design work by readers who had only the
 requirements and the architecture document, a second set of cases was found
 later by reading the same two documents, and a third set (R14 to R18) by
-reading them again for the grade 7 release. Every fault below was shown
+reading them again for the grade 7 release. A fourth set (Q1 to Q7) was
+found by reviewing the nine-feature change from the specification and the
+change alone, before its RTL was written. Every fault below was shown
 with a concrete failing case. The table gives the case, its severity, the fix that
 the specification now carries (or the reason for none) and the test or run
 that covers it. "Not yet run" means that the covering test or run does not
@@ -309,3 +311,94 @@ First review
        right CLKDIVF model starting one edge-clock cycle late, every right
        receiver aligned exactly once; the output then leaves 2 UI late,
        which is a listed miss (README, known issues)
+   * - Q1
+     - The forest table row for bits 11:8 said that an index of NF or above
+       reads as 0. Stored as 0, the word 0x080A on an eight-feature build
+       sends a muon of pt 200 (feature 0 is 100) right where index 8 must
+       go left, and a host that reads its load back fails on a legal word.
+     - serious
+     - The index reads back as written and no table word is altered on
+       writing. Only the feature value of an index of NF or above is 0
+       (Interface, Forest tables, and Specification, Scorer features).
+     - ``tests/model/test_quality.py``: 0x080A and 0x0F0A kept as written
+       and scored with every quality at NF 8 and 9; ``tests/host``: index
+       15 loaded and read back on both builds; ``make unit-scorer`` reads
+       split words with random indices 0 to 15 at NF 8 and 9. Not yet run:
+       a directed unit case with these two words
+   * - Q2
+     - No top-level run uses the NF 9 build that the third release ships,
+       and NF had no named parameter, so a top whose BUILD reads 9 while its
+       scorer keeps 8 would send every quality split left without an error.
+     - serious
+     - The top-level parameter ``NF`` (make variable ``NF``) is the one
+       source of the count for the kinematics, the scorer and BUILD bits
+       3:0, and the third release is built with NF 9 at both grades
+       (Specification, Scorer features).
+     - Not yet run: top-level cases at NF 9 at 5/2 and 7/3 (BUILD reads 9,
+       a one-split quality forest loaded over UDP scores muons of quality
+       12 and 5 as +100 and −100, launch at 287 UI), and the eight-feature
+       regression vectors bit-identical on the NF 9 build
+   * - Q3
+     - The load rule refused every split on index 8 or above in an
+       eight-feature file, so a file padded on index 8 at threshold 255,
+       which scores alike on both builds, would not load. Without a rule,
+       index 8 at threshold 10 sends quality 11 to 15 right on NF 9 only.
+     - serious
+     - An eight-feature file is refused only for a split on index 8 below
+       threshold 15. Indices 9 to 15, and index 8 at 15 or above, load on
+       both builds. Padding on index 0 is a rule for the trainer, checked
+       when a file is saved (Specification, Forest files).
+     - ``tests/model/test_quality.py``: ten split words in eight- and
+       nine-feature files, and the default forest with every padded split
+       moved to index 8 scoring alike at NF 8 and 9 over 40 events;
+       ``tests/host``: the padded and refused files on both builds, with
+       992 or no table writes. The three committed forest files load. Not
+       yet run: the padded file at top level on NF 9
+   * - Q4
+     - The 1.10 growth bound named neither a baseline nor a cell count.
+       Yosys LUT4 alone and LUT4 with two per CCU2C can pass one way and
+       fail the other, and neither flip-flops nor cells outside the scorer
+       were counted.
+     - serious
+     - The bound is taken on the same RTL at NF 8 and NF 9 in the whole
+       design's synthesis, in LUT4 positions (LUT4, two per CCU2C, six per
+       TRELLIS_DPR16X4), with the whole design's growth charged to the
+       scorer and the flip-flops held to the same ratio (Specification,
+       Scorer features).
+     - ``rtl/score/ooc.sh`` checks the out-of-context ratio in LUT4 and
+       LUT4 positions (runs/ooc). Not yet run: the whole-design check
+   * - Q5
+     - The spy comparison did not say which NF the model runs with. A model
+       at NF 8 on an NF 9 board counts score mismatches wherever a quality
+       split goes right, and can pass a fault that sends it left.
+     - minor
+     - The host tool reads BUILD bits 3:0 and runs the model with that NF
+       and the tables of the bank that was active, and ``--nf`` overrides
+       it (Specification, Scorer features).
+     - ``tests/host/test_host_quality.py``: a one-split quality forest on a
+       fake NF 9 board with muons of quality 5 and 12 passes, and with
+       ``--nf 8`` fails in score bits alone
+   * - Q6
+     - "Narrowing to four bits" could be read as taking threshold bits 3:0,
+       so quality 3 against threshold 0x20 would go right.
+     - minor
+     - A quality split compares with the whole 8-bit threshold. The scorer
+       may compare four bits only if a threshold with any of bits 7:4 set
+       never sends the split right.
+     - ``tests/model/test_quality.py``: 16 qualities against all 256
+       thresholds, and (3, 0x20), (15, 0x10), (15, 14), (1, 0) and (0, 0)
+       through registers and frames; ``make unit-scorer`` at NF 9 with
+       random quality thresholds. Not yet run: a directed 16 × 256 sweep
+       in the unit testbench
+   * - Q7
+     - A file of 31 trees, or with a tree of 14 thresholds, was not on the
+       refusal list. Loaded over a bank whose tree 31 holds leaves of +50,
+       it leaves that tree in place, and the board scores 50 above the
+       vector writer.
+     - minor
+     - A file is refused when ``trees`` does not hold 32 trees, a split
+       list does not hold 15 integers or a leaf list 16, and a refused
+       file writes no table word (Specification, Forest files).
+     - ``tests/model/test_quality.py``: ten files of the wrong shape;
+       ``tests/host/test_host_quality.py``: 31 trees, 14 thresholds and 17
+       leaves refused with no write

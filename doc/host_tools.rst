@@ -111,6 +111,11 @@ Loading a forest
 by ``python3 -m model.train``, and follows the bank rules of the Correlator
 interface.
 
+#. It checks the file against the rules of the Specification's Forest files
+   section before it sends any request. A file with the wrong number of trees
+   or list entries, a value out of range, or a split on index 8 below
+   threshold 15 in an eight-feature file stops the command with exit status
+   2 and leaves both banks as they were.
 #. It reads BUILD and compares the scorer's feature count in bits 3:0 with
    the ``features`` count of the file. A nine-feature forest on an
    eight-feature build stops the command before any write, because that
@@ -163,7 +168,10 @@ the spied emptied mask, as the specification's section on spy buffers
 requires. It takes the mask as it stands because a late lane, or a lane
 still qualifying after relock, cannot be recognised from its frame. The model
 sees the settings and the forest that were read with the dump, or those you
-give with the options. A forest file given with ``--forest`` must not need more
+give with the options. It runs with the NF of BUILD bits 3:0, which the dump
+holds as well, unless you give ``--nf``. A model with another NF than the
+board's counts a mismatch in the score bits of every candidate whose quality
+split goes the other way. A forest file given with ``--forest`` must not need more
 features than the NF of the comparison, from the dump or from ``--nf``.
 Otherwise the command stops with exit status 2.
 
@@ -262,6 +270,11 @@ test_host_cli.py         each command through the loopback, exit statuses, dump 
                          compare
 test_host_quality.py     a nine-feature forest loaded into the inactive bank of a nine-feature
                          build and refused by an eight-feature one before any write, an
-                         eight-feature forest on both builds, a spy dump and comparison of
-                         events scored with the quality code, which fails with ``--nf 8``
+                         eight-feature forest on both builds, padded on index 8 or split on
+                         index 15, a split on index 8 at threshold 10 refused with no table
+                         write, files of 31 trees, 14 thresholds or 17 leaves refused, an
+                         index of 15 read back as written, a spy dump and comparison of
+                         events scored with the quality code, which fails with ``--nf 8``,
+                         and a comparison with the NF of BUILD on a one-split forest that
+                         fails in score bits alone with ``--nf 8``
 ======================== ===================================================================

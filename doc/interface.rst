@@ -316,8 +316,10 @@ stands.
 Address  Name              Access Domain   Reset                Contents
 ======== ================= ====== ======== ==================== ==================================================
 0x0000   BOARD_ID          R      clk_eth                       0x534C5431
-0x0001   BUILD             R      clk_eth                       bits 3:0 NF (scorer features, 8 or 9), bits 7:4
-                                                                cycles per event minus 40, bit 8 grade 7
+0x0001   BUILD             R      clk_eth                       bits 3:0 NF (scorer features, 8 or 9, from the
+                                                                top-level parameter NF that also builds the
+                                                                scorer), bits 7:4 cycles per event minus 40,
+                                                                bit 8 grade 7
 0x0002   SCRATCH           RW     clk_eth  0, control reset     32 bits, for bus tests
 0x0003   STATUS            R      clk_mgmt                      bit 0 clk_bx present, bit 1 lane PLLs locked,
                                                                 bit 2 core PLL locked, bit 3 processing timeline
@@ -379,18 +381,20 @@ nodes 16 to 31 are leaves.
 ========= ====== =================================================================
 Node      Bits   Contents
 ========= ====== =================================================================
-1 to 15   11:8   feature index: 0 to 7 the features of the Specification, 8 the
-                 muon quality code when BUILD bits 3:0 read 9; an index of NF or
-                 above reads as 0
+1 to 15   11:8   feature index, read back as written. Index 0 to 7 selects a
+                 feature of the Specification and 8 the muon quality code when
+                 BUILD bits 3:0 read 9. The scorer takes the feature of an index
+                 of NF or above as 0 (Specification, Scorer features)
 1 to 15   7:0    threshold, read back as written, on a quality split as well
 16 to 31  11:0   signed leaf value, read back sign-extended to 32 bits
 ========= ====== =================================================================
 
-A write to the active bank, or to the bank of a select in progress, returns
-bus_error and changes nothing. A read of either bank is always allowed. The
-tables have no reset value. They hold no feature count, so the host tool
-compares a forest file's count with BUILD before it loads the file
-(Specification, Forest files).
+No table word is altered on writing. Bits 11:0 are stored as they come and
+read back, a leaf sign-extended. A write to the active bank, or to the bank of
+a select in progress, returns bus_error and changes nothing. A read of either
+bank is always allowed. The tables have no reset value. They hold no feature
+count, so the host tool compares a forest file's count with BUILD before it
+loads the file (Specification, Forest files).
 
 Forest bank selection
 ---------------------

@@ -286,33 +286,58 @@ Every feature is an unsigned 8-bit number.
 === ===================== ==========================================================
 
 The number of features ``NF`` is 8 in the first two releases and 9 in the
-third. A feature index of ``NF`` or above reads as 0. Feature 8 never exceeds
-15, so the scorer compares only its four bits and treats a threshold above 15
-on it as 15, which gives the same decisions.
+third. The scorer takes the value of a feature index of ``NF`` or above as 0,
+so a split on it never goes right. The index itself is stored and read back
+as written, like every other table bit (Interface document, Forest tables).
 
-``NF`` is a build parameter of the scorer, and BUILD bits 3:0 (Interface
-document) show it, so the host can tell the two builds apart. The change from
-8 to 9 features is confined to the scorer's feature select and the forest
-files:
+``NF`` is the parameter ``NF`` of the top level ``slt_top``, set with the make
+variable ``NF`` (8 by default, ``make synth NF=9``). This one parameter
+reaches the kinematics, the scorer and BUILD bits 3:0, so BUILD always shows
+the count that the scorer was built with, and the scorer stops elaboration
+for any value other than 8 or 9. The third release is built with ``NF`` 9 at
+both grades and must meet the clock targets of both ratios.
+
+The change from 8 to 9 features is confined to the scorer's feature select
+and the forest files:
 
 * Feature 8 is the ``quality`` field of the muon in the same slot, as the
   muon frame carries it, zero-extended to 8 bits. It reaches the scorer with
   the other features of its candidate, and the scorer keeps its pipeline
   depth, so the latency does not change.
-* A split with index 8 goes right when ``quality > threshold``. With a
-  threshold of 15 or above it never goes right, and with threshold 14 only
-  quality 15 does.
-* The table keeps the threshold of a quality split as written. Any
-  narrowing to four bits happens inside the scorer, so a read returns the
-  written word and an 8-bit threshold loads unchanged on either build.
-* With ``NF`` 8, index 8 reads as 0 like every index of ``NF`` or above, so
-  a quality split always goes left.
-* An eight-feature forest never splits on index 8 (see Forest files), so it
-  gives the same score for every candidate on both builds.
+* A split with index 8 goes right when ``quality > threshold``, compared with
+  the whole 8-bit threshold. With a threshold of 15 or above it never goes
+  right, and with threshold 14 only quality 15 does.
+* The table keeps the threshold of a quality split as written, so a read
+  returns the written word and an 8-bit threshold loads unchanged on either
+  build. The scorer may compare only the four quality bits, provided that a
+  threshold with any of bits 7:4 set never sends the split right. Clamping
+  such a threshold to 15 meets this, and taking its bits 3:0 does not
+  (quality 3 against threshold 0x20 must go left).
+* With ``NF`` 8, index 8 takes the value 0 like every index of ``NF`` or
+  above, so a quality split always goes left.
+* Every eight-feature forest that loads (see Forest files) gives the same
+  score for every candidate on both builds.
 * The feature index stays a 4-bit field and the register map keeps its
   addresses.
-* The nine-feature scorer may use at most 1.10 times the LUT4 cells of the
-  eight-feature scorer.
+
+Any comparison of the board with the model must run the model with the
+board's ``NF``. The host tool's spy comparison reads BUILD bits 3:0 and runs
+the model with that ``NF`` and with the tables of the bank that was active
+for the spied events. The model in ``model/`` takes ``NF`` as a parameter.
+
+The nine-feature scorer may be at most 1.10 times the size of the
+eight-feature scorer. Both are the same RTL in the whole design's synthesis
+with the release flags, once with ``NF`` 8 and once with ``NF`` 9, so the
+baseline is the scorer that the eight-feature build ships. Size is counted in
+LUT4 positions, that is every LUT4 cell, two per CCU2C and six per
+TRELLIS_DPR16X4 (the three slices of a 16 × 4 dual-port RAM). The scorer's
+count at ``NF`` 9 is its count at ``NF`` 8 plus the growth of the whole
+design, so cells that the ninth feature adds outside the scorer, such as the
+registers that carry the quality code to it, count as scorer growth. The
+flip-flops are counted in the same way and held to the same ratio. The
+out-of-context synthesis of the scorer alone is reported beside these
+figures, and the ``NF`` 8 count is kept with each release so that growth of
+the eight-feature build also shows.
 
 Forest
 ------
@@ -346,26 +371,45 @@ unchanged, one word per split or leaf.
 ============ ================================================================
 Key          Value
 ============ ================================================================
-``trees``    32 objects, each with ``feature`` and ``threshold`` of splits 1
-             to 15 and ``leaf`` of leaves 16 to 31, as lists of integers
+``trees``    a list of exactly 32 objects, each with ``feature`` and
+             ``threshold``, lists of 15 integers for splits 1 to 15, and
+             ``leaf``, a list of 16 integers for leaves 16 to 31
 ``features`` 8 or 9, the number of features that the forest was trained on.
              A file without the key is an eight-feature forest
 other keys   a description of the training (``name``, ``scale``, ``depth``,
              ``seed``), ignored on loading
 ============ ================================================================
 
-A file is refused on loading when a feature index is outside 0 to 15, a
-threshold outside 0 to 255, a leaf outside the signed 12-bit range, or when
-``features`` is neither 8 nor 9. Every split of a file must also use a
-feature index below its ``features`` count, and a padded split uses index 0.
-Index 8 in an eight-feature file would otherwise read 0 on one build and the
-quality code on the other.
+A file is refused on loading when:
+
+* ``trees`` does not hold 32 trees, or a tree lacks a ``feature`` or
+  ``threshold`` list of 15 integers or a ``leaf`` list of 16 integers;
+* a feature index is outside 0 to 15, a threshold outside 0 to 255 or a leaf
+  outside the signed 12-bit range;
+* ``features`` is neither 8 nor 9;
+* ``features`` is 8 and a split has index 8 with a threshold below 15.
+
+A refused file writes no table word. The tables have no reset value and are
+not cleared before a load, so a partial load would leave words of the
+earlier forest in place.
+
+The last rule is as narrow as the hazard. Index 8 of an eight-feature
+forest takes the value 0 on an eight-feature scorer and the quality code on a
+nine-feature one, and the two agree only when the threshold is 15 or above.
+Indices 9 to 15 take the value 0 on both builds, so they load in a file of
+either count, as they did before the quality code was added. A split with
+index 8 and threshold 255, for example, loads in an eight-feature file and
+never goes right. The loader does not try to recognise a padded split. The
+trainer writes every split with an index below the file's ``features``
+count and pads with index 0 and threshold 255, and ``model/forest.py``
+refuses to save a split whose index is that count or above. A file from
+elsewhere is held only to the rules above.
 
 The tables on the board hold no feature count. A forest of ``features`` F
 loads only into a scorer whose ``NF`` is F or more. The host tool reads BUILD
 and refuses a nine-feature forest on an eight-feature build before it writes
-any table word, and the vector writer refuses it for the testbench, which
-builds the scorer with ``NF`` 8.
+any table word. The top-level testbench is built with ``NF`` 8, and the
+vector writer refuses a nine-feature forest for it.
 
 Ranking and output frame
 ------------------------

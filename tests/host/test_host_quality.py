@@ -103,7 +103,7 @@ def test_compare_refuses_nine_feature_forest_on_eight_feature_dump(capsys, tmp_p
     assert status == 0 and out.rstrip().endswith("result: PASS")
 
 
-# load rules of the Forest files section
+# file load rules
 
 def edited_file(tmp_path, source, edit, features=None):
     document = json.loads(open(source).read())
@@ -190,7 +190,7 @@ def test_index_of_nf_or_above_reads_back_as_written(nf, default_forest):
     assert read_forest(client, 1).trees == model.trees
 
 
-# spy comparison with the NF of BUILD
+# spy comparison at the NF of BUILD
 
 def split_forest():
     # Tree 0 sends quality 6 to 15 to leaf 24 (+100) and the rest to leaf 16 (-100)

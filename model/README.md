@@ -53,9 +53,17 @@ forest. Other keys (`name`, `scale`, `depth`, `seed`) describe the training
 and are ignored when the file is loaded. In the register image a leaf is
 written sign-extended to 32 bits, so a read returns the written word.
 
-`forest.load` and `forest.save` refuse a split whose feature index is not
-below `features`, so an eight-feature file scores alike with `Config.nf` 8
-and 9. `Config.nf` is the scorer's build parameter, and `forest.check_scorer`
+`forest.load` refuses a file whose trees or lists have the wrong length or
+hold anything but integers, a value out of range, a `features` count other
+than 8 or 9, and an eight-feature file with a split on index 8 at a
+threshold below 15, the one split that scores differently with `Config.nf` 8
+and 9. Indices 9 to 15 load, and the scorer takes their feature as 0 on
+both builds. `forest.save` is stricter and also refuses any index of the
+forest's `features` count or above, so the trainer never writes one. A
+split word is stored as written, and `forest.evaluate` compares a quality
+split with the whole 8-bit threshold.
+
+`Config.nf` is the scorer's build parameter, and `forest.check_scorer`
 refuses a forest that needs more features than it. The vector writer applies
 it with `nf` 8, the testbench build, so a case cannot name
 `forest_quality.json`.
