@@ -1792,21 +1792,28 @@ module tb_top #(
 
   // Restarts
   // A clock loss and a PLL lock loss each run the board's restart sequence.
-  // The recovery budget scales every step of the Specification's clock-loss
+  // The recovery budget takes every step of the Specification's clock-loss
   // budget as the verification document shows: clock presence, the senders'
-  // restart, two scan passes to alignment and the timeline lock.
+  // restart, the sequence after the lock, two scan passes to alignment and
+  // the timeline lock.
+  // Every step is scaled except the sequence after the lock, which holds the
+  // phase search. The search waits on the side phase detector, whose results
+  // on clk_eth are not scaled, so its line keeps the Specification's four
+  // steps of 16 clk_mgmt cycles and the search's 6,250 cycles.
   // The testbench's scan line allows SCAN_FRAMES + 6 frame periods a tap,
   // which is tighter than the Specification's spoiled pass and realignment
   // time. The restart windows follow the tighter budget, and every restart is
   // also checked against the Specification's.
   localparam realtime PRESENCE_NS = PRESENT_CYCLES * 40.0;
+  localparam realtime SEQUENCE_NS = (4 * 16 + 6_250) * 40.0;
+  localparam int      SEARCH_STEPS = 16;
   localparam int      PASS_FRAMES = SCAN_TAPS * (SCAN_FRAMES + 6) + 18;
   localparam realtime SCAN_NS     = 2 * PASS_FRAMES * 450.0;
   localparam realtime TIMELINE_NS = 8 * 450.0;
-  localparam realtime RECOVERY_NS = PRESENCE_NS + SENDER_RESTART_NS + SCAN_NS + TIMELINE_NS;
+  localparam realtime RECOVERY_NS = PRESENCE_NS + SENDER_RESTART_NS + SEQUENCE_NS + SCAN_NS + TIMELINE_NS;
   localparam int      RESTART_EVENTS = int'(RECOVERY_NS / 450.0) + 2;
   localparam realtime SPEC_SCAN_NS = (PASS_EVENTS + REALIGN_PERIODS) * 450.0;
-  localparam realtime SPEC_RECOVERY_NS = PRESENCE_NS + SENDER_RESTART_NS + SPEC_SCAN_NS + TIMELINE_NS;
+  localparam realtime SPEC_RECOVERY_NS = PRESENCE_NS + SENDER_RESTART_NS + SEQUENCE_NS + SPEC_SCAN_NS + TIMELINE_NS;
 
   bit restart_hold = 1'b0;
   int restarts_begun = 0;
@@ -1821,6 +1828,23 @@ module tb_top #(
   int restart_number[int];
   bit ignore_lock_loss = 1'b0;
   bit forget_bank = 1'b0;
+
+  // Phase steps of the left lane PLL, counted at its port for the restart lines
+  int      phase_steps = 0;
+  realtime phase_step_time = 0.0;
+  int      restart_steps[int];
+
+  always @(negedge `TB_PLL_LEFT.PHASESTEP) begin
+    phase_steps++;
+    phase_step_time = $realtime;
+  end
+
+  function automatic string phase_search(input int d, input string since);
+    int taken = phase_steps - restart_steps[d];
+    if (taken == 0) return "no phase step";
+    return $sformatf("%0d phase steps, the last %0.2f us after the %s", taken,
+                     (phase_step_time - restart_return[d]) / 1000.0, since);
+  endfunction
 
   function automatic bit is_restart(input int d);
     return directives[d].name == "clockloss" || directives[d].name == "pll_unlock";
@@ -1946,6 +1970,7 @@ module tb_top #(
     restart_begin[d] = now;
     restart_return[d] = now;
     restart_accesses[d] = accesses - directive_accesses;
+    restart_steps[d] = phase_steps;
     restart_hold = 1'b1;
     recovered_watch = 1'b0;
     out_locked = 1'b0;
@@ -2028,8 +2053,9 @@ module tb_top #(
     check(last_aligned > SPEC_RECOVERY_NS || last_aligned <= RECOVERY_NS,
           $sformatf("restart %0d: lane %0d aligned %0.1f us after the %s, limit %0.1f us", k, last_lane,
                     last_aligned / 1000.0, since, RECOVERY_NS / 1000.0));
-    $display("[%0.3f us] restart %0d: receivers aligned %0.2f to %0.2f us after the %s, last lane %0d, %s",
-             $realtime / 1000.0, k, first_aligned / 1000.0, last_aligned / 1000.0, since, last_lane, sampling_points());
+    $display("[%0.3f us] restart %0d: receivers aligned %0.2f to %0.2f us after the %s, last lane %0d, %s, %s",
+             $realtime / 1000.0, k, first_aligned / 1000.0, last_aligned / 1000.0, since, last_lane, sampling_points(),
+             phase_search(d, since));
 
     check_output_return(k, directives[d].event_number, $sformatf("restart %0d", k), text);
     $display("[%0.3f us] restart %0d (event %0d %s): %s, reference lane %0d, output skew%s UI, latency %s, word clock %0.2f ns after clk_bx",
@@ -2039,6 +2065,9 @@ module tb_top #(
              restart_latency.exists(k) ? $sformatf("%0.2f UI", restart_latency[k]) : "not measured", word_clock_phase());
     if (restart_latency.exists(k)) check_launch($sformatf("restart %0d", k), restart_latency[k]);
     if (steer_check) check_steer_flag($sformatf("restart %0d", k));
+    check(phase_steps - restart_steps[d] <= SEARCH_STEPS,
+          $sformatf("restart %0d: %0d phase steps, beyond the Specification's %0d", k, phase_steps - restart_steps[d],
+                    SEARCH_STEPS));
     if (last_aligned > SPEC_RECOVERY_NS) report_late_alignment(d, since);
   endtask
 
