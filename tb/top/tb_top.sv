@@ -1842,7 +1842,7 @@ module tb_top #(
   function automatic string phase_search(input int d, input string since);
     int taken = phase_steps - restart_steps[d];
     if (taken == 0) return "no phase step";
-    return $sformatf("%0d phase steps, the last %0.2f us after the %s", taken,
+    return $sformatf("%0d phase step%s, the last %0.2f us after the %s", taken, taken == 1 ? "" : "s",
                      (phase_step_time - restart_return[d]) / 1000.0, since);
   endfunction
 
