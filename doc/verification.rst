@@ -374,15 +374,15 @@ emptied mask after recovery     only when it fails
 Clock loss and restarts
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``clockloss`` case runs 4,180 mixed events with 25 restarts, 165 events
+The ``clockloss`` case runs 17,500 mixed events with 25 restarts, 720 events
 apart. clk_bx stops 21 times, for 25 ns (one missing rising edge) up to 10 µs,
 and the lanes stay silent for 0 to 15 µs after it returns. The first stop, 2
 µs with 12 µs of silence, is the scaled case of review row R6. Each of the
 three PLLs also loses its lock for 200 ns with clk_bx running. Lanes 5 and 26
-are held back by 8 UI and lane 17 by 20 UI throughout. Bank 0 is selected two
-events before the sixth restart and bank 1 two events before the nineteenth,
-and table writes after those restarts check that the bank taken refuses writes
-and that the tables read back unchanged.
+are held back by 8 UI and lane 17 by 20 UI throughout. Bank 0 is selected
+twelve events before the sixth restart and bank 1 ten events before the
+nineteenth, and table writes after those restarts check that the bank taken
+refuses writes and that the tables read back unchanged.
 
 The primitive models in ``sim/ecp5`` behave as below, so that a restart
 sequence that skipped a step would show at the pins.
@@ -427,8 +427,11 @@ checks fail), a feedback step that moves CLKOP instead of the other outputs
 period (2 checks).
 
 The vector writer leaves events unchecked from three events before each
-restart until ``restart`` events after it (145 in the case, which covers the
-64 µs budget below when the senders resume at once). The testbench stops
+restart until ``restart`` events after it (145 in the case). The window is
+far shorter than the budget below, because the left lane PLL model runs
+without offset and the phase search aligns on its first judged result, so
+the frame comparison resumes about 65 µs after each restart and catches a
+recovery that is slower than this case needs. The testbench stops
 comparing output frames when the restart begins and then checks, for every
 restart:
 
@@ -448,22 +451,25 @@ At the end the latencies of all restarts must agree within 0.1 UI. Each
 restart line of the log also gives the reference lane and the phase of
 sclk_right against clk_bx, which is 0 or 4.17 ns.
 
-The recovery budget scales each step of the Specification's clock-loss
-budget with the testbench's own parameters. At full size the same formulas
-stay within the Specification's figures.
+The recovery budget takes each step of the Specification's clock-loss
+budget with the testbench's own parameters. Every step is scaled except the
+sequence after the lock, whose phase search is bounded in clk_mgmt cycles
+and waits on detector results that are not scaled. At full size the same
+formulas stay within the Specification's figures.
 
 =========================== ============== ============================================ ========== ==========
 Step                        Specification  Formula                                      Full size  Testbench
 =========================== ============== ============================================ ========== ==========
 Clock presence              0.1 ms         PRESENT_CYCLES × 40 ns                       0.1 ms     4.0 µs
 Senders restart (assumed)   15 ms          SENDER_RESTART_NS                            15 ms      15.0 µs
+Sequence after the lock     0.26 ms        4 × 16 + 6,250 clk_mgmt cycles of 40 ns      252.6 µs   252.6 µs
 Two scan passes             2.0 ms         2 × (SCAN_TAPS × (SCAN_FRAMES + 6) + 18)     1.17 ms    41.4 µs
                                            frames of 450 ns
 Timeline lock               0.1 ms         8 events of 450 ns                           3.6 µs     3.6 µs
-Sum                         17.2 ms                                                     16.3 ms    64.0 µs
+Sum                         17.46 ms                                                    16.5 ms    316.6 µs
 Spoiled pass and            1.86 ms        2 × SCAN_TAPS × (SCAN_FRAMES + 12) + 44      1.86 ms    66.6 µs
 realignment time                           frames of 450 ns
-Sum with that line                                                                      17.0 ms    89.2 µs
+Sum with that line                                                                      17.2 ms    341.8 µs
 =========================== ============== ============================================ ========== ==========
 
 A scan pass gives each of SCAN_TAPS taps at most SCAN_FRAMES + 6 frames,
@@ -477,7 +483,7 @@ return spoils, SCAN_TAPS × (SCAN_FRAMES + 12) + 8 periods, and the
 realignment time that follows, SCAN_TAPS × (SCAN_FRAMES + 12) + 36 periods.
 At the CI scan that is 148 periods against the testbench's 92. The testbench
 keeps its tighter budget as ``RECOVERY_NS`` and sizes the restart windows
-(``RESTART_EVENTS``, 144 events) by it, because the receiver meets it with a
+(``RESTART_EVENTS``, 705 events) by it, because the receiver meets it with a
 wide margin and a slower scan then shows at once. It waits for each restart
 up to the Specification's budget, ``SPEC_RECOVERY_NS``, and checks the first
 bundle with only the held-back lanes emptied and the last lane to align
@@ -488,6 +494,31 @@ allowance by 1/1000, and a scan pass from 1,298 frames to 46. The PLL models
 relock 7.5 µs after the PLL reset is released at the end of presence, inside
 the senders' line as in the Specification. The full-size limit of 20 ms is
 not simulated.
+
+The sequence after the lock is the one line that keeps its full size. It
+holds four steps of 16 clk_mgmt cycles and the phase search, whose time
+bound of 6,250 cycles covers 16 steps and 17 judged detector results of at
+most 8.3 µs each. A judged result takes two detector periods of 512 clk_eth
+samples, and the testbench does not scale clk_eth, so the longest search that
+the Specification allows still takes up to 144 µs. A search bound scaled as
+the other management timers are (250 cycles at 1/25) would end every search
+that needs a step before the step is judged. The searches of
+``clockloss_skew``, which need up to four steps, would then end unsteered,
+and the testbench would be checking an RTL whose time bound breaks the
+Specification's rule that it covers the longest search. A scaled bound that
+keeps that rule would be at least 3,600 cycles and save little. The budget
+therefore adds the Specification's own line unscaled, and every check stays
+exactly as strict as the Specification's sum with the testbench's scaled
+steps. The line is taken from the Specification and not from the RTL's
+parameters, so an RTL whose search runs past it shows as a late recovery.
+The testbench also counts the PHASESTEP pulses at the left lane PLL model, prints
+them on each restart line with the time of the last one, and fails a restart
+whose search takes more than the Specification's 16 steps.
+
+Restarts must lie at least ``RESTART_EVENTS`` + 4 events apart, which the
+testbench checks before the run. With the search in the budget that is 709
+events at the CI scan and 877 at the scan of 16 taps, so ``clockloss``
+places its restarts 720 events apart and ``clockloss_skew`` 880.
 
 Each of these checks was made to fail once, by a fault switch in the
 testbench or a primitive model, or by a copy of the vectors with a bad input.
@@ -924,8 +955,9 @@ power-up lock of every case needs the longest sweep, eight events.
 Lane timing drawn at every restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``clockloss_skew`` case runs 4,400 mixed events with 11 clock losses and
-one left PLL lock loss, 360 events apart, on a scan of 16 taps of one frame:
+The ``clockloss_skew`` case runs 10,120 mixed events with 11 clock losses
+and one left PLL lock loss, 880 events apart, on a scan of 16 taps of one
+frame:
 
 .. code-block:: sh
 
@@ -973,9 +1005,10 @@ the power-up value as in every restart case.
 Phase search that never aligns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``steer_timeout`` case runs 3,600 mixed events with four clock losses
-and one left PLL lock loss, 800 events (360 µs) apart so that every search
-ends before the next clock loss, on the CI scan of four taps:
+The ``steer_timeout`` case runs 5,040 mixed events with four clock losses
+and one left PLL lock loss, 1,000 events (450 µs) apart, on the CI scan of
+four taps. The events after each restart stay unchecked for 720 events,
+which covers the recovery budget of 316.6 µs and the longest stop of 5 µs:
 
 .. code-block:: sh
 
@@ -1035,12 +1068,13 @@ The RTL that releases both sides together after the search passes them,
 and ``clockloss`` then gives 2,995 passed, 0 failed, with the launch 287.00
 UI after the earliest lane and 279.00 UI after the latest at power-up and
 all 25 restarts.
-``steer_timeout`` fails because the search runs to
-its bound of 16 steps, about 145 µs, which the testbench does not scale,
-while the recovery budget is scaled. The lanes are then read again about
-85 µs after the budget, so the output of the checked events in
-between differs from the model and no latency is measured after the
-restarts. The power-up launch was 286.00 UI after lane 0.
+With a recovery budget that left the phase search out, ``steer_timeout``
+failed, because the search runs to its bound of 16 steps, about 145 µs,
+which the testbench does not scale. The lanes were then read again about
+85 µs after the budget, so the output of the checked events in between
+differed from the model and no latency was measured after the restarts. The
+power-up launch was 286.00 UI after lane 0. The figures with the search in
+the budget follow below.
 
 At full size the search bound fits the Specification's budget. On the RTL
 that released the left receivers after the right ones, the
@@ -1077,6 +1111,73 @@ the same, with the phase search                  276.66 UI after the latest lane
 
 The unsteered bit check failed at all six reads of ``steer_timeout`` on the
 RTL that had no such bit.
+
+Phase search in the recovery budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below were taken with the testbench of commit d58406c, which
+adds the sequence after the lock to the recovery budget, and the case files
+of commit ce07b64, on the RTL of commit 3ca5016 with seed 1. Each case ran
+as ``make tb-long`` runs it. The column without the search repeats the
+figures above, which ran on shorter cases whose restarts lay closer.
+
+================================ ===================================== ======================================
+Figure                           Budget without the search             Budget with the search
+================================ ===================================== ======================================
+``steer_timeout``                7,150 passed, 4,578 failed            5,967 passed, 2,787 failed
+Receivers aligned after the      174.48 to 177.33 µs, against the      169.08 to 178.23 µs, against the
+clock returned                   scaled budget of 89.2 µs              budget of 316.6 µs (341.8 µs in the
+                                                                       Specification's)
+Phase steps of each search       not counted                           16 at all 5 restarts, the last 144.11
+                                                                       to 145.61 µs after the return
+Launch after the earliest lane   286.00 UI at power-up, not measured   286.00 UI at power-up, 287.00 UI
+                                 after the restarts                    after all 5 restarts
+Unsteered bit                    set at all 6 reads                    set at all 6 reads
+``clockloss``                    2,995 passed, 0 failed                69,620 passed, 0 failed
+Receivers aligned after the      within the budget                     33.08 to 42.79 µs, no phase step
+return                                                                 at any of the 25 restarts
+``clockloss_skew``               2,381 passed, 0 failed                30,993 passed, 0 failed
+Receivers aligned after the      within the budget                     47.73 to 95.88 µs, against 392.2 µs
+return                                                                 at the scan of 16 taps (482.2 µs)
+Phase steps of each search       not counted                           0 to 4, the last 19.63 to 47.43 µs
+                                                                       after the return
+Launch after the earliest lane   286.50 UI at power-up and all 12      286.50 UI at power-up and all 12
+                                 restarts                              restarts, sclk_left −0.203 to 0.121
+                                                                       UI off the right grid
+================================ ===================================== ======================================
+
+Every restart of the three cases now meets both budgets, and every search
+of ``steer_timeout`` ends on its step bound. ``steer_timeout`` still fails,
+on the latency. At power-up the timeline takes lane 0, a left lane, as its
+reference and launches 286.00 UI after it. After every restart it takes
+lane 18, a right lane, and launches 287.00 UI after it and after clk_bx. The
+testbench requires every restart to keep the power-up latency within 0.1 UI,
+so the first checked event after each restart fails, and so does every
+later output frame, which the testbench maps at the power-up latency. All
+2,787 failures come from this one UI. The Specification allows a
+latency change of one UI between restarts after a search that ends at a
+bound only where sclk_left lies near half a UI off the grid, and here it
+lies 0.300 UI off. The difference is therefore an open fault of the RTL or
+of the Specification's residue table, and the check stays as it is. The
+budget without the search hid it, because no latency was measured after
+those restarts.
+
+The budget check was seen to fail on a planted fault. A copy of the RTL
+whose search bounds were raised to 64 steps and 25,000 clk_mgmt cycles
+(1 ms) gave 369 passed, 1,421 failed on ``steer_timeout``. At each of the
+five restarts no lane had aligned within the Specification's budget of
+341.8 µs, and the search took 38 to 43 phase steps, beyond the 16 that the
+step check allows:
+
+.. code-block:: text
+
+   FAIL restart 0: no bundle with only lanes 00000000 emptied 341.8 us after the clock returned, the Specification's budget
+   FAIL restart 0: lane 0 never aligned again
+   FAIL restart 0: 40 phase steps, beyond the Specification's 16
+
+A search bound raised in steps alone would still end at the time bound of
+250 µs, inside the budget, so only the step check would catch it. That
+fault was not run.
 
 Results
 ~~~~~~~
@@ -1152,7 +1253,7 @@ Accepted skew window
 The ``skew_window`` case holds lanes at both edges of the accepted skew
 (Specification, Event timeline and latency) through 14 restarts: nine clock
 losses of 1.5 to 10 µs with 0 to 6 µs of silent senders, three core PLL lock
-losses and one lock loss of each lane PLL, 165 events apart in 2,500 mixed
+losses and one lock loss of each lane PLL, 720 events apart in 9,715 mixed
 events. The left lanes at 0 UI hold the reference. Every right lane is held
 back by 4 UI, so that the other side's word clock never makes a right lane
 the earliest. Lanes 5 and 12 arrive 8 UI after the reference lane, the last
@@ -1183,6 +1284,13 @@ Ratio  Passed  Failed Timeline locks per core phase     Latency
 7/3    2,606   0      3, 9 and 4                        287.00 UI at power-up and
                                                         all 14 restarts
 ====== ======= ====== ================================= ==========================
+
+The recovery budget of commit d58406c counts the phase search, so the
+restarts of the case now lie 720 events apart in 9,715 events (see Clock
+loss and restarts). On the RTL of commit 3ca5016 the longer case gives
+38,741 passed, 0 failed at both ratios, with 11 and 4 timeline locks per
+core phase at 5/2 and 5, 4 and 7 at 7/3, and the latency at 287.00 UI at
+power-up and all 14 restarts.
 
 Two faults planted in a copy of the RTL of commit 43698af, each run once at
 5/2, fail the case:
