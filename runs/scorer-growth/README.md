@@ -32,3 +32,7 @@ by 536 LUT4 (1.010 in LUT4 positions). Keeping the scorer apart changes
 the whole design's count slightly against `flow/synth.sh` (35,182 LUT4 at
 NF 8 in CI synthesis against 35,222 here). Only synthesis was run: the
 nine-feature netlist has not been placed, routed or simulated at top level.
+
+The check was seen to fail on a bad input: the NF 9 report with the
+scorer's LUT4 count raised by half gives `growth: scorer LUT4 positions
+1.365` and `growth: FAILED` with exit status 1.
