@@ -38,7 +38,7 @@ which `.ci/run` calls after installing the Python packages of
 tests, the host tool tests, the tests of the timing census, crossing and hold
 checks and of the constraint checker, checks the constraints file against the
 pin plan and the specification's clock table, runs seven unit testbenches and
-seven top-level testbench cases against the model, synthesizes the whole
+eight top-level testbench cases against the model, synthesizes the whole
 design, checks every path between clocks of the netlist against the crossing
 list, packs it for the device and checks that every planted fault in
 `tests/mutants/table.tsv` is caught. The stages run side by side, each with
@@ -54,7 +54,11 @@ Full-size runs are outside CI:
 | Command | Result |
 |---|---|
 | `make pnr GRADE=8 SEED=2` | place and route, report, summary, timing census and placement picture in `build/pnr/` |
-| `make tb-long` | the clock-loss cases and the spy cases with a planted output fault, about 15 minutes |
+| `make tb-long` | the PLL model test, the clock-loss cases (`clockloss`, `clockloss_skew` with the left lane PLL drawn at every restart, `steer_timeout` with a phase search that never aligns) and the spy cases with a planted output fault; every case runs and the target fails at the end if any failed |
+| `make clockloss-full-unsteered` | the full-size restart with a left lane PLL that ignores every phase step |
+| `make tb-skew-window` | lanes at both edges of the accepted skew through restarts at 5/2 and 7/3 |
+| `make netlist-switches`, `make netlist-clockloss` | the launch fault switches and the clock-loss case on the synthesized netlist |
+| `sh rtl/score/growth.sh` | the scorer's growth with nine features in the whole design's synthesis |
 | `make clockloss-full` | one restart at full size (unscaled timers and scan), about 35 minutes |
 | `make tb-sustained` | 2,000 full events back to back at 5/2 and 7/3 |
 | `make link-unit` | the link receiver's unit testbench over all 216 frame positions |
@@ -73,68 +77,78 @@ sessions.
 
 ## Status
 
-Release 1.0, the complete board closed at grade 8, is met by commit
-70760f2. Route 23 (`runs/route23`), `make release` on a clean clone of
-that commit with an empty HOME, ended with exit status 0: every simulation
-and netlist part passed, and its four grade 8 seeds meet every clock,
-every crossing bound and hold (clk_proc 106.26, 103.61, 100.86 and
-104.05 MHz on seeds 1 to 4; on the committed seed 2 sclk_left 136.04,
-sclk_right 144.93, clk_eth 129.82, clk_rx 149.93, clk_mgmt 126.98), with
-no failing endpoint in the timing census of any of the six clocks and the
-census's self-check passing on every seed.
+Release 2.0 closes the board on both grades with the output launched one
+UI earlier, the left lane PLL steered onto the right UI grid after every
+lock, the dense-event counter and the shortened scan and timeline paths.
+Route 26 (`runs/route26`) is `make release` on a clean clone of commit
+f7f109a with an empty HOME. Release 2.0 is not met by it. Every
+simulation and netlist part passed except `tb-long`, whose `steer_timeout`
+case failed on a testbench budget that left out the phase search (known
+issue 21). The two grade 8 seeds that finished, 2 (the committed seed) and
+4, miss clk_eth at 110.22 and 117.07 MHz on the control executor's
+response enables, and meet every other clock, every crossing and hold
+(clk_proc 102.89 and 105.74 MHz). The other six routes had not finished
+when this README was written (known issue 1).
 
-The commits after it shorten the paths that missed at grade 7 and bind the
-left elastic buffers. With them grade 7 closes at the 7/3 fallback ratio
-(93.33 MHz) on all four seeds: route 24 (`runs/route24`, commit f45ae9c)
-meets every clock, every crossing bound and hold at grade 7 seeds 1 to 4
-(clk_proc 97.53, 94.50, 97.44 and 97.52 MHz), and the same RTL at grade 8 meets everything on seeds 1
-and 2 (clk_proc 109.33 and 109.83 MHz). Grade 7 at 100 MHz (5/2) is not
-met (known issue 2), and no release run has been made of these commits
-(known issue 1).
-
-Figures name the run that made them. Routes 18 (commit d8dfb89), 19
+Release 1.0 is commit 70760f2 (route 23, `runs/route23`, `make release`
+with exit status 0, four grade 8 seeds met). Routes 18 (commit d8dfb89), 19
 (commit 7d30b57), 20 (commit 86cdf13), 21 (commit 7b9dae9) and 22 (commit
-65a9d04) are the earlier release runs. The out-of-context figures come from `runs/ooc`,
-and the simulation figures from the commit that carries this README unless
-a row names another.
+65a9d04) are the earlier release runs, route 24 the grade 7 closure at 7/3
+(commit f45ae9c) and route 25 grade 8 seeds 3 and 4 of the same RTL. Figures
+name the run that made them. The out-of-context figures come from
+`runs/ooc`, and the simulation figures from the commit that carries this
+README unless a row names another. The commits after f7f109a change
+testbenches, case files, documents, the model, the host tools and the
+nine-feature measurement, and one comment in the RTL.
 
 | Requirement | State | Figure and source |
 |---|---|---|
-| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP | built | every unit in `rtl/`, synthesized and packed in CI: 34,351 LUT4, 6,760 CCU2C, 576 TRELLIS_DPR16X4, 36,423 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D; 55,878 TRELLIS_COMB of 83,640 (66%) after packing (clean-clone CI run of commit f45ae9c) |
-| Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,392/0, mgmt_reset 1,943/0; unit testbenches matcher 1,416/0, scorer 16,482/0, ranker 800/0, assembler 516/0, spy 84,950/0, monitors 3,522/0, link 33,240/0 (253,166/0 over all 216 frame positions with `LINK_SWEEP=216`, commit 9b8e3cf) |
-| One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 288.00 UI (release run on commit 86cdf13, route 20; the same on routes 18 and 19) |
-| Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation | 288 UI (600 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` (lane timing drawn afresh at 12 restarts, sampling points across the delay line, left lane PLL a UI late) 2,315/0 with the same 287.50 UI at power-up and after all 12 restarts (release run on commit 86cdf13, route 20, and again on commit 9355563 with the probe's new pipeline), and 2,303/0 at 5/2 seeds 1 to 3 and 7/3 at commit 1ab7bf6 |
-| Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: every lane read again 15.87 ms after clk_bx returned, receivers aligned 15.85 to 15.88 ms, 1,185/0 (release run on commit 86cdf13, route 20); `make tb-long` at scaled timers (same run): clockloss 2,916/0, clockloss_skew 2,315/0, spy_stuck 353/0 and 10/0, spy_late 353/0 and 159/0 |
-| Grade 8 closure, every clock | met on all four seeds | route 23 (release run, commit 70760f2), seeds 1 to 4: clk_proc 106.26, 103.61, 100.86, 104.05 MHz; sclk_left 133.32, 136.04, 134.44, 138.05; sclk_right 139.22, 144.93, 142.13, 134.03; clk_eth 134.39, 129.82, 149.84, 148.17; clk_rx 196.19, 149.93, 200.24, 194.55; clk_mgmt 123.73, 126.98, 117.74, 125.55; no failing endpoint in the census of the six clocks, whose self-check passed on every seed (the same figures as route 22 on commit 65a9d04, the same RTL) |
-| Grade 7 closure, every clock | met at the 7/3 fallback on all four seeds; 100 MHz (5/2) not met | route 24 (commit f45ae9c, the 7/3 netlist, `runs/route24`), seeds 1 to 4: clk_proc 97.53, 94.50, 97.44, 97.52 MHz against 93.33; sclk_left 126.52, 132.45, 131.51, 135.87; sclk_right 125.61, 120.31, 121.04, 123.32; clk_eth 145.29, 132.01, 153.78, 146.03; clk_rx 194.70, 151.81, 169.03, 161.58; clk_mgmt 119.98, 116.63, 108.34, 121.39; no failing endpoint in the census of the six clocks, every crossing and hold met. The 5/2 netlist at grade 7 seed 1 met clk_proc (101.47 MHz) and missed sclk_right (105.23, known issue 2) |
-| Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19, 20 and 22 | `tools/crossing_check.py` on route 22 (commit 65a9d04), grade 8 seeds 1 to 4 and grade 7 seed 1: 6,258 paths in 39 listed crossings, none unlisted, every bound and skew limit met (seed 2: frame-done toggles spread 0.740 ns against 2.2 ns, side beats 0.150 ns against 0.5 ns; grade 7: 0.636 and 0.178 ns); in CI the netlist is checked against the list |
-| Hold at every clock | met at grade 8 and at grade 7 on route 22 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance on route 22 (commit 65a9d04): grade 8 seeds 1 to 4 worst slack 0.059 ns and grade 7 seed 1 0.094 ns over 83,512 endpoint arrivals. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
-| Scorer growth with the quality feature at most 1.10 | met | 1.080 in LUT4, 1.045 in LUT4 positions (`rtl/score/ooc.sh` on commit 76a63f8, `runs/ooc`; 1.092 and 1.051 on commit 5e15d20) |
-| Quantization loss at most 0.02 at 1% mistag | met | 0.0002, tag efficiency 0.5257 quantized against 0.5259 float (`runs/forest`) |
+| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP, left lane PLL steering | built | every unit in `rtl/`, synthesized and packed in CI: 35,182 LUT4, 6,967 CCU2C, 576 TRELLIS_DPR16X4, 37,103 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D, 3 EHXPLLL; 57,263 TRELLIS_COMB of 83,640 (68%) after packing (clean-clone CI run of commit 5beebbb) |
+| Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,804/0, mgmt_reset 1,943/0, dense 874/0; unit testbenches matcher 1,476/0, scorer 16,482/0, ranker 800/0, assembler 516/0, spy 84,950/0, monitors 3,522/0, link 35,712/0 (clean-clone CI run of commit 5beebbb); link 254,454/0 over all 216 frame positions with `LINK_SWEEP=216` (route 26) |
+| One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 287.00 UI (route 26, commit f7f109a) |
+| Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation, except after a phase search that ends at its bound (known issue 21) | 287 UI (597.9 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` with the left lane PLL's offset drawn across the whole range at every restart (a third of the draws within 0.05 UI of half a UI) 2,381/0 on commit f7f109a: 286.50 UI (596.88 ns) after the earliest lane at power-up and after all 12 restarts, 287.00 UI after clk_bx, 283.07 to 283.43 UI after the latest lane, sclk_left −0.077 to 0.153 UI from the right grid after each search (run beside route 26, whose `make tb-long` stopped before it); the same launch with 30,993/0 on the respaced case of commit cf39024; `skew_window` 2,652/0 at 5/2 and at 7/3, 287.00 UI at every restart (route 26) |
+| Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: receivers aligned 15.85 to 15.87 ms after clk_bx returned, 1,192/0, 287.00 UI before and after (route 26, commit f7f109a); with a left lane PLL that ignores every phase step, receivers aligned 15.40 to 15.53 ms after the return with the unsteered bit set and the launch unchanged, 1,191/5, the five failures being lane monitor frame counts (known issue 21; commit f7f109a, run beside route 26); `make tb-long` at scaled timers (route 26): clockloss 2,995/0, spy_stuck 363/0, spy_late 512/0, steer_timeout 7,150/4,578 (known issue 21) |
+| Grade 8 closure, every clock | not met by release 2.0; met by release 1.0 | route 26 (commit f7f109a): seeds 2 and 4 miss clk_eth (110.22 and 117.07 MHz) on the control executor's response enables and meet clk_proc (102.89, 105.74), sclk_left (167.64, 170.62), sclk_right (131.60, 147.38), clk_rx and clk_mgmt; seeds 1 and 3 unfinished (`runs/route26`). Release 1.0: route 23 (commit 70760f2), seeds 1 to 4 clk_proc 106.26, 103.61, 100.86, 104.05 MHz, every clock met; routes 24 and 25 (commits f45ae9c and f58516a, the same RTL): all four seeds met, clk_proc 109.33, 109.83, 112.76, 109.54 |
+| Grade 7 closure at 7/3, every clock | met by commit f45ae9c; not yet shown for release 2.0 | route 24 (commit f45ae9c, the 7/3 netlist, `runs/route24`), seeds 1 to 4: clk_proc 97.53, 94.50, 97.44, 97.52 MHz against 93.33; sclk_left 126.52, 132.45, 131.51, 135.87; sclk_right 125.61, 120.31, 121.04, 123.32; clk_eth 145.29, 132.01, 153.78, 146.03; clk_rx 194.70, 151.81, 169.03, 161.58; clk_mgmt 119.98, 116.63, 108.34, 121.39; no failing endpoint in the census of the six clocks, every crossing and hold met. Route 26 (commit f7f109a): no grade 7 seed finished (known issue 1) |
+| Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 to 26 | `tools/crossing_check.py` on route 26 (commit f7f109a), grade 8 seeds 2 and 4: 6,848 paths in 41 listed crossings, none unlisted, every bound and skew limit met; route 24 at grade 7: 6,258 paths in 39 crossings; in CI the netlist is checked against the list |
+| Hold at every clock | met on every finished route of routes 22 to 26 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance: route 26 (commit f7f109a) grade 8 seeds 2 and 4 worst slack 0.059 ns over 85,328 endpoint arrivals; route 24 grade 7 seeds 1 to 4 0.094 ns. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
+| Scorer growth with the quality feature at most 1.10 | met in synthesis | the scorer's own cells in the whole design's synthesis at NF 8 and 9: 1.047 in LUT4 positions, 1.080 in LUT4, 1.043 in flip-flops (`rtl/score/growth.sh` on commit cf39024, `runs/scorer-growth`); out of context 1.080 in LUT4, 1.045 in LUT4 positions (`rtl/score/ooc.sh` on commit 76a63f8, `runs/ooc`) |
+| Quantization loss at most 0.02 at 1% mistag | met | eight features 0.0002 (0.5257 quantized against 0.5259 float), nine features 0.0030 (0.5277 against 0.5306) (`runs/forest`) |
 | Every port has its pin and I/O standard, banks at 2.5 V and 3.3 V | met | `doc/pin_plan.rst`, checked in CI by `tools/check_constraints.py` |
 | Timing budget of each external interface | written | `doc/io_timing.rst`, with the assumed figures marked |
 | Planted faults caught by CI | met | 4 of the 4 listed faults that are not equivalent, one of them in the constraints; 1 more listed as equivalent with its reason (`tests/mutants`) |
 | Control over UDP, ARP and ICMP echo, MDIO master, status LEDs | met in simulation | case `control_udp`: ARP, echo, register access, every dropped-frame kind and its counter, MDIO reads and writes to a PHY model, the four LEDs; every case loads its forest and reads its spy over UDP |
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
-| Release checks | met | `make release` from a clean clone of commit 70760f2 with an empty HOME (route 23, `runs/route23`), exit status 0: line coverage of `rtl/` by the seven CI cases 94.3% (2,675 of 2,838 lines), multiplier model 39,998/0, block RAM model 534,292/0 and RTL against netlist 24,286/0, four-state run 16/0 and its planted register caught on `phy_mdc` alone, netlist smoke run 360/0 as the RTL, sustained 10,147/0 at both ratios, tb-long, full-size clock loss 1,185/0 and link sweep 253,166/0 all passed, four grade 8 seeds met, and the committed seed packed (1,534,208 bytes, not committed) |
+| Release checks | met by release 1.0; release 2.0 run incomplete | route 26, `make release` from a clean clone of commit f7f109a with an empty HOME (`runs/route26`): release-checks passed (coverage 93.7%, 2,815 of 3,004 lines, by the eight CI cases; multiplier, block RAM, netlist smoke and four-state runs as before), netlist switches and netlist clock loss passed, sustained 10,147/0 at both ratios, skew window 2,652/0 at both ratios, full-size clock loss 1,192/0, link sweep 254,454/0; `tb-long` failed on `steer_timeout`; routes as above, no bitstream packed. Release 1.0: route 23 (commit 70760f2), exit status 0, bitstream 1,534,208 bytes (not committed) |
 
-`make ci` passed on a clean clone of commit bef3a2d with an empty HOME in
-280 s (4.7 minutes) on 15 cores with nothing else running, against the 20
-minutes aimed at. Commit c89097a passed in 313 s and commit f45ae9c, with
-the same code, in 316 s while place-and-route runs shared the machine.
+`make ci` passed on a clean clone of commit 5beebbb with an empty HOME in
+428 s (7.1 minutes) at a low priority while eight place-and-route runs held
+eight of the 15 cores, against the 20 minutes aimed at. Commit bef3a2d,
+before the new cases, passed in 280 s with nothing else running.
 
 ## Known issues
 
 Each item says what is missing or weak and why. Items marked *missed*
 are targets that have not been met yet, with the best figure so far.
 
-1. Release 1.0 is commit 70760f2. The commits after it change the
-   timeline's window-tag values, the link receiver's delay bits, the
-   control transmitter's enables, the side phase detector's rounding and
-   the floorplan, for grade 7. `make ci` passes on them, but `make release`
-   has not been run on them, so the release figures are of commit 70760f2
-   alone. Route 22 of the same RTL ended with exit status 2 on the census
-   self-check that commit 19f2f8d corrected.
+1. *Missed*: release 2.0. Route 26, `make release` of commit f7f109a,
+   did not close the board on either grade. Grade 8 seeds 2 and 4 miss
+   clk_eth at 110.22 and 117.07 MHz on the control executor's state into
+   its response-data enables (four levels, 7.4 to 8.0 ns of routing,
+   -1.073 ns on the committed seed), with the executor spread across the
+   die; the RTL of routes 24 and 25 met clk_eth at 129.82 to 163.29 MHz on
+   every seed, and the new register, steering and counter logic on the
+   control side is the likely cause, which has not been traced. The routes
+   of this RTL take about twice as long as before (114 minutes for the two
+   that finished), and the other six had not finished when this README
+   was written, so grade 7 at 7/3 has not been shown on the release 2.0
+   RTL and no bitstream of it was packed. Taking the executor's enables
+   from registered state flags, as commit 214df8a did for the control
+   transmitter, is the next step. The branch that pipelined the scan and
+   the timeline routed grade 7 seed 2 at 7/3 without the steering and
+   missed sclk_right at 114.81 MHz on lane 29's registered verdict
+   (`word_captured` to `judged_good`, six levels, 8.71 ns), so that path
+   is not yet settled either.
 2. Grade 7 is built at 7/3 (Specification, Clocks), so 100 MHz (5/2) at
    grade 7 is not a target and is no longer pursued. Its record stays in
    `runs/route24`: the best 5/2 route at grade 7 (commit f45ae9c, seed 1)
@@ -324,3 +338,21 @@ are targets that have not been met yet, with the best figure so far.
     the RTL. With this event generator the quality code gains 0.0047 in
     float and 0.0020 in quantized tag efficiency at 1% mistag, within one
     standard deviation of 200 resamples.
+21. *Missed*: `steer_timeout`, in which the left lane PLL model ignores
+    every phase step so that each search ends at its bound, fails. On
+    commit f7f109a (route 26, 7,150/4,578) the testbench's scaled recovery
+    budget left out the search, so every restart looked late. Commit
+    d58406c adds the search's unscaled bound to the budget, as the
+    Specification's budget has it, and respaces the restart cases; the
+    case then meets both budgets at every restart (5,967/2,787 at commit
+    cf39024) but launches one UI later after every restart than at power-up
+    (286.00 UI after left lane 0 at power-up, 287.00 UI after right lane 18
+    after each restart, with sclk_left 0.300 UI off the grid). The
+    specification allows a one-UI change only near half a UI, so either the
+    RTL or the residue table is wrong for an unaligned search; it has not
+    been traced. The full-size run with the same model realigned within
+    20 ms with the bit set and an unchanged launch, and failed five lane
+    monitor checks that expect every lane to count fewer frames than lane
+    0, which does not hold when lane 0 is among the last to align. With
+    the budget change, `clockloss` is four times and `clockloss_skew` and
+    `skew_window` twice as long as before.
