@@ -38,7 +38,11 @@ same commit in a second clean clone gave:
 
 ## Routes
 
-@@ROUTETABLE@@
+| Grade, seed | Netlist | clk_proc | sclk_left | sclk_right | clk_eth | clk_rx | clk_mgmt | Census | Crossings | Hold | nextpnr |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 8, 2 | 5/2 | 102.89 | 167.64 | 131.60 | 110.22 (missed) | 166.42 | 119.43 | 18 failing endpoints, all clk_eth, self-check passed | 6,848 paths in 41 crossings, passed | 0.059 | 113.9 min, status 1 |
+| 8, 4 | 5/2 | 105.74 | 170.62 | 147.38 | 117.07 (missed) | 168.86 | 113.86 | 10 failing endpoints, all clk_eth, self-check passed | 6,848 paths in 41 crossings, passed | 0.059 | 115.3 min, status 1 |
+| 8, 1 and 3; 7, 1 to 4 | | unfinished | | | | | | | | | still routing |
 
 Clock figures are in MHz against 100 MHz at 5/2 and 93.33 MHz at 7/3
 (clk_proc), 120.02 MHz (sclk), 125 MHz (clk_eth, clk_rx) and 25 MHz
