@@ -42,18 +42,24 @@ same commit in a second clean clone gave:
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | 8, 2 | 5/2 | 102.89 | 167.64 | 131.60 | 110.22 (missed) | 166.42 | 119.43 | 18 failing endpoints, all clk_eth, self-check passed | 6,848 paths in 41 crossings, passed | 0.059 | 113.9 min, status 1 |
 | 8, 4 | 5/2 | 105.74 | 170.62 | 147.38 | 117.07 (missed) | 168.86 | 113.86 | 10 failing endpoints, all clk_eth, self-check passed | 6,848 paths in 41 crossings, passed | 0.059 | 115.3 min, status 1 |
-| 8, 1 and 3; 7, 1 to 4 | | unfinished | | | | | | | | | still routing |
+| 8, 1 | 5/2 | 100.74 | 159.24 | 132.77 | 110.08 (missed) | 165.65 | 122.46 | 18 failing endpoints, all clk_eth, self-check passed | 6,848 paths in 41 crossings, passed | 0.059 | 139.9 min, status 1 |
+| 7, 3 | 7/3 | 91.60 (missed) | 147.89 | 122.28 | 106.93 (missed) | 167.20 | 110.46 | 26 failing clk_eth endpoints, 1 clk_proc endpoint, self-check passed | 6,845 paths in 41 crossings, passed | 0.094 | 130.5 min, status 1 |
+| 8, 3; 7, 1, 2 and 4 | | unfinished | | | | | | | | | still routing at 06:25 UTC |
 
 Clock figures are in MHz against 100 MHz at 5/2 and 93.33 MHz at 7/3
 (clk_proc), 120.02 MHz (sclk), 125 MHz (clk_eth, clk_rx) and 25 MHz
 (clk_mgmt).
 
-Both finished grade 8 seeds miss clk_eth, on the same path: the control
+Every finished seed misses clk_eth, on the same path: the control
 executor's state register into the enable of its response data, four
 levels with 7.4 to 8.0 ns of routing (88% of the path). The state
 register sits mid-die (69,59 and 71,71) while the decode sits at (108,19)
 and the response register at (79,40), so the executor is spread across
-the die.
+the die. Grade 7 seed 3 also misses clk_proc by 0.203 ns on the timeline's
+state into a window-tag copy (seven levels, 9.0 ns of routing), the path
+that the branch which pipelined the scan and timeline also showed at
+grade 7 seed 2 (10.47 ns), so the window-tag copy's load is not yet settled
+at 7/3.
 
 ```
 run grade8-seed2: nextpnr exit status 1, wall time 113.9 min
@@ -66,14 +72,14 @@ Hold check passed: 85328 endpoint arrivals, worst slack 0.059 ns
 ```
 
 The routes took far longer than those of routes 24 and 25 (62 to 92
-minutes): grade 8 seeds 2 and 4 finished after 114 and 115 minutes, and
-the router's overuse on the other six was still falling slowly when this
-record was written. Because the committed grade 8 seed misses clk_eth,
+minutes): grade 8 seeds 2, 4 and 1 and grade 7 seed 3 finished after 114 to 140
+minutes, and the router's overuse on the other four was still falling
+slowly when this record was written. Because the committed grade 8 seed misses clk_eth,
 release 2.0 is not met by this run. A fix for the next run is to take the
 executor's response enables from registered state flags, as the control
 transmitter's were in commit 214df8a, or to bind the executor beside its
 response buffer.
 
-Not run or not finished: the six routes named above as unfinished, and
+Not run or not finished: the four routes named above as unfinished, and
 the packing of each grade's committed seed, which the release does after
 its four routes.
