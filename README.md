@@ -123,9 +123,10 @@ nine-feature measurement, and one comment in the RTL.
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
 | Release checks | met by release 1.0; release 2.0 run incomplete | route 26, `make release` from a clean clone of commit f7f109a with an empty HOME (`runs/route26`): release-checks passed (coverage 93.7%, 2,815 of 3,004 lines, by the eight CI cases; multiplier, block RAM, netlist smoke and four-state runs as before), netlist switches and netlist clock loss passed, sustained 10,147/0 at both ratios, skew window 2,652/0 at both ratios, full-size clock loss 1,192/0, link sweep 254,454/0; `tb-long` failed on `steer_timeout`; routes as above, no bitstream packed. Release 1.0: route 23 (commit 70760f2), exit status 0, bitstream 1,534,208 bytes (not committed) |
 
-`make ci` passed on a clean clone of commit 5beebbb with an empty HOME in
-428 s (7.1 minutes) at a low priority while eight place-and-route runs held
-eight of the 15 cores, against the 20 minutes aimed at. Commit bef3a2d,
+`make ci` passed on a clean clone of commit 829d47b with an empty HOME in
+344 s (5.7 minutes) while four place-and-route runs held four of the 15
+cores, against the 20 minutes aimed at, and on commit 5beebbb in 428 s at
+a low priority beside eight of them. Commit bef3a2d,
 before the new cases, passed in 280 s with nothing else running.
 
 ## Known issues
