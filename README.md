@@ -77,7 +77,7 @@ sessions.
 
 ## Status
 
-Release 2.0 closes the board on both grades with the output launched one
+Release 2.0 is to close the board on both grades with the output launched one
 UI earlier, the left lane PLL steered onto the right UI grid after every
 lock, the dense-event counter and the shortened scan and timeline paths.
 Route 26 (`runs/route26`) is `make release` on a clean clone of commit
@@ -139,7 +139,7 @@ are targets that have not been met yet, with the best figure so far.
    did not close the board on either grade. Every finished route (grade 8
    seeds 1 to 4, grade 7 seeds 2 to 4) misses clk_eth, at 103.41 to 117.07
    MHz, on the control executor's state into its response-data enables
-   (three or four levels, 7.4 to 8.3 ns of routing, -1.073 ns on the
+   (three or four levels, 7.4 to 8.6 ns of routing, -1.073 ns on the
    committed grade 8 seed), with the executor spread across the die, and
    grade 7 seed 3 misses clk_proc by 0.203 ns on the timeline's state into
    a window-tag copy; the RTL of routes 24 and 25 met clk_eth at 132.01 to 163.29 MHz on
