@@ -88,10 +88,11 @@ issue 21). Every route that finished misses clk_eth on the control
 executor's response enables, at 103.41 to 117.07 MHz against 125. Apart
 from that, grade 8 seeds 1 to 4 meet every clock, crossing and hold
 (clk_proc 100.74, 102.89, 106.47 and 105.74 MHz), and so do grade 7 seeds
-2 (the committed seed) and 4 at 7/3 (clk_proc 94.71 and 95.47 MHz against
-93.33); grade 7 seed 3 also misses clk_proc at 91.60 MHz on the
-timeline's window-tag copy, and seed 1 had not finished when this README
-was written (known issue 1).
+1, 2 (the committed seed) and 4 at 7/3 (clk_proc 96.37, 94.71 and 95.47
+MHz against 93.33); grade 7 seed 3 also misses clk_proc at 91.60 MHz on
+the timeline's window-tag copy (known issue 1). The release ended with
+exit status 2 and packed each grade's committed seed all the same (not
+committed).
 
 Release 1.0 is commit 70760f2 (route 23, `runs/route23`, `make release`
 with exit status 0, four grade 8 seeds met). Routes 18 (commit d8dfb89), 19
@@ -112,9 +113,9 @@ nine-feature measurement, and one comment in the RTL.
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation, except after a phase search that ends at its bound (known issue 21) | 287 UI (597.9 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` with the left lane PLL's offset drawn across the whole range at every restart (a third of the draws within 0.05 UI of half a UI) 2,381/0 on commit f7f109a: 286.50 UI (596.88 ns) after the earliest lane at power-up and after all 12 restarts, 287.00 UI after clk_bx, 283.07 to 283.43 UI after the latest lane, sclk_left −0.077 to 0.153 UI from the right grid after each search (run beside route 26, whose `make tb-long` stopped before it); the same launch with 30,993/0 on the respaced case of commit cf39024; `skew_window` 2,652/0 at 5/2 and at 7/3, 287.00 UI at every restart (route 26) |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: receivers aligned 15.85 to 15.87 ms after clk_bx returned, 1,192/0, 287.00 UI before and after (route 26, commit f7f109a); with a left lane PLL that ignores every phase step, receivers aligned 15.40 to 15.53 ms after the return with the unsteered bit set and the launch unchanged, 1,191/5, the five failures being lane monitor frame counts (known issue 21; commit f7f109a, run beside route 26); `make tb-long` at scaled timers (route 26): clockloss 2,995/0, spy_stuck 363/0, spy_late 512/0, steer_timeout 7,150/4,578 (known issue 21) |
 | Grade 8 closure, every clock | not met by release 2.0; met by release 1.0 | route 26 (commit f7f109a), seeds 1 to 4: clk_eth missed at 110.08, 110.22, 111.35 and 117.07 MHz on the control executor's response enables; clk_proc 100.74, 102.89, 106.47, 105.74; sclk_left 159.24, 167.64, 174.55, 170.62; sclk_right 132.77, 131.60, 131.67, 147.38; clk_rx and clk_mgmt met (`runs/route26`). Release 1.0: route 23 (commit 70760f2), seeds 1 to 4 clk_proc 106.26, 103.61, 100.86, 104.05 MHz, every clock met; routes 24 and 25 (commits f45ae9c and f58516a, the same RTL): all four seeds met, clk_proc 109.33, 109.83, 112.76, 109.54 |
-| Grade 7 closure at 7/3, every clock | met by commit f45ae9c; not yet shown for release 2.0 | route 24 (commit f45ae9c, the 7/3 netlist, `runs/route24`), seeds 1 to 4: clk_proc 97.53, 94.50, 97.44, 97.52 MHz against 93.33; sclk_left 126.52, 132.45, 131.51, 135.87; sclk_right 125.61, 120.31, 121.04, 123.32; clk_eth 145.29, 132.01, 153.78, 146.03; clk_rx 194.70, 151.81, 169.03, 161.58; clk_mgmt 119.98, 116.63, 108.34, 121.39; no failing endpoint in the census of the six clocks, every crossing and hold met. Route 26 (commit f7f109a), 7/3: seeds 2, 3 and 4 miss clk_eth (108.81, 106.93, 103.41 MHz) on the control executor; clk_proc 94.71, 91.60 (missed, the timeline's window-tag copy, -0.203 ns), 95.47; sclk_left 150.88, 147.89, 141.48; sclk_right 122.47, 122.28, 129.10; every crossing and hold met (0.094 ns); seed 1 unfinished (known issue 1) |
-| Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 to 26 | `tools/crossing_check.py` on route 26 (commit f7f109a), grade 8 seeds 1 to 4 and grade 7 seeds 2 to 4: 6,845 to 6,848 paths in 41 listed crossings, none unlisted, every bound and skew limit met; route 24 at grade 7: 6,258 paths in 39 crossings; in CI the netlist is checked against the list |
-| Hold at every clock | met on every finished route of routes 22 to 26 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance: route 26 (commit f7f109a) grade 8 seeds 1 to 4 worst slack 0.059 ns and grade 7 seeds 2 to 4 0.094 ns over 85,328 endpoint arrivals; route 24 grade 7 seeds 1 to 4 0.094 ns. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
+| Grade 7 closure at 7/3, every clock | met by commit f45ae9c; not yet shown for release 2.0 | route 24 (commit f45ae9c, the 7/3 netlist, `runs/route24`), seeds 1 to 4: clk_proc 97.53, 94.50, 97.44, 97.52 MHz against 93.33; sclk_left 126.52, 132.45, 131.51, 135.87; sclk_right 125.61, 120.31, 121.04, 123.32; clk_eth 145.29, 132.01, 153.78, 146.03; clk_rx 194.70, 151.81, 169.03, 161.58; clk_mgmt 119.98, 116.63, 108.34, 121.39; no failing endpoint in the census of the six clocks, every crossing and hold met. Route 26 (commit f7f109a), 7/3, seeds 1 to 4: clk_eth missed at 107.28, 108.81, 106.93, 103.41 MHz on the control executor; clk_proc 96.37, 94.71, 91.60 (missed, the timeline's window-tag copy, -0.203 ns), 95.47; sclk_left 145.29, 150.88, 147.89, 141.48; sclk_right 120.58, 122.47, 122.28, 129.10; every crossing and hold met (0.094 ns) (known issue 1) |
+| Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 to 26 | `tools/crossing_check.py` on route 26 (commit f7f109a), grade 8 and grade 7 seeds 1 to 4: 6,845 to 6,848 paths in 41 listed crossings, none unlisted, every bound and skew limit met; route 24 at grade 7: 6,258 paths in 39 crossings; in CI the netlist is checked against the list |
+| Hold at every clock | met on every finished route of routes 22 to 26 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance: route 26 (commit f7f109a) grade 8 seeds 1 to 4 worst slack 0.059 ns and grade 7 seeds 1 to 4 0.094 ns over 85,328 endpoint arrivals; route 24 grade 7 seeds 1 to 4 0.094 ns. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
 | Scorer growth with the quality feature at most 1.10 | met in synthesis | the scorer's own cells in the whole design's synthesis at NF 8 and 9: 1.047 in LUT4 positions, 1.080 in LUT4, 1.043 in flip-flops (`rtl/score/growth.sh` on commit cf39024, `runs/scorer-growth`); out of context 1.080 in LUT4, 1.045 in LUT4 positions (`rtl/score/ooc.sh` on commit 76a63f8, `runs/ooc`) |
 | Quantization loss at most 0.02 at 1% mistag | met | eight features 0.0002 (0.5257 quantized against 0.5259 float), nine features 0.0030 (0.5277 against 0.5306) (`runs/forest`) |
 | Every port has its pin and I/O standard, banks at 2.5 V and 3.3 V | met | `doc/pin_plan.rst`, checked in CI by `tools/check_constraints.py` |
@@ -122,7 +123,7 @@ nine-feature measurement, and one comment in the RTL.
 | Planted faults caught by CI | met | 4 of the 4 listed faults that are not equivalent, one of them in the constraints; 1 more listed as equivalent with its reason (`tests/mutants`) |
 | Control over UDP, ARP and ICMP echo, MDIO master, status LEDs | met in simulation | case `control_udp`: ARP, echo, register access, every dropped-frame kind and its counter, MDIO reads and writes to a PHY model, the four LEDs; every case loads its forest and reads its spy over UDP |
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
-| Release checks | met by release 1.0; release 2.0 run incomplete | route 26, `make release` from a clean clone of commit f7f109a with an empty HOME (`runs/route26`): release-checks passed (coverage 93.7%, 2,815 of 3,004 lines, by the eight CI cases; multiplier, block RAM, netlist smoke and four-state runs as before), netlist switches and netlist clock loss passed, sustained 10,147/0 at both ratios, skew window 2,652/0 at both ratios, full-size clock loss 1,192/0, link sweep 254,454/0; `tb-long` failed on `steer_timeout`; routes as above, no bitstream packed. Release 1.0: route 23 (commit 70760f2), exit status 0, bitstream 1,534,208 bytes (not committed) |
+| Release checks | met by release 1.0; release 2.0 run incomplete | route 26, `make release` from a clean clone of commit f7f109a with an empty HOME (`runs/route26`): release-checks passed (coverage 93.7%, 2,815 of 3,004 lines, by the eight CI cases; multiplier, block RAM, netlist smoke and four-state runs as before), netlist switches and netlist clock loss passed, sustained 10,147/0 at both ratios, skew window 2,652/0 at both ratios, full-size clock loss 1,192/0, link sweep 254,454/0; `tb-long` failed on `steer_timeout`; routes as above, exit status 2 after 2.8 hours, each committed seed packed although it missed (1,552,850 and 1,557,305 bytes, not committed). Release 1.0: route 23 (commit 70760f2), exit status 0, bitstream 1,534,208 bytes (not committed) |
 
 `make ci` passed on a clean clone of commit 829d47b with an empty HOME in
 344 s (5.7 minutes) while four place-and-route runs held four of the 15
@@ -136,19 +137,15 @@ Each item says what is missing or weak and why. Items marked *missed*
 are targets that have not been met yet, with the best figure so far.
 
 1. *Missed*: release 2.0. Route 26, `make release` of commit f7f109a,
-   did not close the board on either grade. Every finished route (grade 8
-   seeds 1 to 4, grade 7 seeds 2 to 4) misses clk_eth, at 103.41 to 117.07
-   MHz, on the control executor's state into its response-data enables
+   did not close the board on either grade. All eight routes miss clk_eth, at 103.41 to 117.07 MHz, on the control executor's state into its response-data enables
    (three or four levels, 7.4 to 8.6 ns of routing, -1.073 ns on the
    committed grade 8 seed), with the executor spread across the die, and
    grade 7 seed 3 misses clk_proc by 0.203 ns on the timeline's state into
    a window-tag copy; the RTL of routes 24 and 25 met clk_eth at 132.01 to 163.29 MHz on
    every seed, and the new register, steering and counter logic on the
    control side is the likely cause, which has not been traced. The routes
-   of this RTL take about twice as long as before (114 to 157 minutes for
-   the seven that finished), grade 7 seed 1 had not finished when this
-   README was written, and no bitstream of this RTL
-   was packed. Taking the executor's enables
+   of this RTL take about twice as long as before (114 to 159 minutes), and the
+   release ended with exit status 2. Taking the executor's enables
    from registered state flags, as commit 214df8a did for the control
    transmitter, is the next step. The branch that pipelined the scan and
    the timeline routed grade 7 seed 2 at 7/3 without the steering and

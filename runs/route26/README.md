@@ -47,7 +47,7 @@ same commit in a second clean clone gave:
 | 8, 3 | 5/2 | 106.47 | 174.55 | 131.67 | 111.35 (missed) | 175.32 | 126.29 | 22 failing endpoints, all clk_eth, self-check passed | 6,848 paths in 41 crossings, passed | 0.059 | 156.2 min, status 1 |
 | 7, 2 | 7/3 | 94.71 | 150.88 | 122.47 | 108.81 (missed) | 150.97 | 122.94 | 26 failing endpoints, all clk_eth, self-check passed | 6,845 paths in 41 crossings, passed | 0.094 | 156.9 min, status 1 |
 | 7, 4 | 7/3 | 95.47 | 141.48 | 129.10 | 103.41 (missed) | 163.69 | 120.05 | 29 failing endpoints, all clk_eth (27 in the executor, 2 from it into the registers), self-check passed | 6,845 paths in 41 crossings, passed | 0.094 | 152.2 min, status 1 |
-| 7, 1 | 7/3 | unfinished | | | | | | | | | still routing at 06:35 UTC |
+| 7, 1 | 7/3 | 96.37 | 145.29 | 120.58 | 107.28 (missed) | 157.41 | 109.82 | 31 failing endpoints, all clk_eth, self-check passed | 6,845 paths in 41 crossings, passed | 0.094 | 159.2 min, status 1 |
 
 Clock figures are in MHz against 100 MHz at 5/2 and 93.33 MHz at 7/3
 (clk_proc), 120.02 MHz (sclk), 125 MHz (clk_eth, clk_rx) and 25 MHz
@@ -75,14 +75,16 @@ Hold check passed: 85328 endpoint arrivals, worst slack 0.059 ns
 ```
 
 The routes took far longer than those of routes 24 and 25 (62 to 92
-minutes): seven routes finished after 114 to 157 minutes, and grade 7 seed 1 was
-still routing when this record was written. Because every finished seed misses clk_eth, release 2.0 is not met by
-this run. Apart from clk_eth, grade 8 seeds 1 to 4 and grade 7 seeds 2 and
-4 meet every clock, crossing and hold. A fix for the next run is to take the
-executor's response enables from registered state flags, as the control
-transmitter's were in commit 214df8a, or to bind the executor beside its
-response buffer.
+minutes): all eight finished after 114 to 159 minutes, and the release
+ended with exit status 2 after 10,055 s (2.8 hours). Because every seed
+misses clk_eth, release 2.0 is not met by this run. Apart from clk_eth,
+grade 8 seeds 1 to 4 and grade 7 seeds 1, 2 and 4 meet every clock,
+crossing and hold (grade 7 seed 1 with sclk_right at 120.58 MHz against
+120.02). A fix for the next run is to take the executor's response enables
+from registered state flags, as the control transmitter's were in commit
+214df8a, or to bind the executor beside its response buffer.
 
-Not run or not finished: grade 7 seed 1, and
-the packing of each grade's committed seed, which the release does after
-its four routes.
+The release packed each grade's committed seed although it missed, as it
+is built to (grade 8 seed 2 1,552,850 bytes, grade 7 seed 2 1,557,305
+bytes, not committed). `clockloss_skew` did not run inside the release and
+was run beside it instead, as shown above.
