@@ -162,12 +162,18 @@ same way. The frame's published bundle and its timing are unchanged.
 ============= ==============================================================
 Flag          Set at the last word when
 ============= ==============================================================
-judged_good   the frame is judged and good (boundary held or confirmed)
-judged_bad    the frame is judged at a held boundary and bad
-tap_pass      judged_good, and the tap has its other good frames
-fail_armed    judged_bad, and the tap has taken a good frame already
+judge_open    the frame is judged if good (boundary held or confirmed)
+judge_held    the frame is judged whether good or bad (boundary held)
+pass_armed    judge_open, and the tap has its other good frames
+fail_armed    judge_held, and the tap has taken a good frame already
 check_end     nibble 3 of the first word while the framer checks a header
 ============= ==============================================================
+
+The frame check itself stays in ``verdict_good``, and the scan combines it
+with the flags in the verdict cycle, so a pass or a fail is one gate on two
+flip-flops. Taking the frame check into the flags as well put its levels in
+front of them: the 7/3 netlist of commit 4e53ed0 at grade 7 seed 2 missed
+sclk_right by 0.378 ns from lane 29's word into the flags (6 levels).
 
 A simulation check in the receiver stops the testbench if a flag differs
 from the decode it replaces wherever the scan reads it. It fired on a flag

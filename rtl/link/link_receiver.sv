@@ -497,9 +497,10 @@ module link_receiver
   // through both compares to best_count, 10 levels. A simulation check below
   // asserts that the flags always equal the compares.
   // The tap verdict is prepared in the same way, in flags registered at
-  // the frame's last word, so that the scan reads a pass or a fail from a
-  // flip-flop (route 24 at grade 7 missed sclk_right by 1.171 ns from the
-  // framer state through the verdict into run_count, 7 levels).
+  // the frame's last word, so that the scan reads a pass or a fail as one
+  // verdict_good term on a flip-flop (route 24 at grade 7 missed sclk_right
+  // by 1.171 ns from the framer state through the verdict into run_count,
+  // 7 levels).
   logic [6:0]            tap;
   logic                  activity;
   logic                  spoiled;
@@ -535,21 +536,30 @@ module link_receiver
   // steps or at a sync hit while hunting, and no verdict falls on a last
   // word. A reset or a restart in that cycle leaves SCAN_TEST, where
   // nothing reads the flags. A frame at a confirmed boundary counts only
-  // if good. A simulation check below compares the flags with the verdict.
+  // if good. The frame check stays in verdict_good and is applied in the
+  // verdict cycle, because taking it into the flags put its own levels in
+  // front of them (commit 4e53ed0 at 7/3, grade 7 seed 2: lane 29's word
+  // into judged_good, 6 levels, -0.378 ns). A simulation check below
+  // compares the flags with the verdict.
   logic judge_next;
-  logic judge_locked;
+  logic judge_open;
+  logic judge_held;
+  logic pass_armed;
 
-  assign judge_next   = last_word && control == SCAN_TEST && !skip_frame;
-  assign judge_locked = judge_next && framer == LOCKED;
+  assign judge_next = last_word && control == SCAN_TEST && !skip_frame;
 
   always_ff @(posedge sclk) begin
-    judged_good <= judge_next && (framer == LOCKED || framer == CONFIRM) && frame_good;
-    judged_bad  <= judge_locked && !frame_good;
-    tap_pass    <= judge_next && (framer == LOCKED || framer == CONFIRM) && frame_good && good_enough;
-    fail_armed  <= judge_locked && !frame_good && good_frames != '0;
+    judge_open <= judge_next && (framer == LOCKED || framer == CONFIRM);
+    judge_held <= judge_next && framer == LOCKED;
+    pass_armed <= judge_next && (framer == LOCKED || framer == CONFIRM) && good_enough;
+    fail_armed <= judge_next && framer == LOCKED && good_frames != '0;
   end
 
-  assign tap_fail = fail_armed || (check_end && suspect && next_frame_ok) || (period_end && tap_timeout);
+  assign judged_good = judge_open && verdict_good;
+  assign judged_bad  = judge_held && !verdict_good;
+  assign tap_pass    = pass_armed && verdict_good;
+  assign tap_fail    = (fail_armed && !verdict_good) || (check_end && suspect && next_frame_ok) ||
+                       (period_end && tap_timeout);
 
   assign best_span = best_count << STEP_SHIFT;
 
@@ -750,9 +760,9 @@ module link_receiver
       if (control == SCAN_TEST
           && (judged_good !== (judged_direct && verdict_good) || judged_bad !== (judged_direct && !verdict_good)
               || tap_pass !== (judged_direct && verdict_good && good_enough)
-              || fail_armed !== (judged_direct && !verdict_good && good_frames != '0)))
+              || (fail_armed && !verdict_good) !== (judged_direct && !verdict_good && good_frames != '0)))
         $error("link_receiver: tap verdict %b%b%b%b against the framer (%0d) at the verdict",
-               judged_good, judged_bad, tap_pass, fail_armed, framer);
+               judged_good, judged_bad, tap_pass, fail_armed && !verdict_good, framer);
     end
   // synthesis translate_on
 
