@@ -8,7 +8,7 @@ sclk, 166.7 MHz for clk_eth and clk_rx), which the full device takes back.
 `make ooc` runs them all. The link, assembly, score, control and monitor
 figures come from one `make ooc`-equivalent run on the sources of commit
 5e15d20, seed 1, except the link receiver's and the event assembler's, which come from
-`rtl/link/ooc.sh` and `rtl/assembly/ooc.sh` on commits 4e53ed0 and 346714c
+`rtl/link/ooc.sh` and `rtl/assembly/ooc.sh` on commits cd63edc and 346714c
 (see "Tap verdict and tag compare" below). Until that
 commit the link harness left `frame_offset` and `delay_bits` unconnected,
 so synthesis removed the frame-position logic and the earlier figures
@@ -21,7 +21,7 @@ modules and the floorplan of `rtl/match/ooc/floorplan.py`.
 
 | Unit | LUT4 | CCU2C | LUT4 positions | FF | DP16KD | MULT18X18D | Fmax MHz | Aim |
 |---|---|---|---|---|---|---|---|---|
-| link receiver (one lane), receiver of commit 4e53ed0, seeds 1 to 3 | 306 | 25 | 356 | 240 | 1 | 0 | sclk 166.4, 181.4, 183.3; clk_proc 143.0, 136.7, 139.7 | met |
+| link receiver (one lane), receiver of commit cd63edc, seeds 1 to 3 | 300 | 25 | 350 | 240 | 1 | 0 | sclk 179.5, 172.4, 170.5; clk_proc 141.3, 138.3, 142.5 | met |
 | event assembler, 5/2, commit 346714c, seeds 1 and 2 | 3,966 | | | | 48 | 0 | 151.35, 160.28 | met |
 | matcher and kinematics | 6,614 | 4,960 | 16,534 | 12,098 | 12 | 104 | 140.9, 138.7, 145.5 | met |
 | scorer, 8 features | 6,815 | 793 | 12,455 | 4,590 | 2 | 0 | 143.55 | met |
@@ -240,8 +240,10 @@ through 6 levels with 8.6 to 9.1 ns of routing (0.132 ns at 7/3 seed 2).
 
 Commit 4e53ed0 registers the tap verdict at the frame's last word, a cycle
 before the frame verdict, together with the frame check and the end of a
-header check, so the scan reads a pass or a fail from a flip-flop and the
-framer state leaves the path. Commit 346714c compares the frame tag in four
+header check, so that the scan reads a pass or a fail from a flip-flop and
+the framer state leaves the path. Commit cd63edc takes the frame check back
+out of the flags (see the route below), so a pass or a fail is
+`verdict_good` on a flag. Commit 346714c compares the frame tag in four
 kept pairs of bits and chooses each lane verdict by the compare last. Both
 are proved equal to the versions before them in Yosys (Microarchitecture
 document, Decisions taken a cycle ahead). Neither adds a cycle to any path.
@@ -251,7 +253,8 @@ Every run below is grade 7 on one core, the before runs on commit f58516a.
 | Unit | Run | LUT4 | FF | Fmax MHz | Limiting path |
 |---|---|---|---|---|---|
 | link receiver | before, seeds 1, 2, 3 | 308 | 235 | sclk 178.2, 190.0, 169.4 | verdict, skip_frame, eb_word into run_empty and run_count, 5 levels |
-| link receiver | after, seeds 1, 2, 3 | 306 | 240 | sclk 166.4, 181.4, 183.3 | frame check into the verdict flags (5 levels), framer_restart into timer, control into suspect |
+| link receiver, commit 4e53ed0 | seeds 1, 2, 3 | 306 | 240 | sclk 166.4, 181.4, 183.3 | frame check into the verdict flags (5 levels), framer_restart into timer, control into suspect |
+| link receiver, commit cd63edc | seeds 1, 2, 3 | 300 | 240 | sclk 179.5, 172.4, 170.5 | sync_high into nibble, framer into timer, offset into the elastic buffer |
 | event assembler, 5/2 | before, seeds 1, 2 | 3,908 | | 140.15, 143.97 | event_active into the jet bus enable; at_read into a list write |
 | event assembler, 5/2 | after, seeds 1, 2 | 3,966 | | 151.35, 160.28 | event_active into the jet bus enable; the stream summary |
 | event assembler, 7/3 | before, seed 1 | 3,918 | | 151.72 | arrival groups into target_next |
@@ -264,15 +267,51 @@ logic depth of the synthesized design shows the change more directly:
 | Path, whole-design synthesis at 7/3 | Route 24 | Commit 346714c |
 |---|---|---|
 | receiver framer state into run_count | 7 | not a path |
-| receiver verdict flags into run_count and run_empty | | 5 |
+| receiver verdict flags and verdict_good into run_count and run_empty | | 5 |
+| receiver tap time-out into run_count and run_empty | | 6 |
 | window-tag copy into the reference groups | 6 | 5 |
 | window-tag copy into a lane's keep | 6 | 5 |
 
-The receiver's run bookkeeping after the verdict still takes 5 levels, and
-`run_count` into `run_at_best` 8 with the carry chain. The lane verdict into
+The figures of the last column come from the netlist of commit cd63edc. The
+receiver's run bookkeeping after the verdict still takes 5 levels, the tap
+time-out 6, and `run_count` into `run_at_best` 8 with the carry chain.
+
+The 7/3 netlist of commit 4e53ed0 was placed and routed at grade 7 on the
+committed seed (`make pnr GRADE=7 SEED=2 PROC_RATIO_NUM=7
+PROC_RATIO_DEN=3`, 92.1 minutes, nextpnr exit status 1). clk_proc rose from
+94.50 to 95.53 MHz (worst slack 0.246 ns against 0.132 ns), crossings and
+hold passed, and sclk_right missed:
+
+```
+$glbnet$clk_proc                              95.53       93.34  met
+$glbnet$sclk_right                           114.81      120.02  FAIL
+endpoints 8170, failing 3, worst slack -0.378 ns, total negative slack -0.507 ns
+       2   -0.378      6   7.002   1.708  core.g_lane[29].receiver -> core.g_lane[29].receiver
+       1   -0.044      8   6.090   2.286  core.framer -> core.framer.g_lane[0]
+Crossing check passed: 6258 paths in 39 listed crossings, all within their bounds and skew limits
+Hold check passed: 84504 endpoint arrivals, worst slack 0.094 ns
+```
+
+Lane 29's failing paths ran from its word through the frame check into
+`judged_good` and `tap_pass`, because those flags had taken the frame check
+in series. Commit cd63edc keeps the frame check in `verdict_good`. The third
+endpoint is the output framer's lock state into a CRC word, a path that
+this change does not touch.
+
+| Clock, grade 7 seed 2, 7/3 | Route 24 (commit f45ae9c) | Commit 4e53ed0 |
+|---|---|---|
+| clk_proc | 94.50 MHz, slack 0.132 ns | 95.53 MHz, slack 0.246 ns |
+| sclk_left | 132.45 | 142.03 |
+| sclk_right | 120.31, slack 0.020 ns | 114.81, slack -0.378 ns |
+| clk_eth | 132.01 | 140.67 |
+| clk_rx | 151.81 | 160.41 |
+| hold | 0.094 ns | 0.094 ns | The lane verdict into
 the list writes is unchanged: a register stage there moved the list writes
 to positions 1 to 8, and the assembler unit testbench, which reads the lists
 from position 8, then failed 468 checks, so the stage was dropped.
+
+Not run for these changes: a route of commit cd63edc at the time of this
+record, grade 8, the 5/2 netlist at grade 7, and seeds other than 2.
 
 ## Not run
 
