@@ -244,9 +244,9 @@ header check, so that the scan reads a pass or a fail from a flip-flop and
 the framer state leaves the path. Commit cd63edc takes the frame check back
 out of the flags (see the route below), so a pass or a fail is
 `verdict_good` on a flag. Commit 346714c compares the frame tag in four
-kept pairs of bits and chooses each lane verdict by the compare last. Both
-are proved equal to the versions before them in Yosys (Microarchitecture
-document, Decisions taken a cycle ahead). Neither adds a cycle to any path.
+kept pairs of bits and chooses each lane verdict by the compare last. The
+changes are proved equal to the versions before them in Yosys (Microarchitecture
+document, Decisions taken a cycle ahead), and none adds a cycle to any path.
 
 Every run below is grade 7 on one core, the before runs on commit f58516a.
 
@@ -264,7 +264,7 @@ The Fmax figures of one seed scatter by about 10 MHz with the placement, so
 they show that both units stay well above their aim rather than a gain. The
 logic depth of the synthesized design shows the change more directly:
 
-| Path, whole-design synthesis at 7/3 | Route 24 | Commit 346714c |
+| Path, whole-design synthesis at 7/3 | Route 24 | Commit cd63edc |
 |---|---|---|
 | receiver framer state into run_count | 7 | not a path |
 | receiver verdict flags and verdict_good into run_count and run_empty | | 5 |
@@ -272,15 +272,18 @@ logic depth of the synthesized design shows the change more directly:
 | window-tag copy into the reference groups | 6 | 5 |
 | window-tag copy into a lane's keep | 6 | 5 |
 
-The figures of the last column come from the netlist of commit cd63edc. The
-receiver's run bookkeeping after the verdict still takes 5 levels, the tap
-time-out 6, and `run_count` into `run_at_best` 8 with the carry chain.
+The receiver's run bookkeeping after the verdict still takes 5 levels, the
+tap time-out 6, and `run_count` into `run_at_best` 8 with the carry chain.
+The lane verdict into the list writes is unchanged. A register stage there
+moved the list writes to positions 1 to 8, and the assembler unit
+testbench, which reads the lists from position 8, then failed 468 checks,
+so the stage was dropped.
 
-The 7/3 netlist of commit 4e53ed0 was placed and routed at grade 7 on the
-committed seed (`make pnr GRADE=7 SEED=2 PROC_RATIO_NUM=7
-PROC_RATIO_DEN=3`, 92.1 minutes, nextpnr exit status 1). clk_proc rose from
-94.50 to 95.53 MHz (worst slack 0.246 ns against 0.132 ns), crossings and
-hold passed, and sclk_right missed:
+## Grade 7 seed 2 routes of the 7/3 netlist
+
+Each run is `make pnr GRADE=7 SEED=2 PROC_RATIO_NUM=7 PROC_RATIO_DEN=3` on
+one core. The first, on commit 4e53ed0 (92.1 minutes, nextpnr exit status
+1), raised clk_proc and missed sclk_right:
 
 ```
 $glbnet$clk_proc                              95.53       93.34  met
@@ -288,30 +291,45 @@ $glbnet$sclk_right                           114.81      120.02  FAIL
 endpoints 8170, failing 3, worst slack -0.378 ns, total negative slack -0.507 ns
        2   -0.378      6   7.002   1.708  core.g_lane[29].receiver -> core.g_lane[29].receiver
        1   -0.044      8   6.090   2.286  core.framer -> core.framer.g_lane[0]
-Crossing check passed: 6258 paths in 39 listed crossings, all within their bounds and skew limits
-Hold check passed: 84504 endpoint arrivals, worst slack 0.094 ns
 ```
 
 Lane 29's failing paths ran from its word through the frame check into
 `judged_good` and `tap_pass`, because those flags had taken the frame check
-in series. Commit cd63edc keeps the frame check in `verdict_good`. The third
-endpoint is the output framer's lock state into a CRC word, a path that
-this change does not touch.
+in series. Commit cd63edc keeps the frame check in `verdict_good`. Its run
+(77.0 minutes, exit status 1) met clk_proc with more margin and missed
+sclk_right again, no longer on the scan control:
 
-| Clock, grade 7 seed 2, 7/3 | Route 24 (commit f45ae9c) | Commit 4e53ed0 |
-|---|---|---|
-| clk_proc | 94.50 MHz, slack 0.132 ns | 95.53 MHz, slack 0.246 ns |
-| sclk_left | 132.45 | 142.03 |
-| sclk_right | 120.31, slack 0.020 ns | 114.81, slack -0.378 ns |
-| clk_eth | 132.01 | 140.67 |
-| clk_rx | 151.81 | 160.41 |
-| hold | 0.094 ns | 0.094 ns | The lane verdict into
-the list writes is unchanged: a register stage there moved the list writes
-to positions 1 to 8, and the assembler unit testbench, which reads the lists
-from position 8, then failed 468 checks, so the stage was dropped.
+```
+$glbnet$clk_proc                              97.38       93.34  met
+$glbnet$sclk_right                           115.90      120.02  FAIL
+endpoints 8170, failing 4, worst slack -0.296 ns, total negative slack -1.016 ns
+       1   -0.296      5   7.128   1.500  core.g_lane[18].receiver -> core.g_lane[18].receiver
+       2   -0.264      2   7.720   0.876  core.g_lane[18].receiver -> core.framer
+       1   -0.200      7   6.282   2.250  core.framer -> core.framer.g_lane[1]
+Crossing check passed: 6258 paths in 39 listed crossings, all within their bounds and skew limits
+Hold check passed: 84504 endpoint arrivals, worst slack 0.063 ns
+```
 
-Not run for these changes: a route of commit cd63edc at the time of this
-record, grade 8, the 5/2 netlist at grade 7, and seeds other than 2.
+The failing paths are lane 18's word through the frame check into
+`done_crc_ok` (5 levels, 7.1 ns of routing), lane 18's bundle into the
+output framer (2 levels, 7.7 ns of routing) and the output framer's lock
+state into a header register. None of them runs through the scan, and
+route 24 met all of them on this seed. The 7/3 netlist at grade 7 seed 2,
+which met every clock at commit f45ae9c, therefore misses sclk_right at
+commit cd63edc.
+
+| Clock, grade 7 seed 2, 7/3 | Route 24 (commit f45ae9c) | Commit 4e53ed0 | Commit cd63edc |
+|---|---|---|---|
+| clk_proc | 94.50 MHz, slack 0.132 ns | 95.53, 0.246 ns | 97.38, 0.445 ns |
+| sclk_left | 132.45 | 142.03 | 136.18 |
+| sclk_right | 120.31, slack 0.020 ns | 114.81, -0.378 ns | 115.90, -0.296 ns |
+| clk_eth | 132.01 | 140.67 | 135.65 |
+| clk_rx | 151.81 | 160.41 | 152.30 |
+| crossings | passed | passed | passed |
+| hold | 0.094 ns | 0.094 ns | 0.063 ns |
+
+Not run for these changes: grade 8, the 5/2 netlist at grade 7, and seeds
+other than 2.
 
 ## Not run
 
