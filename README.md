@@ -103,7 +103,11 @@ name the run that made them. The out-of-context figures come from
 `runs/ooc`, and the simulation figures from the commit that carries this
 README unless a row names another. The commits after f7f109a change
 testbenches, case files, documents, the model, the host tools and the
-nine-feature measurement, and one comment in the RTL.
+nine-feature measurement, one comment in the RTL, and, in commit cd63edc,
+the link receiver: the frame check is taken back out of the registered tap
+verdict flags, because on the branch's own route it had put lane 29's word
+into `judged_good` through six levels. Route 26 does not include that
+commit, and no route of main has been made since it.
 
 | Requirement | State | Figure and source |
 |---|---|---|
@@ -125,7 +129,8 @@ nine-feature measurement, and one comment in the RTL.
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
 | Release checks | met by release 1.0; release 2.0 run incomplete | route 26, `make release` from a clean clone of commit f7f109a with an empty HOME (`runs/route26`): release-checks passed (coverage 93.7%, 2,815 of 3,004 lines, by the eight CI cases; multiplier, block RAM, netlist smoke and four-state runs as before), netlist switches and netlist clock loss passed, sustained 10,147/0 at both ratios, skew window 2,652/0 at both ratios, full-size clock loss 1,192/0, link sweep 254,454/0; `tb-long` failed on `steer_timeout`; routes as above, exit status 2 after 2.8 hours, each committed seed packed although it missed (1,552,850 and 1,557,305 bytes, not committed). Release 1.0: route 23 (commit 70760f2), exit status 0, bitstream 1,534,208 bytes (not committed) |
 
-`make ci` passed on a clean clone of commit 829d47b with an empty HOME in
+`make ci` passed on a clean clone of commit 63b76df with an empty HOME in
+375 s, and of commit 829d47b in
 344 s (5.7 minutes) while four place-and-route runs held four of the 15
 cores, against the 20 minutes aimed at, and on commit 5beebbb in 428 s at
 a low priority beside eight of them. Commit bef3a2d,
@@ -150,8 +155,12 @@ are targets that have not been met yet, with the best figure so far.
    transmitter, is the next step. The branch that pipelined the scan and
    the timeline routed grade 7 seed 2 at 7/3 without the steering and
    missed sclk_right at 114.81 MHz on lane 29's registered verdict
-   (`word_captured` to `judged_good`, six levels, 8.71 ns), so that path
-   is not yet settled either.
+   (`word_captured` to `judged_good`, six levels, 8.71 ns); with commit
+   cd63edc it still missed at 115.90 MHz on lane 18's frame check into
+   `done_crc_ok`, lane 18's bundle into the output framer and the framer's
+   lock state (`runs/ooc`), so sclk_right at 7/3 is not yet settled either.
+   The lane verdict into the list writes and the timeline's state into the
+   window-tag copies are unchanged.
 2. Grade 7 is built at 7/3 (Specification, Clocks), so 100 MHz (5/2) at
    grade 7 is not a target and is no longer pursued. Its record stays in
    `runs/route24`: the best 5/2 route at grade 7 (commit f45ae9c, seed 1)
