@@ -191,6 +191,33 @@ register for an arrival and for none, so that the compare is read last.
 Yosys proved all 22 signals of the block equal to the version before, and a
 verdict that ignored the compare made the proof fail.
 
+The processing timeline's one LOCKING cycle always follows WAIT, so the tag
+that it loads into every window-tag copy (``lock_next`` when the timeline
+reads next, else ``lock_tag``) is chosen in that WAIT cycle from the values
+that ``lock_take``, ``lock_tag``, ``lock_next`` and ``position_last`` take at
+the same edge, and held in ``locking_tag``. The copies then see one register
+in LOCKING instead of the state decode, ``take_phase`` and ``read_next``,
+which had put six levels before the route across the die (route 26, grade 7
+seed 3, -0.203 ns). A simulation check in the timeline stops the testbench
+if ``locking_tag`` differs from the old choice in a LOCKING cycle; it fired
+on a planted wrong tag for a lock without a kept phase. The unit testbench
+reaches the locks with a kept phase only at the last position of the event,
+so the branch for a kept phase elsewhere is checked by reading, not by a
+run.
+
+The control path's request executor writes its answer buffer through one
+register stage. Its state machine only marks which of its three sources
+(a copied request field, a response byte, a header byte) writes in a cycle,
+while each source's byte, address and copy flag are registered on every
+cycle without an enable; the stage after picks one of them, so the state
+decode no longer reaches the buffer's data and address enables (route 26,
+every seed: the state through three to four levels and 7.4 to 8.6 ns of
+routing into ``response_data``). Every write keeps its order and lands one
+clk_eth cycle later; the last header byte is written long before the
+transmitter reads it. The register bus copies the request address into a
+register of its own before the decode, with one more state before
+``SETTLE``, so a register access takes one clk_eth cycle longer.
+
 Matcher and kinematics to scorer and ranker
 -------------------------------------------
 

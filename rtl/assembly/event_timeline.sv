@@ -269,6 +269,37 @@ module event_timeline
 
   assign read_next = take_phase ? LOCK_POSITION == '0 : position_last;
 
+  // LOCKING lasts one cycle and always follows WAIT, so the tag that it
+  // loads into every copy, read_next ? lock_next : lock_tag, is chosen in
+  // that WAIT cycle, from the values that lock_take, lock_tag, lock_next and
+  // position_last take at the same edge. The copies then see one register
+  // in LOCKING instead of the state decode, take_phase and read_next before
+  // the route across the die (route 26, grade 7 seed 3: six levels from
+  // the state, then 5.3 ns of routing to a copy, -0.203 ns). A simulation
+  // check below compares it with the old choice in every LOCKING cycle.
+  logic [7:0] locking_tag;
+
+  always_ff @(posedge clk)
+    if (state == WAIT) begin
+      logic       take;
+      logic       step;
+      logic       last;
+      take = !(phase_valid && hits_near);
+      step = phase_valid && hits_near && (at_read || position_last);
+      last = !power_up_reset && position_next == 6'(CPE - 1);
+      if (take ? LOCK_POSITION == '0 : last)
+        locking_tag <= step ? target_tag + 8'd2 : target_tag + 8'd1;
+      else
+        locking_tag <= step ? target_tag + 8'd1 : target_tag;
+    end
+
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    if (state == LOCKING && locking_tag != (read_next ? lock_next : lock_tag))
+      $error("event_timeline: LOCKING tag %0d chosen in WAIT, %0d from the lock registers",
+             locking_tag, read_next ? lock_next : lock_tag);
+  // synthesis translate_on
+
   // Choose the select's mode
   // In SEARCH the select is an arrival seen in SEARCH, in SWEEP any hit,
   // and in LOCKED an aligned lane at R that none arrived near the phase,
@@ -290,8 +321,8 @@ module event_timeline
         tag_kept   = target_next;
       WAIT: ;
       LOCKING: begin
-        tag_taken = read_next ? lock_next : lock_tag;
-        tag_kept  = read_next ? lock_next : lock_tag;
+        tag_taken = locking_tag;
+        tag_kept  = locking_tag;
       end
       default: begin
         // The relock for lanes that arrive away from the phase selects;

@@ -80,7 +80,13 @@ module register_bus #(
         drop_count[i] <= drop_count[i] + 1'b1;
     end
 
-  // Decode the address a cycle ahead, it is stable while the request is high
+  // Decode the address a cycle ahead, it is stable while the request is high.
+  // The address is first copied into a register of this block, so that the
+  // route from the executor ends on a flip-flop and the compares start from
+  // one beside them (route 26, grade 7 seed 4: the executor's address
+  // through five levels and 7.0 ns of routing into the decode, -0.542 ns).
+  // The ADDRESS state waits the cycle that the copy takes.
+  logic [15:0] decode_address;
   logic [31:0] scratch;
   logic        local_register;
   logic        read_only_register;
@@ -92,22 +98,25 @@ module register_bus #(
   logic management_register;
   logic select_register;
 
+  always_ff @(posedge clk_eth)
+    decode_address <= bus_address;
+
   always_ff @(posedge clk_eth) begin
-    local_register      <= bus_address == BOARD_ID || bus_address == BUILD || bus_address == SCRATCH
-                        || bus_address == IP_REGISTER;
-    read_only_register  <= bus_address == BOARD_ID || bus_address == BUILD || bus_address == IP_REGISTER;
-    drop_register       <= bus_address >= DROP_FIRST && bus_address <= DROP_LAST;
-    drop_select         <= bus_address[3:0];
-    management_register <= bus_address == STATUS || bus_address == FOREST_SELECT
-                        || (bus_address >= MDIO_COMMAND && bus_address <= PHY_CONTROL);
-    select_register     <= bus_address == FOREST_SELECT;
-    low_address         <= bus_address[2:0];
-    processing_register <= bus_address == 16'h0010 || bus_address == 16'h0011
-                        || (bus_address >= 16'h0020 && bus_address <= 16'h0024)
-                        || bus_address[15:8] == 8'h01
-                        || (bus_address >= 16'h2000 && bus_address <= 16'h2002)
-                        || (bus_address >= 16'h4000 && bus_address <= 16'h47FF)
-                        || bus_address[15];
+    local_register      <= decode_address == BOARD_ID || decode_address == BUILD || decode_address == SCRATCH
+                        || decode_address == IP_REGISTER;
+    read_only_register  <= decode_address == BOARD_ID || decode_address == BUILD || decode_address == IP_REGISTER;
+    drop_register       <= decode_address >= DROP_FIRST && decode_address <= DROP_LAST;
+    drop_select         <= decode_address[3:0];
+    management_register <= decode_address == STATUS || decode_address == FOREST_SELECT
+                        || (decode_address >= MDIO_COMMAND && decode_address <= PHY_CONTROL);
+    select_register     <= decode_address == FOREST_SELECT;
+    low_address         <= decode_address[2:0];
+    processing_register <= decode_address == 16'h0010 || decode_address == 16'h0011
+                        || (decode_address >= 16'h0020 && decode_address <= 16'h0024)
+                        || decode_address[15:8] == 8'h01
+                        || (decode_address >= 16'h2000 && decode_address <= 16'h2002)
+                        || (decode_address >= 16'h4000 && decode_address <= 16'h47FF)
+                        || decode_address[15];
   end
 
   // Pick the local read data a cycle after the decode
@@ -121,8 +130,9 @@ module register_bus #(
     endcase
   end
 
-  // Serve one request at a time, the decode taking two cycles
-  typedef enum logic [2:0] {IDLE, SETTLE, DECODE, PROCESSING, MANAGEMENT} state_t;
+  // Serve one request at a time, the address copy taking one cycle and the
+  // decode two
+  typedef enum logic [2:0] {IDLE, ADDRESS, SETTLE, DECODE, PROCESSING, MANAGEMENT} state_t;
 
   state_t      state;
 
@@ -146,7 +156,10 @@ module register_bus #(
         // The request is still high in the cycle of bus_ack
         IDLE:
           if (bus_request && !bus_ack)
-            state <= SETTLE;
+            state <= ADDRESS;
+
+        ADDRESS:
+          state <= SETTLE;
 
         SETTLE:
           state <= DECODE;

@@ -213,6 +213,30 @@ module request_executor #(
 
   assign response_bytes = {operation | 8'h80, 7'd0, status, bus_address, result};
 
+  // Answer buffer writes leave through one register stage. The state
+  // machine only marks which of its three sources writes in a cycle; every
+  // source's byte, address and gate are registered on every cycle without an
+  // enable, and the stage after picks one of them. The state decode thus never
+  // reaches the buffer's data or address, and the writes keep their order,
+  // one cycle later.
+  logic       write_fields;
+  logic       write_result;
+  logic       write_template;
+  logic       fields_copied;
+  logic       template_copied;
+  logic [7:0] fields_byte;
+  logic [7:0] result_byte;
+  logic [7:0] template_byte_held;
+  logic [5:0] fields_place;
+  logic [9:0] result_address;
+  logic [9:0] template_address;
+
+  initial begin
+    write_fields   = 1'b0;
+    write_result   = 1'b0;
+    write_template = 1'b0;
+  end
+
   // Hand a frame back when it is done, or rewind to its start on a reset
   assign fifo_release = !in_reset && state == RELEASE && fetch_done;
   assign fifo_restore = in_reset;
@@ -253,8 +277,28 @@ module request_executor #(
   assign entry_place = PLACES[7 * {kind, field_index} +: 7];
 
   always_ff @(posedge clk_eth) begin
+    fields_byte        <= fifo_read_data;
+    fields_copied      <= entry_place[6];
+    fields_place       <= entry_place[5:0];
+    result_byte        <= response_bytes[3'd7 - byte_index];
+    result_address     <= {7'(request_index) + 7'd6, byte_index};
+    template_byte_held <= template_byte;
+    template_copied    <= template_entry[10:8] != COPIED;
+    template_address   <= 10'(template_index) + 10'd2;
+
+    response_write <= write_fields && fields_copied || write_result
+                   || write_template && template_copied;
+    response_address <= write_fields ? 10'(fields_place)
+                      : write_result ? result_address : template_address;
+    response_data    <= write_fields ? fields_byte
+                      : write_result ? result_byte : template_byte_held;
+  end
+
+  always_ff @(posedge clk_eth) begin
     send           <= 1'b0;
-    response_write <= 1'b0;
+    write_fields   <= 1'b0;
+    write_result   <= 1'b0;
+    write_template <= 1'b0;
 
     // Keep a flag of a nonzero count beside the count
     if (fetch_read) begin
@@ -319,9 +363,7 @@ module request_executor #(
           if (arrived) begin
             field_index      <= field_index + 1'b1;
             held_byte        <= fifo_read_data;
-            response_write   <= entry_place[6];
-            response_address <= 10'(entry_place[5:0]);
-            response_data    <= fifo_read_data;
+            write_fields     <= 1'b1;
             word <= {held_byte, fifo_read_data};
             if (field_index == 5'd7 || field_index == 5'd9)
               word_ready <= 1'b1;
@@ -368,9 +410,7 @@ module request_executor #(
           end
 
         RESPOND: begin
-          response_write   <= 1'b1;
-          response_address <= {7'(request_index) + 7'd6, byte_index};
-          response_data    <= response_bytes[3'd7 - byte_index];
+          write_result     <= 1'b1;
           byte_index       <= byte_index + 1'b1;
           if (byte_index == 3'd7) begin
             if (last_request)
@@ -417,11 +457,7 @@ module request_executor #(
           compose_index  <= compose_index + 1'b1;
           compose_marker <= compose_marker << 1;
           compose_valid  <= compose_index <= (kind == ENTRY_UDP ? 6'd45 : 6'd41);
-          if (compose_valid) begin
-            response_write   <= template_entry[10:8] != COPIED;
-            response_address <= 10'(template_index) + 10'd2;
-            response_data    <= template_byte;
-          end
+          write_template <= compose_valid;
           if (compose_valid && template_index == (kind == ENTRY_UDP ? 6'd45 : 6'd41))
             state <= FILL;
         end
