@@ -84,6 +84,7 @@ class Directive:
 class Case:
     seed: int = 0
     events: int = 0
+    features: int = 8
     kind: str = "mixed"
     track_window: int = 32
     jet_cone: int = 128
@@ -158,6 +159,10 @@ def parse_case(path):
                 if len(words) != 2:
                     raise CaseError(f"{key} takes one number")
                 setattr(case, key, int(words[1]))
+            elif key == "features":
+                if len(words) != 2 or words[1] not in ("8", "9"):
+                    raise CaseError("features is 8 or 9, the NF of the testbench build")
+                case.features = int(words[1])
             elif key == "kind":
                 if len(words) != 2 or words[1] not in KINDS:
                     raise CaseError(f"kind must be one of {', '.join(KINDS)}")
@@ -211,12 +216,12 @@ def initial_setup(case):
     writes += forest_module.to_register_words(forests[0], 1) + [(FOREST_SELECT, 1)]
     if len(forests) == 2:
         writes += forest_module.to_register_words(forests[1], 0)
-    config = Config()
+    config = Config(nf=case.features)
     for name, forest in zip(case.forests or ["default"], forests):
         try:
             forest_module.check_scorer(forest, config.nf)
         except ValueError as error:
-            raise CaseError(f"forest {name}: {error}") from None
+            raise CaseError(f"forest {name}: {error} (the case sets features {case.features})") from None
     for address, data in writes:
         if config.write(address, data):
             raise CaseError(f"initial write {address:04x} refused")
@@ -471,7 +476,8 @@ def main(argv=None):
     options = parser.parse_args(argv)
     try:
         case = parse_case(options.case)
-        print(f"{options.case}: {case.events} events, seed {case.seed}, kind {case.kind}, warmup {case.warmup}")
+        print(f"{options.case}: {case.events} events, seed {case.seed}, kind {case.kind}, warmup {case.warmup}, "
+              f"NF {case.features}")
         counts = write_vectors(case, options.out)
     except (CaseError, OSError) as error:
         # Remove partial outputs, so that a testbench run cannot pick them up.

@@ -1,0 +1,135 @@
+# Vector writer at eight and nine features
+
+import os
+
+import numpy
+import pytest
+
+from model import forest, vectors
+from model.board import process_event
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES = os.path.join(ROOT, "tests", "cases")
+QUALITY_CASE = os.path.join(CASES, "quality.txt")
+QUALITY_FILE = os.path.join(CASES, "forest_quality.json")
+
+
+def write_case(tmp_path, text, name="case.txt"):
+    path = tmp_path / name
+    path.write_text(text)
+    return str(path)
+
+
+def read_outputs(folder):
+    return {name: open(os.path.join(folder, name)).read() for name in vectors.OUTPUTS}
+
+
+def case_features(case, bank):
+    # Features of the valid muons in the events that only the given bank scores
+    _, config = vectors.initial_setup(case)
+    states = vectors.config_states(case, config)
+    rng = numpy.random.default_rng(case.seed)
+    rows = []
+    for number in range(case.events):
+        frames = vectors.event_frames(case, rng, number, config)
+        configs = vectors.possible_configs(states, number, case.settle)
+        if number < case.warmup or [state.active_bank for state in configs] != [bank]:
+            continue
+        result = process_event(frames, number % 256, configs[0])
+        rows += [values for values in result.features if values is not None]
+    return rows
+
+
+# case line
+
+def test_features_line_sets_the_scorer(tmp_path):
+    case = vectors.parse_case(write_case(tmp_path, "events 2\nfeatures 9\n"))
+    assert case.features == 9
+    assert vectors.initial_setup(case)[1].nf == 9
+    case = vectors.parse_case(write_case(tmp_path, "events 2\n"))
+    assert case.features == 8
+    assert vectors.initial_setup(case)[1].nf == 8
+
+
+@pytest.mark.parametrize("line", ["features 10", "features 7", "features", "features 9 9", "features nine"])
+def test_features_line_refused(tmp_path, line):
+    with pytest.raises(vectors.CaseError, match="features is 8 or 9"):
+        vectors.parse_case(write_case(tmp_path, f"events 2\n{line}\n"))
+
+
+# forest refusal follows the case's count
+
+def test_nine_feature_forest_refused_only_at_eight(tmp_path):
+    text = f"events 2\nforest default\nforest {QUALITY_FILE}\n"
+    eight = vectors.parse_case(write_case(tmp_path, text))
+    with pytest.raises(vectors.CaseError, match="needs 9 features and the scorer has 8"):
+        vectors.initial_setup(eight)
+    nine = vectors.parse_case(write_case(tmp_path, "features 9\n" + text))
+    writes, config = vectors.initial_setup(nine)
+    assert config.banks[0].trees == forest.load(QUALITY_FILE).trees and config.active_bank == 1
+    assert len(writes) == 2 + 2 * 992 + 1
+
+
+def test_refusal_leaves_no_vectors(tmp_path):
+    out = tmp_path / "out"
+    path = write_case(tmp_path, f"events 2\nforest {QUALITY_FILE}\n")
+    assert vectors.main(["--case", path, "--out", str(out)]) == 1
+    assert not any((out / name).exists() for name in vectors.OUTPUTS)
+
+
+# eight-feature vectors do not depend on the build
+
+def test_eight_feature_case_alike_at_both_counts(tmp_path):
+    text = open(os.path.join(CASES, "smoke.txt")).read()
+    folders = []
+    for count in (8, 9):
+        folder = tmp_path / f"nf{count}"
+        path = write_case(tmp_path, f"features {count}\n{text}", f"smoke{count}.txt")
+        assert vectors.main(["--case", path, "--out", str(folder)]) == 0
+        folders.append(read_outputs(folder))
+    assert folders[0] == folders[1]
+
+
+# the quality case
+
+def test_quality_case_switches_to_the_nine_feature_bank():
+    case = vectors.parse_case(QUALITY_CASE)
+    assert case.features == 9
+    _, config = vectors.initial_setup(case)
+    assert config.banks[0].trees == forest.load(QUALITY_FILE).trees
+    assert config.banks[1].trees == forest.load(vectors.DEFAULT_FOREST).trees
+    selects = [(directive.event, directive.args["bank"]) for directive in case.directives
+               if directive.name == "select"]
+    assert selects[0][1] == 0 and selects[0][0] > case.warmup + case.settle
+    assert selects[-1][1] == 1 and selects[-1][0] + case.settle < case.events
+
+
+def test_quality_case_sends_quality_splits_both_ways():
+    case = vectors.parse_case(QUALITY_CASE)
+    quality_forest = forest.load(QUALITY_FILE)
+    rows = case_features(case, 0)
+    qualities = {values[forest.QUALITY_FEATURE] for values in rows}
+    assert qualities == set(range(16))
+
+    # follow each candidate down every tree and count the quality splits it reaches
+    right = left = 0
+    for values in rows:
+        for tree in quality_forest.trees:
+            node = 1
+            for _ in range(forest.DEPTH):
+                goes_right = values[tree.feature[node]] > tree.threshold[node]
+                if tree.feature[node] == forest.QUALITY_FEATURE:
+                    right += goes_right
+                    left += not goes_right
+                node = 2 * node + goes_right
+    assert right >= 1000 and left >= 1000
+
+    # the quality forest scores differently once the quality code reads 0
+    changed = sum(forest.evaluate(quality_forest, values) != forest.evaluate(quality_forest, values[:8])
+                  for values in rows)
+    assert changed >= len(rows) // 2
+
+
+def test_quality_case_checks_events_of_both_forests():
+    case = vectors.parse_case(QUALITY_CASE)
+    assert len(case_features(case, 0)) >= 300 and len(case_features(case, 1)) >= 100
