@@ -19,7 +19,7 @@ STAGE = $(PYTHON) tools/stage.py
 export CCACHE_DIR ?= $(CURDIR)/build/ccache
 export CCACHE_BASEDIR ?= $(CURDIR)
 
-.PHONY: all ci unit mutants lint test-model test-host test-tools test-constraints check-constraints vectors tb tb-long synth crossings pack pnr pnr-grades routes ooc clean
+.PHONY: all ci unit mutants lint test-model test-host test-tools test-constraints check-constraints vectors tb tb-nf9 tb-long synth crossings pack pnr pnr-grades routes ooc clean
 
 all: ci
 
@@ -27,7 +27,7 @@ all: ci
 # and prints the log of every stage that fails
 UNITS = matcher scorer ranker assembler spy monitors link
 CI_STAGES = lint test-model test-host test-tools test-constraints check-constraints \
-  $(addprefix unit-,$(UNITS)) tb synth crossings pack mutants
+  $(addprefix unit-,$(UNITS)) tb tb-nf9 synth crossings pack mutants
 
 ci:
 	rm -rf build/ci
@@ -40,7 +40,7 @@ ci:
 # Synthesis runs once for the stages that read its netlist. The planted-fault
 # copies start after the testbench has filled the compiler cache.
 ci-crossings ci-pack: ci-synth
-ci-mutants: ci-tb
+ci-mutants: ci-tb ci-tb-nf9
 
 # The short stages run at a lower priority, so that synthesis and the
 # testbench chain keep their cores while the unit testbenches compile
@@ -99,6 +99,19 @@ vectors:
 tb:
 	$(MAKE) vectors CASES="$(TB_CASES)"
 	TB_JOBS=$(words $(TB_CASES)) sh tb/top/run.sh $(TB_CASES)
+
+# The nine-feature build: the bank switch to the quality forest and back,
+# the quality forest through the spy comparison, and the eight-feature smoke
+# vectors, which must pass unchanged. The launch must not move from the
+# eight-feature figure.
+NF9_CASES = quality quality_spy smoke
+NF9_LATENCY = latency 287.00 UI (71.75 words)
+
+tb-nf9:
+	$(MAKE) vectors CASES="$(NF9_CASES)"
+	TB_BUILD=build/tb_top_nf9 TB_FLAGS=-GNF=9 TB_SPY_CASES="quality_spy smoke" TB_JOBS=$(words $(NF9_CASES)) \
+	  sh tb/top/run.sh $(NF9_CASES)
+	for case in $(NF9_CASES); do grep -F "$(NF9_LATENCY)" build/tb_top_nf9/$$case.seed$${SEED:-1}.log || exit 1; done
 
 # The PLL model test, clock losses and PLL lock losses, restarts whose phase
 # search never aligns, the skew case with the lane timing and the left lane

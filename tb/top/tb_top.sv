@@ -74,6 +74,7 @@ module tb_top #(
   localparam real ETH_CYCLE  = 1000.0 / 125.0;
 
   localparam logic [15:0] BOARD_ID      = 16'h0000;
+  localparam logic [15:0] BUILD         = 16'h0001;
   localparam logic [15:0] STATUS        = 16'h0003;
   localparam logic [15:0] TRACK_WINDOW  = 16'h0010;
   localparam logic [15:0] JET_CONE      = 16'h0011;
@@ -1109,6 +1110,13 @@ module tb_top #(
           $sformatf("BOARD_ID answered %h %s", responses.size() ? responses[0] : 64'h0, error));
     if (host.udp) $display("[%0.3f us] control over UDP", $realtime / 1000.0);
     else $display("[%0.3f us] control in raw EtherType 0x88B5 frames", $realtime / 1000.0);
+
+    // check the build's feature count and event length
+    read_register(BUILD, data, status);
+    check(status == 8'd0 && data[3:0] == 4'(NF) && data[7:4] == 4'(18 * PROC_RATIO_NUM / PROC_RATIO_DEN - 40),
+          $sformatf("BUILD reads %h with status %0d, NF %0d and %0d cycles per event expected", data, status, NF,
+                    18 * PROC_RATIO_NUM / PROC_RATIO_DEN));
+    $display("[%0.3f us] BUILD reads %h, %0d scorer features", $realtime / 1000.0, data, data[3:0]);
 
     // load the inactive bank while the lanes align, but select only once the timeline runs
     select_word = forest_address.size();
