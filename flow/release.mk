@@ -73,6 +73,17 @@ tb-sustained:
 	sh tb/top/run.sh sustained
 	TB_BUILD=build/tb_top_73 TB_FLAGS="-GPROC_RATIO_NUM=7 -GPROC_RATIO_DEN=3" sh tb/top/run.sh sustained
 
+# The same on the nine-feature build with the quality forest, at both ratios,
+# each log reporting the eight-feature launch
+.PHONY: tb-sustained-nf9
+RELEASE_PARTS += tb-sustained-nf9
+tb-sustained-nf9:
+	$(MAKE) --no-print-directory vectors CASES=quality_sustained
+	TB_BUILD=build/tb_top_nf9 TB_FLAGS=-GNF=9 sh tb/top/run.sh quality_sustained
+	grep -F "$(NF9_LATENCY)" build/tb_top_nf9/quality_sustained.seed$${SEED:-1}.log
+	TB_BUILD=build/tb_top_nf9_73 TB_FLAGS="-GNF=9 -GPROC_RATIO_NUM=7 -GPROC_RATIO_DEN=3" sh tb/top/run.sh quality_sustained
+	grep -F "$(NF9_LATENCY)" build/tb_top_nf9_73/quality_sustained.seed$${SEED:-1}.log
+
 # Bitstream of the committed seed, not committed. The release packs the
 # seed's routed configuration even when a clock misses, so that the packing
 # is shown, and fails if any seed missed.
