@@ -430,6 +430,47 @@ def model_features(rng, nf, count):
     return rows[:count]
 
 
+QUALITY_WEIGHTS = [1 << bit for bit in range(9)] + [-512]
+
+
+def sweep_forest(thresholds):
+    # Every split but the roots of the weighted trees always goes left, so a
+    # right root reaches leaf 8 and the score holds one bit per root decision
+    forest = forest_module.Forest()
+    for tree in forest.trees:
+        tree.threshold = [forest_module.PAD_THRESHOLD] * 16
+        tree.leaf = [0] * 16
+    for tree, (weight, threshold) in zip(forest.trees, zip(QUALITY_WEIGHTS, thresholds)):
+        tree.feature[1] = forest_module.QUALITY_FEATURE
+        tree.threshold[1] = threshold
+        tree.leaf[8] = weight
+    return forest
+
+
+def quality_sweep(target, rng, nf):
+    # Test every quality code against every threshold of a quality split, ten
+    # thresholds per select, with the root words rewritten in the idle bank
+    loaded = set()
+    group = len(QUALITY_WEIGHTS)
+    for first in range(0, 256, group):
+        thresholds = [min(255, first + offset) for offset in range(group)]
+        bank = 1 - target.active
+        if bank in loaded:
+            for tree, threshold in enumerate(thresholds):
+                target.write(bank, tree, 1, (forest_module.QUALITY_FEATURE << 8) | threshold)
+        else:
+            target.load(sweep_forest(thresholds), bank)
+            loaded.add(bank)
+        target.read(bank, 0, 1)
+        target.select(bank)
+        for half in range(2):
+            rows = [random_features(rng, nf) for _ in range(NUM_MUONS)]
+            if nf > forest_module.QUALITY_FEATURE:
+                for slot, values in enumerate(rows):
+                    values[forest_module.QUALITY_FEATURE] = half * NUM_MUONS + slot
+            target.event(rows)
+
+
 def write_scorer(folder, seed, nf):
     rng = numpy.random.default_rng(seed + nf)
     target = ForestTarget(nf)
@@ -508,6 +549,8 @@ def write_scorer(folder, seed, nf):
         events(20, "random")
         if index == 2:
             events(10, "model")
+
+    quality_sweep(target, rng, nf)
 
     path = os.path.join(folder, f"scorer_nf{nf}.txt")
     with open(path, "w") as handle:

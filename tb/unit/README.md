@@ -113,6 +113,16 @@ write while a select is pending are refused and change nothing, that
 that bits above 11 of a written word are dropped. Feature 8 of the NF = 9
 build is the 4-bit quality code, so its random values stay below 16.
 
+The sequence ends with a sweep of the quality split. Ten trees split on
+feature 8 at their roots, every other split always goes left, and a root
+that goes right adds 1, 2, 4 and so on up to 256, or −512 for the tenth
+tree, so the score shows each root decision as one bit. Each select
+carries ten new thresholds into the idle bank, and two events present the
+quality codes 0 to 15 in the eight slots. The 26 selects cover every
+threshold from 0 to 255, so every pair of quality code and threshold is
+compared with the model at NF 9. The same sequence at NF 8 must score 0
+throughout, because feature 8 is then 0.
+
 ## Ranker
 
 The testbench presents eight candidates at `POS_FEATURES` and their scores
