@@ -3,6 +3,8 @@
 
 draw: pick new lines at random and give each a fault from the fixed operator
       list, appending rows to the table (rows are never removed by a draw).
+      With --lines FILE:FIRST-LAST the lines are drawn from those ranges only,
+      so that a change can get rows of its own in the logic it adds.
 run:  apply every row of the table to its own copy of the repository, run the
       check that covers the file and report the faults that survive.
 """
@@ -39,13 +41,15 @@ OPERATORS = [
 
 CHECKS = [
     ("constraints/", ["python3", "tools/check_constraints.py", "--grade", "8", "constraints/slt_top.lpf"]),
-    ("rtl/match/", ["sh", "tb/unit/run.sh", "matcher"]),
-    ("rtl/score/", ["sh", "tb/unit/run.sh", "scorer"]),
+    ("rtl/match/", ["sh", "-c", "sh tb/unit/run.sh matcher && make -s tb-nf9"]),
+    ("rtl/score/", ["sh", "-c", "sh tb/unit/run.sh scorer && make -s tb-nf9"]),
     ("rtl/output/ranker.sv", ["sh", "tb/unit/run.sh", "ranker"]),
     ("rtl/monitor/spy", ["sh", "tb/unit/run.sh", "spy"]),
     ("rtl/monitor/lane_monitors", ["sh", "tb/unit/run.sh", "monitors"]),
     ("rtl/assembly/", ["sh", "-c", "sh tb/unit/run.sh assembler && make -s tb"]),
     ("rtl/", ["make", "-s", "tb"]),
+    ("model/forest.py", ["sh", "-c", "python3 -m pytest -q tests/model tests/host && make -s tb-nf9"]),
+    ("tools/host/", ["sh", "-c", "python3 -m pytest -q tests/host && make -s tb-nf9"]),
 ]
 
 
@@ -88,19 +92,34 @@ def read_table():
     return rows
 
 
-def draw(count, seed, constraint_rows):
+def parse_ranges(texts):
+    ranges = {}
+    for text in texts:
+        match = re.fullmatch(r"(.+):(\d+)-(\d+)", text)
+        if not match or int(match.group(2)) > int(match.group(3)):
+            sys.exit(f"mutants: a line range is FILE:FIRST-LAST, not {text!r}")
+        check_for(match.group(1))
+        ranges.setdefault(match.group(1), []).append((int(match.group(2)), int(match.group(3))))
+    return ranges
+
+
+def draw(count, seed, constraint_rows, line_ranges=()):
     rows = read_table()
     rng = random.Random(seed)
-    files = candidate_files()
+    ranges = parse_ranges(line_ranges)
+    files = sorted(ranges) if ranges else candidate_files()
     chosen = []
-    wanted = [("constraints/", constraint_rows), ("rtl/", count - constraint_rows)]
+    wanted = [("constraints/", constraint_rows), ("", count - constraint_rows)] if ranges else \
+        [("constraints/", constraint_rows), ("rtl/", count - constraint_rows)]
     for prefix, number in wanted:
         pool = []
         for name in files:
-            if not name.startswith(prefix):
+            if not name.startswith(prefix) or (prefix == "" and name.startswith("constraints/")):
                 continue
             committed = subprocess.run(["git", "show", f"HEAD:{name}"], capture_output=True, text=True, check=True).stdout
             for number_in_file, text in enumerate(committed.splitlines(), 1):
+                if ranges and not any(first <= number_in_file <= last for first, last in ranges[name]):
+                    continue
                 operators = [op for op in OPERATORS if applicable(op, text)]
                 if prefix == "constraints/":
                     operators = [op for op in operators if op[0] in ("frequency-half", "pin-move")]
@@ -266,6 +285,7 @@ def main():
     draw_parser.add_argument("--count", type=int, default=3)
     draw_parser.add_argument("--constraints", type=int, default=1)
     draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--lines", action="append", default=[], metavar="FILE:FIRST-LAST")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     run_parser.add_argument("--jobs", type=int, default=4)
@@ -274,7 +294,7 @@ def main():
     if args.command == "relocate":
         return relocate()
     if args.command == "draw":
-        draw(args.count, args.seed, args.constraints)
+        draw(args.count, args.seed, args.constraints, args.lines)
         return 0
     return run(set(args.ids), args.jobs)
 
