@@ -12,6 +12,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 CASES = os.path.join(ROOT, "tests", "cases")
 QUALITY_CASE = os.path.join(CASES, "quality.txt")
 QUALITY_FILE = os.path.join(CASES, "forest_quality.json")
+PADDED_FILE = os.path.join(CASES, "forest_padded.json")
+SHALLOW_FILE = os.path.join(CASES, "forest_shallow.json")
 
 
 def write_case(tmp_path, text, name="case.txt"):
@@ -90,6 +92,26 @@ def test_eight_feature_case_alike_at_both_counts(tmp_path):
     assert folders[0] == folders[1]
 
 
+# the padded file is the shallow forest with its padding on index 8
+
+def test_padded_file_scores_as_the_shallow_forest():
+    padded, shallow = forest.load(PADDED_FILE), forest.load(SHALLOW_FILE)
+    assert padded.features == 8
+    moved = 0
+    for padded_tree, shallow_tree in zip(padded.trees, shallow.trees):
+        assert padded_tree.threshold == shallow_tree.threshold and padded_tree.leaf == shallow_tree.leaf
+        for node in range(1, forest.NUM_SPLITS + 1):
+            if padded_tree.feature[node] != shallow_tree.feature[node]:
+                assert padded_tree.feature[node] == forest.QUALITY_FEATURE
+                assert padded_tree.threshold[node] == forest.PAD_THRESHOLD
+                moved += 1
+    assert moved == 256
+    rows = case_features(vectors.parse_case(QUALITY_CASE), 1)
+    assert {values[forest.QUALITY_FEATURE] for values in rows} == set(range(16))
+    for values in rows:
+        assert forest.evaluate(padded, values) == forest.evaluate(shallow, values)
+
+
 # the quality case
 
 def test_quality_case_switches_to_the_nine_feature_bank():
@@ -97,7 +119,7 @@ def test_quality_case_switches_to_the_nine_feature_bank():
     assert case.features == 9
     _, config = vectors.initial_setup(case)
     assert config.banks[0].trees == forest.load(QUALITY_FILE).trees
-    assert config.banks[1].trees == forest.load(vectors.DEFAULT_FOREST).trees
+    assert config.banks[1].trees == forest.load(PADDED_FILE).trees
     selects = [(directive.event, directive.args["bank"]) for directive in case.directives
                if directive.name == "select"]
     assert selects[0][1] == 0 and selects[0][0] > case.warmup + case.settle
