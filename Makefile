@@ -90,7 +90,7 @@ CASES ?= $(TB_CASES)
 
 vectors:
 	for case in $(CASES); do \
-	  $(STAGE) --stamp build/stamps/vectors-$$case --inputs tests/cases/$$case.txt $$(find model -name '*.py') $$(find tests/cases -name '*.events') \
+	  $(STAGE) --stamp build/stamps/vectors-$$case --inputs tests/cases/$$case.txt $$(find model -name '*.py') $$(find tests/cases -name '*.events' -o -name 'forest_*.json') \
 	    --outputs build/vectors/$$case/expect.txt -- \
 	    $(PYTHON) -m model.vectors --case tests/cases/$$case.txt --out build/vectors/$$case || exit 1; \
 	done
@@ -111,7 +111,10 @@ tb-nf9:
 	$(MAKE) vectors CASES="$(NF9_CASES)"
 	TB_BUILD=build/tb_top_nf9 TB_FLAGS=-GNF=9 TB_SPY_CASES="quality_spy smoke" TB_JOBS=$(words $(NF9_CASES)) \
 	  sh tb/top/run.sh $(NF9_CASES)
-	for case in $(NF9_CASES); do grep -F "$(NF9_LATENCY)" build/tb_top_nf9/$$case.seed$${SEED:-1}.log || exit 1; done
+	for case in $(NF9_CASES); do \
+	  grep -F "$(NF9_LATENCY)" build/tb_top_nf9/$$case.seed$${SEED:-1}.log \
+	    || { echo "tb-nf9: case $$case did not launch at 287.00 UI"; echo "0 passed, 1 failed"; exit 1; }; \
+	done
 
 # The PLL model test, clock losses and PLL lock losses, restarts whose phase
 # search never aligns, the skew case with the lane timing and the left lane

@@ -80,9 +80,11 @@ RELEASE_PARTS += tb-sustained-nf9
 tb-sustained-nf9:
 	$(MAKE) --no-print-directory vectors CASES=quality_sustained
 	TB_BUILD=build/tb_top_nf9 TB_FLAGS=-GNF=9 sh tb/top/run.sh quality_sustained
-	grep -F "$(NF9_LATENCY)" build/tb_top_nf9/quality_sustained.seed$${SEED:-1}.log
+	grep -F "$(NF9_LATENCY)" build/tb_top_nf9/quality_sustained.seed$${SEED:-1}.log \
+	  || { echo "tb-sustained-nf9: 5/2 did not launch at 287.00 UI"; echo "0 passed, 1 failed"; exit 1; }
 	TB_BUILD=build/tb_top_nf9_73 TB_FLAGS="-GNF=9 -GPROC_RATIO_NUM=7 -GPROC_RATIO_DEN=3" sh tb/top/run.sh quality_sustained
-	grep -F "$(NF9_LATENCY)" build/tb_top_nf9_73/quality_sustained.seed$${SEED:-1}.log
+	grep -F "$(NF9_LATENCY)" build/tb_top_nf9_73/quality_sustained.seed$${SEED:-1}.log \
+	  || { echo "tb-sustained-nf9: 7/3 did not launch at 287.00 UI"; echo "0 passed, 1 failed"; exit 1; }
 
 # Bitstream of the committed seed, not committed. The release packs the
 # seed's routed configuration even when a clock misses, so that the packing
