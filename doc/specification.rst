@@ -295,7 +295,11 @@ variable ``NF`` (8 by default, ``make synth NF=9``). This one parameter
 reaches the kinematics, the scorer and BUILD bits 3:0, so BUILD always shows
 the count that the scorer was built with, and the scorer stops elaboration
 for any value other than 8 or 9. The third release is built with ``NF`` 9 at
-both grades and must meet the clock targets of both ratios.
+both grades and must meet the clock targets of both ratios. The top-level
+testbench passes its own parameter ``NF`` to ``slt_top``, 8 unless it is
+built with ``TB_FLAGS=-GNF=9`` as ``make tb-nf9`` does, and a case file gives
+the count that its vectors are written for with a ``features`` line, 8 by
+default (Verification document, Nine-feature build).
 
 The change from 8 to 9 features is confined to the scorer's feature select
 and the forest files:
@@ -408,8 +412,8 @@ elsewhere is held only to the rules above.
 The tables on the board hold no feature count. A forest of ``features`` F
 loads only into a scorer whose ``NF`` is F or more. The host tool reads BUILD
 and refuses a nine-feature forest on an eight-feature build before it writes
-any table word. The top-level testbench is built with ``NF`` 8, and the
-vector writer refuses a nine-feature forest for it.
+any table word. The vector writer applies the same rule with the ``NF`` of
+the case, so it refuses a nine-feature forest for a case of eight features.
 
 Ranking and output frame
 ------------------------

@@ -16,32 +16,36 @@ You run the model tests from the repository root with ``make test-model`` or
 ``python3 -m pytest -q tests/model``. They need pytest and numpy and take
 about ten seconds.
 
-=================== ==========================================================================
-File                What it checks
-=================== ==========================================================================
-test_frames.py      CRC-16 check value 0x29B1, frame layout, a failed CRC for every single
-                    flipped bit of a frame, word order on the wire, hex round trips
-test_records.py     field positions of the four record kinds, round trips, reserved bits
-                    ignored, object order in the payload
-test_event.py       dealing of tracks by φ rank, lane mapping, cleared valid bits of emptied
-                    lanes
-test_matcher.py     φ wrap across 0, saturation at ±255, the strict window, track and jet
-                    ties, sector boundaries, home sector, scan order, the scan-rule miss,
-                    sparse and dense events, emptied lanes in the boundaries, and the scan
-                    against generated events
-test_kinematics.py  pTrel and impact significance examples and sweeps, the sine table file,
-                    the eight and nine features
-test_forest.py      node walk, the ``>`` rule, feature indices at or above NF, padded
-                    splits, score saturation, the register image of both banks
-test_ranking.py     ranking key order and slot order on equal keys
-test_board.py       whole events: lane flags, emptying, output frames, the window and cone
-                    write above 255, forest write rules
-test_quality.py     a quality split at every threshold 0 to 255 for every quality code,
-                    through the register image and whole events at NF 9, indices at or
-                    above NF at both builds, eight-feature forests alike at NF 8 and 9 and
-                    loaded from files without the ``features`` key, nine-feature file
-                    round trips and refusals, training on a quality-only label
-=================== ==========================================================================
+========================= ==========================================================================
+File                      What it checks
+========================= ==========================================================================
+test_frames.py            CRC-16 check value 0x29B1, frame layout, a failed CRC for every single
+                          flipped bit of a frame, word order on the wire, hex round trips
+test_records.py           field positions of the four record kinds, round trips, reserved bits
+                          ignored, object order in the payload
+test_event.py             dealing of tracks by φ rank, lane mapping, cleared valid bits of emptied
+                          lanes
+test_matcher.py           φ wrap across 0, saturation at ±255, the strict window, track and jet
+                          ties, sector boundaries, home sector, scan order, the scan-rule miss,
+                          sparse and dense events, emptied lanes in the boundaries, and the scan
+                          against generated events
+test_kinematics.py        pTrel and impact significance examples and sweeps, the sine table file,
+                          the eight and nine features
+test_forest.py            node walk, the ``>`` rule, feature indices at or above NF, padded
+                          splits, score saturation, the register image of both banks
+test_ranking.py           ranking key order and slot order on equal keys
+test_board.py             whole events: lane flags, emptying, output frames, the window and cone
+                          write above 255, forest write rules
+test_quality.py           a quality split at every threshold 0 to 255 for every quality code,
+                          through the register image and whole events at NF 9, indices at or
+                          above NF at both builds, eight-feature forests alike at NF 8 and 9 and
+                          loaded from files without the ``features`` key, nine-feature file
+                          round trips and refusals, training on a quality-only label
+test_vectors_features.py  the case's ``features`` line, a nine-feature forest refused only for
+                          a case of 8, the smoke vectors alike at 8 and 9, the padded file
+                          against the shallow forest, and the quality case: every quality
+                          code in its events and its quality splits reached both ways
+========================= ==========================================================================
 
 The count of tracks lost by the sector lists runs over 600 generated events
 of all three kinds with seed 46. The generator seldom fills all 96 track

@@ -64,9 +64,10 @@ split word is stored as written, and `forest.evaluate` compares a quality
 split with the whole 8-bit threshold.
 
 `Config.nf` is the scorer's build parameter, and `forest.check_scorer`
-refuses a forest that needs more features than it. The vector writer applies
-it with `nf` 8, the testbench build, so a case cannot name
-`forest_quality.json`.
+refuses a forest that needs more features than it. The vector writer takes
+`nf` from the case's `features` line, so a case can name
+`forest_quality.json` only with `features 9`, and its vectors are for a
+testbench built with NF 9.
 
 ## Case files
 
@@ -75,6 +76,7 @@ with `#` are comments. An unknown line is an error.
 
 | Line | Default | Meaning |
 |---|---|---|
+| `features N` | 8 | NF of the testbench build, 8 or 9; the model scores with it, and a nine-feature forest needs 9 |
 | `seed N` | 0 | seed of the event generator (numpy `default_rng`) |
 | `events N` | | number of events, tags are the event number modulo 256 |
 | `kind K` | mixed | `b`, `light` or `mixed` generated events |
