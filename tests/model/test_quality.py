@@ -240,6 +240,14 @@ LOAD_RULES = [
 ]
 
 
+# Every split of every tree is held to the rule, the last ones of the table included
+@pytest.mark.parametrize("node", range(1, 16))
+@pytest.mark.parametrize("tree", (0, 31))
+def test_quality_split_refused_at_every_node(tree, node, tmp_path):
+    with pytest.raises(ValueError, match=f"tree {tree} node {node} splits on feature 8 at threshold 14"):
+        forest.load(edited_file(tmp_path, 8, tree, node, 8, 14))
+
+
 @pytest.mark.parametrize("features, tree, node, index, threshold, loads", LOAD_RULES)
 def test_load_rules_of_feature_index(features, tree, node, index, threshold, loads, tmp_path):
     path = edited_file(tmp_path, features, tree, node, index, threshold)
