@@ -323,8 +323,10 @@ First review
      - ``tests/model/test_quality.py``: 0x080A and 0x0F0A kept as written
        and scored with every quality at NF 8 and 9; ``tests/host``: index
        15 loaded and read back on both builds; ``make unit-scorer`` reads
-       split words with random indices 0 to 15 at NF 8 and 9. Not yet run:
-       a directed unit case with these two words
+       split words with random indices 0 to 15 at NF 8 and 9, and its
+       quality sweep loads 0x0800 to 0x08FF, 0x080A among them, scoring
+       every quality code against each at NF 9 and as 0 at NF 8. Not yet
+       run: a directed unit case with 0x0F0A
    * - Q2
      - No top-level run uses the NF 9 build that the third release ships,
        and NF had no named parameter, so a top whose BUILD reads 9 while its
@@ -334,10 +336,16 @@ First review
        source of the count for the kinematics, the scorer and BUILD bits
        3:0, and the third release is built with NF 9 at both grades
        (Specification, Scorer features).
-     - Not yet run: top-level cases at NF 9 at 5/2 and 7/3 (BUILD reads 9,
-       a one-split quality forest loaded over UDP scores muons of quality
-       12 and 5 as +100 and −100, launch at 287 UI), and the eight-feature
-       regression vectors bit-identical on the NF 9 build
+     - ``make tb-nf9`` in CI, on the NF 9 testbench: BUILD reads 0x59 in
+       every case; ``quality`` loads the trained quality forest over UDP
+       into the inactive bank, selects it in mid-traffic and selects the
+       eight-feature bank again, 1,167 passed and 0 failed; the
+       eight-feature ``smoke`` vectors pass unchanged, 353 + 8 and 0; every
+       case at 287.00 UI. ``make tb-sustained-nf9``: 2,000 full events
+       scored with the quality forest, 10,148 and 0 at 5/2 and at 7/3,
+       every event at 287.00 UI (Verification, Nine-feature build). The
+       one-split forest with muons of quality 12 and 5 runs only against a
+       host-side board model (Q5)
    * - Q3
      - The load rule refused every split on index 8 or above in an
        eight-feature file, so a file padded on index 8 at threshold 255,
@@ -352,8 +360,11 @@ First review
        nine-feature files, and the default forest with every padded split
        moved to index 8 scoring alike at NF 8 and 9 over 40 events;
        ``tests/host``: the padded and refused files on both builds, with
-       992 or no table writes. The three committed forest files load. Not
-       yet run: the padded file at top level on NF 9
+       992 or no table writes. The three committed forest files load.
+       Case ``quality`` on the NF 9 testbench scores 48 events with
+       ``forest_padded.json`` alone, the shallow forest with its 256 padded
+       splits on index 8, before and after the quality forest, all matching
+       the model
    * - Q4
      - The 1.10 growth bound named neither a baseline nor a cell count.
        Yosys LUT4 alone and LUT4 with two per CCU2C can pass one way and
@@ -377,7 +388,9 @@ First review
        it (Specification, Scorer features).
      - ``tests/host/test_host_quality.py``: a one-split quality forest on a
        fake NF 9 board with muons of quality 5 and 12 passes, and with
-       ``--nf 8`` fails in score bits alone
+       ``--nf 8`` fails in score bits alone; case ``quality_spy`` of
+       ``make tb-nf9``: the host comparison takes NF 9 from BUILD and finds
+       no mismatch in 4 spied events scored with the quality forest
    * - Q6
      - "Narrowing to four bits" could be read as taking threshold bits 3:0,
        so quality 3 against threshold 0x20 would go right.
@@ -388,8 +401,10 @@ First review
      - ``tests/model/test_quality.py``: 16 qualities against all 256
        thresholds, and (3, 0x20), (15, 0x10), (15, 14), (1, 0) and (0, 0)
        through registers and frames; ``make unit-scorer`` at NF 9 with
-       random quality thresholds. Not yet run: a directed 16 × 256 sweep
-       in the unit testbench
+       random quality thresholds and a sweep of all 16 quality codes against
+       every threshold 0 to 255, one score bit per split decision; a
+       threshold clamp at 14 instead of 15, which the random thresholds
+       pass, fails 70 checks of the sweep
    * - Q7
      - A file of 31 trees, or with a tree of 14 thresholds, was not on the
        refusal list. Loaded over a bank whose tree 31 holds leaves of +50,

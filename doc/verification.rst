@@ -1766,9 +1766,119 @@ smoke on the netlist, launch   360          0      seed 7, lane timing drawn, le
 The link unit cases and their checks are described with the unit
 testbenches, and the netlist parts in the Release checks document.
 
+Nine-feature build
+~~~~~~~~~~~~~~~~~~
+
+The third release is built with ``NF`` 9. You build the testbench for it
+with ``TB_FLAGS=-GNF=9``, which sets the testbench's own parameter ``NF``
+and passes it to ``slt_top``, in a folder of its own so that it does not
+replace the eight-feature build. A case whose vectors are meant for it
+carries the line ``features 9``, and the vector writer then runs the model
+at NF 9 and accepts a nine-feature forest:
+
+.. code-block:: sh
+
+   make tb-nf9
+   make tb-sustained-nf9
+
+``make tb-nf9`` is part of ``make ci`` and runs three cases side by side in
+``build/tb_top_nf9``. ``make tb-sustained-nf9`` is a release part and
+builds ``build/tb_top_nf9`` and ``build/tb_top_nf9_73``.
+
+=================== ============ ==========================================================
+Case                Ratios       Contents
+=================== ============ ==========================================================
+quality             5/2          200 mixed events (seed 29), bank 1 loaded with
+                                 ``forest_padded.json`` and selected, the quality forest
+                                 loaded over UDP into bank 0, select 0 at event 30 and
+                                 select 1 at event 170
+quality_spy         5/2          40 mixed events (seed 31) scored with the quality forest,
+                                 the spy dumped and compared by the host tools
+smoke               5/2          the eight-feature smoke vectors, written at NF 8, unchanged
+quality_sustained   5/2 and 7/3  2,000 full events (seed 21) scored with the quality forest
+=================== ============ ==========================================================
+
+Every case of either build reads BUILD before it loads the forest, and bits
+3:0 must equal the testbench's ``NF`` and bits 7:4 its cycles per event
+minus 40. Both targets also require each log to report a launch of
+287.00 UI, the launch of the eight-feature build, so a cycle added to the
+processing chain fails them even though the testbench accepts any launch
+within its window.
+
+``forest_padded.json`` is ``forest_shallow.json`` with each of its 256 padded
+splits (threshold 255) moved to index 8. It is an eight-feature file that
+loads, and it must score exactly as the shallow forest on both builds. The
+quality forest splits on index 8 at thresholds 5 and 9. In the 132 events
+that only the quality forest scores, the 342 valid muons carry all 16
+quality codes (3 to 45 muons each). Their walk down the 32 trees reaches a
+quality split 5,515 times, 4,172 going right and 1,343 left, and 304 of the
+342 score differently when the quality code reads 0.
+``tests/model/test_vectors_features.py`` requires all 16 codes, at least
+1,000 splits each way and a changed score for half of the muons. The 142
+muons of the 48 events scored with the padded forest alone carry all 16
+codes as well.
+
+The scorer unit testbench sweeps every quality code against every threshold
+of a quality split, 0 to 255, at NF 9 (see Unit testbenches).
+
+============================== =============== ================ ====================================
+Run                            Passed          Failed           Result
+============================== =============== ================ ====================================
+quality                        1,167           0                BUILD 0x59, both selects acknowledged,
+                                                                287.00 UI
+quality_spy                    353 + 8         0                4 spied events, no bit mismatch,
+                                                                NF 9 from BUILD
+smoke on the NF 9 build        353 + 8         0                the NF 8 figures with one more check,
+                                                                the BUILD read
+quality_sustained, 5/2         10,148          0                every event at 287.00 UI
+quality_sustained, 7/3         10,148          0                every event at 287.00 UI
+scorer unit, NF 8 and NF 9     21,086          0                the sweep adds 52 events at each NF
+============================== =============== ================ ====================================
+
+The three ``make tb-nf9`` cases ran on commit c87ff19 in 165 s side by side
+on one loaded core, after a build of about 3 minutes from the compiler
+cache, and the sustained runs and the scorer unit testbench on the same RTL
+and testbench at commits 56fad8a and cbc4dd4. Each case of ``make tb``
+counts one more check than before, the BUILD read.
+
+Each new check was seen to fail on a planted input, which was then removed.
+With the threshold clamp of the tree engine set to 14 instead of 15, the
+scorer unit testbench passed every event before the sweep and failed 70
+checks in it. With the vector writer's scorer left at eight features, six
+of the thirteen writer tests fail. A copy of the testbench that builds
+``slt_top`` with ``NF`` 8 under a testbench ``NF`` of 9 fails the BUILD
+check (0x58 read) and 206 checks of ``quality``, the first in event 32,
+once the quality forest scores.
+
+Planted faults 9 to 14 were drawn with ``tools/mutants.py draw --lines``
+from the quality select (the kinematics' feature 8, the scorer's quality
+mask and the tree engine's quality entry and compare) and from the forest
+file rules of ``model/forest.py`` and the host loader. Each check runs the
+unit testbench or the pytest suites first and then ``make tb-nf9``.
+
+====== ================================= ============= ==============================================
+Row    Line                              Operator      Caught by
+====== ================================= ============= ==============================================
+9      ``kinematics_slot.sv`` 100        constant-step matcher unit, 483 failed (45 s)
+10     ``tree_engine.sv`` 101            equal-not     scorer unit, 54 failed (33 s)
+11     ``tree_engine.sv`` 42             bit-flip      scorer unit, 200 failed (27 s)
+12     ``forest.py`` 102                 constant-step pytest, 7 failed (25 s)
+13     ``forest.py`` 100                 plus-minus    pytest, 4 failed (29 s), after the test of
+                                                       every node was added
+14     ``forest.py`` 101                 equal-not     pytest, 66 failed and 41 errors (21 s)
+====== ================================= ============= ==============================================
+
+Row 13 skips nodes 14 and 15 when an eight-feature file is checked for a
+quality split below 15. It first passed all 648 model and host tests and
+``make tb-nf9``, because no test had put such a split at node 14 or 15. A
+test that plants one at every node of trees 0 and 31 now catches it.
+
 Not yet checked
 ---------------
 
+* the NF 9 build in the error, reset, clock-loss, control and dense cases,
+  a bank switch at NF 9 and 7/3 (the 7/3 run scores with the quality forest
+  alone), and the netlist runs and line coverage at NF 9;
 * the vectors' windows after a skew change or a drop against the
   testbench's own (only those after a receiver reset or the release of a
   side probe are checked), and a drop whose lane returns into a scan pass
