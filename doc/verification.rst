@@ -1838,8 +1838,11 @@ scorer unit, NF 8 and NF 9     21,086          0                the sweep adds 5
 The three ``make tb-nf9`` cases ran on commit c87ff19 in 165 s side by side
 on one loaded core, after a build of about 3 minutes from the compiler
 cache, and the sustained runs and the scorer unit testbench on the same RTL
-and testbench at commits 56fad8a and cbc4dd4. Each case of ``make tb``
-counts one more check than before, the BUILD read.
+and testbench at commits 56fad8a and cbc4dd4. The eight ``make tb`` cases
+ran on commit 6704e39 and pass with one more check each, the BUILD read:
+smoke 353 + 8, errors 1,320, resets 1,547, domain_resets 1,950, control_udp
+483, reset_probes 1,805 and mgmt_reset 1,944. dense passes 876 checks,
+because its spy now freezes on event 16 and holds one more known event.
 
 Each new check was seen to fail on a planted input, which was then removed.
 With the threshold clamp of the tree engine set to 14 instead of 15, the
