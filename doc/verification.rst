@@ -1857,18 +1857,20 @@ Planted faults 9 to 14 were drawn with ``tools/mutants.py draw --lines``
 from the quality select (the kinematics' feature 8, the scorer's quality
 mask and the tree engine's quality entry and compare) and from the forest
 file rules of ``model/forest.py`` and the host loader. Each check runs the
-unit testbench or the pytest suites first and then ``make tb-nf9``.
+unit testbench or the pytest suites first and then ``make tb-nf9``. The
+table gives ``make mutants`` on commit f515d31, which caught all ten rows
+that are not listed as equivalent in 136 s on three cores.
 
 ====== ================================= ============= ==============================================
 Row    Line                              Operator      Caught by
 ====== ================================= ============= ==============================================
-9      ``kinematics_slot.sv`` 100        constant-step matcher unit, 483 failed (45 s)
-10     ``tree_engine.sv`` 101            equal-not     scorer unit, 54 failed (33 s)
-11     ``tree_engine.sv`` 42             bit-flip      scorer unit, 200 failed (27 s)
-12     ``forest.py`` 102                 constant-step pytest, 7 failed (25 s)
-13     ``forest.py`` 100                 plus-minus    pytest, 4 failed (29 s), after the test of
+9      ``kinematics_slot.sv`` 100        constant-step matcher unit, 483 failed (76 s)
+10     ``tree_engine.sv`` 101            equal-not     scorer unit, 54 failed (45 s)
+11     ``tree_engine.sv`` 42             bit-flip      scorer unit, 200 failed (44 s)
+12     ``forest.py`` 102                 constant-step pytest, 37 failed (46 s)
+13     ``forest.py`` 100                 plus-minus    pytest, 4 failed (44 s), after the test of
                                                        every node was added
-14     ``forest.py`` 101                 equal-not     pytest, 66 failed and 41 errors (21 s)
+14     ``forest.py`` 101                 equal-not     pytest, 66 failed and 41 errors (16 s)
 ====== ================================= ============= ==============================================
 
 Row 13 skips nodes 14 and 15 when an eight-feature file is checked for a
