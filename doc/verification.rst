@@ -1851,7 +1851,9 @@ checks in it. With the vector writer's scorer left at eight features, six
 of the thirteen writer tests fail. A copy of the testbench that builds
 ``slt_top`` with ``NF`` 8 under a testbench ``NF`` of 9 fails the BUILD
 check (0x58 read) and 206 checks of ``quality``, the first in event 32,
-once the quality forest scores.
+once the quality forest scores. With the required launch set to 287.25 UI
+on the make command line, ``make tb-nf9`` passes its 1,889 checks and then
+fails on the launch line of ``quality``.
 
 Planted faults 9 to 14 were drawn with ``tools/mutants.py draw --lines``
 from the quality select (the kinematics' feature 8, the scorer's quality
