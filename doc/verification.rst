@@ -318,8 +318,9 @@ the frame counter of the lowest untouched lane.
 =============== ========================================================================
 Field           Expected
 =============== ========================================================================
-frames          between the two bracketing reads for an undisturbed lane, below the
-                second one for a disturbed lane
+frames          at least the bundles that read the lane and at most all bundles, counted
+                from the clear, for every lane, and between the two bracketing reads
+                for an undisturbed lane
 CRC errors      number of crc directives on the lane, undisturbed lanes only
 tag errors      number of tag directives on the lane, undisturbed lanes only
 late frames     number of tag directives, because a frame with another tag leaves the
@@ -328,6 +329,17 @@ losses          the losses of frame lock worked out above
 scan width      not zero and equal to the receiver's own scan width, read through
                 ``tb/top/tb_paths.svh``
 =============== ========================================================================
+
+The testbench counts the bundles that the assembler hands on, and for each
+lane those in which the lane was not emptied. The lower bound takes the
+bundles from the answer to the MONITOR_CLEAR write up to the sending of the
+counter reads, and the upper bound takes every bundle from the sending of
+the clear up to the answers of the reads. A bundle that reads a lane had
+its frame on time, and the monitors count no event without a bundle, so the
+bounds hold for any order in which the lanes align. The frame count of the
+lowest untouched lane cannot bound a disturbed lane, because after a
+restart that lane can be among the last to align and count fewer frames
+than the others.
 
 Last, one frame of twelve requests checks the refusals and the clear. Input
 lane 30, input word 6, output slot 48 and record word 47 are read, a spy
@@ -352,7 +364,7 @@ spy dense flag                  1 per spied event with a known flag, in a case w
                                 a dense_count
 dense counter                   3 per dense_count
 lane monitor read status        1 per counter read
-lane monitor field              1 for the bracket, 3 per disturbed and 6 per
+lane monitor field              1 for the bracket, 3 per disturbed and 7 per
                                 undisturbed lane
 refused request and clear       12
 spy dump read                   1 per dumped event and 1 for the fault prediction

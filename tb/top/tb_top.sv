@@ -740,8 +740,16 @@ module tb_top #(
   string steady_label = "";
   int steady_flagged = 0;
 
+  // Bundles counted, and per lane those that read it, for the frame counters
+  int bundles_seen = 0;
+  int lane_read_count[NUM_LANES];
+  int bundles_at_clear = 0;
+  int reads_at_clear[NUM_LANES];
+
   always @(posedge `TB_PROC_CLOCK)
     if (`TB_EVENT_VALID) begin
+      bundles_seen++;
+      for (int lane = 0; lane < NUM_LANES; lane++) if (!`TB_EMPTIED_MASK[lane]) lane_read_count[lane]++;
       mask_by_tag[`TB_EVENT_TAG] <= `TB_EMPTIED_MASK;
       mask_seen[`TB_EVENT_TAG] <= 1'b1;
       if (`TB_EMPTIED_MASK == static_mask && `TB_TIMELINE_LOCKED === 1'b1) full_bundle_time = $realtime;
@@ -1142,7 +1150,9 @@ module tb_top #(
     check(reference_lane < NUM_LANES, $sformatf("reference lane %0d", reference_lane));
 
     // Zero the lane monitors and arm the spy on CRC errors where the vectors inject one
+    bundles_at_clear = bundles_seen;
     write_register(MONITOR_CLEAR, '0, status);
+    reads_at_clear = lane_read_count;
     check(status == 8'd0, $sformatf("MONITOR_CLEAR write answered with status %0d", status));
     if (trigger_event >= 0) begin
       write_register(SPY_TRIGGER, 32'd1, status);
@@ -3418,6 +3428,12 @@ module tb_top #(
   // Counts are worked out from the directives. An injected CRC error sets the
   // crc flag, and a wrong tag sets both the tag and the late flag. Lanes with
   // a disturbance are checked for their losses of frame lock only.
+  // Every lane's frame count lies between the bundles that read the lane
+  // after the clear was answered and before the reads were sent, and all
+  // bundles from the clear's request to the answer of the reads. A bundle
+  // that reads a lane had its frame, and no event counts without a bundle.
+  // Any lane may align last after a restart, so the untouched lane's count
+  // bounds only the undisturbed lanes.
   task automatic compare_monitors(input int reference);
     logic [15:0] addresses[$];
     logic [31:0] values[$];
@@ -3425,6 +3441,8 @@ module tb_top #(
     int lanes[$];
     int clean[$];
     logic [31:0] first_frames, last_frames;
+    int reads_before[NUM_LANES];
+    int bundles_after;
 
     for (int lane = 0; lane < NUM_LANES; lane++)
       if (!lane_mentioned[lane]) clean.push_back(lane);
@@ -3443,7 +3461,9 @@ module tb_top #(
       for (int field = 0; field < FIELDS; field++) addresses.push_back(MONITOR_BASE + 16'(8 * lanes[i] + field));
     addresses.push_back(MONITOR_BASE + 16'(8 * reference));
     $display("[%0.3f us] monitors: reading %0d counters of %0d lanes", $realtime / 1000.0, addresses.size(), lanes.size());
+    reads_before = lane_read_count;
     read_words(addresses, values, statuses);
+    bundles_after = bundles_seen - bundles_at_clear;
     foreach (statuses[i])
       check(statuses[i] == 8'd0, $sformatf("monitor %04h read with status %0d", addresses[i], statuses[i]));
     first_frames = values[0];
@@ -3466,6 +3486,9 @@ module tb_top #(
                       restart_losses > 0 ? $sformatf(" to %0d", lane_losses[lane] + 2 * restart_losses) : ""));
       check(count[5] == 32'(receiver_scan_width[lane]) && count[5] != 0,
             $sformatf("lane %0d: scan width %0d, the receiver's is %0d", lane, count[5], receiver_scan_width[lane]));
+      check(count[0] >= 32'(reads_before[lane] - reads_at_clear[lane]) && count[0] <= 32'(bundles_after),
+            $sformatf("lane %0d: %0d frames, outside the %0d bundles that read it and the %0d in all", lane,
+                      count[0], reads_before[lane] - reads_at_clear[lane], bundles_after));
       if (settled) begin
         check(count[0] >= first_frames && count[0] <= last_frames,
               $sformatf("lane %0d: %0d frames, outside %0d to %0d", lane, count[0], first_frames, last_frames));
@@ -3475,13 +3498,10 @@ module tb_top #(
               $sformatf("lane %0d: %0d tag errors, expected %0d", lane, count[2], lane_tag[lane]));
         check(count[3] == 32'(lane_tag[lane]),
               $sformatf("lane %0d: %0d late frames, expected %0d", lane, count[3], lane_tag[lane]));
-      end else begin
-        check(count[0] < last_frames,
-              $sformatf("lane %0d: %0d frames, expected fewer than %0d", lane, count[0], last_frames));
       end
-      $display("[%0.3f us] monitors: lane %0d%s frames %0d, crc %0d, tag %0d, late %0d, losses %0d, scan width %0d",
-               $realtime / 1000.0, lane, settled ? "" : " (disturbed)", count[0], count[1], count[2], count[3],
-               count[4], count[5]);
+      $display("[%0.3f us] monitors: lane %0d%s frames %0d (%0d to %0d), crc %0d, tag %0d, late %0d, losses %0d, scan width %0d",
+               $realtime / 1000.0, lane, settled ? "" : " (disturbed)", count[0], reads_before[lane] - reads_at_clear[lane],
+               bundles_after, count[1], count[2], count[3], count[4], count[5]);
     end
   endtask
 
