@@ -775,7 +775,12 @@ The output leaves on the UI grid of eclk_right, so the first output bit
 leaves 286 to 287 UI (595.8 to 597.9 ns) after the last bit of a right
 earliest lane. The fraction is the phase of that lane against eclk_right,
 which the board fixes, so the launch is the same to the UI after every
-restart, against the earliest lane and against clk_bx. Lanes other than the
+restart, against the earliest lane and against clk_bx. The exception is a
+lane whose edges meet the edge clock of its side at tap 0. Its launch is
+counted from the first passing scan point (see Lane flags and emptying),
+and whether tap 0 passes, and with which bit, can then change from one scan
+to the next, so the launch from that lane can take either end of the range
+and differ by one UI between restarts. Lanes other than the
 earliest may arrive up to two words later, so the latency from the latest
 lane is 278 to 287 UI (579.2 to 597.9 ns).
 
@@ -785,7 +790,9 @@ between −0.5 and 0.5 after the rounding of d and positive when sclk_left is
 late, the launch from a left earliest lane moves by f and the latency from it
 is 286 − f to 287 − f UI. Near half a UI the rounding of d could differ from
 one restart to the next and move the latency by one UI, so the left lane PLL
-is steered after every lock until f is small (see Left lane PLL phase).
+is steered after every lock until f is small (see Left lane PLL phase). A
+left lane whose edges lie f after the UI grid of eclk_right meets eclk_left
+at tap 0, which is the exception above, whatever f is.
 
 Left lane PLL phase
 -------------------

@@ -1033,7 +1033,10 @@ detector never reads alignment and every search ends on its bound. After
 every restart the left lanes must still be released and every lane aligned
 and read within the scaled recovery budget of the clock-loss cases, with no
 register access, and the left PLL unsteered bit of STATUS (bit 4) must read
-as set over UDP. The launch checks above apply. When a lane misses the
+as set over UDP. The launch checks above apply. The lane edges lie on the
+clk_bx grid, so the left receivers sample each lane 0.3 UI after its edges
+at tap 0, and the output launches from the left lanes, one UI earlier than
+from the right ones. When a lane misses the
 budget, the testbench waits on after the other checks of the restart and
 prints when the last receiver aligned.
 
@@ -1169,10 +1172,9 @@ later output frame, which the testbench maps at the power-up latency. All
 2,787 failures come from this one UI. The Specification allows a
 latency change of one UI between restarts after a search that ends at a
 bound only where sclk_left lies near half a UI off the grid, and here it
-lies 0.300 UI off. The difference is therefore an open fault of the RTL or
-of the Specification's residue table, and the check stays as it is. The
-budget without the search hid it, because no latency was measured after
-those restarts.
+lies 0.300 UI off. The check stays as it is, and the next section traces
+the difference to the lane pins of the testbench. The budget without the
+search hid it, because no latency was measured after those restarts.
 
 The budget check was seen to fail on a planted fault. A copy of the RTL
 whose search bounds were raised to 64 steps and 25,000 clk_mgmt cycles
@@ -1190,6 +1192,116 @@ step check allows:
 A search bound raised in steps alone would still end at the time bound of
 250 µs, inside the budget, so only the step check would catch it. That
 fault was not run.
+
+Lane edges off the clk_bx grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one UI of ``steer_timeout`` came from the testbench. Each lane reached
+its pin through ``assign #(PHASE)``, and PHASE is 0 unless ``LANE_PHASE`` is
+set. Verilator resumes a zero delay only at the next event of the
+simulation, so a lane edge due on the clk_bx grid left the pin at whichever
+clock edge came next. Sampled at the pins of lanes 0 and 18 in windows of
+10 µs, the edges lay 0 to 0.625 ns after the grid from power-up on, and 0 to
+0.700 ns with ``+left_pll_delay_ps=700``, so the latest of them fell on the
+edges of eclk_left. The left receivers sample on those edges at tap 0.
+
+The launch of a lane is counted from its first passing scan point. At
+power-up every left lane passed tap 0, and after every restart every left
+lane failed it on two frames with a bad CRC at the right boundary, while
+every right lane passed it. The side delay took no part. It read 2 UI at
+power-up and at restart 4 and 0 UI (taken as 4) at restarts 0 to 3, and the
+launch of a left lane followed it exactly as that of a right lane did. The
+output framer's lock and probes showed these values for lane 0 and lane 18:
+
+=================================== ========================= =========================
+Signal                              Power-up                  Restart 0
+=================================== ========================= =========================
+Side delay d, detector reading      2 UI, 2.22 to 2.42 UI     0 UI, 0.23 to 0.41 UI
+Lane 0 scan at taps 0, 32, 64, 96   pass, pass with the frame fail, pass, pass, fail
+                                    one bit later, pass, fail
+Lane 0 first passing point, centre  tap 0, tap 48             tap 32, tap 48
+Lane 0 extra UI (side, frame_offset 8 (6, 1, 1)               5 (4, 1, 0)
+and delay_bits)
+Lane 0 launch                       word 49, shift 0          word 49, shift 3
+Lane 18 extra UI, launch            3, word 48, shift 1       1, word 48, shift 3
+Lead of lane 0 over lane 18         1 UI                      0 UI
+Output timeline locked on           lane 0, 286.00 UI         lane 18, 287.00 UI
+=================================== ========================= =========================
+
+After the restarts no lane was earlier than lane 18, so no probe moved the
+launch. With f = 0.3 UI the Specification gives 285.7 to 286.7 UI from a
+left lane, so 286.00 UI is the launch of a left lane whose edges lie on the
+clk_bx grid, and 287.00 UI the launch of one whose edges meet eclk_left at
+tap 0 (see Event timeline and latency). The RTL, the side delay and the
+residue table were not at fault.
+
+A lane without phase is now wired straight through, and its edges lie on
+the clk_bx grid (0.000 ns in every window). Every left lane then passes
+tap 0 at power-up and after every restart, and reports one delay bit:
+
+================================ ========================== ==========================
+Figure                           Zero delay at the pins     Lanes wired through
+================================ ========================== ==========================
+``steer_timeout``                5,967 passed, 2,787 failed 7,365 passed, 0 failed
+Launch after the earliest lane   286.00 UI at power-up,     286.00 UI at power-up and
+                                 287.00 UI after all 5      all 5 restarts
+                                 restarts
+Left lanes with a delay bit      18 at power-up, none after 18 at power-up and after
+                                 a restart                  every restart
+Sampling taps after a restart    16 to 48                   32 to 64
+================================ ========================== ==========================
+
+The launch check was seen to fail on a planted input with the lanes wired
+through. ``+ignore_side_delay``, which holds the side delay at 0 where it
+reads 2 UI, gave 6,806 passed, 1,113 failed. The left lanes then launched
+two UI late at power-up, so the output took 287.00 UI from the right lanes,
+while restarts 0 and 3, whose side delay is 0 UI, launched at 286.00 UI:
+
+.. code-block:: text
+
+   FAIL restart 0: latency 286.00 UI, 287.00 UI before
+   FAIL restart 0: launch 286.00 UI after clk_bx, 287.00 UI at power-up
+
+Frame counts after an unsteered restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clockloss-full-unsteered`` runs ``clockloss_full`` with the left lane
+PLL 0.3 UI late and ignoring PHASESTEP. Its monitor check once required a
+disturbed lane to count fewer frames than the lowest untouched lane, lane 0,
+and failed five lanes, because lane 0 aligned among the last after the
+restart. The check now bounds every lane by the bundles since the clear (see
+Spy buffers and lane monitors). On the testbench with that bound but the
+lanes still behind the zero delay, the case gave 1,197 passed, 0 failed.
+Every receiver aligned 15,398.33 to 15,531.03 µs after clk_bx returned, the
+last lane 1, after 16 phase steps, the unsteered bit read as set, and the
+launch was 287.00 UI after the earliest lane before and after the restart.
+
+===== ========== ==============================================
+Lane  Frames     Bundles that read it
+===== ========== ==============================================
+0     39,819     39,774
+5     39,868     39,841
+14    39,843     39,792
+17    40,073     29, the lane being held 20 UI behind
+26    40,058     40,020
+29    40,089     40,031
+===== ========== ==============================================
+
+Every count lies at or below the 40,112 bundles from the clear to the
+reads, and five lanes count more frames than lane 0, so the former check
+would have failed them again. The bound was seen to fail on planted counts
+in a copy of the lane monitors running the ``resets`` case. A counter that
+added one more in every event gave 1,544 passed, 5 failed, and one
+that stopped at 15 frames gave 1,544 passed, 5 failed, every failure being
+the new bound of a read lane:
+
+.. code-block:: text
+
+   FAIL lane 18: 2977 frames, outside the 1451 bundles that read it and the 1542 in all
+   FAIL lane 18: 15 frames, outside the 1451 bundles that read it and the 1542 in all
+
+The frame bracket of the undisturbed lanes missed both faults, because the
+lane that brackets them counted in the same way.
 
 Results
 ~~~~~~~

@@ -564,7 +564,16 @@ module tb_top #(
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lane_pins
     localparam real PHASE = LANE_PHASE * UI * ((lane * 7) % 10) / 10.0;
     wire fixed_phase;
-    assign #(PHASE) fixed_phase = lane_bits[lane];
+
+    // Wire a lane without phase straight through. Verilator resumes a zero
+    // delay only at the next event of the simulation, which moved the lane
+    // edges off the clk_bx grid onto whichever clock edge came next, as far as
+    // the left lane PLL's edges.
+    if (PHASE > 0.0) begin : phase_delay
+      assign #(PHASE) fixed_phase = lane_bits[lane];
+    end else begin : no_phase
+      assign fixed_phase = lane_bits[lane];
+    end
     assign lane_in[lane] = draw_lanes ? lane_drawn[lane] : fixed_phase;
 
     initial forever begin
