@@ -1207,8 +1207,8 @@ edges of eclk_left. The left receivers sample on those edges at tap 0.
 
 The launch of a lane is counted from its first passing scan point. At
 power-up every left lane passed tap 0, and after every restart every left
-lane failed it on two frames with a bad CRC at the right boundary, while
-every right lane passed it. The side delay took no part. It read 2 UI at
+lane failed it, lane 0 on two frames with a bad CRC at the right boundary,
+while every right lane passed it. The side delay took no part. It read 2 UI at
 power-up and at restart 4 and 0 UI (taken as 4) at restarts 0 to 3, and the
 launch of a left lane followed it exactly as that of a right lane did. The
 output framer's lock and probes showed these values for lane 0 and lane 18:
@@ -1231,9 +1231,10 @@ Output timeline locked on           lane 0, 286.00 UI         lane 18, 287.00 UI
 After the restarts no lane was earlier than lane 18, so no probe moved the
 launch. With f = 0.3 UI the Specification gives 285.7 to 286.7 UI from a
 left lane, so 286.00 UI is the launch of a left lane whose edges lie on the
-clk_bx grid, and 287.00 UI the launch of one whose edges meet eclk_left at
-tap 0 (see Event timeline and latency). The RTL, the side delay and the
-residue table were not at fault.
+clk_bx grid. Counted from the grid, 287.00 UI is the launch of a left lane
+whose edges reach the pin 0.625 ns late, on the edges of eclk_left, where
+the Specification allows either end of the range (see Event timeline and
+latency). The RTL, the side delay and the residue table were not at fault.
 
 A lane without phase is now wired straight through, and its edges lie on
 the clk_bx grid (0.000 ns in every window). Every left lane then passes
@@ -1250,6 +1251,29 @@ Left lanes with a delay bit      18 at power-up, none after 18 at power-up and a
                                  a restart                  every restart
 Sampling taps after a restart    16 to 48                   32 to 64
 ================================ ========================== ==========================
+
+Seed 2 gives the same count and the same launch with the lanes wired
+through.
+
+The other cases were run again on the testbench with both changes, seed 1,
+each as ``make tb`` and ``make tb-long`` run it:
+
+=================================== ================= =============================================
+Case                                Passed, failed    Launch after the earliest lane
+=================================== ================= =============================================
+smoke                               363, 0
+errors, resets, domain_resets       1,332, 1,549,
+                                    1,949, all 0
+control_udp, reset_probes,          485, 1,804,
+mgmt_reset, dense                   1,946, 878, all 0
+clockloss                           69,620, 0         287.00 UI at power-up and all 25 restarts
+clockloss_skew                      30,993, 0         286.50 UI at power-up and all 12 restarts,
+                                                      sclk_left −0.203 to 0.121 UI off the grid
+spy_stuck, spy_late                 366, 0 and 507, 0
+=================================== ================= =============================================
+
+``clockloss_skew`` draws the lane timing and so never passes through the
+changed pins, and it gives the figures of the earlier runs.
 
 The launch check was seen to fail on a planted input with the lanes wired
 through. ``+ignore_side_delay``, which holds the side delay at 0 where it
@@ -1289,7 +1313,14 @@ Lane  Frames     Bundles that read it
 
 Every count lies at or below the 40,112 bundles from the clear to the
 reads, and five lanes count more frames than lane 0, so the former check
-would have failed them again. The bound was seen to fail on planted counts
+would have failed them again. On the testbench with the lanes wired through
+the case gave 1,197 passed, 0 failed as well. Every receiver aligned
+15,295.23 to 15,297.48 µs after clk_bx returned, all 18 left lanes with a
+delay bit, and the launch was 286.00 UI after the earliest lane and 278.00
+UI after the latest read (lanes 5 and 26, 8 UI behind) before and after
+the restart, the lower end of the Specification's range. Lanes 14 and 29
+then counted 40,752 and 40,758 frames against the 40,746 of lane 0, within
+the 40,716 that read them and the 40,774 in all. The bound was seen to fail on planted counts
 in a copy of the lane monitors running the ``resets`` case. A counter that
 added one more in every event gave 1,544 passed, 5 failed, and one
 that stopped at 15 frames gave 1,544 passed, 5 failed, every failure being

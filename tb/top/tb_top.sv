@@ -3436,13 +3436,11 @@ module tb_top #(
   // Lane monitor check
   // Counts are worked out from the directives. An injected CRC error sets the
   // crc flag, and a wrong tag sets both the tag and the late flag. Lanes with
-  // a disturbance are checked for their losses of frame lock only.
-  // Every lane's frame count lies between the bundles that read the lane
-  // after the clear was answered and before the reads were sent, and all
-  // bundles from the clear's request to the answer of the reads. A bundle
-  // that reads a lane had its frame, and no event counts without a bundle.
-  // Any lane may align last after a restart, so the untouched lane's count
-  // bounds only the undisturbed lanes.
+  // a disturbance are checked for their losses of frame lock and frame bounds
+  // only. Every lane counts at least the bundles that read it between the
+  // clear's answer and the reads, and at most every bundle from the clear's
+  // request to the reads' answer. Any lane may align last after a restart, so
+  // the untouched lane's count bounds only the undisturbed lanes.
   task automatic compare_monitors(input int reference);
     logic [15:0] addresses[$];
     logic [31:0] values[$];
