@@ -214,9 +214,28 @@ decode no longer reaches the buffer's data and address enables (route 26,
 every seed: the state through three to four levels and 7.4 to 8.6 ns of
 routing into ``response_data``). Every write keeps its order and lands one
 clk_eth cycle later; the last header byte is written long before the
-transmitter reads it. The register bus copies the request address into a
-register of its own before the decode, with one more state before
-``SETTLE``, so a register access takes one clk_eth cycle longer.
+transmitter reads it.
+
+The register bus sits beside the processing and management bridges, across
+the die from the MAC, so every signal between it and the executor runs from
+a flip-flop to a flip-flop. The register bus copies the request (write flag,
+address and data) into registers of its own, which its decode, the scratch
+register and both bridges read, with one more state before ``SETTLE``. The
+executor registers bus_ack, bus_error and the read data before its state
+machine reads them, so its request falls two cycles after bus_ack, and the
+register bus holds off a served request until it falls. A register access
+takes three clk_eth cycles longer than before. Route 27 at grade 8 seed 2
+had shown an executor state flip-flop placed beside the register bus, with
+4.9 ns of routing back to the executor's logic.
+
+The output framer holds every lane's frame offset and delay bits in a
+register of its own before the member select, so that the route from a
+receiver across the die ends on a flip-flop (route 27, grade 7 seed 2:
+lane 19's offset through 7.5 ns of routing and two levels). The bits reach
+the reference registers a cycle after the toggle, which is safe because a
+receiver sets them while it hunts, frames before it publishes again. A
+simulation check in the framer stops the testbench if the bits taken at a
+lock differ from the reference lane's own; it fired on a planted offset.
 
 Matcher and kinematics to scorer and ranker
 -------------------------------------------

@@ -136,6 +136,9 @@ module control_block #(
   logic        bus_ack;
   logic        bus_error;
   logic [31:0] bus_read_data;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_write_data;
   logic        response_write;
   logic [9:0]  response_address;
   logic [7:0]  response_data;
@@ -230,6 +233,9 @@ module control_block #(
     .bus_write            (bus_write),
     .bus_address          (bus_address),
     .bus_write_data       (bus_write_data),
+    .request_write        (request_write),
+    .request_address      (request_address),
+    .request_write_data   (request_write_data),
     .bus_ack              (bus_ack),
     .bus_error            (bus_error),
     .bus_read_data        (bus_read_data),
@@ -256,9 +262,9 @@ module control_block #(
     .clk_eth           (clk_eth),
     .eth_reset         (eth_reset),
     .start             (processing_start),
-    .write             (bus_write),
-    .address           (bus_address),
-    .write_data        (bus_write_data),
+    .write             (request_write),
+    .address           (request_address),
+    .write_data        (request_write_data),
     .done              (processing_done),
     .error             (processing_error),
     .read_data         (processing_read_data),
@@ -316,9 +322,9 @@ module control_block #(
     .clk_eth           (clk_eth),
     .eth_reset         (eth_reset),
     .start             (management_start),
-    .write             (bus_write),
-    .address           (bus_address),
-    .write_data        (bus_write_data),
+    .write             (request_write),
+    .address           (request_address),
+    .write_data        (request_write_data),
     .done              (management_done),
     .error             (management_error),
     .read_data         (management_read_data),

@@ -15,6 +15,9 @@ module register_bus #(
   input  logic        bus_write,
   input  logic [15:0] bus_address,
   input  logic [31:0] bus_write_data,
+  output logic        request_write,
+  output logic [15:0] request_address,
+  output logic [31:0] request_write_data,
   output logic        bus_ack,
   output logic        bus_error,
   output logic [31:0] bus_read_data,
@@ -81,11 +84,12 @@ module register_bus #(
     end
 
   // Decode the address a cycle ahead, it is stable while the request is high.
-  // The address is first copied into a register of this block, so that the
-  // route from the executor ends on a flip-flop and the compares start from
-  // one beside them (route 26, grade 7 seed 4: the executor's address
-  // through five levels and 7.0 ns of routing into the decode, -0.542 ns).
-  // The ADDRESS state waits the cycle that the copy takes.
+  // The request is first copied into registers of this block, which the
+  // decode, the scratch register and both bridges read, so that the routes
+  // from the executor across the die end on flip-flops (route 26, grade 7
+  // seed 4: the executor's address through five levels and 7.0 ns of routing
+  // into the decode, -0.542 ns). The ADDRESS state waits the cycle that the
+  // copy takes.
   logic [15:0] decode_address;
   logic [31:0] scratch;
   logic        local_register;
@@ -98,8 +102,13 @@ module register_bus #(
   logic management_register;
   logic select_register;
 
-  always_ff @(posedge clk_eth)
-    decode_address <= bus_address;
+  always_ff @(posedge clk_eth) begin
+    request_write      <= bus_write;
+    request_address    <= bus_address;
+    request_write_data <= bus_write_data;
+  end
+
+  assign decode_address = request_address;
 
   always_ff @(posedge clk_eth) begin
     local_register      <= decode_address == BOARD_ID || decode_address == BUILD || decode_address == SCRATCH
@@ -136,10 +145,23 @@ module register_bus #(
 
   state_t      state;
 
+  // Hold off a served request until it drops. The executor registers the
+  // answer before it reads it, so its request stays high for two cycles
+  // after bus_ack.
+  logic served;
+
+  initial served = 1'b0;
+
+  always_ff @(posedge clk_eth)
+    if (in_reset || !bus_request)
+      served <= 1'b0;
+    else if (bus_ack)
+      served <= 1'b1;
+
   // Pick the counter that a write clears in the cycle before the decode
   always_ff @(posedge clk_eth)
     for (int i = 0; i < 9; i++)
-      drop_clear[i] <= state == SETTLE && drop_register && bus_write && drop_select == 4'(i);
+      drop_clear[i] <= state == SETTLE && drop_register && request_write && drop_select == 4'(i);
 
   always_ff @(posedge clk_eth) begin
     bus_ack          <= 1'b0;
@@ -153,9 +175,8 @@ module register_bus #(
       scratch <= '0;
     end else begin
       case (state)
-        // The request is still high in the cycle of bus_ack
         IDLE:
-          if (bus_request && !bus_ack)
+          if (bus_request && !bus_ack && !served)
             state <= ADDRESS;
 
         ADDRESS:
@@ -168,13 +189,13 @@ module register_bus #(
           state <= IDLE;
           if (local_register) begin
             bus_ack       <= 1'b1;
-            bus_error     <= bus_write && read_only_register;
-            bus_read_data <= bus_write ? '0 : local_value;
-            if (bus_write && !read_only_register)
-              scratch <= bus_write_data;
+            bus_error     <= request_write && read_only_register;
+            bus_read_data <= request_write ? '0 : local_value;
+            if (request_write && !read_only_register)
+              scratch <= request_write_data;
           end else if (drop_register) begin
             bus_ack <= 1'b1;
-            if (!bus_write)
+            if (!request_write)
               bus_read_data <= {16'd0, drop_value};
           end else if (processing_register) begin
             processing_start <= 1'b1;
@@ -183,7 +204,7 @@ module register_bus #(
             // Refuse a forest select here while the processing domain is
             // in reset, so that the outcome does not depend on how fast
             // the management domain sees the reset
-            if (bus_write && select_register && processing_in_reset) begin
+            if (request_write && select_register && processing_in_reset) begin
               bus_ack   <= 1'b1;
               bus_error <= 1'b1;
             end else begin
@@ -200,7 +221,7 @@ module register_bus #(
           if (processing_done) begin
             bus_ack       <= 1'b1;
             bus_error     <= processing_error;
-            bus_read_data <= processing_error || bus_write ? '0 : processing_read_data;
+            bus_read_data <= processing_error || request_write ? '0 : processing_read_data;
             state         <= IDLE;
           end
 
@@ -208,7 +229,7 @@ module register_bus #(
           if (management_done) begin
             bus_ack       <= 1'b1;
             bus_error     <= management_error;
-            bus_read_data <= management_error || bus_write ? '0 : management_read_data;
+            bus_read_data <= management_error || request_write ? '0 : management_read_data;
             state         <= IDLE;
           end
 

@@ -213,6 +213,25 @@ module request_executor #(
 
   assign response_bytes = {operation | 8'h80, 7'd0, status, bus_address, result};
 
+  // Take the register bus answer into registers of this block before the
+  // state machine reads it. The register bus sits beside the processing and
+  // management bridges, across the die from the MAC, and with bus_ack in its
+  // next-state logic a state flip-flop was placed between the two and drove
+  // the executor's logic through 4.9 ns of routing (route 27, grade 8 seed 2).
+  // The request therefore drops a cycle after the answer, which the register
+  // bus waits for.
+  logic        bus_answered;
+  logic        bus_answer_error;
+  logic [31:0] bus_answer_data;
+
+  initial bus_answered = 1'b0;
+
+  always_ff @(posedge clk_eth) begin
+    bus_answered     <= bus_ack;
+    bus_answer_error <= bus_error;
+    bus_answer_data  <= bus_read_data;
+  end
+
   // Answer buffer writes leave through one register stage. The state
   // machine only marks which of its three sources writes in a cycle; every
   // source's byte, address and gate are registered on every cycle without an
@@ -402,10 +421,10 @@ module request_executor #(
         end
 
         ACCESS:
-          if (bus_ack) begin
+          if (bus_answered) begin
             bus_request <= 1'b0;
-            status      <= bus_error;
-            result      <= bus_write ? bus_write_data : bus_read_data;
+            status      <= bus_answer_error;
+            result      <= bus_write ? bus_write_data : bus_answer_data;
             state       <= RESPOND;
           end
 

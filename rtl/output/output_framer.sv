@@ -462,11 +462,28 @@ module output_framer
       group_member[group] <= reference_member;
   end
 
+  // Hold every lane's offset and delay bits in a register of their own
+  // before the member select, so that the route from a receiver across the
+  // die ends on a flip-flop (route 27, grade 7 seed 2: lane 19's offset
+  // through 7.5 ns of routing and two levels, -0.056 ns). The bits are
+  // read a cycle later than the toggle, which is safe because a receiver
+  // sets them while hunting, frames before it publishes again; a
+  // simulation check below compares the bits taken at every lock with the
+  // lane's own.
+  logic [NUM_LANES-1:0][1:0] lane_offset;
+  logic [NUM_LANES-1:0][1:0] lane_delay;
+
+  always_ff @(posedge sclk_right)
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_offset[lane] <= frame_offset[lane];
+      lane_delay[lane]  <= delay_bits[lane];
+    end
+
   always_ff @(posedge sclk_right) begin
     for (int group = 0; group < GROUPS; group++) begin
       group_toggle[group] <= done_all[GROUP_LANES * group + 32'(group_member[group])];
-      group_offset[group] <= frame_offset[GROUP_LANES * group + 32'(group_member[group])];
-      group_delay[group]  <= delay_bits[GROUP_LANES * group + 32'(group_member[group])];
+      group_offset[group] <= lane_offset[GROUP_LANES * group + 32'(group_member[group])];
+      group_delay[group]  <= lane_delay[GROUP_LANES * group + 32'(group_member[group])];
     end
     reference_toggle <= group_toggle[reference_group];
     reference_last   <= reference_toggle;
@@ -475,6 +492,15 @@ module output_framer
   end
 
   assign lock_now  = (lock_state == WATCH || lock_state == PROBE_WATCH) && reference_toggle != reference_last;
+
+  // The offset and delay bits taken at a lock must be the reference lane's
+  // synthesis translate_off
+  always_ff @(posedge sclk_right)
+    if (!reset_local && lock_now
+        && (reference_offset != frame_offset[reference] || reference_delay != delay_bits[reference]))
+      $error("output_framer: lock on lane %0d takes offset %0d and delay %0d, the lane has %0d and %0d",
+             reference, reference_offset, reference_delay, frame_offset[reference], delay_bits[reference]);
+  // synthesis translate_on
 
   // The toggle and the held toggle that lock_now compares must both come
   // from the lane in reference whenever a change is taken
