@@ -38,7 +38,10 @@ which `.ci/run` calls after installing the Python packages of
 tests, the host tool tests, the tests of the timing census, crossing and hold
 checks and of the constraint checker, checks the constraints file against the
 pin plan and the specification's clock table, runs seven unit testbenches and
-eight top-level testbench cases against the model, synthesizes the whole
+eight top-level testbench cases against the model, and three more on the
+testbench built with nine features (`make tb-nf9`: the bank switch to the
+quality forest and back, the quality forest through the spy comparison, and
+the eight-feature smoke vectors, each at the 287.00 UI launch), synthesizes the whole
 design, checks every path between clocks of the netlist against the crossing
 list, packs it for the device and checks that every planted fault in
 `tests/mutants/table.tsv` is caught. The stages run side by side, each with
@@ -61,6 +64,7 @@ Full-size runs are outside CI:
 | `sh rtl/score/growth.sh` | the scorer's growth with nine features in the whole design's synthesis |
 | `make clockloss-full` | one restart at full size (unscaled timers and scan), about 35 minutes |
 | `make tb-sustained` | 2,000 full events back to back at 5/2 and 7/3 |
+| `make tb-sustained-nf9` | 2,000 full events scored with the quality forest on the NF 9 testbench at 5/2 and 7/3, each at the 287.00 UI launch |
 | `make link-unit` | the link receiver's unit testbench over all 216 frame positions |
 | `make release-checks` | netlist smoke run, four-state run, line coverage and cell model tests, about 1.5 hours |
 | `make pnr-grades` | the same netlist at grades 8 and 7, side by side |
@@ -344,27 +348,40 @@ are targets that have not been met yet, with the best figure so far.
     14 UI late, where the verdict depends on the lock phase. Judging
     lateness to the UI on the lane clocks would remove that; an extra
     accept cycle does not fit the 7/3 budget.
-20. The nine-feature forest is supported by the model, the trainer, the
-    forest files and the host tools (`runs/forest`), but the board is still
-    built with eight features and no nine-feature forest has been scored by
-    the RTL. With this event generator the quality code gains 0.0047 in
-    float and 0.0020 in quantized tag efficiency at 1% mistag, within one
-    standard deviation of 200 resamples.
-21. *Missed*: `steer_timeout`, in which the left lane PLL model ignores
-    every phase step so that each search ends at its bound, fails. On
-    commit f7f109a (route 26, 7,150/4,578) the testbench's scaled recovery
-    budget left out the search, so every restart looked late. Commit
-    d58406c adds the search's unscaled bound to the budget, as the
-    Specification's budget has it, and respaces the restart cases; the
-    case then meets both budgets at every restart (5,967/2,787 at commit
-    cf39024) but launches one UI later after every restart than at power-up
-    (286.00 UI after left lane 0 at power-up, 287.00 UI after right lane 18
-    after each restart, with sclk_left 0.300 UI off the grid). The
-    specification allows a one-UI change only near half a UI, so either the
-    RTL or the residue table is wrong for an unaligned search; it has not
-    been traced. The full-size run with the same model realigned within
-    20 ms with the bit set and an unchanged launch, and failed five lane
-    monitor checks that expect every lane to count fewer frames than lane
-    0, which does not hold when lane 0 is among the last to align. With
-    the budget change, `clockloss` is four times and `clockloss_skew` and
-    `skew_window` twice as long as before.
+20. The nine-feature build runs at top level (`make tb-nf9` in CI: the
+    bank switch from an eight-feature forest to the quality forest and
+    back, the quality forest through the spy comparison and the
+    eight-feature smoke vectors; `make tb-sustained-nf9` at both ratios),
+    but it has not been placed and routed, and release 3.0 has not been
+    run. At NF 9 the error, reset, clock-loss, control and dense cases, a
+    bank switch at 7/3 (the 7/3 sustained run scores with the quality forest
+    alone), the netlist runs and line coverage have not been run. The
+    testbench does not check that the vectors were written for its own NF;
+    an NF 9 case on an NF 8 build fails only through score mismatches. A
+    planted fault that passes its unit or pytest stage rebuilds the NF 9
+    testbench without much help from the compiler cache (row 13 took 639 s).
+    Review row Q1 has no directed unit case with the word 0x0F0A. With this
+    event generator the quality code gains 0.0047 in float and 0.0020 in
+    quantized tag efficiency at 1% mistag, within one standard deviation of
+    200 resamples.
+21. `steer_timeout` passes (7,365/0 on seeds 1 and 2, commit 341bca1) with
+    the launch 286.00 UI after the earliest lane at power-up and after all
+    five restarts. The one-UI change that it showed before came from the
+    testbench: lanes without a phase reached their pins through a zero
+    delay, which Verilator applies only at the next event, so lane edges
+    moved up to 0.625 ns off the clk_bx grid onto the edges of eclk_left,
+    the left receivers failed tap 0 after every restart and launched one UI
+    later. The RTL and the residue table were not at fault. The
+    Specification now states that a lane whose edges meet its side's edge
+    clock at tap 0 can launch one UI apart between restarts; no test drives
+    a lane onto that edge on purpose, and by default every right lane's
+    edges fall exactly on eclk_right at tap 0, where the outcome rests on
+    Verilator's event order. Why the old pins passed tap 0 at power-up and
+    failed it after every restart was traced only to the clock event that
+    followed. `make clockloss-full-unsteered` passes (1,197/0, 286.00 UI
+    before and after the restart) now that the lane monitor check bounds
+    every lane's frame count by the bundles since the clear instead of
+    requiring fewer frames than lane 0; that upper bound is loose for a
+    disturbed lane. Other zero delays in the testbench were not audited.
+    With the recovery budget of commit d58406c, `clockloss` is four times
+    and `clockloss_skew` and `skew_window` twice as long as before.
