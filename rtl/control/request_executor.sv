@@ -32,6 +32,30 @@ module request_executor #(
   input  logic        send_busy
 );
 
+  // Drive the register bus from copies without logic before them
+  // The register bus sits across the die, and flip-flops that it and this
+  // block both read were placed between the two, with the enable logic that
+  // synthesis shared between them and the executor's own state (route 27,
+  // grade 8 seeds 1, 3 and 4: 4.6 to 5.0 ns of routing inside executor
+  // paths). The request and its fields therefore reach the bus a cycle after
+  // the state machine sets them, all four together.
+  logic        request_pending;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+
+  initial begin
+    request_pending = 1'b0;
+    bus_request     = 1'b0;
+  end
+
+  always_ff @(posedge clk_eth) begin
+    bus_request    <= request_pending;
+    bus_write      <= request_write;
+    bus_address    <= request_address;
+    bus_write_data <= request_data;
+  end
+
   localparam logic [47:0] MAC_ADDRESS = {16'h0200, IP_ADDRESS};
   localparam logic [15:0] UDP_PORT    = 16'd50200;
 
@@ -211,7 +235,7 @@ module request_executor #(
 
   initial discard = 1'b0;
 
-  assign response_bytes = {operation | 8'h80, 7'd0, status, bus_address, result};
+  assign response_bytes = {operation | 8'h80, 7'd0, status, request_address, result};
 
   // Take the register bus answer into registers of this block before the
   // state machine reads it. The register bus sits beside the processing and
@@ -339,7 +363,7 @@ module request_executor #(
 
     if (in_reset) begin
       state           <= IDLE;
-      bus_request     <= 1'b0;
+      request_pending     <= 1'b0;
       fetch_remaining <= '0;
       fetching        <= 1'b0;
       fetch_pending   <= '0;
@@ -403,15 +427,15 @@ module request_executor #(
 
         REQUEST: begin
           operation      <= fetched[63:56];
-          bus_address    <= fetched[47:32];
-          bus_write_data <= fetched[31:0];
-          bus_write      <= fetched[63:56] == OPERATION_WRITE;
+          request_address    <= fetched[47:32];
+          request_data <= fetched[31:0];
+          request_write      <= fetched[63:56] == OPERATION_WRITE;
           result         <= fetched[31:0];
           byte_index     <= '0;
           last_request   <= 7'(request_index) + 7'd1 == count;
           if (fetch_done) begin
             if (fetched[63:56] == OPERATION_READ || fetched[63:56] == OPERATION_WRITE) begin
-              bus_request <= 1'b1;
+              request_pending <= 1'b1;
               state       <= ACCESS;
             end else begin
               status <= 1'b1;
@@ -422,9 +446,9 @@ module request_executor #(
 
         ACCESS:
           if (bus_answered) begin
-            bus_request <= 1'b0;
+            request_pending <= 1'b0;
             status      <= bus_answer_error;
-            result      <= bus_write ? bus_write_data : bus_answer_data;
+            result      <= request_write ? request_data : bus_answer_data;
             state       <= RESPOND;
           end
 
