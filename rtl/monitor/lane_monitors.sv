@@ -219,7 +219,11 @@ module lane_monitors
   // for the write
   assign row_write   = {4'd0, write_lane, 5'b01111};
   assign row_read    = {4'd0, memory_read_lane, 5'b00000};
-  assign memory_in   = (36*MEMORIES)'(write_word);
+  // Gate the write data, because a flip-flop that drives the block RAM's
+  // data input directly can be placed beside it with no routing between
+  // (route 27, grade 7 seed 4: write_word into DIB13, 72 ps short of hold).
+  // Port A writes only with write_valid, so the gate changes no stored word.
+  assign memory_in   = write_valid ? (36*MEMORIES)'(write_word) : '0;
   assign memory_word = memory_out[$bits(counters_t)-1:0];
 
   for (genvar index = 0; index < MEMORIES; index++) begin : g_memory
