@@ -17,6 +17,9 @@ module control_synchronizer #(
     level = INIT;
   end
 
+  // Kept, so that synthesis never merges two blocks' synchronizers of one
+  // input into a single pair placed beside neither block
+  (* keep *)
   always_ff @(posedge clk) begin
     meta  <= in;
     level <= meta;

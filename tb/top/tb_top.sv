@@ -1223,10 +1223,14 @@ module tb_top #(
   // A reset_probe directive holds one domain in reset in mid-traffic and
   // sends a frame of requests while it is held. It then sends a frame of 16
   // requests and releases the reset so that the synchronizer output falls
-  // in the clk_eth cycle before one of them starts on the register bus. The
-  // request rate is measured on the first two requests and the release is
-  // placed three domain clock edges before the chosen edge.
+  // in the clk_eth cycle before one of them starts on the register bus. A
+  // request starts a fixed number of clk_eth cycles after the previous one
+  // is answered, while the answer itself moves with the target clock's
+  // phase, so the gap from the first answer to the second start is measured
+  // and each later start is foreseen from the answer before it. The release
+  // is placed three domain clock edges before the chosen edge.
   realtime request_starts[$];
+  realtime request_ends[$];
   int probe_losses[NUM_LANES];
   bit recording = 1'b0;
   int probed = -1;
@@ -1265,6 +1269,7 @@ module tb_top #(
 
 `ifdef TB_RTL_PATHS
   always @(posedge `TB_BUS_REQUEST) if (recording) request_starts.push_back($realtime);
+  always @(negedge `TB_BUS_REQUEST) if (recording) request_ends.push_back($realtime);
   always @(negedge `TB_RESET_OUT_LEFT)
     if (probed == 0) begin
       reset_end = $realtime;
@@ -1319,7 +1324,7 @@ module tb_top #(
     logic [63:0] requests[$], responses[$];
     bit refused[$];
     string error;
-    realtime period, clock_period, chosen_edge = 0.0, release_time, first_start, held_time;
+    realtime period, gap, clock_period, chosen_edge = 0.0, release_time, first_start, held_time;
     int chosen = -1, first_after = -1, wrong;
     bit placed, in_first = 1'b0;
 
@@ -1377,6 +1382,7 @@ module tb_top #(
       requests = {};
       repeat (16) requests.push_back(request(8'h01, target, '0));
       request_starts = {};
+      request_ends = {};
       chosen = -1;
       placed = 1'b0;
       recording = 1'b1;
@@ -1385,9 +1391,13 @@ module tb_top #(
         begin
           while (request_starts.size() < 2 && $realtime < limit) #1;
           period = request_starts.size() < 2 ? 0.0 : request_starts[1] - request_starts[0];
+          gap = request_starts.size() < 2 ? 0.0 : request_starts[1] - request_ends[0];
           clock_period = domain_edge_time[1] - domain_edge_time[0];
-          for (int j = 1; j < 12 && chosen < 0 && period > 0.0; j++) begin
-            realtime start = request_starts[1] + j * period;
+          for (int j = 1; j < 12 && chosen < 0 && gap > 0.0; j++) begin
+            realtime start;
+            while (request_ends.size() <= j && $realtime < limit) #1;
+            if (request_ends.size() <= j) break;
+            start = request_ends[j] + gap;
             for (int k = 4; chosen < 0; k++) begin
               realtime candidate = domain_edge_time[1] + k * clock_period;
               if (candidate >= start - 0.3) break;
