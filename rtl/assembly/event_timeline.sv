@@ -63,6 +63,7 @@ module event_timeline
   logic                 near_hit_seen;
   logic                 tag_check;
   logic                 relock_check;
+  logic                 relock_full;
   logic                 tag_miss;
   logic                 tag_near;
   logic                 phase_valid;
@@ -197,6 +198,7 @@ module event_timeline
   end
 
   logic position_last;
+  logic read_or_last;
 
   // Decide the relock onto an earlier lane a cycle ahead of its use, so
   // that the state registers see one flip-flop
@@ -210,6 +212,7 @@ module event_timeline
     if (power_up_reset) begin
       position      <= '0;
       position_last <= 1'b0;
+      read_or_last  <= 1'b0;
       at_read       <= 1'b0;
       window_end    <= 1'b0;
       phase_valid   <= 1'b0;
@@ -217,6 +220,7 @@ module event_timeline
     end else begin
       position      <= position_next;
       position_last <= position_next == 6'(CPE - 1);
+      read_or_last  <= position_next == 6'(CPE - 1) || position_next == '0;
       at_read       <= position_next == '0;
       window_end    <= position_next == 6'd2;
       if (phase_clear || early_relock)
@@ -311,35 +315,89 @@ module event_timeline
 
   assign tag_clear = reset_local || power_up_reset;
 
+  // The choice reads the state's top bit for LOCKED (the enum's only value
+  // above LOCKING), and two flags held in registers of their own:
+  // read_or_last for at_read || position_last, and relock_full for
+  // relock_check && tag_events_full. With the two terms decoded in logic,
+  // route 28 put four to six levels before the route to the copies of the
+  // right lanes (grade 7 seeds 1, 2 and 4: 5.9 to 6.9 ns of routing,
+  // -0.022 to -0.350 ns). A simulation check below compares both values
+  // with the decoded choice in every cycle.
   always_comb begin
-    tag_taken  = target_tag;
-    tag_kept   = target_tag;
+    if (state[2]) begin
+      // The relock for lanes that arrive away from the phase selects; the
+      // relocks from registers and the early relock, which overrides both,
+      // set the values. Outside LOCKING read_next is position_last.
+      tag_taken = early_relock ? expected_tag : target_tag;
+      if (early_relock)
+        tag_kept = expected_tag;
+      else if (relock_full)
+        tag_kept = target_tag;
+      else if (read_or_last)
+        tag_kept = expected_next;
+      else
+        tag_kept = expected_tag;
+    end else begin
+      case (state[1:0])
+        2'(SEARCH): begin
+          tag_taken = target_next;
+          tag_kept  = target_tag;
+        end
+        2'(SWEEP): begin
+          tag_taken = target_tag;
+          tag_kept  = target_next;
+        end
+        2'(WAIT): begin
+          tag_taken = target_tag;
+          tag_kept  = target_tag;
+        end
+        default: begin
+          tag_taken = locking_tag;
+          tag_kept  = locking_tag;
+        end
+      endcase
+    end
+  end
+
+  // synthesis translate_off
+  // The check starts a cycle after the power-up reset, when the flags
+  // have been loaded once
+  bit flags_loaded = 1'b0;
+
+  always_ff @(posedge clk) begin
+    logic [7:0] taken;
+    logic [7:0] kept;
+    taken = target_tag;
+    kept  = target_tag;
     case (state)
-      SEARCH:
-        tag_taken  = target_next;
-      SWEEP:
-        tag_kept   = target_next;
+      SEARCH:  taken = target_next;
+      SWEEP:   kept  = target_next;
       WAIT: ;
       LOCKING: begin
-        tag_taken = locking_tag;
-        tag_kept  = locking_tag;
+        taken = locking_tag;
+        kept  = locking_tag;
       end
       default: begin
-        // The relock for lanes that arrive away from the phase selects;
-        // the relocks from registers and the early relock, which overrides
-        // both, set the values. Outside LOCKING read_next is position_last.
-        tag_taken  = early_relock ? expected_tag : target_tag;
+        taken = early_relock ? expected_tag : target_tag;
         if (early_relock)
-          tag_kept = expected_tag;
+          kept = expected_tag;
         else if (relock_check && tag_events_full)
-          tag_kept = target_tag;
+          kept = target_tag;
         else if (at_read || position_last)
-          tag_kept = expected_next;
+          kept = expected_next;
         else
-          tag_kept = expected_tag;
+          kept = expected_tag;
       end
     endcase
+    flags_loaded <= !power_up_reset;
+    if (flags_loaded && (tag_taken != taken || tag_kept != kept))
+      $error("event_timeline: next tags %0d/%0d from the flag registers, %0d/%0d decoded (state %0d)",
+             tag_taken, tag_kept, taken, kept, state);
+    if (flags_loaded && (relock_full != (relock_check && tag_events_full) || read_or_last != (at_read || position_last)))
+      $error("event_timeline: relock_full %0b, read_or_last %0b differ from their decoded terms",
+             relock_full, read_or_last);
   end
+  // synthesis translate_on
 
   for (genvar group = 0; group < HIT_GROUPS; group++) begin : g_window_tag
     window_tag_copy #(.GROUPS(HIT_GROUPS)) copy (
@@ -362,6 +420,7 @@ module event_timeline
     phase_lost   <= 1'b0;
     tag_check    <= 1'b0;
     relock_check <= 1'b0;
+    relock_full  <= 1'b0;
 
     case (state)
       // Take the first sweep step here when the groups show an arrival of
@@ -453,6 +512,10 @@ module event_timeline
             tag_near     <= near_seen || near_last && any_arrival;
             relock_check <= any_aligned && !(near_hit_seen || near_last && any_hit)
                             && (near_seen || near_last && any_arrival);
+            // tag_check is low in every at_read cycle, so tag_events_full
+            // holds through this edge
+            relock_full  <= any_aligned && !(near_hit_seen || near_last && any_hit)
+                            && (near_seen || near_last && any_arrival) && tag_events_full;
           end
         end
 
