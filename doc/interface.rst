@@ -269,9 +269,10 @@ bus_error       1     out       valid with bus_ack
 bus_read_data   32    out       valid with bus_ack on a read
 =============== ===== ========= ==================================================
 
-The master registers the answer before it reads it, so it drops bus_request
-two cycles after bus_ack and starts the next request no earlier than the
-cycle after that. The decoder serves a request once and waits for
+The master registers the answer before it reads it and drives the bus from
+copies of its own request registers, so it drops bus_request three cycles
+after bus_ack and starts the next request no earlier than the cycle after
+that. The decoder serves a request once and waits for
 bus_request to fall before it takes another, so only one request is ever in
 flight. A request whose target domain is in reset, or whose target clock has
 stopped for 256 clk_eth cycles, ends with bus_error. A read of an unmapped

@@ -228,6 +228,30 @@ takes three clk_eth cycles longer than before. Route 27 at grade 8 seed 2
 had shown an executor state flip-flop placed beside the register bus, with
 4.9 ns of routing back to the executor's logic.
 
+The executor also drives the bus from copies of its request registers
+(pending flag, write flag, address, data) with no logic before them, so a
+request reaches the bus a cycle after the state machine sets it and falls
+three cycles after bus_ack. Route 28 at grade 7 had placed the request
+flip-flops, which both sides read, between the two blocks with enable logic
+shared with the executor's status register (seed 2: 5.6 ns from the
+executor's state to that logic beside the register bus, clk_eth at
+106.27 MHz). Each block's two-flop synchronizer of a reset is kept in
+synthesis, since route 28 also had the executor's and the management
+bridge's merged into one pair placed beside neither.
+
+The timeline's next window tag for its copies reads two flags held in
+registers, ``read_or_last`` for ``at_read || position_last`` and
+``relock_full`` for ``relock_check && tag_events_full``, each loaded at the
+edge that loads the terms it stands for, and the state's top bit for LOCKED.
+``relock_full`` is loaded where ``relock_check`` is: that is an at_read
+cycle, in which ``tag_check`` is always low, so ``tag_events_full`` holds
+through the edge. Route 28 at grade 7 had four to six levels decoding these
+terms before 5.9 to 6.9 ns of routing to the copies of the right lanes
+(seeds 1, 2 and 4, -0.022 to -0.350 ns). A simulation check in the timeline
+stops the testbench if either next tag or either flag differs from the
+decoded choice in any cycle; it fired on a ``relock_full`` without the
+tag-event term and on a ``read_or_last`` without the read position.
+
 The output framer holds every lane's frame offset and delay bits in a
 register of its own before the member select, so that the route from a
 receiver across the die ends on a flip-flop (route 27, grade 7 seed 2:
