@@ -9,10 +9,11 @@ PROC_RATIO_NUM ?= 5
 PROC_RATIO_DEN ?= 2
 NF ?= 8
 
-# Build folders of the 5/2 netlist, and of any other ratio beside it
-RATIO_SUFFIX = $(if $(filter 5-2,$(PROC_RATIO_NUM)-$(PROC_RATIO_DEN)),,-$(PROC_RATIO_NUM)-$(PROC_RATIO_DEN))
-SYNTH_DIR = build/synth$(RATIO_SUFFIX)
-PNR_DIR = build/pnr/grade$(GRADE)-seed$(SEED)$(RATIO_SUFFIX)
+# Build folders of the 5/2 eight-feature netlist, and of any other ratio or
+# feature count beside it
+BUILD_SUFFIX = $(if $(filter 5-2,$(PROC_RATIO_NUM)-$(PROC_RATIO_DEN)),,-$(PROC_RATIO_NUM)-$(PROC_RATIO_DEN))$(if $(filter 8,$(NF)),,-nf$(NF))
+SYNTH_DIR = build/synth$(BUILD_SUFFIX)
+PNR_DIR = build/pnr/grade$(GRADE)-seed$(SEED)$(BUILD_SUFFIX)
 SOURCES = $(shell sh flow/sources.sh)
 SIM_MODELS = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
 STAGE = $(PYTHON) tools/stage.py
@@ -159,7 +160,7 @@ pack: synth
 	grep -A40 "Device utilisation" build/pack/nextpnr.log | head -45
 
 pnr: synth
-	$(STAGE) --stamp build/stamps/pnr-grade$(GRADE)-seed$(SEED)$(RATIO_SUFFIX) --inputs $(SYNTH_DIR)/slt_top.json constraints/slt_top.lpf flow/pnr.sh flow/floorplan.py \
+	$(STAGE) --stamp build/stamps/pnr-grade$(GRADE)-seed$(SEED)$(BUILD_SUFFIX) --inputs $(SYNTH_DIR)/slt_top.json constraints/slt_top.lpf flow/pnr.sh flow/floorplan.py \
 	  --outputs $(PNR_DIR)/summary.txt -- \
 	  env GRADE=$(GRADE) SEED=$(SEED) NETLIST=$(SYNTH_DIR)/slt_top.json OUT=$(PNR_DIR) sh flow/pnr.sh
 
