@@ -471,6 +471,34 @@ def quality_sweep(target, rng, nf):
             target.event(rows)
 
 
+def index_word_case(target, rng, nf):
+    # Roots of 0x0F0A in trees 0 to 15 and 0x080A in trees 16 to 31, read back
+    # as written. Feature 0 is 100 and every other feature above 10, so a root
+    # whose index of NF or above does not read as 0 goes right.
+    forest = forest_module.Forest()
+    for number, tree in enumerate(forest.trees):
+        tree.threshold = [forest_module.PAD_THRESHOLD] * 16
+        tree.feature[1] = 15 if number < 16 else forest_module.QUALITY_FEATURE
+        tree.threshold[1] = 10
+        tree.leaf = [0] * 16
+        tree.leaf[0], tree.leaf[8] = (2, 30) if number < 16 else (-1, 20)
+    bank = 1 - target.active
+    target.load(forest, bank)
+    for tree in (0, 15, 16, 31):
+        target.read(bank, tree, 1)
+    target.select(bank)
+
+    # score every quality code, two events of eight muons
+    for half in range(2):
+        rows = []
+        for slot in range(NUM_MUONS):
+            values = [100] + [int(rng.integers(11, 256)) for _ in range(nf - 1)]
+            if nf > forest_module.QUALITY_FEATURE:
+                values[forest_module.QUALITY_FEATURE] = half * NUM_MUONS + slot
+            rows.append(values)
+        target.event(rows)
+
+
 def write_scorer(folder, seed, nf):
     rng = numpy.random.default_rng(seed + nf)
     target = ForestTarget(nf)
@@ -550,6 +578,7 @@ def write_scorer(folder, seed, nf):
         if index == 2:
             events(10, "model")
 
+    index_word_case(target, rng, nf)
     quality_sweep(target, rng, nf)
 
     path = os.path.join(folder, f"scorer_nf{nf}.txt")
