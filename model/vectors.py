@@ -415,6 +415,7 @@ def write_vectors(case, out_folder):
         for address, data in setup:
             handle.write(f"{address:04x} {data:08x}\n")
     with open(os.path.join(out_folder, "control.txt"), "w") as handle:
+        handle.write(f"features {case.features}\n")
         for directive in case.directives:
             handle.write(directive.text + "\n")
 

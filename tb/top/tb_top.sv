@@ -500,18 +500,32 @@ module tb_top #(
   task automatic read_control();
     int handle = open_file("control.txt");
     string line;
+    string words[$];
     int number = 0;
+    int features = 0;
     directive_t entry;
     if (handle == 0) return;
     while ($fgets(line, handle) > 0) begin
       number++;
       line = trim(line);
       if (line == "" || line[0] == "#") continue;
-      if (!parse_directive(line, entry)) check(1'b0, $sformatf("control.txt line %0d not parsed: %s", number, line));
+      split(line, words);
+      if (words[0] == "features" && words.size() == 2 && is_number(words[1]) && features == 0)
+        features = words[1].atoi();
+      else if (!parse_directive(line, entry)) check(1'b0, $sformatf("control.txt line %0d not parsed: %s", number, line));
       else if (entry.name != "directed")
         directives.push_back(entry);
     end
     $fclose(handle);
+
+    // Refuse vectors written for the other feature count. Their scores would
+    // otherwise fail only as output mismatches, and not at all while the
+    // forest leaves feature 8 unused.
+    if (features == 0)
+      check(1'b0, "control.txt gives no features line, so the vectors' NF is unknown");
+    else if (features != NF)
+      check(1'b0, $sformatf("the vectors were written for NF %0d and this testbench is built with NF %0d",
+                            features, NF));
   endtask
 
   task automatic read_forest();

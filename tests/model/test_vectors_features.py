@@ -1,5 +1,6 @@
 # Vector writer at eight and nine features
 
+import dataclasses
 import os
 
 import numpy
@@ -42,6 +43,21 @@ def case_features(case, bank):
     return rows
 
 
+def quality_splits(rows, scorer):
+    # Follow each candidate down every tree and count the quality splits it reaches
+    right = left = 0
+    for values in rows:
+        for tree in scorer.trees:
+            node = 1
+            for _ in range(forest.DEPTH):
+                goes_right = values[tree.feature[node]] > tree.threshold[node]
+                if tree.feature[node] == forest.QUALITY_FEATURE:
+                    right += goes_right
+                    left += not goes_right
+                node = 2 * node + goes_right
+    return right, left
+
+
 # case line
 
 def test_features_line_sets_the_scorer(tmp_path):
@@ -79,17 +95,29 @@ def test_refusal_leaves_no_vectors(tmp_path):
     assert not any((out / name).exists() for name in vectors.OUTPUTS)
 
 
+# the feature count travels with the vectors
+
+@pytest.mark.parametrize("count", [8, 9])
+def test_control_file_states_the_feature_count(tmp_path, count):
+    path = write_case(tmp_path, f"features {count}\nevents 6\nat 5 select 0\n")
+    assert vectors.main(["--case", path, "--out", str(tmp_path / "out")]) == 0
+    lines = (tmp_path / "out" / "control.txt").read_text().splitlines()
+    assert lines == [f"features {count}", "at 5 select 0"]
+
+
 # eight-feature vectors do not depend on the build
 
-def test_eight_feature_case_alike_at_both_counts(tmp_path):
-    text = open(os.path.join(CASES, "smoke.txt")).read()
+def test_smoke_case_alike_at_both_counts(tmp_path):
     folders = []
-    for count in (8, 9):
-        folder = tmp_path / f"nf{count}"
-        path = write_case(tmp_path, f"features {count}\n{text}", f"smoke{count}.txt")
-        assert vectors.main(["--case", path, "--out", str(folder)]) == 0
+    for name in ("smoke", "smoke_nf9"):
+        folder = tmp_path / name
+        assert vectors.main(["--case", os.path.join(CASES, f"{name}.txt"), "--out", str(folder)]) == 0
         folders.append(read_outputs(folder))
-    assert folders[0] == folders[1]
+    eight, nine = folders
+    assert eight["control.txt"].startswith("features 8\n") and nine["control.txt"].startswith("features 9\n")
+    eight["control.txt"] = eight["control.txt"].split("\n", 1)[1]
+    nine["control.txt"] = nine["control.txt"].split("\n", 1)[1]
+    assert eight == nine
 
 
 # the padded file is the shallow forest with its padding on index 8
@@ -133,17 +161,7 @@ def test_quality_case_sends_quality_splits_both_ways():
     qualities = {values[forest.QUALITY_FEATURE] for values in rows}
     assert qualities == set(range(16))
 
-    # follow each candidate down every tree and count the quality splits it reaches
-    right = left = 0
-    for values in rows:
-        for tree in quality_forest.trees:
-            node = 1
-            for _ in range(forest.DEPTH):
-                goes_right = values[tree.feature[node]] > tree.threshold[node]
-                if tree.feature[node] == forest.QUALITY_FEATURE:
-                    right += goes_right
-                    left += not goes_right
-                node = 2 * node + goes_right
+    right, left = quality_splits(rows, quality_forest)
     assert right >= 1000 and left >= 1000
 
     # the quality forest scores differently once the quality code reads 0
@@ -155,3 +173,25 @@ def test_quality_case_sends_quality_splits_both_ways():
 def test_quality_case_checks_events_of_both_forests():
     case = vectors.parse_case(QUALITY_CASE)
     assert len(case_features(case, 0)) >= 300 and len(case_features(case, 1)) >= 100
+
+
+# the error, reset, control and dense cases at NF 9
+
+@pytest.mark.parametrize("name", ["errors_nf9", "domain_resets_nf9", "control_udp_nf9", "dense_nf9"])
+def test_nine_feature_case_scores_with_the_quality_forest(name):
+    case = vectors.parse_case(os.path.join(CASES, f"{name}.txt"))
+    eight = vectors.parse_case(os.path.join(CASES, f"{name.removesuffix('_nf9')}.txt"))
+    assert case.features == 9 and case.forests == [QUALITY_FILE.removeprefix(ROOT + os.sep)]
+    assert dataclasses.replace(case, features=8, forests=eight.forests) == eight
+
+    # codes on both sides of every quality threshold reach the scorer, and its splits go both ways
+    quality_forest = forest.load(QUALITY_FILE)
+    rows = case_features(case, 1)
+    codes = {values[forest.QUALITY_FEATURE] for values in rows}
+    thresholds = {tree.threshold[node] for tree in quality_forest.trees for node in range(1, forest.NUM_SPLITS + 1)
+                  if tree.feature[node] == forest.QUALITY_FEATURE}
+    assert thresholds and all(min(codes) <= threshold < max(codes) for threshold in thresholds)
+    right, left = quality_splits(rows, quality_forest)
+    assert right >= 100 and left >= 100
+    print(f"{name}: {len(rows)} muons, {len(codes)} codes, thresholds {sorted(thresholds)}, "
+          f"quality splits {right} right and {left} left")
