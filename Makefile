@@ -102,20 +102,24 @@ tb:
 	TB_JOBS=$(words $(TB_CASES)) sh tb/top/run.sh $(TB_CASES)
 
 # The nine-feature build: the bank switch to the quality forest and back,
-# the quality forest through the spy comparison, and the eight-feature smoke
-# vectors, which must pass unchanged. The launch must not move from the
-# eight-feature figure.
-NF9_CASES = quality quality_spy smoke
+# the quality forest through the spy comparison, the smoke, error, domain
+# reset, control and dense cases scored with it, and the bank switch again at
+# 7/3. The launch must not move from the eight-feature figure.
+NF9_CASES = quality quality_spy smoke_nf9 errors_nf9 domain_resets_nf9 control_udp_nf9 dense_nf9
 NF9_LATENCY = latency 287.00 UI (71.75 words)
 
 tb-nf9:
 	$(MAKE) vectors CASES="$(NF9_CASES)"
-	TB_BUILD=build/tb_top_nf9 TB_FLAGS=-GNF=9 TB_SPY_CASES="quality_spy smoke" TB_JOBS=$(words $(NF9_CASES)) \
-	  sh tb/top/run.sh $(NF9_CASES)
-	for case in $(NF9_CASES); do \
-	  grep -F "$(NF9_LATENCY)" build/tb_top_nf9/$$case.seed$${SEED:-1}.log \
-	    || { echo "tb-nf9: case $$case did not launch at 287.00 UI"; echo "0 passed, 1 failed"; exit 1; }; \
-	done
+	status=0; \
+	TB_BUILD=build/tb_top_nf9 TB_FLAGS=-GNF=9 TB_SPY_CASES="quality_spy smoke_nf9" TB_JOBS=$(words $(NF9_CASES)) \
+	  sh tb/top/run.sh $(NF9_CASES) || status=1; \
+	TB_BUILD=build/tb_top_nf9_73 TB_FLAGS="-GNF=9 -GPROC_RATIO_NUM=7 -GPROC_RATIO_DEN=3" \
+	  sh tb/top/run.sh quality || status=1; \
+	for log in $(foreach case,$(NF9_CASES),build/tb_top_nf9/$(case)) build/tb_top_nf9_73/quality; do \
+	  grep -F "$(NF9_LATENCY)" $$log.seed$${SEED:-1}.log > /dev/null \
+	    || { echo "tb-nf9: $$log did not launch at 287.00 UI"; status=1; }; \
+	done; \
+	echo "tb-nf9: exit status $$status"; exit $$status
 
 # The PLL model test, clock losses and PLL lock losses, restarts whose phase
 # search never aligns, the skew case with the lane timing and the left lane
