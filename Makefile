@@ -101,23 +101,32 @@ tb:
 	$(MAKE) vectors CASES="$(TB_CASES)"
 	TB_JOBS=$(words $(TB_CASES)) sh tb/top/run.sh $(TB_CASES)
 
-# The nine-feature build: the bank switch to the quality forest and back,
-# the quality forest through the spy comparison, the smoke, error, domain
-# reset, control and dense cases scored with it, and the bank switch again at
-# 7/3. The launch must not move from the eight-feature figure.
-NF9_CASES = quality quality_spy smoke_nf9 errors_nf9 domain_resets_nf9 control_udp_nf9 dense_nf9
+# The nine-feature build at both ratios: the bank switch to the quality
+# forest and back, the quality forest through the spy comparison, and the
+# eight CI cases scored with it. The 7/3 build runs beside the 5/2 one and
+# prints its output at the end. Every log must show the launch of the
+# eight-feature build.
+NF9_CASES = quality quality_spy $(addsuffix _nf9,$(TB_CASES))
+NF9_JOBS = 5
 NF9_LATENCY = latency 287.00 UI (71.75 words)
 
 tb-nf9:
 	$(MAKE) vectors CASES="$(NF9_CASES)"
+	mkdir -p build/tb_top_nf9_73
 	status=0; \
-	TB_BUILD=build/tb_top_nf9 TB_FLAGS=-GNF=9 TB_SPY_CASES="quality_spy smoke_nf9" TB_JOBS=$(words $(NF9_CASES)) \
-	  sh tb/top/run.sh $(NF9_CASES) || status=1; \
+	echo "tb-nf9: 7/3 build started, its output follows the 5/2 cases"; \
 	TB_BUILD=build/tb_top_nf9_73 TB_FLAGS="-GNF=9 -GPROC_RATIO_NUM=7 -GPROC_RATIO_DEN=3" \
-	  sh tb/top/run.sh quality || status=1; \
-	for log in $(foreach case,$(NF9_CASES),build/tb_top_nf9/$(case)) build/tb_top_nf9_73/quality; do \
-	  grep -F "$(NF9_LATENCY)" $$log.seed$${SEED:-1}.log > /dev/null \
-	    || { echo "tb-nf9: $$log did not launch at 287.00 UI"; status=1; }; \
+	  TB_SPY_CASES="quality_spy smoke_nf9" TB_JOBS=$(NF9_JOBS) \
+	  sh tb/top/run.sh $(NF9_CASES) > build/tb_top_nf9_73/run.txt 2>&1 & slow=$$!; \
+	TB_BUILD=build/tb_top_nf9 TB_FLAGS=-GNF=9 TB_SPY_CASES="quality_spy smoke_nf9" TB_JOBS=$(NF9_JOBS) \
+	  sh tb/top/run.sh $(NF9_CASES) || status=1; \
+	wait $$slow || status=1; \
+	echo "tb-nf9: 7/3 build"; cat build/tb_top_nf9_73/run.txt; \
+	for build in tb_top_nf9 tb_top_nf9_73; do \
+	  for case in $(NF9_CASES); do \
+	    grep -q -F "$(NF9_LATENCY)" build/$$build/$$case.seed$${SEED:-1}.log \
+	      || { echo "tb-nf9: $$case on $$build did not launch at 287.00 UI"; status=1; }; \
+	  done; \
 	done; \
 	echo "tb-nf9: exit status $$status"; exit $$status
 

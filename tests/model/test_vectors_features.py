@@ -175,13 +175,14 @@ def test_quality_case_checks_events_of_both_forests():
     assert len(case_features(case, 0)) >= 300 and len(case_features(case, 1)) >= 100
 
 
-# the error, reset, control and dense cases at NF 9
+# the error, reset, control and dense cases at NF 9, the quality forest in bank 1
 
-@pytest.mark.parametrize("name", ["errors_nf9", "domain_resets_nf9", "control_udp_nf9", "dense_nf9"])
+@pytest.mark.parametrize("name", ["errors_nf9", "resets_nf9", "domain_resets_nf9", "control_udp_nf9", "reset_probes_nf9",
+                                  "mgmt_reset_nf9", "dense_nf9"])
 def test_nine_feature_case_scores_with_the_quality_forest(name):
     case = vectors.parse_case(os.path.join(CASES, f"{name}.txt"))
     eight = vectors.parse_case(os.path.join(CASES, f"{name.removesuffix('_nf9')}.txt"))
-    assert case.features == 9 and case.forests == [QUALITY_FILE.removeprefix(ROOT + os.sep)]
+    assert case.features == 9 and case.forests[0] == os.path.relpath(QUALITY_FILE, ROOT)
     assert dataclasses.replace(case, features=8, forests=eight.forests) == eight
 
     # codes on both sides of every quality threshold reach the scorer, and its splits go both ways
