@@ -325,8 +325,11 @@ First review
        15 loaded and read back on both builds; ``make unit-scorer`` reads
        split words with random indices 0 to 15 at NF 8 and 9, and its
        quality sweep loads 0x0800 to 0x08FF, 0x080A among them, scoring
-       every quality code against each at NF 9 and as 0 at NF 8. Not yet
-       run: a directed unit case with 0x0F0A
+       every quality code against each at NF 9 and as 0 at NF 8. Its
+       directed case loads 0x0F0A into 16 roots and 0x080A into the other
+       16, reads both back as written and scores muons with feature 0 at
+       100 and every quality code against the model at NF 8 and 9; index
+       15 decoded as feature 7 scores 464 where 16 is expected
    * - Q2
      - No top-level run uses the NF 9 build that the third release ships,
        and NF had no named parameter, so a top whose BUILD reads 9 while its
@@ -336,12 +339,15 @@ First review
        source of the count for the kinematics, the scorer and BUILD bits
        3:0, and the third release is built with NF 9 at both grades
        (Specification, Scorer features).
-     - ``make tb-nf9`` in CI, on the NF 9 testbench: BUILD reads 0x59 in
-       every case; ``quality`` loads the trained quality forest over UDP
-       into the inactive bank, selects it in mid-traffic and selects the
-       eight-feature bank again, 1,167 passed and 0 failed; the
-       eight-feature ``smoke`` vectors pass unchanged, 353 + 8 and 0; every
-       case at 287.00 UI. ``make tb-sustained-nf9``: 2,000 full events
+     - ``make tb-nf9`` in CI, on NF 9 testbenches at 5/2 and 7/3: BUILD
+       reads 0x59 and 0x29 in every case; ``quality`` loads the trained
+       quality forest over UDP into the inactive bank, selects it in
+       mid-traffic and selects the eight-feature bank again, 1,170 passed
+       and 0 failed at each ratio; the error, domain reset, control and
+       dense cases scored with the quality forest pass at both ratios;
+       ``smoke_nf9``, whose vectors equal the eight-feature ones, 356 + 8
+       and 0; every case at 287.00 UI. The testbench refuses vectors
+       written for another NF. ``make tb-sustained-nf9``: 2,000 full events
        scored with the quality forest, 10,148 and 0 at 5/2 and at 7/3,
        every event at 287.00 UI (Verification, Nine-feature build). The
        one-split forest with muons of quality 12 and 5 runs only against a
@@ -361,7 +367,7 @@ First review
        moved to index 8 scoring alike at NF 8 and 9 over 40 events;
        ``tests/host``: the padded and refused files on both builds, with
        992 or no table writes. The three committed forest files load.
-       Case ``quality`` on the NF 9 testbench scores 48 events with
+       Case ``quality`` on the NF 9 testbench at 5/2 and 7/3 scores 48 events with
        ``forest_padded.json`` alone, the shallow forest with its 256 padded
        splits on index 8, before and after the quality forest, all matching
        the model
@@ -390,7 +396,8 @@ First review
        fake NF 9 board with muons of quality 5 and 12 passes, and with
        ``--nf 8`` fails in score bits alone; case ``quality_spy`` of
        ``make tb-nf9``: the host comparison takes NF 9 from BUILD and finds
-       no mismatch in 4 spied events scored with the quality forest
+       no mismatch in 4 spied events scored with the quality forest, at 5/2
+       and 7/3
    * - Q6
      - "Narrowing to four bits" could be read as taking threshold bits 3:0,
        so quality 3 against threshold 0x20 would go right.

@@ -41,10 +41,12 @@ test_quality.py           a quality split at every threshold 0 to 255 for every 
                           above NF at both builds, eight-feature forests alike at NF 8 and 9 and
                           loaded from files without the ``features`` key, nine-feature file
                           round trips and refusals, training on a quality-only label
-test_vectors_features.py  the case's ``features`` line, a nine-feature forest refused only for
-                          a case of 8, the smoke vectors alike at 8 and 9, the padded file
-                          against the shallow forest, and the quality case: every quality
-                          code in its events and its quality splits reached both ways
+test_vectors_features.py  the case's ``features`` line and its copy in ``control.txt``, a
+                          nine-feature forest refused only for a case of 8, ``smoke`` and
+                          ``smoke_nf9`` alike, the padded file against the shallow forest,
+                          the quality case with every quality code and its quality splits
+                          reached both ways, and the ``CASE_nf9`` copies with quality splits
+                          both ways
 ========================= ==========================================================================
 
 The count of tracks lost by the sector lists runs over 600 generated events
@@ -1936,22 +1938,38 @@ at NF 9 and accepts a nine-feature forest:
    make tb-nf9
    make tb-sustained-nf9
 
-``make tb-nf9`` is part of ``make ci`` and runs three cases side by side in
-``build/tb_top_nf9``. ``make tb-sustained-nf9`` is a release part and
-builds ``build/tb_top_nf9`` and ``build/tb_top_nf9_73``.
+``make tb-nf9`` is part of ``make ci``. It builds ``build/tb_top_nf9`` at
+5/2 and ``build/tb_top_nf9_73`` at 7/3 side by side and runs the ten cases
+below on each, five at a time per build. ``make tb-sustained-nf9`` is a
+release part and runs ``quality_sustained`` on the same two builds.
 
 =================== ============ ==========================================================
 Case                Ratios       Contents
 =================== ============ ==========================================================
-quality             5/2          200 mixed events (seed 29), bank 1 loaded with
+quality             5/2 and 7/3  200 mixed events (seed 29), bank 1 loaded with
                                  ``forest_padded.json`` and selected, the quality forest
                                  loaded over UDP into bank 0, select 0 at event 30 and
                                  select 1 at event 170
-quality_spy         5/2          40 mixed events (seed 31) scored with the quality forest,
+quality_spy         5/2 and 7/3  40 mixed events (seed 31) scored with the quality forest,
                                  the spy dumped and compared by the host tools
-smoke               5/2          the eight-feature smoke vectors, written at NF 8, unchanged
+smoke_nf9           5/2 and 7/3  the smoke case at NF 9, the spy dumped and compared
+``CASE_nf9``        5/2 and 7/3  the traffic and directives of ``errors``, ``resets``,
+                                 ``domain_resets``, ``control_udp``, ``reset_probes``,
+                                 ``mgmt_reset`` and ``dense``, scored with the quality
+                                 forest
 quality_sustained   5/2 and 7/3  2,000 full events (seed 21) scored with the quality forest
 =================== ============ ==========================================================
+
+The seven ``CASE_nf9`` copies differ from the eight-feature cases only in
+the ``features 9`` line and in their forests. Each loads
+``forest_quality.json`` into bank 1 in place of the default forest, and
+``resets_nf9`` loads ``forest_padded.json`` into bank 0 in place of the
+shallow forest, so that its selects switch onto the padded forest and back
+to the quality forest with its changed leaf. ``smoke_nf9`` keeps the default
+forest, and ``tests/model/test_vectors_features.py`` requires its vectors to
+equal those of ``smoke`` except for the ``features`` line, so an
+eight-feature forest must score on the NF 9 build exactly as on the NF 8
+one.
 
 Every case of either build reads BUILD before it loads the forest, and bits
 3:0 must equal the testbench's ``NF`` and bits 7:4 its cycles per event
@@ -1959,6 +1977,25 @@ minus 40. Both targets also require each log to report a launch of
 287.00 UI, the launch of the eight-feature build, so a cycle added to the
 processing chain fails them even though the testbench accepts any launch
 within its window.
+
+Feature count of the vectors
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The vector writer starts ``control.txt`` with the line ``features N``, taken
+from the case (8 when the case has no ``features`` line). The testbench reads
+it with the directives and, when the line is missing or names another count
+than its own ``NF``, ends the run before the first event with one failure:
+
+.. code-block:: text
+
+   [0.000 us] FAIL the vectors were written for NF 9 and this testbench is built with NF 8
+   0 passed, 1 failed
+
+An eight-feature case on the NF 9 build fails in the same way, so the NF 9
+build runs ``smoke_nf9`` and no longer the vectors of ``smoke``.
+
+Quality splits in the cases
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``forest_padded.json`` is ``forest_shallow.json`` with each of its 256 padded
 splits (threshold 255) moved to index 8. It is an eight-feature file that
@@ -1973,31 +2010,70 @@ quality split 5,515 times, 4,172 going right and 1,343 left, and 304 of the
 muons of the 48 events scored with the padded forest alone carry all 16
 codes as well.
 
+For the seven copies the same test requires codes on both sides of each
+quality threshold and at least 100 quality splits each way, counted over the
+events scored with the quality forest alone:
+
+================== ======= ====== ================ ================
+Case               Muons   Codes  Splits right     Splits left
+================== ======= ====== ================ ================
+errors_nf9         507     16     6,108            1,880
+resets_nf9         530     16     6,328            2,001
+domain_resets_nf9  876     16     10,844           3,162
+control_udp_nf9    132     14     1,717            384
+reset_probes_nf9   1,326   16     16,373           4,654
+mgmt_reset_nf9     1,537   16     18,813           5,607
+dense_nf9          392     16     5,025            1,475
+================== ======= ====== ================ ================
+
+``control_udp_nf9`` has no muon of quality 4 or 5 in its 60 events, which
+still leaves codes on both sides of both thresholds.
+
 The scorer unit testbench sweeps every quality code against every threshold
-of a quality split, 0 to 255, at NF 9 (see Unit testbenches).
+of a quality split, 0 to 255, at NF 9, and scores the split words 0x0F0A and
+0x080A at NF 8 and 9 (see Unit testbenches).
+
+Results
+^^^^^^^
 
 ============================== =============== ================ ====================================
 Run                            Passed          Failed           Result
 ============================== =============== ================ ====================================
-quality                        1,167           0                BUILD 0x59, both selects acknowledged,
-                                                                287.00 UI
-quality_spy                    353 + 8         0                4 spied events, no bit mismatch,
+quality, 5/2                   1,170           0                BUILD 0x59, both selects acknowledged
+quality, 7/3                   1,170           0                BUILD 0x29, both selects acknowledged
+quality_spy, 5/2               356 + 8         0                4 spied events, no bit mismatch,
                                                                 NF 9 from BUILD
-smoke on the NF 9 build        353 + 8         0                the NF 8 figures with one more check,
-                                                                the BUILD read
+quality_spy, 7/3               356 + 8         0                4 spied events, no bit mismatch,
+                                                                NF 9 from BUILD
+smoke_nf9, 5/2 and 7/3         356 + 8         0                4 spied events, no bit mismatch
+errors_nf9, 5/2 and 7/3        1,333           0
+resets_nf9, 5/2 and 7/3        1,550           0                both selects and the refused writes
+                                                                as at NF 8
+domain_resets_nf9, 5/2 and 7/3 1,950           0
+control_udp_nf9, 5/2 and 7/3   486             0                every ARP, echo, drop, MDIO and LED
+                                                                check passes
+reset_probes_nf9, 5/2 and 7/3  1,805           0                every probe and both clk_proc stops
+mgmt_reset_nf9, 5/2 and 7/3    1,947           0                bank 1 selected again after the
+                                                                reset, the last 40 events scored
+dense_nf9, 5/2 and 7/3         879             0
 quality_sustained, 5/2         10,148          0                every event at 287.00 UI
 quality_sustained, 7/3         10,148          0                every event at 287.00 UI
-scorer unit, NF 8 and NF 9     21,086          0                the sweep adds 52 events at each NF
+scorer unit, NF 8 and NF 9     23,082          0                the 0x0F0A case adds 2 events and
+                                                                996 register operations at each NF
 ============================== =============== ================ ====================================
 
-The three ``make tb-nf9`` cases ran on commit c87ff19 in 165 s side by side
-on one loaded core, after a build of about 3 minutes from the compiler
-cache, and the sustained runs and the scorer unit testbench on the same RTL
-and testbench at commits 56fad8a and cbc4dd4. The eight ``make tb`` cases
-ran on commit 6704e39 and pass with one more check each, the BUILD read:
-smoke 353 + 8, errors 1,320, resets 1,547, domain_resets 1,950, control_udp
-483, reset_probes 1,805 and mgmt_reset 1,944. dense passes 876 checks,
-because its spy now freezes on event 16 and holds one more known event.
+Every top-level run above reports a launch of 287.00 UI. The twenty
+``make tb-nf9`` runs were made on commit 8eb1ff2 and took 205 s on three
+loaded cores with both builds current. Built from an empty compiler cache,
+the 5/2 testbench took about 10 minutes on two cores and the 7/3 one about
+14 minutes on one. The scorer unit testbench ran on commit 7529b2f. The
+sustained runs were made on commit 56fad8a, before the vectors carried their
+feature count, and have not been repeated. The eight ``make tb`` cases, whose
+vectors now carry the line ``features 8``, ran on the NF 8 build at commit
+ef0c0f6 and pass: smoke 356 + 8, errors 1,333, resets 1,550, domain_resets
+1,950, control_udp 486, reset_probes 1,805, mgmt_reset 1,947 and dense 879.
+Each ``CASE_nf9`` copy passes exactly as many checks as its eight-feature
+case.
 
 Each new check was seen to fail on a planted input, which was then removed.
 With the threshold clamp of the tree engine set to 14 instead of 15, the
@@ -2009,6 +2085,20 @@ check (0x58 read) and 206 checks of ``quality``, the first in event 32,
 once the quality forest scores. With the required launch set to 287.25 UI
 on the make command line, ``make tb-nf9`` passes its 1,889 checks and then
 fails on the launch line of ``quality``.
+
+The checks added with the ``_nf9`` cases were made to fail in the same way.
+The vectors of ``errors_nf9`` on the NF 8 build and those of ``smoke`` on
+the NF 9 build each end with one failure before the first event, and so do
+the ``smoke`` vectors with their ``features`` line removed. A vector writer
+that always writes ``features 8`` fails two tests of
+``test_vectors_features.py``, and counting the quality splits of the seven
+copies with ``forest_padded.json`` in place of the quality forest fails all
+seven. With index 15 decoded as feature 7 in the tree engine, the two events
+of the 0x0F0A case score 464 where the model gives 16 at NF 8 and 9 (the
+sequence fails 215 checks in all). ``make tb-nf9 NF9_CASES=control_udp_nf9``
+with the required launch set to 287.25 UI passes the case on both builds
+and then fails on the launch line of each, and with the 7/3 build also given
+the ``smoke`` vectors it fails at the end although the 5/2 build passed.
 
 Planted faults 9 to 14 were drawn with ``tools/mutants.py draw --lines``
 from the quality select (the kinematics' feature 8, the scorer's quality
@@ -2038,9 +2128,8 @@ test that plants one at every node of trees 0 and 31 now catches it.
 Not yet checked
 ---------------
 
-* the NF 9 build in the error, reset, clock-loss, control and dense cases,
-  a bank switch at NF 9 and 7/3 (the 7/3 run scores with the quality forest
-  alone), and the netlist runs and line coverage at NF 9;
+* the NF 9 build in the clock-loss cases, in ``resets``, ``reset_probes``
+  and ``mgmt_reset``, and the netlist runs and line coverage at NF 9;
 * the vectors' windows after a skew change or a drop against the
   testbench's own (only those after a receiver reset or the release of a
   side probe are checked), and a drop whose lane returns into a scan pass

@@ -113,6 +113,14 @@ write while a select is pending are refused and change nothing, that
 that bits above 11 of a written word are dropped. Feature 8 of the NF = 9
 build is the 4-bit quality code, so its random values stay below 16.
 
+Two directed events then check split words whose index is NF or above.
+The roots of trees 0 to 15 hold 0x0F0A and those of trees 16 to 31 hold
+0x080A, every other split is padded, and four of the roots are read back as
+written. Feature 0 is 100, every other feature is above 10, and the slots
+carry the quality codes 0 to 15, so a root whose index does not read as 0
+goes right and adds 28 to the score. Every score is 16 at NF 8, and at
+NF 9 the codes above 10 score 352.
+
 The sequence ends with a sweep of the quality split. Ten trees split on
 feature 8 at their roots, every other split always goes left, and a root
 that goes right adds 1, 2, 4 and so on up to 256, or −512 for the tenth
