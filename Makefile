@@ -101,21 +101,34 @@ tb:
 	$(MAKE) vectors CASES="$(TB_CASES)"
 	TB_JOBS=$(words $(TB_CASES)) sh tb/top/run.sh $(TB_CASES)
 
-# The nine-feature build: the bank switch to the quality forest and back,
-# the quality forest through the spy comparison, and the eight-feature smoke
-# vectors, which must pass unchanged. The launch must not move from the
-# eight-feature figure.
-NF9_CASES = quality quality_spy smoke
+# The nine-feature build at both ratios: the bank switch to the quality
+# forest and back, the quality forest through the spy comparison, and the
+# eight CI cases scored with it. The 7/3 build runs beside the 5/2 one and
+# prints its output at the end. Every log must show the launch of the
+# eight-feature build.
+NF9_CASES = quality quality_spy $(addsuffix _nf9,$(TB_CASES))
+NF9_JOBS = 5
 NF9_LATENCY = latency 287.00 UI (71.75 words)
 
 tb-nf9:
 	$(MAKE) vectors CASES="$(NF9_CASES)"
-	TB_BUILD=build/tb_top_nf9 TB_FLAGS=-GNF=9 TB_SPY_CASES="quality_spy smoke" TB_JOBS=$(words $(NF9_CASES)) \
-	  sh tb/top/run.sh $(NF9_CASES)
-	for case in $(NF9_CASES); do \
-	  grep -F "$(NF9_LATENCY)" build/tb_top_nf9/$$case.seed$${SEED:-1}.log \
-	    || { echo "tb-nf9: case $$case did not launch at 287.00 UI"; echo "0 passed, 1 failed"; exit 1; }; \
-	done
+	mkdir -p build/tb_top_nf9_73
+	status=0; \
+	echo "tb-nf9: 7/3 build started, its output follows the 5/2 cases"; \
+	TB_BUILD=build/tb_top_nf9_73 TB_FLAGS="-GNF=9 -GPROC_RATIO_NUM=7 -GPROC_RATIO_DEN=3" \
+	  TB_SPY_CASES="quality_spy smoke_nf9" TB_JOBS=$(NF9_JOBS) \
+	  sh tb/top/run.sh $(NF9_CASES) > build/tb_top_nf9_73/run.txt 2>&1 & slow=$$!; \
+	TB_BUILD=build/tb_top_nf9 TB_FLAGS=-GNF=9 TB_SPY_CASES="quality_spy smoke_nf9" TB_JOBS=$(NF9_JOBS) \
+	  sh tb/top/run.sh $(NF9_CASES) || status=1; \
+	wait $$slow || status=1; \
+	echo "tb-nf9: 7/3 build"; cat build/tb_top_nf9_73/run.txt; \
+	for build in tb_top_nf9 tb_top_nf9_73; do \
+	  for case in $(NF9_CASES); do \
+	    grep -q -F "$(NF9_LATENCY)" build/$$build/$$case.seed$${SEED:-1}.log \
+	      || { echo "tb-nf9: $$case on $$build did not launch at 287.00 UI"; status=1; }; \
+	  done; \
+	done; \
+	echo "tb-nf9: exit status $$status"; exit $$status
 
 # The PLL model test, clock losses and PLL lock losses, restarts whose phase
 # search never aligns, the skew case with the lane timing and the left lane
