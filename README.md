@@ -38,10 +38,11 @@ which `.ci/run` calls after installing the Python packages of
 tests, the host tool tests, the tests of the timing census, crossing and hold
 checks and of the constraint checker, checks the constraints file against the
 pin plan and the specification's clock table, runs seven unit testbenches and
-eight top-level testbench cases against the model, and three more on the
-testbench built with nine features (`make tb-nf9`: the bank switch to the
-quality forest and back, the quality forest through the spy comparison, and
-the eight-feature smoke vectors, each at the 287.00 UI launch), synthesizes the whole
+eight top-level testbench cases against the model, and ten more on each of
+two testbenches built with nine features, at 5/2 and 7/3 (`make tb-nf9`:
+the bank switch to the quality forest and back, the quality forest through
+the spy comparison, and nine-feature copies of the eight cases scored with
+the quality forest, each at the 287.00 UI launch), synthesizes the whole
 design, checks every path between clocks of the netlist against the crossing
 list, packs it for the device and checks that every planted fault in
 `tests/mutants/table.tsv` is caught. The stages run side by side, each with
@@ -357,22 +358,21 @@ are targets that have not been met yet, with the best figure so far.
     14 UI late, where the verdict depends on the lock phase. Judging
     lateness to the UI on the lane clocks would remove that; an extra
     accept cycle does not fit the 7/3 budget.
-20. The nine-feature build runs at top level (`make tb-nf9` in CI: the
-    bank switch from an eight-feature forest to the quality forest and
-    back, the quality forest through the spy comparison and the
-    eight-feature smoke vectors; `make tb-sustained-nf9` at both ratios),
-    but it has not been placed and routed, and release 3.0 has not been
-    run. At NF 9 the error, reset, clock-loss, control and dense cases, a
-    bank switch at 7/3 (the 7/3 sustained run scores with the quality forest
-    alone), the netlist runs and line coverage have not been run. The
-    testbench does not check that the vectors were written for its own NF;
-    an NF 9 case on an NF 8 build fails only through score mismatches. A
-    planted fault that passes its unit or pytest stage rebuilds the NF 9
-    testbench without much help from the compiler cache (row 13 took 639 s).
-    Review row Q1 has no directed unit case with the word 0x0F0A. With this
-    event generator the quality code gains 0.0047 in float and 0.0020 in
-    quantized tag efficiency at 1% mistag, within one standard deviation of
-    200 resamples.
+20. The nine-feature build runs at top level at 5/2 and 7/3 (`make tb-nf9`
+    in CI: the bank switch from an eight-feature forest to the quality
+    forest and back, the quality forest through the spy comparison, and
+    nine-feature copies of the eight CI cases scored with the quality
+    forest, 11,848/0 on the branch that added them; `make tb-sustained-nf9`
+    at both ratios). Release 3.0 has not been run. At NF 9 the clock-loss
+    cases, the netlist runs and line coverage have not been run, and the
+    sustained runs have not been repeated since the vectors state their
+    feature count. The testbench refuses vectors written for another NF. A
+    planted fault that passed its unit or pytest stage would rebuild both
+    NF 9 testbenches and run their twenty cases; every row is caught before
+    that today. The NF 9 case list is made from the eight-feature one, so a
+    new CI case needs its NF 9 copy. With this event generator the quality
+    code gains 0.0047 in float and 0.0020 in quantized tag efficiency at 1%
+    mistag, within one standard deviation of 200 resamples.
 21. `steer_timeout` passes (7,365/0 on seeds 1 and 2, commit 341bca1) with
     the launch 286.00 UI after the earliest lane at power-up and after all
     five restarts. The one-UI change that it showed before came from the
