@@ -164,17 +164,21 @@ are targets that have not been met yet, with the best figure so far.
    (107.12 to 116.32 MHz against 125), sclk_right on seeds 1, 2 and 4
    (109.42 to 117.44 MHz against 120.02), clk_proc on seed 1 (91.42 MHz,
    a scorer tree path) and hold on seed 3 by 72 ps. What limits clk_eth now
-   is the split between the executor and the MAC's receive buffer: a
-   one-hot state bit of the executor is placed beside the buffer because the
-   release decode there reads it, the executor's reset synchronizer drives
-   the buffer's restore across the die, and the `fetched` shift register is
-   pulled towards the buffer's block RAM (4.2 to 5.2 ns of routing inside
-   four to six levels). sclk_right is limited by lane 18's frame check into
-   `done_crc_ok` (five levels, 7.0 to 7.6 ns of routing), the hold miss is a
-   sector list write-data input fed straight from `write_choice`. Not yet
-   landed: gating the sector list write data, restoring the buffer from a
-   flip-flop of its own and handing a frame back from a register. The
-   `fetched` path and lane 18's frame check have no fix yet.
+   is that the placer splits the executor: its control stays at the top
+   right with the MAC and the receive buffer, while about a quarter of its
+   cells (the request and bus copies, `result`, `status`, the answer
+   registers and most of `fetched`) move to the bottom beside the register
+   bus and the bridges, and the paths back cross the die (4.2 to 6.2 ns of
+   routing inside three to six levels; the reset synchronizer placed there
+   drives the buffer's restore). sclk_right is limited by lane 18's frame
+   check into `done_crc_ok` (five levels, 7.0 to 7.6 ns of routing), and
+   the hold miss is a sector list write-data input fed straight from
+   `write_choice`. Not yet landed: gating the sector list write data,
+   restoring the buffer from a flip-flop of its own and handing a frame back
+   from a register. The split executor and lane 18's frame check have no
+   fix yet; the next step for the first is a register bus placed beside the
+   executor, with the distance taken by logic-free stages towards the
+   bridges.
 2. Grade 7 is built at 7/3 (Specification, Clocks), so 100 MHz (5/2) at
    grade 7 is not a target and is no longer pursued. Its record stays in
    `runs/route24`: the best 5/2 route at grade 7 (commit f45ae9c, seed 1)

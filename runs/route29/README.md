@@ -48,23 +48,27 @@ With the timeline's flag registers, clk_proc at 7/3 meets on seeds 2 to 4
 misses by 0.224 ns in the scorer (a tree path into `quad_sums`, 16 levels,
 8.6 ns of routing).
 
-Every clk_eth miss runs between the executor and the MAC's receive buffer,
-which the placer puts apart:
+Every clk_eth miss runs inside the executor, which the placer splits in
+two. Its control, the MAC and the receive buffer sit at the top right
+(executor median at column 115, row 19 on grade 8 seed 3; buffer at row 11),
+while 358 of its 1,357 cells lie below row 50, beside the register bus and
+the bridges: every request copy and bus copy, `result`, `status`, the bus
+answer registers and 55 of the 64 `fetched` bits (grade 8 seed 3, from the
+routed netlist). The failing paths cross back:
 
 ```
-grade 8 seed 3: executor.state (one-hot bit) -> 4.187 ns -> fetch logic -> fetch_remaining, 6 levels
-grade 7 seed 2: executor.fetched[24] -> 5.2 ns -> fetching, 4 levels, -0.597 ns
-grade 8 seed 4: executor.reset_sync.level -> fifo.read_following CE, 3 levels, 7.1 ns routing
+grade 8 seed 3: executor.state[9] at (71,68) -> bus_answered logic -> 4.187 ns -> fetch logic at (110,19), 6 levels
+grade 7 seed 2: executor.fetched[8] at (69,64) -> 6.17 ns -> discard/fetching logic at (113,20), -0.597 ns
+grade 8 seed 4: executor.reset_sync.level at (70,84) -> fifo.read_following CE, 3 levels, 7.1 ns routing
 grade 7 seed 4: executor.reset_sync.level -> fifo.available, 5 levels, -1.335 ns
 ```
 
-A state bit of the executor sits beside the buffer because the release
-decode there reads it, and the synchronizer's one output drives both the
-executor and the buffer's restore. The `fetched` shift register is pulled
-towards the buffer's block RAM output. The sclk_right misses are lane 18's
-frame check into `done_crc_ok` (five levels, 7.0 to 7.6 ns of routing, down
-to -0.807 ns), and the hold miss at seed 3 is `write_choice` straight into
-a sector list block RAM's DIB9 (-72 ps).
+The bus copies of commit 6cbf0f8 did not keep the request and answer
+registers beside the executor: the placer moved the datapath behind them
+down as well. The sclk_right misses are lane 18's frame check into
+`done_crc_ok` (five levels, 7.0 to 7.6 ns of routing, down to -0.807 ns),
+and the hold miss at seed 3 is `write_choice` straight into a sector list
+block RAM's DIB9 (-72 ps).
 
 Not run after this record: a branch that gates the sector list write data,
 restores the receive buffer from a flip-flop of its own and hands a frame
