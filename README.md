@@ -367,7 +367,11 @@ are targets that have not been met yet, with the best figure so far.
     forest and back, the quality forest through the spy comparison, and
     nine-feature copies of the eight CI cases scored with the quality
     forest, 11,848/0 on the branch that added them; `make tb-sustained-nf9`
-    at both ratios). Release 3.0 has not been run. At NF 9 the clock-loss
+    at both ratios). Its netlists of commit 0498781 were routed on seed 2
+    of each grade (`runs/route29-nf9`): clk_proc met at both (109.15 and
+    95.25 MHz), and the misses are the eight-feature ones (clk_eth 124.97
+    MHz at grade 8, 2 ps short; clk_eth and sclk_right at grade 7). Release
+    3.0 has not been run. At NF 9 the clock-loss
     cases, the netlist runs and line coverage have not been run, and the
     sustained runs have not been repeated since the vectors state their
     feature count. The testbench refuses vectors written for another NF. A
