@@ -171,7 +171,11 @@ are targets that have not been met yet, with the best figure so far.
    bus and the bridges, and the paths back cross the die (4.2 to 6.2 ns of
    routing inside three to six levels; the reset synchronizer placed there
    drives the buffer's restore). sclk_right is limited by lane 18's frame
-   check into `done_crc_ok` (five levels, 7.0 to 7.6 ns of routing), and
+   check into `done_crc_ok` (five levels, 7.0 to 7.6 ns of routing): lane
+   18's pad is the top one of the right edge (row 14), while the MAC,
+   transmitter, receive buffer and executor fill the top right corner
+   (rows 3 to 20), so its receiver lies around row 35 and its word logic
+   beside the pad (route 29 grade 7 seed 2, from the routed netlist), and
    the hold miss is a sector list write-data input fed straight from
    `write_choice`. Not yet landed: gating the sector list write data,
    restoring the buffer from a flip-flop of its own and handing a frame back

@@ -66,7 +66,11 @@ grade 7 seed 4: executor.reset_sync.level -> fifo.available, 5 levels, -1.335 ns
 The bus copies of commit 6cbf0f8 did not keep the request and answer
 registers beside the executor: the placer moved the datapath behind them
 down as well. The sclk_right misses are lane 18's frame check into
-`done_crc_ok` (five levels, 7.0 to 7.6 ns of routing, down to -0.807 ns),
+`done_crc_ok` (five levels, 7.0 to 7.6 ns of routing, down to -0.807 ns).
+Lane 18's pad is the top one of the right edge (X126/Y14), but on seed 2
+its receiver's cells have their median at row 35 (lane 19, pad at row 17:
+row 28), because the MAC, transmitter, receive buffer and executor take
+rows 3 to 20 of the right corner;
 and the hold miss at seed 3 is `write_choice` straight into a sector list
 block RAM's DIB9 (-72 ps).
 
