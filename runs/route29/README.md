@@ -70,8 +70,8 @@ down as well. The sclk_right misses are lane 18's frame check into
 Lane 18's pad is the top one of the right edge (X126/Y14), but on seed 2
 its receiver's cells have their median at row 35 (lane 19, pad at row 17:
 row 28), because the MAC, transmitter, receive buffer and executor take
-rows 3 to 20 of the right corner;
-and the hold miss at seed 3 is `write_choice` straight into a sector list
+rows 3 to 20 of the right corner.
+The hold miss at seed 3 is `write_choice` straight into a sector list
 block RAM's DIB9 (-72 ps).
 
 Not run after this record: a branch that gates the sector list write data,
