@@ -17,6 +17,18 @@ module sector_lists
 
   localparam int REPLICAS = NUM_MUONS / 2;
 
+  // Gate the write data with the enable
+  // A port writes only with write_enable, so no stored word changes, and no
+  // flip-flop drives a block RAM data input without a LUT and its routing
+  // between (route 29, grade 7 seed 3: write_choice straight into DIB9, hold
+  // missed by 72 ps).
+  list_word_t write_word [2][NUM_LISTS];
+
+  always_comb
+    for (int port = 0; port < 2; port++)
+      for (int list = 0; list < NUM_LISTS; list++)
+        write_word[port][list] = write_enable ? write_data[port][list] : '0;
+
   for (genvar replica = 0; replica < REPLICAS; replica++) begin : g_replica
     // Share the ports between the write phase and two matcher slots
     // A read presented during the write phase returns the word of the last
@@ -36,8 +48,8 @@ module sector_lists
         .write_enable,
         .address_a,
         .address_b,
-        .write_data_a (write_data[0][list]),
-        .write_data_b (write_data[1][list]),
+        .write_data_a (write_word[0][list]),
+        .write_data_b (write_word[1][list]),
         .read_data_a  (sector_read_data[2 * replica][list]),
         .read_data_b  (sector_read_data[2 * replica + 1][list])
       );

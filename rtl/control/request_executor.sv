@@ -282,7 +282,20 @@ module request_executor #(
 
   // Hand a frame back when it is done, or rewind to its start on a reset
   assign fifo_release = !in_reset && state == RELEASE && fetch_done;
-  assign fifo_restore = in_reset;
+  // Restore the buffer from a flip-flop of its own, a cycle behind in_reset
+  // The buffer sits apart from the executor, and route 29 at grade 8 seed 4
+  // missed clk_eth on the synchronizer's one output driving the buffer's
+  // enables across the die. The lag is harmless: the executor and the
+  // transmitter neither read nor release while their resets are held, and
+  // available stays low for a cycle after the restore ends.
+  (* keep *) logic restore;
+
+  initial restore = 1'b1;
+
+  always_ff @(posedge clk_eth)
+    restore <= in_reset;
+
+  assign fifo_restore = restore;
 
   // Look up the header byte on every cycle, and pick it a cycle later.
   // A one-hot copy of the index selects the entry, which keeps the lookup
