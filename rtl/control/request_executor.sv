@@ -281,7 +281,26 @@ module request_executor #(
   end
 
   // Hand a frame back when it is done, or rewind to its start on a reset
-  assign fifo_release = !in_reset && state == RELEASE && fetch_done;
+  // The release reaches the buffer from a register, a cycle after the
+  // decision, so that the state flip-flops drive no logic beside the buffer
+  // (route 29, grade 8 seed 3 and grade 7 seed 3: a state bit placed there,
+  // 4.2 to 4.6 ns of routing before the fetch logic). No read happens in the
+  // decision cycle, so the buffer takes the same read address a cycle later,
+  // and in that cycle the frame no longer counts as open.
+  logic release_frame;
+
+  initial release_frame = 1'b0;
+
+  always_ff @(posedge clk_eth)
+    release_frame <= !in_reset && state == RELEASE && fetch_done;
+
+  assign fifo_release = release_frame;
+
+  // synthesis translate_off
+  always_ff @(posedge clk_eth)
+    if (!in_reset && state == RELEASE && fetch_done && fifo_read)
+      $error("request_executor: a buffer read in the cycle of a release");
+  // synthesis translate_on
   // Restore the buffer from a flip-flop of its own, a cycle behind in_reset
   // The buffer sits apart from the executor, and route 29 at grade 8 seed 4
   // missed clk_eth on the synchronizer's one output driving the buffer's
@@ -380,7 +399,7 @@ module request_executor #(
       fetch_remaining <= '0;
       fetching        <= 1'b0;
       fetch_pending   <= '0;
-      if (fifo_frame_open)
+      if (fifo_frame_open && !release_frame)
         discard <= 1'b1;
     end else begin
       case (state)
