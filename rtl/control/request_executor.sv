@@ -282,11 +282,10 @@ module request_executor #(
 
   // Hand a frame back when it is done, or rewind to its start on a reset
   // The release reaches the buffer from a register, a cycle after the
-  // decision, so that the state flip-flops drive no logic beside the buffer
-  // (route 29, grade 8 seed 3 and grade 7 seed 3: a state bit placed there,
-  // 4.2 to 4.6 ns of routing before the fetch logic). No read happens in the
-  // decision cycle, so the buffer takes the same read address a cycle later,
-  // and in that cycle the frame no longer counts as open.
+  // decision, so that the buffer's release enable starts at a flip-flop
+  // rather than at the state decode. No read happens in the decision cycle,
+  // so the buffer takes the same read address a cycle later, and in that
+  // cycle the frame no longer counts as open.
   logic release_frame;
 
   initial release_frame = 1'b0;
@@ -302,9 +301,9 @@ module request_executor #(
       $error("request_executor: a buffer read in the cycle of a release");
   // synthesis translate_on
   // Restore the buffer from a flip-flop of its own, a cycle behind in_reset
-  // The buffer sits apart from the executor, and route 29 at grade 8 seed 4
-  // missed clk_eth on the synchronizer's one output driving the buffer's
-  // enables across the die. The lag is harmless: the executor and the
+  // Route 29 at grade 8 seed 4 placed the synchronizer with the executor's
+  // bus-side registers at the bottom of the die and missed clk_eth on its
+  // route to the buffer's enables at the top. The lag is harmless: the executor and the
   // transmitter neither read nor release while their resets are held, and
   // available stays low for a cycle after the restore ends.
   (* keep *) logic restore;
