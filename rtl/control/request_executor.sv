@@ -281,8 +281,39 @@ module request_executor #(
   end
 
   // Hand a frame back when it is done, or rewind to its start on a reset
-  assign fifo_release = !in_reset && state == RELEASE && fetch_done;
-  assign fifo_restore = in_reset;
+  // The release reaches the buffer from a register, a cycle after the
+  // decision, so that the buffer's release enable starts at a flip-flop
+  // rather than at the state decode. No read happens in the decision cycle,
+  // so the buffer takes the same read address a cycle later, and in that
+  // cycle the frame no longer counts as open.
+  logic release_frame;
+
+  initial release_frame = 1'b0;
+
+  always_ff @(posedge clk_eth)
+    release_frame <= !in_reset && state == RELEASE && fetch_done;
+
+  assign fifo_release = release_frame;
+
+  // synthesis translate_off
+  always_ff @(posedge clk_eth)
+    if (!in_reset && state == RELEASE && fetch_done && fifo_read)
+      $error("request_executor: a buffer read in the cycle of a release");
+  // synthesis translate_on
+  // Restore the buffer from a flip-flop of its own, a cycle behind in_reset
+  // Route 29 at grade 8 seed 4 placed the synchronizer with the executor's
+  // bus-side registers at the bottom of the die and missed clk_eth on its
+  // route to the buffer's enables at the top. The lag is harmless: the executor and the
+  // transmitter neither read nor release while their resets are held, and
+  // available stays low for a cycle after the restore ends.
+  (* keep *) logic restore;
+
+  initial restore = 1'b1;
+
+  always_ff @(posedge clk_eth)
+    restore <= in_reset;
+
+  assign fifo_restore = restore;
 
   // Look up the header byte on every cycle, and pick it a cycle later.
   // A one-hot copy of the index selects the entry, which keeps the lookup
@@ -367,7 +398,7 @@ module request_executor #(
       fetch_remaining <= '0;
       fetching        <= 1'b0;
       fetch_pending   <= '0;
-      if (fifo_frame_open)
+      if (fifo_frame_open && !release_frame)
         discard <= 1'b1;
     end else begin
       case (state)
