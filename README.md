@@ -96,7 +96,8 @@ Routes 26 to 28 (commits f7f109a, 88ab36b and 78f3991) are the release runs
 before it. The figures below come from commit 0498781 unless a row names
 another run; the commits after it change the nine-feature testbench cases,
 the build folder names of a nine-feature netlist, the README and the run
-records only.
+records, and, in commit 4d912a1 (route 30, one seed), the sector list write
+gate and the executor's buffer restore and release registers.
 
 Release 1.0 is commit 70760f2 (route 23, `runs/route23`, `make release`
 with exit status 0, four grade 8 seeds met). Routes 18 (commit d8dfb89), 19
@@ -177,10 +178,13 @@ are targets that have not been met yet, with the best figure so far.
    (rows 3 to 20), so its receiver lies around row 35 and its word logic
    beside the pad (route 29 grade 7 seed 2, from the routed netlist), and
    the hold miss is a sector list write-data input fed straight from
-   `write_choice`. Not yet landed: gating the sector list write data,
-   restoring the buffer from a flip-flop of its own and handing a frame back
-   from a register. The split executor and lane 18's frame check have no
-   fix yet; the next step for the first is a register bus placed beside the
+   `write_choice`. Commit 4d912a1 gates the sector list write data,
+   restores the buffer from a flip-flop of its own and hands a frame back
+   from a register; of its eight routes only grade 7 seed 2 finished before
+   the build disk filled (route 30, `runs/route30`: clk_eth 116.16 MHz,
+   unchanged, sclk_right 110.90, clk_proc 95.29, hold met), so it has no
+   grade 8 figure and no release run. The split executor and lane 18's
+   frame check have no fix yet; the next step for the first is a register bus placed beside the
    executor, with the distance taken by logic-free stages towards the
    bridges.
 2. Grade 7 is built at 7/3 (Specification, Clocks), so 100 MHz (5/2) at
