@@ -140,10 +140,19 @@ side beat copies    X44 (left), X46 (right) in    bound to fixed flip-flop sites
                     right), stages at X45 row 62                                        crossings); left to the placer they
                                                                                         differed by 0.527 ns (route 18, grade 8
                                                                                         seed 1)
-right elastic       the 12 rightmost free sites   bound to DP16KD sites in lane order   keeps each right receiver beside its pads;
-buffers (12)        of block RAM row 46, X96 to   from the right edge                   left to the placer the receivers lay up
-                    X120                                                                to 100 columns away (route 19, lane 18)
+right elastic       the right end of the block    DP16KD sites, farthest pad            with every right buffer in row 46, lane
+buffers (12)        RAM row nearest each pad:     rightmost                             18's lay 32 rows below its pad and its
+                    lanes 18 to 20 in row 22,                                           receiver missed sclk_right (routes 29
+                    21 to 28 in row 46, 29 in                                           and 30); unbound, the receivers lay up to
+                    row 82                                                              100 columns away (route 18)
 left buffers (18)   left end of the nearest row   DP16KD sites, farthest pad leftmost   lane 0's lay mid-die unbound (route 22)
+control buffers     the free sites of block RAM   DP16KD sites nearest the median       keeps the control path below its pads and
+(2)                 row 22 nearest the RGMII      RGMII pad column                      out of the top right corner, where lane
+                    pads, X80 and X84                                                   18's pad is
+executor bus        whole tiles X78 to X81, rows  bound to fixed flip-flop sites        unbound, the executor was split between
+copies (84)         18 to 20                                                            the top right corner and the bridges and
+                                                                                        its own paths crossed the die (route 29:
+                                                                                        clk_eth missed on every grade 7 seed)
 spy and monitor     the middle of block RAM       bound to adjacent DP16KD sites        left to the placer they took the middle
 memories (27)       row 82                                                              rows beside the elastic buffers and pushed
                                                                                         the lists and the matcher apart

@@ -218,9 +218,11 @@ transmitter reads it.
 
 The register bus sits beside the processing and management bridges, across
 the die from the MAC, so every signal between it and the executor runs from
-a flip-flop to a flip-flop. The register bus copies the request (write flag,
-address and data) into registers of its own, which its decode, the scratch
-register and both bridges read, with one more state before ``SETTLE``. The
+a flip-flop to a flip-flop. The register bus copies the request (request
+flag, write flag, address and data) into registers of its own, which its
+state machine, decode, scratch register and both bridges read; the state
+machine sees the copied flag in the cycle that the copied address is first
+valid and goes straight to ``SETTLE``. The
 executor registers bus_ack, bus_error and the read data before its state
 machine reads them, so its request falls two cycles after bus_ack, and the
 register bus holds off a served request until it falls. A register access
@@ -235,7 +237,12 @@ three cycles after bus_ack. Route 28 at grade 7 had placed the request
 flip-flops, which both sides read, between the two blocks with enable logic
 shared with the executor's status register (seed 2: 5.6 ns from the
 executor's state to that logic beside the register bus, clk_eth at
-106.27 MHz). Each block's two-flop synchronizer of a reset is kept in
+106.27 MHz). Those copies and the answer registers are bound by the
+floorplan to tiles beside the executor, below the RGMII pads, together
+with the receive and answer buffers: left to the placer, they and the
+executor's datapath behind them had gone down beside the bridges while its
+control stayed at the top right, and its own paths crossed the die (route
+29, clk_eth missed on every grade 7 seed). Each block's two-flop synchronizer of a reset is kept in
 synthesis, since route 28 also had the executor's and the management
 bridge's merged into one pair placed beside neither.
 

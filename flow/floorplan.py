@@ -329,55 +329,45 @@ if beat_cells:
         ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
     print(f"floorplan: side beat block, 3 copies and 3 stages around X{BEAT_COLUMN}/Y{BEAT_ROW}")
 
-# Bind the right lanes' elastic buffers to the right end of block RAM row
-# 46, in lane order from the right edge. Each buffer holds its receiver's
-# logic beside the lane's pads, which lie in the right edge from row 14 to
-# row 86. Left to the placer, the right receivers were drawn toward the
-# assembler, more than 100 columns from their pads, and their paths from
-# the deserializer missed sclk_right (route 18, lanes 18, 21, 23, 24 and
-# 29). The buffers' reads on clk_proc cross the die instead, and none of
-# them failed in the route that tried this binding (route 19).
-RIGHT_BUFFER_ROW = 46
+# Bind each lane's elastic buffer to the block RAM row nearest its pad, the
+# left lanes at the left end of that row and the right lanes at its right
+# end. Within a row the lanes whose pads lie farthest from it take the sites
+# nearest the edge, which keeps the longest pad-to-buffer distance short.
+# Left to the placer, lane 0's buffer lay 54 columns and 52 rows from its
+# receiver and missed sclk_left by 1.159 ns (route 22, grade 7 seed 1), and
+# the right receivers were drawn toward the assembler, more than 100 columns
+# from their pads (route 18, lanes 18, 21, 23, 24 and 29). With every right
+# buffer in row 46, lane 18's buffer lay 32 rows below its pad, its receiver
+# was spread between the two and its frame check missed sclk_right (routes
+# 29 and 30, grade 7). The buffers' reads on clk_proc cross the die instead.
+# Run after the spy, list and multiplier bindings, so that it takes only the
+# sites they leave, which in rows 22 and 70 are every other site.
 buffer_pattern = re.compile(r"^core\.g_lane\[(\d+)\]\.receiver\.buffer\.")
-right_buffers = []
+right_pad_rows = {}
+for name, cell in ctx.cells:
+    match = lane_pattern.match(name)
+    if match and int(match.group(1)) >= LEFT_LANES:
+        bel = bel_pattern.match(bel_attribute(cell) or "")
+        if bel and int(bel.group(1)) > 0:
+            right_pad_rows[int(match.group(1))] = int(bel.group(2))
+lane_buffers = {}
 for name, cell in ctx.cells:
     match = buffer_pattern.match(name)
-    if cell.type == "DP16KD" and match and int(match.group(1)) >= LEFT_LANES:
-        right_buffers.append((int(match.group(1)), name))
-right_buffers.sort()
+    if cell.type == "DP16KD" and match:
+        lane_buffers.setdefault(int(match.group(1)), []).append(name)
 
-if right_buffers:
-    buffer_sites = free_memory_sites(RIGHT_BUFFER_ROW)[::-1]
-    if len(buffer_sites) < len(right_buffers):
-        raise RuntimeError(f"floorplan: {len(right_buffers)} right elastic buffers, {len(buffer_sites)} free sites"
-                           f" in row {RIGHT_BUFFER_ROW}")
-    for (x, bel), (lane, name) in zip(buffer_sites, right_buffers):
-        ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
-    print(f"floorplan: {len(right_buffers)} right elastic buffers bound in row {RIGHT_BUFFER_ROW}"
-          f" from X{buffer_sites[0][0]} leftward")
-
-# Bind each left lane's elastic buffer to the block RAM row nearest its pad,
-# at the left end of that row. Within a row the lanes whose pads lie farthest
-# from it take the leftmost sites, which keeps the longest pad-to-buffer
-# distance short. Left to the placer, lane 0's buffer lay 54 columns and 52
-# rows from its receiver and missed sclk_left by 1.159 ns (route 22, grade 7
-# seed 1). Run after every other block RAM binding, so that it takes only
-# the sites they leave, which in rows 22 and 70 are every other site.
-left_buffers = {}
-for name, cell in ctx.cells:
-    match = buffer_pattern.match(name)
-    if cell.type == "DP16KD" and match and int(match.group(1)) < LEFT_LANES:
-        left_buffers.setdefault(int(match.group(1)), []).append(name)
-
-if left_buffers or right_buffers or lane_pad_rows:
-    unmatched = [lane for lane in range(LEFT_LANES) if len(left_buffers.get(lane, [])) != 1]
-    if unmatched:
+if lane_buffers or lane_pad_rows:
+    pad_rows = dict(lane_pad_rows)
+    pad_rows.update(right_pad_rows)
+    lanes_expected = list(range(LEFT_LANES + len(right_pad_rows)))
+    unmatched = [lane for lane in lanes_expected if len(lane_buffers.get(lane, [])) != 1]
+    if unmatched or sorted(lane_buffers) != lanes_expected:
         raise RuntimeError(f"floorplan: lanes {unmatched} have no single elastic buffer DP16KD, expected one"
-                           f" for each of lanes 0 to {LEFT_LANES - 1}")
+                           f" for each of lanes 0 to {lanes_expected[-1]}")
     if sorted(lane_pad_rows) != list(range(LEFT_LANES)):
         raise RuntimeError(f"floorplan: found {len(lane_pad_rows)} placed left lane pads, expected {LEFT_LANES}")
 
-    # Collect the free sites in the left half of each block RAM row
+    # Collect the free sites of each half of each block RAM row
     memory_sites = []
     for bel in ctx.getBels():
         if ctx.getBelType(bel) == "DP16KD":
@@ -385,27 +375,99 @@ if left_buffers or right_buffers or lane_pad_rows:
             memory_sites.append((loc.y, loc.x, bel))
     columns = [x for row, x, bel in memory_sites]
     middle = (min(columns) + max(columns)) // 2
-    memory_rows = {row: [] for row, x, bel in memory_sites}
+    halves = {"left": {}, "right": {}}
     for row, x, bel in memory_sites:
-        if x < middle and ctx.checkBelAvail(bel):
-            memory_rows[row].append((x, bel))
+        half = "left" if x < middle else "right"
+        halves[half].setdefault(row, [])
+        if ctx.checkBelAvail(bel):
+            halves[half][row].append((x, bel))
 
-    # Group the lanes by their nearest row
-    row_lanes = {}
-    for lane, pad_row in sorted(lane_pad_rows.items()):
-        row = min(memory_rows, key=lambda memory_row: (abs(memory_row - pad_row), memory_row))
-        row_lanes.setdefault(row, []).append(lane)
-
-    # Fill each row from its left end, farthest pad first
     bound = []
-    for row, lanes in sorted(row_lanes.items()):
-        free = sorted(memory_rows[row])
-        if len(free) < len(lanes):
-            raise RuntimeError(f"floorplan: lanes {lanes} need {len(lanes)} free DP16KD sites in the left half of"
-                               f" row {row}, it has {len(free)}")
-        lanes = sorted(lanes, key=lambda lane: (-abs(row - lane_pad_rows[lane]), lane))
-        for (x, bel), lane in zip(free, lanes):
-            ctx.bindBel(bel, ctx.cells[left_buffers[lane][0]], STRENGTH_USER)
-            bound.append((lane, x, row))
-    print(f"floorplan: {len(bound)} left elastic buffers bound,",
-          ", ".join(f"lane {lane} X{x}/Y{row} (pad Y{lane_pad_rows[lane]})" for lane, x, row in sorted(bound)))
+    for half, lanes_of_half in (("left", sorted(lane_pad_rows)), ("right", sorted(right_pad_rows))):
+        memory_rows = halves[half]
+        # Group the lanes by their nearest row
+        row_lanes = {}
+        for lane in lanes_of_half:
+            pad_row = pad_rows[lane]
+            row = min(memory_rows, key=lambda memory_row: (abs(memory_row - pad_row), memory_row))
+            row_lanes.setdefault(row, []).append(lane)
+        # Fill each row from its edge end, farthest pad first
+        for row, lanes in sorted(row_lanes.items()):
+            free = sorted(memory_rows[row], reverse=half == "right")
+            if len(free) < len(lanes):
+                raise RuntimeError(f"floorplan: lanes {lanes} need {len(lanes)} free DP16KD sites in the {half}"
+                                   f" half of row {row}, it has {len(free)}")
+            lanes = sorted(lanes, key=lambda lane: (-abs(row - pad_rows[lane]), lane))
+            for (x, bel), lane in zip(free, lanes):
+                ctx.bindBel(bel, ctx.cells[lane_buffers[lane][0]], STRENGTH_USER)
+                bound.append((lane, x, row))
+    print(f"floorplan: {len(bound)} elastic buffers bound,",
+          ", ".join(f"lane {lane} X{x}/Y{row} (pad Y{pad_rows[lane]})" for lane, x, row in sorted(bound)))
+
+# Keep the control path at the top of the die below the RGMII pads, out of
+# the top right corner where lane 18's pad is. The receive buffer and the
+# answer buffer are bound to the block RAM sites of the top row nearest the
+# pads, and the executor's register bus copies (its request and the answer it
+# takes back) to whole tiles a few rows above them. The copies have no logic in
+# front of them, and what they drive is a flip-flop or the executor's own
+# logic, so the long routes to the register bus beside the bridges run from
+# flip-flop to flip-flop. Left to the placer, the executor was split between
+# the top right corner and the bridges near the bottom of the die, and its
+# own paths crossed back (route 29: clk_eth missed on every grade 7 seed, and
+# lane 18's receiver pushed twenty rows below its pad).
+CONTROL_MEMORIES = ("core.control.fifo.storage.ram", "core.control.transmitter.responses.ram")
+CONTROL_COPY_PATTERN = re.compile(r"^core\.control\.executor\.bus_(request|write|address|write_data|answered|answer_error|answer_data)_TRELLIS_FF")
+CONTROL_COPY_ROWS_ABOVE = 4
+CONTROL_COPY_COLUMNS = 4
+pad_columns = []
+for name, cell in ctx.cells:
+    if name.startswith("rgmii_") and name.endswith("$tr_io"):
+        bel = re.match(r"^X(\d+)/Y(\d+)/PIO", bel_attribute(cell) or "")
+        if bel:
+            pad_columns.append(int(bel.group(1)))
+memories = []
+copies = []
+for name, cell in ctx.cells:
+    if name in CONTROL_MEMORIES:
+        memories.append(name)
+    elif CONTROL_COPY_PATTERN.match(name):
+        copies.append(name)
+copies.sort()
+if memories or copies:
+    if not pad_columns:
+        raise RuntimeError("floorplan: no placed RGMII pads")
+    if len(memories) != len(CONTROL_MEMORIES):
+        raise RuntimeError(f"floorplan: found {len(memories)} control block RAMs, expected {len(CONTROL_MEMORIES)}")
+    if len(copies) != 84:
+        raise RuntimeError(f"floorplan: found {len(copies)} executor bus copies, expected 84")
+    pad_column = sorted(pad_columns)[len(pad_columns) // 2]
+    memory_row = None
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            y = ctx.getBelLocation(bel).y
+            memory_row = y if memory_row is None else min(memory_row, y)
+    sites = sorted(free_memory_sites(memory_row), key=lambda site: abs(site[0] - pad_column))
+    for (x, bel), name in zip(sites, memories):
+        ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+        print(f"floorplan: {name} bound at X{x}/Y{memory_row}")
+    # Whole tiles of free flip-flops, centred on the pad column
+    tiles = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_FF" and ctx.checkBelAvail(bel):
+            loc = ctx.getBelLocation(bel)
+            tiles.setdefault((loc.x, loc.y), []).append(bel)
+    first_row = memory_row - CONTROL_COPY_ROWS_ABOVE
+    bels = []
+    row = first_row
+    while len(bels) < len(copies) and row < first_row + 20:
+        for column in range(pad_column - CONTROL_COPY_COLUMNS // 2, pad_column + (CONTROL_COPY_COLUMNS + 1) // 2):
+            tile = sorted(tiles.get((column, row), []))
+            if len(tile) == 8:
+                bels += tile
+        row += 1
+    if len(bels) < len(copies):
+        raise RuntimeError("floorplan: too few free tiles for the executor bus copies")
+    for bel, name in zip(bels, copies):
+        ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+    print(f"floorplan: {len(copies)} executor bus copies bound in rows {first_row}..{row - 1},"
+          f" columns {pad_column - CONTROL_COPY_COLUMNS // 2}..{pad_column + (CONTROL_COPY_COLUMNS + 1) // 2 - 1}")

@@ -84,12 +84,16 @@ module register_bus #(
     end
 
   // Decode the address a cycle ahead, it is stable while the request is high.
-  // The request is first copied into registers of this block, which the
-  // decode, the scratch register and both bridges read, so that the routes
-  // from the executor across the die end on flip-flops (route 26, grade 7
-  // seed 4: the executor's address through five levels and 7.0 ns of routing
-  // into the decode, -0.542 ns). The ADDRESS state waits the cycle that the
-  // copy takes.
+  // The request and its fields are first copied into registers of this
+  // block, which the decode, the state machine, the scratch register and both
+  // bridges read, so that the routes from the executor across the die end on
+  // flip-flops (route 26, grade 7 seed 4: the executor's address through five
+  // levels and 7.0 ns of routing into the decode, -0.542 ns). The executor's
+  // own copies are placed beside it by the floorplan, so these routes are
+  // long. The request flag is copied with the fields, so the state machine
+  // sees it in the cycle that the copied address is first valid, and the
+  // answer comes in the same cycle after the request as when the flag was
+  // read straight from the executor and a state waited for the copy.
   logic [15:0] decode_address;
   logic [31:0] scratch;
   logic        local_register;
@@ -102,7 +106,12 @@ module register_bus #(
   logic management_register;
   logic select_register;
 
+  logic request_seen;
+
+  initial request_seen = 1'b0;
+
   always_ff @(posedge clk_eth) begin
+    request_seen       <= bus_request;
     request_write      <= bus_write;
     request_address    <= bus_address;
     request_write_data <= bus_write_data;
@@ -139,21 +148,20 @@ module register_bus #(
     endcase
   end
 
-  // Serve one request at a time, the address copy taking one cycle and the
-  // decode two
-  typedef enum logic [2:0] {IDLE, ADDRESS, SETTLE, DECODE, PROCESSING, MANAGEMENT} state_t;
+  // Serve one request at a time, the decode taking two cycles
+  typedef enum logic [2:0] {IDLE, SETTLE, DECODE, PROCESSING, MANAGEMENT} state_t;
 
   state_t      state;
 
   // Hold off a served request until it drops. The executor registers the
   // answer before it reads it, so its request stays high for two cycles
-  // after bus_ack.
+  // after bus_ack, and its copy here for three.
   logic served;
 
   initial served = 1'b0;
 
   always_ff @(posedge clk_eth)
-    if (in_reset || !bus_request)
+    if (in_reset || !request_seen)
       served <= 1'b0;
     else if (bus_ack)
       served <= 1'b1;
@@ -176,11 +184,8 @@ module register_bus #(
     end else begin
       case (state)
         IDLE:
-          if (bus_request && !bus_ack && !served)
-            state <= ADDRESS;
-
-        ADDRESS:
-          state <= SETTLE;
+          if (request_seen && !bus_ack && !served)
+            state <= SETTLE;
 
         SETTLE:
           state <= DECODE;
