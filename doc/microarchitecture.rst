@@ -259,6 +259,18 @@ stops the testbench if either next tag or either flag differs from the
 decoded choice in any cycle; it fired on a ``relock_full`` without the
 tag-event term and on a ``read_or_last`` without the read position.
 
+The copies' relock select leaves a register too. It is loaded in the cycle
+before R, which in LOCKED is always a ``position_last`` cycle, from the
+terms that R will see: the state, ``armed`` and ``off_events``, which
+change at that edge only through the early relock or the tag relock, and
+``near_seen`` with the arrival near the phase of that cycle. Route 31 had
+the state, ``at_read``, ``armed``, ``near_seen`` and ``off_events`` decoded
+before 9 to 10 ns of routing to the copy of lanes 28 and 29 (grade 7 seed
+4, -0.880 ns; grade 8 seed 2, -0.562 ns). A simulation check compares the
+register with the decoded select in every cycle; it fired when the register
+was loaded on ``read_or_last`` instead of ``position_last``, in the
+assembler unit testbench.
+
 The output framer holds every lane's frame offset and delay bits in a
 register of its own before the member select, so that the route from a
 receiver across the die ends on a flip-flop (route 27, grade 7 seed 2:

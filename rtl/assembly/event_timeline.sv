@@ -310,8 +310,28 @@ module event_timeline
   // after RELOCK_EVENTS - 1 such events
   assign select_search = state == SEARCH && hits_state == SEARCH;
   assign select_sweep  = state == SWEEP;
-  assign select_relock = !(state inside {SEARCH, SWEEP, WAIT, LOCKING}) && at_read && armed && !near_seen
-                         && off_events == 4'(RELOCK_EVENTS - 1);
+
+  // Decide the relock select a cycle ahead, in the cycle before R
+  // The copies of the right lanes were reached through the state, at_read,
+  // armed, near_seen and off_events decode and then 9 to 10 ns of routing
+  // (route 31, grade 7 seed 4 -0.880 ns, grade 8 seed 2 -0.562 ns), so
+  // the select now leaves a register. R follows position_last unless the
+  // phase is taken, which only happens in LOCKING. Of the terms, only
+  // near_seen, the early relock and the tag relock can change at the edge
+  // before R in LOCKED, so their next values are decoded here. A
+  // simulation check below compares it with the decoded select in every
+  // cycle.
+  logic select_relock_decoded;
+
+  initial select_relock = 1'b0;
+
+  assign select_relock_decoded = !(state inside {SEARCH, SWEEP, WAIT, LOCKING}) && at_read && armed && !near_seen
+                                 && off_events == 4'(RELOCK_EVENTS - 1);
+
+  always_ff @(posedge clk)
+    select_relock <= !reset_local && !power_up_reset && position_last && state[2] && armed
+                     && !early_relock && !(tag_check && tag_miss && tag_events == 4'(RELOCK_EVENTS - 1) && tag_near)
+                     && !near_seen && !(near_last && any_arrival) && off_events == 4'(RELOCK_EVENTS - 1);
 
   assign tag_clear = reset_local || power_up_reset;
 
@@ -393,6 +413,9 @@ module event_timeline
     if (flags_loaded && (tag_taken != taken || tag_kept != kept))
       $error("event_timeline: next tags %0d/%0d from the flag registers, %0d/%0d decoded (state %0d)",
              tag_taken, tag_kept, taken, kept, state);
+    if (flags_loaded && select_relock != select_relock_decoded)
+      $error("event_timeline: relock select %0b from its register, %0b decoded (state %0d)",
+             select_relock, select_relock_decoded, state);
     if (flags_loaded && (relock_full != (relock_check && tag_events_full) || read_or_last != (at_read || position_last)))
       $error("event_timeline: relock_full %0b, read_or_last %0b differ from their decoded terms",
              relock_full, read_or_last);
