@@ -175,19 +175,30 @@ def test_quality_case_checks_events_of_both_forests():
     assert len(case_features(case, 0)) >= 300 and len(case_features(case, 1)) >= 100
 
 
-# the error, reset, control and dense cases at NF 9, the quality forest in bank 1
+# the CI and release cases at NF 9, the quality forest in bank 1 and, where
+# the eight-feature case loads a second forest, the padded forest in bank 0
 
-@pytest.mark.parametrize("name", ["errors_nf9", "resets_nf9", "domain_resets_nf9", "control_udp_nf9", "reset_probes_nf9",
-                                  "mgmt_reset_nf9", "dense_nf9"])
+COPIES = ["errors_nf9", "resets_nf9", "domain_resets_nf9", "control_udp_nf9", "reset_probes_nf9", "mgmt_reset_nf9",
+          "dense_nf9", "clockloss_nf9", "clockloss_skew_nf9", "steer_timeout_nf9", "spy_stuck_nf9", "spy_late_nf9",
+          "clockloss_full_nf9", "skew_window_nf9"]
+
+# Quality splits are counted over the first events only, because the restart
+# cases run to 17,500 events
+COUNTED_EVENTS = 600
+
+
+@pytest.mark.parametrize("name", COPIES)
 def test_nine_feature_case_scores_with_the_quality_forest(name):
     case = vectors.parse_case(os.path.join(CASES, f"{name}.txt"))
     eight = vectors.parse_case(os.path.join(CASES, f"{name.removesuffix('_nf9')}.txt"))
     assert case.features == 9 and case.forests[0] == os.path.relpath(QUALITY_FILE, ROOT)
+    if len(eight.forests) == 2:
+        assert case.forests[1] == os.path.relpath(PADDED_FILE, ROOT)
     assert dataclasses.replace(case, features=8, forests=eight.forests) == eight
 
     # codes on both sides of every quality threshold reach the scorer, and its splits go both ways
     quality_forest = forest.load(QUALITY_FILE)
-    rows = case_features(case, 1)
+    rows = case_features(dataclasses.replace(case, events=min(case.events, COUNTED_EVENTS)), 1)
     codes = {values[forest.QUALITY_FEATURE] for values in rows}
     thresholds = {tree.threshold[node] for tree in quality_forest.trees for node in range(1, forest.NUM_SPLITS + 1)
                   if tree.feature[node] == forest.QUALITY_FEATURE}
