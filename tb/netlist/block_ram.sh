@@ -2,11 +2,12 @@
 # DP16KD model test against the RTL memories
 set -u
 cd "$(dirname "$0")/../.."
+. tb/netlist/folders.sh
 
-build=build/netlist/ram
+build=$netlist_root/ram
 model=${DP16KD_MODEL:-sim/ecp5/DP16KD.sv}
 seed=${SEED:-1}
-board=${BOARD_NETLIST:-build/synth/slt_top.json}
+board=${BOARD_NETLIST:-$synth_dir/slt_top.json}
 cells=$(yosys-config --datdir 2>/dev/null)/ecp5
 memories="rtl/common/slt_pkg.sv rtl/assembly/list_memory.sv rtl/monitor/spy_memory.sv
 rtl/match/lookup_table.sv rtl/control/control_ram.sv tb/netlist/ram_cases.sv"

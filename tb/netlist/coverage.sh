@@ -2,8 +2,9 @@
 # Line coverage of the RTL by the top-level testbench
 set -u
 cd "$(dirname "$0")/../.."
+. tb/netlist/folders.sh
 
-build=build/coverage
+build=$coverage_root
 minimum=${COVERAGE_MINIMUM:-90}
 seed=${SEED:-1}
 mkdir -p "$build"
@@ -28,7 +29,7 @@ for case in "$@"; do
   data=$build/$case.dat
   rm -f "$data"
   echo "coverage: case $case"
-  TB_FLAGS="--coverage-line" TB_BUILD=$build TB_PLUSARGS="+verilator+coverage+file+$data" SEED=$seed \
+  TB_FLAGS="--coverage-line${nf_flags:+ $nf_flags}" TB_BUILD=$build TB_PLUSARGS="+verilator+coverage+file+$data" SEED=$seed \
     sh tb/top/run.sh "$case" | tee "$build/$case.run.log" | sed 's/^/  /'
   summary=$(tail -1 "$build/$case.run.log")
   echo "$summary" | grep -q -E '^[0-9]+ passed, 0 failed$' || fail "case $case failed: $summary"

@@ -2,9 +2,10 @@
 # Four-state Icarus run of the netlist after power-up
 set -u
 cd "$(dirname "$0")/../.."
+. tb/netlist/folders.sh
 
-build=build/netlist/fourstate
-netlist=build/netlist/smoke/slt_top_netlist.v
+build=$netlist_root/fourstate
+netlist=$netlist_root/smoke/slt_top_netlist.v
 limit=${FOURSTATE_TIMEOUT:-14400}
 mkdir -p "$build"
 

@@ -2,8 +2,9 @@
 # Simulation netlist of the board
 set -eu
 cd "$(dirname "$0")/../.."
+. tb/netlist/folders.sh
 
-build=build/netlist/smoke
+build=$netlist_root/smoke
 cells=$(yosys-config --datdir)/ecp5
 mkdir -p "$build"
 export TMPDIR=/tmp
@@ -11,7 +12,7 @@ export TMPDIR=/tmp
 # The testbench scales the management and scan times down, so the netlist
 # is synthesized with the values that it passes, by the commands of
 # flow/synth.sh.
-parameters="PROC_RATIO_NUM=5 PROC_RATIO_DEN=2 NF=8 POWER_UP_CYCLES=20 PHY_RESET_CYCLES=250
+parameters="PROC_RATIO_NUM=5 PROC_RATIO_DEN=2 NF=$nf POWER_UP_CYCLES=20 PHY_RESET_CYCLES=250
 PHY_SETTLE_CYCLES=25 PRESENT_CYCLES=100 ACTIVITY_CYCLES=1000 SCAN_TAPS=4 SCAN_FRAMES=1"
 generics=""
 : > "$build/netlist_parameters.svh.new"

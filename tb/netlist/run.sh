@@ -2,8 +2,9 @@
 # Top-level testbench on the synthesized netlist
 set -u
 cd "$(dirname "$0")/../.."
+. tb/netlist/folders.sh
 
-build=build/netlist/smoke
+build=$netlist_root/smoke
 limit=${TB_TIMEOUT:-14400}
 expect=${NETLIST_EXPECT:-pass}
 cells=$(yosys-config --datdir 2>/dev/null)/ecp5
@@ -45,7 +46,7 @@ models="$(ls sim/ecp5/*.sv) $cells/common_sim.vh $cells/ccu2c_sim.vh"
 echo "netlist: running tb/top on the netlist, cases $*, plusargs ${TB_PLUSARGS:-none}"
 start=$(date +%s)
 TB_SOURCES="rtl/common/slt_pkg.sv $build/slt_top_netlist.v tb/netlist/netlist_top.sv $models" \
-TB_FLAGS="-Itb/netlist -I$build -DNO_INCLUDES --output-split 20000 --output-split-cfuncs 2000" \
+TB_FLAGS="${nf_flags:+$nf_flags }-Itb/netlist -I$build -DNO_INCLUDES --output-split 20000 --output-split-cfuncs 2000" \
 TB_BUILD=$build/tb TB_TIMEOUT=$limit \
   sh tb/top/run.sh "$@" | tee "$build/$label.log"
 netlist_summary=$(tail -1 "$build/$label.log")
@@ -54,8 +55,8 @@ echo "netlist: netlist run took $(($(date +%s) - start)) s"
 # Run the same cases on the RTL for the check count
 echo "netlist: running tb/top on the RTL, cases $*"
 start=$(date +%s)
-TB_BUILD=build/netlist/rtl sh tb/top/run.sh "$@" > "build/netlist/$label-rtl.log" 2>&1
-rtl_summary=$(tail -1 "build/netlist/$label-rtl.log")
+TB_BUILD=$netlist_root/rtl TB_FLAGS=$nf_flags sh tb/top/run.sh "$@" > "$netlist_root/$label-rtl.log" 2>&1
+rtl_summary=$(tail -1 "$netlist_root/$label-rtl.log")
 echo "netlist: RTL run took $(($(date +%s) - start)) s"
 echo "netlist: RTL $rtl_summary"
 echo "netlist: netlist $netlist_summary"
@@ -73,7 +74,7 @@ if [ "$expect" = fail ]; then
 fi
 
 echo "$netlist_summary" | grep -q -E '^[0-9]+ passed, 0 failed$' || fail "the netlist run failed"
-echo "$rtl_summary" | grep -q -E '^[0-9]+ passed, 0 failed$' || fail "the RTL run failed, see build/netlist/$label-rtl.log"
+echo "$rtl_summary" | grep -q -E '^[0-9]+ passed, 0 failed$' || fail "the RTL run failed, see $netlist_root/$label-rtl.log"
 [ "${netlist_summary%% passed*}" = "${rtl_summary%% passed*}" ] \
   || fail "the netlist made ${netlist_summary%% passed*} checks and the RTL ${rtl_summary%% passed*}"
 echo "$netlist_summary"

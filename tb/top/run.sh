@@ -113,7 +113,7 @@ run_case() {
   # case that plants an output fault
   dump=""
   spy_args=""
-  for listed in ${TB_SPY_CASES:-smoke}; do
+  for listed in ${TB_SPY_CASES:-smoke smoke_nf9 quality_spy}; do
     [ "$listed" = "$case" ] && dump=$build/$case.seed$seed.spy.json
   done
   grep -q -E '^at [0-9]+ (stuck_bit|late_word) ' "$vectors/control.txt" && dump=$build/$case.seed$seed.spy.json
