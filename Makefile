@@ -8,12 +8,23 @@ SEED ?= 2
 PROC_RATIO_NUM ?= 5
 PROC_RATIO_DEN ?= 2
 NF ?= 8
+$(if $(filter 8 9,$(NF)),,$(error NF is 8 or 9, not $(NF)))
 
 # Build folders of the 5/2 eight-feature netlist, and of any other ratio or
 # feature count beside it
 BUILD_SUFFIX = $(if $(filter 5-2,$(PROC_RATIO_NUM)-$(PROC_RATIO_DEN)),,-$(PROC_RATIO_NUM)-$(PROC_RATIO_DEN))$(if $(filter 8,$(NF)),,-nf$(NF))
 SYNTH_DIR = build/synth$(BUILD_SUFFIX)
 PNR_DIR = build/pnr/grade$(GRADE)-seed$(SEED)$(BUILD_SUFFIX)
+
+# Testbench folders, flags and cases of the feature count. The eight-feature
+# ones carry no tag, and a nine-feature case is its eight-feature file with
+# a features line and the quality forest.
+TB_NF = $(if $(filter 8,$(NF)),,_nf$(NF))
+TB_NF_FLAGS = $(if $(filter 8,$(NF)),,-GNF=$(NF))
+nf_cases = $(addsuffix $(TB_NF),$(1))
+TB_TOP = TB_BUILD=build/tb_top$(TB_NF) TB_FLAGS="$(TB_NF_FLAGS)"
+TB_TOP_73 = TB_BUILD=build/tb_top$(TB_NF)_73 TB_FLAGS="$(strip $(TB_NF_FLAGS) -GPROC_RATIO_NUM=7 -GPROC_RATIO_DEN=3)"
+
 SOURCES = $(shell sh flow/sources.sh)
 SIM_MODELS = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
 STAGE = $(PYTHON) tools/stage.py
@@ -87,7 +98,8 @@ check-constraints:
 # Testbench vectors and the short top-level run
 TB_CASES = smoke errors resets domain_resets control_udp reset_probes mgmt_reset dense
 LONG_CASES = clockloss clockloss_skew steer_timeout spy_stuck spy_late
-CASES ?= $(TB_CASES)
+CI_CASES = $(if $(filter 8,$(NF)),$(TB_CASES),$(NF9_CASES))
+CASES ?= $(CI_CASES)
 
 vectors:
 	for case in $(CASES); do \
@@ -136,13 +148,15 @@ tb-nf9:
 # fault, outside CI for their run time
 # Every case runs even when an earlier one fails, and the target fails at the end.
 tb-long:
-	$(MAKE) vectors CASES="$(LONG_CASES)"
+	$(MAKE) vectors CASES="$(call nf_cases,$(LONG_CASES))"
 	status=0; \
 	sh tb/netlist/pll.sh || status=1; \
-	sh tb/top/run.sh clockloss spy_stuck spy_late || status=1; \
-	TB_PLUSARGS="+ignore_phase_steps +left_pll_delay_ps=625 +udp +steer_check" sh tb/top/run.sh steer_timeout || status=1; \
-	TB_BUILD=build/tb_skew TB_FLAGS=-GSCAN_TAPS=16 \
-	  TB_PLUSARGS="+draw_lanes +draw_left_pll +iddr_window_ps=250 +udp +steer_check" sh tb/top/run.sh clockloss_skew || status=1; \
+	$(TB_TOP) sh tb/top/run.sh $(call nf_cases,clockloss spy_stuck spy_late) || status=1; \
+	$(TB_TOP) TB_PLUSARGS="+ignore_phase_steps +left_pll_delay_ps=625 +udp +steer_check" \
+	  sh tb/top/run.sh $(call nf_cases,steer_timeout) || status=1; \
+	TB_BUILD=build/tb_skew$(TB_NF) TB_FLAGS="$(strip $(TB_NF_FLAGS) -GSCAN_TAPS=16)" \
+	  TB_PLUSARGS="+draw_lanes +draw_left_pll +iddr_window_ps=250 +udp +steer_check" \
+	  sh tb/top/run.sh $(call nf_cases,clockloss_skew) || status=1; \
 	echo "tb-long: exit status $$status"; exit $$status
 
 # Unit testbenches against the model

@@ -4,7 +4,7 @@ PHONY_RELEASE = routes-packed routes-grade8 routes-grade7 pack-routed
 .PHONY: $(PHONY_RELEASE) release release-checks tb-sustained clockloss-full link-unit bitstream multiplier-model block-ram-model sim-netlist netlist-smoke fourstate fourstate-planted coverage
 .PHONY: netlist-switches netlist-clockloss
 
-# Every release figure, from a clean checkout
+# Every release figure, from a clean checkout, of the build that NF names
 # The parts run side by side; the eight routes take most of the time
 RELEASE_JOBS ?= 8
 RELEASE_PARTS = release-checks tb-sustained tb-long clockloss-full link-unit routes-grade8 routes-grade7
@@ -22,14 +22,16 @@ multiplier-model:
 	sh tb/netlist/multiplier.sh
 
 block-ram-model: synth
-	sh tb/netlist/block_ram.sh
+	BOARD_NETLIST=$(SYNTH_DIR)/slt_top.json NF=$(NF) sh tb/netlist/block_ram.sh
 
 # Netlist with the testbench's time scaling, shared by the netlist runs
+NETLIST_DIR = build/netlist$(if $(filter 8,$(NF)),,-nf$(NF))
+
 sim-netlist:
-	sh tb/netlist/netlist.sh
+	NF=$(NF) sh tb/netlist/netlist.sh
 
 netlist-smoke: sim-netlist vectors
-	sh tb/netlist/run.sh smoke
+	NF=$(NF) sh tb/netlist/run.sh $(call nf_cases,smoke)
 
 # Launch fault switches on the netlist. With the lane timing drawn by seed 7
 # and the left lane PLL a UI late, the smoke case passes, and each switch
@@ -37,41 +39,46 @@ netlist-smoke: sim-netlist vectors
 NETLIST_LAUNCH = +draw_lanes +left_pll_delay_ps=2083
 
 netlist-switches: sim-netlist vectors
-	SEED=7 TB_PLUSARGS="$(NETLIST_LAUNCH)" NETLIST_LABEL=launch sh tb/netlist/run.sh smoke
+	SEED=7 TB_PLUSARGS="$(NETLIST_LAUNCH)" NETLIST_LABEL=launch NF=$(NF) sh tb/netlist/run.sh $(call nf_cases,smoke)
 	for switch in ignore_side_delay no_probe; do \
 	  SEED=7 TB_PLUSARGS="$(NETLIST_LAUNCH) +$$switch" NETLIST_LABEL=$$switch NETLIST_EXPECT=fail \
-	    sh tb/netlist/run.sh smoke || exit 1; \
+	    NF=$(NF) sh tb/netlist/run.sh $(call nf_cases,smoke) || exit 1; \
 	done
 	echo "netlist-switches: the launch passed and each switch made it fail"
 
 # The scaled clock-loss case once on the netlist, about 10 minutes of
 # simulation after the testbench build, then on the RTL for the check count
 netlist-clockloss: sim-netlist
-	$(MAKE) vectors CASES=clockloss
-	NETLIST_LABEL=clockloss sh tb/netlist/run.sh clockloss
+	$(MAKE) vectors CASES=$(call nf_cases,clockloss)
+	NETLIST_LABEL=clockloss NF=$(NF) sh tb/netlist/run.sh $(call nf_cases,clockloss)
 
 # Four-state run after power-up, then the same run with a register that has
 # lost its initial value, which must be caught on phy_mdc and nowhere else
 fourstate: sim-netlist
-	sh tb/netlist/fourstate.sh
+	NF=$(NF) sh tb/netlist/fourstate.sh
 
 fourstate-planted: fourstate
-	sh tb/netlist/fourstate.sh no-mdc-init | tee build/netlist/fourstate/planted.txt || true
-	grep -q -E "^phy_mdc +.*FAIL" build/netlist/fourstate/planted.txt
-	grep -q -E "^15 passed, 1 failed$$" build/netlist/fourstate/planted.txt
+	NF=$(NF) sh tb/netlist/fourstate.sh no-mdc-init | tee $(NETLIST_DIR)/fourstate/planted.txt || true
+	grep -q -E "^phy_mdc +.*FAIL" $(NETLIST_DIR)/fourstate/planted.txt
+	grep -q -E "^15 passed, 1 failed$$" $(NETLIST_DIR)/fourstate/planted.txt
 	echo "fourstate-planted: the register without an initial value was caught"
 
-# Line coverage of rtl/ by the top-level testbench
+# Line coverage of rtl/ by the top-level testbench over the CI cases
 coverage: vectors
-	sh tb/netlist/coverage.sh $(TB_CASES)
+	NF=$(NF) sh tb/netlist/coverage.sh $(CI_CASES)
 
-# Full events back to back at both ratios, the rate and latency figures
+# Full events back to back at both ratios, the rate and latency figures. At
+# NF 9 they are the runs of the quality forest.
+ifneq ($(NF),8)
+tb-sustained: tb-sustained-nf9
+else
 tb-sustained:
 	$(STAGE) --stamp build/stamps/vectors-sustained --inputs tests/cases/sustained.txt $$(find model -name '*.py') \
 	  --outputs build/vectors/sustained/expect.txt -- \
 	  $(PYTHON) -m model.vectors --case tests/cases/sustained.txt --out build/vectors/sustained
 	sh tb/top/run.sh sustained
 	TB_BUILD=build/tb_top_73 TB_FLAGS="-GPROC_RATIO_NUM=7 -GPROC_RATIO_DEN=3" sh tb/top/run.sh sustained
+endif
 
 # The same on the nine-feature build with the quality forest, at both ratios,
 # each log reporting the eight-feature launch
@@ -115,40 +122,42 @@ FULL_FLAGS = -GPOWER_UP_CYCLES=250 -GPHY_RESET_CYCLES=250000 -GPHY_SETTLE_CYCLES
   -GSCAN_TAPS=128 -GSCAN_FRAMES=4 -GSENDER_RESTART_NS=15000000
 FULL_PLUSARGS = +preroll=30000 +preroll_limit=40000 +timeout_us=60000
 
+FULL_CASE = $(call nf_cases,clockloss_full)
+
 vectors-full:
-	$(MAKE) --no-print-directory vectors CASES=clockloss_full
+	$(MAKE) --no-print-directory vectors CASES=$(FULL_CASE)
 
 clockloss-full: vectors-full
-	TB_BUILD=build/tb_full TB_TIMEOUT=14400 \
-	  TB_FLAGS="$(FULL_FLAGS)" \
-	  TB_PLUSARGS="$(FULL_PLUSARGS)" sh tb/top/run.sh clockloss_full
+	TB_BUILD=build/tb_full$(TB_NF) TB_TIMEOUT=14400 \
+	  TB_FLAGS="$(strip $(TB_NF_FLAGS) $(FULL_FLAGS))" \
+	  TB_PLUSARGS="$(FULL_PLUSARGS)" sh tb/top/run.sh $(FULL_CASE)
 
 # The same restart with a left lane PLL that ignores every phase step, so
 # that each search ends at its bound, against the unscaled 20 ms budget
 .PHONY: clockloss-full-unsteered vectors-full
 RELEASE_PARTS += clockloss-full-unsteered
 clockloss-full-unsteered: vectors-full
-	TB_BUILD=build/tb_full_unsteered TB_TIMEOUT=14400 TB_FLAGS="$(FULL_FLAGS)" \
+	TB_BUILD=build/tb_full_unsteered$(TB_NF) TB_TIMEOUT=14400 TB_FLAGS="$(strip $(TB_NF_FLAGS) $(FULL_FLAGS))" \
 	  TB_PLUSARGS="$(FULL_PLUSARGS) +ignore_phase_steps +left_pll_delay_ps=625 +udp +steer_check" \
-	  sh tb/top/run.sh clockloss_full
+	  sh tb/top/run.sh $(FULL_CASE)
 
 # Lanes at both edges of the accepted skew through restarts, at 5/2 and 7/3
 .PHONY: tb-skew-window
 RELEASE_PARTS += tb-skew-window
 tb-skew-window:
-	$(MAKE) --no-print-directory vectors CASES=skew_window
-	TB_PLUSARGS=+lock_phases sh tb/top/run.sh skew_window
-	TB_BUILD=build/tb_top_73 TB_FLAGS="-GPROC_RATIO_NUM=7 -GPROC_RATIO_DEN=3" TB_PLUSARGS=+lock_phases \
-	  sh tb/top/run.sh skew_window
+	$(MAKE) --no-print-directory vectors CASES=$(call nf_cases,skew_window)
+	$(TB_TOP) TB_PLUSARGS=+lock_phases sh tb/top/run.sh $(call nf_cases,skew_window)
+	$(TB_TOP_73) TB_PLUSARGS=+lock_phases \
+	  sh tb/top/run.sh $(call nf_cases,skew_window)
 
 # The same restart with the right CLKDIVF starting one edge-clock cycle late,
 # counting the alignments of every right receiver after the restart
 .PHONY: clockloss-late-divider
 clockloss-late-divider: vectors-full
-	TB_BUILD=build/tb_full_late TB_TIMEOUT=14400 \
-	  TB_FLAGS="$(FULL_FLAGS)" \
+	TB_BUILD=build/tb_full_late$(TB_NF) TB_TIMEOUT=14400 \
+	  TB_FLAGS="$(strip $(TB_NF_FLAGS) $(FULL_FLAGS))" \
 	  TB_PLUSARGS="$(FULL_PLUSARGS) +clkdivf_late_start=right_divider +count_right_alignments" \
-	  sh tb/top/run.sh clockloss_full
+	  sh tb/top/run.sh $(FULL_CASE)
 
 # The link receiver's unit testbench with every frame position of the sweep
 link-unit:
