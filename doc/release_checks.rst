@@ -453,6 +453,125 @@ timeline and the early relock, which only a clock loss reaches.
 instantiate ``DP16KD`` (``list_memory.sv``, ``control_ram.sv`` and
 ``spy_memory.sv``) hold no line point.
 
+Nine-feature release
+~~~~~~~~~~~~~~~~~~~~
+
+The third release makes the nine-feature build the product, and you make
+its figures with
+
+.. code-block:: sh
+
+   make release NF=9
+
+which runs every part of ``make release`` on that build. Plain
+``make release`` still runs the eight-feature parts, with the same commands
+as before. You can also give ``NF=9`` to one part, for example
+``make netlist-smoke NF=9``. The netlist scripts in ``tb/netlist/`` take
+``NF`` from the environment, build in ``build/netlist-nf9`` and give the
+testbench ``-GNF=9``. Every top-level testbench of the nine-feature release
+is built with ``-GNF=9`` in a folder of its own, so that the two builds never
+share objects, and every case is the nine-feature copy of the eight-feature
+one (see the verification document, Nine-feature build). ``NF`` reaches the
+sub-makes of the routes as a command-line variable, so both netlists, all
+eight routes and their stamps carry ``-nf9``.
+
+================================ ================================ ====================================
+Part                             NF 8                             NF 9
+================================ ================================ ====================================
+block-ram-model, netlist-smoke,  ``build/synth``,                 ``build/synth-nf9``,
+fourstate, fourstate-planted,    ``build/netlist``, ``smoke``,    ``build/netlist-nf9``, ``smoke_nf9``,
+netlist-switches,                ``clockloss``                    ``clockloss_nf9``
+netlist-clockloss
+coverage                         ``build/coverage``, the eight    ``build/coverage-nf9``, the ten
+                                 cases of ``make tb``             cases of ``make tb-nf9``
+tb-sustained                     ``sustained`` on                 ``quality_sustained`` on
+                                 ``build/tb_top`` and             ``build/tb_top_nf9`` and
+                                 ``build/tb_top_73``              ``build/tb_top_nf9_73``, the same
+                                                                  runs as ``tb-sustained-nf9``
+tb-long                          ``build/tb_top``,                ``build/tb_top_nf9``,
+                                 ``build/tb_skew``                ``build/tb_skew_nf9``, the
+                                                                  ``_nf9`` copies of its five cases
+clockloss-full,                  ``build/tb_full``,               ``build/tb_full_nf9``,
+clockloss-full-unsteered         ``build/tb_full_unsteered``      ``build/tb_full_unsteered_nf9``,
+                                                                  ``clockloss_full_nf9``
+tb-skew-window                   ``build/tb_top``,                ``build/tb_top_nf9``,
+                                 ``build/tb_top_73``              ``build/tb_top_nf9_73``,
+                                                                  ``skew_window_nf9``
+routes-grade8, routes-grade7     ``build/pnr/grade8-seedS``,      ``build/pnr/grade8-seedS-nf9``,
+                                 ``build/pnr/grade7-seedS-7-3``   ``build/pnr/grade7-seedS-7-3-nf9``
+================================ ================================ ====================================
+
+The link unit sweep, the multiplier model test and the PLL model test do not
+depend on the feature count and run unchanged in both releases.
+
+``tests/tools/test_release_parts.py``, which ``make test-tools`` and so CI
+run, reads ``make -n release`` at both counts. It fails when a part of the
+nine-feature release names an eight-feature case, testbench folder,
+netlist, route or stamp, runs a netlist script without ``NF=9`` or the
+testbench without ``-GNF=9``, builds one folder with two sets of flags, or
+has no nine-feature twin of an eight-feature run with the same plusargs and
+flags. A twin case must equal the eight-feature case except for its
+features line and forests. Ten mistakes planted in the nine-feature commands
+are each caught there. Planted in ``flow/release.mk`` once each and then
+removed, ``clockloss`` given to the netlist clock-loss run failed the test
+(``tb/netlist/run.sh runs the NF 8 case clockloss``), and so did the
+eight-feature folder given to the unsteered full-size run.
+
+These parts of ``make release NF=9`` were run one at a time on commit
+34445cd, pinned to four cores of the loaded build machine:
+
+=============================== ================================ ==============================================
+Part                            Result                           Note
+=============================== ================================ ==============================================
+block-ram-model                 558,578 passed, 0 failed         board settings read from
+                                                                 ``build/synth-nf9``, 9 minutes with its
+                                                                 synthesis
+netlist-smoke                   364 passed, 0 failed on the      ``smoke_nf9`` with its spy comparison,
+                                netlist and on the RTL           287.00 UI, 7 minutes of synthesis and 26
+                                                                 of netlist build and run
+fourstate                       16 passed, 0 failed              44 frames sent on each lane, 8 events
+                                                                 scored
+fourstate-planted               15 passed, 1 failed on           as required
+                                ``phy_mdc``
+netlist-switches                launch 364 passed, 0 failed;     286.50 UI, then 285.50 and 287.50 UI,
+                                each switch 328 passed, 36       netlist and RTL alike
+                                failed
+coverage                        2,925 of 3,108 RTL lines         every case with the counts of
+                                (94.1 %), 1 passed, 0 failed     ``make tb-nf9``, 11 minutes with the build
+tb-sustained                    10,151 passed, 0 failed at 5/2   287.00 UI
+                                and at 7/3
+tb-long                         exit status 0                    PLL model 58/0, ``clockloss_nf9``
+                                                                 69,621/0, ``spy_stuck_nf9`` 357 + 10,
+                                                                 ``spy_late_nf9`` 357 + 155,
+                                                                 ``steer_timeout_nf9`` 7,366/0,
+                                                                 ``clockloss_skew_nf9`` 30,994/0, 28
+                                                                 minutes with a testbench build
+tb-skew-window                  38,742 passed, 0 failed at 5/2   287.00 UI at power-up and all 14
+                                and at 7/3                       restarts, timeline locks per core
+                                                                 phase 11 and 4 at 5/2, 5, 4 and 6 at 7/3
+=============================== ================================ ==============================================
+
+The clock-loss, phase search, drawn skew, skew window and sustained runs
+pass exactly as many checks as their eight-feature cases in route 29
+(commit 0498781), and every run launches 287.00 UI after clk_bx, as the
+eight-feature build does. Two figures differ from older eight-feature runs
+in this document and the verification document, and both come from the
+commits since, not from the feature count.
+The four-state run scores 8 events where commit 5305001 scored 12, and on
+commit 34445cd the eight-feature netlist gives the same 8 events and the
+same table of reset releases (the receivers now at 20.9 µs). Which commit
+changed the count was not traced. ``clockloss_skew_nf9`` leaves sclk_left
+−0.203 to 0.121 UI off the right grid, where commit f7f109a gave −0.077 to
+0.153 UI, and ``clockloss_skew`` on the eight-feature build of commit
+34445cd gives the same −0.203 to 0.121 UI with the same 30,994 checks. The
+scaled netlist grows from 35,646 to 36,201 LUT4 and from 36,990 to 37,186
+flip-flops with the ninth feature.
+
+Not run at NF 9: ``netlist-clockloss`` (about 40 minutes of netlist
+simulation), ``clockloss-full`` and ``clockloss-full-unsteered`` (about 35
+minutes each), ``link-unit`` and ``multiplier-model``, which do not depend
+on the feature count, the eight routes and both bitstreams.
+
 Not checked
 ~~~~~~~~~~~
 

@@ -95,8 +95,9 @@ Setting           Meaning
 ``TB_BUILD``      build and log folder (``build/tb_top``)
 ``TB_VECTORS``    folder that holds one vector folder per case (``build/vectors``)
 ``TB_PLUSARGS``   extra plusargs for every case, for example a fault switch
-``TB_SPY_CASES``  cases whose spy is dumped and compared by the host tools (``smoke``),
-                  besides every case that plants an output fault
+``TB_SPY_CASES``  cases whose spy is dumped and compared by the host tools (``smoke``,
+                  ``smoke_nf9`` and ``quality_spy``), besides every case that plants
+                  an output fault
 ``TB_SPY_EVENTS`` events per spy dump (4)
 ``+preroll``      first pre-roll length in events (512), a plusarg
 ``+timeout_us``   simulated time limit, a plusarg
@@ -1942,6 +1943,9 @@ at NF 9 and accepts a nine-feature forest:
 5/2 and ``build/tb_top_nf9_73`` at 7/3 side by side and runs the ten cases
 below on each, five at a time per build. ``make tb-sustained-nf9`` is a
 release part and runs ``quality_sustained`` on the same two builds.
+``make release NF=9`` runs every release part on the nine-feature build
+with the release cases of the table, and the Release checks document
+(Nine-feature release) gives its folders and results.
 
 =================== ============ ==========================================================
 Case                Ratios       Contents
@@ -1958,18 +1962,23 @@ smoke_nf9           5/2 and 7/3  the smoke case at NF 9, the spy dumped and comp
                                  ``mgmt_reset`` and ``dense``, scored with the quality
                                  forest
 quality_sustained   5/2 and 7/3  2,000 full events (seed 21) scored with the quality forest
+``CASE_nf9`` of the 5/2          the release cases ``clockloss``, ``clockloss_skew``,
+release                          ``steer_timeout``, ``spy_stuck``, ``spy_late``,
+                                 ``clockloss_full`` and ``skew_window`` at NF 9, scored
+                                 with the quality forest (``skew_window_nf9`` at 7/3
+                                 as well)
 =================== ============ ==========================================================
 
-The seven ``CASE_nf9`` copies differ from the eight-feature cases only in
-the ``features 9`` line and in their forests. Each loads
+The fourteen ``CASE_nf9`` copies differ from the eight-feature cases only
+in the ``features 9`` line and in their forests. Each loads
 ``forest_quality.json`` into bank 1 in place of the default forest, and
-``resets_nf9`` loads ``forest_padded.json`` into bank 0 in place of the
-shallow forest, so that its selects switch onto the padded forest and back
-to the quality forest with its changed leaf. ``smoke_nf9`` keeps the default
-forest, and ``tests/model/test_vectors_features.py`` requires its vectors to
-equal those of ``smoke`` except for the ``features`` line, so an
-eight-feature forest must score on the NF 9 build exactly as on the NF 8
-one.
+``resets_nf9``, ``clockloss_nf9`` and ``clockloss_full_nf9`` load
+``forest_padded.json`` into bank 0 in place of the shallow forest, so that
+their selects switch onto the padded forest and back to the quality forest.
+``smoke_nf9`` keeps the default forest, and
+``tests/model/test_vectors_features.py`` requires its vectors to equal those
+of ``smoke`` except for the ``features`` line, so an eight-feature forest
+must score on the NF 9 build exactly as on the NF 8 one.
 
 Every case of either build reads BUILD before it loads the forest, and bits
 3:0 must equal the testbench's ``NF`` and bits 7:4 its cycles per event
@@ -2010,9 +2019,9 @@ quality split 5,515 times, 4,172 going right and 1,343 left, and 304 of the
 muons of the 48 events scored with the padded forest alone carry all 16
 codes as well.
 
-For the seven copies the same test requires codes on both sides of each
-quality threshold and at least 100 quality splits each way, counted over the
-events scored with the quality forest alone:
+For every copy the same test requires codes on both sides of each quality
+threshold and at least 100 quality splits each way, counted over the events
+of the first 600 that the quality forest alone scores:
 
 ================== ======= ====== ================ ================
 Case               Muons   Codes  Splits right     Splits left
@@ -2024,6 +2033,13 @@ control_udp_nf9    132     14     1,717            384
 reset_probes_nf9   1,326   16     16,373           4,654
 mgmt_reset_nf9     1,537   16     18,813           5,607
 dense_nf9          392     16     5,025            1,475
+clockloss_nf9      1,565   16     19,477           5,423
+clockloss_skew_nf9 1,591   16     19,656           5,609
+steer_timeout_nf9  1,537   16     18,813           5,607
+spy_stuck_nf9      108     15     1,348            368
+spy_late_nf9       108     15     1,348            368
+clockloss_full_nf9 1,548   16     19,362           5,325
+skew_window_nf9    1,605   16     19,622           5,944
 ================== ======= ====== ================ ================
 
 ``control_udp_nf9`` has no muon of quality 4 or 5 in its 60 events, which
@@ -2056,8 +2072,8 @@ reset_probes_nf9, 5/2 and 7/3  1,805           0                every probe and 
 mgmt_reset_nf9, 5/2 and 7/3    1,947           0                bank 1 selected again after the
                                                                 reset, the last 40 events scored
 dense_nf9, 5/2 and 7/3         879             0
-quality_sustained, 5/2         10,148          0                every event at 287.00 UI
-quality_sustained, 7/3         10,148          0                every event at 287.00 UI
+quality_sustained, 5/2         10,151          0                every event at 287.00 UI
+quality_sustained, 7/3         10,151          0                every event at 287.00 UI
 scorer unit, NF 8 and NF 9     23,082          0                the 0x0F0A case adds 2 events and
                                                                 996 register operations at each NF
 ============================== =============== ================ ====================================
@@ -2067,10 +2083,10 @@ Every top-level run above reports a launch of 287.00 UI. The twenty
 loaded cores with both builds current. Built from an empty compiler cache,
 the 5/2 testbench took about 10 minutes on two cores and the 7/3 one about
 14 minutes on one. The scorer unit testbench ran on commit 7529b2f. The
-sustained runs were made on commit 56fad8a, before the vectors carried their
-feature count, and have not been repeated. The eight ``make tb`` cases, whose
-vectors now carry the line ``features 8``, ran on the NF 8 build at commit
-ef0c0f6 and pass: smoke 356 + 8, errors 1,333, resets 1,550, domain_resets
+sustained runs were made with ``make tb-sustained NF=9`` on commit 34445cd,
+with the feature count in the vectors (10,148 passed on commit 56fad8a before
+it). The eight ``make tb`` cases, whose vectors now carry the line
+``features 8``, ran on the NF 8 build at commit ef0c0f6 and pass: smoke 356 + 8, errors 1,333, resets 1,550, domain_resets
 1,950, control_udp 486, reset_probes 1,805, mgmt_reset 1,947 and dense 879.
 Each ``CASE_nf9`` copy passes exactly as many checks as its eight-feature
 case.
@@ -2128,8 +2144,8 @@ test that plants one at every node of trees 0 and 31 now catches it.
 Not yet checked
 ---------------
 
-* the NF 9 build in the clock-loss cases, in ``resets``, ``reset_probes``
-  and ``mgmt_reset``, and the netlist runs and line coverage at NF 9;
+* the full-size restarts, the netlist clock loss and line coverage at
+  NF 9 (see the Release checks document, Nine-feature release);
 * the vectors' windows after a skew change or a drop against the
   testbench's own (only those after a receiver reset or the release of a
   side probe are checked), and a drop whose lane returns into a scan pass

@@ -71,7 +71,7 @@ Full-size runs are outside CI:
 | `make pnr-grades` | the same netlist at grades 8 and 7, side by side |
 | `make routes GRADE=8` | four seeds side by side |
 | `make routes GRADE=7 PROC_RATIO_NUM=7 PROC_RATIO_DEN=3` | four seeds at grade 7 with the 7/3 netlist, in `build/pnr/grade7-seedS-7-3` |
-| `make release` | every release figure: the above, four seeds at grade 8 with the 5/2 netlist and four at grade 7 with the 7/3 netlist, a packed bitstream of each grade's committed seed (2), the parts side by side (`RELEASE_JOBS`, 8) |
+| `make release` | every release figure: the above, four seeds at grade 8 with the 5/2 netlist and four at grade 7 with the 7/3 netlist, a packed bitstream of each grade's committed seed (2), the parts side by side (`RELEASE_JOBS`, 8); `make release NF=9` makes the same figures of the nine-feature build, with its own netlists, testbench folders, case copies and routes |
 | `make ooc` | every unit alone, out of context at grade 7 |
 | `python3 tools/congestion_estimate.py --groups 20 PLACED.json` | routing demand of a placement and the net groups that load its hot tiles |
 | `python3 -m model.train` | forest training, tag efficiency and quantization loss in `runs/forest/` |
