@@ -517,8 +517,9 @@ removed, ``clockloss`` given to the netlist clock-loss run failed the test
 (``tb/netlist/run.sh runs the NF 8 case clockloss``), and so did the
 eight-feature folder given to the unsteered full-size run.
 
-These parts of ``make release NF=9`` were run one at a time on commit
-34445cd, pinned to four cores of the loaded build machine:
+These parts of ``make release NF=9`` were run one at a time with
+``make PART NF=9`` on commit 34445cd, pinned to four cores of the loaded
+build machine:
 
 =============================== ================================ ==============================================
 Part                            Result                           Note
@@ -536,6 +537,8 @@ fourstate-planted               15 passed, 1 failed on           as required
 netlist-switches                launch 364 passed, 0 failed;     286.50 UI, then 285.50 and 287.50 UI,
                                 each switch 328 passed, 36       netlist and RTL alike
                                 failed
+netlist-clockloss               69,621 passed, 0 failed on the   28 minutes on the netlist and 8 on the
+                                netlist and on the RTL           RTL
 coverage                        2,925 of 3,108 RTL lines         every case with the counts of
                                 (94.1 %), 1 passed, 0 failed     ``make tb-nf9``, 11 minutes with the build
 tb-sustained                    10,151 passed, 0 failed at 5/2   287.00 UI
@@ -551,26 +554,26 @@ tb-skew-window                  38,742 passed, 0 failed at 5/2   287.00 UI at po
                                                                  phase 11 and 4 at 5/2, 5, 4 and 6 at 7/3
 =============================== ================================ ==============================================
 
-The clock-loss, phase search, drawn skew, skew window and sustained runs
-pass exactly as many checks as their eight-feature cases in route 29
-(commit 0498781), and every run launches 287.00 UI after clk_bx, as the
-eight-feature build does. Two figures differ from older eight-feature runs
-in this document and the verification document, and both come from the
-commits since, not from the feature count.
-The four-state run scores 8 events where commit 5305001 scored 12, and on
-commit 34445cd the eight-feature netlist gives the same 8 events and the
-same table of reset releases (the receivers now at 20.9 µs). Which commit
-changed the count was not traced. ``clockloss_skew_nf9`` leaves sclk_left
-−0.203 to 0.121 UI off the right grid, where commit f7f109a gave −0.077 to
-0.153 UI, and ``clockloss_skew`` on the eight-feature build of commit
-34445cd gives the same −0.203 to 0.121 UI with the same 30,994 checks. The
-scaled netlist grows from 35,646 to 36,201 LUT4 and from 36,990 to 37,186
-flip-flops with the ninth feature.
+The clock-loss runs on the netlist and the RTL, the phase search, drawn
+skew, skew window and sustained runs pass exactly as many checks as their
+eight-feature cases in route 29 (commit 0498781), and every run that reports
+its launch against clk_bx gives 287.00 UI, as the eight-feature build does.
+Two figures differ from older eight-feature runs in this document and the
+verification document, and both come from the commits since, not from the
+feature count. The four-state run scores 8 events where commit 5305001
+scored 12, and on commit 34445cd the eight-feature netlist gives the same 8
+events and the same table of reset releases (the receivers now at
+20.9 µs). Which commit changed the count was not traced.
+``clockloss_skew_nf9`` leaves sclk_left −0.203 to 0.121 UI off the right
+grid, where commit f7f109a gave −0.077 to 0.153 UI, and ``clockloss_skew``
+on the eight-feature build of commit 34445cd gives the same −0.203 to
+0.121 UI with the same 30,994 checks. The scaled netlist grows from 35,646
+to 36,201 LUT4 and from 36,990 to 37,186 flip-flops with the ninth feature.
 
-Not run at NF 9: ``netlist-clockloss`` (about 40 minutes of netlist
-simulation), ``clockloss-full`` and ``clockloss-full-unsteered`` (about 35
-minutes each), ``link-unit`` and ``multiplier-model``, which do not depend
-on the feature count, the eight routes and both bitstreams.
+Not run at NF 9: ``clockloss-full`` and ``clockloss-full-unsteered`` (about
+35 minutes each), ``link-unit`` and ``multiplier-model``, which do not
+depend on the feature count, the eight routes and both bitstreams, and so
+no complete ``make release NF=9``.
 
 Not checked
 ~~~~~~~~~~~

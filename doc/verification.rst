@@ -2144,8 +2144,9 @@ test that plants one at every node of trees 0 and 31 now catches it.
 Not yet checked
 ---------------
 
-* the full-size restarts, the netlist clock loss and line coverage at
-  NF 9 (see the Release checks document, Nine-feature release);
+* the full-size restarts at NF 9 and the routes of the nine-feature
+  netlists since commit 0498781 (see the Release checks document,
+  Nine-feature release);
 * the vectors' windows after a skew change or a drop against the
   testbench's own (only those after a receiver reset or the release of a
   side probe are checked), and a drop whose lane returns into a scan pass
