@@ -85,19 +85,21 @@ sessions.
 Release 2.0 is to close the board on both grades with the output launched
 one UI earlier, the left lane PLL steered onto the right UI grid after every
 lock, the dense-event counter and the shortened scan and timeline paths. It
-is met at grade 8 and not at grade 7. Route 29 (`runs/route29`) is `make
-release` on a clean clone of commit 0498781 with an empty HOME: every
-simulation and netlist part passed, and the release ended with exit status 2
-on the routes. Grade 8 meets every clock, crossing and hold on the committed
-seed 2 and on seed 1 (clk_eth missed on seeds 3 and 4). Grade 7 at 7/3
-misses clk_eth on every seed, between the executor and the MAC's receive
-buffer, sclk_right on three, clk_proc on one and hold on one (known issue 1).
-Routes 26 to 28 (commits f7f109a, 88ab36b and 78f3991) are the release runs
-before it. The figures below come from commit 0498781 unless a row names
-another run; the commits after it change the nine-feature testbench cases,
-the build folder names of a nine-feature netlist, the README and the run
-records, and, in commit 4d912a1 (route 30, one seed), the sector list write
-gate and the executor's buffer restore and release registers.
+is not met: no one commit has closed both grades. Route 31 (`runs/route31`)
+is `make release` on a clean clone of commit 8bdecd2 with an empty HOME:
+every simulation and netlist part passed, and the release ended with exit
+status 2 on the routes. Its floorplan keeps the control path below the
+RGMII pads and each lane's elastic buffer in the block RAM row nearest its
+pad, so clk_eth and sclk_right now meet on every seed of both grades, but
+clk_proc misses on the committed grade 8 seed and on every grade 7 seed, on
+paths across the die into the timeline's window-tag copies and the list
+replicas (known issue 1). Grade 8 seeds 1, 3 and 4 meet every clock,
+crossing and hold. Route 29 (`runs/route29`, commit 0498781) met grade 8
+on the committed seed 2 and seed 1 and missed clk_eth on every grade 7
+seed. The figures below come from commit 8bdecd2 (route 31) unless a row
+names another run. Commit 1539f10 after it registers the copies' relock
+select, and commit 16e03cb makes `make release NF=9` build every release
+figure on the nine-feature build; neither has a release run.
 
 Release 1.0 is commit 70760f2 (route 23, `runs/route23`, `make release`
 with exit status 0, four grade 8 seeds met). Routes 18 (commit d8dfb89), 19
@@ -111,8 +113,7 @@ testbenches, case files, documents, the model, the host tools and the
 nine-feature measurement, one comment in the RTL, and, in commit cd63edc,
 the link receiver: the frame check is taken back out of the registered tap
 verdict flags, because on the branch's own route it had put lane 29's word
-into `judged_good` through six levels. Route 26 does not include that
-commit, and no route of main has been made since it.
+into `judged_good` through six levels. Routes 27 to 31 include it.
 
 | Requirement | State | Figure and source |
 |---|---|---|
@@ -121,10 +122,10 @@ commit, and no route of main has been made since it.
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 287.00 UI (route 26, commit f7f109a) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation, except after a phase search that ends at its bound (known issue 21) | 287 UI (597.9 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` with the left lane PLL's offset drawn across the whole range at every restart (a third of the draws within 0.05 UI of half a UI) 2,381/0 on commit f7f109a: 286.50 UI (596.88 ns) after the earliest lane at power-up and after all 12 restarts, 287.00 UI after clk_bx, 283.07 to 283.43 UI after the latest lane, sclk_left −0.077 to 0.153 UI from the right grid after each search (run beside route 26, whose `make tb-long` stopped before it); the same launch with 30,993/0 on the respaced case of commit cf39024; `skew_window` 2,652/0 at 5/2 and at 7/3, 287.00 UI at every restart (route 26) |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: receivers aligned 15.85 to 15.87 ms after clk_bx returned, 1,192/0, 287.00 UI before and after (route 26, commit f7f109a); with a left lane PLL that ignores every phase step, receivers aligned 15.40 to 15.53 ms after the return with the unsteered bit set and the launch unchanged, 1,191/5, the five failures being lane monitor frame counts (known issue 21; commit f7f109a, run beside route 26); `make tb-long` at scaled timers (route 26): clockloss 2,995/0, spy_stuck 363/0, spy_late 512/0, steer_timeout 7,150/4,578 (known issue 21) |
-| Grade 8 closure, every clock | met by release 2.0 RTL on the committed seed and one other | route 29 (commit 0498781, `runs/route29`), seeds 1 to 4: clk_proc 113.22, 110.73, 113.83, 110.90 MHz; sclk_left 159.41, 152.88, 161.11, 172.35; sclk_right 139.80, 139.28, 145.67, 145.45; clk_eth 129.68, 132.15, 120.37 (missed), 111.42 (missed); clk_rx 206.02, 207.60, 191.94, 194.21; clk_mgmt 109.64, 101.64, 110.38, 126.44; seeds 1 and 2 meet every clock, crossing and hold. Route 28 (commit 78f3991, `runs/route28`), seeds 1 to 4: clk_eth 123.00, 124.53, 122.64 (missed) and 128.34 MHz; clk_proc 111.64, 107.39, 107.89, 110.08; sclk_left 161.37, 170.91, 160.41, 160.72; sclk_right 144.74, 137.63, 143.14, 142.05; seed 4 meets every clock, crossing and hold. Route 27 (commit 88ab36b): clk_eth 111.31 to 119.69 MHz on all seeds (`runs/route27`). Route 26 (commit f7f109a), seeds 1 to 4: clk_eth missed at 110.08, 110.22, 111.35 and 117.07 MHz on the control executor's response enables; clk_proc 100.74, 102.89, 106.47, 105.74; sclk_left 159.24, 167.64, 174.55, 170.62; sclk_right 132.77, 131.60, 131.67, 147.38; clk_rx and clk_mgmt met (`runs/route26`). Release 1.0: route 23 (commit 70760f2), seeds 1 to 4 clk_proc 106.26, 103.61, 100.86, 104.05 MHz, every clock met; routes 24 and 25 (commits f45ae9c and f58516a, the same RTL): all four seeds met, clk_proc 109.33, 109.83, 112.76, 109.54 |
-| Grade 7 closure at 7/3, every clock | met by commit f45ae9c; not met by release 2.0 | route 29 (commit 0498781), seeds 1 to 4: clk_proc 91.42 (missed), 96.94, 96.23, 97.11 MHz against 93.33; sclk_left 148.96, 124.78, 130.01, 131.70; sclk_right 117.44 (missed), 111.19 (missed), 122.52, 109.42 (missed); clk_eth 116.09, 116.32, 112.94, 107.12 (all missed); clk_rx 164.31, 174.00, 162.73, 132.47; clk_mgmt 104.98, 115.25, 127.83, 122.31; hold missed by 72 ps at seed 3 (a sector list block RAM data input). Route 28 (commit 78f3991), seeds 1 to 4: clk_eth 101.47, 106.27, 110.18, 99.83 MHz (all missed); clk_proc 92.76 (missed), 93.14 (missed), 97.99, 90.38 (missed); sclk_right 115.02 (missed), 127.93, 125.75, 101.71 (missed); hold missed by 72 ps at seed 3 (lane monitor block RAM data input); route 27 (commit 88ab36b): clk_eth 97.76 to 105.79 MHz, clk_proc 94.85 to 95.40 on three seeds. Route 24 (commit f45ae9c, the 7/3 netlist, `runs/route24`), seeds 1 to 4: clk_proc 97.53, 94.50, 97.44, 97.52 MHz against 93.33; sclk_left 126.52, 132.45, 131.51, 135.87; sclk_right 125.61, 120.31, 121.04, 123.32; clk_eth 145.29, 132.01, 153.78, 146.03; clk_rx 194.70, 151.81, 169.03, 161.58; clk_mgmt 119.98, 116.63, 108.34, 121.39; no failing endpoint in the census of the six clocks, every crossing and hold met. Route 26 (commit f7f109a), 7/3, seeds 1 to 4: clk_eth missed at 107.28, 108.81, 106.93, 103.41 MHz on the control executor; clk_proc 96.37, 94.71, 91.60 (missed, the timeline's window-tag copy, -0.203 ns), 95.47; sclk_left 145.29, 150.88, 147.89, 141.48; sclk_right 120.58, 122.47, 122.28, 129.10; every crossing and hold met (0.094 ns) (known issue 1) |
-| Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 to 29 | `tools/crossing_check.py` on route 29 (commit 0498781), every seed of both grades: 6,832 paths at grade 8 and 6,833 at grade 7 in 41 listed crossings, none unlisted, every bound and skew limit met; on route 26 (commit f7f109a), grade 8 and grade 7 seeds 1 to 4: 6,845 to 6,848 paths in 41 listed crossings, none unlisted, every bound and skew limit met; route 24 at grade 7: 6,258 paths in 39 crossings; in CI the netlist is checked against the list |
-| Hold at every clock | missed on route 29 grade 7 seed 3 (72 ps, `write_choice` into a sector list block RAM data input), route 28 grade 7 seed 3 and route 27 grade 7 seed 4 (72 ps, `write_word` into a lane monitor block RAM data input, gated since commit 102df14); met on every other route of routes 22 to 29 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance: route 26 (commit f7f109a) grade 8 seeds 1 to 4 worst slack 0.059 ns and grade 7 seeds 1 to 4 0.094 ns over 85,328 endpoint arrivals; route 24 grade 7 seeds 1 to 4 0.094 ns. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
+| Grade 8 closure, every clock | not met by commit 8bdecd2 on the committed seed (seeds 1, 3 and 4 met); met by commit 0498781 on the committed seed and one other | route 31 (commit 8bdecd2, `runs/route31`), seeds 1 to 4: clk_proc 101.35, 94.68 (missed), 106.02, 101.35 MHz; sclk_left 166.53, 165.45, 155.96, 160.95; sclk_right 158.25, 160.44, 157.98, 152.51; clk_eth 169.46, 156.67, 155.71, 158.53; clk_rx 174.89, 173.79, 164.74, 175.44; clk_mgmt 147.51, 133.37, 134.73, 131.37; seed 2 also misses hold by 37 ps. Route 29 (commit 0498781, `runs/route29`), seeds 1 to 4: clk_proc 113.22, 110.73, 113.83, 110.90 MHz; sclk_left 159.41, 152.88, 161.11, 172.35; sclk_right 139.80, 139.28, 145.67, 145.45; clk_eth 129.68, 132.15, 120.37 (missed), 111.42 (missed); clk_rx 206.02, 207.60, 191.94, 194.21; clk_mgmt 109.64, 101.64, 110.38, 126.44; seeds 1 and 2 meet every clock, crossing and hold. Route 28 (commit 78f3991, `runs/route28`), seeds 1 to 4: clk_eth 123.00, 124.53, 122.64 (missed) and 128.34 MHz; clk_proc 111.64, 107.39, 107.89, 110.08; sclk_left 161.37, 170.91, 160.41, 160.72; sclk_right 144.74, 137.63, 143.14, 142.05; seed 4 meets every clock, crossing and hold. Route 27 (commit 88ab36b): clk_eth 111.31 to 119.69 MHz on all seeds (`runs/route27`). Route 26 (commit f7f109a), seeds 1 to 4: clk_eth missed at 110.08, 110.22, 111.35 and 117.07 MHz on the control executor's response enables; clk_proc 100.74, 102.89, 106.47, 105.74; sclk_left 159.24, 167.64, 174.55, 170.62; sclk_right 132.77, 131.60, 131.67, 147.38; clk_rx and clk_mgmt met (`runs/route26`). Release 1.0: route 23 (commit 70760f2), seeds 1 to 4 clk_proc 106.26, 103.61, 100.86, 104.05 MHz, every clock met; routes 24 and 25 (commits f45ae9c and f58516a, the same RTL): all four seeds met, clk_proc 109.33, 109.83, 112.76, 109.54 |
+| Grade 7 closure at 7/3, every clock | met by commit f45ae9c; not met by release 2.0 | route 31 (commit 8bdecd2), seeds 1 to 4: clk_proc 84.85, 82.95, 91.68, 86.25 MHz against 93.33 (all missed); sclk_left 134.19, 138.29, 145.56, 140.81; sclk_right 134.08, 132.15, 129.50, 134.61; clk_eth 140.71, 135.24, 137.32, 149.52; clk_rx 172.71, 182.25, 153.33, 168.29; clk_mgmt 130.40, 127.81, 118.99, 114.92; hold met (0.094 ns). Route 29 (commit 0498781), seeds 1 to 4: clk_proc 91.42 (missed), 96.94, 96.23, 97.11 MHz against 93.33; sclk_left 148.96, 124.78, 130.01, 131.70; sclk_right 117.44 (missed), 111.19 (missed), 122.52, 109.42 (missed); clk_eth 116.09, 116.32, 112.94, 107.12 (all missed); clk_rx 164.31, 174.00, 162.73, 132.47; clk_mgmt 104.98, 115.25, 127.83, 122.31; hold missed by 72 ps at seed 3 (a sector list block RAM data input). Route 28 (commit 78f3991), seeds 1 to 4: clk_eth 101.47, 106.27, 110.18, 99.83 MHz (all missed); clk_proc 92.76 (missed), 93.14 (missed), 97.99, 90.38 (missed); sclk_right 115.02 (missed), 127.93, 125.75, 101.71 (missed); hold missed by 72 ps at seed 3 (lane monitor block RAM data input); route 27 (commit 88ab36b): clk_eth 97.76 to 105.79 MHz, clk_proc 94.85 to 95.40 on three seeds. Route 24 (commit f45ae9c, the 7/3 netlist, `runs/route24`), seeds 1 to 4: clk_proc 97.53, 94.50, 97.44, 97.52 MHz against 93.33; sclk_left 126.52, 132.45, 131.51, 135.87; sclk_right 125.61, 120.31, 121.04, 123.32; clk_eth 145.29, 132.01, 153.78, 146.03; clk_rx 194.70, 151.81, 169.03, 161.58; clk_mgmt 119.98, 116.63, 108.34, 121.39; no failing endpoint in the census of the six clocks, every crossing and hold met. Route 26 (commit f7f109a), 7/3, seeds 1 to 4: clk_eth missed at 107.28, 108.81, 106.93, 103.41 MHz on the control executor; clk_proc 96.37, 94.71, 91.60 (missed, the timeline's window-tag copy, -0.203 ns), 95.47; sclk_left 145.29, 150.88, 147.89, 141.48; sclk_right 120.58, 122.47, 122.28, 129.10; every crossing and hold met (0.094 ns) (known issue 1) |
+| Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 to 31 | `tools/crossing_check.py` on route 31 (commit 8bdecd2), every seed of both grades: 6,830 paths in 41 listed crossings, none unlisted, every bound and skew limit met; on route 29 (commit 0498781), every seed of both grades: 6,832 paths at grade 8 and 6,833 at grade 7 in 41 listed crossings, none unlisted, every bound and skew limit met; on route 26 (commit f7f109a), grade 8 and grade 7 seeds 1 to 4: 6,845 to 6,848 paths in 41 listed crossings, none unlisted, every bound and skew limit met; route 24 at grade 7: 6,258 paths in 39 crossings; in CI the netlist is checked against the list |
+| Hold at every clock | missed on route 31 grade 8 seed 2 (37 ps, the scorer's forest write address into a distributed RAM write address), route 29 grade 7 seed 3 (72 ps, `write_choice` into a sector list block RAM data input), route 28 grade 7 seed 3 and route 27 grade 7 seed 4 (72 ps, `write_word` into a lane monitor block RAM data input, gated since commit 102df14); met on every other route of routes 22 to 31 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance: route 31 (commit 8bdecd2) worst slack 0.059 ns on grade 8 seeds 1, 3 and 4 and 0.094 ns on grade 7 seeds 1 to 4 over 85,550 endpoint arrivals; route 26 (commit f7f109a) grade 8 seeds 1 to 4 worst slack 0.059 ns and grade 7 seeds 1 to 4 0.094 ns over 85,328 endpoint arrivals; route 24 grade 7 seeds 1 to 4 0.094 ns. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
 | Scorer growth with the quality feature at most 1.10 | met in synthesis | the scorer's own cells in the whole design's synthesis at NF 8 and 9: 1.047 in LUT4 positions, 1.080 in LUT4, 1.043 in flip-flops (`rtl/score/growth.sh` on commit cf39024, `runs/scorer-growth`); out of context 1.080 in LUT4, 1.045 in LUT4 positions (`rtl/score/ooc.sh` on commit 76a63f8, `runs/ooc`) |
 | Quantization loss at most 0.02 at 1% mistag | met | eight features 0.0002 (0.5257 quantized against 0.5259 float), nine features 0.0030 (0.5277 against 0.5306) (`runs/forest`) |
 | Every port has its pin and I/O standard, banks at 2.5 V and 3.3 V | met | `doc/pin_plan.rst`, checked in CI by `tools/check_constraints.py` |
@@ -132,7 +133,7 @@ commit, and no route of main has been made since it.
 | Planted faults caught by CI | met | 4 of the 4 listed faults that are not equivalent, one of them in the constraints; 1 more listed as equivalent with its reason (`tests/mutants`) |
 | Control over UDP, ARP and ICMP echo, MDIO master, status LEDs | met in simulation | case `control_udp`: ARP, echo, register access, every dropped-frame kind and its counter, MDIO reads and writes to a PHY model, the four LEDs; every case loads its forest and reads its spy over UDP |
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
-| Release checks | met by release 1.0; for release 2.0 every simulation and netlist part passes, the grade 7 routes do not | route 29, `make release` from a clean clone of commit 0498781 with an empty HOME (`runs/route29`): every simulation and netlist part passed (release-checks with line coverage 94.0%, 2,910 of 3,096 lines; sustained and nine-feature sustained 10,151/0 at both ratios; skew window 38,742/0; `tb-long` with `clockloss` 69,621/0, `clockloss_skew` 30,994/0 and `steer_timeout` 7,366/0; full-size clock loss 1,194/0; unsteered 1,198/0; link sweep 254,454/0; netlist clock loss 69,621/0; netlist switches), exit status 2 on the routes, both committed seeds packed (1,556,450 and 1,558,034 bytes, not committed). Route 28, `make release` from a clean clone of commit 78f3991 with an empty HOME (`runs/route28`): every simulation and netlist part passed (sustained 10,151/0 and nine-feature sustained 10,151/0 at both ratios, skew window 38,742/0, `tb-long` with `steer_timeout` 7,366/0, full-size clock loss 1,194/0, unsteered 1,198/0, link sweep 254,454/0, netlist clock loss 69,621/0), exit status 2 on the routes, both committed seeds packed (1,554,476 and 1,556,427 bytes, not committed). Route 26, `make release` from a clean clone of commit f7f109a with an empty HOME (`runs/route26`): release-checks passed (coverage 93.7%, 2,815 of 3,004 lines, by the eight CI cases; multiplier, block RAM, netlist smoke and four-state runs as before), netlist switches and netlist clock loss passed, sustained 10,147/0 at both ratios, skew window 2,652/0 at both ratios, full-size clock loss 1,192/0, link sweep 254,454/0; `tb-long` failed on `steer_timeout`; routes as above, exit status 2 after 2.8 hours, each committed seed packed although it missed (1,552,850 and 1,557,305 bytes, not committed). Release 1.0: route 23 (commit 70760f2), exit status 0, bitstream 1,534,208 bytes (not committed) |
+| Release checks | met by release 1.0; for release 2.0 every simulation and netlist part passes, the routes do not | route 31, `make release` from a clean clone of commit 8bdecd2 with an empty HOME (`runs/route31`): every simulation and netlist part passed (release-checks with line coverage 94.0%, 2,922 of 3,108 lines; sustained and nine-feature sustained 10,151/0 at both ratios; skew window 38,742/0; `tb-long` with `clockloss` 69,621/0, `clockloss_skew` 30,994/0 and `steer_timeout` 7,366/0; full-size clock loss 1,194/0; unsteered 1,198/0; link sweep 254,454/0; netlist clock loss 69,621/0; netlist switches), exit status 2 on the routes, both committed seeds packed (1,563,923 and 1,567,903 bytes, not committed). Route 29, `make release` from a clean clone of commit 0498781 with an empty HOME (`runs/route29`): every simulation and netlist part passed (release-checks with line coverage 94.0%, 2,910 of 3,096 lines; sustained and nine-feature sustained 10,151/0 at both ratios; skew window 38,742/0; `tb-long` with `clockloss` 69,621/0, `clockloss_skew` 30,994/0 and `steer_timeout` 7,366/0; full-size clock loss 1,194/0; unsteered 1,198/0; link sweep 254,454/0; netlist clock loss 69,621/0; netlist switches), exit status 2 on the routes, both committed seeds packed (1,556,450 and 1,558,034 bytes, not committed). Route 28, `make release` from a clean clone of commit 78f3991 with an empty HOME (`runs/route28`): every simulation and netlist part passed (sustained 10,151/0 and nine-feature sustained 10,151/0 at both ratios, skew window 38,742/0, `tb-long` with `steer_timeout` 7,366/0, full-size clock loss 1,194/0, unsteered 1,198/0, link sweep 254,454/0, netlist clock loss 69,621/0), exit status 2 on the routes, both committed seeds packed (1,554,476 and 1,556,427 bytes, not committed). Route 26, `make release` from a clean clone of commit f7f109a with an empty HOME (`runs/route26`): release-checks passed (coverage 93.7%, 2,815 of 3,004 lines, by the eight CI cases; multiplier, block RAM, netlist smoke and four-state runs as before), netlist switches and netlist clock loss passed, sustained 10,147/0 at both ratios, skew window 2,652/0 at both ratios, full-size clock loss 1,192/0, link sweep 254,454/0; `tb-long` failed on `steer_timeout`; routes as above, exit status 2 after 2.8 hours, each committed seed packed although it missed (1,552,850 and 1,557,305 bytes, not committed). Release 1.0: route 23 (commit 70760f2), exit status 0, bitstream 1,534,208 bytes (not committed) |
 
 `make ci` passed on a clean clone of commit 9c73386 with an empty HOME in
 403 s with nothing else running, of commit 620b3a4 in
@@ -151,43 +152,38 @@ before the new cases, passed in 280 s with nothing else running.
 Each item says what is missing or weak and why. Items marked *missed*
 are targets that have not been met yet, with the best figure so far.
 
-1. *Missed*: release 2.0 at grade 7. Four release runs have missed it.
-   Route 26 (commit f7f109a) missed clk_eth on all eight seeds on the
-   control executor's response enables; route 27 (commit 88ab36b)
-   registered the answer-buffer writes, and clk_eth still missed everywhere
-   (97.76 to 119.69 MHz); route 28 (commit 78f3991) made every signal
-   between the register bus and the executor start or end on a flip-flop,
-   and grade 8 seed 4 met everything. Route 29 (commit 0498781) drove the
-   bus from logic-free copies of the executor's request registers, kept
-   every control synchronizer apart and took the timeline's next-tag choice
-   from flag registers: grade 8 meets every clock, crossing and hold on
-   seeds 1 and 2 (clk_eth 129.68 and 132.15 MHz), so grade 8 is closed on
-   the committed seed and one other. Grade 7 misses clk_eth on every seed
-   (107.12 to 116.32 MHz against 125), sclk_right on seeds 1, 2 and 4
-   (109.42 to 117.44 MHz against 120.02), clk_proc on seed 1 (91.42 MHz,
-   a scorer tree path) and hold on seed 3 by 72 ps. What limits clk_eth now
-   is that the placer splits the executor: its control stays at the top
-   right with the MAC and the receive buffer, while about a quarter of its
-   cells (the request and bus copies, `result`, `status`, the answer
-   registers and most of `fetched`) move to the bottom beside the register
-   bus and the bridges, and the paths back cross the die (4.2 to 6.2 ns of
-   routing inside three to six levels; the reset synchronizer placed there
-   drives the buffer's restore). sclk_right is limited by lane 18's frame
-   check into `done_crc_ok` (five levels, 7.0 to 7.6 ns of routing): lane
-   18's pad is the top one of the right edge (row 14), while the MAC,
-   transmitter, receive buffer and executor fill the top right corner
-   (rows 3 to 20), so its receiver lies around row 35 and its word logic
-   beside the pad (route 29 grade 7 seed 2, from the routed netlist), and
-   the hold miss is a sector list write-data input fed straight from
-   `write_choice`. Commit 4d912a1 gates the sector list write data,
-   restores the buffer from a flip-flop of its own and hands a frame back
-   from a register; of its eight routes only grade 7 seed 2 finished before
-   the build disk filled (route 30, `runs/route30`: clk_eth 116.16 MHz,
-   unchanged, sclk_right 110.90, clk_proc 95.29, hold met), so it has no
-   grade 8 figure and no release run. The split executor and lane 18's
-   frame check have no fix yet; the next step for the first is a register bus placed beside the
-   executor, with the distance taken by logic-free stages towards the
-   bridges.
+1. *Missed*: release 2.0 on both grades from one commit. Five release
+   runs have missed it. Route 26 (commit f7f109a) missed clk_eth on all
+   eight seeds on the control executor's response enables; route 27
+   (commit 88ab36b) registered the answer-buffer writes, and clk_eth still
+   missed everywhere (97.76 to 119.69 MHz); route 28 (commit 78f3991) made
+   every signal between the register bus and the executor start or end on
+   a flip-flop. Route 29 (commit 0498781) drove the bus from logic-free
+   copies and met grade 8 on the committed seed and one other, but the
+   placer split the executor between the top right corner and the bridges,
+   so clk_eth missed on every grade 7 seed (107.12 to 116.32 MHz), and
+   lane 18's receiver lay 20 rows from its pad, so sclk_right missed on
+   three. Route 31 (commit 8bdecd2, `runs/route31`) binds the receive and
+   answer buffers and the executor's 84 bus copies below the RGMII pads and
+   each lane's elastic buffer to the block RAM row nearest its pad. That
+   fixed both: clk_eth meets on every seed of both grades (135.24 to
+   149.52 MHz at grade 7) and sclk_right too (129.50 to 134.61 MHz). It
+   cost clk_proc, which the control path now crowds at the top middle of
+   the die beside the scorer and list replica 1: grade 7 misses it on every
+   seed (82.95 to 91.68 MHz against 93.33) and grade 8 on the committed seed
+   2 (94.68 MHz against 100; seeds 1, 3 and 4 meet every clock, crossing and
+   hold). The failing paths cross the die into the timeline's window-tag
+   copy of lanes 28 and 29 (decode of the relock select, then 9 to 10 ns of
+   routing, worst -1.341 ns at grade 7 seed 2) and from a lane's arrival
+   window into list replica 1 in block RAM row 22 (grade 7 seed 1, 5.95 ns
+   in the last hop, -1.071 ns). Grade 8 seed 2 also misses hold by 37 ps on
+   the scorer's forest write address into a distributed RAM write address.
+   Commit 1539f10 loads the copies' relock select from a register a cycle
+   ahead, with a simulation check against the decoded select; its routes
+   (route 32) were started but are not recorded here. The list write path
+   has no fix yet: the control anchor could move off the replica's columns,
+   or each replica could take its write data from a register of its own if
+   the 7/3 cycle budget allows the cycle.
 2. Grade 7 is built at 7/3 (Specification, Clocks), so 100 MHz (5/2) at
    grade 7 is not a target and is no longer pursued. Its record stays in
    `runs/route24`: the best 5/2 route at grade 7 (commit f45ae9c, seed 1)
@@ -375,21 +371,26 @@ are targets that have not been met yet, with the best figure so far.
     in CI: the bank switch from an eight-feature forest to the quality
     forest and back, the quality forest through the spy comparison, and
     nine-feature copies of the eight CI cases scored with the quality
-    forest, 11,848/0 on the branch that added them; `make tb-sustained-nf9`
-    at both ratios). Its netlists of commit 0498781 were routed on seed 2
-    of each grade (`runs/route29-nf9`): clk_proc met at both (109.15 and
-    95.25 MHz), and the misses are the eight-feature ones (clk_eth 124.97
-    MHz at grade 8, 2 ps short; clk_eth and sclk_right at grade 7). Release
-    3.0 has not been run. At NF 9 the clock-loss
-    cases, the netlist runs and line coverage have not been run, and the
-    sustained runs have not been repeated since the vectors state their
-    feature count. The testbench refuses vectors written for another NF. A
-    planted fault that passed its unit or pytest stage would rebuild both
-    NF 9 testbenches and run their twenty cases; every row is caught before
-    that today. The NF 9 case list is made from the eight-feature one, so a
-    new CI case needs its NF 9 copy. With this event generator the quality
-    code gains 0.0047 in float and 0.0020 in quantized tag efficiency at 1%
-    mistag, within one standard deviation of 200 resamples.
+    forest, 11,848/0). `make release NF=9` builds every release part on the
+    nine-feature build (NF 9 copies of the long cases, netlist, coverage and
+    route folders with an `nf9` tag, checked from `make -n` by
+    `tests/tools/test_release_parts.py`). Of its parts, netlist smoke
+    364/0, four-state 16/0 with the planted register caught, netlist
+    switches, netlist clock loss 69,621/0, block RAM model 558,578/0,
+    coverage 94.1% (2,925 of 3,108 lines, ten cases), `tb-long` (exit 0),
+    skew window 38,742/0 and sustained 10,151/0 at both ratios passed on
+    commit 34445cd, one at a time; the full-size restarts, the link sweep
+    and the routes have not been run at NF 9, and release 3.0 has not been
+    run. Its netlists of commit 0498781 were routed on seed 2 of each grade
+    (`runs/route29-nf9`): clk_proc met at both (109.15 and 95.25 MHz), and
+    the misses are the eight-feature ones of that commit. The multiplier,
+    PLL and link tests, `build/ccache` and `build/vectors` are shared by the
+    NF 8 and NF 9 releases, so the two must not run at once in one
+    checkout. The testbench refuses vectors written for another NF. The NF
+    9 case list is made from the eight-feature one, so a new CI case needs
+    its NF 9 copy. With this event generator the quality code gains 0.0047
+    in float and 0.0020 in quantized tag efficiency at 1% mistag, within one
+    standard deviation of 200 resamples.
 21. `steer_timeout` passes (7,365/0 on seeds 1 and 2, commit 341bca1) with
     the launch 286.00 UI after the earliest lane at power-up and after all
     five restarts. The one-UI change that it showed before came from the
