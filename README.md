@@ -98,8 +98,11 @@ crossing and hold. Route 29 (`runs/route29`, commit 0498781) met grade 8
 on the committed seed 2 and seed 1 and missed clk_eth on every grade 7
 seed. The figures below come from commit 8bdecd2 (route 31) unless a row
 names another run. Commit 1539f10 after it registers the copies' relock
-select, and commit 16e03cb makes `make release NF=9` build every release
-figure on the nine-feature build; neither has a release run.
+select: its routes (route 32, `runs/route32`, commit a8e39ff, four of eight
+finished) meet every clock, crossing and hold on grade 8 seeds 2, 3 and 4,
+and grade 7 seed 4 still misses clk_proc (89.28 MHz) on the writes into
+list replica 1. Commit 16e03cb makes `make release NF=9` build every release
+figure on the nine-feature build. Neither commit has a release run.
 
 Release 1.0 is commit 70760f2 (route 23, `runs/route23`, `make release`
 with exit status 0, four grade 8 seeds met). Routes 18 (commit d8dfb89), 19
@@ -122,7 +125,7 @@ into `judged_good` through six levels. Routes 27 to 31 include it.
 | One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 287.00 UI (route 26, commit f7f109a) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation, except after a phase search that ends at its bound (known issue 21) | 287 UI (597.9 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` with the left lane PLL's offset drawn across the whole range at every restart (a third of the draws within 0.05 UI of half a UI) 2,381/0 on commit f7f109a: 286.50 UI (596.88 ns) after the earliest lane at power-up and after all 12 restarts, 287.00 UI after clk_bx, 283.07 to 283.43 UI after the latest lane, sclk_left −0.077 to 0.153 UI from the right grid after each search (run beside route 26, whose `make tb-long` stopped before it); the same launch with 30,993/0 on the respaced case of commit cf39024; `skew_window` 2,652/0 at 5/2 and at 7/3, 287.00 UI at every restart (route 26) |
 | Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: receivers aligned 15.85 to 15.87 ms after clk_bx returned, 1,192/0, 287.00 UI before and after (route 26, commit f7f109a); with a left lane PLL that ignores every phase step, receivers aligned 15.40 to 15.53 ms after the return with the unsteered bit set and the launch unchanged, 1,191/5, the five failures being lane monitor frame counts (known issue 21; commit f7f109a, run beside route 26); `make tb-long` at scaled timers (route 26): clockloss 2,995/0, spy_stuck 363/0, spy_late 512/0, steer_timeout 7,150/4,578 (known issue 21) |
-| Grade 8 closure, every clock | not met by commit 8bdecd2 on the committed seed (seeds 1, 3 and 4 met); met by commit 0498781 on the committed seed and one other | route 31 (commit 8bdecd2, `runs/route31`), seeds 1 to 4: clk_proc 101.35, 94.68 (missed), 106.02, 101.35 MHz; sclk_left 166.53, 165.45, 155.96, 160.95; sclk_right 158.25, 160.44, 157.98, 152.51; clk_eth 169.46, 156.67, 155.71, 158.53; clk_rx 174.89, 173.79, 164.74, 175.44; clk_mgmt 147.51, 133.37, 134.73, 131.37; seed 2 also misses hold by 37 ps. Route 29 (commit 0498781, `runs/route29`), seeds 1 to 4: clk_proc 113.22, 110.73, 113.83, 110.90 MHz; sclk_left 159.41, 152.88, 161.11, 172.35; sclk_right 139.80, 139.28, 145.67, 145.45; clk_eth 129.68, 132.15, 120.37 (missed), 111.42 (missed); clk_rx 206.02, 207.60, 191.94, 194.21; clk_mgmt 109.64, 101.64, 110.38, 126.44; seeds 1 and 2 meet every clock, crossing and hold. Route 28 (commit 78f3991, `runs/route28`), seeds 1 to 4: clk_eth 123.00, 124.53, 122.64 (missed) and 128.34 MHz; clk_proc 111.64, 107.39, 107.89, 110.08; sclk_left 161.37, 170.91, 160.41, 160.72; sclk_right 144.74, 137.63, 143.14, 142.05; seed 4 meets every clock, crossing and hold. Route 27 (commit 88ab36b): clk_eth 111.31 to 119.69 MHz on all seeds (`runs/route27`). Route 26 (commit f7f109a), seeds 1 to 4: clk_eth missed at 110.08, 110.22, 111.35 and 117.07 MHz on the control executor's response enables; clk_proc 100.74, 102.89, 106.47, 105.74; sclk_left 159.24, 167.64, 174.55, 170.62; sclk_right 132.77, 131.60, 131.67, 147.38; clk_rx and clk_mgmt met (`runs/route26`). Release 1.0: route 23 (commit 70760f2), seeds 1 to 4 clk_proc 106.26, 103.61, 100.86, 104.05 MHz, every clock met; routes 24 and 25 (commits f45ae9c and f58516a, the same RTL): all four seeds met, clk_proc 109.33, 109.83, 112.76, 109.54 |
+| Grade 8 closure, every clock | met by commit a8e39ff on the committed seed and two others (routes, no release run); not met by commit 8bdecd2 on the committed seed; met by commit 0498781 on the committed seed and one other | route 32 (commit a8e39ff, `runs/route32`), seeds 2 to 4: clk_proc 101.19, 103.41, 107.64 MHz; sclk_left 166.69, 156.13, 159.49; sclk_right 157.83, 158.68, 162.95; clk_eth 155.67, 162.00, 154.75; clk_rx 201.45, 183.28, 196.97; clk_mgmt 161.73, 131.94, 140.98; every crossing and hold met (seed 1 had not finished when recorded). Route 31 (commit 8bdecd2, `runs/route31`), seeds 1 to 4: clk_proc 101.35, 94.68 (missed), 106.02, 101.35 MHz; sclk_left 166.53, 165.45, 155.96, 160.95; sclk_right 158.25, 160.44, 157.98, 152.51; clk_eth 169.46, 156.67, 155.71, 158.53; clk_rx 174.89, 173.79, 164.74, 175.44; clk_mgmt 147.51, 133.37, 134.73, 131.37; seed 2 also misses hold by 37 ps. Route 29 (commit 0498781, `runs/route29`), seeds 1 to 4: clk_proc 113.22, 110.73, 113.83, 110.90 MHz; sclk_left 159.41, 152.88, 161.11, 172.35; sclk_right 139.80, 139.28, 145.67, 145.45; clk_eth 129.68, 132.15, 120.37 (missed), 111.42 (missed); clk_rx 206.02, 207.60, 191.94, 194.21; clk_mgmt 109.64, 101.64, 110.38, 126.44; seeds 1 and 2 meet every clock, crossing and hold. Route 28 (commit 78f3991, `runs/route28`), seeds 1 to 4: clk_eth 123.00, 124.53, 122.64 (missed) and 128.34 MHz; clk_proc 111.64, 107.39, 107.89, 110.08; sclk_left 161.37, 170.91, 160.41, 160.72; sclk_right 144.74, 137.63, 143.14, 142.05; seed 4 meets every clock, crossing and hold. Route 27 (commit 88ab36b): clk_eth 111.31 to 119.69 MHz on all seeds (`runs/route27`). Route 26 (commit f7f109a), seeds 1 to 4: clk_eth missed at 110.08, 110.22, 111.35 and 117.07 MHz on the control executor's response enables; clk_proc 100.74, 102.89, 106.47, 105.74; sclk_left 159.24, 167.64, 174.55, 170.62; sclk_right 132.77, 131.60, 131.67, 147.38; clk_rx and clk_mgmt met (`runs/route26`). Release 1.0: route 23 (commit 70760f2), seeds 1 to 4 clk_proc 106.26, 103.61, 100.86, 104.05 MHz, every clock met; routes 24 and 25 (commits f45ae9c and f58516a, the same RTL): all four seeds met, clk_proc 109.33, 109.83, 112.76, 109.54 |
 | Grade 7 closure at 7/3, every clock | met by commit f45ae9c; not met by release 2.0 | route 31 (commit 8bdecd2), seeds 1 to 4: clk_proc 84.85, 82.95, 91.68, 86.25 MHz against 93.33 (all missed); sclk_left 134.19, 138.29, 145.56, 140.81; sclk_right 134.08, 132.15, 129.50, 134.61; clk_eth 140.71, 135.24, 137.32, 149.52; clk_rx 172.71, 182.25, 153.33, 168.29; clk_mgmt 130.40, 127.81, 118.99, 114.92; hold met (0.094 ns). Route 29 (commit 0498781), seeds 1 to 4: clk_proc 91.42 (missed), 96.94, 96.23, 97.11 MHz against 93.33; sclk_left 148.96, 124.78, 130.01, 131.70; sclk_right 117.44 (missed), 111.19 (missed), 122.52, 109.42 (missed); clk_eth 116.09, 116.32, 112.94, 107.12 (all missed); clk_rx 164.31, 174.00, 162.73, 132.47; clk_mgmt 104.98, 115.25, 127.83, 122.31; hold missed by 72 ps at seed 3 (a sector list block RAM data input). Route 28 (commit 78f3991), seeds 1 to 4: clk_eth 101.47, 106.27, 110.18, 99.83 MHz (all missed); clk_proc 92.76 (missed), 93.14 (missed), 97.99, 90.38 (missed); sclk_right 115.02 (missed), 127.93, 125.75, 101.71 (missed); hold missed by 72 ps at seed 3 (lane monitor block RAM data input); route 27 (commit 88ab36b): clk_eth 97.76 to 105.79 MHz, clk_proc 94.85 to 95.40 on three seeds. Route 24 (commit f45ae9c, the 7/3 netlist, `runs/route24`), seeds 1 to 4: clk_proc 97.53, 94.50, 97.44, 97.52 MHz against 93.33; sclk_left 126.52, 132.45, 131.51, 135.87; sclk_right 125.61, 120.31, 121.04, 123.32; clk_eth 145.29, 132.01, 153.78, 146.03; clk_rx 194.70, 151.81, 169.03, 161.58; clk_mgmt 119.98, 116.63, 108.34, 121.39; no failing endpoint in the census of the six clocks, every crossing and hold met. Route 26 (commit f7f109a), 7/3, seeds 1 to 4: clk_eth missed at 107.28, 108.81, 106.93, 103.41 MHz on the control executor; clk_proc 96.37, 94.71, 91.60 (missed, the timeline's window-tag copy, -0.203 ns), 95.47; sclk_left 145.29, 150.88, 147.89, 141.48; sclk_right 120.58, 122.47, 122.28, 129.10; every crossing and hold met (0.094 ns) (known issue 1) |
 | Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 to 31 | `tools/crossing_check.py` on route 31 (commit 8bdecd2), every seed of both grades: 6,830 paths in 41 listed crossings, none unlisted, every bound and skew limit met; on route 29 (commit 0498781), every seed of both grades: 6,832 paths at grade 8 and 6,833 at grade 7 in 41 listed crossings, none unlisted, every bound and skew limit met; on route 26 (commit f7f109a), grade 8 and grade 7 seeds 1 to 4: 6,845 to 6,848 paths in 41 listed crossings, none unlisted, every bound and skew limit met; route 24 at grade 7: 6,258 paths in 39 crossings; in CI the netlist is checked against the list |
 | Hold at every clock | missed on route 31 grade 8 seed 2 (37 ps, the scorer's forest write address into a distributed RAM write address), route 29 grade 7 seed 3 (72 ps, `write_choice` into a sector list block RAM data input), route 28 grade 7 seed 3 and route 27 grade 7 seed 4 (72 ps, `write_word` into a lane monitor block RAM data input, gated since commit 102df14); met on every other route of routes 22 to 31 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance: route 31 (commit 8bdecd2) worst slack 0.059 ns on grade 8 seeds 1, 3 and 4 and 0.094 ns on grade 7 seeds 1 to 4 over 85,550 endpoint arrivals; route 26 (commit f7f109a) grade 8 seeds 1 to 4 worst slack 0.059 ns and grade 7 seeds 1 to 4 0.094 ns over 85,328 endpoint arrivals; route 24 grade 7 seeds 1 to 4 0.094 ns. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
@@ -180,8 +183,11 @@ are targets that have not been met yet, with the best figure so far.
    in the last hop, -1.071 ns). Grade 8 seed 2 also misses hold by 37 ps on
    the scorer's forest write address into a distributed RAM write address.
    Commit 1539f10 loads the copies' relock select from a register a cycle
-   ahead, with a simulation check against the decoded select; its routes
-   (route 32) were started but are not recorded here. The list write path
+   ahead, with a simulation check against the decoded select. Its routes
+   (route 32, commit a8e39ff, four of eight recorded) close grade 8 on the
+   committed seed 2 and seeds 3 and 4, and raise grade 7 seed 4 from 86.25
+   to 89.28 MHz, now limited by the writes into list replica 1 (-0.487 ns)
+   and lane monitor paths (-0.148 ns). The list write path
    has no fix yet: the control anchor could move off the replica's columns,
    or each replica could take its write data from a register of its own if
    the 7/3 cycle budget allows the cycle.
