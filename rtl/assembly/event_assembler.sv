@@ -208,13 +208,13 @@ module event_assembler
       keep_decided   <= keep_live;
       read_tag       <= expected_tag;
       flag_valid     <= 1'b1;
-      flag_crc       <= seen_expected & crc_failed;
+      flag_crc       <= crc_failed;
       flag_tag       <= seen_other;
       flag_late      <= ~seen_expected;
       flag_unaligned <= ~lane_aligned;
       // Each kind of flag on any lane, {unaligned, late, tag, CRC}, for the
       // spy's trigger, so that the 30-lane OR is not on its freeze path
-      flag_any       <= {|(~lane_aligned), |(~seen_expected), |seen_other, |(seen_expected & crc_failed)};
+      flag_any       <= {|(~lane_aligned), |(~seen_expected), |seen_other, |crc_failed};
     end
   end
 

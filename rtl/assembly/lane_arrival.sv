@@ -109,7 +109,7 @@ module lane_arrival (
     end else begin
       seen_expected <= tag_match || seen_expected_held;
       seen_other    <= !tag_match || seen_other_held;
-      crc_failed    <= tag_match ? !crc_ok_held : crc_failed_held;
+      crc_failed    <= !crc_ok_held || crc_failed_held;
       keep          <= tag_match && keep_matched;
     end
   end
