@@ -140,6 +140,7 @@ module management #(
     bx_last         = 1'b0;
     quiet_cycles    = '0;
     present_cycles  = '0;
+    clock_present   = 1'b0;
     phase_lost_last = 1'b0;
     step            = POWER_UP;
     step_cycles     = '0;
@@ -217,9 +218,14 @@ module management #(
   logic absent;
   logic restart;
 
-  assign absent        = quiet_cycles == ABSENT_LAST;
-  assign clock_present = present_cycles == PRESENT_LAST;
+  logic waited;
 
+  assign absent = quiet_cycles == ABSENT_LAST;
+  assign waited = present_cycles == PRESENT_LAST;
+
+  // The presence shown in STATUS and on LED 0 follows clk_bx alone. The
+  // count restarts with every restart of the sequence, so the sequence waits
+  // its full time again after a PLL lock loss or a phase loss.
   always_ff @(posedge clk_mgmt) begin
     bx_last <= bx_seen;
 
@@ -230,8 +236,13 @@ module management #(
 
     if (absent || restart)
       present_cycles <= '0;
-    else if (!clock_present)
+    else if (!waited)
       present_cycles <= present_cycles + 1'b1;
+
+    if (absent)
+      clock_present <= 1'b0;
+    else if (waited)
+      clock_present <= 1'b1;
   end
 
   // Sequence the PLLs and the lane, processing and output resets
@@ -256,7 +267,7 @@ module management #(
           step <= WAIT_CLOCK;
 
         WAIT_CLOCK:
-          if (clock_present)
+          if (waited)
             step <= WAIT_LOCK;
 
         WAIT_LOCK:
