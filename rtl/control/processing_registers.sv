@@ -40,6 +40,16 @@ module processing_registers (
 
   assign clamped = write_data > 32'd255 ? 8'd255 : write_data[7:0];
 
+  // Take the processing reset on a clock edge
+  // The synchronizer asserts it at any time, so a write and its answer that
+  // decided on it directly could each see it at a different edge.
+  logic reset_taken;
+
+  initial reset_taken = 1'b1;
+
+  always_ff @(posedge clk)
+    reset_taken <= reset;
+
   // Keep the stored values through a processing reset, only power-up sets them
   logic [7:0] track_window_stored;
   logic [7:0] jet_cone_stored;
@@ -51,7 +61,7 @@ module processing_registers (
       track_window        <= 8'd32;
       jet_cone            <= 8'd128;
     end else begin
-      if (request && write && !reset) begin
+      if (request && write && !reset_taken) begin
         if (address == TRACK_WINDOW)
           track_window_stored <= clamped;
         if (address == JET_CONE)
@@ -73,7 +83,7 @@ module processing_registers (
   assign dense_counted = match_valid && dense;
 
   always_ff @(posedge clk)
-    if (reset)
+    if (reset_taken)
       dense_events <= '0;
     else if (request && write && address == DENSE_EVENTS)
       dense_events <= 32'(dense_counted);
@@ -85,7 +95,7 @@ module processing_registers (
     ack       <= 1'b0;
     error     <= 1'b0;
     read_data <= '0;
-    if (request && !reset) begin
+    if (request && !reset_taken) begin
       ack <= 1'b1;
       case (address)
         TRACK_WINDOW: read_data <= write ? '0 : {24'd0, track_window_stored};

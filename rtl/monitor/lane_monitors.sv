@@ -64,6 +64,16 @@ module lane_monitors
     return |(values & select);
   endfunction
 
+  // Take the processing reset on a clock edge
+  // The synchronizer asserts it at any time, so a write and its answer that
+  // decided on it directly could each see it at a different edge.
+  logic reset_taken;
+
+  initial reset_taken = 1'b1;
+
+  always_ff @(posedge clk_proc)
+    reset_taken <= reset;
+
   // Requests
   logic        held;
   logic        held_write;
@@ -73,7 +83,7 @@ module lane_monitors
   // A request that the bridge withdraws is dropped while it waits for a pass
   // to end, and so is its answer.
   always_ff @(posedge clk_proc)
-    if (reset || withdraw)
+    if (reset_taken || withdraw)
       held <= 1'b0;
     else if (request && address[15:8] == 8'h01) begin
       held         <= 1'b1;
@@ -129,13 +139,13 @@ module lane_monitors
   logic [NUM_LANES-1:0] loss_pending;
 
   assign busy       = pass_active || stage1_valid || stage2_valid || write_valid || answer_pending;
-  assign execute    = held && !busy && !reset && !withdraw;
-  assign pass_start = !reset && !busy && !held
+  assign execute    = held && !busy && !reset_taken && !withdraw;
+  assign pass_start = !reset_taken && !busy && !held
                       && (event_waiting || (quiet == 7'(QUIET_CYCLES) && |loss_pending && !flag_valid));
   assign pass_stop  = pass_active && (pass_lane == 5'(NUM_LANES - 1) || (flag_valid && !pass_event));
 
   always_ff @(posedge clk_proc)
-    if (reset) begin
+    if (reset_taken) begin
       event_waiting <= 1'b0;
       pass_active   <= 1'b0;
       pass_event    <= 1'b0;
@@ -164,7 +174,7 @@ module lane_monitors
 
   // Shift a single one along the lanes, cleared when the pass stops early
   always_ff @(posedge clk_proc)
-    if (reset || (pass_stop && pass_lane != 5'(NUM_LANES - 1)))
+    if (reset_taken || (pass_stop && pass_lane != 5'(NUM_LANES - 1)))
       pass_select <= '0;
     else
       pass_select <= {pass_select[NUM_LANES-2:0], pass_start};
@@ -172,7 +182,7 @@ module lane_monitors
   // Catch a strobe that would overwrite flags still in use
   // synthesis translate_off
   always_ff @(posedge clk_proc)
-    if (!reset && flag_valid && (event_waiting || (pass_active && pass_event)))
+    if (!reset_taken && flag_valid && (event_waiting || (pass_active && pass_event)))
       $error("lane_monitors: flag strobe arrived before the previous event was counted");
   // synthesis translate_on
 
@@ -280,11 +290,11 @@ module lane_monitors
   logic [6:0]           stage2_width;
 
   always_ff @(posedge clk_proc) begin
-    stage1_valid <= pass_active && !reset;
+    stage1_valid <= pass_active && !reset_taken;
     stage1_event <= pass_event;
     stage1_lane  <= pass_lane;
 
-    stage2_valid   <= stage1_valid && !reset;
+    stage2_valid   <= stage1_valid && !reset_taken;
     stage2_event   <= stage1_event;
     stage2_lane    <= stage1_lane;
     stage2_crc     <= pick(crc_seen, stage1_select);
@@ -312,7 +322,7 @@ module lane_monitors
     stage2_cleared <= stage1_cleared;
 
   always_ff @(posedge clk_proc)
-    if (reset) begin
+    if (reset_taken) begin
       stage1_select <= '0;
       stage2_select <= '0;
       write_select  <= '0;
@@ -339,7 +349,7 @@ module lane_monitors
 
   // Stage 3: write back
   always_ff @(posedge clk_proc) begin
-    write_valid <= stage2_valid && !reset;
+    write_valid <= stage2_valid && !reset_taken;
     write_lane  <= stage2_lane;
     write_loss  <= stage2_loss;
     write_word  <= updated;
@@ -370,7 +380,7 @@ module lane_monitors
     error     <= 1'b0;
     read_data <= '0;
 
-    if (reset || withdraw) begin
+    if (reset_taken || withdraw) begin
       answer_stage <= '0;
     end else begin
       answer_stage <= {answer_stage[0], 1'b0};

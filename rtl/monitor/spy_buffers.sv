@@ -307,10 +307,20 @@ module spy_buffers
                                : request_lane >= 5'(DIRECT_LANES) ? 2'd1 : 2'd0;
   assign request_pair        = 4'(request_lane - (request_stripe[1] ? 5'(2 * DIRECT_LANES) : request_stripe[0] ? 5'(DIRECT_LANES) : 5'd0));
 
+  // Take the processing reset on a clock edge
+  // The synchronizer asserts it at any time, so a write and its answer that
+  // decided on it directly could each see it at a different edge.
+  logic reset_taken;
+
+  initial reset_taken = 1'b1;
+
+  always_ff @(posedge clk_proc)
+    reset_taken <= reset;
+
   // A request that the bridge withdraws is dropped wherever it waits, and so
   // is its answer, because the bridge has already ended it with bus_error.
   always_ff @(posedge clk_proc)
-    if (reset || withdraw)
+    if (reset_taken || withdraw)
       held <= 1'b0;
     else if (request && (address[15] || (address >= SPY_CONTROL && address <= SPY_LAST_INDEX))) begin
       held            <= 1'b1;
@@ -340,9 +350,9 @@ module spy_buffers
   logic [9:0]  input_address_a;
   logic [9:0]  output_address_a;
 
-  assign read_start = held && !reset && !withdraw && held_memory && held_valid_read && !capture_valid
+  assign read_start = held && !reset_taken && !withdraw && held_memory && held_valid_read && !capture_valid
                       && !spill_valid && !(|output_phase);
-  assign execute    = held && !reset && !withdraw && !(held_memory && held_valid_read);
+  assign execute    = held && !reset_taken && !withdraw && !(held_memory && held_valid_read);
 
   always_ff @(posedge clk_proc) begin
     memory_read      <= read_start;
@@ -491,7 +501,7 @@ module spy_buffers
     error     <= 1'b0;
     read_data <= '0;
 
-    if (reset || withdraw) begin
+    if (reset_taken || withdraw) begin
       answer_stage <= '0;
     end else begin
       answer_stage <= {answer_stage[1:0], read_start};
