@@ -171,7 +171,7 @@ mutants:
 
 # Synthesis, packing and place and route
 synth:
-	$(STAGE) --stamp build/stamps/synth-$(PROC_RATIO_NUM)-$(PROC_RATIO_DEN)-$(NF) --inputs $(SOURCES) $$(find rtl -name '*.hex') flow/synth.sh \
+	$(STAGE) --stamp build/stamps/synth-$(PROC_RATIO_NUM)-$(PROC_RATIO_DEN)-$(NF) --inputs $(SOURCES) $$(find rtl -name '*.hex') flow/synth.sh flow/synth_commands.sh \
 	  --outputs $(SYNTH_DIR)/slt_top.json -- \
 	  env PROC_RATIO_NUM=$(PROC_RATIO_NUM) PROC_RATIO_DEN=$(PROC_RATIO_DEN) NF=$(NF) OUT=$(SYNTH_DIR) sh flow/synth.sh
 

@@ -69,8 +69,9 @@ Simulation netlist
 
 The testbench scales the management and scan times down through parameters
 of ``slt_top``, and a netlist has no parameters. ``tb/netlist/netlist.sh``
-therefore synthesizes the board with the commands of ``flow/synth.sh`` and
-the values that the testbench passes (``POWER_UP_CYCLES`` 20,
+therefore synthesizes the board with the commands of
+``flow/synth_commands.sh``, which ``flow/synth.sh`` reads too, and with the
+values that the testbench passes (``POWER_UP_CYCLES`` 20,
 ``PHY_RESET_CYCLES`` 250, ``PHY_SETTLE_CYCLES`` 25, ``PRESENT_CYCLES`` 100,
 ``ACTIVITY_CYCLES`` 1,000, ``SCAN_TAPS`` 4, ``SCAN_FRAMES`` 1). When the
 testbench passes a parameter that the netlist top does not declare, the

@@ -5,13 +5,12 @@ cd "$(dirname "$0")/../.."
 . tb/netlist/folders.sh
 
 build=$netlist_root/smoke
-cells=$(yosys-config --datdir)/ecp5
 mkdir -p "$build"
 export TMPDIR=/tmp
 
 # The testbench scales the management and scan times down, so the netlist
-# is synthesized with the values that it passes, by the commands of
-# flow/synth.sh.
+# is synthesized with the values that it passes, by the commands of the
+# routed netlist.
 parameters="PROC_RATIO_NUM=5 PROC_RATIO_DEN=2 NF=$nf POWER_UP_CYCLES=20 PHY_RESET_CYCLES=250
 PHY_SETTLE_CYCLES=25 PRESENT_CYCLES=100 ACTIVITY_CYCLES=1000 SCAN_TAPS=4 SCAN_FRAMES=1"
 generics=""
@@ -30,16 +29,11 @@ fi
 sources=$(sh flow/sources.sh | tr '\n' ' ')
 sh flow/dp16kd_declaration.sh "$build/dp16kd_bb.v"
 echo "netlist: synthesizing slt_top with$generics"
-python3 tools/stage.py --stamp "$build/stamps/synth" --inputs $sources $(find rtl -name '*.hex') tb/netlist/netlist.sh \
+python3 tools/stage.py --stamp "$build/stamps/synth" \
+  --inputs $sources $(find rtl -name '*.hex') tb/netlist/netlist.sh flow/synth_commands.sh \
   --outputs "$build/slt_top.json" -- \
-  yosys -l "$build/yosys.log" -q -p "
-read_slang --keep-hierarchy -v $cells/cells_bb.v -v $build/dp16kd_bb.v --top slt_top $generics $sources
-hierarchy -top slt_top
-setattr -mod -unset keep_hierarchy A:keep_hierarchy
-setattr -mod -set keep_hierarchy 1 matcher_slot* kinematics_slot* ranker_slice*
-synth_ecp5 -nowidelut -top slt_top -json $build/slt_top.json
-tee -q -o $build/stat.txt stat
-"
+  yosys -l "$build/yosys.log" -q -p "$(sh flow/synth_commands.sh slt_top "$build/slt_top.json" "$build/stat.txt" \
+    "$build/dp16kd_bb.v" "$generics" $sources)"
 sed -n '/=== design hierarchy ===/,$p' "$build/stat.txt" \
   | grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4)$" | sed 's/^ */netlist: /'
 
