@@ -136,8 +136,8 @@ is wide as well: four words are 3.33 cycles, and a lane that late is flagged
 while toggle routes differ by less than the 0.33 cycle (3.3 ns) beyond
 three cycles less the 1.1 ns of settling, 2.2 ns again. At 7/3 four words are only 3.11 cycles of 10.71 ns, which leaves
 1.19 ns, nearly all of it taken by the settling allowance, so a lane just over
-four words late may be read instead of flagged. The 7/3 ratio has not been
-routed, and this stays open until it is.
+four words late may be read instead of flagged. The Specification gives
+the window that results at each ratio under Event timeline and latency.
 
 Crossing list
 -------------

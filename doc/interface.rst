@@ -515,6 +515,13 @@ other management times (see the Verification document). Because LED 2
 includes LEDs 0 and 1, it is never lit while either of them is dark, even
 when clk_proc has stopped.
 
+The output can still move for up to 21 µs after LED 2 lights. The
+processing timeline can relock onto an earlier lane within ten events
+(4.5 µs, eight counted and two skipped), and the output timeline's probe
+round then takes about 16 µs (Specification, Event timeline and latency).
+After that, every frame leaves at its fixed latency with its event's
+payload.
+
 Where requests meet
 -------------------
 

@@ -52,7 +52,7 @@ PROC_RATIO  clk_proc       Core PLL (CLKI, FB, OP)  VCO                Cycles pe
 
 Grade 8 is built with 5/2 and grade 7 with 7/3. The event rate and the
 latency in UI are the same at both ratios, and the latency budget below
-keeps 2.4 ns spare at 7/3. Build the grade 7 netlist with
+keeps 0.3 ns spare at 7/3. Build the grade 7 netlist with
 ``PROC_RATIO_NUM=7 PROC_RATIO_DEN=3``; ``make release`` routes each grade
 with its own ratio. The lane PLLs use CLKI 1, FB 6 and OP 2 (VCO 480 MHz,
 240 MHz out). The left lane PLL drives eclk_left from CLKOS with the same
@@ -459,7 +459,8 @@ For every event and input lane the board decides four flags.
 Flag         Set when
 ============ ========================================================================
 unaligned    the lane has not completed 16 clean frames at its current sampling point
-late         the lane's frame for the expected tag had not arrived at the read position
+late         no frame with the expected tag had arrived at the read position, so a
+             frame with another tag sets late as well as tag
 tag          the frame's tag differs from the expected tag
 crc          the frame's CRC does not match
 ============ ========================================================================
