@@ -87,6 +87,15 @@ release             31,544       35,081       6,880     121          104
 testbench scaling   31,513       34,748       6,735     121          104
 =================== ============ ============ ========= ============ =========
 
+``tests/tools/test_synth_commands.py``, which ``make test-tools`` runs, puts
+a yosys that only records its script ahead of the real one and runs both
+scripts in a copy of the tree at 8 and 9 features. It fails when the two
+scripts differ in anything but the ``-G`` settings and the build folder,
+when the netlist takes ``PROC_RATIO_NUM``, ``PROC_RATIO_DEN`` or ``NF``
+other than the routed netlist, when a change to ``flow/synth_commands.sh``
+leaves the netlist's synthesis stage up to date, or when ``make synth`` does
+not list that file as an input.
+
 The script then gives plain names to the cells that the testbench forces
 (``tb/netlist/force_points.py``) and writes
 ``build/netlist/smoke/slt_top_netlist.v``. A force must reach the cell that
