@@ -107,6 +107,8 @@ module event_assembler
   // Copy the reset for the list writer
   logic reset_local;
 
+  initial reset_local = 1'b1;
+
   (* keep *) always_ff @(posedge clk_proc) reset_local <= reset;
 
   // Lanes
@@ -178,6 +180,13 @@ module event_assembler
   logic mux_start;
   logic bundle_load;
 
+  initial begin
+    address_start  = 1'b0;
+    assembly_start = 1'b0;
+    mux_start      = 1'b0;
+    bundle_load    = 1'b0;
+  end
+
   always_ff @(posedge clk_proc) begin
     address_start  <= position_next == ADDRESS_START;
     assembly_start <= position_next == ASSEMBLY_START;
@@ -247,6 +256,11 @@ module event_assembler
   logic       data_active;
   logic [2:0] data_word;
 
+  initial begin
+    address_active = 1'b0;
+    data_active    = 1'b0;
+  end
+
   always_ff @(posedge clk_proc) begin
     if (reset_local || power_up_reset) begin
       address_active <= 1'b0;
@@ -279,6 +293,8 @@ module event_assembler
   // an event it has committed.
   logic       spill_active;
   logic [2:0] spill_word;
+
+  initial spill_active = 1'b0;
 
   always_ff @(posedge clk_proc)
     if (power_up_reset) begin

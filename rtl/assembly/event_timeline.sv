@@ -52,6 +52,13 @@ module event_timeline
   typedef enum logic [2:0] {SEARCH, SWEEP, WAIT, LOCKING, LOCKED} state_t;
 
   state_t               state;
+
+  initial begin
+    state      = SEARCH;
+    locked     = 1'b0;
+    armed      = 1'b0;
+    phase_lost = 1'b0;
+  end
   logic [7:0]           target_tag;
   logic [7:0]           target_next;
   logic [7:0]           expected_next;
@@ -72,6 +79,8 @@ module event_timeline
 
   // Copy the reset for this block
   logic reset_local;
+
+  initial reset_local = 1'b1;
 
   (* keep *) always_ff @(posedge clk) reset_local <= reset;
 

@@ -25,6 +25,8 @@ module lane_arrival (
   // Copy the reset for this lane
   logic reset_local;
 
+  initial reset_local = 1'b1;
+
   (* keep *) always_ff @(posedge clk) reset_local <= reset;
 
   // Synchronize the toggle and the alignment
@@ -32,6 +34,14 @@ module lane_arrival (
   logic toggle_sync;
   logic toggle_seen;
   logic aligned_meta;
+
+  initial begin
+    toggle_meta  = 1'b0;
+    toggle_sync  = 1'b0;
+    toggle_seen  = 1'b0;
+    aligned_meta = 1'b0;
+    lane_aligned = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     toggle_meta  <= done_toggle;

@@ -83,6 +83,9 @@ module bus_bridge #(
     target_expired = 1'b0;
     withdraw_state = ATTACHED;
     withdraw       = 1'b0;
+    done           = 1'b0;
+    error          = 1'b0;
+    read_data      = '0;
   end
 
   // Synchronize into clk_eth

@@ -206,6 +206,8 @@ module control_block #(
   // Gather lane alignment for the running LED
   logic lanes_aligned;
 
+  initial lanes_aligned = 1'b0;
+
   always_ff @(posedge clk_proc)
     lanes_aligned <= &lane_aligned;
 

@@ -443,6 +443,8 @@ module management #(
   logic answer_seen;
   logic answer_last;
 
+  initial answer_last = 1'b0;
+
   control_synchronizer #(.WIDTH(3)) led_sync (
     .clk (clk_mgmt),
     .in  ({lanes_aligned, output_locked, answer_toggle}),

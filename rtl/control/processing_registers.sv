@@ -35,6 +35,13 @@ module processing_registers (
   localparam logic [15:0] TIMELINE     = 16'h0023;
   localparam logic [15:0] DENSE_EVENTS = 16'h0024;
 
+  // Start from configuration with no answer pending
+  initial begin
+    ack       = 1'b0;
+    error     = 1'b0;
+    read_data = '0;
+  end
+
   // Clamp a written window to eight bits
   logic [7:0] clamped;
 

@@ -69,6 +69,7 @@ module receive_fifo #(
     released_rx    = '0;
     published_eth  = '0;
     available      = 1'b0;
+    level          = '0;
     closing        = '0;
     header_high    = '0;
     header_low     = '0;

@@ -108,7 +108,11 @@ module register_bus #(
 
   logic request_seen;
 
-  initial request_seen = 1'b0;
+  initial begin
+    request_seen = 1'b0;
+    drop_seen    = '0;
+    drop_clear   = '0;
+  end
 
   always_ff @(posedge clk_eth) begin
     request_seen       <= bus_request;

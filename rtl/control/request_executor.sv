@@ -278,6 +278,7 @@ module request_executor #(
     write_fields   = 1'b0;
     write_result   = 1'b0;
     write_template = 1'b0;
+    response_write = 1'b0;
   end
 
   // Hand a frame back when it is done, or rewind to its start on a reset

@@ -63,6 +63,12 @@ module rgmii_receiver #(
   logic       valid;
   logic       error;
 
+  initial begin
+    data  = '0;
+    valid = 1'b0;
+    error = 1'b0;
+  end
+
   always_ff @(posedge clk_rx) begin
     data  <= {fall[3:0], rise[3:0]};
     valid <= rise[4];
@@ -100,6 +106,8 @@ module rgmii_receiver #(
   logic [47:0] at;
 
   assign in_frame = in_body && valid;
+
+  initial in_body = 1'b0;
 
   // Pick the byte of an address field for this position
   function automatic logic [7:0] mac_byte(input logic [2:0] index);
@@ -174,6 +182,17 @@ module rgmii_receiver #(
       else if (is_ip && is_udp)
         keep = port_zone || (payload_zone && ip_data);
     end
+  end
+
+  // Start with the buffer strobes low, because the buffer pointers behind
+  // them are never reset and a strobe before the first frame would close or
+  // open an entry that no frame wrote
+  initial begin
+    fifo_open       = 1'b0;
+    fifo_write      = 1'b0;
+    fifo_write_data = '0;
+    fifo_close      = 1'b0;
+    fifo_header     = '0;
   end
 
   always_ff @(posedge clk_rx) begin
@@ -374,6 +393,13 @@ module rgmii_receiver #(
   logic       judged;
 
   assign frame_end = state == FRAME && !valid;
+
+  initial begin
+    ending   = 1'b0;
+    weighing = 1'b0;
+    judged   = 1'b0;
+    verdict  = DROP_NONE;
+  end
 
   always_ff @(posedge clk_rx) begin
     ending      <= frame_end && !in_reset;

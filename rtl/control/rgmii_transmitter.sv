@@ -73,6 +73,16 @@ module rgmii_transmitter (
 
   assign busy = state != IDLE;
 
+  // Start idle with no frame reported sent
+  initial begin
+    state    = IDLE;
+    idle     = 1'b1;
+    preamble = 1'b0;
+    framing  = 1'b0;
+    index    = '0;
+    sent     = 1'b0;
+  end
+
   always_comb begin
     case (state)
       PREAMBLE: field = index == 4'd7 ? SFD_BYTE : PREAMBLE_BYTE;

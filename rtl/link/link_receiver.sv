@@ -56,6 +56,8 @@ module link_receiver
   // keep attribute stops yosys from merging the copies of all lanes.
   logic reset_local;
 
+  initial reset_local = 1'b1;
+
   (* keep *)
   always_ff @(posedge sclk)
     reset_local <= reset;
@@ -203,6 +205,14 @@ module link_receiver
 
   // A frame word is counted as nibble of an elastic buffer word, so word
   // 9e + n of the frame is nibble n of buffer word e.
+  initial begin
+    nibble    = '0;
+    eb_word   = '0;
+    last_word = 1'b0;
+    verdict   = 1'b0;
+    check_end = 1'b0;
+  end
+
   assign first_eb_word = eb_word == 3'd0;
   assign crc_eb_word   = eb_word == 3'(LAST_EB_WORD);
   assign frame_end     = framer != HUNT && last_word;

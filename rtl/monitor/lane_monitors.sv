@@ -128,6 +128,12 @@ module lane_monitors
   logic                 busy;
   logic [NUM_LANES-1:0] loss_pending;
 
+  initial begin
+    stage1_valid = 1'b0;
+    stage2_valid = 1'b0;
+    write_valid  = 1'b0;
+  end
+
   assign busy       = pass_active || stage1_valid || stage2_valid || write_valid || answer_pending;
   assign execute    = held && !busy && !reset && !withdraw;
   assign pass_start = !reset && !busy && !held

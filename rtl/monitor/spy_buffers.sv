@@ -351,6 +351,11 @@ module spy_buffers
     output_address_a <= read_start ? held_memory_address : {output_slot, output_cycle_next, 1'b0};
   end
 
+  initial begin
+    memory_read  = 1'b0;
+    memory_fetch = 1'b0;
+  end
+
   // Memories
   logic [17:0] memory_read_data [MEMORIES];
 

@@ -130,8 +130,13 @@ module output_framer
   logic       relock_seen;
 
   initial begin
-    relock_sync = '0;
-    relock_seen = 1'b0;
+    tag_sync     = '0;
+    payload_sync = '0;
+    locked_sync  = '0;
+    relock_sync  = '0;
+    tag_seen     = 1'b0;
+    payload_seen = 1'b0;
+    relock_seen  = 1'b0;
   end
 
   always_ff @(posedge sclk_right) begin
@@ -297,6 +302,8 @@ module output_framer
   // reset stays a short local net in each.
   logic reset_local;
 
+  initial reset_local = 1'b1;
+
   (* keep *)
   always_ff @(posedge sclk_right)
     reset_local <= reset_output;
@@ -313,6 +320,7 @@ module output_framer
   assign phase_known = phase_results[1];
 
   initial begin
+    phase_sync  = '0;
     left_delay  = '0;
     delay_moved = 1'b0;
   end
@@ -527,6 +535,11 @@ module output_framer
   // the four lanes' decodes (route 19, grade 7 seed 1: 9 levels with the
   // carry chain, -0.671 ns to a lane's header nibble)
   logic position_last;
+
+  initial begin
+    position      = '0;
+    position_last = 1'b0;
+  end
 
   // Step the word position
   function automatic logic [POSITION_BITS-1:0] next_position(input logic                     clear,
@@ -767,6 +780,12 @@ module output_framer
     logic                     load_payload;
     logic                     accept_payload;
     logic [WORD_BITS-1:0]     header_nibble;
+
+    initial begin
+      lane_reset    = 1'b1;
+      lane_position = '0;
+      lane_last     = 1'b0;
+    end
 
     assign lane_next = next_position(lane_reset, launching, launch_position, lane_position, lane_last);
 

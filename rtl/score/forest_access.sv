@@ -63,6 +63,8 @@ module forest_access
   logic [NUM_TREES-1:0]    operation_tree;
   logic [TABLES-1:0]       operation_table;
 
+  initial operation_valid = 1'b0;
+
   always_ff @(posedge clk) begin
     operation_valid   <= selected && !reset;
     operation_write   <= write;
@@ -107,6 +109,12 @@ module forest_access
   logic response_read;
   logic response_refused;
   logic response_leaf;
+
+  initial begin
+    response_valid = 1'b0;
+    ack            = 1'b0;
+    error          = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     response_valid   <= operation_valid && !reset;

@@ -345,6 +345,8 @@ module correlator_core
   logic                         forest_request;
 
   // Bring the requested bank into clk_proc
+  initial forest_bank_sync = '0;
+
   always_ff @(posedge clk_proc)
     forest_bank_sync <= {forest_bank_sync[0], forest_bank_request};
 
@@ -548,6 +550,8 @@ module correlator_core
 
   // Control
   logic phase_lost_toggle;
+
+  initial phase_lost_toggle = 1'b0;
 
   // Turn the phase-loss strobe into a toggle for clk_mgmt
   always_ff @(posedge clk_proc)
