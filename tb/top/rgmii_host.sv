@@ -51,6 +51,9 @@ module rgmii_host #(
   // Transmit line, -1 marks an idle byte
   int line_queue[$];
 
+  // A PHY still in reset holds rgmii_rxc low until clock_start
+  realtime clock_start = 0.0;
+
   initial begin : receive_clock
     realtime start;
     longint cycle = 0;
@@ -67,7 +70,7 @@ module rgmii_host #(
       rgmii_rxd = value < 0 ? 4'h0 : 4'(value);
       rgmii_rx_ctl = value >= 0;
       wait_until(start + (cycle + 0.25) * RX_PERIOD);
-      rgmii_rxc = 1'b1;
+      if ($realtime >= clock_start) rgmii_rxc = 1'b1;
       wait_until(start + (cycle + 0.5) * RX_PERIOD);
       rgmii_rxd = value < 0 ? 4'h0 : 4'(value >> 4);
       wait_until(start + (cycle + 0.75) * RX_PERIOD);
@@ -81,9 +84,10 @@ module rgmii_host #(
   byte unsigned captured[$];
   byte unsigned frames[$];
   int frame_lengths[$];
-  logic [3:0] low_nibble;
-  logic low_enable;
+  logic [3:0] low_nibble = 4'h0;
+  logic low_enable = 1'b0;
   logic transmitting = 1'b0;
+  int frames_seen = 0;
   real tx_quarter = 2.0;
 
   always @(posedge rgmii_txc) begin
@@ -92,6 +96,7 @@ module rgmii_host #(
     low_enable = rgmii_tx_ctl;
     if (!low_enable && transmitting) begin
       last_answer_end = $realtime;
+      frames_seen++;
       foreach (captured[i]) frames.push_back(captured[i]);
       frame_lengths.push_back(captured.size());
       captured = {};

@@ -91,10 +91,12 @@ if [ $stale -eq 1 ]; then
   echo "$sources $defines ${TB_FLAGS:-}" > "$build/sources.txt"
 fi
 rmdir "$build/lock"
+[ "${1:-}" = --build-only ] && exit 0
 
-# Check that every case has its vectors
+# Check that every case has its vectors. The power-up case needs none.
 [ $# -eq 0 ] && set -- smoke
 for case in "$@"; do
+  [ "$case" = power_up ] && continue
   for file in lanes.hex expect.txt control.txt forest.txt; do
     [ -f "$vectors_root/$case/$file" ] || fail "missing $vectors_root/$case/$file"
   done
@@ -116,7 +118,7 @@ run_case() {
   for listed in ${TB_SPY_CASES:-smoke smoke_nf9 quality_spy}; do
     [ "$listed" = "$case" ] && dump=$build/$case.seed$seed.spy.json
   done
-  grep -q -E '^at [0-9]+ (stuck_bit|late_word) ' "$vectors/control.txt" && dump=$build/$case.seed$seed.spy.json
+  grep -q -s -E '^at [0-9]+ (stuck_bit|late_word) ' "$vectors/control.txt" && dump=$build/$case.seed$seed.spy.json
   if [ -n "$dump" ]; then
     rm -f "$dump" "$dump.expected"
     spy_args="+spy_dump=$dump +spy_dump_events=${TB_SPY_EVENTS:-4}"
@@ -125,6 +127,7 @@ run_case() {
   # Control over UDP or in raw EtherType 0x88B5 frames, or whichever the board answers
   control_args=""
   [ -n "${TB_CONTROL:-}" ] && control_args=+$TB_CONTROL
+  [ "$case" = power_up ] && control_args=+power_up
 
   timeout "$limit" "$binary" +vectors="$vectors" +verilator+seed+"$seed" +verilator+quiet $spy_args $control_args \
     ${TB_PLUSARGS:-} 2>&1 \

@@ -234,13 +234,16 @@ module tb_top #(
   end
 
   // The PHY reference runs at its own rate, so clk_eth drifts against every other clock.
+  // The power-up check holds it low until phy_clocks_start.
+  realtime phy_clocks_start = 0.0;
+
   initial begin : eth_clock
     realtime start = $realtime;
     longint half = 0;
     forever begin
       half++;
       wait_until(start + half * 500.0 / ETH_FREQUENCY);
-      phy_clk125 = ~phy_clk125;
+      if (phy_clk125 || $realtime >= phy_clocks_start) phy_clk125 = ~phy_clk125;
     end
   end
 
@@ -3870,10 +3873,112 @@ module tb_top #(
     end
   end
 
+  // Power-up check
+  // With +power_up the lanes and RGMII stay idle while the board comes out
+  // of configuration. The PHY starts phy_clk125 and rgmii_rxc 60% into its
+  // settling time, as at 0.6 ms of the full 1 ms, and once the settling time
+  // has passed the host reads BOARD_ID every 40 us. The first read waits
+  // five clk_mgmt cycles more for the reset synchronizers.
+  localparam real MGMT_CYCLE        = 40.0;
+  localparam real PHY_CLOCK_DELAY   = 0.6 * PHY_SETTLE_CYCLES * MGMT_CYCLE;
+  localparam real REQUEST_PERIOD    = 40_000.0;
+  localparam int  POWER_UP_REQUESTS = 6;
+  localparam real NEVER             = 1.0e15;
+
+  realtime led_lit[4] = '{default: -1.0};
+  realtime first_answer_end = -1.0;
+
+  function automatic string time_text(input realtime moment);
+    return moment < 0.0 ? "never" : $sformatf("%0.3f us", moment / 1000.0);
+  endfunction
+
+  task automatic watch_leds();
+    #0.001;
+    forever begin
+      for (int i = 0; i < 4; i++)
+        if (led[i] !== 1'b0 && led_lit[i] < 0.0) begin
+          led_lit[i] = $realtime;
+          $display("[%0.3f us] power-up: LED %0d lit", $realtime / 1000.0, i);
+        end
+      @(led);
+    end
+  endtask
+
+  task automatic power_up_check();
+    logic [63:0] requests[$], responses[$];
+    realtime released, settled;
+    string error;
+    int answered = 0;
+
+    // hold the PHY clocks and watch the LEDs from configuration on
+    phy_clocks_start = NEVER;
+    host.clock_start = NEVER;
+    host.udp = 1'b1;
+    fork
+      watch_leds();
+      begin
+        wait (host.frames_seen != 0);
+        first_answer_end = host.last_answer_end;
+      end
+    join_none
+    $display("[%0.3f us] power-up: lanes and RGMII idle, %0d BOARD_ID reads every %0.0f us", $realtime / 1000.0,
+             POWER_UP_REQUESTS, REQUEST_PERIOD / 1000.0);
+
+    // start the PHY clocks after phy_reset_n rises
+    while (phy_reset_n !== 1'b1 && $realtime < 2.0 * (POWER_UP_CYCLES + PHY_RESET_CYCLES) * MGMT_CYCLE) #10;
+    check(phy_reset_n === 1'b1, "power-up: phy_reset_n never rose");
+    if (phy_reset_n !== 1'b1) return;
+    released = $realtime;
+    phy_clocks_start = released + PHY_CLOCK_DELAY;
+    host.clock_start = released + PHY_CLOCK_DELAY;
+    $display("[%0.3f us] power-up: phy_reset_n rose, PHY clocks start at %0.3f us", $realtime / 1000.0,
+             phy_clocks_start / 1000.0);
+
+    // read BOARD_ID from the end of the settling time
+    settled = released + (PHY_SETTLE_CYCLES + 5) * MGMT_CYCLE;
+    wait_until(settled);
+    check(led[0] === 1'b1, "power-up: LED 0 dark at the first request, clk_bx toggling since configuration");
+    requests.push_back(request(8'h01, BOARD_ID, '0));
+    for (int k = 0; k < POWER_UP_REQUESTS; k++) begin
+      wait_until(settled + k * REQUEST_PERIOD);
+      host.exchange(requests, responses, error, REQUEST_PERIOD - 1000.0, 1);
+      check(error == "" && responses[0] == {8'h81, 8'h00, BOARD_ID, 32'h534C_5431},
+            $sformatf("power-up: request %0d at %0.3f us answered %h %s", k, (settled + k * REQUEST_PERIOD) / 1000.0,
+                      responses.size() ? responses[0] : 64'h0, error));
+      if (error == "") answered++;
+    end
+    wait_until(settled + POWER_UP_REQUESTS * REQUEST_PERIOD);
+    $display("[%0.3f us] power-up: %0d of %0d requests answered, %0d board frames", $realtime / 1000.0, answered,
+             POWER_UP_REQUESTS, host.frames_seen);
+    check(host.frames_seen == POWER_UP_REQUESTS,
+          $sformatf("power-up: %0d board frames for %0d requests", host.frames_seen, POWER_UP_REQUESTS));
+
+    // every LED dark until its condition holds
+    $display("[%0.3f us] power-up: first answer ended %s, LED 3 first lit %s", $realtime / 1000.0,
+             time_text(first_answer_end), time_text(led_lit[3]));
+    check(led_lit[3] < 0.0 || (first_answer_end >= 0.0 && led_lit[3] >= first_answer_end),
+          $sformatf("power-up: LED 3 lit at %s, before the first answer ended (%s)", time_text(led_lit[3]),
+                    time_text(first_answer_end)));
+    check(first_answer_end >= 0.0 && led_lit[3] >= 0.0 && led_lit[3] <= first_answer_end + 50 * MGMT_CYCLE,
+          $sformatf("power-up: LED 3 not lit within 50 clk_mgmt cycles of the first answer's end (lit %s, answer ended %s)",
+                    time_text(led_lit[3]), time_text(first_answer_end)));
+    check(led_lit[0] < 0.0 || led_lit[0] >= PRESENT_CYCLES * MGMT_CYCLE,
+          $sformatf("power-up: LED 0 lit at %s, before clk_bx toggled for %0d clk_mgmt cycles", time_text(led_lit[0]),
+                    PRESENT_CYCLES));
+    check(led_lit[2] < 0.0, $sformatf("power-up: LED 2 lit at %s with no lane aligned", time_text(led_lit[2])));
+  endtask
+
   // Main sequence
   initial begin
     realtime limit;
     int timeout_us;
+    // Run the power-up check alone. The run ends with the time step of
+    // $finish, so the sequence waits there instead of reading vectors.
+    if ($test$plusargs("power_up")) begin
+      power_up_check();
+      $finish(0);
+      wait (1'b0);
+    end
     if (!$value$plusargs("vectors=%s", folder)) begin
       check(1'b0, "no +vectors=DIR given");
       $finish(0);
