@@ -31,7 +31,7 @@ STAGE = $(PYTHON) tools/stage.py
 export CCACHE_DIR ?= $(CURDIR)/build/ccache
 export CCACHE_BASEDIR ?= $(CURDIR)
 
-.PHONY: all ci unit mutants lint test-model test-host test-tools test-constraints check-constraints vectors tb tb-nf9 tb-long synth crossings pack pnr pnr-grades routes ooc clean
+.PHONY: all ci unit mutants lint test-model test-host test-tools test-constraints check-constraints vectors tb tb-nf9 tb-long tb-random-start synth crossings pack pnr pnr-grades routes ooc clean
 
 all: ci
 
@@ -158,6 +158,12 @@ tb-long:
 	  TB_PLUSARGS="+draw_lanes +draw_left_pll +iddr_window_ps=250 +udp +steer_check" \
 	  sh tb/top/run.sh $(call nf_cases,clockloss_skew) || status=1; \
 	echo "tb-long: exit status $$status"; exit $$status
+
+# Power-up with every unset variable started at random, on several seeds
+RANDOM_START_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+
+tb-random-start:
+	SEEDS="$(RANDOM_START_SEEDS)" sh tb/top/random_start.sh
 
 # Unit testbenches against the model
 unit: $(addprefix unit-,$(UNITS))
