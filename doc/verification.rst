@@ -960,6 +960,37 @@ the read data 100 ns after each rising edge, and it counts a fault for an MDC
 period below 400 ns, data that changes less than 10 ns before a rising edge,
 a wrong start pattern, operation or turnaround.
 
+Power-up from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tb-random-start`` shows that the board needs no start value other
+than the configuration values and resets that the RTL states. It builds the
+testbench in ``build/tb_random_start`` with ``--x-initial unique`` and runs
+the ``power_up`` case on the seeds of ``RANDOM_START_SEEDS`` (1 to 12), four
+side by side, with ``+verilator+rand+reset+2``. Every RTL variable without a
+value then starts at a level drawn from the seed, while the testbench
+variables that the case reads have values of their own. The case takes no
+vectors, and ``run.sh power_up`` passes ``+power_up`` in place of them.
+
+The lanes and RGMII stay idle. phy_clk125 and rgmii_rxc are held low until
+0.6 × PHY_SETTLE_CYCLES clk_mgmt cycles after phy_reset_n rises, as a PHY
+starts its clocks 0.6 ms into the 1 ms. From PHY_SETTLE_CYCLES + 5 cycles
+after the rise on, the host reads BOARD_ID over UDP six times, 40 µs apart.
+The checks are:
+
+#. every read is answered with 0x534C5431 before the next one, and the
+   board sends no other frame;
+#. LED 3 stays dark until the end of the first answer and lights within 50
+   clk_mgmt cycles of it;
+#. LED 0 stays dark for the first PRESENT_CYCLES clk_mgmt cycles and is lit
+   at the first read;
+#. LED 2 stays dark, because no lane can align.
+
+LED 1 is not checked, because the lock of the PLLs cannot be seen at the
+pins. The run goes on past the RTL's own assertions, up to 100 of them, and
+a seed fails on any assertion as well as on a failed check. Each seed
+simulates 252 µs in about 10 s.
+
 Timeline lock time
 ~~~~~~~~~~~~~~~~~~
 
