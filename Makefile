@@ -39,7 +39,7 @@ all: ci
 # and prints the log of every stage that fails
 UNITS = matcher scorer ranker assembler spy monitors link
 CI_STAGES = lint test-model test-host test-tools test-constraints check-constraints \
-  $(addprefix unit-,$(UNITS)) tb tb-nf9 synth crossings pack mutants
+  $(addprefix unit-,$(UNITS)) tb tb-nf9 tb-random-start synth crossings pack mutants
 
 ci:
 	rm -rf build/ci
@@ -50,9 +50,11 @@ ci:
 	exit $$status
 
 # Synthesis runs once for the stages that read its netlist. The planted-fault
-# copies start after the testbench has filled the compiler cache.
+# copies and the random-start build start after the testbench has filled the
+# compiler cache.
 ci-crossings ci-pack: ci-synth
 ci-mutants: ci-tb ci-tb-nf9
+ci-tb-random-start: ci-tb
 
 # The short stages run at a lower priority, so that synthesis and the
 # testbench chain keep their cores while the unit testbenches compile

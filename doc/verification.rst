@@ -989,7 +989,9 @@ The checks are:
 LED 1 is not checked, because the lock of the PLLs cannot be seen at the
 pins. The run goes on past the RTL's own assertions, up to 100 of them, and
 a seed fails on any assertion as well as on a failed check. Each seed
-simulates 252 µs in about 10 s.
+simulates 252 µs in about 10 s. The target is a stage of ``make ci`` that
+starts after ``tb``, whose build leaves every object it needs in the
+compiler cache, so that it takes under two minutes on four cores.
 
 Timeline lock time
 ~~~~~~~~~~~~~~~~~~
