@@ -31,7 +31,7 @@ STAGE = $(PYTHON) tools/stage.py
 export CCACHE_DIR ?= $(CURDIR)/build/ccache
 export CCACHE_BASEDIR ?= $(CURDIR)
 
-.PHONY: all ci unit mutants lint test-model test-host test-tools test-constraints check-constraints vectors tb tb-nf9 tb-long synth crossings pack pnr pnr-grades routes ooc clean
+.PHONY: all ci unit mutants lint test-model test-host test-tools test-constraints check-constraints vectors tb tb-nf9 tb-long tb-random-start synth crossings pack pnr pnr-grades routes ooc clean
 
 all: ci
 
@@ -39,7 +39,7 @@ all: ci
 # and prints the log of every stage that fails
 UNITS = matcher scorer ranker assembler spy monitors link
 CI_STAGES = lint test-model test-host test-tools test-constraints check-constraints \
-  $(addprefix unit-,$(UNITS)) tb tb-nf9 synth crossings pack mutants
+  $(addprefix unit-,$(UNITS)) tb tb-nf9 tb-random-start synth crossings pack mutants
 
 ci:
 	rm -rf build/ci
@@ -50,9 +50,11 @@ ci:
 	exit $$status
 
 # Synthesis runs once for the stages that read its netlist. The planted-fault
-# copies start after the testbench has filled the compiler cache.
+# copies and the random-start build start after the testbench has filled the
+# compiler cache.
 ci-crossings ci-pack: ci-synth
 ci-mutants: ci-tb ci-tb-nf9
+ci-tb-random-start: ci-tb
 
 # The short stages run at a lower priority, so that synthesis and the
 # testbench chain keep their cores while the unit testbenches compile
@@ -158,6 +160,12 @@ tb-long:
 	  TB_PLUSARGS="+draw_lanes +draw_left_pll +iddr_window_ps=250 +udp +steer_check" \
 	  sh tb/top/run.sh $(call nf_cases,clockloss_skew) || status=1; \
 	echo "tb-long: exit status $$status"; exit $$status
+
+# Power-up with every unset variable started at random, on several seeds
+RANDOM_START_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+
+tb-random-start:
+	SEEDS="$(RANDOM_START_SEEDS)" sh tb/top/random_start.sh
 
 # Unit testbenches against the model
 unit: $(addprefix unit-,$(UNITS))
