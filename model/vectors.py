@@ -9,11 +9,11 @@ from dataclasses import dataclass, field, replace
 import numpy
 
 from . import forest as forest_module
-from .board import FOREST_SELECT, JET_CONE, TRACK_WINDOW, Config, empty_output_frames, process_event
+from .board import FOREST_SELECT, JET_CONE, TRACK_WINDOW, Config, empty_output_frames, lane_flags, process_event
 from .event import NUM_LANES, event_to_frames
 from .event_file import EventFileError, load as load_event_file
 from .events import DIRECTED, KINDS, directed_event, generate_event
-from .frames import PAYLOAD_BITS, build_frame, frame_to_hex, parse_frame
+from .frames import PAYLOAD_BITS, SYNC_PATTERN, build_frame, crc16, frame_to_hex, parse_frame
 
 OUTPUTS = ("lanes.hex", "control.txt", "forest.txt", "expect.txt", "dense.txt")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -27,6 +27,9 @@ MAX_UNCERTAIN = 4
 DIRECTIVES = {
     "crc": [("lane", int)],
     "tag": [("lane", int)],
+    "tag_bit": [("lane", int)],
+    "tag_crc": [("lane", int)],
+    "tag_sync": [("lane", int)],
     "skew": [("lane", int), ("ui", int)],
     "drop": [("lane", int), ("count", int)],
     "reset": [("domain", str)],
@@ -35,6 +38,7 @@ DIRECTIVES = {
     "select": [("bank", int)],
     "directed": [("name", str)],
     "clockloss": [("stop", int), ("silence", int)],
+    "bx_gap": [("edges", int)],
     "pll_unlock": [("pll", str), ("time", int)],
     "stuck_bit": [("output", int), ("bit", int), ("value", int)],
     "late_word": [("output", int)],
@@ -43,7 +47,9 @@ DIRECTIVES = {
     "control_checks": [],
     "dense_count": [],
 }
-RESTARTS = ("clockloss", "pll_unlock")
+RESTARTS = ("clockloss", "pll_unlock", "bx_gap")
+# Frame errors that raise the crc and the tag flag together
+TAG_ERRORS = ("tag_bit", "tag_crc", "tag_sync")
 RESTART_BEFORE = 3
 # A clk_bx stop of this length or more has put the processing domain in reset
 # before a select sent in the same event reaches the management domain.
@@ -125,6 +131,8 @@ def _check_directive(directive, case):
         raise CaseError(f"directed event {args['name']!r}")
     if directive.name == "clockloss" and (args["stop"] < 1 or args["silence"] < 0):
         raise CaseError("clockloss needs a stop of at least 1 ns and a silence of 0 ns or more")
+    if directive.name == "bx_gap" and args["edges"] < 1:
+        raise CaseError("bx_gap needs at least one missing clk_bx edge")
     if directive.name == "pll_unlock" and (args["pll"] not in ("left", "right", "core") or args["time"] < 1):
         raise CaseError(f"pll_unlock {args['pll']!r} {args['time']}")
     if directive.name in ("stuck_bit", "late_word") and not 0 <= args["output"] < 4:
@@ -346,19 +354,41 @@ def apply_errors(case, number, frames, zeroed, dropped):
         if (zeroed >> lane) & 1:
             sent[lane] = build_frame(tag, 0)
     for directive in case.directives:
-        if directive.event != number or directive.name not in ("crc", "tag"):
+        if directive.event != number or directive.name not in ("crc", "tag") + TAG_ERRORS:
             continue
         lane = directive.args["lane"]
+        payload_bit = 1 << (16 + (number * 37 + lane * 11) % PAYLOAD_BITS)
         if directive.name == "crc":
             # Flip a payload bit that moves with event and lane, so the CRC fails.
-            sent[lane] ^= 1 << (16 + (number * 37 + lane * 11) % PAYLOAD_BITS)
-        else:
+            sent[lane] ^= payload_bit
+        elif directive.name == "tag":
             # Keep the frame slot (tag bits 2:0) and a good CRC, so only the tag flag is raised.
             sent[lane] = build_frame(tag ^ 0x80, parse_frame(sent[lane]).payload)
+        elif directive.name == "tag_bit":
+            # Flip one tag bit above the slot bits and leave the CRC as it was.
+            sent[lane] ^= 1 << (200 + 3 + number % 5)
+        elif directive.name == "tag_crc":
+            sent[lane] = build_frame(tag ^ 0x80, parse_frame(sent[lane]).payload) ^ payload_bit
+        else:
+            # Break one sync bit and compute the CRC over the broken header, so only the sync fails.
+            covered = (((SYNC_PATTERN ^ (1 << number % 8)) << 192) | ((tag ^ 0x80) << 184)
+                       | parse_frame(sent[lane]).payload)
+            sent[lane] = (covered << 16) | crc16(covered, 200)
     for lane in range(NUM_LANES):
         if (dropped >> lane) & 1:
             sent[lane] = 0
     return sent
+
+
+def check_tag_errors(case, number, sent):
+    # The testbench counts each of these frames as a CRC error and a tag error.
+    flags = lane_flags(sent, number % 256)
+    for directive in case.directives:
+        if directive.event == number and directive.name in TAG_ERRORS:
+            flag = flags[directive.args["lane"]]
+            if not (flag.crc and flag.tag):
+                raise CaseError(f"event {number}: {directive.text} gives the crc flag {flag.crc} and the tag flag "
+                                f"{flag.tag}, where the testbench expects both")
 
 
 def dropped_lanes(case, number):
@@ -432,6 +462,7 @@ def write_vectors(case, out_folder):
             issued = [state for start, state in states[1:] if start <= number]
             frames = event_frames(case, rng, number, issued[-1] if issued else config)
             sent = apply_errors(case, number, frames, zeroed[number], dropped_lanes(case, number))
+            check_tag_errors(case, number, sent)
             for frame in sent:
                 lanes_file.write(frame_to_hex(frame) + "\n")
 

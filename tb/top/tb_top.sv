@@ -401,7 +401,7 @@ module tb_top #(
     return 1'b1;
   endfunction
 
-  // Take one directive line. The crc, tag, drop and directed ones are already inside lanes.hex.
+  // Take one directive line. The lane errors, drops and directed events are already inside lanes.hex.
   function automatic bit parse_directive(input string line, output directive_t entry);
     string words[$];
     split(line, words);
@@ -418,7 +418,7 @@ module tb_top #(
     entry.name = words[2];
     if (entry.event_number >= events) return 1'b0;
     case (words[2])
-      "crc", "tag": begin
+      "crc", "tag", "tag_bit", "tag_crc", "tag_sync": begin
         entry.lane = words.size() == 4 ? words[3].atoi() : 0;
         return words.size() == 4 && is_number(words[3]) && words[3].atoi() < NUM_LANES;
       end
@@ -460,6 +460,15 @@ module tb_top #(
         entry.duration = words[3].atoi();
         entry.silence = words[4].atoi();
         return entry.duration > 0 && entry.silence <= SENDER_RESTART_NS;
+      end
+      // A clk_bx gap runs as a clock loss of whole periods with the senders running.
+      "bx_gap": begin
+        if (words.size() != 4 || !is_number(words[3])) return 1'b0;
+        entry.name = "clockloss";
+        entry.target = "gap";
+        entry.value = words[3].atoi();
+        entry.duration = 25 * entry.value;
+        return entry.value > 0;
       end
       "pll_unlock": begin
         if (words.size() != 5 || !is_number(words[4])) return 1'b0;
@@ -2345,6 +2354,76 @@ module tb_top #(
     end
   endtask
 
+  // clk_bx presence through a gap
+  // A bx_gap directive withholds a few clk_bx edges, far less than the 1 us
+  // that ends the clock's presence. The PLLs lose lock and the board
+  // restarts, and LED 0 and STATUS bit 0 must stay set from a period before
+  // the gap until every lane has aligned again. LED 0 is watched at every
+  // change, and STATUS is read back to back over the same time.
+  bit      presence_watch = 1'b0;
+  realtime presence_start = 0.0;
+  realtime presence_dark_time = 0.0;
+  int      presence_dark = 0;
+
+  always @(led[0])
+    if (presence_watch && led[0] !== 1'b1) begin
+      if (presence_dark == 0) presence_dark_time = $realtime;
+      presence_dark++;
+    end
+
+  task automatic watch_presence(input int d);
+    int number = directives[d].event_number;
+    string gap = $sformatf("a clk_bx gap of %0d edge%s", directives[d].value, directives[d].value == 1 ? "" : "s");
+    realtime limit;
+    realtime first_clear = 0.0;
+    logic [31:0] data, clear_data;
+    logic [7:0] status, clear_status;
+    int reads = 0, cleared = 0;
+    bit aligned = 1'b0;
+
+    // start a clk_bx period ahead of the first missing edge
+    wait_for_event(number - 1, FRAME_BITS - 2 * BX_BITS);
+    presence_start = $realtime;
+    presence_dark = 0;
+    presence_watch = 1'b1;
+    check(led[0] === 1'b1, $sformatf("event %0d: LED 0 dark before the clk_bx gap", number));
+    limit = $realtime + directives[d].duration + SPEC_RECOVERY_NS;
+
+    // read STATUS until the timeline has locked on lanes that all aligned after the gap
+    while (!aligned && $realtime < limit) begin
+      directive_accesses++;
+      read_register(STATUS, data, status);
+      reads++;
+      if (status != 8'd0 || data[0] !== 1'b1) begin
+        if (cleared == 0) begin
+          first_clear = $realtime;
+          clear_data = data;
+          clear_status = status;
+        end
+        cleared++;
+      end
+      aligned = restart_returned.exists(d) && `TB_TIMELINE_LOCKED === 1'b1;
+      foreach (lane_aligned_time[lane]) if (lane_aligned_time[lane] <= presence_start) aligned = 1'b0;
+    end
+    presence_watch = 1'b0;
+
+    check(aligned, $sformatf("event %0d: lanes not all aligned again %0.1f us after %s", number,
+                             ($realtime - presence_start) / 1000.0, gap));
+    check(presence_dark == 0,
+          $sformatf("event %0d: LED 0 dark %0d times after %s, first %0.3f us after the watch began", number,
+                    presence_dark, gap, (presence_dark_time - presence_start) / 1000.0));
+    check(cleared == 0,
+          $sformatf("event %0d: STATUS reads %h with status %0d %0.3f us after %s began, bit 0 clear in %0d of %0d reads",
+                    number, clear_data, clear_status, (first_clear - presence_start) / 1000.0, gap, cleared, reads));
+    $display("[%0.3f us] event %0d: %s, LED 0 dark %0d times and STATUS bit 0 clear in %0d of %0d reads over %0.1f us until every lane aligned again",
+             $realtime / 1000.0, number, gap, presence_dark, cleared, reads, ($realtime - presence_start) / 1000.0);
+  endtask
+
+  task automatic run_presence_watches();
+    foreach (directives[d])
+      if (directives[d].target == "gap") watch_presence(d);
+  endtask
+
   // Output path, control and receive probes
   // Each forces its domain's reset synchronizer, as the other probes do. The
   // output path's reset request also resets the right CLKDIVF, which stops
@@ -3084,6 +3163,16 @@ module tb_top #(
   int quiet_event = 0;
   int restart_losses = 0;
 
+  // Lane errors in lanes.hex. A frame with another tag whose CRC or sync
+  // pattern fails raises the crc flag as well as the tag flag.
+  function automatic bit crc_error(input string name);
+    return name == "crc" || name == "tag_bit" || name == "tag_crc" || name == "tag_sync";
+  endfunction
+
+  function automatic bit tag_error(input string name);
+    return name == "tag" || name == "tag_bit" || name == "tag_crc" || name == "tag_sync";
+  endfunction
+
   function automatic bit resets_lane(input string name, input int lane);
     return (name == "reset left" && lane < LEFT_LANES) || (name == "reset right" && lane >= LEFT_LANES);
   endfunction
@@ -3131,6 +3220,10 @@ module tb_top #(
       case (name)
         "crc": lane_crc[lane]++;
         "tag": lane_tag[lane]++;
+        "tag_bit", "tag_crc", "tag_sync": begin
+          lane_crc[lane]++;
+          lane_tag[lane]++;
+        end
         "skew":
           if (from > 0) begin
             if (directives[d].value != skew_now[lane]) lane_losses[lane]++;
@@ -3171,7 +3264,7 @@ module tb_top #(
             end
         end
       endcase
-      if (name == "crc" || name == "tag" || name == "drop" || name == "skew") begin
+      if (crc_error(name) || tag_error(name) || name == "drop" || name == "skew") begin
         lane_named[lane] = 1'b1;
         lane_mentioned[lane] = 1'b1;
       end
@@ -3200,7 +3293,7 @@ module tb_top #(
     // Take the first CRC error that the spy trigger can catch. No lane may be
     // disturbed before it, so that no other CRC flag comes first.
     foreach (directives[d])
-      if (directives[d].name == "crc" && !disturbed(directives[d].lane, directives[d].event_number,
+      if (crc_error(directives[d].name) && !disturbed(directives[d].lane, directives[d].event_number,
                                                      directives[d].event_number) &&
           (trigger_event < 0 || directives[d].event_number < trigger_event))
         trigger_event = directives[d].event_number;
@@ -3292,7 +3385,7 @@ module tb_top #(
 
     // input frames of lanes settled at the frozen event, one on each group of spy memories
     foreach (directives[d])
-      if (directives[d].event_number == number && (directives[d].name == "crc" || directives[d].name == "tag"))
+      if (directives[d].event_number == number && (crc_error(directives[d].name) || tag_error(directives[d].name)))
         lanes.push_back(directives[d].lane);
     lanes.push_back(0);
     lanes.push_back(15);
@@ -3467,7 +3560,8 @@ module tb_top #(
 
   // Lane monitor check
   // Counts are worked out from the directives. An injected CRC error sets the
-  // crc flag, and a wrong tag sets both the tag and the late flag. Lanes with
+  // crc flag, and a wrong tag sets both the tag and the late flag, and the crc
+  // flag too when the frame's CRC or sync pattern fails. Lanes with
   // a disturbance are checked for their losses of frame lock and frame bounds
   // only. Every lane counts at least the bundles that read it between the
   // clear's answer and the reads, and at most every bundle from the clear's
@@ -3923,6 +4017,7 @@ module tb_top #(
           run_resets();
           run_writes();
           run_restarts();
+          run_presence_watches();
           run_clock_stops();
           run_control_checks();
           run_dense_counts();

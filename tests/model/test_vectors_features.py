@@ -180,7 +180,7 @@ def test_quality_case_checks_events_of_both_forests():
 
 COPIES = ["errors_nf9", "resets_nf9", "domain_resets_nf9", "control_udp_nf9", "reset_probes_nf9", "mgmt_reset_nf9",
           "dense_nf9", "clockloss_nf9", "clockloss_skew_nf9", "steer_timeout_nf9", "spy_stuck_nf9", "spy_late_nf9",
-          "clockloss_full_nf9", "skew_window_nf9"]
+          "clockloss_full_nf9", "skew_window_nf9", "tag_errors_nf9", "bx_gap1_nf9", "bx_gap8_nf9"]
 
 # Quality splits are counted over the first events only, because the restart
 # cases run to 17,500 events
