@@ -69,8 +69,9 @@ Simulation netlist
 
 The testbench scales the management and scan times down through parameters
 of ``slt_top``, and a netlist has no parameters. ``tb/netlist/netlist.sh``
-therefore synthesizes the board with the commands of ``flow/synth.sh`` and
-the values that the testbench passes (``POWER_UP_CYCLES`` 20,
+therefore synthesizes the board with the commands of
+``flow/synth_commands.sh``, which ``flow/synth.sh`` reads too, and with the
+values that the testbench passes (``POWER_UP_CYCLES`` 20,
 ``PHY_RESET_CYCLES`` 250, ``PHY_SETTLE_CYCLES`` 25, ``PRESENT_CYCLES`` 100,
 ``ACTIVITY_CYCLES`` 1,000, ``SCAN_TAPS`` 4, ``SCAN_FRAMES`` 1). When the
 testbench passes a parameter that the netlist top does not declare, the
@@ -85,6 +86,15 @@ Netlist             LUT4         TRELLIS_FF   CCU2C     DP16KD       MULT18X18D
 release             31,544       35,081       6,880     121          104
 testbench scaling   31,513       34,748       6,735     121          104
 =================== ============ ============ ========= ============ =========
+
+``tests/tools/test_synth_commands.py``, which ``make test-tools`` runs, puts
+a yosys that only records its script ahead of the real one and runs both
+scripts in a copy of the tree at 8 and 9 features. It fails when the two
+scripts differ in anything but the ``-G`` settings and the build folder,
+when the netlist takes ``PROC_RATIO_NUM``, ``PROC_RATIO_DEN`` or ``NF``
+other than the routed netlist, when a change to ``flow/synth_commands.sh``
+leaves the netlist's synthesis stage up to date, or when ``make synth`` does
+not list that file as an input.
 
 The script then gives plain names to the cells that the testbench forces
 (``tb/netlist/force_points.py``) and writes
