@@ -96,7 +96,7 @@ check-constraints:
 	$(PYTHON) tools/check_constraints.py --grade $(GRADE) constraints/slt_top.lpf
 
 # Testbench vectors and the short top-level run
-TB_CASES = smoke errors resets domain_resets control_udp reset_probes mgmt_reset dense
+TB_CASES = smoke errors resets domain_resets control_udp reset_probes mgmt_reset dense tag_errors bx_gap1 bx_gap8
 LONG_CASES = clockloss clockloss_skew steer_timeout spy_stuck spy_late
 CI_CASES = $(if $(filter 8,$(NF)),$(TB_CASES),$(NF9_CASES))
 CASES ?= $(CI_CASES)
@@ -115,7 +115,7 @@ tb:
 
 # The nine-feature build at both ratios: the bank switch to the quality
 # forest and back, the quality forest through the spy comparison, and the
-# eight CI cases scored with it. The 7/3 build runs beside the 5/2 one and
+# CI cases scored with it. The 7/3 build runs beside the 5/2 one and
 # prints its output at the end. Every log must show the launch of the
 # eight-feature build.
 NF9_CASES = quality quality_spy $(addsuffix _nf9,$(TB_CASES))

@@ -71,7 +71,7 @@ You write the vectors with the model and then run one or more cases:
    make vectors
    sh tb/top/run.sh smoke errors resets
 
-``make tb`` writes the vectors of the eight CI cases and runs them side by
+``make tb`` writes the vectors of the eleven CI cases and runs them side by
 side on one build, and ``make tb-long`` writes the vectors of the clock-loss
 and spy fault cases and runs them. ``run.sh`` builds the testbench with
 Verilator into ``build/tb_top/obj`` when a source has changed. It runs
@@ -132,7 +132,7 @@ Stimulus
 ============== ============= ====================================================
 Port           Frequency     Note
 ============== ============= ====================================================
-clk_bx         40 MHz        reference for the lanes, held low by a clockloss directive
+clk_bx         40 MHz        reference for the lanes, held low by a clockloss or bx_gap directive
 osc_25mhz      25 MHz        held low by an mgmt_stop directive
 phy_clk125     125.003 MHz   drifts against every other clock
 rgmii_rxc      124.998 MHz   the host's own transmit clock
@@ -188,6 +188,9 @@ clockloss      ``at E clockloss STOP SILENCE``: holds clk_bx low for STOP ns in 
                the rising edge that starts event E's frame, then drives every lane low
                for SILENCE ns (at most ``SENDER_RESTART_NS``) before that frame, as
                senders that restart late
+bx_gap         ``at E bx_gap N``: holds clk_bx low for N periods in place of the rising
+               edge that starts event E's frame, with the senders running on, see clk_bx
+               gaps
 pll_unlock     ``at E pll_unlock PLL TIME``: makes LOCK of the ``left``, ``right`` or
                ``core`` PLL model fall for TIME ns at the start of event E, with clk_bx
                running
@@ -207,9 +210,22 @@ control_checks ``at E control_checks``: the control path checks over UDP, see Co
                over UDP
 dense_count    ``at E dense_count``: reads DENSE_EVENTS, clears it and reads it again,
                see Dense events
+tag_bit        ``at E tag_bit LANE``: flips one of tag bits 7 to 3 of the lane's frame and
+               keeps its CRC, so the frame has another tag and a failed CRC
+tag_crc        ``at E tag_crc LANE``: sends another tag (bit 7 flipped) with a good CRC and
+               then flips a payload bit
+tag_sync       ``at E tag_sync LANE``: sends another tag (bit 7 flipped) and flips one bit
+               of the sync pattern, with the CRC computed over the broken header
 crc, tag,      already contained in ``lanes.hex``, parsed for the lane monitor and spy
 drop, directed checks
 ============== ===========================================================================
+
+The vector writer puts the lane errors into ``lanes.hex``: ``crc`` flips a
+payload bit, ``tag`` sends another tag (bit 7 flipped) with a good CRC, and
+the three ``tag_`` errors send another tag in a frame that fails, which
+must raise both the crc and the tag flag. Every error keeps tag bits 2:0,
+which select the frame's slot in the elastic buffer. The writer stops with
+an error when the model does not give a ``tag_`` lane both flags.
 
 Read-back expects the stored value: 255 for a window or cone written above
 255, the sign-extended leaf, the split bits 11:0, and the old value after a
@@ -293,8 +309,8 @@ each receiver reset costs the lane one loss of frame lock, and each clock
 loss or PLL lock loss costs every lane one or two, two when a scan pass
 catches the senders' return.
 
-The spy is frozen in one of two ways. When the case has a CRC error on a
-lane that is not disturbed in its event, and no lane is disturbed up to that
+The spy is frozen in one of two ways. When the case has a CRC error (a
+``crc`` or ``tag_`` directive) on a lane that is not disturbed in its event, and no lane is disturbed up to that
 event, the trigger armed during setup must freeze the spy on exactly that
 event. Otherwise the testbench writes a freeze command to SPY_CONTROL at the
 start of event 14, and the frozen event must be one of the 16 events that
@@ -317,7 +333,7 @@ follow. The testbench then reads:
 #. word 0 of lane 0 in the slots one and 47 events older.
 
 The lane monitor counters are read after that. The lanes read are every
-lane named by a crc, tag, drop or skew directive, lanes 0, 17, 18 and 29 when
+lane named by a lane error, drop or skew directive, lanes 0, 17, 18 and 29 when
 a receiver reset covers them, and the lowest, middle and highest lane that
 no directive touches. All six fields of each are read, between two reads of
 the frame counter of the lowest untouched lane.
@@ -328,9 +344,9 @@ Field           Expected
 frames          at least the bundles that read the lane and at most all bundles, counted
                 from the clear, for every lane, and between the two bracketing reads
                 for an undisturbed lane
-CRC errors      number of crc directives on the lane, undisturbed lanes only
-tag errors      number of tag directives on the lane, undisturbed lanes only
-late frames     number of tag directives, because a frame with another tag leaves the
+CRC errors      number of crc and ``tag_`` directives on the lane, undisturbed lanes only
+tag errors      number of tag and ``tag_`` directives on the lane, undisturbed lanes only
+late frames     the same as tag errors, because a frame with another tag leaves the
                 expected one missing, undisturbed lanes only
 losses          the losses of frame lock worked out above
 scan width      not zero and equal to the receiver's own scan width, read through
@@ -354,6 +370,20 @@ window word and SPY_LAST_INDEX are written, 0x2003 is read, a counter is
 written, field 6 and 0x01F1 are read, and every one of these must end with
 bus_error. A MONITOR_CLEAR write must then succeed, and the frame counter of
 the untouched lane must read 8 or less right after it.
+
+The ``tag_errors`` case sends a ``tag_bit`` frame on lane 9, a ``tag_crc``
+frame on lane 10 and a ``tag_sync`` frame on lane 11 in every third event
+from 6 to 48, away from the reference lane 0 and the side boundary. The spy
+must freeze on event 6, and each of the three lanes must count 15 CRC
+errors, 15 tag errors, 15 late frames and no loss of frame lock. A frame
+whose sync pattern is broken under a good CRC is published by the link
+receiver as a bad frame at its held boundary, and only four bad frames in a
+row end frame lock. The case passes 527 checks on the RTL of commit
+563fbdf. Copies of the vectors with some of the errors renamed
+``tag`` fail these checks, with ``lane 11: 15 CRC errors, expected 1`` when
+lane 11's errors from event 9 on are renamed, and with ``SPY_CONTROL reads
+00000602 after the CRC error of event 9`` and the spy words of event 9 when
+the errors of event 6 are renamed.
 
 =============================== ====================================================
 Check                           Counted
@@ -386,6 +416,7 @@ management clock stop           3 per directive
 processing clock stop           3 per directive
 control path over UDP           35
 restart                         10 per clock loss or PLL lock loss, see below
+clk_bx gap                      4 per bx_gap, besides its restart's
 latency over all restarts       1 when the case has a restart
 emptied mask after recovery     only when it fails
 =============================== ====================================================
@@ -570,6 +601,36 @@ Their first failures, in the same order, were:
 
 With the edge-clock stop left out, the output also leaves at 290 UI from
 power-up on.
+
+clk_bx gaps
+~~~~~~~~~~~
+
+A ``bx_gap`` directive withholds N rising edges of clk_bx, which then runs
+on its grid again, so clk_bx stays low for N × 25 + 12.5 ns. The senders
+run on, and the frames resume at the next edge. The gap is far shorter
+than the 1 µs that ends the clock's presence, but the PLL models drop lock
+at the stretched period, so the board restarts. The testbench runs the
+directive as a clock loss of N × 25 ns with no silence, so every restart
+check above applies, and the vector writer leaves the events around it
+unchecked as for any restart.
+
+From one clk_bx period before the gap until the timeline has locked on
+lanes that all aligned after it, the testbench also watches LED 0 at every
+change and reads STATUS back to back. LED 0 must stay lit and every read
+must return bit 0 set. The reads count as directive accesses, so the
+restart's check of no register access during the recovery still holds.
+
+``bx_gap1`` withholds one edge (37.5 ns low) and ``bx_gap8`` eight
+(212.5 ns) in event 40 of 240 mixed events. The watch lasts 38.4 µs and
+takes 16 STATUS reads. On the RTL of commit 563fbdf each case passes 600
+checks. With a presence that the restart clears, LED 0 went dark 0.22 µs
+(one edge) and 0.26 µs (eight edges) after the watch began, and 2 of the 16
+reads returned bit 0 clear, the first 2.4 µs after the watch began.
+
+``make tb`` with these three cases among its eleven took 162 s on four
+cores with the build current, and the three cases run side by side took
+26, 35 and 42 s. Their NF 9 copies pass as many checks on the 5/2 and the
+7/3 build, each at the 287.00 UI launch.
 
 Spy dump and host comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1940,8 +2001,8 @@ at NF 9 and accepts a nine-feature forest:
    make tb-sustained-nf9
 
 ``make tb-nf9`` is part of ``make ci``. It builds ``build/tb_top_nf9`` at
-5/2 and ``build/tb_top_nf9_73`` at 7/3 side by side and runs the ten cases
-below on each, five at a time per build. ``make tb-sustained-nf9`` is a
+5/2 and ``build/tb_top_nf9_73`` at 7/3 side by side and runs the thirteen
+cases below on each, five at a time per build. ``make tb-sustained-nf9`` is a
 release part and runs ``quality_sustained`` on the same two builds.
 ``make release NF=9`` runs every release part on the nine-feature build
 with the release cases of the table, and the Release checks document
@@ -1959,8 +2020,8 @@ quality_spy         5/2 and 7/3  40 mixed events (seed 31) scored with the quali
 smoke_nf9           5/2 and 7/3  the smoke case at NF 9, the spy dumped and compared
 ``CASE_nf9``        5/2 and 7/3  the traffic and directives of ``errors``, ``resets``,
                                  ``domain_resets``, ``control_udp``, ``reset_probes``,
-                                 ``mgmt_reset`` and ``dense``, scored with the quality
-                                 forest
+                                 ``mgmt_reset``, ``dense``, ``tag_errors``, ``bx_gap1``
+                                 and ``bx_gap8``, scored with the quality forest
 quality_sustained   5/2 and 7/3  2,000 full events (seed 21) scored with the quality forest
 ``CASE_nf9`` of the 5/2          the release cases ``clockloss``, ``clockloss_skew``,
 release                          ``steer_timeout``, ``spy_stuck``, ``spy_late``,
@@ -1969,7 +2030,7 @@ release                          ``steer_timeout``, ``spy_stuck``, ``spy_late``,
                                  as well)
 =================== ============ ==========================================================
 
-The fourteen ``CASE_nf9`` copies differ from the eight-feature cases only
+The seventeen ``CASE_nf9`` copies differ from the eight-feature cases only
 in the ``features 9`` line and in their forests. Each loads
 ``forest_quality.json`` into bank 1 in place of the default forest, and
 ``resets_nf9``, ``clockloss_nf9`` and ``clockloss_full_nf9`` load
@@ -2168,6 +2229,7 @@ Not yet checked
   contents are not;
 * a spy dump of all 48 events, which takes about 9 ms of simulated time, and
   the settings and forest read back from the board for a dump;
-* the LEDs through a clock loss and a receiver reset;
+* LEDs 1 to 3 through a clock loss, LED 0 through a clock loss longer
+  than a bx_gap, and the LEDs through a receiver reset;
 * the line coverage and the netlist smoke run of this design, last made on
   the RTL of commit bf6a7e8 (see the Release checks document).

@@ -2373,7 +2373,7 @@ module tb_top #(
 
   task automatic watch_presence(input int d);
     int number = directives[d].event_number;
-    string gap = $sformatf("a clk_bx gap of %0d edge%s", directives[d].value, directives[d].value == 1 ? "" : "s");
+    string gap = $sformatf("a clk_bx gap of %0d %s", directives[d].value, directives[d].value == 1 ? "edge" : "edges");
     realtime limit;
     realtime first_clear = 0.0;
     logic [31:0] data, clear_data;
