@@ -94,3 +94,41 @@ function automatic void close_vectors();
     vector_error($sformatf("unexpected \"%s\" after the last record", text));
   $fclose(handle);
 endfunction
+
+// Request qualifiers against an asynchronous reset
+// Each testbench keeps the time of the latest rising clock edge in edge_time,
+// and every move of a qualifier that the processing reset drives must fall
+// on it.
+realtime edge_time = 0.0;
+int      qualifier_moves = 0;
+
+function automatic void judge_qualifier_move(string state);
+  if ($realtime == 0.0)
+    return;
+  qualifier_moves++;
+  if ($realtime != edge_time) begin
+    show($sformatf("%0.3f ns: a qualifier moved between clock edges, %s", $realtime, state));
+    failed++;
+  end
+endfunction
+
+// Draw the time of a reset in ps after a falling edge, up to 32 ns later and
+// never on an edge of the 10 ns clock
+function automatic int reset_offset();
+  int offset;
+  offset = $urandom_range(1, 31_999);
+  return offset % 5_000 == 0 ? offset + 1 : offset;
+endfunction
+
+// Send a request with the processing reset asserted at a drawn time around
+// it. The request starts at the next falling edge, so the reset comes from one
+// cycle before it to two cycles after it. The reset is released just after a
+// rising edge, as the synchronizer releases it.
+`define UNIT_REQUEST_UNDER_RESET(request_call) \
+  fork \
+    #(reset_offset() * 1ps) reset <= 1'b1; \
+    request_call; \
+  join \
+  repeat ($urandom_range(3, 7)) @(posedge clk); \
+  reset <= 1'b0; \
+  repeat (4) @(negedge clk);

@@ -17,6 +17,7 @@ module tb_monitors #(
   localparam int ANSWER_LIMIT   = 64;
   localparam int SILENT_CYCLES  = 100;
   localparam int LOSS_SPACING   = 3;
+  localparam int RESET_TRIALS   = 40;
   localparam longint LIMIT_16   = 64'hFFFF;
   localparam longint LIMIT_32   = 64'hFFFF_FFFF;
 
@@ -104,6 +105,16 @@ module tb_monitors #(
       show($sformatf("cycle %0d: ack without a request in flight", cycle));
       failed++;
     end
+
+  // Watch the request qualifiers
+  // The pass start is left out, because it also follows the flag strobe,
+  // which this testbench drives on the falling edge.
+  always @(posedge clk)
+    edge_time = $realtime;
+
+  always @(dut.reset_taken or dut.execute or dut.clear_all)
+    judge_qualifier_move($sformatf("reset_taken %b execute %b clear_all %b", dut.reset_taken, dut.execute,
+                                   dut.clear_all));
 
   task automatic access(input bit is_write, input logic [15:0] where, input logic [31:0] data,
                         output bit answered, output logic answer_error, output logic [31:0] answer_data);
@@ -211,6 +222,11 @@ module tb_monitors #(
       show($sformatf("%s %04h: answered, but the address belongs to another unit", is_write ? "write" : "read",
                      where));
     end
+  endtask
+
+  task automatic write_under_reset(input logic [15:0] where, output bit answered, output logic answer_error);
+    logic [31:0] answer_data;
+    `UNIT_REQUEST_UNDER_RESET(access(1'b1, where, $urandom, answered, answer_error, answer_data))
   endtask
 
   function automatic logic [15:0] counter_address(int lane, int field);
@@ -380,6 +396,7 @@ module tb_monitors #(
 
   initial begin
     int period;
+    int answered_clears;
     if ($value$plusargs("period=%d", period) && period != CPE) begin
       $display("tb_monitors: %0d cycles per event, this build has %0d", period, CPE);
       failed++;
@@ -519,6 +536,35 @@ module tb_monitors #(
     run_events(3, RANDOM);
     wait_cycles(2 * CPE);
     read_all("after a loss one cycle ahead of a strobe");
+
+    // Meet clears with a processing reset asserted between clock edges. The
+    // counters must read zero exactly when the clear is answered with success.
+    answered_clears = 0;
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      bit   answered;
+      logic answer_error;
+      run_events(2, RANDOM);
+      wait_cycles(2 * CPE);
+      write_under_reset(MONITOR_CLEAR, answered, answer_error);
+      if (answered && answer_error === 1'b0) begin
+        clear_model();
+        answered_clears++;
+      end
+      for (int read = 0; read < 4; read++) begin
+        int lane;
+        int field;
+        lane  = $urandom_range(NUM_LANES - 1);
+        field = read == 0 ? FRAMES : $urandom_range(LATE_FRAMES);
+        read_expect(counter_address(lane, field), {expected[lane][field]});
+      end
+    end
+    read_all("after clears under a reset");
+    if (qualifier_moves == 0) begin
+      show("the qualifiers never moved");
+      failed++;
+    end
+    $display("tb_monitors: %0d clears under a reset between edges, %0d answered, %0d qualifier moves",
+             RESET_TRIALS, answered_clears, qualifier_moves);
 
     finish_run();
   end

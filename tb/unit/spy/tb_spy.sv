@@ -24,6 +24,7 @@ module tb_spy #(
   localparam int ANSWER_LIMIT  = 64;
   localparam int SILENT_CYCLES = 100;
   localparam int FILL_EVENTS   = 56;
+  localparam int RESET_TRIALS  = 40;
 
   localparam logic [15:0] SPY_CONTROL      = 16'h2000;
   localparam logic [15:0] SPY_TRIGGER_MASK = 16'h2001;
@@ -261,10 +262,21 @@ module tb_spy #(
       failed++;
     end
 
-  // Send a request, at the given cycle when one is given
+  // Watch the request qualifiers
+  // The memory read start is left out, because it also follows the capture
+  // strobes, which this testbench drives on the falling edge.
+  always @(posedge clk)
+    edge_time = $realtime;
+
+  always @(dut.reset_taken or dut.execute or dut.control_write)
+    judge_qualifier_move($sformatf("reset_taken %b execute %b control_write %b", dut.reset_taken, dut.execute,
+                                   dut.control_write));
+
+  // Send a request, at the given cycle when one is given. A request that a
+  // processing reset may drop is allowed to go unanswered.
   task automatic access(input bit is_write, input logic [15:0] where, input logic [31:0] data,
                         output bit answered, output logic answer_error, output logic [31:0] answer_data,
-                        input int at = -1);
+                        input int at = -1, input bit may_drop = 1'b0);
     int waited;
     if (at < 0)
       @(negedge clk);
@@ -305,7 +317,7 @@ module tb_spy #(
       failed++;
     end
     awaiting = 1'b0;
-    if (!answered) begin
+    if (!answered && !may_drop) begin
       show($sformatf("%s %04h: no answer within %0d cycles", is_write ? "write" : "read", where, ANSWER_LIMIT));
       failed++;
     end
@@ -380,6 +392,12 @@ module tb_spy #(
     n = started;
     while (started <= n)
       @(negedge clk);
+  endtask
+
+  task automatic write_under_reset(input logic [15:0] where, input logic [31:0] data, output bit answered,
+                                   output logic answer_error);
+    logic [31:0] answer_data;
+    `UNIT_REQUEST_UNDER_RESET(access(1'b1, where, data, answered, answer_error, answer_data, -1, 1'b1))
   endtask
 
   // Expected window contents
@@ -533,6 +551,8 @@ module tb_spy #(
     logic [31:0] value;
     logic [31:0] control;
     logic [31:0] index;
+    int          answered_writes;
+    int          answered_rearms;
 
     if ($value$plusargs("period=%d", period) && period != CPE) begin
       $display("tb_spy: %0d cycles per event, this build has %0d", period, CPE);
@@ -723,6 +743,47 @@ module tb_spy #(
     expect_silence(1'b0, 16'h7FFF);
     expect_silence(1'b0, 16'h01F0);
     check_frozen("after the refused writes", n, {$urandom_range(NUM_LANES - 1)}, 1'b1);
+
+    // Meet trigger mask writes and spy commands with a processing reset
+    // asserted between clock edges. A write must take effect exactly when it
+    // is answered with success.
+    noise_kinds     = '0;
+    answered_writes = 0;
+    answered_rearms = 0;
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      logic [31:0] old_mask;
+      logic [31:0] new_mask;
+      logic [3:0]  wanted;
+      bit          answered;
+      logic        answer_error;
+      read_register(SPY_TRIGGER_MASK, old_mask);
+      do wanted = 4'($urandom); while (wanted == old_mask[3:0]);
+      write_under_reset(SPY_TRIGGER_MASK, {28'($urandom), wanted}, answered, answer_error);
+      read_register(SPY_TRIGGER_MASK, new_mask);
+      check(answered && answer_error === 1'b0 ? new_mask === 32'(wanted) : new_mask === old_mask,
+            $sformatf("trigger mask write of %h under a reset: answered %b error %b, mask %h before and %h after",
+                      wanted, answered, answer_error, old_mask, new_mask));
+      answered_writes += int'(answered);
+    end
+    write_register(SPY_TRIGGER_MASK, 0);
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      bit   answered;
+      logic answer_error;
+      read_register(SPY_CONTROL, control);
+      if (control[1:0] !== 2'b10) begin
+        write_register(SPY_CONTROL, 1);
+        wait_frozen("freeze before a re-arm under a reset", request_cycle);
+      end
+      write_under_reset(SPY_CONTROL, 2, answered, answer_error);
+      read_register(SPY_CONTROL, control);
+      check(answered && answer_error === 1'b0 ? control[1:0] === 2'b01 : control[1:0] === 2'b10,
+            $sformatf("re-arm under a reset: answered %b error %b, SPY_CONTROL %h after", answered, answer_error,
+                      control));
+      answered_rearms += int'(answered);
+    end
+    check(qualifier_moves > 0, "the qualifiers never moved");
+    $display("tb_spy: %0d mask writes and %0d re-arms under a reset between edges, %0d and %0d answered, %0d %s",
+             RESET_TRIALS, RESET_TRIALS, answered_writes, answered_rearms, qualifier_moves, "qualifier moves");
 
     $display("tb_spy: %0d events driven, %0d slots compared", started, checked_slots);
     finish_run();
