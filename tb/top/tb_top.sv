@@ -3961,4 +3961,62 @@ module tb_top #(
     $finish(0);
   end
 
+`ifdef TB_RTL_PATHS
+  // Processing request qualifiers
+  // The processing reset is asserted from clk_mgmt at any time, so the copy
+  // of it that the register, spy and monitor request paths take, and the
+  // enables of their writes and answers, must move only on a rising edge of
+  // clk_proc. The bridge's clear may move them while clk_proc is stopped,
+  // which is why a move under the clear is let pass.
+`define TB_QUALIFIED_REGISTERS dut.core.control.processing_registers
+`define TB_QUALIFIED_SPY       dut.core.spy
+`define TB_QUALIFIED_MONITORS  dut.core.monitors
+
+  realtime qualifier_edge = 0.0;
+  logic    registers_write_enable;
+  logic    registers_answer_enable;
+
+  assign registers_write_enable  = `TB_QUALIFIED_REGISTERS.request && `TB_QUALIFIED_REGISTERS.write
+                                   && !`TB_QUALIFIED_REGISTERS.reset_taken;
+  assign registers_answer_enable = `TB_QUALIFIED_REGISTERS.request && !`TB_QUALIFIED_REGISTERS.reset_taken;
+
+  always @(posedge `TB_PROC_CLOCK) qualifier_edge = $realtime;
+
+  always @(`TB_QUALIFIED_REGISTERS.reset_taken or registers_write_enable or registers_answer_enable
+           or `TB_QUALIFIED_SPY.reset_taken or `TB_QUALIFIED_SPY.execute or `TB_QUALIFIED_SPY.control_write
+           or `TB_QUALIFIED_MONITORS.reset_taken or `TB_QUALIFIED_MONITORS.execute
+           or `TB_QUALIFIED_MONITORS.clear_all)
+    if ($realtime > 0.0 && $realtime != qualifier_edge && `TB_QUALIFIED_SPY.withdraw !== 1'b1)
+      check(1'b0, $sformatf("request qualifier moved %0.3f ns after a clk_proc edge: reset taken %b %b %b, enables %b %b %b %b",
+                            $realtime - qualifier_edge, `TB_QUALIFIED_REGISTERS.reset_taken,
+                            `TB_QUALIFIED_SPY.reset_taken, `TB_QUALIFIED_MONITORS.reset_taken, registers_write_enable,
+                            registers_answer_enable, `TB_QUALIFIED_SPY.execute, `TB_QUALIFIED_MONITORS.execute));
+
+  // Take a window write exactly when it is answered with success
+  always @(posedge `TB_PROC_CLOCK) begin
+    logic        offered;
+    logic [15:0] where;
+    logic [7:0]  data;
+    logic [7:0]  old_window;
+    logic [7:0]  old_cone;
+    offered    = `TB_QUALIFIED_REGISTERS.request === 1'b1 && `TB_QUALIFIED_REGISTERS.write === 1'b1
+                 && (`TB_QUALIFIED_REGISTERS.address == 16'h0010 || `TB_QUALIFIED_REGISTERS.address == 16'h0011);
+    where      = `TB_QUALIFIED_REGISTERS.address;
+    data       = `TB_QUALIFIED_REGISTERS.clamped;
+    old_window = `TB_QUALIFIED_REGISTERS.track_window_stored;
+    old_cone   = `TB_QUALIFIED_REGISTERS.jet_cone_stored;
+    #0.5;
+    if (offered && `TB_QUALIFIED_REGISTERS.power_up_reset !== 1'b1) begin
+      logic taken;
+      taken = `TB_QUALIFIED_REGISTERS.ack === 1'b1 && `TB_QUALIFIED_REGISTERS.error === 1'b0;
+      if (where == 16'h0010
+          ? `TB_QUALIFIED_REGISTERS.track_window_stored !== (taken ? data : old_window)
+          : `TB_QUALIFIED_REGISTERS.jet_cone_stored !== (taken ? data : old_cone))
+        check(1'b0, $sformatf("window write of %0d to %04h: answered %b, stored %0d, held %0d and %0d before", data,
+                              where, taken, where == 16'h0010 ? `TB_QUALIFIED_REGISTERS.track_window_stored
+                              : `TB_QUALIFIED_REGISTERS.jet_cone_stored, old_window, old_cone));
+    end
+  end
+`endif
+
 endmodule
