@@ -766,6 +766,22 @@ events (90 events) from the event of the release. The case's ``recover`` of
 120 events covers that with room for a second hold, and its ``settle`` of 40
 events covers the longer processing reset.
 
+In every RTL build the testbench also watches the copy of the processing
+reset that the register, spy and monitor request paths take, and the write
+and answer enables made from it: each must move only on a rising edge of
+clk_proc, except under the bridge's clear while clk_proc is stopped, and a
+TRACK_WINDOW or JET_CONE write must be stored exactly when it is answered
+with success. The spy and monitor unit testbenches meet 40 trigger mask
+writes, 40 re-arms and 40 MONITOR_CLEAR writes with a reset asserted at a
+drawn time between clock edges and make the same checks. With the copy
+made combinational from the reset, each of the two unit testbenches fails at
+every reset asserted between edges. The ``resets`` and ``domain_resets``
+cases fail once each, at their processing reset, but only because the
+testbench forces it in the time step of a clk_proc edge and the watch sees
+it ahead of the edge. No case sends a TRACK_WINDOW or JET_CONE write while
+the processing reset is asserted, so those writes have no check under a
+reset between edges.
+
 The output path, control and receive domains have probes of their own,
 because no register lives behind the first and the other two carry the
 requests themselves. Each forces its reset synchronizer for 20 cycles of
@@ -2134,7 +2150,14 @@ Row    Line                              Operator      Caught by
 13     ``forest.py`` 100                 plus-minus    pytest, 4 failed (44 s), after the test of
                                                        every node was added
 14     ``forest.py`` 101                 equal-not     pytest, 66 failed and 41 errors (16 s)
+15     ``spy_buffers.sv`` 481            and-or        spy unit, 82,842 failed (46 s)
 ====== ================================= ============= ==============================================
+
+Row 15 was placed by hand on the enable of the spy's trigger mask write,
+and ``tools/mutants.py run 15`` catches it alone. It loads the mask from
+every executed request, so the spy unit testbench without its reset trials
+catches it as well. No operator of the list makes the copy of the
+processing reset combinational, so that fault is not in the table.
 
 Row 13 skips nodes 14 and 15 when an eight-feature file is checked for a
 quality split below 15. It first passed all 648 model and host tests and
