@@ -85,6 +85,8 @@ def lane_flags(frames, expected_tag, unaligned_mask=0, late_mask=0):
             frame = parse_frame(frames[lane])
             flag.crc = not (frame.crc_ok and frame.sync_ok)
             flag.tag = frame.tag != expected_tag
+            # A frame with another tag leaves the expected one missing at the read position.
+            flag.late = flag.late or flag.tag
         flags.append(flag)
     return flags
 

@@ -81,9 +81,19 @@ def test_tag_error_empties_muon_lane():
     lanes[26] = reference.frame(TAG + 1, payload)
     result = run(lanes)
     assert result.emptied_mask == 1 << 26
-    assert flag(result.lane_flags[26], "tag")
+    assert flag(result.lane_flags[26], "tag") and flag(result.lane_flags[26], "late")
     assert not flag(result.lane_flags[26], "crc")
     assert list(result.out_frames) == expected_frames([candidate_b()])
+
+
+def test_tag_error_with_failed_crc_sets_every_frame_flag():
+    lanes = event.event_to_frames(directed_event())
+    payload = frames.parse_frame(lanes[26]).payload
+    lanes[26] = reference.frame(TAG + 1, payload) ^ (1 << 100)
+    result = run(lanes)
+    assert result.emptied_mask == 1 << 26
+    assert all(flag(result.lane_flags[26], name) for name in ("crc", "tag", "late"))
+    assert not flag(result.lane_flags[26], "unaligned")
 
 
 def test_missing_frame_is_late():
