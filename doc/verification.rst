@@ -2244,7 +2244,7 @@ Row    Line                              Operator      Caught by
 13     ``forest.py`` 100                 plus-minus    pytest, 4 failed (44 s), after the test of
                                                        every node was added
 14     ``forest.py`` 101                 equal-not     pytest, 66 failed and 41 errors (16 s)
-15     ``spy_buffers.sv`` 481            and-or        spy unit, 82,842 failed (46 s)
+15     ``spy_buffers.sv`` 486            and-or        spy unit, 82,842 failed (46 s)
 ====== ================================= ============= ==============================================
 
 Row 15 was placed by hand on the enable of the spy's trigger mask write,
