@@ -48,6 +48,10 @@ case $unit in
     runs="plain:45"
     writer=tb/unit/control/control_frames.py
     writer_options="" ;;
+  registers)
+    sources="rtl/control/processing_registers.sv"
+    runs="plain:45"
+    writer="" ;;
   link)
     sources="sim/ecp5/DELAYF.sv sim/ecp5/IDDRX2F.sv sim/ecp5/CLKDIVF.sv rtl/link/link_receiver.sv"
     runs="full:45"
@@ -55,7 +59,7 @@ case $unit in
     optimization=-O1
     writer="" ;;
   *)
-    fail "usage: tb/unit/run.sh matcher|scorer|ranker|assembler|monitors|spy|link" ;;
+    fail "usage: tb/unit/run.sh matcher|scorer|ranker|assembler|monitors|spy|control|registers|link" ;;
 esac
 sources="rtl/common/slt_pkg.sv $sources tb/unit/$unit/tb_$unit.sv"
 build=build/unit/$unit
