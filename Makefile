@@ -37,7 +37,7 @@ all: ci
 
 # CI runs its stages side by side, each with its output in build/ci/STAGE.log,
 # and prints the log of every stage that fails
-UNITS = matcher scorer ranker assembler spy monitors link
+UNITS = matcher scorer ranker assembler spy monitors registers link
 CI_STAGES = lint test-model test-host test-tools test-constraints check-constraints \
   $(addprefix unit-,$(UNITS)) tb tb-nf9 tb-random-start synth crossings pack mutants
 

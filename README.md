@@ -37,7 +37,7 @@ which `.ci/run` calls after installing the Python packages of
 `requirements.txt`. It lints the RTL with Verilator and slang, runs the model
 tests, the host tool tests, the tests of the timing census, crossing and hold
 checks and of the constraint checker, checks the constraints file against the
-pin plan and the specification's clock table, runs seven unit testbenches and
+pin plan and the specification's clock table, runs eight unit testbenches and
 eight top-level testbench cases against the model, and ten more on each of
 two testbenches built with nine features, at 5/2 and 7/3 (`make tb-nf9`:
 the bank switch to the quality forest and back, the quality forest through
