@@ -839,9 +839,25 @@ made combinational from the reset, each of the two unit testbenches fails at
 every reset asserted between edges. The ``resets`` and ``domain_resets``
 cases fail once each, at their processing reset, but only because the
 testbench forces it in the time step of a clk_proc edge and the watch sees
-it ahead of the edge. No case sends a TRACK_WINDOW or JET_CONE write while
-the processing reset is asserted, so those writes have no check under a
-reset between edges.
+it ahead of the edge.
+
+No top-level case sends a TRACK_WINDOW or JET_CONE write while the
+processing reset is asserted, so the register unit testbench
+(``tb/unit/registers``, ``make unit-registers``) meets them instead. It
+drives ``processing_registers`` alone, presents every request on a rising
+edge as the bridge does, and asserts the reset at a drawn time between edges
+around 64 window writes, 8 window reads and 8 DENSE_EVENTS writes.
+``reset_taken``, the store and answer enables and ``ack`` must move only on
+a rising edge. Both windows are read back after every reset, and a write
+must hold its clamped value exactly when it was answered and leave the old
+value when it was not. The run requires both outcomes at least once, and
+DENSE_EVENTS must count only the dense results presented after the reset
+ends. With ``reset_taken`` made combinational from the reset, the run fails
+at all 80 resets. With the store qualified by the reset itself while the
+answer keeps ``reset_taken``, it fails at every write answered with the
+reset asserted in the cycle of the request (19, 11 and 19 failures with
+seeds 1 to 3). The real module passes 415 checks with each of these seeds,
+and the run takes about 4 s with its build.
 
 The output path, control and receive domains have probes of their own,
 because no register lives behind the first and the other two carry the
