@@ -83,9 +83,15 @@ netlist differs from the release netlist only in these counters.
 =================== ============ ============ ========= ============ =========
 Netlist             LUT4         TRELLIS_FF   CCU2C     DP16KD       MULT18X18D
 =================== ============ ============ ========= ============ =========
-release             31,544       35,081       6,880     121          104
-testbench scaling   31,513       34,748       6,735     121          104
+release             35,601       37,411       6,947     121          104
+testbench scaling   35,726       37,048       6,738     121          104
 =================== ============ ============ ========= ============ =========
+
+The counts are those of route 33 (``runs/route33``), whose release parts ran
+on the simulation netlist made by the shared commands: netlist smoke 364/0,
+four-state run 16/0 with its planted register caught, the launch switches,
+netlist clock loss 69,621/0, and line coverage of 94.4% (3,040 of 3,222
+lines) by the eleven CI cases.
 
 ``tests/tools/test_synth_commands.py``, which ``make test-tools`` runs, puts
 a yosys that only records its script ahead of the real one and runs both

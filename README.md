@@ -38,11 +38,13 @@ which `.ci/run` calls after installing the Python packages of
 tests, the host tool tests, the tests of the timing census, crossing and hold
 checks and of the constraint checker, checks the constraints file against the
 pin plan and the specification's clock table, runs eight unit testbenches and
-eight top-level testbench cases against the model, and ten more on each of
-two testbenches built with nine features, at 5/2 and 7/3 (`make tb-nf9`:
-the bank switch to the quality forest and back, the quality forest through
-the spy comparison, and nine-feature copies of the eight cases scored with
-the quality forest, each at the 287.00 UI launch), synthesizes the whole
+eleven top-level testbench cases against the model, and thirteen more on
+each of two testbenches built with nine features, at 5/2 and 7/3 (`make
+tb-nf9`: the bank switch to the quality forest and back, the quality forest
+through the spy comparison, and nine-feature copies of the eleven cases
+scored with the quality forest, each at the 287.00 UI launch), runs the
+power-up case on twelve seeds with every flip-flop that the RTL gives no
+value started at random (`make tb-random-start`), synthesizes the whole
 design, checks every path between clocks of the netlist against the crossing
 list, packs it for the device and checks that every planted fault in
 `tests/mutants/table.tsv` is caught. The stages run side by side, each with
@@ -85,24 +87,24 @@ sessions.
 Release 2.0 is to close the board on both grades with the output launched
 one UI earlier, the left lane PLL steered onto the right UI grid after every
 lock, the dense-event counter and the shortened scan and timeline paths. It
-is not met: no one commit has closed both grades. Route 31 (`runs/route31`)
-is `make release` on a clean clone of commit 8bdecd2 with an empty HOME:
-every simulation and netlist part passed, and the release ended with exit
-status 2 on the routes. Its floorplan keeps the control path below the
-RGMII pads and each lane's elastic buffer in the block RAM row nearest its
-pad, so clk_eth and sclk_right now meet on every seed of both grades, but
-clk_proc misses on the committed grade 8 seed and on every grade 7 seed, on
-paths across the die into the timeline's window-tag copies and the list
-replicas (known issue 1). Grade 8 seeds 1, 3 and 4 meet every clock,
-crossing and hold. Route 29 (`runs/route29`, commit 0498781) met grade 8
-on the committed seed 2 and seed 1 and missed clk_eth on every grade 7
-seed. The figures below come from commit 8bdecd2 (route 31) unless a row
-names another run. Commit 1539f10 after it registers the copies' relock
-select: its routes (route 32, `runs/route32`, commit a8e39ff, four of eight
-finished) meet every clock, crossing and hold on grade 8 seeds 2, 3 and 4,
-and grade 7 seed 4 still misses clk_proc (89.28 MHz) on the writes into
-list replica 1. Commit 16e03cb makes `make release NF=9` build every release
-figure on the nine-feature build. Neither commit has a release run.
+is not met: grade 7 misses clk_proc. Route 33 (`runs/route33`) is the latest
+run of the release parts, from a clean clone with an empty HOME: the routes
+of commit 34f5ccc and the simulation and netlist parts of commit 4885d38,
+which has the same RTL, constraints and flow. That RTL gives every
+flip-flop whose start value matters a configuration value, counts a frame
+with another tag and a failed CRC as a CRC error, keeps STATUS bit 0 and
+LED 0 on clk_bx alone through a restart, and takes the processing reset on
+a clk_proc edge before the writes of stored settings, and the release
+checks' simulation netlist is synthesized by the routed netlist's commands.
+Every simulation and netlist part passed. Grade 8 meets every clock,
+crossing and hold on the committed seed 2 (clk_proc 101.88 MHz) and on
+seeds 1, 3 and 4 (104.47, 100.62 and 102.57 MHz). Grade 7 at 7/3 misses clk_proc
+on every seed (88.53 to 92.48 MHz against 93.33) on a lane's arrival
+verdict into the writes of list replica 1 (known issue 1); its other clocks,
+crossings and hold are met. The figures below come from route 33 unless a
+row names another run. Route 31 (`runs/route31`, commit 8bdecd2) was the
+last single `make release`, and route 32 (`runs/route32`, commit a8e39ff)
+the routes of the relock select register.
 
 Release 1.0 is commit 70760f2 (route 23, `runs/route23`, `make release`
 with exit status 0, four grade 8 seeds met). Routes 18 (commit d8dfb89), 19
@@ -111,24 +113,19 @@ with exit status 0, four grade 8 seeds met). Routes 18 (commit d8dfb89), 19
 (commit f45ae9c) and route 25 grade 8 seeds 3 and 4 of the same RTL. Figures
 name the run that made them. The out-of-context figures come from
 `runs/ooc`, and the simulation figures from the commit that carries this
-README unless a row names another. The commits after f7f109a change
-testbenches, case files, documents, the model, the host tools and the
-nine-feature measurement, one comment in the RTL, and, in commit cd63edc,
-the link receiver: the frame check is taken back out of the registered tap
-verdict flags, because on the branch's own route it had put lane 29's word
-into `judged_good` through six levels. Routes 27 to 31 include it.
+README unless a row names another.
 
 | Requirement | State | Figure and source |
 |---|---|---|
-| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP, left lane PLL steering | built | every unit in `rtl/`, synthesized and packed in CI: 35,182 LUT4, 6,967 CCU2C, 576 TRELLIS_DPR16X4, 37,103 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D, 3 EHXPLLL; 57,263 TRELLIS_COMB of 83,640 (68%) after packing (clean-clone CI run of commit 5beebbb) |
-| Bit-exact against the model | met in simulation | top-level cases smoke 352/0 (and 8/0 for its spy comparison), errors 1,319/0, resets 1,546/0, domain_resets 1,949/0, control_udp 482/0, reset_probes 1,804/0, mgmt_reset 1,943/0, dense 874/0; unit testbenches matcher 1,476/0, scorer 16,482/0, ranker 800/0, assembler 516/0, spy 84,950/0, monitors 3,522/0, link 35,712/0 (clean-clone CI run of commit 5beebbb); link 254,454/0 over all 216 frame positions with `LINK_SWEEP=216` (route 26) |
-| One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,147/0 at 5/2 and at 7/3, every event at 287.00 UI (route 26, commit f7f109a) |
+| Whole design at full width: 30 lanes, 6 lists, 8 matcher and kinematics slots, 32 trees, 4 output lanes, spy buffers, lane monitors, Ethernet control over UDP, left lane PLL steering | built | every unit in `rtl/`, synthesized and packed in CI: 35,601 LUT4, 6,947 CCU2C, 576 TRELLIS_DPR16X4, 37,411 TRELLIS_FF, 121 DP16KD, 104 MULT18X18D, 3 EHXPLLL; 57,630 TRELLIS_COMB of 83,640 (68%) after packing (clean-clone CI run of commit 4e82829) |
+| Bit-exact against the model | met in simulation | top-level cases smoke 356/0 (and 8/0 for its spy comparison), errors 1,333/0, resets 1,550/0, domain_resets 1,950/0, control_udp 486/0, reset_probes 1,805/0, mgmt_reset 1,947/0, dense 879/0, tag_errors 527/0, bx_gap1 600/0, bx_gap8 600/0; nine-feature build 13,575/0 at 5/2 and at 7/3; power-up from random start states 12 of 12 seeds; unit testbenches matcher 1,476/0, scorer 23,082/0 (8 and 9 features), ranker 800/0, assembler 516/0, spy 85,153/0, monitors 4,202/0, link 35,712/0, registers 415/0 (clean-clone CI run of commit 4e82829); link 254,454/0 over all 216 frame positions with `LINK_SWEEP=216` (route 33) |
+| One full event every 18 crossings, sustained | met in simulation | `make tb-sustained`: 2,000 events of 96 tracks, 8 muons and 12 jets back to back, 10,151/0 at 5/2 and at 7/3, every event at 287.00 UI; the same on the nine-feature build with the quality forest, 10,151/0 at both ratios (route 33, commit 4885d38) |
 | Fixed latency of 24 crossings or less, identical at both ratios and after every restart, to the UI | met in simulation, except after a phase search that ends at its bound (known issue 21) | 287 UI (597.9 ns) from clk_bx in every CI case at 5/2 and 7/3; `clockloss_skew` with the left lane PLL's offset drawn across the whole range at every restart (a third of the draws within 0.05 UI of half a UI) 2,381/0 on commit f7f109a: 286.50 UI (596.88 ns) after the earliest lane at power-up and after all 12 restarts, 287.00 UI after clk_bx, 283.07 to 283.43 UI after the latest lane, sclk_left −0.077 to 0.153 UI from the right grid after each search (run beside route 26, whose `make tb-long` stopped before it); the same launch with 30,993/0 on the respaced case of commit cf39024; `skew_window` 2,652/0 at 5/2 and at 7/3, 287.00 UI at every restart (route 26) |
-| Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full`: receivers aligned 15.85 to 15.87 ms after clk_bx returned, 1,192/0, 287.00 UI before and after (route 26, commit f7f109a); with a left lane PLL that ignores every phase step, receivers aligned 15.40 to 15.53 ms after the return with the unsteered bit set and the launch unchanged, 1,191/5, the five failures being lane monitor frame counts (known issue 21; commit f7f109a, run beside route 26); `make tb-long` at scaled timers (route 26): clockloss 2,995/0, spy_stuck 363/0, spy_late 512/0, steer_timeout 7,150/4,578 (known issue 21) |
-| Grade 8 closure, every clock | met by commit a8e39ff on the committed seed and two others (routes, no release run); not met by commit 8bdecd2 on the committed seed; met by commit 0498781 on the committed seed and one other | route 32 (commit a8e39ff, `runs/route32`), seeds 2 to 4: clk_proc 101.19, 103.41, 107.64 MHz; sclk_left 166.69, 156.13, 159.49; sclk_right 157.83, 158.68, 162.95; clk_eth 155.67, 162.00, 154.75; clk_rx 201.45, 183.28, 196.97; clk_mgmt 161.73, 131.94, 140.98; every crossing and hold met (seed 1 had not finished when recorded). Route 31 (commit 8bdecd2, `runs/route31`), seeds 1 to 4: clk_proc 101.35, 94.68 (missed), 106.02, 101.35 MHz; sclk_left 166.53, 165.45, 155.96, 160.95; sclk_right 158.25, 160.44, 157.98, 152.51; clk_eth 169.46, 156.67, 155.71, 158.53; clk_rx 174.89, 173.79, 164.74, 175.44; clk_mgmt 147.51, 133.37, 134.73, 131.37; seed 2 also misses hold by 37 ps. Route 29 (commit 0498781, `runs/route29`), seeds 1 to 4: clk_proc 113.22, 110.73, 113.83, 110.90 MHz; sclk_left 159.41, 152.88, 161.11, 172.35; sclk_right 139.80, 139.28, 145.67, 145.45; clk_eth 129.68, 132.15, 120.37 (missed), 111.42 (missed); clk_rx 206.02, 207.60, 191.94, 194.21; clk_mgmt 109.64, 101.64, 110.38, 126.44; seeds 1 and 2 meet every clock, crossing and hold. Route 28 (commit 78f3991, `runs/route28`), seeds 1 to 4: clk_eth 123.00, 124.53, 122.64 (missed) and 128.34 MHz; clk_proc 111.64, 107.39, 107.89, 110.08; sclk_left 161.37, 170.91, 160.41, 160.72; sclk_right 144.74, 137.63, 143.14, 142.05; seed 4 meets every clock, crossing and hold. Route 27 (commit 88ab36b): clk_eth 111.31 to 119.69 MHz on all seeds (`runs/route27`). Route 26 (commit f7f109a), seeds 1 to 4: clk_eth missed at 110.08, 110.22, 111.35 and 117.07 MHz on the control executor's response enables; clk_proc 100.74, 102.89, 106.47, 105.74; sclk_left 159.24, 167.64, 174.55, 170.62; sclk_right 132.77, 131.60, 131.67, 147.38; clk_rx and clk_mgmt met (`runs/route26`). Release 1.0: route 23 (commit 70760f2), seeds 1 to 4 clk_proc 106.26, 103.61, 100.86, 104.05 MHz, every clock met; routes 24 and 25 (commits f45ae9c and f58516a, the same RTL): all four seeds met, clk_proc 109.33, 109.83, 112.76, 109.54 |
-| Grade 7 closure at 7/3, every clock | met by commit f45ae9c; not met by release 2.0 | route 31 (commit 8bdecd2), seeds 1 to 4: clk_proc 84.85, 82.95, 91.68, 86.25 MHz against 93.33 (all missed); sclk_left 134.19, 138.29, 145.56, 140.81; sclk_right 134.08, 132.15, 129.50, 134.61; clk_eth 140.71, 135.24, 137.32, 149.52; clk_rx 172.71, 182.25, 153.33, 168.29; clk_mgmt 130.40, 127.81, 118.99, 114.92; hold met (0.094 ns). Route 29 (commit 0498781), seeds 1 to 4: clk_proc 91.42 (missed), 96.94, 96.23, 97.11 MHz against 93.33; sclk_left 148.96, 124.78, 130.01, 131.70; sclk_right 117.44 (missed), 111.19 (missed), 122.52, 109.42 (missed); clk_eth 116.09, 116.32, 112.94, 107.12 (all missed); clk_rx 164.31, 174.00, 162.73, 132.47; clk_mgmt 104.98, 115.25, 127.83, 122.31; hold missed by 72 ps at seed 3 (a sector list block RAM data input). Route 28 (commit 78f3991), seeds 1 to 4: clk_eth 101.47, 106.27, 110.18, 99.83 MHz (all missed); clk_proc 92.76 (missed), 93.14 (missed), 97.99, 90.38 (missed); sclk_right 115.02 (missed), 127.93, 125.75, 101.71 (missed); hold missed by 72 ps at seed 3 (lane monitor block RAM data input); route 27 (commit 88ab36b): clk_eth 97.76 to 105.79 MHz, clk_proc 94.85 to 95.40 on three seeds. Route 24 (commit f45ae9c, the 7/3 netlist, `runs/route24`), seeds 1 to 4: clk_proc 97.53, 94.50, 97.44, 97.52 MHz against 93.33; sclk_left 126.52, 132.45, 131.51, 135.87; sclk_right 125.61, 120.31, 121.04, 123.32; clk_eth 145.29, 132.01, 153.78, 146.03; clk_rx 194.70, 151.81, 169.03, 161.58; clk_mgmt 119.98, 116.63, 108.34, 121.39; no failing endpoint in the census of the six clocks, every crossing and hold met. Route 26 (commit f7f109a), 7/3, seeds 1 to 4: clk_eth missed at 107.28, 108.81, 106.93, 103.41 MHz on the control executor; clk_proc 96.37, 94.71, 91.60 (missed, the timeline's window-tag copy, -0.203 ns), 95.47; sclk_left 145.29, 150.88, 147.89, 141.48; sclk_right 120.58, 122.47, 122.28, 129.10; every crossing and hold met (0.094 ns) (known issue 1) |
-| Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 to 31 | `tools/crossing_check.py` on route 31 (commit 8bdecd2), every seed of both grades: 6,830 paths in 41 listed crossings, none unlisted, every bound and skew limit met; on route 29 (commit 0498781), every seed of both grades: 6,832 paths at grade 8 and 6,833 at grade 7 in 41 listed crossings, none unlisted, every bound and skew limit met; on route 26 (commit f7f109a), grade 8 and grade 7 seeds 1 to 4: 6,845 to 6,848 paths in 41 listed crossings, none unlisted, every bound and skew limit met; route 24 at grade 7: 6,258 paths in 39 crossings; in CI the netlist is checked against the list |
-| Hold at every clock | missed on route 31 grade 8 seed 2 (37 ps, the scorer's forest write address into a distributed RAM write address), route 29 grade 7 seed 3 (72 ps, `write_choice` into a sector list block RAM data input), route 28 grade 7 seed 3 and route 27 grade 7 seed 4 (72 ps, `write_word` into a lane monitor block RAM data input, gated since commit 102df14); met on every other route of routes 22 to 31 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance: route 31 (commit 8bdecd2) worst slack 0.059 ns on grade 8 seeds 1, 3 and 4 and 0.094 ns on grade 7 seeds 1 to 4 over 85,550 endpoint arrivals; route 26 (commit f7f109a) grade 8 seeds 1 to 4 worst slack 0.059 ns and grade 7 seeds 1 to 4 0.094 ns over 85,328 endpoint arrivals; route 24 grade 7 seeds 1 to 4 0.094 ns. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
+| Realignment after clock loss without host action, within 20 ms | met in simulation at full size | `make clockloss-full` 1,194/0, receivers aligned 15.54 to 15.55 ms after clk_bx returned, 287.00 UI before and after; `make clockloss-full-unsteered` 1,198/0, aligned 15.30 ms after the return after 16 phase steps with the unsteered bit set, 286.00 UI before and after (route 33, commit 4885d38). Earlier: `make clockloss-full`: receivers aligned 15.85 to 15.87 ms after clk_bx returned, 1,192/0, 287.00 UI before and after (route 26, commit f7f109a); with a left lane PLL that ignores every phase step, receivers aligned 15.40 to 15.53 ms after the return with the unsteered bit set and the launch unchanged, 1,191/5, the five failures being lane monitor frame counts (known issue 21; commit f7f109a, run beside route 26); `make tb-long` at scaled timers (route 26): clockloss 2,995/0, spy_stuck 363/0, spy_late 512/0, steer_timeout 7,150/4,578 (known issue 21) |
+| Grade 8 closure, every clock | met by commit 34f5ccc on all four seeds (route 33, the release parts run from a clean clone); met by commit a8e39ff on the committed seed and two others; not met by commit 8bdecd2 on the committed seed | route 33 (commit 34f5ccc, `runs/route33`), seeds 1 to 4: clk_proc 104.47, 101.88, 100.62, 102.57 MHz; sclk_left 160.88, 161.68, 171.50, 153.56; sclk_right 152.70, 146.84, 144.49, 146.35; clk_eth 173.85, 149.66, 162.02, 158.23; clk_rx 165.89, 151.84, 161.68, 172.41; clk_mgmt 145.50, 151.86, 140.81, 168.10; every crossing and hold met (worst hold 0.017 ns). Route 32 (commit a8e39ff, `runs/route32`), seeds 2 to 4: clk_proc 101.19, 103.41, 107.64 MHz; sclk_left 166.69, 156.13, 159.49; sclk_right 157.83, 158.68, 162.95; clk_eth 155.67, 162.00, 154.75; clk_rx 201.45, 183.28, 196.97; clk_mgmt 161.73, 131.94, 140.98; every crossing and hold met (seed 1 had not finished when recorded). Route 31 (commit 8bdecd2, `runs/route31`), seeds 1 to 4: clk_proc 101.35, 94.68 (missed), 106.02, 101.35 MHz; sclk_left 166.53, 165.45, 155.96, 160.95; sclk_right 158.25, 160.44, 157.98, 152.51; clk_eth 169.46, 156.67, 155.71, 158.53; clk_rx 174.89, 173.79, 164.74, 175.44; clk_mgmt 147.51, 133.37, 134.73, 131.37; seed 2 also misses hold by 37 ps. Route 29 (commit 0498781, `runs/route29`), seeds 1 to 4: clk_proc 113.22, 110.73, 113.83, 110.90 MHz; sclk_left 159.41, 152.88, 161.11, 172.35; sclk_right 139.80, 139.28, 145.67, 145.45; clk_eth 129.68, 132.15, 120.37 (missed), 111.42 (missed); clk_rx 206.02, 207.60, 191.94, 194.21; clk_mgmt 109.64, 101.64, 110.38, 126.44; seeds 1 and 2 meet every clock, crossing and hold. Route 28 (commit 78f3991, `runs/route28`), seeds 1 to 4: clk_eth 123.00, 124.53, 122.64 (missed) and 128.34 MHz; clk_proc 111.64, 107.39, 107.89, 110.08; sclk_left 161.37, 170.91, 160.41, 160.72; sclk_right 144.74, 137.63, 143.14, 142.05; seed 4 meets every clock, crossing and hold. Route 27 (commit 88ab36b): clk_eth 111.31 to 119.69 MHz on all seeds (`runs/route27`). Route 26 (commit f7f109a), seeds 1 to 4: clk_eth missed at 110.08, 110.22, 111.35 and 117.07 MHz on the control executor's response enables; clk_proc 100.74, 102.89, 106.47, 105.74; sclk_left 159.24, 167.64, 174.55, 170.62; sclk_right 132.77, 131.60, 131.67, 147.38; clk_rx and clk_mgmt met (`runs/route26`). Release 1.0: route 23 (commit 70760f2), seeds 1 to 4 clk_proc 106.26, 103.61, 100.86, 104.05 MHz, every clock met; routes 24 and 25 (commits f45ae9c and f58516a, the same RTL): all four seeds met, clk_proc 109.33, 109.83, 112.76, 109.54 |
+| Grade 7 closure at 7/3, every clock | met by commit f45ae9c; not met since (route 33 closest) | route 33 (commit 34f5ccc), seeds 1 to 4: clk_proc 88.53, 89.20, 91.53, 92.48 MHz against 93.33 (all missed, 10, 1, 2 and 1 failing endpoints); sclk_left 145.14, 142.35, 148.90, 132.68; sclk_right 130.34, 133.23, 135.35, 135.81; clk_eth 132.82, 150.78, 144.82, 149.03; clk_rx 156.72, 155.62, 147.75, 156.86; clk_mgmt 122.07, 116.66, 139.65, 122.70; every crossing and hold met (0.063 to 0.094 ns). Route 31 (commit 8bdecd2), seeds 1 to 4: clk_proc 84.85, 82.95, 91.68, 86.25 MHz against 93.33 (all missed); sclk_left 134.19, 138.29, 145.56, 140.81; sclk_right 134.08, 132.15, 129.50, 134.61; clk_eth 140.71, 135.24, 137.32, 149.52; clk_rx 172.71, 182.25, 153.33, 168.29; clk_mgmt 130.40, 127.81, 118.99, 114.92; hold met (0.094 ns). Route 29 (commit 0498781), seeds 1 to 4: clk_proc 91.42 (missed), 96.94, 96.23, 97.11 MHz against 93.33; sclk_left 148.96, 124.78, 130.01, 131.70; sclk_right 117.44 (missed), 111.19 (missed), 122.52, 109.42 (missed); clk_eth 116.09, 116.32, 112.94, 107.12 (all missed); clk_rx 164.31, 174.00, 162.73, 132.47; clk_mgmt 104.98, 115.25, 127.83, 122.31; hold missed by 72 ps at seed 3 (a sector list block RAM data input). Route 28 (commit 78f3991), seeds 1 to 4: clk_eth 101.47, 106.27, 110.18, 99.83 MHz (all missed); clk_proc 92.76 (missed), 93.14 (missed), 97.99, 90.38 (missed); sclk_right 115.02 (missed), 127.93, 125.75, 101.71 (missed); hold missed by 72 ps at seed 3 (lane monitor block RAM data input); route 27 (commit 88ab36b): clk_eth 97.76 to 105.79 MHz, clk_proc 94.85 to 95.40 on three seeds. Route 24 (commit f45ae9c, the 7/3 netlist, `runs/route24`), seeds 1 to 4: clk_proc 97.53, 94.50, 97.44, 97.52 MHz against 93.33; sclk_left 126.52, 132.45, 131.51, 135.87; sclk_right 125.61, 120.31, 121.04, 123.32; clk_eth 145.29, 132.01, 153.78, 146.03; clk_rx 194.70, 151.81, 169.03, 161.58; clk_mgmt 119.98, 116.63, 108.34, 121.39; no failing endpoint in the census of the six clocks, every crossing and hold met. Route 26 (commit f7f109a), 7/3, seeds 1 to 4: clk_eth missed at 107.28, 108.81, 106.93, 103.41 MHz on the control executor; clk_proc 96.37, 94.71, 91.60 (missed, the timeline's window-tag copy, -0.203 ns), 95.47; sclk_left 145.29, 150.88, 147.89, 141.48; sclk_right 120.58, 122.47, 122.28, 129.10; every crossing and hold met (0.094 ns) (known issue 1) |
+| Every clock crossing listed and bounded in the routed delays | met on every finished route of routes 19 to 33 | `tools/crossing_check.py` on route 33 (commit 34f5ccc), every seed of both grades: 6,832 paths in 41 listed crossings, none unlisted, every bound and skew limit met; on route 31 (commit 8bdecd2), every seed of both grades: 6,830 paths in 41 listed crossings, none unlisted, every bound and skew limit met; on route 29 (commit 0498781), every seed of both grades: 6,832 paths at grade 8 and 6,833 at grade 7 in 41 listed crossings, none unlisted, every bound and skew limit met; on route 26 (commit f7f109a), grade 8 and grade 7 seeds 1 to 4: 6,845 to 6,848 paths in 41 listed crossings, none unlisted, every bound and skew limit met; route 24 at grade 7: 6,258 paths in 39 crossings; in CI the netlist is checked against the list |
+| Hold at every clock | missed on route 31 grade 8 seed 2 (37 ps, the scorer's forest write address into a distributed RAM write address), route 29 grade 7 seed 3 (72 ps, `write_choice` into a sector list block RAM data input), route 28 grade 7 seed 3 and route 27 grade 7 seed 4 (72 ps, `write_word` into a lane monitor block RAM data input, gated since commit 102df14); met on every other route of routes 22 to 33 | `tools/hold_check.py` with an assumed 0.3 ns clock-skew allowance: route 33 (commit 34f5ccc) worst slack 0.017 ns at grade 8 and 0.063 to 0.094 ns at grade 7 over 85,523 endpoint arrivals; route 31 (commit 8bdecd2) worst slack 0.059 ns on grade 8 seeds 1, 3 and 4 and 0.094 ns on grade 7 seeds 1 to 4 over 85,550 endpoint arrivals; route 26 (commit f7f109a) grade 8 seeds 1 to 4 worst slack 0.059 ns and grade 7 seeds 1 to 4 0.094 ns over 85,328 endpoint arrivals; route 24 grade 7 seeds 1 to 4 0.094 ns. Grade 7 missed by 72 ps at elastic-buffer data inputs on routes 4, 18, 19 and 20, before the gated write data of commit 39f706a |
 | Scorer growth with the quality feature at most 1.10 | met in synthesis | the scorer's own cells in the whole design's synthesis at NF 8 and 9: 1.047 in LUT4 positions, 1.080 in LUT4, 1.043 in flip-flops (`rtl/score/growth.sh` on commit cf39024, `runs/scorer-growth`); out of context 1.080 in LUT4, 1.045 in LUT4 positions (`rtl/score/ooc.sh` on commit 76a63f8, `runs/ooc`) |
 | Quantization loss at most 0.02 at 1% mistag | met | eight features 0.0002 (0.5257 quantized against 0.5259 float), nine features 0.0030 (0.5277 against 0.5306) (`runs/forest`) |
 | Every port has its pin and I/O standard, banks at 2.5 V and 3.3 V | met | `doc/pin_plan.rst`, checked in CI by `tools/check_constraints.py` |
@@ -136,9 +133,10 @@ into `judged_good` through six levels. Routes 27 to 31 include it.
 | Planted faults caught by CI | met | 4 of the 4 listed faults that are not equivalent, one of them in the constraints; 1 more listed as equivalent with its reason (`tests/mutants`) |
 | Control over UDP, ARP and ICMP echo, MDIO master, status LEDs | met in simulation | case `control_udp`: ARP, echo, register access, every dropped-frame kind and its counter, MDIO reads and writes to a PHY model, the four LEDs; every case loads its forest and reads its spy over UDP |
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
-| Release checks | met by release 1.0; for release 2.0 every simulation and netlist part passes, the routes do not | route 31, `make release` from a clean clone of commit 8bdecd2 with an empty HOME (`runs/route31`): every simulation and netlist part passed (release-checks with line coverage 94.0%, 2,922 of 3,108 lines; sustained and nine-feature sustained 10,151/0 at both ratios; skew window 38,742/0; `tb-long` with `clockloss` 69,621/0, `clockloss_skew` 30,994/0 and `steer_timeout` 7,366/0; full-size clock loss 1,194/0; unsteered 1,198/0; link sweep 254,454/0; netlist clock loss 69,621/0; netlist switches), exit status 2 on the routes, both committed seeds packed (1,563,923 and 1,567,903 bytes, not committed). Route 29, `make release` from a clean clone of commit 0498781 with an empty HOME (`runs/route29`): every simulation and netlist part passed (release-checks with line coverage 94.0%, 2,910 of 3,096 lines; sustained and nine-feature sustained 10,151/0 at both ratios; skew window 38,742/0; `tb-long` with `clockloss` 69,621/0, `clockloss_skew` 30,994/0 and `steer_timeout` 7,366/0; full-size clock loss 1,194/0; unsteered 1,198/0; link sweep 254,454/0; netlist clock loss 69,621/0; netlist switches), exit status 2 on the routes, both committed seeds packed (1,556,450 and 1,558,034 bytes, not committed). Route 28, `make release` from a clean clone of commit 78f3991 with an empty HOME (`runs/route28`): every simulation and netlist part passed (sustained 10,151/0 and nine-feature sustained 10,151/0 at both ratios, skew window 38,742/0, `tb-long` with `steer_timeout` 7,366/0, full-size clock loss 1,194/0, unsteered 1,198/0, link sweep 254,454/0, netlist clock loss 69,621/0), exit status 2 on the routes, both committed seeds packed (1,554,476 and 1,556,427 bytes, not committed). Route 26, `make release` from a clean clone of commit f7f109a with an empty HOME (`runs/route26`): release-checks passed (coverage 93.7%, 2,815 of 3,004 lines, by the eight CI cases; multiplier, block RAM, netlist smoke and four-state runs as before), netlist switches and netlist clock loss passed, sustained 10,147/0 at both ratios, skew window 2,652/0 at both ratios, full-size clock loss 1,192/0, link sweep 254,454/0; `tb-long` failed on `steer_timeout`; routes as above, exit status 2 after 2.8 hours, each committed seed packed although it missed (1,552,850 and 1,557,305 bytes, not committed). Release 1.0: route 23 (commit 70760f2), exit status 0, bitstream 1,534,208 bytes (not committed) |
+| Release checks | met by release 1.0; for release 2.0 every simulation and netlist part passes, the grade 7 routes do not | route 33, the release parts from a clean clone with an empty HOME in two make commands, the routes of commit 34f5ccc and the other parts of commit 4885d38 (same RTL, constraints and flow; `runs/route33`): every simulation and netlist part passed (release-checks with line coverage 94.4%, 3,040 of 3,222 lines, on the simulation netlist that the routed netlist's commands now make; sustained and nine-feature sustained 10,151/0 at both ratios; skew window 38,742/0; `tb-long` with `clockloss` 69,621/0, `clockloss_skew` 30,994/0 and `steer_timeout` 7,366/0; full-size clock loss 1,194/0; unsteered 1,198/0; link sweep 254,454/0; netlist clock loss 69,621/0; netlist switches), grade 7 routes missed clk_proc, both committed seeds packed (1,562,149 bytes at grade 8 and 1,564,432 at grade 7, not committed), exit status 2 of the routes' make command on grade 7. route 31, `make release` from a clean clone of commit 8bdecd2 with an empty HOME (`runs/route31`): every simulation and netlist part passed (release-checks with line coverage 94.0%, 2,922 of 3,108 lines; sustained and nine-feature sustained 10,151/0 at both ratios; skew window 38,742/0; `tb-long` with `clockloss` 69,621/0, `clockloss_skew` 30,994/0 and `steer_timeout` 7,366/0; full-size clock loss 1,194/0; unsteered 1,198/0; link sweep 254,454/0; netlist clock loss 69,621/0; netlist switches), exit status 2 on the routes, both committed seeds packed (1,563,923 and 1,567,903 bytes, not committed). Route 29, `make release` from a clean clone of commit 0498781 with an empty HOME (`runs/route29`): every simulation and netlist part passed (release-checks with line coverage 94.0%, 2,910 of 3,096 lines; sustained and nine-feature sustained 10,151/0 at both ratios; skew window 38,742/0; `tb-long` with `clockloss` 69,621/0, `clockloss_skew` 30,994/0 and `steer_timeout` 7,366/0; full-size clock loss 1,194/0; unsteered 1,198/0; link sweep 254,454/0; netlist clock loss 69,621/0; netlist switches), exit status 2 on the routes, both committed seeds packed (1,556,450 and 1,558,034 bytes, not committed). Route 28, `make release` from a clean clone of commit 78f3991 with an empty HOME (`runs/route28`): every simulation and netlist part passed (sustained 10,151/0 and nine-feature sustained 10,151/0 at both ratios, skew window 38,742/0, `tb-long` with `steer_timeout` 7,366/0, full-size clock loss 1,194/0, unsteered 1,198/0, link sweep 254,454/0, netlist clock loss 69,621/0), exit status 2 on the routes, both committed seeds packed (1,554,476 and 1,556,427 bytes, not committed). Route 26, `make release` from a clean clone of commit f7f109a with an empty HOME (`runs/route26`): release-checks passed (coverage 93.7%, 2,815 of 3,004 lines, by the eight CI cases; multiplier, block RAM, netlist smoke and four-state runs as before), netlist switches and netlist clock loss passed, sustained 10,147/0 at both ratios, skew window 2,652/0 at both ratios, full-size clock loss 1,192/0, link sweep 254,454/0; `tb-long` failed on `steer_timeout`; routes as above, exit status 2 after 2.8 hours, each committed seed packed although it missed (1,552,850 and 1,557,305 bytes, not committed). Release 1.0: route 23 (commit 70760f2), exit status 0, bitstream 1,534,208 bytes (not committed) |
 
-`make ci` passed on a clean clone of commit a469008 with an empty HOME in
+`make ci` passed on a clean clone of commit 4e82829 with an empty HOME in
+637 s while route 33's routes and release parts held the machine, of commit a469008 in
 573 s while eight place-and-route runs held the machine, of commit 9c73386 in
 403 s with nothing else running, of commit 620b3a4 in
 425 s while ten place-and-route runs held the machine, of commit 0b61930 in
@@ -187,7 +185,12 @@ are targets that have not been met yet, with the best figure so far.
    (route 32, commit a8e39ff, four of eight recorded) close grade 8 on the
    committed seed 2 and seeds 3 and 4, and raise grade 7 seed 4 from 86.25
    to 89.28 MHz, now limited by the writes into list replica 1 (-0.487 ns)
-   and lane monitor paths (-0.148 ns). The list write path
+   and lane monitor paths (-0.148 ns). Route 33 (commit 34f5ccc, the same
+   floorplan and timing paths with the power-up and reset mends) meets
+   grade 8 on all four seeds, and misses
+   grade 7 on all four seeds at 88.53 to 92.48 MHz on one to ten endpoints,
+   nearly all a lane's arrival verdict into list replica 1 (worst -0.582 ns,
+   6.27 ns in the last hop). The list write path
    has no fix yet: the control anchor could move off the replica's columns,
    or each replica could take its write data from a register of its own if
    the 7/3 cycle budget allows the cycle.
@@ -322,8 +325,8 @@ are targets that have not been met yet, with the best figure so far.
     pointed at lines that the timeline's tag relearning had moved, so
     `make mutants` failed there; commit 01f4e0d moves the rows, and CI
     passes from it on. Two files stay below 90% line coverage:
-    `request_executor.sv` (79.8%, mostly functions that Verilator
-    evaluates at elaboration) and `management.sv` (87.1%, restart steps,
+    `request_executor.sv` (82.4% in route 33, mostly functions that Verilator
+    evaluates at elaboration) and `management.sv` (88.5%, restart steps,
     the PHY control register and error answers). Since commit f01979c the
     `+no_probe` and `+ignore_side_delay` switches each make the smoke case
     fail on the netlist with the lane timing drawn and the left lane PLL a
@@ -419,3 +422,31 @@ are targets that have not been met yet, with the best figure so far.
     disturbed lane. Other zero delays in the testbench were not audited.
     With the recovery budget of commit d58406c, `clockloss` is four times
     and `clockloss_skew` and `skew_window` twice as long as before.
+22. Configuration values are given to the flip-flops whose start value
+    matters to the control path, the lane arrival and timeline state, the
+    output framer and the strobes that write kept state. About 500
+    flip-flops stay without one, each judged to be written before it is
+    read or cleared by a reset that is asserted from configuration; no
+    check lists them in CI, so a new flop without a value is caught only if
+    a random-start run shows it. `make tb-random-start` starts every such
+    flop at random on twelve seeds, but only through a power-up with idle
+    lanes and BOARD_ID reads; it does not check LED 1, and the testbench's
+    own variables that this case does not read (`out_shift`,
+    `mask_by_tag`) still start unset.
+23. The register block, the lane monitors and the spy take the processing
+    reset into one flip-flop on clk_proc (`reset_taken`) before their
+    request, write and answer logic. That flip-flop samples a reset that is
+    asserted at any time, so it can itself go metastable for a fraction of
+    a cycle; it is a single stage, not a two-stage synchronizer, and its
+    resolution time has not been budgeted. The unit testbenches of the
+    spy, the monitors and the registers assert the reset between clock
+    edges and catch a combinational copy of it; in the top-level testbench
+    the reset moves on a clock edge, so its watch catches that fault only
+    through the simulator's event order. Planted fault 15 sits on the
+    trigger mask write enable, because no operator of the planted-fault
+    list makes the copy combinational. The spy and monitor requests still
+    use the bridge's withdraw directly, which is asserted only after
+    clk_proc has stopped.
+24. The clk_bx gap cases (`bx_gap1`, `bx_gap8`) watch LED 0 and STATUS
+    bit 0 through the restart that a gap starts; the short clk_bx stops of
+    the `clockloss` case are not watched that way.
