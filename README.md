@@ -135,7 +135,8 @@ README unless a row names another.
 | Spy comparison with the model per output bit | met in simulation | `smoke` dumps its frozen spy and `python3 -m tools.host spy-compare` finds no mismatch; `spy_stuck` and `spy_late` show exactly the planted output bit and the late lane's 151 bits; not run on a board |
 | Release checks | met by release 1.0; for release 2.0 every simulation and netlist part passes, the grade 7 routes do not | route 33, the release parts from a clean clone with an empty HOME in two make commands, the routes of commit 34f5ccc and the other parts of commit 4885d38 (same RTL, constraints and flow; `runs/route33`): every simulation and netlist part passed (release-checks with line coverage 94.4%, 3,040 of 3,222 lines, on the simulation netlist that the routed netlist's commands now make; sustained and nine-feature sustained 10,151/0 at both ratios; skew window 38,742/0; `tb-long` with `clockloss` 69,621/0, `clockloss_skew` 30,994/0 and `steer_timeout` 7,366/0; full-size clock loss 1,194/0; unsteered 1,198/0; link sweep 254,454/0; netlist clock loss 69,621/0; netlist switches), grade 7 routes missed clk_proc, both committed seeds packed (1,562,149 bytes at grade 8 and 1,564,432 at grade 7, not committed), exit status 2 of the routes' make command on grade 7. route 31, `make release` from a clean clone of commit 8bdecd2 with an empty HOME (`runs/route31`): every simulation and netlist part passed (release-checks with line coverage 94.0%, 2,922 of 3,108 lines; sustained and nine-feature sustained 10,151/0 at both ratios; skew window 38,742/0; `tb-long` with `clockloss` 69,621/0, `clockloss_skew` 30,994/0 and `steer_timeout` 7,366/0; full-size clock loss 1,194/0; unsteered 1,198/0; link sweep 254,454/0; netlist clock loss 69,621/0; netlist switches), exit status 2 on the routes, both committed seeds packed (1,563,923 and 1,567,903 bytes, not committed). Route 29, `make release` from a clean clone of commit 0498781 with an empty HOME (`runs/route29`): every simulation and netlist part passed (release-checks with line coverage 94.0%, 2,910 of 3,096 lines; sustained and nine-feature sustained 10,151/0 at both ratios; skew window 38,742/0; `tb-long` with `clockloss` 69,621/0, `clockloss_skew` 30,994/0 and `steer_timeout` 7,366/0; full-size clock loss 1,194/0; unsteered 1,198/0; link sweep 254,454/0; netlist clock loss 69,621/0; netlist switches), exit status 2 on the routes, both committed seeds packed (1,556,450 and 1,558,034 bytes, not committed). Route 28, `make release` from a clean clone of commit 78f3991 with an empty HOME (`runs/route28`): every simulation and netlist part passed (sustained 10,151/0 and nine-feature sustained 10,151/0 at both ratios, skew window 38,742/0, `tb-long` with `steer_timeout` 7,366/0, full-size clock loss 1,194/0, unsteered 1,198/0, link sweep 254,454/0, netlist clock loss 69,621/0), exit status 2 on the routes, both committed seeds packed (1,554,476 and 1,556,427 bytes, not committed). Route 26, `make release` from a clean clone of commit f7f109a with an empty HOME (`runs/route26`): release-checks passed (coverage 93.7%, 2,815 of 3,004 lines, by the eight CI cases; multiplier, block RAM, netlist smoke and four-state runs as before), netlist switches and netlist clock loss passed, sustained 10,147/0 at both ratios, skew window 2,652/0 at both ratios, full-size clock loss 1,192/0, link sweep 254,454/0; `tb-long` failed on `steer_timeout`; routes as above, exit status 2 after 2.8 hours, each committed seed packed although it missed (1,552,850 and 1,557,305 bytes, not committed). Release 1.0: route 23 (commit 70760f2), exit status 0, bitstream 1,534,208 bytes (not committed) |
 
-`make ci` passed on a clean clone of commit 4e82829 with an empty HOME in
+`make ci` passed on a clean clone of commit 41bca83 with an empty HOME in
+411 s with nothing else running, of commit 4e82829 in
 637 s while route 33's routes and release parts held the machine, of commit a469008 in
 573 s while eight place-and-route runs held the machine, of commit 9c73386 in
 403 s with nothing else running, of commit 620b3a4 in
